@@ -1,0 +1,607 @@
+=====================================
+Archerfish-DIR interface specification
+=====================================
+
+1 Overview
+==========
+
+Archerfish-DIR is one home-agent slice of a 128-core, eight-socket server
+processor. It keeps the directory of the lines homed on its own socket and a
+remote-line cache (RLC) for lines homed on the other seven sockets. It talks
+to 16 clusters through the mesh stop, to the seven other sockets through the
+socket link, and to its DDR5 channel through the memory port. This document
+defines everything that can be seen at the pins: the ports, the packet
+format, the coherence protocol as the slice and its neighbours must carry it
+out, the configuration registers, the resets, and the outcome wherever
+requests meet on one line or one resource. The specification covers the
+implementation behind it.
+
+Addresses are 46-bit physical addresses with 64-byte lines. A packet carries
+the 40-bit line address ``PA[45:6]``. The home socket of a line is
+``PA[45:43]``. A line is *home* when its home socket equals the ``SOCKET_ID``
+field of the CONTROL register, and *remote* otherwise. ``PA[9:6]`` select the
+slice and are the same for every line that reaches this slice. They are
+carried and echoed but not checked.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table lists the chip-level ports. All are on the north edge.
+
+=============== ====== ===== ===========================================================
+Port            Dir    Width Function
+=============== ====== ===== ===========================================================
+``clk``         in     1     core clock, 933 MHz (1.0714 ns)
+``cfg_clk``     in     1     configuration clock, ``clk`` divided by 2, rising with ``clk``
+``rst_n``       in     1     core reset, asynchronous assertion, active low
+``cfg_rst_n``   in     1     configuration reset (AXI4-Lite ARESETn), active low
+``test_mode``   in     1     1 in scan test; bypasses the reset synchronizers
+``scan_en``     in     1     scan shift enable
+``scan_in``     in     16    scan chain inputs
+``scan_out``    out    16    scan chain outputs
+=============== ====== ===== ===========================================================
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. The rising
+edges of ``cfg_clk`` coincide with every second rising edge of ``clk`` within
+25 ps at the pins, and every path between the two clocks is synchronous.
+
+2.2 Data channels
+-----------------
+
+The slice has six data channels, one input and one output for each
+interface. Each channel has the signals below, named ``<prefix>_<in|out>_<signal>``
+with the prefixes ``mesh``, ``link`` and ``mem``.
+
+=============== ====================== ===== =============================================
+Signal          Direction (input ch.)  Width Function
+=============== ====================== ===== =============================================
+``valid``       in                     1     a beat is offered
+``class``       in                     1     message class of the beat: 0 request, 1 response
+``ready``       out                    2     ``ready[k]`` accepts a beat of class ``k``
+``header``      in                     96    packet header (section 3)
+``flit``        in                     256   line data, one half line; 0 in a packet without data
+=============== ====================== ===== =============================================
+
+On an output channel the directions are reversed. A beat moves on a rising
+edge of ``clk`` at which ``valid`` is high and ``ready[class]`` is high.
+``ready`` may depend on nothing the sender drives in the same cycle, and the
+slice asserts it whether or not ``valid`` is high. A sender must keep
+``valid``, ``class``, ``header`` and ``flit`` unchanged while ``valid`` is
+high and the beat has not moved. A ready that is low for one class never
+holds back the other class.
+
+A packet without data is one beat. A packet with data is two beats of the
+same class with the same header except the beat index: beat 0 carries bytes
+0 to 31 of the line in ``flit``, beat 1 bytes 32 to 63. No beat of any class
+may move on the channel between the two beats of a packet. The slice keeps
+this rule on its outputs and relies on it at its inputs. An input beat 1
+that does not follow a beat 0 of the same packet is discarded and counted
+(STRAY_COUNT, IRQ cause STRAY).
+
+The interfaces and their neighbours are the following.
+
+=========== ============================ ===================================================
+Interface   Neighbour                    Traffic
+=========== ============================ ===================================================
+``mesh``    mesh stop router, 16 clusters requests from clusters, interventions to clusters, responses both ways
+``link``    socket link, sockets 0 to 7  requests and responses between homes and RLCs of different sockets
+``mem``     DDR5 channel controller      memory reads and writes of home lines, read data back
+=========== ============================ ===================================================
+
+The mesh and the link deliver a multicast: one packet whose destination mask
+names several clusters or sockets reaches each of them once.
+
+2.3 Configuration port
+----------------------
+
+The configuration port is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit
+address and 32-bit data. The signals are those of AXI4-Lite with the prefix
+``cfg_``.
+
+=============== ====== ===== ==============================================
+Port            Dir    Width Function
+=============== ====== ===== ==============================================
+``cfg_awvalid`` in     1     write address valid
+``cfg_awready`` out    1     write address ready
+``cfg_awaddr``  in     12    write address
+``cfg_awprot``  in     3     ignored
+``cfg_wvalid``  in     1     write data valid
+``cfg_wready``  out    1     write data ready
+``cfg_wdata``   in     32    write data
+``cfg_wstrb``   in     4     byte strobes
+``cfg_bvalid``  out    1     write response valid
+``cfg_bready``  in     1     write response ready
+``cfg_bresp``   out    2     OKAY (0) or SLVERR (2)
+``cfg_arvalid`` in     1     read address valid
+``cfg_arready`` out    1     read address ready
+``cfg_araddr``  in     12    read address
+``cfg_arprot``  in     3     ignored
+``cfg_rvalid``  out    1     read data valid
+``cfg_rready``  in     1     read data ready
+``cfg_rdata``   out    32    read data
+``cfg_rresp``   out    2     OKAY (0) or SLVERR (2)
+``cfg_irq``     out    1     interrupt, level, high while an enabled cause is pending
+=============== ====== ===== ==============================================
+
+The slave handles one transaction at a time. A write completes when both its
+address and data have been taken. An access to an address that is not in the
+register map, or not 4-byte aligned, completes with OKAY, reads 0 and writes
+nothing. Byte strobes apply to every writable register.
+
+3 Packet format
+===============
+
+3.1 Header
+----------
+
+The header is 96 bits. Fields that a packet does not use are 0 when the slice
+sends it and are ignored when the slice receives it.
+
+=========== =================== ============================================================
+Bits        Field               Meaning
+=========== =================== ============================================================
+[4:0]       ``cmd``             command (section 3.2)
+[5]         ``cls``             message class, equal to the channel's ``class`` (0 request, 1 response)
+[6]         ``beat``            beat index of a packet with data (0 or 1); 0 otherwise
+[7]         ``has_data``        1 for a packet of two beats
+[8]         ``nack``            1 in a negative acknowledgement (section 3.3)
+[48:9]      ``addr``            line address, ``PA[45:6]``
+[51:49]     ``req_socket``      requester's socket
+[55:52]     ``req_cluster``     requester's cluster
+[63:56]     ``req_tag``         requester's transaction tag
+[79:64]     ``dest``            destination mask: clusters 0 to 15 on the mesh, sockets in bits [7:0] on the link, 0 on the memory port
+[85:80]     ``count``           number of agents addressed by an INTS or INV that the slice sends; 0 otherwise
+[88:86]     ``src_socket``      sender's socket
+[92:89]     ``src_cluster``     sender's cluster (mesh) ; 0 otherwise
+[95:93]     reserved            0
+=========== =================== ============================================================
+
+The requester is the agent that started the transaction: a cluster on the
+mesh (``req_socket`` is then ignored on input and set to ``SOCKET_ID`` on
+output), or a socket's RLC on the link. A response carries the requester
+fields of the request it answers. An intervention or invalidation that the
+slice sends carries the requester fields of the transaction that caused it.
+The slice's own requests (to memory and, from the RLC, to a remote home)
+carry ``req_socket = SOCKET_ID``, the requesting cluster in ``req_cluster``,
+and a ``req_tag`` that the slice chooses. A responder must echo all three.
+
+3.2 Commands
+------------
+
+The commands, their class, and whether they carry a line, are listed below.
+
+====== ========= ===== ====== =================================================================
+Code   Name      Class Data   Meaning
+====== ========= ===== ====== =================================================================
+0x01   RD        req   no     read a shared copy
+0x02   RDX       req   no     read an exclusive copy
+0x03   UPG       req   no     upgrade a shared copy to exclusive
+0x04   WB        req   yes    write back a dirty line, giving up the copy
+0x05   INTS      req   no     intervention: return dirty data, keep a shared copy at most
+0x06   INV       req   no     invalidation: give up the copy, return dirty data
+0x07   MRD       req   no     memory read (slice to memory)
+0x08   MWR       req   yes    memory write (slice to memory)
+0x10   DATA      rsp   yes    shared copy for the requester
+0x11   DATAX     rsp   yes    exclusive copy for the requester
+0x12   ACK       rsp   no     grant of an upgrade, or receipt of a write-back
+0x13   IDATA     rsp   yes    answer to INTS or INV with the dirty line
+0x14   IACK      rsp   no     answer to INTS or INV without data
+0x15   MDATA     rsp   yes    memory read data (memory to slice)
+====== ========= ===== ====== =================================================================
+
+A beat whose class, command or data bit disagree with this table, or whose
+command is not expected on its channel (section 3.4), is discarded and counted
+(PROTOCOL_COUNT, IRQ cause PROTOCOL). The slice never sends such a beat.
+
+3.3 Negative acknowledgement
+----------------------------
+
+A NACK is a response without data whose ``cmd`` is the refused request
+(RD, RDX, UPG, WB, INTS or INV) and whose ``nack`` bit is 1. A NACK refuses
+the request whole: the refusing side keeps no state for it. The sender must
+send the request again later. No other packet has ``nack`` set.
+
+3.4 Traffic on each channel
+---------------------------
+
+The following table lists what each channel carries. A cluster or socket
+that takes part in this protocol is an *agent*.
+
+============ ================================================================ ==========================================
+Channel      Requests                                                         Responses
+============ ================================================================ ==========================================
+mesh_in      RD, RDX, UPG, WB from clusters (home and remote lines)          IDATA, IACK from clusters
+mesh_out     INTS, INV to clusters                                            DATA, DATAX, ACK, NACK to clusters
+link_in      RD, RDX, UPG, WB from remote RLCs (home lines); INTS, INV from   DATA, DATAX, ACK, NACK from remote homes;
+             remote homes (remote lines)                                      IDATA, IACK from remote RLCs
+link_out     RD, RDX, UPG, WB to remote homes; INTS, INV to remote RLCs       DATA, DATAX, ACK, NACK to remote RLCs;
+                                                                              IDATA, IACK to remote homes
+mem_in       none                                                             MDATA
+mem_out      MRD, MWR                                                         none
+============ ================================================================ ==========================================
+
+Whether a packet on the mesh or the link concerns the home directory or the
+RLC follows from its line address alone (section 1).
+
+4 Coherence protocol
+====================
+
+4.1 States
+----------
+
+The protocol is the two-level protocol of "Hierarchical Directory
+Controllers in the NUMAchine Multiprocessor" (section 3.2), with the station
+taken as a socket and the processor as a cluster. Each home line has one of
+the states below in the directory, and each remote line one of the states
+below in the RLC. Every state also has a locked version while a transaction
+on the line is open (section 4.4).
+
+====== ============================================================================================
+State  Meaning
+====== ============================================================================================
+I      home line without a directory entry: memory holds the only copy and no agent has one
+LV     valid copies only on this socket; memory (home) or the RLC data (remote) is valid; the
+       cluster mask lists the clusters that may share it
+LI     one cluster of this socket holds the line dirty; the cluster mask names it
+GV     memory (home) or the RLC data (remote) is valid, and shared copies may exist on other
+       sockets; the socket mask (home) lists them, the cluster mask lists local sharers
+GI     no valid copy on this socket; at the home, the socket mask names the one socket that
+       holds it in LV or LI; at the RLC, the line is known but not present
+NOTIN  remote line without an RLC entry; clusters may still hold copies (RLC only)
+====== ============================================================================================
+
+A mask is *exact* when it lists every agent that may hold a copy. The
+``inexact`` flag of an entry marks masks that are only known to cover the
+holders. It is set on every entry that the directory or the RLC allocates in
+a set that has a retired way (section 6.3), because the lost entry may have
+described the same line. Such an entry starts with both masks full (every
+cluster, and every socket but this one) in state GI at the home or GI at the
+RLC. An INTS or INV sent on behalf of an inexact entry goes to every agent
+in its masks but the requester, and all their answers are counted. An entry
+becomes exact again when an exclusive transaction completes on it.
+
+4.2 Agent obligations
+---------------------
+
+The slice relies on every agent to follow these rules. The testbench models
+the clusters, the remote sockets and the memory by them.
+
+1. An agent answers every INTS and every INV it receives with exactly one
+   response to the sender: IDATA if it holds the line dirty, else IACK. It
+   never answers NACK. A remote RLC that holds the line locked may hold the
+   answer back until its own transaction on the line has ended.
+2. After INTS an agent keeps at most a shared copy. After INV it keeps none.
+3. An agent that has sent a WB keeps the line until the WB's ACK arrives, and
+   answers an INTS or INV for it meanwhile with IDATA from that copy.
+4. An agent sends a NACKed request again, unchanged, at a later time of its
+   choice.
+5. A remote home answers a RD with DATA, a RDX with DATAX, an UPG with ACK
+   if the requester still shares the line and with DATAX otherwise, and a WB
+   with ACK; or any of them with NACK.
+6. The memory answers each MRD with one MDATA carrying the header fields of
+   the MRD, and performs the requests to one line in the order received.
+   MWR has no response.
+7. Every channel delivers the packets of one class from one sender to one
+   receiver in order. Packets of different classes are not ordered.
+8. An agent accepts responses at all times, and accepts INTS and INV however
+   many of its own requests are waiting.
+9. An INV can overtake the DATA that answers an earlier RD, since the two are
+   of different classes. An agent that receives INV for a line while its own
+   RD for it is open answers IACK, and uses the DATA that then arrives for
+   the one access that waited for it, without keeping the copy.
+
+4.3 Home directory actions
+--------------------------
+
+The tables below give the slice's action for a request to a home line from a
+cluster ``c`` on ``mesh_in`` or from a socket ``s`` on ``link_in``, by
+directory state, when the line is not locked. ``r`` is the requester,
+``o`` a cluster owner and ``t`` a socket owner. "Counted" means that the
+action sends INTS or INV packets and waits for one answer from each agent
+addressed. Packets to clusters go out on ``mesh_out``, to sockets on
+``link_out``, to memory on ``mem_out``. A multicast is one packet.
+
+Read (RD):
+
+====== ============================================================= ==========================
+State  Action                                                        Final state
+====== ============================================================= ==========================
+I, LV  MRD; on MDATA, DATA to ``r``                                  LV, ``r`` added (cluster);
+GV                                                                   GV, ``r`` added (socket)
+LI     INTS to ``o``, counted; then DATA to ``r`` and MWR             LV {o, c} or GV {t = s}, {o}
+GI     INTS to ``t``, counted; then DATA to ``r`` and MWR             GV, sockets {t} plus ``r``
+====== ============================================================= ==========================
+
+Read exclusive (RDX), and upgrade (UPG) when ``r`` is not a sharer of a line in
+LV or GV:
+
+====== ============================================================= ==========================
+State  Action                                                        Final state
+====== ============================================================= ==========================
+I      MRD; on MDATA, DATAX to ``r``                                 LI {c} or GI {s}
+LV, GV INV to every sharer but ``r`` (clusters and sockets), counted;
+       then MRD; on MDATA, DATAX to ``r``                            LI {c} or GI {s}
+LI     INV to ``o``, counted; then DATAX to ``r``                    LI {c} or GI {s}
+GI     INV to ``t``, counted; then DATAX to ``r``                    LI {c} or GI {s}
+====== ============================================================= ==========================
+
+Upgrade (UPG) when ``r`` is a sharer of a line in LV or GV: INV to every other
+sharer, counted, then ACK to ``r``; final state LI {c} or GI {s}. With no
+other sharer the ACK is sent at once and the line is not locked.
+
+Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
+with the line, ACK to ``r``, final state I. A WB from any other agent to a
+line that is not locked is acknowledged with ACK and its data discarded;
+the directory does not change.
+
+Data for the requester in the counted cases comes from the IDATA that an
+agent returns. If every answer is IACK and no WB arrived under the lock
+(section 4.4), memory is current, and the slice reads it with MRD and sends
+DATA or DATAX from the MDATA. Every IDATA of an INTS is also written to memory
+with MWR. A cluster ``o`` that answers an INTS stays in the cluster mask; a
+socket ``t`` stays in the socket mask.
+
+A request from the owner itself (RD, RDX or UPG from ``o`` in LI, or from
+``t`` in GI) cannot occur under rule 3 and is answered with NACK and counted
+(PROTOCOL_COUNT).
+
+A directory miss allocates a way of the line's set (section 6.2). If the way
+holds another line, that line is evicted: INV to every agent in its masks
+(all of them when inexact), counted, with an MWR for a returned IDATA. The
+evicted line stays locked until its answers are in, and the request that
+caused the eviction goes ahead at once in the freed way.
+
+4.4 Locked lines
+----------------
+
+A line is locked from the action that starts a transaction until its last
+answer is in. The transient table holds each locked line with its requester,
+the number of answers still expected, and whether data has been sent to the
+requester. While a line is locked:
+
+- A new request to it (RD, RDX, UPG from any agent) is answered with NACK.
+- A WB to it is accepted: MWR with the line (home) or a write of the RLC data
+  (RLC), and ACK to the writer. If the open transaction still owes the
+  requester data, the WB's line is sent to the requester as that data at once.
+- IDATA and IACK answers are counted. The first IDATA (or WB) provides the
+  requester's data; later ones are written to memory but not sent again.
+- A response that matches no locked line is discarded and counted
+  (STRAY_COUNT, IRQ cause STRAY).
+
+A request that needs a transient entry when none is free, and a directory
+miss whose set has every usable way locked, are answered with NACK. An
+eviction needs its own transient entry, so a miss that evicts needs two.
+
+4.5 Remote-line cache actions
+-----------------------------
+
+The RLC serves requests from clusters for remote lines and interventions
+from their homes. Its requests to a home go out on ``link_out`` with
+``dest`` naming the home socket. Cluster requests:
+
+====== ================================================================ =====================
+State  RD                                                               Final state
+====== ================================================================ =====================
+LV, GV DATA to ``c`` from the RLC data                                  unchanged, ``c`` added
+LI     INTS to ``o``, counted; then DATA to ``c``                       LV {o, c}
+GI     RD to home; on DATA, DATA to ``c``                               GV {c}
+NOTIN  allocate (section 6.2), then as GI                               GV {c}
+====== ================================================================ =====================
+
+====== ================================================================ =====================
+State  RDX, or UPG when ``c`` is not a local sharer of a valid line      Final state
+====== ================================================================ =====================
+LV     INV to the other local sharers, counted; then DATAX to ``c``     LI {c}
+LI     INV to ``o``, counted; then DATAX to ``c``                       LI {c}
+GV     UPG to home, and INV to the other local sharers, all counted;    LI {c}
+       then DATAX to ``c``
+GI     RDX to home, and INV to the other local sharers, all counted;    LI {c}
+       then DATAX to ``c``
+NOTIN  allocate, then as GI                                             LI {c}
+====== ================================================================ =====================
+
+An UPG from a local sharer of an LV line sends INV to the other local
+sharers, counted, then ACK to ``c``. An UPG from a local sharer of a GV line
+sends UPG to the home and INV to the other local sharers, counted, then ACK
+to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
+the home ends the transaction with NACK to ``c``; local sharers already
+invalidated stay out of the mask.
+
+A WB from the owner of an LI line is written to the RLC data, acknowledged,
+and leaves the line LV with an empty cluster mask. A WB for a NOTIN line is
+acknowledged and sent on to the home as a WB; the RLC keeps the line locked
+until the home's ACK. Any other WB to an unlocked line is acknowledged and
+discarded.
+
+Interventions from the home ``h`` (INTS and INV on ``link_in``):
+
+====== ======================================================== ============================
+State  Action                                                   Final state
+====== ======================================================== ============================
+LV     IDATA to ``h`` from the RLC data; for INV, INV to the    INTS: GV. INV: GI, mask empty
+       local sharers first, counted
+LI     INTS or INV to ``o``, counted; then IDATA to ``h``        INTS: GV {o}. INV: GI
+GV     IACK to ``h``; for INV, INV to the local sharers first,   INTS: GV. INV: GI, mask empty
+       counted
+GI     IACK to ``h``                                            GI
+NOTIN  the same command to all 16 clusters, counted; then IDATA  NOTIN
+       to ``h`` if one answered IDATA, else IACK
+locked held in the transient entry; carried out by this table on the state
+       that the open transaction leaves, when it ends
+====== ======================================================== ============================
+
+A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
+answered with NACK and counted (PROTOCOL_COUNT).
+
+The RLC allocates a way as section 6.2 says and evicts its line as follows.
+A GV victim: INV to its local sharers, counted. An LV victim: the same, and a
+WB of the RLC data to the home, whose ACK is counted too. Each eviction holds
+the victim locked until its answers are in. An LI line is never evicted
+directly: when the only unlocked ways of the set are LI, the request is
+answered with NACK and the RLC recalls one of them by INTS to its owner,
+counted; the returned line is written to the RLC data and the line becomes
+LV {o}. When every way is locked, the request is answered with NACK.
+
+4.6 Ordering and collisions
+---------------------------
+
+The slice serializes every packet that reaches its pipeline. Packets from
+one channel enter it in arrival order within a class. Between classes and
+between channels the order is decided by the arbiter (section 5.2) and is
+free: a testbench must accept any order that the rules below allow.
+
+1. Two requests to one line: the first to enter the pipeline is served; the
+   second sees the line locked and is NACKed, or, if the first needed no
+   lock, sees the state that the first left.
+2. Two requests to different lines of one set: both are served as if in
+   sequence, with no bubble between them. A miss may evict a line that
+   another request in flight has just made valid.
+3. A request and a WB to one line: the WB is applied under the lock if it
+   comes second (section 4.4), or completes first.
+4. Transient table full, or every usable way of a set locked: NACK.
+5. A response never waits behind a request: each class of each input channel
+   has its own queue, and the slice takes a request only when every output
+   queue that its answers need has room (section 5.2).
+6. The first and second beats of a data packet are never separated on an
+   output channel. Packets to one destination within one class leave in the
+   order the pipeline made them.
+
+5 Timing at the ports
+=====================
+
+5.1 Latency
+-----------
+
+A request that hits the directory or the RLC in an idle slice, and whose
+action sends a packet at once, shows the first beat of that packet at the
+output pins 9 cycles after the cycle in which it was accepted at the input
+(10 at most). Every input and output is registered at the pins.
+
+5.2 Throughput and flow control
+-------------------------------
+
+The pipeline takes one packet per cycle from the input queues, responses
+before requests, and among the three channels of one class in round-robin
+order. Each data port moves one line every two cycles. Each input channel
+holds six lines and four headers of each class. A request with data takes a
+line only while two are free, so one line is always left for a response. ``ready[k]`` is high
+when the next beat of class ``k`` has room. Each output channel queues ten
+headers of each class. The slice takes a request only when the output queues
+that the request's action may use have room for it.
+
+6 Configuration registers
+=========================
+
+6.1 Register map
+----------------
+
+The registers are listed below. Reset values are taken on a core reset
+(``rst_n``); a configuration reset alone changes no register.
+
+====== ===================== ====== =========== ===============================================================
+Offset Name                  Access Reset       Fields
+====== ===================== ====== =========== ===============================================================
+0x000  ID                    RO     0x4146_0100 fixed identification value
+0x004  CONTROL               RW     0           [2:0] SOCKET_ID
+0x008  STATUS                RO     --          [0] INIT_DONE; [13:8] TRANSIENT_USED; [21:16] TRANSIENT_ENTRIES
+0x010  IRQ_STATUS            RW1C   0           [0] CORRECTED; [1] UNCORRECTABLE; [2] STRAY; [3] PROTOCOL; [4] RETIRE_FULL
+0x014  IRQ_ENABLE            RW     0           the bits of IRQ_STATUS
+0x020  ECC_INJECT            RW     0           [0] ARM; [1] ARRAY (0 directory, 1 RLC tags); [2] DOUBLE; [9:4] BIT_A; [17:12] BIT_B
+0x024  ERROR_LOG             RO     0           [0] VALID; [1] UNCORRECTABLE; [2] ARRAY; [5:3] WAY; [12:6] SET; [22:16] SYNDROME
+0x030  CORRECTED_COUNT       RO     0           [15:0] single-bit errors corrected, saturating
+0x034  UNCORRECTABLE_COUNT   RO     0           [15:0] uncorrectable errors, saturating
+0x038  STRAY_COUNT           RO     0           [15:0] stray responses and stray beats, saturating
+0x03C  PROTOCOL_COUNT        RO     0           [15:0] malformed beats and requests from owners, saturating
+0x040  NACK_COUNT            RO     0           [15:0] NACKs sent, saturating
+0x050  RETIRED_0             RO     0           [0] VALID; [1] ARRAY; [4:2] WAY; [11:5] SET
+0x054  RETIRED_1             RO     0           as RETIRED_0
+0x058  RETIRED_2             RO     0           as RETIRED_0
+0x05C  RETIRED_3             RO     0           as RETIRED_0
+====== ===================== ====== =========== ===============================================================
+
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to
+a bit of IRQ_STATUS clears it, unless its cause recurs in the same cycle.
+SOCKET_ID must be written before traffic starts and not changed while lines
+are cached.
+
+6.2 Allocation and replacement
+------------------------------
+
+The directory has 128 sets of 8 ways and the RLC 128 sets of 2 ways, both
+indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A miss takes the
+lowest way whose entry is I (directory) or an unlocked GI with an empty
+mask (RLC). Otherwise the directory takes the way named by the set's
+round-robin pointer, stepping past locked and retired ways, and the RLC the
+least recently used unlocked way that is not LI (section 4.5). The pointer
+steps on every eviction. The RLC's use bit of a set names the way hit or
+filled last.
+
+6.3 Error correction and retirement
+-----------------------------------
+
+Every directory and RLC tag entry is stored with a (64,57) SEC-DED code. A
+single-bit error is corrected on every read, counted in CORRECTED_COUNT,
+logged in ERROR_LOG and raises CORRECTED; the entry is written back
+corrected. A double-bit error makes the way unusable: it never hits and is
+never allocated. Its set and way are entered in the first free RETIRED
+register, counted in UNCORRECTABLE_COUNT, logged, and raise UNCORRECTABLE.
+When the four registers are full a further retirement raises RETIRE_FULL and
+the way is excluded only while its error is seen on reading. A set with a
+retired way works on with its remaining ways, and allocates with the
+``inexact`` flag (section 4.1).
+
+ECC_INJECT tests this path. With ARM set, the next entry that a request
+writes to the array chosen by ARRAY is stored with codeword bit BIT_A
+inverted, and bit BIT_B as well when DOUBLE is set. ARM then clears. The
+error is seen by later reads of that way of the array, not by a request
+that takes the entry from the bypass.
+
+An uncorrectable error loses the state of the line whose entry it was. The
+slice signals it and carries on. It does not recover the line's copies; that
+is left to system software.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` low resets the pipeline, the transient table, the input and output
+queues and the configuration registers, within two ``clk`` cycles of its
+assertion. When it is released, after two ``clk`` cycles of synchronization
+the slice writes every directory and RLC tag entry to I and GI (128 cycles).
+STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
+``cfg_awready`` and ``cfg_arready``, is low from the first ``clk`` edge at
+which the synchronized reset is active until initialization ends, so no beat
+and no configuration access is accepted while the logic behind it is in reset.
+Every ``valid`` of the data outputs is low during the same time.
+
+A core reset alone loses the directory and every open transaction. It is
+legal only together with a reset or flush of every agent that can hold lines
+of this home or of this RLC. A beat 1 that arrives after the reset without
+its beat 0 is discarded as a stray beat, and a response that arrives after
+the reset for a transaction opened before it is discarded as a stray
+response. A configuration access in progress when the core reset is asserted
+completes with SLVERR.
+
+7.2 Configuration reset
+-----------------------
+
+``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
+together with the reset of the AXI4-Lite master. While it is low the slave is
+idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and
+``cfg_bvalid`` and ``cfg_rvalid`` are low. A configuration reset alone
+discards the transaction in flight. The core keeps its registers and its
+traffic, and ``cfg_irq`` shows the pending causes again from the second
+``cfg_clk`` edge after the release.
+
+7.3 Scan
+--------
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the sixteen chains shift
+from ``scan_in[k]`` to ``scan_out[k]`` on ``clk`` (chains 0 to 14) and on
+``cfg_clk`` (chain 15). The chains are stitched after placement, so their
+lengths are given by the implementation notes and not here.
