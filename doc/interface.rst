@@ -1,6 +1,6 @@
-=====================================
+======================================
 Archerfish-DIR interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -83,13 +83,13 @@ that does not follow a beat 0 of the same packet is discarded and counted
 
 The interfaces and their neighbours are the following.
 
-=========== ============================ ===================================================
-Interface   Neighbour                    Traffic
-=========== ============================ ===================================================
+=========== ============================= ==========================================================================
+Interface   Neighbour                     Traffic
+=========== ============================= ==========================================================================
 ``mesh``    mesh stop router, 16 clusters requests from clusters, interventions to clusters, responses both ways
-``link``    socket link, sockets 0 to 7  requests and responses between homes and RLCs of different sockets
-``mem``     DDR5 channel controller      memory reads and writes of home lines, read data back
-=========== ============================ ===================================================
+``link``    socket link, sockets 0 to 7   requests and responses between homes and RLCs of different sockets
+``mem``     DDR5 channel controller       memory reads and writes of home lines, read data back
+=========== ============================= ==========================================================================
 
 The mesh and the link deliver a multicast: one packet whose destination mask
 names several clusters or sockets reaches each of them once.
@@ -153,9 +153,9 @@ Bits        Field               Meaning
 [55:52]     ``req_cluster``     requester's cluster
 [63:56]     ``req_tag``         requester's transaction tag
 [79:64]     ``dest``            destination mask: clusters 0 to 15 on the mesh, sockets in bits [7:0] on the link, 0 on the memory port
-[85:80]     ``count``           number of agents addressed by an INTS or INV that the slice sends; 0 otherwise
+[85:80]     ``count``           number of agents that this INTS or INV packet addresses, when the slice sends it; 0 otherwise
 [88:86]     ``src_socket``      sender's socket
-[92:89]     ``src_cluster``     sender's cluster (mesh) ; 0 otherwise
+[92:89]     ``src_cluster``     sender's cluster on the mesh, 0 otherwise
 [95:93]     reserved            0
 =========== =================== ============================================================
 
@@ -200,7 +200,8 @@ command is not expected on its channel (section 3.4), is discarded and counted
 ----------------------------
 
 A NACK is a response without data whose ``cmd`` is the refused request
-(RD, RDX, UPG, WB, INTS or INV) and whose ``nack`` bit is 1. A NACK refuses
+(RD, RDX, UPG or WB) and whose ``nack`` bit is 1. INTS and INV are never
+refused. A NACK refuses
 the request whole: the refusing side keeps no state for it. The sender must
 send the request again later. No other packet has ``nack`` set.
 
@@ -210,18 +211,18 @@ send the request again later. No other packet has ``nack`` set.
 The following table lists what each channel carries. A cluster or socket
 that takes part in this protocol is an *agent*.
 
-============ ================================================================ ==========================================
-Channel      Requests                                                         Responses
-============ ================================================================ ==========================================
-mesh_in      RD, RDX, UPG, WB from clusters (home and remote lines)          IDATA, IACK from clusters
-mesh_out     INTS, INV to clusters                                            DATA, DATAX, ACK, NACK to clusters
-link_in      RD, RDX, UPG, WB from remote RLCs (home lines); INTS, INV from   DATA, DATAX, ACK, NACK from remote homes;
-             remote homes (remote lines)                                      IDATA, IACK from remote RLCs
-link_out     RD, RDX, UPG, WB to remote homes; INTS, INV to remote RLCs       DATA, DATAX, ACK, NACK to remote RLCs;
-                                                                              IDATA, IACK to remote homes
-mem_in       none                                                             MDATA
-mem_out      MRD, MWR                                                         none
-============ ================================================================ ==========================================
+============ ==================================================================== ==========================================
+Channel      Requests                                                             Responses
+============ ==================================================================== ==========================================
+mesh_in      RD, RDX, UPG, WB from clusters (home and remote lines)               IDATA, IACK from clusters
+mesh_out     INTS, INV to clusters                                                DATA, DATAX, ACK, NACK to clusters
+link_in      RD, RDX, UPG, WB from remote RLCs (home lines); INTS, INV from       DATA, DATAX, ACK, NACK from remote homes;
+             remote homes (remote lines)                                          IDATA, IACK from remote RLCs
+link_out     RD, RDX, UPG, WB to remote homes; INTS, INV to remote RLCs           DATA, DATAX, ACK, NACK to remote RLCs;
+                                                                                  IDATA, IACK to remote homes
+mem_in       none                                                                 MDATA
+mem_out      MRD, MWR                                                             none
+============ ==================================================================== ==========================================
 
 Whether a packet on the mesh or the link concerns the home directory or the
 RLC follows from its line address alone (section 1).
@@ -260,8 +261,10 @@ a set that has a retired way (section 6.3), because the lost entry may have
 described the same line. Such an entry starts with both masks full (every
 cluster, and every socket but this one) in state GI at the home or GI at the
 RLC. An INTS or INV sent on behalf of an inexact entry goes to every agent
-in its masks but the requester, and all their answers are counted. An entry
-becomes exact again when an exclusive transaction completes on it.
+in its masks but the requester, and all their answers are counted. A RD on
+an inexact entry keeps the full masks and adds the requester. An entry
+becomes exact again, with the new owner alone in its masks, when an
+exclusive transaction completes on it.
 
 4.2 Agent obligations
 ---------------------
@@ -275,12 +278,13 @@ the clusters, the remote sockets and the memory by them.
    answer back until its own transaction on the line has ended.
 2. After INTS an agent keeps at most a shared copy. After INV it keeps none.
 3. An agent that has sent a WB keeps the line until the WB's ACK arrives, and
-   answers an INTS or INV for it meanwhile with IDATA from that copy.
+   answers an INTS or INV for it meanwhile with IDATA from that copy. Once it
+   has answered an INV so, it answers later interventions with IACK.
 4. An agent sends a NACKed request again, unchanged, at a later time of its
    choice.
-5. A remote home answers a RD with DATA, a RDX with DATAX, an UPG with ACK
-   if the requester still shares the line and with DATAX otherwise, and a WB
-   with ACK; or any of them with NACK.
+5. A remote home answers a RD with DATA, a RDX with DATAX, and an UPG with
+   ACK if the requester still shares the line and with DATAX otherwise; or
+   any of them with NACK. It answers every WB with ACK and never refuses one.
 6. The memory answers each MRD with one MDATA carrying the header fields of
    the MRD, and performs the requests to one line in the order received.
    MWR has no response.
@@ -288,10 +292,13 @@ the clusters, the remote sockets and the memory by them.
    receiver in order. Packets of different classes are not ordered.
 8. An agent accepts responses at all times, and accepts INTS and INV however
    many of its own requests are waiting.
-9. An INV can overtake the DATA that answers an earlier RD, since the two are
-   of different classes. An agent that receives INV for a line while its own
-   RD for it is open answers IACK, and uses the DATA that then arrives for
-   the one access that waited for it, without keeping the copy.
+9. An INTS or INV can overtake the response to an earlier request of the
+   agent, since the two are of different classes. An agent that receives an
+   INTS or INV for a line while its own RD, RDX or UPG for that line is open
+   holds its answer until that request's response has arrived, and then
+   answers from the state that the response leaves. After a RD answered by
+   DATA and an INV held so, it uses the data for the one access that waited
+   for it and keeps no copy.
 
 4.3 Home directory actions
 --------------------------
@@ -306,27 +313,28 @@ addressed. Packets to clusters go out on ``mesh_out``, to sockets on
 
 Read (RD):
 
-====== ============================================================= ==========================
-State  Action                                                        Final state
-====== ============================================================= ==========================
-I, LV  MRD; on MDATA, DATA to ``r``                                  LV, ``r`` added (cluster);
-GV                                                                   GV, ``r`` added (socket)
-LI     INTS to ``o``, counted; then DATA to ``r`` and MWR             LV {o, c} or GV {t = s}, {o}
-GI     INTS to ``t``, counted; then DATA to ``r`` and MWR             GV, sockets {t} plus ``r``
-====== ============================================================= ==========================
+========== ==================================================== ==============================================
+State      Action                                               Final state
+========== ==================================================== ==============================================
+I, LV, GV  MRD; on MDATA, DATA to ``r``                         ``c`` added to the cluster mask, LV or GV as
+                                                                before (I becomes LV); ``s`` added to the
+                                                                socket mask, GV
+LI         INTS to ``o``, counted; then DATA to ``r`` and MWR   LV {o, c}, or GV with sockets {s}, clusters {o}
+GI         INTS to ``t``, counted; then DATA to ``r`` and MWR   GV with sockets {t} and ``s``, clusters {c}
+========== ==================================================== ==============================================
 
 Read exclusive (RDX), and upgrade (UPG) when ``r`` is not a sharer of a line in
 LV or GV:
 
-====== ============================================================= ==========================
-State  Action                                                        Final state
-====== ============================================================= ==========================
-I      MRD; on MDATA, DATAX to ``r``                                 LI {c} or GI {s}
-LV, GV INV to every sharer but ``r`` (clusters and sockets), counted;
-       then MRD; on MDATA, DATAX to ``r``                            LI {c} or GI {s}
-LI     INV to ``o``, counted; then DATAX to ``r``                    LI {c} or GI {s}
-GI     INV to ``t``, counted; then DATAX to ``r``                    LI {c} or GI {s}
-====== ============================================================= ==========================
+====== ===================================================================== ==================
+State  Action                                                                Final state
+====== ===================================================================== ==================
+I      MRD; on MDATA, DATAX to ``r``                                         LI {c} or GI {s}
+LV, GV INV to every sharer but ``r`` (clusters and sockets), counted; then   LI {c} or GI {s}
+       MRD; on MDATA, DATAX to ``r``
+LI     INV to ``o``, counted; then DATAX to ``r``                            LI {c} or GI {s}
+GI     INV to ``t``, counted; then DATAX to ``r``                            LI {c} or GI {s}
+====== ===================================================================== ==================
 
 Upgrade (UPG) when ``r`` is a sharer of a line in LV or GV: INV to every other
 sharer, counted, then ACK to ``r``; final state LI {c} or GI {s}. With no
@@ -363,17 +371,21 @@ the number of answers still expected, and whether data has been sent to the
 requester. While a line is locked:
 
 - A new request to it (RD, RDX, UPG from any agent) is answered with NACK.
-- A WB to it is accepted: MWR with the line (home) or a write of the RLC data
-  (RLC), and ACK to the writer. If the open transaction still owes the
-  requester data, the WB's line is sent to the requester as that data at once.
-- IDATA and IACK answers are counted. The first IDATA (or WB) provides the
-  requester's data; later ones are written to memory but not sent again.
+- A WB to it from the owner that the entry names (``o`` in LI, ``t`` in GI)
+  is accepted: MWR with the line (home) or a write of the RLC data (RLC), and
+  ACK to the writer. If the open transaction still owes the requester data,
+  the WB's line is sent to the requester as that data at once. A WB from any
+  other agent is acknowledged with ACK and discarded, because its data may
+  be older than the owner's.
+- IDATA and IACK answers are counted. The first IDATA (or owner's WB)
+  provides the requester's data; later ones are written to memory but not
+  sent again.
 - A response that matches no locked line is discarded and counted
   (STRAY_COUNT, IRQ cause STRAY).
 
-A request that needs a transient entry when none is free, and a directory
-miss whose set has every usable way locked, are answered with NACK. An
-eviction needs its own transient entry, so a miss that evicts needs two.
+A request that needs a transient entry when none is free (two for a miss
+that evicts, since an eviction has its own entry), and a directory miss whose
+set has every usable way locked, are answered with NACK.
 
 4.5 Remote-line cache actions
 -----------------------------
@@ -382,27 +394,31 @@ The RLC serves requests from clusters for remote lines and interventions
 from their homes. Its requests to a home go out on ``link_out`` with
 ``dest`` naming the home socket. Cluster requests:
 
-====== ================================================================ =====================
-State  RD                                                               Final state
-====== ================================================================ =====================
-LV, GV DATA to ``c`` from the RLC data                                  unchanged, ``c`` added
-LI     INTS to ``o``, counted; then DATA to ``c``                       LV {o, c}
-GI     RD to home; on DATA, DATA to ``c``                               GV {c}
-NOTIN  allocate (section 6.2), then as GI                               GV {c}
-====== ================================================================ =====================
+====== ====================================================================== ======================
+State  RD                                                                     Final state
+====== ====================================================================== ======================
+LV, GV DATA to ``c`` from the RLC data                                        unchanged, ``c`` added
+LI     INTS to ``o``, counted; then DATA to ``c``, and the returned line is   LV {o, c}
+       written to the RLC data
+GI     RD to home; on DATA, DATA to ``c``, and the line is written to the     GV {c}
+       RLC data
+NOTIN  allocate (section 6.2), then as GI                                     GV {c}
+====== ====================================================================== ======================
 
-====== ================================================================ =====================
-State  RDX, or UPG when ``c`` is not a local sharer of a valid line      Final state
-====== ================================================================ =====================
-LV     INV to the other local sharers, counted; then DATAX to ``c``     LI {c}
-LI     INV to ``o``, counted; then DATAX to ``c``                       LI {c}
-GV     UPG to home, and INV to the other local sharers, all counted;    LI {c}
-       then DATAX to ``c``
-GI     RDX to home, and INV to the other local sharers, all counted;    LI {c}
-       then DATAX to ``c``
-NOTIN  allocate, then as GI                                             LI {c}
-====== ================================================================ =====================
+====== ====================================================================== ======================
+State  RDX, or UPG when ``c`` is not a local sharer of a valid line           Final state
+====== ====================================================================== ======================
+LV     INV to the other local sharers, counted; then DATAX to ``c``           LI {c}
+LI     INV to ``o``, counted; then DATAX to ``c``                             LI {c}
+GV     UPG to home, and INV to the other local sharers, all counted; then     LI {c}
+       DATAX to ``c``
+GI     RDX to home, and INV to the other local sharers, all counted; then     LI {c}
+       DATAX to ``c``
+NOTIN  allocate, then as GI                                                   LI {c}
+====== ====================================================================== ======================
 
+A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``;
+the line stays GI with the mask it had.
 An UPG from a local sharer of an LV line sends INV to the other local
 sharers, counted, then ACK to ``c``. An UPG from a local sharer of a GV line
 sends UPG to the home and INV to the other local sharers, counted, then ACK
@@ -413,31 +429,34 @@ invalidated stay out of the mask.
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. A WB for a NOTIN line is
 acknowledged and sent on to the home as a WB; the RLC keeps the line locked
-until the home's ACK. Any other WB to an unlocked line is acknowledged and
-discarded.
+until the home's ACK, and answers the WB with NACK when no transient entry is
+free. Any other WB to an unlocked line is acknowledged and discarded.
 
 Interventions from the home ``h`` (INTS and INV on ``link_in``):
 
-====== ======================================================== ============================
-State  Action                                                   Final state
-====== ======================================================== ============================
-LV     IDATA to ``h`` from the RLC data; for INV, INV to the    INTS: GV. INV: GI, mask empty
-       local sharers first, counted
-LI     INTS or INV to ``o``, counted; then IDATA to ``h``        INTS: GV {o}. INV: GI
-GV     IACK to ``h``; for INV, INV to the local sharers first,   INTS: GV. INV: GI, mask empty
+====== ============================================================== =================================
+State  Action                                                         Final state
+====== ============================================================== =================================
+LV     IDATA to ``h`` from the RLC data; for INV, INV to the local    INTS: GV. INV: GI, mask empty
+       sharers first, counted
+LI     INTS or INV to ``o``, counted; then IDATA to ``h``; for INTS   INTS: GV {o}. INV: GI, mask empty
+       the returned line is written to the RLC data
+GV     IACK to ``h``; for INV, INV to the local sharers first,        INTS: GV. INV: GI, mask empty
        counted
-GI     IACK to ``h``                                            GI
-NOTIN  the same command to all 16 clusters, counted; then IDATA  NOTIN
-       to ``h`` if one answered IDATA, else IACK
-locked held in the transient entry; carried out by this table on the state
-       that the open transaction leaves, when it ends
-====== ======================================================== ============================
+GI     IACK to ``h``; for INV of an inexact entry, INV to the local   GI
+       sharers first, counted
+NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
+       ``h`` if one answered IDATA, else IACK
+locked held in the transient entry, and carried out by this table on  as the table gives
+       the state that the open transaction leaves, when it ends
+====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
 answered with NACK and counted (PROTOCOL_COUNT).
 
 The RLC allocates a way as section 6.2 says and evicts its line as follows.
-A GV victim: INV to its local sharers, counted. An LV victim: the same, and a
+A GV victim, or a GI victim with a non-empty mask: INV to its local sharers,
+counted. An LV victim: the same, and a
 WB of the RLC data to the home, whose ACK is counted too. Each eviction holds
 the victim locked until its answers are in. An LI line is never evicted
 directly: when the only unlocked ways of the set are LI, the request is
@@ -574,7 +593,7 @@ queues and the configuration registers, within two ``clk`` cycles of its
 assertion. When it is released, after two ``clk`` cycles of synchronization
 the slice writes every directory and RLC tag entry to I and GI (128 cycles).
 STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
-``cfg_awready`` and ``cfg_arready``, is low from the first ``clk`` edge at
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready``, is low from the first ``clk`` edge at
 which the synchronized reset is active until initialization ends, so no beat
 and no configuration access is accepted while the logic behind it is in reset.
 Every ``valid`` of the data outputs is low during the same time.

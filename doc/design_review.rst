@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+1 Review
+========
+
+The architecture plan, now the Archerfish-DIR specification, was reviewed
+before any design work. The reviewers had no part in the plan and worked from
+the requirements and the plan alone. They worked concrete cases through it
+step by step, recomputed its budgets, and reported only faults that they
+could show with a failing case. The plan was then fixed. Findings R12 to R17
+were found by working cases through the protocol while the interface
+specification was written, and their fixes are part of it. Later work that
+changes the architecture gets the same review.
+
+The reviewers recomputed the following budgets and found that they hold: the
+port budgets, the 29-bit tag and the (64,57) entry, the four-write bypass
+depth, the derated macro read, the S4 delay estimate, the pin counts against
+edges, layers and tracks, the macro row widths and the revision B strip.
+
+2 Findings
+==========
+
+The findings are listed below. A covering item marked (planned) has not run
+yet. Section 5 of the specification lists the protocol decisions by item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two slices on two sockets fill their ``link_out`` with read requests
+       to each other. Each ``link_in`` head is a request whose answer needs
+       the full ``link_out``, so S1 and ``link_in`` stop, and the responses
+       that would free entries wait behind the heads. The same cycle forms
+       through the mesh.
+     - serious
+     - Two message classes on every channel with a ready for each. Separate
+       request and response queues at the inputs. S1 gated for each class
+       and output. The final response and memory write of a transaction
+       reserved with its transient entry.
+     - ``model/messages.m`` (planned), ``test=r1_stall`` (planned)
+   * - R2
+     - Line in LI owned by cluster 3. Cluster 5 reads, and the home locks
+       the line and intervenes. Cluster 3's write-back crosses the
+       intervention and is refused, cluster 3 refuses the intervention, and
+       the data can be lost. Two sockets that upgrade one GV line refuse
+       each other's invalidations forever.
+     - serious
+     - Write-backs, invalidations and intervention answers are accepted
+       under the lock. Only a request that starts a new transaction is
+       refused. A write-back is acknowledged, and the writer answers from
+       its copy until the ACK (specification, section 5, item 2).
+     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+   * - R3
+     - A core reset alone takes effect while ``mesh_in_ready`` is high.
+       Flit 0 of a write-back is taken and cleared, flit 1 is then taken as
+       a new packet, and every later packet is out of step. A memory read
+       issued before the reset returns after it and matches nothing.
+     - serious
+     - Every ready forced low by the synchronizer output. A beat index in
+       the header, and a lone beat 1 discarded. A response that matches no
+       locked line dropped, counted and signalled. A core reset alone is
+       legal only with a flush of the agents.
+     - ``test=reset`` (planned)
+   * - R4
+     - The grid was sized for 94 mW. The macros' Liberty charges about
+       2.5 mW for each clock pin at 933 MHz (24 pins, about 60 mW), and the
+       specified 3 mW and 6 mW come on top. The block draws about 156 mW,
+       and the drop reaches 4.2% against 2.5%.
+     - serious
+     - Grid sized for 160 mW. Each macro clock pin driven by its own clock
+       gate, enabled by the access.
+     - sign-off ``ir`` (planned)
+   * - R5
+     - The configuration domain alone is reset after AW and W have been
+       taken. The slave clears before BVALID, and the master, not reset,
+       waits forever.
+     - moderate
+     - ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link, asserted
+       together with the master's reset, and transactions in flight are
+       discarded.
+     - ``test=reset`` (planned)
+   * - R6
+     - Way 5 of a set has a double-bit error. Request A flags it in S4.
+       Request B, one cycle behind, reads the same stale copy, flags it again
+       and picks its hit way and victim without A's update, or hits the
+       corrupted way and merges A's entry for another line.
+     - moderate
+     - Error status, hit way and victim final only in S5, after the bypass
+       select. The distance-1 tag compared again in S5. An uncorrectable way
+       never hits and is never a victim, and is retired.
+     - ``model/pipeline.m`` (planned), ``test=ecc`` (planned)
+   * - R7
+     - The clock unit delivers ``cfg_clk`` one divider delay after ``clk``
+       (about 28 ps at FF, 60 ps at SS). Crossings signed off with
+       coincident edges lose that margin on the chip.
+     - moderate
+     - The edges arrive within 25 ps at the pins. Both clocks get a source
+       latency of 0 to 25 ps, so every crossing is timed against a 25 ps
+       offset either way.
+     - sign-off ``slack`` (planned)
+   * - R8
+     - A line holds its input slot 9 cycles. With four lines a port takes 4
+       lines in 9 cycles, 89% of the line rate.
+     - moderate
+     - Five lines in use for each port (six in all, see R12).
+     - ``test=workload``, ``line_rate_pct`` (planned)
+   * - R9
+     - S1 reserves output room for 9 cycles. With 8 credits for each
+       output, back-to-back hits that each send a memory read issue 8
+       requests in 9 cycles, 89%.
+     - moderate
+     - Ten headers for each output queue. Reservations trimmed in S5 to the
+       packets that the action makes.
+     - ``test=workload``, ``request_rate_pct`` (planned)
+   * - R10
+     - A macro clock pin is 25 fF. Hung on a leaf of the register tree, it
+       raises the leaf's slew to 77 to 120 ps at the typical corner, against
+       60 ps.
+     - moderate
+     - Each macro clock pin driven by its own clock gate in the wrapper,
+       sized for 25 fF. The gates are sinks of the register tree.
+     - sign-off ``clocks`` (planned)
+   * - R11
+     - Halos and gaps between macros take about 3,000 um². Counted as
+       placeable, they would put the real row density at 63% at the
+       floorplan and about 71% when placed, not 52%.
+     - moderate
+     - Placeable area is the core less macros and halos. The outline is
+       scaled after the first synthesis.
+     - floorplan check script (planned)
+   * - R12
+     - With five lines shared by both classes, write-backs take every line
+       while S1 holds requests back (the R1 case). An IDATA that would end a
+       transaction finds no line, and R1 reopens.
+     - serious
+     - Six lines, and a request takes one only while two are free
+       (specification, section 5, item 6).
+     - ``test=r1_stall`` (planned), ``test=workload`` (planned)
+   * - R13
+     - A cluster's RD is answered by DATA, and a later RDX from another
+       agent sends it INV. The INV overtakes the DATA in the other class.
+       The cluster answers IACK and then keeps a copy that the new owner
+       changes.
+     - serious
+     - An agent with an open request on the line holds its answer to an
+       INTS or INV until that request's response has arrived, and after a
+       DATA keeps no copy (interface specification, section 4.2, rule 9).
+     - ``model/messages.m`` (planned), ``test=collide`` (planned)
+   * - R14
+     - A remote RLC with a locked line refuses an intervention with a NACK.
+       The home must send the intervention again, a request started by a
+       response, which needs room in the ``link_out`` request queue that R1
+       can hold full. Two sockets that upgrade one line can also refuse each
+       other forever.
+     - serious
+     - The RLC holds its answer back until its own transaction ends
+       (specification, section 5, item 3).
+     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+   * - R15
+     - An RLC set has only LI lines unlocked, and a miss evicts one. The
+       owner's IDATA arrives and the RLC must then write the line back to
+       the home, a request started by a response, which R1 can block.
+     - serious
+     - The RLC never evicts an LI line. It refuses the request and recalls
+       the line to LV first (specification, section 5, item 4).
+     - ``model/messages.m`` (planned), ``test=full`` (planned)
+   * - R16
+     - Cluster ``o``'s WB is delayed in the request class. Cluster ``c1``'s
+       RDX sends INV to ``o``, which answers IDATA from its WB copy; ``c1``
+       writes the line. Cluster ``c2``'s RD locks the line and sends INTS to
+       ``c1``. The old WB then arrives under the lock, is sent to ``c2`` as
+       its data and overwrites memory.
+     - serious
+     - Under a lock only the WB of the owner that the entry names counts;
+       any other WB is acknowledged and discarded. An agent that has
+       answered an INV from its WB copy answers later interventions with
+       IACK (interface specification, sections 4.2 and 4.4).
+     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+   * - R17
+     - A cluster's UPG is granted by ACK, and an eviction then sends it INV,
+       which overtakes the ACK. The cluster answers IACK as a sharer, then
+       takes the ACK and writes a line that the home believes invalid.
+     - serious
+     - Covered by the general form of rule 9: the answer waits for the
+       agent's own response (interface specification, section 4.2).
+     - ``model/messages.m`` (planned), ``test=collide`` (planned)

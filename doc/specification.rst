@@ -1,0 +1,688 @@
+============================
+Archerfish-DIR specification
+============================
+
+1 Design
+========
+
+Archerfish-DIR is one of the 16 home-agent slices of a 128-core server
+processor with eight sockets. Two slices serve each DDR5-5600 channel. The
+slice keeps the directory of the lines homed on its socket in an 8-way,
+128-set directory cache, and holds lines homed on the other seven sockets in a
+2-way, 256-line remote-line cache (RLC). It carries out the two-level
+protocol of the NUMAchine directory controllers [Grbic1996]_, with the
+station taken as a socket and the processor as a cluster, widened to 16
+clusters and 8 sockets.
+
+The ports, the packet format, the protocol as seen at the pins, the registers
+and the resets are defined in the Archerfish-DIR interface specification.
+This document specifies the implementation behind them. The set index, tag
+and home socket of an address are those of that specification, sections 1 and
+6.2 (``PA[16:10]``, the 29-bit ``PA[45:17]`` and ``PA[45:43]``).
+
+The block is implemented flat, as one level named ``archerfish_dir``. The top
+module, the sign-off configuration and the limits file share that name. At
+about 50,000 placed cells and 14 macros a hierarchy would save no run time and
+would separate the directory pipeline from its macros. Two revisions are
+delivered from one frozen netlist. Revision A uses the full outline. Revision
+B (``archerfish_dir_reduced``) cedes a strip along the south edge to the DDR5
+controller and is made by an ECO script on the signed-off revision A database.
+
+1.1 Units
+---------
+
+The units and their modules are listed below. Every module is in a file of
+its own name.
+
+======================== ============================================== ======================================================
+Unit                     Modules                                        Work
+======================== ============================================== ======================================================
+Directory pipeline       ``dir_pipeline``, ``secded_decode``,           array read, error correction, tag compare, bypass,
+                         ``secded_encode``, ``state_decoder``,          action number, next entry
+                         ``dir_update``
+Transient table          ``transient_table``                            locked lines with their requester, answer count and
+                                                                        data-sent bit, address match
+Remote-line cache        ``rlc_tags``, ``rlc_data``                     RLC tag ways in the shared pipeline, data bank
+                                                                        scheduling
+Packet generator         ``packet_gen``, ``egress_port``                packets and multicasts of each action, output queues
+Ingress arbitration      ``ingress_port``, ``ingress_arbiter``          input registers, header queues and line buffers, issue
+                                                                        to S1
+AXI4-Lite configuration  ``cfg_axi``, ``cfg_regs``                      slave on ``cfg_clk``, registers and counters on ``clk``
+Wrappers                 ``sram_1r1w_128x64``, ``sram_sp_256x128``,     macros, clock gates and reset synchronizers
+                         ``clock_gate``, ``reset_sync``
+======================== ============================================== ======================================================
+
+The state decoder maps the state of an entry and the command of a packet to
+an action number, as the controllers of [Grbic1996]_ do (section 4.3.2). The
+packet generator expands the action number into packets.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed below. Both come from the chip's clock
+unit, and ``cfg_clk`` is that unit's divide-by-2 of ``clk``.
+
+=========== ============ ========================= ======================================
+Clock       Period       Source latency            Logic
+=========== ============ ========================= ======================================
+``clk``     1,071.4 ps   0 ps early, 25 ps late    everything but the AXI4-Lite slave
+``cfg_clk`` 2,142.8 ps   0 ps early, 25 ps late    AXI4-Lite slave (``cfg_axi``)
+=========== ============ ========================= ======================================
+
+The core period is a sixth of 5,600 MT/s (933 MHz). The rising edges of
+``cfg_clk`` coincide with every second rising edge of ``clk`` within 25 ps at
+the pins, so every path between the clocks is timed as synchronous and no data
+synchronizer is used. Each clock is created on its port under the port's name
+in every mode. With the source latency of 0 to 25 ps on both clocks, every
+crossing is timed against an offset of up to 25 ps either way. The tightest pair
+of edges between the clocks is one core period apart, so every crossing is a
+one-cycle path of ``clk``.
+
+2.2 Resets
+----------
+
+Each reset is asynchronous at its port and passes through a two-stage
+synchronizer (``reset_sync``) in its own domain. Every flip-flop behind it is
+reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The output of each synchronizer itself forces low the ready signals of
+the ports behind it, so no handshake completes on the edge at which the reset
+takes effect. What each reset does at the ports is specified in the
+interface specification, section 7.
+
+A core reset clears the pipeline, the transient table, the queues and the
+configuration registers. At its release the initialization engine writes all
+128 sets of the ten tag arrays through S6, one set per cycle, with directory
+ways in state I and RLC ways in state GI (section 4.5). A configuration reset
+clears only ``cfg_axi``.
+
+2.3 Modes
+---------
+
+The block is signed off in the two modes below.
+
+========= ============= =========== =========================================================
+Mode      ``test_mode`` ``scan_en`` Clocks and ports
+========= ============= =========== =========================================================
+``func``  0             0           as in section 2.1, port budgets as in section 7
+``shift`` 1             1           both clocks 10 ns from the tester, 4.0 ns outside every port
+========= ============= =========== =========================================================
+
+Sixteen scan chains are stitched after placement. Chain 15 holds the
+``cfg_clk`` flip-flops alone and chains 0 to 14 the ``clk`` flip-flops, so no
+chain crosses a clock. The reset synchronizers are not scanned, and
+``test_mode`` bypasses them. Every clock gate is the kit's integrated clock
+gate behind the ``clock_gate`` wrapper, with its scan enable tied to
+``scan_en``.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+One pipeline serves every header that enters the slice. The eight directory
+ways and the two RLC tag ways are read in parallel, and the home socket of the
+address selects which result acts. The stages are listed below.
+
+===== ==== ===========================================================================================
+Stage Name Work
+===== ==== ===========================================================================================
+S0    IN   input registers beside the pins
+S1    ARB  pick one queue head (responses before requests), check output room, register the request
+S2    ADR  duplicated address registers drive the macros' read address, transient table match starts
+S3    RAM  read data of the ten macros (640 bits) captured in flip-flops at the macro pins
+S4    ECC  correction of ten entries, tag compare, first hit way and victim, bypass of distances 2 to 4
+S5    DEC  bypass of distance 1, final hit way, victim and error status, state decoder, mask merge,
+           next entry, transient table update
+S6    WR   check-bit encoding and array write, action to the packet generator
+S7    PKT  packet formation
+S8    OUT  output registers beside the pins
+===== ==== ===========================================================================================
+
+The pipeline never stalls between S1 and S8. Array writes of the
+initialization engine, of error correction and of response updates all pass
+through S6, so the bypass of section 3.4 covers them as well.
+
+3.2 Hit latency
+---------------
+
+Each of the nine stages S0 to S8 is one register stage. A header accepted at
+an input in cycle 0 is held in S0 in cycle 1 and in the output register S8 in
+cycle 9. The first beat of a directory hit's packet is therefore at the pins
+9 cycles after acceptance, within the limit of 10 cycles. The figure holds
+only if S1 can pick a header from S0 in the next cycle when its queue is
+empty, so the header queues are read through from S0.
+
+3.3 Issue and output room
+-------------------------
+
+S1 keeps a request queue and a response queue for each input channel and
+gates each class for each output channel. It issues a packet only when the
+output queues can take the largest number of packets that every action in
+flight may still make. S5 trims each reservation to the packets that the
+action really makes. The output queue depth of the interface specification,
+section 5.2, covers the 9-cycle loop from the reservation at S1 to the pin.
+The final response of every transaction and its memory write are reserved
+when its transient entry is allocated, so a response always issues and never
+needs a new entry.
+
+Line data never enters the pipeline. Each input channel keeps its flits in a
+line buffer until S6 names their destinations. The packet generator then
+streams them to one or two output channels and, for RLC fills and
+write-backs, to the RLC data macros. A line holds its buffer slot 9 cycles,
+from S0 to its last read. At one line per two cycles a port therefore needs
+five lines in use, and the sixth line is kept for a response (section 5,
+item 6).
+
+3.4 Hazards and bypass
+----------------------
+
+A request reads the arrays at S2 and the write of a request ahead of it
+reaches the array at S6. A read can therefore miss the writes of the four
+requests ahead of it. The four most recent writes (set, way and entry) are
+kept and compared with every read, and hazards are closed by bypass without a
+bubble.
+
+The table below gives, for each distance, the stage that the request ahead
+is in while the later request is in S4, and where its entry is merged.
+
+======== ===================================================== =========
+Distance Request ahead, while the later one is in S4           Merged in
+======== ===================================================== =========
+1        S5, computing its next entry                          S5
+2 to 4   S6 to S8, its entry held in the list of recent writes S4
+======== ===================================================== =========
+
+The distance-1 entry is merged in S5, where its 29-bit tag is compared again.
+Next-entry decode, mask merge and bypass select thus form one single-cycle
+loop, which lets a request to the set written one cycle earlier see the new
+entry. Error status, hit way and victim become final only in S5, after the
+bypass select, and a way that the bypass supplies is never flagged as an
+error. A way with an uncorrectable error never hits and is never a victim.
+Retirement is specified in the interface specification, section 6.3.
+
+3.5 Transient table
+-------------------
+
+The transient table holds every locked line. Its size is the parameter
+``TRANSIENT_ENTRIES``, planned at 32, and any value from 16 to 48 is accepted
+after trial synthesis. STATUS.TRANSIENT_ENTRIES reports it. Each entry has
+the fields below.
+
+==================== ===== ==================================================================
+Field                Bits  Content
+==================== ===== ==================================================================
+valid                1     the entry holds a locked line
+address              36    ``PA[45:10]``, the set and tag of the line
+requester            15    socket, cluster and transaction tag of the opening request
+kind                 3     what opened the transaction: RD, RDX, UPG, WB, an eviction or an
+                           RLC recall
+count                5     answers still expected, including a memory read's MDATA
+data sent            1     the requester's data or grant has been sent
+held intervention    17    an INTS or INV that an RLC holds back on this line (section 5,
+                           item 3): valid, command and the requester fields to echo
+==================== ===== ==================================================================
+
+The count reaches at most 22, for an inexact entry whose interventions go to
+every cluster and every other socket but the requester.
+Every address that enters the pipeline is matched at S2 against every entry.
+The allocations and releases of the three requests ahead of it, which are in
+S3 to S5 at that time, are forwarded into the match result. A miss that
+evicts a line uses two transient entries, one for the eviction and one for
+the request.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The slice uses the 14 macros of the kit listed below, each behind its
+wrapper.
+
+=============== ===== ====================== ============== ===============================
+Use             Count Macro                  Size (um)      Organization
+=============== ===== ====================== ============== ===============================
+Directory ways  8     ``fakeregfile_128x64`` 8.36 x 33.6    one way each, 128 sets, 1R1W
+RLC tag ways    2     ``fakeregfile_128x64`` 8.36 x 33.6    one way each, 128 sets, 1R1W
+RLC data        4     ``fakeram_256x128``    16.72 x 84.0   256 x 128 bits, single port
+=============== ===== ====================== ============== ===============================
+
+Each register file has a read clock and a write clock, and each RAM one
+clock. The 24 macro clock pins (20 on the register files, 4 on the RAMs) are
+each driven by a clock gate of their own inside the wrapper, enabled by the
+access (read enable, write enable or chip enable). The gate saves the
+macro's clock power while it is idle, and keeps the slew of the 25 fF clock
+pin within the 60 ps limit. The models shipped with both macros do not match
+their LEF, so the project writes its own models of them. Their Liberty is
+typical only, so sign-off derates them by 10%, and every figure in this
+document that rests on it is marked as an estimate.
+
+Replacement state is held in flip-flops: a 3-bit round-robin pointer for each
+directory set and one use bit for each RLC set.
+
+4.2 RLC data
+------------
+
+The RLC data macros are addressed by {set, way}, which gives 256 lines. A
+line of 512 bits is spread over the four macros as follows.
+
+====== ============================= ======
+Macro  Contents                      Bank
+====== ============================= ======
+D0     bits [127:0] of flit 0        0
+D1     bits [127:0] of flit 1        1
+D2     bits [255:128] of flit 0      0
+D3     bits [255:128] of flit 1      1
+====== ============================= ======
+
+A line read or write uses bank 0 for flit 0 and bank 1 for flit 1 in
+consecutive cycles. The data controller alternates the banks, so a line read
+and a line write can overlap one cycle apart and move one flit per cycle
+each. An access that finds its first bank busy waits one cycle.
+
+4.3 Entry formats
+-----------------
+
+A directory entry holds the 57 data bits below.
+
+========= ====================================================================
+Bits      Field
+========= ====================================================================
+[28:0]    tag, ``PA[45:17]``
+[29]      lock
+[30]      valid, 1 when memory holds a valid copy
+[31]      local/global, 1 for global
+[47:32]   cluster mask, clusters 15 to 0
+[55:48]   socket mask, sockets 7 to 0
+[56]      inexact
+========= ====================================================================
+
+An RLC tag entry holds the 57 data bits below.
+
+========= ====================================================================
+Bits      Field
+========= ====================================================================
+[28:0]    tag, ``PA[45:17]``
+[29]      lock
+[30]      valid, 1 when the RLC data holds a valid copy
+[31]      local/global, 1 for global
+[47:32]   cluster mask, clusters 15 to 0
+[48]      inexact
+[56:49]   0
+========= ====================================================================
+
+4.4 Error correction code
+-------------------------
+
+Both entries are stored as a 64-bit codeword of a (64,57) SEC-DED code. Bits
+[56:0] hold the data, bits [62:57] the Hamming check bits and bit [63] the
+overall parity. Data bit i is given a column number, the i-th integer from 3
+upward that is not a power of two. The columns are the following.
+
+============== ==============
+Data bits      Columns
+============== ==============
+0              3
+1 to 3         5 to 7
+4 to 10        9 to 15
+11 to 25       17 to 31
+26 to 56       33 to 63
+============== ==============
+
+Check bit j (codeword bit 57 + j, for j from 0 to 5) is the XOR of the data
+bits whose column has bit j set. The parity bit is the XOR of the other 63
+bits, so a codeword has even parity.
+
+On a read the decoder recomputes the check bits. The 7-bit syndrome holds in
+bits [5:0] the recomputed check bits XOR the stored ones, and in bit [6] the
+XOR of all 64 codeword bits. It is logged in ERROR_LOG.SYNDROME, and is
+decoded as follows.
+
+================= ============= ==========================================================
+Syndrome [5:0]    Syndrome [6]  Result
+================= ============= ==========================================================
+0                 0             no error
+0                 1             single error in the parity bit [63]
+2\ :sup:`j`       1             single error in check bit j, codeword bit 57 + j
+any other value   1             single error in the data bit whose column equals the value
+not 0             0             uncorrectable error
+================= ============= ==========================================================
+
+4.5 State encodings
+-------------------
+
+The protocol states of the interface specification, section 4.1, are encoded
+in the valid, local/global and mask fields of an entry. A state has a locked
+version when the lock bit is set.
+
+====== ====== ============ ============================================================
+State  valid  local/global Further condition
+====== ====== ============ ============================================================
+I      1      0            both masks 0, directory only
+LV     1      0            cluster mask not 0 at the directory, any cluster mask at the RLC
+LI     0      0            the cluster mask names the owner
+GV     1      1            none
+GI     0      1            none
+====== ====== ============ ============================================================
+
+An unlocked directory way in state I is free. An unlocked RLC way in state GI
+with both masks 0 is free. A line whose tag matches no way is in state I at
+the directory and NOTIN at the RLC. Initialization writes every directory way
+to I with tag 0, and every RLC way to GI with tag 0 and masks 0. The inexact
+bit and the lock bit are 0 after initialization.
+
+5 Protocol decisions
+====================
+
+The interface specification departs from [Grbic1996]_ or adds to it in the
+points below. Each is given with its reason.
+
+1. The home is the only agent that answers a requester. An owner returns its
+   line to the home by IDATA, and the home sends DATA or DATAX. In
+   [Grbic1996]_ the owner forwards the line to the requester. With one
+   responder for each transaction the transient table can count every
+   answer, and the requester never has to match data from a third agent.
+
+2. A WB is acknowledged, and the writer answers interventions from its copy
+   until the ACK arrives. This closes the race between a write-back and an
+   intervention (Design review, finding R2) without ordering the request and
+   response classes.
+
+3. A remote RLC holds back its answer to an intervention on a line that it
+   has locked, and answers when its own transaction ends, instead of
+   refusing it with a NACK. The home therefore never sends an intervention
+   again, and no response ever needs room in a request queue on the link.
+   This closes the double upgrade of R2 and keeps the argument of R1, by
+   which every action that a response starts needs only response queues, or
+   request queues toward memory and the clusters, which drain without
+   waiting on this slice.
+
+4. The RLC never evicts an LI line directly. It refuses the request with a
+   NACK and first recalls the line to LV. An eviction of an LI line would
+   need a write-back to the home after the owner's answer, that is a request
+   started by a response.
+
+5. The inexact flag marks an entry allocated in a set with a retired way,
+   because the lost entry may have described the same line. Interventions
+   and invalidations for such an entry go to every agent in its full masks,
+   and all their answers are counted.
+
+6. Each input buffer holds six lines, and a request takes a line only while
+   two are free. Five lines give the full line rate (R8), but a request could
+   then take the last line and block a response, which would reopen R1.
+
+7. A NACK is a response that carries the refused command with the ``nack``
+   bit set. One bit then marks every refusal, and the receiver finds the
+   refused request by its command and requester fields, without a code for
+   each kind of refusal.
+
+8. An eviction has a transient entry of its own, and the request that caused
+   it goes ahead at once in the freed way. The request does not wait for the
+   evicted line's answers.
+
+9. A count that reaches zero with no data sent means that memory is current,
+   and the home reads it. No answer carried the line, and a write-back taken
+   under the lock was sent to memory ahead of the read, which memory performs
+   in order (interface specification, section 4.2, rule 6).
+
+6 Size
+======
+
+The estimate below was made before synthesis and will be replaced by the
+synthesized and placed counts. Flip-flops are the kit's scan flip-flops
+(``SDFHx1``, 0.365 um²).
+
+============================== =========== =================
+Unit                           Flip-flops  Cells (synthesis)
+============================== =========== =================
+Ingress, 3 ports, 5 lines each      10,000            13,000
+Ingress, sixth line per port         1,536             1,600
+Egress, 3 ports                      4,100             7,200
+Directory pipeline                   2,700            10,000
+Transient table (32 entries)         2,600             4,700
+Packet generator                     1,000             3,000
+RLC data controller                    500             1,200
+Configuration                          600             1,500
+Total                               23,036            42,200
+============================== =========== =================
+
+Placement, repair, clock gates and buffering add about 25%, which gives about
+53,000 placed cells. The transient table is the sizing parameter, at about
+145 cells per entry. The placed count is the sign-off figure ``placed_cells``,
+without tap, fill or decap cells.
+
+7 Timing budget
+===============
+
+The core period is 1,071.4 ps. Setup uncertainty is 32 ps and hold
+uncertainty 8 ps. Sign-off derates cells and nets by 5% either way and the
+macros by 10%. After uncertainty, derating and clock skew, a stage between
+registers has about 900 ps at SS, 0.63 V, 100 C for clock-to-output, logic,
+wire and setup. The macro read takes 218 ps, 240 ps derated (estimate), and
+ends at a flip-flop beside the macro, so S3 holds no logic. S4 (syndrome,
+correction, 29-bit compare and way select, estimated at about 880 ps) and S5
+(the bypass loop) are the critical stages.
+
+Every port is registered at the pin, in and out. The budget left inside the
+block is the period less the delay outside and the setup uncertainty, counted
+from the mean clock arrival at the port registers.
+
+=========== =========== ========== ============= ===========
+Interface   Clock       Period     Delay outside Left inside
+=========== =========== ========== ============= ===========
+Mesh        ``clk``     1,071.4 ps        375 ps      664 ps
+Memory      ``clk``     1,071.4 ps        430 ps      609 ps
+Socket link ``clk``     1,071.4 ps        590 ps      449 ps
+AXI4-Lite   ``cfg_clk`` 2,142.8 ps      1,070 ps    1,040 ps
+=========== =========== ========== ============= ===========
+
+For example, the socket link leaves 1,071.4 - 590 - 32 = 449 ps inside. The
+remaining ports take 375 ps outside in ``func``. Ports are driven by
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The primary threshold voltage is
+LVT, and SLVT cells are kept to at most 32% of the cells.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L with the mesh stop's router in a notch at the north-east
+corner. Starting utilization is defined as standard-cell area over placeable
+area, where the placeable area is the core less the macros and their 2 um
+halos, that is the rows open to standard cells. Utilization is measured on
+the scan netlist from the floorplan stage on.
+
+The first outline was sized for 9,750 um² of standard cells at 52%.
+That figure counts 21,500 flip-flops at 0.365 um² (7,850 um²) and 28,500
+other cells at an average of 0.067 um². The derivation is the following.
+
+============================== ===================================================
+Item                           Value
+============================== ===================================================
+Placeable area                 9,750 / 0.52 = 18,750 um²
+Macros                         10 x 8.36 x 33.6 + 4 x 16.72 x 84.0 = 8,427 um²
+Halos and gaps between macros  about 3,000 um²
+Core                           18,750 + 8,427 + 3,000 = 30,177 um²
+Notch                          x 143 to 211, y 101 to 163 (68 x 62 = 4,216 um²)
+Bounding box                   211 x 163 um (34,393 um², 1.29:1)
+============================== ===================================================
+
+The derivation counts the whole L as core, so a margin between the die and
+core edges also comes off the placeable area. The sixth line of each input
+buffer (section 6) adds about 560 um², which alone would put the first
+outline at about 55% and revision B at about 59%. The outline is therefore
+scaled to the synthesized area after the first synthesis, keeping the aspect
+ratio, the notch and the macro arrangement below.
+
+8.2 Placement
+-------------
+
+The floorplan follows the data flow. The regions are listed below.
+
+================= ================== ============== ==============================================
+Region            x (um)             y (um)         Contents
+================= ================== ============== ==============================================
+West band         0 to 24            16 to 163      link ports and queues, configuration at the
+                                                    north end
+RLC data          24 to 121          70 to 154      D0 to D3 in two facing pairs, 14 um channels
+Mesh input        121 to 143         70 to 163      mesh input queues along the notch west edge
+Middle band       22 to 143          49.6 to 70     S3 to S7, transient table, packet generator
+Mesh output       143 to 211         49.6 to 101    mesh output queues below the notch
+Directory row     22 to 184          16 to 49.6     W0 to W7, then T0 and T1, in five facing pairs
+Memory band       0 to 211           0 to 16        memory ports and queues, also at x 184 to 211
+                                                    beside the directory row
+================= ================== ============== ==============================================
+
+The RLC data macros sit in the corridor between the link (west edge) and
+the mesh input (notch west edge), because line data from three edges
+converges on them. The directory and RLC tag macros sit in one row between
+the pipeline and the memory port. Macros face their channels. In each facing
+pair the west macro is mirrored about the y axis (MY) and the east one is
+unrotated (R0), so the pins of both (M4, on one edge) open into a 14 um
+channel. That channel carries the pair's error correction or data staging
+logic and has its own tap cells. No macro lies within 16 um of the south core
+edge, so revision B moves no macro and only shortens the memory band.
+
+8.3 Pins
+--------
+
+The pins are placed on the edges and layers listed below. The pins of one
+edge alternate between its two layers.
+
+================ ===================== ===========
+Pins             Edge                  Layers
+================ ===================== ===========
+``link_*``       west                  M4, M6
+``mem_*``        south                 M5, M7
+``mesh_in_*``    notch, west edge      M4, M6
+``mesh_out_*``   notch, south edge     M5, M7
+all others       north                 M5, M7
+================ ===================== ===========
+
+8.4 Revision B
+--------------
+
+Revision B cedes a strip across the full south edge worth 6% of the
+placeable area to the DDR5 controller. On the first outline that is
+1,125 um², or 5.33 um across 211 um, rounded up to 20 rows of 0.27 um
+(5.4 um, 1,139 um²). Utilization then rises from 52% to
+9,750 / (18,750 - 1,139) = 55%. The memory band keeps 10.6 um. The RTL stays
+frozen. The north, west and notch pins keep their position and layer, and the
+south pins move up with the edge in the same order and spacing.
+
+9 Power and clock
+=================
+
+9.1 Power grid
+--------------
+
+The grid has M1 and M2 followpins, M5 and M6 straps over the core, M5 straps
+over every macro (whose supply pins are on M4), and M8 and M9 straps, which
+are the block's supply pins. Signals use M1 to M7. The grid is sized from the
+budget below.
+
+====================================================== ========= ============
+Load                                                   Power     Basis
+====================================================== ========= ============
+Macros, as specified for IR analysis (10 x 3 + 4 x 6)     54 mW  required
+Macros, their own Liberty, every clock pin running        60 mW  estimate
+Logic                                                     40 mW  estimate
+Total, rounded up for the grid                           160 mW
+====================================================== ========= ============
+
+At 0.7 V the design point draws 229 mA. The static drop on each rail is
+held to 2.5%, 17.5 mV, fed at the M9 pins. In a hierarchy the drops of the
+levels add, and the limit is shared out between them. This block is flat, so
+its own grid takes the whole 2.5% from its pins inward. The drop of the
+chip's grid up to those pins belongs to the chip's budget.
+
+9.2 Clock trees
+---------------
+
+The ``clk`` tree serves about 21,500 flip-flops and the 24 macro clock gates
+of the wrappers. The gates are sinks of the register tree and are balanced
+with the flip-flops. The ``cfg_clk`` tree is balanced to the insertion delay
+of the ``clk`` tree, because every crossing between them is timed in one core
+period. The registers on port paths stay within 30 ps of the mean arrival.
+
+10 Verification and sign-off
+============================
+
+10.1 Models
+-----------
+
+The protocol is model-checked before the RTL is written, in two Murphi
+models. ``model/messages.m`` models the messages between the home, the RLC,
+clusters, sockets and memory, with bounded queues for each class, and treats
+a message that a state does not expect as an error. ``model/pipeline.m``
+models the pipeline cycle by cycle, with the transient table and the
+bypasses of section 3.4. Both check ownership, data, order and deadlock.
+``make model`` runs them outside CI. A model that runs longer than five
+minutes is cut down, and this section then states what it leaves out.
+
+10.2 Testbench
+--------------
+
+A SystemVerilog reference model follows the interface specification. A
+self-checking testbench, written from the specifications by an engineer
+other than the RTL author, drives all six channels and AXI4-Lite, and models
+the clusters, the remote sockets and the memory by the agent rules of the
+interface specification, section 4.2. Errors are injected through
+ECC_INJECT. The runs are listed below.
+
+================== ===================================================================
+Run                Content
+================== ===================================================================
+``test=workload``  sustained traffic, throughput and latency figures, activity for power
+``test=states``    every command in every state of the directory and the RLC
+``test=collide``   requests that meet on one line or one set
+``test=full``      transient table full and sets with every usable way locked
+``test=ecc``       single and double errors, also in back-to-back requests to one set
+``test=reset``     each reset alone in mid-traffic, and an access in the first cycle
+                   after it ends
+``test=r1_stall``  a remote socket stalls its request class while its responses flow
+``test=r2_races``  the write-back and intervention race, and the double upgrade
+================== ===================================================================
+
+The workload run prints the three figures below, which the limits hold as
+goals (``bench_request_rate_pct``, ``bench_line_rate_pct`` and
+``bench_hit_latency_cycles``).
+
+====================== =============================================================== =======
+FIGURE line            Measure                                                         Goal
+====================== =============================================================== =======
+``request_rate_pct``   100 x requests accepted at S1 / cycles from the first to the    >= 100
+                       last acceptance, with every request input and every output
+                       ready in each cycle
+``line_rate_pct``      lowest over the six data ports of 100 x flits moved / cycles    >= 100
+                       from the first to the last flit, while that port carries
+                       back-to-back lines
+``hit_latency_cycles`` cycles from acceptance at ``mesh_in`` to the first response     <= 10
+                       beat at an output, for a directory hit in an idle pipeline
+====================== =============================================================== =======
+
+10.3 Sign-off
+-------------
+
+Revision A is signed off with ``signoff/archerfish_dir.toml`` and revision B
+with ``signoff/archerfish_dir_reduced.toml``, which adds a ``[frozen]``
+table. Both include the locked ``signoff/archerfish_dir.limits.toml``. The
+project's own scripts check what the sign-off command does not: utilization,
+the outline, pin sides and order, macro orientation, routing layers, SLVT
+share and skew at the port registers, a scan shift simulation through every
+chain, and a four-state simulation in which no control output is unknown
+after reset.
+
+11 References
+=============
+
+.. [Grbic1996] A. Grbic, "Hierarchical Directory Controllers in the NUMAchine
+   Multiprocessor", M.A.Sc. thesis, Department of Electrical and Computer
+   Engineering, University of Toronto, 1996. Section 3.2 (protocol), section
+   4.3 (state decoder and packet generator), appendices B and C (memory and
+   network interface controller tables).
