@@ -1,0 +1,1890 @@
+// ============================================================================
+// dir_pipeline.sv
+// Directory and RLC tag pipeline, stages S2 to S7
+// ============================================================================
+module dir_pipeline
+  import archerfish_pkg::*;
+  import action_pkg::*;
+  import transient_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Arbiter
+  input  logic                     s1_valid,
+  input  issue_t                   s1_issue,
+  output logic                     init_done,
+  output logic                     trim_valid,
+  output reservation_t             trim,
+
+  // Egress ports and RLC data
+  output logic [1:0]               push_valid [PORTS],
+  output packet_t                  push       [PORTS][2],
+  output logic                     fill_valid,
+  output fill_t                    fill,
+  output logic                     retire_valid,
+  output logic [1:0]               retire_port,
+  output logic [SLOT_BITS-1:0]     retire_slot,
+
+  // Transient table
+  output logic                     lookup_valid,
+  output logic [ADDR_BITS-1:0]     lookup_addr,
+  input  logic                     match,
+  input  logic [5:0]               match_index,
+  input  logic [PAYLOAD_BITS-1:0]  match_payload,
+  input  logic [5:0]               free_count,
+  input  logic [5:0]               free_index0,
+  input  logic [5:0]               free_index1,
+  input  logic [5:0]               used_count,
+  output logic                     alloc0_valid,
+  output logic [5:0]               alloc0_index,
+  output logic [ADDR_BITS-1:0]     alloc0_addr,
+  output logic [PAYLOAD_BITS-1:0]  alloc0_payload,
+  output logic                     alloc1_valid,
+  output logic [5:0]               alloc1_index,
+  output logic [ADDR_BITS-1:0]     alloc1_addr,
+  output logic [PAYLOAD_BITS-1:0]  alloc1_payload,
+  output logic                     write_valid,
+  output logic [5:0]               write_index,
+  output logic [PAYLOAD_BITS-1:0]  write_payload,
+  output logic                     release_valid,
+  output logic [5:0]               release_index,
+
+  // Configuration registers
+  input  logic [2:0]               socket_id,
+  input  ecc_inject_t              ecc_inject,
+  output logic                     inject_done,
+  output logic                     ecc_event_valid,
+  output ecc_report_t              ecc_report,
+  output retired_t                 retired [RETIRED_REGS],
+  output logic                     retire_full_event,
+  output logic                     stray_response_event,
+  output logic                     protocol_event_pipe,
+  output logic                     nack_event,
+  output logic [5:0]               transient_used
+);
+
+  localparam int WAYS = DIR_WAYS + RLC_WAYS;
+
+  // Facts of one way for the request that reads it, found at S4 so that
+  // S5 only selects them
+  typedef struct packed {
+    line_state_t state;
+    logic        sharer;          // requester in the masks
+    logic        owner;           // requester is the exact owner
+    logic        others;          // holders other than the requester
+    logic [5:0]  target_count;    // holders other than the requester
+    logic [4:0]  cluster_count;   // clusters in the mask
+    logic [5:0]  victim_count;    // answers that evicting the line waits for
+  } way_info_t;
+
+  function automatic way_info_t way_info(input dir_entry_t entry, input logic tag_array,
+                                         input logic [CLUSTERS-1:0] clusters,
+                                         input logic [SOCKETS-1:0] sockets);
+    way_info_t info;
+    logic      cluster_hit;
+    logic      socket_hit;
+    cluster_hit        = |(entry.cluster_mask & clusters);
+    socket_hit         = |(entry.socket_mask & sockets);
+    info.state         = entry_state(entry, tag_array);
+    info.sharer        = cluster_hit | socket_hit;
+    info.owner         = ~entry.inexact & (((info.state == STATE_LI) & cluster_hit)
+                                           | (~tag_array & (info.state == STATE_GI) & socket_hit));
+    info.others        = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
+    info.target_count  = count_bits({entry.cluster_mask & ~clusters, entry.socket_mask & ~sockets});
+    info.cluster_count = 5'(count_bits({entry.cluster_mask, SOCKETS'(0)}));
+    info.victim_count  = count_bits({entry.cluster_mask, entry.socket_mask})
+                       + 6'(tag_array & (info.state == STATE_LV));
+    return info;
+  endfunction
+
+  // Entry written by a request, a scrub or the initialization
+  typedef struct packed {
+    logic                valid;
+    logic                array;
+    logic [SET_BITS-1:0] set;
+    logic [2:0]          way;
+    dir_entry_t          entry;
+  } array_write_t;
+
+  // ==========================================================================
+  // Initialization
+  // ==========================================================================
+  logic [SET_BITS-1:0] init_set;
+  logic                init_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_set  <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_set <= init_set + 1'b1;
+      if (init_set == SET_BITS'(SETS - 1)) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  assign init_write = rst_n & ~init_done;
+
+  // ==========================================================================
+  // S2: address registers
+  // ==========================================================================
+  logic                s2_valid;
+  issue_t              s2_issue;
+  logic                s2_home;
+  logic [SET_BITS-1:0] s2_read_set [WAYS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid & init_done;
+    end
+  end
+
+  // One address register per macro keeps the read address local to it
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_issue <= s1_issue;
+      s2_home  <= (addr_home(s1_issue.header.addr) == socket_id);
+      for (int way = 0; way < WAYS; way++) begin
+        s2_read_set[way] <= addr_set(s1_issue.header.addr);
+      end
+    end
+  end
+
+  assign lookup_valid = s2_valid;
+  assign lookup_addr  = s2_issue.header.addr;
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+  logic [CODE_BITS-1:0] read_data [WAYS];
+  logic [WAYS-1:0]      way_write_enable;
+  logic [SET_BITS-1:0]  write_addr;
+  logic [CODE_BITS-1:0] dir_write_data;
+  logic [CODE_BITS-1:0] rlc_write_data;
+
+  sram_1r1w_128x64 u_dir_way0 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[0]),
+    .read_data    (read_data[0]),
+    .write_enable (way_write_enable[0]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way1 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[1]),
+    .read_data    (read_data[1]),
+    .write_enable (way_write_enable[1]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way2 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[2]),
+    .read_data    (read_data[2]),
+    .write_enable (way_write_enable[2]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way3 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[3]),
+    .read_data    (read_data[3]),
+    .write_enable (way_write_enable[3]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way4 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[4]),
+    .read_data    (read_data[4]),
+    .write_enable (way_write_enable[4]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way5 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[5]),
+    .read_data    (read_data[5]),
+    .write_enable (way_write_enable[5]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way6 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[6]),
+    .read_data    (read_data[6]),
+    .write_enable (way_write_enable[6]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_dir_way7 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[7]),
+    .read_data    (read_data[7]),
+    .write_enable (way_write_enable[7]),
+    .write_addr   (write_addr),
+    .write_data   (dir_write_data)
+  );
+
+  sram_1r1w_128x64 u_rlc_tag0 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[8]),
+    .read_data    (read_data[8]),
+    .write_enable (way_write_enable[8]),
+    .write_addr   (write_addr),
+    .write_data   (rlc_write_data)
+  );
+
+  sram_1r1w_128x64 u_rlc_tag1 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .read_enable  (s2_valid),
+    .read_addr    (s2_read_set[9]),
+    .read_data    (read_data[9]),
+    .write_enable (way_write_enable[9]),
+    .write_addr   (write_addr),
+    .write_data   (rlc_write_data)
+  );
+
+  // ==========================================================================
+  // S3: macro read
+  // ==========================================================================
+  logic   s3_valid;
+  issue_t s3_issue;
+  logic   s3_home;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_issue <= s2_issue;
+      s3_home  <= s2_home;
+    end
+  end
+
+  // ==========================================================================
+  // S4: error correction, bypass of distances 2 to 4, tag compare
+  // ==========================================================================
+  logic                 s4_valid;
+  issue_t               s4_issue;
+  logic                 s4_home;
+  logic [CODE_BITS-1:0] s4_code [WAYS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      s4_issue <= s3_issue;
+      s4_home  <= s3_home;
+      for (int way = 0; way < WAYS; way++) begin
+        s4_code[way] <= read_data[way];
+      end
+    end
+  end
+
+  logic [SET_BITS-1:0] s4_set;
+  logic [TAG_BITS-1:0] s4_tag;
+
+  assign s4_set = addr_set(s4_issue.header.addr);
+  assign s4_tag = addr_tag(s4_issue.header.addr);
+
+  // Decode
+  logic [ENTRY_BITS-1:0] decoded_data [WAYS];
+  logic [WAYS-1:0]       decoded_corrected;
+  logic [WAYS-1:0]       decoded_uncorrectable;
+  logic [6:0]            decoded_syndrome [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_decode
+    secded_decode u_decode (
+      .code          (s4_code[way]),
+      .data          (decoded_data[way]),
+      .corrected     (decoded_corrected[way]),
+      .uncorrectable (decoded_uncorrectable[way]),
+      .syndrome      (decoded_syndrome[way])
+    );
+  end
+
+  // Writes of the three requests ahead of the one at S5
+  array_write_t s6_write;
+  logic         s6_own_line;
+  array_write_t s7_write;
+  array_write_t s8_write;
+
+  // Retired ways
+  retired_t retired_list [RETIRED_REGS];
+
+  logic [WAYS-1:0] s4_retired;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      s4_retired[way] = 1'b0;
+      for (int index = 0; index < RETIRED_REGS; index++) begin
+        if (retired_list[index].valid
+            && retired_list[index].array == (way >= DIR_WAYS)
+            && retired_list[index].set == s4_set
+            && retired_list[index].way == 3'(way % DIR_WAYS)) begin
+          s4_retired[way] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Bypass: the three writes are compared once each, then selected per way
+  logic [2:0] bypass_tag_match;
+  logic [2:0] bypass_same_set [2];
+
+  assign bypass_tag_match[0] = (s6_write.entry.tag == s4_tag);
+  assign bypass_tag_match[1] = (s7_write.entry.tag == s4_tag);
+  assign bypass_tag_match[2] = (s8_write.entry.tag == s4_tag);
+
+  always_comb begin
+    for (int array = 0; array < 2; array++) begin
+      bypass_same_set[array][0] = s6_write.valid & (s6_write.array == 1'(array)) & (s6_write.set == s4_set);
+      bypass_same_set[array][1] = s7_write.valid & (s7_write.array == 1'(array)) & (s7_write.set == s4_set);
+      bypass_same_set[array][2] = s8_write.valid & (s8_write.array == 1'(array)) & (s8_write.set == s4_set);
+    end
+  end
+
+  dir_entry_t [WAYS-1:0] decoded_entry;
+  logic [2:0]            bypass_select [WAYS];
+  dir_entry_t [WAYS-1:0] s4_entry;
+  logic [WAYS-1:0]       s4_tag_match;
+  logic [WAYS-1:0]       s4_corrected;
+  logic [WAYS-1:0]       s4_uncorrectable;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic       tag_array;
+      logic [2:0] way_index;
+      tag_array                = (way >= DIR_WAYS);
+      way_index                = 3'(way % DIR_WAYS);
+      decoded_entry[way]       = tag_array ? from_rlc(decoded_data[way]) : dir_entry_t'(decoded_data[way]);
+      bypass_select[way][0]    = bypass_same_set[tag_array][0] & (s6_write.way == way_index);
+      bypass_select[way][1]    = bypass_same_set[tag_array][1] & (s7_write.way == way_index);
+      bypass_select[way][2]    = bypass_same_set[tag_array][2] & (s8_write.way == way_index);
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (bypass_select[way][0]) begin
+        s4_entry[way]     = s6_write.entry;
+        s4_tag_match[way] = bypass_tag_match[0];
+      end else if (bypass_select[way][1]) begin
+        s4_entry[way]     = s7_write.entry;
+        s4_tag_match[way] = bypass_tag_match[1];
+      end else if (bypass_select[way][2]) begin
+        s4_entry[way]     = s8_write.entry;
+        s4_tag_match[way] = bypass_tag_match[2];
+      end else begin
+        s4_entry[way]     = decoded_entry[way];
+        s4_tag_match[way] = (decoded_entry[way].tag == s4_tag);
+      end
+      s4_corrected[way]     = ~(|bypass_select[way]) & ~s4_retired[way] & decoded_corrected[way];
+      s4_uncorrectable[way] = ~(|bypass_select[way]) & ~s4_retired[way] & decoded_uncorrectable[way];
+    end
+  end
+
+  // Way flags for the replacement choice
+  logic [WAYS-1:0]     s4_empty;
+  logic [RLC_WAYS-1:0] s4_owned;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (way < DIR_WAYS) begin
+        s4_empty[way] = (entry_state(s4_entry[way], 1'b0) == STATE_I) & ~s4_entry[way].lock;
+      end else begin
+        s4_empty[way] = (entry_state(s4_entry[way], 1'b1) == STATE_GI) & ~s4_entry[way].lock
+                      & (s4_entry[way].cluster_mask == '0);
+      end
+    end
+    for (int way = 0; way < RLC_WAYS; way++) begin
+      s4_owned[way] = (entry_state(s4_entry[DIR_WAYS + way], 1'b1) == STATE_LI);
+    end
+  end
+
+  // Requester and way facts
+  logic                s4_link;
+  logic [CLUSTERS-1:0] s4_clusters;
+  logic [SOCKETS-1:0]  s4_sockets;
+  way_info_t [WAYS-1:0] s4_info;
+
+  assign s4_link     = (s4_issue.port == PORT_LINK);
+  assign s4_clusters = s4_link ? '0 : (CLUSTERS'(1) << s4_issue.header.req_cluster);
+  assign s4_sockets  = s4_link ? (SOCKETS'(1) << s4_issue.header.req_socket) : '0;
+
+  // The facts of the decoded entries and of the three bypass writes are
+  // found side by side and then selected, to keep the bit counts short.
+  way_info_t [WAYS-1:0] decoded_info;
+  way_info_t [2:0]      bypass_info;
+
+  assign bypass_info[0] = way_info(s6_write.entry, s6_write.array, s4_clusters, s4_sockets);
+  assign bypass_info[1] = way_info(s7_write.entry, s7_write.array, s4_clusters, s4_sockets);
+  assign bypass_info[2] = way_info(s8_write.entry, s8_write.array, s4_clusters, s4_sockets);
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      decoded_info[way] = way_info(decoded_entry[way], way >= DIR_WAYS, s4_clusters, s4_sockets);
+      if (bypass_select[way][0]) begin
+        s4_info[way] = bypass_info[0];
+      end else if (bypass_select[way][1]) begin
+        s4_info[way] = bypass_info[1];
+      end else if (bypass_select[way][2]) begin
+        s4_info[way] = bypass_info[2];
+      end else begin
+        s4_info[way] = decoded_info[way];
+      end
+    end
+  end
+
+  // Replacement state
+  logic [2:0]     round_robin [SETS];
+  logic [SETS-1:0] use_bit;
+
+  // ==========================================================================
+  // S5 registers
+  // ==========================================================================
+  logic                  s5_valid;
+  issue_t                s5_issue;
+  logic                  s5_home;
+  dir_entry_t [WAYS-1:0] s5_entry;
+  logic [WAYS-1:0]       s5_tag_match;
+  logic [WAYS-1:0]       s5_corrected;
+  logic [WAYS-1:0]       s5_uncorrectable;
+  logic [WAYS-1:0]       s5_retired;
+  logic [WAYS-1:0]       s5_empty;
+  logic [RLC_WAYS-1:0]   s5_owned;
+  way_info_t [WAYS-1:0]  s5_info;
+  logic                  s5_near_set;
+  logic                  s5_near_tag;
+  logic [6:0]            s5_syndrome [WAYS];
+  logic [2:0]            s5_round_robin;
+  logic                  s5_use_bit;
+
+  // The request at S5 writes in its own set and, unless it recalls or
+  // scrubs, under its own tag. Comparing with it here keeps both compares
+  // off the distance-1 bypass at S5.
+  logic s4_near_set;
+  logic s4_near_tag;
+
+  assign s4_near_set = (s4_set == addr_set(s5_issue.header.addr));
+  assign s4_near_tag = (s4_tag == addr_tag(s5_issue.header.addr));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_issue         <= s4_issue;
+      s5_home          <= s4_home;
+      s5_entry         <= s4_entry;
+      s5_tag_match     <= s4_tag_match;
+      s5_corrected     <= s4_corrected;
+      s5_uncorrectable <= s4_uncorrectable;
+      s5_retired       <= s4_retired;
+      s5_empty         <= s4_empty;
+      s5_owned         <= s4_owned;
+      s5_info          <= s4_info;
+      s5_near_set      <= s4_near_set;
+      s5_near_tag      <= s4_near_tag;
+      s5_round_robin   <= round_robin[s4_set];
+      s5_use_bit       <= use_bit[s4_set];
+      for (int way = 0; way < WAYS; way++) begin
+        s5_syndrome[way] <= decoded_syndrome[way];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // S5: bypass of distance 1, final hit, victim and ECC status
+  // ==========================================================================
+  header_t             header;
+  logic [SET_BITS-1:0] s5_set;
+  logic [TAG_BITS-1:0] s5_tag;
+  logic                rlc;
+
+  assign header = s5_issue.header;
+  assign s5_set = addr_set(header.addr);
+  assign s5_tag = addr_tag(header.addr);
+  assign rlc    = ~s5_home;
+
+  // Registered decisions of the request one ahead
+  logic                s6_retire_valid;
+  logic                s6_retire_array;
+  logic [SET_BITS-1:0] s6_retire_set;
+  logic [2:0]          s6_retire_way;
+  logic                s6_round_robin_valid;
+  logic [SET_BITS-1:0] s6_round_robin_set;
+  logic [2:0]          s6_round_robin_value;
+  logic                s6_use_valid;
+  logic [SET_BITS-1:0] s6_use_set;
+  logic                s6_use_value;
+
+  // The write one ahead
+  logic       near_dir_set;
+  logic       near_rlc_set;
+  logic       near_empty_dir;
+  logic       near_empty_rlc;
+  logic       near_owned;
+
+  assign near_dir_set   = s6_write.valid & ~s6_write.array & s5_near_set;
+  assign near_rlc_set   = s6_write.valid & s6_write.array & s5_near_set;
+  assign near_empty_dir = (entry_state(s6_write.entry, 1'b0) == STATE_I) & ~s6_write.entry.lock;
+  assign near_empty_rlc = (entry_state(s6_write.entry, 1'b1) == STATE_GI) & ~s6_write.entry.lock
+                        & (s6_write.entry.cluster_mask == '0);
+  assign near_owned     = (entry_state(s6_write.entry, 1'b1) == STATE_LI);
+
+  logic                requester_link;
+  logic [CLUSTERS-1:0] requester_clusters;
+  logic [SOCKETS-1:0]  requester_sockets;
+  way_info_t           near_dir_info;
+  way_info_t           near_rlc_info;
+
+  assign requester_link     = (s5_issue.port == PORT_LINK);
+  assign requester_clusters = requester_link ? '0 : (CLUSTERS'(1) << header.req_cluster);
+  assign requester_sockets  = requester_link ? (SOCKETS'(1) << header.req_socket) : '0;
+  assign near_dir_info      = way_info(s6_write.entry, 1'b0, requester_clusters, requester_sockets);
+  assign near_rlc_info      = way_info(s6_write.entry, 1'b1, requester_clusters, requester_sockets);
+
+  dir_entry_t [WAYS-1:0] way_entry;
+  logic [WAYS-1:0]       way_tag_match;
+  logic [WAYS-1:0]       way_corrected;
+  logic [WAYS-1:0]       way_uncorrectable;
+  logic [WAYS-1:0]       way_retired;
+  logic [WAYS-1:0]       way_empty;
+  logic [RLC_WAYS-1:0]   way_owned;
+  logic [WAYS-1:0]       way_locked;
+  way_info_t [WAYS-1:0]  way_facts;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic       array;
+      logic [2:0] way_index;
+      logic       near;
+      array     = (way >= DIR_WAYS);
+      way_index = 3'(way % DIR_WAYS);
+      near      = (array ? near_rlc_set : near_dir_set) & (s6_write.way == way_index);
+      way_entry[way]         = near ? s6_write.entry : s5_entry[way];
+      way_tag_match[way]     = (near & s6_own_line) ? s5_near_tag : s5_tag_match[way];
+      way_corrected[way]     = ~near & s5_corrected[way];
+      way_uncorrectable[way] = ~near & s5_uncorrectable[way];
+      way_empty[way]         = near ? (array ? near_empty_rlc : near_empty_dir) : s5_empty[way];
+      way_locked[way]        = way_entry[way].lock;
+      way_facts[way]         = near ? (array ? near_rlc_info : near_dir_info) : s5_info[way];
+      way_retired[way]       = s5_retired[way]
+                             | (s6_retire_valid & (s6_retire_array == array)
+                                & (s6_retire_set == s5_set) & (s6_retire_way == way_index));
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < RLC_WAYS; way++) begin
+      way_owned[way] = (near_rlc_set & (s6_write.way == 3'(way))) ? near_owned : s5_owned[way];
+    end
+  end
+
+  logic [2:0] round_robin_now;
+  logic       use_bit_now;
+
+  assign round_robin_now = (s6_round_robin_valid & (s6_round_robin_set == s5_set)) ? s6_round_robin_value : s5_round_robin;
+  assign use_bit_now     = (s6_use_valid & (s6_use_set == s5_set)) ? s6_use_value : s5_use_bit;
+
+  // --------------------------------------------------------------------------
+  // Directory ways
+  // --------------------------------------------------------------------------
+  logic [DIR_WAYS-1:0] dir_usable;
+  logic [DIR_WAYS-1:0] dir_hits;
+  logic [DIR_WAYS-1:0] dir_hit_select;
+  logic [DIR_WAYS-1:0] dir_free;
+  logic [DIR_WAYS-1:0] dir_candidates;
+  logic [DIR_WAYS-1:0] dir_candidates_above;
+  logic [DIR_WAYS-1:0] dir_victim_select;
+
+  assign dir_usable           = ~way_uncorrectable[DIR_WAYS-1:0] & ~way_retired[DIR_WAYS-1:0];
+  assign dir_hits             = way_tag_match[DIR_WAYS-1:0] & dir_usable;
+  assign dir_hit_select       = dir_hits & (~dir_hits + 1'b1);
+  assign dir_free             = way_empty[DIR_WAYS-1:0] & dir_usable;
+  assign dir_candidates       = ~way_locked[DIR_WAYS-1:0] & dir_usable;
+  assign dir_candidates_above = dir_candidates & (8'hff << round_robin_now);
+
+  // Lowest empty way, else the first candidate from the pointer on
+  always_comb begin
+    if (|dir_free) begin
+      dir_victim_select = dir_free & (~dir_free + 1'b1);
+    end else if (|dir_candidates_above) begin
+      dir_victim_select = dir_candidates_above & (~dir_candidates_above + 1'b1);
+    end else begin
+      dir_victim_select = dir_candidates & (~dir_candidates + 1'b1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // RLC ways
+  // --------------------------------------------------------------------------
+  logic [RLC_WAYS-1:0] rlc_usable;
+  logic [RLC_WAYS-1:0] rlc_hits;
+  logic [RLC_WAYS-1:0] rlc_hit_select;
+  logic [RLC_WAYS-1:0] rlc_free;
+  logic [RLC_WAYS-1:0] rlc_candidates;
+  logic [RLC_WAYS-1:0] rlc_owners;
+  logic [RLC_WAYS-1:0] rlc_victim_select;
+
+  assign rlc_usable     = ~way_uncorrectable[WAYS-1:DIR_WAYS] & ~way_retired[WAYS-1:DIR_WAYS];
+  assign rlc_hits       = way_tag_match[WAYS-1:DIR_WAYS] & rlc_usable;
+  assign rlc_hit_select = {rlc_hits[1] & ~rlc_hits[0], rlc_hits[0]};
+  assign rlc_free       = way_empty[WAYS-1:DIR_WAYS] & rlc_usable;
+  assign rlc_candidates = ~way_locked[WAYS-1:DIR_WAYS] & ~way_owned & rlc_usable;
+  assign rlc_owners     = ~way_locked[WAYS-1:DIR_WAYS] & way_owned & rlc_usable;
+
+  // The use bit names the way used last, so the other way goes first
+  always_comb begin
+    if (|rlc_free) begin
+      rlc_victim_select = {rlc_free[1] & ~rlc_free[0], rlc_free[0]};
+    end else if (&rlc_candidates) begin
+      rlc_victim_select = use_bit_now ? 2'b01 : 2'b10;
+    end else if (|rlc_candidates) begin
+      rlc_victim_select = rlc_candidates;
+    end else if (&rlc_owners) begin
+      rlc_victim_select = use_bit_now ? 2'b01 : 2'b10;
+    end else begin
+      rlc_victim_select = rlc_owners;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Target array
+  // --------------------------------------------------------------------------
+  logic       hit;
+  logic [2:0] hit_way;
+  dir_entry_t hit_entry;
+  way_info_t  hit_info;
+  logic [2:0] victim_way;
+  dir_entry_t victim_entry;
+  way_info_t  victim_info;
+  logic       way_free;
+  logic       way_evict;
+  logic       way_recall;
+  logic       set_retired;
+
+  always_comb begin
+    hit_way      = '0;
+    hit_entry    = '0;
+    hit_info     = '0;
+    victim_way   = '0;
+    victim_entry = '0;
+    victim_info  = '0;
+    if (s5_home) begin
+      hit         = |dir_hits;
+      way_free    = |dir_free;
+      way_evict   = ~(|dir_free) & (|dir_candidates);
+      way_recall  = 1'b0;
+      set_retired = |(way_retired[DIR_WAYS-1:0] | way_uncorrectable[DIR_WAYS-1:0]);
+      for (int way = 0; way < DIR_WAYS; way++) begin
+        hit_way      = hit_way | (dir_hit_select[way] ? 3'(way) : 3'd0);
+        hit_entry    = hit_entry | (dir_hit_select[way] ? way_entry[way] : '0);
+        hit_info     = hit_info | (dir_hit_select[way] ? way_facts[way] : '0);
+        victim_way   = victim_way | (dir_victim_select[way] ? 3'(way) : 3'd0);
+        victim_entry = victim_entry | (dir_victim_select[way] ? way_entry[way] : '0);
+        victim_info  = victim_info | (dir_victim_select[way] ? way_facts[way] : '0);
+      end
+    end else begin
+      hit         = |rlc_hits;
+      way_free    = |rlc_free;
+      way_evict   = ~(|rlc_free) & (|rlc_candidates);
+      way_recall  = ~(|rlc_free) & ~(|rlc_candidates) & (|rlc_owners);
+      set_retired = |(way_retired[WAYS-1:DIR_WAYS] | way_uncorrectable[WAYS-1:DIR_WAYS]);
+      for (int way = 0; way < RLC_WAYS; way++) begin
+        hit_way      = hit_way | (rlc_hit_select[way] ? 3'(way) : 3'd0);
+        hit_entry    = hit_entry | (rlc_hit_select[way] ? way_entry[DIR_WAYS + way] : '0);
+        hit_info     = hit_info | (rlc_hit_select[way] ? way_facts[DIR_WAYS + way] : '0);
+        victim_way   = victim_way | (rlc_victim_select[way] ? 3'(way) : 3'd0);
+        victim_entry = victim_entry | (rlc_victim_select[way] ? way_entry[DIR_WAYS + way] : '0);
+        victim_info  = victim_info | (rlc_victim_select[way] ? way_facts[DIR_WAYS + way] : '0);
+      end
+    end
+  end
+
+  // Entry of a way that a miss allocates. In a set with a retired way the
+  // lost entry may have held this line, so the new one starts inexact.
+  dir_entry_t fresh_entry;
+
+  always_comb begin
+    fresh_entry     = '0;
+    fresh_entry.tag = s5_tag;
+    if (set_retired) begin
+      fresh_entry.inexact      = 1'b1;
+      fresh_entry.is_global       = 1'b1;
+      fresh_entry.cluster_mask = '1;
+      fresh_entry.socket_mask  = s5_home ? ~(SOCKETS'(1) << socket_id) : '0;
+    end else begin
+      fresh_entry.is_global = rlc;
+    end
+  end
+
+  // Facts of a fresh entry: an inexact one holds every agent
+  line_state_t fresh_state;
+  logic [5:0]  fresh_target_count;
+
+  always_comb begin
+    if (set_retired) begin
+      fresh_state        = STATE_GI;
+      fresh_target_count = s5_home ? 6'(CLUSTERS + SOCKETS - 2)
+                                   : (requester_link ? 6'(CLUSTERS) : 6'(CLUSTERS - 1));
+    end else begin
+      fresh_state        = s5_home ? STATE_I : STATE_GI;
+      fresh_target_count = '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Requester and holders
+  // --------------------------------------------------------------------------
+  dir_entry_t          entry;
+  line_state_t         state;
+  logic                owner;
+  logic                others;
+  logic [CLUSTERS-1:0] target_clusters;
+  logic [SOCKETS-1:0]  target_sockets;
+  logic [CLUSTERS-1:0] probe_clusters;
+  logic                sharer;
+  logic [2:0]          requester_socket;
+  logic [5:0]          target_count;
+  logic [5:0]          probe_count;
+  logic [5:0]          victim_count;
+  logic                victim_holders;
+  logic                victim_writeback;
+
+  assign entry            = hit ? hit_entry : fresh_entry;
+  assign state            = hit ? hit_info.state : fresh_state;
+  assign sharer           = hit ? hit_info.sharer : set_retired;
+  assign owner            = hit & hit_info.owner;
+  assign others           = hit ? hit_info.others : set_retired;
+  assign target_clusters  = entry.cluster_mask & ~requester_clusters;
+  assign target_sockets   = entry.socket_mask & ~requester_sockets;
+  assign probe_clusters   = hit ? entry.cluster_mask : '1;
+  assign requester_socket = requester_link ? header.req_socket : socket_id;
+  assign target_count     = hit ? hit_info.target_count : fresh_target_count;
+  assign probe_count      = hit ? hit_info.target_count : 6'(CLUSTERS);
+
+  assign victim_writeback = rlc & (victim_info.state == STATE_LV);
+  assign victim_count     = victim_info.victim_count;
+  assign victim_holders   = (victim_count != '0);
+
+  // --------------------------------------------------------------------------
+  // Open transaction
+  // --------------------------------------------------------------------------
+  transient_payload_t open;
+
+  assign open = transient_payload_t'(match_payload);
+
+  // --------------------------------------------------------------------------
+  // State decoder
+  // --------------------------------------------------------------------------
+  decode_in_t decode_in;
+  action_t    action;
+  action_t    start_action;
+
+  always_comb begin
+    decode_in               = '0;
+    decode_in.valid         = s5_valid;
+    decode_in.home          = s5_home;
+    decode_in.port          = s5_issue.port;
+    decode_in.cls           = header.cls;
+    decode_in.cmd           = header.cmd;
+    decode_in.nack          = header.nack;
+    decode_in.locked        = match;
+    decode_in.hit           = hit;
+    decode_in.state         = state;
+    decode_in.inexact       = entry.inexact;
+    decode_in.sharer        = sharer;
+    decode_in.owner         = owner;
+    decode_in.others        = others;
+    decode_in.way_free      = way_free;
+    decode_in.way_evict     = way_evict;
+    decode_in.way_recall    = way_recall;
+    decode_in.evict_counted = way_evict & ~way_free & victim_holders;
+    decode_in.free_one      = (free_count != '0);
+    decode_in.free_two      = (free_count > 6'd1);
+    decode_in.kind          = open.kind;
+    decode_in.count_zero    = (open.count == '0);
+    decode_in.last          = (open.count == 6'd1);
+    decode_in.data_sent     = open.data_sent;
+    decode_in.held_valid    = open.held_valid;
+  end
+
+  state_decoder u_state_decoder (
+    .in     (decode_in),
+    .action (action),
+    .start  (start_action)
+  );
+
+  // ==========================================================================
+  // S5: plan of the action
+  // ==========================================================================
+  logic data_now;
+  logic idata_now;
+  logic home_nack;
+
+  assign data_now  = (header.cmd == CMD_IDATA) | (header.cmd == CMD_DATA) | (header.cmd == CMD_DATAX)
+                   | (header.cmd == CMD_MDATA);
+  assign idata_now = (header.cmd == CMD_IDATA);
+  assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
+
+  packet_plan_t       plan;
+  logic               request_write;
+  logic [2:0]         write_way;
+  update_t            update;
+  logic               update_lock;
+  transient_payload_t start_payload;
+  transient_payload_t victim_payload;
+  transient_payload_t next_payload;
+  logic               start_alloc;
+  logic               victim_alloc;
+  logic               payload_write;
+  logic               payload_release;
+  logic               allocate;
+  logic               pointer_step;
+  logic               use_update;
+  logic               use_value;
+  logic               stray_now;
+  logic               protocol_now;
+  logic [5:0]         start_index;
+  logic [5:0]         victim_index;
+  logic               response_owed;
+
+  // A miss writes the way it takes, a recall the LI way: both are the victim
+  assign write_way     = hit ? hit_way : victim_way;
+  assign start_index   = free_index0;
+  assign victim_index  = start_alloc ? free_index1 : free_index0;
+  assign response_owed = ~open.data_sent;
+
+  // Entry that a request writes
+  dir_entry_t updated_entry;
+
+  dir_update u_update (
+    .entry            (entry),
+    .update           (update),
+    .lock             (update_lock),
+    .requester_link   (requester_link),
+    .req_cluster      (header.req_cluster),
+    .req_socket       (header.req_socket),
+    .start_global     (1'b0),
+    .requester_shared (1'b0),
+    .next             (updated_entry)
+  );
+
+  // Entry that a transaction leaves when its last answer comes. It rests
+  // on the open transaction and the incoming header alone, not on the
+  // action, so that an intervention held meanwhile can be decided on it in
+  // the same cycle.
+  update_t     finish_update;
+  dir_entry_t  finished_entry;
+  line_state_t finished_state;
+  logic [5:0]  finished_count;
+
+  always_comb begin
+    finish_update = UPDATE_KEEP;
+    if (home_nack) begin
+      if ((open.kind == KIND_RLC_READ) & response_owed & ~data_now) begin
+        finish_update = UPDATE_NACK_READ;
+      end else if (((open.kind == KIND_RLC_READX) & response_owed) | (open.kind == KIND_RLC_UPGRADE)) begin
+        finish_update = UPDATE_NACK_EXCLUSIVE;
+      end
+    end
+  end
+
+  dir_update u_finish (
+    .entry            (hit_entry),
+    .update           (finish_update),
+    .lock             (1'b0),
+    .requester_link   (open.requester_link),
+    .req_cluster      (open.req_cluster),
+    .req_socket       (open.req_socket),
+    .start_global     (open.start_global),
+    .requester_shared (open.requester_shared),
+    .next             (finished_entry)
+  );
+
+  always_comb begin
+    case (finish_update)
+      UPDATE_NACK_READ:      finished_count = {1'b0, hit_info.cluster_count}
+                                            - 6'(hit_entry.cluster_mask[open.req_cluster]);
+      UPDATE_NACK_EXCLUSIVE: finished_count = 6'(open.requester_shared);
+      default:               finished_count = {1'b0, hit_info.cluster_count};
+    endcase
+  end
+
+  // Intervention held during the transaction, on the entry it leaves
+  probe_t     held_choice;
+  update_t    held_update;
+  logic       held_lock;
+  dir_entry_t held_entry;
+
+  assign finished_state = entry_state(finished_entry, rlc);
+  assign held_choice    = probe_choice(finished_state, finished_entry.inexact, open.held_inv,
+                                       |finished_entry.cluster_mask);
+  assign held_update    = probe_update(held_choice, open.held_inv, finished_state);
+  assign held_lock      = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
+
+  dir_update u_update_held (
+    .entry            (finished_entry),
+    .update           (held_update),
+    .lock             (held_lock),
+    .requester_link   (1'b1),
+    .req_cluster      (open.held_cluster),
+    .req_socket       (open.held_socket),
+    .start_global     (1'b0),
+    .requester_shared (1'b0),
+    .next             (held_entry)
+  );
+
+  // Update of the entry by the transaction that would start here
+  always_comb begin
+    update      = UPDATE_KEEP;
+    update_lock = 1'b0;
+    case (start_action)
+      ACT_HOME_READ_MEMORY, ACT_HOME_READ_PROBE: begin
+        update      = UPDATE_READ;
+        update_lock = 1'b1;
+      end
+      ACT_HOME_READX_MEMORY, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV,
+      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV, ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
+        update      = UPDATE_EXCLUSIVE;
+        update_lock = 1'b1;
+      end
+      ACT_HOME_UPGRADE_ACK, ACT_RLC_READX_HIT, ACT_RLC_UPGRADE_ACK: begin
+        update = UPDATE_EXCLUSIVE;
+      end
+      ACT_HOME_WB_OWNER: begin
+        update = UPDATE_INVALID;
+      end
+      ACT_RLC_READ_HIT: begin
+        update = UPDATE_ADD_CLUSTER;
+      end
+      ACT_RLC_READ_PROBE: begin
+        update      = UPDATE_SHARED_LOCAL;
+        update_lock = 1'b1;
+      end
+      ACT_RLC_READ_HOME: begin
+        update      = UPDATE_SHARED_GLOBAL;
+        update_lock = 1'b1;
+      end
+      ACT_RLC_WB_OWNER: begin
+        update = UPDATE_WRITEBACK;
+      end
+      ACT_RLC_WB_FORWARD: begin
+        update_lock = 1'b1;
+      end
+      ACT_PROBE_DATA: begin
+        update = probe_update(PROBE_DATA, header.cmd == CMD_INV, state);
+      end
+      ACT_PROBE_ACK: begin
+        update = probe_update(PROBE_ACK, header.cmd == CMD_INV, state);
+      end
+      ACT_PROBE_LOCAL, ACT_PROBE_OWNER: begin
+        update      = probe_update(PROBE_OWNER, header.cmd == CMD_INV, state);
+        update_lock = 1'b1;
+      end
+      ACT_PROBE_ALL: begin
+        update      = probe_update(PROBE_ALL, header.cmd == CMD_INV, state);
+        update_lock = 1'b1;
+      end
+      default: begin
+        update = UPDATE_KEEP;
+      end
+    endcase
+  end
+
+  // A recalled line turns LV {owner} under lock in its own way
+  dir_entry_t recall_entry;
+
+  always_comb begin
+    recall_entry        = victim_entry;
+    recall_entry.valid  = 1'b1;
+    recall_entry.is_global = 1'b0;
+    recall_entry.lock   = 1'b1;
+  end
+
+  logic [ADDR_BITS-1:0] victim_addr;
+
+  assign victim_addr   = {victim_entry.tag, s5_set, header.addr[3:0]};
+
+  always_comb begin
+    plan            = '0;
+    plan.action     = action;
+    plan.port       = s5_issue.port;
+    plan.slot       = s5_issue.slot;
+    plan.has_data   = header.has_data;
+    plan.addr       = header.addr;
+    plan.victim_addr = victim_addr;
+
+    plan.rsp_socket  = requester_socket;
+    plan.rsp_cluster = header.req_cluster;
+    plan.rsp_tag     = header.req_tag;
+    plan.roles.requester_link = requester_link;
+
+    plan.writer_socket  = requester_socket;
+    plan.writer_cluster = header.req_cluster;
+    plan.writer_tag     = header.req_tag;
+    plan.roles.writer_link = requester_link;
+
+    plan.probe_clusters = target_clusters;
+    plan.probe_sockets  = target_sockets;
+    plan.probe_socket   = requester_socket;
+    plan.probe_cluster  = header.req_cluster;
+    plan.probe_tag      = header.req_tag;
+
+    plan.evict_cmd      = CMD_INV;
+    plan.evict_clusters = victim_entry.cluster_mask;
+    plan.evict_sockets  = victim_entry.socket_mask;
+    plan.evict_way      = victim_way[0];
+    plan.evict_tag      = {2'b00, victim_index};
+
+    plan.own_cluster = header.req_cluster;
+    plan.own_tag     = {2'b00, start_index};
+
+    plan.answer_socket  = open.held_socket;
+    plan.answer_cluster = open.held_cluster;
+    plan.answer_tag     = open.held_tag;
+    plan.data_way       = hit ? hit_way[0] : open.rlc_way;
+
+    // Payloads of a transaction that starts here and of a victim
+    start_payload                = '0;
+    start_payload.request_upgrade = (header.cmd == CMD_UPG);
+    start_payload.requester_link = requester_link;
+    start_payload.req_socket     = requester_socket;
+    start_payload.req_cluster    = header.req_cluster;
+    start_payload.req_tag        = header.req_tag;
+    start_payload.rlc_way        = hit ? hit_way[0] : victim_way[0];
+
+    victim_payload                = '0;
+    victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
+    victim_payload.requester_link = requester_link;
+    victim_payload.req_socket     = requester_socket;
+    victim_payload.req_cluster    = header.req_cluster;
+    victim_payload.req_tag        = header.req_tag;
+    victim_payload.count          = victim_count;
+    victim_payload.exclusive      = 1'b1;
+    victim_payload.rlc_way        = victim_way[0];
+
+    request_write   = 1'b0;
+    start_alloc     = 1'b0;
+    victim_alloc    = 1'b0;
+    payload_write   = 1'b0;
+    payload_release = 1'b0;
+    next_payload    = open;
+    pointer_step    = 1'b0;
+    use_update      = 1'b0;
+    use_value       = write_way[0];
+    stray_now       = 1'b0;
+    protocol_now    = 1'b0;
+
+    allocate = ~hit & ((action == ACT_HOME_READ_MEMORY) | (action == ACT_HOME_READ_PROBE)
+                       | (action == ACT_HOME_READX_MEMORY) | (action == ACT_HOME_READX_PROBE)
+                       | (action == ACT_RLC_READ_HOME) | (action == ACT_RLC_READX_HOME));
+
+    case (action)
+      // ----------------------------------------------------------------------
+      // Refusals and discards
+      // ----------------------------------------------------------------------
+      ACT_DROP: begin
+        protocol_now = 1'b1;
+      end
+      ACT_STRAY: begin
+        stray_now = 1'b1;
+      end
+      ACT_NACK, ACT_NACK_PROTOCOL: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = header.cmd;
+        plan.rsp_nack        = 1'b1;
+        plan.rsp_home        = (header.cmd == CMD_INTS) | (header.cmd == CMD_INV);
+        protocol_now         = (action == ACT_NACK_PROTOCOL);
+      end
+
+      // ----------------------------------------------------------------------
+      // Requests to home lines
+      // ----------------------------------------------------------------------
+      ACT_HOME_READ_MEMORY, ACT_HOME_READX_MEMORY: begin
+        plan.roles.memory   = 1'b1;
+        plan.memory_cmd     = CMD_MRD;
+        request_write       = 1'b1;
+        start_alloc         = 1'b1;
+        start_payload.kind  = (action == ACT_HOME_READ_MEMORY) ? KIND_HOME_READ : KIND_HOME_READX;
+        start_payload.count = 6'd1;
+        start_payload.memory_current = 1'b1;
+      end
+      ACT_HOME_READ_PROBE, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV: begin
+        plan.roles.cluster_probe = |target_clusters;
+        plan.roles.socket_probe  = |target_sockets;
+        plan.probe_cmd           = (action == ACT_HOME_READ_PROBE) ? CMD_INTS : CMD_INV;
+        request_write            = 1'b1;
+        start_alloc              = 1'b1;
+        start_payload.count      = target_count;
+        start_payload.exclusive  = (action != ACT_HOME_READ_PROBE);
+        case (action)
+          ACT_HOME_READ_PROBE:  start_payload.kind = KIND_HOME_READ;
+          ACT_HOME_READX_PROBE: start_payload.kind = KIND_HOME_READX;
+          default:              start_payload.kind = KIND_HOME_UPGRADE;
+        endcase
+      end
+      ACT_HOME_UPGRADE_ACK: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = CMD_ACK;
+        request_write        = 1'b1;
+      end
+      ACT_HOME_WB_OWNER, ACT_HOME_WB_MEMORY, ACT_HOME_WB_DISCARD: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = CMD_ACK;
+        plan.roles.memory    = (action != ACT_HOME_WB_DISCARD);
+        plan.memory_cmd      = CMD_MWR;
+        request_write        = (action == ACT_HOME_WB_OWNER);
+      end
+      ACT_HOME_WB_LOCKED, ACT_HOME_WB_SUPPLY: begin
+        plan.roles.writer = 1'b1;
+        plan.roles.memory = 1'b1;
+        plan.memory_cmd   = CMD_MWR;
+        plan.own_cluster  = open.req_cluster;
+        plan.own_tag      = {2'b00, match_index};
+        if (action == ACT_HOME_WB_SUPPLY) begin
+          plan.roles.requester      = 1'b1;
+          plan.roles.requester_link = open.requester_link;
+          plan.rsp_cmd              = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
+          plan.rsp_source           = DATA_SLOT;
+          plan.rsp_socket           = open.req_socket;
+          plan.rsp_cluster          = open.req_cluster;
+          plan.rsp_tag              = open.req_tag;
+          payload_write             = 1'b1;
+          next_payload.data_sent    = 1'b1;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Requests to remote lines
+      // ----------------------------------------------------------------------
+      ACT_RLC_READ_HIT, ACT_RLC_READX_HIT: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = (action == ACT_RLC_READ_HIT) ? CMD_DATA : CMD_DATAX;
+        plan.rsp_source      = DATA_RLC;
+        request_write        = 1'b1;
+        use_update           = 1'b1;
+      end
+      ACT_RLC_READ_PROBE: begin
+        plan.roles.cluster_probe = 1'b1;
+        plan.probe_cmd           = CMD_INTS;
+        request_write            = 1'b1;
+        start_alloc              = 1'b1;
+        start_payload.kind       = KIND_RLC_READ;
+        start_payload.count      = target_count;
+        use_update               = 1'b1;
+      end
+      ACT_RLC_READ_HOME: begin
+        plan.roles.home_request = 1'b1;
+        plan.home_cmd           = CMD_RD;
+        request_write           = 1'b1;
+        start_alloc             = 1'b1;
+        start_payload.kind      = KIND_RLC_READ;
+        start_payload.count     = 6'd1;
+        use_update              = 1'b1;
+      end
+      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV: begin
+        plan.roles.cluster_probe       = 1'b1;
+        plan.probe_cmd                 = CMD_INV;
+        request_write                  = 1'b1;
+        start_alloc                    = 1'b1;
+        start_payload.kind             = (action == ACT_RLC_READX_PROBE) ? KIND_RLC_READX : KIND_RLC_UPGRADE;
+        start_payload.count            = target_count;
+        start_payload.exclusive        = 1'b1;
+        start_payload.rlc_data         = (state == STATE_LV);
+        start_payload.requester_shared = sharer;
+        use_update                     = 1'b1;
+      end
+      ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
+        plan.roles.cluster_probe       = |target_clusters;
+        plan.probe_cmd                 = CMD_INV;
+        plan.roles.home_request        = 1'b1;
+        plan.home_cmd                  = (action == ACT_RLC_READX_UPGRADE) ? CMD_UPG : CMD_RDX;
+        request_write                  = 1'b1;
+        start_alloc                    = 1'b1;
+        start_payload.kind             = ((header.cmd == CMD_UPG) & sharer & ~entry.inexact
+                                          & (action == ACT_RLC_READX_UPGRADE)) ? KIND_RLC_UPGRADE : KIND_RLC_READX;
+        start_payload.count            = target_count + 6'd1;
+        start_payload.exclusive        = 1'b1;
+        start_payload.rlc_data         = (action == ACT_RLC_READX_UPGRADE);
+        start_payload.start_global     = (action == ACT_RLC_READX_UPGRADE);
+        start_payload.requester_shared = sharer;
+        use_update                     = 1'b1;
+      end
+      ACT_RLC_UPGRADE_ACK: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = CMD_ACK;
+        request_write        = 1'b1;
+        use_update           = 1'b1;
+      end
+      ACT_RLC_WB_OWNER: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = CMD_ACK;
+        plan.roles.fill      = 1'b1;
+        request_write        = 1'b1;
+      end
+      ACT_RLC_WB_FORWARD: begin
+        plan.roles.requester    = 1'b1;
+        plan.rsp_cmd            = CMD_ACK;
+        plan.roles.home_request = 1'b1;
+        plan.home_cmd           = CMD_WB;
+        request_write           = hit;
+        start_alloc             = 1'b1;
+        start_payload.kind      = KIND_RLC_FORWARD;
+        start_payload.count     = 6'd1;
+      end
+      ACT_RLC_WB_DISCARD: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_cmd         = CMD_ACK;
+      end
+      ACT_RLC_WB_LOCKED, ACT_RLC_WB_SUPPLY: begin
+        plan.roles.writer = 1'b1;
+        plan.roles.fill   = hit;
+        if (action == ACT_RLC_WB_SUPPLY) begin
+          plan.roles.requester      = 1'b1;
+          plan.roles.requester_link = open.requester_link;
+          plan.rsp_home             = (open.kind == KIND_RLC_PROBE);
+          plan.rsp_source           = DATA_SLOT;
+          plan.rsp_socket           = open.req_socket;
+          plan.rsp_cluster          = open.req_cluster;
+          plan.rsp_tag              = open.req_tag;
+          case (open.kind)
+            KIND_RLC_PROBE: plan.rsp_cmd = CMD_IDATA;
+            KIND_RLC_READX: plan.rsp_cmd = CMD_DATAX;
+            default:        plan.rsp_cmd = CMD_DATA;
+          endcase
+          payload_write          = 1'b1;
+          next_payload.data_sent = 1'b1;
+        end
+      end
+      ACT_RLC_RECALL: begin
+        plan.roles.requester      = 1'b1;
+        plan.rsp_cmd              = header.cmd;
+        plan.rsp_nack             = 1'b1;
+        plan.roles.evict_clusters = 1'b1;
+        plan.evict_cmd            = CMD_INTS;
+        request_write             = 1'b1;
+        victim_alloc              = 1'b1;
+        victim_payload.kind       = KIND_RLC_RECALL;
+        victim_payload.exclusive  = 1'b0;
+        victim_payload.count      = {1'b0, victim_info.cluster_count};
+      end
+
+      // ----------------------------------------------------------------------
+      // Interventions from the home
+      // ----------------------------------------------------------------------
+      ACT_PROBE_DATA, ACT_PROBE_ACK: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_home        = 1'b1;
+        plan.rsp_cmd         = (action == ACT_PROBE_DATA) ? CMD_IDATA : CMD_IACK;
+        plan.rsp_source      = (action == ACT_PROBE_DATA) ? DATA_RLC : DATA_NONE;
+        request_write        = hit & (update != UPDATE_KEEP);
+      end
+      ACT_PROBE_LOCAL, ACT_PROBE_OWNER, ACT_PROBE_ALL: begin
+        plan.roles.cluster_probe = 1'b1;
+        plan.probe_cmd           = header.cmd;
+        plan.probe_clusters      = probe_clusters;
+        request_write            = hit;
+        start_alloc              = 1'b1;
+        start_payload.kind       = KIND_RLC_PROBE;
+        start_payload.count      = probe_count;
+        start_payload.exclusive  = (header.cmd == CMD_INV);
+        start_payload.rlc_data   = (action == ACT_PROBE_LOCAL) & (state == STATE_LV);
+      end
+      ACT_PROBE_HOLD: begin
+        payload_write             = 1'b1;
+        next_payload.held_valid   = 1'b1;
+        next_payload.held_inv     = (header.cmd == CMD_INV);
+        next_payload.held_socket  = header.req_socket;
+        next_payload.held_cluster = header.req_cluster;
+        next_payload.held_tag     = header.req_tag;
+      end
+
+      // ----------------------------------------------------------------------
+      // Answers
+      // ----------------------------------------------------------------------
+      ACT_RESEND: begin
+        plan.roles.socket_probe = 1'b1;
+        plan.probe_cmd          = header.cmd;
+        plan.probe_sockets      = SOCKETS'(1) << header.src_socket;
+        plan.probe_socket       = open.req_socket;
+        plan.probe_cluster      = open.req_cluster;
+        plan.probe_tag          = open.req_tag;
+      end
+      ACT_ANSWER, ACT_ANSWER_SUPPLY, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
+        plan.rsp_socket           = open.req_socket;
+        plan.rsp_cluster          = open.req_cluster;
+        plan.rsp_tag              = open.req_tag;
+        plan.roles.requester_link = open.requester_link;
+        plan.rsp_source           = DATA_SLOT;
+        plan.own_cluster          = open.req_cluster;
+        plan.own_tag              = {2'b00, match_index};
+        next_payload.count        = open.count - 6'd1;
+        if (s5_home) begin
+          // Every IDATA reaches memory, but for the first one of an
+          // exclusive read, which goes to the requester alone.
+          plan.memory_cmd = CMD_MWR;
+          case (action)
+            ACT_ANSWER: begin
+              plan.roles.memory = idata_now;
+              payload_write     = 1'b1;
+            end
+            ACT_ANSWER_SUPPLY: begin
+              plan.roles.requester   = 1'b1;
+              plan.rsp_cmd           = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
+              plan.roles.memory      = idata_now & (open.kind != KIND_HOME_READX);
+              payload_write          = 1'b1;
+              next_payload.data_sent = 1'b1;
+            end
+            ACT_COMPLETE_MEMORY: begin
+              plan.roles.memory           = 1'b1;
+              plan.memory_cmd             = CMD_MRD;
+              payload_write               = 1'b1;
+              next_payload.count          = 6'd1;
+              next_payload.memory_current = 1'b1;
+            end
+            default: begin
+              payload_release = 1'b1;
+              request_write   = hit & (open.kind != KIND_HOME_EVICT);
+              if (open.kind == KIND_HOME_UPGRADE) begin
+                plan.roles.requester = 1'b1;
+                plan.rsp_cmd         = CMD_ACK;
+                plan.rsp_source      = DATA_NONE;
+                plan.roles.memory    = idata_now;
+              end else if ((open.kind == KIND_HOME_EVICT) | ~response_owed) begin
+                plan.roles.memory = idata_now;
+              end else begin
+                plan.roles.requester = 1'b1;
+                plan.rsp_cmd         = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
+                plan.roles.memory    = idata_now & (open.kind == KIND_HOME_READ);
+              end
+            end
+          endcase
+        end else begin
+          plan.roles.fill = data_now & hit;
+          if ((s5_issue.port == PORT_LINK) & (header.cmd != CMD_IDATA) & (header.cmd != CMD_IACK)) begin
+            if (header.nack) begin
+              next_payload.home_reply = REPLY_NACK;
+            end else if (data_now & hit) begin
+              next_payload.home_reply = REPLY_DATA;
+              next_payload.rlc_data   = 1'b1;
+            end else begin
+              next_payload.home_reply = REPLY_ACK;
+            end
+          end
+          case (action)
+            ACT_ANSWER: begin
+              payload_write = 1'b1;
+            end
+            ACT_ANSWER_SUPPLY: begin
+              plan.roles.requester   = 1'b1;
+              plan.rsp_home          = (open.kind == KIND_RLC_PROBE);
+              plan.rsp_cmd           = (open.kind == KIND_RLC_PROBE) ? CMD_IDATA : CMD_DATA;
+              payload_write          = 1'b1;
+              next_payload.data_sent = 1'b1;
+            end
+            default: begin
+              // Last answer: the response that the transaction owes
+              request_write  = hit & (open.kind != KIND_RLC_EVICT);
+              case (open.kind)
+                KIND_RLC_READ: begin
+                  if (response_owed) begin
+                    plan.roles.requester = 1'b1;
+                    if (data_now) begin
+                      plan.rsp_cmd = CMD_DATA;
+                    end else if (home_nack) begin
+                      plan.rsp_cmd    = CMD_RD;
+                      plan.rsp_nack   = 1'b1;
+                      plan.rsp_source = DATA_NONE;
+                    end else begin
+                      plan.rsp_cmd    = CMD_DATA;
+                      plan.rsp_source = DATA_RLC;
+                    end
+                  end
+                end
+                KIND_RLC_READX: begin
+                  if (response_owed) begin
+                    plan.roles.requester = 1'b1;
+                    if (home_nack) begin
+                      plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
+                      plan.rsp_nack   = 1'b1;
+                      plan.rsp_source = DATA_NONE;
+                    end else begin
+                      plan.rsp_cmd    = CMD_DATAX;
+                      plan.rsp_source = data_now ? DATA_SLOT : DATA_RLC;
+                    end
+                  end
+                end
+                KIND_RLC_UPGRADE: begin
+                  plan.roles.requester = 1'b1;
+                  if (home_nack) begin
+                    plan.rsp_cmd    = CMD_UPG;
+                    plan.rsp_nack   = 1'b1;
+                    plan.rsp_source = DATA_NONE;
+                  end else if (data_now) begin
+                    plan.rsp_cmd = CMD_DATAX;
+                  end else if (open.home_reply == REPLY_DATA) begin
+                    plan.rsp_cmd    = CMD_DATAX;
+                    plan.rsp_source = DATA_RLC;
+                  end else begin
+                    plan.rsp_cmd    = CMD_ACK;
+                    plan.rsp_source = DATA_NONE;
+                  end
+                end
+                KIND_RLC_PROBE: begin
+                  if (response_owed) begin
+                    plan.roles.requester = 1'b1;
+                    plan.rsp_home        = 1'b1;
+                    if (data_now) begin
+                      plan.rsp_cmd = CMD_IDATA;
+                    end else if (open.rlc_data) begin
+                      plan.rsp_cmd    = CMD_IDATA;
+                      plan.rsp_source = DATA_RLC;
+                    end else begin
+                      plan.rsp_cmd    = CMD_IACK;
+                      plan.rsp_source = DATA_NONE;
+                    end
+                  end
+                end
+                default: begin
+                  plan.roles.requester = 1'b0;
+                end
+              endcase
+
+              // An intervention that waited is carried out on the state
+              // that the transaction leaves.
+              if (action == ACT_COMPLETE_HELD) begin
+                plan.answer_source = data_now ? DATA_SLOT : DATA_RLC;
+                if (~request_write) begin
+                  plan.roles.home_answer = 1'b1;
+                  plan.answer_cmd        = CMD_IACK;
+                  plan.answer_source     = DATA_NONE;
+                  payload_release        = 1'b1;
+                end else begin
+                  case (held_choice)
+                    PROBE_DATA: begin
+                      plan.roles.home_answer = 1'b1;
+                      plan.answer_cmd        = CMD_IDATA;
+                      payload_release        = 1'b1;
+                    end
+                    PROBE_ACK: begin
+                      plan.roles.home_answer = 1'b1;
+                      plan.answer_cmd        = CMD_IACK;
+                      plan.answer_source     = DATA_NONE;
+                      payload_release        = 1'b1;
+                    end
+                    default: begin
+                      plan.roles.cluster_probe    = 1'b1;
+                      plan.probe_cmd              = open.held_inv ? CMD_INV : CMD_INTS;
+                      plan.probe_clusters         = finished_entry.cluster_mask;
+                      plan.probe_socket           = open.held_socket;
+                      plan.probe_cluster          = open.held_cluster;
+                      plan.probe_tag              = open.held_tag;
+                      payload_write               = 1'b1;
+                      next_payload                = '0;
+                      next_payload.kind           = KIND_RLC_PROBE;
+                      next_payload.requester_link = 1'b1;
+                      next_payload.req_socket     = open.held_socket;
+                      next_payload.req_cluster    = open.held_cluster;
+                      next_payload.req_tag        = open.held_tag;
+                      next_payload.count          = finished_count;
+                      next_payload.exclusive      = open.held_inv;
+                      next_payload.rlc_data       = (finished_state == STATE_LV);
+                      next_payload.rlc_way        = open.rlc_way;
+                    end
+                  endcase
+                end
+              end else begin
+                payload_release = 1'b1;
+              end
+            end
+          endcase
+        end
+      end
+      default: begin
+        plan.roles = '0;
+      end
+    endcase
+
+    // Victim of a miss
+    if (allocate) begin
+      use_value   = victim_way[0];
+      if (way_evict) begin
+        plan.roles.evict_clusters  = |victim_entry.cluster_mask;
+        plan.roles.evict_sockets   = |victim_entry.socket_mask;
+        plan.roles.evict_writeback = victim_writeback;
+        victim_alloc               = victim_holders;
+        pointer_step               = s5_home;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // S5: error status, scrub, retirement, injection
+  // ==========================================================================
+  logic [DIR_WAYS-1:0] error_ways;
+  logic [DIR_WAYS-1:0] error_select;
+  logic [2:0]          error_way;
+  logic                error_valid;
+  logic                error_uncorrectable;
+  logic [6:0]          error_syndrome;
+  dir_entry_t          error_entry;
+  logic                scrub;
+
+  always_comb begin
+    if (s5_home) begin
+      error_ways = (way_corrected[DIR_WAYS-1:0] | way_uncorrectable[DIR_WAYS-1:0]) & ~way_retired[DIR_WAYS-1:0];
+    end else begin
+      error_ways = {6'b0, (way_corrected[WAYS-1:DIR_WAYS] | way_uncorrectable[WAYS-1:DIR_WAYS])
+                          & ~way_retired[WAYS-1:DIR_WAYS]};
+    end
+  end
+
+  assign error_select = error_ways & (~error_ways + 1'b1);
+  assign error_valid  = s5_valid & (|error_ways);
+
+  always_comb begin
+    error_way           = '0;
+    error_uncorrectable = 1'b0;
+    error_syndrome      = '0;
+    error_entry         = '0;
+    for (int way = 0; way < DIR_WAYS; way++) begin
+      if (error_select[way]) begin
+        error_way           = 3'(way);
+        error_uncorrectable = s5_home ? way_uncorrectable[way] : way_uncorrectable[DIR_WAYS + (way % RLC_WAYS)];
+        error_syndrome      = s5_home ? s5_syndrome[way] : s5_syndrome[DIR_WAYS + (way % RLC_WAYS)];
+        error_entry         = s5_home ? way_entry[way] : way_entry[DIR_WAYS + (way % RLC_WAYS)];
+      end
+    end
+  end
+
+  // A corrected way goes back to its array when the request cannot write
+  logic start_writes;
+  logic may_write;
+
+  always_comb begin
+    case (start_action)
+      ACT_IDLE, ACT_HOME_WB_DISCARD, ACT_HOME_WB_MEMORY, ACT_RLC_WB_DISCARD: start_writes = 1'b0;
+      default:                                                              start_writes = 1'b1;
+    endcase
+  end
+
+  assign may_write = (header.cls == CLASS_RSP) ? (match & (open.count == 6'd1)) : start_writes;
+  assign scrub     = error_valid & ~error_uncorrectable & ~may_write;
+
+  // Retirement into the first free register
+  logic [RETIRED_REGS-1:0] retired_free;
+  logic [RETIRED_REGS-1:0] retired_select;
+  logic                    retire_now;
+
+  always_comb begin
+    for (int index = 0; index < RETIRED_REGS; index++) begin
+      retired_free[index] = ~retired_list[index].valid;
+    end
+  end
+
+  assign retired_select = retired_free & (~retired_free + 1'b1);
+  assign retire_now     = error_valid & error_uncorrectable;
+
+  // Injection: armed until one request write of the chosen array takes it
+  logic inject_block;
+  logic inject_now;
+
+  assign inject_now = ecc_inject.arm & ~inject_block & s5_valid & request_write & (ecc_inject.array == rlc);
+
+  // Trim
+  reservation_t used;
+
+  assign used       = role_reservation(plan.roles);
+  assign trim_valid = s5_valid;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      trim[2*queue +: 2] = s5_issue.reservation[2*queue +: 2] - used[2*queue +: 2];
+    end
+  end
+
+  // ==========================================================================
+  // S5 to S6 registers
+  // ==========================================================================
+  dir_entry_t           final_entry;
+  logic [CODE_BITS-1:0] s6_inject_mask;
+  packet_plan_t         s6_plan;
+  logic                 s6_plan_valid;
+  logic                 s6_stray;
+  logic                 s6_protocol;
+
+  // The entry and way to write are chosen without the action, which only
+  // enables the write. A scrub waits for a request that cannot write.
+  always_comb begin
+    if (header.cls == CLASS_RSP) begin
+      final_entry = open.held_valid ? held_entry : finished_entry;
+    end else if (~hit & way_recall) begin
+      final_entry = recall_entry;
+    end else begin
+      final_entry = updated_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_write.valid       <= 1'b0;
+      s6_plan_valid        <= 1'b0;
+      s6_stray             <= 1'b0;
+      s6_protocol          <= 1'b0;
+      s6_retire_valid      <= 1'b0;
+      s6_round_robin_valid <= 1'b0;
+      s6_use_valid         <= 1'b0;
+      alloc0_valid         <= 1'b0;
+      alloc1_valid         <= 1'b0;
+      write_valid          <= 1'b0;
+      release_valid        <= 1'b0;
+      ecc_event_valid      <= 1'b0;
+      retire_full_event    <= 1'b0;
+      inject_done          <= 1'b0;
+      inject_block         <= 1'b0;
+    end else begin
+      s6_write.valid       <= s5_valid & (request_write | scrub);
+      s6_plan_valid        <= s5_valid & (action != ACT_IDLE);
+      s6_stray             <= s5_valid & stray_now;
+      s6_protocol          <= s5_valid & protocol_now;
+      s6_retire_valid      <= retire_now & (|retired_free);
+      s6_round_robin_valid <= s5_valid & pointer_step;
+      s6_use_valid         <= s5_valid & use_update;
+      alloc0_valid         <= s5_valid & start_alloc;
+      alloc1_valid         <= s5_valid & victim_alloc;
+      write_valid          <= s5_valid & payload_write;
+      release_valid        <= s5_valid & payload_release;
+      ecc_event_valid      <= error_valid;
+      retire_full_event    <= retire_now & ~(|retired_free);
+      inject_done          <= inject_now;
+      inject_block         <= ecc_inject.arm & (inject_block | inject_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_own_line    <= request_write & (action != ACT_RLC_RECALL);
+      s6_write.array <= rlc;
+      s6_write.set   <= s5_set;
+      s6_write.way   <= may_write ? write_way : error_way;
+      s6_write.entry <= may_write ? final_entry : error_entry;
+      s6_inject_mask <= inject_now ? ((CODE_BITS'(1) << ecc_inject.bit_a)
+                                      ^ (ecc_inject.double_bit ? (CODE_BITS'(1) << ecc_inject.bit_b) : '0))
+                                   : '0;
+      s6_plan        <= plan;
+
+      s6_retire_array      <= rlc;
+      s6_retire_set        <= s5_set;
+      s6_retire_way        <= error_way;
+      s6_round_robin_set   <= s5_set;
+      s6_round_robin_value <= victim_way + 3'd1;
+      s6_use_set           <= s5_set;
+      s6_use_value         <= use_value;
+
+      alloc0_index   <= start_index;
+      alloc0_addr    <= header.addr;
+      alloc0_payload <= PAYLOAD_BITS'(start_payload);
+      alloc1_index   <= victim_index;
+      alloc1_addr    <= victim_addr;
+      alloc1_payload <= PAYLOAD_BITS'(victim_payload);
+      write_index    <= match_index;
+      write_payload  <= PAYLOAD_BITS'(next_payload);
+      release_index  <= match_index;
+
+      ecc_report.uncorrectable <= error_uncorrectable;
+      ecc_report.array         <= rlc;
+      ecc_report.way           <= error_way;
+      ecc_report.set           <= s5_set;
+      ecc_report.syndrome      <= error_syndrome;
+    end
+  end
+
+  // Replacement state and retired ways change at the S5 edge, so the
+  // request behind reads them at S4 and forwards the update at S5.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int set = 0; set < SETS; set++) begin
+        round_robin[set] <= '0;
+      end
+      use_bit <= '0;
+      for (int index = 0; index < RETIRED_REGS; index++) begin
+        retired_list[index] <= '0;
+      end
+    end else begin
+      if (s5_valid & pointer_step) begin
+        round_robin[s5_set] <= victim_way + 3'd1;
+      end
+      if (s5_valid & use_update) begin
+        use_bit[s5_set] <= use_value;
+      end
+      for (int index = 0; index < RETIRED_REGS; index++) begin
+        if (retire_now & retired_select[index]) begin
+          retired_list[index].valid <= 1'b1;
+          retired_list[index].array <= rlc;
+          retired_list[index].way   <= error_way;
+          retired_list[index].set   <= s5_set;
+        end
+      end
+    end
+  end
+
+  assign retired = retired_list;
+
+  // ==========================================================================
+  // S6: array write
+  // ==========================================================================
+  logic [CODE_BITS-1:0] write_code;
+  logic [CODE_BITS-1:0] rlc_init_code;
+  logic [ENTRY_BITS-1:0] write_raw;
+  dir_entry_t            rlc_init_entry;
+
+  assign write_raw = s6_write.array ? to_rlc(s6_write.entry) : ENTRY_BITS'(s6_write.entry);
+
+  always_comb begin
+    rlc_init_entry        = '0;
+    rlc_init_entry.is_global = 1'b1;
+  end
+
+  secded_encode u_encode (
+    .data (write_raw),
+    .code (write_code)
+  );
+
+  secded_encode u_encode_init (
+    .data (to_rlc(rlc_init_entry)),
+    .code (rlc_init_code)
+  );
+
+  assign write_addr     = init_write ? init_set : s6_write.set;
+  assign dir_write_data = init_write ? '0 : (write_code ^ s6_inject_mask);
+  assign rlc_write_data = init_write ? rlc_init_code : (write_code ^ s6_inject_mask);
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_write_enable[way] = init_write
+                            | (s6_write.valid & (s6_write.array == (way >= DIR_WAYS))
+                               & (s6_write.way == 3'(way % DIR_WAYS)));
+    end
+  end
+
+  // Write history for the bypass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_write.valid <= 1'b0;
+      s8_write.valid <= 1'b0;
+    end else begin
+      s7_write.valid <= s6_write.valid;
+      s8_write.valid <= s7_write.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s7_write.array <= s6_write.array;
+    s7_write.set   <= s6_write.set;
+    s7_write.way   <= s6_write.way;
+    s7_write.entry <= s6_write.entry;
+    s8_write.array <= s7_write.array;
+    s8_write.set   <= s7_write.set;
+    s8_write.way   <= s7_write.way;
+    s8_write.entry <= s7_write.entry;
+  end
+
+  // ==========================================================================
+  // S6 and S7: packets
+  // ==========================================================================
+  packet_gen u_packet_gen (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .plan_valid   (s6_plan_valid),
+    .plan         (s6_plan),
+    .socket_id    (socket_id),
+    .push_valid   (push_valid),
+    .push         (push),
+    .fill_valid   (fill_valid),
+    .fill         (fill),
+    .retire_valid (retire_valid),
+    .retire_port  (retire_port),
+    .retire_slot  (retire_slot),
+    .nack_event   (nack_event)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stray_response_event <= 1'b0;
+      protocol_event_pipe  <= 1'b0;
+    end else begin
+      stray_response_event <= s6_stray;
+      protocol_event_pipe  <= s6_protocol;
+    end
+  end
+
+  assign transient_used = used_count;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n && s5_valid) begin
+      assert (!request_write || may_write)
+        else $error("dir_pipeline: action %0d writes an entry chosen for no write", action);
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        assert (used[2*queue +: 2] <= s5_issue.reservation[2*queue +: 2])
+          else $error("dir_pipeline: action %0d uses %0d packets of queue %0d, reserved %0d",
+                      action, used[2*queue +: 2], queue, s5_issue.reservation[2*queue +: 2]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,452 @@
+// ============================================================================
+// ingress_port.sv
+// Input registers, header queues and line buffer
+// ============================================================================
+module ingress_port
+  import archerfish_pkg::*;
+#(
+  parameter logic [1:0] PORT    = PORT_MESH,
+  parameter int         READERS = PORTS + 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 init_done,
+
+  // Channel pins
+  input  logic                 in_valid,
+  input  logic                 in_class,
+  output logic [1:0]           in_ready,
+  input  logic [95:0]          in_header,
+  input  logic [FLIT_BITS-1:0] in_flit,
+
+  // Queue heads to the arbiter
+  output logic [1:0]           head_valid,
+  output header_t              head_header [2],
+  output logic [SLOT_BITS-1:0] head_slot [2],
+  input  logic [1:0]           head_pop,
+
+  // Line reads: egress ports, then the RLC data fill
+  input  logic [SLOT_BITS-1:0] read_slot [READERS],
+  input  logic                 read_beat [READERS],
+  output logic [FLIT_BITS-1:0] read_data [READERS],
+  output logic [LINE_SLOTS-1:0] line_ready,
+
+  // Slot references from the packet generator
+  input  logic [1:0]           push_valid [PORTS],
+  input  packet_t              push [PORTS][2],
+  input  logic                 fill_valid,
+  input  logic [1:0]           fill_port,
+  input  logic [SLOT_BITS-1:0] fill_slot,
+  input  logic                 retire_valid,
+  input  logic [1:0]           retire_port,
+  input  logic [SLOT_BITS-1:0] retire_slot,
+
+  // Completed line reads
+  input  logic [READERS-1:0]   done_valid,
+  input  logic [1:0]           done_port [READERS],
+  input  logic [SLOT_BITS-1:0] done_slot [READERS],
+
+  output logic                 stray_event,
+  output logic                 protocol_event
+);
+
+  localparam int HEADER_DEPTH = 4;
+  localparam int COUNT_BITS   = 4;
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+  logic [1:0]           ready_q;
+  logic                 beat_valid;
+  logic                 beat_class;
+  header_t              beat_header;
+  logic [FLIT_BITS-1:0] beat_flit;
+
+  // The synchronizer output drops the readies as soon as the reset is
+  // asserted, so no beat moves on the edge at which the reset takes effect.
+  assign in_ready = ready_q & {2{rst_n}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid & in_ready[in_class];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_class  <= in_class;
+    beat_header <= header_t'(in_header);
+    beat_flit   <= in_flit;
+  end
+
+  // --------------------------------------------------------------------------
+  // Command table and channel check
+  // --------------------------------------------------------------------------
+  logic cmd_known;
+  logic cmd_class;
+  logic cmd_data;
+  logic cmd_on_channel;
+  logic nack_on_channel;
+  logic beat_legal;
+
+  always_comb begin
+    cmd_known = 1'b1;
+    cmd_class = CLASS_REQ;
+    cmd_data  = 1'b0;
+    case (beat_header.cmd)
+      CMD_RD, CMD_RDX, CMD_UPG, CMD_INTS, CMD_INV, CMD_MRD: begin
+        cmd_class = CLASS_REQ;
+        cmd_data  = 1'b0;
+      end
+      CMD_WB, CMD_MWR: begin
+        cmd_class = CLASS_REQ;
+        cmd_data  = 1'b1;
+      end
+      CMD_DATA, CMD_DATAX, CMD_IDATA, CMD_MDATA: begin
+        cmd_class = CLASS_RSP;
+        cmd_data  = 1'b1;
+      end
+      CMD_ACK, CMD_IACK: begin
+        cmd_class = CLASS_RSP;
+        cmd_data  = 1'b0;
+      end
+      default: begin
+        cmd_known = 1'b0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    cmd_on_channel  = 1'b0;
+    nack_on_channel = 1'b0;
+    case (PORT)
+      PORT_MESH: begin
+        cmd_on_channel = beat_header.cmd inside {CMD_RD, CMD_RDX, CMD_UPG, CMD_WB, CMD_IDATA, CMD_IACK};
+      end
+      PORT_LINK: begin
+        cmd_on_channel  = beat_header.cmd inside {CMD_RD, CMD_RDX, CMD_UPG, CMD_WB, CMD_INTS, CMD_INV,
+                                                  CMD_DATA, CMD_DATAX, CMD_ACK, CMD_IDATA, CMD_IACK};
+        nack_on_channel = beat_header.cmd inside {CMD_RD, CMD_RDX, CMD_UPG, CMD_WB};
+      end
+      default: begin
+        cmd_on_channel = beat_header.cmd == CMD_MDATA;
+      end
+    endcase
+  end
+
+  // A NACK is a response without data that names the refused request
+  always_comb begin
+    if (beat_header.nack) begin
+      beat_legal = nack_on_channel
+                 & (beat_class == CLASS_RSP)
+                 & (beat_header.cls == CLASS_RSP)
+                 & !beat_header.has_data
+                 & !beat_header.beat;
+    end else begin
+      beat_legal = cmd_known
+                 & cmd_on_channel
+                 & (cmd_class == beat_class)
+                 & (beat_header.cls == beat_class)
+                 & (cmd_data == beat_header.has_data)
+                 & (beat_header.has_data | !beat_header.beat);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat pairing
+  // --------------------------------------------------------------------------
+  logic                 pending_valid;
+  logic                 pending_class;
+  header_t              pending_header;
+  logic [SLOT_BITS-1:0] pending_slot;
+  logic                 beat1_matches;
+
+  logic                 accept_legal;
+  logic                 start_line;
+  logic                 finish_line;
+  logic                 complete;
+  logic                 orphan;
+  logic                 stray;
+  logic                 malformed;
+  logic [SLOT_BITS-1:0] free_slot;
+  logic                 free_slot_found;
+  header_t              complete_header;
+  logic [SLOT_BITS-1:0] complete_slot;
+
+  always_comb begin
+    beat1_matches = pending_valid
+                  & (pending_class == beat_class)
+                  & (complete_header == pending_header);
+  end
+
+  // A header goes to the arbiter with the first beat of its line; readers of
+  // the second flit wait for line_ready
+  always_comb begin
+    accept_legal = beat_valid & beat_legal;
+    malformed    = beat_valid & !beat_legal;
+    start_line   = accept_legal & beat_header.has_data & !beat_header.beat & !pending_valid;
+    finish_line  = accept_legal & beat_header.has_data & beat_header.beat & beat1_matches;
+    stray        = accept_legal & beat_header.has_data & beat_header.beat & !beat1_matches;
+    complete     = (accept_legal & !beat_header.has_data) | start_line;
+
+    // A new packet while a line waits for its second beat closes that line
+    // with an undefined second half, because its header is already issued.
+    // A first beat that arrives then is dropped.
+    orphan       = pending_valid & accept_legal & !(beat_header.has_data & beat_header.beat);
+  end
+
+  always_comb begin
+    complete_header      = beat_header;
+    complete_header.beat = 1'b0;
+    complete_slot        = beat_header.has_data ? free_slot : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (start_line) begin
+      pending_valid <= 1'b1;
+    end else if (finish_line | orphan) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_line) begin
+      pending_class  <= beat_class;
+      pending_header <= complete_header;
+      pending_slot   <= free_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stray_event    <= 1'b0;
+      protocol_event <= 1'b0;
+    end else begin
+      stray_event    <= stray;
+      protocol_event <= malformed | orphan;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line buffer
+  // --------------------------------------------------------------------------
+  logic [FLIT_BITS-1:0] line_flit [LINE_SLOTS][2];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      if (start_line && free_slot == SLOT_BITS'(slot)) begin
+        line_flit[slot][0] <= beat_flit;
+      end
+      if (finish_line && pending_slot == SLOT_BITS'(slot)) begin
+        line_flit[slot][1] <= beat_flit;
+      end
+    end
+  end
+
+  for (genvar reader = 0; reader < READERS; reader++) begin : g_read
+    assign read_data[reader] = line_flit[read_slot[reader]][read_beat[reader]];
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot ownership
+  // --------------------------------------------------------------------------
+  logic [LINE_SLOTS-1:0] slot_busy;
+  logic [LINE_SLOTS-1:0] slot_full;
+  logic [LINE_SLOTS-1:0] slot_retired;
+  logic [COUNT_BITS-1:0] slot_reads [LINE_SLOTS];
+  logic [LINE_SLOTS-1:0] busy_next;
+  logic [LINE_SLOTS-1:0] retired_next;
+  logic [COUNT_BITS-1:0] reads_next [LINE_SLOTS];
+  logic [3:0]            free_next;
+
+  always_comb begin
+    free_slot       = '0;
+    free_slot_found = 1'b0;
+    for (int slot = LINE_SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot]) begin
+        free_slot       = SLOT_BITS'(slot);
+        free_slot_found = 1'b1;
+      end
+    end
+  end
+
+  // Each packet and fill that names a slot adds one outstanding read, and
+  // each completed line read takes one away
+  always_comb begin
+    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      logic [COUNT_BITS-1:0] added;
+      logic [COUNT_BITS-1:0] removed;
+      added   = '0;
+      removed = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (push_valid[port][lane]
+              && push[port][lane].header.has_data
+              && push[port][lane].data_source == DATA_SLOT
+              && push[port][lane].slot_port == PORT
+              && push[port][lane].slot == SLOT_BITS'(slot)) begin
+            added = added + 1'b1;
+          end
+        end
+      end
+      if (fill_valid && fill_port == PORT && fill_slot == SLOT_BITS'(slot)) begin
+        added = added + 1'b1;
+      end
+      for (int reader = 0; reader < READERS; reader++) begin
+        if (done_valid[reader] && done_port[reader] == PORT && done_slot[reader] == SLOT_BITS'(slot)) begin
+          removed = removed + 1'b1;
+        end
+      end
+      reads_next[slot]   = slot_reads[slot] + added - removed;
+      retired_next[slot] = slot_retired[slot]
+                         | (retire_valid && retire_port == PORT && retire_slot == SLOT_BITS'(slot));
+      busy_next[slot]    = slot_busy[slot];
+      if (start_line && free_slot == SLOT_BITS'(slot)) begin
+        busy_next[slot]    = 1'b1;
+        retired_next[slot] = 1'b0;
+        reads_next[slot]   = '0;
+      end else if (retired_next[slot] && reads_next[slot] == '0) begin
+        busy_next[slot]    = 1'b0;
+        retired_next[slot] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      if (start_line && free_slot == SLOT_BITS'(slot)) begin
+        slot_full[slot] <= 1'b0;
+      end else if ((finish_line | orphan) && pending_slot == SLOT_BITS'(slot)) begin
+        slot_full[slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign line_ready = slot_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy    <= '0;
+      slot_retired <= '0;
+      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+        slot_reads[slot] <= '0;
+      end
+    end else begin
+      slot_busy    <= busy_next;
+      slot_retired <= retired_next;
+      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+        slot_reads[slot] <= reads_next[slot];
+      end
+    end
+  end
+
+  always_comb begin
+    free_next = '0;
+    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      free_next = free_next + {3'd0, !busy_next[slot]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header queues, one per class
+  // --------------------------------------------------------------------------
+  header_t              queue_header [2][HEADER_DEPTH];
+  logic [SLOT_BITS-1:0] queue_slot [2][HEADER_DEPTH];
+  logic [2:0]           queue_count [2];
+  logic [2:0]           count_next [2];
+  logic [1:0]           incoming;
+
+  for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
+    logic bypass;
+    logic enqueue;
+    logic dequeue;
+
+    assign incoming[class_index] = complete & (beat_class == class_index[0]);
+
+    // An empty queue hands the arriving header straight to the arbiter
+    assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
+    assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? queue_header[class_index][0] : complete_header;
+    assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? queue_slot[class_index][0] : complete_slot;
+
+    assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
+    assign enqueue = incoming[class_index] & !bypass;
+    assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
+
+    assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[class_index] <= '0;
+      end else begin
+        queue_count[class_index] <= count_next[class_index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+        if (enqueue && (queue_count[class_index] - {2'd0, dequeue}) == 3'(entry)) begin
+          queue_header[class_index][entry] <= complete_header;
+          queue_slot[class_index][entry]   <= complete_slot;
+        end else if (dequeue && entry < HEADER_DEPTH - 1) begin
+          queue_header[class_index][entry] <= queue_header[class_index][entry+1];
+          queue_slot[class_index][entry]   <= queue_slot[class_index][entry+1];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready per class
+  // --------------------------------------------------------------------------
+  // A beat that moves now is processed next cycle, and one that moves in the
+  // next cycle the cycle after, so two headers of room are kept. A request
+  // line needs two free slots and a response line one. The second beat of a
+  // line needs no slot: the pin term covers a first beat moving now, the
+  // pending term a line whose second beat is still to come.
+  logic       moving;
+  logic       pending_next;
+  logic       pending_class_next;
+  logic [1:0] header_room;
+  logic [1:0] slot_room;
+  logic [1:0] second_beat_next;
+  logic [1:0] ready_next;
+
+  assign moving             = in_valid & in_ready[in_class];
+  assign pending_next       = start_line | (pending_valid & !(finish_line | orphan));
+  assign pending_class_next = start_line ? beat_class : pending_class;
+
+  always_comb begin
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      header_room[class_index]      = count_next[class_index] <= 3'd2;
+      second_beat_next[class_index] = (moving && in_class == class_index[0] && in_header[7] && !in_header[6])
+                                    | (!moving && pending_next && pending_class_next == class_index[0]);
+    end
+    slot_room[CLASS_REQ] = free_next >= 4'd2;
+    slot_room[CLASS_RSP] = free_next >= 4'd1;
+    ready_next = {2{init_done}} & header_room & (slot_room | second_beat_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  slot_available : assert property (@(posedge clk) disable iff (!rst_n)
+    start_line |-> free_slot_found);
+
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    (count_next[0] <= 3'(HEADER_DEPTH)) && (count_next[1] <= 3'(HEADER_DEPTH)));
+
+  pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    (head_pop & ~head_valid) == 2'b00);
+
+endmodule

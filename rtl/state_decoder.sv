@@ -1,0 +1,300 @@
+// ============================================================================
+// state_decoder.sv
+// Line state and command to action number
+// ============================================================================
+module state_decoder
+  import archerfish_pkg::*;
+  import action_pkg::*;
+  import transient_pkg::*;
+(
+  input  decode_in_t in,
+  output action_t    action,
+  output action_t    start
+);
+
+  // ==========================================================================
+  // Command groups
+  // ==========================================================================
+  logic request_cmd;
+  logic probe_cmd;
+  logic data_cmd;
+  logic inv;
+  logic exclusive;
+  logic valid_state;
+  logic home_kind_owed;
+  logic rlc_kind_owed;
+  logic supply_kind;
+
+  assign request_cmd = (in.cmd == CMD_RD) | (in.cmd == CMD_RDX) | (in.cmd == CMD_UPG) | (in.cmd == CMD_WB);
+  assign probe_cmd   = (in.cmd == CMD_INTS) | (in.cmd == CMD_INV);
+  assign data_cmd    = (in.cmd == CMD_IDATA) | (in.cmd == CMD_DATA) | (in.cmd == CMD_DATAX)
+                     | (in.cmd == CMD_MDATA);
+  assign inv         = (in.cmd == CMD_INV);
+  assign valid_state = (in.state == STATE_LV) | (in.state == STATE_GV);
+
+  // UPG from a line that the requester does not share is served as RDX.
+  // An inexact mask cannot prove sharing, so it gets DATAX as well.
+  assign exclusive = (in.cmd == CMD_RDX)
+                   | ((in.cmd == CMD_UPG) & ~(in.sharer & valid_state & ~in.inexact));
+
+  assign home_kind_owed = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)) & ~in.data_sent;
+  assign rlc_kind_owed  = ((in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_READX)
+                        | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
+
+  // A line that arrives before the last answer goes on at once to a reader
+  // or to the home. An exclusive requester at the RLC gets it only when
+  // every local sharer has answered.
+  assign supply_kind = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)
+                     | (in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
+
+  // Write-backs to unlocked lines
+  action_t home_wb;
+  action_t rlc_wb;
+
+  assign home_wb = (in.hit & in.owner) ? ACT_HOME_WB_OWNER
+                 : (in.hit & in.inexact) ? ACT_HOME_WB_MEMORY : ACT_HOME_WB_DISCARD;
+  assign rlc_wb  = (in.hit & in.owner) ? ACT_RLC_WB_OWNER
+                 : (~in.hit | in.inexact) ? ACT_RLC_WB_FORWARD : ACT_RLC_WB_DISCARD;
+
+  // ==========================================================================
+  // Requests to home lines
+  // ==========================================================================
+  action_t home_start;
+  action_t home_action;
+  logic    home_locks;
+
+  always_comb begin
+    if (in.cmd == CMD_RD) begin
+      if ((in.state == STATE_I) | valid_state | ~in.others) begin
+        home_start = ACT_HOME_READ_MEMORY;
+      end else begin
+        home_start = ACT_HOME_READ_PROBE;
+      end
+    end else if (exclusive) begin
+      if ((in.state == STATE_I) | (valid_state & ~in.others)) begin
+        home_start = ACT_HOME_READX_MEMORY;
+      end else begin
+        home_start = ACT_HOME_READX_PROBE;
+      end
+    end else begin
+      home_start = in.others ? ACT_HOME_UPGRADE_INV : ACT_HOME_UPGRADE_ACK;
+    end
+  end
+
+  assign home_locks = (home_start != ACT_HOME_UPGRADE_ACK);
+
+  always_comb begin
+    if (in.cmd == CMD_WB) begin
+      if (in.locked) begin
+        home_action = home_kind_owed ? ACT_HOME_WB_SUPPLY : ACT_HOME_WB_LOCKED;
+      end else begin
+        home_action = home_wb;
+      end
+    end else if (in.locked) begin
+      home_action = ACT_NACK;
+    end else if (in.hit & in.owner) begin
+      home_action = ACT_NACK_PROTOCOL;
+    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+      home_action = ACT_NACK;
+    end else if (home_locks & ~in.free_one) begin
+      home_action = ACT_NACK;
+    end else if (home_locks & ~in.hit & in.evict_counted & ~in.free_two) begin
+      home_action = ACT_NACK;
+    end else begin
+      home_action = home_start;
+    end
+  end
+
+  // ==========================================================================
+  // Requests to remote lines (RLC)
+  // ==========================================================================
+  action_t rlc_start;
+  action_t rlc_action;
+  logic    rlc_locks;
+
+  always_comb begin
+    if (in.cmd == CMD_RD) begin
+      case (in.state)
+        STATE_LV, STATE_GV: rlc_start = ACT_RLC_READ_HIT;
+        STATE_LI:           rlc_start = ACT_RLC_READ_PROBE;
+        default:            rlc_start = ACT_RLC_READ_HOME;
+      endcase
+    end else if (exclusive) begin
+      case (in.state)
+        STATE_LV: rlc_start = in.others ? ACT_RLC_READX_PROBE : ACT_RLC_READX_HIT;
+        STATE_LI: rlc_start = ACT_RLC_READX_PROBE;
+        STATE_GV: rlc_start = ACT_RLC_READX_UPGRADE;
+        default:  rlc_start = ACT_RLC_READX_HOME;
+      endcase
+    end else if (in.state == STATE_GV) begin
+      rlc_start = ACT_RLC_READX_UPGRADE;
+    end else begin
+      rlc_start = in.others ? ACT_RLC_UPGRADE_INV : ACT_RLC_UPGRADE_ACK;
+    end
+  end
+
+  assign rlc_locks = (rlc_start == ACT_RLC_READ_PROBE) | (rlc_start == ACT_RLC_READ_HOME)
+                   | (rlc_start == ACT_RLC_READX_PROBE) | (rlc_start == ACT_RLC_READX_UPGRADE)
+                   | (rlc_start == ACT_RLC_READX_HOME) | (rlc_start == ACT_RLC_UPGRADE_INV);
+
+  always_comb begin
+    if (in.cmd == CMD_WB) begin
+      if (in.locked) begin
+        rlc_action = rlc_kind_owed ? ACT_RLC_WB_SUPPLY : ACT_RLC_WB_LOCKED;
+      end else if (rlc_wb == ACT_RLC_WB_FORWARD) begin
+        rlc_action = in.free_one ? ACT_RLC_WB_FORWARD : ACT_NACK;
+      end else begin
+        rlc_action = rlc_wb;
+      end
+    end else if (in.locked) begin
+      rlc_action = ACT_NACK;
+    end else if (in.hit & in.owner) begin
+      rlc_action = ACT_NACK_PROTOCOL;
+    end else if (~in.hit & in.way_recall) begin
+      rlc_action = in.free_one ? ACT_RLC_RECALL : ACT_NACK;
+    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+      rlc_action = ACT_NACK;
+    end else if (rlc_locks & ~in.free_one) begin
+      rlc_action = ACT_NACK;
+    end else if (rlc_locks & ~in.hit & in.evict_counted & ~in.free_two) begin
+      rlc_action = ACT_NACK;
+    end else begin
+      rlc_action = rlc_start;
+    end
+  end
+
+  // ==========================================================================
+  // Interventions from the home (RLC)
+  // ==========================================================================
+  action_t probe_action;
+  probe_t  choice;
+
+  assign choice = probe_choice(in.hit ? in.state : STATE_NOTIN, in.hit & in.inexact, inv, in.others);
+
+  always_comb begin
+    if (in.locked) begin
+      // One intervention waits at most, and never behind another one
+      probe_action = (in.held_valid | (in.kind == KIND_RLC_PROBE)) ? ACT_NACK : ACT_PROBE_HOLD;
+    end else begin
+      case (choice)
+        PROBE_DATA:  probe_action = ACT_PROBE_DATA;
+        PROBE_ACK:   probe_action = ACT_PROBE_ACK;
+        PROBE_LOCAL: probe_action = in.free_one ? ACT_PROBE_LOCAL : ACT_NACK;
+        PROBE_OWNER: probe_action = in.free_one ? ACT_PROBE_OWNER : ACT_NACK;
+        default:     probe_action = in.free_one ? ACT_PROBE_ALL : ACT_NACK;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+  logic    expected;
+  logic    right_side;
+  logic    resend;
+  action_t answer_action;
+
+  always_comb begin
+    expected   = 1'b0;
+    right_side = 1'b0;
+    resend     = 1'b0;
+    case (in.port)
+      PORT_MESH: begin
+        expected   = ((in.cmd == CMD_IDATA) | (in.cmd == CMD_IACK)) & ~in.nack;
+        right_side = 1'b1;
+      end
+      PORT_LINK: begin
+        if (((in.cmd == CMD_IDATA) | (in.cmd == CMD_IACK)) & ~in.nack) begin
+          expected   = 1'b1;
+          right_side = in.home;
+        end else if (((in.cmd == CMD_DATA) | (in.cmd == CMD_DATAX) | (in.cmd == CMD_ACK)) & ~in.nack) begin
+          expected   = 1'b1;
+          right_side = ~in.home;
+        end else if (request_cmd & in.nack) begin
+          expected   = 1'b1;
+          right_side = ~in.home;
+        end else if (probe_cmd & in.nack) begin
+          expected   = 1'b1;
+          right_side = in.home;
+          resend     = 1'b1;
+        end
+      end
+      PORT_MEM: begin
+        expected   = (in.cmd == CMD_MDATA) & ~in.nack;
+        right_side = in.home;
+      end
+      default: begin
+        expected = 1'b0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (~expected) begin
+      answer_action = ACT_DROP;
+    end else if (~right_side | ~in.locked | in.count_zero) begin
+      answer_action = ACT_STRAY;
+    end else if (resend) begin
+      answer_action = ACT_RESEND;
+    end else if (~in.last) begin
+      answer_action = (data_cmd & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
+    end else if (home_kind_owed & ~data_cmd) begin
+      answer_action = ACT_COMPLETE_MEMORY;
+    end else if (in.held_valid) begin
+      answer_action = ACT_COMPLETE_HELD;
+    end else begin
+      answer_action = ACT_COMPLETE;
+    end
+  end
+
+  // ==========================================================================
+  // Start of a transaction before locks and free entries are checked
+  // ==========================================================================
+  // The entry update rests on this choice alone. Locks and resources only
+  // decide whether the entry is written.
+  action_t probe_start;
+
+  always_comb begin
+    case (choice)
+      PROBE_DATA:  probe_start = ACT_PROBE_DATA;
+      PROBE_ACK:   probe_start = ACT_PROBE_ACK;
+      PROBE_LOCAL: probe_start = ACT_PROBE_LOCAL;
+      PROBE_OWNER: probe_start = ACT_PROBE_OWNER;
+      default:     probe_start = ACT_PROBE_ALL;
+    endcase
+  end
+
+  always_comb begin
+    if (in.cls == CLASS_RSP) begin
+      start = ACT_IDLE;
+    end else if (probe_cmd) begin
+      start = probe_start;
+    end else if (in.home) begin
+      start = (in.cmd == CMD_WB) ? home_wb : home_start;
+    end else begin
+      start = (in.cmd == CMD_WB) ? rlc_wb : rlc_start;
+    end
+  end
+
+  // ==========================================================================
+  // Action
+  // ==========================================================================
+  always_comb begin
+    if (~in.valid) begin
+      action = ACT_IDLE;
+    end else if (in.cls == CLASS_RSP) begin
+      action = answer_action;
+    end else if ((in.port == PORT_MEM) | ~(request_cmd | (probe_cmd & (in.port == PORT_LINK))) | in.nack) begin
+      action = ACT_DROP;
+    end else if (probe_cmd) begin
+      action = in.home ? ACT_NACK_PROTOCOL : probe_action;
+    end else if (in.home) begin
+      action = home_action;
+    end else if (in.port == PORT_LINK) begin
+      action = ACT_NACK_PROTOCOL;
+    end else begin
+      action = rlc_action;
+    end
+  end
+
+endmodule

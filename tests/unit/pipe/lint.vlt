@@ -1,0 +1,13 @@
+// ============================================================================
+// lint.vlt
+// Lint waivers of the directory pipeline units
+// ============================================================================
+`verilator_config
+
+// Package functions take whole records and read a few fields of them
+lint_off -rule UNUSEDSIGNAL -file "*rtl/archerfish_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/action_pkg.sv"
+// Package sizes that serve the other units
+lint_off -rule UNUSEDPARAM -file "*rtl/archerfish_pkg.sv"
+// The S5 header keeps fields that no decision reads (dest, count, source cluster, beat)
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'header'*"

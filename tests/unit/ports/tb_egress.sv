@@ -1,0 +1,301 @@
+// ============================================================================
+// tb_egress.sv
+// Unit testbench of the egress port
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tb_egress;
+
+  import archerfish_pkg::*;
+
+  localparam int OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + 1);
+
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic [1:0]                push_valid = '0;
+  packet_t                   push [2];
+  logic [OCCUPANCY_BITS-1:0] occupancy [2];
+  logic                      out_valid;
+  logic                      out_class;
+  logic [1:0]                out_ready = 2'b11;
+  logic [95:0]               out_header;
+  logic [FLIT_BITS-1:0]      out_flit;
+  logic [SLOT_BITS-1:0]      read_slot;
+  logic                      read_beat;
+  logic [FLIT_BITS-1:0]      read_data [PORTS];
+  logic [LINE_SLOTS-1:0]     line_ready [PORTS];
+  logic                      done_valid;
+  logic [1:0]                done_port;
+  logic [SLOT_BITS-1:0]      done_slot;
+  logic                      rlc_request;
+  logic [7:0]                rlc_index;
+  logic [4:0]                rlc_order;
+  logic                      rlc_grant = 1'b0;
+  logic [FLIT_BITS-1:0]      rlc_flit0 = '0;
+  logic [FLIT_BITS-1:0]      rlc_flit1 = '0;
+  logic [4:0]                fill_pending = '0;
+  logic                      fill_complete = 1'b0;
+  logic [7:0]                fill_head_index = '0;
+  logic                      fill_hazard;
+
+  always #0.5 clk = !clk;
+
+  egress_port #(
+    .SOURCES (4'b1111)
+  ) dut (.*);
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    $display("FAIL cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
+  // Line data of the ingress ports: a function of port, slot and beat
+  function automatic logic [FLIT_BITS-1:0] slot_flit(input logic [1:0] port, input logic [2:0] slot, input logic beat);
+    return {32{2'(port), slot, beat, 2'b10}};
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      read_data[port] = slot_flit(2'(port), read_slot, read_beat);
+    end
+  end
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) begin
+      line_ready[port] = '1;
+    end
+    push[0] = '0;
+    push[1] = '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Packets
+  // --------------------------------------------------------------------------
+  function automatic packet_t make_packet(input logic cls, input logic has_data, input logic [7:0] tag,
+                                          input logic [1:0] port, input logic [2:0] slot);
+    packet_t packet;
+    packet                 = '0;
+    packet.header.cmd      = cls ? (has_data ? CMD_DATA : CMD_ACK) : CMD_INV;
+    packet.header.cls      = cls;
+    packet.header.has_data = has_data;
+    packet.header.req_tag  = tag;
+    packet.header.dest     = 16'h0001;
+    packet.data_source     = has_data ? DATA_SLOT : DATA_NONE;
+    packet.slot_port       = port;
+    packet.slot            = slot;
+    return packet;
+  endfunction
+
+  // Expected packets per class, in push order
+  packet_t expected [2][$];
+  int      done_count = 0;
+  int      slot_packets = 0;
+
+  task automatic push_packets(input logic [1:0] valid, input packet_t lane0, input packet_t lane1);
+    push_valid = valid;
+    push[0]    = lane0;
+    push[1]    = lane1;
+    if (valid[0]) begin
+      expected[lane0.header.cls].push_back(lane0);
+      slot_packets += lane0.header.has_data;
+    end
+    if (valid[1]) begin
+      expected[lane1.header.cls].push_back(lane1);
+      slot_packets += lane1.header.has_data;
+    end
+    @(negedge clk);
+    push_valid = '0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receiver: checks order, data and the pairing of beats
+  // --------------------------------------------------------------------------
+  logic    in_line = 1'b0;
+  header_t line_header;
+  int      received [2];
+  int      first_valid = -1;
+
+  always @(posedge clk) begin
+    if (done_valid) begin
+      done_count <= done_count + 1;
+    end
+    if (out_valid && first_valid < 0) begin
+      first_valid = cycle;
+    end
+    if (rst_n && out_valid && out_ready[out_class]) begin
+      header_t header;
+      packet_t want;
+      header = header_t'(out_header);
+      if (header.cls != out_class) begin
+        fail("class pin differs from the header");
+      end
+      if (in_line) begin
+        if (!header.beat || out_class != line_header.cls || header.req_tag != line_header.req_tag) begin
+          fail("beat between the two beats of a line");
+        end
+        in_line = 1'b0;
+        want = expected[out_class].pop_front();
+        if (out_flit !== slot_flit(want.slot_port, want.slot, 1'b1)) begin
+          fail("second flit wrong");
+        end
+        received[out_class]++;
+      end else if (expected[out_class].size() == 0) begin
+        fail("unexpected beat");
+      end else begin
+        want = expected[out_class][0];
+        if (header.req_tag != want.header.req_tag || header.beat) begin
+          fail($sformatf("class %0d order: got tag %0h, expected %0h", out_class, header.req_tag, want.header.req_tag));
+        end
+        if (want.header.has_data) begin
+          if (out_flit !== slot_flit(want.slot_port, want.slot, 1'b0)) begin
+            fail("first flit wrong");
+          end
+          in_line     = 1'b1;
+          line_header = header;
+        end else begin
+          if (out_flit !== '0) begin
+            fail("flit of a packet without data not zero");
+          end
+          void'(expected[out_class].pop_front());
+          received[out_class]++;
+        end
+      end
+    end
+  end
+
+  task automatic drain();
+    int limit;
+    limit = 0;
+    while ((expected[0].size() != 0 || expected[1].size() != 0) && limit < 400) begin
+      @(negedge clk);
+      limit++;
+    end
+    repeat (4) @(negedge clk);
+    if (expected[0].size() != 0 || expected[1].size() != 0) begin
+      fail("packets left in the queues");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+  initial begin
+    int push_cycle;
+    int tag;
+
+    repeat (3) @(negedge clk);
+    if (out_valid !== 1'b0) begin
+      fail("valid during reset");
+    end
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    // Latency: a push into an empty queue reaches the pins two edges later
+    push_cycle  = cycle;
+    first_valid = -1;
+    push_packets(2'b01, make_packet(CLASS_RSP, 1'b1, 8'h01, PORT_MEM, 3'd2), '0);
+    drain();
+    if (first_valid != push_cycle + 2) begin
+      fail($sformatf("first beat at the pins %0d cycles after the push", first_valid - push_cycle));
+    end
+
+    // Two lanes, one class: lane 0 leaves first
+    push_packets(2'b11, make_packet(CLASS_REQ, 1'b0, 8'h10, 2'd0, 3'd0), make_packet(CLASS_REQ, 1'b0, 8'h11, 2'd0, 3'd0));
+    push_packets(2'b11, make_packet(CLASS_RSP, 1'b1, 8'h12, 2'd1, 3'd5), make_packet(CLASS_RSP, 1'b1, 8'h13, 2'd0, 3'd4));
+    push_packets(2'b11, make_packet(CLASS_RSP, 1'b0, 8'h14, 2'd0, 3'd0), make_packet(CLASS_REQ, 1'b0, 8'h15, 2'd0, 3'd0));
+    drain();
+
+    // A stalled class never blocks the other
+    out_ready = 2'b10;
+    for (int i = 0; i < 5; i++) begin
+      push_packets(2'b11, make_packet(CLASS_REQ, 1'b0, 8'(8'h20 + i), 2'd0, 3'd0),
+                          make_packet(CLASS_RSP, 1'(i % 2), 8'(8'h30 + i), 2'd1, 3'(i)));
+    end
+    repeat (20) @(negedge clk);
+    if (expected[1].size() != 0) begin
+      fail("responses held back by stalled requests");
+    end
+    if (expected[0].size() != 5) begin
+      fail("requests moved while stalled");
+    end
+    out_ready = 2'b11;
+    drain();
+
+    // Second flit of a line that has not arrived yet
+    line_ready[PORT_LINK][3] = 1'b0;
+    push_packets(2'b01, make_packet(CLASS_RSP, 1'b1, 8'h40, PORT_LINK, 3'd3), '0);
+    repeat (8) @(negedge clk);
+    if (expected[1].size() != 1 || !in_line) begin
+      fail("line without its second flit not waiting after its first beat");
+    end
+    line_ready[PORT_LINK][3] = 1'b1;
+    drain();
+
+    // Random traffic and random readiness: order, pairing and data
+    tag = 8'h80;
+    for (int i = 0; i < 600; i++) begin
+      logic [1:0] valid;
+      packet_t    lane [2];
+      out_ready = 2'($urandom_range(0, 3));
+      valid     = 2'($urandom_range(0, 3));
+      for (int l = 0; l < 2; l++) begin
+        logic cls;
+        cls     = 1'($urandom_range(0, 1));
+        lane[l] = make_packet(cls, 1'($urandom_range(0, 1)), 8'(tag), 2'($urandom_range(0, 2)), 3'($urandom_range(0, 5)));
+        tag++;
+        // Keep within the queue depth, as the arbiter's credits do
+        if (valid[l] && expected[cls].size() + 1 + (l == 1 && valid[0] && lane[0].header.cls == cls) > EGRESS_DEPTH) begin
+          valid[l] = 1'b0;
+        end
+      end
+      push_packets(valid, lane[0], lane[1]);
+    end
+    out_ready = 2'b11;
+    drain();
+    if (done_count != slot_packets) begin
+      fail($sformatf("%0d slot reads reported done, expected %0d", done_count, slot_packets));
+    end
+
+    // Reset in mid-traffic: valid drops at once and the queues empty
+    out_ready = 2'b00;
+    for (int i = 0; i < 4; i++) begin
+      push_packets(2'b11, make_packet(CLASS_REQ, 1'b1, 8'(8'hd0 + i), 2'd0, 3'd1), make_packet(CLASS_RSP, 1'b1, 8'(8'he0 + i), 2'd2, 3'd1));
+    end
+    rst_n = 1'b0;
+    #0.01;
+    if (out_valid !== 1'b0) begin
+      fail("valid not dropped by the reset");
+    end
+    expected[0].delete();
+    expected[1].delete();
+    in_line = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n     = 1'b1;
+    out_ready = 2'b11;
+    repeat (4) @(negedge clk);
+    if (out_valid !== 1'b0 || occupancy[0] != 0 || occupancy[1] != 0) begin
+      fail("queues not empty after a reset");
+    end
+    push_packets(2'b01, make_packet(CLASS_REQ, 1'b0, 8'hf0, 2'd0, 3'd0), '0);
+    drain();
+
+    if (errors != 0) begin
+      $fatal(1, "tb_egress: %0d errors", errors);
+    end
+    $display("PASS tb_egress: %0d requests, %0d responses", received[0], received[1]);
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $fatal(1, "tb_egress: timeout");
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/secded_encode.sv
+rtl/secded_decode.sv
+tests/unit/table/tb_secded.sv
