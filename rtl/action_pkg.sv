@@ -110,7 +110,7 @@ package action_pkg;
     ACT_COMPLETE          = 6'd39,
     ACT_COMPLETE_MEMORY   = 6'd40,
     ACT_COMPLETE_HELD     = 6'd41,
-    ACT_RESEND            = 6'd42
+    ACT_PROBE_PROTOCOL    = 6'd42
   } action_t;
 
   // ------------------------------------------------------------------------
@@ -134,8 +134,10 @@ package action_pkg;
     logic        way_evict;       // a miss evicts a line
     logic        way_recall;      // RLC miss with only LI ways left
     logic        evict_counted;   // the evicted line has holders to wait for
-    logic        free_one;        // transient entries free
-    logic        free_two;
+    logic        free_one;        // a request may take one transient entry
+    logic        free_two;        // ... or two
+    logic        free_probe;      // an intervention finds an entry
+    logic        wb_owner;        // WB from the owner that the open transaction names
     logic [3:0]  kind;            // open transaction
     logic        count_zero;
     logic        last;            // this answer is the last one expected
@@ -347,7 +349,6 @@ package action_pkg;
           CMD_IDATA, CMD_IACK:                        counts = reserve(2'd0, 2'd1, 2'd0, 2'd1, 2'd1);
           CMD_DATA, CMD_DATAX, CMD_ACK,
           CMD_RD, CMD_RDX, CMD_UPG, CMD_WB:           counts = reserve(2'd1, 2'd1, 2'd0, 2'd1, 2'd0);
-          CMD_INTS, CMD_INV:                          counts = reserve(2'd0, 2'd0, 2'd1, 2'd0, 2'd0);
           default:                                    counts = '0;
         endcase
       end

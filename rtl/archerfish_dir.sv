@@ -189,6 +189,7 @@ module archerfish_dir (
   logic                      release_valid;
   logic [5:0]                release_index;
   logic [5:0]                used_count;
+  logic                      intervention_room;
   logic [5:0]                transient_used;
 
   // Configuration
@@ -334,6 +335,7 @@ module archerfish_dir (
     .push                (push),
     .trim_valid          (trim_valid),
     .trim                (trim),
+    .intervention_room   (intervention_room),
     .s1_valid            (s1_valid),
     .s1_issue            (s1_issue)
   );
@@ -366,6 +368,7 @@ module archerfish_dir (
     .free_index0          (free_index0),
     .free_index1          (free_index1),
     .used_count           (used_count),
+    .intervention_room    (intervention_room),
     .alloc0_valid         (alloc0_valid),
     .alloc0_index         (alloc0_index),
     .alloc0_addr          (alloc0_addr),
@@ -489,9 +492,11 @@ module archerfish_dir (
     .fill_hazard     (fill_hazard[PORT_LINK])
   );
 
-  // Memory writes carry lines from the mesh and the link only
+  // Memory writes carry lines from the mesh and the link only, and the
+  // memory port carries no responses
   egress_port #(
-    .SOURCES (4'b0011)
+    .SOURCES   (4'b0011),
+    .RESPONSES (1'b0)
   ) u_egress_mem (
     .clk             (clk),
     .rst_n           (core_rst_n),

@@ -37,6 +37,7 @@ module dir_pipeline
   input  logic [5:0]               free_index0,
   input  logic [5:0]               free_index1,
   input  logic [5:0]               used_count,
+  output logic                     intervention_room,
   output logic                     alloc0_valid,
   output logic [5:0]               alloc0_index,
   output logic [ADDR_BITS-1:0]     alloc0_addr,
@@ -66,6 +67,18 @@ module dir_pipeline
 );
 
   localparam int WAYS = DIR_WAYS + RLC_WAYS;
+
+  // Transient entries that requests leave to interventions
+  localparam int PROBE_RESERVE = 2;
+
+  function automatic logic [3:0] one_hot_index(input logic [CLUSTERS-1:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int bit_index = 0; bit_index < CLUSTERS; bit_index++) begin
+      index = index | (bits[bit_index] ? 4'(bit_index) : 4'd0);
+    end
+    return index;
+  endfunction
 
   // Facts of one way for the request that reads it, found at S4 so that
   // S5 only selects them
@@ -480,6 +493,30 @@ module dir_pipeline
     end
   end
 
+  // First usable hit of the array that serves the line. At S5 only the
+  // distance-1 write can change it, so S5 picks between this and that write.
+  logic [WAYS-1:0] s4_hits;
+  logic [WAYS-1:0] s4_hit_select;
+  dir_entry_t      s4_hit_entry;
+  way_info_t       s4_hit_info;
+  logic [2:0]      s4_hit_way;
+
+  assign s4_hits = s4_tag_match & ~s4_uncorrectable & ~s4_retired
+                 & (s4_home ? {{RLC_WAYS{1'b0}}, {DIR_WAYS{1'b1}}} : {{RLC_WAYS{1'b1}}, {DIR_WAYS{1'b0}}});
+  assign s4_hit_select = s4_hits & (~s4_hits + 1'b1);
+
+  always_comb begin
+    s4_hit_entry = '0;
+    s4_hit_info  = '0;
+    s4_hit_way   = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      s4_hit_entry = s4_hit_entry | (s4_hit_select[way] ? s4_entry[way] : '0);
+      s4_hit_info  = s4_hit_info | (s4_hit_select[way] ? s4_info[way] : '0);
+      s4_hit_way   = s4_hit_way | (s4_hit_select[way] ? 3'(way % DIR_WAYS) : 3'd0);
+    end
+    s4_hit_info.victim_count = '0;
+  end
+
   // Replacement state
   logic [2:0]     round_robin [SETS];
   logic [SETS-1:0] use_bit;
@@ -491,13 +528,16 @@ module dir_pipeline
   issue_t                s5_issue;
   logic                  s5_home;
   dir_entry_t [WAYS-1:0] s5_entry;
-  logic [WAYS-1:0]       s5_tag_match;
   logic [WAYS-1:0]       s5_corrected;
   logic [WAYS-1:0]       s5_uncorrectable;
   logic [WAYS-1:0]       s5_retired;
   logic [WAYS-1:0]       s5_empty;
   logic [RLC_WAYS-1:0]   s5_owned;
   way_info_t [WAYS-1:0]  s5_info;
+  logic [WAYS-1:0]       s5_hit_select;
+  dir_entry_t            s5_hit_entry;
+  way_info_t             s5_hit_info;
+  logic [2:0]            s5_hit_way;
   logic                  s5_near_set;
   logic                  s5_near_tag;
   logic [6:0]            s5_syndrome [WAYS];
@@ -526,13 +566,16 @@ module dir_pipeline
       s5_issue         <= s4_issue;
       s5_home          <= s4_home;
       s5_entry         <= s4_entry;
-      s5_tag_match     <= s4_tag_match;
       s5_corrected     <= s4_corrected;
       s5_uncorrectable <= s4_uncorrectable;
       s5_retired       <= s4_retired;
       s5_empty         <= s4_empty;
       s5_owned         <= s4_owned;
       s5_info          <= s4_info;
+      s5_hit_select    <= s4_hit_select;
+      s5_hit_entry     <= s4_hit_entry;
+      s5_hit_info      <= s4_hit_info;
+      s5_hit_way       <= s4_hit_way;
       s5_near_set      <= s4_near_set;
       s5_near_tag      <= s4_near_tag;
       s5_round_robin   <= round_robin[s4_set];
@@ -595,10 +638,10 @@ module dir_pipeline
   assign near_rlc_info      = way_info(s6_write.entry, 1'b1, requester_clusters, requester_sockets);
 
   dir_entry_t [WAYS-1:0] way_entry;
-  logic [WAYS-1:0]       way_tag_match;
   logic [WAYS-1:0]       way_corrected;
   logic [WAYS-1:0]       way_uncorrectable;
   logic [WAYS-1:0]       way_retired;
+  logic [WAYS-1:0]       near_way;
   logic [WAYS-1:0]       way_empty;
   logic [RLC_WAYS-1:0]   way_owned;
   logic [WAYS-1:0]       way_locked;
@@ -612,8 +655,8 @@ module dir_pipeline
       array     = (way >= DIR_WAYS);
       way_index = 3'(way % DIR_WAYS);
       near      = (array ? near_rlc_set : near_dir_set) & (s6_write.way == way_index);
+      near_way[way]          = near;
       way_entry[way]         = near ? s6_write.entry : s5_entry[way];
-      way_tag_match[way]     = (near & s6_own_line) ? s5_near_tag : s5_tag_match[way];
       way_corrected[way]     = ~near & s5_corrected[way];
       way_uncorrectable[way] = ~near & s5_uncorrectable[way];
       way_empty[way]         = near ? (array ? near_empty_rlc : near_empty_dir) : s5_empty[way];
@@ -641,16 +684,12 @@ module dir_pipeline
   // Directory ways
   // --------------------------------------------------------------------------
   logic [DIR_WAYS-1:0] dir_usable;
-  logic [DIR_WAYS-1:0] dir_hits;
-  logic [DIR_WAYS-1:0] dir_hit_select;
   logic [DIR_WAYS-1:0] dir_free;
   logic [DIR_WAYS-1:0] dir_candidates;
   logic [DIR_WAYS-1:0] dir_candidates_above;
   logic [DIR_WAYS-1:0] dir_victim_select;
 
   assign dir_usable           = ~way_uncorrectable[DIR_WAYS-1:0] & ~way_retired[DIR_WAYS-1:0];
-  assign dir_hits             = way_tag_match[DIR_WAYS-1:0] & dir_usable;
-  assign dir_hit_select       = dir_hits & (~dir_hits + 1'b1);
   assign dir_free             = way_empty[DIR_WAYS-1:0] & dir_usable;
   assign dir_candidates       = ~way_locked[DIR_WAYS-1:0] & dir_usable;
   assign dir_candidates_above = dir_candidates & (8'hff << round_robin_now);
@@ -670,16 +709,12 @@ module dir_pipeline
   // RLC ways
   // --------------------------------------------------------------------------
   logic [RLC_WAYS-1:0] rlc_usable;
-  logic [RLC_WAYS-1:0] rlc_hits;
-  logic [RLC_WAYS-1:0] rlc_hit_select;
   logic [RLC_WAYS-1:0] rlc_free;
   logic [RLC_WAYS-1:0] rlc_candidates;
   logic [RLC_WAYS-1:0] rlc_owners;
   logic [RLC_WAYS-1:0] rlc_victim_select;
 
   assign rlc_usable     = ~way_uncorrectable[WAYS-1:DIR_WAYS] & ~way_retired[WAYS-1:DIR_WAYS];
-  assign rlc_hits       = way_tag_match[WAYS-1:DIR_WAYS] & rlc_usable;
-  assign rlc_hit_select = {rlc_hits[1] & ~rlc_hits[0], rlc_hits[0]};
   assign rlc_free       = way_empty[WAYS-1:DIR_WAYS] & rlc_usable;
   assign rlc_candidates = ~way_locked[WAYS-1:DIR_WAYS] & ~way_owned & rlc_usable;
   assign rlc_owners     = ~way_locked[WAYS-1:DIR_WAYS] & way_owned & rlc_usable;
@@ -714,37 +749,42 @@ module dir_pipeline
   logic       way_recall;
   logic       set_retired;
 
+  // The distance-1 write either holds this line (a hit in its way) or
+  // replaces the way that S4 found hit (a miss). Each is a few flops deep.
+  logic      near_target;
+  logic      near_hit;
+  logic      hit_stale;
+  way_info_t near_info;
+
+  assign near_target = s5_home ? near_dir_set : near_rlc_set;
+  assign near_hit    = near_target & s6_own_line & s5_near_tag;
+  assign hit_stale   = |(s5_hit_select & near_way);
+  assign near_info   = s5_home ? near_dir_info : near_rlc_info;
+  assign hit         = near_hit | ((|s5_hit_select) & ~hit_stale);
+  assign hit_entry   = near_hit ? s6_write.entry : s5_hit_entry;
+  assign hit_info    = near_hit ? near_info : s5_hit_info;
+  assign hit_way     = near_hit ? s6_write.way : s5_hit_way;
+
   always_comb begin
-    hit_way      = '0;
-    hit_entry    = '0;
-    hit_info     = '0;
     victim_way   = '0;
     victim_entry = '0;
     victim_info  = '0;
     if (s5_home) begin
-      hit         = |dir_hits;
       way_free    = |dir_free;
       way_evict   = ~(|dir_free) & (|dir_candidates);
       way_recall  = 1'b0;
       set_retired = |(way_retired[DIR_WAYS-1:0] | way_uncorrectable[DIR_WAYS-1:0]);
       for (int way = 0; way < DIR_WAYS; way++) begin
-        hit_way      = hit_way | (dir_hit_select[way] ? 3'(way) : 3'd0);
-        hit_entry    = hit_entry | (dir_hit_select[way] ? way_entry[way] : '0);
-        hit_info     = hit_info | (dir_hit_select[way] ? way_facts[way] : '0);
         victim_way   = victim_way | (dir_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (dir_victim_select[way] ? way_entry[way] : '0);
         victim_info  = victim_info | (dir_victim_select[way] ? way_facts[way] : '0);
       end
     end else begin
-      hit         = |rlc_hits;
       way_free    = |rlc_free;
       way_evict   = ~(|rlc_free) & (|rlc_candidates);
       way_recall  = ~(|rlc_free) & ~(|rlc_candidates) & (|rlc_owners);
       set_retired = |(way_retired[WAYS-1:DIR_WAYS] | way_uncorrectable[WAYS-1:DIR_WAYS]);
       for (int way = 0; way < RLC_WAYS; way++) begin
-        hit_way      = hit_way | (rlc_hit_select[way] ? 3'(way) : 3'd0);
-        hit_entry    = hit_entry | (rlc_hit_select[way] ? way_entry[DIR_WAYS + way] : '0);
-        hit_info     = hit_info | (rlc_hit_select[way] ? way_facts[DIR_WAYS + way] : '0);
         victim_way   = victim_way | (rlc_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (rlc_victim_select[way] ? way_entry[DIR_WAYS + way] : '0);
         victim_info  = victim_info | (rlc_victim_select[way] ? way_facts[DIR_WAYS + way] : '0);
@@ -815,6 +855,26 @@ module dir_pipeline
   assign probe_count      = hit ? hit_info.target_count : 6'(CLUSTERS);
 
   assign victim_writeback = rlc & (victim_info.state == STATE_LV);
+
+  // Exact owner of the line at the start of a transaction: a WB under the
+  // lock is taken from it alone
+  logic       hit_owner_valid;
+  logic       hit_owner_link;
+  logic [3:0] hit_owner_id;
+  logic       victim_owner_valid;
+  logic       victim_owner_link;
+  logic [3:0] victim_owner_id;
+
+  assign hit_owner_valid    = hit & ~hit_entry.inexact
+                            & ((hit_info.state == STATE_LI) | (s5_home & (hit_info.state == STATE_GI)));
+  assign hit_owner_link     = (hit_info.state == STATE_GI);
+  assign hit_owner_id       = hit_owner_link ? one_hot_index({8'd0, hit_entry.socket_mask})
+                                             : one_hot_index(hit_entry.cluster_mask);
+  assign victim_owner_valid = ~victim_entry.inexact
+                            & ((victim_info.state == STATE_LI) | (s5_home & (victim_info.state == STATE_GI)));
+  assign victim_owner_link  = (victim_info.state == STATE_GI);
+  assign victim_owner_id    = victim_owner_link ? one_hot_index({8'd0, victim_entry.socket_mask})
+                                                : one_hot_index(victim_entry.cluster_mask);
   assign victim_count     = victim_info.victim_count;
   assign victim_holders   = (victim_count != '0);
 
@@ -851,8 +911,11 @@ module dir_pipeline
     decode_in.way_evict     = way_evict;
     decode_in.way_recall    = way_recall;
     decode_in.evict_counted = way_evict & ~way_free & victim_holders;
-    decode_in.free_one      = (free_count != '0);
-    decode_in.free_two      = (free_count > 6'd1);
+    decode_in.free_one      = (free_count > 6'(PROBE_RESERVE));
+    decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
+    decode_in.free_probe    = (free_count != '0);
+    decode_in.wb_owner      = open.owner_valid & (open.owner_link == requester_link)
+                            & (open.owner_id == (requester_link ? {1'b0, header.req_socket} : header.req_cluster));
     decode_in.kind          = open.kind;
     decode_in.count_zero    = (open.count == '0);
     decode_in.last          = (open.count == 6'd1);
@@ -1104,6 +1167,9 @@ module dir_pipeline
     start_payload.req_cluster    = header.req_cluster;
     start_payload.req_tag        = header.req_tag;
     start_payload.rlc_way        = hit ? hit_way[0] : victim_way[0];
+    start_payload.owner_valid    = hit_owner_valid;
+    start_payload.owner_link     = hit_owner_link;
+    start_payload.owner_id       = hit_owner_id;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -1114,6 +1180,9 @@ module dir_pipeline
     victim_payload.count          = victim_count;
     victim_payload.exclusive      = 1'b1;
     victim_payload.rlc_way        = victim_way[0];
+    victim_payload.owner_valid    = victim_owner_valid;
+    victim_payload.owner_link     = victim_owner_link;
+    victim_payload.owner_id       = victim_owner_id;
 
     request_write   = 1'b0;
     start_alloc     = 1'b0;
@@ -1145,7 +1214,6 @@ module dir_pipeline
         plan.roles.requester = 1'b1;
         plan.rsp_cmd         = header.cmd;
         plan.rsp_nack        = 1'b1;
-        plan.rsp_home        = (header.cmd == CMD_INTS) | (header.cmd == CMD_INV);
         protocol_now         = (action == ACT_NACK_PROTOCOL);
       end
 
@@ -1342,6 +1410,12 @@ module dir_pipeline
         start_payload.exclusive  = (header.cmd == CMD_INV);
         start_payload.rlc_data   = (action == ACT_PROBE_LOCAL) & (state == STATE_LV);
       end
+      ACT_PROBE_PROTOCOL: begin
+        plan.roles.requester = 1'b1;
+        plan.rsp_home        = 1'b1;
+        plan.rsp_cmd         = CMD_IACK;
+        protocol_now         = 1'b1;
+      end
       ACT_PROBE_HOLD: begin
         payload_write             = 1'b1;
         next_payload.held_valid   = 1'b1;
@@ -1354,14 +1428,6 @@ module dir_pipeline
       // ----------------------------------------------------------------------
       // Answers
       // ----------------------------------------------------------------------
-      ACT_RESEND: begin
-        plan.roles.socket_probe = 1'b1;
-        plan.probe_cmd          = header.cmd;
-        plan.probe_sockets      = SOCKETS'(1) << header.src_socket;
-        plan.probe_socket       = open.req_socket;
-        plan.probe_cluster      = open.req_cluster;
-        plan.probe_tag          = open.req_tag;
-      end
       ACT_ANSWER, ACT_ANSWER_SUPPLY, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
         plan.rsp_socket           = open.req_socket;
         plan.rsp_cluster          = open.req_cluster;
@@ -1542,6 +1608,8 @@ module dir_pipeline
                       next_payload.exclusive      = open.held_inv;
                       next_payload.rlc_data       = (finished_state == STATE_LV);
                       next_payload.rlc_way        = open.rlc_way;
+                      next_payload.owner_valid    = (held_choice == PROBE_OWNER);
+                      next_payload.owner_id       = one_hot_index(finished_entry.cluster_mask);
                     end
                   endcase
                 end
@@ -1872,6 +1940,17 @@ module dir_pipeline
 
   assign transient_used = used_count;
 
+  // Room for one intervention: the arbiter lets one into the pipeline at a
+  // time, and requests never take the last entries, so an entry free here
+  // is still free when the intervention reaches S5.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intervention_room <= 1'b0;
+    end else begin
+      intervention_room <= (free_count != '0);
+    end
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
@@ -1879,6 +1958,8 @@ module dir_pipeline
     if (rst_n && s5_valid) begin
       assert (!request_write || may_write)
         else $error("dir_pipeline: action %0d writes an entry chosen for no write", action);
+      assert (!((action == ACT_PROBE_PROTOCOL) && !match))
+        else $error("dir_pipeline: intervention without a free transient entry");
       for (int queue = 0; queue < QUEUES; queue++) begin
         assert (used[2*queue +: 2] <= s5_issue.reservation[2*queue +: 2])
           else $error("dir_pipeline: action %0d uses %0d packets of queue %0d, reserved %0d",

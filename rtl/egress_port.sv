@@ -7,6 +7,8 @@ module egress_port
 #(
   // Bit p enables line data from ingress port p, bit PORTS from the RLC data
   parameter logic [PORTS:0] SOURCES        = '1,
+  // 0 leaves out the response queue of a port that never sends responses
+  parameter bit             RESPONSES      = 1'b1,
   parameter int             ORDER_BITS     = 5,
   parameter int             OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + 1)
 ) (
@@ -52,10 +54,28 @@ module egress_port
   localparam int COUNT_BITS  = $clog2(EGRESS_DEPTH + 1);
   localparam int FLIT_SLOTS  = 3;
 
-  // A queued packet keeps, in order, the number of RLC fills queued ahead of it
+  // A queue entry keeps the header without its constant bits (reserved, beat
+  // and class, which the queue implies), one line reference for either data
+  // source, and the number of RLC fills queued ahead of it
   typedef struct packed {
-    packet_t                packet;
-    logic [ORDER_BITS-1:0]  order;
+    logic [3:0]  src_cluster;
+    logic [2:0]  src_socket;
+    logic [5:0]  count;
+    logic [15:0] dest;
+    logic [7:0]  req_tag;
+    logic [3:0]  req_cluster;
+    logic [2:0]  req_socket;
+    logic [39:0] addr;
+    logic        nack;
+    logic        has_data;
+    logic [4:0]  cmd;
+  } fields_t;
+
+  typedef struct packed {
+    fields_t               fields;
+    logic [1:0]            data_source;
+    logic [7:0]            line;
+    logic [ORDER_BITS-1:0] order;
   } entry_t;
 
   function automatic logic [ORDER_BITS-1:0] order_after(input logic [ORDER_BITS-1:0] order, input logic complete);
@@ -66,51 +86,115 @@ module egress_port
     return has_data && data_source == DATA_RLC;
   endfunction
 
+  function automatic entry_t entry_of(input packet_t packet, input logic [ORDER_BITS-1:0] order);
+    entry_t entry;
+    entry.fields.src_cluster = packet.header.src_cluster;
+    entry.fields.src_socket  = packet.header.src_socket;
+    entry.fields.count       = packet.header.count;
+    entry.fields.dest        = packet.header.dest;
+    entry.fields.req_tag     = packet.header.req_tag;
+    entry.fields.req_cluster = packet.header.req_cluster;
+    entry.fields.req_socket  = packet.header.req_socket;
+    entry.fields.addr        = packet.header.addr;
+    entry.fields.nack        = packet.header.nack;
+    entry.fields.has_data    = packet.header.has_data;
+    entry.fields.cmd         = packet.header.cmd;
+    entry.data_source        = packet.data_source;
+    entry.line               = (packet.data_source == DATA_RLC) ? packet.rlc_index : {3'd0, packet.slot_port, packet.slot};
+    entry.order              = order;
+    return entry;
+  endfunction
+
+  function automatic header_t header_of(input fields_t fields, input logic class_bit, input logic beat);
+    header_t header;
+    header             = '0;
+    header.src_cluster = fields.src_cluster;
+    header.src_socket  = fields.src_socket;
+    header.count       = fields.count;
+    header.dest        = fields.dest;
+    header.req_tag     = fields.req_tag;
+    header.req_cluster = fields.req_cluster;
+    header.req_socket  = fields.req_socket;
+    header.addr        = fields.addr;
+    header.nack        = fields.nack;
+    header.has_data    = fields.has_data;
+    header.beat        = beat;
+    header.cls         = class_bit;
+    header.cmd         = fields.cmd;
+    return header;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Queues, one per class
   // --------------------------------------------------------------------------
-  entry_t                queue [2][EGRESS_DEPTH];
+  entry_t                head [2];
+  entry_t                second [2];
   logic [COUNT_BITS-1:0] queue_count [2];
+  logic [1:0]            class_hazard;
   logic [1:0]            pop;
   entry_t                pushed [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      pushed[lane].packet = push[lane];
-      pushed[lane].order  = from_rlc(push[lane].header.has_data, push[lane].data_source) ? fill_pending : '0;
+      pushed[lane] = entry_of(push[lane], from_rlc(push[lane].header.has_data, push[lane].data_source) ? fill_pending : '0);
     end
   end
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
-    logic                  lane0;
-    logic                  lane1;
-    logic [COUNT_BITS-1:0] base;
+    if (class_index == 0 || RESPONSES) begin : g_present
+      entry_t                slots [EGRESS_DEPTH];
+      logic                  lane0;
+      logic                  lane1;
+      logic [COUNT_BITS-1:0] base;
 
-    assign lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
-    assign lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
-    assign base  = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
+      assign lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
+      assign lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
+      assign base  = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue_count[class_index] <= '0;
-      end else begin
-        queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
-        if (lane0 && base == COUNT_BITS'(entry)) begin
-          queue[class_index][entry] <= pushed[0];
-        end else if (lane1 && (base + {{(COUNT_BITS-1){1'b0}}, lane0}) == COUNT_BITS'(entry)) begin
-          queue[class_index][entry] <= pushed[1];
-        end else if (pop[class_index] && entry < EGRESS_DEPTH - 1) begin
-          queue[class_index][entry]       <= queue[class_index][entry+1];
-          queue[class_index][entry].order <= order_after(queue[class_index][entry+1].order, fill_complete);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_count[class_index] <= '0;
         end else begin
-          queue[class_index][entry].order <= order_after(queue[class_index][entry].order, fill_complete);
+          queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
         end
       end
+
+      always_ff @(posedge clk) begin
+        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
+          if (lane0 && base == COUNT_BITS'(entry)) begin
+            slots[entry] <= pushed[0];
+          end else if (lane1 && (base + {{(COUNT_BITS-1){1'b0}}, lane0}) == COUNT_BITS'(entry)) begin
+            slots[entry] <= pushed[1];
+          end else if (pop[class_index] && entry < EGRESS_DEPTH - 1) begin
+            slots[entry]       <= slots[entry+1];
+            slots[entry].order <= order_after(slots[entry+1].order, fill_complete);
+          end else begin
+            slots[entry].order <= order_after(slots[entry].order, fill_complete);
+          end
+        end
+      end
+
+      assign head[class_index]   = slots[0];
+      assign second[class_index] = slots[1];
+
+      // A queued packet older than the oldest pending fill holds that fill
+      // back while it names the same RLC line
+      always_comb begin
+        class_hazard[class_index] = 1'b0;
+        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
+          if (COUNT_BITS'(entry) < queue_count[class_index]
+              && from_rlc(slots[entry].fields.has_data, slots[entry].data_source)
+              && order_after(slots[entry].order, fill_complete) == '0
+              && slots[entry].line == fill_head_index) begin
+            class_hazard[class_index] = 1'b1;
+          end
+        end
+      end
+    end else begin : g_absent
+      assign queue_count[class_index]  = '0;
+      assign head[class_index]         = '0;
+      assign second[class_index]       = '0;
+      assign class_hazard[class_index] = 1'b0;
     end
 
     assign occupancy[class_index] = OCCUPANCY_BITS'(queue_count[class_index]);
@@ -151,7 +235,7 @@ module egress_port
   logic       pick_valid;
   logic       pick_class;
   logic       pick_beat;
-  header_t              pick_packet_header;
+  fields_t              pick_fields;
   logic [1:0]           pick_source;
   logic [1:0]           pick_slot_port;
   logic [SLOT_BITS-1:0] pick_slot;
@@ -165,7 +249,7 @@ module egress_port
 
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
-      flit_ready[class_index] = !from_rlc(queue[class_index][0].packet.header.has_data, queue[class_index][0].packet.data_source)
+      flit_ready[class_index] = !from_rlc(head[class_index].fields.has_data, head[class_index].data_source)
                               | ((lines_read != 2'd0) & (line_class == class_index[0]) & rlc_flit_ready);
       eligible[class_index]   = (queue_count[class_index] != '0) & ready_q[class_index] & flit_ready[class_index];
     end
@@ -189,14 +273,14 @@ module egress_port
     end
   end
 
-  assign pick_packet_header = queue[pick_class][0].packet.header;
-  assign pick_source        = queue[pick_class][0].packet.data_source;
-  assign pick_slot_port     = queue[pick_class][0].packet.slot_port;
-  assign pick_slot          = queue[pick_class][0].packet.slot;
-  assign pick_last   = !pick_packet_header.has_data | pick_beat;
+  assign pick_fields    = head[pick_class].fields;
+  assign pick_source    = head[pick_class].data_source;
+  assign pick_slot_port = head[pick_class].line[SLOT_BITS+1:SLOT_BITS];
+  assign pick_slot      = head[pick_class].line[SLOT_BITS-1:0];
+  assign pick_last   = !pick_fields.has_data | pick_beat;
   assign load        = !out_valid_q | out_ready[out_class];
   assign take        = load & pick_valid;
-  assign consume_rlc = take & from_rlc(pick_packet_header.has_data, pick_source);
+  assign consume_rlc = take & from_rlc(pick_fields.has_data, pick_source);
   assign pop[0]      = take & pick_last & (pick_class == 1'b0);
   assign pop[1]      = take & pick_last & (pick_class == 1'b1);
 
@@ -204,13 +288,19 @@ module egress_port
   assign read_beat = pick_beat;
 
   // The second flit of an ingress line may still be on its way
+  logic       pending_slot_line;
+  logic [SLOT_BITS+1:0] pending_line;
+
+  assign pending_slot_line = head[pending_class].fields.has_data & (head[pending_class].data_source == DATA_SLOT);
+  assign pending_line      = head[pending_class].line[SLOT_BITS+1:0];
+
   always_comb begin
     second_half_ready = 1'b1;
-    if (queue[pending_class][0].packet.header.has_data && queue[pending_class][0].packet.data_source == DATA_SLOT) begin
+    if (pending_slot_line) begin
       second_half_ready = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        if (SOURCES[port] && queue[pending_class][0].packet.slot_port == 2'(port)) begin
-          second_half_ready = line_ready[port][queue[pending_class][0].packet.slot];
+        if (SOURCES[port] && pending_line[SLOT_BITS+1:SLOT_BITS] == 2'(port)) begin
+          second_half_ready = line_ready[port][pending_line[SLOT_BITS-1:0]];
         end
       end
     end
@@ -223,7 +313,7 @@ module egress_port
 
   always_comb begin
     pick_flit = '0;
-    if (pick_packet_header.has_data) begin
+    if (pick_fields.has_data) begin
       if (pick_source == DATA_RLC && SOURCES[PORTS]) begin
         pick_flit = rlc_flit;
       end else if (pick_source == DATA_SLOT && second_half_held) begin
@@ -243,10 +333,7 @@ module egress_port
   // --------------------------------------------------------------------------
   header_t pick_header;
 
-  always_comb begin
-    pick_header      = pick_packet_header;
-    pick_header.beat = pick_beat;
-  end
+  assign pick_header = header_of(pick_fields, pick_class, pick_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +398,10 @@ module egress_port
   entry_t     arriving_entry [2];
   logic       target_class;
   logic       target_slot;
-  entry_t     target;
+  entry_t     target_entry;
+  logic       target_rlc;
+  logic [7:0] target_line;
+  logic [ORDER_BITS-1:0] target_order;
   logic       target_valid;
   logic [1:0] in_flight;
   logic       buffer_room;
@@ -329,10 +419,10 @@ module egress_port
       arriving_class[class_index] = lane0 | lane1;
       arriving_entry[class_index] = lane0 ? pushed[0] : pushed[1];
       if (queue_count[class_index] != '0) begin
-        rlc_head[class_index] = from_rlc(queue[class_index][0].packet.header.has_data, queue[class_index][0].packet.data_source);
+        rlc_head[class_index] = from_rlc(head[class_index].fields.has_data, head[class_index].data_source);
       end else begin
         rlc_head[class_index] = arriving_class[class_index]
-                              & from_rlc(arriving_entry[class_index].packet.header.has_data, arriving_entry[class_index].packet.data_source);
+                              & from_rlc(arriving_entry[class_index].fields.has_data, arriving_entry[class_index].data_source);
       end
     end
     if (lines_read != 2'd0) begin
@@ -342,21 +432,24 @@ module egress_port
     end
     target_slot = lines_read[0];
     if (queue_count[target_class] > COUNT_BITS'(target_slot)) begin
-      target       = queue[target_class][{{(COUNT_BITS-1){1'b0}}, target_slot}];
+      target_entry = target_slot ? second[target_class] : head[target_class];
       target_valid = 1'b1;
     end else begin
-      target       = arriving_entry[target_class];
+      target_entry = arriving_entry[target_class];
       target_valid = arriving_class[target_class] & (queue_count[target_class] == COUNT_BITS'(target_slot));
     end
     target_valid = target_valid & (lines_read != 2'd2);
-    target_valid = target_valid & from_rlc(target.packet.header.has_data, target.packet.data_source);
+    target_rlc   = from_rlc(target_entry.fields.has_data, target_entry.data_source);
+    target_line  = target_entry.line;
+    target_order = target_entry.order;
+    target_valid = target_valid & target_rlc;
     in_flight    = arrive0 ? 2'd2 : {1'b0, arrive1};
     buffer_room  = ({1'b0, buffer_count} + {1'b0, in_flight}) <= 3'(FLIT_SLOTS - 2);
   end
 
   assign rlc_request = SOURCES[PORTS] & buffer_room & target_valid;
-  assign rlc_index   = target.packet.rlc_index;
-  assign rlc_order   = target.order;
+  assign rlc_index   = target_line;
+  assign rlc_order   = target_order;
   assign line_done   = consume_rlc & pick_last;
 
   always_ff @(posedge clk) begin
@@ -401,23 +494,7 @@ module egress_port
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Fill ordering: a queued packet older than the oldest pending fill holds
-  // that fill back while it names the same RLC line
-  // --------------------------------------------------------------------------
-  always_comb begin
-    fill_hazard = 1'b0;
-    for (int class_index = 0; class_index < 2; class_index++) begin
-      for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
-        if (COUNT_BITS'(entry) < queue_count[class_index]
-            && from_rlc(queue[class_index][entry].packet.header.has_data, queue[class_index][entry].packet.data_source)
-            && order_after(queue[class_index][entry].order, fill_complete) == '0
-            && queue[class_index][entry].packet.rlc_index == fill_head_index) begin
-          fill_hazard = 1'b1;
-        end
-      end
-    end
-  end
+  assign fill_hazard = |class_hazard;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -425,7 +502,14 @@ module egress_port
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     (queue_count[0] <= COUNT_BITS'(EGRESS_DEPTH)) && (queue_count[1] <= COUNT_BITS'(EGRESS_DEPTH)));
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_source_check
+  for (genvar lane = 0; lane < 2; lane++) begin : g_push_check
+    constant_bits : assert property (@(posedge clk) disable iff (!rst_n)
+      push_valid[lane] |-> (push[lane].header.reserved == '0 && !push[lane].header.beat));
+
+    class_present : assert property (@(posedge clk) disable iff (!rst_n)
+      push_valid[lane] |-> (RESPONSES || push[lane].header.cls == CLASS_REQ));
+
+
     source_allowed : assert property (@(posedge clk) disable iff (!rst_n)
       (push_valid[lane] && push[lane].header.has_data) |->
         ((push[lane].data_source == DATA_SLOT && SOURCES[push[lane].slot_port])

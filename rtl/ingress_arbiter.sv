@@ -22,6 +22,7 @@ module ingress_arbiter
   input  packet_t                   push [PORTS][2],
   input  logic                      trim_valid,
   input  reservation_t              trim,
+  input  logic                      intervention_room,
 
   output logic                      s1_valid,
   output issue_t                    s1_issue
@@ -49,6 +50,19 @@ module ingress_arbiter
   reservation_t reservation [PORTS][2];
   logic [1:0]   eligible [PORTS];
 
+  // Interventions from remote homes enter one at a time, and only while a
+  // transient entry is free for them, so that none is ever refused. The
+  // room flag lags one cycle, so an intervention still at S6 also counts.
+  localparam int PROBE_STAGES = 6;
+
+  logic [PROBE_STAGES-1:0] probe_in_flight;
+  logic                    link_probe_head;
+  logic                    probe_allowed;
+
+  assign link_probe_head = (head_header[PORT_LINK][CLASS_REQ].cmd == CMD_INTS)
+                         | (head_header[PORT_LINK][CLASS_REQ].cmd == CMD_INV);
+  assign probe_allowed   = intervention_room & ~(|probe_in_flight);
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int class_index = 0; class_index < 2; class_index++) begin
@@ -61,6 +75,9 @@ module ingress_arbiter
           end
         end
         eligible[port][class_index] = head_valid[port][class_index] & fits;
+        if ((port == int'(PORT_LINK)) && (class_index == int'(CLASS_REQ)) && link_probe_head && !probe_allowed) begin
+          eligible[port][class_index] = 1'b0;
+        end
       end
     end
   end
@@ -148,6 +165,16 @@ module ingress_arbiter
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= pick_valid;
+    end
+  end
+
+  // S1 to S6 of the interventions issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_in_flight <= '0;
+    end else begin
+      probe_in_flight <= {probe_in_flight[PROBE_STAGES-2:0],
+                          pick_valid & (pick_port == PORT_LINK) & (pick_class == CLASS_REQ) & link_probe_head};
     end
   end
 

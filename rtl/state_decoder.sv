@@ -85,7 +85,9 @@ module state_decoder
 
   always_comb begin
     if (in.cmd == CMD_WB) begin
-      if (in.locked) begin
+      if (in.locked & ~in.wb_owner) begin
+        home_action = ACT_HOME_WB_DISCARD;
+      end else if (in.locked) begin
         home_action = home_kind_owed ? ACT_HOME_WB_SUPPLY : ACT_HOME_WB_LOCKED;
       end else begin
         home_action = home_wb;
@@ -139,7 +141,9 @@ module state_decoder
 
   always_comb begin
     if (in.cmd == CMD_WB) begin
-      if (in.locked) begin
+      if (in.locked & ~in.wb_owner) begin
+        rlc_action = ACT_RLC_WB_DISCARD;
+      end else if (in.locked) begin
         rlc_action = rlc_kind_owed ? ACT_RLC_WB_SUPPLY : ACT_RLC_WB_LOCKED;
       end else if (rlc_wb == ACT_RLC_WB_FORWARD) begin
         rlc_action = in.free_one ? ACT_RLC_WB_FORWARD : ACT_NACK;
@@ -171,17 +175,21 @@ module state_decoder
 
   assign choice = probe_choice(in.hit ? in.state : STATE_NOTIN, in.hit & in.inexact, inv, in.others);
 
+  // An intervention is never refused. The home waits for the answer of one
+  // before it sends the next, so a second one on a line that holds one, or
+  // on a line locked by one, is an error of the sender: it gets IACK and is
+  // counted. The arbiter keeps an entry free for every intervention, so a
+  // missing one is an error of the slice, answered the same way.
   always_comb begin
     if (in.locked) begin
-      // One intervention waits at most, and never behind another one
-      probe_action = (in.held_valid | (in.kind == KIND_RLC_PROBE)) ? ACT_NACK : ACT_PROBE_HOLD;
+      probe_action = (in.held_valid | (in.kind == KIND_RLC_PROBE)) ? ACT_PROBE_PROTOCOL : ACT_PROBE_HOLD;
     end else begin
       case (choice)
         PROBE_DATA:  probe_action = ACT_PROBE_DATA;
         PROBE_ACK:   probe_action = ACT_PROBE_ACK;
-        PROBE_LOCAL: probe_action = in.free_one ? ACT_PROBE_LOCAL : ACT_NACK;
-        PROBE_OWNER: probe_action = in.free_one ? ACT_PROBE_OWNER : ACT_NACK;
-        default:     probe_action = in.free_one ? ACT_PROBE_ALL : ACT_NACK;
+        PROBE_LOCAL: probe_action = in.free_probe ? ACT_PROBE_LOCAL : ACT_PROBE_PROTOCOL;
+        PROBE_OWNER: probe_action = in.free_probe ? ACT_PROBE_OWNER : ACT_PROBE_PROTOCOL;
+        default:     probe_action = in.free_probe ? ACT_PROBE_ALL : ACT_PROBE_PROTOCOL;
       endcase
     end
   end
@@ -191,13 +199,11 @@ module state_decoder
   // ==========================================================================
   logic    expected;
   logic    right_side;
-  logic    resend;
   action_t answer_action;
 
   always_comb begin
     expected   = 1'b0;
     right_side = 1'b0;
-    resend     = 1'b0;
     case (in.port)
       PORT_MESH: begin
         expected   = ((in.cmd == CMD_IDATA) | (in.cmd == CMD_IACK)) & ~in.nack;
@@ -213,10 +219,6 @@ module state_decoder
         end else if (request_cmd & in.nack) begin
           expected   = 1'b1;
           right_side = ~in.home;
-        end else if (probe_cmd & in.nack) begin
-          expected   = 1'b1;
-          right_side = in.home;
-          resend     = 1'b1;
         end
       end
       PORT_MEM: begin
@@ -234,8 +236,6 @@ module state_decoder
       answer_action = ACT_DROP;
     end else if (~right_side | ~in.locked | in.count_zero) begin
       answer_action = ACT_STRAY;
-    end else if (resend) begin
-      answer_action = ACT_RESEND;
     end else if (~in.last) begin
       answer_action = (data_cmd & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
     end else if (home_kind_owed & ~data_cmd) begin
@@ -287,7 +287,7 @@ module state_decoder
     end else if ((in.port == PORT_MEM) | ~(request_cmd | (probe_cmd & (in.port == PORT_LINK))) | in.nack) begin
       action = ACT_DROP;
     end else if (probe_cmd) begin
-      action = in.home ? ACT_NACK_PROTOCOL : probe_action;
+      action = in.home ? ACT_DROP : probe_action;
     end else if (in.home) begin
       action = home_action;
     end else if (in.port == PORT_LINK) begin

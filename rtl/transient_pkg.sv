@@ -50,6 +50,9 @@ package transient_pkg;
     logic        requester_shared;  // requester was a local sharer at the start
     logic        start_global;      // line was GV at the start
     logic        rlc_way;
+    logic        owner_valid;       // the line had an exact owner at the start
+    logic        owner_link;        // ... a socket, else a cluster
+    logic [3:0]  owner_id;
     logic        held_valid;        // intervention from the home waits
     logic        held_inv;
     logic [2:0]  held_socket;

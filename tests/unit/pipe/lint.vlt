@@ -11,3 +11,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/action_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/archerfish_pkg.sv"
 // The S5 header keeps fields that no decision reads (dest, count, source cluster, beat)
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'header'*"
+// A hit line is not evicted, so its victim count is never read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'hit_info'*"

@@ -44,6 +44,7 @@ module tb_pipe;
   logic [5:0]              free_index0;
   logic [5:0]              free_index1;
   logic [5:0]              used_count;
+  logic                    intervention_room;
   logic                    alloc0_valid;
   logic [5:0]              alloc0_index;
   logic [ADDR_BITS-1:0]    alloc0_addr;
@@ -93,6 +94,7 @@ module tb_pipe;
     .free_index0          (free_index0),
     .free_index1          (free_index1),
     .used_count           (used_count),
+    .intervention_room    (intervention_room),
     .alloc0_valid         (alloc0_valid),
     .alloc0_index         (alloc0_index),
     .alloc0_addr          (alloc0_addr),
@@ -213,6 +215,12 @@ module tb_pipe;
                        push[port][lane].header.dest, push[port][lane].header.count,
                        push[port][lane].header.addr, push[port][lane].data_source);
             end
+          end
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (push_valid[port][lane] && push[port][lane].header.nack
+              && (push[port][lane].header.cmd == CMD_INTS || push[port][lane].header.cmd == CMD_INV)) begin
+            report($sformatf("NACK of an intervention on port %0d", port));
           end
         end
         if (push_valid[port] == 2'b10) begin
@@ -501,6 +509,7 @@ module tb_pipe;
     check(packet.data_source == DATA_SLOT && packet.slot_port == PORT_MESH && packet.slot == 3'd3, "DATA from IDATA slot");
     packet = expect_packet(at, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "IDATA to MWR");
     check(packet.data_source == DATA_SLOT && packet.header.has_data, "MWR carries the line");
+    directed_locked_writeback();
 
     // ------------------------------------------------------------------------
     // UPG by a sharer of LV {7, 1}, then UPG by a sole sharer
@@ -569,10 +578,11 @@ module tb_pipe;
     void'(expect_packet(at, PORT_MESH, CMD_INV, 1'b0, cluster_bit(3), "INV to cluster 3"));
     void'(expect_packet(at, PORT_LINK, CMD_INV, 1'b0, 16'h0040, "INV to socket 6"));
     send(PORT_MESH, make(CMD_IACK, line_c, 3, SOCKET, 43), 0, at);
+    // No agent refuses an INV: a NACK of one is malformed and dropped
+    baseline = protocol_events;
     send(PORT_LINK, nack_of(CMD_INV, line_c, 8, 6), 0, at);
-    expect_count(at, 1, "INV refused by a socket");
-    packet = expect_packet(at, PORT_LINK, CMD_INV, 1'b0, 16'h0040, "INV sent again");
-    check(packet.header.req_cluster == 4'd8 && packet.header.count == 6'd1, "INV sent again for the same requester");
+    expect_count(at, 0, "NACK of an INV dropped");
+    check(protocol_events == baseline + 1, "NACK of an INV counted");
     send(PORT_LINK, make(CMD_IDATA, line_c, 8, 6, 43), 3, at);
     expect_count(at, 1, "IDATA of INV");
     void'(expect_packet(at, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(8), "IDATA of INV to DATAX only"));
@@ -597,7 +607,7 @@ module tb_pipe;
     random_traffic(4000);
 
     idle(20);
-    for (int index = int'(ACT_DROP); index <= int'(ACT_RESEND); index++) begin
+    for (int index = int'(ACT_DROP); index <= int'(ACT_PROBE_PROTOCOL); index++) begin
       if (action_count[index] == 0) begin
         $display("action %0d never decided", index);
       end
@@ -610,6 +620,57 @@ module tb_pipe;
     end
     $finish;
   end
+
+  // ==========================================================================
+  // Write-backs under a lock
+  // ==========================================================================
+  task automatic directed_locked_writeback();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] w;
+    w = line(SOCKET, 14, 6);
+    // LI {6} through RDX on I
+    send(PORT_MESH, make(CMD_RDX, w, 6, 0, 1), 0, at_local);
+    send(PORT_MEM, make(CMD_MDATA, w, 6, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(6), "w to LI {6}"));
+    // RD by 2 locks the line and sends INTS to the owner
+    send(PORT_MESH, make(CMD_RD, w, 2, 0, 2), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(6), "INTS to the owner of w"));
+    // A WB from a cluster that is not the owner is acknowledged and dropped
+    send(PORT_MESH, make(CMD_WB, w, 11, 0, 3), 4, at_local);
+    expect_count(at_local, 1, "WB from a non-owner under the lock");
+    pk = expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(11), "non-owner WB ACK");
+    check(pk.header.req_tag == 8'd3, "non-owner WB ACK tag");
+    check(retire_cycle.size() > 0 && retire_cycle[retire_cycle.size() - 1] == at_local, "non-owner WB slot retired");
+    // The owner's WB crossing the INTS supplies the reader and memory
+    send(PORT_MESH, make(CMD_WB, w, 6, 0, 4), 5, at_local);
+    expect_count(at_local, 3, "WB from the owner under the lock");
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(6), "owner WB ACK"));
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "owner WB to memory"));
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "owner WB to the reader");
+    check(pk.data_source == DATA_SLOT && pk.slot == 3'd5, "reader DATA from the WB slot");
+    // The owner still answers the INTS from its WB copy
+    send(PORT_MESH, make(CMD_IDATA, w, 6, SOCKET, 2), 2, at_local);
+    expect_count(at_local, 1, "IDATA after the owner's WB");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "late IDATA to memory"));
+    check(used_count == 0, "locked WB test leaves no lock");
+
+    // Socket owner: GI {4}, RD by cluster 1, WB from socket 3 dropped, socket 4 taken
+    w = line(SOCKET, 15, 6);
+    send(PORT_LINK, make(CMD_RDX, w, 0, 4, 5), 0, at_local);
+    send(PORT_MEM, make(CMD_MDATA, w, 0, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATAX, 1'b0, 16'h0010, "w to GI {4}"));
+    send(PORT_MESH, make(CMD_RDX, w, 1, 0, 6), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_INV, 1'b0, 16'h0010, "INV to the owning socket"));
+    send(PORT_LINK, make(CMD_WB, w, 0, 3, 7), 2, at_local);
+    expect_count(at_local, 1, "WB from another socket under the lock");
+    void'(expect_packet(at_local, PORT_LINK, CMD_ACK, 1'b0, 16'h0008, "other socket WB ACK"));
+    send(PORT_LINK, make(CMD_WB, w, 0, 4, 8), 2, at_local);
+    expect_count(at_local, 3, "WB from the owning socket under the lock");
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "owning socket WB to DATAX"));
+    send(PORT_LINK, make(CMD_IACK, w, 1, 4, 6), 0, at_local);
+    check(used_count == 0, "socket WB test leaves no lock");
+  endtask
 
   // ==========================================================================
   // Eviction by round robin
@@ -892,6 +953,45 @@ module tb_pipe;
     send(PORT_MESH, make(CMD_RD, v, 7, 0, 0), 0, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(7), "GV after INTS"));
     check(used_count == 0, "local RLC tests leave no lock");
+    directed_stale_hit();
+  endtask
+
+  // ==========================================================================
+  // A miss evicts the line that the request behind it hits at S4
+  // ==========================================================================
+  task automatic directed_stale_hit();
+    int                   at_local;
+    int                   at_next;
+    logic [ADDR_BITS-1:0] v;
+    logic [ADDR_BITS-1:0] q;
+    logic [ADDR_BITS-1:0] n;
+    logic [15:0]          home_bit;
+    home_bit = 16'(1) << REMOTE;
+    v        = line(REMOTE, 660, 56);
+    q        = line(REMOTE, 661, 56);
+    n        = line(REMOTE, 662, 56);
+    // v to GV with an empty mask: LI {1}, the owner's WB, then INTS from the home
+    send(PORT_MESH, make(CMD_RDX, v, 1, 0, 0), 0, at_local);
+    send(PORT_LINK, make(CMD_DATAX, v, 1, REMOTE, 0), 1, at_local);
+    send(PORT_MESH, make(CMD_WB, v, 1, 0, 0), 2, at_local);
+    send(PORT_LINK, make(CMD_INTS, v, 0, 7, 96), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_IDATA, 1'b0, home_bit, "v answers INTS"));
+    // q GV {2}, used last, so v is the next victim and has no holders
+    rlc_read(q, 2);
+    // The miss on n evicts v; the RD of v one cycle later must miss too
+    issue(PORT_MESH, make(CMD_RD, n, 3, 0, 0), 0, at_local);
+    issue(PORT_MESH, make(CMD_RD, v, 4, 0, 0), 0, at_next);
+    idle(LATENCY + 2);
+    expect_count(at_local, 1, "miss evicting a line without holders");
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, home_bit, "RD of n to the home"));
+    expect_count(at_next, 2, "request to the line just evicted");
+    void'(expect_packet(at_next, PORT_LINK, CMD_RD, 1'b0, home_bit, "evicted line read from the home"));
+    void'(expect_packet(at_next, PORT_MESH, CMD_INV, 1'b0, cluster_bit(2), "q evicted for v"));
+    send(PORT_LINK, make(CMD_DATA, n, 3, REMOTE, 0), 1, at_local);
+    send(PORT_MESH, make(CMD_IACK, q, 2, SOCKET, 0), 0, at_local);
+    send(PORT_LINK, make(CMD_DATA, v, 4, REMOTE, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(4), "v read again"));
+    check(used_count == 0, "stale hit test leaves no lock");
   endtask
 
   // ==========================================================================
@@ -1062,20 +1162,54 @@ module tb_pipe;
   // Transient table full
   // ==========================================================================
   task automatic directed_full();
-    int at_local;
+    int                   at_local;
+    int                   at_nack [2];
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] probed;
+    // Requests leave the last two entries to interventions
     for (int index = 0; index < ENTRIES; index++) begin
       issue(PORT_MESH, make(CMD_RD, line(SOCKET, 800 + index, 70 + (index % 8)), 1, 0, index), 0, at_local);
+      if (index >= ENTRIES - 2) begin
+        at_nack[index - (ENTRIES - 2)] = at_local;
+      end
     end
     idle(LATENCY + 2);
+    check(used_count == 6'(ENTRIES - 2), $sformatf("requests took %0d entries", used_count));
+    void'(expect_packet(at_nack[0], PORT_MESH, CMD_RD, 1'b1, cluster_bit(1), "NACK with two entries free"));
+    void'(expect_packet(at_nack[1], PORT_MESH, CMD_RD, 1'b1, cluster_bit(1), "NACK with two entries free"));
+    send(PORT_MESH, make(CMD_WB, line(REMOTE, 901, 90), 2, 0, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_WB, 1'b1, cluster_bit(2), "forwarded WB NACK with two entries free"));
+    // An intervention takes one of them
+    probed = line(REMOTE, 902, 91);
+    send(PORT_LINK, make(CMD_INTS, probed, 0, 7, 9), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, 16'hffff, "intervention with the table nearly full");
+    check(pk.header.count == 6'd16, "intervention count");
+    check(used_count == 6'(ENTRIES - 1), "intervention took an entry");
+    // A second intervention on the same line is an error of the home: IACK
+    baseline = protocol_events;
+    send(PORT_LINK, make(CMD_INV, probed, 0, 7, 10), 0, at_local);
+    expect_count(at_local, 1, "second intervention on a probed line");
+    pk = expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, 16'(1) << REMOTE, "second intervention answered IACK");
+    check(pk.header.req_tag == 8'd10, "IACK of the second intervention echoes its requester");
+    check(protocol_events == baseline + 1, "second intervention counted");
+    // One more intervention takes the last entry
+    send(PORT_LINK, make(CMD_INV, line(REMOTE, 903, 92), 0, 7, 11), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, 16'hffff, "intervention takes the last entry"));
     check(used_count == 6'(ENTRIES), "table full");
+    check(!intervention_room, "no room for a further intervention");
     send(PORT_MESH, make(CMD_RD, line(SOCKET, 900, 90), 2, 0, 0), 0, at_local);
     expect_count(at_local, 1, "request with the table full");
     void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(2), "NACK with the table full"));
-    for (int index = 0; index < ENTRIES; index++) begin
+    for (int index = 0; index < ENTRIES - 2; index++) begin
       issue(PORT_MEM, make(CMD_MDATA, line(SOCKET, 800 + index, 70 + (index % 8)), 1, SOCKET, 0), 1, at_local);
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      issue(PORT_MESH, make(CMD_IACK, probed, cluster, SOCKET, 9), 0, at_local);
+      issue(PORT_MESH, make(CMD_IACK, line(REMOTE, 903, 92), cluster, SOCKET, 11), 0, at_local);
     end
     idle(LATENCY + 2);
     check(used_count == 0, "table drained");
+    check(intervention_room, "room for interventions again");
   endtask
 
   // ==========================================================================
@@ -1088,6 +1222,8 @@ module tb_pipe;
     logic [1:0]           port;
     int                   pick;
     int                   at_local;
+    int                   last_probe;
+    last_probe = -100;
     commands = '{CMD_RD, CMD_RDX, CMD_UPG, CMD_WB, CMD_IACK, CMD_IDATA, CMD_DATA, CMD_INV};
     for (int index = 0; index < headers; index++) begin
       pick = $urandom_range(0, 7);
@@ -1109,6 +1245,13 @@ module tb_pipe;
       if (verbose) begin
         $display("%0d issue port %0d cmd %02x nack %0d addr %010x cluster %0d socket %0d",
                  cycle, port, header.cmd, header.nack, header.addr, header.req_cluster, header.req_socket);
+      end
+      // The arbiter's rule: one intervention in S1 to S6, and a free entry
+      if (port == PORT_LINK && (header.cmd == CMD_INTS || header.cmd == CMD_INV) && !header.cls) begin
+        while (cycle - last_probe < 7 || !intervention_room) begin
+          idle(1);
+        end
+        last_probe = cycle;
       end
       issue(port, header, $urandom_range(0, 5), at_local);
       if ($urandom_range(0, 3) == 0) begin

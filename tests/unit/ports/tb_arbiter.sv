@@ -20,6 +20,7 @@ module tb_arbiter;
   logic [1:0]                push_valid [PORTS];
   packet_t                   push [PORTS][2];
   logic                      trim_valid;
+  logic                      intervention_room = 1'b1;
   reservation_t              trim;
   logic                      s1_valid;
   issue_t                    s1_issue;

@@ -44,6 +44,80 @@ module tb_egress;
     .SOURCES (4'b1111)
   ) dut (.*);
 
+  // A port without a response queue, fed the request packets of dut and
+  // checked against the request beats that dut sends
+  logic [1:0]                memory_push_valid;
+  logic [OCCUPANCY_BITS-1:0] memory_occupancy [2];
+  logic                      memory_out_valid;
+  logic                      memory_out_class;
+  logic [95:0]               memory_out_header;
+  logic [FLIT_BITS-1:0]      memory_out_flit;
+  logic [SLOT_BITS-1:0]      memory_read_slot;
+  logic                      memory_read_beat;
+  logic [FLIT_BITS-1:0]      memory_read_data [PORTS];
+  logic                      memory_done_valid;
+  logic [1:0]                memory_done_port;
+  logic [SLOT_BITS-1:0]      memory_done_slot;
+  logic                      memory_rlc_request;
+  logic [7:0]                memory_rlc_index;
+  logic [4:0]                memory_rlc_order;
+  logic                      memory_fill_hazard;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_memory_lane
+    assign memory_push_valid[lane] = push_valid[lane] & (push[lane].header.cls == CLASS_REQ);
+  end
+
+  egress_port #(
+    .SOURCES   (4'b1111),
+    .RESPONSES (1'b0)
+  ) dut_memory (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .push_valid      (memory_push_valid),
+    .push            (push),
+    .occupancy       (memory_occupancy),
+    .out_valid       (memory_out_valid),
+    .out_class       (memory_out_class),
+    .out_ready       ({1'b0, out_ready[0]}),
+    .out_header      (memory_out_header),
+    .out_flit        (memory_out_flit),
+    .read_slot       (memory_read_slot),
+    .read_beat       (memory_read_beat),
+    .read_data       (memory_read_data),
+    .line_ready      (line_ready),
+    .done_valid      (memory_done_valid),
+    .done_port       (memory_done_port),
+    .done_slot       (memory_done_slot),
+    .rlc_request     (memory_rlc_request),
+    .rlc_index       (memory_rlc_index),
+    .rlc_order       (memory_rlc_order),
+    .rlc_grant       (1'b0),
+    .rlc_flit0       (rlc_flit0),
+    .rlc_flit1       (rlc_flit1),
+    .fill_pending    (fill_pending),
+    .fill_complete   (fill_complete),
+    .fill_head_index (fill_head_index),
+    .fill_hazard     (memory_fill_hazard)
+  );
+
+  logic [95+FLIT_BITS:0] request_beats [$];
+  logic [95+FLIT_BITS:0] memory_beats [$];
+  logic                  compare_requests = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && compare_requests) begin
+      if (out_valid && out_ready[out_class] && out_class == CLASS_REQ) begin
+        request_beats.push_back({out_header, out_flit});
+      end
+      if (memory_out_valid && out_ready[0]) begin
+        memory_beats.push_back({memory_out_header, memory_out_flit});
+      end
+      if (memory_occupancy[CLASS_RSP] != '0 || (memory_out_valid && memory_out_class != CLASS_REQ)) begin
+        fail("response class present without a response queue");
+      end
+    end
+  end
+
   int cycle = 0;
   int errors = 0;
 
@@ -63,7 +137,8 @@ module tb_egress;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      read_data[port] = slot_flit(2'(port), read_slot, read_beat);
+      read_data[port]        = slot_flit(2'(port), read_slot, read_beat);
+      memory_read_data[port] = slot_flit(2'(port), memory_read_slot, memory_read_beat);
     end
   end
 
@@ -86,7 +161,14 @@ module tb_egress;
     packet.header.cls      = cls;
     packet.header.has_data = has_data;
     packet.header.req_tag  = tag;
-    packet.header.dest     = 16'h0001;
+    packet.header.dest     = {tag, 8'h01};
+    packet.header.addr     = {tag, ~tag, tag, 8'h5a, ~tag};
+    packet.header.count    = tag[5:0];
+    packet.header.nack     = cls & !has_data & tag[0];
+    packet.header.req_socket  = tag[2:0];
+    packet.header.req_cluster = tag[7:4];
+    packet.header.src_socket  = tag[6:4];
+    packet.header.src_cluster = tag[3:0];
     packet.data_source     = has_data ? DATA_SLOT : DATA_NONE;
     packet.slot_port       = port;
     packet.slot            = slot;
@@ -142,6 +224,10 @@ module tb_egress;
         end
         in_line = 1'b0;
         want = expected[out_class].pop_front();
+        want.header.beat = 1'b1;
+        if (header !== want.header) begin
+          fail("header of the second beat differs from the packet pushed");
+        end
         if (out_flit !== slot_flit(want.slot_port, want.slot, 1'b1)) begin
           fail("second flit wrong");
         end
@@ -152,6 +238,8 @@ module tb_egress;
         want = expected[out_class][0];
         if (header.req_tag != want.header.req_tag || header.beat) begin
           fail($sformatf("class %0d order: got tag %0h, expected %0h", out_class, header.req_tag, want.header.req_tag));
+        end else if (header !== want.header) begin
+          fail("header differs from the packet pushed");
         end
         if (want.header.has_data) begin
           if (out_flit !== slot_flit(want.slot_port, want.slot, 1'b0)) begin
@@ -263,6 +351,19 @@ module tb_egress;
       fail($sformatf("%0d slot reads reported done, expected %0d", done_count, slot_packets));
     end
 
+    // The port without a response queue sent the same request beats
+    compare_requests = 1'b0;
+    if (memory_beats.size() != request_beats.size() || memory_beats.size() == 0) begin
+      fail($sformatf("%0d request beats without a response queue, %0d with", memory_beats.size(), request_beats.size()));
+    end else begin
+      for (int i = 0; i < memory_beats.size(); i++) begin
+        if (memory_beats[i] !== request_beats[i]) begin
+          fail($sformatf("request beat %0d differs without a response queue", i));
+          break;
+        end
+      end
+    end
+
     // Reset in mid-traffic: valid drops at once and the queues empty
     out_ready = 2'b00;
     for (int i = 0; i < 4; i++) begin
@@ -289,7 +390,7 @@ module tb_egress;
     if (errors != 0) begin
       $fatal(1, "tb_egress: %0d errors", errors);
     end
-    $display("PASS tb_egress: %0d requests, %0d responses", received[0], received[1]);
+    $display("PASS tb_egress: %0d requests, %0d responses, %0d request beats compared", received[0], received[1], memory_beats.size());
     $finish;
   end
 
