@@ -362,17 +362,21 @@ version when the lock bit is set.
 ====== ====== ============ ============================================================
 State  valid  local/global Further condition
 ====== ====== ============ ============================================================
-I      1      0            both masks 0, directory only
-LV     1      0            cluster mask not 0 at the directory, any cluster mask at the RLC
+I      0      0            both masks 0, directory only
+LV     1      0            any cluster mask
 LI     0      0            the cluster mask names the owner
 GV     1      1            none
 GI     0      1            none
 ====== ====== ============ ============================================================
 
-An unlocked directory way in state I is free. An unlocked RLC way in state GI
+An all-zero entry is in state I, so initialization writes zeros with their
+check bits. An unlocked directory way in state I is free. A directory entry
+that a write-back leaves LV with an empty cluster mask is written as I. An unlocked RLC way in state GI
 with both masks 0 is free. A line whose tag matches no way is in state I at
 the directory and NOTIN at the RLC. Initialization writes every directory way
-to I with tag 0, and every RLC way to GI with tag 0 and masks 0. The inexact
+to I with tag 0, and every RLC way to GI with tag 0 and masks 0. An RLC line
+in LV with an empty cluster mask holds the only copy of the socket in the RLC
+data. The inexact
 bit and the lock bit are 0 after initialization.
 
 5 Protocol decisions

@@ -223,6 +223,7 @@ module archerfish_dir (
   ) u_ingress_mesh (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (mesh_in_valid),
     .in_class       (mesh_in_class),
@@ -257,6 +258,7 @@ module archerfish_dir (
   ) u_ingress_link (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (link_in_valid),
     .in_class       (link_in_class),
@@ -291,6 +293,7 @@ module archerfish_dir (
   ) u_ingress_mem (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (mem_in_valid),
     .in_class       (mem_in_class),
@@ -433,6 +436,7 @@ module archerfish_dir (
   ) u_egress_mesh (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MESH]),
     .push            (push[PORT_MESH]),
     .occupancy       (occupancy[PORT_MESH]),
@@ -465,6 +469,7 @@ module archerfish_dir (
   ) u_egress_link (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_LINK]),
     .push            (push[PORT_LINK]),
     .occupancy       (occupancy[PORT_LINK]),
@@ -500,6 +505,7 @@ module archerfish_dir (
   ) u_egress_mem (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MEM]),
     .push            (push[PORT_MEM]),
     .occupancy       (occupancy[PORT_MEM]),

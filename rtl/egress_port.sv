@@ -14,6 +14,7 @@ module egress_port
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Packets from the packet generator, lane 0 first
   input  logic [1:0]                push_valid,
@@ -54,6 +55,8 @@ module egress_port
   localparam int COUNT_BITS  = $clog2(EGRESS_DEPTH + 1);
   localparam int FLIT_SLOTS  = 3;
 
+  localparam logic [EGRESS_DEPTH-1:0] ODD_ENTRIES = {(EGRESS_DEPTH / 2){2'b10}};
+
   // A queue entry keeps the header without its constant bits (reserved, beat
   // and class, which the queue implies), one line reference for either data
   // source, and the number of RLC fills queued ahead of it
@@ -70,6 +73,12 @@ module egress_port
     logic        has_data;
     logic [4:0]  cmd;
   } fields_t;
+
+  typedef struct packed {
+    fields_t               fields;
+    logic [1:0]            data_source;
+    logic [7:0]            line;
+  } stored_t;
 
   typedef struct packed {
     fields_t               fields;
@@ -133,58 +142,131 @@ module egress_port
   logic [1:0]            class_hazard;
   logic [1:0]            pop;
   entry_t                pushed [2];
+  stored_t               pushed_stored [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      pushed[lane] = entry_of(push[lane], from_rlc(push[lane].header.has_data, push[lane].data_source) ? fill_pending : '0);
+      pushed[lane]        = entry_of(push[lane], from_rlc(push[lane].header.has_data, push[lane].data_source) ? fill_pending : '0);
+      pushed_stored[lane] = pushed[lane][$bits(entry_t)-1:ORDER_BITS];
     end
   end
 
+  // Each queue is a ring of entries with one-hot pointers. An entry loads
+  // only at a push, through its own clock gate, and keeps its place until it
+  // is popped. The fill order counts down in place and has no gate.
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
     if (class_index == 0 || RESPONSES) begin : g_present
-      entry_t                slots [EGRESS_DEPTH];
-      logic                  lane0;
-      logic                  lane1;
-      logic [COUNT_BITS-1:0] base;
+      stored_t                 slots [EGRESS_DEPTH];
+      logic [ORDER_BITS-1:0]   slot_order [EGRESS_DEPTH];
+      logic [EGRESS_DEPTH-1:0] occupied;
+      logic [EGRESS_DEPTH-1:0] write_point;
+      logic [EGRESS_DEPTH-1:0] read_point;
+      logic [EGRESS_DEPTH-1:0] write_lane0;
+      logic [EGRESS_DEPTH-1:0] write_lane1;
+      logic [EGRESS_DEPTH-1:0] next_point;
+      logic [EGRESS_DEPTH-1:0] next_read;
+      logic                    lane0;
+      logic                    lane1;
+      logic [COUNT_BITS-1:0]   base;
+      logic                    write_odd;
+      stored_t                 first_stored;
+      stored_t                 bank_data [2];
+      stored_t                 head_stored;
+      stored_t                 second_stored;
+      logic [ORDER_BITS-1:0]   head_order;
+      logic [ORDER_BITS-1:0]   second_order;
 
       assign lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
       assign lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
       assign base  = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
 
+      // Neighbouring entries alternate between two banks, so the two lanes
+      // of one cycle always land in different banks, and each bank needs one
+      // data select for all its entries
+      assign write_odd    = |(write_point & ODD_ENTRIES);
+      assign first_stored = lane0 ? pushed_stored[0] : pushed_stored[1];
+      assign bank_data[0] = write_odd ? pushed_stored[1] : first_stored;
+      assign bank_data[1] = write_odd ? first_stored : pushed_stored[1];
+
+      assign next_point  = {write_point[EGRESS_DEPTH-2:0], write_point[EGRESS_DEPTH-1]};
+      assign next_read   = {read_point[EGRESS_DEPTH-2:0], read_point[EGRESS_DEPTH-1]};
+      assign write_lane0 = lane0 ? write_point : '0;
+      assign write_lane1 = !lane1 ? '0 : (lane0 ? next_point : write_point);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           queue_count[class_index] <= '0;
+          write_point              <= EGRESS_DEPTH'(1);
+          read_point               <= EGRESS_DEPTH'(1);
+          occupied                 <= '0;
         end else begin
           queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
+          if (lane0 && lane1) begin
+            write_point <= {next_point[EGRESS_DEPTH-2:0], next_point[EGRESS_DEPTH-1]};
+          end else if (lane0 || lane1) begin
+            write_point <= next_point;
+          end
+          if (pop[class_index]) begin
+            read_point <= next_read;
+          end
+          occupied <= (occupied & ~(pop[class_index] ? read_point : '0)) | write_lane0 | write_lane1;
         end
       end
 
-      always_ff @(posedge clk) begin
-        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
-          if (lane0 && base == COUNT_BITS'(entry)) begin
-            slots[entry] <= pushed[0];
-          end else if (lane1 && (base + {{(COUNT_BITS-1){1'b0}}, lane0}) == COUNT_BITS'(entry)) begin
-            slots[entry] <= pushed[1];
-          end else if (pop[class_index] && entry < EGRESS_DEPTH - 1) begin
-            slots[entry]       <= slots[entry+1];
-            slots[entry].order <= order_after(slots[entry+1].order, fill_complete);
+      for (genvar entry = 0; entry < EGRESS_DEPTH; entry++) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_entry_gate (
+          .clk       (clk),
+          .enable    (write_lane0[entry] | write_lane1[entry]),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        stored_t stored;
+
+        always_ff @(posedge entry_clk) begin
+          stored <= bank_data[entry % 2];
+        end
+
+        assign slots[entry] = stored;
+
+        always_ff @(posedge clk) begin
+          if (write_lane0[entry]) begin
+            slot_order[entry] <= pushed[0].order;
+          end else if (write_lane1[entry]) begin
+            slot_order[entry] <= pushed[1].order;
           end else begin
-            slots[entry].order <= order_after(slots[entry].order, fill_complete);
+            slot_order[entry] <= order_after(slot_order[entry], fill_complete);
           end
         end
       end
 
-      assign head[class_index]   = slots[0];
-      assign second[class_index] = slots[1];
+      // Head and second entry through the one-hot read pointer
+      always_comb begin
+        head_stored   = '0;
+        second_stored = '0;
+        head_order    = '0;
+        second_order  = '0;
+        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
+          head_stored   = head_stored | (read_point[entry] ? slots[entry] : '0);
+          second_stored = second_stored | (next_read[entry] ? slots[entry] : '0);
+          head_order    = head_order | (read_point[entry] ? slot_order[entry] : '0);
+          second_order  = second_order | (next_read[entry] ? slot_order[entry] : '0);
+        end
+      end
+
+      assign head[class_index]   = {head_stored, head_order};
+      assign second[class_index] = {second_stored, second_order};
 
       // A queued packet older than the oldest pending fill holds that fill
       // back while it names the same RLC line
       always_comb begin
         class_hazard[class_index] = 1'b0;
         for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
-          if (COUNT_BITS'(entry) < queue_count[class_index]
+          if (occupied[entry]
               && from_rlc(slots[entry].fields.has_data, slots[entry].data_source)
-              && order_after(slots[entry].order, fill_complete) == '0
+              && order_after(slot_order[entry], fill_complete) == '0
               && slots[entry].line == fill_head_index) begin
             class_hazard[class_index] = 1'b1;
           end
@@ -217,10 +299,14 @@ module egress_port
   logic                 rlc_flit_ready;
   logic [FLIT_BITS-1:0] rlc_flit;
 
+  logic [FLIT_SLOTS-1:0] buffer_write;
+  logic [FLIT_SLOTS-1:0] buffer_read;
+  logic [FLIT_BITS-1:0]  buffer_head;
+
   assign arriving       = arrive0 | arrive1;
   assign arriving_flit  = arrive0 ? rlc_flit0 : rlc_flit1;
   assign rlc_flit_ready = (buffer_count != 2'd0) | arriving;
-  assign rlc_flit       = (buffer_count != 2'd0) ? flit_buffer[0] : arriving_flit;
+  assign rlc_flit       = (buffer_count != 2'd0) ? buffer_head : arriving_flit;
 
   // --------------------------------------------------------------------------
   // Beat selection
@@ -384,10 +470,19 @@ module egress_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      second_half <= pick_flit;
-    end
+  // The copy is taken in every cycle of a pending second beat until it is
+  // held, which keeps the gate enable to two register outputs
+  logic second_half_clk;
+
+  clock_gate u_second_half_gate (
+    .clk       (clk),
+    .enable    (beat1_pending & !second_half_held),
+    .scan_en   (scan_en),
+    .gated_clk (second_half_clk)
+  );
+
+  always_ff @(posedge second_half_clk) begin
+    second_half <= pick_flit;
   end
 
   // --------------------------------------------------------------------------
@@ -469,7 +564,10 @@ module egress_port
   end
 
   // Flit buffer: an arriving flit goes straight to the pins when the buffer
-  // is empty and its beat is taken in the same cycle
+  // is empty and its beat is taken in the same cycle. The buffer is a ring
+  // with one-hot pointers, and every arriving flit is written at the write
+  // pointer through that entry's clock gate. A flit that goes straight to
+  // the pins leaves the pointer in place, so its copy is never read.
   logic buffer_pop;
   logic buffer_push;
 
@@ -479,18 +577,42 @@ module egress_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_count <= '0;
+      buffer_write <= FLIT_SLOTS'(1);
+      buffer_read  <= FLIT_SLOTS'(1);
     end else begin
       buffer_count <= buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
+      if (buffer_push) begin
+        buffer_write <= {buffer_write[FLIT_SLOTS-2:0], buffer_write[FLIT_SLOTS-1]};
+      end
+      if (buffer_pop) begin
+        buffer_read <= {buffer_read[FLIT_SLOTS-2:0], buffer_read[FLIT_SLOTS-1]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar entry = 0; entry < FLIT_SLOTS; entry++) begin : g_flit_buffer
+    logic buffer_clk;
+
+    clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (arriving & buffer_write[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    logic [FLIT_BITS-1:0] flit;
+
+    always_ff @(posedge buffer_clk) begin
+      flit <= arriving_flit;
+    end
+
+    assign flit_buffer[entry] = flit;
+  end
+
+  always_comb begin
+    buffer_head = '0;
     for (int entry = 0; entry < FLIT_SLOTS; entry++) begin
-      if (buffer_push && (buffer_count - {1'b0, buffer_pop}) == 2'(entry)) begin
-        flit_buffer[entry] <= arriving_flit;
-      end else if (buffer_pop && entry < FLIT_SLOTS - 1) begin
-        flit_buffer[entry] <= flit_buffer[entry+1];
-      end
+      buffer_head = buffer_head | (buffer_read[entry] ? flit_buffer[entry] : '0);
     end
   end
 
@@ -499,6 +621,9 @@ module egress_port
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The two entry banks of a queue need an even ring
+  even_depth : assert property (@(posedge clk) EGRESS_DEPTH % 2 == 0);
+
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     (queue_count[0] <= COUNT_BITS'(EGRESS_DEPTH)) && (queue_count[1] <= COUNT_BITS'(EGRESS_DEPTH)));
 
@@ -521,5 +646,8 @@ module egress_port
 
   buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
     buffer_count <= 2'(FLIT_SLOTS));
+
+  buffer_space : assert property (@(posedge clk) disable iff (!rst_n)
+    arriving |-> (buffer_count < 2'(FLIT_SLOTS)));
 
 endmodule

@@ -10,6 +10,7 @@ module ingress_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 init_done,
 
   // Channel pins
@@ -156,23 +157,24 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Beat pairing
   // --------------------------------------------------------------------------
-  logic                 pending_valid;
-  logic                 pending_class;
-  header_t              pending_header;
-  logic [SLOT_BITS-1:0] pending_slot;
-  logic                 beat1_matches;
+  logic                  pending_valid;
+  logic                  pending_class;
+  header_t               pending_header;
+  logic [SLOT_BITS-1:0]  pending_slot;
+  logic                  beat1_matches;
 
-  logic                 accept_legal;
-  logic                 start_line;
-  logic                 finish_line;
-  logic                 complete;
-  logic                 orphan;
-  logic                 stray;
-  logic                 malformed;
-  logic [SLOT_BITS-1:0] free_slot;
-  logic                 free_slot_found;
-  header_t              complete_header;
-  logic [SLOT_BITS-1:0] complete_slot;
+  logic                  accept_legal;
+  logic                  start_line;
+  logic                  finish_line;
+  logic                  complete;
+  logic                  orphan;
+  logic                  stray;
+  logic                  malformed;
+  logic [SLOT_BITS-1:0]  free_slot;
+  logic                  free_slot_found;
+  logic [LINE_SLOTS-1:0] slot_busy;
+  header_t               complete_header;
+  logic [SLOT_BITS-1:0]  complete_slot;
 
   always_comb begin
     beat1_matches = pending_valid
@@ -212,12 +214,26 @@ module ingress_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_line) begin
-      pending_class  <= beat_class;
-      pending_header <= complete_header;
-      pending_slot   <= free_slot;
-    end
+  // The pending registers and the flit registers load on the first beat of
+  // a line before its check, which keeps their clock gate enables short.
+  // Registers loaded by a refused beat are not read, because the line does
+  // not start.
+  logic first_beat;
+  logic pending_clk;
+
+  assign first_beat = beat_valid & beat_header.has_data & !beat_header.beat & !pending_valid;
+
+  clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (first_beat),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_class  <= beat_class;
+    pending_header <= complete_header;
+    pending_slot   <= free_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -233,17 +249,48 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Line buffer
   // --------------------------------------------------------------------------
+  // Each flit register has its own clock gate. A flit 0 register may take a
+  // refused beat while its slot is free, and the flit 1 register of the
+  // pending line a refused beat 1 before the line completes. Neither is read
+  // then.
   logic [FLIT_BITS-1:0] line_flit [LINE_SLOTS][2];
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
-      if (start_line && free_slot == SLOT_BITS'(slot)) begin
-        line_flit[slot][0] <= beat_flit;
-      end
-      if (finish_line && pending_slot == SLOT_BITS'(slot)) begin
-        line_flit[slot][1] <= beat_flit;
-      end
+  for (genvar slot = 0; slot < LINE_SLOTS; slot++) begin : g_line
+    logic flit0_enable;
+    logic flit1_enable;
+    logic flit0_clk;
+    logic flit1_clk;
+
+    assign flit0_enable = first_beat & !slot_busy[slot] & (free_slot == SLOT_BITS'(slot));
+    assign flit1_enable = beat_valid & beat_header.beat & pending_valid & (pending_slot == SLOT_BITS'(slot));
+
+    clock_gate u_flit0_gate (
+      .clk       (clk),
+      .enable    (flit0_enable),
+      .scan_en   (scan_en),
+      .gated_clk (flit0_clk)
+    );
+
+    clock_gate u_flit1_gate (
+      .clk       (clk),
+      .enable    (flit1_enable),
+      .scan_en   (scan_en),
+      .gated_clk (flit1_clk)
+    );
+
+    logic [FLIT_BITS-1:0] flit0;
+    logic [FLIT_BITS-1:0] flit1;
+
+    always_ff @(posedge flit0_clk) begin
+      flit0 <= beat_flit;
     end
+
+    always_ff @(posedge flit1_clk) begin
+      flit1 <= beat_flit;
+    end
+
+    assign line_flit[slot][0] = flit0;
+    assign line_flit[slot][1] = flit1;
   end
 
   for (genvar reader = 0; reader < READERS; reader++) begin : g_read
@@ -253,7 +300,6 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Slot ownership
   // --------------------------------------------------------------------------
-  logic [LINE_SLOTS-1:0] slot_busy;
   logic [LINE_SLOTS-1:0] slot_full;
   logic [LINE_SLOTS-1:0] slot_retired;
   logic [COUNT_BITS-1:0] slot_reads [LINE_SLOTS];
@@ -353,23 +399,42 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Header queues, one per class
   // --------------------------------------------------------------------------
-  header_t              queue_header [2][HEADER_DEPTH];
-  logic [SLOT_BITS-1:0] queue_slot [2][HEADER_DEPTH];
-  logic [2:0]           queue_count [2];
-  logic [2:0]           count_next [2];
-  logic [1:0]           incoming;
+  // Each queue is a ring of four entries with one-hot pointers. The entry
+  // at the write pointer takes every beat of its class through its clock
+  // gate, and the pointer moves only when the header is queued. The entry
+  // is free then, because a beat never meets a full queue.
+  logic [2:0] queue_count [2];
+  logic [2:0] count_next [2];
+  logic [1:0] incoming;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
-    logic bypass;
-    logic enqueue;
-    logic dequeue;
+    header_t                 queue_header [HEADER_DEPTH];
+    logic [SLOT_BITS-1:0]    queue_slot [HEADER_DEPTH];
+    logic [HEADER_DEPTH-1:0] write_point;
+    logic [HEADER_DEPTH-1:0] read_point;
+    header_t                 stored_header;
+    logic [SLOT_BITS-1:0]    stored_slot;
+    logic                    beat_here;
+    logic                    bypass;
+    logic                    enqueue;
+    logic                    dequeue;
 
     assign incoming[class_index] = complete & (beat_class == class_index[0]);
+    assign beat_here             = beat_valid & (beat_class == class_index[0]);
+
+    always_comb begin
+      stored_header = '0;
+      stored_slot   = '0;
+      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+        stored_header = stored_header | (read_point[entry] ? queue_header[entry] : '0);
+        stored_slot   = stored_slot | (read_point[entry] ? queue_slot[entry] : '0);
+      end
+    end
 
     // An empty queue hands the arriving header straight to the arbiter
     assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
-    assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? queue_header[class_index][0] : complete_header;
-    assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? queue_slot[class_index][0] : complete_slot;
+    assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
+    assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
 
     assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
     assign enqueue = incoming[class_index] & !bypass;
@@ -380,22 +445,42 @@ module ingress_port
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_count[class_index] <= '0;
+        write_point              <= HEADER_DEPTH'(1);
+        read_point               <= HEADER_DEPTH'(1);
       end else begin
         queue_count[class_index] <= count_next[class_index];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
-        if (enqueue && (queue_count[class_index] - {2'd0, dequeue}) == 3'(entry)) begin
-          queue_header[class_index][entry] <= complete_header;
-          queue_slot[class_index][entry]   <= complete_slot;
-        end else if (dequeue && entry < HEADER_DEPTH - 1) begin
-          queue_header[class_index][entry] <= queue_header[class_index][entry+1];
-          queue_slot[class_index][entry]   <= queue_slot[class_index][entry+1];
+        if (enqueue) begin
+          write_point <= {write_point[HEADER_DEPTH-2:0], write_point[HEADER_DEPTH-1]};
+        end
+        if (dequeue) begin
+          read_point <= {read_point[HEADER_DEPTH-2:0], read_point[HEADER_DEPTH-1]};
         end
       end
     end
+
+    for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_entry
+      logic                 entry_clk;
+      header_t              entry_header;
+      logic [SLOT_BITS-1:0] entry_slot;
+
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (beat_here & write_point[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_header <= complete_header;
+        entry_slot   <= complete_slot;
+      end
+
+      assign queue_header[entry] = entry_header;
+      assign queue_slot[entry]   = entry_slot;
+    end
+
+    beat_room : assert property (@(posedge clk) disable iff (!rst_n)
+      beat_here |-> (queue_count[class_index] < 3'(HEADER_DEPTH)));
   end
 
   // --------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module tb_egress;
 
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
+  logic                      scan_en = 1'b0;
   logic [1:0]                push_valid = '0;
   packet_t                   push [2];
   logic [OCCUPANCY_BITS-1:0] occupancy [2];
@@ -73,6 +74,7 @@ module tb_egress;
   ) dut_memory (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push_valid      (memory_push_valid),
     .push            (push),
     .occupancy       (memory_occupancy),

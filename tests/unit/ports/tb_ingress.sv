@@ -12,6 +12,7 @@ module tb_ingress;
 
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
+  logic                 scan_en = 1'b0;
   logic                 init_done = 1'b0;
   logic                 in_valid = 1'b0;
   logic                 in_class = 1'b0;
@@ -308,12 +309,13 @@ module tb_ingress;
     if (100 * moves / (last_move - first_move + 1) < 100) begin
       fail("response line rate below one line per two cycles");
     end
-    line_rate(CLASS_REQ, 24);
+    line_rate(CLASS_REQ, 25);
     if (100 * moves / (last_move - first_move + 1) < 100) begin
       fail("request line rate below one line per two cycles");
     end
 
-    // Requests stall with their queue full while responses still move
+    // Requests stall with their queue full while responses still move. The
+    // 25 request lines before leave the queue pointers off a multiple of four.
     pop_enable = 2'b10;
     for (int i = 0; i < 4; i++) begin
       send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'h40 + i)));
@@ -334,6 +336,11 @@ module tb_ingress;
     drain();
     if (popped[0].size() != 4) begin
       fail("stalled requests lost");
+    end
+    for (int i = 0; i < popped[0].size(); i++) begin
+      if (popped[0][i].req_tag != 8'(8'h40 + i)) begin
+        fail($sformatf("stalled request %0d left as tag %0h", i, popped[0][i].req_tag));
+      end
     end
     popped[0].delete();
     popped[1].delete();

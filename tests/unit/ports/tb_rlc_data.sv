@@ -89,6 +89,7 @@ module tb_rlc_data;
   ) u_egress (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .push_valid      (push_valid),
     .push            (push),
     .occupancy       (occupancy),
