@@ -448,11 +448,18 @@ GI     IACK to ``h``; for INV of an inexact entry, INV to the local   GI
 NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
        ``h`` if one answered IDATA, else IACK
 locked held in the transient entry, and carried out by this table on  as the table gives
-       the state that the open transaction leaves, when it ends
+       the state that the open transaction leaves, when it ends; a
+       line that the transaction evicted is answered with IACK, since
+       the eviction invalidated every local copy
 ====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
 answered with NACK and counted (PROTOCOL_COUNT).
+
+An intervention is never refused. One that needs a transient entry waits in
+the link input's request queue until an entry is free: cluster requests
+leave the last two entries to interventions, and the slice takes one
+intervention at a time into its pipeline.
 
 The RLC allocates a way as section 6.2 says and evicts its line as follows.
 A GV victim, or a GI victim with a non-empty mask: INV to its local sharers,
