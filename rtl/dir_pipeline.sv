@@ -68,6 +68,13 @@ module dir_pipeline
 
   localparam int WAYS = DIR_WAYS + RLC_WAYS;
 
+  // Entries that S5 decodes side by side: the hit found at S4, the
+  // distance-1 write, and a fresh entry for a miss
+  localparam int CANDIDATES       = 3;
+  localparam int CANDIDATE_HIT    = 0;
+  localparam int CANDIDATE_NEAR   = 1;
+  localparam int CANDIDATE_FRESH  = 2;
+
   // Transient entries that requests leave to interventions
   localparam int PROBE_RESERVE = 2;
 
@@ -87,9 +94,7 @@ module dir_pipeline
     logic        sharer;          // requester in the masks
     logic        owner;           // requester is the exact owner
     logic        others;          // holders other than the requester
-    logic [5:0]  target_count;    // holders other than the requester
-    logic [4:0]  cluster_count;   // clusters in the mask
-    logic [5:0]  victim_count;    // answers that evicting the line waits for
+    logic        holders;         // evicting the line waits for answers
   } way_info_t;
 
   function automatic way_info_t way_info(input dir_entry_t entry, input logic tag_array,
@@ -105,11 +110,76 @@ module dir_pipeline
     info.owner         = ~entry.inexact & (((info.state == STATE_LI) & cluster_hit)
                                            | (~tag_array & (info.state == STATE_GI) & socket_hit));
     info.others        = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
-    info.target_count  = count_bits({entry.cluster_mask & ~clusters, entry.socket_mask & ~sockets});
-    info.cluster_count = 5'(count_bits({entry.cluster_mask, SOCKETS'(0)}));
-    info.victim_count  = count_bits({entry.cluster_mask, entry.socket_mask})
-                       + 6'(tag_array & (info.state == STATE_LV));
+    info.holders       = |entry.cluster_mask | |entry.socket_mask | (tag_array & (info.state == STATE_LV));
     return info;
+  endfunction
+
+  // Entry update and lock of the transaction that would start
+  function automatic logic [4:0] start_update(input action_t start, input logic inv, input line_state_t state);
+    update_t update;
+    logic    lock;
+    update = UPDATE_KEEP;
+    lock   = 1'b0;
+    case (start)
+      ACT_HOME_READ_MEMORY, ACT_HOME_READ_PROBE: begin
+        update = UPDATE_READ;
+        lock   = 1'b1;
+      end
+      ACT_HOME_READX_MEMORY, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV,
+      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV, ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
+        update = UPDATE_EXCLUSIVE;
+        lock   = 1'b1;
+      end
+      ACT_HOME_UPGRADE_ACK, ACT_RLC_READX_HIT, ACT_RLC_UPGRADE_ACK: begin
+        update = UPDATE_EXCLUSIVE;
+      end
+      ACT_HOME_WB_OWNER: begin
+        update = UPDATE_INVALID;
+      end
+      ACT_RLC_READ_HIT: begin
+        update = UPDATE_ADD_CLUSTER;
+      end
+      ACT_RLC_READ_PROBE: begin
+        update = UPDATE_SHARED_LOCAL;
+        lock   = 1'b1;
+      end
+      ACT_RLC_READ_HOME: begin
+        update = UPDATE_SHARED_GLOBAL;
+        lock   = 1'b1;
+      end
+      ACT_RLC_WB_OWNER: begin
+        update = UPDATE_WRITEBACK;
+      end
+      ACT_RLC_WB_FORWARD: begin
+        lock = 1'b1;
+      end
+      ACT_PROBE_DATA: begin
+        update = probe_update(PROBE_DATA, inv, state);
+      end
+      ACT_PROBE_ACK: begin
+        update = probe_update(PROBE_ACK, inv, state);
+      end
+      ACT_PROBE_LOCAL, ACT_PROBE_OWNER: begin
+        update = probe_update(PROBE_OWNER, inv, state);
+        lock   = 1'b1;
+      end
+      ACT_PROBE_ALL: begin
+        update = probe_update(PROBE_ALL, inv, state);
+        lock   = 1'b1;
+      end
+      default: begin
+        update = UPDATE_KEEP;
+      end
+    endcase
+    return {update, lock};
+  endfunction
+
+  // Starts that leave the entry as it is, so that a scrub may write
+  function automatic logic start_writes(input action_t start);
+    case (start)
+      ACT_IDLE, ACT_HOME_WB_DISCARD, ACT_HOME_WB_MEMORY, ACT_RLC_WB_DISCARD: return 1'b0;
+      default:                                                              return 1'b1;
+    endcase
   endfunction
 
   // Entry written by a request, a scrub or the initialization
@@ -514,7 +584,7 @@ module dir_pipeline
       s4_hit_info  = s4_hit_info | (s4_hit_select[way] ? s4_info[way] : '0);
       s4_hit_way   = s4_hit_way | (s4_hit_select[way] ? 3'(way % DIR_WAYS) : 3'd0);
     end
-    s4_hit_info.victim_count = '0;
+    s4_hit_info.holders = 1'b0;
   end
 
   // Replacement state
@@ -527,6 +597,8 @@ module dir_pipeline
   logic                  s5_valid;
   issue_t                s5_issue;
   logic                  s5_home;
+  logic [CANDIDATES-1:0] s5_home_copy;
+  logic                  s5_response;
   dir_entry_t [WAYS-1:0] s5_entry;
   logic [WAYS-1:0]       s5_corrected;
   logic [WAYS-1:0]       s5_uncorrectable;
@@ -565,6 +637,8 @@ module dir_pipeline
     if (s4_valid) begin
       s5_issue         <= s4_issue;
       s5_home          <= s4_home;
+      s5_home_copy     <= {CANDIDATES{s4_home}};
+      s5_response      <= (s4_issue.header.cls == CLASS_RSP);
       s5_entry         <= s4_entry;
       s5_corrected     <= s4_corrected;
       s5_uncorrectable <= s4_uncorrectable;
@@ -851,8 +925,52 @@ module dir_pipeline
   assign target_sockets   = entry.socket_mask & ~requester_sockets;
   assign probe_clusters   = hit ? entry.cluster_mask : '1;
   assign requester_socket = requester_link ? header.req_socket : socket_id;
-  assign target_count     = hit ? hit_info.target_count : fresh_target_count;
-  assign probe_count      = hit ? hit_info.target_count : 6'(CLUSTERS);
+  // Answer counts are found here from the chosen entries alone, so that
+  // S4 keeps no bit counts
+  logic [5:0] hit_target_count;
+  logic [4:0] hit_cluster_count;
+  logic [4:0] victim_cluster_count;
+
+  logic [5:0] far_target_count;
+  logic [5:0] near_target_count;
+  logic [4:0] far_cluster_count;
+  logic [4:0] near_cluster_count;
+  logic [5:0] way_count [WAYS];
+  logic [5:0] near_count;
+  logic [5:0] victim_mask_count;
+
+  assign far_target_count   = count_bits({s5_hit_entry.cluster_mask & ~requester_clusters,
+                                          s5_hit_entry.socket_mask & ~requester_sockets});
+  assign near_target_count  = count_bits({s6_write.entry.cluster_mask & ~requester_clusters,
+                                          s6_write.entry.socket_mask & ~requester_sockets});
+  assign far_cluster_count  = 5'(count_bits({s5_hit_entry.cluster_mask, SOCKETS'(0)}));
+  assign near_cluster_count = 5'(count_bits({s6_write.entry.cluster_mask, SOCKETS'(0)}));
+  assign hit_target_count   = near_hit ? near_target_count : far_target_count;
+  assign hit_cluster_count  = near_hit ? near_cluster_count : far_cluster_count;
+
+  // Holders of every way, counted beside the victim choice. RLC entries
+  // have an empty socket mask, so their count is that of the clusters.
+  assign near_count = count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask});
+
+  always_comb begin
+    victim_mask_count = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      logic chosen;
+      way_count[way] = count_bits({s5_entry[way].cluster_mask, s5_entry[way].socket_mask});
+      if (way < DIR_WAYS) begin
+        chosen = s5_home & dir_victim_select[way % DIR_WAYS];
+      end else begin
+        chosen = rlc & rlc_victim_select[way % RLC_WAYS];
+      end
+      if (chosen) begin
+        victim_mask_count = victim_mask_count | (near_way[way] ? near_count : way_count[way]);
+      end
+    end
+  end
+
+  assign victim_cluster_count = victim_mask_count[4:0];
+  assign target_count         = hit ? hit_target_count : fresh_target_count;
+  assign probe_count          = hit ? hit_target_count : 6'(CLUSTERS);
 
   assign victim_writeback = rlc & (victim_info.state == STATE_LV);
 
@@ -875,8 +993,8 @@ module dir_pipeline
   assign victim_owner_link  = (victim_info.state == STATE_GI);
   assign victim_owner_id    = victim_owner_link ? one_hot_index({8'd0, victim_entry.socket_mask})
                                                 : one_hot_index(victim_entry.cluster_mask);
-  assign victim_count     = victim_info.victim_count;
-  assign victim_holders   = (victim_count != '0);
+  assign victim_count     = victim_mask_count + 6'(victim_writeback);
+  assign victim_holders   = victim_info.holders;
 
   // --------------------------------------------------------------------------
   // Open transaction
@@ -890,7 +1008,6 @@ module dir_pipeline
   // --------------------------------------------------------------------------
   decode_in_t decode_in;
   action_t    action;
-  action_t    start_action;
 
   always_comb begin
     decode_in               = '0;
@@ -926,8 +1043,105 @@ module dir_pipeline
   state_decoder u_state_decoder (
     .in     (decode_in),
     .action (action),
-    .start  (start_action)
+    .start  ()
   );
+
+  // --------------------------------------------------------------------------
+  // Next entry of each candidate
+  // --------------------------------------------------------------------------
+  // The entry that S5 writes is decoded for the three candidates at once,
+  // and the distance-1 compare only selects among the results. This keeps
+  // the bypass off the decoder and the mask merge.
+  dir_entry_t            candidate_entry  [CANDIDATES];
+  line_state_t           candidate_state  [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_hit;
+  logic [CANDIDATES-1:0] candidate_sharer;
+  logic [CANDIDATES-1:0] candidate_owner;
+  logic [CANDIDATES-1:0] candidate_others;
+  action_t               candidate_start  [CANDIDATES];
+  update_t               candidate_update [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_lock;
+  logic [CANDIDATES-1:0] candidate_writes;
+  dir_entry_t            candidate_next   [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_select;
+
+  assign candidate_entry[CANDIDATE_HIT]   = s5_hit_entry;
+  assign candidate_state[CANDIDATE_HIT]   = s5_hit_info.state;
+  assign candidate_hit[CANDIDATE_HIT]     = 1'b1;
+  assign candidate_sharer[CANDIDATE_HIT]  = s5_hit_info.sharer;
+  assign candidate_owner[CANDIDATE_HIT]   = s5_hit_info.owner;
+  assign candidate_others[CANDIDATE_HIT]  = s5_hit_info.others;
+
+  assign candidate_entry[CANDIDATE_NEAR]  = s6_write.entry;
+  assign candidate_state[CANDIDATE_NEAR]  = near_info.state;
+  assign candidate_hit[CANDIDATE_NEAR]    = 1'b1;
+  assign candidate_sharer[CANDIDATE_NEAR] = near_info.sharer;
+  assign candidate_owner[CANDIDATE_NEAR]  = near_info.owner;
+  assign candidate_others[CANDIDATE_NEAR] = near_info.others;
+
+  assign candidate_entry[CANDIDATE_FRESH]  = fresh_entry;
+  assign candidate_state[CANDIDATE_FRESH]  = fresh_state;
+  assign candidate_hit[CANDIDATE_FRESH]    = 1'b0;
+  assign candidate_sharer[CANDIDATE_FRESH] = set_retired;
+  assign candidate_owner[CANDIDATE_FRESH]  = 1'b0;
+  assign candidate_others[CANDIDATE_FRESH] = set_retired;
+
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
+    decode_in_t candidate_in;
+
+    always_comb begin
+      candidate_in         = decode_in;
+      candidate_in.home    = s5_home_copy[candidate];
+      candidate_in.hit     = candidate_hit[candidate];
+      candidate_in.state   = candidate_state[candidate];
+      candidate_in.inexact = candidate_entry[candidate].inexact;
+      candidate_in.sharer  = candidate_sharer[candidate];
+      candidate_in.owner   = candidate_owner[candidate];
+      candidate_in.others  = candidate_others[candidate];
+    end
+
+    state_decoder u_start (
+      .in     (candidate_in),
+      .action (),
+      .start  (candidate_start[candidate])
+    );
+
+    assign {candidate_update[candidate], candidate_lock[candidate]}
+      = start_update(candidate_start[candidate], header.cmd == CMD_INV, candidate_state[candidate]);
+    assign candidate_writes[candidate] = start_writes(candidate_start[candidate]);
+
+    dir_update u_update (
+      .entry            (candidate_entry[candidate]),
+      .update           (candidate_update[candidate]),
+      .lock             (candidate_lock[candidate]),
+      .requester_link   (requester_link),
+      .req_cluster      (header.req_cluster),
+      .req_socket       (header.req_socket),
+      .start_global     (1'b0),
+      .requester_shared (1'b0),
+      .next             (candidate_next[candidate])
+    );
+  end
+
+  // Late select
+  assign candidate_select[CANDIDATE_NEAR]  = near_hit;
+  assign candidate_select[CANDIDATE_HIT]   = ~near_hit & (|s5_hit_select) & ~hit_stale;
+  assign candidate_select[CANDIDATE_FRESH] = ~hit;
+
+  dir_entry_t updated_entry;
+  update_t    update;
+  logic       start_writes_now;
+
+  always_comb begin
+    updated_entry    = '0;
+    update           = UPDATE_KEEP;
+    start_writes_now = 1'b0;
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      updated_entry    = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
+      update           = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
+      start_writes_now = start_writes_now | (candidate_select[candidate] & candidate_writes[candidate]);
+    end
+  end
 
   // ==========================================================================
   // S5: plan of the action
@@ -944,8 +1158,6 @@ module dir_pipeline
   packet_plan_t       plan;
   logic               request_write;
   logic [2:0]         write_way;
-  update_t            update;
-  logic               update_lock;
   transient_payload_t start_payload;
   transient_payload_t victim_payload;
   transient_payload_t next_payload;
@@ -968,21 +1180,6 @@ module dir_pipeline
   assign start_index   = free_index0;
   assign victim_index  = start_alloc ? free_index1 : free_index0;
   assign response_owed = ~open.data_sent;
-
-  // Entry that a request writes
-  dir_entry_t updated_entry;
-
-  dir_update u_update (
-    .entry            (entry),
-    .update           (update),
-    .lock             (update_lock),
-    .requester_link   (requester_link),
-    .req_cluster      (header.req_cluster),
-    .req_socket       (header.req_socket),
-    .start_global     (1'b0),
-    .requester_shared (1'b0),
-    .next             (updated_entry)
-  );
 
   // Entry that a transaction leaves when its last answer comes. It rests
   // on the open transaction and the incoming header alone, not on the
@@ -1016,12 +1213,16 @@ module dir_pipeline
     .next             (finished_entry)
   );
 
+  // A NACKed reader leaves the mask unless it was there before
+  logic reader_added;
+
+  assign reader_added = hit_entry.cluster_mask[open.req_cluster] & ~open.requester_shared;
+
   always_comb begin
     case (finish_update)
-      UPDATE_NACK_READ:      finished_count = {1'b0, hit_info.cluster_count}
-                                            - 6'(hit_entry.cluster_mask[open.req_cluster]);
+      UPDATE_NACK_READ:      finished_count = {1'b0, hit_cluster_count} - 6'(reader_added);
       UPDATE_NACK_EXCLUSIVE: finished_count = 6'(open.requester_shared);
-      default:               finished_count = {1'b0, hit_info.cluster_count};
+      default:               finished_count = {1'b0, hit_cluster_count};
     endcase
   end
 
@@ -1048,63 +1249,6 @@ module dir_pipeline
     .requester_shared (1'b0),
     .next             (held_entry)
   );
-
-  // Update of the entry by the transaction that would start here
-  always_comb begin
-    update      = UPDATE_KEEP;
-    update_lock = 1'b0;
-    case (start_action)
-      ACT_HOME_READ_MEMORY, ACT_HOME_READ_PROBE: begin
-        update      = UPDATE_READ;
-        update_lock = 1'b1;
-      end
-      ACT_HOME_READX_MEMORY, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV,
-      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV, ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
-        update      = UPDATE_EXCLUSIVE;
-        update_lock = 1'b1;
-      end
-      ACT_HOME_UPGRADE_ACK, ACT_RLC_READX_HIT, ACT_RLC_UPGRADE_ACK: begin
-        update = UPDATE_EXCLUSIVE;
-      end
-      ACT_HOME_WB_OWNER: begin
-        update = UPDATE_INVALID;
-      end
-      ACT_RLC_READ_HIT: begin
-        update = UPDATE_ADD_CLUSTER;
-      end
-      ACT_RLC_READ_PROBE: begin
-        update      = UPDATE_SHARED_LOCAL;
-        update_lock = 1'b1;
-      end
-      ACT_RLC_READ_HOME: begin
-        update      = UPDATE_SHARED_GLOBAL;
-        update_lock = 1'b1;
-      end
-      ACT_RLC_WB_OWNER: begin
-        update = UPDATE_WRITEBACK;
-      end
-      ACT_RLC_WB_FORWARD: begin
-        update_lock = 1'b1;
-      end
-      ACT_PROBE_DATA: begin
-        update = probe_update(PROBE_DATA, header.cmd == CMD_INV, state);
-      end
-      ACT_PROBE_ACK: begin
-        update = probe_update(PROBE_ACK, header.cmd == CMD_INV, state);
-      end
-      ACT_PROBE_LOCAL, ACT_PROBE_OWNER: begin
-        update      = probe_update(PROBE_OWNER, header.cmd == CMD_INV, state);
-        update_lock = 1'b1;
-      end
-      ACT_PROBE_ALL: begin
-        update      = probe_update(PROBE_ALL, header.cmd == CMD_INV, state);
-        update_lock = 1'b1;
-      end
-      default: begin
-        update = UPDATE_KEEP;
-      end
-    endcase
-  end
 
   // A recalled line turns LV {owner} under lock in its own way
   dir_entry_t recall_entry;
@@ -1300,6 +1444,7 @@ module dir_pipeline
         start_alloc             = 1'b1;
         start_payload.kind      = KIND_RLC_READ;
         start_payload.count     = 6'd1;
+        start_payload.requester_shared = sharer;
         use_update              = 1'b1;
       end
       ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV: begin
@@ -1386,7 +1531,7 @@ module dir_pipeline
         victim_alloc              = 1'b1;
         victim_payload.kind       = KIND_RLC_RECALL;
         victim_payload.exclusive  = 1'b0;
-        victim_payload.count      = {1'b0, victim_info.cluster_count};
+        victim_payload.count      = {1'b0, victim_cluster_count};
       end
 
       // ----------------------------------------------------------------------
@@ -1678,17 +1823,9 @@ module dir_pipeline
   end
 
   // A corrected way goes back to its array when the request cannot write
-  logic start_writes;
   logic may_write;
 
-  always_comb begin
-    case (start_action)
-      ACT_IDLE, ACT_HOME_WB_DISCARD, ACT_HOME_WB_MEMORY, ACT_RLC_WB_DISCARD: start_writes = 1'b0;
-      default:                                                              start_writes = 1'b1;
-    endcase
-  end
-
-  assign may_write = (header.cls == CLASS_RSP) ? (match & (open.count == 6'd1)) : start_writes;
+  assign may_write = s5_response ? (match & (open.count == 6'd1)) : start_writes_now;
   assign scrub     = error_valid & ~error_uncorrectable & ~may_write;
 
   // Retirement into the first free register
@@ -1711,24 +1848,13 @@ module dir_pipeline
 
   assign inject_now = ecc_inject.arm & ~inject_block & s5_valid & request_write & (ecc_inject.array == rlc);
 
-  // Trim
-  reservation_t used;
-
-  assign used       = role_reservation(plan.roles);
-  assign trim_valid = s5_valid;
-
-  always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      trim[2*queue +: 2] = s5_issue.reservation[2*queue +: 2] - used[2*queue +: 2];
-    end
-  end
-
   // ==========================================================================
   // S5 to S6 registers
   // ==========================================================================
   dir_entry_t           final_entry;
   logic [CODE_BITS-1:0] s6_inject_mask;
   packet_plan_t         s6_plan;
+  reservation_t         s6_reservation;
   logic                 s6_plan_valid;
   logic                 s6_stray;
   logic                 s6_protocol;
@@ -1736,7 +1862,7 @@ module dir_pipeline
   // The entry and way to write are chosen without the action, which only
   // enables the write. A scrub waits for a request that cannot write.
   always_comb begin
-    if (header.cls == CLASS_RSP) begin
+    if (s5_response) begin
       final_entry = open.held_valid ? held_entry : finished_entry;
     end else if (~hit & way_recall) begin
       final_entry = recall_entry;
@@ -1749,6 +1875,7 @@ module dir_pipeline
     if (!rst_n) begin
       s6_write.valid       <= 1'b0;
       s6_plan_valid        <= 1'b0;
+      trim_valid           <= 1'b0;
       s6_stray             <= 1'b0;
       s6_protocol          <= 1'b0;
       s6_retire_valid      <= 1'b0;
@@ -1765,6 +1892,7 @@ module dir_pipeline
     end else begin
       s6_write.valid       <= s5_valid & (request_write | scrub);
       s6_plan_valid        <= s5_valid & (action != ACT_IDLE);
+      trim_valid           <= s5_valid;
       s6_stray             <= s5_valid & stray_now;
       s6_protocol          <= s5_valid & protocol_now;
       s6_retire_valid      <= retire_now & (|retired_free);
@@ -1792,6 +1920,7 @@ module dir_pipeline
                                       ^ (ecc_inject.double_bit ? (CODE_BITS'(1) << ecc_inject.bit_b) : '0))
                                    : '0;
       s6_plan        <= plan;
+      s6_reservation <= s5_issue.reservation;
 
       s6_retire_array      <= rlc;
       s6_retire_set        <= s5_set;
@@ -1912,6 +2041,17 @@ module dir_pipeline
   // ==========================================================================
   // S6 and S7: packets
   // ==========================================================================
+  // Trim at S6: the reservation less the packets that the plan pushes at S7
+  reservation_t used;
+
+  assign used = role_reservation(s6_plan.roles);
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      trim[2*queue +: 2] = s6_reservation[2*queue +: 2] - used[2*queue +: 2];
+    end
+  end
+
   packet_gen u_packet_gen (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -1960,10 +2100,12 @@ module dir_pipeline
         else $error("dir_pipeline: action %0d writes an entry chosen for no write", action);
       assert (!((action == ACT_PROBE_PROTOCOL) && !match))
         else $error("dir_pipeline: intervention without a free transient entry");
+    end
+    if (rst_n && trim_valid) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        assert (used[2*queue +: 2] <= s5_issue.reservation[2*queue +: 2])
+        assert (used[2*queue +: 2] <= s6_reservation[2*queue +: 2])
           else $error("dir_pipeline: action %0d uses %0d packets of queue %0d, reserved %0d",
-                      action, used[2*queue +: 2], queue, s5_issue.reservation[2*queue +: 2]);
+                      s6_plan.action, used[2*queue +: 2], queue, s6_reservation[2*queue +: 2]);
       end
     end
   end

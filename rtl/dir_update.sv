@@ -82,7 +82,7 @@ module dir_update
         next.is_global = 1'b0;
       end
       UPDATE_NACK_READ: begin
-        next.cluster_mask = entry.cluster_mask & ~cluster_bit;
+        next.cluster_mask = requester_shared ? entry.cluster_mask : (entry.cluster_mask & ~cluster_bit);
         next.valid        = 1'b0;
         next.is_global       = 1'b1;
       end

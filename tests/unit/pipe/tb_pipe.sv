@@ -184,7 +184,7 @@ module tb_pipe;
     end
   end
 
-  // Reservation at S5 and the packets the same header pushes at S7
+  // Reservation at S5, trim at S6 and the packets the same header pushes at S7
   reservation_t trim_history [int];
   reservation_t reserve_history [int];
 
@@ -243,16 +243,18 @@ module tb_pipe;
       protocol_events    <= protocol_events + int'(protocol_event_pipe);
       inject_events      <= inject_events + int'(inject_done);
       retire_full_events <= retire_full_events + int'(retire_full_event);
+      if (u_pipeline.s5_valid) begin
+        reserve_history[cycle + 1] = u_pipeline.s5_issue.reservation;
+      end
       if (trim_valid) begin
-        trim_history[cycle]    = trim;
-        reserve_history[cycle] = u_pipeline.s5_issue.reservation;
+        trim_history[cycle] = trim;
       end
     end
   end
 
   // Trim must equal the reservation less what the header really pushes
   always @(posedge clk) begin
-    if (rst_n && trim_history.exists(cycle - 2)) begin
+    if (rst_n && trim_history.exists(cycle - 1)) begin
       int count [QUEUES];
       for (int queue = 0; queue < QUEUES; queue++) begin
         count[queue] = 0;
@@ -267,14 +269,14 @@ module tb_pipe;
       for (int queue = 0; queue < QUEUES; queue++) begin
         int reserved;
         int trimmed;
-        reserved = int'(reserve_history[cycle - 2][2*queue +: 2]);
-        trimmed  = int'(trim_history[cycle - 2][2*queue +: 2]);
+        reserved = int'(reserve_history[cycle - 1][2*queue +: 2]);
+        trimmed  = int'(trim_history[cycle - 1][2*queue +: 2]);
         if (reserved - trimmed != count[queue]) begin
           report($sformatf("queue %0d: reserved %0d, trimmed %0d, pushed %0d", queue, reserved, trimmed, count[queue]));
         end
       end
-      trim_history.delete(cycle - 2);
-      reserve_history.delete(cycle - 2);
+      trim_history.delete(cycle - 1);
+      reserve_history.delete(cycle - 1);
     end
   end
 
@@ -603,6 +605,8 @@ module tb_pipe;
     directed_bypass();
     directed_rlc();
     directed_ecc();
+    directed_rlc_inexact();
+    directed_rlc_owner_probe();
     directed_full();
     random_traffic(4000);
 
@@ -1156,6 +1160,127 @@ module tb_pipe;
     expect_count(at_local, 2, "WB on an inexact entry");
     void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "inexact WB to memory"));
     check(used_count == 0, "ECC test leaves no lock");
+  endtask
+
+  // ==========================================================================
+  // Inexact RLC entries
+  // ==========================================================================
+  // Every local cluster answers an intervention for the line with IACK
+  task automatic answer_all_clusters(input logic [ADDR_BITS-1:0] addr, output int last);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      send(PORT_MESH, make(CMD_IACK, addr, cluster, SOCKET, 0), 0, last);
+      if (cluster < CLUSTERS - 1) begin
+        expect_count(last, 0, "IACK before the last one");
+      end
+    end
+  endtask
+
+  task automatic directed_rlc_inexact();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] a;
+    logic [ADDR_BITS-1:0] d;
+    logic [ADDR_BITS-1:0] e;
+    logic [ADDR_BITS-1:0] g;
+    logic [15:0]          home_bit;
+    home_bit = 16'(1) << REMOTE;
+    a = line(REMOTE, 800, 70);
+    d = line(REMOTE, 801, 70);
+    e = line(REMOTE, 802, 70);
+    g = line(REMOTE, 803, 70);
+
+    // Retire RLC way 0 of the set: the entries allocated after are inexact
+    ecc_inject = '{arm: 1'b1, array: 1'b1, double_bit: 1'b1, bit_a: 6'd3, bit_b: 6'd40};
+    send(PORT_MESH, make(CMD_RD, a, 1, 0, 0), 0, at_local);
+    ecc_inject = '0;
+    send(PORT_LINK, make(CMD_DATA, a, 1, REMOTE, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(1), "DATA with the RLC entry lost"));
+    check(retired[1].valid && retired[1].array && retired[1].set == 7'd70, "RLC way retired");
+
+    // A home NACK of a RD on an inexact GI line leaves the full mask
+    send(PORT_MESH, make(CMD_RD, d, 2, 0, 40), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, home_bit, "inexact RD to the home"));
+    send(PORT_LINK, nack_of(CMD_RD, d, 2, REMOTE), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(2), "home NACK passed to the reader");
+    check(pk.header.req_tag == 8'd40, "NACK carries the reader's tag");
+
+    // INV from the home on the inexact GI line: INV to every local cluster first
+    send(PORT_LINK, make(CMD_INV, d, 0, 7, 94), 0, at_local);
+    expect_count(at_local, 1, "INV on inexact GI");
+    pk = expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, 16'hffff, "INV to the full mask, requester kept");
+    check(pk.header.count == 6'd16, "INV on inexact GI counted");
+    answer_all_clusters(d, at_local);
+    expect_count(at_local, 1, "last local IACK");
+    pk = expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "IACK to the home after the local INV");
+    check(pk.header.req_tag == 8'd94, "IACK carries the home's tag");
+    check(used_count == 0, "inexact INV released");
+
+    // A GI victim with a non-empty mask is evicted by INV to its clusters
+    send(PORT_MESH, make(CMD_RD, e, 3, 0, 0), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, home_bit, "second inexact RD"));
+    send(PORT_LINK, nack_of(CMD_RD, e, 3, REMOTE), 0, at_local);
+    send(PORT_MESH, make(CMD_RD, g, 6, 0, 41), 0, at_local);
+    expect_count(at_local, 2, "miss evicting an inexact GI line");
+    pk = expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, 16'hffff, "INV to the inexact victim's mask");
+    check(pk.header.addr == e && pk.header.count == 6'd16, "inexact victim address and count");
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, home_bit, "RD of the new line"));
+
+    // An intervention held on the evicted line is answered IACK at the end
+    send(PORT_LINK, make(CMD_INTS, e, 0, 7, 95), 0, at_local);
+    expect_count(at_local, 0, "intervention on the evicted line held");
+    answer_all_clusters(e, at_local);
+    expect_count(at_local, 1, "eviction done with the held intervention");
+    pk = expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "held intervention on an evicted line");
+    check(pk.header.req_tag == 8'd95 && pk.header.addr == e, "IACK for the evicted line");
+
+    // A RD on an inexact entry keeps the full mask and adds the reader
+    send(PORT_LINK, make(CMD_DATA, g, 6, REMOTE, 0), 2, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(6), "DATA on the inexact line"));
+    check(filled_at(at_local), "inexact line filled");
+    send(PORT_LINK, make(CMD_INTS, g, 0, 7, 96), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, 16'hffff, "INTS to the full mask after a RD");
+    check(pk.header.count == 6'd16, "INTS on inexact GV counted");
+    answer_all_clusters(g, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "IACK after the local INTS"));
+    check(used_count == 0, "inexact RLC test leaves no lock");
+  endtask
+
+  // ==========================================================================
+  // Home INTS on an RLC line owned by a cluster
+  // ==========================================================================
+  task automatic directed_rlc_owner_probe();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] f;
+    logic [15:0]          home_bit;
+    home_bit = 16'(1) << REMOTE;
+    f = line(REMOTE, 810, 71);
+
+    rlc_read(f, 1);
+    send(PORT_MESH, make(CMD_RDX, f, 1, 0, 0), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_UPG, 1'b0, home_bit, "RDX by the sole sharer"));
+    send(PORT_LINK, make(CMD_ACK, f, 1, REMOTE, 0), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "line to LI {1}"));
+
+    // INTS to the owner; its IDATA goes to the home and into the RLC data
+    send(PORT_LINK, make(CMD_INTS, f, 0, 7, 97), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(1), "INTS to the LI owner");
+    check(pk.header.count == 6'd1, "owner INTS count");
+    send(PORT_MESH, make(CMD_IDATA, f, 1, SOCKET, 97), 3, at_local);
+    pk = expect_packet(at_local, PORT_LINK, CMD_IDATA, 1'b0, home_bit, "IDATA to the home");
+    check(pk.data_source == DATA_SLOT && pk.header.req_tag == 8'd97, "IDATA from the owner's slot");
+    check(filled_at(at_local), "owner's line written to the RLC data");
+
+    // The line is GV {1}: a RD is served from the RLC data
+    send(PORT_MESH, make(CMD_RD, f, 5, 0, 0), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(5), "RD after the INTS");
+    check(pk.data_source == DATA_RLC, "RD after the INTS reads the RLC data");
+    send(PORT_LINK, make(CMD_INV, f, 0, 7, 98), 0, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, cluster_bit(1) | cluster_bit(5), "INV to {1, 5}");
+    send(PORT_MESH, make(CMD_IACK, f, 1, SOCKET, 98), 0, at_local);
+    send(PORT_MESH, make(CMD_IACK, f, 5, SOCKET, 98), 0, at_local);
+    pk = expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "IACK for INV on GV");
+    check(used_count == 0, "owner INTS test leaves no lock");
   endtask
 
   // ==========================================================================

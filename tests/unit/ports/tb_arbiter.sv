@@ -87,8 +87,8 @@ module tb_arbiter;
   end
 
   // Pops leave the queues at the edge; with trim_all every issue gives its
-  // whole reservation back three cycles later, as an action with no packets
-  issue_t trim_line [3];
+  // whole reservation back at S6, as an action with no packets
+  issue_t trim_line [4];
 
   always @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -103,20 +103,21 @@ module tb_arbiter;
     end
   end
 
-  logic [2:0] s1_history;
+  logic [3:0] s1_history;
 
   always @(posedge clk) begin
-    s1_history   <= {s1_history[1:0], s1_valid & rst_n};
+    s1_history   <= {s1_history[2:0], s1_valid & rst_n};
     trim_line[0] <= s1_issue;
     trim_line[1] <= trim_line[0];
     trim_line[2] <= trim_line[1];
+    trim_line[3] <= trim_line[2];
   end
 
   logic trim_valid_force = 1'b0;
 
   always_comb begin
-    trim_valid = (trim_all & s1_history[2]) | trim_valid_force;
-    trim       = trim_valid_force ? action_pkg::worst_reservation(PORT_MESH, make_header(0, 0, 0)) : trim_line[2].reservation;
+    trim_valid = (trim_all & s1_history[3]) | trim_valid_force;
+    trim       = trim_valid_force ? action_pkg::worst_reservation(PORT_MESH, make_header(0, 0, 0)) : trim_line[3].reservation;
   end
 
   initial begin
