@@ -3,9 +3,15 @@
 # Flow constraints on the functional clocks
 # ============================================================================
 
-# test_mode and scan_en are left free here, so that the flow also repairs hold
-# on the shift paths. The sign-off modes hold them by case analysis.
+# scan_en is left free here, so that the flow also repairs hold on the shift
+# paths. The sign-off modes hold it by case analysis.
 set constraint_mode func
+
+# test_mode is held at 0 as in functional operation. Left free, it would time
+# the reset ports through the synchronizer bypass into every reset and ready
+# gate at the functional period, a path that exists only in shift, at 10 ns,
+# where sign-off's shift mode times it.
+set_case_analysis 0 [get_ports test_mode]
 
 # The flow reads a copy of this file from its results folder. The shared part
 # is then found beside the flow's settings.

@@ -36,7 +36,7 @@ Port            Dir    Width Function
 =============== ====== ===== ===========================================================
 ``clk``         in     1     core clock, 933 MHz (1.0714 ns)
 ``cfg_clk``     in     1     configuration clock, ``clk`` divided by 2, rising with ``clk``
-``rst_n``       in     1     core reset, asynchronous assertion, active low
+``rst_n``       in     1     core reset, asynchronous to ``clk``, active low
 ``cfg_rst_n``   in     1     configuration reset (AXI4-Lite ARESETn), active low
 ``test_mode``   in     1     1 in scan test; bypasses the reset synchronizers
 ``scan_en``     in     1     scan shift enable
@@ -596,8 +596,12 @@ is left to system software.
 --------------
 
 ``rst_n`` low resets the pipeline, the transient table, the input and output
-queues and the configuration registers, within two ``clk`` cycles of its
-assertion. When it is released, after two ``clk`` cycles of synchronization
+queues and the configuration registers. Both its edges pass a two-stage
+synchronizer in ``cfg_clk`` and then one ``clk`` register, so the clocks
+must run while it is low: it takes effect in the core within five ``clk``
+cycles after it falls, one ``clk`` cycle after the configuration slave has
+stopped taking accesses, and must stay low for at least eight ``clk``
+cycles. ``cfg_rst_n`` is synchronized in two stages in ``cfg_clk``. When it is released, after two ``clk`` cycles of synchronization
 the slice writes every directory and RLC tag entry to I and GI (128 cycles).
 STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``, is low from the first ``clk`` edge at

@@ -70,7 +70,7 @@ module archerfish_dir (
   import archerfish_pkg::*;
 
   // Transient entries: the sizing parameter (16 to 48)
-  localparam int TRANSIENT_ENTRIES = 32;
+  localparam int TRANSIENT_ENTRIES = 16;
   localparam int PAYLOAD_BITS      = $bits(transient_pkg::transient_payload_t);
   localparam int READERS           = PORTS + 1;
   localparam int OCCUPANCY_BITS    = $clog2(EGRESS_DEPTH + 1);
@@ -81,22 +81,25 @@ module archerfish_dir (
   // ==========================================================================
   logic core_rst_n;
   logic core_rst_n_cfg;
+  logic core_rst_n_retimed;
   logic config_rst_n;
 
+  // The core reset is synchronized in cfg_clk and retimed into clk, so that
+  // the configuration slave drops its readies at least one clk edge before
+  // the core enters reset. The two clocks are synchronous, so the retiming
+  // flop needs no further stage.
   reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (core_rst_n)
-  );
-
-  // The core reset again in cfg_clk, for the slave's hold-off
-  reset_sync u_core_reset_sync_cfg (
     .clk         (cfg_clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (core_rst_n_cfg)
   );
+
+  always_ff @(posedge clk) begin
+    core_rst_n_retimed <= core_rst_n_cfg;
+  end
+
+  assign core_rst_n = test_mode ? rst_n : core_rst_n_retimed;
 
   reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),

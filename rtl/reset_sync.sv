@@ -12,16 +12,13 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asynchronous assertion, synchronous release. These two flops are left
-  // out of the scan chains, and test_mode hands the port straight through.
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assertion and release both pass the two stages, so the port reaches
+  // nothing but the first stage's D input and no path runs from the port to
+  // the logic. These flops stay out of the scan chains; test_mode hands the
+  // port straight through.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_async;
+    stage2 <= stage1;
   end
 
   assign rst_n_sync = test_mode ? rst_n_async : stage2;
