@@ -38,7 +38,7 @@ Port            Dir    Width Function
 ``cfg_clk``     in     1     configuration clock, ``clk`` divided by 2, rising with ``clk``
 ``rst_n``       in     1     core reset, asynchronous to ``clk``, active low
 ``cfg_rst_n``   in     1     configuration reset (AXI4-Lite ARESETn), active low
-``test_mode``   in     1     1 in scan test; bypasses the reset synchronizers
+``test_mode``   in     1     1 in scan test; holds both resets released
 ``scan_en``     in     1     scan shift enable
 ``scan_in``     in     16    scan chain inputs
 ``scan_out``    out    16    scan chain outputs

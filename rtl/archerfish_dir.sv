@@ -99,7 +99,22 @@ module archerfish_dir (
     core_rst_n_retimed <= core_rst_n_cfg;
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_rst_n_retimed;
+  assign core_rst_n = core_rst_n_retimed | test_mode;
+
+  // Each input and output port takes its own copy of the retimed reset, so
+  // that the gate holding its readies or valid low sits by its pins.
+  logic [PORTS-1:0] ingress_rst_n_retimed;
+  logic [PORTS-1:0] egress_rst_n_retimed;
+  logic [PORTS-1:0] ingress_rst_n;
+  logic [PORTS-1:0] egress_rst_n;
+
+  always_ff @(posedge clk) begin
+    ingress_rst_n_retimed <= {PORTS{core_rst_n_cfg}};
+    egress_rst_n_retimed  <= {PORTS{core_rst_n_cfg}};
+  end
+
+  assign ingress_rst_n = ingress_rst_n_retimed | {PORTS{test_mode}};
+  assign egress_rst_n  = egress_rst_n_retimed | {PORTS{test_mode}};
 
   reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
@@ -225,7 +240,7 @@ module archerfish_dir (
     .PORT (PORT_MESH)
   ) u_ingress_mesh (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ingress_rst_n[PORT_MESH]),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (mesh_in_valid),
@@ -260,7 +275,7 @@ module archerfish_dir (
     .PORT (PORT_LINK)
   ) u_ingress_link (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ingress_rst_n[PORT_LINK]),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (link_in_valid),
@@ -295,7 +310,7 @@ module archerfish_dir (
     .PORT (PORT_MEM)
   ) u_ingress_mem (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ingress_rst_n[PORT_MEM]),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .in_valid       (mem_in_valid),
@@ -438,7 +453,7 @@ module archerfish_dir (
     .SOURCES (4'b1111)
   ) u_egress_mesh (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (egress_rst_n[PORT_MESH]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MESH]),
     .push            (push[PORT_MESH]),
@@ -471,7 +486,7 @@ module archerfish_dir (
     .SOURCES (4'b1111)
   ) u_egress_link (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (egress_rst_n[PORT_LINK]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_LINK]),
     .push            (push[PORT_LINK]),
@@ -507,7 +522,7 @@ module archerfish_dir (
     .RESPONSES (1'b0)
   ) u_egress_mem (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (egress_rst_n[PORT_MEM]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MEM]),
     .push            (push[PORT_MEM]),

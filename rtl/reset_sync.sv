@@ -14,13 +14,13 @@ module reset_sync (
 
   // Assertion and release both pass the two stages, so the port reaches
   // nothing but the first stage's D input and no path runs from the port to
-  // the logic. These flops stay out of the scan chains; test_mode hands the
-  // port straight through.
+  // the logic. These flops stay out of the scan chains, and test_mode holds
+  // the reset released so that scan controls every other flop.
   always_ff @(posedge clk) begin
     stage1 <= rst_n_async;
     stage2 <= stage1;
   end
 
-  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+  assign rst_n_sync = stage2 | test_mode;
 
 endmodule
