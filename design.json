@@ -25,25 +25,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0714, "target_ns": 1.0714},
-    {"port": "cfg_clk", "period_ns": 2.1428, "target_ns": 2.1428}
+    {
+      "port": "clk",
+      "period_ns": 1.0714,
+      "target_ns": 1.0714
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.1428,
+      "target_ns": 2.1428
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "archerfish_dir_tb",
-    "files": ["tb/archerfish_tb_if.sv", "tb/archerfish_tb_pkg.sv", "tb/archerfish_dir_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/archerfish_tb_if.sv",
+      "tb/archerfish_tb_pkg.sv",
+      "tb/archerfish_dir_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=collide +seed=13",
+      "+test=directed +seed=1",
+      "+test=pressure +seed=14",
+      "+test=ecc +seed=1",
+      "+test=core_reset +seed=15",
+      "+test=cfg_reset +seed=16",
+      "+test=stall +seed=17"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/archerfish_ref.svh",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/archerfish_dir.sdc"]},
-  "goal": {"figure": "bench_request_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hierarchical Directory Controllers in the NUMAchine Multiprocessor"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/archerfish_dir.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_request_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hierarchical Directory Controllers in the NUMAchine Multiprocessor"
+    ]
+  }
 }

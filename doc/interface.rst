@@ -79,7 +79,7 @@ same class with the same header except the beat index: beat 0 carries bytes
 may move on the channel between the two beats of a packet. The slice keeps
 this rule on its outputs and relies on it at its inputs. An input beat 1
 that does not follow a beat 0 of the same packet is discarded and counted
-(STRAY_COUNT, IRQ cause STRAY).
+(STRAY_COUNT, IRQ cause STRAY). Each discarded beat counts once.
 
 The interfaces and their neighbours are the following.
 
@@ -366,7 +366,8 @@ caused the eviction goes ahead at once in the freed way.
 ----------------
 
 A line is locked from the action that starts a transaction until its last
-answer is in. The transient table holds each locked line with its requester,
+answer is in. Every action that waits for an answer, a memory read
+included, starts a transaction. The transient table holds each locked line with its requester,
 the number of answers still expected, and whether data has been sent to the
 requester. While a line is locked:
 
@@ -562,20 +563,28 @@ lowest way whose entry is I (directory) or an unlocked GI with an empty
 mask (RLC). Otherwise the directory takes the way named by the set's
 round-robin pointer, stepping past locked and retired ways, and the RLC the
 least recently used unlocked way that is not LI (section 4.5). The pointer
-steps on every eviction. The RLC's use bit of a set names the way hit or
-filled last.
+steps on every eviction and then names the way after the victim. The RLC's
+use bit of a set names the way that a cluster request hit or allocated last;
+write-backs and interventions do not change it.
 
 6.3 Error correction and retirement
 -----------------------------------
 
 Every directory and RLC tag entry is stored with a (64,57) SEC-DED code. A
-single-bit error is corrected on every read, counted in CORRECTED_COUNT,
-logged in ERROR_LOG and raises CORRECTED; the entry is written back
-corrected. A double-bit error makes the way unusable: it never hits and is
+request checks the ways of the array that serves its line (the directory
+for a home line, the RLC tags for a remote one). A single-bit error is
+corrected on every read that finds it, counted in CORRECTED_COUNT at each
+such read, logged in ERROR_LOG and raises CORRECTED. The corrected entry is
+written back in the same cycle when the request writes no way of that
+array; otherwise it stays in the array, and a later read counts it again.
+When several ways of one read have errors, the lowest way is logged and
+counted. A double-bit error makes the way unusable: it never hits and is
 never allocated. Its set and way are entered in the first free RETIRED
 register, counted in UNCORRECTABLE_COUNT, logged, and raise UNCORRECTABLE.
 When the four registers are full a further retirement raises RETIRE_FULL and
-the way is excluded only while its error is seen on reading. A set with a
+the way is excluded only while its error is seen on reading; each such read
+counts it in UNCORRECTABLE_COUNT and raises RETIRE_FULL again. ERROR_LOG's
+SYNDROME holds the seven syndrome bits as the specification defines them. A set with a
 retired way works on with its remaining ways, and allocates with the
 ``inexact`` flag (section 4.1).
 

@@ -1,0 +1,1205 @@
+// ============================================================================
+// archerfish_tests.svh
+// Test programs of the top-level testbench
+// ============================================================================
+class archerfish_tests extends tb_env;
+
+  localparam int OP_READ  = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_EVICT = 2;
+
+  // ==========================================================================
+  // Line pools and traffic mixes
+  // ==========================================================================
+  function bit [2:0] remote_socket(int i);
+    return 3'(socket_id + 1 + i % 7);
+  endfunction
+
+  function bit [39:0] home_line(int tag, int set);
+    return make_addr(socket_id, 32'(tag), 32'(set));
+  endfunction
+
+  function bit [39:0] remote_line(int home, int tag, int set);
+    return make_addr(remote_socket(home), 32'(tag), 32'(set));
+  endfunction
+
+  function void use_pools();
+    bit [39:0] all[$];
+    all = {home_lines, remote_lines};
+    for (int c = 0; c < 16; c++)
+      clusters[c].lines_used = all;
+    for (int s = 0; s < 8; s++)
+      sockets[s].lines_used = home_lines;
+    homes.lines_used = remote_lines;
+  endfunction
+
+  // Three home sets with more lines than ways, full RLC sets, and lines
+  // alone in their sets. RLC replacement is driven by the directed and
+  // pressure runs, where its order is known.
+  function void spread_pools();
+    home_lines.delete();
+    remote_lines.delete();
+    for (int set = 5; set < 8; set++)
+      for (int t = 0; t < 11; t++)
+        home_lines.push_back(home_line(16 + t, set));
+    for (int set = 20; set < 26; set++)
+      home_lines.push_back(home_line(40, set));
+    for (int h = 0; h < 2; h++) begin
+      remote_lines.push_back(remote_line(h, 16 + h, 5));
+      remote_lines.push_back(remote_line(h, 24 + h, 9));
+    end
+    for (int set = 30; set < 34; set++)
+      remote_lines.push_back(remote_line(set, 40, set));
+    use_pools();
+  endfunction
+
+  // One home set and one RLC set, so that nearly every request collides
+  function void tight_pools();
+    home_lines.delete();
+    remote_lines.delete();
+    for (int t = 0; t < 10; t++)
+      home_lines.push_back(home_line(60 + t, 3));
+    for (int t = 0; t < 3; t++)
+      remote_lines.push_back(remote_line(t, 60 + t, 3));
+    use_pools();
+  endfunction
+
+  function void mix(int cluster_pm, int socket_pm, int max_out);
+    for (int c = 0; c < 16; c++) begin
+      clusters[c].rate_pm = cluster_pm;
+      clusters[c].max_out = max_out;
+    end
+    for (int s = 0; s < 8; s++) begin
+      sockets[s].rate_pm = socket_pm;
+      sockets[s].max_out = max_out;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Directed steps
+  // ==========================================================================
+  function string state_name(dstate_e st);
+    case (st)
+      S_I:     return "I";
+      S_LV:    return "LV";
+      S_LI:    return "LI";
+      S_GV:    return "GV";
+      S_GI:    return "GI";
+      default: return "NOTIN";
+    endcase
+  endfunction
+
+  task op(caching_agent a, bit [39:0] x, int kind, string what = "step");
+    case (kind)
+      OP_READ:  a.read(x);
+      OP_WRITE: a.write(x);
+      default:  a.evict(x);
+    endcase
+    wait_quiet(4000, what);
+  endtask
+
+  // A probe is answered even while memory holds other transactions open
+  task probe(caching_agent a, bit [39:0] x, bit [4:0] cmd, bit nack, string what);
+    longint limit = now_cycle + 4000;
+    a.probe(x, cmd);
+    while (a.probes.size() != 0 && now_cycle < limit)
+      @(posedge vif.clk);
+    if (a.probes.size() != 0)
+      tb_error($sformatf("%s: %s never answered", what, cmd_name(cmd)));
+    else if (a.probe_answer.h.nack != nack || a.probe_answer.h.addr != x)
+      tb_error($sformatf("%s: %s answered by %s", what, cmd_name(cmd), pkt_str(a.probe_answer)));
+    cycles(4);
+  endtask
+
+  // The model follows the slice's packets, so these confirm that a directed
+  // step reached the state it was written for.
+  function void expect_home(bit [39:0] x, dstate_e st, bit [15:0] cm, bit [7:0] sm,
+                                      string what);
+    archerfish_ref m = sb.model();
+    dstate_e   got = m.home_state(x);
+    bit [15:0] gcm = m.home_get(x).cm;
+    bit [7:0]  gsm = m.home_get(x).sm;
+    if (got != st || gcm != cm || gsm != sm)
+      tb_error($sformatf("%s: home line %h is %s %h/%h, the step leads to %s %h/%h", what, x,
+                         state_name(got), gcm, gsm, state_name(st), cm, sm));
+  endfunction
+
+  function void expect_rlc(bit [39:0] x, dstate_e st, bit [15:0] cm, string what);
+    archerfish_ref m = sb.model();
+    dstate_e   got = m.rlc_state(x);
+    bit [15:0] gcm = m.rlc_get(x).cm;
+    if (got != st || gcm != cm)
+      tb_error($sformatf("%s: RLC line %h is %s %h, the step leads to %s %h", what, x,
+                         state_name(got), gcm, state_name(st), cm));
+  endfunction
+
+  function bit [7:0] sbit(int s);
+    return 8'(1) << remote_socket(s);
+  endfunction
+
+  function caching_agent sock(int s);
+    return sockets[remote_socket(s)];
+  endfunction
+
+  task wait_model_busy(int n, string what);
+    longint limit = now_cycle + 2000;
+    while (sb.model().busy_entries() < n && now_cycle < limit)
+      @(posedge vif.clk);
+    if (sb.model().busy_entries() < n)
+      tb_error($sformatf("%s: %0d transactions open, expected %0d", what, sb.model().busy_entries(), n));
+  endtask
+
+  // Push a packet that the slice must discard and count
+  function void push_bad(int chan, int kind, bit [4:0] cmd, bit has_data, bit [39:0] x);
+    pkt_t p;
+    p.h          = '0;
+    p.data       = '0;
+    p.t          = now_cycle;
+    p.special    = kind;
+    p.h.cmd      = cmd;
+    p.h.cls      = cmd_class(cmd);
+    p.h.has_data = has_data;
+    p.h.addr     = x;
+    p.h.src_socket = remote_socket(0);
+    p.data       = line_value(x, 0);
+    drv[chan].push(p);
+  endfunction
+
+  // ==========================================================================
+  // Final sweep
+  // ==========================================================================
+  // With the slice quiet, every line is taken exclusive and written back one
+  // at a time. The model predicts each invalidation exactly, which checks the
+  // state every earlier request left, and memory must then hold the latest
+  // version of every home line.
+  task sweep();
+    int k = 0;
+    sb.set_strict(1'b1);
+    output_stalls(0);
+    homes.nack_pm = 0;
+    foreach (home_lines[i]) begin
+      bit [39:0] x = home_lines[i];
+      op(clusters[k % 16], x, OP_WRITE, "sweep");
+      op(clusters[k % 16], x, OP_EVICT, "sweep");
+      k++;
+      if (memory.version(x) != hist.current(x))
+        tb_error($sformatf("sweep: memory holds version %0d of %h, latest is %0d", memory.version(x), x,
+                           hist.current(x)));
+    end
+    foreach (remote_lines[i]) begin
+      bit [39:0] x = remote_lines[i];
+      op(clusters[k % 16], x, OP_WRITE, "sweep");
+      op(clusters[k % 16], x, OP_EVICT, "sweep");
+      k++;
+      homes.intervene(x, CMD_INV);
+      wait_quiet(4000, "sweep");
+      if (homes.line(x).mem != hist.current(x))
+        tb_error($sformatf("sweep: remote home holds version %0d of %h, latest is %0d",
+                           homes.line(x).mem, x, hist.current(x)));
+    end
+    sb.set_strict(1'b0);
+  endtask
+
+  task random_traffic(int run_cycles, int stall_pm, int nack_pm, int intervene_pm);
+    output_stalls(stall_pm);
+    homes.nack_pm      = nack_pm;
+    homes.intervene_pm = intervene_pm;
+    traffic(1'b1);
+    cycles(run_cycles);
+    traffic(1'b0);
+    wait_quiet(20000, "drain after traffic");
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  task test_random();
+    string pool = "spread";
+    void'($value$plusargs("pool=%s", pool));
+    power_on();
+    configure(3'(1 + seed % 7));
+    if (pool == "tight")
+      tight_pools();
+    else
+      spread_pools();
+    mix(25, 15, 2);
+    random_traffic(6000, 100, 60, 6);
+    check_counters("after traffic");
+    sweep();
+    check_counters("after sweep");
+  endtask
+
+  // ==========================================================================
+  // Collisions on one line and one set
+  // ==========================================================================
+  task test_collide();
+    bit [39:0] x;
+    power_on();
+    configure(3'(1 + seed % 7));
+    tight_pools();
+    mix(40, 25, 3);
+
+    // Every cluster and socket on one line, back to back
+    for (int round = 0; round < 2; round++) begin
+      x = home_lines[round];
+      for (int c = 0; c < 16; c++)
+        clusters[c].read(x);
+      for (int s = 0; s < 7; s++)
+        sock(s).read(x);
+      wait_quiet(8000, "one line, all readers");
+      for (int c = 0; c < 16; c += 3)
+        clusters[c].write(x);
+      for (int s = 0; s < 7; s += 2)
+        sock(s).write(x);
+      wait_quiet(8000, "one line, many writers");
+    end
+    x = remote_lines[0];
+    for (int c = 0; c < 16; c++)
+      clusters[c].read(x);
+    wait_quiet(8000, "one remote line, all readers");
+    for (int c = 0; c < 16; c += 2)
+      clusters[c].write(x);
+    wait_quiet(8000, "one remote line, many writers");
+
+    // Different lines of one set, back to back
+    for (int i = 0; i < 10; i++)
+      clusters[i].read(home_lines[i]);
+    for (int i = 0; i < 3; i++)
+      clusters[10 + i].write(remote_lines[i]);
+    wait_quiet(8000, "one set, ten lines");
+    for (int i = 0; i < 10; i++)
+      clusters[15 - i].write(home_lines[i]);
+    wait_quiet(8000, "one set, ten writers");
+
+    races();
+    check_counters("after the collisions");
+    sweep();
+    spread_pools();
+    mix(40, 25, 3);
+    random_traffic(4000, 100, 80, 10);
+    check_counters("after traffic");
+    sweep();
+    check_counters("after sweep");
+  endtask
+
+  // The write-back that crosses an intervention, and two upgrades of one line
+  task races();
+    for (int round = 0; round < 6; round++) begin
+      bit [39:0] x = home_line(80 + round, 11);
+      bit [39:0] y = home_line(90 + round, 11);
+      bit [39:0] r = remote_line(round, 80 + round, 12);
+      caching_agent owner  = clusters[round];
+      caching_agent reader = round % 2 ? sock(round) : clusters[8 + round];
+
+      // Write-back against a read: both orders, and across channels
+      op(owner, x, OP_WRITE, "race set-up");
+      if (round % 3 == 0) begin
+        owner.evict(x);
+        reader.read(x);
+      end else begin
+        reader.read(x);
+        cycles(round % 3);
+        owner.evict(x);
+      end
+      wait_quiet(4000, "write-back crossing an intervention");
+
+      // Two sharers upgrade one line at once
+      op(sock(round), y, OP_READ, "race set-up");
+      op(sock(round + 1), y, OP_READ, "race set-up");
+      op(clusters[round], y, OP_READ, "race set-up");
+      sock(round).write(y);
+      sock(round + 1).write(y);
+      if (round % 2)
+        clusters[round].write(y);
+      wait_quiet(4000, "two upgrades of one line");
+
+      // This RLC upgrades while the home invalidates
+      op(clusters[round + 2], r, OP_READ, "race set-up");
+      clusters[round + 2].write(r);
+      cycles(round % 4);
+      homes.intervene(r, CMD_INV);
+      wait_quiet(4000, "RLC upgrade crossing an invalidation");
+    end
+  endtask
+
+  // ==========================================================================
+  // Every directory and RLC state and transition, one request at a time
+  // ==========================================================================
+  task test_directed();
+    power_on();
+    configure(3'd5);
+    registers();
+    sb.set_strict(1'b1);
+    directed_home();
+    directed_rlc();
+    directed_discards();
+    sb.set_strict(1'b0);
+    races();
+    check_counters("end");
+  endtask
+
+  task directed_home();
+    bit [39:0] x  = home_line(1, 10);
+    bit [39:0] z  = home_line(2, 10);
+    bit [15:0] c1 = 16'h0002;
+
+    // Reads: I, LV, GV, LI and GI
+    op(clusters[1], x, OP_READ, "RD in I");
+    expect_home(x, S_LV, c1, 0, "RD in I");
+    op(clusters[2], x, OP_READ, "RD in LV");
+    expect_home(x, S_LV, 16'h0006, 0, "RD in LV");
+    op(sock(0), x, OP_READ, "socket RD in LV");
+    expect_home(x, S_GV, 16'h0006, sbit(0), "socket RD in LV");
+    op(sock(1), x, OP_READ, "socket RD in GV");
+    expect_home(x, S_GV, 16'h0006, sbit(0) | sbit(1), "socket RD in GV");
+    op(clusters[3], x, OP_READ, "RD in GV");
+    expect_home(x, S_GV, 16'h000E, sbit(0) | sbit(1), "RD in GV");
+
+    // Exclusive read of a shared line: clusters and sockets invalidated
+    op(clusters[4], x, OP_WRITE, "RDX in GV");
+    expect_home(x, S_LI, 16'h0010, 0, "RDX in GV");
+    op(clusters[5], x, OP_READ, "RD in LI");
+    expect_home(x, S_LV, 16'h0030, 0, "RD in LI");
+    op(clusters[4], x, OP_WRITE, "UPG with another sharer");
+    expect_home(x, S_LI, 16'h0010, 0, "UPG with another sharer");
+    op(sock(0), x, OP_READ, "socket RD in LI");
+    expect_home(x, S_GV, 16'h0010, sbit(0), "socket RD in LI");
+    op(sock(0), x, OP_WRITE, "socket UPG with a cluster sharer");
+    expect_home(x, S_GI, 0, sbit(0), "socket UPG with a cluster sharer");
+    op(clusters[6], x, OP_READ, "RD in GI");
+    expect_home(x, S_GV, 16'h0040, sbit(0), "RD in GI");
+    op(sock(1), x, OP_WRITE, "socket RDX in GV");
+    expect_home(x, S_GI, 0, sbit(1), "socket RDX in GV");
+    op(sock(2), x, OP_READ, "socket RD in GI");
+    expect_home(x, S_GV, 0, sbit(1) | sbit(2), "socket RD in GI");
+    op(sock(3), x, OP_WRITE, "socket RDX in GV from sockets");
+    op(clusters[7], x, OP_WRITE, "RDX in GI");
+    expect_home(x, S_LI, 16'h0080, 0, "RDX in GI");
+    op(sock(4), x, OP_WRITE, "socket RDX in LI");
+    expect_home(x, S_GI, 0, sbit(4), "socket RDX in LI");
+
+    // Write-backs from owners and from others
+    op(sock(4), x, OP_EVICT, "socket WB in GI");
+    expect_home(x, S_I, 0, 0, "socket WB in GI");
+    op(clusters[8], x, OP_WRITE, "RDX in I");
+    expect_home(x, S_LI, 16'h0100, 0, "RDX in I");
+    probe(clusters[9], x, CMD_WB, 1'b0, "WB from a cluster that is not the owner");
+    probe(sock(5), x, CMD_WB, 1'b0, "WB from a socket that is not the owner");
+    expect_home(x, S_LI, 16'h0100, 0, "WB from others");
+    op(clusters[8], x, OP_EVICT, "WB in LI");
+    expect_home(x, S_I, 0, 0, "WB in LI");
+
+    // Upgrade by the sole sharer, and requests from the owner
+    op(clusters[10], x, OP_READ, "RD in I");
+    op(clusters[10], x, OP_WRITE, "UPG by the sole sharer");
+    expect_home(x, S_LI, 16'h0400, 0, "UPG by the sole sharer");
+    probe(clusters[10], x, CMD_RD, 1'b1, "RD from the owner");
+    probe(clusters[10], x, CMD_UPG, 1'b1, "UPG from the owner");
+    op(sock(5), x, OP_WRITE, "socket RDX in LI");
+    probe(sock(5), x, CMD_RDX, 1'b1, "RDX from the socket owner");
+    op(sock(6), x, OP_READ, "socket RD in GI");
+    op(sock(6), x, OP_WRITE, "socket UPG with a socket sharer");
+    expect_home(x, S_GI, 0, sbit(6), "socket UPG with a socket sharer");
+    op(clusters[11], x, OP_READ, "RD in GI");
+    op(clusters[11], x, OP_WRITE, "UPG with a socket sharer");
+    expect_home(x, S_LI, 16'h0800, 0, "UPG with a socket sharer");
+    op(clusters[12], x, OP_WRITE, "RDX in LI");
+    expect_home(x, S_LI, 16'h1000, 0, "RDX in LI");
+
+    // Locked line: a request is refused, a write-back is taken
+    memory.hold = 1'b1;
+    clusters[1].read(z);
+    wait_model_busy(1, "RD held at memory");
+    probe(clusters[2], z, CMD_RD, 1'b1, "RD to a locked line");
+    probe(sock(0), z, CMD_RDX, 1'b1, "socket RDX to a locked line");
+    memory.release_all();
+    wait_quiet(4000, "locked line");
+    expect_home(z, S_LV, c1, 0, "locked line");
+
+    directed_evictions();
+  endtask
+
+  // A full set evicts in round-robin order and invalidates every sharer
+  task directed_evictions();
+    bit [39:0] e[$];
+    for (int t = 0; t < 12; t++)
+      e.push_back(home_line(200 + t, 12));
+    for (int t = 0; t < 8; t++)
+      op(clusters[t], e[t], OP_READ, "fill a set");
+    for (int c = 8; c < 16; c++)
+      op(clusters[c], e[0], OP_READ, "sharers of way 0");
+    op(sock(0), e[0], OP_READ, "socket sharer of way 0");
+    op(sock(1), e[0], OP_READ, "socket sharer of way 0");
+    op(clusters[8], e[8], OP_READ, "miss in a full set");
+    expect_home(e[0], S_I, 0, 0, "victim of way 0");
+    expect_home(e[8], S_LV, 16'h0100, 0, "miss in a full set");
+    op(clusters[1], e[1], OP_WRITE, "owner of way 1");
+    op(clusters[9], e[9], OP_WRITE, "second miss in a full set");
+    expect_home(e[1], S_I, 0, 0, "victim of way 1");
+    op(sock(2), e[10], OP_READ, "third miss in a full set");
+    expect_home(e[2], S_I, 0, 0, "victim of way 2");
+  endtask
+
+  task directed_rlc();
+    bit [39:0] r1 = remote_line(0, 1, 20);
+    bit [39:0] r2 = remote_line(1, 2, 20);
+    bit [39:0] r3 = remote_line(2, 3, 21);
+    bit [39:0] r4 = remote_line(3, 4, 22);
+    bit [39:0] r5 = remote_line(4, 5, 23);
+    bit [39:0] v[$];
+
+    // Cluster requests in every state
+    op(clusters[1], r1, OP_READ, "RLC RD in NOTIN");
+    expect_rlc(r1, S_GV, 16'h0002, "RLC RD in NOTIN");
+    op(clusters[2], r1, OP_READ, "RLC RD in GV");
+    expect_rlc(r1, S_GV, 16'h0006, "RLC RD in GV");
+    op(clusters[3], r1, OP_WRITE, "RLC RDX in GV");
+    expect_rlc(r1, S_LI, 16'h0008, "RLC RDX in GV");
+    op(clusters[4], r1, OP_READ, "RLC RD in LI");
+    expect_rlc(r1, S_LV, 16'h0018, "RLC RD in LI");
+    op(clusters[3], r1, OP_WRITE, "RLC UPG in LV with another sharer");
+    expect_rlc(r1, S_LI, 16'h0008, "RLC UPG in LV with another sharer");
+    op(clusters[3], r1, OP_EVICT, "RLC WB in LI");
+    expect_rlc(r1, S_LV, 16'h0000, "RLC WB in LI");
+    op(clusters[5], r1, OP_READ, "RLC RD in LV");
+    op(clusters[5], r1, OP_WRITE, "RLC UPG by the sole sharer");
+    expect_rlc(r1, S_LI, 16'h0020, "RLC UPG by the sole sharer");
+    op(clusters[6], r1, OP_WRITE, "RLC RDX in LI");
+    expect_rlc(r1, S_LI, 16'h0040, "RLC RDX in LI");
+    probe(clusters[6], r1, CMD_RD, 1'b1, "RLC RD from the owner");
+
+    // Interventions from the home
+    homes.intervene(r1, CMD_INTS);
+    wait_quiet(4000, "INTS in LI");
+    expect_rlc(r1, S_GV, 16'h0040, "INTS in LI");
+    op(clusters[7], r1, OP_READ, "RLC RD in GV");
+    homes.intervene(r1, CMD_INV);
+    wait_quiet(4000, "INV in GV");
+    expect_rlc(r1, S_GI, 16'h0000, "INV in GV");
+    homes.intervene(r1, CMD_INTS);
+    wait_quiet(4000, "INTS in GI");
+    op(clusters[8], r1, OP_READ, "RLC RD in GI");
+    expect_rlc(r1, S_GV, 16'h0100, "RLC RD in GI");
+    homes.force_next(r1, FORCE_DATAX);
+    op(clusters[8], r1, OP_WRITE, "RLC UPG answered by DATAX");
+    expect_rlc(r1, S_LI, 16'h0100, "RLC UPG answered by DATAX");
+    op(clusters[8], r1, OP_EVICT, "RLC WB in LI");
+    op(clusters[9], r1, OP_READ, "RLC RD in LV");
+    homes.intervene(r1, CMD_INV);
+    wait_quiet(4000, "INV in LV");
+    expect_rlc(r1, S_GI, 16'h0000, "INV in LV");
+    op(clusters[9], r1, OP_WRITE, "RLC RDX in GI");
+    op(clusters[9], r1, OP_EVICT, "RLC WB in LI");
+    homes.intervene(r1, CMD_INTS);
+    wait_quiet(4000, "INTS in LV");
+    expect_rlc(r1, S_GV, 16'h0000, "INTS in LV");
+    homes.intervene(r1, CMD_INV);
+    wait_quiet(4000, "INV in GV without sharers");
+    op(clusters[10], r1, OP_WRITE, "RLC RDX in GI");
+    op(clusters[11], r1, OP_WRITE, "RLC RDX in LI");
+    homes.intervene(r1, CMD_INV);
+    wait_quiet(4000, "INV in LI");
+    expect_rlc(r1, S_GI, 16'h0000, "INV in LI");
+
+    // The home refuses an upgrade
+    op(clusters[10], r2, OP_READ, "RLC RD in NOTIN");
+    op(clusters[11], r2, OP_READ, "RLC RD in GV");
+    homes.force_next(r2, FORCE_NACK);
+    op(clusters[10], r2, OP_WRITE, "RLC UPG refused by the home");
+    expect_rlc(r2, S_LI, 16'h0400, "RLC UPG after a refusal");
+    probe(clusters[12], r2, CMD_WB, 1'b0, "RLC WB from a cluster that is not the owner");
+    expect_rlc(r2, S_LI, 16'h0400, "RLC WB from others");
+
+    // Write-back of a line the RLC does not hold, and an intervention for one
+    op(clusters[12], r3, OP_WRITE, "RLC RDX in NOTIN");
+    op(clusters[12], r3, OP_EVICT, "RLC WB in LI");
+    homes.intervene(r3, CMD_INV);
+    wait_quiet(4000, "INV in LV");
+    homes.intervene(r4, CMD_INV);
+    wait_quiet(4000, "INV in NOTIN");
+    expect_rlc(r4, S_NOTIN, 0, "INV in NOTIN");
+
+    // An intervention waits for the open transaction on its line
+    homes.lat_lo = 40;
+    homes.lat_hi = 40;
+    clusters[13].read(r5);
+    wait_model_busy(1, "RLC RD waiting for the home");
+    homes.intervene(r5, CMD_INV);
+    wait_quiet(4000, "INV held by a locked line");
+    expect_rlc(r5, S_GI, 16'h0000, "INV held by a locked line");
+    homes.lat_lo = 4;
+    homes.lat_hi = 16;
+
+    // Replacement: GV and LV victims, a set of two owners, and a locked set
+    for (int t = 0; t < 5; t++)
+      v.push_back(remote_line(t, 300 + t, 40));
+    op(clusters[1], v[0], OP_READ, "RLC fill way 0");
+    op(clusters[2], v[1], OP_READ, "RLC fill way 1");
+    op(clusters[3], v[2], OP_READ, "RLC GV victim");
+    expect_rlc(v[0], S_NOTIN, 0, "RLC GV victim");
+    op(clusters[2], v[1], OP_WRITE, "RLC owner");
+    op(clusters[2], v[1], OP_EVICT, "RLC LV line");
+    op(clusters[5], v[2], OP_READ, "RLC hit on the other way");
+    op(clusters[4], v[3], OP_READ, "RLC LV victim");
+    expect_rlc(v[1], S_NOTIN, 0, "RLC LV victim");
+    op(clusters[3], v[2], OP_WRITE, "RLC owner of way 0");
+    op(clusters[4], v[3], OP_WRITE, "RLC owner of way 1");
+    op(clusters[5], v[4], OP_READ, "RLC miss in a set of owners");
+    expect_rlc(v[4], S_GV, 16'h0020, "RLC miss in a set of owners");
+    homes.lat_lo = 40;
+    homes.lat_hi = 40;
+    clusters[6].read(v[0]);
+    clusters[7].read(v[1]);
+    wait_model_busy(2, "two RLC reads at the home");
+    probe(clusters[8], v[2], CMD_RD, 1'b1, "RLC RD with both ways locked");
+    homes.lat_lo = 4;
+    homes.lat_hi = 16;
+    wait_quiet(4000, "locked RLC set");
+  endtask
+
+  // Beats the slice discards and counts, and the registers that show them
+  task directed_discards();
+    bit [39:0] x = home_line(3, 14);
+    push_bad(CH_MESH, PKT_LONE_BEAT, CMD_WB, 1'b1, x);
+    push_bad(CH_LINK, PKT_LONE_BEAT, CMD_IDATA, 1'b1, x);
+    push_bad(CH_MEM, PKT_LONE_BEAT, CMD_MDATA, 1'b1, x);
+    push_bad(CH_MESH, PKT_MALFORMED, CMD_MDATA, 1'b0, x);
+    push_bad(CH_MESH, PKT_MALFORMED, CMD_RD, 1'b1, x);
+    push_bad(CH_LINK, PKT_WRONG_CLS, CMD_RD, 1'b0, x);
+    push_bad(CH_MEM, PKT_MALFORMED, CMD_IACK, 1'b0, x);
+    wait_quiet(2000, "discarded beats");
+    cfg_expect(REG_IRQ_STATUS, 32'h0C, 32'h0C, "IRQ_STATUS after stray and malformed beats");
+    cycles(4);
+    if (vif.cfg_irq !== 1'b1)
+      tb_error("vif.cfg_irq is low with enabled causes pending");
+    cfg_write(REG_IRQ_STATUS, 32'h1F);
+    cfg_expect(REG_IRQ_STATUS, 32'h1F, 32'h00, "IRQ_STATUS after clearing");
+    cycles(4);
+    if (vif.cfg_irq !== 1'b0)
+      tb_error("vif.cfg_irq stays high after every cause is cleared");
+
+    // A response for no locked line is a stray
+    clusters[3].read(x);
+    wait_quiet(2000, "read");
+    begin
+      pkt_t p = clusters[4].packet(CMD_IACK, x, 8'h5A, 0);
+      drv[CH_MESH].push(p);
+    end
+    wait_quiet(2000, "stray answer");
+    cfg_expect(REG_IRQ_STATUS, 32'h04, 32'h04, "IRQ_STATUS after a stray answer");
+    cfg_write(REG_IRQ_ENABLE, 32'h00);
+    cycles(4);
+    if (vif.cfg_irq !== 1'b0)
+      tb_error("vif.cfg_irq is high with every cause disabled");
+    cfg_write(REG_IRQ_ENABLE, 32'h1F);
+    cfg_write(REG_IRQ_STATUS, 32'h1F);
+  endtask
+
+  task registers();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    cfg_write(REG_ID, 32'h0);
+    cfg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    cfg_write(REG_CONTROL, 32'h7, 4'h0);
+    cfg_expect(REG_CONTROL, 32'h7, 32'h5, "CONTROL after a write without strobes");
+    cfg_access(1'b1, 12'h0FC, 32'hFFFF_FFFF, 4'hF, data, resp);
+    if (resp != 0)
+      tb_error("write to an unmapped address is not OKAY");
+    cfg_access(1'b0, 12'h0FC, '0, '0, data, resp);
+    if (resp != 0 || data != 0)
+      tb_error($sformatf("read of an unmapped address gives %h, response %0d", data, resp));
+    cfg_access(1'b1, 12'h005, 32'h0000_0202, 4'hF, data, resp);
+    cfg_access(1'b0, 12'h005, '0, '0, data, resp);
+    if (resp != 0 || data != 0)
+      tb_error($sformatf("read of an unaligned address gives %h, response %0d", data, resp));
+    cfg_expect(REG_CONTROL, 32'h7, 32'h5, "CONTROL after an unaligned write");
+    cfg_write(REG_ECC_INJECT, 32'h0003_5070);
+    cfg_expect(REG_ECC_INJECT, 32'h0003_F3F6, 32'h0003_5070, "ECC_INJECT read back");
+    cfg_write(REG_ECC_INJECT, 32'h0);
+    cfg_write(REG_IRQ_ENABLE, 32'h0000_0100, 4'h2);
+    cfg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE after a write to byte 1");
+    for (int i = 0; i < 4; i++)
+      cfg_expect(REG_RETIRED_0 + 12'(4 * i), 32'hFFF, 0, "RETIRED after reset");
+    cfg_expect(REG_ERROR_LOG, 32'h1, 0, "ERROR_LOG after reset");
+  endtask
+
+  // ==========================================================================
+  // Transient table full, set locked, evictions and recalls
+  // ==========================================================================
+  task test_pressure();
+    int        entries;
+    bit [39:0] x;
+    power_on();
+    configure(3'(1 + seed % 7));
+    entries = sb.entries;
+    sb.set_strict(1'b1);
+
+    // Table full: one read per set, every one held at memory
+    memory.hold = 1'b1;
+    for (int i = 0; i < entries; i++) begin
+      clusters[i % 16].read(home_line(400 + i, 60 + i));
+      wait_model_busy(i + 1, "filling the transient table");
+    end
+    cfg_expect(REG_STATUS, 32'h3F00, {18'h0, 6'(entries), 8'h0}, "STATUS.TRANSIENT_USED with the table full");
+    probe(clusters[15], home_line(500, 59), CMD_RD, 1'b1, "RD with the table full");
+    probe(sock(0), home_line(501, 59), CMD_RDX, 1'b1, "socket RDX with the table full");
+    memory.release_all();
+    wait_quiet(6000, "table full");
+
+    // Every way of one set locked
+    memory.hold = 1'b1;
+    for (int t = 0; t < 8; t++) begin
+      clusters[t].read(home_line(600 + t, 50));
+      wait_model_busy(t + 1, "locking a set");
+    end
+    probe(clusters[9], home_line(610, 50), CMD_RD, 1'b1, "miss with every way locked");
+    memory.release_all();
+    wait_quiet(6000, "locked set");
+
+    // Evictions of lines with many sharers, one after another
+    for (int t = 0; t < 8; t++)
+      for (int c = 0; c < 16; c += 1 + t)
+        op(clusters[c], home_line(600 + t, 50), OP_READ, "sharers");
+    for (int s = 0; s < 7; s++)
+      op(sock(s), home_line(603, 50), OP_READ, "socket sharers");
+    for (int t = 0; t < 4; t++)
+      op(clusters[t], home_line(620 + t, 50), OP_WRITE, "evicting misses");
+    sb.set_strict(1'b0);
+
+    // Bursts: more misses than entries, and more misses in one set than ways
+    memory.hold = 1'b1;
+    for (int i = 0; i < entries + 12; i++)
+      if (i < 16)
+        clusters[i].read(home_line(700 + i, 70 + i % 40));
+      else
+        sock(i % 7).read(home_line(700 + i, 70 + i % 40));
+    cycles(300);
+    memory.release_all();
+    wait_quiet(20000, "burst beyond the table");
+    memory.hold = 1'b1;
+    for (int i = 0; i < 12; i++)
+      clusters[i].read(home_line(800 + i, 51));
+    for (int i = 0; i < 4; i++)
+      clusters[12 + i].write(remote_line(i, 800 + i, 51));
+    cycles(200);
+    memory.release_all();
+    wait_quiet(20000, "burst into one set");
+
+    // RLC sets held by owners: recall, then eviction of the recalled line
+    for (int round = 0; round < 3; round++) begin
+      x = remote_line(round, 900 + round, 52 + round);
+      op(clusters[1], remote_line(round, 910, 52 + round), OP_WRITE, "RLC owner");
+      op(clusters[2], remote_line(round, 911, 52 + round), OP_WRITE, "RLC owner");
+      for (int c = 3; c < 9; c++)
+        clusters[c].read(x);
+      wait_quiet(8000, "RLC recall");
+    end
+
+    spread_pools();
+    mix(60, 30, 4);
+    random_traffic(3000, 50, 150, 10);
+    check_counters("after traffic");
+  endtask
+
+  // ==========================================================================
+  // Error correction and retirement
+  // ==========================================================================
+  task inject(bit array, bit double, int bit_a, int bit_b);
+    bit [31:0] value = {14'h0, 6'(bit_b), 2'h0, 6'(bit_a), 1'b0, double, array, 1'b1};
+    cfg_write(REG_ECC_INJECT, value);
+    sb.arm_injection(value);
+  endtask
+
+  task expect_error(bit array, bit double, bit [39:0] x, string what);
+    archerfish_ref m = sb.model();
+    cfg_expect(REG_ERROR_LOG, 32'h1FFF, m.error_log, {what, ": ERROR_LOG"});
+    cfg_expect(REG_CORRECTED, 32'hFFFF, m.corrected_count, {what, ": CORRECTED_COUNT"});
+    cfg_expect(REG_UNCORRECT, 32'hFFFF, m.uncorrectable_count, {what, ": UNCORRECTABLE_COUNT"});
+    for (int i = 0; i < 4; i++)
+      cfg_expect(REG_RETIRED_0 + 12'(4 * i), 32'hFFF, m.retired_reg[i], {what, ": RETIRED"});
+    cfg_expect(REG_IRQ_STATUS, 32'h1F, {27'h0, m.irq_seen}, {what, ": IRQ_STATUS"});
+    cycles(4);
+    if (vif.cfg_irq !== (m.irq_seen != 0))
+      tb_error($sformatf("%s: vif.cfg_irq is %b", what, vif.cfg_irq));
+    cfg_write(REG_IRQ_STATUS, 32'h1F);
+    foreach (sb.hyps[i])
+      sb.hyps[i].m.irq_seen = '0;
+  endtask
+
+  task test_ecc();
+    bit [39:0] x;
+    bit [39:0] y[$];
+    power_on();
+    configure(3'(1 + seed % 7));
+    sb.set_strict(1'b1);
+
+    // Directory, single bit: corrected on the next read of the set
+    x = home_line(1, 30);
+    y = '{home_line(2, 30), home_line(3, 30), home_line(4, 30), home_line(5, 30)};
+    op(clusters[1], x, OP_READ, "ECC set-up");
+    foreach (y[i])
+      op(clusters[2 + i], y[i], OP_READ, "ECC set-up");
+    inject(1'b0, 1'b0, 5, 0);
+    op(clusters[1], x, OP_WRITE, "write of the corrupted entry");
+    op(clusters[8], y[0], OP_READ, "read of a corrected set");
+    expect_error(1'b0, 1'b0, x, "directory single-bit error");
+    op(clusters[9], x, OP_READ, "line behind a corrected entry");
+    expect_home(x, S_LV, 16'h0202, 0, "line behind a corrected entry");
+
+    // Directory, double bit, then back-to-back reads of the set
+    op(clusters[1], x, OP_WRITE, "ECC set-up");
+    inject(1'b0, 1'b1, 7, 40);
+    op(clusters[1], x, OP_WRITE, "write of the corrupted entry");
+    op(clusters[9], x, OP_WRITE, "write of the corrupted entry");
+    sb.set_strict(1'b0);
+    for (int i = 0; i < 4; i++)
+      clusters[10 + i].read(y[i]);
+    sock(0).read(y[0]);
+    wait_quiet(4000, "back-to-back reads of a set with a two-bit error");
+    sb.set_strict(1'b1);
+    expect_error(1'b0, 1'b1, x, "directory two-bit error");
+
+    // The lost entry's line comes back through an inexact entry
+    op(clusters[14], x, OP_READ, "line of a retired way");
+    op(clusters[15], x, OP_WRITE, "line of a retired way");
+    expect_home(x, S_LI, 16'h8000, 0, "line of a retired way");
+
+    // RLC tags, single and double bit
+    x = remote_line(0, 1, 31);
+    op(clusters[1], x, OP_READ, "ECC set-up");
+    op(clusters[2], remote_line(1, 2, 31), OP_READ, "ECC set-up");
+    inject(1'b1, 1'b0, 12, 0);
+    op(clusters[3], x, OP_READ, "write of the corrupted RLC entry");
+    op(clusters[4], remote_line(1, 2, 31), OP_READ, "read of a corrected RLC set");
+    expect_error(1'b1, 1'b0, x, "RLC single-bit error");
+    inject(1'b1, 1'b1, 0, 63);
+    op(clusters[5], x, OP_READ, "write of the corrupted RLC entry");
+    op(clusters[6], remote_line(1, 2, 31), OP_READ, "read of a retired RLC way");
+    expect_error(1'b1, 1'b1, x, "RLC two-bit error");
+    op(clusters[7], x, OP_WRITE, "line of a retired RLC way");
+
+    // Fill the retirement registers, then one more
+    for (int i = 0; i < 3; i++) begin
+      bit [39:0] a = home_line(10 + i, 32 + i);
+      bit [39:0] b = home_line(20 + i, 32 + i);
+      op(clusters[1], a, OP_READ, "ECC set-up");
+      op(clusters[2], b, OP_READ, "ECC set-up");
+      inject(1'b0, 1'b1, 3 + i, 50 - i);
+      op(clusters[1], a, OP_WRITE, "write of the corrupted entry");
+      op(clusters[3], b, OP_READ, "read of the set");
+      expect_error(1'b0, 1'b1, a, i < 2 ? "retirement" : "retirement beyond the registers");
+    end
+    sb.set_strict(1'b0);
+    check_counters("end");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // Clusters and sockets are flushed with the core, and their links with
+  // them. Memory is not reset and keeps answering.
+  task flush_agents();
+    for (int c = 0; c < 16; c++)
+      clusters[c].flush();
+    for (int s = 0; s < 8; s++)
+      sockets[s].flush();
+    homes.flush();
+    drv[CH_MESH].flush_all();
+    drv[CH_LINK].flush_all();
+    drv[CH_MEM].mark_orphan();
+  endtask
+
+  // The memory and remote homes keep the last data they were given
+  function void restore_history();
+    foreach (hist.latest[a])
+      hist.restore(a, is_home(a) ? memory.version(a) : homes.line(a).mem);
+  endfunction
+
+  task test_core_reset();
+    int        in_flight;
+    int        first_read;
+    longint    asserted;
+    bit [39:0] first;
+    power_on();
+    configure(3'd0);
+    spread_pools();
+    mix(30, 15, 2);
+    output_stalls(50);
+    homes.nack_pm      = 50;
+    homes.intervene_pm = 6;
+    traffic(1'b1);
+    cycles(2500);
+
+    // A configuration read in flight meets the core reset
+    in_flight = axi.submit(1'b0, REG_STATUS, '0, '0);
+    while (!axi.busy || axi.arvalid)
+      @(posedge vif.cfg_clk);
+    traffic(1'b0);
+    core_reset_start();
+    asserted = now_cycle;
+    forward_inputs = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      mon[k].reset();
+      mon[k].hold_low[0] = 1'b1;
+      mon[k].hold_low[1] = 1'b1;
+    end
+    flush_agents();
+
+    // Once the reset holds the inputs, a read is offered on mesh_in and on
+    // the configuration port, so each is taken in the first cycle it can be
+    cycles(4);
+    first = home_lines[0];
+    clusters[5].read(first);
+    first_read = axi.submit(1'b0, REG_ID, '0, '0);
+    first_accept[CH_MESH] = 0;
+    core_reset_end(8);
+    sb.reset();
+    restore_history();
+    for (int k = 0; k < 3; k++) begin
+      mon[k].reset();
+      mon[k].hold_low[0] = 1'b0;
+      mon[k].hold_low[1] = 1'b0;
+    end
+    forward_inputs = 1'b1;
+    wait_init();
+    if (first_accept[CH_MESH] != init_done_cycle)
+      tb_error($sformatf("the request offered through reset was taken at cycle %0d, inputs ready at %0d",
+                         first_accept[CH_MESH], init_done_cycle));
+    while (!axi.done(first_read))
+      @(posedge vif.cfg_clk);
+    if (axi.results[in_flight].t_done > asserted + 3 && axi.results[in_flight].resp != 2'b10)
+      tb_error("a configuration read in flight at core reset did not end with SLVERR");
+    if (axi.results[first_read].resp != 0 || axi.results[first_read].rdata != ID_VALUE)
+      tb_error($sformatf("first configuration read after core reset gives %h, response %0d",
+                         axi.results[first_read].rdata, axi.results[first_read].resp));
+    if (axi.results[first_read].t_done < init_done_cycle)
+      tb_error("a configuration read completed during initialization");
+    configure(3'd0);
+    wait_quiet(4000, "first request after reset");
+    check_counters("after core reset");
+    random_traffic(3000, 50, 50, 6);
+    check_counters("after traffic");
+    sweep();
+  endtask
+
+  task test_cfg_reset();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit [31:0] before_control;
+    int        id;
+    power_on();
+    configure(3'(1 + seed % 7));
+    spread_pools();
+    mix(25, 15, 2);
+    output_stalls(50);
+    homes.intervene_pm = 6;
+    traffic(1'b1);
+    cycles(1500);
+
+    // An enabled cause is pending through the reset
+    push_bad(CH_MEM, PKT_LONE_BEAT, CMD_MDATA, 1'b1, home_line(7, 99));
+    cycles(40);
+    cfg_read(REG_CONTROL, before_control);
+
+    // Reset in the middle of a write, with the master reset too
+    id = axi.submit(1'b1, REG_IRQ_ENABLE, 32'h1F, 4'hF);
+    while (axi.awvalid || !axi.busy)
+      @(posedge vif.cfg_clk);
+    @(negedge vif.cfg_clk);
+    vif.cfg_rst_n = 1'b0;
+    cycles(10);
+    @(negedge vif.cfg_clk);
+    vif.cfg_rst_n = 1'b1;
+    irq_must_return = 1'b1;
+    cfg_access(1'b0, REG_CONTROL, '0, '0, data, resp);
+    if (resp != 0 || data != before_control)
+      tb_error($sformatf("first read after the configuration reset gives %h, response %0d", data, resp));
+    cfg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE kept through the configuration reset");
+    cycles(1500);
+    traffic(1'b0);
+    wait_quiet(20000, "drain");
+    check_counters("after the configuration reset");
+  endtask
+
+  // ==========================================================================
+  // A remote socket stalls its request class
+  // ==========================================================================
+  task test_stall();
+    longint responses_before;
+    power_on();
+    configure(3'(1 + seed % 7));
+    spread_pools();
+    mix(30, 20, 2);
+    output_stalls(0);
+    homes.intervene_pm = 8;
+    traffic(1'b1);
+    cycles(1500);
+
+    // The socket link takes no request for a long time; responses go on.
+    // Senders offer a request only where the slice showed room for it, so
+    // a waiting request never blocks a response behind it on the pins.
+    drv[CH_MESH].safe_requests = 1'b1;
+    drv[CH_LINK].safe_requests = 1'b1;
+    mon[CH_LINK].hold_low[0] = 1'b1;
+    responses_before = out_response_beats;
+    longest_response_wait = 0;
+    cycles(3000);
+    if (out_response_beats - responses_before == 0)
+      tb_error($sformatf("only %0d response beats left the slice while link_out took no requests",
+                         out_response_beats - responses_before));
+    if (longest_response_wait > 64)
+      tb_error($sformatf("a response waited %0d cycles at an input while link_out took no requests",
+                         longest_response_wait));
+    mon[CH_LINK].hold_low[0] = 1'b0;
+    cycles(1500);
+    traffic(1'b0);
+    wait_quiet(20000, "drain after the stall");
+    check_counters("after the stall");
+    sweep();
+  endtask
+
+  // ==========================================================================
+  // Workload: figures, then sustained traffic on every port
+  // ==========================================================================
+  bit background_on = 1'b0;
+
+  task cfg_background();
+    bit [31:0] v;
+    bit [31:0] nacks = 0;
+    while (background_on) begin
+      cfg_read(REG_NACK, v);
+      if (v[15:0] < nacks)
+        tb_error("NACK_COUNT went down");
+      nacks = v[15:0];
+      cfg_read(REG_STATUS, v);
+      if (!v[0] || v[13:8] > v[21:16])
+        tb_error($sformatf("STATUS reads %h", v));
+      cfg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      cfg_write(REG_IRQ_ENABLE, 32'h1F);
+      cycles(urange(4, 40));
+    end
+  endtask
+
+  task time_request(caching_agent a, bit [39:0] x, int kind, output int latency);
+    wait_quiet(2000, "idle before timing");
+    latency_in    = 0;
+    latency_out   = 0;
+    latency_armed = 1'b1;
+    if (kind == OP_READ)
+      a.read(x);
+    else
+      a.write(x);
+    wait_quiet(2000, "timed request");
+    latency_armed = 1'b0;
+    latency = int'(latency_out - latency_in);
+    if (latency_in == 0 || latency_out == 0 || latency > 10)
+      tb_error($sformatf("hit on %h: first packet %0d cycles after acceptance", x, latency));
+  endtask
+
+  task measure_latency(output int latency);
+    bit [39:0] x = home_line(1, 90);
+    bit [39:0] y = remote_line(0, 1, 90);
+    int rlc_hit;
+    int dir_read;
+    op(clusters[1], x, OP_READ, "latency set-up");
+    op(clusters[2], y, OP_READ, "latency set-up");
+    time_request(clusters[1], x, OP_WRITE, latency);
+    time_request(clusters[3], y, OP_READ, rlc_hit);
+    time_request(clusters[4], x, OP_READ, dir_read);
+    $display("hit latency: directory upgrade %0d, RLC read %0d, directory read %0d", latency, rlc_hit,
+             dir_read);
+  endtask
+
+  // Every input offers back to back and every output is ready. The traffic
+  // needs no transient entry: upgrades by the sole sharer and RLC read hits
+  // on mesh_in, write-backs from sockets that own nothing on link_in, and
+  // stray read data on mem_in.
+  task measure_request_rate(output int rate);
+    bit [39:0] upgrades[$];
+    bit [39:0] hits[$];
+    bit [39:0] stray_line = home_line(999, 120);
+    int        next_upgrade = 0;
+    int        turn = 0;
+    longint    stop;
+    for (int i = 0; i < 32; i++) begin
+      upgrades.push_back(home_line(10 + i, 100 + i / 8));
+      clusters[i % 16].read(upgrades[i]);
+      if (i % 8 == 7)
+        wait_quiet(4000, "request-rate set-up");
+    end
+    hits = '{remote_line(0, 10, 101), remote_line(1, 11, 101)};
+    op(clusters[0], hits[0], OP_READ, "request-rate set-up");
+    op(clusters[0], hits[1], OP_READ, "request-rate set-up");
+    output_stalls(0);
+
+    window_cycles  = 0;
+    window_headers = 0;
+    window_gaps    = 0;
+    stop = now_cycle + 260;
+    while (now_cycle < stop) begin
+      // mesh_in: the upgrades first, back to back in one set, then hits
+      while (drv[CH_MESH].queue[0].size() < 4) begin
+        if (next_upgrade < 32) begin
+          clusters[next_upgrade % 16].write(upgrades[next_upgrade]);
+          next_upgrade++;
+        end else begin
+          caching_agent a = clusters[turn % 16];
+          bit [39:0]    h = hits[(turn / 16) % 2];
+          turn++;
+          if (!a.busy(h))
+            a.request(h, CMD_RD);
+        end
+      end
+      while (drv[CH_LINK].queue[0].size() < 4) begin
+        sock(turn % 7).probe(upgrades[turn % 32], CMD_WB);
+        turn++;
+      end
+      while (drv[CH_MEM].queue[1].size() < 4) begin
+        pkt_t p = memory.stray(stray_line);
+        drv[CH_MEM].push(p);
+      end
+      if (now_cycle == stop - 220)
+        rate_window = 1'b1;
+      if (now_cycle == stop - 20)
+        rate_window = 1'b0;
+      @(posedge vif.clk);
+    end
+    rate_window = 1'b0;
+    wait_quiet(8000, "request rate");
+    rate = int'((100 * window_headers) / (window_cycles == 0 ? 1 : window_cycles));
+    if (window_gaps != 0)
+      tb_error($sformatf("request-rate window had %0d input cycles without an offer", window_gaps));
+  endtask
+
+  task line_phase(int port, string name);
+    if (!memory.hold)
+      wait_quiet(8000, {name, " set-up"});
+    line_port  = port;
+    line_flits = 0;
+  endtask
+
+  task line_result(string name, output int rate);
+    wait_quiet(20000, name);
+    line_port = -1;
+    rate = line_flits == 0 ? 0 : int'((100 * line_flits) / (line_last - line_first + 1));
+    $display("line rate %s: %0d flits in %0d cycles", name, line_flits, line_last - line_first + 1);
+  endtask
+
+  task measure_line_rates(output int lowest);
+    int        rate[6];
+    int        n = sb.entries - 4 > 24 ? 24 : sb.entries - 4;
+    bit [39:0] lines[$];
+    output_stalls(0);
+
+    // mesh_in and link_in: owners write back, back to back
+    for (int i = 0; i < 24; i++)
+      lines.push_back(home_line(30 + i, 104 + i / 8));
+    foreach (lines[i])
+      op(clusters[i % 16], lines[i], OP_WRITE, "line-rate set-up");
+    line_phase(0, "mesh_in");
+    foreach (lines[i])
+      clusters[i % 16].evict(lines[i]);
+    line_result("mesh_in", rate[0]);
+    foreach (lines[i])
+      op(sock(i), lines[i], OP_WRITE, "line-rate set-up");
+    line_phase(1, "link_in");
+    foreach (lines[i])
+      sock(i).evict(lines[i]);
+    line_result("link_in", rate[1]);
+
+    // mem_out: write-backs from both sides at once
+    foreach (lines[i])
+      if (i % 2)
+        op(clusters[i % 16], lines[i], OP_WRITE, "line-rate set-up");
+      else
+        op(sock(i), lines[i], OP_WRITE, "line-rate set-up");
+    line_phase(5, "mem_out");
+    foreach (lines[i])
+      if (i % 2)
+        clusters[i % 16].evict(lines[i]);
+      else
+        sock(i).evict(lines[i]);
+    line_result("mem_out", rate[5]);
+
+    // mem_in and link_out: read data held at memory, then released at once
+    memory.hold = 1'b1;
+    for (int i = 0; i < n; i++)
+      clusters[i % 16].read(home_line(60 + i, 64 + i));
+    while (memory.reads.size() < n)
+      @(posedge vif.clk);
+    line_phase(2, "mem_in");
+    memory.release_all();
+    line_result("mem_in", rate[2]);
+    memory.hold = 1'b1;
+    for (int i = 0; i < n; i++)
+      sock(i).read(home_line(90 + i, 64 + i));
+    while (memory.reads.size() < n)
+      @(posedge vif.clk);
+    line_phase(4, "link_out");
+    memory.release_all();
+    line_result("link_out", rate[4]);
+
+    // mesh_out: RLC read hits, every cluster on two lines
+    op(clusters[0], remote_line(0, 20, 102), OP_READ, "line-rate set-up");
+    op(clusters[0], remote_line(1, 21, 102), OP_READ, "line-rate set-up");
+    line_phase(3, "mesh_out");
+    for (int i = 0; i < 32; i++)
+      clusters[i % 16].request(remote_line(i / 16, 20 + i / 16, 102), CMD_RD);
+    line_result("mesh_out", rate[3]);
+
+    lowest = rate[0];
+    for (int k = 1; k < 6; k++)
+      if (rate[k] < lowest)
+        lowest = rate[k];
+  endtask
+
+  task test_workload();
+    int latency;
+    int request_rate;
+    int line_rate;
+    power_on();
+    configure(3'd5);
+    measure_latency(latency);
+    measure_request_rate(request_rate);
+    measure_line_rates(line_rate);
+    $display("FIGURE request_rate_pct %0d", request_rate);
+    $display("FIGURE line_rate_pct %0d", line_rate);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+
+    spread_pools();
+    mix(30, 20, 3);
+    background_on = 1'b1;
+    fork
+      cfg_background();
+    join_none
+    random_traffic(4000, 30, 40, 6);
+    background_on = 1'b0;
+    cycles(100);
+    check_counters("after traffic");
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+  function new(virtual archerfish_tb_if vif);
+    super.new(vif);
+  endfunction
+
+  task run(string name);
+    $display("test %s seed %0d period %.4f ns", name, seed, period_ns);
+    case (name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "collide":    test_collide();
+      "directed":   test_directed();
+      "pressure":   test_pressure();
+      "ecc":        test_ecc();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "stall":      test_stall();
+      default:      tb_error($sformatf("no test named %s", name));
+    endcase
+    finish_run("");
+  endtask
+
+endclass

@@ -1,0 +1,422 @@
+// ============================================================================
+// tb_env.svh
+// Agents, scoreboard and per-cycle work of the testbench
+// ============================================================================
+class tb_env;
+
+  virtual archerfish_tb_if vif;
+  real     period_ns = 1.0714;
+
+  // ==========================================================================
+  // Testbench objects
+  // ==========================================================================
+  line_history          hist;
+  archerfish_scoreboard sb;
+  in_driver             drv[3];
+  out_monitor           mon[3];
+  caching_agent         clusters[16];
+  caching_agent         sockets[8];
+  remote_home           homes;
+  memory_agent          memory;
+  axi_master            axi;
+
+  bit          live         = 1'b0;
+  int          seed         = 1;
+  longint      max_cycles   = 200000;
+  int          reset_edges  = 0;
+  longint      release_cycle = 0;
+  bit          initializing = 1'b0;
+  longint      init_done_cycle = 0;
+  bit          forward_inputs = 1'b1;
+  longint      response_wait[3];
+  longint      longest_response_wait = 0;
+  longint      out_response_beats    = 0;
+  longint      first_accept[3];
+
+  int          cfg_reset_edges   = 0;
+  int          cfg_release_edges = 0;
+  bit          irq_must_return   = 1'b0;
+
+  bit [39:0]   home_lines[$];
+  bit [39:0]   remote_lines[$];
+
+  // Measurements from the pins
+  bit          latency_armed  = 1'b0;
+  longint      latency_in     = 0;
+  longint      latency_out    = 0;
+  bit          rate_window    = 1'b0;
+  longint      window_cycles  = 0;
+  longint      window_headers = 0;
+  longint      window_gaps    = 0;
+  int          line_port      = -1;
+  longint      line_first     = 0;
+  longint      line_last      = 0;
+  longint      line_flits     = 0;
+
+  function new(virtual archerfish_tb_if vif);
+    this.vif = vif;
+    hist   = new();
+    sb     = new();
+    for (int k = 0; k < 3; k++) begin
+      drv[k] = new(k);
+      mon[k] = new(k);
+      response_wait[k] = 0;
+      first_accept[k]  = 0;
+    end
+    for (int c = 0; c < 16; c++)
+      clusters[c] = new(c, drv[CH_MESH], hist);
+    for (int s = 0; s < 8; s++)
+      sockets[s] = new(SOCKET_AGENT + s, drv[CH_LINK], hist);
+    homes  = new(drv[CH_LINK], hist);
+    memory = new(drv[CH_MEM], hist);
+    axi    = new();
+  endfunction
+
+  // ==========================================================================
+  // Every core cycle
+  // ==========================================================================
+  function void route(pkt_t p);
+    if (trace_on)
+      tb_note($sformatf("out %s", pkt_str(p)));
+    sb.observed(p);
+    case (p.chan)
+      CH_MESH: begin
+        for (int c = 0; c < 16; c++)
+          if (p.h.dest[c])
+            clusters[c].receive(p);
+      end
+      CH_LINK: begin
+        bit to_home = p.h.cls ? (p.h.cmd == CMD_IDATA || p.h.cmd == CMD_IACK
+                                 || (p.h.nack && (p.h.cmd == CMD_INTS || p.h.cmd == CMD_INV)))
+                              : (p.h.cmd != CMD_INTS && p.h.cmd != CMD_INV);
+        if (to_home) begin
+          homes.receive(p);
+        end else begin
+          for (int s = 0; s < 8; s++)
+            if (p.h.dest[s] && s != socket_id)
+              sockets[s].receive(p);
+        end
+      end
+      default: memory.receive(p);
+    endcase
+  endfunction
+
+  function bit any_output_valid();
+    return vif.mesh_out_valid === 1'b1 || vif.link_out_valid === 1'b1 || vif.mem_out_valid === 1'b1;
+  endfunction
+
+  function bit any_input_ready();
+    return vif.mesh_in_ready !== 2'b00 || vif.link_in_ready !== 2'b00 || vif.mem_in_ready !== 2'b00;
+  endfunction
+
+  // While the core is in reset or initializing, no beat may move either way
+  function void check_reset_window();
+    if (!vif.rst_n) begin
+      reset_edges++;
+      initializing = 1'b1;
+    end
+    // The synchronizer takes two edges and the output registers one more
+    if (!initializing || reset_edges < 4)
+      return;
+    if (any_output_valid())
+      tb_error("an output is valid during reset or initialization");
+    if (vif.rst_n && any_input_ready()) begin
+      initializing    = 1'b0;
+      init_done_cycle = now_cycle;
+      if (now_cycle - release_cycle < 128)
+        tb_error($sformatf("inputs ready %0d cycles after reset, before the 128-cycle initialization",
+                           now_cycle - release_cycle));
+    end
+  endfunction
+
+  function void measure();
+    bit moved;
+    if (latency_armed) begin
+      if (latency_in == 0 && drv[CH_MESH].header_moved && !drv[CH_MESH].cls)
+        latency_in = now_cycle;
+      else if (latency_in != 0 && latency_out == 0
+               && (mon[CH_MESH].beat0_moved || mon[CH_LINK].beat0_moved || mon[CH_MEM].beat0_moved))
+        latency_out = now_cycle;
+    end
+    if (rate_window) begin
+      window_cycles++;
+      for (int k = 0; k < 3; k++) begin
+        if (drv[k].header_moved)
+          window_headers++;
+        if (!drv[k].valid)
+          window_gaps++;
+      end
+    end
+    if (line_port >= 0) begin
+      if (line_port < 3)
+        moved = drv[line_port].flit_moved && drv[line_port].cur.h.has_data;
+      else
+        moved = mon[line_port - 3].data_flit_moved;
+      if (moved) begin
+        if (line_flits == 0)
+          line_first = now_cycle;
+        line_last = now_cycle;
+        line_flits++;
+      end
+    end
+  endfunction
+
+  function void cycle_work();
+    bit [1:0] in_ready[3];
+    in_ready[CH_MESH] = vif.mesh_in_ready;
+    in_ready[CH_LINK] = vif.link_in_ready;
+    in_ready[CH_MEM]  = vif.mem_in_ready;
+
+    check_reset_window();
+
+    // Packets from the slice
+    if (live && !initializing) begin
+      mon[CH_MESH].edge_sample(vif.mesh_out_valid, vif.mesh_out_class, header_t'(vif.mesh_out_header), vif.mesh_out_flit);
+      mon[CH_LINK].edge_sample(vif.link_out_valid, vif.link_out_class, header_t'(vif.link_out_header), vif.link_out_flit);
+      mon[CH_MEM].edge_sample(vif.mem_out_valid, vif.mem_out_class, header_t'(vif.mem_out_header), vif.mem_out_flit);
+      for (int k = 0; k < 3; k++) begin
+        if (mon[k].flit_moved && mon[k].beat0_moved && mon[k].first_beat.h.cls)
+          out_response_beats++;
+        if (mon[k].done)
+          route(mon[k].completed);
+      end
+    end
+
+    // Packets to the slice
+    for (int k = 0; k < 3; k++) begin
+      drv[k].edge_sample(in_ready[k]);
+      if (drv[k].header_moved && first_accept[k] == 0)
+        first_accept[k] = now_cycle;
+      if (drv[k].done && forward_inputs) begin
+        if (trace_on)
+          tb_note($sformatf("in  %s", pkt_str(drv[k].completed)));
+        sb.accepted(drv[k].completed);
+      end
+      if (drv[k].discarded != PKT_NORMAL && forward_inputs)
+        sb.discarded(drv[k].discarded != PKT_LONE_BEAT);
+      if (drv[k].valid && drv[k].cls && !drv[k].flit_moved) begin
+        response_wait[k]++;
+        if (response_wait[k] > longest_response_wait)
+          longest_response_wait = response_wait[k];
+      end else begin
+        response_wait[k] = 0;
+      end
+    end
+    sb.tick();
+    measure();
+
+    // Agents
+    for (int c = 0; c < 16; c++)
+      clusters[c].step();
+    for (int s = 0; s < 8; s++)
+      if (s != socket_id)
+        sockets[s].step();
+    homes.step();
+    memory.step();
+
+    for (int k = 0; k < 3; k++) begin
+      drv[k].drive(in_ready[k]);
+      mon[k].drive();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Every configuration clock edge
+  // ==========================================================================
+  function void cfg_edge();
+    if (!vif.cfg_rst_n) begin
+      cfg_reset_edges++;
+      cfg_release_edges = 0;
+      if (cfg_reset_edges >= 4 && (vif.cfg_awready === 1'b1 || vif.cfg_wready === 1'b1
+          || vif.cfg_arready === 1'b1 || vif.cfg_bvalid === 1'b1 || vif.cfg_rvalid === 1'b1))
+        tb_error("the configuration port handshakes during its reset");
+      axi.reset();
+      return;
+    end
+    cfg_reset_edges = 0;
+    cfg_release_edges++;
+    if (irq_must_return && cfg_release_edges == 3) begin
+      if (vif.cfg_irq !== 1'b1)
+        tb_error("cfg_irq does not show the pending cause after the configuration reset");
+      irq_must_return = 1'b0;
+    end
+    if (initializing && reset_edges >= 4 && (vif.cfg_awready === 1'b1 || vif.cfg_arready === 1'b1))
+      tb_error("the configuration port takes an address during core reset or initialization");
+    axi.edge_sample(vif.cfg_awready, vif.cfg_wready, vif.cfg_bvalid, vif.cfg_bresp, vif.cfg_arready,
+                    vif.cfg_rvalid, vif.cfg_rdata, vif.cfg_rresp);
+    axi.drive();
+  endfunction
+
+  // ==========================================================================
+  // Configuration accesses
+  // ==========================================================================
+  task cfg_access(bit write, bit [11:0] addr, bit [31:0] wdata, bit [3:0] strb,
+                  output bit [31:0] rdata, output bit [1:0] resp);
+    int     id = axi.submit(write, addr, wdata, strb);
+    longint limit = now_cycle + 2000;
+    while (!axi.done(id) && now_cycle < limit)
+      @(posedge vif.cfg_clk);
+    if (!axi.done(id)) begin
+      tb_error($sformatf("configuration %s of %h never completed", write ? "write" : "read", addr));
+      rdata = '0;
+      resp  = 2'b11;
+      return;
+    end
+    rdata = axi.results[id].rdata;
+    resp  = axi.results[id].resp;
+    axi.results.delete(id);
+  endtask
+
+  task cfg_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [31:0] rdata;
+    bit [1:0]  resp;
+    cfg_access(1'b1, addr, data, strb, rdata, resp);
+    if (resp != 2'b00)
+      tb_error($sformatf("configuration write of %h answered %0d", addr, resp));
+  endtask
+
+  task cfg_read(bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    cfg_access(1'b0, addr, '0, '0, data, resp);
+    if (resp != 2'b00)
+      tb_error($sformatf("configuration read of %h answered %0d", addr, resp));
+  endtask
+
+  task cfg_expect(bit [11:0] addr, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    cfg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      tb_error($sformatf("%s reads %h, expected %h under mask %h", what, data, value, mask));
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  function void finish_run(string why);
+    if (why != "")
+      tb_error(why);
+    $display("cycles %0d, packets out %0d, NACKs %0d, hypotheses at most %0d, extra writes %0d",
+             now_cycle, sb.outputs, sb.nacks, sb.most_hyps, sb.extra_writes);
+    $display("scoreboard: %0d copies, %.2f hypotheses on average", sb_hypothesis::clones,
+             real'(sb.hyp_cycles) / real'(now_cycle));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endfunction
+
+  task cycles(int n);
+    repeat (n) @(posedge vif.clk);
+  endtask
+
+  function bit agents_idle();
+    for (int c = 0; c < 16; c++)
+      if (!clusters[c].idle())
+        return 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (s != socket_id && !sockets[s].idle())
+        return 1'b0;
+    for (int k = 0; k < 3; k++)
+      if (!drv[k].idle() || mon[k].mid_packet)
+        return 1'b0;
+    return homes.idle() && memory.idle();
+  endfunction
+
+  task wait_quiet(int limit = 20000, string what = "drain");
+    longint deadline = now_cycle + limit;
+    while (now_cycle < deadline && !(agents_idle() && sb.quiet()))
+      @(posedge vif.clk);
+    if (!(agents_idle() && sb.quiet()))
+      tb_error($sformatf("%s: the slice did not go quiet in %0d cycles%s", what, limit, sb.leftovers()));
+    cycles(2);
+  endtask
+
+  function void traffic(bit on);
+    for (int c = 0; c < 16; c++)
+      clusters[c].enabled = on;
+    for (int s = 0; s < 8; s++)
+      sockets[s].enabled = on && s != socket_id;
+    homes.enabled = on;
+  endfunction
+
+  function void output_stalls(int per_mille);
+    for (int k = 0; k < 3; k++) begin
+      mon[k].stall_pm[0] = per_mille;
+      mon[k].stall_pm[1] = per_mille;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reset and set-up
+  // ==========================================================================
+  task core_reset_start();
+    // Asynchronous assertion, away from a clock edge
+    #(period_ns * 0.3);
+    vif.rst_n = 1'b0;
+    reset_edges  = 0;
+    initializing = 1'b1;
+  endtask
+
+  task core_reset_end(int low_cycles);
+    cycles(low_cycles);
+    @(negedge vif.clk);
+    vif.rst_n = 1'b1;
+    release_cycle = now_cycle;
+  endtask
+
+  task wait_init();
+    longint limit = now_cycle + 1000;
+    while (initializing && now_cycle < limit)
+      @(posedge vif.clk);
+    if (initializing)
+      tb_error("the slice never became ready after reset");
+  endtask
+
+  task power_on();
+    vif.rst_n     = 1'b0;
+    vif.cfg_rst_n = 1'b0;
+    initializing = 1'b1;
+    cycles(3);
+    live = 1'b1;
+    cycles(7);
+    @(negedge vif.clk);
+    vif.rst_n     = 1'b1;
+    vif.cfg_rst_n = 1'b1;
+    release_cycle = now_cycle;
+    wait_init();
+  endtask
+
+  task configure(bit [2:0] sid);
+    bit [31:0] status;
+    int        entries;
+    socket_id = sid;
+    cfg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    cfg_read(REG_STATUS, status);
+    if (!status[0])
+      tb_error("STATUS.INIT_DONE is clear after initialization");
+    entries = status[21:16];
+    if (entries < 16 || entries > 48)
+      tb_error($sformatf("STATUS.TRANSIENT_ENTRIES is %0d", entries));
+    if (entries < 16)
+      entries = 16;
+    sb.set_entries(entries);
+    cfg_write(REG_CONTROL, {29'h0, sid});
+    cfg_expect(REG_CONTROL, 32'h7, {29'h0, sid}, "CONTROL");
+    cfg_write(REG_IRQ_ENABLE, 32'h1F);
+  endtask
+
+  // Counters of the slice against the model, with the slice quiet
+  task check_counters(string when);
+    archerfish_ref m = sb.model();
+    cfg_expect(REG_STATUS, 32'h3F01, 32'h0001, {when, ": STATUS with nothing open"});
+    cfg_expect(REG_NACK, 32'hFFFF, sb.nacks > 65535 ? 65535 : 32'(sb.nacks), {when, ": NACK_COUNT"});
+    cfg_expect(REG_PROTOCOL, 32'hFFFF, m.protocol_count, {when, ": PROTOCOL_COUNT"});
+    cfg_expect(REG_STRAY, 32'hFFFF, m.stray_count, {when, ": STRAY_COUNT"});
+    cfg_expect(REG_CORRECTED, 32'hFFFF, m.corrected_count, {when, ": CORRECTED_COUNT"});
+    cfg_expect(REG_UNCORRECT, 32'hFFFF, m.uncorrectable_count, {when, ": UNCORRECTABLE_COUNT"});
+  endtask
+
+endclass
