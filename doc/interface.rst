@@ -458,9 +458,10 @@ A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
 answered with NACK and counted (PROTOCOL_COUNT).
 
 An intervention is never refused. One that needs a transient entry waits in
-the link input's request queue until an entry is free: cluster requests
-leave the last two entries to interventions, and the slice takes one
-intervention at a time into its pipeline.
+the link input's request queue until an entry is free: every request that
+is not an intervention (from a cluster or from a socket) leaves the last
+two entries to interventions, and is answered with NACK when it would take
+one of them. The slice takes one intervention at a time into its pipeline.
 
 The RLC allocates a way as section 6.2 says and evicts its line as follows.
 A GV victim, or a GI victim with a non-empty mask: INV to its local sharers,
@@ -623,8 +624,9 @@ legal only together with a reset or flush of every agent that can hold lines
 of this home or of this RLC. A beat 1 that arrives after the reset without
 its beat 0 is discarded as a stray beat, and a response that arrives after
 the reset for a transaction opened before it is discarded as a stray
-response. A configuration access in progress when the core reset is asserted
-completes with SLVERR.
+response. A configuration access that the slave has taken and not yet
+answered when the reset reaches the slave (section 7.1: one ``clk`` cycle
+before the core) completes with SLVERR.
 
 7.2 Configuration reset
 -----------------------

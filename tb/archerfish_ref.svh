@@ -60,6 +60,9 @@ class archerfish_ref;
   bit         inject_array;
   bit         inject_double;
   int         corrupt[int];
+  int         fix_key = -1;
+  int         fix_array;
+  bit         array_written[2];
   int         retired_count;
   bit [31:0]  retired_reg[4];
   int         corrected_count;
@@ -93,6 +96,7 @@ class archerfish_ref;
     dsets.delete();
     rsets.delete();
     corrupt.delete();
+    fix_key             = -1;
     inject_arm          = 1'b0;
     inject_array        = 1'b0;
     inject_double       = 1'b0;
@@ -129,6 +133,9 @@ class archerfish_ref;
     inject_array        = o.inject_array;
     inject_double       = o.inject_double;
     corrupt             = o.corrupt;
+    fix_key             = o.fix_key;
+    fix_array           = o.fix_array;
+    array_written       = o.array_written;
     retired_count       = o.retired_count;
     retired_reg         = o.retired_reg;
     corrected_count     = o.corrected_count;
@@ -150,6 +157,11 @@ class archerfish_ref;
 
   function int busy_entries();
     return txns.size() + deferred.size();
+  endfunction
+
+  // Cluster requests leave the last two entries to interventions
+  function int usable_entries(requester_t r);
+    return r.agent < SOCKET_AGENT ? entries - 2 : entries;
   endfunction
 
   // The last releases of a lock, for requests that may have met it
@@ -394,6 +406,7 @@ class archerfish_ref;
     int key = array * 1024 + set * 8 + way;
     if (way < 0)
       return;
+    array_written[array] = 1'b1;
     if (by_request && inject_arm && int'(inject_array) == array) begin
       corrupt[key] = inject_double ? 2 : 1;
       inject_arm = 1'b0;
@@ -404,8 +417,18 @@ class archerfish_ref;
     end
   endfunction
 
+  // A corrected entry is rewritten only by a request that writes no way of
+  // its array, so the decision waits until that request has been applied
+  function void settle_correction();
+    if (fix_key >= 0 && !array_written[fix_array] && corrupt.exists(fix_key) && corrupt[fix_key] == 1)
+      corrupt.delete(fix_key);
+    fix_key = -1;
+  endfunction
+
   function void read_set(int array, int set);
     int ways = array == 0 ? 8 : 2;
+    settle_correction();
+    array_written = '{1'b0, 1'b0};
     if (corrupt.size() == 0)
       return;
     for (int w = 0; w < ways; w++) begin
@@ -415,7 +438,8 @@ class archerfish_ref;
         continue;
       kind = corrupt[key];
       if (kind == 1) begin
-        corrupt.delete(key);
+        fix_key   = key;
+        fix_array = array;
         if (corrected_count < 65535)
           corrected_count++;
         error_log = {19'h0, 7'(set), 3'(w), 1'(array), 1'b0, 1'b1};
@@ -434,6 +458,7 @@ class archerfish_ref;
         end
         retire_way(array, set, w);
       end
+      break;
     end
   endfunction
 
@@ -538,10 +563,6 @@ class archerfish_ref;
       if (strict && !dsets[set].rr_unknown)
         tb_error($sformatf("victim in set %0d is way %0d, round robin names way %0d", set, way, rule_way));
     end
-    // Whether the pointer steps past the victim or past a skipped way is not
-    // stated, so after a skip the pointer is no longer predicted in that set.
-    if (way != dsets[set].rr)
-      dsets[set].rr_unknown = 1'b1;
     victim = dsets[set].line[way];
     return 1;
   endfunction
@@ -783,7 +804,7 @@ class archerfish_ref;
       if (plan != 0)
         need = 2;
     end
-    if (decide_resources && busy_entries() + need > entries)
+    if (decide_resources && busy_entries() + need > usable_entries(r))
       return refuse(p, outs, r, RES_RESOURCE);
 
     if (!home.exists(a)) begin
@@ -885,10 +906,9 @@ class archerfish_ref;
         rlc[a].st   = S_LV;
         rlc[a].cm   = 16'h0;
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
-        use_way(set, rlc[a].way);
         entry_write(1, set, rlc[a].way, 1'b1);
       end else if (!rlc.exists(a)) begin
-        if (decide_resources && busy_entries() + 1 > entries)
+        if (decide_resources && busy_entries() + 1 > usable_entries(r))
           return refuse(p, outs, r, RES_RESOURCE);
         t = new();
         t.kind      = K_RLC_WBFWD;
@@ -941,7 +961,7 @@ class archerfish_ref;
       if (plan == 3)
         return refuse(p, outs, r, RES_RESOURCE);
       if (plan == 4) begin
-        if (decide_resources && busy_entries() + 1 > entries)
+        if (decide_resources && busy_entries() + 1 > usable_entries(r))
           return refuse(p, outs, r, RES_RESOURCE);
         recall(victim, r, outs);
         return refuse(p, outs, r, RES_RECALL);
@@ -949,7 +969,7 @@ class archerfish_ref;
       if (plan == 1 && (rlc_get(victim).cm != 0 || rlc_get(victim).st == S_LV))
         need = 2;
     end
-    if (decide_resources && busy_entries() + need > entries)
+    if (decide_resources && busy_entries() + need > usable_entries(r))
       return refuse(p, outs, r, RES_RESOURCE);
 
     if (!rlc.exists(a)) begin
@@ -1050,9 +1070,9 @@ class archerfish_ref;
     t.rcmd     = cmd;
     t.t_open   = now_cycle;
 
+    // An intervention is never refused. It waits for an entry in the slice,
+    // which the model does not time, so it is served here at once.
     if (!rlc.exists(a)) begin
-      if (decide_resources && busy_entries() + 1 > entries)
-        return refuse(p, outs, r, RES_RESOURCE);
       t.start_st = S_NOTIN;
       t.wait_c   = 16'hFFFF;
       send_interventions(outs, cmd, a, r, 16'hFFFF, 8'h00);
@@ -1082,8 +1102,6 @@ class archerfish_ref;
       end
       default: ;
     endcase
-    if (decide_resources && busy_entries() + 1 > entries)
-      return refuse(p, outs, r, RES_RESOURCE);
     t.wait_c = e.cm;
     send_interventions(outs, e.st == S_LI ? cmd : CMD_INV, a, r, e.cm, 8'h00);
     txns[a] = t;

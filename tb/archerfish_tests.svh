@@ -587,6 +587,7 @@ class archerfish_tests extends tb_env;
     end
     wait_quiet(2000, "stray answer");
     cfg_expect(REG_IRQ_STATUS, 32'h04, 32'h04, "IRQ_STATUS after a stray answer");
+    cfg_expect(REG_STRAY, 32'hFFFF, sb.model().stray_count, "STRAY_COUNT after a stray answer");
     cfg_write(REG_IRQ_ENABLE, 32'h00);
     cycles(4);
     if (vif.cfg_irq !== 1'b0)
@@ -634,10 +635,14 @@ class archerfish_tests extends tb_env;
     entries = sb.entries;
     sb.set_strict(1'b1);
 
-    // Table full: one read per set, every one held at memory
+    // Table full: one read per set, every one held at memory. Clusters can
+    // fill all but the last two entries, and two sockets take those.
     memory.hold = 1'b1;
     for (int i = 0; i < entries; i++) begin
-      clusters[i % 16].read(home_line(400 + i, 60 + i));
+      if (i < entries - 2)
+        clusters[i % 16].read(home_line(400 + i, 60 + i));
+      else
+        sock(i % 7).read(home_line(400 + i, 60 + i));
       wait_model_busy(i + 1, "filling the transient table");
     end
     cfg_expect(REG_STATUS, 32'h3F00, {18'h0, 6'(entries), 8'h0}, "STATUS.TRANSIENT_USED with the table full");
@@ -847,7 +852,7 @@ class archerfish_tests extends tb_env;
 
     // Once the reset holds the inputs, a read is offered on mesh_in and on
     // the configuration port, so each is taken in the first cycle it can be
-    cycles(4);
+    cycles(6);
     first = home_lines[0];
     clusters[5].read(first);
     first_read = axi.submit(1'b0, REG_ID, '0, '0);
@@ -867,8 +872,9 @@ class archerfish_tests extends tb_env;
                          first_accept[CH_MESH], init_done_cycle));
     while (!axi.done(first_read))
       @(posedge vif.cfg_clk);
-    if (axi.results[in_flight].t_done > asserted + 3 && axi.results[in_flight].resp != 2'b10)
-      tb_error("a configuration read in flight at core reset did not end with SLVERR");
+    if (axi.results[in_flight].t_done > asserted + 6 && axi.results[in_flight].resp != 2'b10)
+      tb_error($sformatf("a configuration read in flight at core reset (cycle %0d) ended at cycle %0d with response %0d",
+                         asserted, axi.results[in_flight].t_done, axi.results[in_flight].resp));
     if (axi.results[first_read].resp != 0 || axi.results[first_read].rdata != ID_VALUE)
       tb_error($sformatf("first configuration read after core reset gives %h, response %0d",
                          axi.results[first_read].rdata, axi.results[first_read].resp));

@@ -454,6 +454,10 @@ class sb_hypothesis;
   static function bit could_start(pkt_t p, pkt_t o);
     if (!related(p, o))
       return 1'b0;
+    // An owner's write-back under the lock may first send its line to the
+    // open transaction's requester, or to memory
+    if (p.h.cmd == CMD_WB && o.h.addr == p.h.addr)
+      return 1'b1;
     if (echoes_requester(o)) begin
       if (o.h.req_tag != p.h.req_tag || o.h.req_cluster != p.h.req_cluster)
         return 1'b0;

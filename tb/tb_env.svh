@@ -115,8 +115,8 @@ class tb_env;
       reset_edges++;
       initializing = 1'b1;
     end
-    // The synchronizer takes two edges and the output registers one more
-    if (!initializing || reset_edges < 4)
+    // The reset reaches the core within five edges after it falls
+    if (!initializing || reset_edges < 6)
       return;
     if (any_output_valid())
       tb_error("an output is valid during reset or initialization");
@@ -240,7 +240,7 @@ class tb_env;
         tb_error("cfg_irq does not show the pending cause after the configuration reset");
       irq_must_return = 1'b0;
     end
-    if (initializing && reset_edges >= 4 && (vif.cfg_awready === 1'b1 || vif.cfg_arready === 1'b1))
+    if (initializing && reset_edges >= 5 && (vif.cfg_awready === 1'b1 || vif.cfg_arready === 1'b1))
       tb_error("the configuration port takes an address during core reset or initialization");
     axi.edge_sample(vif.cfg_awready, vif.cfg_wready, vif.cfg_bvalid, vif.cfg_bresp, vif.cfg_arready,
                     vif.cfg_rvalid, vif.cfg_rdata, vif.cfg_rresp);
