@@ -121,7 +121,7 @@ package action_pkg;
     logic        home;            // line homed on this socket
     logic [1:0]  port;
     logic        cls;
-    logic [4:0]  cmd;
+    logic [31:0] command;         // one-hot command
     logic        nack;
     logic        locked;          // open transaction on the line
     logic        hit;

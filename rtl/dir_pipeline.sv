@@ -114,6 +114,22 @@ module dir_pipeline
     return info;
   endfunction
 
+  // Facts of an open transaction that the state decoder reads
+  typedef struct packed {
+    logic count_zero;
+    logic last;
+    logic wb_owner;
+  } open_facts_t;
+
+  function automatic open_facts_t open_facts(input transient_payload_t payload, input logic link,
+                                             input logic [3:0] requester_id);
+    open_facts_t facts;
+    facts.count_zero = (payload.count == '0);
+    facts.last       = (payload.count == 6'd1);
+    facts.wb_owner   = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == requester_id);
+    return facts;
+  endfunction
+
   // Entry update and lock of the transaction that would start
   function automatic logic [4:0] start_update(input action_t start, input logic inv, input line_state_t state);
     update_t update;
@@ -361,7 +377,7 @@ module dir_pipeline
   );
 
   // ==========================================================================
-  // S3: macro read
+  // S3: macro read and error correction
   // ==========================================================================
   logic   s3_valid;
   issue_t s3_issue;
@@ -382,13 +398,45 @@ module dir_pipeline
     end
   end
 
+  // Error correction of the ten entries, beside the macros. The read data
+  // arrive late in the cycle, so only the decode sits between the macro
+  // pins and the S4 flops.
+  logic [ENTRY_BITS-1:0] decoded_data [WAYS];
+  logic [WAYS-1:0]       decoded_corrected;
+  logic [WAYS-1:0]       decoded_uncorrectable;
+  logic [6:0]            decoded_syndrome [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_decode
+    secded_decode u_decode (
+      .code          (read_data[way]),
+      .data          (decoded_data[way]),
+      .corrected     (decoded_corrected[way]),
+      .uncorrectable (decoded_uncorrectable[way]),
+      .syndrome      (decoded_syndrome[way])
+    );
+  end
+
+  logic [WAYS-1:0] decoded_tag_match;
+  dir_entry_t      decoded_read [WAYS];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      decoded_read[way]      = (way >= DIR_WAYS) ? from_rlc(decoded_data[way]) : dir_entry_t'(decoded_data[way]);
+      decoded_tag_match[way] = (decoded_read[way].tag == addr_tag(s3_issue.header.addr));
+    end
+  end
+
   // ==========================================================================
-  // S4: error correction, bypass of distances 2 to 4, tag compare
+  // S4: bypass of distances 2 to 4, tag compare
   // ==========================================================================
-  logic                 s4_valid;
-  issue_t               s4_issue;
-  logic                 s4_home;
-  logic [CODE_BITS-1:0] s4_code [WAYS];
+  logic                  s4_valid;
+  issue_t                s4_issue;
+  logic                  s4_home;
+  logic [ENTRY_BITS-1:0] s4_data [WAYS];
+  logic [WAYS-1:0]       s4_data_corrected;
+  logic [WAYS-1:0]       s4_data_uncorrectable;
+  logic [6:0]            s4_syndrome [WAYS];
+  logic [WAYS-1:0]       s4_data_tag_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,8 +450,12 @@ module dir_pipeline
     if (s3_valid) begin
       s4_issue <= s3_issue;
       s4_home  <= s3_home;
+      s4_data_corrected     <= decoded_corrected;
+      s4_data_uncorrectable <= decoded_uncorrectable;
+      s4_data_tag_match     <= decoded_tag_match;
       for (int way = 0; way < WAYS; way++) begin
-        s4_code[way] <= read_data[way];
+        s4_data[way]     <= decoded_data[way];
+        s4_syndrome[way] <= decoded_syndrome[way];
       end
     end
   end
@@ -414,25 +466,12 @@ module dir_pipeline
   assign s4_set = addr_set(s4_issue.header.addr);
   assign s4_tag = addr_tag(s4_issue.header.addr);
 
-  // Decode
-  logic [ENTRY_BITS-1:0] decoded_data [WAYS];
-  logic [WAYS-1:0]       decoded_corrected;
-  logic [WAYS-1:0]       decoded_uncorrectable;
-  logic [6:0]            decoded_syndrome [WAYS];
-
-  for (genvar way = 0; way < WAYS; way++) begin : g_decode
-    secded_decode u_decode (
-      .code          (s4_code[way]),
-      .data          (decoded_data[way]),
-      .corrected     (decoded_corrected[way]),
-      .uncorrectable (decoded_uncorrectable[way]),
-      .syndrome      (decoded_syndrome[way])
-    );
-  end
-
   // Writes of the three requests ahead of the one at S5
   array_write_t s6_write;
   logic         s6_own_line;
+  logic         s6_write_valid_copy;
+  logic         s6_write_array_copy;
+  logic         s6_own_line_copy;
   array_write_t s7_write;
   array_write_t s8_write;
 
@@ -484,7 +523,7 @@ module dir_pipeline
       logic [2:0] way_index;
       tag_array                = (way >= DIR_WAYS);
       way_index                = 3'(way % DIR_WAYS);
-      decoded_entry[way]       = tag_array ? from_rlc(decoded_data[way]) : dir_entry_t'(decoded_data[way]);
+      decoded_entry[way]       = tag_array ? from_rlc(s4_data[way]) : dir_entry_t'(s4_data[way]);
       bypass_select[way][0]    = bypass_same_set[tag_array][0] & (s6_write.way == way_index);
       bypass_select[way][1]    = bypass_same_set[tag_array][1] & (s7_write.way == way_index);
       bypass_select[way][2]    = bypass_same_set[tag_array][2] & (s8_write.way == way_index);
@@ -504,10 +543,10 @@ module dir_pipeline
         s4_tag_match[way] = bypass_tag_match[2];
       end else begin
         s4_entry[way]     = decoded_entry[way];
-        s4_tag_match[way] = (decoded_entry[way].tag == s4_tag);
+        s4_tag_match[way] = s4_data_tag_match[way];
       end
-      s4_corrected[way]     = ~(|bypass_select[way]) & ~s4_retired[way] & decoded_corrected[way];
-      s4_uncorrectable[way] = ~(|bypass_select[way]) & ~s4_retired[way] & decoded_uncorrectable[way];
+      s4_corrected[way]     = ~(|bypass_select[way]) & ~s4_retired[way] & s4_data_corrected[way];
+      s4_uncorrectable[way] = ~(|bypass_select[way]) & ~s4_retired[way] & s4_data_uncorrectable[way];
     end
   end
 
@@ -587,6 +626,16 @@ module dir_pipeline
     s4_hit_info.holders = 1'b0;
   end
 
+  // Transient table result. The table answers at S4 with every update up
+  // to the request two ahead; the update of the request just ahead is
+  // forwarded at S5 from the pipeline's own S6 registers.
+  logic [3:0]  s4_requester_id;
+  open_facts_t s4_open_facts;
+  logic        s4_same_line;
+
+  assign s4_requester_id = s4_link ? {1'b0, s4_issue.header.req_socket} : s4_issue.header.req_cluster;
+  assign s4_open_facts   = open_facts(transient_payload_t'(match_payload), s4_link, s4_requester_id);
+
   // Replacement state
   logic [2:0]     round_robin [SETS];
   logic [SETS-1:0] use_bit;
@@ -612,7 +661,18 @@ module dir_pipeline
   logic [2:0]            s5_hit_way;
   logic                  s5_near_set;
   logic                  s5_near_tag;
+  logic                  s5_near_set_copy;
+  logic                  s5_near_tag_copy;
   logic [6:0]            s5_syndrome [WAYS];
+  logic [31:0]           s5_command [CANDIDATES+1];
+  logic                  s5_link;
+  logic [CLUSTERS-1:0]   s5_clusters;
+  logic [SOCKETS-1:0]    s5_sockets;
+  logic [3:0]            s5_requester_id;
+  logic                  s5_table_match;
+  logic [5:0]            s5_table_index;
+  transient_payload_t    s5_table_payload;
+  open_facts_t           s5_table_facts;
   logic [2:0]            s5_round_robin;
   logic                  s5_use_bit;
 
@@ -624,6 +684,8 @@ module dir_pipeline
 
   assign s4_near_set = (s4_set == addr_set(s5_issue.header.addr));
   assign s4_near_tag = (s4_tag == addr_tag(s5_issue.header.addr));
+
+  assign s4_same_line = (s4_issue.header.addr == s5_issue.header.addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -652,10 +714,23 @@ module dir_pipeline
       s5_hit_way       <= s4_hit_way;
       s5_near_set      <= s4_near_set;
       s5_near_tag      <= s4_near_tag;
+      s5_near_set_copy <= s4_near_set;
+      s5_near_tag_copy <= s4_near_tag;
+      s5_link          <= s4_link;
+      for (int copy = 0; copy <= CANDIDATES; copy++) begin
+        s5_command[copy] <= 32'd1 << s4_issue.header.cmd;
+      end
+      s5_clusters      <= s4_clusters;
+      s5_sockets       <= s4_sockets;
+      s5_requester_id  <= s4_requester_id;
+      s5_table_match   <= match;
+      s5_table_index   <= match_index;
+      s5_table_payload <= transient_payload_t'(match_payload);
+      s5_table_facts   <= s4_open_facts;
       s5_round_robin   <= round_robin[s4_set];
       s5_use_bit       <= use_bit[s4_set];
       for (int way = 0; way < WAYS; way++) begin
-        s5_syndrome[way] <= decoded_syndrome[way];
+        s5_syndrome[way] <= s4_syndrome[way];
       end
     end
   end
@@ -705,9 +780,9 @@ module dir_pipeline
   way_info_t           near_dir_info;
   way_info_t           near_rlc_info;
 
-  assign requester_link     = (s5_issue.port == PORT_LINK);
-  assign requester_clusters = requester_link ? '0 : (CLUSTERS'(1) << header.req_cluster);
-  assign requester_sockets  = requester_link ? (SOCKETS'(1) << header.req_socket) : '0;
+  assign requester_link     = s5_link;
+  assign requester_clusters = s5_clusters;
+  assign requester_sockets  = s5_sockets;
   assign near_dir_info      = way_info(s6_write.entry, 1'b0, requester_clusters, requester_sockets);
   assign near_rlc_info      = way_info(s6_write.entry, 1'b1, requester_clusters, requester_sockets);
 
@@ -832,6 +907,13 @@ module dir_pipeline
 
   assign near_target = s5_home ? near_dir_set : near_rlc_set;
   assign near_hit    = near_target & s6_own_line & s5_near_tag;
+
+  // Second copy of the distance-1 hit, for the payload side
+  logic near_target_copy;
+  logic near_hit_copy;
+
+  assign near_target_copy = s6_write_valid_copy & (s6_write_array_copy == rlc) & s5_near_set_copy;
+  assign near_hit_copy    = near_target_copy & s6_own_line_copy & s5_near_tag_copy;
   assign hit_stale   = |(s5_hit_select & near_way);
   assign near_info   = s5_home ? near_dir_info : near_rlc_info;
   assign hit         = near_hit | ((|s5_hit_select) & ~hit_stale);
@@ -928,7 +1010,6 @@ module dir_pipeline
   // Answer counts are found here from the chosen entries alone, so that
   // S4 keeps no bit counts
   logic [5:0] hit_target_count;
-  logic [4:0] hit_cluster_count;
   logic [4:0] victim_cluster_count;
 
   logic [5:0] far_target_count;
@@ -946,7 +1027,6 @@ module dir_pipeline
   assign far_cluster_count  = 5'(count_bits({s5_hit_entry.cluster_mask, SOCKETS'(0)}));
   assign near_cluster_count = 5'(count_bits({s6_write.entry.cluster_mask, SOCKETS'(0)}));
   assign hit_target_count   = near_hit ? near_target_count : far_target_count;
-  assign hit_cluster_count  = near_hit ? near_cluster_count : far_cluster_count;
 
   // Holders of every way, counted beside the victim choice. RLC entries
   // have an empty socket mask, so their count is that of the clusters.
@@ -999,9 +1079,49 @@ module dir_pipeline
   // --------------------------------------------------------------------------
   // Open transaction
   // --------------------------------------------------------------------------
+  // The selects are registered at the S5 edge of the request ahead, one
+  // copy for the payload and one for the decoder facts and the index.
+  logic [1:0]         forward_alloc0;
+  logic [1:0]         forward_alloc1;
+  logic [1:0]         forward_write;
+  logic               forward_release;
   transient_payload_t open;
+  open_facts_t        facts;
+  logic               locked;
+  logic [5:0]         open_index;
+  logic [3:0]         requester_id;
 
-  assign open = transient_payload_t'(match_payload);
+  assign requester_id = s5_requester_id;
+
+  always_comb begin
+    if (forward_alloc0[0]) begin
+      open = transient_payload_t'(alloc0_payload);
+    end else if (forward_alloc1[0]) begin
+      open = transient_payload_t'(alloc1_payload);
+    end else if (forward_write[0]) begin
+      open = transient_payload_t'(write_payload);
+    end else begin
+      open = s5_table_payload;
+    end
+  end
+
+  always_comb begin
+    if (forward_alloc0[1]) begin
+      facts      = open_facts(transient_payload_t'(alloc0_payload), requester_link, requester_id);
+      open_index = alloc0_index;
+    end else if (forward_alloc1[1]) begin
+      facts      = open_facts(transient_payload_t'(alloc1_payload), requester_link, requester_id);
+      open_index = alloc1_index;
+    end else if (forward_write[1]) begin
+      facts      = open_facts(transient_payload_t'(write_payload), requester_link, requester_id);
+      open_index = s5_table_index;
+    end else begin
+      facts      = s5_table_facts;
+      open_index = s5_table_index;
+    end
+  end
+
+  assign locked = forward_alloc0[1] | forward_alloc1[1] | (s5_table_match & ~forward_release);
 
   // --------------------------------------------------------------------------
   // State decoder
@@ -1015,9 +1135,9 @@ module dir_pipeline
     decode_in.home          = s5_home;
     decode_in.port          = s5_issue.port;
     decode_in.cls           = header.cls;
-    decode_in.cmd           = header.cmd;
+    decode_in.command       = s5_command[CANDIDATES];
     decode_in.nack          = header.nack;
-    decode_in.locked        = match;
+    decode_in.locked        = locked;
     decode_in.hit           = hit;
     decode_in.state         = state;
     decode_in.inexact       = entry.inexact;
@@ -1031,11 +1151,10 @@ module dir_pipeline
     decode_in.free_one      = (free_count > 6'(PROBE_RESERVE));
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
     decode_in.free_probe    = (free_count != '0);
-    decode_in.wb_owner      = open.owner_valid & (open.owner_link == requester_link)
-                            & (open.owner_id == (requester_link ? {1'b0, header.req_socket} : header.req_cluster));
+    decode_in.wb_owner      = facts.wb_owner;
     decode_in.kind          = open.kind;
-    decode_in.count_zero    = (open.count == '0);
-    decode_in.last          = (open.count == 6'd1);
+    decode_in.count_zero    = facts.count_zero;
+    decode_in.last          = facts.last;
     decode_in.data_sent     = open.data_sent;
     decode_in.held_valid    = open.held_valid;
   end
@@ -1092,6 +1211,7 @@ module dir_pipeline
     always_comb begin
       candidate_in         = decode_in;
       candidate_in.home    = s5_home_copy[candidate];
+      candidate_in.command = s5_command[candidate];
       candidate_in.hit     = candidate_hit[candidate];
       candidate_in.state   = candidate_state[candidate];
       candidate_in.inexact = candidate_entry[candidate].inexact;
@@ -1214,17 +1334,33 @@ module dir_pipeline
   );
 
   // A NACKed reader leaves the mask unless it was there before
-  logic reader_added;
+  // Both counts are found before the distance-1 select, which fans out wide
+  logic       far_reader_added;
+  logic       near_reader_added;
+  logic [5:0] far_finished_count;
+  logic [5:0] near_finished_count;
 
-  assign reader_added = hit_entry.cluster_mask[open.req_cluster] & ~open.requester_shared;
+  assign far_reader_added  = s5_hit_entry.cluster_mask[open.req_cluster] & ~open.requester_shared;
+  assign near_reader_added = s6_write.entry.cluster_mask[open.req_cluster] & ~open.requester_shared;
 
   always_comb begin
     case (finish_update)
-      UPDATE_NACK_READ:      finished_count = {1'b0, hit_cluster_count} - 6'(reader_added);
-      UPDATE_NACK_EXCLUSIVE: finished_count = 6'(open.requester_shared);
-      default:               finished_count = {1'b0, hit_cluster_count};
+      UPDATE_NACK_READ: begin
+        far_finished_count  = {1'b0, far_cluster_count} - 6'(far_reader_added);
+        near_finished_count = {1'b0, near_cluster_count} - 6'(near_reader_added);
+      end
+      UPDATE_NACK_EXCLUSIVE: begin
+        far_finished_count  = 6'(open.requester_shared);
+        near_finished_count = 6'(open.requester_shared);
+      end
+      default: begin
+        far_finished_count  = {1'b0, far_cluster_count};
+        near_finished_count = {1'b0, near_cluster_count};
+      end
     endcase
   end
+
+  assign finished_count = near_hit_copy ? near_finished_count : far_finished_count;
 
   // Intervention held during the transaction, on the entry it leaves
   probe_t     held_choice;
@@ -1261,8 +1397,10 @@ module dir_pipeline
   end
 
   logic [ADDR_BITS-1:0] victim_addr;
+  logic                 s4_victim_line;
 
-  assign victim_addr   = {victim_entry.tag, s5_set, header.addr[3:0]};
+  assign victim_addr    = {victim_entry.tag, s5_set, header.addr[3:0]};
+  assign s4_victim_line = (victim_addr == s4_issue.header.addr);
 
   always_comb begin
     plan            = '0;
@@ -1404,7 +1542,7 @@ module dir_pipeline
         plan.roles.memory = 1'b1;
         plan.memory_cmd   = CMD_MWR;
         plan.own_cluster  = open.req_cluster;
-        plan.own_tag      = {2'b00, match_index};
+        plan.own_tag      = {2'b00, open_index};
         if (action == ACT_HOME_WB_SUPPLY) begin
           plan.roles.requester      = 1'b1;
           plan.roles.requester_link = open.requester_link;
@@ -1580,7 +1718,7 @@ module dir_pipeline
         plan.roles.requester_link = open.requester_link;
         plan.rsp_source           = DATA_SLOT;
         plan.own_cluster          = open.req_cluster;
-        plan.own_tag              = {2'b00, match_index};
+        plan.own_tag              = {2'b00, open_index};
         next_payload.count        = open.count - 6'd1;
         if (s5_home) begin
           // Every IDATA reaches memory, but for the first one of an
@@ -1825,7 +1963,7 @@ module dir_pipeline
   // A corrected way goes back to its array when the request cannot write
   logic may_write;
 
-  assign may_write = s5_response ? (match & (open.count == 6'd1)) : start_writes_now;
+  assign may_write = s5_response ? (locked & facts.last) : start_writes_now;
   assign scrub     = error_valid & ~error_uncorrectable & ~may_write;
 
   // Retirement into the first free register
@@ -1852,6 +1990,8 @@ module dir_pipeline
   // S5 to S6 registers
   // ==========================================================================
   dir_entry_t           final_entry;
+  logic [CODE_BITS-1:0] s6_inject_pattern;
+  logic                 s6_inject;
   logic [CODE_BITS-1:0] s6_inject_mask;
   packet_plan_t         s6_plan;
   reservation_t         s6_reservation;
@@ -1874,6 +2014,7 @@ module dir_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_write.valid       <= 1'b0;
+      s6_write_valid_copy  <= 1'b0;
       s6_plan_valid        <= 1'b0;
       trim_valid           <= 1'b0;
       s6_stray             <= 1'b0;
@@ -1888,9 +2029,19 @@ module dir_pipeline
       ecc_event_valid      <= 1'b0;
       retire_full_event    <= 1'b0;
       inject_done          <= 1'b0;
+      s6_inject            <= 1'b0;
       inject_block         <= 1'b0;
+      forward_alloc0       <= '0;
+      forward_alloc1       <= '0;
+      forward_write        <= '0;
+      forward_release      <= 1'b0;
     end else begin
+      forward_alloc0       <= {2{s5_valid & start_alloc & s4_same_line}};
+      forward_alloc1       <= {2{s5_valid & victim_alloc & s4_victim_line}};
+      forward_write        <= {2{s5_valid & payload_write & s4_same_line}};
+      forward_release      <= s5_valid & payload_release & s4_same_line;
       s6_write.valid       <= s5_valid & (request_write | scrub);
+      s6_write_valid_copy  <= s5_valid & (request_write | scrub);
       s6_plan_valid        <= s5_valid & (action != ACT_IDLE);
       trim_valid           <= s5_valid;
       s6_stray             <= s5_valid & stray_now;
@@ -1905,20 +2056,22 @@ module dir_pipeline
       ecc_event_valid      <= error_valid;
       retire_full_event    <= retire_now & ~(|retired_free);
       inject_done          <= inject_now;
+      s6_inject            <= inject_now;
       inject_block         <= ecc_inject.arm & (inject_block | inject_now);
     end
   end
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
-      s6_own_line    <= request_write & (action != ACT_RLC_RECALL);
-      s6_write.array <= rlc;
+      s6_own_line         <= request_write & (action != ACT_RLC_RECALL);
+      s6_own_line_copy    <= request_write & (action != ACT_RLC_RECALL);
+      s6_write.array      <= rlc;
+      s6_write_array_copy <= rlc;
       s6_write.set   <= s5_set;
       s6_write.way   <= may_write ? write_way : error_way;
       s6_write.entry <= may_write ? final_entry : error_entry;
-      s6_inject_mask <= inject_now ? ((CODE_BITS'(1) << ecc_inject.bit_a)
-                                      ^ (ecc_inject.double_bit ? (CODE_BITS'(1) << ecc_inject.bit_b) : '0))
-                                   : '0;
+      s6_inject_pattern <= (CODE_BITS'(1) << ecc_inject.bit_a)
+                         ^ (ecc_inject.double_bit ? (CODE_BITS'(1) << ecc_inject.bit_b) : '0);
       s6_plan        <= plan;
       s6_reservation <= s5_issue.reservation;
 
@@ -1936,9 +2089,9 @@ module dir_pipeline
       alloc1_index   <= victim_index;
       alloc1_addr    <= victim_addr;
       alloc1_payload <= PAYLOAD_BITS'(victim_payload);
-      write_index    <= match_index;
+      write_index    <= open_index;
       write_payload  <= PAYLOAD_BITS'(next_payload);
-      release_index  <= match_index;
+      release_index  <= open_index;
 
       ecc_report.uncorrectable <= error_uncorrectable;
       ecc_report.array         <= rlc;
@@ -2003,6 +2156,9 @@ module dir_pipeline
     .data (to_rlc(rlc_init_entry)),
     .code (rlc_init_code)
   );
+
+  // The pattern is registered without the decision, which comes late at S5
+  assign s6_inject_mask = s6_inject ? s6_inject_pattern : '0;
 
   assign write_addr     = init_write ? init_set : s6_write.set;
   assign dir_write_data = init_write ? '0 : (write_code ^ s6_inject_mask);
@@ -2098,7 +2254,7 @@ module dir_pipeline
     if (rst_n && s5_valid) begin
       assert (!request_write || may_write)
         else $error("dir_pipeline: action %0d writes an entry chosen for no write", action);
-      assert (!((action == ACT_PROBE_PROTOCOL) && !match))
+      assert (!((action == ACT_PROBE_PROTOCOL) && !locked))
         else $error("dir_pipeline: intervention without a free transient entry");
     end
     if (rst_n && trim_valid) begin

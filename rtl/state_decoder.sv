@@ -25,17 +25,17 @@ module state_decoder
   logic rlc_kind_owed;
   logic supply_kind;
 
-  assign request_cmd = (in.cmd == CMD_RD) | (in.cmd == CMD_RDX) | (in.cmd == CMD_UPG) | (in.cmd == CMD_WB);
-  assign probe_cmd   = (in.cmd == CMD_INTS) | (in.cmd == CMD_INV);
-  assign data_cmd    = (in.cmd == CMD_IDATA) | (in.cmd == CMD_DATA) | (in.cmd == CMD_DATAX)
-                     | (in.cmd == CMD_MDATA);
-  assign inv         = (in.cmd == CMD_INV);
+  assign request_cmd = in.command[CMD_RD] | in.command[CMD_RDX] | in.command[CMD_UPG] | in.command[CMD_WB];
+  assign probe_cmd   = in.command[CMD_INTS] | in.command[CMD_INV];
+  assign data_cmd    = in.command[CMD_IDATA] | in.command[CMD_DATA] | in.command[CMD_DATAX]
+                     | in.command[CMD_MDATA];
+  assign inv         = in.command[CMD_INV];
   assign valid_state = (in.state == STATE_LV) | (in.state == STATE_GV);
 
   // UPG from a line that the requester does not share is served as RDX.
   // An inexact mask cannot prove sharing, so it gets DATAX as well.
-  assign exclusive = (in.cmd == CMD_RDX)
-                   | ((in.cmd == CMD_UPG) & ~(in.sharer & valid_state & ~in.inexact));
+  assign exclusive = in.command[CMD_RDX]
+                   | (in.command[CMD_UPG] & ~(in.sharer & valid_state & ~in.inexact));
 
   assign home_kind_owed = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)) & ~in.data_sent;
   assign rlc_kind_owed  = ((in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_READX)
@@ -64,7 +64,7 @@ module state_decoder
   logic    home_locks;
 
   always_comb begin
-    if (in.cmd == CMD_RD) begin
+    if (in.command[CMD_RD]) begin
       if ((in.state == STATE_I) | valid_state | ~in.others) begin
         home_start = ACT_HOME_READ_MEMORY;
       end else begin
@@ -84,7 +84,7 @@ module state_decoder
   assign home_locks = (home_start != ACT_HOME_UPGRADE_ACK);
 
   always_comb begin
-    if (in.cmd == CMD_WB) begin
+    if (in.command[CMD_WB]) begin
       if (in.locked & ~in.wb_owner) begin
         home_action = ACT_HOME_WB_DISCARD;
       end else if (in.locked) begin
@@ -115,7 +115,7 @@ module state_decoder
   logic    rlc_locks;
 
   always_comb begin
-    if (in.cmd == CMD_RD) begin
+    if (in.command[CMD_RD]) begin
       case (in.state)
         STATE_LV, STATE_GV: rlc_start = ACT_RLC_READ_HIT;
         STATE_LI:           rlc_start = ACT_RLC_READ_PROBE;
@@ -140,7 +140,7 @@ module state_decoder
                    | (rlc_start == ACT_RLC_READX_HOME) | (rlc_start == ACT_RLC_UPGRADE_INV);
 
   always_comb begin
-    if (in.cmd == CMD_WB) begin
+    if (in.command[CMD_WB]) begin
       if (in.locked & ~in.wb_owner) begin
         rlc_action = ACT_RLC_WB_DISCARD;
       end else if (in.locked) begin
@@ -206,14 +206,14 @@ module state_decoder
     right_side = 1'b0;
     case (in.port)
       PORT_MESH: begin
-        expected   = ((in.cmd == CMD_IDATA) | (in.cmd == CMD_IACK)) & ~in.nack;
+        expected   = (in.command[CMD_IDATA] | in.command[CMD_IACK]) & ~in.nack;
         right_side = 1'b1;
       end
       PORT_LINK: begin
-        if (((in.cmd == CMD_IDATA) | (in.cmd == CMD_IACK)) & ~in.nack) begin
+        if ((in.command[CMD_IDATA] | in.command[CMD_IACK]) & ~in.nack) begin
           expected   = 1'b1;
           right_side = in.home;
-        end else if (((in.cmd == CMD_DATA) | (in.cmd == CMD_DATAX) | (in.cmd == CMD_ACK)) & ~in.nack) begin
+        end else if ((in.command[CMD_DATA] | in.command[CMD_DATAX] | in.command[CMD_ACK]) & ~in.nack) begin
           expected   = 1'b1;
           right_side = ~in.home;
         end else if (request_cmd & in.nack) begin
@@ -222,7 +222,7 @@ module state_decoder
         end
       end
       PORT_MEM: begin
-        expected   = (in.cmd == CMD_MDATA) & ~in.nack;
+        expected   = in.command[CMD_MDATA] & ~in.nack;
         right_side = in.home;
       end
       default: begin
@@ -270,9 +270,9 @@ module state_decoder
     end else if (probe_cmd) begin
       start = probe_start;
     end else if (in.home) begin
-      start = (in.cmd == CMD_WB) ? home_wb : home_start;
+      start = in.command[CMD_WB] ? home_wb : home_start;
     end else begin
-      start = (in.cmd == CMD_WB) ? rlc_wb : rlc_start;
+      start = in.command[CMD_WB] ? rlc_wb : rlc_start;
     end
   end
 

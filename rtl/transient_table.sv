@@ -13,7 +13,7 @@ module transient_table #(
   input  logic                    lookup_valid,
   input  logic [39:0]             lookup_addr,
 
-  // Lookup result, S5
+  // Lookup result, S4; free entries, S5
   output logic                    match,
   output logic [5:0]              match_index,
   output logic [PAYLOAD_BITS-1:0] match_payload,
@@ -106,9 +106,11 @@ module transient_table #(
   // Lookup pipeline
   // ==========================================================================
   // S3 compares against the table as it stands after the updates of the
-  // lookup's S2 cycle. The updates of the next three cycles (requests one to
-  // three ahead) are merged one per stage: at S3 into the hit vector, at S4
-  // into the registered index and payload, at S5 into the outputs.
+  // lookup's S2 cycle. The updates of the next two cycles are merged one per
+  // stage: at S3 into the hit vector, at S4 into the index and payload that
+  // leave the table. The update made in the lookup's S5 cycle belongs to the
+  // request just ahead, and the pipeline forwards it itself from its own
+  // registers, so that no address compare sits in front of its decoder.
 
   // --------------------------------------------------------------------------
   // S2: address register
@@ -214,65 +216,9 @@ module transient_table #(
     end
   end
 
-  logic                    s5_valid;
-  logic [39:0]             s5_addr;
-  logic                    s5_match;
-  logic [5:0]              s5_index;
-  logic [PAYLOAD_BITS-1:0] s5_payload;
-
-  // Index and payload are reset so that the S5 outputs are never unknown
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s5_valid   <= 1'b0;
-      s5_match   <= 1'b0;
-      s5_index   <= '0;
-      s5_payload <= '0;
-    end else begin
-      s5_valid <= s4_valid;
-      s5_match <= s4_valid & (s4_alloc0_hit | s4_alloc1_hit | (|s4_kept));
-      if (s4_valid) begin
-        s5_index   <= s4_index;
-        s5_payload <= s4_payload;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_addr <= s4_addr;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // S5: forward the S6 updates of this cycle
-  // --------------------------------------------------------------------------
-  logic s5_alloc0_hit;
-  logic s5_alloc1_hit;
-  logic s5_released;
-  logic s5_written;
-
-  assign s5_alloc0_hit = s5_valid & alloc0_valid & (alloc0_addr == s5_addr);
-  assign s5_alloc1_hit = s5_valid & alloc1_valid & (alloc1_addr == s5_addr);
-  assign s5_released   = release_valid & (release_index == s5_index);
-  assign s5_written    = write_valid & (write_index == s5_index);
-
-  always_comb begin
-    if (s5_alloc0_hit) begin
-      match_index   = alloc0_index;
-      match_payload = alloc0_payload;
-    end else if (s5_alloc1_hit) begin
-      match_index   = alloc1_index;
-      match_payload = alloc1_payload;
-    end else if (s5_written) begin
-      match_index   = s5_index;
-      match_payload = write_payload;
-    end else begin
-      match_index   = s5_index;
-      match_payload = s5_payload;
-    end
-  end
-
-  assign match = s5_alloc0_hit | s5_alloc1_hit | (s5_match & ~s5_released);
+  assign match         = s4_valid & (s4_alloc0_hit | s4_alloc1_hit | (|s4_kept));
+  assign match_index   = s4_index;
+  assign match_payload = s4_payload;
 
   // ==========================================================================
   // Free entries

@@ -18,3 +18,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'hit_info'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/dir_pipeline.sv"
 // The selected entry feeds the masks and the inexact flag alone
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'entry'*"
+// The facts of an open transaction read its count and owner fields alone
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pipeline.sv" -match "*'payload'*"

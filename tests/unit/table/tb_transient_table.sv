@@ -104,7 +104,7 @@ module tb_transient_table;
   // Lookup tracking
   // ==========================================================================
   // Stage k of the lookup record holds the result seen against the table
-  // after the updates of that cycle; stage 3 is the S5 answer.
+  // after the updates of that cycle; stage 2 is the S4 answer.
   typedef struct {
     bit        valid;
     bit [39:0] addr;
@@ -116,7 +116,7 @@ module tb_transient_table;
   int errors;
   int checked_lookups;
   int checked_matches;
-  int forward_count [1:3];
+  int forward_count [2:3];
   int full_cycles;
   int free_release_cycles;
 
@@ -147,23 +147,23 @@ module tb_transient_table;
       end
     end
 
-    // S5 answer
-    if (pipe[3].valid) begin
+    // S4 answer
+    if (pipe[2].valid) begin
       checked_lookups++;
-      index = find_next(pipe[3].addr);
+      index = find_next(pipe[2].addr);
       if (index < 0) begin
         if (match) begin
-          fail($sformatf("addr %h matched entry %0d, expected no match", pipe[3].addr, match_index));
+          fail($sformatf("addr %h matched entry %0d, expected no match", pipe[2].addr, match_index));
         end
       end else begin
         checked_matches++;
         if (!match || match_index != 6'(index) || match_payload != next_payload[index]) begin
           fail($sformatf("addr %h: match %0b index %0d payload %h, expected entry %0d payload %h",
-                         pipe[3].addr, match, match_index, match_payload, index, next_payload[index]));
+                         pipe[2].addr, match, match_index, match_payload, index, next_payload[index]));
         end
       end
-      for (int d = 1; d <= 3; d++) begin
-        if (pipe[3].result[4 - d] != pipe[3].result[3 - d]) begin
+      for (int d = 2; d <= 3; d++) begin
+        if (pipe[2].result[4 - d] != pipe[2].result[3 - d]) begin
           forward_count[d]++;
         end
       end
@@ -274,7 +274,7 @@ module tb_transient_table;
     release_index = 6'(index);
   endtask
 
-  // Directed check of the S5 answer of the lookup issued three steps ago
+  // Directed check of the S4 answer of the lookup issued two steps ago
   task automatic expect_answer(input bit expected_match, input int index, input bit [PAYLOAD_BITS-1:0] payload,
                                input string what);
     #1;
@@ -290,7 +290,7 @@ module tb_transient_table;
   localparam bit [39:0] ADDR_B = 40'h5A_8765_4321;
 
   // The update is made `distance` requests ahead of the lookup, that is
-  // `distance - 1` cycles before the lookup reaches S5.
+  // `distance - 2` cycles before the lookup reaches S4.
   task automatic forward_case(input int distance);
     int    wait_steps;
     string what;
@@ -303,7 +303,7 @@ module tb_transient_table;
     end
     alloc0(5, ADDR_A, 24'h00A000 + 24'(distance));
     what = $sformatf("allocation at distance %0d", distance);
-    for (int k = wait_steps; k < 3; k++) begin
+    for (int k = wait_steps; k < 2; k++) begin
       step();
     end
     expect_answer(1'b1, 5, 24'h00A000 + 24'(distance), what);
@@ -315,7 +315,7 @@ module tb_transient_table;
       step();
     end
     write(5, 24'h00B000 + 24'(distance));
-    for (int k = wait_steps; k < 3; k++) begin
+    for (int k = wait_steps; k < 2; k++) begin
       step();
     end
     expect_answer(1'b1, 5, 24'h00B000 + 24'(distance), $sformatf("write at distance %0d", distance));
@@ -327,7 +327,7 @@ module tb_transient_table;
       step();
     end
     release_entry(5);
-    for (int k = wait_steps; k < 3; k++) begin
+    for (int k = wait_steps; k < 2; k++) begin
       step();
     end
     expect_answer(1'b0, 0, '0, $sformatf("release at distance %0d", distance));
@@ -344,7 +344,6 @@ module tb_transient_table;
     lookup(ADDR_B);
     step();
     lookup(ADDR_A ^ 40'h80_0000_0000);
-    step();
     expect_answer(1'b1, 0, 24'h000111, "lookup after allocation, entry 0");
     step();
     expect_answer(1'b1, 1, 24'h000222, "lookup after allocation, entry 1");
@@ -355,8 +354,9 @@ module tb_transient_table;
     release_entry(1);
     step();
 
-    // Forwarding of each update kind at distances 1 to 3
-    for (int distance = 1; distance <= 3; distance++) begin
+    // Forwarding of each update kind at distances 2 and 3. The update of
+    // distance 1 is forwarded by the pipeline.
+    for (int distance = 2; distance <= 3; distance++) begin
       forward_case(distance);
     end
 
@@ -368,7 +368,6 @@ module tb_transient_table;
     step();
     release_entry(7);
     alloc1(9, ADDR_B, 24'h000999);
-    step();
     expect_answer(1'b1, 9, 24'h000999, "release and new allocation in the same cycle");
     step();
     release_entry(9);
@@ -385,7 +384,6 @@ module tb_transient_table;
       fail($sformatf("full table shows free_count %0d", free_count));
     end
     lookup(40'h10_0000_0000 + 40'(ENTRIES - 1));
-    step();
     step();
     step();
     release_entry(ENTRIES / 2);
@@ -532,10 +530,10 @@ module tb_transient_table;
     random_traffic(RANDOM_STEPS, bad_allocation);
     repeat (4) step();
 
-    $display("transient_table: ENTRIES %0d, %0d lookups, %0d matches, forwards at distance 1/2/3: %0d/%0d/%0d, full cycles %0d, releases near full %0d",
-             ENTRIES, checked_lookups, checked_matches, forward_count[1], forward_count[2], forward_count[3],
+    $display("transient_table: ENTRIES %0d, %0d lookups, %0d matches, forwards at distance 2/3: %0d/%0d, full cycles %0d, releases near full %0d",
+             ENTRIES, checked_lookups, checked_matches, forward_count[2], forward_count[3],
              full_cycles, free_release_cycles);
-    for (int d = 1; d <= 3; d++) begin
+    for (int d = 2; d <= 3; d++) begin
       if (forward_count[d] < 10) begin
         fail($sformatf("too few forwards at distance %0d", d));
       end
