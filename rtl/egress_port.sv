@@ -624,30 +624,30 @@ module egress_port
   // The two entry banks of a queue need an even ring
   even_depth : assert property (@(posedge clk) EGRESS_DEPTH % 2 == 0);
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (queue_count[0] <= COUNT_BITS'(EGRESS_DEPTH)) && (queue_count[1] <= COUNT_BITS'(EGRESS_DEPTH)));
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_push_check
-    constant_bits : assert property (@(posedge clk) disable iff (!rst_n)
+    constant_bits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push_valid[lane] |-> (push[lane].header.reserved == '0 && !push[lane].header.beat));
 
-    class_present : assert property (@(posedge clk) disable iff (!rst_n)
+    class_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push_valid[lane] |-> (RESPONSES || push[lane].header.cls == CLASS_REQ));
 
 
-    source_allowed : assert property (@(posedge clk) disable iff (!rst_n)
+    source_allowed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (push_valid[lane] && push[lane].header.has_data) |->
         ((push[lane].data_source == DATA_SLOT && SOURCES[push[lane].slot_port])
          || (push[lane].data_source == DATA_RLC && SOURCES[PORTS])));
   end
 
-  flit_present : assert property (@(posedge clk) disable iff (!rst_n)
+  flit_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     consume_rlc |-> rlc_flit_ready);
 
-  buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_count <= 2'(FLIT_SLOTS));
 
-  buffer_space : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arriving |-> (buffer_count < 2'(FLIT_SLOTS)));
 
 endmodule

@@ -191,7 +191,7 @@ module ingress_arbiter
   // Checks
   // --------------------------------------------------------------------------
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_check
-    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       room[queue] >= 0);
   end
 

@@ -479,7 +479,7 @@ module ingress_port
       assign queue_slot[entry]   = entry_slot;
     end
 
-    beat_room : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       beat_here |-> (queue_count[class_index] < 3'(HEADER_DEPTH)));
   end
 
@@ -525,13 +525,13 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  slot_available : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_line |-> free_slot_found);
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count_next[0] <= 3'(HEADER_DEPTH)) && (count_next[1] <= 3'(HEADER_DEPTH)));
 
-  pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (head_pop & ~head_valid) == 2'b00);
 
 endmodule

@@ -279,10 +279,10 @@ module rlc_data
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> (count_after_pop < ORDER_BITS'(FILL_DEPTH)));
 
-  one_bank1_user : assert property (@(posedge clk) disable iff (!rst_n)
+  one_bank1_user : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(phase1_fill && phase1_read));
 
 endmodule

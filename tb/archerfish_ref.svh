@@ -159,9 +159,10 @@ class archerfish_ref;
     return txns.size() + deferred.size();
   endfunction
 
-  // Cluster requests leave the last two entries to interventions
+  // Requests from clusters and sockets alike leave the last two entries to
+  // interventions, which never come through here.
   function int usable_entries(requester_t r);
-    return r.agent < SOCKET_AGENT ? entries - 2 : entries;
+    return entries - 2;
   endfunction
 
   // The last releases of a lock, for requests that may have met it

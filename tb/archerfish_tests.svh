@@ -218,6 +218,10 @@ class archerfish_tests extends tb_env;
     void'($value$plusargs("pool=%s", pool));
     power_on();
     configure(3'(1 + seed % 7));
+
+    // Same-set contention in these runs can leave more orders open than
+    // the default keeps, and dropping the right one reads as a fault.
+    sb.max_hyps = 16;
     if (pool == "tight")
       tight_pools();
     else
@@ -568,7 +572,9 @@ class archerfish_tests extends tb_env;
     push_bad(CH_LINK, PKT_WRONG_CLS, CMD_RD, 1'b0, x);
     push_bad(CH_MEM, PKT_MALFORMED, CMD_IACK, 1'b0, x);
     wait_quiet(2000, "discarded beats");
+    cycles(40);
     cfg_expect(REG_IRQ_STATUS, 32'h0C, 32'h0C, "IRQ_STATUS after stray and malformed beats");
+    cfg_expect(REG_STRAY, 32'hFFFF, sb.model().stray_count, "STRAY_COUNT after stray beats");
     cycles(4);
     if (vif.cfg_irq !== 1'b1)
       tb_error("vif.cfg_irq is low with enabled causes pending");
@@ -586,6 +592,10 @@ class archerfish_tests extends tb_env;
       drv[CH_MESH].push(p);
     end
     wait_quiet(2000, "stray answer");
+
+    // A discard has no packet to wait for, and reaches the registers some
+    // cycles after its beat is taken.
+    cycles(40);
     cfg_expect(REG_IRQ_STATUS, 32'h04, 32'h04, "IRQ_STATUS after a stray answer");
     cfg_expect(REG_STRAY, 32'hFFFF, sb.model().stray_count, "STRAY_COUNT after a stray answer");
     cfg_write(REG_IRQ_ENABLE, 32'h00);
@@ -635,19 +645,26 @@ class archerfish_tests extends tb_env;
     entries = sb.entries;
     sb.set_strict(1'b1);
 
-    // Table full: one read per set, every one held at memory. Clusters can
-    // fill all but the last two entries, and two sockets take those.
+    // Table full for requests: one read per set, every one held at memory.
+    // Clusters and sockets together fill all but the last two entries, which
+    // stay for interventions.
     memory.hold = 1'b1;
-    for (int i = 0; i < entries; i++) begin
-      if (i < entries - 2)
+    for (int i = 0; i < entries - 2; i++) begin
+      if (i % 4 != 3)
         clusters[i % 16].read(home_line(400 + i, 60 + i));
       else
         sock(i % 7).read(home_line(400 + i, 60 + i));
       wait_model_busy(i + 1, "filling the transient table");
     end
-    cfg_expect(REG_STATUS, 32'h3F00, {18'h0, 6'(entries), 8'h0}, "STATUS.TRANSIENT_USED with the table full");
+    cfg_expect(REG_STATUS, 32'h3F00, {18'h0, 6'(entries - 2), 8'h0}, "STATUS.TRANSIENT_USED with the table full");
     probe(clusters[15], home_line(500, 59), CMD_RD, 1'b1, "RD with the table full");
     probe(sock(0), home_line(501, 59), CMD_RDX, 1'b1, "socket RDX with the table full");
+    probe(sock(1), home_line(502, 59), CMD_RD, 1'b1, "socket RD with the table full");
+
+    // An intervention still gets one of the two reserved entries
+    x = remote_line(1, 930, 58);
+    homes.intervene(x, CMD_INV);
+    wait_model_busy(entries - 1, "intervention with the table full");
     memory.release_all();
     wait_quiet(6000, "table full");
 
