@@ -133,8 +133,9 @@ Stage Name Work
 S0    IN   input registers beside the pins
 S1    ARB  pick one queue head (responses before requests), check output room, register the request
 S2    ADR  duplicated address registers drive the macros' read address, transient table match starts
-S3    RAM  read data of the ten macros (640 bits) captured in flip-flops at the macro pins
-S4    ECC  correction of ten entries, tag compare, first hit way and victim, bypass of distances 2 to 4
+S3    RAM  read data of the ten macros (640 bits), SEC-DED correction and tag compare of each
+           entry in its macro pair's pin channel, captured in flip-flops
+S4    HIT  bypass of distances 2 to 4, first usable hit way and victim, transient table answer
 S5    DEC  bypass of distance 1, final hit way, victim and error status, state decoder, mask merge,
            next entry, transient table update
 S6    WR   check-bit encoding and array write, action to the packet generator
@@ -154,7 +155,11 @@ an input in cycle 0 is held in S0 in cycle 1 and in the output register S8 in
 cycle 9. The first beat of a directory hit's packet is therefore at the pins
 9 cycles after acceptance, within the limit of 10 cycles. The figure holds
 only if S1 can pick a header from S0 in the next cycle when its queue is
-empty, so the header queues are read through from S0.
+empty, so the header queues are read through from S0. The RTL registers the
+packet generator's pushes once more before the output queues, so the
+workload run measures 10 cycles, at the limit. The same extra cycle holds
+an input line one cycle longer, which is why the input line rate is below
+one line per two cycles (section 3.3).
 
 3.3 Issue and output room
 -------------------------
@@ -216,7 +221,7 @@ the fields below.
 Field                Bits  Content
 ==================== ===== ==================================================================
 valid                1     the entry holds a locked line
-address              36    ``PA[45:10]``, the set and tag of the line
+address              40    the line address
 requester            15    socket, cluster and transaction tag of the opening request
 kind                 3     what opened the transaction: RD, RDX, UPG, WB, an eviction or an
                            RLC recall
@@ -228,9 +233,10 @@ held intervention    17    an INTS or INV that an RLC holds back on this line (s
 
 The count reaches at most 22, for an inexact entry whose interventions go to
 every cluster and every other socket but the requester.
-Every address that enters the pipeline is matched at S2 against every entry.
-The allocations and releases of the three requests ahead of it, which are in
-S3 to S5 at that time, are forwarded into the match result. A miss that
+Every address that enters the pipeline is matched at S2 against every entry,
+and the table answers at S4 with the updates of the requests two and three
+ahead merged in. The pipeline forwards the update of the request just ahead
+from its own S6 registers at S5. A miss that
 evicts a line uses two transient entries, one for the eviction and one for
 the request.
 
