@@ -1,0 +1,39 @@
+=============
+Layout runs
+=============
+
+1 Runs
+======
+
+Every run that decided something is listed below, failed ones too. All are
+revision A at the slow corner (SS, 0.63 V, 100 C) with 5% derate on cells
+and wires, 10% on the macros, and 32 ps setup uncertainty, timed with
+wires estimated from the placement. Cells are those of the synthesized
+netlist; area is standard-cell area after placement. No run has reached
+routing, so overflow and DRC count are not yet measured.
+
+===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
+Run   Commit   Stage      WNS (ps)    TNS (ns)   Hold (ps) Overflow     DRC count Util  Cells synth  Std-cell area (um2)
+===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
+P1    b790d07* placement  -646.0      -855.2     -7.9      not routed   not run   65.6% 136,981      24,699
+P2    ca46e2c* placement  -642.7      -14.8      -10.2     not routed   not run   53.7% not kept     20,195
+P3    9e707ae  placement  -594.7      -30.3      -6.8      not routed   not run   55.1% 91,764       19,049
+P4    b5d81b1  placement  -98.3       -1.4       -6.8      not routed   not run   55.0% 92,474       19,026
+===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
+
+A star marks a run made on the working tree just before that commit, in
+the folder of the first flow trials. Utilization is standard-cell area over
+the rows left beside macros and
+halos. P1 and P2 used the plan's outline; P3 and P4 use it scaled by 1.25
+(263.8 x 203.8 um bounding box), which puts the floorplan at 51.6% with the
+scan flops in.
+
+2 Records
+=========
+
+The records of the deciding runs are in this folder:
+
+- ``p1_first_placement.rst``: first placement of the full RTL
+- ``p3_resets_and_outline.rst``: reset paths to the ready outputs, outline scaled
+- ``p4_pipeline_stages.rst``: SEC-DED moved into S3, transient match at S4
+- ``cell_count.rst``: cell counts and the transient table size
