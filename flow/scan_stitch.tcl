@@ -287,3 +287,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $listing
 puts "scan_stitch: chain list in $chain_file"
+
+# The port buffers made here join the supply nets like every other cell
+global_connect
