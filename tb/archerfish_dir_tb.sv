@@ -98,8 +98,8 @@ module archerfish_dir_tb;
     tbi.scan_in   = '0;
     forever begin
       #(period_ns / 2.0);
-      clk     = 1'b1;
       cfg_clk = ~cfg_clk;
+      clk     = 1'b1;
       #(period_ns / 2.0);
       clk     = 1'b0;
     end
@@ -137,6 +137,10 @@ module archerfish_dir_tb;
     tbi.cfg_rready     = 1'b0;
   end
 
+  // One process serves both clocks. The core edge is sampled first and the
+  // configuration edge, which falls on every second core edge, after it.
+  // Two processes woken by one time step would run in an order that differs
+  // between builds, and the random stream and the counters would follow it.
   always @(posedge clk) begin
     now_cycle = now_cycle + 1;
     if (ready) begin
@@ -160,21 +164,24 @@ module archerfish_dir_tb;
         tests.finish_run("too many errors");
       if (now_cycle > tests.max_cycles)
         tests.finish_run("watchdog: the run did not end in time");
-    end
-  end
 
-  always @(posedge cfg_clk) begin
-    if (ready) begin
-      tests.cfg_edge();
-      tbi.cfg_awvalid <= tests.axi.awvalid;
-      tbi.cfg_awaddr  <= tests.axi.awaddr;
-      tbi.cfg_wvalid  <= tests.axi.wvalid;
-      tbi.cfg_wdata   <= tests.axi.wdata;
-      tbi.cfg_wstrb   <= tests.axi.wstrb;
-      tbi.cfg_bready  <= tests.axi.bready;
-      tbi.cfg_arvalid <= tests.axi.arvalid;
-      tbi.cfg_araddr  <= tests.axi.araddr;
-      tbi.cfg_rready  <= tests.axi.rready;
+      // Configuration edge
+      if (cfg_clk) begin
+        tests.cfg_edge();
+        tbi.cfg_awvalid <= tests.axi.awvalid;
+        tbi.cfg_awaddr  <= tests.axi.awaddr;
+        tbi.cfg_wvalid  <= tests.axi.wvalid;
+        tbi.cfg_wdata   <= tests.axi.wdata;
+        tbi.cfg_wstrb   <= tests.axi.wstrb;
+        tbi.cfg_bready  <= tests.axi.bready;
+        tbi.cfg_arvalid <= tests.axi.arvalid;
+        tbi.cfg_araddr  <= tests.axi.araddr;
+        tbi.cfg_rready  <= tests.axi.rready;
+      end
+
+      -> tests.clk_done;
+      if (cfg_clk)
+        -> tests.cfg_clk_done;
     end
   end
 

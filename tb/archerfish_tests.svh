@@ -103,7 +103,7 @@ class archerfish_tests extends tb_env;
     longint limit = now_cycle + 4000;
     a.probe(x, cmd);
     while (a.probes.size() != 0 && now_cycle < limit)
-      @(posedge vif.clk);
+      wait_clk();
     if (a.probes.size() != 0)
       tb_error($sformatf("%s: %s never answered", what, cmd_name(cmd)));
     else if (a.probe_answer.h.nack != nack || a.probe_answer.h.addr != x)
@@ -144,7 +144,7 @@ class archerfish_tests extends tb_env;
   task wait_model_busy(int n, string what);
     longint limit = now_cycle + 2000;
     while (sb.model().busy_entries() < n && now_cycle < limit)
-      @(posedge vif.clk);
+      wait_clk();
     if (sb.model().busy_entries() < n)
       tb_error($sformatf("%s: %0d transactions open, expected %0d", what, sb.model().busy_entries(), n));
   endtask
@@ -855,7 +855,7 @@ class archerfish_tests extends tb_env;
     // A configuration read in flight meets the core reset
     in_flight = axi.submit(1'b0, REG_STATUS, '0, '0);
     while (!axi.busy || axi.arvalid)
-      @(posedge vif.cfg_clk);
+      wait_cfg_clk();
     traffic(1'b0);
     core_reset_start();
     asserted = now_cycle;
@@ -888,7 +888,7 @@ class archerfish_tests extends tb_env;
       tb_error($sformatf("the request offered through reset was taken at cycle %0d, inputs ready at %0d",
                          first_accept[CH_MESH], init_done_cycle));
     while (!axi.done(first_read))
-      @(posedge vif.cfg_clk);
+      wait_cfg_clk();
     if (axi.results[in_flight].t_done > asserted + 6 && axi.results[in_flight].resp != 2'b10)
       tb_error($sformatf("a configuration read in flight at core reset (cycle %0d) ended at cycle %0d with response %0d",
                          asserted, axi.results[in_flight].t_done, axi.results[in_flight].resp));
@@ -927,11 +927,12 @@ class archerfish_tests extends tb_env;
     // Reset in the middle of a write, with the master reset too
     id = axi.submit(1'b1, REG_IRQ_ENABLE, 32'h1F, 4'hF);
     while (axi.awvalid || !axi.busy)
-      @(posedge vif.cfg_clk);
-    @(negedge vif.cfg_clk);
+      wait_cfg_clk();
+    @(negedge vif.clk);
     vif.cfg_rst_n = 1'b0;
     cycles(10);
-    @(negedge vif.cfg_clk);
+    wait_cfg_clk();
+    @(negedge vif.clk);
     vif.cfg_rst_n = 1'b1;
     irq_must_return = 1'b1;
     cfg_access(1'b0, REG_CONTROL, '0, '0, data, resp);
@@ -1085,7 +1086,7 @@ class archerfish_tests extends tb_env;
         rate_window = 1'b1;
       if (now_cycle == stop - 20)
         rate_window = 1'b0;
-      @(posedge vif.clk);
+      wait_clk();
     end
     rate_window = 1'b0;
     wait_quiet(8000, "request rate");
@@ -1149,7 +1150,7 @@ class archerfish_tests extends tb_env;
     for (int i = 0; i < n; i++)
       clusters[i % 16].read(home_line(60 + i, 64 + i));
     while (memory.reads.size() < n)
-      @(posedge vif.clk);
+      wait_clk();
     line_phase(2, "mem_in");
     memory.release_all();
     line_result("mem_in", rate[2]);
@@ -1157,7 +1158,7 @@ class archerfish_tests extends tb_env;
     for (int i = 0; i < n; i++)
       sock(i).read(home_line(90 + i, 64 + i));
     while (memory.reads.size() < n)
-      @(posedge vif.clk);
+      wait_clk();
     line_phase(4, "link_out");
     memory.release_all();
     line_result("link_out", rate[4]);

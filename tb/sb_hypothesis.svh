@@ -415,7 +415,7 @@ class sb_hypothesis;
     int res;
     for (int k = 0; k < j; k++)
       if (pend[k].p.chan == pend[j].p.chan && related(pend[k].p, pend[j].p)
-          && (pend[k].p.h.addr == pend[j].p.h.addr || certain(pend[k].p)))
+          && (pend[k].p.h.addr == pend[j].p.h.addr || (certain(pend[k].p) && !saw_lock(k))))
         idx.push_back(k);
     foreach (idx[n])
       void'(m.serve(pend[idx[n]].p, earlier, '0, 1'b0));
@@ -424,6 +424,12 @@ class sb_hypothesis;
     for (int n = idx.size() - 1; n >= 0; n--)
       pend.delete(idx[n]);
     return res;
+  endfunction
+
+  // A request whose line was locked while it waited may still be refused
+  // after the lock is gone from the model, so it stays open too
+  function bit saw_lock(int k);
+    return pend[k].saw_lock || m.recently_unlocked(pend[k].p.h.addr, pend[k].p.t - 32);
   endfunction
 
   // Whether the model can be sure of a request's outcome: a hit, on a set

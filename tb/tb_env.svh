@@ -33,6 +33,9 @@ class tb_env;
   longint      out_response_beats    = 0;
   longint      first_accept[3];
 
+  event        clk_done;
+  event        cfg_clk_done;
+
   int          cfg_reset_edges   = 0;
   int          cfg_release_edges = 0;
   bit          irq_must_return   = 1'b0;
@@ -255,7 +258,7 @@ class tb_env;
     int     id = axi.submit(write, addr, wdata, strb);
     longint limit = now_cycle + 2000;
     while (!axi.done(id) && now_cycle < limit)
-      @(posedge vif.cfg_clk);
+      wait_cfg_clk();
     if (!axi.done(id)) begin
       tb_error($sformatf("configuration %s of %h never completed", write ? "write" : "read", addr));
       rdata = '0;
@@ -308,8 +311,20 @@ class tb_env;
     $finish(0);
   endfunction
 
+  // The test thread resumes only after the edge's sampling and driving, so
+  // its work lands in the same place whatever order the simulator runs the
+  // processes of one time step in
+  task wait_clk();
+    @(clk_done);
+  endtask
+
+  task wait_cfg_clk();
+    @(cfg_clk_done);
+  endtask
+
   task cycles(int n);
-    repeat (n) @(posedge vif.clk);
+    repeat (n)
+      wait_clk();
   endtask
 
   function bit agents_idle();
@@ -328,7 +343,7 @@ class tb_env;
   task wait_quiet(int limit = 20000, string what = "drain");
     longint deadline = now_cycle + limit;
     while (now_cycle < deadline && !(agents_idle() && sb.quiet()))
-      @(posedge vif.clk);
+      wait_clk();
     if (!(agents_idle() && sb.quiet()))
       tb_error($sformatf("%s: the slice did not go quiet in %0d cycles%s", what, limit, sb.leftovers()));
     cycles(2);
@@ -370,7 +385,7 @@ class tb_env;
   task wait_init();
     longint limit = now_cycle + 1000;
     while (initializing && now_cycle < limit)
-      @(posedge vif.clk);
+      wait_clk();
     if (initializing)
       tb_error("the slice never became ready after reset");
   endtask
