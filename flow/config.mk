@@ -1,0 +1,117 @@
+# ============================================================================
+# config.mk
+# Flow settings of the block, by stage
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME    ?= archerfish_dir
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export VERILOG_FILES  ?= $(PROJECT_DIR)/rtl/*.sv
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/archerfish_dir.sdc
+
+# LVT is the primary threshold, which gives the taps, ties, fill and the
+# flow's buffers. RVT and SLVT are open to synthesis and repair, SLVT within
+# its 32% share of the cells.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# Macros. The fakeregfile has no GDS of its own, so the merge must accept
+# an empty cell for it.
+MACRO_NAMES            = fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Two corners, so that repair sees setup at SS and hold at FF. The flow's
+# default corner is the fast one; synthesis reads the slow one.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The cells barred from repair (DONT_USE_CELLS) are set in flow.mk, as the
+# platform file overwrites this file's value.
+
+export NUM_CORES      ?= 8
+
+# The stock metrics reports cost about half a minute a stage.
+export SKIP_REPORT_METRICS ?= 1
+
+# Clock nets are estimated on M5, where the tree is routed, instead of the
+# platform's 51 ohm/um mean.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is the bounding box of the plan with its north-east notch,
+# scaled by one factor. Corners are snapped to the site (0.054 um) and the
+# row (0.27 um), and the core lies one margin inside the die. The factor
+# brings the scan netlist of the first full synthesis (94,000 cells) to 52%
+# of the rows at the floorplan.
+OUTLINE_SCALE   ?= 1.25
+OUTLINE_WIDTH    = 211
+OUTLINE_HEIGHT   = 163
+NOTCH_X          = 143
+NOTCH_Y          = 101
+CORE_MARGIN_UM   = 1.08
+
+OUTLINE := $(shell awk -v scale=$(OUTLINE_SCALE) -v margin=$(CORE_MARGIN_UM) ' \
+  function snap(value, grid) { return int(value * scale / grid + 0.5) * grid } \
+  BEGIN { width = snap($(OUTLINE_WIDTH), 0.054); height = snap($(OUTLINE_HEIGHT), 0.27); \
+          notch_x = snap($(NOTCH_X), 0.054); notch_y = snap($(NOTCH_Y), 0.27); \
+          printf "%.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f", width, height, notch_x, notch_y, \
+                 width - margin, height - margin, notch_x - margin, notch_y - margin }')
+
+DIE_WIDTH    := $(word 1,$(OUTLINE))
+DIE_HEIGHT   := $(word 2,$(OUTLINE))
+DIE_NOTCH_X  := $(word 3,$(OUTLINE))
+DIE_NOTCH_Y  := $(word 4,$(OUTLINE))
+CORE_LOW     := $(CORE_MARGIN_UM)
+CORE_RIGHT   := $(word 5,$(OUTLINE))
+CORE_TOP     := $(word 6,$(OUTLINE))
+CORE_NOTCH_X := $(word 7,$(OUTLINE))
+CORE_NOTCH_Y := $(word 8,$(OUTLINE))
+
+# Polygons counter-clockwise from the origin; the notch is not part of
+# the die.
+export DIE_AREA  = 0 0 $(DIE_WIDTH) 0 $(DIE_WIDTH) $(DIE_NOTCH_Y) \
+                   $(DIE_NOTCH_X) $(DIE_NOTCH_Y) $(DIE_NOTCH_X) $(DIE_HEIGHT) 0 $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_LOW) $(CORE_LOW) $(CORE_RIGHT) $(CORE_LOW) $(CORE_RIGHT) $(CORE_NOTCH_Y) \
+                   $(CORE_NOTCH_X) $(CORE_NOTCH_Y) $(CORE_NOTCH_X) $(CORE_TOP) $(CORE_LOW) $(CORE_TOP)
+
+# Macro rows, channels and keep-outs (floorplan.tcl)
+export MACRO_HALO_UM        = 2.0
+export MACRO_CHANNEL_UM     = 14.0
+export MACRO_SOUTH_KEEPOUT_UM = 16.0
+export DATA_ROW_NORTH_UM    = 8.0
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
+
+# floorplan.tcl cuts the rows round the macros and places the taps, so the
+# flow's own tap step has nothing left to do.
+export TAPCELL_TCL          = $(FLOW_HOME)/scripts/noop.tcl
+export TAP_DISTANCE_UM      = 25
+
+# floorplan.tcl swaps in the scan flops, when the scan scripts exist, before
+# it reports the utilization.
+export SCAN_SWAP_TCL        = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
+
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY        ?= 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched by location once the cells have a place.
+ifneq ($(wildcard $(FLOW_DIR)/scan_stitch.tcl),)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+endif
