@@ -23,9 +23,9 @@ PLACED_DEF       = $(RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 # Checks that CI runs
 # ----------------------------------------------------------------------------
-# Sign-off's lock, design and bench checks: the testbench on the RTL
+# Sign-off's lock, design, bench and mutant checks: the testbench on the RTL
 test:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8
 
 # Constraints and taps on the placed design
 early: place
