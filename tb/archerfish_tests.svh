@@ -337,6 +337,8 @@ class archerfish_tests extends tb_env;
     directed_home();
     directed_rlc();
     directed_discards();
+    owner_wb_under_lock();
+    line_slots();
     sb.set_strict(1'b0);
     races();
     check_counters("end");
@@ -442,6 +444,14 @@ class archerfish_tests extends tb_env;
     expect_home(e[1], S_I, 0, 0, "victim of way 1");
     op(sock(2), e[10], OP_READ, "third miss in a full set");
     expect_home(e[2], S_I, 0, 0, "victim of way 2");
+
+    // A socket owner's dirty line is recalled and reaches memory
+    op(sock(3), e[3], OP_WRITE, "socket owner of way 3");
+    op(clusters[11], e[11], OP_READ, "miss evicting a socket owner");
+    expect_home(e[3], S_I, 0, 0, "victim of way 3");
+    if (memory.version(e[3]) != hist.current(e[3]))
+      tb_error($sformatf("victim of way 3: memory holds version %0d of %h, latest is %0d",
+                         memory.version(e[3]), e[3], hist.current(e[3])));
   endtask
 
   task directed_rlc();
@@ -559,6 +569,57 @@ class archerfish_tests extends tb_env;
     homes.lat_lo = 4;
     homes.lat_hi = 16;
     wait_quiet(4000, "locked RLC set");
+  endtask
+
+  // The owner writes back while its intervention waits on mesh_out, so the
+  // ACK reaches it first and it answers the intervention with IACK. The
+  // requester's data can then come only from the write-back.
+  task owner_wb_under_lock();
+    bit [39:0] x = home_line(5, 15);
+    bit [39:0] r = remote_line(0, 6, 24);
+
+    op(clusters[2], x, OP_WRITE, "home owner");
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    sock(0).read(x);
+    cycles(40);
+    clusters[2].evict(x);
+    cycles(60);
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    wait_quiet(4000, "owner WB under a lock, home");
+    if (memory.version(x) != hist.current(x))
+      tb_error($sformatf("owner WB under a lock: memory holds version %0d of %h, latest is %0d",
+                         memory.version(x), x, hist.current(x)));
+
+    op(clusters[3], r, OP_WRITE, "RLC owner");
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    clusters[4].read(r);
+    cycles(40);
+    clusters[3].evict(r);
+    cycles(60);
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    wait_quiet(4000, "owner WB under a lock, RLC");
+    op(clusters[5], r, OP_READ, "read after an owner WB under a lock");
+  endtask
+
+  // With memory writes held at mem_out, write-backs keep their lines in the
+  // mesh input. Six slots with one kept for responses take five of them.
+  task line_slots();
+    bit [39:0] w[6];
+    longint    taken_before;
+    for (int i = 0; i < 6; i++) begin
+      w[i] = home_line(20 + i, 16 + i);
+      op(clusters[i], w[i], OP_WRITE, "line slot owner");
+    end
+    mon[CH_MEM].hold_low[0] = 1'b1;
+    taken_before = drv[CH_MESH].headers;
+    for (int i = 0; i < 6; i++)
+      clusters[i].evict(w[i]);
+    cycles(200);
+    if (drv[CH_MESH].headers - taken_before < 5)
+      tb_error($sformatf("mesh_in took %0d write-backs with memory writes held, it has room for 5",
+                         drv[CH_MESH].headers - taken_before));
+    mon[CH_MEM].hold_low[0] = 1'b0;
+    wait_quiet(4000, "write-backs held at mem_out");
   endtask
 
   // Beats the slice discards and counts, and the registers that show them

@@ -32,8 +32,8 @@ class axi_master;
   axi_op_t   results[int];
   axi_op_t   cur;
   bit        busy;
-  bit        late_address;
-  bit        late_data;
+  int        late_address;
+  int        late_data;
   int        next_id;
   int        skew_pm;
   int        stall_pm;
@@ -51,8 +51,8 @@ class axi_master;
   function void reset();
     queue.delete();
     busy         = 1'b0;
-    late_address = 1'b0;
-    late_data    = 1'b0;
+    late_address = 0;
+    late_data    = 0;
     awvalid = 1'b0;
     awaddr  = '0;
     wvalid  = 1'b0;
@@ -119,13 +119,13 @@ class axi_master;
 
   function void drive();
     if (busy && cur.write) begin
-      if (late_address) begin
-        awvalid      = 1'b1;
-        late_address = 1'b0;
+      if (late_address != 0) begin
+        late_address--;
+        awvalid = (late_address == 0);
       end
-      if (late_data) begin
-        wvalid    = 1'b1;
-        late_data = 1'b0;
+      if (late_data != 0) begin
+        late_data--;
+        wvalid = (late_data == 0);
       end
       bready = !chance(stall_pm);
     end else if (busy) begin
@@ -136,14 +136,15 @@ class axi_master;
       busy = 1'b1;
       cur.t_start = now_cycle;
       if (cur.write) begin
-        // Address and data may come in either order
-        late_address = chance(skew_pm / 2);
-        late_data    = !late_address && chance(skew_pm / 2);
+        // Address and data may come in either order, the late one up to
+        // six edges after the other, so that the first is often taken alone
+        late_address = chance(skew_pm / 2) ? 1 + int'(random_word() % 6) : 0;
+        late_data    = (late_address == 0 && chance(skew_pm / 2)) ? 1 + int'(random_word() % 6) : 0;
         awaddr  = cur.addr;
         wdata   = cur.data;
         wstrb   = cur.strb;
-        awvalid = !late_address;
-        wvalid  = !late_data;
+        awvalid = (late_address == 0);
+        wvalid  = (late_data == 0);
         bready  = 1'b1;
       end else begin
         araddr  = cur.addr;
