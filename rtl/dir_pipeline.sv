@@ -95,7 +95,29 @@ module dir_pipeline
     logic        owner;           // requester is the exact owner
     logic        others;          // holders other than the requester
     logic        holders;         // evicting the line waits for answers
+    logic [5:0]  mask_count;      // holders in both masks
+    logic [5:0]  target_count;    // holders other than the requester
+    logic [4:0]  cluster_count;   // holders in the cluster mask
+    logic [3:0]  socket_count;    // holders in the socket mask
   } way_info_t;
+
+  // Holders of an entry by mask, with their sum and the sum less one
+  typedef struct packed {
+    logic [4:0] clusters;
+    logic [3:0] sockets;
+    logic [5:0] total;
+    logic [5:0] total_less;
+  } mask_counts_t;
+
+  function automatic mask_counts_t entry_counts(input logic [4:0] clusters, input logic [3:0] sockets,
+                                                input logic [5:0] total);
+    mask_counts_t counts;
+    counts.clusters   = clusters;
+    counts.sockets    = sockets;
+    counts.total      = total;
+    counts.total_less = total - 6'd1;
+    return counts;
+  endfunction
 
   function automatic way_info_t way_info(input dir_entry_t entry, input logic tag_array,
                                          input logic [CLUSTERS-1:0] clusters,
@@ -111,7 +133,93 @@ module dir_pipeline
                                            | (~tag_array & (info.state == STATE_GI) & socket_hit));
     info.others        = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
     info.holders       = |entry.cluster_mask | |entry.socket_mask | (tag_array & (info.state == STATE_LV));
+
+    // The requester is one bit of one mask, so its own holding is the sharer bit
+    info.cluster_count = 5'(count_bits({entry.cluster_mask, SOCKETS'(0)}));
+    info.socket_count  = 4'(count_bits({CLUSTERS'(0), entry.socket_mask}));
+    info.mask_count    = 6'(info.cluster_count) + 6'(info.socket_count);
+    info.target_count  = info.mask_count - 6'(info.sharer);
     return info;
+  endfunction
+
+  // Holders after a mask merge, from those before it. This follows the
+  // mask cases of the entry update exactly. The sums are found from the
+  // counts before the merge, so that the update only selects them.
+  function automatic mask_counts_t update_counts(input mask_counts_t counts, input dir_entry_t entry,
+                                                 input update_t update, input logic link,
+                                                 input logic [3:0] req_cluster, input logic [2:0] req_socket,
+                                                 input logic requester_shared);
+    mask_counts_t next;
+    logic         cluster_old;
+    logic         cluster_new;
+    logic         socket_new;
+    logic [5:0]   sockets_only;
+    logic [5:0]   sockets_more;
+    logic [5:0]   sockets_less;
+    cluster_old  = ~link & entry.cluster_mask[req_cluster];
+    cluster_new  = ~link & ~entry.cluster_mask[req_cluster];
+    socket_new   = link & ~entry.socket_mask[req_socket];
+    sockets_only = 6'(counts.sockets);
+    sockets_more = 6'(counts.sockets) + 6'd1;
+    sockets_less = 6'(counts.sockets) - 6'd1;
+    next         = counts;
+    case (update)
+      UPDATE_READ: begin
+        next.clusters   = counts.clusters + 5'(cluster_new);
+        next.sockets    = counts.sockets + 4'(socket_new);
+        next.total      = (cluster_new | socket_new) ? (counts.total + 6'd1) : counts.total;
+        next.total_less = (cluster_new | socket_new) ? counts.total : counts.total_less;
+      end
+      UPDATE_ADD_CLUSTER, UPDATE_SHARED_LOCAL: begin
+        next.clusters   = counts.clusters + 5'(cluster_new);
+        next.total      = cluster_new ? (counts.total + 6'd1) : counts.total;
+        next.total_less = cluster_new ? counts.total : counts.total_less;
+      end
+      UPDATE_SHARED_GLOBAL: begin
+        if (entry.inexact) begin
+          next.clusters   = counts.clusters + 5'(cluster_new);
+          next.total      = cluster_new ? (counts.total + 6'd1) : counts.total;
+          next.total_less = cluster_new ? counts.total : counts.total_less;
+        end else begin
+          next.clusters   = {4'd0, ~link};
+          next.total      = link ? sockets_only : sockets_more;
+          next.total_less = link ? sockets_less : sockets_only;
+        end
+      end
+      UPDATE_EXCLUSIVE: begin
+        next.clusters   = {4'd0, ~link};
+        next.sockets    = 4'(link);
+        next.total      = 6'd1;
+        next.total_less = 6'd0;
+      end
+      UPDATE_INVALID: begin
+        next.clusters   = '0;
+        next.sockets    = '0;
+        next.total      = 6'd0;
+        next.total_less = '1;
+      end
+      UPDATE_WRITEBACK, UPDATE_PROBE_INVALID: begin
+        next.clusters   = '0;
+        next.total      = sockets_only;
+        next.total_less = sockets_less;
+      end
+      UPDATE_NACK_READ: begin
+        if (~requester_shared & cluster_old) begin
+          next.clusters   = counts.clusters - 5'd1;
+          next.total      = counts.total_less;
+          next.total_less = counts.total - 6'd2;
+        end
+      end
+      UPDATE_NACK_EXCLUSIVE: begin
+        next.clusters   = (requester_shared & ~link) ? 5'd1 : 5'd0;
+        next.total      = (requester_shared & ~link) ? sockets_more : sockets_only;
+        next.total_less = (requester_shared & ~link) ? sockets_only : sockets_less;
+      end
+      default: begin
+        next = counts;
+      end
+    endcase
+    return next;
   endfunction
 
   // Facts of an open transaction that the state decoder reads
@@ -472,8 +580,11 @@ module dir_pipeline
   logic         s6_write_valid_copy;
   logic         s6_write_array_copy;
   logic         s6_own_line_copy;
+  mask_counts_t s6_write_counts;
   array_write_t s7_write;
   array_write_t s8_write;
+  mask_counts_t s7_write_counts;
+  mask_counts_t s8_write_counts;
 
   // Retired ways
   retired_t retired_list [RETIRED_REGS];
@@ -583,9 +694,27 @@ module dir_pipeline
   way_info_t [WAYS-1:0] decoded_info;
   way_info_t [2:0]      bypass_info;
 
-  assign bypass_info[0] = way_info(s6_write.entry, s6_write.array, s4_clusters, s4_sockets);
-  assign bypass_info[1] = way_info(s7_write.entry, s7_write.array, s4_clusters, s4_sockets);
-  assign bypass_info[2] = way_info(s8_write.entry, s8_write.array, s4_clusters, s4_sockets);
+  // The writes carry their own holder counts
+  way_info_t    bypass_found  [3];
+  mask_counts_t bypass_counts [3];
+
+  assign bypass_found[0]  = way_info(s6_write.entry, s6_write.array, s4_clusters, s4_sockets);
+  assign bypass_found[1]  = way_info(s7_write.entry, s7_write.array, s4_clusters, s4_sockets);
+  assign bypass_found[2]  = way_info(s8_write.entry, s8_write.array, s4_clusters, s4_sockets);
+  assign bypass_counts[0] = s6_write_counts;
+  assign bypass_counts[1] = s7_write_counts;
+  assign bypass_counts[2] = s8_write_counts;
+
+  always_comb begin
+    for (int distance = 0; distance < 3; distance++) begin
+      bypass_info[distance]               = bypass_found[distance];
+      bypass_info[distance].cluster_count = bypass_counts[distance].clusters;
+      bypass_info[distance].socket_count  = bypass_counts[distance].sockets;
+      bypass_info[distance].mask_count    = bypass_counts[distance].total;
+      bypass_info[distance].target_count  = bypass_found[distance].sharer ? bypass_counts[distance].total_less
+                                                                          : bypass_counts[distance].total;
+    end
+  end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -1007,8 +1136,8 @@ module dir_pipeline
   assign target_sockets   = entry.socket_mask & ~requester_sockets;
   assign probe_clusters   = hit ? entry.cluster_mask : '1;
   assign requester_socket = requester_link ? header.req_socket : socket_id;
-  // Answer counts are found here from the chosen entries alone, so that
-  // S4 keeps no bit counts
+  // Answer counts of the hit and of every way come counted from S4. Those
+  // of the distance-1 write are counted here from its register.
   logic [5:0] hit_target_count;
   logic [4:0] victim_cluster_count;
 
@@ -1020,23 +1149,28 @@ module dir_pipeline
   logic [5:0] near_count;
   logic [5:0] victim_mask_count;
 
-  assign far_target_count   = count_bits({s5_hit_entry.cluster_mask & ~requester_clusters,
-                                          s5_hit_entry.socket_mask & ~requester_sockets});
-  assign near_target_count  = count_bits({s6_write.entry.cluster_mask & ~requester_clusters,
-                                          s6_write.entry.socket_mask & ~requester_sockets});
-  assign far_cluster_count  = 5'(count_bits({s5_hit_entry.cluster_mask, SOCKETS'(0)}));
-  assign near_cluster_count = 5'(count_bits({s6_write.entry.cluster_mask, SOCKETS'(0)}));
+  assign far_target_count   = s5_hit_info.target_count;
+  assign near_target_count  = near_dir_info.sharer ? s6_write_counts.total_less : s6_write_counts.total;
+  assign far_cluster_count  = s5_hit_info.cluster_count;
+  assign near_cluster_count = s6_write_counts.clusters;
   assign hit_target_count   = near_hit ? near_target_count : far_target_count;
 
   // Holders of every way, counted beside the victim choice. RLC entries
   // have an empty socket mask, so their count is that of the clusters.
-  assign near_count = count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask});
+  assign near_count = s6_write_counts.total;
+
+  mask_counts_t way_counts [WAYS];
+  mask_counts_t victim_counts;
 
   always_comb begin
     victim_mask_count = '0;
+    victim_counts     = '0;
     for (int way = 0; way < WAYS; way++) begin
       logic chosen;
-      way_count[way] = count_bits({s5_entry[way].cluster_mask, s5_entry[way].socket_mask});
+      way_count[way]  = s5_info[way].mask_count;
+      way_counts[way] = near_way[way] ? s6_write_counts
+                                      : entry_counts(s5_info[way].cluster_count, s5_info[way].socket_count,
+                                                     s5_info[way].mask_count);
       if (way < DIR_WAYS) begin
         chosen = s5_home & dir_victim_select[way % DIR_WAYS];
       end else begin
@@ -1044,6 +1178,7 @@ module dir_pipeline
       end
       if (chosen) begin
         victim_mask_count = victim_mask_count | (near_way[way] ? near_count : way_count[way]);
+        victim_counts     = victim_counts | way_counts[way];
       end
     end
   end
@@ -1243,21 +1378,46 @@ module dir_pipeline
     );
   end
 
+  // Holders of each candidate after its update. An inexact fresh entry
+  // holds every cluster and, at the home, every other socket.
+  mask_counts_t fresh_counts;
+
+  assign fresh_counts = s5_home ? entry_counts(5'(CLUSTERS), 4'(SOCKETS - 1), 6'(CLUSTERS + SOCKETS - 1))
+                                : entry_counts(5'(CLUSTERS), 4'd0, 6'(CLUSTERS));
+  mask_counts_t candidate_counts [CANDIDATES];
+  mask_counts_t candidate_next_counts [CANDIDATES];
+
+  assign candidate_counts[CANDIDATE_HIT]   = entry_counts(s5_hit_info.cluster_count, s5_hit_info.socket_count,
+                                                          s5_hit_info.mask_count);
+  assign candidate_counts[CANDIDATE_NEAR]  = s6_write_counts;
+  assign candidate_counts[CANDIDATE_FRESH] = set_retired ? fresh_counts : entry_counts(5'd0, 4'd0, 6'd0);
+
+  always_comb begin
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      candidate_next_counts[candidate] = update_counts(candidate_counts[candidate], candidate_entry[candidate],
+                                                       candidate_update[candidate], requester_link,
+                                                       header.req_cluster, header.req_socket, 1'b0);
+    end
+  end
+
   // Late select
   assign candidate_select[CANDIDATE_NEAR]  = near_hit;
   assign candidate_select[CANDIDATE_HIT]   = ~near_hit & (|s5_hit_select) & ~hit_stale;
   assign candidate_select[CANDIDATE_FRESH] = ~hit;
 
-  dir_entry_t updated_entry;
-  update_t    update;
-  logic       start_writes_now;
+  dir_entry_t   updated_entry;
+  mask_counts_t updated_counts;
+  update_t      update;
+  logic         start_writes_now;
 
   always_comb begin
     updated_entry    = '0;
+    updated_counts   = '0;
     update           = UPDATE_KEEP;
     start_writes_now = 1'b0;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       updated_entry    = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
+      updated_counts   = updated_counts | (candidate_select[candidate] ? candidate_next_counts[candidate] : '0);
       update           = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
       start_writes_now = start_writes_now | (candidate_select[candidate] & candidate_writes[candidate]);
     end
@@ -1385,6 +1545,17 @@ module dir_pipeline
     .requester_shared (1'b0),
     .next             (held_entry)
   );
+
+  // Holders of the finished and the held entries
+  mask_counts_t hit_counts;
+  mask_counts_t finished_counts;
+  mask_counts_t held_counts;
+
+  assign hit_counts      = near_hit ? s6_write_counts : candidate_counts[CANDIDATE_HIT];
+  assign finished_counts = update_counts(hit_counts, hit_entry, finish_update, open.requester_link,
+                                         open.req_cluster, open.req_socket, open.requester_shared);
+  assign held_counts     = update_counts(finished_counts, finished_entry, held_update, 1'b1,
+                                         open.held_cluster, open.held_socket, 1'b0);
 
   // A recalled line turns LV {owner} under lock in its own way
   dir_entry_t recall_entry;
@@ -1931,6 +2102,7 @@ module dir_pipeline
   logic                error_uncorrectable;
   logic [6:0]          error_syndrome;
   dir_entry_t          error_entry;
+  mask_counts_t        error_counts;
   logic                scrub;
 
   always_comb begin
@@ -1950,12 +2122,14 @@ module dir_pipeline
     error_uncorrectable = 1'b0;
     error_syndrome      = '0;
     error_entry         = '0;
+    error_counts        = '0;
     for (int way = 0; way < DIR_WAYS; way++) begin
       if (error_select[way]) begin
         error_way           = 3'(way);
         error_uncorrectable = s5_home ? way_uncorrectable[way] : way_uncorrectable[DIR_WAYS + (way % RLC_WAYS)];
         error_syndrome      = s5_home ? s5_syndrome[way] : s5_syndrome[DIR_WAYS + (way % RLC_WAYS)];
         error_entry         = s5_home ? way_entry[way] : way_entry[DIR_WAYS + (way % RLC_WAYS)];
+        error_counts        = s5_home ? way_counts[way] : way_counts[DIR_WAYS + (way % RLC_WAYS)];
       end
     end
   end
@@ -2001,15 +2175,25 @@ module dir_pipeline
 
   // The entry and way to write are chosen without the action, which only
   // enables the write. A scrub waits for a request that cannot write.
+  mask_counts_t final_counts;
+  mask_counts_t write_counts;
+
   always_comb begin
     if (s5_response) begin
-      final_entry = open.held_valid ? held_entry : finished_entry;
+      final_entry  = open.held_valid ? held_entry : finished_entry;
+      final_counts = open.held_valid ? held_counts : finished_counts;
     end else if (~hit & way_recall) begin
-      final_entry = recall_entry;
+      final_entry  = recall_entry;
+      final_counts = victim_counts;
     end else begin
-      final_entry = updated_entry;
+      final_entry  = updated_entry;
+      final_counts = updated_counts;
     end
   end
+
+  // Holders of the written entry, kept beside it so that the request
+  // behind does not count the distance-1 write
+  assign write_counts = may_write ? final_counts : error_counts;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2070,6 +2254,7 @@ module dir_pipeline
       s6_write.set   <= s5_set;
       s6_write.way   <= may_write ? write_way : error_way;
       s6_write.entry <= may_write ? final_entry : error_entry;
+      s6_write_counts <= write_counts;
       s6_inject_pattern <= (CODE_BITS'(1) << ecc_inject.bit_a)
                          ^ (ecc_inject.double_bit ? (CODE_BITS'(1) << ecc_inject.bit_b) : '0);
       s6_plan        <= plan;
@@ -2192,6 +2377,8 @@ module dir_pipeline
     s8_write.set   <= s7_write.set;
     s8_write.way   <= s7_write.way;
     s8_write.entry <= s7_write.entry;
+    s7_write_counts <= s6_write_counts;
+    s8_write_counts <= s7_write_counts;
   end
 
   // ==========================================================================
@@ -2256,6 +2443,13 @@ module dir_pipeline
         else $error("dir_pipeline: action %0d writes an entry chosen for no write", action);
       assert (!((action == ACT_PROBE_PROTOCOL) && !locked))
         else $error("dir_pipeline: intervention without a free transient entry");
+    end
+    if (rst_n && s6_write.valid) begin
+      assert (s6_write_counts.clusters == 5'(count_bits({s6_write.entry.cluster_mask, SOCKETS'(0)}))
+              && s6_write_counts.sockets == 4'(count_bits({CLUSTERS'(0), s6_write.entry.socket_mask}))
+              && s6_write_counts.total == count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask})
+              && s6_write_counts.total_less == s6_write_counts.total - 6'd1)
+        else $error("dir_pipeline: holder counts of the written entry do not match its masks");
     end
     if (rst_n && trim_valid) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
