@@ -22,8 +22,9 @@ edges, layers and tracks, the macro row widths and the revision B strip.
 2 Findings
 ==========
 
-The findings are listed below. A covering item marked (planned) has not run
-yet. Section 5 of the specification lists the protocol decisions by item.
+The findings are listed below, with the state of each covering item. The
+testbench runs named pass at the commit given; the models' results are in
+their own notes under ``model/``. Section 5 of the specification lists the protocol decisions by item.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
        request and response queues at the inputs. S1 gated for each class
        and output. The final response and memory write of a transaction
        reserved with its transient entry.
-     - ``model/messages.m`` (planned), ``test=r1_stall`` (planned)
+     - ``model/messages.m``; testbench run ``test=stall`` (passes at 0b45d9e)
    * - R2
      - Line in LI owned by cluster 3. Cluster 5 reads, and the home locks
        the line and intervenes. Cluster 3's write-back crosses the
@@ -57,7 +58,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
        under the lock. Only a request that starts a new transaction is
        refused. A write-back is acknowledged, and the writer answers from
        its copy until the ACK (specification, section 5, item 2).
-     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+     - ``model/messages.m``; testbench runs ``test=collide`` and ``test=directed`` (pass at 0b45d9e)
    * - R3
      - A core reset alone takes effect while ``mesh_in_ready`` is high.
        Flit 0 of a write-back is taken and cleared, flit 1 is then taken as
@@ -68,7 +69,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
        the header, and a lone beat 1 discarded. A response that matches no
        locked line dropped, counted and signalled. A core reset alone is
        legal only with a flush of the agents.
-     - ``test=reset`` (planned)
+     - testbench runs ``test=core_reset`` and ``test=cfg_reset`` (pass at 0b45d9e)
    * - R4
      - The grid was sized for 94 mW. The macros' Liberty charges about
        2.5 mW for each clock pin at 933 MHz (24 pins, about 60 mW), and the
@@ -77,7 +78,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - serious
      - Grid sized for 160 mW. Each macro clock pin driven by its own clock
        gate, enabled by the access.
-     - sign-off ``ir`` (planned)
+     - sign-off ``ir`` (not yet run: the design is not routed)
    * - R5
      - The configuration domain alone is reset after AW and W have been
        taken. The slave clears before BVALID, and the master, not reset,
@@ -86,7 +87,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link, asserted
        together with the master's reset, and transactions in flight are
        discarded.
-     - ``test=reset`` (planned)
+     - testbench runs ``test=core_reset`` and ``test=cfg_reset`` (pass at 0b45d9e)
    * - R6
      - Way 5 of a set has a double-bit error. Request A flags it in S4.
        Request B, one cycle behind, reads the same stale copy, flags it again
@@ -96,7 +97,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - Error status, hit way and victim final only in S5, after the bypass
        select. The distance-1 tag compared again in S5. An uncorrectable way
        never hits and is never a victim, and is retired.
-     - ``model/pipeline.m`` (planned), ``test=ecc`` (planned)
+     - ``model/pipeline.m``; testbench run ``test=ecc`` (passes at 0b45d9e)
    * - R7
      - The clock unit delivers ``cfg_clk`` one divider delay after ``clk``
        (about 28 ps at FF, 60 ps at SS). Crossings signed off with
@@ -105,13 +106,13 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - The edges arrive within 25 ps at the pins. Both clocks get a source
        latency of 0 to 25 ps, so every crossing is timed against a 25 ps
        offset either way.
-     - sign-off ``slack`` (planned)
+     - sign-off ``slack`` (not yet run); both clocks carry the 0 to 25 ps source latency in the constraints
    * - R8
      - A line holds its input slot 9 cycles. With four lines a port takes 4
        lines in 9 cycles, 89% of the line rate.
      - moderate
      - Five lines in use for each port (six in all, see R12).
-     - ``test=workload``, ``line_rate_pct`` (planned)
+     - testbench run ``test=workload``, ``line_rate_pct``: 92 at 0b45d9e, an open item
    * - R9
      - S1 reserves output room for 9 cycles. With 8 credits for each
        output, back-to-back hits that each send a memory read issue 8
@@ -119,7 +120,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - moderate
      - Ten headers for each output queue. Reservations trimmed in S5 to the
        packets that the action makes.
-     - ``test=workload``, ``request_rate_pct`` (planned)
+     - testbench run ``test=workload``, ``request_rate_pct``: 100 at 0b45d9e
    * - R10
      - A macro clock pin is 25 fF. Hung on a leaf of the register tree, it
        raises the leaf's slew to 77 to 120 ps at the typical corner, against
@@ -127,7 +128,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - moderate
      - Each macro clock pin driven by its own clock gate in the wrapper,
        sized for 25 fF. The gates are sinks of the register tree.
-     - sign-off ``clocks`` (planned)
+     - sign-off ``clocks`` (not yet run: no clock tree)
    * - R11
      - Halos and gaps between macros take about 3,000 um². Counted as
        placeable, they would put the real row density at 63% at the
@@ -135,7 +136,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - moderate
      - Placeable area is the core less macros and halos. The outline is
        scaled after the first synthesis.
-     - floorplan check script (planned)
+     - ``scripts/check_floorplan.tcl``: 51.7% at the floorplan (passes at 9f4dc05)
    * - R12
      - With five lines shared by both classes, write-backs take every line
        while S1 holds requests back (the R1 case). An IDATA that would end a
@@ -143,7 +144,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - serious
      - Six lines, and a request takes one only while two are free
        (specification, section 5, item 6).
-     - ``test=r1_stall`` (planned), ``test=workload`` (planned)
+     - testbench runs ``test=stall`` and ``test=workload`` (pass at 0b45d9e)
    * - R13
      - A cluster's RD is answered by DATA, and a later RDX from another
        agent sends it INV. The INV overtakes the DATA in the other class.
@@ -153,7 +154,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - An agent with an open request on the line holds its answer to an
        INTS or INV until that request's response has arrived, and after a
        DATA keeps no copy (interface specification, section 4.2, rule 9).
-     - ``model/messages.m`` (planned), ``test=collide`` (planned)
+     - ``model/messages.m``; testbench runs ``test=collide`` and ``test=random`` (pass at 0b45d9e)
    * - R14
      - A remote RLC with a locked line refuses an intervention with a NACK.
        The home must send the intervention again, a request started by a
@@ -163,7 +164,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - serious
      - The RLC holds its answer back until its own transaction ends
        (specification, section 5, item 3).
-     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+     - ``model/messages.m``; testbench runs ``test=collide`` and ``test=directed`` (pass at 0b45d9e)
    * - R15
      - An RLC set has only LI lines unlocked, and a miss evicts one. The
        owner's IDATA arrives and the RLC must then write the line back to
@@ -171,7 +172,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - serious
      - The RLC never evicts an LI line. It refuses the request and recalls
        the line to LV first (specification, section 5, item 4).
-     - ``model/messages.m`` (planned), ``test=full`` (planned)
+     - ``model/messages.m``; testbench run ``test=pressure`` (passes at 0b45d9e)
    * - R16
      - Cluster ``o``'s WB is delayed in the request class. Cluster ``c1``'s
        RDX sends INV to ``o``, which answers IDATA from its WB copy; ``c1``
@@ -183,7 +184,7 @@ yet. Section 5 of the specification lists the protocol decisions by item.
        any other WB is acknowledged and discarded. An agent that has
        answered an INV from its WB copy answers later interventions with
        IACK (interface specification, sections 4.2 and 4.4).
-     - ``model/messages.m`` (planned), ``test=r2_races`` (planned)
+     - ``model/messages.m``; testbench runs ``test=collide`` and ``test=directed`` (pass at 0b45d9e)
    * - R17
      - A cluster's UPG is granted by ACK, and an eviction then sends it INV,
        which overtakes the ACK. The cluster answers IACK as a sharer, then
@@ -191,4 +192,4 @@ yet. Section 5 of the specification lists the protocol decisions by item.
      - serious
      - Covered by the general form of rule 9: the answer waits for the
        agent's own response (interface specification, section 4.2).
-     - ``model/messages.m`` (planned), ``test=collide`` (planned)
+     - ``model/messages.m``; testbench runs ``test=collide`` and ``test=random`` (pass at 0b45d9e)
