@@ -28,19 +28,24 @@ module ingress_arbiter
   output issue_t                    s1_issue
 );
 
-  localparam int PENDING_BITS = 6;
+  localparam int LIMIT_BITS = 7;
 
   // --------------------------------------------------------------------------
-  // Packets reserved but not yet pushed, per egress queue
+  // Credit limits per egress queue
   // --------------------------------------------------------------------------
-  logic [PENDING_BITS-1:0] pending [QUEUES];
-  logic signed [PENDING_BITS+1:0] room [QUEUES];
+  // The packets reserved but not yet pushed are kept as a limit on the
+  // occupancy, EGRESS_DEPTH - 1 - pending, so that the room check at S1 is a
+  // short compare of two flops rather than a subtraction.
+  logic signed [LIMIT_BITS-1:0] limit [QUEUES];
+  logic [QUEUES-1:0]            room_one;
+  logic [QUEUES-1:0]            room_two;
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      room[queue] = (PENDING_BITS+2)'(EGRESS_DEPTH)
-                  - $signed({2'b00, pending[queue]})
-                  - $signed({{(PENDING_BITS+2-OCCUPANCY_BITS){1'b0}}, occupancy[queue/2][queue%2]});
+      logic signed [LIMIT_BITS-1:0] used;
+      used = $signed({{(LIMIT_BITS-OCCUPANCY_BITS){1'b0}}, occupancy[queue/2][queue%2]});
+      room_one[queue] = used <= limit[queue];
+      room_two[queue] = used < limit[queue];
     end
   end
 
@@ -66,11 +71,13 @@ module ingress_arbiter
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int class_index = 0; class_index < 2; class_index++) begin
-        logic fits;
+        logic       fits;
+        logic [1:0] count;
         reservation[port][class_index] = action_pkg::worst_reservation(2'(port), head_header[port][class_index]);
         fits = 1'b1;
         for (int queue = 0; queue < QUEUES; queue++) begin
-          if ($signed({{PENDING_BITS{1'b0}}, reservation[port][class_index][2*queue +: 2]}) > room[queue]) begin
+          count = reservation[port][class_index][2*queue +: 2];
+          if ((count[1] && !room_two[queue]) || (count[0] && !room_one[queue])) begin
             fits = 1'b0;
           end
         end
@@ -86,9 +93,10 @@ module ingress_arbiter
   // Pick: responses first, round robin over the ports within a class
   // --------------------------------------------------------------------------
   logic [1:0] last_port [2];
+  logic [1:0] rotate_grant [PORTS];
+  logic [1:0] grant [PORTS];
   logic       any_response;
   logic       pick_valid;
-  logic       pick_class;
   logic [1:0] pick_port;
 
   always_comb begin
@@ -96,63 +104,94 @@ module ingress_arbiter
     for (int port = 0; port < PORTS; port++) begin
       any_response = any_response | eligible[port][CLASS_RSP];
     end
-    pick_class = any_response ? CLASS_RSP : CLASS_REQ;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      logic taken;
+      for (int port = 0; port < PORTS; port++) begin
+        rotate_grant[port][class_index] = 1'b0;
+      end
+      taken = 1'b0;
+      for (int step = 1; step <= PORTS; step++) begin
+        logic [1:0] port;
+        port = 2'((32'(last_port[class_index]) + step) % PORTS);
+        if (eligible[port][class_index] && !taken) begin
+          rotate_grant[port][class_index] = 1'b1;
+          taken = 1'b1;
+        end
+      end
+    end
 
     pick_valid = 1'b0;
-    pick_port  = '0;
-    for (int step = PORTS; step >= 1; step--) begin
-      logic [1:0] port;
-      port = 2'((32'(last_port[pick_class]) + step) % PORTS);
-      if (eligible[port][pick_class]) begin
-        pick_valid = 1'b1;
-        pick_port  = port;
-      end
+    for (int port = 0; port < PORTS; port++) begin
+      grant[port][CLASS_RSP] = rotate_grant[port][CLASS_RSP];
+      grant[port][CLASS_REQ] = rotate_grant[port][CLASS_REQ] & ~any_response;
+      pick_valid = pick_valid | (|grant[port]);
     end
+    pick_port = {|grant[2], |grant[1]};
   end
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      head_pop[port] = '0;
-      if (pick_valid && pick_port == 2'(port)) begin
-        head_pop[port][pick_class] = 1'b1;
-      end
-    end
-  end
+  assign head_pop = grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_port[0] <= 2'(PORTS - 1);
       last_port[1] <= 2'(PORTS - 1);
-    end else if (pick_valid) begin
-      last_port[pick_class] <= pick_port;
+    end else begin
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        if (|{grant[2][class_index], grant[1][class_index], grant[0][class_index]}) begin
+          last_port[class_index] <= {grant[2][class_index], grant[1][class_index]};
+        end
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Reservation bookkeeping
+  // Issue select
   // --------------------------------------------------------------------------
-  reservation_t picked_reservation;
+  header_t              picked_header;
+  logic [SLOT_BITS-1:0] picked_slot;
+  reservation_t         picked_reservation;
 
-  assign picked_reservation = reservation[pick_port][pick_class];
+  always_comb begin
+    picked_header      = '0;
+    picked_slot        = '0;
+    picked_reservation = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        picked_header      = picked_header      | ({$bits(header_t){grant[port][class_index]}} & head_header[port][class_index]);
+        picked_slot        = picked_slot        | ({SLOT_BITS{grant[port][class_index]}} & head_slot[port][class_index]);
+        picked_reservation = picked_reservation | ({$bits(reservation_t){grant[port][class_index]}} & reservation[port][class_index]);
+      end
+    end
+  end
 
+  // --------------------------------------------------------------------------
+  // Limit bookkeeping
+  // --------------------------------------------------------------------------
+  // Trim and pushes are summed while the pick settles, so the picked count
+  // only selects among three precomputed results.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        pending[queue] <= '0;
+        limit[queue] <= LIMIT_BITS'(EGRESS_DEPTH - 1);
       end
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        logic [PENDING_BITS-1:0] pushed;
-        pushed = '0;
+        logic [LIMIT_BITS-1:0] freed;
+        logic [LIMIT_BITS-1:0] base;
+        logic [1:0]            count;
+        freed = trim_valid ? LIMIT_BITS'(trim[2*queue +: 2]) : '0;
         for (int lane = 0; lane < 2; lane++) begin
           if (push_valid[queue/2][lane] && push[queue/2][lane].header.cls == queue[0]) begin
-            pushed = pushed + 1'b1;
+            freed = freed + 1'b1;
           end
         end
-        pending[queue] <= pending[queue]
-                        + (pick_valid ? PENDING_BITS'(picked_reservation[2*queue +: 2]) : '0)
-                        - (trim_valid ? PENDING_BITS'(trim[2*queue +: 2]) : '0)
-                        - pushed;
+        base  = limit[queue] + freed;
+        count = picked_reservation[2*queue +: 2];
+        case (count)
+          2'd1:    limit[queue] <= base - LIMIT_BITS'(1);
+          2'd2:    limit[queue] <= base - LIMIT_BITS'(2);
+          default: limit[queue] <= base;
+        endcase
       end
     end
   end
@@ -174,17 +213,17 @@ module ingress_arbiter
       probe_in_flight <= '0;
     end else begin
       probe_in_flight <= {probe_in_flight[PROBE_STAGES-2:0],
-                          pick_valid & (pick_port == PORT_LINK) & (pick_class == CLASS_REQ) & link_probe_head};
+                          grant[PORT_LINK][CLASS_REQ] & link_probe_head};
     end
   end
 
+  // Loaded every cycle, so the grant does not also drive a load enable on
+  // each bit. The record reads as zero behind an idle cycle.
   always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      s1_issue.port        <= pick_port;
-      s1_issue.header      <= head_header[pick_port][pick_class];
-      s1_issue.slot        <= head_slot[pick_port][pick_class];
-      s1_issue.reservation <= picked_reservation;
-    end
+    s1_issue.port        <= pick_port;
+    s1_issue.header      <= picked_header;
+    s1_issue.slot        <= picked_slot;
+    s1_issue.reservation <= picked_reservation;
   end
 
   // --------------------------------------------------------------------------
@@ -192,7 +231,9 @@ module ingress_arbiter
   // --------------------------------------------------------------------------
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_check
     no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      room[queue] >= 0);
+      $signed({{(LIMIT_BITS-OCCUPANCY_BITS){1'b0}}, occupancy[queue/2][queue%2]}) <= limit[queue] + 1);
+    single_or_double : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !pick_valid || (picked_reservation[2*queue +: 2] != 2'd3));
   end
 
 endmodule
