@@ -29,4 +29,4 @@ next-entry loop that the plan keeps in one cycle, so they can move: the
 popcounts to the stage before, the retirement match to S4.
 
 Still open: the placed WNS misses the aim of -54 ps (5% of the period) by
-44 ps. The picture is placed_p4.png.
+44 ps.

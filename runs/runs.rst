@@ -20,6 +20,7 @@ P2    ca46e2c* placement  -642.7      -14.8      -10.2     not routed   not run 
 P3    9e707ae  placement  -594.7      -30.3      -6.8      not routed   not run   55.1% 91,764       19,049
 P4    b5d81b1  placement  -98.3       -1.4       -6.8      not routed   not run   55.0% 92,474       19,026
 P5    25531ba  placement  -65.0       -2.3       -7.9      not routed   not run   55.9% 94,921       19,344
+P6    2030320  placement  -40.5       -0.19      -7.1      not routed   not run   55.9% 95,010       19,342
 ===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
 
 A star marks a run made on the working tree just before that commit, in
@@ -38,4 +39,5 @@ The records of the deciding runs are in this folder:
 - ``p3_resets_and_outline.rst``: reset paths to the ready outputs, outline scaled
 - ``p4_pipeline_stages.rst``: SEC-DED moved into S3, transient match at S4
 - ``p5_answer_counts.rst``: answer counts taken off S5
+- ``p6_arbiter.rst``: the S1 credit check reduced to compares
 - ``cell_count.rst``: cell counts and the transient table size
