@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 DESIGN       := archerfish_dir
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
 
-.PHONY: all test model early check-floorplan signoff-early clean
+.PHONY: all test model early check-floorplan signoff clean
 
 all: place
 
@@ -39,6 +39,14 @@ check-floorplan: place
 	ADDITIONAL_LEFS="$(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef $(PLATFORM_LEF_DIR)/fakeram_256x128.lef" \
 	MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M7 \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# The flow stops after placement for now, so the layout checks of this run
+# fail until the clock tree, routing and GDS stages are written.
+signoff: place
+	signoff run $(SIGNOFF_CFG)
 
 clean:
 	rm -rf build/*

@@ -167,20 +167,23 @@ one line per two cycles (section 3.3).
 S1 keeps a request queue and a response queue for each input channel and
 gates each class for each output channel. It issues a packet only when the
 output queues can take the largest number of packets that every action in
-flight may still make. S5 trims each reservation to the packets that the
-action really makes. The output queue depth of the interface specification,
-section 5.2, covers the 9-cycle loop from the reservation at S1 to the pin.
-The final response of every transaction and its memory write are reserved
-when its transient entry is allocated, so a response always issues and never
-needs a new entry.
+flight may still make. Once S5 has decoded the action, S6 returns the part
+of each reservation that the action does not use. The output queue depth of
+the interface specification, section 5.2, covers the loop from the
+reservation at S1 to the pin. A response never needs a new transient entry,
+and its action uses only response queues and the request queues toward
+memory and the clusters, which drain without waiting on this slice, so a
+response always issues (section 5, item 3).
 
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
 streams them to one or two output channels and, for RLC fills and
-write-backs, to the RLC data macros. A line holds its buffer slot 9 cycles,
-from S0 to its last read. At one line per two cycles a port therefore needs
-five lines in use, and the sixth line is kept for a response (section 5,
-item 6).
+write-backs, to the RLC data macros. The plan holds a line in its buffer
+slot 9 cycles, from S0 to its last read, so at one line per two cycles a
+port needs five lines in use, and the sixth line is kept for a response
+(section 5, item 6). The RTL holds it 10 to 11 cycles, since the packet
+generator's pushes are registered once more, and the workload run measures
+92% of the line rate on the mesh and link inputs. This is an open item.
 
 3.4 Hazards and bypass
 ----------------------
