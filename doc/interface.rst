@@ -505,8 +505,8 @@ free: a testbench must accept any order that the rules below allow.
 
 A request that hits the directory or the RLC in an idle slice, and whose
 action sends a packet at once, shows the first beat of that packet at the
-output pins 9 cycles after the cycle in which it was accepted at the input
-(10 at most). Every input and output is registered at the pins.
+output pins at most 10 cycles after the cycle in which it was accepted at
+the input. Every input and output is registered at the pins.
 
 5.2 Throughput and flow control
 -------------------------------
