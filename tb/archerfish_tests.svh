@@ -339,6 +339,11 @@ class archerfish_tests extends tb_env;
     directed_discards();
     owner_wb_under_lock();
     line_slots();
+    high_tags();
+    socket_reads_stalled();
+    rlc_misses_back_to_back();
+    socket_victim_writeback();
+    socket_writeback_supply();
     sb.set_strict(1'b0);
     races();
     check_counters("end");
@@ -620,6 +625,137 @@ class archerfish_tests extends tb_env;
                          drv[CH_MESH].headers - taken_before));
     mon[CH_MEM].hold_low[0] = 1'b0;
     wait_quiet(4000, "write-backs held at mem_out");
+  endtask
+
+  // Tags are opaque to the slice, so the steps after this one use the
+  // upper half of the tag range, which lower agent numbers never reach.
+  function void high_tags();
+    for (int c = 0; c < 16; c++)
+      clusters[c].next_tag = 8'h80 | clusters[c].next_tag;
+    for (int s = 0; s < 8; s++)
+      sockets[s].next_tag = 8'h80 | sockets[s].next_tag;
+  endfunction
+
+  // Socket reads to lines in I wait at link_in while mem_out takes nothing
+  // and link_out takes no response, so more misses are offered than the
+  // output queues hold. None may be lost, and the lines queued on link_out
+  // must carry their own data.
+  task socket_reads_stalled();
+    bit [39:0] x[$];
+    for (int i = 0; i < 14; i++)
+      x.push_back(home_line(400 + i, 60 + i));
+    mon[CH_MEM].hold_low[0]  = 1'b1;
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    foreach (x[i])
+      sock(i % 7).read(x[i]);
+    cycles(300);
+    mon[CH_MEM].hold_low[0] = 1'b0;
+    cycles(300);
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, "socket reads with mem_out and link_out stalled");
+    foreach (x[i])
+      expect_home(x[i], S_GV, 0, sbit(i % 7), "socket read with outputs stalled");
+
+    // The same with data from the clusters: IDATA answers queued on link_out
+    for (int i = 0; i < 6; i++)
+      op(clusters[i], x[i], OP_WRITE, "cluster owner");
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    for (int i = 0; i < 6; i++)
+      sock(i).read(x[i]);
+    cycles(200);
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, "socket reads of owned lines with link_out stalled");
+    for (int i = 0; i < 6; i++)
+      expect_home(x[i], S_GV, 16'(1) << i, sbit(i), "socket read of an owned line");
+  endtask
+
+  // Two RLC misses to one set in consecutive cycles. The first locks a way
+  // that was empty, or an intervention leaves a way locked without sharers;
+  // the second must not take that way again.
+  task rlc_misses_back_to_back();
+    bit [39:0] a = remote_line(0, 500, 50);
+    bit [39:0] b = remote_line(1, 501, 50);
+    bit [39:0] c = remote_line(2, 502, 50);
+    bit [39:0] d = remote_line(3, 503, 51);
+    bit [39:0] e = remote_line(4, 504, 51);
+    bit [39:0] f = remote_line(5, 505, 52);
+    bit [39:0] g = remote_line(6, 506, 52);
+
+    op(clusters[1], a, OP_READ, "RLC line in one way");
+    clusters[2].write(b);
+    clusters[3].read(c);
+    wait_quiet(4000, "two RLC misses to a set with one free way");
+    op(clusters[4], b, OP_READ, "read after back-to-back misses");
+    op(clusters[5], c, OP_READ, "read after back-to-back misses");
+
+    clusters[6].write(d);
+    clusters[7].write(e);
+    wait_quiet(4000, "two RLC misses to an empty set");
+    expect_rlc(d, S_LI, 16'h0040, "first of two misses to an empty set");
+    expect_rlc(e, S_LI, 16'h0080, "second of two misses to an empty set");
+    op(clusters[8], d, OP_READ, "read after back-to-back misses");
+    op(clusters[9], e, OP_READ, "read after back-to-back misses");
+
+    // The home invalidates a shared line while a miss to its set arrives,
+    // at each spacing that can bring the two into adjacent pipeline slots
+    for (int k = 0; k < 6; k++) begin
+      f = remote_line(k, 510 + k, 52 + k);
+      g = remote_line(k + 1, 520 + k, 52 + k);
+      op(clusters[10], f, OP_READ, "RLC line in one way");
+      op(clusters[11], f, OP_READ, "second sharer");
+      homes.intervene(f, CMD_INV);
+      cycles(k);
+      clusters[12].write(g);
+      wait_quiet(4000, "INV and a miss to one set");
+      expect_rlc(g, S_LI, 16'h1000, "miss beside an invalidation");
+      op(clusters[13], g, OP_READ, "read after INV and a miss");
+      op(clusters[14], f, OP_READ, "read after INV and a miss");
+    end
+  endtask
+
+  // A socket requester gets its line from another socket's write-back,
+  // which overtakes the intervention held on link_out. ACK and data leave
+  // together on link_out.
+  task socket_writeback_supply();
+    bit [39:0] x = home_line(7, 56);
+    for (int i = 0; i < 2; i++) begin
+      op(sock(i), x, OP_WRITE, "socket owner");
+      mon[CH_LINK].hold_low[0] = 1'b1;
+      mon[CH_LINK].hold_low[1] = 1'b1;
+      sock(i + 1).read(x);
+      cycles(40);
+      sock(i).evict(x);
+      cycles(60);
+      mon[CH_LINK].hold_low[1] = 1'b0;
+      cycles(30);
+      mon[CH_LINK].hold_low[0] = 1'b0;
+      wait_quiet(4000, "socket WB supplies a socket reader");
+      op(clusters[i], x, OP_READ, "read after a supplied line");
+    end
+  endtask
+
+  // A socket owns the victim of a full set and writes it back while the
+  // invalidation waits on link_out. The owner's write-back is taken under
+  // the lock, so memory must end with its data.
+  task socket_victim_writeback();
+    bit [39:0] e[$];
+    for (int t = 0; t < 9; t++)
+      e.push_back(home_line(600 + t, 55));
+    op(sock(0), e[0], OP_WRITE, "socket owner of way 0");
+    for (int t = 1; t < 8; t++)
+      op(clusters[t], e[t], OP_READ, "fill a set");
+    mon[CH_LINK].hold_low[0] = 1'b1;
+    clusters[12].read(e[8]);
+    cycles(40);
+    sock(0).evict(e[0]);
+    cycles(60);
+    mon[CH_LINK].hold_low[0] = 1'b0;
+    wait_quiet(4000, "socket victim writes back under its invalidation");
+    expect_home(e[0], S_I, 0, 0, "socket victim");
+    expect_home(e[8], S_LV, 16'h1000, 0, "miss evicting a socket owner");
+    if (memory.version(e[0]) != hist.current(e[0]))
+      tb_error($sformatf("socket victim: memory holds version %0d of %h, latest is %0d",
+                         memory.version(e[0]), e[0], hist.current(e[0])));
   endtask
 
   // Beats the slice discards and counts, and the registers that show them
