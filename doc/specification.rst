@@ -155,9 +155,10 @@ an input in cycle 0 is held in S0 in cycle 1 and in the output register S8 in
 cycle 9. The first beat of a directory hit's packet is therefore at the pins
 9 cycles after acceptance, within the limit of 10 cycles. The figure holds
 only if S1 can pick a header from S0 in the next cycle when its queue is
-empty, so the header queues are read through from S0. The RTL registers the
-packet generator's pushes once more before the output queues, so the
-workload run measures 10 cycles, at the limit. The same extra cycle holds
+empty, so the header queues are read through from S0. In the RTL a pushed
+packet is written into its output queue and reaches the output register from
+the queue head one cycle later, so the workload run measures 10 cycles, at
+the limit. The same extra cycle holds
 an input line one cycle longer, which is why the input line rate is below
 one line per two cycles (section 3.3).
 
@@ -181,8 +182,9 @@ streams them to one or two output channels and, for RLC fills and
 write-backs, to the RLC data macros. The plan holds a line in its buffer
 slot 9 cycles, from S0 to its last read, so at one line per two cycles a
 port needs five lines in use, and the sixth line is kept for a response
-(section 5, item 6). The RTL holds it 10 to 11 cycles, since the packet
-generator's pushes are registered once more, and the workload run measures
+(section 5, item 6). The RTL holds it 10 to 11 cycles, since a pushed
+packet passes through its output queue before the output register, and the
+workload run measures
 92% of the line rate on the mesh and link inputs. This is an open item.
 
 3.4 Hazards and bypass
