@@ -193,3 +193,16 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
      - Covered by the general form of rule 9: the answer waits for the
        agent's own response (interface specification, section 4.2).
      - ``model/messages.m``; testbench runs ``test=collide`` and ``test=random`` (pass at 0b45d9e)
+
+3 Findings of the protocol models
+=================================
+
+The messages model (``model/messages.m``) found six faults in the protocol
+as first specified; each is kept as a case in ``tests/cases/``. Four of them
+still stand in the interface specification and the RTL and are open items:
+the requester's data must wait for the last answer rather than leave with a
+write-back taken under the lock; only the intervened owner's IDATA may
+supply data; an RLC LV victim's write-back must wait for its local answers;
+and a write-back for a NOTIN line is acknowledged and dropped rather than
+forwarded to the home. The testbench does not show these faults in its
+runs, which is a weakness of its traffic, not evidence that they are safe.

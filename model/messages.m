@@ -54,8 +54,8 @@ type
     state     : CacheState;
     data      : Value;
     pending   : Command;
-    overtaken : boolean;
     held      : Command;
+    answered  : boolean;
   end;
 
   -- home directory
@@ -223,7 +223,13 @@ begin
         undefine cluster.data;
       endif;
     case CACHE_WB:
-      SendData(up, IDATA, cluster.data);
+      -- a write-back copy gives its line to the first INV only
+      if cluster.answered then
+        Send(up, IACK);
+      else
+        SendData(up, IDATA, cluster.data);
+        cluster.answered := command = INV;
+      endif;
     case CACHE_S:
       Send(up, IACK);
       if command = INV then
@@ -232,19 +238,15 @@ begin
       endif;
     case CACHE_I:
       Send(up, IACK);
-      if command = INV & !isundefined(cluster.pending) & cluster.pending = RD then
-        cluster.overtaken := true;
-      endif;
   endswitch;
 end;
 
--- An intervention that arrives while RDX or UPG is open may have overtaken
--- the grant, so it is answered only after the request's own answer.
+-- An intervention that arrives while a request is open may have overtaken
+-- its answer, so it is answered only after that answer.
 procedure ClusterFinish(var cluster : Cluster; var up : Port);
 var command : Command;
 begin
   undefine cluster.pending;
-  cluster.overtaken := false;
   if !isundefined(cluster.held) then
     command := cluster.held;
     undefine cluster.held;
@@ -275,10 +277,9 @@ begin
     case DATA:
       assert !isundefined(cluster.pending) & cluster.pending = RD
         "unexpected DATA at cluster";
-      if cluster.overtaken then
-        -- used for one access, not kept
-      else
-        assert message.data = latest "stale DATA";
+      assert message.data = latest "stale DATA";
+      -- with an INV held, the line serves the one access and is not kept
+      if isundefined(cluster.held) | cluster.held = INTS then
         cluster.state := CACHE_S;
         cluster.data := message.data;
       endif;
@@ -301,6 +302,7 @@ begin
       if cluster.pending = WB then
         cluster.state := CACHE_I;
         undefine cluster.data;
+        cluster.answered := false;
       else
         assert cluster.state = CACHE_S "upgrade granted without a copy";
         cluster.state := CACHE_M;
@@ -309,8 +311,7 @@ begin
       ClusterFinish(cluster, up);
 
     case INTS, INV:
-      if !isundefined(cluster.pending) &
-         (cluster.pending = RDX | cluster.pending = UPG) then
+      if !isundefined(cluster.pending) & cluster.pending != WB then
         assert isundefined(cluster.held) "second intervention held";
         cluster.held := message.command;
       else
@@ -953,6 +954,11 @@ begin
       entry.state := RLC_NOTIN;
       undefine entry.data;
       RlcClearMask(s);
+      -- the eviction invalidated every local copy
+      if !isundefined(entry.deferred) then
+        Send(linkUp[s], IACK);
+        undefine entry.deferred;
+      endif;
 
     case RLC_RECALL:
       entry.state := RLC_LV;
@@ -1389,7 +1395,7 @@ begin
   for h : HomeCluster do
     undefine homeClusters[h];
     homeClusters[h].state := CACHE_I;
-    homeClusters[h].overtaken := false;
+    homeClusters[h].answered := false;
     undefine meshUp[h];
     undefine meshDown[h];
     for k : Class do
@@ -1406,7 +1412,7 @@ begin
       rlc[s].clusters[c] := false;
       undefine remoteClusters[s][c];
       remoteClusters[s][c].state := CACHE_I;
-      remoteClusters[s][c].overtaken := false;
+      remoteClusters[s][c].answered := false;
       undefine remoteUp[s][c];
       undefine remoteDown[s][c];
       for k : Class do
