@@ -19,14 +19,17 @@ lassign [dict get $mode_table $constraint_mode] \
 create_clock -name clk     -period $clk_period     [get_ports clk]
 create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
 
-# The clock unit delivers the shared rising edges of clk and cfg_clk up to
-# 25 ps apart at the pins. A late source latency of 25 ps on both clocks times
-# every crossing against that offset in either direction.
-set_clock_latency -source -early 0  [get_clocks {clk cfg_clk}]
-set_clock_latency -source -late  25 [get_clocks {clk cfg_clk}]
-
 set_clock_uncertainty -setup 32 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk cfg_clk}]
+
+# The clock unit delivers the shared rising edges of clk and cfg_clk up to
+# 25 ps apart at the pins, in either order. The offset is added to the
+# uncertainty of the crossings alone. A source latency would also charge it
+# to every path inside one clock, whose launch and capture share the edge.
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+    set_clock_uncertainty -setup [expr {32 + 25}] -from $from -to $to
+    set_clock_uncertainty -hold  [expr {8 + 25}]  -from $from -to $to
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
