@@ -115,3 +115,39 @@ export GPL_ROUTABILITY_DRIVEN = 1
 ifneq ($(wildcard $(FLOW_DIR)/scan_stitch.tcl),)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 endif
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The port budgets follow the built tree, so the stage's own repair is
+# skipped and cts.tcl reads the SDC again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SCAN_REORDER_TCL       = $(wildcard $(FLOW_DIR)/scan_reorder.tcl)
+
+# Registers on port paths must stay within 30 ps of the mean arrival, so the
+# tree's skew is held to that.
+export CTS_ARGS               = -max_skew 30
+
+# Hold is repaired with a margin at both corners (ps). The macros' inputs
+# need about 50 ps of hold, which their Liberty states.
+export HOLD_SLACK_MARGIN      ?= 10
+export SETUP_SLACK_MARGIN     ?= 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals on M2 to M7; M8 and M9 carry only the supply straps and pins.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# The kit's technology LEF has no antenna rules, so there is nothing to
+# repair.
+export SKIP_ANTENNA_REPAIR    = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Filler cells close every row before the GDS. The regfile macro has no
+# GDS of its own (GDS_ALLOW_EMPTY above).

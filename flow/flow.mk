@@ -37,7 +37,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 # make's command line. DFFHQx4 and DFFLQx4 have no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-FLOW_ARGS = DESIGN_NAME=$(DESIGN_TOP) SDC_FILE=$(FLOW_SDC) NUM_CORES=$(FLOW_THREADS) \
+FLOW_ARGS = DESIGN_NAME=$(DESIGN_TOP) SDC_FILE=$(FLOW_SDC) BLOCK_SDC_FILE=$(FLOW_SDC) NUM_CORES=$(FLOW_THREADS) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_EXTRA_ARGS)
 
 RUN_LAYOUT = $(call LAYOUT,$(FLOW_CONFIG),$(FLOW_BUILD)) $(FLOW_ARGS)
@@ -79,7 +79,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_INPUTS = $(wildcard $(RTL_SOURCES)) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+SYNTH_INPUTS = $(wildcard $(RTL_SOURCES)) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))common.sdc) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 
 # Synthesis reads a copy of the sources, which the equivalence check reads
@@ -117,12 +117,49 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Clock tree, with the SDC read again and repair on the built tree
+# ----------------------------------------------------------------------------
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))common.sdc) \
+             $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/scan_reorder.tcl)
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(FLOW_SETTINGS),$(STAMPS)/place.done))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(call time_stage,cts,$(RUN_LAYOUT) do-cts > /dev/null)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing, filler cells
+# ----------------------------------------------------------------------------
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG)
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(STAMPS)/cts.done))
+
+$(STAMPS)/grt.done: $(STAMPS)/route.sum
+	$(call time_stage,global-route,$(RUN_LAYOUT) do-5_1_grt > /dev/null)
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(call time_stage,detailed-route,$(RUN_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(call time_stage,final,$(RUN_LAYOUT) do-finish > /dev/null)
+	$(call time_stage,gds,$(RUN_LAYOUT) do-gds > /dev/null)
+	@touch $@
+
+# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place gate picture flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route final gate picture flow-ci clean-flow
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 
 gate: place
 	$(call time_stage,gate,$(RUN_LAYOUT) run RUN_SCRIPT=$(FLOW_DIR)/gate_placed.tcl RUN_LOG_NAME_STEM=3_gate)

@@ -70,8 +70,9 @@ proc compare_ports { a b } {
 # Pins are spread evenly from 'from' to 'to' along an edge, alternating
 # between two layers, each on the nearest track of its layer. 'edge' is the
 # edge's x (vertical edge) or y, and 'inward' the sign of the direction
-# into the die. Each pin lies inside the die with one end on the edge.
-proc place_edge { names layers vertical edge inward from to } {
+# into the die. Each pin lies inside the die with one end 'inset' from the
+# edge.
+proc place_edge { names layers vertical edge inward from to {inset 0.0} } {
   set count [llength $names]
   if { $count == 0 } {
     return
@@ -92,7 +93,7 @@ proc place_edge { names layers vertical edge inward from to } {
     }
     set along [expr { ($from + ($index + 0.5) * $step) * $dbu }]
     set along [expr { ($origin + round(($along - $origin) / double($pitch)) * $pitch) / double($dbu) }]
-    set across [expr { $edge + $inward * $depth / 2.0 }]
+    set across [expr { $edge + $inward * ($inset + $depth / 2.0) }]
     set width [expr { [$tech_layer getWidth] / double($dbu) }]
     if { $vertical } {
       place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size [list $depth $width]
@@ -115,11 +116,15 @@ place_edge $link {M4 M6} 1 0 1 $strip_gap [expr { $die_top - $corner_gap }]
 set memory [concat [ports_matching mem_in_*] [ports_matching mem_out_*]]
 place_edge $memory {M5 M7} 0 0 1 $corner_gap [expr { $die_right - $corner_gap }]
 
-# Mesh input on the notch's west edge, mesh output on its south edge
+# Mesh input on the notch's west edge, mesh output on its south edge. The
+# router counts the notch as an obstruction, so a pin that ends on a notch
+# edge breaks the end-of-line spacing to it: these pins stop 0.1 um short
+# of the edge.
+set notch_inset 0.1
 place_edge [ports_matching mesh_in_*] {M4 M6} 1 $notch_x -1 \
-  [expr { $notch_y + $corner_gap }] [expr { $die_top - $corner_gap }]
+  [expr { $notch_y + $corner_gap }] [expr { $die_top - $corner_gap }] $notch_inset
 place_edge [ports_matching mesh_out_*] {M5 M7} 0 $notch_y -1 \
-  [expr { $notch_x + $corner_gap }] [expr { $die_right - $corner_gap }]
+  [expr { $notch_x + $corner_gap }] [expr { $die_right - $corner_gap }] $notch_inset
 
 # Configuration, clocks, resets and scan, north edge
 set placed [concat $link $memory [ports_matching mesh_*]]

@@ -14,6 +14,7 @@ set south_keepout         16.0   ;# um from the south core edge to any macro
 set channel                14.0   ;# um between the macros of a facing pair
 set slvt_limit            32.0   ;# % of logic cells
 set signal_layers         {M1 M7}
+set notch_gap              0.11  ;# um, notch pins short of the edge
 set chain_count           16
 set synchronizers         *u_*reset_sync*
 
@@ -352,8 +353,10 @@ proc pin_edge {box} {
     if {$y0 <= $die_y0} { return south }
     if {$x1 >= $die_x1} { return east }
     if {$y1 >= $die_y1} { return north }
-    if {$x0 <= $notch_x && $notch_x <= $x1 && $y > $notch_y} { return notch_west }
-    if {$y0 <= $notch_y && $notch_y <= $y1 && $x > $notch_x} { return notch_south }
+    # Notch pins stop up to notch_gap short of their edge
+    set gap $::notch_gap
+    if {$x0 <= $notch_x && $notch_x <= $x1 + $gap && $y > $notch_y} { return notch_west }
+    if {$y0 <= $notch_y && $notch_y <= $y1 + $gap && $x > $notch_x} { return notch_south }
     return inside
 }
 
