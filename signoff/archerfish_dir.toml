@@ -40,3 +40,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage: code that no input sequence reaches
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cfg_axi"
+text = ["default: begin"]
+reason = "the state register is only ever loaded with the five named states"
+
+[[coverage.exclude]]
+module = "cfg_axi"
+text = ["end else if (~core_ok) begin"]
+reason = "the registers acknowledge on the clk edge after the request, half a cfg_clk period later, and a core reset reaches them one clk edge after the slave, so every access is done in its first ACCESS cycle"
+
+[[coverage.exclude]]
+module = "state_decoder"
+text = ["default: begin"]
+reason = "the arbiter grants one port at a time, so the issue port is 0, 1 or 2"
+
+[[coverage.exclude]]
+module = "state_decoder"
+text = ["end else if ((in.port == PORT_MEM) | ~(request_cmd"]
+reason = "the ingress ports discard request beats that the channel does not carry, request beats on the memory port and request-class beats with nack set"
+
+[[coverage.exclude]]
+module = "state_decoder"
+text = ["in.free_probe ? ACT_PROBE_LOCAL", "in.free_probe ? ACT_PROBE_OWNER", "in.free_probe ? ACT_PROBE_ALL"]
+reason = "the arbiter admits one intervention at a time and only while a transient entry is free, and requests leave two entries to interventions, so an intervention always finds one"
+
+[[coverage.exclude]]
+module = "dir_update"
+text = ["UPDATE_RECALL: begin"]
+reason = "no action of the pipeline selects the recall update"
