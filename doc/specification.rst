@@ -295,6 +295,30 @@ consecutive cycles. The data controller alternates the banks, so a line read
 and a line write can overlap one cycle apart and move one flit per cycle
 each. An access that finds its first bank busy waits one cycle.
 
+Accesses to one {set, way} take effect in the order in which the pipeline
+issued them, so a read returns the line as the last earlier write left it.
+Writes (fills and write-backs into the RLC) wait in a queue in issue order. Each
+output queue entry that reads the RLC data carries its fill order, the number
+of earlier writes not yet finished, which counts down as writes finish. A
+read and a write issued in the same cycle count the read as earlier. This is
+the order that an eviction needs when the new line reuses the way of the
+victim that it writes back. The rules are listed below.
+
+1. A read waits while an earlier write to its {set, way} has not used bank
+   0. It can start in the cycle in which that write uses bank 1, because it
+   then reaches each bank one cycle after the write.
+2. A write waits while an output queue holds an earlier read of its
+   {set, way}, that is until the read's line has left the queue for the pins.
+3. An output that holds RLC reads in both classes requests the one with the
+   lower fill order first. Otherwise a later read that waits under rule 1 can
+   hold back the earlier read that the write waits for under rule 2, and
+   neither moves again.
+
+A queued read can also wait one cycle for a later write to its {set, way},
+in a cycle in which an earlier write uses bank 1. The ordering holds back
+only accesses to the same {set, way}, and a line read still overlaps a line
+write at one flit per cycle each.
+
 4.3 Entry formats
 -----------------
 

@@ -109,6 +109,10 @@ module rlc_data
   // --------------------------------------------------------------------------
   // Read requests: wait for older fills to the same line
   // --------------------------------------------------------------------------
+  // A read requested in its push cycle does not count the fill in its second
+  // half, and a queued read does, so the order alone cannot place that fill.
+  // Every queued fill below the order is compared, which at worst holds a
+  // read one cycle behind a younger fill of its line.
   logic [PORTS-1:0] read_clear;
 
   always_comb begin
@@ -116,7 +120,7 @@ module rlc_data
       read_clear[port] = 1'b1;
       for (int entry = 0; entry < FILL_DEPTH; entry++) begin
         if (ORDER_BITS'(entry) < fill_count
-            && (ORDER_BITS'(entry) + {{(ORDER_BITS-1){1'b0}}, phase1_fill}) < read_order[port]
+            && ORDER_BITS'(entry) < read_order[port]
             && fill_queue[entry].rlc_index == read_index[port]) begin
           read_clear[port] = 1'b0;
         end
