@@ -92,12 +92,31 @@ proc macro_size { inst } {
 # and an upright one with a channel between them, so the pins of both (on
 # the master's west edge) open into the channel. Pairs stand back to back
 # one halo apart.
+#
+# The pins are 24 nm squares one M4 track pitch from the edge. Where an M5
+# track ran over the middle of the upright macro's pins, the router dropped
+# a via on every pin of one column and left hundreds of shorts and spacing
+# faults there; with the track 4 nm west of the pins it reached them on M4
+# and routed clean. The upright macro is therefore moved east, by less than
+# one M5 pitch, to that track phase.
+proc pin_track_shift { x } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set position [expr { round($x * $dbu) }]
+  set phase [expr { ($position - $origin) % $pitch }]
+  set wanted [expr { 4 * $dbu / 1000 }]
+  return [expr { (($wanted - $phase) % $pitch + $pitch) % $pitch / double($dbu) }]
+}
+
 proc place_pair_row { insts x_start y channel halo } {
   set x $x_start
   foreach {west east} $insts {
     lassign [macro_size $west] width height
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
     set x [expr { $x + $width + $channel }]
+    set x [expr { $x + [pin_track_shift $x] }]
     lassign [macro_size $east] width height
     place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0
     set x [expr { $x + $width + $halo }]
