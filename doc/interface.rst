@@ -70,16 +70,25 @@ edge of ``clk`` at which ``valid`` is high and ``ready[class]`` is high.
 ``ready`` may depend on nothing the sender drives in the same cycle, and the
 slice asserts it whether or not ``valid`` is high. A sender must keep
 ``valid``, ``class``, ``header`` and ``flit`` unchanged while ``valid`` is
-high and the beat has not moved. A ready that is low for one class never
-holds back the other class.
+high and the beat has not moved, with one exception: a request beat that
+starts a packet may be replaced by a response beat that starts a packet. The
+replaced request is not withdrawn. It is sent later, in its place among the
+requests of the channel. A receiver takes a beat only at the edge at which
+it moves, so a request that was offered and replaced has not been received.
+A ready that is low for one class therefore never holds back the other
+class.
 
 A packet without data is one beat. A packet with data is two beats of the
 same class with the same header except the beat index: beat 0 carries bytes
 0 to 31 of the line in ``flit``, beat 1 bytes 32 to 63. No beat of any class
-may move on the channel between the two beats of a packet. The slice keeps
-this rule on its outputs and relies on it at its inputs. An input beat 1
-that does not follow a beat 0 of the same packet is discarded and counted
-(STRAY_COUNT, IRQ cause STRAY). Each discarded beat counts once.
+may move on the channel between the two beats of a packet. Beat 1 is offered
+in the cycle after beat 0 moves, or as soon as its data is present, and is
+never replaced. A receiver that takes beat 0 must have room for beat 1 and
+keeps ``ready`` high for that class until beat 1 moves. These rules hold in
+both directions: the slice keeps them on its outputs and relies on them at
+its inputs. An input beat 1 that does not follow a beat 0 of the same packet
+is discarded and counted (STRAY_COUNT, IRQ cause STRAY). Each discarded beat
+counts once.
 
 The interfaces and their neighbours are the following.
 
@@ -519,6 +528,14 @@ line only while two are free, so one line is always left for a response. ``ready
 when the next beat of class ``k`` has room. Each output channel queues ten
 headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
+
+An output offers the two classes in turn when both have a packet ready. A
+request that starts a packet and is not taken gives way to a response that
+is ready to go, at the first edge at which the request does not move. For a
+request with data, this waits until the slice holds the second flit of its
+line. The request is then held beside the output register, outside its
+queue and its ten headers, and is offered again before every later request
+once ``ready[0]`` is high. One request at a time is held.
 
 6 Configuration registers
 =========================

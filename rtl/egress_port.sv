@@ -9,6 +9,8 @@ module egress_port
   parameter logic [PORTS:0] SOURCES        = '1,
   // 0 leaves out the response queue of a port that never sends responses
   parameter bit             RESPONSES      = 1'b1,
+  // 0 for a port whose requests never carry a line
+  parameter bit             REQUEST_LINES  = 1'b1,
   parameter int             ORDER_BITS     = 5,
   parameter int             OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + 1)
 ) (
@@ -141,6 +143,7 @@ module egress_port
   logic [COUNT_BITS-1:0] queue_count [2];
   logic [1:0]            class_hazard;
   logic [1:0]            pop;
+  logic [1:0]            second_half_held;
   entry_t                pushed [2];
   stored_t               pushed_stored [2];
 
@@ -260,11 +263,13 @@ module egress_port
       assign second[class_index] = {second_stored, second_order};
 
       // A queued packet older than the oldest pending fill holds that fill
-      // back while it names the same RLC line
+      // back while it names the same RLC line. A request line whose second
+      // flit is copied aside no longer reads the RLC data.
       always_comb begin
         class_hazard[class_index] = 1'b0;
         for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
           if (occupied[entry]
+              && !(class_index == 0 && read_point[entry] && second_half_held[0])
               && from_rlc(slots[entry].fields.has_data, slots[entry].data_source)
               && order_after(slot_order[entry], fill_complete) == '0
               && slots[entry].line == fill_head_index) begin
@@ -330,8 +335,27 @@ module egress_port
   logic       take;
   logic       consume_rlc;
   logic       second_half_ready;
-  logic       second_half_held;
-  logic [FLIT_BITS-1:0] second_half;
+  logic [FLIT_BITS-1:0] second_half [2];
+
+  // Parked request
+  logic                 park_valid;
+  fields_t              park_fields;
+  logic [FLIT_BITS-1:0] park_flit;
+  logic                 from_park;
+  fields_t              request_fields;
+
+  // Swap of a stalled request for a response
+  logic       out_request_start;
+  logic       request_uncopied;
+  logic       swap_ready;
+  logic       swap_line;
+  logic       keep_line;
+  logic       response_rlc;
+  logic       request_rlc_line;
+  logic       rlc_copy;
+  logic       rlc_abort;
+
+  assign request_fields = park_valid ? park_fields : head[0].fields;
 
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
@@ -339,15 +363,52 @@ module egress_port
                               | ((lines_read != 2'd0) & (line_class == class_index[0]) & rlc_flit_ready);
       eligible[class_index]   = (queue_count[class_index] != '0) & ready_q[class_index] & flit_ready[class_index];
     end
+    eligible[0] = eligible[0] | (park_valid & ready_q[0]);
   end
 
-  // The second beat of a line always follows its first. Otherwise the
-  // classes alternate when both can go.
+  // A request beat that starts a packet and waits at the pins gives way to a
+  // waiting response, and is parked to go before the rest of its queue. The
+  // swap is picked from registered state alone. A request line swaps only
+  // once its second flit has been copied aside, which leaves the slot read
+  // port and the RLC flit buffer to the response. Should the first beat
+  // move after all, ready[0] selects the copied second beat instead.
+  assign response_rlc      = from_rlc(head[1].fields.has_data, head[1].data_source);
+  assign out_request_start = out_valid_q & (out_class == CLASS_REQ) & !out_header[6];
+  assign request_uncopied  = head[0].fields.has_data & !second_half_held[0];
+  assign swap_ready        = out_request_start & eligible[1] & !park_valid & !(beat1_pending & request_uncopied);
+  assign swap_line         = swap_ready & beat1_pending;
+  assign keep_line         = swap_line & out_ready[CLASS_REQ];
+
+  // The second flit of a request line from the RLC data is copied aside
+  // like that of an ingress line, and leaves the flit buffer at the copy
+  assign request_rlc_line = from_rlc(head[0].fields.has_data, head[0].data_source);
+  assign rlc_copy         = beat1_pending & (pending_class == CLASS_REQ) & request_rlc_line
+                          & !second_half_held[0] & flit_ready[0];
+
+  // Request lines read ahead are dropped while ready[0] is low and a
+  // response line of no higher fill order waits for the RLC data, which
+  // serves one class at a time. They are read again later, and no fill can
+  // change them meanwhile because their packets still hold back every fill
+  // to their lines. The first line read ahead is the head's, or the second
+  // entry's once the head's line is copied aside.
+  logic [ORDER_BITS-1:0] buffered_order;
+
+  assign buffered_order = second_half_held[0] ? second[0].order : head[0].order;
+  assign rlc_abort      = (lines_read != 2'd0) & (line_class == CLASS_REQ) & !ready_q[CLASS_REQ]
+                        & !(beat1_pending & (pending_class == CLASS_REQ) & !second_half_held[0])
+                        & (queue_count[1] != '0) & response_rlc & (head[1].order <= buffered_order);
+
+  // A ready swap picks the response. Otherwise the second beat of a line
+  // follows its first, and the classes alternate when both can go.
   always_comb begin
-    if (beat1_pending) begin
+    if (swap_ready) begin
+      pick_class = CLASS_RSP;
+      pick_beat  = 1'b0;
+      pick_valid = 1'b1;
+    end else if (beat1_pending) begin
       pick_class = pending_class;
       pick_beat  = 1'b1;
-      pick_valid = flit_ready[pending_class] & (second_half_ready | second_half_held);
+      pick_valid = second_half_held[pending_class] | (flit_ready[pending_class] & second_half_ready);
     end else begin
       pick_beat  = 1'b0;
       pick_valid = |eligible;
@@ -359,16 +420,18 @@ module egress_port
     end
   end
 
-  assign pick_fields    = head[pick_class].fields;
-  assign pick_source    = head[pick_class].data_source;
+  assign from_park      = park_valid & (pick_class == CLASS_REQ);
+  assign pick_fields    = (pick_class == CLASS_RSP) ? head[1].fields : request_fields;
+  assign pick_source    = from_park ? DATA_NONE : head[pick_class].data_source;
   assign pick_slot_port = head[pick_class].line[SLOT_BITS+1:SLOT_BITS];
   assign pick_slot      = head[pick_class].line[SLOT_BITS-1:0];
   assign pick_last   = !pick_fields.has_data | pick_beat;
-  assign load        = !out_valid_q | out_ready[out_class];
-  assign take        = load & pick_valid;
-  assign consume_rlc = take & from_rlc(pick_fields.has_data, pick_source);
-  assign pop[0]      = take & pick_last & (pick_class == 1'b0);
-  assign pop[1]      = take & pick_last & (pick_class == 1'b1);
+  assign load        = !out_valid_q | out_ready[out_class] | swap_ready;
+  assign take        = load & pick_valid & !keep_line;
+  assign consume_rlc = (take & from_rlc(pick_fields.has_data, pick_source) & !(pick_beat & (pick_class == CLASS_REQ)))
+                     | rlc_copy;
+  assign pop[0]      = (take & pick_last & (pick_class == CLASS_REQ) & !from_park) | keep_line;
+  assign pop[1]      = take & pick_last & (pick_class == CLASS_RSP);
 
   assign read_slot = pick_slot;
   assign read_beat = pick_beat;
@@ -399,11 +462,13 @@ module egress_port
 
   always_comb begin
     pick_flit = '0;
-    if (pick_fields.has_data) begin
-      if (pick_source == DATA_RLC && SOURCES[PORTS]) begin
+    if (from_park) begin
+      pick_flit = park_flit;
+    end else if (pick_fields.has_data) begin
+      if (pick_beat && second_half_held[pick_class]) begin
+        pick_flit = second_half[pick_class];
+      end else if (pick_source == DATA_RLC && SOURCES[PORTS]) begin
         pick_flit = rlc_flit;
-      end else if (pick_source == DATA_SLOT && second_half_held) begin
-        pick_flit = second_half;
       end else if (pick_source == DATA_SLOT) begin
         for (int port = 0; port < PORTS; port++) begin
           if (SOURCES[port] && pick_slot_port == 2'(port)) begin
@@ -418,8 +483,10 @@ module egress_port
   // Output registers
   // --------------------------------------------------------------------------
   header_t pick_header;
+  header_t kept_header;
 
   assign pick_header = header_of(pick_fields, pick_class, pick_beat);
+  assign kept_header = header_of(head[0].fields, CLASS_REQ, 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,7 +499,7 @@ module egress_port
     end else begin
       ready_q <= out_ready;
       if (load) begin
-        out_valid_q <= pick_valid;
+        out_valid_q <= pick_valid | keep_line;
       end
       if (take) begin
         out_class     <= pick_class;
@@ -441,54 +508,125 @@ module egress_port
         if (!pick_beat) begin
           last_class <= pick_class;
         end
+      end else if (keep_line) begin
+        out_class     <= CLASS_REQ;
+        beat1_pending <= 1'b0;
       end
     end
   end
 
+  // The kept second beat is the one load chosen by the pins' ready, and it
+  // enters only at the last select before the registers
   always_ff @(posedge clk) begin
     if (take) begin
       out_header <= pick_header;
       out_flit   <= pick_flit;
+    end else if (keep_line) begin
+      out_header <= kept_header;
+      out_flit   <= second_half[0];
     end
   end
 
   assign out_valid = out_valid_q & rst_n;
 
+  // The parking registers load whenever a swap is ready, which keeps their
+  // gate enable off the pins. Only park_valid records that a beat stayed.
+  if (RESPONSES) begin : g_park
+    logic swap_now;
+    logic park_clk;
+
+    assign swap_now = swap_ready & !out_ready[CLASS_REQ];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        park_valid <= 1'b0;
+      end else if (swap_now) begin
+        park_valid <= 1'b1;
+      end else if (take && from_park) begin
+        park_valid <= 1'b0;
+      end
+    end
+
+    clock_gate u_park_gate (
+      .clk       (clk),
+      .enable    (swap_ready),
+      .scan_en   (scan_en),
+      .gated_clk (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_fields <= {out_header[92:7], out_header[4:0]};
+    end
+
+    if (REQUEST_LINES) begin : g_line
+      logic [FLIT_BITS-1:0] parked_flit;
+
+      always_ff @(posedge park_clk) begin
+        parked_flit <= out_flit;
+      end
+
+      assign park_flit = parked_flit;
+    end else begin : g_header
+      assign park_flit = '0;
+    end
+  end else begin : g_no_park
+    assign park_valid  = 1'b0;
+    assign park_fields = '0;
+    assign park_flit   = '0;
+  end
+
   // The second flit of an ingress line is copied aside on its first read, so
-  // the slot is released whether or not the pins take the beat in that cycle
-  assign done_valid = beat1_pending & pick_valid & !second_half_held & (pick_source == DATA_SLOT);
+  // the slot is released whether or not the pins take the beat in that cycle.
+  // Each class has its own copy, because a parked request line keeps its
+  // copy while a response line passes.
+  assign done_valid = beat1_pending & pick_valid & !second_half_held[pending_class] & (pick_source == DATA_SLOT);
   assign done_port  = pick_slot_port;
   assign done_slot  = pick_slot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_half_held <= 1'b0;
-    end else if (take) begin
-      second_half_held <= 1'b0;
-    end else if (done_valid) begin
-      second_half_held <= 1'b1;
+  for (genvar class_index = 0; class_index < 2; class_index++) begin : g_second_half
+    if (class_index == 0 ? REQUEST_LINES : RESPONSES) begin : g_present
+      logic copy;
+      logic second_half_clk;
+
+      assign copy = beat1_pending & (pending_class == class_index[0]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          second_half_held[class_index] <= 1'b0;
+        end else if ((take && pick_beat && pick_class == class_index[0]) || (class_index == 0 && keep_line)) begin
+          second_half_held[class_index] <= 1'b0;
+        end else if ((done_valid || (class_index == 0 && rlc_copy)) && copy) begin
+          second_half_held[class_index] <= 1'b1;
+        end
+      end
+
+      // The copy is taken in every cycle of a pending second beat until it
+      // is held, which keeps the gate enable to register outputs
+      clock_gate u_second_half_gate (
+        .clk       (clk),
+        .enable    (copy & !second_half_held[class_index]),
+        .scan_en   (scan_en),
+        .gated_clk (second_half_clk)
+      );
+
+      logic [FLIT_BITS-1:0] copied;
+
+      always_ff @(posedge second_half_clk) begin
+        copied <= pick_flit;
+      end
+
+      assign second_half[class_index] = copied;
+    end else begin : g_absent
+      assign second_half_held[class_index] = 1'b0;
+      assign second_half[class_index]      = '0;
     end
-  end
-
-  // The copy is taken in every cycle of a pending second beat until it is
-  // held, which keeps the gate enable to two register outputs
-  logic second_half_clk;
-
-  clock_gate u_second_half_gate (
-    .clk       (clk),
-    .enable    (beat1_pending & !second_half_held),
-    .scan_en   (scan_en),
-    .gated_clk (second_half_clk)
-  );
-
-  always_ff @(posedge second_half_clk) begin
-    second_half <= pick_flit;
   end
 
   // --------------------------------------------------------------------------
   // RLC line requests
   // --------------------------------------------------------------------------
   logic [1:0] rlc_head;
+  logic [ORDER_BITS-1:0] head_order [2];
   logic [1:0] arriving_class;
   entry_t     arriving_entry [2];
   logic       target_class;
@@ -515,15 +653,23 @@ module egress_port
       arriving_entry[class_index] = lane0 ? pushed[0] : pushed[1];
       if (queue_count[class_index] != '0) begin
         rlc_head[class_index] = from_rlc(head[class_index].fields.has_data, head[class_index].data_source);
+        head_order[class_index] = head[class_index].order;
       end else begin
         rlc_head[class_index] = arriving_class[class_index]
                               & from_rlc(arriving_entry[class_index].fields.has_data, arriving_entry[class_index].data_source);
+        head_order[class_index] = arriving_entry[class_index].order;
       end
     end
+    rlc_head[0] = rlc_head[0] & !(queue_count[0] != '0 && second_half_held[0]);
+
+    // With RLC reads in both classes the lower fill order goes first. A
+    // later read may wait for a fill that waits for the earlier read.
     if (lines_read != 2'd0) begin
       target_class = line_class;
+    end else if (rlc_head[0] && rlc_head[1]) begin
+      target_class = head_order[1] <= head_order[0];
     end else begin
-      target_class = rlc_head[1] & !(rlc_head[0] & ready_q[0] & !ready_q[1]);
+      target_class = rlc_head[1];
     end
     target_slot = lines_read[0];
     if (queue_count[target_class] > COUNT_BITS'(target_slot)) begin
@@ -534,6 +680,9 @@ module egress_port
       target_valid = arriving_class[target_class] & (queue_count[target_class] == COUNT_BITS'(target_slot));
     end
     target_valid = target_valid & (lines_read != 2'd2);
+    if (target_class == CLASS_REQ && request_rlc_line && second_half_held[0]) begin
+      target_valid = 1'b0;
+    end
     target_rlc   = from_rlc(target_entry.fields.has_data, target_entry.data_source);
     target_line  = target_entry.line;
     target_order = target_entry.order;
@@ -542,15 +691,19 @@ module egress_port
     buffer_room  = ({1'b0, buffer_count} + {1'b0, in_flight}) <= 3'(FLIT_SLOTS - 2);
   end
 
-  assign rlc_request = SOURCES[PORTS] & buffer_room & target_valid;
+  assign rlc_request = SOURCES[PORTS] & buffer_room & target_valid & !rlc_abort;
   assign rlc_index   = target_line;
   assign rlc_order   = target_order;
-  assign line_done   = consume_rlc & pick_last;
+  assign line_done   = (take & from_rlc(pick_fields.has_data, pick_source) & pick_last & (pick_class == CLASS_RSP)) | rlc_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_read <= '0;
       line_class <= 1'b0;
+      arrive0    <= 1'b0;
+      arrive1    <= 1'b0;
+    end else if (rlc_abort) begin
+      lines_read <= '0;
       arrive0    <= 1'b0;
       arrive1    <= 1'b0;
     end else begin
@@ -579,6 +732,9 @@ module egress_port
       buffer_count <= '0;
       buffer_write <= FLIT_SLOTS'(1);
       buffer_read  <= FLIT_SLOTS'(1);
+    end else if (rlc_abort) begin
+      buffer_count <= '0;
+      buffer_read  <= buffer_write;
     end else begin
       buffer_count <= buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
       if (buffer_push) begin
@@ -634,6 +790,9 @@ module egress_port
     class_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push_valid[lane] |-> (RESPONSES || push[lane].header.cls == CLASS_REQ));
 
+    request_line_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      push_valid[lane] |-> (REQUEST_LINES || push[lane].header.cls == CLASS_RSP || !push[lane].header.has_data));
+
 
     source_allowed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (push_valid[lane] && push[lane].header.has_data) |->
@@ -646,6 +805,15 @@ module egress_port
 
   buffer_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_count <= 2'(FLIT_SLOTS));
+
+  park_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    park_valid |-> !(beat1_pending && pending_class == CLASS_REQ));
+
+  abort_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rlc_abort |-> !consume_rlc);
+
+  kept_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    keep_line |-> second_half_held[0]);
 
   buffer_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arriving |-> (buffer_count < 2'(FLIT_SLOTS)));

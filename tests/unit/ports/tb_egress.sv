@@ -102,9 +102,79 @@ module tb_egress;
     .fill_hazard     (memory_fill_hazard)
   );
 
+  // A port whose requests carry no line, fed the packets of dut without
+  // the request lines and checked against the remaining beats of dut
+  logic [1:0]                headers_push_valid;
+  logic [OCCUPANCY_BITS-1:0] headers_occupancy [2];
+  logic                      headers_out_valid;
+  logic                      headers_out_class;
+  logic [95:0]               headers_out_header;
+  logic [FLIT_BITS-1:0]      headers_out_flit;
+  logic [SLOT_BITS-1:0]      headers_read_slot;
+  logic                      headers_read_beat;
+  logic [FLIT_BITS-1:0]      headers_read_data [PORTS];
+  logic                      headers_done_valid;
+  logic [1:0]                headers_done_port;
+  logic [SLOT_BITS-1:0]      headers_done_slot;
+  logic                      headers_rlc_request;
+  logic [7:0]                headers_rlc_index;
+  logic [4:0]                headers_rlc_order;
+  logic                      headers_fill_hazard;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_headers_lane
+    assign headers_push_valid[lane] = push_valid[lane] & !(push[lane].header.cls == CLASS_REQ && push[lane].header.has_data);
+  end
+
+  egress_port #(
+    .SOURCES       (4'b1111),
+    .REQUEST_LINES (1'b0)
+  ) dut_headers (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push_valid      (headers_push_valid),
+    .push            (push),
+    .occupancy       (headers_occupancy),
+    .out_valid       (headers_out_valid),
+    .out_class       (headers_out_class),
+    .out_ready       (out_ready),
+    .out_header      (headers_out_header),
+    .out_flit        (headers_out_flit),
+    .read_slot       (headers_read_slot),
+    .read_beat       (headers_read_beat),
+    .read_data       (headers_read_data),
+    .line_ready      (line_ready),
+    .done_valid      (headers_done_valid),
+    .done_port       (headers_done_port),
+    .done_slot       (headers_done_slot),
+    .rlc_request     (headers_rlc_request),
+    .rlc_index       (headers_rlc_index),
+    .rlc_order       (headers_rlc_order),
+    .rlc_grant       (1'b0),
+    .rlc_flit0       (rlc_flit0),
+    .rlc_flit1       (rlc_flit1),
+    .fill_pending    (fill_pending),
+    .fill_complete   (fill_complete),
+    .fill_head_index (fill_head_index),
+    .fill_hazard     (headers_fill_hazard)
+  );
+
   logic [95+FLIT_BITS:0] request_beats [$];
   logic [95+FLIT_BITS:0] memory_beats [$];
+  logic [95+FLIT_BITS:0] kept_beats [2][$];
+  logic [95+FLIT_BITS:0] headers_beats [2][$];
   logic                  compare_requests = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && compare_requests) begin
+      if (out_valid && out_ready[out_class] && !(out_class == CLASS_REQ && out_header[7])) begin
+        kept_beats[out_class].push_back({out_header, out_flit});
+      end
+      if (headers_out_valid && out_ready[headers_out_class]) begin
+        headers_beats[headers_out_class].push_back({headers_out_header, headers_out_flit});
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && compare_requests) begin
@@ -141,6 +211,7 @@ module tb_egress;
     for (int port = 0; port < PORTS; port++) begin
       read_data[port]        = slot_flit(2'(port), read_slot, read_beat);
       memory_read_data[port] = slot_flit(2'(port), memory_read_slot, memory_read_beat);
+      headers_read_data[port] = slot_flit(2'(port), headers_read_slot, headers_read_beat);
     end
   end
 
@@ -205,6 +276,7 @@ module tb_egress;
   header_t line_header;
   int      received [2];
   int      first_valid = -1;
+  int      replaced = 0;
 
   always @(posedge clk) begin
     if (done_valid) begin
@@ -257,6 +329,29 @@ module tb_egress;
           received[out_class]++;
         end
       end
+    end
+  end
+
+  // Sender rule: a beat stays unchanged until it moves, except that a request
+  // beat that starts a packet may give way to a response that starts one
+  logic                    held_valid = 1'b0;
+  logic [96+FLIT_BITS:0]   held_beat;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid = 1'b0;
+    end else begin
+      if (held_valid && !out_valid) begin
+        fail("valid dropped before the beat moved");
+      end else if (held_valid && {out_class, out_header, out_flit} !== held_beat) begin
+        if (held_beat[96+FLIT_BITS] != CLASS_REQ || held_beat[FLIT_BITS+6] || out_class != CLASS_RSP || out_header[6]) begin
+          fail("beat replaced before it moved");
+        end else begin
+          replaced++;
+        end
+      end
+      held_valid = out_valid && !out_ready[out_class];
+      held_beat  = {out_class, out_header, out_flit};
     end
   end
 
@@ -318,6 +413,40 @@ module tb_egress;
     out_ready = 2'b11;
     drain();
 
+    // A request stalled at the pins gives way to responses and leaves after
+    // them, once, when ready[0] rises. Shapes: a request without data, then
+    // one with data, each followed by a line and a header in response.
+    for (int shape = 0; shape < 2; shape++) begin
+      int requests_before;
+      int responses_before;
+      requests_before  = received[0];
+      responses_before = received[1];
+      out_ready        = 2'b11;
+      push_packets(2'b01, make_packet(CLASS_REQ, 1'(shape), 8'(8'h50 + shape), PORT_MESH, 3'd1), '0);
+      out_ready = 2'b10;
+      repeat (2) @(negedge clk);
+      if (!(out_valid && out_class == CLASS_REQ && !out_header[6])) begin
+        fail("request not held at the pins");
+      end
+      push_packets(2'b11, make_packet(CLASS_RSP, 1'b1, 8'(8'h58 + 2 * shape), PORT_LINK, 3'd2),
+                          make_packet(CLASS_RSP, 1'b0, 8'(8'h59 + 2 * shape), PORT_MESH, 3'd0));
+      repeat (12) @(negedge clk);
+      if (expected[1].size() != 0) begin
+        fail($sformatf("shape %0d: responses held behind a stalled request", shape));
+      end
+      if (expected[0].size() != 1 || received[0] != requests_before) begin
+        fail($sformatf("shape %0d: request sent or lost while stalled", shape));
+      end
+      out_ready = 2'b11;
+      drain();
+      if (received[0] != requests_before + 1 || received[1] != responses_before + 2) begin
+        fail($sformatf("shape %0d: %0d requests and %0d responses received", shape, received[0] - requests_before, received[1] - responses_before));
+      end
+    end
+    if (replaced != 2) begin
+      fail($sformatf("%0d stalled requests replaced, expected 2", replaced));
+    end
+
     // Second flit of a line that has not arrived yet
     line_ready[PORT_LINK][3] = 1'b0;
     push_packets(2'b01, make_packet(CLASS_RSP, 1'b1, 8'h40, PORT_LINK, 3'd3), '0);
@@ -366,6 +495,19 @@ module tb_egress;
       end
     end
 
+    for (int cls = 0; cls < 2; cls++) begin
+      if (headers_beats[cls].size() != kept_beats[cls].size()) begin
+        fail($sformatf("class %0d: %0d beats without request lines, %0d expected", cls, headers_beats[cls].size(), kept_beats[cls].size()));
+      end else begin
+        for (int i = 0; i < kept_beats[cls].size(); i++) begin
+          if (headers_beats[cls][i] !== kept_beats[cls][i]) begin
+            fail($sformatf("class %0d: beat %0d differs without request lines", cls, i));
+            break;
+          end
+        end
+      end
+    end
+
     // Reset in mid-traffic: valid drops at once and the queues empty
     out_ready = 2'b00;
     for (int i = 0; i < 4; i++) begin
@@ -392,7 +534,7 @@ module tb_egress;
     if (errors != 0) begin
       $fatal(1, "tb_egress: %0d errors", errors);
     end
-    $display("PASS tb_egress: %0d requests, %0d responses, %0d request beats compared", received[0], received[1], memory_beats.size());
+    $display("PASS tb_egress: %0d requests, %0d responses, %0d request beats compared, %0d requests swapped", received[0], received[1], memory_beats.size(), replaced);
     $finish;
   end
 

@@ -166,11 +166,13 @@ module tb_rlc_data;
   // --------------------------------------------------------------------------
   typedef struct {
     logic [7:0]           tag;
+    logic                 one_beat;
     logic [FLIT_BITS-1:0] flit0;
     logic [FLIT_BITS-1:0] flit1;
   } expect_t;
 
   expect_t expected [$];
+  expect_t requests [$];
   int      fills_done = 0;
 
   function automatic packet_t rlc_packet(input logic [7:0] tag, input logic [7:0] index);
@@ -188,10 +190,57 @@ module tb_rlc_data;
   // Push a packet that reads index, expecting the line of (port, slot, gen)
   task automatic expect_line(input logic [7:0] tag, input logic [1:0] port, input logic [2:0] slot, input logic [7:0] gen);
     expect_t line;
-    line.tag   = tag;
-    line.flit0 = line_flit(port, slot, gen, 1'b0);
-    line.flit1 = line_flit(port, slot, gen, 1'b1);
+    line.tag      = tag;
+    line.one_beat = 1'b0;
+    line.flit0    = line_flit(port, slot, gen, 1'b0);
+    line.flit1    = line_flit(port, slot, gen, 1'b1);
     expected.push_back(line);
+  endtask
+
+  // The same for a request, or a packet without data in either class
+  task automatic expect_request(input logic [7:0] tag, input logic [1:0] port, input logic [2:0] slot, input logic [7:0] gen);
+    expect_t line;
+    line.tag      = tag;
+    line.one_beat = 1'b0;
+    line.flit0    = line_flit(port, slot, gen, 1'b0);
+    line.flit1    = line_flit(port, slot, gen, 1'b1);
+    requests.push_back(line);
+  endtask
+
+  task automatic expect_header(input logic cls, input logic [7:0] tag);
+    expect_t header;
+    header.tag      = tag;
+    header.one_beat = 1'b1;
+    header.flit0    = '0;
+    header.flit1    = '0;
+    if (cls == CLASS_REQ) begin
+      requests.push_back(header);
+    end else begin
+      expected.push_back(header);
+    end
+  endtask
+
+  function automatic packet_t header_packet(input logic cls, input logic [7:0] tag);
+    packet_t packet;
+    packet                = '0;
+    packet.header.cmd     = (cls == CLASS_REQ) ? CMD_INV : CMD_ACK;
+    packet.header.cls     = cls;
+    packet.header.req_tag = tag;
+    return packet;
+  endfunction
+
+  // Wait for a request at the pins and stall it there
+  task automatic stall_request();
+    int limit;
+    limit = 0;
+    while (!(out_valid && out_class == CLASS_REQ) && limit < 20) begin
+      @(negedge clk);
+      limit++;
+    end
+    out_ready = 2'b10;
+    if (limit == 20) begin
+      fail("request never reached the pins");
+    end
   endtask
 
   task automatic start_fill(input logic [1:0] port, input logic [2:0] slot, input logic [7:0] index);
@@ -227,31 +276,39 @@ module tb_rlc_data;
   always @(posedge clk) begin
     if (rst_n && out_valid && out_ready[out_class]) begin
       header_t header;
+      expect_t want;
       header = header_t'(out_header);
       if (beats == 0) begin
         first_beat = cycle;
       end
       last_beat = cycle;
       beats++;
-      if (expected.size() == 0) begin
+      if ((out_class == CLASS_REQ) ? requests.size() == 0 : expected.size() == 0) begin
         fail("unexpected beat");
-      end else if (!in_line) begin
-        if (header.beat || header.req_tag != expected[0].tag) begin
-          fail($sformatf("got tag %0h beat %0d, expected tag %0h", header.req_tag, header.beat, expected[0].tag));
-        end
-        if (out_flit !== expected[0].flit0) begin
-          fail($sformatf("tag %0h: first flit %0h, expected %0h", header.req_tag, out_flit[15:0], expected[0].flit0[15:0]));
-        end
-        in_line = 1'b1;
       end else begin
-        if (!header.beat || header.req_tag != expected[0].tag) begin
-          fail("second beat missing");
+        want = (out_class == CLASS_REQ) ? requests[0] : expected[0];
+        if (!in_line) begin
+          if (header.beat || header.req_tag != want.tag) begin
+            fail($sformatf("got tag %0h beat %0d, expected tag %0h", header.req_tag, header.beat, want.tag));
+          end
+          if (out_flit !== want.flit0) begin
+            fail($sformatf("tag %0h: first flit %0h, expected %0h", header.req_tag, out_flit[15:0], want.flit0[15:0]));
+          end
+          in_line = !want.one_beat;
+        end else begin
+          if (!header.beat || header.req_tag != want.tag) begin
+            fail("second beat missing");
+          end
+          if (out_flit !== want.flit1) begin
+            fail($sformatf("tag %0h: second flit wrong", header.req_tag));
+          end
+          in_line = 1'b0;
         end
-        if (out_flit !== expected[0].flit1) begin
-          fail($sformatf("tag %0h: second flit wrong", header.req_tag));
+        if (!in_line && out_class == CLASS_REQ) begin
+          void'(requests.pop_front());
+        end else if (!in_line) begin
+          void'(expected.pop_front());
         end
-        in_line = 1'b0;
-        void'(expected.pop_front());
       end
     end
   end
@@ -259,12 +316,12 @@ module tb_rlc_data;
   task automatic drain();
     int limit;
     limit = 0;
-    while ((expected.size() != 0 || fill_pending != 0 || fill_complete) && limit < 300) begin
+    while ((expected.size() != 0 || requests.size() != 0 || fill_pending != 0 || fill_complete) && limit < 300) begin
       @(negedge clk);
       limit++;
     end
     repeat (4) @(negedge clk);
-    if (expected.size() != 0) begin
+    if (expected.size() != 0 || requests.size() != 0) begin
       fail("packets left in the egress queue");
     end
   endtask
@@ -381,6 +438,70 @@ module tb_rlc_data;
     end
     out_ready = 2'b11;
     drain();
+
+    // A request stalled at the pins gives way to a response: an RLC request
+    // line to a header, a request header to an RLC line, a slot request line
+    // to an RLC line, an RLC request line to an RLC line, the same with a
+    // second RLC request line read ahead, and an RLC request line to a read
+    // of its own line that a fill rewrites in between
+    for (int shape = 0; shape < 6; shape++) begin
+      int index;
+      out_ready  = 2'b11;
+      push_valid = 2'b01;
+      if (shape == 0 || shape >= 3) begin
+        push[0]                  = rlc_packet(8'(8'hd0 + 8 * shape), 8'd11);
+        push[0].header.cls       = CLASS_REQ;
+        push[0].header.cmd       = CMD_WB;
+        expect_request(8'(8'hd0 + 8 * shape), 2'd2, 3'd5, generation[2][5]);
+        if (shape == 4) begin
+          push_valid               = 2'b11;
+          push[1]                  = rlc_packet(8'hf0, 8'd14);
+          push[1].header.cls       = CLASS_REQ;
+          push[1].header.cmd       = CMD_WB;
+          expect_request(8'hf0, 2'd2, 3'd2, generation[2][2]);
+        end
+      end else if (shape == 1) begin
+        push[0] = header_packet(CLASS_REQ, 8'hd2);
+        expect_header(CLASS_REQ, 8'hd2);
+      end else begin
+        push[0]                  = rlc_packet(8'hd4, 8'd0);
+        push[0].header.cls       = CLASS_REQ;
+        push[0].header.cmd       = CMD_WB;
+        push[0].data_source      = DATA_SLOT;
+        push[0].slot_port        = 2'd1;
+        push[0].slot             = 3'd2;
+        expect_request(8'hd4, 2'd1, 3'd2, generation[1][2]);
+      end
+      step();
+      stall_request();
+      if (shape == 5) begin
+        start_fill(2'd0, 3'd1, 8'd11);
+        step();
+      end
+      push_valid = 2'b01;
+      if (shape == 5) begin
+        push[0] = rlc_packet(8'hf8, 8'd11);
+        expect_line(8'hf8, 2'd0, 3'd1, generation[0][1]);
+      end else if (shape == 0) begin
+        push[0] = header_packet(CLASS_RSP, 8'hd1);
+        expect_header(CLASS_RSP, 8'hd1);
+      end else begin
+        // Indexes whose ingress slot has not been written since they were filled
+        index   = (shape == 4) ? 1 : 11 + shape;
+        push[0] = rlc_packet(8'(8'hd1 + 2 * shape), 8'(index));
+        expect_line(8'(8'hd1 + 2 * shape), 2'(index % 3), 3'(index % 6), generation[index % 3][index % 6]);
+      end
+      step();
+      repeat (12) step();
+      if (expected.size() != 0) begin
+        fail($sformatf("shape %0d: response held behind a stalled request", shape));
+      end
+      if (requests.size() != 1 + (shape == 4) || in_line) begin
+        fail($sformatf("shape %0d: stalled request sent or lost", shape));
+      end
+      out_ready = 2'b11;
+      drain();
+    end
 
     if (errors != 0) begin
       $fatal(1, "tb_rlc_data: %0d errors", errors);
