@@ -300,7 +300,9 @@ the clusters, the remote sockets and the memory by them.
 7. Every channel delivers the packets of one class from one sender to one
    receiver in order. Packets of different classes are not ordered.
 8. An agent accepts responses at all times, and accepts INTS and INV however
-   many of its own requests are waiting.
+   many of its own requests are waiting. A socket takes requests from the
+   link without waiting for room for its own requests on the link, as the
+   slice does (section 4.4).
 9. An INTS or INV can overtake the response to an earlier request of the
    agent, since the two are of different classes. An agent that receives an
    INTS or INV for a line while its own RD, RDX or UPG for that line is open
@@ -396,6 +398,16 @@ requester. While a line is locked:
 A request that needs a transient entry when none is free (two for a miss
 that evicts, since an eviction has its own entry), and a directory miss whose
 set has every usable way locked, are answered with NACK.
+
+The slice never holds a request back for room in the ``link_out`` request
+queue, because that queue drains only as fast as other sockets take
+requests. A request whose action would send a request on ``link_out`` (INTS
+or INV to sockets, a RD, RDX, UPG or WB to a remote home, or the INV or WB
+of an eviction) is answered with NACK when that queue has no room for two
+packets (one for a WB) as the request enters the pipeline. The queue fills
+only while ``link_out`` takes request beats more slowly than the slice makes
+them, for example while ``ready[0]`` is low. An action that sends no request
+on the link goes ahead. Every such NACK is counted in NACK_COUNT.
 
 4.5 Remote-line cache actions
 -----------------------------
@@ -501,7 +513,9 @@ free: a testbench must accept any order that the rules below allow.
 4. Transient table full, or every usable way of a set locked: NACK.
 5. A response never waits behind a request: each class of each input channel
    has its own queue, and the slice takes a request only when every output
-   queue that its answers need has room (section 5.2).
+   queue that its answers need has room (section 5.2). The ``link_out``
+   request queue is the exception: a request that would need it while it is
+   full is answered with NACK instead (section 4.4).
 6. The first and second beats of a data packet are never separated on an
    output channel. Packets to one destination within one class leave in the
    order the pipeline made them.

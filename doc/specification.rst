@@ -176,6 +176,17 @@ and its action uses only response queues and the request queues toward
 memory and the clusters, which drain without waiting on this slice, so a
 response always issues (section 5, item 3).
 
+The ``link_out`` request queue is not a condition of issue. S1 reserves room
+in it only when the room is free. When the queue itself cannot take the
+request's worst case (two packets, one for a WB), the request issues without
+that reservation, and the state decoder answers it with NACK if its action
+would send an INTS or INV to sockets, a request to a remote home, or the INV
+or WB of an eviction (section 5, item 10). Room that is held only by
+reservations of headers in S2 to S6 comes back within six cycles whatever
+the link does, so a request waits for that room rather than being refused.
+The choice costs two compares of the queue's occupancy with constants beside
+the existing room compares, and the S1 loop keeps its depth.
+
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
 streams them to one or two output channels and, for RLC fills and
@@ -467,6 +478,18 @@ points below. Each is given with its reason.
    and the home reads it. No answer carried the line, and a write-back taken
    under the lock was sent to memory ahead of the read, which memory performs
    in order (interface specification, section 4.2, rule 6).
+
+10. A request never waits for room in the ``link_out`` request queue. Its
+    drain depends on other sockets, whose own ``link_in`` request queues may
+    be full behind a read that waits for room on their ``link_out``. Two
+    homes whose request heads each need an intervention to the other socket
+    then stop for good, the two-socket form of R1 that two message classes
+    do not close. A request that would need the queue while it is full is
+    answered with NACK, which is a response. Every other queue that a
+    request waits for drains without waiting on this slice: the response
+    queues, and the request queues toward memory and the clusters.
+    Interventions from a remote home wait only for a transient entry, which
+    requests leave to them (interface specification, section 4.5).
 
 6 Size
 ======

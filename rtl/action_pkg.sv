@@ -137,6 +137,9 @@ package action_pkg;
     logic        free_one;        // a request may take one transient entry
     logic        free_two;        // ... or two
     logic        free_probe;      // an intervention finds an entry
+    logic        link_room;       // S1 reserved link_out request room
+    logic        socket_others;   // sockets to probe other than the requester
+    logic        victim_remote;   // the victim is held on other sockets
     logic        wb_owner;        // WB from the owner that the open transaction names
     logic [3:0]  kind;            // open transaction
     logic        count_zero;

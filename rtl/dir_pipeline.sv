@@ -94,6 +94,7 @@ module dir_pipeline
     logic        sharer;          // requester in the masks
     logic        owner;           // requester is the exact owner
     logic        others;          // holders other than the requester
+    logic        socket_others;   // ... of them on other sockets
     logic        holders;         // evicting the line waits for answers
     logic [5:0]  mask_count;      // holders in both masks
     logic [5:0]  target_count;    // holders other than the requester
@@ -132,6 +133,7 @@ module dir_pipeline
     info.owner         = ~entry.inexact & (((info.state == STATE_LI) & cluster_hit)
                                            | (~tag_array & (info.state == STATE_GI) & socket_hit));
     info.others        = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
+    info.socket_others = |(entry.socket_mask & ~sockets);
     info.holders       = |entry.cluster_mask | |entry.socket_mask | (tag_array & (info.state == STATE_LV));
 
     // The requester is one bit of one mask, so its own holding is the sharer bit
@@ -1286,6 +1288,9 @@ module dir_pipeline
     decode_in.free_one      = (free_count > 6'(PROBE_RESERVE));
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
     decode_in.free_probe    = (free_count != '0);
+    decode_in.link_room     = |s5_issue.reservation[2*Q_LINK_REQ +: 2];
+    decode_in.socket_others = hit ? hit_info.socket_others : set_retired;
+    decode_in.victim_remote = |victim_entry.socket_mask;
     decode_in.wb_owner      = facts.wb_owner;
     decode_in.kind          = open.kind;
     decode_in.count_zero    = facts.count_zero;

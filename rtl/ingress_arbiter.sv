@@ -68,16 +68,37 @@ module ingress_arbiter
                          | (head_header[PORT_LINK][CLASS_REQ].cmd == CMD_INV);
   assign probe_allowed   = intervention_room & ~(|probe_in_flight);
 
+  // The link_out request queue drains only as fast as other sockets take
+  // requests, and theirs may wait on ours, so no header waits for packets
+  // in that queue. Its room is reserved when free, and a request issued
+  // without it is NACKed where its action would send a request on the link.
+  // Room held by headers still in S2 to S6 comes back within six cycles
+  // whatever the link does, so a header waits for that.
+  logic link_space_one;
+  logic link_space_two;
+
+  assign link_space_one = occupancy[PORT_LINK][CLASS_REQ] <= OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
+  assign link_space_two = occupancy[PORT_LINK][CLASS_REQ] < OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int class_index = 0; class_index < 2; class_index++) begin
         logic       fits;
         logic [1:0] count;
+        logic       room;
         reservation[port][class_index] = action_pkg::worst_reservation(2'(port), head_header[port][class_index]);
         fits = 1'b1;
         for (int queue = 0; queue < QUEUES; queue++) begin
           count = reservation[port][class_index][2*queue +: 2];
-          if ((count[1] && !room_two[queue]) || (count[0] && !room_one[queue])) begin
+          room  = ~((count[1] & ~room_two[queue]) | (count[0] & ~room_one[queue]));
+          if (queue == action_pkg::Q_LINK_REQ) begin
+            if (!room) begin
+              reservation[port][class_index][2*queue +: 2] = 2'd0;
+              if (!((count[1] && !link_space_two) || (count[0] && !link_space_one))) begin
+                fits = 1'b0;
+              end
+            end
+          end else if (!room) begin
             fits = 1'b0;
           end
         end

@@ -83,6 +83,16 @@ module state_decoder
 
   assign home_locks = (home_start != ACT_HOME_UPGRADE_ACK);
 
+  // Actions that send a request on link_out
+  logic home_link;
+  logic rlc_link;
+
+  assign home_link = (((home_start == ACT_HOME_READ_PROBE) | (home_start == ACT_HOME_READX_PROBE)
+                     | (home_start == ACT_HOME_UPGRADE_INV)) & in.socket_others)
+                   | (~in.hit & in.way_evict & in.victim_remote);
+  assign rlc_link  = (rlc_start == ACT_RLC_READ_HOME) | (rlc_start == ACT_RLC_READX_UPGRADE)
+                   | (rlc_start == ACT_RLC_READX_HOME);
+
   always_comb begin
     if (in.command[CMD_WB]) begin
       if (in.locked & ~in.wb_owner) begin
@@ -101,6 +111,8 @@ module state_decoder
     end else if (home_locks & ~in.free_one) begin
       home_action = ACT_NACK;
     end else if (home_locks & ~in.hit & in.evict_counted & ~in.free_two) begin
+      home_action = ACT_NACK;
+    end else if (home_link & ~in.link_room) begin
       home_action = ACT_NACK;
     end else begin
       home_action = home_start;
@@ -146,7 +158,7 @@ module state_decoder
       end else if (in.locked) begin
         rlc_action = rlc_kind_owed ? ACT_RLC_WB_SUPPLY : ACT_RLC_WB_LOCKED;
       end else if (rlc_wb == ACT_RLC_WB_FORWARD) begin
-        rlc_action = in.free_one ? ACT_RLC_WB_FORWARD : ACT_NACK;
+        rlc_action = (in.free_one & in.link_room) ? ACT_RLC_WB_FORWARD : ACT_NACK;
       end else begin
         rlc_action = rlc_wb;
       end
@@ -161,6 +173,8 @@ module state_decoder
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.hit & in.evict_counted & ~in.free_two) begin
+      rlc_action = ACT_NACK;
+    end else if (rlc_link & ~in.link_room) begin
       rlc_action = ACT_NACK;
     end else begin
       rlc_action = rlc_start;

@@ -324,6 +324,9 @@ module tb_pipe;
     return header;
   endfunction
 
+  // S1 found no room in the link_out request queue
+  logic link_closed = 1'b0;
+
   // Issue one header at S1; returns the cycle at which its packets appear.
   // Inputs change at the falling edge, so every task starts and ends there.
   task automatic issue(input logic [1:0] port, input header_t header, input int slot, output int pushed);
@@ -332,6 +335,9 @@ module tb_pipe;
     s1_issue.header      = header;
     s1_issue.slot        = SLOT_BITS'(slot);
     s1_issue.reservation = worst_reservation(port, header);
+    if (link_closed) begin
+      s1_issue.reservation[2*Q_LINK_REQ +: 2] = 2'd0;
+    end
     pushed               = cycle + LATENCY;
     @(negedge clk);
     s1_valid = 1'b0;
@@ -607,6 +613,7 @@ module tb_pipe;
     directed_ecc();
     directed_rlc_inexact();
     directed_rlc_owner_probe();
+    directed_link_room();
     directed_full();
     random_traffic(4000);
 
@@ -1286,6 +1293,64 @@ module tb_pipe;
   // ==========================================================================
   // Transient table full
   // ==========================================================================
+  // ==========================================================================
+  // Requests issued without link_out request room
+  // ==========================================================================
+  task automatic directed_link_room();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] owned;
+    logic [ADDR_BITS-1:0] local_owned;
+    logic [ADDR_BITS-1:0] remote;
+    owned       = line(SOCKET, 950, 110);
+    local_owned = line(SOCKET, 951, 111);
+    remote      = line(REMOTE, 952, 112);
+
+    // GI {3} through RDX from socket 3
+    send(PORT_LINK, make(CMD_RDX, owned, 0, 3, 1), 0, at_local);
+    send(PORT_MEM, make(CMD_MDATA, owned, 0, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATAX, 1'b0, 16'(1) << 3, "owned line to GI {3}"));
+
+    // Reads that need an INTS on the link are refused
+    link_closed = 1'b1;
+    baseline    = nack_events;
+    send(PORT_LINK, make(CMD_RD, owned, 0, 4, 2), 0, at_local);
+    expect_count(at_local, 1, "socket read of a socket-owned line without link room");
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b1, 16'(1) << 4, "socket read refused"));
+    send(PORT_MESH, make(CMD_RD, owned, 5, 0, 3), 0, at_local);
+    expect_count(at_local, 1, "cluster read of a socket-owned line without link room");
+    void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(5), "cluster read refused"));
+    check(nack_events == baseline + 2, "link room refusals counted");
+    check(used_count == 0, "a refusal took a transient entry");
+
+    // With room the same read goes ahead
+    link_closed = 1'b0;
+    send(PORT_MESH, make(CMD_RD, owned, 5, 0, 3), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_INTS, 1'b0, 16'(1) << 3, "INTS to the owning socket"));
+    send(PORT_LINK, make(CMD_IDATA, owned, 5, 3, 3), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(5), "DATA from the socket's IDATA"));
+
+    // A socket read of a cluster-owned line needs no link request
+    send(PORT_MESH, make(CMD_RDX, local_owned, 6, 0, 4), 0, at_local);
+    send(PORT_MEM, make(CMD_MDATA, local_owned, 6, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(6), "line to LI {6}"));
+    link_closed = 1'b1;
+    send(PORT_LINK, make(CMD_RD, local_owned, 0, 4, 5), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(6), "INTS to the owning cluster"));
+    send(PORT_MESH, make(CMD_IDATA, local_owned, 6, SOCKET, 5), 1, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATA, 1'b0, 16'(1) << 4, "DATA to the socket"));
+
+    // The RLC needs the link for a miss and for a forwarded write-back
+    send(PORT_MESH, make(CMD_RD, remote, 7, 0, 6), 0, at_local);
+    expect_count(at_local, 1, "RLC miss without link room");
+    void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(7), "RLC miss refused"));
+    send(PORT_MESH, make(CMD_WB, remote, 7, 0, 7), 2, at_local);
+    expect_count(at_local, 1, "write-back of a NOTIN line without link room");
+    void'(expect_packet(at_local, PORT_MESH, CMD_WB, 1'b1, cluster_bit(7), "forwarded write-back refused"));
+    link_closed = 1'b0;
+    check(used_count == 0, "transactions left open");
+  endtask
+
   task automatic directed_full();
     int                   at_local;
     int                   at_nack [2];
@@ -1378,7 +1443,9 @@ module tb_pipe;
         end
         last_probe = cycle;
       end
+      link_closed = ($urandom_range(0, 3) == 0);
       issue(port, header, $urandom_range(0, 5), at_local);
+      link_closed = 1'b0;
       if ($urandom_range(0, 3) == 0) begin
         idle($urandom_range(1, 3));
       end
