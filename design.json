@@ -71,7 +71,9 @@
       "+test=ecc +seed=1",
       "+test=core_reset +seed=15",
       "+test=cfg_reset +seed=16",
-      "+test=stall +seed=17"
+      "+test=stall +seed=17",
+      "+test=hazards +seed=18",
+      "+test=blocked +seed=19"
     ]
   },
   "spec": "doc/specification.rst",

@@ -837,6 +837,9 @@ class archerfish_tests extends tb_env;
   task test_pressure();
     int        entries;
     bit [39:0] x;
+    bit [39:0] sole;
+    bit [39:0] hit;
+    longint    limit;
     power_on();
     configure(3'(1 + seed % 7));
     entries = sb.entries;
@@ -845,6 +848,10 @@ class archerfish_tests extends tb_env;
     // Table full for requests: one read per set, every one held at memory.
     // Clusters and sockets together fill all but the last two entries, which
     // stay for interventions.
+    sole = home_line(450, 40);
+    hit  = remote_line(0, 451, 41);
+    op(clusters[14], sole, OP_READ, "sole sharer");
+    op(clusters[7], hit, OP_READ, "RLC line for a hit");
     memory.hold = 1'b1;
     for (int i = 0; i < entries - 2; i++) begin
       if (i % 4 != 3)
@@ -857,6 +864,18 @@ class archerfish_tests extends tb_env;
     probe(clusters[15], home_line(500, 59), CMD_RD, 1'b1, "RD with the table full");
     probe(sock(0), home_line(501, 59), CMD_RDX, 1'b1, "socket RDX with the table full");
     probe(sock(1), home_line(502, 59), CMD_RD, 1'b1, "socket RD with the table full");
+
+    // Requests that need no entry are served while every read waits for
+    // memory, whatever the number of responses those reads will send
+    clusters[14].write(sole);
+    clusters[11].read(hit);
+    limit = now_cycle + 300;
+    while ((clusters[14].state_of(sole) != C_E || clusters[11].state_of(hit) != C_S) && now_cycle < limit)
+      wait_clk();
+    if (clusters[14].state_of(sole) != C_E)
+      tb_error($sformatf("UPG from the sole sharer unanswered with %0d reads at memory", entries - 2));
+    if (clusters[11].state_of(hit) != C_S)
+      tb_error($sformatf("RLC hit unanswered with %0d reads at memory", entries - 2));
 
     // An intervention still gets one of the two reserved entries
     x = remote_line(1, 930, 58);
@@ -983,6 +1002,22 @@ class archerfish_tests extends tb_env;
     op(clusters[15], x, OP_WRITE, "line of a retired way");
     expect_home(x, S_LI, 16'h8000, 0, "line of a retired way");
 
+    // A dirty line whose only entry is lost: the owner's data must reach a
+    // reader, and a writer must end as the one owner
+    x = home_line(6, 36);
+    op(clusters[3], x, OP_READ, "ECC set-up");
+    inject(1'b0, 1'b1, 9, 30);
+    op(clusters[3], x, OP_WRITE, "upgrade that writes the corrupted entry");
+    op(clusters[5], x, OP_READ, "read of a dirty line behind a retired way");
+    if (memory.version(x) != hist.current(x))
+      tb_error($sformatf("dirty line behind a retired way: memory holds version %0d of %h, latest is %0d",
+                         memory.version(x), x, hist.current(x)));
+    op(clusters[6], x, OP_WRITE, "write of a dirty line behind a retired way");
+    if (clusters[3].state_of(x) != C_I || clusters[5].state_of(x) != C_I)
+      tb_error($sformatf("dirty line behind a retired way: clusters 3 and 5 keep copies (%0d, %0d) beside the new owner",
+                         clusters[3].state_of(x), clusters[5].state_of(x)));
+    expect_error(1'b0, 1'b1, x, "two-bit error under a dirty line");
+
     // RLC tags, single and double bit
     x = remote_line(0, 1, 31);
     op(clusters[1], x, OP_READ, "ECC set-up");
@@ -1006,7 +1041,7 @@ class archerfish_tests extends tb_env;
       inject(1'b0, 1'b1, 3 + i, 50 - i);
       op(clusters[1], a, OP_WRITE, "write of the corrupted entry");
       op(clusters[3], b, OP_READ, "read of the set");
-      expect_error(1'b0, 1'b1, a, i < 2 ? "retirement" : "retirement beyond the registers");
+      expect_error(1'b0, 1'b1, a, i < 1 ? "retirement" : "retirement beyond the registers");
     end
     sb.set_strict(1'b0);
     check_counters("end");
@@ -1100,6 +1135,50 @@ class archerfish_tests extends tb_env;
     random_traffic(3000, 50, 50, 6);
     check_counters("after traffic");
     sweep();
+    core_reset_in_write();
+  endtask
+
+  // A configuration write meets a core reset alone, at each offset from one
+  // to eight core cycles after it is offered. Every write is answered, and
+  // one answered after the reset has reached the slave is answered SLVERR.
+  task core_reset_in_write();
+    axi.skew_pm  = 0;
+    axi.stall_pm = 0;
+    for (int offset = 1; offset <= 8; offset++) begin
+      int     id;
+      longint asserted;
+      longint limit;
+      id = axi.submit(1'b1, REG_IRQ_ENABLE, 32'h0000_0005, 4'hF);
+      while (axi.queue.size() != 0)
+        wait_clk();
+      cycles(offset);
+      core_reset_start();
+      asserted = now_cycle;
+      forward_inputs = 1'b0;
+      for (int k = 0; k < 3; k++)
+        mon[k].reset();
+      flush_agents();
+      core_reset_end(8);
+      sb.reset();
+      restore_history();
+      forward_inputs = 1'b1;
+      wait_init();
+      limit = now_cycle + 1000;
+      while (!axi.done(id) && now_cycle < limit)
+        wait_cfg_clk();
+      if (!axi.done(id)) begin
+        tb_error($sformatf("core reset %0d cycles into a configuration write: the write is never answered", offset));
+        axi.reset();
+      end else if (axi.results[id].resp != 2'b00 && axi.results[id].resp != 2'b10) begin
+        tb_error($sformatf("core reset %0d cycles into a configuration write: response %0d", offset,
+                           axi.results[id].resp));
+      end else if (axi.results[id].resp == 2'b00 && axi.results[id].t_done > asserted + 6) begin
+        tb_error($sformatf("core reset at cycle %0d, %0d cycles into a configuration write: OKAY at cycle %0d",
+                           asserted, offset, axi.results[id].t_done));
+      end
+      configure(3'd0);
+      op(clusters[offset], home_line(1300 + offset, 90), OP_READ, "read after a core reset in a write");
+    end
   endtask
 
   task test_cfg_reset();
@@ -1400,6 +1479,284 @@ class archerfish_tests extends tb_env;
   endtask
 
   // ==========================================================================
+  // Line data order, line slots and write-backs right behind a lock
+  // ==========================================================================
+  task test_hazards();
+    power_on();
+    configure(3'(1 + seed % 7));
+    rlc_fill_read_order();
+    response_line_reserved();
+    line_slot_reuse();
+    owner_writeback_behind_request();
+    owner_writeback_behind_eviction();
+    rlc_miss_behind_lock();
+    check_counters("end");
+  endtask
+
+  // Two fills and a write-back keep the RLC data banks busy while a cluster
+  // reads the second fill's line right behind its fill. The read must return
+  // the filled line and never the older contents of its way, so that way
+  // first holds another line, which the home then invalidates.
+  task rlc_fill_read_order();
+    for (int k = 0; k < 12; k++) begin
+      int        write_back_at = k % 4;
+      int        read_at       = write_back_at + 2 + k / 4;
+      bit [39:0] y = remote_line(0, 1000 + k, 80 + k);
+      bit [39:0] z = remote_line(1, 1020 + k, 100 + k);
+      bit [39:0] x = remote_line(2, 1040 + k, 60 + k);
+      bit [39:0] w = remote_line(3, 1060 + k, 60 + k);
+      longint    limit;
+
+      // Stale line in the way that x will take, and an owner of z
+      op(clusters[6], w, OP_READ, "line ahead of the fill");
+      homes.intervene(w, CMD_INV);
+      wait_quiet(4000, "way emptied by the home");
+      op(clusters[7], z, OP_WRITE, "RLC owner");
+
+      // Both fills wait at link_in, and the write-back at mesh_in
+      drv[CH_LINK].paused[1] = 1'b1;
+      clusters[8].read(y);
+      clusters[9].read(x);
+      limit = now_cycle + 400;
+      while (drv[CH_LINK].queue[1].size() < 2 && now_cycle < limit)
+        wait_clk();
+      if (drv[CH_LINK].queue[1].size() < 2)
+        tb_error("RLC fill order: the home never answered both reads");
+      drv[CH_MESH].paused[0] = 1'b1;
+      clusters[7].evict(z);
+
+      // Fills back to back, the write-back and the read at the given offsets
+      drv[CH_LINK].paused[1] = 1'b0;
+      for (int t = 0; t <= read_at; t++) begin
+        if (t == write_back_at)
+          drv[CH_MESH].paused[0] = 1'b0;
+        if (t == read_at)
+          clusters[10].read(x);
+        wait_clk();
+      end
+      wait_quiet(4000, "RLC read right behind its fill");
+      if (clusters[10].state_of(x) != C_S)
+        tb_error($sformatf("RLC fill order %0d/%0d: the read of %h never completed", write_back_at,
+                           read_at, x));
+      op(clusters[11], x, OP_READ, "read of a filled line");
+      op(clusters[12], y, OP_READ, "read of a filled line");
+      op(clusters[13], z, OP_READ, "read of a written-back line");
+    end
+  endtask
+
+  // Write-backs held at mem_out fill the request lines of mesh_in. An IDATA
+  // that answers a socket's read must still find a line, and its data must
+  // reach the socket while memory writes stay held. The clusters offer a
+  // request only where mesh_in shows room, so that the sixth write-back
+  // does not stand on the pins in front of the IDATA.
+  task response_line_reserved();
+    bit [39:0] w[6];
+    bit [39:0] y = home_line(1120, 33);
+    longint    limit;
+    longint    taken;
+    for (int i = 0; i < 6; i++) begin
+      w[i] = home_line(1100 + i, 20 + i);
+      op(clusters[i], w[i], OP_WRITE, "line slot owner");
+    end
+    op(clusters[8], y, OP_WRITE, "owner of the intervened line");
+    drv[CH_MESH].safe_requests = 1'b1;
+    mon[CH_MEM].hold_low[0] = 1'b1;
+    taken = drv[CH_MESH].headers;
+    for (int i = 0; i < 6; i++)
+      clusters[i].evict(w[i]);
+    cycles(100);
+    if (drv[CH_MESH].headers - taken != 5)
+      tb_error($sformatf("mesh_in took %0d of six write-backs with memory writes held, it has request lines for 5",
+                         drv[CH_MESH].headers - taken));
+    sock(0).read(y);
+    limit = now_cycle + 600;
+    while (sock(0).state_of(y) != C_S && now_cycle < limit)
+      wait_clk();
+    if (sock(0).state_of(y) != C_S)
+      tb_error("IDATA to mesh_in found no line with write-backs held: the socket's read did not complete in 600 cycles");
+    mon[CH_MEM].hold_low[0] = 1'b0;
+    drv[CH_MESH].safe_requests = 1'b0;
+    wait_quiet(4000, "write-backs and an IDATA with memory writes held");
+    expect_home(y, S_GV, 16'h0100, sbit(0), "socket read of an owned line");
+  endtask
+
+  // An RLC write-back takes the first line of mesh_in and leaves it while
+  // home write-backs held at mem_out keep the next four. The freed line is
+  // counted again, so a fifth home write-back still gets in.
+  task line_slot_reuse();
+    bit [39:0] r = remote_line(0, 1450, 45);
+    bit [39:0] w[6];
+    longint    taken;
+    op(clusters[6], r, OP_WRITE, "RLC owner");
+    for (int i = 0; i < 6; i++) begin
+      w[i] = home_line(1460 + i, 46 + i);
+      op(clusters[i], w[i], OP_WRITE, "line slot owner");
+    end
+    mon[CH_MEM].hold_low[0] = 1'b1;
+    taken = drv[CH_MESH].headers;
+    clusters[6].evict(r);
+    for (int i = 0; i < 6; i++)
+      clusters[i].evict(w[i]);
+    cycles(100);
+    if (drv[CH_MESH].headers - taken != 6)
+      tb_error($sformatf("mesh_in took %0d of an RLC write-back and six home write-backs with memory writes held, it has request lines for 6",
+                         drv[CH_MESH].headers - taken));
+    mon[CH_MEM].hold_low[0] = 1'b0;
+    wait_quiet(4000, "write-backs behind an RLC write-back");
+  endtask
+
+  // The owner's write-back reaches the pipeline right behind a request that
+  // locks its line, at each spacing and from either input. It is taken
+  // under the lock, so memory must see the write-back's MWR as the model
+  // predicts, and the requester the latest data.
+  task owner_writeback_behind_request();
+    for (int k = 0; k < 16; k++) begin
+      bit [39:0]    x      = home_line(1400 + k, 44 + k % 4);
+      caching_agent owner  = clusters[k % 6];
+      caching_agent reader = k % 2 ? sock(k % 7) : clusters[8 + k % 8];
+      op(owner, x, OP_WRITE, "owner");
+      if (k % 4 < 2)
+        reader.read(x);
+      else
+        reader.write(x);
+      cycles(k / 4);
+      owner.evict(x);
+      wait_quiet(4000, "owner write-back right behind a request");
+      if (k % 4 < 2 && memory.version(x) != hist.current(x))
+        tb_error($sformatf("owner write-back behind a read: memory holds version %0d of %h, latest is %0d",
+                           memory.version(x), x, hist.current(x)));
+    end
+  endtask
+
+  // The same for the owner of a victim: a miss evicts a dirty line of a
+  // full set, and the owner's write-back follows the miss at each spacing
+  task owner_writeback_behind_eviction();
+    for (int k = 0; k < 8; k++) begin
+      bit [39:0]    e[$];
+      caching_agent reader = k % 2 ? sock(k % 7) : clusters[12];
+      for (int t = 0; t < 9; t++)
+        e.push_back(home_line(1500 + 10 * k + t, 100 + k));
+      op(clusters[1], e[0], OP_WRITE, "owner of the victim way");
+      for (int t = 1; t < 8; t++)
+        op(clusters[2 + t], e[t], OP_READ, "fill a set");
+      reader.read(e[8]);
+      cycles(k / 2);
+      clusters[1].evict(e[0]);
+      wait_quiet(4000, "victim owner's write-back right behind the miss");
+      if (memory.version(e[0]) != hist.current(e[0]))
+        tb_error($sformatf("victim write-back behind the miss: memory holds version %0d of %h, latest is %0d",
+                           memory.version(e[0]), e[0], hist.current(e[0])));
+    end
+  endtask
+
+  // A write-back that the RLC passes on to the home, or an intervention from
+  // a home, for a line that the RLC does not hold, and a cluster's miss to
+  // the same set right behind it, at each spacing. The first line is locked
+  // in the transient table alone, and the miss must still get a way.
+  task rlc_miss_behind_lock();
+    for (int k = 0; k < 12; k++) begin
+      bit [39:0] n = remote_line(k, 1600 + k, 110 + k);
+      bit [39:0] m = remote_line(k + 1, 1620 + k, 110 + k);
+      if (k % 3 == 0)
+        clusters[11].request(n, CMD_WB);
+      else
+        homes.intervene(n, k % 3 == 1 ? CMD_INTS : CMD_INV);
+      cycles(k / 3);
+      clusters[12].write(m);
+      wait_quiet(4000, "RLC miss right behind a locked line it does not hold");
+      expect_rlc(m, S_LI, 16'h1000, "RLC miss right behind a locked line");
+      op(clusters[13], m, OP_READ, "read after a miss behind a locked line");
+    end
+  endtask
+
+  // mesh_out refuses an invalidation once it is on the pins and keeps
+  // refusing requests. Reads answered from memory must still leave as
+  // responses, since a ready that is low for one class never holds back
+  // the other class.
+  task output_request_refused();
+    bit [39:0] x = home_line(1130, 34);
+    longint    limit;
+    longint    responses;
+    longint    reads;
+    op(clusters[1], x, OP_READ, "sharer");
+    op(clusters[2], x, OP_READ, "sharer");
+    mon[CH_MESH].stall_pm[0]   = 500;
+    mon[CH_MESH].pin_requests  = 1'b1;
+    clusters[3].write(x);
+    limit = now_cycle + 400;
+    while (!(mon[CH_MESH].refused && !mon[CH_MESH].refused_cls) && now_cycle < limit)
+      wait_clk();
+    if (!(mon[CH_MESH].refused && !mon[CH_MESH].refused_cls))
+      tb_error("refused request: no request was offered on mesh_out");
+    responses = mon[CH_MESH].beats[1];
+    reads     = mon[CH_MEM].beats[0];
+    for (int i = 0; i < 4; i++)
+      clusters[4 + i].read(home_line(1140 + i, 35 + i));
+    cycles(300);
+    if (mon[CH_MESH].beats[1] - responses < 8)
+      tb_error($sformatf("mesh_out moved %0d response beats in 300 cycles behind a refused %s, 4 DATA were due (%0d MRD sent)",
+                         mon[CH_MESH].beats[1] - responses, cmd_name(mon[CH_MESH].refused_h.cmd),
+                         mon[CH_MEM].beats[0] - reads));
+    mon[CH_MESH].pin_requests = 1'b0;
+    mon[CH_MESH].stall_pm[0]  = 0;
+    wait_quiet(4000, "refused request released");
+    expect_home(x, S_LI, 16'h0008, 0, "RDX behind a refused invalidation");
+  endtask
+
+  // ==========================================================================
+  // Responses and interventions behind blocked requests
+  // ==========================================================================
+  task test_blocked();
+    power_on();
+    configure(3'(1 + seed % 7));
+    output_request_refused();
+    link_backlog();
+    check_counters("end");
+  endtask
+
+  // link_out takes no request, as when the other socket's request input is
+  // full of requests that wait for this one. Socket reads of socket-owned
+  // lines then wait for room on link_out. An INTS from a home that arrives
+  // behind them must still be served: its answer is a response, and an agent
+  // accepts interventions however many of its own requests are waiting.
+  task link_backlog();
+    bit [39:0] r[2];
+    bit [39:0] h[12];
+    longint    limit;
+    for (int i = 0; i < 2; i++) begin
+      r[i] = remote_line(i, 1200 + i, 40 + i);
+      op(clusters[i], r[i], OP_WRITE, "cluster owner of a remote line");
+    end
+    for (int i = 0; i < 12; i++) begin
+      h[i] = home_line(1210 + i, 50 + i);
+      op(sock(i % 7), h[i], OP_WRITE, "socket owner of a home line");
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      bit [4:0] command = round == 0 ? CMD_INTS : CMD_INV;
+      longint   taken;
+      mon[CH_LINK].hold_low[0] = 1'b1;
+      taken = drv[CH_LINK].headers;
+      for (int i = 0; i < 12; i++)
+        if (round == 0)
+          sock((i + 1) % 7).read(h[i]);
+        else
+          sock((i + 2) % 7).write(h[i]);
+      cycles(100);
+      homes.intervene(r[round], command);
+      limit = now_cycle + 1000;
+      while (homes.line(r[round]).busy && now_cycle < limit)
+        wait_clk();
+      if (homes.line(r[round]).busy)
+        tb_error($sformatf("%s from a home unanswered after 1000 cycles while link_out takes no requests (link_in took %0d of 12 socket requests, the %s %s)",
+                           cmd_name(command), drv[CH_LINK].headers - taken, cmd_name(command),
+                           drv[CH_LINK].queue[0].size() == 0 ? "waits on the pins" : "waits behind them"));
+      mon[CH_LINK].hold_low[0] = 1'b0;
+      wait_quiet(8000, "socket reads and an intervention after link_out resumes");
+    end
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
   function new(virtual archerfish_tb_if vif);
@@ -1409,16 +1766,18 @@ class archerfish_tests extends tb_env;
   task run(string name);
     $display("test %s seed %0d period %.4f ns", name, seed, period_ns);
     case (name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "collide":    test_collide();
-      "directed":   test_directed();
-      "pressure":   test_pressure();
-      "ecc":        test_ecc();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "stall":      test_stall();
-      default:      tb_error($sformatf("no test named %s", name));
+      "workload":     test_workload();
+      "random":       test_random();
+      "collide":      test_collide();
+      "directed":     test_directed();
+      "pressure":     test_pressure();
+      "ecc":          test_ecc();
+      "core_reset":   test_core_reset();
+      "cfg_reset":    test_cfg_reset();
+      "stall":        test_stall();
+      "hazards":      test_hazards();
+      "blocked":      test_blocked();
+      default:        tb_error($sformatf("no test named %s", name));
     endcase
     finish_run("");
   endtask

@@ -8,6 +8,7 @@ class out_monitor;
   bit [1:0]   ready;
   int         stall_pm[2];
   bit         hold_low[2];
+  bit         pin_requests;
 
   pkt_t       first_beat;
   bit         mid_packet;
@@ -20,12 +21,19 @@ class out_monitor;
   longint     flits;
   longint     beats[2];
 
+  // Beat refused at the last edge, which must be offered unchanged
+  bit         refused;
+  bit         refused_cls;
+  header_t    refused_h;
+  bit [255:0] refused_flit;
+
   function new(int chan);
     this.chan   = chan;
     stall_pm[0] = 0;
     stall_pm[1] = 0;
     hold_low[0] = 1'b0;
     hold_low[1] = 1'b0;
+    pin_requests = 1'b0;
     ready       = 2'b11;
     flits       = 0;
     beats[0]    = 0;
@@ -36,6 +44,7 @@ class out_monitor;
   function void reset();
     mid_packet = 1'b0;
     done       = 1'b0;
+    refused    = 1'b0;
   endfunction
 
   function bit legal_cmd(header_t h);
@@ -91,6 +100,16 @@ class out_monitor;
     flit_moved      = 1'b0;
     data_flit_moved = 1'b0;
     beat0_moved     = 1'b0;
+
+    // A beat that was offered and not taken stays on the pins unchanged
+    if (refused && (valid !== 1'b1 || cls !== refused_cls || h !== refused_h || flit !== refused_flit))
+      tb_error($sformatf("%s_out: a refused beat changed before it moved (class %0d %s, now valid %b class %0d %s)",
+                         chan_name(chan), refused_cls, cmd_name(refused_h.cmd), valid, cls, cmd_name(h.cmd)));
+    refused      = valid && !ready[cls];
+    refused_cls  = cls;
+    refused_h    = h;
+    refused_flit = flit;
+
     if (!(valid && ready[cls]))
       return;
     flit_moved = 1'b1;
@@ -128,9 +147,13 @@ class out_monitor;
     end
   endfunction
 
+  // With pin_requests set, a request beat that has been refused once is
+  // refused until the flag clears
   function void drive();
     for (int k = 0; k < 2; k++)
       ready[k] = !hold_low[k] && !chance(stall_pm[k]);
+    if (pin_requests && refused && !refused_cls)
+      ready[0] = 1'b0;
   endfunction
 
 endclass

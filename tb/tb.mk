@@ -26,7 +26,9 @@ TB_RUNS     := +test=workload+seed=1 \
                +test=ecc+seed=1 \
                +test=core_reset+seed=15 \
                +test=cfg_reset+seed=16 \
-               +test=stall+seed=17
+               +test=stall+seed=17 \
+               +test=hazards+seed=18 \
+               +test=blocked+seed=19
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \

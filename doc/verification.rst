@@ -1,0 +1,236 @@
+==================================
+Archerfish-DIR verification plan
+==================================
+
+1 Testbench
+===========
+
+The slice is verified at its pins by one self-checking SystemVerilog
+testbench, ``archerfish_dir_tb``, written from the Archerfish-DIR interface
+specification and the Archerfish-DIR specification by an engineer other than
+the RTL author. It drives the six data channels and the AXI4-Lite port, and
+models every neighbour by the agent rules of the interface specification,
+section 4.2. The same sources run in Verilator (``make bench``) and, four-state,
+in the simulator (``make bench-fourstate``). A run passes when its last line
+is ``BENCH PASS``.
+
+The testbench is made of the parts below.
+
+==================== ============================= =========================================================
+Part                 File                          Function
+==================== ============================= =========================================================
+Top                  ``archerfish_dir_tb.sv``      clocks, pins, test selection by ``+test`` and ``+seed``
+Input drivers        ``in_driver.svh``             one per input channel, a queue per class, gaps and pauses
+Output monitors      ``out_monitor.svh``           format of every beat, refused beats, random or held ready
+Clusters and sockets ``caching_agent.svh``         16 clusters and 7 remote RLCs with copies and versions
+Remote homes         ``remote_home.svh``           homes of remote lines: answers, NACKs, interventions
+Memory               ``memory_agent.svh``          DDR5 controller: MRD answered in order, MWR checked
+Configuration master ``axi_master.svh``            AXI4-Lite accesses with skewed address and data
+Line history         ``line_history.svh``          latest written version of every line
+Reference model      ``archerfish_ref.svh``        directory, RLC, transient table, ECC and counters
+Scoreboard           ``archerfish_scoreboard.svh`` every packet out against the model
+Test programs        ``archerfish_tests.svh``      runs and directed steps
+==================== ============================= =========================================================
+
+Every line written by an agent gets a new version, and every line sent
+carries its address and version in its data. A reader checks that data
+granted to it is the latest version, and memory and the remote homes check
+that no write goes back in time.
+
+2 Reference model
+=================
+
+The reference model follows the interface specification at the level of
+transactions. It keeps the directory state and masks of every home line, the
+RLC state and mask of every remote line, the ways of each set with their
+round-robin pointer or use bit, the transient table with the size read from
+STATUS.TRANSIENT_ENTRIES, and the error injection, retirement and counter
+registers. An inexact entry starts with full masks, as section 4.1 of the
+interface specification gives.
+
+The arbiter's order between channels and classes is free, so the scoreboard
+keeps up to 6 orders (16 in the random runs) that agree with the packets seen,
+and drops an order as soon as a packet contradicts it. In strict mode one
+request is open at a time, and the model itself decides every NACK, victim
+and retirement. Outside strict mode a NACK for lack of an entry is accepted
+only if the table could have been full while the request waited.
+
+3 Checks at the pins
+====================
+
+Each beat and packet is checked against the rules below. A check that fails
+prints an ``ERROR`` line with the cycle and ends the run with ``BENCH FAIL``.
+
+======================================== ==========================================================
+Check                                    Rule (interface specification)
+======================================== ==========================================================
+Class, command, data bit, count, fields  section 3, for every beat out
+Beats of a packet together               section 2.2, no beat between beats 0 and 1
+Refused beat kept                        section 2.2, valid, class, header and flit unchanged
+                                         until the beat moves
+Packet expected by the model             sections 4.3 to 4.6
+Data version of every grant              sections 4.3 to 4.5
+No input ready, no output valid in reset section 7.1, to the end of initialization
+First access after a reset               section 7.1, taken in the first cycle the port is ready
+Configuration answers                    sections 6 and 7, SLVERR for an access cut by a core reset
+Counters and registers                   section 6.1, against the model with the slice quiet
+======================================== ==========================================================
+
+4 Runs
+======
+
+The runs that sign-off and ``make bench`` execute are listed below. All
+twelve together take 16 to 30 s in Verilator, depending on the load of the
+machine. Results are for commit fe2aea8.
+
+======================== =========================================================== ====== ======
+Run                      Content                                                     Cycles Result
+======================== =========================================================== ====== ======
+``test=workload``        request rate, line rate and hit latency, then mixed traffic  8,299 pass
+                         with configuration accesses in the background
+``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,849 pass
+                         stalls, NACKs and interventions from the homes, final sweep
+``test=collide``         every agent on one line, ten lines in one set, write-back   11,947 pass
+                         and upgrade races, then random traffic
+``test=directed``        every command in every directory and RLC state, discards,   10,007 pass
+                         registers, owner write-back under a lock, stalled outputs
+``test=pressure``        transient table full, sets with every way locked, evictions  7,299 pass
+                         with many sharers, bursts, RLC recalls
+``test=ecc``             single and double errors in both arrays, retirement beyond   2,323 pass
+                         the registers, a dirty line behind a retired way
+``test=core_reset``      core reset alone in mid-traffic, first access after it,     10,559 pass
+                         core resets during a configuration write
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,409 pass
+``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,891 pass
+``test=hazards``         RLC reads right behind their fill, the response line and     7,649 pass
+                         reuse of mesh_in lines, owner write-backs right behind the
+                         request or the miss that locks their line, RLC misses right
+                         behind a line locked in the transient table alone
+``test=blocked``         responses behind a refused request, interventions behind     3,499 fail
+                         socket requests that wait for link_out
+======================== =========================================================== ====== ======
+
+The workload run prints the figures of the specification, section 10.2. At
+fe2aea8 they are a request rate of 100%, a line rate of 92% and a hit latency
+of 10 cycles.
+
+5 Directed cases of the second plan review
+==========================================
+
+A second review of the plan worked six cases through it. Each has a
+directed step that shows the fault at the pins, listed below with its result
+at fe2aea8.
+
+==== ============================================================ ========================== ======
+Case Step and check                                               Run, step                  Result
+==== ============================================================ ========================== ======
+1    Two fills and a write-back ahead of a cluster read of the    ``test=hazards``,          pass
+     second fill's line, which issues from S1 in the next cycle   ``rlc_fill_read_order``
+     (twelve offsets). The read must return the filled line and
+     not the way's earlier line.
+2    link_out refuses requests while sockets read socket-owned    ``test=blocked``,          fail
+     lines. An INTS and then an INV from a home must be answered  ``link_backlog``
+     within 1,000 cycles.
+3a   Six write-backs held at mem_out fill the request lines of    ``test=hazards``,          pass
+     mesh_in. The IDATA for a socket's read must be taken and     ``response_line_reserved``
+     the socket served within 600 cycles.
+3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=blocked``,          fail
+     answered from memory must send their DATA within 300 cycles. ``output_request_refused``
+4    A double error in the entry of a dirty line. A reader must   ``test=ecc``, dirty line   pass
+     get the owner's data, and a writer must end as the only      behind a retired way
+     holder.
+5    Every entry but the last two held by reads at memory. An     ``test=pressure``, table   pass
+     upgrade from the sole sharer and an RLC hit must be answered full
+     within 300 cycles.
+6    A core reset one to eight cycles after a configuration       ``test=core_reset``,       pass
+     write is offered. Every write is answered, with SLVERR when  ``core_reset_in_write``
+     the answer comes after the reset has reached the slave.
+==== ============================================================ ========================== ======
+
+In case 3a the clusters offer a request only where ``mesh_in`` shows room
+for it. A sixth write-back on the pins would otherwise stand in front of the
+IDATA, since a sender must keep a beat until it moves.
+
+Case 1 is held by the fill order of the RLC data controller: a read of a
+line waits for the fills queued ahead of it. Case 4 is held by the inexact
+entry that a set with a retired way allocates. Case 5 is held because a
+memory read returns its output reservation at S6 and its MDATA makes a new
+one.
+
+Case 2 fails because interventions from the homes share the link input's
+request queue with socket requests. A socket read at its head waits for room
+on link_out, and the INTS behind it is never taken. Between two sockets whose
+link_out queues hold requests to each other this is a deadlock.
+
+Case 3b fails because an unaccepted request beat stays in the output register,
+as section 2.2 of the interface specification requires, and every response
+waits behind it. The same section says that a ready that is low for one class
+never holds back the other class, so the two rules cannot both hold once a
+request beat is on the pins. The testbench keeps the first rule as written. A
+change of the interface that lets a response replace an unaccepted request
+must change the refused-beat check with it.
+
+Each passing step was seen to fail once on a scratch copy of the RTL with one
+fault: reads not ordered behind fills (case 1, corrupt line at the reader),
+a request taking the last line of mesh_in (case 3a), fresh entries of a
+retired set not inexact (case 4, found first by the earlier step of the same
+run), and OKAY for a write cut by a core reset (case 6). A scratch egress that
+lets a response replace a refused request fails the refused-beat check.
+
+6 Surviving mutants
+===================
+
+The mutant check of sign-off at 171bc20 left eight mutants of the full draw
+alive (22 of 30 caught). The RTL has not changed since. Each was rebuilt as a
+scratch copy of the RTL with the design's assertions off, since the mutated
+netlist has none, and run through all twelve runs. The results are below.
+
+================================== =========================================== =========================
+Mutant                             Visible effect                              Result
+================================== =========================================== =========================
+Egress fill order, bit 4 of a mesh none, since a mesh request never carries an not visible at the pins
+request queue's order count        RLC line and its order is never used
+Arbiter, link RD, RDX and UPG      link_out overflows under socket requests    caught by ten runs in the
+reserve nothing                                                                scratch copy
+Transient payload, bit 7 of the    the tag of the slice's own write-back of    not visible at the pins
+victim entry's requester tag       an RLC victim, which the slice may choose
+Fresh-entry counts of home and RLC the cached counts of a locked fresh entry,  not visible at the pins
+swapped                            which no later request uses
+RLC near-empty check ignores the   a miss right behind a locked, empty GI way  not caught
+lock                               takes that way
+Owner check under a lock,          the owner's write-back right behind the     caught (``test=hazards``)
+forwarded entry                    request or miss that locks its line is      for the request and the
+                                   discarded                                   victim entry
+mesh_in free-line count, one line  a fifth request line is refused after an    caught (``test=hazards``,
+                                   RLC write-back freed the first line         ``line_slot_reuse``)
+Bypass holders term, array bit     an LV directory entry with no sharers,      not visible at the pins
+stuck at 1                         which the directory never writes
+================================== =========================================== =========================
+
+The netlist mutant of the owner check lies in one of four forwarding paths,
+and the mutant of the free-line count in one of six lines. The scratch copies
+cover the request and victim paths and the first and last lines, and the
+write path of the owner check is not caught, so the check of sign-off must confirm the
+result. The arbiter mutant is caught in every scratch run but survived the
+netlist check, and the reason is still open. The locked, empty GI entries
+that the runs make all end GI with no sharers, so a miss that takes such a
+way loses nothing that the pins show, and the near-empty mutant stays. A mutant that is not visible at
+the pins can be killed only by an assertion or by removing the logic.
+
+7 Misses and open items
+=======================
+
+The items below are not covered or not met at fe2aea8.
+
+- ``test=blocked`` fails on cases 2 and 3b.
+- The line rate is 92%, below the goal of 100% (specification, section 3.3).
+- The mutant check needs 26 of 30. The scratch copies of section 6 suggest
+  two more caught, and four of the rest are not visible at the pins.
+- The protocol models found four rules that neither the interface
+  specification nor the RTL follows yet. Their cases are in ``tests/cases/``.
+- Case 2 is emulated at one slice's pins. No run connects two slices.
+- Case 5 runs with the RTL's 16 transient entries, so 14 reads wait at
+  memory, four more than an output queue holds. A table of 32 entries is not
+  run.
+- The specification's list of runs (section 10.2) names runs that the
+  testbench calls differently. This document lists the runs as they are.
