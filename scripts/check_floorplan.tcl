@@ -354,7 +354,7 @@ proc pin_edge {box} {
     if {$x1 >= $die_x1} { return east }
     if {$y1 >= $die_y1} { return north }
     # Notch pins stop up to notch_gap short of their edge
-    set gap $::notch_gap
+    set gap [expr {$::notch_gap * $::dbu}]
     if {$x0 <= $notch_x && $notch_x <= $x1 + $gap && $y > $notch_y} { return notch_west }
     if {$y0 <= $notch_y && $notch_y <= $y1 + $gap && $x > $notch_x} { return notch_south }
     return inside

@@ -100,18 +100,62 @@ if {[dict exists $means clk] && [dict exists $means cfg_clk]} {
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
-# Registers that a data input reaches, or that drive an output, in one
-# combinational step from the port.
-set data_inputs  [get_ports -filter "direction == input" {*}]
-set data_inputs  [lsearch -all -inline -not -regexp [get_full_name $data_inputs] {^(clk|cfg_clk)$}]
-set port_pins    [concat \
-    [all_fanout -from [get_ports $data_inputs] -endpoints_only -flat] \
-    [all_fanin -to [all_outputs] -startpoints_only -flat]]
+# Registers that a data input reaches through logic, or that drive an
+# output through logic. The test controls reach every flop and are held
+# by case analysis in the functional mode, so they are left out.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}
+}
 
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { lappend found $iterm }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
 set port_registers {}
-foreach pin $port_pins {
-    if {[get_property $pin is_port]} continue
-    dict set port_registers [get_full_name [$pin instance]] 1
+set visited {}
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+}
+while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lreplace $forward end end]
+    if {[dict exists $visited f$net]} continue
+    dict set visited f$net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            dict set port_registers [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock]} {
+            foreach out [signal_iterms $inst out] { lappend forward [$out getNet] }
+        }
+    }
+}
+while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lreplace $backward end end]
+    if {$net eq "NULL" || [dict exists $visited b$net]} continue
+    dict set visited b$net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            dict set port_registers [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock]} {
+            foreach in [signal_iterms $inst in] { lappend backward [$in getNet] }
+        }
+    }
 }
 
 foreach clock $clocks {
