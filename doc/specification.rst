@@ -320,6 +320,11 @@ victim that it writes back. The rules are listed below.
    then reaches each bank one cycle after the write.
 2. A write waits while an output queue holds an earlier read of its
    {set, way}, that is until the read's line has left the queue for the pins.
+   A request line releases the write sooner, in the cycle after its second
+   flit is copied beside the output register. The copy is taken once the
+   first beat is in the output register and the second flit has arrived from
+   the macros, whether or not the pins have taken the first beat. A
+   response line is released only when its second beat leaves the queue.
 3. An output that holds RLC reads in both classes requests the one with the
    lower fill order first. Otherwise a later read that waits under rule 1 can
    hold back the earlier read that the write waits for under rule 2, and

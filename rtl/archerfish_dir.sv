@@ -449,8 +449,10 @@ module archerfish_dir (
   // ==========================================================================
   // Egress ports, S8
   // ==========================================================================
+  // Requests to the clusters are interventions, which carry no line
   egress_port #(
-    .SOURCES (4'b1111)
+    .SOURCES       (4'b1111),
+    .REQUEST_LINES (1'b0)
   ) u_egress_mesh (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MESH]),

@@ -400,11 +400,15 @@ module ingress_port
   // Header queues, one per class
   // --------------------------------------------------------------------------
   // Each queue is a ring of four entries with one-hot pointers. The entry
-  // at the write pointer takes every beat of its class through its clock
-  // gate, and the pointer moves only when the header is queued. The entry
-  // is free then, because a beat never meets a full queue.
+  // at the write pointer takes every first beat of its class through its
+  // clock gate, and the pointer moves only when the header is queued. A
+  // second beat can arrive at a full queue, because ready stays high for it,
+  // so it never loads the entry. A header that finds the queue full can only
+  // come from a sender that broke off a line, and it is dropped to keep the
+  // queued headers intact.
   logic [2:0] queue_count [2];
   logic [2:0] count_next [2];
+  logic [1:0] queue_open;
   logic [1:0] incoming;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
@@ -419,8 +423,10 @@ module ingress_port
     logic                    enqueue;
     logic                    dequeue;
 
-    assign incoming[class_index] = complete & (beat_class == class_index[0]);
-    assign beat_here             = beat_valid & (beat_class == class_index[0]);
+    assign queue_open[class_index] = !queue_count[class_index][2];
+    assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
+    assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
+                                   & queue_open[class_index];
 
     always_comb begin
       stored_header = '0;
@@ -479,8 +485,8 @@ module ingress_port
       assign queue_slot[entry]   = entry_slot;
     end
 
-    beat_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      beat_here |-> (queue_count[class_index] < 3'(HEADER_DEPTH)));
+    header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (complete && beat_class == class_index[0] && !orphan) |-> queue_open[class_index]);
   end
 
   // --------------------------------------------------------------------------
@@ -488,9 +494,11 @@ module ingress_port
   // --------------------------------------------------------------------------
   // A beat that moves now is processed next cycle, and one that moves in the
   // next cycle the cycle after, so two headers of room are kept. A request
-  // line needs two free slots and a response line one. The second beat of a
-  // line needs no slot: the pin term covers a first beat moving now, the
-  // pending term a line whose second beat is still to come.
+  // line needs two free slots and a response line one. Once a first beat is
+  // taken, ready for its class stays high until the second beat moves,
+  // because that beat needs neither a header nor a slot. The pin term covers
+  // a first beat moving now, the pending term a line whose second beat is
+  // still to come.
   logic       moving;
   logic       pending_next;
   logic       pending_class_next;
@@ -506,12 +514,12 @@ module ingress_port
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
       header_room[class_index]      = count_next[class_index] <= 3'd2;
-      second_beat_next[class_index] = (moving && in_class == class_index[0] && in_header[7] && !in_header[6])
+      second_beat_next[class_index] = (moving && in_class == class_index[0] && in_header[7] && !in_header[6] && !pending_next)
                                     | (!moving && pending_next && pending_class_next == class_index[0]);
     end
     slot_room[CLASS_REQ] = free_next >= 4'd2;
     slot_room[CLASS_RSP] = free_next >= 4'd1;
-    ready_next = {2{init_done}} & header_room & (slot_room | second_beat_next);
+    ready_next = {2{init_done}} & (second_beat_next | (header_room & slot_room));
   end
 
   always_ff @(posedge clk) begin

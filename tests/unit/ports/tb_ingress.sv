@@ -202,7 +202,7 @@ module tb_ingress;
       read_slot[0] = line.slot;
       read_beat[0] = 1'b1;
       #0.01;
-      if (read_data[0] !== make_flit(line.tag, 1'b1) && line.tag != 8'hb0) begin
+      if (read_data[0] !== make_flit(line.tag, 1'b1) && line.tag[7:4] != 4'hb) begin
         fail($sformatf("flit 1 of tag %0h wrong", line.tag));
       end
       done_valid[0] = 1'b1;
@@ -345,6 +345,76 @@ module tb_ingress;
     popped[0].delete();
     popped[1].delete();
 
+    // Ready stays high for the second beat of a line whose header filled the
+    // request queue, also while the sender holds that beat back
+    pop_enable = 2'b10;
+    for (int i = 0; i < 3; i++) begin
+      send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'hc0 + i)));
+    end
+    header = make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hc3);
+    drive_beat(CLASS_REQ, header, make_flit(8'hc3, 1'b0));
+    for (int i = 0; i < 3; i++) begin
+      #0.01;
+      if (in_ready[0] !== 1'b1) begin
+        fail("request ready low while a second beat is owed");
+      end
+      @(negedge clk);
+    end
+    header.beat = 1'b1;
+    in_valid    = 1'b1;
+    in_class    = CLASS_REQ;
+    in_header   = header;
+    in_flit     = make_flit(8'hc3, 1'b1);
+    #0.01;
+    if (in_ready[0] !== 1'b1) begin
+      fail("second beat refused with a nearly full request queue");
+      pop_enable = 2'b11;
+      drive_beat(CLASS_REQ, header, make_flit(8'hc3, 1'b1));
+    end else begin
+      @(negedge clk);
+      in_valid = 1'b0;
+    end
+    repeat (2) @(negedge clk);
+    if (pop_enable[0] == 1'b0 && in_ready[0] !== 1'b0) begin
+      fail("request ready high with a full header queue after a line");
+    end
+    pop_enable = 2'b11;
+    drain();
+    if (popped[0].size() != 4 || read1_list.size() != 0) begin
+      fail("queue filled by a line not drained whole");
+    end
+    for (int i = 0; i < popped[0].size(); i++) begin
+      if (popped[0][i].req_tag != 8'(8'hc0 + i)) begin
+        fail($sformatf("request %0d after a full queue left as tag %0h", i, popped[0][i].req_tag));
+      end
+    end
+    popped[0].delete();
+
+    // A sender that breaks off such a line with a new request loses that
+    // request, and the queued headers stay intact
+    expected_protocol = protocol_count + 1;
+    pop_enable = 2'b10;
+    for (int i = 0; i < 3; i++) begin
+      send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'hb4 + i)));
+    end
+    drive_beat(CLASS_REQ, make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hb7), make_flit(8'hb7, 1'b0));
+    drive_beat(CLASS_REQ, make_header(CMD_RD, CLASS_REQ, 1'b0, 8'hb8), '0);
+    repeat (2) @(negedge clk);
+    pop_enable = 2'b11;
+    drain();
+    if (protocol_count != expected_protocol) begin
+      fail("broken-off line not reported");
+    end
+    if (popped[0].size() != 4 || read1_list.size() != 0) begin
+      fail("broken-off line or the requests before it not handled");
+    end
+    for (int i = 0; i < popped[0].size(); i++) begin
+      if (popped[0][i].req_tag != 8'(8'hb4 + i)) begin
+        fail($sformatf("request %0d before a broken-off line left as tag %0h", i, popped[0][i].req_tag));
+      end
+    end
+    popped[0].delete();
+
     // Stray second beat
     header      = make_header(CMD_IDATA, CLASS_RSP, 1'b1, 8'h60);
     header.beat = 1'b1;
@@ -358,7 +428,7 @@ module tb_ingress;
     end
 
     // Malformed beats
-    expected_protocol = 0;
+    expected_protocol = protocol_count;
     drive_beat(CLASS_REQ, make_header(CMD_IACK, CLASS_REQ, 1'b0, 8'h70), '0);      // response command as request
     expected_protocol++;
     drive_beat(CLASS_RSP, make_header(CMD_MDATA, CLASS_RSP, 1'b1, 8'h71), '0);     // not on the mesh
