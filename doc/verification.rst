@@ -20,8 +20,10 @@ The testbench is made of the parts below.
 Part                 File                          Function
 ==================== ============================= =========================================================
 Top                  ``archerfish_dir_tb.sv``      clocks, pins, test selection by ``+test`` and ``+seed``
-Input drivers        ``in_driver.svh``             one per input channel, a queue per class, gaps and pauses
-Output monitors      ``out_monitor.svh``           format of every beat, refused beats, random or held ready
+Input drivers        ``in_driver.svh``             one per input channel, a queue per class, gaps, pauses and
+                                                   refused requests replaced by responses
+Output monitors      ``out_monitor.svh``           format of every beat, refused and replaced beats, random or
+                                                   held ready
 Clusters and sockets ``caching_agent.svh``         16 clusters and 7 remote RLCs with copies and versions
 Remote homes         ``remote_home.svh``           homes of remote lines: answers, NACKs, interventions
 Memory               ``memory_agent.svh``          DDR5 controller: MRD answered in order, MWR checked
@@ -55,6 +57,14 @@ request is open at a time, and the model itself decides every NACK, victim
 and retirement. Outside strict mode a NACK for lack of an entry is accepted
 only if the table could have been full while the request waited.
 
+A NACK of a request whose action would send a request on ``link_out`` is
+accepted when that queue may have had no room for it (interface
+specification, section 4.4). The queue is not visible at the pins. Its ten
+headers can have lacked room for two packets only if at least nine
+``link_out`` requests (ten for a WB) move after the request was taken, so
+the NACK stays open until they have moved, and a run that ends with it open
+fails. A NACK that no rule allows is reported as a NACK without cause.
+
 3 Checks at the pins
 ====================
 
@@ -65,9 +75,15 @@ prints an ``ERROR`` line with the cycle and ends the run with ``BENCH FAIL``.
 Check                                    Rule (interface specification)
 ======================================== ==========================================================
 Class, command, data bit, count, fields  section 3, for every beat out
-Beats of a packet together               section 2.2, no beat between beats 0 and 1
+Beats of a packet together               section 2.2, no beat offered between beats 0 and 1
 Refused beat kept                        section 2.2, valid, class, header and flit unchanged
-                                         until the beat moves
+                                         until the beat moves, unless a request that starts a
+                                         packet gives way to a response that starts a packet
+Replaced request                         section 2.2, the next request offered, unchanged, and
+                                         sent once (a second copy is an unexpected packet)
+Input ready between beats                section 2.2, ready of the class held high from beat 0
+                                         until beat 1 moves
+NACK cause                               sections 3.3, 4.4 and 4.6
 Packet expected by the model             sections 4.3 to 4.6
 Data version of every grant              sections 4.3 to 4.5
 No input ready, no output valid in reset section 7.1, to the end of initialization
@@ -76,42 +92,55 @@ Configuration answers                    sections 6 and 7, SLVERR for an access 
 Counters and registers                   section 6.1, against the model with the slice quiet
 ======================================== ==========================================================
 
+The testbench keeps the same rules toward the slice. On every output it
+holds ready of a class high from beat 0 until beat 1 moves, and on the mesh
+and link inputs a refused request that starts a packet gives way to a waiting
+response and is sent first among the requests later. Each run prints how
+many requests were replaced on each channel.
+
 4 Runs
 ======
 
 The runs that sign-off and ``make bench`` execute are listed below. All
-twelve together take 16 to 30 s in Verilator, depending on the load of the
-machine. Results are for commit fe2aea8.
+twelve together take 16 to 25 s in Verilator, depending on the load of the
+machine. Results are for the RTL of commit d329061, in Verilator and in the
+simulator alike.
 
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
 ======================== =========================================================== ====== ======
-``test=workload``        request rate, line rate and hit latency, then mixed traffic  8,299 pass
+``test=workload``        request rate, line rate and hit latency, then mixed traffic  8,249 fail
                          with configuration accesses in the background
-``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,849 pass
+``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,889 fail
                          stalls, NACKs and interventions from the homes, final sweep
-``test=collide``         every agent on one line, ten lines in one set, write-back   11,947 pass
+``test=collide``         every agent on one line, ten lines in one set, write-back   12,077 fail
                          and upgrade races, then random traffic
 ``test=directed``        every command in every directory and RLC state, discards,   10,007 pass
                          registers, owner write-back under a lock, stalled outputs
-``test=pressure``        transient table full, sets with every way locked, evictions  7,299 pass
+``test=pressure``        transient table full, sets with every way locked, evictions  7,195 fail
                          with many sharers, bursts, RLC recalls
-``test=ecc``             single and double errors in both arrays, retirement beyond   2,323 pass
+``test=ecc``             single and double errors in both arrays, retirement beyond   2,323 fail
                          the registers, a dirty line behind a retired way
-``test=core_reset``      core reset alone in mid-traffic, first access after it,     10,559 pass
+``test=core_reset``      core reset alone in mid-traffic, first access after it,     10,453 fail
                          core resets during a configuration write
-``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,409 pass
-``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,891 pass
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,437 pass
+``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,811 fail
 ``test=hazards``         RLC reads right behind their fill, the response line and     7,649 pass
                          reuse of mesh_in lines, owner write-backs right behind the
                          request or the miss that locks their line, RLC misses right
                          behind a line locked in the transient table alone
-``test=blocked``         responses behind a refused request, interventions behind     3,499 fail
+``test=blocked``         responses behind a refused request, interventions behind     1,557 pass
                          socket requests that wait for link_out
 ======================== =========================================================== ====== ======
 
+Every failing run fails on one check alone: an input drops ``ready`` of a
+class between the beats of a line (``mesh_in`` during an IDATA, ``link_in``
+during a WB), which section 2.2 of the interface specification forbids. The
+input gates ``ready`` for the second beat on room in its header queue,
+which the second beat does not use. No other check fails in these runs.
+
 The workload run prints the figures of the specification, section 10.2. At
-fe2aea8 they are a request rate of 100%, a line rate of 92% and a hit latency
+d329061 they are a request rate of 100%, a line rate of 92% and a hit latency
 of 10 cycles.
 
 5 Directed cases of the second plan review
@@ -119,37 +148,39 @@ of 10 cycles.
 
 A second review of the plan worked six cases through it. Each has a
 directed step that shows the fault at the pins, listed below with its result
-at fe2aea8.
+on the RTL of 29ea794, before the output and ``link_out`` changes, and of
+d329061. A step passes when it raises no error of its own. Its run can still
+fail on the input ready check of section 4.
 
-==== ============================================================ ========================== ======
-Case Step and check                                               Run, step                  Result
-==== ============================================================ ========================== ======
-1    Two fills and a write-back ahead of a cluster read of the    ``test=hazards``,          pass
+==== ============================================================ ========================== ======= =======
+Case Step and check                                               Run, step                  29ea794 d329061
+==== ============================================================ ========================== ======= =======
+1    Two fills and a write-back ahead of a cluster read of the    ``test=hazards``,          pass    pass
      second fill's line, which issues from S1 in the next cycle   ``rlc_fill_read_order``
      (twelve offsets). The read must return the filled line and
      not the way's earlier line.
-2    link_out refuses requests while sockets read socket-owned    ``test=blocked``,          fail
+2    link_out refuses requests while sockets read socket-owned    ``test=blocked``,          fail    pass
      lines. An INTS and then an INV from a home must be answered  ``link_backlog``
      within 1,000 cycles.
-3a   Six write-backs held at mem_out fill the request lines of    ``test=hazards``,          pass
+3a   Six write-backs held at mem_out fill the request lines of    ``test=hazards``,          pass    pass
      mesh_in. The IDATA for a socket's read must be taken and     ``response_line_reserved``
      the socket served within 600 cycles.
-3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=blocked``,          fail
+3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=blocked``,          fail    pass
      answered from memory must send their DATA within 300 cycles. ``output_request_refused``
-4    A double error in the entry of a dirty line. A reader must   ``test=ecc``, dirty line   pass
+4    A double error in the entry of a dirty line. A reader must   ``test=ecc``, dirty line   pass    pass
      get the owner's data, and a writer must end as the only      behind a retired way
      holder.
-5    Every entry but the last two held by reads at memory. An     ``test=pressure``, table   pass
+5    Every entry but the last two held by reads at memory. An     ``test=pressure``, table   pass    pass
      upgrade from the sole sharer and an RLC hit must be answered full
      within 300 cycles.
-6    A core reset one to eight cycles after a configuration       ``test=core_reset``,       pass
+6    A core reset one to eight cycles after a configuration       ``test=core_reset``,       pass    pass
      write is offered. Every write is answered, with SLVERR when  ``core_reset_in_write``
      the answer comes after the reset has reached the slave.
-==== ============================================================ ========================== ======
+==== ============================================================ ========================== ======= =======
 
 In case 3a the clusters offer a request only where ``mesh_in`` shows room
 for it. A sixth write-back on the pins would otherwise stand in front of the
-IDATA, since a sender must keep a beat until it moves.
+IDATA until it moves.
 
 Case 1 is held by the fill order of the RLC data controller: a read of a
 line waits for the fills queued ahead of it. Case 4 is held by the inexact
@@ -157,33 +188,53 @@ entry that a set with a retired way allocates. Case 5 is held because a
 memory read returns its output reservation at S6 and its MDATA makes a new
 one.
 
-Case 2 fails because interventions from the homes share the link input's
-request queue with socket requests. A socket read at its head waits for room
-on link_out, and the INTS behind it is never taken. Between two sockets whose
-link_out queues hold requests to each other this is a deadlock.
-
-Case 3b fails because an unaccepted request beat stays in the output register,
-as section 2.2 of the interface specification requires, and every response
-waits behind it. The same section says that a ready that is low for one class
-never holds back the other class, so the two rules cannot both hold once a
-request beat is on the pins. The testbench keeps the first rule as written. A
-change of the interface that lets a response replace an unaccepted request
-must change the refused-beat check with it.
+At 29ea794 case 2 failed because a socket read at the head of the link
+input's request queue waited for room on link_out, and the INTS behind it
+was never taken. Between two sockets whose link_out queues hold requests to
+each other this is a deadlock. Such a read is now answered with NACK while
+the link_out request queue is full, and 16 of the run's NACKs are accepted
+under the bound of section 2. Case 3b failed because a refused request beat
+stayed in the output register and every response waited behind it. A
+response now takes the place of a refused request that starts a packet, and
+the run replaces one request on mesh_out this way.
 
 Each passing step was seen to fail once on a scratch copy of the RTL with one
 fault: reads not ordered behind fills (case 1, corrupt line at the reader),
 a request taking the last line of mesh_in (case 3a), fresh entries of a
 retired set not inexact (case 4, found first by the earlier step of the same
-run), and OKAY for a write cut by a core reset (case 6). A scratch egress that
-lets a response replace a refused request fails the refused-beat check.
+run), and OKAY for a write cut by a core reset (case 6).
+
+The checks of the amended rules of sections 2.2 and 4.4 were seen to fail
+in the same way. Each fault below was put into a scratch copy of the RTL of
+d329061 in which the input ready fault of section 4 was mended, so that only
+the inserted fault remains, and the design assertions that would stop the
+run first were removed. Eight runs were tried on each (workload,
+random 11 and 12, collide, pressure, core_reset, stall and blocked), and four
+on the last.
+
+====================================================== ================================================= ======
+Fault in the scratch copy                              First error                                       Runs
+                                                                                                         failed
+====================================================== ================================================= ======
+A request offered between the beats of a response      a beat offered between the beats of a packet      7 of 8
+line, or the reverse
+A refused response replaced by the next response       a beat offered between the beats of a packet      8 of 8
+A replaced request dropped                             a request offered ahead of the replaced one       7 of 8
+A replaced request sent behind the queued requests     a request offered ahead of the replaced one       6 of 8
+A replaced request sent twice                          an unexpected packet at the scoreboard            7 of 8
+Every request that needs link_out room answered with   a NACK without cause, or a run that does not go   4 of 4
+NACK                                                   quiet with NACKs that no link_out request follows
+====================================================== ================================================= ======
 
 6 Surviving mutants
 ===================
 
 The mutant check of sign-off at 171bc20 left eight mutants of the full draw
-alive (22 of 30 caught). The RTL has not changed since. Each was rebuilt as a
-scratch copy of the RTL with the design's assertions off, since the mutated
-netlist has none, and run through all twelve runs. The results are below.
+alive (22 of 30 caught). Each was rebuilt as a scratch copy of the RTL of
+that commit with the design's assertions off, since the mutated netlist has
+none, and run through the runs of that time. The results are below. The
+output ports, the arbiter and the state decoder have changed since, and the
+mutant check has not been run on the RTL of d329061.
 
 ================================== =========================================== =========================
 Mutant                             Visible effect                              Result
@@ -220,15 +271,19 @@ the pins can be killed only by an assertion or by removing the logic.
 7 Misses and open items
 =======================
 
-The items below are not covered or not met at fe2aea8.
+The items below are not covered or not met at d329061.
 
-- ``test=blocked`` fails on cases 2 and 3b.
+- Eight runs fail at d329061 because an input drops ``ready`` between the
+  beats of a line (section 4).
 - The line rate is 92%, below the goal of 100% (specification, section 3.3).
 - The mutant check needs 26 of 30. The scratch copies of section 6 suggest
   two more caught, and four of the rest are not visible at the pins.
 - The protocol models found four rules that neither the interface
   specification nor the RTL follows yet. Their cases are in ``tests/cases/``.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
+- A NACK for a full ``link_out`` request queue is held to the bound of
+  section 2, not to the queue itself. A NACK issued while the queue still
+  had room passes when nine ``link_out`` requests follow it.
 - Case 5 runs with the RTL's 16 transient entries, so 14 reads wait at
   memory, four more than an output queue holds. A table of 32 entries is not
   run.

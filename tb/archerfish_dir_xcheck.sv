@@ -84,7 +84,7 @@ module archerfish_dir_xcheck;
   bit     checking  = 1'b0;
 
   // Every valid, every ready and the interrupt
-  wire [18:0] controls = {tbi.mesh_in_ready, tbi.link_in_ready, tbi.mem_in_ready, tbi.mesh_out_valid,
+  wire [17:0] controls = {tbi.mesh_in_ready, tbi.link_in_ready, tbi.mem_in_ready, tbi.mesh_out_valid,
                           tbi.link_out_valid, tbi.mem_out_valid, tbi.cfg_awready, tbi.cfg_wready,
                           tbi.cfg_bvalid, tbi.cfg_arready, tbi.cfg_rvalid, tbi.cfg_irq, tbi.mesh_out_class,
                           tbi.link_out_class, tbi.mem_out_class};

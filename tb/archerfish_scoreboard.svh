@@ -30,6 +30,7 @@ class archerfish_scoreboard;
     sb_hypothesis h = new();
     hyps.delete();
     hyps.push_back(h);
+    sb_hypothesis::link_moves.delete();
     supplied.delete();
     outputs      = 0;
     nacks        = 0;
@@ -152,6 +153,11 @@ class archerfish_scoreboard;
     outputs++;
     if (o.h.nack)
       nacks++;
+    if (o.chan == CH_LINK && !o.h.cls) begin
+      sb_hypothesis::link_moves.push_back(o.t);
+      if (sb_hypothesis::link_moves.size() > OUTPUT_HEADERS)
+        void'(sb_hypothesis::link_moves.pop_front());
+    end
     foreach (hyps[i])
       hyps[i].explain(o, kids);
     if (kids.size() != 0) begin

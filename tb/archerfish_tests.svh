@@ -1695,7 +1695,8 @@ class archerfish_tests extends tb_env;
     cycles(300);
     if (mon[CH_MESH].beats[1] - responses < 8)
       tb_error($sformatf("mesh_out moved %0d response beats in 300 cycles behind a refused %s, 4 DATA were due (%0d MRD sent)",
-                         mon[CH_MESH].beats[1] - responses, cmd_name(mon[CH_MESH].refused_h.cmd),
+                         mon[CH_MESH].beats[1] - responses,
+                         cmd_name(mon[CH_MESH].held ? mon[CH_MESH].held_h.cmd : mon[CH_MESH].refused_h.cmd),
                          mon[CH_MEM].beats[0] - reads));
     mon[CH_MESH].pin_requests = 1'b0;
     mon[CH_MESH].stall_pm[0]  = 0;

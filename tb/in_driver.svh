@@ -23,6 +23,7 @@ class in_driver;
   // Behaviour
   int         gap_pm;
   bit         safe_requests;
+  bit         replace_requests;
   bit         paused[2];
   bit         last_request_moved;
 
@@ -32,16 +33,20 @@ class in_driver;
   pkt_t       completed;
   bit         header_moved;
   bit         flit_moved;
+  bit         request_refused;
   longint     headers;
   longint     flits;
+  longint     replaced;
 
   function new(int chan);
     this.chan = chan;
     flush_all();
-    gap_pm        = 0;
-    safe_requests = 1'b0;
-    headers       = 0;
-    flits         = 0;
+    gap_pm           = 0;
+    safe_requests    = 1'b0;
+    replace_requests = 1'b1;
+    headers          = 0;
+    flits            = 0;
+    replaced         = 0;
   endfunction
 
   function void flush_all();
@@ -57,6 +62,7 @@ class in_driver;
     paused[0]          = 1'b0;
     paused[1]          = 1'b0;
     last_request_moved = 1'b0;
+    request_refused    = 1'b0;
     done               = 1'b0;
     discarded          = PKT_NORMAL;
   endfunction
@@ -83,6 +89,7 @@ class in_driver;
     header_moved       = 1'b0;
     flit_moved         = 1'b0;
     last_request_moved = 1'b0;
+    request_refused    = valid && !cls && !beat && !ready[0];
     if (valid && ready[cls]) begin
       flit_moved = 1'b1;
       flits++;
@@ -109,8 +116,16 @@ class in_driver;
     end
   endfunction
 
-  // Choose the beat for the next cycle
+  // Choose the beat for the next cycle. A refused request that starts a
+  // packet gives way to a waiting response and goes first among the
+  // requests later.
   function void drive(bit [1:0] ready);
+    if (busy && request_refused && replace_requests && cur.special == PKT_NORMAL && queue[1].size() != 0
+        && !paused[1] && queue[1][0].special == PKT_NORMAL) begin
+      queue[0].push_front(cur);
+      cur = queue[1].pop_front();
+      replaced++;
+    end
     if (!busy && !chance(gap_pm)) begin
       if (queue[1].size() != 0 && !paused[1]) begin
         cur  = queue[1].pop_front();

@@ -21,11 +21,17 @@ class out_monitor;
   longint     flits;
   longint     beats[2];
 
-  // Beat refused at the last edge, which must be offered unchanged
+  // Beat refused at the last edge
   bit         refused;
   bit         refused_cls;
   header_t    refused_h;
   bit [255:0] refused_flit;
+
+  // Request that a response replaced, still owed on the pins
+  bit         held;
+  header_t    held_h;
+  bit [255:0] held_flit;
+  longint     replaced;
 
   function new(int chan);
     this.chan   = chan;
@@ -38,6 +44,7 @@ class out_monitor;
     flits       = 0;
     beats[0]    = 0;
     beats[1]    = 0;
+    replaced    = 0;
     reset();
   endfunction
 
@@ -45,6 +52,7 @@ class out_monitor;
     mid_packet = 1'b0;
     done       = 1'b0;
     refused    = 1'b0;
+    held       = 1'b0;
   endfunction
 
   function bit legal_cmd(header_t h);
@@ -101,10 +109,38 @@ class out_monitor;
     data_flit_moved = 1'b0;
     beat0_moved     = 1'b0;
 
-    // A beat that was offered and not taken stays on the pins unchanged
-    if (refused && (valid !== 1'b1 || cls !== refused_cls || h !== refused_h || flit !== refused_flit))
-      tb_error($sformatf("%s_out: a refused beat changed before it moved (class %0d %s, now valid %b class %0d %s)",
-                         chan_name(chan), refused_cls, cmd_name(refused_h.cmd), valid, cls, cmd_name(h.cmd)));
+    // A refused beat stays on the pins unchanged, except that a request
+    // beat that starts a packet may give way to a response that starts one
+    if (refused && (valid !== 1'b1 || cls !== refused_cls || h !== refused_h || flit !== refused_flit)) begin
+      if (valid === 1'b1 && !refused_cls && !refused_h.beat && cls === 1'b1 && !h.beat) begin
+        if (held && (refused_h != held_h || refused_flit != held_flit))
+          tb_error($sformatf("%s_out: %s replaced while the replaced %s is still owed", chan_name(chan),
+                             cmd_name(refused_h.cmd), cmd_name(held_h.cmd)));
+        held      = 1'b1;
+        held_h    = refused_h;
+        held_flit = refused_flit;
+        replaced++;
+      end else begin
+        tb_error($sformatf("%s_out: a refused beat changed before it moved (class %0d %s beat %0d, now valid %b class %0d %s beat %0d)",
+                           chan_name(chan), refused_cls, cmd_name(refused_h.cmd), refused_h.beat, valid, cls,
+                           cmd_name(h.cmd), h.beat));
+      end
+    end
+
+    // Beat 1 follows its beat 0 with nothing offered in between
+    if (mid_packet && valid === 1'b1 && (cls != first_beat.h.cls || h.cmd != first_beat.h.cmd || !h.beat))
+      tb_error($sformatf("%s_out: %s offered between the beats of %s", chan_name(chan), cmd_name(h.cmd),
+                         pkt_str(first_beat)));
+
+    // The replaced request is the next request offered, unchanged
+    if (held && !mid_packet && valid === 1'b1 && !cls) begin
+      if (h != held_h || flit != held_flit)
+        tb_error($sformatf("%s_out: %s offered ahead of the replaced %s", chan_name(chan), cmd_name(h.cmd),
+                           cmd_name(held_h.cmd)));
+      else if (ready[0])
+        held = 1'b0;
+    end
+
     refused      = valid && !ready[cls];
     refused_cls  = cls;
     refused_h    = h;
@@ -148,12 +184,16 @@ class out_monitor;
   endfunction
 
   // With pin_requests set, a request beat that has been refused once is
-  // refused until the flag clears
+  // refused until the flag clears, also while a response stands in its place
   function void drive();
     for (int k = 0; k < 2; k++)
       ready[k] = !hold_low[k] && !chance(stall_pm[k]);
-    if (pin_requests && refused && !refused_cls)
+    if (pin_requests && ((refused && !refused_cls) || held))
       ready[0] = 1'b0;
+
+    // A receiver that took beat 0 has room for beat 1
+    if (mid_packet)
+      ready[first_beat.h.cls] = 1'b1;
   endfunction
 
 endclass

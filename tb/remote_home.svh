@@ -217,13 +217,14 @@ class remote_home;
       return;
     end
 
-    // Requests from this RLC
+    // Requests from this RLC. One can overtake the RLC's answer to an open
+    // intervention, since the classes are not ordered, and is then refused.
     if (p.h.req_socket != socket_id)
       tb_error($sformatf("RLC request carries requester socket %0d: %s", p.h.req_socket, pkt_str(p)));
     refuse = l.busy || l.forced == FORCE_NACK || chance(nack_pm);
     case (p.h.cmd)
       CMD_RD: begin
-        if (l.ours == C_E)
+        if (l.ours == C_E && !l.busy)
           tb_error($sformatf("RD from the owner of %h", a));
         if (refuse) begin
           reply(p, CMD_RD, 1'b1, 0);
@@ -233,7 +234,7 @@ class remote_home;
         end
       end
       CMD_RDX, CMD_UPG: begin
-        if (l.ours == C_E)
+        if (l.ours == C_E && !l.busy)
           tb_error($sformatf("%s from the owner of %h", cmd_name(p.h.cmd), a));
         if (refuse) begin
           reply(p, p.h.cmd, 1'b1, 0);

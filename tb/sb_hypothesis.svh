@@ -26,6 +26,13 @@ class sb_hypothesis;
   pkt_t          why_pkt;
   int            detours;
 
+  // A NACK whose only cause is a full link_out request queue holds the
+  // slice to that many link_out requests moving after the request came in
+  static longint link_moves[$];
+  pkt_t          link_nacks[$];
+  longint        link_since[$];
+  int            link_need[$];
+
   function new();
     m = new();
   endfunction
@@ -47,6 +54,9 @@ class sb_hypothesis;
     h.pool    = pool;
     h.refused = refused;
     h.detours = detours;
+    h.link_nacks = link_nacks;
+    h.link_since = link_since;
+    h.link_need  = link_need;
     return h;
   endfunction
 
@@ -179,6 +189,12 @@ class sb_hypothesis;
 
   function void tick();
     int busy = m.busy_entries() + pend.size();
+    for (int n = link_since.size() - 1; n >= 0; n--)
+      if (link_moves_since(link_since[n]) >= link_need[n]) begin
+        link_nacks.delete(n);
+        link_since.delete(n);
+        link_need.delete(n);
+      end
     foreach (pend[i]) begin
       bit [39:0] a = pend[i].p.h.addr;
       if (m.locked(a))
@@ -519,7 +535,38 @@ class sb_hypothesis;
       kids.push_back(this);
       return;
     end
+
+    // A request that would send a request on link_out is refused while that
+    // queue has no room for two packets, one for a WB. The queue is not seen
+    // from the pins, so the NACK stands only if at least as many link_out
+    // requests as fill it move after the request came in.
+    if (res == RES_SERVED && sends_link_request(outs)) begin
+      link_nacks.push_back(o);
+      link_since.push_back(pend[i].p.t);
+      link_need.push_back(pend[i].p.h.cmd == CMD_WB ? OUTPUT_HEADERS : OUTPUT_HEADERS - 1);
+      if (trace_on)
+        tb_note($sformatf("  %s held to a full link_out request queue", pkt_str(o)));
+      pend.delete(i);
+      m.count_nack();
+      kids.push_back(this);
+      return;
+    end
     why = WHY_NO_CAUSE;
+  endfunction
+
+  static function bit sends_link_request(ref pkt_t outs[$]);
+    foreach (outs[n])
+      if (outs[n].chan == CH_LINK && !outs[n].h.cls)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  static function int link_moves_since(longint since);
+    int count = 0;
+    foreach (link_moves[n])
+      if (link_moves[n] >= since)
+        count++;
+    return count;
   endfunction
 
   // A NACK that the model did not predict needs a lock or a full resource
@@ -572,7 +619,8 @@ class sb_hypothesis;
   endfunction
 
   function bit quiet();
-    return pend.size() == 0 && pool.size() == 0 && m.txns.size() == 0 && m.deferred.size() == 0;
+    return pend.size() == 0 && pool.size() == 0 && m.txns.size() == 0 && m.deferred.size() == 0
+           && link_since.size() == 0;
   endfunction
 
   function string leftovers();
@@ -587,6 +635,9 @@ class sb_hypothesis;
                         m.txns[a].wait_home, m.txns[a].wait_mem)};
     foreach (m.deferred[i])
       s = {s, $sformatf("\n  victim still unknown in set %0d", m.deferred[i].set)};
+    foreach (link_nacks[i])
+      s = {s, $sformatf("\n  NACK without cause: %s, link_out moved %0d of %0d requests after cycle %0d",
+                        pkt_str(link_nacks[i]), link_moves_since(link_since[i]), link_need[i], link_since[i])};
     return s;
   endfunction
 

@@ -187,6 +187,9 @@ class tb_env;
 
     // Packets to the slice
     for (int k = 0; k < 3; k++) begin
+      if (live && !initializing && vif.rst_n && drv[k].busy && drv[k].beat && !in_ready[k][drv[k].cls])
+        tb_error($sformatf("%s_in: ready[%0d] low between the beats of %s", chan_name(k), drv[k].cls,
+                           pkt_str(drv[k].cur)));
       drv[k].edge_sample(in_ready[k]);
       if (drv[k].header_moved && first_accept[k] == 0)
         first_accept[k] = now_cycle;
@@ -298,8 +301,13 @@ class tb_env;
   function void finish_run(string why);
     if (why != "")
       tb_error(why);
+    for (int k = 0; k < 3; k++)
+      if (mon[k].held)
+        tb_error($sformatf("%s_out: the replaced %s was never sent", chan_name(k), cmd_name(mon[k].held_h.cmd)));
     $display("cycles %0d, packets out %0d, NACKs %0d, hypotheses at most %0d, extra writes %0d",
              now_cycle, sb.outputs, sb.nacks, sb.most_hyps, sb.extra_writes);
+    $display("requests replaced by a response: mesh_out %0d, link_out %0d, mesh_in %0d, link_in %0d",
+             mon[CH_MESH].replaced, mon[CH_LINK].replaced, drv[CH_MESH].replaced, drv[CH_LINK].replaced);
     $display("scoreboard: %0d copies, %.2f hypotheses on average", sb_hypothesis::clones,
              real'(sb.hyp_cycles) / real'(now_cycle));
     if (error_count == 0) begin
@@ -335,7 +343,7 @@ class tb_env;
       if (s != socket_id && !sockets[s].idle())
         return 1'b0;
     for (int k = 0; k < 3; k++)
-      if (!drv[k].idle() || mon[k].mid_packet)
+      if (!drv[k].idle() || mon[k].mid_packet || mon[k].held)
         return 1'b0;
     return homes.idle() && memory.idle();
   endfunction
