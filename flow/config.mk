@@ -141,6 +141,9 @@ export SETUP_SLACK_MARGIN     ?= 0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
+# The last faults of detailed routing are routed again (route_eco.tcl)
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
+
 # The kit's technology LEF has no antenna rules, so there is nothing to
 # repair.
 export SKIP_ANTENNA_REPAIR    = 1

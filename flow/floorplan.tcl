@@ -98,15 +98,16 @@ proc macro_size { inst } {
 # a via on every pin of one column and left hundreds of shorts and spacing
 # faults there; with the track 4 nm west of the pins it reached them on M4
 # and routed clean. The upright macro is therefore moved east, by less than
-# one M5 pitch, to that track phase.
-proc pin_track_shift { x } {
+# one M5 pitch, to that track phase, and the mirrored one to the mirror
+# phase, with the track 4 nm east of its pins.
+proc pin_track_shift { x wanted_nm } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
   lassign [$grid getGridPatternX 0] origin count pitch
   set position [expr { round($x * $dbu) }]
   set phase [expr { ($position - $origin) % $pitch }]
-  set wanted [expr { 4 * $dbu / 1000 }]
+  set wanted [expr { $wanted_nm * $dbu / 1000 }]
   return [expr { (($wanted - $phase) % $pitch + $pitch) % $pitch / double($dbu) }]
 }
 
@@ -114,9 +115,10 @@ proc place_pair_row { insts x_start y channel halo } {
   set x $x_start
   foreach {west east} $insts {
     lassign [macro_size $west] width height
+    set x [expr { $x + [pin_track_shift [expr { $x + $width }] 44] }]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
     set x [expr { $x + $width + $channel }]
-    set x [expr { $x + [pin_track_shift $x] }]
+    set x [expr { $x + [pin_track_shift $x 4] }]
     lassign [macro_size $east] width height
     place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0
     set x [expr { $x + $width + $halo }]

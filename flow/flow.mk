@@ -130,7 +130,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 # ----------------------------------------------------------------------------
 # Global and detailed routing, filler cells
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(wildcard $(FLOW_DIR)/route_eco.tcl)
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(STAMPS)/cts.done))
 
 $(STAMPS)/grt.done: $(STAMPS)/route.sum
