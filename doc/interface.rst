@@ -357,11 +357,11 @@ line that is not locked is acknowledged with ACK and its data discarded;
 the directory does not change.
 
 Data for the requester in the counted cases comes from the IDATA that an
-agent returns. If every answer is IACK and no WB arrived under the lock
-(section 4.4), memory is current, and the slice reads it with MRD and sends
-DATA or DATAX from the MDATA. Every IDATA of an INTS is also written to memory
-with MWR. A cluster ``o`` that answers an INTS stays in the cluster mask; a
-socket ``t`` stays in the socket mask.
+agent returns. If every answer is IACK, memory is current, because a WB
+taken under the lock (section 4.4) has been written to it first, and the
+slice reads it with MRD and sends DATA or DATAX from the MDATA. Every IDATA
+of an INTS is also written to memory with MWR. A cluster ``o`` that answers
+an INTS stays in the cluster mask; a socket ``t`` stays in the socket mask.
 
 A request from the owner itself (RD, RDX or UPG from ``o`` in LI, or from
 ``t`` in GI) cannot occur under rule 3 and is answered with NACK and counted
@@ -385,13 +385,14 @@ requester. While a line is locked:
 - A new request to it (RD, RDX, UPG from any agent) is answered with NACK.
 - A WB to it from the owner that the entry names (``o`` in LI, ``t`` in GI)
   is accepted: MWR with the line (home) or a write of the RLC data (RLC), and
-  ACK to the writer. If the open transaction still owes the requester data,
-  the WB's line is sent to the requester as that data at once. A WB from any
+  ACK to the writer. The WB's line is not sent to the requester at once,
+  since the transaction is still open. If the requester is owed data and no
+  IDATA provides it, it is sent when the last answer is in, read from
+  memory behind the MWR (home) or from the RLC data (RLC). A WB from any
   other agent is acknowledged with ACK and discarded, because its data may
   be older than the owner's.
-- IDATA and IACK answers are counted. The first IDATA (or owner's WB)
-  provides the requester's data; later ones are written to memory but not
-  sent again.
+- IDATA and IACK answers are counted. The first IDATA provides the
+  requester's data; later ones are written to memory but not sent again.
 - A response that matches no locked line is discarded and counted
   (STRAY_COUNT, IRQ cause STRAY).
 
@@ -402,12 +403,12 @@ set has every usable way locked, are answered with NACK.
 The slice never holds a request back for room in the ``link_out`` request
 queue, because that queue drains only as fast as other sockets take
 requests. A request whose action would send a request on ``link_out`` (INTS
-or INV to sockets, a RD, RDX, UPG or WB to a remote home, or the INV or WB
-of an eviction) is answered with NACK when that queue has no room for two
-packets (one for a WB) as the request enters the pipeline. The queue fills
-only while ``link_out`` takes request beats more slowly than the slice makes
-them, for example while ``ready[0]`` is low. An action that sends no request
-on the link goes ahead. Every such NACK is counted in NACK_COUNT.
+or INV to sockets, a RD, RDX or UPG to a remote home, or the INV or WB of an
+eviction) is answered with NACK when that queue has no room for two packets
+as the request enters the pipeline. The queue fills only while ``link_out``
+takes request beats more slowly than the slice makes them, for example while
+``ready[0]`` is low. An action that sends no request on the link goes ahead.
+Every such NACK is counted in NACK_COUNT.
 
 4.5 Remote-line cache actions
 -----------------------------
@@ -449,10 +450,10 @@ the home ends the transaction with NACK to ``c``; local sharers already
 invalidated stay out of the mask.
 
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
-and leaves the line LV with an empty cluster mask. A WB for a NOTIN line is
-acknowledged and sent on to the home as a WB; the RLC keeps the line locked
-until the home's ACK, and answers the WB with NACK when no transient entry is
-free. Any other WB to an unlocked line is acknowledged and discarded.
+and leaves the line LV with an empty cluster mask. Any other WB to an
+unlocked line, a NOTIN line included, is acknowledged and discarded. A
+cluster holds a remote line dirty only while the RLC has it LI, so such a WB
+is older than the line that the RLC or the home holds.
 
 Interventions from the home ``h`` (INTS and INV on ``link_in``):
 
@@ -656,8 +657,12 @@ of this home or of this RLC. A beat 1 that arrives after the reset without
 its beat 0 is discarded as a stray beat, and a response that arrives after
 the reset for a transaction opened before it is discarded as a stray
 response. A configuration access that the slave has taken and not yet
-answered when the reset reaches the slave (section 7.1: one ``clk`` cycle
-before the core) completes with SLVERR.
+answered when the reset reaches the slave (one ``clk`` cycle before the
+core) completes with SLVERR. An access is answered at the edge that raises
+``cfg_bvalid`` or ``cfg_rvalid``, not at the handshake. A response raised
+at or before the ``cfg_clk`` edge at which the reset reaches the slave keeps
+its OKAY, and a read its data, until the master takes it, because AXI4-Lite
+holds a response stable while its valid is high.
 
 7.2 Configuration reset
 -----------------------

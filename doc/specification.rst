@@ -178,7 +178,7 @@ response always issues (section 5, item 3).
 
 The ``link_out`` request queue is not a condition of issue. S1 reserves room
 in it only when the room is free. When the queue itself cannot take the
-request's worst case (two packets, one for a WB), the request issues without
+request's worst case (two packets), the request issues without
 that reservation, and the state decoder answers it with NACK if its action
 would send an INTS or INV to sockets, a request to a remote home, or the INV
 or WB of an eviction (section 5, item 10). Room that is held only by
@@ -495,6 +495,19 @@ points below. Each is given with its reason.
     queues, and the request queues toward memory and the clusters.
     Interventions from a remote home wait only for a transient entry, which
     requests leave to them (interface specification, section 4.5).
+
+11. The requester's data leaves only when the last answer is in. An owner's
+    WB taken under the lock goes to memory or to the RLC data, and the data
+    is read from there at the end. Sent at once, it let the requester store
+    and write back while the lock was still open, and that WB was then
+    discarded as one from an agent that is not the owner. The messages model
+    found this case.
+
+12. A WB for a NOTIN line is acknowledged and discarded. The RLC never
+    evicts an LI line directly (item 4), so a cluster that holds a remote
+    line dirty always finds it LI, and a WB that finds the line NOTIN is
+    older than the copy that the RLC wrote back. Forwarded to the home, it
+    overwrote memory with a stale line in the messages model.
 
 6 Size
 ======

@@ -80,37 +80,34 @@ package action_pkg;
     ACT_HOME_WB_DISCARD   = 6'd12,
     ACT_HOME_WB_MEMORY    = 6'd13,
     ACT_HOME_WB_LOCKED    = 6'd14,
-    ACT_HOME_WB_SUPPLY    = 6'd15,
 
-    ACT_RLC_READ_HIT      = 6'd16,
-    ACT_RLC_READ_PROBE    = 6'd17,
-    ACT_RLC_READ_HOME     = 6'd18,
-    ACT_RLC_READX_HIT     = 6'd19,
-    ACT_RLC_READX_PROBE   = 6'd20,
-    ACT_RLC_READX_UPGRADE = 6'd21,
-    ACT_RLC_READX_HOME    = 6'd22,
-    ACT_RLC_UPGRADE_ACK   = 6'd23,
-    ACT_RLC_UPGRADE_INV   = 6'd24,
-    ACT_RLC_WB_OWNER      = 6'd25,
-    ACT_RLC_WB_FORWARD    = 6'd26,
-    ACT_RLC_WB_DISCARD    = 6'd27,
-    ACT_RLC_WB_LOCKED     = 6'd28,
-    ACT_RLC_WB_SUPPLY     = 6'd29,
-    ACT_RLC_RECALL        = 6'd30,
+    ACT_RLC_READ_HIT      = 6'd15,
+    ACT_RLC_READ_PROBE    = 6'd16,
+    ACT_RLC_READ_HOME     = 6'd17,
+    ACT_RLC_READX_HIT     = 6'd18,
+    ACT_RLC_READX_PROBE   = 6'd19,
+    ACT_RLC_READX_UPGRADE = 6'd20,
+    ACT_RLC_READX_HOME    = 6'd21,
+    ACT_RLC_UPGRADE_ACK   = 6'd22,
+    ACT_RLC_UPGRADE_INV   = 6'd23,
+    ACT_RLC_WB_OWNER      = 6'd24,
+    ACT_RLC_WB_DISCARD    = 6'd25,
+    ACT_RLC_WB_LOCKED     = 6'd26,
+    ACT_RLC_RECALL        = 6'd27,
 
-    ACT_PROBE_DATA        = 6'd31,
-    ACT_PROBE_ACK         = 6'd32,
-    ACT_PROBE_LOCAL       = 6'd33,
-    ACT_PROBE_OWNER       = 6'd34,
-    ACT_PROBE_ALL         = 6'd35,
-    ACT_PROBE_HOLD        = 6'd36,
+    ACT_PROBE_DATA        = 6'd28,
+    ACT_PROBE_ACK         = 6'd29,
+    ACT_PROBE_LOCAL       = 6'd30,
+    ACT_PROBE_OWNER       = 6'd31,
+    ACT_PROBE_ALL         = 6'd32,
+    ACT_PROBE_HOLD        = 6'd33,
 
-    ACT_ANSWER            = 6'd37,
-    ACT_ANSWER_SUPPLY     = 6'd38,
-    ACT_COMPLETE          = 6'd39,
-    ACT_COMPLETE_MEMORY   = 6'd40,
-    ACT_COMPLETE_HELD     = 6'd41,
-    ACT_PROBE_PROTOCOL    = 6'd42
+    ACT_ANSWER            = 6'd34,
+    ACT_ANSWER_SUPPLY     = 6'd35,
+    ACT_COMPLETE          = 6'd36,
+    ACT_COMPLETE_MEMORY   = 6'd37,
+    ACT_COMPLETE_HELD     = 6'd38,
+    ACT_PROBE_PROTOCOL    = 6'd39
   } action_t;
 
   // ------------------------------------------------------------------------
@@ -329,7 +326,7 @@ package action_pkg;
       {PORT_MESH, CLASS_REQ}: begin
         case (header.cmd)
           CMD_RD, CMD_RDX, CMD_UPG: counts = reserve(2'd2, 2'd1, 2'd2, 2'd0, 2'd1);
-          CMD_WB:                   counts = reserve(2'd0, 2'd2, 2'd1, 2'd1, 2'd1);
+          CMD_WB:                   counts = reserve(2'd0, 2'd1, 2'd0, 2'd0, 2'd1);
           default:                  counts = '0;
         endcase
       end
@@ -342,7 +339,7 @@ package action_pkg;
       {PORT_LINK, CLASS_REQ}: begin
         case (header.cmd)
           CMD_RD, CMD_RDX, CMD_UPG: counts = reserve(2'd2, 2'd0, 2'd2, 2'd1, 2'd1);
-          CMD_WB:                   counts = reserve(2'd0, 2'd1, 2'd0, 2'd2, 2'd1);
+          CMD_WB:                   counts = reserve(2'd0, 2'd0, 2'd0, 2'd1, 2'd1);
           CMD_INTS, CMD_INV:        counts = reserve(2'd1, 2'd0, 2'd0, 2'd1, 2'd0);
           default:                  counts = '0;
         endcase

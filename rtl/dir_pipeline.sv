@@ -95,6 +95,7 @@ module dir_pipeline
     logic        owner;           // requester is the exact owner
     logic        others;          // holders other than the requester
     logic        socket_others;   // ... of them on other sockets
+    logic        socket_holders;  // holders on other sockets
     logic        holders;         // evicting the line waits for answers
     logic [5:0]  mask_count;      // holders in both masks
     logic [5:0]  target_count;    // holders other than the requester
@@ -126,21 +127,22 @@ module dir_pipeline
     way_info_t info;
     logic      cluster_hit;
     logic      socket_hit;
-    cluster_hit        = |(entry.cluster_mask & clusters);
-    socket_hit         = |(entry.socket_mask & sockets);
-    info.state         = entry_state(entry, tag_array);
-    info.sharer        = cluster_hit | socket_hit;
-    info.owner         = ~entry.inexact & (((info.state == STATE_LI) & cluster_hit)
-                                           | (~tag_array & (info.state == STATE_GI) & socket_hit));
-    info.others        = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
-    info.socket_others = |(entry.socket_mask & ~sockets);
-    info.holders       = |entry.cluster_mask | |entry.socket_mask | (tag_array & (info.state == STATE_LV));
+    cluster_hit         = |(entry.cluster_mask & clusters);
+    socket_hit          = |(entry.socket_mask & sockets);
+    info.state          = entry_state(entry, tag_array);
+    info.sharer         = cluster_hit | socket_hit;
+    info.owner          = ~entry.inexact & (((info.state == STATE_LI) & cluster_hit)
+                                            | (~tag_array & (info.state == STATE_GI) & socket_hit));
+    info.others         = |(entry.cluster_mask & ~clusters) | |(entry.socket_mask & ~sockets);
+    info.socket_others  = |(entry.socket_mask & ~sockets);
+    info.socket_holders = |entry.socket_mask;
+    info.holders        = |entry.cluster_mask | |entry.socket_mask | (tag_array & (info.state == STATE_LV));
 
     // The requester is one bit of one mask, so its own holding is the sharer bit
-    info.cluster_count = 5'(count_bits({entry.cluster_mask, SOCKETS'(0)}));
-    info.socket_count  = 4'(count_bits({CLUSTERS'(0), entry.socket_mask}));
-    info.mask_count    = 6'(info.cluster_count) + 6'(info.socket_count);
-    info.target_count  = info.mask_count - 6'(info.sharer);
+    info.cluster_count  = 5'(count_bits({entry.cluster_mask, SOCKETS'(0)}));
+    info.socket_count   = 4'(count_bits({CLUSTERS'(0), entry.socket_mask}));
+    info.mask_count     = 6'(info.cluster_count) + 6'(info.socket_count);
+    info.target_count   = info.mask_count - 6'(info.sharer);
     return info;
   endfunction
 
@@ -275,9 +277,6 @@ module dir_pipeline
       end
       ACT_RLC_WB_OWNER: begin
         update = UPDATE_WRITEBACK;
-      end
-      ACT_RLC_WB_FORWARD: begin
-        lock = 1'b1;
       end
       ACT_PROBE_DATA: begin
         update = probe_update(PROBE_DATA, inv, state);
@@ -1290,7 +1289,7 @@ module dir_pipeline
     decode_in.free_probe    = (free_count != '0);
     decode_in.link_room     = |s5_issue.reservation[2*Q_LINK_REQ +: 2];
     decode_in.socket_others = hit ? hit_info.socket_others : set_retired;
-    decode_in.victim_remote = |victim_entry.socket_mask;
+    decode_in.victim_remote = victim_info.socket_holders;
     decode_in.wb_owner      = facts.wb_owner;
     decode_in.kind          = open.kind;
     decode_in.count_zero    = facts.count_zero;
@@ -1713,23 +1712,14 @@ module dir_pipeline
         plan.memory_cmd      = CMD_MWR;
         request_write        = (action == ACT_HOME_WB_OWNER);
       end
-      ACT_HOME_WB_LOCKED, ACT_HOME_WB_SUPPLY: begin
+      // The owner's line goes to memory, and the requester gets it from the
+      // last answer or from a memory read behind this write
+      ACT_HOME_WB_LOCKED: begin
         plan.roles.writer = 1'b1;
         plan.roles.memory = 1'b1;
         plan.memory_cmd   = CMD_MWR;
         plan.own_cluster  = open.req_cluster;
         plan.own_tag      = {2'b00, open_index};
-        if (action == ACT_HOME_WB_SUPPLY) begin
-          plan.roles.requester      = 1'b1;
-          plan.roles.requester_link = open.requester_link;
-          plan.rsp_cmd              = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
-          plan.rsp_source           = DATA_SLOT;
-          plan.rsp_socket           = open.req_socket;
-          plan.rsp_cluster          = open.req_cluster;
-          plan.rsp_tag              = open.req_tag;
-          payload_write             = 1'b1;
-          next_payload.data_sent    = 1'b1;
-        end
       end
 
       // ----------------------------------------------------------------------
@@ -1801,39 +1791,17 @@ module dir_pipeline
         plan.roles.fill      = 1'b1;
         request_write        = 1'b1;
       end
-      ACT_RLC_WB_FORWARD: begin
-        plan.roles.requester    = 1'b1;
-        plan.rsp_cmd            = CMD_ACK;
-        plan.roles.home_request = 1'b1;
-        plan.home_cmd           = CMD_WB;
-        request_write           = hit;
-        start_alloc             = 1'b1;
-        start_payload.kind      = KIND_RLC_FORWARD;
-        start_payload.count     = 6'd1;
-      end
       ACT_RLC_WB_DISCARD: begin
         plan.roles.requester = 1'b1;
         plan.rsp_cmd         = CMD_ACK;
       end
-      ACT_RLC_WB_LOCKED, ACT_RLC_WB_SUPPLY: begin
-        plan.roles.writer = 1'b1;
-        plan.roles.fill   = hit;
-        if (action == ACT_RLC_WB_SUPPLY) begin
-          plan.roles.requester      = 1'b1;
-          plan.roles.requester_link = open.requester_link;
-          plan.rsp_home             = (open.kind == KIND_RLC_PROBE);
-          plan.rsp_source           = DATA_SLOT;
-          plan.rsp_socket           = open.req_socket;
-          plan.rsp_cluster          = open.req_cluster;
-          plan.rsp_tag              = open.req_tag;
-          case (open.kind)
-            KIND_RLC_PROBE: plan.rsp_cmd = CMD_IDATA;
-            KIND_RLC_READX: plan.rsp_cmd = CMD_DATAX;
-            default:        plan.rsp_cmd = CMD_DATA;
-          endcase
-          payload_write          = 1'b1;
-          next_payload.data_sent = 1'b1;
-        end
+      // The owner's line is kept in the RLC data, which the last answer
+      // sends on when it carries no line of its own
+      ACT_RLC_WB_LOCKED: begin
+        plan.roles.writer     = 1'b1;
+        plan.roles.fill       = hit;
+        payload_write         = hit;
+        next_payload.rlc_data = 1'b1;
       end
       ACT_RLC_RECALL: begin
         plan.roles.requester      = 1'b1;

@@ -22,7 +22,6 @@ module state_decoder
   logic exclusive;
   logic valid_state;
   logic home_kind_owed;
-  logic rlc_kind_owed;
   logic supply_kind;
 
   assign request_cmd = in.command[CMD_RD] | in.command[CMD_RDX] | in.command[CMD_UPG] | in.command[CMD_WB];
@@ -38,8 +37,6 @@ module state_decoder
                    | (in.command[CMD_UPG] & ~(in.sharer & valid_state & ~in.inexact));
 
   assign home_kind_owed = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)) & ~in.data_sent;
-  assign rlc_kind_owed  = ((in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_READX)
-                        | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
 
   // A line that arrives before the last answer goes on at once to a reader
   // or to the home. An exclusive requester at the RLC gets it only when
@@ -53,8 +50,9 @@ module state_decoder
 
   assign home_wb = (in.hit & in.owner) ? ACT_HOME_WB_OWNER
                  : (in.hit & in.inexact) ? ACT_HOME_WB_MEMORY : ACT_HOME_WB_DISCARD;
-  assign rlc_wb  = (in.hit & in.owner) ? ACT_RLC_WB_OWNER
-                 : (~in.hit | in.inexact) ? ACT_RLC_WB_FORWARD : ACT_RLC_WB_DISCARD;
+  // A cluster holds a remote line dirty only while the RLC has it LI, so a
+  // WB from any other cluster, a NOTIN line's included, is stale
+  assign rlc_wb  = (in.hit & in.owner) ? ACT_RLC_WB_OWNER : ACT_RLC_WB_DISCARD;
 
   // ==========================================================================
   // Requests to home lines
@@ -98,7 +96,7 @@ module state_decoder
       if (in.locked & ~in.wb_owner) begin
         home_action = ACT_HOME_WB_DISCARD;
       end else if (in.locked) begin
-        home_action = home_kind_owed ? ACT_HOME_WB_SUPPLY : ACT_HOME_WB_LOCKED;
+        home_action = ACT_HOME_WB_LOCKED;
       end else begin
         home_action = home_wb;
       end
@@ -156,9 +154,7 @@ module state_decoder
       if (in.locked & ~in.wb_owner) begin
         rlc_action = ACT_RLC_WB_DISCARD;
       end else if (in.locked) begin
-        rlc_action = rlc_kind_owed ? ACT_RLC_WB_SUPPLY : ACT_RLC_WB_LOCKED;
-      end else if (rlc_wb == ACT_RLC_WB_FORWARD) begin
-        rlc_action = (in.free_one & in.link_room) ? ACT_RLC_WB_FORWARD : ACT_NACK;
+        rlc_action = ACT_RLC_WB_LOCKED;
       end else begin
         rlc_action = rlc_wb;
       end

@@ -17,8 +17,7 @@ package transient_pkg;
     KIND_RLC_UPGRADE  = 4'd6,   // UPG by a local sharer
     KIND_RLC_PROBE    = 4'd7,   // INTS or INV from the home: IDATA or IACK owed
     KIND_RLC_EVICT    = 4'd8,   // RLC victim under invalidation or write-back
-    KIND_RLC_RECALL   = 4'd9,   // INTS to the owner of an LI line
-    KIND_RLC_FORWARD  = 4'd10   // WB of a NOTIN line passed on to the home
+    KIND_RLC_RECALL   = 4'd9    // INTS to the owner of an LI line
   } kind_t;
 
   // ------------------------------------------------------------------------

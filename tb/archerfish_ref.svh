@@ -9,6 +9,7 @@ localparam int RES_OWNER    = 2;
 localparam int RES_RESOURCE = 3;
 localparam int RES_HELD     = 4;
 localparam int RES_RECALL   = 5;
+localparam int RES_LINK_FULL = 6;
 
 typedef struct {
   int         set;
@@ -908,20 +909,6 @@ class archerfish_ref;
         rlc[a].cm   = 16'h0;
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
         entry_write(1, set, rlc[a].way, 1'b1);
-      end else if (!rlc.exists(a)) begin
-        if (decide_resources && busy_entries() + 1 > usable_entries(r))
-          return refuse(p, outs, r, RES_RESOURCE);
-        t = new();
-        t.kind      = K_RLC_WBFWD;
-        t.addr      = a;
-        t.rq        = r;
-        t.rcmd      = cmd;
-        t.start_st  = S_NOTIN;
-        t.wait_home = 1'b1;
-        t.t_open    = now_cycle;
-        outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
-        outs.push_back(home_request(CMD_WB, a, r, line_version(p.data)));
-        txns[a] = t;
       end else begin
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end
@@ -1131,11 +1118,6 @@ class archerfish_ref;
     end else if (rlc.exists(a)) begin
       rlc[a].dver = v;
     end
-    if (!t.have_data) begin
-      t.have_data = 1'b1;
-      t.data_ver  = v;
-    end
-    send_data_early(t, outs);
   endfunction
 
   // The first IDATA or WB is sent to a requester still owed data at once

@@ -6,6 +6,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build}/pipe
+mkdir -p "$build"
 cd "$root"
 verilator --binary --timing -j 4 -CFLAGS -O1 --top-module tb_pipe -Mdir "$build/obj" \
   -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-WIDTH \

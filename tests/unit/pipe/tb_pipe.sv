@@ -610,6 +610,7 @@ module tb_pipe;
     directed_eviction();
     directed_bypass();
     directed_rlc();
+    directed_rlc_locked_writeback();
     directed_ecc();
     directed_rlc_inexact();
     directed_rlc_owner_probe();
@@ -653,17 +654,17 @@ module tb_pipe;
     pk = expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(11), "non-owner WB ACK");
     check(pk.header.req_tag == 8'd3, "non-owner WB ACK tag");
     check(retire_cycle.size() > 0 && retire_cycle[retire_cycle.size() - 1] == at_local, "non-owner WB slot retired");
-    // The owner's WB crossing the INTS supplies the reader and memory
+    // The owner's WB crossing the INTS goes to memory, and the reader waits
     send(PORT_MESH, make(CMD_WB, w, 6, 0, 4), 5, at_local);
-    expect_count(at_local, 3, "WB from the owner under the lock");
+    expect_count(at_local, 2, "WB from the owner under the lock");
     void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(6), "owner WB ACK"));
     void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "owner WB to memory"));
-    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "owner WB to the reader");
-    check(pk.data_source == DATA_SLOT && pk.slot == 3'd5, "reader DATA from the WB slot");
-    // The owner still answers the INTS from its WB copy
+    // The owner still answers the INTS from its WB copy, the last answer
     send(PORT_MESH, make(CMD_IDATA, w, 6, SOCKET, 2), 2, at_local);
-    expect_count(at_local, 1, "IDATA after the owner's WB");
-    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "late IDATA to memory"));
+    expect_count(at_local, 2, "IDATA after the owner's WB");
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "reader DATA at the last answer");
+    check(pk.data_source == DATA_SLOT && pk.slot == 3'd2, "reader DATA from the IDATA slot");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "last IDATA to memory"));
     check(used_count == 0, "locked WB test leaves no lock");
 
     // Socket owner: GI {4}, RD by cluster 1, WB from socket 3 dropped, socket 4 taken
@@ -677,9 +678,14 @@ module tb_pipe;
     expect_count(at_local, 1, "WB from another socket under the lock");
     void'(expect_packet(at_local, PORT_LINK, CMD_ACK, 1'b0, 16'h0008, "other socket WB ACK"));
     send(PORT_LINK, make(CMD_WB, w, 0, 4, 8), 2, at_local);
-    expect_count(at_local, 3, "WB from the owning socket under the lock");
-    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "owning socket WB to DATAX"));
+    expect_count(at_local, 2, "WB from the owning socket under the lock");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "owning socket WB to memory"));
+    // Its IACK is the last answer: memory is read behind the write
     send(PORT_LINK, make(CMD_IACK, w, 1, 4, 6), 0, at_local);
+    expect_count(at_local, 1, "last answer after the owning socket's WB");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "memory read behind the WB"));
+    send(PORT_MEM, make(CMD_MDATA, w, 1, SOCKET, 0), 3, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "DATAX from memory"));
     check(used_count == 0, "socket WB test leaves no lock");
   endtask
 
@@ -782,6 +788,29 @@ module tb_pipe;
   // ==========================================================================
   // Remote-line cache
   // ==========================================================================
+  // The owner's WB under the RLC's lock waits in the RLC data for the last answer
+  task automatic directed_rlc_locked_writeback();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] r;
+    r = line(REMOTE, 520, 44);
+    send(PORT_MESH, make(CMD_RDX, r, 8, 0, 80), 0, at_local);
+    pk = expect_packet(at_local, PORT_LINK, CMD_RDX, 1'b0, 16'(1) << REMOTE, "RDX to the home");
+    send(PORT_LINK, make(CMD_DATAX, r, 8, REMOTE, pk.header.req_tag), 2, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(8), "line to LI {8}"));
+    send(PORT_MESH, make(CMD_RD, r, 9, 0, 81), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(8), "INTS to the RLC owner"));
+    send(PORT_MESH, make(CMD_WB, r, 8, 0, 82), 4, at_local);
+    expect_count(at_local, 1, "owner WB under the RLC lock");
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(8), "owner WB ACK"));
+    check(filled_at(at_local), "owner WB written to the RLC data");
+    send(PORT_MESH, make(CMD_IACK, r, 8, SOCKET, 81), 0, at_local);
+    expect_count(at_local, 1, "last answer after the owner's WB");
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(9), "reader DATA at the last answer");
+    check(pk.data_source == DATA_RLC, "reader DATA from the RLC data");
+    check(used_count == 0, "RLC WB test leaves no lock");
+  endtask
+
   task automatic directed_rlc();
     int                   at_local;
     int                   at_other;
@@ -898,18 +927,14 @@ module tb_pipe;
     expect_count(at_local, 1, "home NACK");
     void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(10), "NACK passed to the cluster"));
 
-    // WB on NOTIN: ACK and WB to the home, locked until the home's ACK
+    // WB on NOTIN: stale, so ACK alone and its line dropped
     r3 = line(REMOTE, 502, 42);
     send(PORT_MESH, make(CMD_WB, r3, 11, 0, 77), 5, at_local);
-    expect_count(at_local, 2, "WB on NOTIN");
+    expect_count(at_local, 1, "WB on NOTIN");
     void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(11), "WB ACK"));
-    pk = expect_packet(at_local, PORT_LINK, CMD_WB, 1'b0, home_bit, "WB forwarded");
-    check(pk.data_source == DATA_SLOT && pk.slot == 3'd5, "forwarded WB from the slot");
-    send(PORT_MESH, make(CMD_RD, r3, 12, 0, 78), 0, at_local);
-    void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(12), "NOTIN line locked for the WB"));
-    send(PORT_LINK, make(CMD_ACK, r3, 11, REMOTE, 0), 0, at_local);
-    expect_count(at_local, 0, "home ACK of the WB");
-    check(used_count == 0, "forwarded WB released");
+    check(retire_cycle.size() > 0 && retire_cycle[retire_cycle.size() - 1] == at_local, "NOTIN WB slot retired");
+    check(!filled_at(at_local), "NOTIN WB written to the RLC data");
+    check(used_count == 0, "NOTIN WB took a transient entry");
 
     directed_rlc_replacement();
     directed_rlc_local();
@@ -1340,13 +1365,13 @@ module tb_pipe;
     send(PORT_MESH, make(CMD_IDATA, local_owned, 6, SOCKET, 5), 1, at_local);
     void'(expect_packet(at_local, PORT_LINK, CMD_DATA, 1'b0, 16'(1) << 4, "DATA to the socket"));
 
-    // The RLC needs the link for a miss and for a forwarded write-back
+    // The RLC needs the link for a miss, not for a write-back
     send(PORT_MESH, make(CMD_RD, remote, 7, 0, 6), 0, at_local);
     expect_count(at_local, 1, "RLC miss without link room");
     void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(7), "RLC miss refused"));
     send(PORT_MESH, make(CMD_WB, remote, 7, 0, 7), 2, at_local);
     expect_count(at_local, 1, "write-back of a NOTIN line without link room");
-    void'(expect_packet(at_local, PORT_MESH, CMD_WB, 1'b1, cluster_bit(7), "forwarded write-back refused"));
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(7), "write-back acknowledged"));
     link_closed = 1'b0;
     check(used_count == 0, "transactions left open");
   endtask
@@ -1368,7 +1393,7 @@ module tb_pipe;
     void'(expect_packet(at_nack[0], PORT_MESH, CMD_RD, 1'b1, cluster_bit(1), "NACK with two entries free"));
     void'(expect_packet(at_nack[1], PORT_MESH, CMD_RD, 1'b1, cluster_bit(1), "NACK with two entries free"));
     send(PORT_MESH, make(CMD_WB, line(REMOTE, 901, 90), 2, 0, 0), 1, at_local);
-    void'(expect_packet(at_local, PORT_MESH, CMD_WB, 1'b1, cluster_bit(2), "forwarded WB NACK with two entries free"));
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(2), "NOTIN WB needs no entry"));
     // An intervention takes one of them
     probed = line(REMOTE, 902, 91);
     send(PORT_LINK, make(CMD_INTS, probed, 0, 7, 9), 0, at_local);
@@ -1437,9 +1462,14 @@ module tb_pipe;
                  cycle, port, header.cmd, header.nack, header.addr, header.req_cluster, header.req_socket);
       end
       // The arbiter's rule: one intervention in S1 to S6, and a free entry
+      // The table can fill with transactions whose answers never come, and
+      // an intervention is then left out rather than waited for.
       if (port == PORT_LINK && (header.cmd == CMD_INTS || header.cmd == CMD_INV) && !header.cls) begin
-        while (cycle - last_probe < 7 || !intervention_room) begin
+        while (cycle - last_probe < 7) begin
           idle(1);
+        end
+        if (!intervention_room) begin
+          continue;
         end
         last_probe = cycle;
       end
