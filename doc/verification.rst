@@ -174,8 +174,9 @@ Case Step and check                                               Run, step     
      upgrade from the sole sharer and an RLC hit must be answered full
      within 300 cycles.
 6    A core reset one to eight cycles after a configuration       ``test=core_reset``,       pass    pass
-     write is offered. Every write is answered, with SLVERR when  ``core_reset_in_write``
-     the answer comes after the reset has reached the slave.
+     write or read is offered. Every access is answered, with     ``core_reset_in_access``
+     SLVERR when the answer is raised after the reset has reached
+     the slave.
 ==== ============================================================ ========================== ======= =======
 
 In case 3a the clusters offer a request only where ``mesh_in`` shows room

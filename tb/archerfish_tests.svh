@@ -1121,9 +1121,12 @@ class archerfish_tests extends tb_env;
                          first_accept[CH_MESH], init_done_cycle));
     while (!axi.done(first_read))
       wait_cfg_clk();
-    if (axi.results[in_flight].t_done > asserted + 6 && axi.results[in_flight].resp != 2'b10)
-      tb_error($sformatf("a configuration read in flight at core reset (cycle %0d) ended at cycle %0d with response %0d",
-                         asserted, axi.results[in_flight].t_done, axi.results[in_flight].resp));
+    // Judge the cycle the answer was offered, not taken. RRESP must hold
+    // while RVALID is high, so an OKAY offered before the reset reached the
+    // slave stays OKAY however long the master stalls RREADY.
+    if (axi.results[in_flight].t_offer > asserted + 6 && axi.results[in_flight].resp != 2'b10)
+      tb_error($sformatf("a configuration read in flight at core reset (cycle %0d) was answered at cycle %0d with response %0d",
+                         asserted, axi.results[in_flight].t_offer, axi.results[in_flight].resp));
     if (axi.results[first_read].resp != 0 || axi.results[first_read].rdata != ID_VALUE)
       tb_error($sformatf("first configuration read after core reset gives %h, response %0d",
                          axi.results[first_read].rdata, axi.results[first_read].resp));
@@ -1135,20 +1138,26 @@ class archerfish_tests extends tb_env;
     random_traffic(3000, 50, 50, 6);
     check_counters("after traffic");
     sweep();
-    core_reset_in_write();
+    core_reset_in_access(1'b1);
+    core_reset_in_access(1'b0);
   endtask
 
-  // A configuration write meets a core reset alone, at each offset from one
-  // to eight core cycles after it is offered. Every write is answered, and
-  // one answered after the reset has reached the slave is answered SLVERR.
-  task core_reset_in_write();
+  // A configuration access meets a core reset alone, at each offset from
+  // one to eight core cycles after it is offered. Every access is answered,
+  // and one answered after the reset has reached the slave is answered SLVERR.
+  task core_reset_in_access(bit write);
+    string what;
+    what = write ? "write" : "read";
     axi.skew_pm  = 0;
     axi.stall_pm = 0;
     for (int offset = 1; offset <= 8; offset++) begin
       int     id;
       longint asserted;
       longint limit;
-      id = axi.submit(1'b1, REG_IRQ_ENABLE, 32'h0000_0005, 4'hF);
+      if (write)
+        id = axi.submit(1'b1, REG_IRQ_ENABLE, 32'h0000_0005, 4'hF);
+      else
+        id = axi.submit(1'b0, REG_ID, '0, '0);
       while (axi.queue.size() != 0)
         wait_clk();
       cycles(offset);
@@ -1167,17 +1176,21 @@ class archerfish_tests extends tb_env;
       while (!axi.done(id) && now_cycle < limit)
         wait_cfg_clk();
       if (!axi.done(id)) begin
-        tb_error($sformatf("core reset %0d cycles into a configuration write: the write is never answered", offset));
+        tb_error($sformatf("core reset %0d cycles into a configuration %s: it is never answered", offset, what));
         axi.reset();
       end else if (axi.results[id].resp != 2'b00 && axi.results[id].resp != 2'b10) begin
-        tb_error($sformatf("core reset %0d cycles into a configuration write: response %0d", offset,
+        tb_error($sformatf("core reset %0d cycles into a configuration %s: response %0d", offset, what,
                            axi.results[id].resp));
-      end else if (axi.results[id].resp == 2'b00 && axi.results[id].t_done > asserted + 6) begin
-        tb_error($sformatf("core reset at cycle %0d, %0d cycles into a configuration write: OKAY at cycle %0d",
-                           asserted, offset, axi.results[id].t_done));
+      end else if (axi.results[id].resp == 2'b00 && axi.results[id].t_offer > asserted + 6) begin
+        tb_error($sformatf("core reset at cycle %0d, %0d cycles into a configuration %s: OKAY at cycle %0d",
+                           asserted, offset, what, axi.results[id].t_offer));
+      end else if (!write && axi.results[id].resp == 2'b00 && axi.results[id].rdata != ID_VALUE) begin
+        tb_error($sformatf("core reset %0d cycles into a configuration read: OKAY with data %h", offset,
+                           axi.results[id].rdata));
       end
       configure(3'd0);
-      op(clusters[offset], home_line(1300 + offset, 90), OP_READ, "read after a core reset in a write");
+      op(clusters[offset], home_line((write ? 1300 : 1320) + offset, 90), OP_READ,
+         {"read after a core reset in a ", what});
     end
   endtask
 

@@ -12,6 +12,7 @@ typedef struct {
   bit [31:0] rdata;
   bit [1:0]  resp;
   longint    t_start;
+  longint    t_offer;
   longint    t_done;
 } axi_op_t;
 
@@ -74,6 +75,7 @@ class axi_master;
     op.rdata   = '0;
     op.resp    = '0;
     op.t_start = 0;
+    op.t_offer = 0;
     op.t_done  = 0;
     queue.push_back(op);
     return op.id;
@@ -96,6 +98,12 @@ class axi_master;
         awvalid = 1'b0;
       if (wvalid && wready)
         wvalid = 1'b0;
+      if (bvalid && cur.t_offer == 0) begin
+        cur.t_offer = now_cycle;
+        cur.resp    = bresp;
+      end
+      if (bvalid && bresp != cur.resp)
+        tb_error($sformatf("configuration write %0d: BRESP changed while BVALID was high", cur.id));
       if (bready && bvalid) begin
         cur.resp   = bresp;
         cur.t_done = now_cycle;
@@ -106,6 +114,13 @@ class axi_master;
     end else if (busy) begin
       if (arvalid && arready)
         arvalid = 1'b0;
+      if (rvalid && cur.t_offer == 0) begin
+        cur.t_offer = now_cycle;
+        cur.resp    = rresp;
+        cur.rdata   = rdata;
+      end
+      if (rvalid && (rresp != cur.resp || rdata != cur.rdata))
+        tb_error($sformatf("configuration read %0d: RRESP or RDATA changed while RVALID was high", cur.id));
       if (rready && rvalid) begin
         cur.rdata  = rdata;
         cur.resp   = rresp;
