@@ -206,3 +206,80 @@ supply data; an RLC LV victim's write-back must wait for its local answers;
 and a write-back for a NOTIN line is acknowledged and dropped rather than
 forwarded to the home. The testbench does not show these faults in its
 runs, which is a weakness of its traffic, not evidence that they are safe.
+
+4 Findings of the second review
+===============================
+
+A second review of the plan worked six further cases through it. Each was
+then run as a directed test on the design; the runs are named in the test
+plan (``doc/verification.rst``, section 4). All six held for the plan as
+written. They are listed below with their state in the design; three were
+already handled by decisions taken when the interface specification was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - RLC fills of Y, Z and X arrive one cycle apart and a cluster reads X
+       in the next cycle. The RLC data writes drain one line every two
+       cycles, and the read takes flit 0 from the bank that X has not yet
+       been written to, so it returns the way's old contents.
+     - serious
+     - A read waits for every earlier queued write of its line, and with
+       reads in both classes the lower fill order goes first (specification,
+       section 4.2).
+     - unit bench ``tests/unit/rlc_data`` (failed on fe2aea8, passes at
+       a68b6b2); testbench run ``test=hazards``
+   * - S2
+     - Two homes each hold a line dirty in the other's socket. Each
+       ``link_in`` request head needs an intervention on ``link_out``,
+       whose request queue the other side never drains, so both wait.
+     - serious
+     - A request never waits for ``link_out`` request room. It issues with
+       room for its responses, and is answered with NACK if its action needs
+       a link request that found no room (specification, section 3.3).
+     - unit bench ``tb_link_stall``; testbench run ``test=blocked``
+       (failed on 29ea794, passes at 8275a59)
+   * - S3
+     - A request refused at an output keeps every response queued behind
+       it, because a refused beat had to stay unchanged until it moved.
+       Between sockets this hangs both.
+     - serious
+     - A refused request beat that starts a packet may be replaced by a
+       response that starts a packet; an input that took beat 0 keeps ready
+       for beat 1 (interface specification, section 2.2). Input line slots
+       were already kept for responses.
+     - unit benches ``tb_egress`` and ``tb_ingress``; testbench runs
+       ``test=blocked`` and ``test=hazards`` (pass at 8275a59)
+   * - S4
+     - A double-bit error on the only entry of a line that a cluster holds
+       dirty makes the next read miss and take stale data from memory.
+     - serious
+     - Already handled: an entry allocated in a set with a retired way is
+       inexact, starts with full masks and sends counted interventions to
+       every agent in them (interface specification, section 4.1).
+     - testbench run ``test=ecc`` (passes at fe2aea8 and 8275a59)
+   * - S5
+     - Ten reads that miss to memory reserve all ten output slots, so a
+       directory hit behind them waits for the memory latency.
+     - moderate
+     - Already handled: a transaction reserves no final response when its
+       entry is allocated, since its response only needs queues that drain
+       (specification, section 3.3).
+     - testbench run ``test=pressure`` (passes at fe2aea8 and 8275a59)
+   * - S6
+     - A core reset alone clears the registers while the configuration
+       slave holds an accepted write, so the master either waits for BVALID
+       forever or gets OKAY for a lost write.
+     - moderate
+     - Already handled: the core reset is synchronized in ``cfg_clk``, the
+       slave's readies fall with it, and every access it cuts ends with
+       SLVERR (interface specification, section 7.1).
+     - testbench run ``test=core_reset`` (passes at fe2aea8 and 8275a59)
