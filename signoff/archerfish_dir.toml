@@ -5,6 +5,10 @@
 include = "signoff/archerfish_dir.limits.toml"
 design = "design.json"
 
+# cfg_clk is clk divided by two in the clock unit, with shared rising edges,
+# so every path between the two is timed as a synchronous one.
+related_clocks = [["clk", "cfg_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/archerfish_dir/base/1_2_yosys.v"
 def   = "build/flow/results/asap7/archerfish_dir/base/6_final.def"
@@ -20,6 +24,41 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous at the pins. rst_n passes two stages in
+# cfg_clk and then one clk register, cfg_rst_n two stages in cfg_clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset port reaches only the first stage of its two-stage synchronizer"
+
+# In shift, test_mode takes both resets around their synchronizers, and the
+# tester drives them in step with the shift clocks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester drives both resets as timed inputs"
+
+# ----------------------------------------------------------------------------
+# Inputs that no register reads
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["cfg_arprot", "cfg_awprot"]
+reason = "every configuration access is served alike, so the AXI4-Lite protection bits are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+         "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+         "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "no writable register field lies in these bits (interface specification, section 6.1), so their data and the strobe of byte 3 are not read"
 
 # ----------------------------------------------------------------------------
 # Macros: the shipped models do not match their LEF
