@@ -44,8 +44,9 @@ RUN_LAYOUT = $(call LAYOUT,$(FLOW_CONFIG),$(FLOW_BUILD)) $(FLOW_ARGS)
 
 # Settings given on make's command line, such as OUTLINE_SCALE, reach the
 # flow too and count as inputs of its stages; those of the checks after
-# placement do not.
-FLOW_SETTINGS = $(FLOW_ARGS) $(subst ',,$(filter-out EQ_% GATE_% PICTURE_%,$(MAKEOVERRIDES)))
+# placement, the build folder and the thread count (which NUM_CORES
+# carries) do not.
+FLOW_SETTINGS = $(FLOW_ARGS) $(subst ',,$(filter-out EQ_% GATE_% PICTURE_% SCAN_% TB_% FLOW_BUILD=% FLOW_THREADS=%,$(MAKEOVERRIDES)))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -152,7 +153,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 # ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route final gate picture flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route final gate picture routed-picture flow-ci clean-flow
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
@@ -169,6 +170,12 @@ PICTURE_PNG ?= $(FLOW_BUILD)/layout.png
 picture: place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/3_place.def \
 	  PICTURE_PNG=$(PICTURE_PNG) openroad -no_splash -no_init -exit $(FLOW_DIR)/picture.tcl
+
+ROUTED_PICTURE_PNG ?= $(FLOW_BUILD)/layout_routed.png
+
+routed-picture: final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def \
+	  PICTURE_PNG=$(ROUTED_PICTURE_PNG) openroad -no_splash -no_init -exit $(FLOW_DIR)/picture.tcl
 
 $(EQ_NETLIST): $(STAMPS)/place.done ;
 

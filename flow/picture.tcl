@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Small PNG of the placed layout
+# Small PNG of a placed or routed layout
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)

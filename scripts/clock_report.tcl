@@ -127,10 +127,9 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getName] in {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}} continue
     if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
 }
-while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lreplace $forward end end]
-    if {[dict exists $visited f$net]} continue
+for {set next 0} {$next < [llength $forward]} {incr next} {
+    set net [lindex $forward $next]
+    if {$net eq "NULL" || [dict exists $visited f$net]} continue
     dict set visited f$net 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -142,9 +141,8 @@ while {[llength $forward]} {
         }
     }
 }
-while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lreplace $backward end end]
+for {set next 0} {$next < [llength $backward]} {incr next} {
+    set net [lindex $backward $next]
     if {$net eq "NULL" || [dict exists $visited b$net]} continue
     dict set visited b$net 1
     foreach iterm [$net getITerms] {
