@@ -157,7 +157,9 @@ for {set k 0} {$k < $chains} {incr k} {
       fail "chain $k: SI of $name comes from $source, not $previous"
       incr stitch_errors
     }
-    if {$inversions != 0} {
+    # Repair may buffer a shift path with a pair of inverters, which keeps
+    # the polarity that the simulation expects; an odd count would not.
+    if {$inversions % 2 != 0} {
       fail "chain $k: $inversions inversions before $name"
     }
     set clock [lindex [trace_back [dict get $pins CLK]] 0]
