@@ -109,32 +109,26 @@ set_port_budget $on_cfg_clk $other_delay {scan_in[15] scan_out[15]}
 # Resets
 # ----------------------------------------------------------------------------
 
-# In shift, test_mode takes both resets around their synchronizers and the
-# tester drives them in step with the shift clocks.
-if {$constraint_mode eq "shift"} {
-    set_port_budget $on_clk     $other_delay rst_n
-    set_port_budget $on_cfg_clk $cfg_delay   cfg_rst_n
-} else {
-    # The reset ports are asynchronous, and only the bounds below govern
-    # them. Their delays count from the clock edge, because one counted from
-    # a register's arrival would eat into those bounds by the whole tree.
-    set_port_budget [list -clock clk]     $other_delay rst_n
-    set_port_budget [list -clock cfg_clk] $cfg_delay   cfg_rst_n
+# The reset ports are asynchronous in every mode, and only the bounds below
+# govern them. Their delays count from the clock edge, because one counted
+# from a register's arrival would eat into those bounds by the whole tree.
+# In shift, test_mode holds both resets released after their synchronizers,
+# so the ports reach nothing but the synchronizers' first stages.
+set_port_budget [list -clock clk]     $other_delay rst_n
+set_port_budget [list -clock cfg_clk] $cfg_delay   cfg_rst_n
 
-    # rst_n is asserted and released without regard to clk, and while
-    # test_mode is 0 it reaches only the flops of its synchronizer. Bound that
-    # path to one core period, so that the synchronizer and not the wire sets
-    # the reset latency.
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# rst_n is asserted and released without regard to clk, and reaches only
+# the flops of its synchronizer. Bound that path to one core period, so that
+# the synchronizer and not the wire sets the reset latency.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
-    # An asynchronous input has no hold or removal relation to clk. The
-    # synchronizer's second stage makes its release safe.
-    set_false_path -hold -from [get_ports rst_n]
+# An asynchronous input has no hold or removal relation to clk. The
+# synchronizer's second stage makes its release safe.
+set_false_path -hold -from [get_ports rst_n]
 
-    # cfg_rst_n is the AXI4-Lite master's reset, asynchronous to cfg_clk.
-    # Bound its path into its synchronizer to one configuration period.
-    set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n]
+# cfg_rst_n is the AXI4-Lite master's reset, asynchronous to cfg_clk.
+# Bound its path into its synchronizer to one configuration period.
+set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n]
 
-    # No hold or removal relation to cfg_clk, as for rst_n
-    set_false_path -hold -from [get_ports cfg_rst_n]
-}
+# No hold or removal relation to cfg_clk, as for rst_n
+set_false_path -hold -from [get_ports cfg_rst_n]

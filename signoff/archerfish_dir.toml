@@ -36,13 +36,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset port reaches only the first stage of its two-stage synchronizer"
 
-# In shift, test_mode takes both resets around their synchronizers, and the
-# tester drives them in step with the shift clocks.
+# In shift, test_mode holds both resets released after their synchronizers.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester drives both resets as timed inputs"
+reason = "in scan shift test_mode holds both resets released after their synchronizers, so the reset ports reach only the synchronizers' first stages, which no logic reads in that mode"
 
 # ----------------------------------------------------------------------------
 # Inputs that no register reads
