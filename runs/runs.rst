@@ -50,23 +50,24 @@ WNS and hold are the flow's own figures after repair at the clock tree
 stage (slow and fast corner together, wires estimated from the placement);
 the sign-off figures of the routed design are in ``signoff_a.rst``.
 Overflow is the global router's last figure, in tracks; DRC count is the
-detailed router's faults at the end of the stage. A star marks a run made
+detailed router's faults at the end of the stage, and area the standard
+cells' without taps and fillers. A star marks a run made
 on the working tree just before that commit. The record is
 ``r_first_full_pass.rst``.
 
-===== ========= ========== ========== ========= ========= ========= ========= =============================
-Run   Commit    Stage      WNS (ps)   TNS (ns)  Hold (ps) Overflow  DRC count Change
-===== ========= ========== ========== ========= ========= ========= ========= =============================
-R1    9acbf14*  clock tree +4.2       0         +14.2     not run   not run   first tree, 18,355 hold cells
-R2    e57335d*  routing    +5.2       0         +10.0     1,930     2,263     SDC offset, chain reorder
-R3    e57335d   routing    +38.0      0         +10.0     687       808       notch pins inset
-R4    29ea794*  routing    +27.8      0         +10.1     1,320     761       pin-face strips (reverted)
-R5    29ea794*  GDS        +21.1      0         +10.1     463       11        upright regfile track phase
-R6    012e15b*  GDS        +13.9      0         +10.1     981       11        RTL of the second review
-R7    012e15b*  GDS        not kept   --        --        not kept  0         mirrored regfile phase, 4 threads
-R9    f130524   GDS        +7.9       0         +10.0     439       0         final RTL
-R10   928c0cc*  GDS        +7.9       0         +10.0     439       0         R9 again in a clean folder
-===== ========= ========== ========== ========= ========= ========= ========= =============================
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
+Run   Commit    Stage      WNS (ps)   TNS (ns)  Hold (ps) Overflow  DRC count Area (um2) Change
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
+R1    9acbf14*  clock tree +4.2       0         +14.2     not run   not run   20,970     first tree, 18,355 hold cells
+R2    e57335d*  routing    +5.2       0         +10.0     1,930     2,263     20,267     SDC offset, chain reorder
+R3    e57335d   routing    +38.0      0         +10.0     687       808       20,429     notch pins inset
+R4    29ea794*  routing    +27.8      0         +10.1     1,320     761       20,232     pin-face strips (reverted)
+R5    29ea794*  GDS        +21.1      0         +10.1     463       11        20,162     upright regfile track phase
+R6    012e15b*  GDS        +13.9      0         +10.1     981       11        20,750     RTL of the second review
+R7    012e15b*  GDS        not kept   --        --        not kept  0         not kept   mirrored regfile phase, 4 threads
+R9    f130524   GDS        +7.9       0         +10.0     439       0         20,753     final RTL
+R10   928c0cc*  GDS        +7.9       0         +10.0     439       0         20,753     R9 again in a clean folder
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
 
 R6 was built on the RTL of 8275a59, before the protocol fixes of 8c4fdb3; its sign-off
 run was stopped once R9 existed, after its structure, crossing and LVS
