@@ -5,6 +5,10 @@
 include = "signoff/archerfish_dir.limits.toml"
 design = "design.json"
 
+# At 124,000 cells the constraint audit did not finish within the default
+# time-outs of a whole run.
+patience = 6
+
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,
 # so every path between the two is timed as a synchronous one.
 related_clocks = [["clk", "cfg_clk"]]
