@@ -122,36 +122,43 @@ set port_registers {}
 set visited {}
 set forward {}
 set backward {}
+
+# Each net joins a queue once
+proc enqueue {queue_name key net} {
+    upvar $queue_name queue
+    global visited
+    if {$net eq "NULL" || [dict exists $visited $key$net]} return
+    dict set visited $key$net 1
+    lappend queue $net
+}
+
 foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}} continue
-    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+    if {[$bterm getName] in {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        enqueue forward f [$bterm getNet]
+    } else {
+        enqueue backward b [$bterm getNet]
+    }
 }
 for {set next 0} {$next < [llength $forward]} {incr next} {
-    set net [lindex $forward $next]
-    if {$net eq "NULL" || [dict exists $visited f$net]} continue
-    dict set visited f$net 1
-    foreach iterm [$net getITerms] {
+    foreach iterm [[lindex $forward $next] getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_register $inst]} {
             dict set port_registers [$inst getName] 1
         } elseif {![[$inst getMaster] isBlock]} {
-            foreach out [signal_iterms $inst out] { lappend forward [$out getNet] }
+            foreach out [signal_iterms $inst out] { enqueue forward f [$out getNet] }
         }
     }
 }
 for {set next 0} {$next < [llength $backward]} {incr next} {
-    set net [lindex $backward $next]
-    if {$net eq "NULL" || [dict exists $visited b$net]} continue
-    dict set visited b$net 1
-    foreach iterm [$net getITerms] {
+    foreach iterm [[lindex $backward $next] getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[is_register $inst]} {
             dict set port_registers [$inst getName] 1
         } elseif {![[$inst getMaster] isBlock]} {
-            foreach in [signal_iterms $inst in] { lappend backward [$in getNet] }
+            foreach in [signal_iterms $inst in] { enqueue backward b [$in getNet] }
         }
     }
 }
