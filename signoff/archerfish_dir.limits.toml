@@ -94,3 +94,9 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"  # first packet of a directory hit
 max = 10
+
+# Outline, fixed at RTL freeze: the bounding box of the L-shaped die that
+# gives 52% starting utilization (263.736 x 203.850 um, notch north-east)
+[[goal]]
+figure = "die_area_um2"
+max = 53770
