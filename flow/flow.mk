@@ -153,7 +153,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 # ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route final gate picture routed-picture flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route final gate picture routed-picture outline-picture flow-ci clean-flow
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
@@ -176,6 +176,17 @@ ROUTED_PICTURE_PNG ?= $(FLOW_BUILD)/layout_routed.png
 routed-picture: final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def \
 	  PICTURE_PNG=$(ROUTED_PICTURE_PNG) openroad -no_splash -no_init -exit $(FLOW_DIR)/picture.tcl
+
+# Outline picture of the routed design: rows, labelled macros and pins by
+# layer. OUTLINE_DEFS and OUTLINE_TITLES may list two revisions side by side.
+OUTLINE_PNG    ?= $(FLOW_BUILD)/outline.png
+OUTLINE_DEFS   ?= $(RESULTS)/6_final.def
+OUTLINE_TITLES ?= Revision A
+
+outline-picture: final
+	klayout -zz -r $(FLOW_DIR)/outline_picture.py -rd defs="$(OUTLINE_DEFS)" -rd titles="$(OUTLINE_TITLES)" \
+	  -rd lefs=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  -rd png=$(OUTLINE_PNG)
 
 $(EQ_NETLIST): $(STAMPS)/place.done ;
 
