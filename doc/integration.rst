@@ -89,6 +89,10 @@ must keep to the following rules.
 - A core reset (``rst_n``) alone loses the directory and every open
   transaction. It may only be asserted together with a reset or flush of
   every cluster and socket that can hold lines of this home or of this RLC.
+- The DDR5 controller is not reset with the core. It must echo the whole
+  header of each MRD in its MDATA, ``req_tag`` included, and deliver it
+  within the bound of the interface specification, section 7.1, so that the
+  block can discard data for reads sent before a core reset.
 - ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
   together with the reset of the AXI4-Lite master.
 - After ``rst_n`` is released, the block accepts no beat until its

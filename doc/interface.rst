@@ -176,6 +176,8 @@ slice sends carries the requester fields of the transaction that caused it.
 The slice's own requests (to memory and, from the RLC, to a remote home)
 carry ``req_socket = SOCKET_ID``, the requesting cluster in ``req_cluster``,
 and a ``req_tag`` that the slice chooses. A responder must echo all three.
+On the memory port ``req_tag[7:6]`` holds the reset epoch (section 7.1), and
+``req_tag[5:0]`` a value that the slice does not check on return.
 
 3.2 Commands
 ------------
@@ -295,8 +297,9 @@ the clusters, the remote sockets and the memory by them.
    ACK if the requester still shares the line and with DATAX otherwise; or
    any of them with NACK. It answers every WB with ACK and never refuses one.
 6. The memory answers each MRD with one MDATA carrying the header fields of
-   the MRD, and performs the requests to one line in the order received.
-   MWR has no response.
+   the MRD, ``req_tag`` included, within the bound of section 7.1, and
+   performs the requests to one line in the order received. MWR has no
+   response.
 7. Every channel delivers the packets of one class from one sender to one
    receiver in order. Packets of different classes are not ordered.
 8. An agent accepts responses at all times, and accepts INTS and INV however
@@ -393,8 +396,9 @@ requester. While a line is locked:
   be older than the owner's.
 - IDATA and IACK answers are counted. The first IDATA provides the
   requester's data; later ones are written to memory but not sent again.
-- A response that matches no locked line is discarded and counted
-  (STRAY_COUNT, IRQ cause STRAY).
+- A response that matches no locked line, or an MDATA of an earlier reset
+  epoch (section 7.1), is discarded and counted (STRAY_COUNT, IRQ cause
+  STRAY).
 
 A request that needs a transient entry when none is free (two for a miss
 that evicts, since an eviction has its own entry), and a directory miss whose
@@ -653,16 +657,35 @@ Every ``valid`` of the data outputs is low during the same time.
 
 A core reset alone loses the directory and every open transaction. It is
 legal only together with a reset or flush of every agent that can hold lines
-of this home or of this RLC. A beat 1 that arrives after the reset without
-its beat 0 is discarded as a stray beat, and a response that arrives after
-the reset for a transaction opened before it is discarded as a stray
-response. A configuration access that the slave has taken and not yet
-answered when the reset reaches the slave (one ``clk`` cycle before the
+of this home or of this RLC, so no cluster or socket answers a transaction
+opened before it. The memory is not reset and answers every MRD. A beat 1
+that arrives after the reset without its beat 0 is discarded as a stray
+beat, and an MDATA that answers an MRD sent before the reset is discarded as
+a stray response by its reset epoch, as given below. A configuration access
+that the slave has taken and not yet answered when the reset reaches the slave (one ``clk`` cycle before the
 core) completes with SLVERR. An access is answered at the edge that raises
 ``cfg_bvalid`` or ``cfg_rvalid``, not at the handshake. A response raised
 at or before the ``cfg_clk`` edge at which the reset reaches the slave keeps
 its OKAY, and a read its data, until the master takes it, because AXI4-Lite
 holds a response stable while its valid is high.
+
+The slice keeps a two-bit reset epoch. It steps by one, modulo 4, in the
+first ``clk`` cycle in which a core reset takes effect, and keeps its value
+through the reset. It is 0 after ``rst_n`` and ``cfg_rst_n`` have been low
+together, and a configuration reset alone leaves it unchanged. Every MRD and
+MWR carries in ``req_tag[7:6]`` the epoch in which the slice made it.
+
+An MDATA whose ``req_tag[7:6]`` differs from the current epoch answers no
+transaction. Both its beats are taken and discarded, and it is counted once
+in STRAY_COUNT (IRQ cause STRAY). This holds even when a read sent after the
+reset has locked the same line again and waits for memory data, so that read
+completes only with the MDATA that echoes its own MRD. An MDATA whose epoch
+matches is taken by the transaction that holds its line locked (section 4.4).
+
+The epoch tells apart the reads of the last four reset periods. The memory
+must therefore deliver the MDATA of an MRD before the fourth core reset
+that follows the MRD takes effect, and before ``rst_n`` and ``cfg_rst_n``
+are next low together. An MDATA delivered later is taken as current.
 
 7.2 Configuration reset
 -----------------------

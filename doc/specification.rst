@@ -98,6 +98,14 @@ configuration registers. At its release the initialization engine writes all
 ways in state I and RLC ways in state GI (section 4.5). A configuration reset
 clears only ``cfg_axi``.
 
+The reset epoch of the interface specification, section 7.1, is a two-bit
+register in ``archerfish_dir``. It steps in the first cycle of every core
+reset, found by comparing the retimed core reset with its value one cycle
+earlier, and is cleared only while both synchronized resets are active. The
+packet generator places it in ``req_tag[7:6]`` of every memory request. S4
+marks an MDATA of another epoch, and S5 then treats its line as unlocked,
+so it ends as a stray response and its line slot is retired as usual.
+
 2.3 Modes
 ---------
 
