@@ -123,6 +123,27 @@ module archerfish_dir (
     .rst_n_sync  (config_rst_n)
   );
 
+  // Reset epoch of the memory reads
+  // The epoch steps at the first cycle of every core reset and is kept
+  // through it, so that read data for a read sent before the reset is told
+  // from the answer to a read sent after it. Only a reset of both domains
+  // clears it, because a core reset alone must not return to an epoch that
+  // reads may still carry.
+  logic       core_active_before;
+  logic [1:0] reset_epoch;
+
+  always_ff @(posedge clk) begin
+    core_active_before <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n && !config_rst_n) begin
+      reset_epoch <= '0;
+    end else if (!core_rst_n && core_active_before) begin
+      reset_epoch <= reset_epoch + 2'd1;
+    end
+  end
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -368,6 +389,7 @@ module archerfish_dir (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .reset_epoch          (reset_epoch),
     .s1_valid             (s1_valid),
     .s1_issue             (s1_issue),
     .init_done            (init_done),

@@ -10,6 +10,7 @@ module dir_pipeline
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic [1:0]               reset_epoch,
 
   // Arbiter
   input  logic                     s1_valid,
@@ -800,6 +801,7 @@ module dir_pipeline
   logic [SOCKETS-1:0]    s5_sockets;
   logic [3:0]            s5_requester_id;
   logic                  s5_table_match;
+  logic                  s5_stale_read;
   logic [5:0]            s5_table_index;
   transient_payload_t    s5_table_payload;
   open_facts_t           s5_table_facts;
@@ -816,6 +818,12 @@ module dir_pipeline
   assign s4_near_tag = (s4_tag == addr_tag(s5_issue.header.addr));
 
   assign s4_same_line = (s4_issue.header.addr == s5_issue.header.addr);
+
+  // Read data from an earlier reset epoch answers no open transaction, even
+  // when a read sent after the reset has locked its line again
+  logic s4_stale_read;
+
+  assign s4_stale_read = (s4_issue.header.cmd == CMD_MDATA) & (s4_issue.header.req_tag[7:6] != reset_epoch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -854,6 +862,7 @@ module dir_pipeline
       s5_sockets       <= s4_sockets;
       s5_requester_id  <= s4_requester_id;
       s5_table_match   <= match;
+      s5_stale_read    <= s4_stale_read;
       s5_table_index   <= match_index;
       s5_table_payload <= transient_payload_t'(match_payload);
       s5_table_facts   <= s4_open_facts;
@@ -1257,7 +1266,7 @@ module dir_pipeline
     end
   end
 
-  assign locked = forward_alloc0[1] | forward_alloc1[1] | (s5_table_match & ~forward_release);
+  assign locked = (forward_alloc0[1] | forward_alloc1[1] | (s5_table_match & ~forward_release)) & ~s5_stale_read;
 
   // --------------------------------------------------------------------------
   // State decoder
@@ -2374,6 +2383,7 @@ module dir_pipeline
     .plan_valid   (s6_plan_valid),
     .plan         (s6_plan),
     .socket_id    (socket_id),
+    .reset_epoch  (reset_epoch),
     .push_valid   (push_valid),
     .push         (push),
     .fill_valid   (fill_valid),

@@ -12,6 +12,7 @@ module packet_gen
   input  logic                 plan_valid,
   input  packet_plan_t         plan,
   input  logic [2:0]           socket_id,
+  input  logic [1:0]           reset_epoch,
 
   output logic [1:0]           push_valid [PORTS],
   output packet_t              push       [PORTS][2],
@@ -157,9 +158,10 @@ module packet_gen
                   socket_id),
       DATA_NONE, plan.port, plan.slot, line_index);
 
+    // The memory echoes the epoch in the tag's upper bits
     role_packet[ROLE_MEMORY] = make_packet(
       make_header(plan.memory_cmd, 1'b0, plan.addr, socket_id, plan.own_cluster,
-                  plan.own_tag, 16'd0, 6'd0, socket_id),
+                  {reset_epoch, plan.own_tag[5:0]}, 16'd0, 6'd0, socket_id),
       (plan.memory_cmd == CMD_MWR) ? DATA_SLOT : DATA_NONE, plan.port, plan.slot, line_index);
 
     role_packet[ROLE_HOME_REQUEST] = make_packet(
