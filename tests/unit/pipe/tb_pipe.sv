@@ -73,6 +73,7 @@ module tb_pipe;
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
+    .reset_epoch          (reset_epoch),
     .s1_valid             (s1_valid),
     .s1_issue             (s1_issue),
     .init_done            (init_done),
@@ -326,6 +327,9 @@ module tb_pipe;
 
   // S1 found no room in the link_out request queue
   logic link_closed = 1'b0;
+
+  // Epoch that the slice's top steps at each core reset
+  logic [1:0] reset_epoch = 2'd0;
 
   // Issue one header at S1; returns the cycle at which its packets appear.
   // Inputs change at the falling edge, so every task starts and ends there.
@@ -606,6 +610,7 @@ module tb_pipe;
     send(PORT_MEM, make(CMD_RD, line_a, 1, 0, 0), 0, at);
     expect_count(at, 0, "request on the memory port");
     check(protocol_events == baseline + 1, "malformed header counted");
+    directed_stale_read();
 
     directed_eviction();
     directed_bypass();
@@ -632,6 +637,48 @@ module tb_pipe;
     end
     $finish;
   end
+
+  // ==========================================================================
+  // Read data from an earlier reset epoch
+  // ==========================================================================
+  // The line is locked again by a read of the new epoch. Stale data that
+  // meets the read's allocation at S6 is tried first, then stale data that
+  // finds the entry in the table, and only the echoed tag completes the read.
+  task automatic directed_stale_read();
+    int                   at_local;
+    int                   at_stale;
+    int                   stray_before;
+    int                   retired_before;
+    logic [ADDR_BITS-1:0] address;
+    logic [7:0]           tag;
+    packet_t              request;
+
+    address        = line(SOCKET, 98, 2);
+    reset_epoch    = 2'd1;
+    stray_before   = stray_events;
+    retired_before = retire_cycle.size();
+    issue(PORT_MESH, make(CMD_RD, address, 4, 0, 61), 0, at_local);
+    issue(PORT_MEM, make(CMD_MDATA, address, 4, SOCKET, 8'h00), 5, at_stale);
+    idle(LATENCY + 2);
+    request = expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "read of the new epoch");
+    tag     = request.header.req_tag;
+    check(tag[7:6] == 2'd1, $sformatf("MRD tag %02x carries epoch 1", tag));
+    expect_count(at_stale, 0, "stale data at the allocation");
+    check(stray_events == stray_before + 1, "stale data at the allocation counted as stray");
+    check(retire_cycle.size() == retired_before + 1, "stale data slot retired");
+
+    send(PORT_MEM, make(CMD_MDATA, address, 4, SOCKET, {2'd0, tag[5:0]}), 6, at_stale);
+    expect_count(at_stale, 0, "stale data with the entry's index");
+    check(stray_events == stray_before + 2, "stale data from the table counted as stray");
+    check(used_count == 1, "read still open after stale data");
+
+    send(PORT_MEM, make(CMD_MDATA, address, 4, SOCKET, tag), 7, at_local);
+    expect_count(at_local, 1, "data of the new epoch");
+    request = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(4), "data of the new epoch");
+    check(request.header.req_tag == 8'd61 && request.slot == 3'd7, "DATA from the echoed read");
+    check(used_count == 0, "read closed by its own data");
+    reset_epoch = 2'd0;
+  endtask
 
   // ==========================================================================
   // Write-backs under a lock
