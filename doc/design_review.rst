@@ -68,8 +68,11 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
      - Every ready forced low by the synchronizer output. A beat index in
        the header, and a lone beat 1 discarded. A response that matches no
        locked line dropped, counted and signalled. A core reset alone is
-       legal only with a flush of the agents.
-     - testbench runs ``test=core_reset`` and ``test=cfg_reset`` (pass at 0b45d9e)
+       legal only with a flush of the agents. Memory reads carry a reset
+       epoch, so read data that returns after the reset is dropped even when
+       a new read has locked its line again.
+     - testbench runs ``test=core_reset`` (seeds 9, 15 and 20 pass at ad0e214)
+       and ``test=cfg_reset`` (pass at 0b45d9e), pipeline unit test
    * - R4
      - The grid was sized for 94 mW. The macros' Liberty charges about
        2.5 mW for each clock pin at 933 MHz (24 pins, about 60 mW), and the
