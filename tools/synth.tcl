@@ -35,6 +35,12 @@ set sources {}
 foreach file $::env(VERILOG_FILES) {
   lappend sources {*}[lsort [glob $file]]
 }
+# For the size report by unit, the cells are grouped into the modules that
+# they came from, while logic is still optimised across their borders.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top -ignore_assertions -unit_per_file -arrays words -include $::env(RTL_DIR) {*}$sources
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)

@@ -46,6 +46,16 @@ SYNTHESIZE = env DESIGN_NAME=$(1) VERILOG_FILES="$(2)" SDC_FILE=$(3) SYNTH_DIR=$
                SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_THREADS=$(SYNTH_THREADS) \
                $(GATESYN) $(TOOLS_DIR)/synth.tcl
 
+# Cell usage by unit, from a run that keeps each module's cells apart
+SIZE_DIR ?= $(PROJECT_DIR)/build/size
+
+.PHONY: size-report
+size-report:
+	rm -rf $(SIZE_DIR)
+	SYNTH_BY_UNIT=1 $(call SYNTHESIZE,archerfish_dir,$(PROJECT_DIR)/rtl/*.sv,$(PROJECT_DIR)/constraints/archerfish_dir.sdc,$(SIZE_DIR)) \
+	  > $(SIZE_DIR).log 2>&1 || { tail -20 $(SIZE_DIR).log; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/unit_size.py $(SIZE_DIR)/archerfish_dir.v archerfish_dir | tee $(SIZE_DIR)/units.txt
+
 # ----------------------------------------------------------------------------
 # Layout (laypnr under OpenROAD-flow-scripts)
 # ----------------------------------------------------------------------------
