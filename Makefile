@@ -79,10 +79,27 @@ check-layout: final
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# The flow stops after placement for now, so the layout checks of this run
-# fail until the clock tree, routing and GDS stages are written.
-signoff: place
-	signoff run $(SIGNOFF_CFG)
+# From a clean checkout: the flow to GDS, the sign-off command and every
+# check of the project's own on the routed design. Each part runs even when
+# an earlier one failed, so that one run shows every miss, and the target
+# fails when any of them failed. SIGNOFF_ARGS passes options such as
+# --record or -j to the sign-off command.
+SIGNOFF_ARGS ?= -j 4
+SIGNOFF_LOG   = build/signoff_$(DESIGN).log
+
+signoff: final
+	@status=0; mkdir -p build; : > $(SIGNOFF_LOG); \
+	for step in "signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)" \
+	            "$(MAKE) --no-print-directory check-layout" \
+	            "$(MAKE) --no-print-directory clock-report" \
+	            "$(MAKE) --no-print-directory scan-shift" \
+	            "$(MAKE) --no-print-directory xcheck-netlist"; do \
+	  echo "== $$step" | tee -a $(SIGNOFF_LOG); \
+	  $$step 2>&1 | tee -a $(SIGNOFF_LOG); \
+	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: $$step" | tee -a $(SIGNOFF_LOG); fi; \
+	done; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { status=1; echo "== not signed off: no SIGNOFF PASS"; }; \
+	exit $$status
 
 clean:
 	rm -rf build/*
