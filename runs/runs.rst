@@ -5,30 +5,54 @@ Layout runs
 1 Runs
 ======
 
-Every run that decided something is listed below, failed ones too. All are
-revision A at the slow corner (SS, 0.63 V, 100 C) with 5% derate on cells
-and wires, 10% on the macros, and 32 ps setup uncertainty, timed with
-wires estimated from the placement. Cells are those of the synthesized
-netlist; area is standard-cell area after placement. No run has reached
-routing, so overflow and DRC count are not yet measured.
+Every run that decided something is listed below, failed ones too, in one
+table from the first placement to GDS. All are revision A at the slow
+corner (SS, 0.63 V, 100 C) with 5% derate on cells and wires, 10% on the
+macros, and 32 ps setup uncertainty.
 
-===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
-Run   Commit   Stage      WNS (ps)    TNS (ns)   Hold (ps) Overflow     DRC count Util  Cells synth  Std-cell area (um2)
-===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
-P1    b790d07* placement  -646.0      -855.2     -7.9      not routed   not run   65.6% 136,981      24,699
-P2    ca46e2c* placement  -642.7      -14.8      -10.2     not routed   not run   53.7% not kept     20,195
-P3    9e707ae  placement  -594.7      -30.3      -6.8      not routed   not run   55.1% 91,764       19,049
-P4    b5d81b1  placement  -98.3       -1.4       -6.8      not routed   not run   55.0% 92,474       19,026
-P5    25531ba  placement  -65.0       -2.3       -7.9      not routed   not run   55.9% 94,921       19,344
-P6    2030320  placement  -40.5       -0.19      -7.1      not routed   not run   55.9% 95,010       19,342
-===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
+The table below gives each run's last stage and its figures there.
 
-A star marks a run made on the working tree just before that commit, in
-the folder of the first flow trials. Utilization is standard-cell area over
-the rows left beside macros and
-halos. P1 and P2 used the plan's outline; P3 and P4 use it scaled by 1.25
-(263.8 x 203.8 um bounding box), which puts the floorplan at 51.6% with the
-scan flops in.
+===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
+Run   Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC count Area (um2)   Change
+===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
+P1    b790d07*  placement  -646.0    -855.2    -7.9      not run   not run   24,699       first placement of the full RTL
+P2    ca46e2c*  placement  -642.7    -14.8     -10.2     not run   not run   20,195       narrower egress queues
+P3    9e707ae   placement  -594.7    -30.3     -6.8      not run   not run   19,049       resets, outline scaled by 1.25
+P4    b5d81b1   placement  -98.3     -1.4      -6.8      not run   not run   19,026       SEC-DED in S3, match at S4
+P5    25531ba   placement  -65.0     -2.3      -7.9      not run   not run   19,344       answer counts off S5
+P6    2030320   placement  -40.5     -0.19     -7.1      not run   not run   19,342       S1 credit check as compares
+R1    9acbf14*  clock tree +4.2      0         +14.2     not run   not run   20,970       first tree, 18,355 hold cells
+R2    e57335d*  routing    +5.2      0         +10.0     1,930     2,263     20,267       SDC offset, chain reorder
+R3    e57335d   routing    +38.0     0         +10.0     687       808       20,429       notch pins inset
+R4    29ea794*  routing    +27.8     0         +10.1     1,320     761       20,232       pin-face strips (reverted)
+R5    29ea794*  GDS        +21.1     0         +10.1     463       11        20,162       upright regfile track phase
+R6    012e15b*  GDS        +13.9     0         +10.1     981       11        20,750       RTL of the second review
+R7    012e15b*  GDS        not kept  --        --        not kept  0         not kept     mirrored regfile phase
+R9    f130524   GDS        +7.9      0         +10.0     439       0         20,753       final RTL of the first freeze
+R10   928c0cc*  GDS        +7.9      0         +10.0     439       0         20,753       R9 again in a clean folder
+R11   71d8fbd   GDS        +7.9      0         +10.0     439       0         20,753       R9 again on a new machine
+===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
+
+A star marks a run made on the working tree just before that commit. The
+columns are read as follows.
+
+- Stage is the last stage the run reached. Placement runs stopped there on
+  purpose, so their overflow and DRC count were not measured.
+- WNS, TNS and hold of placement runs are timed with wires estimated from
+  the placement and ideal clocks. Those of runs to the clock tree and
+  beyond are the flow's own figures after repair at the clock tree stage,
+  slow and fast corner together, with propagated clocks. The sign-off
+  figures of a routed design are in its sign-off record.
+- Overflow is the global router's last figure, in tracks, and DRC count the
+  detailed router's faults at the end of its stage.
+- Area is the standard cells' area without taps and fillers, after
+  placement or at the end of the run.
+
+P1 and P2 used the plan's outline. From P3 on, the outline is scaled by
+1.25 (263.7 x 203.9 um bounding box), which puts the floorplan at 51.6%
+with the scan flops in. R6 was built on the RTL of 8275a59, before the
+protocol fixes of 8c4fdb3, and its sign-off run was stopped once R9
+existed. R10 and R11 repeat R9 exactly (same DEF and netlist).
 
 2 Records
 =========
@@ -41,35 +65,5 @@ The records of the deciding runs are in this folder:
 - ``p5_answer_counts.rst``: answer counts taken off S5
 - ``p6_arbiter.rst``: the S1 credit check reduced to compares
 - ``cell_count.rst``: cell counts and the transient table size
-
-3 Runs to GDS
-=============
-
-The runs below took revision A through the clock tree, routing and GDS.
-WNS and hold are the flow's own figures after repair at the clock tree
-stage (slow and fast corner together, wires estimated from the placement);
-the sign-off figures of the routed design are in ``signoff_a.rst``.
-Overflow is the global router's last figure, in tracks; DRC count is the
-detailed router's faults at the end of the stage, and area the standard
-cells' without taps and fillers. A star marks a run made
-on the working tree just before that commit. The record is
-``r_first_full_pass.rst``.
-
-===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
-Run   Commit    Stage      WNS (ps)   TNS (ns)  Hold (ps) Overflow  DRC count Area (um2) Change
-===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
-R1    9acbf14*  clock tree +4.2       0         +14.2     not run   not run   20,970     first tree, 18,355 hold cells
-R2    e57335d*  routing    +5.2       0         +10.0     1,930     2,263     20,267     SDC offset, chain reorder
-R3    e57335d   routing    +38.0      0         +10.0     687       808       20,429     notch pins inset
-R4    29ea794*  routing    +27.8      0         +10.1     1,320     761       20,232     pin-face strips (reverted)
-R5    29ea794*  GDS        +21.1      0         +10.1     463       11        20,162     upright regfile track phase
-R6    012e15b*  GDS        +13.9      0         +10.1     981       11        20,750     RTL of the second review
-R7    012e15b*  GDS        not kept   --        --        not kept  0         not kept   mirrored regfile phase, 4 threads
-R9    f130524   GDS        +7.9       0         +10.0     439       0         20,753     final RTL
-R10   928c0cc*  GDS        +7.9       0         +10.0     439       0         20,753     R9 again in a clean folder
-===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
-
-R6 was built on the RTL of 8275a59, before the protocol fixes of 8c4fdb3; its sign-off
-run was stopped once R9 existed, after its structure, crossing and LVS
-checks had run. ``signoff_a`` judged R9, and R10 repeats R9 exactly (same
-DEF and netlist).
+- ``r_first_full_pass.rst``: runs R1 to R10, clock tree to GDS
+- ``signoff_a.rst``: the whole sign-off run of R9
