@@ -520,28 +520,69 @@ points below. Each is given with its reason.
 6 Size
 ======
 
-The estimate below was made before synthesis and will be replaced by the
-synthesized and placed counts. Flip-flops are the kit's scan flip-flops
-(``SDFHx1``, 0.365 um²).
+6.1 Cells by unit
+-----------------
 
-============================== =========== =================
-Unit                           Flip-flops  Cells (synthesis)
-============================== =========== =================
-Ingress, 3 ports, 5 lines each      10,000            13,000
-Ingress, sixth line per port         1,536             1,600
-Egress, 3 ports                      4,100             7,200
-Directory pipeline                   2,700            10,000
-Transient table (32 entries)         2,600             4,700
-Packet generator                     1,000             3,000
-RLC data controller                    500             1,200
-Configuration                          600             1,500
-Total                               23,036            42,200
-============================== =========== =================
+The plan estimated about 50,000 placed cells before any synthesis. The
+design needs about twice that at 16 transient entries, the smallest
+accepted size and the one nearest the plan's count. The table below gives
+each unit's cells and registers from a synthesis run that keeps every
+unit's cells apart while still optimising across their borders (``make
+size-report``, RTL of 71d8fbd). The flat synthesis run of the flow gives
+97,480 cells for the same RTL.
 
-Placement, repair, clock gates and buffering add about 25%, which gives about
-53,000 placed cells. The transient table is the sizing parameter, at about
-145 cells per entry. The placed count is the sign-off figure ``placed_cells``,
-without tap, fill or decap cells.
+=============================== ======== ========= ======== ========
+Unit                            Cells    Registers Other    Plan
+=============================== ======== ========= ======== ========
+Directory pipeline and packets  27,285   4,360     22,925   13,000
+Egress, link                    14,237   4,190     10,047   2,400
+Egress, mesh                    12,449   3,677     8,772    2,400
+Transient table                 7,262    1,672     5,590    4,700
+Egress, memory                  6,798    1,718     5,080    2,400
+RLC data controller             6,036    267       5,769    1,200
+Top level                       5,511    7         5,504    0
+Ingress, three ports            15,353   12,369    2,984    14,600
+Ingress arbiter                 1,549    124       1,425    0
+Configuration                   1,000    252       748      1,500
+Total                           97,480   28,634    68,846   42,200
+=============================== ======== ========= ======== ========
+
+The plan's column splits its estimate of the egress ports and of the
+configuration evenly and counts the arbiter with the ingress ports.
+Registers come within 25% of the plan (28,634 against 23,036). The gap is
+in the other cells, 68,846 against about 19,000, and lies in three places.
+
+- Line-buffer reads. Each input's line buffer has four readers (the three
+  outputs and the RLC fill), and each reader selects one of the buffer's 12
+  flits of 256 bits. These 12 selects, about 34,000 two-input equivalents,
+  are grouped with their readers by the synthesis run, in the egress units,
+  the RLC data controller and the top level.
+- The directory pipeline's compares and merges. Ten tag ways are compared
+  in S3 and S4 against the issuing address and the list of recent writes,
+  and the next-entry decode merges the 16-bit cluster and 8-bit socket
+  masks.
+- The transient table's match and update logic, about 350 cells an entry
+  besides its registers, against 145 in the plan.
+
+The layout adds cells at each stage, as the table below shows for run R11
+(RTL of 71d8fbd). Counts are those of the flow's netlists, without taps,
+fill and decap cells.
+
+================================= ========= ===========================================
+Stage                             Cells     Added
+================================= ========= ===========================================
+Synthesis                         97,480
+Floorplan                         98,343    863 tie cells, one a load
+Global placement                  116,712   2,229 port buffers, timing-driven repair
+                                            (11,153 inverters and about 5,000 buffers)
+Clock tree and repair, routing    124,082   2,304 clock buffers, 4,389 hold buffers,
+                                            repair of setup and slew
+================================= ========= ===========================================
+
+The placed count, the sign-off figure ``placed_cells``, is thus 1.27 times
+the synthesized count. Nothing was added to reach a size, and no function
+was cut to shrink it. The synthesized count stays below the locked
+ceiling of 100,000 cells.
 
 7 Timing budget
 ===============
