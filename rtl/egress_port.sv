@@ -140,17 +140,32 @@ module egress_port
   // --------------------------------------------------------------------------
   entry_t                head [2];
   entry_t                second [2];
+  logic [1:0]            head_valid;
   logic [COUNT_BITS-1:0] queue_count [2];
   logic [1:0]            class_hazard;
   logic [1:0]            pop;
   logic [1:0]            second_half_held;
   entry_t                pushed [2];
   stored_t               pushed_stored [2];
+  logic [1:0]            arriving_class;
+  entry_t                arriving_entry [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       pushed[lane]        = entry_of(push[lane], from_rlc(push[lane].header.has_data, push[lane].data_source) ? fill_pending : '0);
       pushed_stored[lane] = pushed[lane][$bits(entry_t)-1:ORDER_BITS];
+    end
+  end
+
+  // First packet of each class among the lanes
+  always_comb begin
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      logic lane0;
+      logic lane1;
+      lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
+      lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
+      arriving_class[class_index] = lane0 | lane1;
+      arriving_entry[class_index] = lane0 ? pushed[0] : pushed[1];
     end
   end
 
@@ -171,6 +186,9 @@ module egress_port
       logic                    lane0;
       logic                    lane1;
       logic [COUNT_BITS-1:0]   base;
+      logic [COUNT_BITS-1:0]   count_pushed;
+      logic                    queue_empty;
+      logic [EGRESS_DEPTH-1:0] popped;
       logic                    write_odd;
       stored_t                 first_stored;
       stored_t                 bank_data [2];
@@ -181,7 +199,9 @@ module egress_port
 
       assign lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
       assign lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
-      assign base  = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
+      assign base         = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
+      assign count_pushed = queue_count[class_index] + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
+      assign popped       = pop[class_index] ? read_point : '0;
 
       // Neighbouring entries alternate between two banks, so the two lanes
       // of one cycle always land in different banks, and each bank needs one
@@ -202,6 +222,7 @@ module egress_port
           write_point              <= EGRESS_DEPTH'(1);
           read_point               <= EGRESS_DEPTH'(1);
           occupied                 <= '0;
+          queue_empty              <= 1'b1;
         end else begin
           queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
           if (lane0 && lane1) begin
@@ -212,7 +233,10 @@ module egress_port
           if (pop[class_index]) begin
             read_point <= next_read;
           end
-          occupied <= (occupied & ~(pop[class_index] ? read_point : '0)) | write_lane0 | write_lane1;
+          queue_empty <= pop[class_index] ? (count_pushed == COUNT_BITS'(1)) : (count_pushed == '0);
+          // A packet taken from an empty queue in the cycle of its push is
+          // written and popped at once, so its entry is left unoccupied
+          occupied <= (occupied & ~popped) | ((write_lane0 | write_lane1) & ~(queue_empty ? popped : '0));
         end
       end
 
@@ -259,8 +283,16 @@ module egress_port
         end
       end
 
-      assign head[class_index]   = {head_stored, head_order};
-      assign second[class_index] = {second_stored, second_order};
+      // An empty queue offers the packet pushed in this cycle as its head.
+      // The empty flag is a register of its own and the lane choice comes
+      // from the push registers, so the added select is one mux that does
+      // not wait for the count.
+      assign head_valid[class_index] = !queue_empty | arriving_class[class_index];
+      assign head[class_index]       = queue_empty ? arriving_entry[class_index] : {head_stored, head_order};
+      assign second[class_index]     = {second_stored, second_order};
+
+      empty_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        queue_empty == (queue_count[class_index] == '0));
 
       // A queued packet older than the oldest pending fill holds that fill
       // back while it names the same RLC line. A request line whose second
@@ -279,6 +311,7 @@ module egress_port
       end
     end else begin : g_absent
       assign queue_count[class_index]  = '0;
+      assign head_valid[class_index]   = 1'b0;
       assign head[class_index]         = '0;
       assign second[class_index]       = '0;
       assign class_hazard[class_index] = 1'b0;
@@ -361,7 +394,7 @@ module egress_port
     for (int class_index = 0; class_index < 2; class_index++) begin
       flit_ready[class_index] = !from_rlc(head[class_index].fields.has_data, head[class_index].data_source)
                               | ((lines_read != 2'd0) & (line_class == class_index[0]) & rlc_flit_ready);
-      eligible[class_index]   = (queue_count[class_index] != '0) & ready_q[class_index] & flit_ready[class_index];
+      eligible[class_index]   = head_valid[class_index] & ready_q[class_index] & flit_ready[class_index];
     end
     eligible[0] = eligible[0] | (park_valid & ready_q[0]);
   end
@@ -627,8 +660,6 @@ module egress_port
   // --------------------------------------------------------------------------
   logic [1:0] rlc_head;
   logic [ORDER_BITS-1:0] head_order [2];
-  logic [1:0] arriving_class;
-  entry_t     arriving_entry [2];
   logic       target_class;
   logic       target_slot;
   entry_t     target_entry;
@@ -645,12 +676,6 @@ module egress_port
   // RLC hit and keeps back-to-back lines without a gap
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
-      logic lane0;
-      logic lane1;
-      lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
-      lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
-      arriving_class[class_index] = lane0 | lane1;
-      arriving_entry[class_index] = lane0 ? pushed[0] : pushed[1];
       if (queue_count[class_index] != '0) begin
         rlc_head[class_index] = from_rlc(head[class_index].fields.has_data, head[class_index].data_source);
         head_order[class_index] = head[class_index].order;
@@ -799,6 +824,11 @@ module egress_port
         ((push[lane].data_source == DATA_SLOT && SOURCES[push[lane].slot_port])
          || (push[lane].data_source == DATA_RLC && SOURCES[PORTS])));
   end
+
+  // Lines read ahead belong to queued packets, so a packet offered from an
+  // empty queue never meets flits of another line in the buffer
+  line_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (lines_read != 2'd0) |-> (queue_count[line_class] >= COUNT_BITS'(lines_read)));
 
   flit_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     consume_rlc |-> rlc_flit_ready);

@@ -382,14 +382,25 @@ module tb_egress;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Latency: a push into an empty queue reaches the pins two edges later
+    // Latency: a push into an empty queue reaches the pins one edge later
     push_cycle  = cycle;
     first_valid = -1;
     push_packets(2'b01, make_packet(CLASS_RSP, 1'b1, 8'h01, PORT_MEM, 3'd2), '0);
     drain();
-    if (first_valid != push_cycle + 2) begin
+    if (first_valid != push_cycle + 1) begin
       fail($sformatf("first beat at the pins %0d cycles after the push", first_valid - push_cycle));
     end
+
+    // Lines pushed every second cycle into an empty queue leave back to
+    // back, and each one's slot read is done in the cycle after its push
+    for (int i = 0; i < 6; i++) begin
+      push_packets(2'b01, make_packet(CLASS_REQ, 1'b1, 8'(8'h60 + i), PORT_MESH, 3'(i)), '0);
+      if (done_valid !== 1'b1 || done_slot != 3'(i)) begin
+        fail($sformatf("line %0d: slot read not done in the cycle after its push", i));
+      end
+      @(negedge clk);
+    end
+    drain();
 
     // Two lanes, one class: lane 0 leaves first
     push_packets(2'b11, make_packet(CLASS_REQ, 1'b0, 8'h10, 2'd0, 3'd0), make_packet(CLASS_REQ, 1'b0, 8'h11, 2'd0, 3'd0));
@@ -397,8 +408,10 @@ module tb_egress;
     push_packets(2'b11, make_packet(CLASS_RSP, 1'b0, 8'h14, 2'd0, 3'd0), make_packet(CLASS_REQ, 1'b0, 8'h15, 2'd0, 3'd0));
     drain();
 
-    // A stalled class never blocks the other
+    // A stalled class never blocks the other. The pins' ready is registered
+    // before the first push, so that no request reaches the output register.
     out_ready = 2'b10;
+    @(negedge clk);
     for (int i = 0; i < 5; i++) begin
       push_packets(2'b11, make_packet(CLASS_REQ, 1'b0, 8'(8'h20 + i), 2'd0, 3'd0),
                           make_packet(CLASS_RSP, 1'(i % 2), 8'(8'h30 + i), 2'd1, 3'(i)));
