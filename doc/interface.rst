@@ -529,8 +529,10 @@ free: a testbench must accept any order that the rules below allow.
 
 A request that hits the directory or the RLC in an idle slice, and whose
 action sends a packet at once, shows the first beat of that packet at the
-output pins at most 10 cycles after the cycle in which it was accepted at
-the input. Every input and output is registered at the pins.
+output pins 9 cycles after the cycle in which it was accepted at the input,
+or 10 cycles when the packet carries a line read from the RLC. Both are
+within the limit of 10 cycles. Every input and output is registered at the
+pins.
 
 5.2 Throughput and flow control
 -------------------------------
@@ -539,8 +541,11 @@ The pipeline takes one packet per cycle from the input queues, responses
 before requests, and among the three channels of one class in round-robin
 order. Each data port moves one line every two cycles. Each input channel
 holds six lines and four headers of each class. A request with data takes a
-line only while two are free, so one line is always left for a response. ``ready[k]`` is high
-when the next beat of class ``k`` has room. Each output channel queues ten
+line only while two are free, so one line is always left for a response.
+An input that is offered request lines back to back keeps ``ready[0]`` high
+for every beat while the packets of those lines find their output queues
+empty and their outputs ready. ``ready[k]`` is high when the next beat of
+class ``k`` has room. Each output channel queues ten
 headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
 

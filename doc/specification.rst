@@ -140,12 +140,23 @@ S5    DEC  bypass of distance 1, final hit way, victim and error status, state d
            next entry, transient table update
 S6    WR   check-bit encoding and array write, action to the packet generator
 S7    PKT  packet formation
-S8    OUT  output registers beside the pins
+S8    OUT  output registers beside the pins, loaded from the head of an output queue or, when that
+           queue is empty, from the packet that S7 pushes
 ===== ==== ===========================================================================================
 
 The pipeline never stalls between S1 and S8. Array writes of the
 initialization engine, of error correction and of response updates all pass
 through S6, so the bypass of section 3.4 covers them as well.
+
+Each output channel keeps a request queue and a response queue between S7
+and S8. A queue that is empty offers the packet pushed from S7 as its head
+in the same cycle, so the output register can take it one cycle after S7.
+The packet is written into the queue in any case and is popped in the same
+cycle when the register takes it, which leaves the queue pointers and the
+occupancy seen by S1 with a single write path. The select between the queue
+head and the pushed packet is driven by a registered empty flag of each
+queue and the class bits of the push registers, so the occupancy compare
+stays off the path to the output register.
 
 3.2 Hit latency
 ---------------
@@ -154,13 +165,11 @@ Each of the nine stages S0 to S8 is one register stage. A header accepted at
 an input in cycle 0 is held in S0 in cycle 1 and in the output register S8 in
 cycle 9. The first beat of a directory hit's packet is therefore at the pins
 9 cycles after acceptance, within the limit of 10 cycles. The figure holds
-only if S1 can pick a header from S0 in the next cycle when its queue is
-empty, so the header queues are read through from S0. In the RTL a pushed
-packet is written into its output queue and reaches the output register from
-the queue head one cycle later, so the workload run measures 10 cycles, at
-the limit. The same extra cycle holds
-an input line one cycle longer, which is why the input line rate is below
-one line per two cycles (section 3.3).
+only if both queue levels are read through when they are empty: S1 picks a
+header from S0 in the next cycle, and the output register takes a packet in
+the cycle of its push from S7 (section 3.1). A packet that carries a line
+from the RLC data reaches the pins one cycle later, after 10 cycles,
+because its line is read from the macros once the packet is pushed.
 
 3.3 Issue and output room
 -------------------------
@@ -190,13 +199,12 @@ the existing room compares, and the S1 loop keeps its depth.
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
 streams them to one or two output channels and, for RLC fills and
-write-backs, to the RLC data macros. The plan holds a line in its buffer
-slot 9 cycles, from S0 to its last read, so at one line per two cycles a
-port needs five lines in use, and the sixth line is kept for a response
-(section 5, item 6). The RTL holds it 10 to 11 cycles, since a pushed
-packet passes through its output queue before the output register, and the
-workload run measures
-92% of the line rate on the mesh and link inputs. This is an open item.
+write-backs, to the RLC data macros. A line holds its buffer slot 9
+cycles, from S0 to its last read, when its packets find their output queues
+empty and their outputs ready. At one line per two cycles a port then needs
+five lines in use, and the sixth line is kept for a response (section 5,
+item 6). A packet that waits in its output queue holds its line longer, and
+the input's ready for request lines falls until a line is free again.
 
 3.4 Hazards and bypass
 ----------------------
