@@ -21,6 +21,11 @@ P3    9e707ae  placement  -594.7      -30.3      -6.8      not routed   not run 
 P4    b5d81b1  placement  -98.3       -1.4       -6.8      not routed   not run   55.0% 92,474       19,026
 P5    25531ba  placement  -65.0       -2.3       -7.9      not routed   not run   55.9% 94,921       19,344
 P6    2030320  placement  -40.5       -0.19      -7.1      not routed   not run   55.9% 95,010       19,342
+P7    818cae6  placement  -114.9      -4.71      +15.1     not routed   not run   57.3% 97,494       19,836
+P8a   d686b71* placement  -189.1      -18.36     +18.9     not routed   not run   57.7% not kept     19,977
+P8b   d686b71* placement  -196.8      -29.86     +16.4     not routed   not run   58.1% not kept     20,109
+P8c   d686b71* placement  -115.9      -9.08      +19.3     not routed   not run   57.9% not kept     20,020
+P8    d686b71  placement  -62.6       -2.15      +19.3     not routed   not run   57.8% 98,361       19,996
 ===== ======== ========== =========== ========== ========= ============ ========= ===== ============ ==========================
 
 A star marks a run made on the working tree just before that commit, in
@@ -29,6 +34,9 @@ the rows left beside macros and
 halos. P1 and P2 used the plan's outline; P3 and P4 use it scaled by 1.25
 (263.8 x 203.8 um bounding box), which puts the floorplan at 51.6% with the
 scan flops in.
+P7 places the RTL of 818cae6 again with the flow of that commit, as the
+reference for P8. P8a to P8c were placed from the working tree before
+d686b71, each with a form of its egress logic that was not committed.
 
 2 Records
 =========
@@ -40,6 +48,9 @@ The records of the deciding runs are in this folder:
 - ``p4_pipeline_stages.rst``: SEC-DED moved into S3, transient match at S4
 - ``p5_answer_counts.rst``: answer counts taken off S5
 - ``p6_arbiter.rst``: the S1 credit check reduced to compares
+- ``p8_line_rate.rst``: the current RTL placed again (P7), an empty output
+  queue read through at S8 (P8), and three equivalent forms of the egress
+  logic that were not kept (P8a to P8c)
 - ``cell_count.rst``: cell counts and the transient table size
 
 3 Runs to GDS
