@@ -112,7 +112,7 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        lines in 9 cycles, 89% of the line rate.
      - moderate
      - Five lines in use for each port (six in all, see R12).
-     - testbench run ``test=workload``, ``line_rate_pct``: 92 at 0b45d9e, an open item
+     - testbench run ``test=workload``, ``line_rate_pct``: 100 at d686b71
    * - R9
      - S1 reserves output room for 9 cycles. With 8 credits for each
        output, back-to-back hits that each send a memory read issue 8
