@@ -543,10 +543,10 @@ order. Each data port moves one line every two cycles. Each input channel
 holds six lines and four headers of each class. A request with data takes a
 line only while two are free, so one line is always left for a response.
 An input that is offered request lines back to back keeps ``ready[0]`` high
-for every beat while the packets of those lines find their output queues
-empty and their outputs ready. ``ready[k]`` is high when the next beat of
-class ``k`` has room. Each output channel queues ten
-headers of each class. The slice takes a request only when the output queues
+for every beat when the slice passes each line on to outputs whose queues
+are empty and whose ``ready`` is high, and writes none of them into the RLC.
+``ready[k]`` is high when the next beat of class ``k`` has room. Each output
+channel queues ten headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
 
 An output offers the two classes in turn when both have a packet ready. A

@@ -199,12 +199,14 @@ the existing room compares, and the S1 loop keeps its depth.
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
 streams them to one or two output channels and, for RLC fills and
-write-backs, to the RLC data macros. A line holds its buffer slot 9
-cycles, from S0 to its last read, when its packets find their output queues
-empty and their outputs ready. At one line per two cycles a port then needs
-five lines in use, and the sixth line is kept for a response (section 5,
-item 6). A packet that waits in its output queue holds its line longer, and
-the input's ready for request lines falls until a line is free again.
+write-backs, to the RLC data macros. A line that only leaves through
+outputs holds its buffer slot 9 cycles, from S0 to its last read, when its
+packets find their output queues empty and their outputs ready. At one line
+per two cycles a port then needs five lines in use, and the sixth line is
+kept for a response (section 5, item 6). A packet that waits in its output
+queue, or a line that the RLC data takes through its fill queue, holds the
+slot longer, and the input's ready for request lines falls until a line is
+free again.
 
 3.4 Hazards and bypass
 ----------------------

@@ -71,8 +71,9 @@ pop (-189.1 ps, TNS -18.4 ns), the count select alone (-196.8 ps, TNS
 ready (-115.9 ps, TNS -9.1 ns). In each the worst path was again a link
 output register, fed by the ready or by a select tree of more than 300 ps.
 The placed WNS of this block thus moves by more than 100 ps with logic that
-does not change function, because the link output registers are spread over
-x = 6 to 157 um instead of standing beside the west pins. Their placement,
-not the read through, decides whether the aim is met.
+does not change function. In P7 and P8 the link output registers are spread
+over x = 6 to 157 um, while their pins are on the west edge, so the ready's
+enable tree and the register-to-pin wires are long. That placement, more
+than the read through, decides whether the aim is met.
 
 Not run: clock tree, routing and the sign-off timing of the routed design.
