@@ -21,6 +21,11 @@ P3    9e707ae   placement  -594.7    -30.3     -6.8      not run   not run   19,
 P4    b5d81b1   placement  -98.3     -1.4      -6.8      not run   not run   19,026       SEC-DED in S3, match at S4
 P5    25531ba   placement  -65.0     -2.3      -7.9      not run   not run   19,344       answer counts off S5
 P6    2030320   placement  -40.5     -0.19     -7.1      not run   not run   19,342       S1 credit check as compares
+P7    818cae6   placement  -114.9    -4.71     +15.1     not run   not run   19,836       P6's flow on the RTL of 818cae6
+P8a   d686b71*  placement  -189.1    -18.36    +18.9     not run   not run   19,977       queue read through (not kept)
+P8b   d686b71*  placement  -196.8    -29.86    +16.4     not run   not run   20,109       queue read through (not kept)
+P8c   d686b71*  placement  -115.9    -9.08     +19.3     not run   not run   20,020       queue read through (not kept)
+P8    d686b71   placement  -62.6     -2.15     +19.3     not run   not run   19,996       empty queue read through
 R1    9acbf14*  clock tree +4.2      0         +14.2     not run   not run   20,970       first tree, 18,355 hold cells
 R2    e57335d*  routing    +5.2      0         +10.0     1,930     2,263     20,267       SDC offset, chain reorder
 R3    e57335d   routing    +38.0     0         +10.0     687       808       20,429       notch pins inset
@@ -52,7 +57,10 @@ P1 and P2 used the plan's outline. From P3 on, the outline is scaled by
 1.25 (263.7 x 203.9 um bounding box), which puts the floorplan at 51.6%
 with the scan flops in. R6 was built on the RTL of 8275a59, before the
 protocol fixes of 8c4fdb3, and its sign-off run was stopped once R9
-existed. R10 and R11 repeat R9 exactly (same DEF and netlist).
+existed. R10 and R11 repeat R9 exactly (same DEF and netlist). P7 places
+the RTL of 818cae6 again with the flow of that commit, as the reference
+for P8. P8a to P8c were placed from the working tree before d686b71, each
+with a form of its egress logic that was not committed.
 
 2 Records
 =========
@@ -64,6 +72,9 @@ The records of the deciding runs are in this folder:
 - ``p4_pipeline_stages.rst``: SEC-DED moved into S3, transient match at S4
 - ``p5_answer_counts.rst``: answer counts taken off S5
 - ``p6_arbiter.rst``: the S1 credit check reduced to compares
+- ``p8_line_rate.rst``: the current RTL placed again (P7), an empty output
+  queue read through at S8 (P8), and three equivalent forms of the egress
+  logic that were not kept (P8a to P8c)
 - ``cell_count.rst``: cell counts and the transient table size
 - ``r_first_full_pass.rst``: runs R1 to R10, clock tree to GDS
 - ``signoff_a.rst``: the whole sign-off run of R9
