@@ -1503,6 +1503,7 @@ class archerfish_tests extends tb_env;
     owner_writeback_behind_request();
     owner_writeback_behind_eviction();
     rlc_miss_behind_lock();
+    rlc_miss_behind_invalidation();
     check_counters("end");
   endtask
 
@@ -1679,6 +1680,29 @@ class archerfish_tests extends tb_env;
       wait_quiet(4000, "RLC miss right behind a locked line it does not hold");
       expect_rlc(m, S_LI, 16'h1000, "RLC miss right behind a locked line");
       op(clusters[13], m, OP_READ, "read after a miss behind a locked line");
+    end
+  endtask
+
+  // An INV from the home leaves an RLC way GI with no sharers but locked
+  // until its sharers answer, and a cluster's miss to the same set follows
+  // it at each spacing. The locked way is not free, and the use bit names
+  // it, so the miss must evict the set's other line whatever the order.
+  task rlc_miss_behind_invalidation();
+    for (int k = 0; k < 6; k++) begin
+      bit [39:0] a = remote_line(k, 1700 + k, 10 + k);
+      bit [39:0] b = remote_line(k + 1, 1710 + k, 10 + k);
+      bit [39:0] c = remote_line(k + 2, 1720 + k, 10 + k);
+      op(clusters[1], a, OP_READ, "sharer of the invalidated line");
+      op(clusters[2], b, OP_READ, "sharer of the victim line");
+      op(clusters[4], a, OP_READ, "hit that sets the use bit");
+      homes.intervene(a, CMD_INV);
+      cycles(k % 3);
+      clusters[3].read(c);
+      wait_quiet(4000, "RLC miss right behind an invalidation");
+      if (clusters[2].state_of(b) != C_I)
+        tb_error($sformatf("RLC miss %0d cycles behind an INV: %h kept its sharer, the miss took the locked way",
+                           k % 3, b));
+      expect_rlc(c, S_GV, 16'h0008, "RLC miss right behind an invalidation");
     end
   endtask
 
