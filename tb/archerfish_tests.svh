@@ -1044,6 +1044,48 @@ class archerfish_tests extends tb_env;
       expect_error(1'b0, 1'b1, a, i < 1 ? "retirement" : "retirement beyond the registers");
     end
     sb.set_strict(1'b0);
+    scrub_then_read(1'b0);
+    check_counters("end");
+  endtask
+
+  // An owner's entry in directory way 4 holds a single-bit error, and a WB
+  // from a cluster that is not the owner writes the corrected entry back.
+  // A read of the line follows at each spacing and takes the entry from the
+  // bypass, so its INTS must count the one owner. The write ahead of the WB
+  // has two holders, which a wrong count would take instead. A cluster's
+  // read follows the WB's two beats on mesh_in and issues two to four
+  // cycles behind it, and a socket's read on link_in can issue right behind.
+  task scrub_then_read(bit socket_reader);
+    for (int k = 0; k < 3; k++) begin
+      bit [39:0]    x      = home_line(1800 + 4 * socket_reader + k, 40 + 4 * socket_reader + k);
+      bit [39:0]    y      = home_line(1820 + 4 * socket_reader + k, 50 + 4 * socket_reader + k);
+      caching_agent reader = socket_reader ? sock(k) : clusters[10 + k];
+      for (int way = 0; way < 4; way++)
+        op(clusters[2 + way], home_line(1830 + 4 * k + way, 40 + 4 * socket_reader + k), OP_READ,
+           "lines of ways 0 to 3");
+      op(clusters[1], x, OP_READ, "line of way 4");
+      op(clusters[6], y, OP_READ, "line with two sharers");
+      inject(1'b0, 1'b0, 11 + k, 0);
+      op(clusters[1], x, OP_WRITE, "upgrade that writes the corrupted entry");
+      op(clusters[7], y, OP_READ, "write with two holders");
+      clusters[9].request(x, CMD_WB);
+      cycles(k);
+      reader.read(x);
+      wait_quiet(4000, "read right behind a written-back entry");
+      cfg_expect(REG_STATUS, 32'h3F00, 32'h0, "read right behind a written-back entry: STATUS.TRANSIENT_USED");
+      if (socket_reader)
+        expect_home(x, S_GV, 16'h0002, sbit(k), "socket read right behind a written-back entry");
+      else
+        expect_home(x, S_LV, 16'h0002 | (16'(1) << (10 + k)), 0, "read right behind a written-back entry");
+    end
+  endtask
+
+  // The socket reads of the step above, alone in a run of their own
+  task test_scrub_bypass();
+    power_on();
+    configure(3'(1 + seed % 7));
+    sb.set_strict(1'b0);
+    scrub_then_read(1'b1);
     check_counters("end");
   endtask
 
@@ -1749,7 +1791,47 @@ class archerfish_tests extends tb_env;
     configure(3'(1 + seed % 7));
     output_request_refused();
     link_backlog();
+    link_classes_in_turn();
     check_counters("end");
+  endtask
+
+  // link_out holds four RDs to remote homes and four ACKs to sockets while
+  // it takes nothing. Once it takes both classes again, the two classes
+  // must leave in turn. The first two packets may be a response that took a
+  // refused request's place and that request.
+  task link_classes_in_turn();
+    bit [39:0] h[4];
+    bit [39:0] r[4];
+    bit        order[$];
+    int        changes = 0;
+    longint    limit;
+    for (int i = 0; i < 4; i++) begin
+      h[i] = home_line(1900 + i, 60 + i);
+      r[i] = remote_line(i, 1910 + i, 60 + i);
+      op(sock(i), h[i], OP_READ, "socket sharer");
+    end
+    mon[CH_LINK].hold_low[0] = 1'b1;
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      clusters[1 + i].read(r[i]);
+      sock(i).write(h[i]);
+    end
+    cycles(100);
+    mon[CH_LINK].hold_low[0] = 1'b0;
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    limit = now_cycle + 200;
+    while (order.size() < 8 && now_cycle < limit) begin
+      wait_clk();
+      if (mon[CH_LINK].beat0_moved)
+        order.push_back(mon[CH_LINK].first_beat.h.cls);
+    end
+    for (int i = 3; i < order.size(); i++)
+      if (order[i] != order[i - 1])
+        changes++;
+    if (order.size() < 8 || changes < 5)
+      tb_error($sformatf("link_out sent %0d packets with %0d changes of class after the third, the classes alternate while both wait (%p)",
+                         order.size(), changes, order));
+    wait_quiet(4000, "link_out classes in turn");
   endtask
 
   // link_out takes no request, as when the other socket's request input is
@@ -1815,6 +1897,7 @@ class archerfish_tests extends tb_env;
       "stall":        test_stall();
       "hazards":      test_hazards();
       "blocked":      test_blocked();
+      "scrub_bypass": test_scrub_bypass();
       default:        tb_error($sformatf("no test named %s", name));
     endcase
     finish_run("");

@@ -30,11 +30,15 @@ TB_RUNS     := +test=workload+seed=1 \
                +test=hazards+seed=18 \
                +test=blocked+seed=19
 
+# Runs that fail on the current RTL, each a listed miss of the test plan.
+# make bench-misses runs them with the recipe of bench.
+TB_MISSES   := +test=scrub_bypass+seed=1
+
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \
                       -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-SYMRSVDWORD -Wno-ZERODLY
 
-.PHONY: bench bench-fourstate xcheck
+.PHONY: bench bench-misses bench-fourstate xcheck
 
 # ----------------------------------------------------------------------------
 # Verilator, as sign-off runs it
@@ -56,6 +60,9 @@ bench: $(TB_BUILD)/verilator/V$(TB_TOP)
 	  printf '%-32s %-12s %6.2f s\n' "$$args" "$$last" $$(echo "$$end - $$start" | bc); \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then fail=1; fi; \
 	done; exit $$fail
+
+bench-misses: TB_RUNS := $(TB_MISSES)
+bench-misses: bench
 
 # ----------------------------------------------------------------------------
 # The simulator, four-state, with the command that tools/ defines
