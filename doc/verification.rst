@@ -230,44 +230,87 @@ NACK                                                   quiet with NACKs that no 
 6 Surviving mutants
 ===================
 
-The mutant check of sign-off at 171bc20 left eight mutants of the full draw
-alive (22 of 30 caught). Each was rebuilt as a scratch copy of the RTL of
-that commit with the design's assertions off, since the mutated netlist has
-none, and run through the runs of that time. The results are below. The
-output ports, the arbiter and the state decoder have changed since, and the
-mutant check has not been run on the RTL of d329061.
+The mutant check of sign-off on the RTL of b418603, which the RTL has kept
+since, left six mutants of the full draw alive (24 of 30 caught) and three
+of the control draw (17 of 20). The survivors are listed below with the step
+that now catches each, or with the reason that no step at the pins can. Each
+step was seen to fail on a scratch copy of the RTL with the mutant put in by
+hand, built with the design's assertions off, since the mutated netlist has
+none.
 
-================================== =========================================== =========================
-Mutant                             Visible effect                              Result
-================================== =========================================== =========================
-Egress fill order, bit 4 of a mesh none, since a mesh request never carries an not visible at the pins
-request queue's order count        RLC line and its order is never used
-Arbiter, link RD, RDX and UPG      link_out overflows under socket requests    caught by ten runs in the
-reserve nothing                                                                scratch copy
-Transient payload, bit 7 of the    the tag of the slice's own write-back of    not visible at the pins
-victim entry's requester tag       an RLC victim, which the slice may choose
-Fresh-entry counts of home and RLC the cached counts of a locked fresh entry,  not visible at the pins
-swapped                            which no later request uses
-RLC near-empty check ignores the   a miss right behind a locked, empty GI way  not caught
-lock                               takes that way
-Owner check under a lock,          the owner's write-back right behind the     caught (``test=hazards``)
-forwarded entry                    request or miss that locks its line is      for the request and the
-                                   discarded                                   victim entry
-mesh_in free-line count, one line  a fifth request line is refused after an    caught (``test=hazards``,
-                                   RLC write-back freed the first line         ``line_slot_reuse``)
-Bypass holders term, array bit     an LV directory entry with no sharers,      not visible at the pins
-stuck at 1                         which the directory never writes
-================================== =========================================== =========================
+======= ================================= ============================================ ==========================
+Draw    Mutant                            Step, or reason that it survives             Result at c5204bf
+======= ================================= ============================================ ==========================
+all     The RLC empty-way check of the    ``test=hazards``,                            caught
+        distance-1 write ignores the lock ``rlc_miss_behind_invalidation``. A home's
+                                          INV leaves an RLC way GI, empty and locked,
+                                          and a cluster's miss to the set follows it.
+                                          The miss must evict the set's other line.
+all     Bit 4 of the fill-order countdown The order is read only for a queued packet   equivalent
+        of the mesh_out request queue     that carries an RLC line. The mesh_out
+        inverted                          requests are INTS and INV, which carry none.
+all     The UPG item of a link request's  The mutated copy is the one that the link    equivalent
+        worst-case reservation stuck at   input's response queue drives. That head is
+        0, in the response queue's copy   valid only with a legal response, whose
+                                          class bit is 1, so the request items are
+                                          never used.
+all     Bit 7 of the requester tag of a   An eviction or recall sends no response to   equivalent
+        victim's stored payload stuck     its requester. Its INV, INTS and WB carry
+        at 0                              the entry's own index as tag, and an
+                                          intervention held on it is answered with
+                                          the held fields.
+all     Holder counts of a fresh inexact  The counts ride with the fresh entry's write not visible to a legal
+        entry, home and RLC swapped       for requests up to four behind it. The entry agent
+                                          is locked, so such a request is refused,
+                                          held or discarded without counts, and the
+                                          first answer to it reaches S5 at least eight
+                                          cycles after the allocation, when the counts
+                                          come from the array. Only an answer sent
+                                          before its request left the pins would see
+                                          them.
+all     The LV term of a bypassed write's The term adds a holder to a directory entry  equivalent
+        holder flag taken as an RLC entry in LV with empty masks. The directory never
+                                          writes one: every LV entry names a cluster,
+                                          and a write-back writes I.
+control The link output's last-class      ``test=blocked``, ``link_classes_in_turn``.  caught
+        register inverted                 link_out holds four RDs and four ACKs, and
+                                          the classes must leave in turn.
+control Directory way 4 takes the holder  ``test=ecc``, ``scrub_then_read``. A WB      caught
+        counts of the distance-1 write    that is discarded writes back the corrected
+                                          entry of an owned line in way 4, and a read
+                                          of the line follows two to four cycles
+                                          behind. Its INTS must count one owner, and
+                                          no transient entry may stay open.
+control The pass-over count of the RLC    After a core reset a fill may take bank 0    not checkable at the pins
+        data loses its reset              ahead of a read up to three cycles sooner.
+                                          That moves a DATA beat by a cycle while a
+                                          fill waits, which no rule of the interface
+                                          specification fixes.
+======= ================================= ============================================ ==========================
 
-The netlist mutant of the owner check lies in one of four forwarding paths,
-and the mutant of the free-line count in one of six lines. The scratch copies
-cover the request and victim paths and the first and last lines, and the
-write path of the owner check is not caught, so the check of sign-off must confirm the
-result. The arbiter mutant is caught in every scratch run but survived the
-netlist check, and the reason is still open. The locked, empty GI entries
-that the runs make all end GI with no sharers, so a miss that takes such a
-way loses nothing that the pins show, and the near-empty mutant stays. A mutant that is not visible at
-the pins can be killed only by an assertion or by removing the logic.
+On the scratch copies, the empty-way mutant failed the hazards run with the
+victim line kept by its sharer ("the miss took the locked way") and its
+eviction INV never sent. The last-class mutant failed the blocked run with
+four responses and then four requests on ``link_out``. The way-4 count
+mutant failed the ECC run with STATUS.TRANSIENT_USED at 1 after the first
+read, since the read waited for two answers from its one owner.
+
+The figures of the mutant check before and after the new steps are given
+below.
+
+========== ============= =========== ============== =================
+Bench at   Full draw     Share       Control draw   Survivors
+========== ============= =========== ============== =================
+b418603    24 of 30      80%         17 of 20       6 and 3
+c5204bf    25 of 30      83%         19 of 20       5 and 1
+========== ============= =========== ============== =================
+
+The full draw stays below the 26 of 30 that it needs. Four of its survivors
+change nothing at the pins under any input, and one changes them only for an
+answer that comes before its request has left the slice. The check keeps
+them because a proof from a start of zeros does not settle them within its
+time limit. Only a change of the RTL that removes the logic could replace
+them, and the RTL is frozen.
 
 7 Misses and open items
 =======================
@@ -277,8 +320,18 @@ The items below are not covered or not met at d329061.
 - Eight runs fail at d329061 because an input drops ``ready`` between the
   beats of a line (section 4).
 - The line rate is 92%, below the goal of 100% (specification, section 3.3).
-- The mutant check needs 26 of 30. The scratch copies of section 6 suggest
-  two more caught, and four of the rest are not visible at the pins.
+- The mutant check needs 26 of 30 and catches 25 (section 6). The five
+  survivors of the full draw cannot be caught at the pins.
+- The run ``test=scrub_bypass`` (``make bench-misses``) fails on the RTL of
+  b418603. It repeats the step ``scrub_then_read`` of the ECC run with a
+  socket's read on ``link_in``, which issues one cycle behind the discarded
+  WB that writes back the corrected entry of its line. The slice takes the
+  line as a miss, sends MRD and gives the socket memory's line, version 0,
+  while cluster 1 holds version 1 dirty. The distance-1 hit of the pipeline
+  accepts only a write that the request ahead made for its own line, while
+  the write-back still marks the way that S4 found as stale. Reads two to
+  four cycles behind it pass, so the ECC run keeps those. The run stays out
+  of the sign-off list until the RTL is mended.
 - The protocol models found four rules that neither the interface
   specification nor the RTL follows yet. Their cases are in ``tests/cases/``.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
