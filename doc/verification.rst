@@ -330,8 +330,9 @@ The items below are not covered or not met at d329061.
   while cluster 1 holds version 1 dirty. The distance-1 hit of the pipeline
   accepts only a write that the request ahead made for its own line, while
   the write-back still marks the way that S4 found as stale. Reads two to
-  four cycles behind it pass, so the ECC run keeps those. The run stays out
-  of the sign-off list until the RTL is mended.
+  four cycles behind it pass, so the ECC run keeps those. The run fails in
+  Verilator and in the simulator alike, and stays out of the sign-off list
+  until the RTL is mended.
 - The protocol models found four rules that neither the interface
   specification nor the RTL follows yet. Their cases are in ``tests/cases/``.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
