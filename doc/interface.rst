@@ -356,12 +356,14 @@ with the line, ACK to ``r``, final state I. A WB from any other agent to a
 line that is not locked is acknowledged with ACK and its data discarded;
 the directory does not change.
 
-Data for the requester in the counted cases comes from the IDATA that an
-agent returns. If every answer is IACK, memory is current, because a WB
-taken under the lock (section 4.4) has been written to it first, and the
-slice reads it with MRD and sends DATA or DATAX from the MDATA. Every IDATA
-of an INTS is also written to memory with MWR. A cluster ``o`` that answers
-an INTS stays in the cluster mask; a socket ``t`` stays in the socket mask.
+Data for the requester in the counted cases comes from the IDATA of the
+owner (``o`` in LI, ``t`` in GI), as section 4.4 specifies. If no answer
+carries the line, memory is current, because a WB taken under the lock
+(section 4.4) has been written to it first, and the slice reads it with MRD
+and sends DATA or DATAX from the MDATA. An IDATA that carries the line and
+answers an INTS is also written to memory with MWR. A cluster ``o`` that
+answers an INTS stays in the cluster mask; a socket ``t`` stays in the
+socket mask.
 
 A request from the owner itself (RD, RDX or UPG from ``o`` in LI, or from
 ``t`` in GI) cannot occur under rule 3 and is answered with NACK and counted
@@ -391,10 +393,30 @@ requester. While a line is locked:
   memory behind the MWR (home) or from the RLC data (RLC). A WB from any
   other agent is acknowledged with ACK and discarded, because its data may
   be older than the owner's.
-- IDATA and IACK answers are counted. The first IDATA provides the
-  requester's data; later ones are written to memory but not sent again.
+- IDATA and IACK answers are counted. An IDATA carries the requester's
+  line only when its sender (``src_cluster`` on the mesh, ``src_socket`` on
+  the link) is the owner that the entry named as the line was locked, and
+  only while that owner has not written back under the lock. Any other
+  IDATA is counted as an answer, and its line is neither sent nor written
+  to memory, because it can come from a copy kept for a WB (section 4.2,
+  rule 3) that is older than memory. An exact entry in LV or GV names no
+  owner, so its answers never carry the line. An inexact entry names no
+  owner either, and there the first IDATA provides the requester's data and
+  is sent at once. Later ones are written to memory but not sent again.
 - A response that matches no locked line is discarded and counted
   (STRAY_COUNT, IRQ cause STRAY).
+
+The ports see the following when the owner writes back under an
+intervention. Line X is GI {``t``} and cluster ``c`` has sent RD X, so INTS
+X has gone to ``t`` on ``link_out``. The WB of ``t`` on ``link_in`` is
+answered by ACK on ``link_out`` and by MWR with the WB's line on
+``mem_out``. The IDATA of ``t`` that follows on ``link_in`` is the last
+answer. It is counted, no packet carries its line, and the only packet that
+it causes is an MRD X on ``mem_out``, behind the MWR. The MDATA on
+``mem_in`` is sent to ``c`` as DATA on ``mesh_out``, so ``c`` and memory
+both hold the WB's line. X ends GV with sockets {``t``} and clusters
+{``c``}. The same holds for a cluster owner in LI, with the packets to and
+from it on the mesh.
 
 A request that needs a transient entry when none is free (two for a miss
 that evicts, since an eviction has its own entry), and a directory miss whose
@@ -448,6 +470,12 @@ sends UPG to the home and INV to the other local sharers, counted, then ACK
 to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
 the home ends the transaction with NACK to ``c``; local sharers already
 invalidated stay out of the mask.
+
+The answers of local clusters follow section 4.4. An IDATA carries the line
+only from the owner ``o`` of an LI line before its WB under the lock, or
+from any cluster when the line is NOTIN or inexact. The owner's WB under the
+lock is written to the RLC data, and the line that the transaction owes is
+then read from there. Any other IDATA is counted and its line dropped.
 
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an

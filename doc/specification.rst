@@ -243,6 +243,10 @@ kind                 3     what opened the transaction: RD, RDX, UPG, WB, an evi
                            RLC recall
 count                5     answers still expected, including a memory read's MDATA
 data sent            1     the requester's data or grant has been sent
+owner                6     valid, socket or cluster, and number of the exact owner when the
+                           line was locked; cleared by that owner's WB under the lock
+any owner            1     the entry was inexact or the RLC line NOTIN, so that any IDATA
+                           carries the line
 held intervention    17    an INTS or INV that an RLC holds back on this line (section 5,
                            item 3): valid, command and the requester fields to echo
 ==================== ===== ==================================================================
@@ -508,6 +512,19 @@ points below. Each is given with its reason.
     line dirty always finds it LI, and a WB that finds the line NOTIN is
     older than the copy that the RLC wrote back. Forwarded to the home, it
     overwrote memory with a stale line in the messages model.
+
+13. An IDATA carries the requester's line only when it comes from the owner
+    that the transaction intervened, before that owner's WB under the lock.
+    An agent answers from the copy that it keeps for a WB until the WB's ACK
+    arrives (interface specification, section 4.2, rule 3), so any other
+    IDATA can be older than memory. The messages model found two such
+    cases. In the first, a sharer of an LV line answered an INV from its
+    write-back copy, and that IDATA was sent on as DATAX. In the second, an
+    RLC wrote its LV line back under the home's INTS and then answered the
+    INTS at NOTIN with a cluster's older write-back copy, which the home
+    sent to the reader. Such an IDATA is counted and dropped, and the line
+    is read from memory at the last answer. An inexact entry names no owner,
+    so there the first IDATA is still taken.
 
 6 Size
 ======

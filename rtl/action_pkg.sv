@@ -141,6 +141,7 @@ package action_pkg;
     logic [3:0]  kind;            // open transaction
     logic        count_zero;
     logic        last;            // this answer is the last one expected
+    logic        line_answer;     // this answer carries the line that is owed
     logic        data_sent;
     logic        held_valid;
   } decode_in_t;

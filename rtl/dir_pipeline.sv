@@ -231,14 +231,16 @@ module dir_pipeline
     logic count_zero;
     logic last;
     logic wb_owner;
+    logic answer_owner;
   } open_facts_t;
 
   function automatic open_facts_t open_facts(input transient_payload_t payload, input logic link,
-                                             input logic [3:0] requester_id);
+                                             input logic [3:0] requester_id, input logic [3:0] sender_id);
     open_facts_t facts;
-    facts.count_zero = (payload.count == '0);
-    facts.last       = (payload.count == 6'd1);
-    facts.wb_owner   = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == requester_id);
+    facts.count_zero   = (payload.count == '0);
+    facts.last         = (payload.count == 6'd1);
+    facts.wb_owner     = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == requester_id);
+    facts.answer_owner = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == sender_id);
     return facts;
   endfunction
 
@@ -760,11 +762,13 @@ module dir_pipeline
   // to the request two ahead; the update of the request just ahead is
   // forwarded at S5 from the pipeline's own S6 registers.
   logic [3:0]  s4_requester_id;
+  logic [3:0]  s4_sender_id;
   open_facts_t s4_open_facts;
   logic        s4_same_line;
 
   assign s4_requester_id = s4_link ? {1'b0, s4_issue.header.req_socket} : s4_issue.header.req_cluster;
-  assign s4_open_facts   = open_facts(transient_payload_t'(match_payload), s4_link, s4_requester_id);
+  assign s4_sender_id    = s4_link ? {1'b0, s4_issue.header.src_socket} : s4_issue.header.src_cluster;
+  assign s4_open_facts   = open_facts(transient_payload_t'(match_payload), s4_link, s4_requester_id, s4_sender_id);
 
   // Replacement state
   logic [2:0]     round_robin [SETS];
@@ -799,6 +803,7 @@ module dir_pipeline
   logic [CLUSTERS-1:0]   s5_clusters;
   logic [SOCKETS-1:0]    s5_sockets;
   logic [3:0]            s5_requester_id;
+  logic [3:0]            s5_sender_id;
   logic                  s5_table_match;
   logic [5:0]            s5_table_index;
   transient_payload_t    s5_table_payload;
@@ -853,6 +858,7 @@ module dir_pipeline
       s5_clusters      <= s4_clusters;
       s5_sockets       <= s4_sockets;
       s5_requester_id  <= s4_requester_id;
+      s5_sender_id     <= s4_sender_id;
       s5_table_match   <= match;
       s5_table_index   <= match_index;
       s5_table_payload <= transient_payload_t'(match_payload);
@@ -1243,13 +1249,13 @@ module dir_pipeline
 
   always_comb begin
     if (forward_alloc0[1]) begin
-      facts      = open_facts(transient_payload_t'(alloc0_payload), requester_link, requester_id);
+      facts      = open_facts(transient_payload_t'(alloc0_payload), requester_link, requester_id, s5_sender_id);
       open_index = alloc0_index;
     end else if (forward_alloc1[1]) begin
-      facts      = open_facts(transient_payload_t'(alloc1_payload), requester_link, requester_id);
+      facts      = open_facts(transient_payload_t'(alloc1_payload), requester_link, requester_id, s5_sender_id);
       open_index = alloc1_index;
     end else if (forward_write[1]) begin
-      facts      = open_facts(transient_payload_t'(write_payload), requester_link, requester_id);
+      facts      = open_facts(transient_payload_t'(write_payload), requester_link, requester_id, s5_sender_id);
       open_index = s5_table_index;
     end else begin
       facts      = s5_table_facts;
@@ -1294,6 +1300,7 @@ module dir_pipeline
     decode_in.kind          = open.kind;
     decode_in.count_zero    = facts.count_zero;
     decode_in.last          = facts.last;
+    decode_in.line_answer   = line_now;
     decode_in.data_sent     = open.data_sent;
     decode_in.held_valid    = open.held_valid;
   end
@@ -1432,11 +1439,19 @@ module dir_pipeline
   // ==========================================================================
   logic data_now;
   logic idata_now;
+  logic idata_line;
+  logic line_now;
   logic home_nack;
 
   assign data_now  = (header.cmd == CMD_IDATA) | (header.cmd == CMD_DATA) | (header.cmd == CMD_DATAX)
                    | (header.cmd == CMD_MDATA);
   assign idata_now = (header.cmd == CMD_IDATA);
+
+  // An IDATA carries the line only from the owner taken at the lock, before
+  // its WB, or when no exact mask names one. Any other is counted and
+  // dropped, since it may come from a copy kept for an older write-back.
+  assign idata_line = idata_now & (open.any_owner | facts.answer_owner);
+  assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
 
   packet_plan_t       plan;
@@ -1627,6 +1642,7 @@ module dir_pipeline
     start_payload.owner_valid    = hit_owner_valid;
     start_payload.owner_link     = hit_owner_link;
     start_payload.owner_id       = hit_owner_id;
+    start_payload.any_owner      = entry.inexact | ~hit;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -1640,6 +1656,7 @@ module dir_pipeline
     victim_payload.owner_valid    = victim_owner_valid;
     victim_payload.owner_link     = victim_owner_link;
     victim_payload.owner_id       = victim_owner_id;
+    victim_payload.any_owner      = victim_entry.inexact;
 
     request_write   = 1'b0;
     start_alloc     = 1'b0;
@@ -1715,11 +1732,13 @@ module dir_pipeline
       // The owner's line goes to memory, and the requester gets it from the
       // last answer or from a memory read behind this write
       ACT_HOME_WB_LOCKED: begin
-        plan.roles.writer = 1'b1;
-        plan.roles.memory = 1'b1;
-        plan.memory_cmd   = CMD_MWR;
-        plan.own_cluster  = open.req_cluster;
-        plan.own_tag      = {2'b00, open_index};
+        plan.roles.writer        = 1'b1;
+        plan.roles.memory        = 1'b1;
+        plan.memory_cmd          = CMD_MWR;
+        plan.own_cluster         = open.req_cluster;
+        plan.own_tag             = {2'b00, open_index};
+        payload_write            = 1'b1;
+        next_payload.owner_valid = 1'b0;
       end
 
       // ----------------------------------------------------------------------
@@ -1798,10 +1817,11 @@ module dir_pipeline
       // The owner's line is kept in the RLC data, which the last answer
       // sends on when it carries no line of its own
       ACT_RLC_WB_LOCKED: begin
-        plan.roles.writer     = 1'b1;
-        plan.roles.fill       = hit;
-        payload_write         = hit;
-        next_payload.rlc_data = 1'b1;
+        plan.roles.writer        = 1'b1;
+        plan.roles.fill          = hit;
+        payload_write            = hit;
+        next_payload.rlc_data    = 1'b1;
+        next_payload.owner_valid = 1'b0;
       end
       ACT_RLC_RECALL: begin
         plan.roles.requester      = 1'b1;
@@ -1870,7 +1890,7 @@ module dir_pipeline
           plan.memory_cmd = CMD_MWR;
           case (action)
             ACT_ANSWER: begin
-              plan.roles.memory = idata_now;
+              plan.roles.memory = idata_line;
               payload_write     = 1'b1;
             end
             ACT_ANSWER_SUPPLY: begin
@@ -1894,18 +1914,18 @@ module dir_pipeline
                 plan.roles.requester = 1'b1;
                 plan.rsp_cmd         = CMD_ACK;
                 plan.rsp_source      = DATA_NONE;
-                plan.roles.memory    = idata_now;
+                plan.roles.memory    = idata_line;
               end else if ((open.kind == KIND_HOME_EVICT) | ~response_owed) begin
-                plan.roles.memory = idata_now;
+                plan.roles.memory = idata_line;
               end else begin
                 plan.roles.requester = 1'b1;
                 plan.rsp_cmd         = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
-                plan.roles.memory    = idata_now & (open.kind == KIND_HOME_READ);
+                plan.roles.memory    = idata_line & (open.kind == KIND_HOME_READ);
               end
             end
           endcase
         end else begin
-          plan.roles.fill = data_now & hit;
+          plan.roles.fill = line_now & hit;
           if ((s5_issue.port == PORT_LINK) & (header.cmd != CMD_IDATA) & (header.cmd != CMD_IACK)) begin
             if (header.nack) begin
               next_payload.home_reply = REPLY_NACK;
@@ -1934,7 +1954,7 @@ module dir_pipeline
                 KIND_RLC_READ: begin
                   if (response_owed) begin
                     plan.roles.requester = 1'b1;
-                    if (data_now) begin
+                    if (line_now) begin
                       plan.rsp_cmd = CMD_DATA;
                     end else if (home_nack) begin
                       plan.rsp_cmd    = CMD_RD;
@@ -1955,7 +1975,7 @@ module dir_pipeline
                       plan.rsp_source = DATA_NONE;
                     end else begin
                       plan.rsp_cmd    = CMD_DATAX;
-                      plan.rsp_source = data_now ? DATA_SLOT : DATA_RLC;
+                      plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
                     end
                   end
                 end
@@ -1965,7 +1985,7 @@ module dir_pipeline
                     plan.rsp_cmd    = CMD_UPG;
                     plan.rsp_nack   = 1'b1;
                     plan.rsp_source = DATA_NONE;
-                  end else if (data_now) begin
+                  end else if (line_now) begin
                     plan.rsp_cmd = CMD_DATAX;
                   end else if (open.home_reply == REPLY_DATA) begin
                     plan.rsp_cmd    = CMD_DATAX;
@@ -1979,7 +1999,7 @@ module dir_pipeline
                   if (response_owed) begin
                     plan.roles.requester = 1'b1;
                     plan.rsp_home        = 1'b1;
-                    if (data_now) begin
+                    if (line_now) begin
                       plan.rsp_cmd = CMD_IDATA;
                     end else if (open.rlc_data) begin
                       plan.rsp_cmd    = CMD_IDATA;
@@ -1998,7 +2018,7 @@ module dir_pipeline
               // An intervention that waited is carried out on the state
               // that the transaction leaves.
               if (action == ACT_COMPLETE_HELD) begin
-                plan.answer_source = data_now ? DATA_SLOT : DATA_RLC;
+                plan.answer_source = line_now ? DATA_SLOT : DATA_RLC;
                 if (~request_write) begin
                   plan.roles.home_answer = 1'b1;
                   plan.answer_cmd        = CMD_IACK;
@@ -2037,6 +2057,7 @@ module dir_pipeline
                       next_payload.rlc_way        = open.rlc_way;
                       next_payload.owner_valid    = (held_choice == PROBE_OWNER);
                       next_payload.owner_id       = one_hot_index(finished_entry.cluster_mask);
+                      next_payload.any_owner      = (held_choice == PROBE_ALL);
                     end
                   endcase
                 end

@@ -17,7 +17,6 @@ module state_decoder
   // ==========================================================================
   logic request_cmd;
   logic probe_cmd;
-  logic data_cmd;
   logic inv;
   logic exclusive;
   logic valid_state;
@@ -26,8 +25,6 @@ module state_decoder
 
   assign request_cmd = in.command[CMD_RD] | in.command[CMD_RDX] | in.command[CMD_UPG] | in.command[CMD_WB];
   assign probe_cmd   = in.command[CMD_INTS] | in.command[CMD_INV];
-  assign data_cmd    = in.command[CMD_IDATA] | in.command[CMD_DATA] | in.command[CMD_DATAX]
-                     | in.command[CMD_MDATA];
   assign inv         = in.command[CMD_INV];
   assign valid_state = (in.state == STATE_LV) | (in.state == STATE_GV);
 
@@ -40,7 +37,9 @@ module state_decoder
 
   // A line that arrives before the last answer goes on at once to a reader
   // or to the home. An exclusive requester at the RLC gets it only when
-  // every local sharer has answered.
+  // every local sharer has answered. An IDATA from an agent other than the
+  // owner, or from the owner after its WB, carries no line: it may come
+  // from a copy kept for a write-back that memory already holds.
   assign supply_kind = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)
                      | (in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
 
@@ -247,8 +246,8 @@ module state_decoder
     end else if (~right_side | ~in.locked | in.count_zero) begin
       answer_action = ACT_STRAY;
     end else if (~in.last) begin
-      answer_action = (data_cmd & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
-    end else if (home_kind_owed & ~data_cmd) begin
+      answer_action = (in.line_answer & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
+    end else if (home_kind_owed & ~in.line_answer) begin
       answer_action = ACT_COMPLETE_MEMORY;
     end else if (in.held_valid) begin
       answer_action = ACT_COMPLETE_HELD;

@@ -17,7 +17,7 @@ package transient_pkg;
     KIND_RLC_UPGRADE  = 4'd6,   // UPG by a local sharer
     KIND_RLC_PROBE    = 4'd7,   // INTS or INV from the home: IDATA or IACK owed
     KIND_RLC_EVICT    = 4'd8,   // RLC victim under invalidation or write-back
-    KIND_RLC_RECALL   = 4'd9    // INTS to the owner of an LI line
+    KIND_RLC_RECALL   = 4'd9    // LI owner or LV sharers called back
   } kind_t;
 
   // ------------------------------------------------------------------------
@@ -49,9 +49,10 @@ package transient_pkg;
     logic        requester_shared;  // requester was a local sharer at the start
     logic        start_global;      // line was GV at the start
     logic        rlc_way;
-    logic        owner_valid;       // the line had an exact owner at the start
+    logic        owner_valid;       // exact owner at the start, cleared by its WB
     logic        owner_link;        // ... a socket, else a cluster
     logic [3:0]  owner_id;
+    logic        any_owner;         // no exact mask, so any IDATA carries the line
     logic        held_valid;        // intervention from the home waits
     logic        held_inv;
     logic [2:0]  held_socket;

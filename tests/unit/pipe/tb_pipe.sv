@@ -315,6 +315,17 @@ module tb_pipe;
     return header;
   endfunction
 
+  // An answer names its sender in the source fields and echoes the requester
+  function automatic header_t answer_of(input logic [4:0] cmd, input logic [ADDR_BITS-1:0] addr,
+                                        input int sender_cluster, input int sender_socket,
+                                        input int cluster, input int socket, input int tag);
+    header_t header;
+    header             = make(cmd, addr, cluster, socket, tag);
+    header.src_cluster = 4'(sender_cluster);
+    header.src_socket  = 3'(sender_socket);
+    return header;
+  endfunction
+
   function automatic header_t nack_of(input logic [4:0] cmd, input logic [ADDR_BITS-1:0] addr,
                                       input int cluster, input int socket);
     header_t header;
@@ -591,9 +602,12 @@ module tb_pipe;
     send(PORT_LINK, nack_of(CMD_INV, line_c, 8, 6), 0, at);
     expect_count(at, 0, "NACK of an INV dropped");
     check(protocol_events == baseline + 1, "NACK of an INV counted");
-    send(PORT_LINK, make(CMD_IDATA, line_c, 8, 6, 43), 3, at);
-    expect_count(at, 1, "IDATA of INV");
-    void'(expect_packet(at, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(8), "IDATA of INV to DATAX only"));
+    // A sharer's IDATA comes from a stale copy: memory supplies the line
+    send(PORT_LINK, answer_of(CMD_IDATA, line_c, 0, 6, 8, SOCKET, 43), 3, at);
+    expect_count(at, 1, "IDATA of INV from a sharer");
+    void'(expect_packet(at, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "sharer IDATA dropped"));
+    send(PORT_MEM, make(CMD_MDATA, line_c, 8, SOCKET, 0), 2, at);
+    void'(expect_packet(at, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(8), "DATAX from memory"));
 
     // ------------------------------------------------------------------------
     // Stray response, malformed header
@@ -645,6 +659,21 @@ module tb_pipe;
     send(PORT_MESH, make(CMD_RDX, w, 6, 0, 1), 0, at_local);
     send(PORT_MEM, make(CMD_MDATA, w, 6, SOCKET, 0), 1, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(6), "w to LI {6}"));
+    // The owner's IDATA is the reader's line and goes to memory too
+    send(PORT_MESH, make(CMD_RD, w, 2, 0, 20), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(6), "INTS to the owner"));
+    send(PORT_MESH, answer_of(CMD_IDATA, w, 6, SOCKET, 2, SOCKET, 20), 3, at_local);
+    expect_count(at_local, 2, "owner IDATA");
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "reader DATA from the owner");
+    check(pk.data_source == DATA_SLOT && pk.slot == 3'd3, "reader DATA from the IDATA slot");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "owner IDATA to memory"));
+    // Back to LI {6}
+    send(PORT_MESH, make(CMD_RDX, w, 6, 0, 21), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, cluster_bit(2), "INV to the reader"));
+    send(PORT_MESH, answer_of(CMD_IACK, w, 2, SOCKET, 6, SOCKET, 21), 0, at_local);
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "memory read for the owner"));
+    send(PORT_MEM, make(CMD_MDATA, w, 6, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(6), "w back to LI {6}"));
     // RD by 2 locks the line and sends INTS to the owner
     send(PORT_MESH, make(CMD_RD, w, 2, 0, 2), 0, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(6), "INTS to the owner of w"));
@@ -659,12 +688,14 @@ module tb_pipe;
     expect_count(at_local, 2, "WB from the owner under the lock");
     void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(6), "owner WB ACK"));
     void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "owner WB to memory"));
-    // The owner still answers the INTS from its WB copy, the last answer
-    send(PORT_MESH, make(CMD_IDATA, w, 6, SOCKET, 2), 2, at_local);
-    expect_count(at_local, 2, "IDATA after the owner's WB");
-    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "reader DATA at the last answer");
-    check(pk.data_source == DATA_SLOT && pk.slot == 3'd2, "reader DATA from the IDATA slot");
-    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "last IDATA to memory"));
+    // The owner still answers the INTS from its WB copy, the last answer.
+    // That line is neither sent nor written: memory is read behind the WB.
+    send(PORT_MESH, answer_of(CMD_IDATA, w, 6, SOCKET, 2, SOCKET, 2), 2, at_local);
+    expect_count(at_local, 1, "IDATA after the owner's WB");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "memory read after the owner's IDATA"));
+    send(PORT_MEM, make(CMD_MDATA, w, 2, SOCKET, 0), 3, at_local);
+    pk = expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(2), "reader DATA from memory");
+    check(pk.data_source == DATA_SLOT && pk.slot == 3'd3, "reader DATA from the MDATA slot");
     check(used_count == 0, "locked WB test leaves no lock");
 
     // Socket owner: GI {4}, RD by cluster 1, WB from socket 3 dropped, socket 4 taken
@@ -687,6 +718,31 @@ module tb_pipe;
     send(PORT_MEM, make(CMD_MDATA, w, 1, SOCKET, 0), 3, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "DATAX from memory"));
     check(used_count == 0, "socket WB test leaves no lock");
+
+    // The owning socket writes back under an INTS and then answers IDATA
+    // from another copy: the reader gets the WB's line from memory
+    send(PORT_LINK, make(CMD_RD, w, 0, 4, 9), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(1), "INTS to the owner of w"));
+    send(PORT_MESH, make(CMD_WB, w, 1, 0, 10), 2, at_local);
+    send(PORT_MESH, answer_of(CMD_IDATA, w, 1, SOCKET, 0, 4, 9), 4, at_local);
+    expect_count(at_local, 1, "cluster IDATA after its WB");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "socket reader waits for memory"));
+    send(PORT_MEM, make(CMD_MDATA, w, 0, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATA, 1'b0, 16'h0010, "socket reader DATA from memory"));
+    w = line(SOCKET, 16, 6);
+    send(PORT_LINK, make(CMD_RDX, w, 0, 4, 11), 0, at_local);
+    send(PORT_MEM, make(CMD_MDATA, w, 0, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATAX, 1'b0, 16'h0010, "w to GI {4}"));
+    send(PORT_MESH, make(CMD_RD, w, 1, 0, 12), 0, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_INTS, 1'b0, 16'h0010, "INTS to the owning socket"));
+    send(PORT_LINK, make(CMD_WB, w, 0, 4, 13), 2, at_local);
+    expect_count(at_local, 2, "WB from the owning socket under an INTS");
+    send(PORT_LINK, answer_of(CMD_IDATA, w, 0, 4, 1, SOCKET, 12), 3, at_local);
+    expect_count(at_local, 1, "socket IDATA after its WB");
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "stale socket IDATA dropped"));
+    send(PORT_MEM, make(CMD_MDATA, w, 1, SOCKET, 0), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(1), "reader DATA from memory"));
+    check(used_count == 0, "stale IDATA test leaves no lock");
   endtask
 
   // ==========================================================================
@@ -713,8 +769,7 @@ module tb_pipe;
     send(PORT_MESH, make(CMD_RD, line(SOCKET, 100, 20), 4, 0, 51), 0, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(4), "victim locked"));
     send(PORT_MESH, make(CMD_IDATA, line(SOCKET, 100, 20), 0, SOCKET, 50), 1, at_local);
-    expect_count(at_local, 1, "victim IDATA");
-    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "victim IDATA to memory"));
+    expect_count(at_local, 0, "victim IDATA from a sharer dropped");
     send(PORT_MEM, make(CMD_MDATA, addr, 12, SOCKET, 0), 1, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(12), "new line DATA"));
     check(used_count == 0, "eviction released");
