@@ -514,14 +514,31 @@ two entries to interventions, and is answered with NACK when it would take
 one of them. The slice takes one intervention at a time into its pipeline.
 
 The RLC allocates a way as section 6.2 says and evicts its line as follows.
-A GV victim, or a GI victim with a non-empty mask: INV to its local sharers,
-counted. An LV victim: the same, and a
-WB of the RLC data to the home, whose ACK is counted too. Each eviction holds
-the victim locked until its answers are in. An LI line is never evicted
-directly: when the only unlocked ways of the set are LI, the request is
-answered with NACK and the RLC recalls one of them by INTS to its owner,
-counted; the returned line is written to the RLC data and the line becomes
-LV {o}. When every way is locked, the request is answered with NACK.
+A GV victim, or a GI victim with a non-empty mask, gets INV to its local
+sharers, counted. An LV victim has no local sharer, and its RLC data goes
+to the home as a WB in the same action, whose ACK is counted. Each eviction
+holds the victim locked until its answers are in, and the request that
+caused it goes ahead in the freed way.
+
+An LI line, and an LV line with local sharers, are never evicted directly.
+When the only unlocked ways of the set are of these kinds, the request is
+answered with NACK and the RLC calls one of them back. An LI line gets INTS
+to its owner, counted. The returned line is written to the RLC data and the
+line becomes LV {o}. An LV line with local sharers gets INV to each of
+them, counted, and becomes LV with an empty mask. No packet goes to the
+home, and the line stays locked until the answers are in. A later miss
+that chooses the line evicts it with its WB. When every way is locked, the
+request is answered with NACK.
+
+The ports therefore see the following for an LV line X with one local
+sharer ``a``, in a set whose other way is also LI or shared LV. A miss to
+another line of the set from cluster ``c`` is answered with NACK to ``c``
+on ``mesh_out``, and INV X goes to ``a`` on ``mesh_out``. Nothing for X
+appears on ``link_out``. The IACK of ``a`` on ``mesh_in`` ends the call-back
+and causes no packet. When ``c`` sends its request again after that, the miss sends WB
+X with the RLC data and its own request to the home of its line, both on
+``link_out``, and the home's ACK of X on ``link_in`` ends the eviction. No
+WB X leaves before the IACK of ``a`` has been accepted on ``mesh_in``.
 
 4.6 Ordering and collisions
 ---------------------------
@@ -623,7 +640,9 @@ indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A miss takes the
 lowest way whose entry is I (directory) or an unlocked GI with an empty
 mask (RLC). Otherwise the directory takes the way named by the set's
 round-robin pointer, stepping past locked and retired ways, and the RLC the
-least recently used unlocked way that is not LI (section 4.5). The pointer
+least recently used unlocked way that is neither LI nor LV with local
+sharers (section 4.5). When only such ways are unlocked, the least recently
+used of them is called back. The pointer
 steps on every eviction and then names the way after the victim. The RLC's
 use bit of a set names the way that a cluster request hit or allocated last;
 write-backs and interventions do not change it.

@@ -463,7 +463,13 @@ points below. Each is given with its reason.
 4. The RLC never evicts an LI line directly. It refuses the request with a
    NACK and first recalls the line to LV. An eviction of an LI line would
    need a write-back to the home after the owner's answer, that is a request
-   started by a response.
+   started by a response. An LV line with local sharers is treated the same
+   way, because its WB must not reach the home while a sharer still holds
+   the line. It is called back by INV to LV with an empty mask, and a later
+   miss evicts it with its WB. The messages model found the WB sent in the
+   same action as the INVs: the home freed the line and granted it
+   exclusive to one of its own clusters while the sharer on this socket
+   had not yet taken the INV.
 
 5. The inexact flag marks an entry allocated in a set with a retired way,
    because the lost entry may have described the same line. Interventions

@@ -677,8 +677,12 @@ module dir_pipeline
                       & (s4_entry[way].cluster_mask == '0);
       end
     end
+    // An LV line with local sharers is called back like an LI line. Its
+    // eviction would otherwise send the WB home on the last answer.
     for (int way = 0; way < RLC_WAYS; way++) begin
-      s4_owned[way] = (entry_state(s4_entry[DIR_WAYS + way], 1'b1) == STATE_LI);
+      s4_owned[way] = (entry_state(s4_entry[DIR_WAYS + way], 1'b1) == STATE_LI)
+                    | ((entry_state(s4_entry[DIR_WAYS + way], 1'b1) == STATE_LV)
+                       & (s4_entry[DIR_WAYS + way].cluster_mask != '0));
     end
   end
 
@@ -908,7 +912,8 @@ module dir_pipeline
   assign near_empty_dir = (entry_state(s6_write.entry, 1'b0) == STATE_I) & ~s6_write.entry.lock;
   assign near_empty_rlc = (entry_state(s6_write.entry, 1'b1) == STATE_GI) & ~s6_write.entry.lock
                         & (s6_write.entry.cluster_mask == '0);
-  assign near_owned     = (entry_state(s6_write.entry, 1'b1) == STATE_LI);
+  assign near_owned     = (entry_state(s6_write.entry, 1'b1) == STATE_LI)
+                        | ((entry_state(s6_write.entry, 1'b1) == STATE_LV) & (s6_write.entry.cluster_mask != '0));
 
   logic                requester_link;
   logic [CLUSTERS-1:0] requester_clusters;
@@ -1474,7 +1479,7 @@ module dir_pipeline
   logic [5:0]         victim_index;
   logic               response_owed;
 
-  // A miss writes the way it takes, a recall the LI way: both are the victim
+  // A miss writes the way it takes, a recall the way it calls back: both are the victim
   assign write_way     = hit ? hit_way : victim_way;
   assign start_index   = free_index0;
   assign victim_index  = start_alloc ? free_index1 : free_index0;
@@ -1576,14 +1581,30 @@ module dir_pipeline
   assign held_counts     = update_counts(finished_counts, finished_entry, held_update, 1'b1,
                                          open.held_cluster, open.held_socket, 1'b0);
 
-  // A recalled line turns LV {owner} under lock in its own way
-  dir_entry_t recall_entry;
+  // A recalled line turns LV under lock in its own way. An LI line keeps
+  // its owner, which INTS leaves a shared copy, and an LV line loses its
+  // sharers to INV.
+  logic         recall_shared;
+  dir_entry_t   recall_entry;
+  mask_counts_t recall_counts;
+
+  assign recall_shared = (victim_info.state == STATE_LV);
 
   always_comb begin
-    recall_entry        = victim_entry;
-    recall_entry.valid  = 1'b1;
-    recall_entry.is_global = 1'b0;
-    recall_entry.lock   = 1'b1;
+    recall_entry              = victim_entry;
+    recall_entry.valid        = 1'b1;
+    recall_entry.is_global    = 1'b0;
+    recall_entry.lock         = 1'b1;
+    recall_entry.cluster_mask = recall_shared ? '0 : victim_entry.cluster_mask;
+  end
+
+  always_comb begin
+    recall_counts = victim_counts;
+    if (recall_shared) begin
+      recall_counts.clusters   = '0;
+      recall_counts.total      = '0;
+      recall_counts.total_less = '1;
+    end
   end
 
   logic [ADDR_BITS-1:0] victim_addr;
@@ -1828,11 +1849,11 @@ module dir_pipeline
         plan.rsp_cmd              = header.cmd;
         plan.rsp_nack             = 1'b1;
         plan.roles.evict_clusters = 1'b1;
-        plan.evict_cmd            = CMD_INTS;
+        plan.evict_cmd            = recall_shared ? CMD_INV : CMD_INTS;
         request_write             = 1'b1;
         victim_alloc              = 1'b1;
         victim_payload.kind       = KIND_RLC_RECALL;
-        victim_payload.exclusive  = 1'b0;
+        victim_payload.exclusive  = recall_shared;
         victim_payload.count      = {1'b0, victim_cluster_count};
       end
 
@@ -2178,7 +2199,7 @@ module dir_pipeline
       final_counts = open.held_valid ? held_counts : finished_counts;
     end else if (~hit & way_recall) begin
       final_entry  = recall_entry;
-      final_counts = victim_counts;
+      final_counts = recall_counts;
     end else begin
       final_entry  = updated_entry;
       final_counts = updated_counts;

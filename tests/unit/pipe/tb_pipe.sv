@@ -992,6 +992,7 @@ module tb_pipe;
     check(used_count == 0, "NOTIN WB took a transient entry");
 
     directed_rlc_replacement();
+    directed_rlc_shared_victim();
     directed_rlc_local();
   endtask
 
@@ -1094,6 +1095,55 @@ module tb_pipe;
     void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, 16'(1) << addr_home(addr), "RLC read start"));
     send(PORT_LINK, make(CMD_DATA, addr, cluster, addr_home(addr), 0), 1, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(cluster), "RLC read DATA"));
+  endtask
+
+  // An LV victim with local sharers is called back first, and its WB
+  // leaves only with the miss that evicts it once they have answered
+  task automatic directed_rlc_shared_victim();
+    int                   at_local;
+    packet_t              pk;
+    logic [ADDR_BITS-1:0] lines [2];
+    logic [ADDR_BITS-1:0] called;
+    logic [ADDR_BITS-1:0] n;
+    n = line(REMOTE, 622, 51);
+    for (int index = 0; index < 2; index++) begin
+      lines[index] = line(REMOTE, 620 + index, 51);
+      rlc_read(lines[index], 1 + index);
+      send(PORT_MESH, make(CMD_UPG, lines[index], 1 + index, 0, 0), 0, at_local);
+      void'(expect_packet(at_local, PORT_LINK, CMD_UPG, 1'b0, 16'(1) << REMOTE, "UPG by the sole sharer"));
+      send(PORT_LINK, make(CMD_ACK, lines[index], 1 + index, REMOTE, 0), 0, at_local);
+      void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(1 + index), "upgrade to LI"));
+      send(PORT_MESH, make(CMD_WB, lines[index], 1 + index, 0, 0), 2, at_local);
+      void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(1 + index), "WB to LV"));
+      send(PORT_MESH, make(CMD_RD, lines[index], 3 + index, 0, 0), 0, at_local);
+      void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(3 + index), "LV with one sharer"));
+    end
+
+    // Both ways LV with a sharer: NACK, and INV to the sharer of the line
+    // used least recently, with no WB
+    send(PORT_MESH, make(CMD_RD, n, 5, 0, 0), 0, at_local);
+    expect_count(at_local, 2, "miss in a set of shared LV lines");
+    void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(5), "NACK for the call-back"));
+    pk = expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, cluster_bit(3), "INV to the sharer of the victim");
+    called = pk.header.addr;
+    check(called == lines[0], "call-back of the line used least recently");
+    check(pk.header.count == 6'd1, "call-back INV count");
+    send(PORT_MESH, make(CMD_RD, called, 6, 0, 0), 0, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_RD, 1'b1, cluster_bit(6), "line locked by its call-back"));
+    send(PORT_MESH, answer_of(CMD_IACK, called, 3, SOCKET, 5, SOCKET, 0), 0, at_local);
+    expect_count(at_local, 0, "call-back answered");
+    check(used_count == 0, "call-back released");
+
+    // The line is LV with no sharer now: evicted with its WB
+    send(PORT_MESH, make(CMD_RD, n, 5, 0, 1), 0, at_local);
+    expect_count(at_local, 2, "miss evicting the called-back line");
+    pk = expect_packet(at_local, PORT_LINK, CMD_WB, 1'b0, 16'(1) << REMOTE, "WB after the call-back");
+    check(pk.header.addr == called && pk.data_source == DATA_RLC, "WB of the called-back line");
+    void'(expect_packet(at_local, PORT_LINK, CMD_RD, 1'b0, 16'(1) << REMOTE, "RD of the new line"));
+    send(PORT_LINK, make(CMD_ACK, called, 0, REMOTE, 0), 0, at_local);
+    send(PORT_LINK, make(CMD_DATA, n, 5, REMOTE, 1), 1, at_local);
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATA, 1'b0, cluster_bit(5), "new line DATA"));
+    check(used_count == 0, "shared LV eviction done");
   endtask
 
   task automatic directed_rlc_replacement();
