@@ -838,6 +838,11 @@ begin
   return sent;
 end;
 
+function RlcSharers(s : Socket) : boolean;
+begin
+  return exists k : RemoteCluster do rlc[s].clusters[k] endexists;
+end;
+
 procedure RlcClearMask(s : Socket);
 begin
   for k : RemoteCluster do
@@ -861,9 +866,11 @@ begin
   alias entry : rlc[s] do
   Send(remoteDown[s][c], ACK);
   if entry.locked then
+    -- after its write-back the owner's IDATA carries no line
     if !isundefined(entry.owner) then
       if entry.owner = c then
         entry.data := data;
+        undefine entry.owner;
       endif;
     endif;
   elsif RlcOwner(s, c) then
@@ -944,13 +951,6 @@ begin
       endif;
 
     case RLC_EVICT, RLC_WRITE_BACK:
-      -- an LV victim goes home only after its local copies are gone
-      if entry.kind = RLC_EVICT & entry.state = RLC_LV then
-        SendData(linkUp[s], WB, entry.data);
-        entry.kind := RLC_WRITE_BACK;
-        entry.answers := 1;
-        return;
-      endif;
       entry.state := RLC_NOTIN;
       undefine entry.data;
       RlcClearMask(s);
@@ -1124,9 +1124,16 @@ begin
       entry.answers := RlcLocal(s, INV, nobody);
       RlcFinish(s);
     case RLC_LV:
-      RlcLock(s, RLC_EVICT);
-      entry.answers := RlcLocal(s, INV, nobody);
-      RlcFinish(s);
+      -- local sharers are called back first, so that the write-back leaves
+      -- with the evicting request and never on an answer
+      if RlcSharers(s) then
+        RlcLock(s, RLC_RECALL);
+        entry.answers := RlcLocal(s, INV, nobody);
+      else
+        RlcLock(s, RLC_WRITE_BACK);
+        SendData(linkUp[s], WB, entry.data);
+        entry.answers := 1;
+      endif;
     case RLC_LI:
       RlcLock(s, RLC_RECALL);
       entry.answers := RlcLocal(s, INTS, nobody);
