@@ -359,12 +359,14 @@ with the line, ACK to ``r``, final state I. A WB from any other agent to a
 line that is not locked is acknowledged with ACK and its data discarded;
 the directory does not change.
 
-Data for the requester in the counted cases comes from the IDATA that an
-agent returns. If every answer is IACK, memory is current, because a WB
-taken under the lock (section 4.4) has been written to it first, and the
-slice reads it with MRD and sends DATA or DATAX from the MDATA. Every IDATA
-of an INTS is also written to memory with MWR. A cluster ``o`` that answers
-an INTS stays in the cluster mask; a socket ``t`` stays in the socket mask.
+Data for the requester in the counted cases comes from the IDATA of the
+owner (``o`` in LI, ``t`` in GI), as section 4.4 specifies. If no answer
+carries the line, memory is current, because a WB taken under the lock
+(section 4.4) has been written to it first, and the slice reads it with MRD
+and sends DATA or DATAX from the MDATA. An IDATA that carries the line and
+answers an INTS is also written to memory with MWR. A cluster ``o`` that
+answers an INTS stays in the cluster mask; a socket ``t`` stays in the
+socket mask.
 
 A request from the owner itself (RD, RDX or UPG from ``o`` in LI, or from
 ``t`` in GI) cannot occur under rule 3 and is answered with NACK and counted
@@ -394,11 +396,31 @@ requester. While a line is locked:
   memory behind the MWR (home) or from the RLC data (RLC). A WB from any
   other agent is acknowledged with ACK and discarded, because its data may
   be older than the owner's.
-- IDATA and IACK answers are counted. The first IDATA provides the
-  requester's data; later ones are written to memory but not sent again.
+- IDATA and IACK answers are counted. An IDATA carries the requester's
+  line only when its sender (``src_cluster`` on the mesh, ``src_socket`` on
+  the link) is the owner that the entry named as the line was locked, and
+  only while that owner has not written back under the lock. Any other
+  IDATA is counted as an answer, and its line is neither sent nor written
+  to memory, because it can come from a copy kept for a WB (section 4.2,
+  rule 3) that is older than memory. An exact entry in LV or GV names no
+  owner, so its answers never carry the line. An inexact entry names no
+  owner either, and there the first IDATA provides the requester's data and
+  is sent at once. Later ones are written to memory but not sent again.
 - A response that matches no locked line, or an MDATA of an earlier reset
   epoch (section 7.1), is discarded and counted (STRAY_COUNT, IRQ cause
   STRAY).
+
+The ports see the following when the owner writes back under an
+intervention. Line X is GI {``t``} and cluster ``c`` has sent RD X, so INTS
+X has gone to ``t`` on ``link_out``. The WB of ``t`` on ``link_in`` is
+answered by ACK on ``link_out`` and by MWR with the WB's line on
+``mem_out``. The IDATA of ``t`` that follows on ``link_in`` is the last
+answer. It is counted, no packet carries its line, and the only packet that
+it causes is an MRD X on ``mem_out``, behind the MWR. The MDATA on
+``mem_in`` is sent to ``c`` as DATA on ``mesh_out``, so ``c`` and memory
+both hold the WB's line. X ends GV with sockets {``t``} and clusters
+{``c``}. The same holds for a cluster owner in LI, with the packets to and
+from it on the mesh.
 
 A request that needs a transient entry when none is free (two for a miss
 that evicts, since an eviction has its own entry), and a directory miss whose
@@ -453,6 +475,12 @@ to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
 the home ends the transaction with NACK to ``c``; local sharers already
 invalidated stay out of the mask.
 
+The answers of local clusters follow section 4.4. An IDATA carries the line
+only from the owner ``o`` of an LI line before its WB under the lock, or
+from any cluster when the line is NOTIN or inexact. The owner's WB under the
+lock is written to the RLC data, and the line that the transaction owes is
+then read from there. Any other IDATA is counted and its line dropped.
+
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an
 unlocked line, a NOTIN line included, is acknowledged and discarded. A
@@ -490,14 +518,31 @@ two entries to interventions, and is answered with NACK when it would take
 one of them. The slice takes one intervention at a time into its pipeline.
 
 The RLC allocates a way as section 6.2 says and evicts its line as follows.
-A GV victim, or a GI victim with a non-empty mask: INV to its local sharers,
-counted. An LV victim: the same, and a
-WB of the RLC data to the home, whose ACK is counted too. Each eviction holds
-the victim locked until its answers are in. An LI line is never evicted
-directly: when the only unlocked ways of the set are LI, the request is
-answered with NACK and the RLC recalls one of them by INTS to its owner,
-counted; the returned line is written to the RLC data and the line becomes
-LV {o}. When every way is locked, the request is answered with NACK.
+A GV victim, or a GI victim with a non-empty mask, gets INV to its local
+sharers, counted. An LV victim has no local sharer, and its RLC data goes
+to the home as a WB in the same action, whose ACK is counted. Each eviction
+holds the victim locked until its answers are in, and the request that
+caused it goes ahead in the freed way.
+
+An LI line, and an LV line with local sharers, are never evicted directly.
+When the only unlocked ways of the set are of these kinds, the request is
+answered with NACK and the RLC calls one of them back. An LI line gets INTS
+to its owner, counted. The returned line is written to the RLC data and the
+line becomes LV {o}. An LV line with local sharers gets INV to each of
+them, counted, and becomes LV with an empty mask. No packet goes to the
+home, and the line stays locked until the answers are in. A later miss
+that chooses the line evicts it with its WB. When every way is locked, the
+request is answered with NACK.
+
+The ports therefore see the following for an LV line X with one local
+sharer ``a``, in a set whose other way is also LI or shared LV. A miss to
+another line of the set from cluster ``c`` is answered with NACK to ``c``
+on ``mesh_out``, and INV X goes to ``a`` on ``mesh_out``. Nothing for X
+appears on ``link_out``. The IACK of ``a`` on ``mesh_in`` ends the call-back
+and causes no packet. When ``c`` sends its request again after that, the miss sends WB
+X with the RLC data and its own request to the home of its line, both on
+``link_out``, and the home's ACK of X on ``link_in`` ends the eviction. No
+WB X leaves before the IACK of ``a`` has been accepted on ``mesh_in``.
 
 4.6 Ordering and collisions
 ---------------------------
@@ -604,7 +649,9 @@ indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A miss takes the
 lowest way whose entry is I (directory) or an unlocked GI with an empty
 mask (RLC). Otherwise the directory takes the way named by the set's
 round-robin pointer, stepping past locked and retired ways, and the RLC the
-least recently used unlocked way that is not LI (section 4.5). The pointer
+least recently used unlocked way that is neither LI nor LV with local
+sharers (section 4.5). When only such ways are unlocked, the least recently
+used of them is called back. The pointer
 steps on every eviction and then names the way after the victim. The RLC's
 use bit of a set names the way that a cluster request hit or allocated last;
 write-backs and interventions do not change it.
