@@ -73,3 +73,23 @@ R6 was built on the RTL of 8275a59, before the protocol fixes of 8c4fdb3; its si
 run was stopped once R9 existed, after its structure, crossing and LVS
 checks had run. ``signoff_a`` judged R9, and R10 repeats R9 exactly (same
 DEF and netlist).
+
+4 Global-route trials
+=====================
+
+The trials below sought the cause of the overflow next to the RLC data
+macros and stopped at global routing. Each is the working tree of 818cae6
+with the change named, built with 4 threads, and each change was taken
+back. WNS and hold are the flow's figures after repair at the clock tree
+stage, as above; overflow is the global router's first figure, and area is
+taken at global routing. The record is ``r_data_row_congestion.rst``.
+
+===== ========= ============ ========== ========= ========= ========= ========= ========== =================================
+Run   Commit    Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow  DRC count Area (um2) Change
+===== ========= ============ ========== ========= ========= ========= ========= ========== =================================
+G0    818cae6   global route +7.9       0         +10.0     439       not run   20,716     none, as the routed revision A
+G1    818cae6*  global route +3.0       0         +8.9      1,655     not run   not kept   north strip kept free of cells
+G2    818cae6*  global route +3.5       0         +8.7      778       not run   not kept   data row 16 um from the north edge
+G3    818cae6*  global route +3.3       0         +10.1     748       not run   not kept   data channels kept free of logic
+G4    818cae6*  global route +4.5       0         +10.0     502       not run   20,789     data channels 20 um wide
+===== ========= ============ ========== ========= ========= ========= ========= ========== =================================
