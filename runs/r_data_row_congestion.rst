@@ -14,12 +14,19 @@ taken back. No trial lowered the overflow, so the flow is unchanged.
 1 Cause
 =======
 
-The overflow of G0 is almost all horizontal (433 of 439 tracks), on M6
-(220), M4 (164) and M2 (49). It lies in a ring round the data row, as
-listed below, and the tightest area is at the north end of channel 1::
+The overflow of G0 is almost all horizontal (433 of 439 tracks), on M6,
+M4 and M2, as the global router's summary shows::
 
-    [INFO GRT-9010] 436 gcell edges exceed the adjusted capacity by 439 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (55.9, 197.2) (58.1, 199.5) um: 110% of what detailed routing can fill
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2              841466        310302           36.88%             1 /  0 / 49
+    M4             1007808        566254           56.19%             2 /  0 / 164
+    M6              736693        465880           63.24%             1 /  0 / 220
+
+Every overflowing gcell edge still has free tracks, since the capacity is
+counted after the 25% adjustment. The overflow lies in a ring round the
+data row (section 2), and the tightest area, (55.9, 197.2) to
+(58.1, 199.5) um at the north end of channel 1, is asked for 110% of what
+it can hold.
 
 The data macros block M1 to M4, so a wire crosses the 97 um wide row only
 on M6, which is derated to about 890 tracks over the 84 um height. Over D0
@@ -27,10 +34,11 @@ and D3 the global routes use 41 to 66 M6 tracks in each 6 um of height,
 against about 64 after derating. Each of the two outer macros is crossed by
 669 nets:
 
-- over D0, 260 nets between cells in channel 1 and the west band, 60 write
-  data nets whose drivers sit in the west band, and about 110 clock nets
+- over D0, 260 nets between cells in channel 1 and the west band, 60 nets
+  from macro pins to cells in the west band (most of them write data) and
+  about 120 clock nets
 - over D3, 191 nets between channel 2 and the mesh input band, 88 nets from
-  macro pins to that band, 95 mesh port nets and about 120 clock nets
+  macro pins to that band, 116 nets of mesh ports and about 120 clock nets
 
 These nets carry the line data of all three ports. Each pair's channel
 joins the macro pins to the fill multiplexer and to the egress read selects,
@@ -83,18 +91,19 @@ M2 / M4 / M6                               49 /   241 /  113 /  137 /  122 /
 Total wire length (mm)                     1,863  1,895  1,821  1,835  1,814
 ========================================== ====== ====== ====== ====== ======
 
-G1 was judged first at placement, where the blockage lowered the overflow
-from 314 to 248 tracks. Behind the clock tree it became 1,655: the cells
-that had filled the north strip were joining the mesh input band to channel
-2 round the top of D3, and without them those wires crossed D3 on M6. The
-strip is therefore a useful path, and G2 widened it instead. That emptied
-the strip, but the pipeline band below the row lost 8 um and took the
-traffic. G3 kept logic out of the channels, so that only the pin wires
-would pass the mouths; the gates then crowded just below the mouths. G4
-gave the gates beside the pins more room and came closest: overflow over
-the macros fell from 111 to 65 tracks and on M6 from 220 to 93, and the
-wire length by 2.7%, but 145 more tracks overflowed under the row, so the
-first-route total rose by 63. It is not proposed as a fix on that showing.
+G1 was first judged on a global route of the placed design, where the
+blockage lowered the overflow from 314 to 248 tracks. Behind the clock tree
+it became 1,655. The cells that had filled the north strip had joined the
+mesh input band to channel 2 round the top of D3, and without them those
+wires crossed D3 on M6, where 970 tracks overflowed. The strip is therefore
+a useful path, and G2 widened it instead. That emptied the strip, but the
+pipeline band below the row lost 8 um and took the traffic. G3 kept logic
+out of the channels, so that only the pin wires would pass the mouths; the
+overflow then moved below the row. G4 gave the gates beside the pins more
+room and came closest. Overflow over the macros fell from 111 to 65 tracks,
+on M6 from 220 to 93, and the wire length by 2.7%, but 145 more tracks
+overflowed under the row, so the first-route total rose by 63. It is not
+proposed as a fix on that showing.
 
 In G0 the first setup repair after the tree met timing (+12 ps). In every
 trial it ended between -2 and -64 ps and a second pass was needed, so the
@@ -117,7 +126,7 @@ Run   Setup, tree  Hold SS/FF,     Setup,       Hold SS/FF,     SLVT    Area (um
                    tree            global route global route
 ===== ============ =============== ============ =============== ======= ===========
 G0    +7.9         +20.0 / +10.0   +1.8         +27.0 / +10.1   9.8%    20,716
-G1    +3.0         +8.9 (both)     +4.8         +10.2 (both)    --      not kept
+G1    +3.0         +8.9 (both)     +4.8         +10.2 (both)    n/a     not kept
 G2    +3.5         +17.6 / +8.7    +21.2        +26.7 / +10.4   9.3%    not kept
 G3    +3.3         +15.5 / +10.1   +10.5        +22.7 / +10.0   9.6%    not kept
 G4    +4.5         +14.7 / +10.0   +12.2        +24.3 / +10.0   9.1%    20,789
