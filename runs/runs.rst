@@ -36,6 +36,11 @@ R7    012e15b*  GDS        not kept  --        --        not kept  0         not
 R9    f130524   GDS        +7.9      0         +10.0     439       0         20,753       final RTL of the first freeze
 R10   928c0cc*  GDS        +7.9      0         +10.0     439       0         20,753       R9 again in a clean folder
 R11   71d8fbd   GDS        +7.9      0         +10.0     439       0         20,753       R9 again on a new machine
+G0    818cae6   global rt  +7.9      0         +10.0     439       not run   20,716       none, as R11 (control)
+G1    818cae6*  global rt  +3.0      0         +8.9      1,655     not run   not kept     north strip kept free of cells
+G2    818cae6*  global rt  +3.5      0         +8.7      778       not run   not kept     data row 16 um from north edge
+G3    818cae6*  global rt  +3.3      0         +10.1     748       not run   not kept     data channels free of logic
+G4    818cae6*  global rt  +4.5      0         +10.0     502       not run   20,789       data channels 20 um wide
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -48,8 +53,10 @@ columns are read as follows.
   beyond are the flow's own figures after repair at the clock tree stage,
   slow and fast corner together, with propagated clocks. The sign-off
   figures of a routed design are in its sign-off record.
-- Overflow is the global router's last figure, in tracks, and DRC count the
-  detailed router's faults at the end of its stage.
+- Overflow is the global router's last figure, in tracks (its first figure
+  for the global-route trials G0 to G4, which changed one thing each on the
+  working tree of 818cae6 and were taken back), and DRC count the detailed
+  router's faults at the end of its stage.
 - Area is the standard cells' area without taps and fillers, after
   placement or at the end of the run.
 
@@ -78,3 +85,5 @@ The records of the deciding runs are in this folder:
 - ``cell_count.rst``: cell counts and the transient table size
 - ``r_first_full_pass.rst``: runs R1 to R10, clock tree to GDS
 - ``signoff_a.rst``: the whole sign-off run of R9
+- ``r_data_row_congestion.rst``: overflow next to the RLC data macros traced,
+  four floorplan trials to global route (G1 to G4)
