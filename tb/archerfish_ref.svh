@@ -54,6 +54,7 @@ class archerfish_ref;
   int         entries;
   bit         decide_resources;
   bit         defer_victims;
+  bit         any_supplier;
   bit         strict;
 
   // Error correction
@@ -112,6 +113,7 @@ class archerfish_ref;
     protocol_count      = 0;
     nack_count          = 0;
     victim_mismatch     = 0;
+    any_supplier        = 1'b0;
   endfunction
 
   function void copy_from(archerfish_ref o);
@@ -701,14 +703,24 @@ class archerfish_ref;
     t.start_inexact = v.inexact;
     t.wait_c   = v.cm;
     t.t_open   = now_cycle;
+    t.data_ver = v.dver;
     send_interventions(outs, CMD_INV, victim, r, v.cm, 8'h00);
-    if (v.st == S_LV) begin
-      t.wait_home = 1'b1;
-      outs.push_back(home_request(CMD_WB, victim, r, v.dver));
-    end
+
+    // The write-back of an LV victim waits for every local answer, so that
+    // the home never frees the line while a cluster here still holds it
+    if (v.st == S_LV && v.cm != 0)
+      t.wb_after_answers = 1'b1;
+    else if (v.st == S_LV)
+      rlc_victim_writeback(t, outs);
     txns[victim] = t;
     if (trace_on)
       tb_note($sformatf("model: evict RLC %h", victim));
+  endfunction
+
+  function void rlc_victim_writeback(txn t, ref pkt_t outs[$]);
+    t.wb_after_answers = 1'b0;
+    t.wait_home        = 1'b1;
+    outs.push_back(home_request(CMD_WB, t.addr, t.rq, t.data_ver));
   endfunction
 
   function void use_way(int set, int way);
@@ -1113,6 +1125,7 @@ class archerfish_ref;
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
     if (!owner)
       return;
+    t.owner_wb = 1'b1;
     if (is_home(a)) begin
       outs.push_back(memory_request(CMD_MWR, a, r, v));
     end else if (rlc.exists(a)) begin
@@ -1193,7 +1206,9 @@ class archerfish_ref;
         return;
       end
       if (p.h.cmd == CMD_IDATA)
-        take_idata(t, line_version(p.data), outs);
+        take_idata(t, line_version(p.data), agent, outs);
+      if (t.wb_after_answers && t.wait_c == 0)
+        rlc_victim_writeback(t, outs);
     end else if (p.chan == CH_LINK && !is_home(a)) begin
       if (!t.wait_home) begin
         stray();
@@ -1213,8 +1228,37 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);
+  // At the home only the owner that the transaction intervenes supplies
+  // the line, and only until its own write-back has been taken under the
+  // lock. Any other IDATA comes from an older copy: it is counted and its
+  // line is neither sent nor written. An inexact entry names no owner.
+  function bit home_supplier(txn t, int agent);
+    if (t.start_inexact || any_supplier)
+      return 1'b1;
+    if (t.owner_wb)
+      return 1'b0;
+    if (agent < SOCKET_AGENT)
+      return t.start_st == S_LI && t.start_cm == 16'(1) << agent;
+    return t.start_st == S_GI && t.start_sm == 8'(1) << (agent - SOCKET_AGENT);
+  endfunction
+
+  // An IDATA that the rule above drops, where a slice that takes the first
+  // IDATA as the line would act otherwise
+  function bit idata_rule_applies(pkt_t p);
+    txn t;
+    int agent = answering_agent(p);
+    if (p.h.cmd != CMD_IDATA || !is_home(p.h.addr) || !txns.exists(p.h.addr))
+      return 1'b0;
+    t = txns[p.h.addr];
+    if (agent < SOCKET_AGENT ? !t.wait_c[agent] : !t.wait_s[agent - SOCKET_AGENT])
+      return 1'b0;
+    return !home_supplier(t, agent);
+  endfunction
+
+  function void take_idata(txn t, int unsigned v, int agent, ref pkt_t outs[$]);
     bit first = !t.have_data;
+    if (is_home(t.addr) && !home_supplier(t, agent))
+      return;
     if (is_home(t.addr)) begin
       if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !first)
         outs.push_back(memory_request(CMD_MWR, t.addr, t.rq, v));

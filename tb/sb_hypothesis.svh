@@ -135,7 +135,6 @@ class sb_hypothesis;
   // where that order gives the request another outcome it is kept as a
   // second hypothesis.
   function void accept_answer(pkt_t p, ref sb_hypothesis kids[$]);
-    pkt_t         outs[$];
     sb_hypothesis others[$];
     int           tried = 0;
     if (!m.answer_closes(p))
@@ -166,16 +165,33 @@ class sb_hypothesis;
         first.detours++;
         first.pend.delete(j);
         first.expect_all(early);
-        first.m.answer(p, ignored);
-        first.expect_all(ignored);
+        first.answer_either_way(p, others);
         others.push_back(first);
       end
     end
-    m.answer(p, outs);
-    expect_all(outs);
+    answer_either_way(p, others);
     kids.push_back(this);
     foreach (others[i])
       kids.push_back(others[i]);
+  endfunction
+
+  // A slice may still take any first IDATA as the line, against the rule of
+  // the protocol models. That course is followed as well, so that the runs
+  // judge the rest of the traffic, and the directed steps of those models
+  // judge the rule itself.
+  function void answer_either_way(pkt_t p, ref sb_hypothesis others[$]);
+    pkt_t outs[$];
+    if (m.idata_rule_applies(p)) begin
+      sb_hypothesis taken = clone();
+      pkt_t         taken_outs[$];
+      taken.m.any_supplier = 1'b1;
+      taken.m.answer(p, taken_outs);
+      taken.m.any_supplier = 1'b0;
+      taken.expect_all(taken_outs);
+      others.push_back(taken);
+    end
+    m.answer(p, outs);
+    expect_all(outs);
   endfunction
 
   static function bit same_packets(ref pkt_t a[$], ref pkt_t b[$]);

@@ -64,6 +64,8 @@ class txn;
   bit          home_nack;
 
   bit [15:0]   inv_c;
+  bit          owner_wb;
+  bit          wb_after_answers;
   longint      t_open;
   pkt_t        held[$];
 
@@ -87,6 +89,8 @@ class txn;
     home_cmd      = '0;
     home_nack     = 1'b0;
     inv_c         = '0;
+    owner_wb      = 1'b0;
+    wb_after_answers = 1'b0;
     t_open        = now_cycle;
   endfunction
 
@@ -111,6 +115,8 @@ class txn;
     c.home_cmd   = home_cmd;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
+    c.owner_wb   = owner_wb;
+    c.wb_after_answers = wb_after_answers;
     c.t_open     = t_open;
     c.held       = held;
     return c;
