@@ -352,8 +352,10 @@ class tb_env;
     longint deadline = now_cycle + limit;
     while (now_cycle < deadline && !(agents_idle() && sb.quiet()))
       wait_clk();
+    // Nothing after a hang can be judged, and a failing run must stay
+    // within the bench's time, so the run ends here
     if (!(agents_idle() && sb.quiet()))
-      tb_error($sformatf("%s: the slice did not go quiet in %0d cycles%s", what, limit, sb.leftovers()));
+      finish_run($sformatf("%s: the slice did not go quiet in %0d cycles%s", what, limit, sb.leftovers()));
     cycles(2);
   endtask
 
