@@ -344,6 +344,7 @@ class archerfish_tests extends tb_env;
     rlc_misses_back_to_back();
     socket_victim_writeback();
     socket_writeback_supply();
+    model_cases();
     sb.set_strict(1'b0);
     races();
     check_counters("end");
@@ -965,10 +966,14 @@ class archerfish_tests extends tb_env;
   endtask
 
   task test_ecc();
-    bit [39:0] x;
-    bit [39:0] y[$];
     power_on();
     configure(3'(1 + seed % 7));
+    ecc_steps();
+  endtask
+
+  task ecc_steps();
+    bit [39:0] x;
+    bit [39:0] y[$];
     sb.set_strict(1'b1);
 
     // Directory, single bit: corrected on the next read of the set
@@ -1466,10 +1471,304 @@ class archerfish_tests extends tb_env;
         lowest = rate[k];
   endtask
 
+  // ==========================================================================
+  // Input line rate and the mixed workload
+  // ==========================================================================
+  // Each input in turn takes lines back to back while every output is
+  // ready and nothing else moves. One line every two cycles is required.
+  task input_line_rates();
+    bit [39:0] lines[$];
+    int        reads = sb.entries - 4 > 24 ? 24 : sb.entries - 4;
+    output_stalls(0);
+    for (int i = 0; i < 32; i++)
+      lines.push_back(home_line(1700 + i, 112 + i % 8));
+
+    // mesh_in and link_in: write-backs of owned lines
+    foreach (lines[i])
+      clusters[i % 16].write(lines[i]);
+    wait_quiet(8000, "input line rate set-up");
+    line_phase(0, "mesh_in");
+    foreach (lines[i])
+      clusters[i % 16].evict(lines[i]);
+    input_rate_check("mesh_in");
+    foreach (lines[i])
+      sock(i).write(lines[i]);
+    wait_quiet(8000, "input line rate set-up");
+    line_phase(1, "link_in");
+    foreach (lines[i])
+      sock(i).evict(lines[i]);
+    input_rate_check("link_in");
+
+    // mem_in: read data of reads held at memory
+    memory.hold = 1'b1;
+    for (int i = 0; i < reads; i++)
+      clusters[i % 16].read(home_line(1740 + i, 112 + i % 8));
+    while (memory.reads.size() < reads)
+      wait_clk();
+    line_phase(2, "mem_in");
+    memory.release_all();
+    input_rate_check("mem_in");
+  endtask
+
+  task input_rate_check(string name);
+    int     rate;
+    longint span;
+    line_result(name, rate);
+    span = line_last - line_first + 1;
+    if (line_flits == 0 || line_flits < span)
+      tb_error($sformatf("%s takes %0d flits in %0d cycles (%0d%%), one line every two cycles is 100%%", name,
+                         line_flits, span, rate));
+  endtask
+
+  // Lines for the mixed workload, with owners set up in bulk
+  bit [39:0] mixed_reads[$];
+  bit [39:0] mixed_hits[$];
+  bit [39:0] mixed_cluster_wb[$];
+  bit [39:0] mixed_socket_wb[$];
+  bit [39:0] mixed_cluster_intv[$];
+  bit [39:0] mixed_socket_intv[$];
+  longint    read_start[string];
+  longint    round_trip_sum;
+  longint    round_trip_count;
+  longint    mixed_taken[string];
+
+  // A read is known by its channel, line and requester fields
+  function string read_key(int chan, header_t h);
+    return chan == CH_MESH ? $sformatf("%h/c%0d/%0d", h.addr, h.req_cluster, h.req_tag)
+                           : $sformatf("%h/s%0d/%0d", h.addr, h.req_socket, h.req_tag);
+  endfunction
+
+  task own_lines(ref bit [39:0] lines[$], input bit by_socket, input string what);
+    foreach (lines[i]) begin
+      if (by_socket)
+        sock(i).write(lines[i]);
+      else
+        clusters[i % 16].write(lines[i]);
+      if (i % 16 == 15)
+        wait_quiet(8000, what);
+    end
+    wait_quiet(8000, what);
+  endtask
+
+  // A reader that holds a shared copy drops it first, silently, so that
+  // every read reaches the slice
+  function bit mixed_read(caching_agent a, bit [39:0] x);
+    int queued;
+    queued = drv[a.chan].queue[0].size();
+    if (a.busy(x))
+      return 1'b0;
+    if (a.state_of(x) == C_S)
+      a.evict(x);
+    a.read(x);
+    return drv[a.chan].queue[0].size() > queued;
+  endfunction
+
+  // The next request of a fixed sequence for one input. Clusters offer
+  // H M W H M I H W and sockets M W M I M W M I, with H a hit in the RLC,
+  // M a read that misses to memory, W a write-back and I a read of a line
+  // that a cluster owns, which the slice serves by intervention.
+  function bit mixed_next(bit socket_side, int slot, int turn);
+    string order = socket_side ? "MWMIMWMI" : "HMWHMIHW";
+    caching_agent a;
+    bit [39:0]    x;
+    case (order[slot % 8])
+      "H": begin
+        a = clusters[turn % 16];
+        return mixed_read(a, mixed_hits[turn % mixed_hits.size()]);
+      end
+      "M": begin
+        a = socket_side ? sock(turn) : clusters[(turn + 3) % 16];
+        return mixed_read(a, mixed_reads[turn % mixed_reads.size()]);
+      end
+      "W": begin
+        if (socket_side) begin
+          if (mixed_socket_wb.size() == 0)
+            return 1'b0;
+          x = mixed_socket_wb.pop_front();
+          a = sockets[socket_owner(x)];
+        end else begin
+          if (mixed_cluster_wb.size() == 0)
+            return 1'b0;
+          x = mixed_cluster_wb.pop_front();
+          a = clusters[owner_of(x)];
+        end
+        a.evict(x);
+        return 1'b1;
+      end
+      default: begin
+        if (socket_side) begin
+          if (mixed_socket_intv.size() == 0)
+            return 1'b0;
+          x = mixed_socket_intv[0];
+          a = sock(turn);
+        end else begin
+          if (mixed_cluster_intv.size() == 0)
+            return 1'b0;
+          x = mixed_cluster_intv[0];
+          a = clusters[(owner_of(x) + 1 + turn % 15) % 16];
+        end
+        if (!mixed_read(a, x))
+          return 1'b0;
+        if (socket_side)
+          void'(mixed_socket_intv.pop_front());
+        else
+          void'(mixed_cluster_intv.pop_front());
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
+  // Owners of the set-up lines, found from the agents' own copies
+  function int owner_of(bit [39:0] x);
+    for (int c = 0; c < 16; c++)
+      if (clusters[c].state_of(x) == C_E)
+        return c;
+    return 0;
+  endfunction
+
+  function int socket_owner(bit [39:0] x);
+    for (int s = 0; s < 8; s++)
+      if (sockets[s].state_of(x) == C_E)
+        return s;
+    return 0;
+  endfunction
+
+  function string mixed_kind(pkt_t p);
+    if (p.h.cmd != CMD_RD)
+      return cmd_name(p.h.cmd);
+    if (!is_home(p.h.addr))
+      return "hit";
+    foreach (mixed_reads[i])
+      if (mixed_reads[i] == p.h.addr)
+        return "memory read";
+    return "intervention";
+  endfunction
+
+  function void mixed_measure();
+    if (rate_window)
+      for (int k = 0; k < 3; k++)
+        if (drv[k].header_moved) begin
+          string kind;
+          kind = mixed_kind(taken_packet(k));
+          mixed_taken[kind] = mixed_taken.exists(kind) ? mixed_taken[kind] + 1 : 1;
+        end
+    for (int k = 0; k < 2; k++) begin
+      if (drv[k].header_moved && taken_packet(k).h.cmd == CMD_RD)
+        read_start[read_key(k, taken_packet(k).h)] = now_cycle;
+      if (mon[k].beat0_moved && mon[k].first_beat.h.cmd == CMD_DATA && !mon[k].first_beat.h.nack) begin
+        header_t h;
+        string   key;
+        h   = mon[k].first_beat.h;
+        key = read_key(k, h);
+        if (read_start.exists(key)) begin
+          foreach (mixed_reads[i])
+            if (mixed_reads[i] == h.addr) begin
+              round_trip_sum += now_cycle - read_start[key];
+              round_trip_count++;
+            end
+          read_start.delete(key);
+        end
+      end
+    end
+  endfunction
+
+  // Sustained mixed traffic on mesh_in and link_in with every output
+  // ready. The figures are the headers taken at the three inputs per
+  // cycle, as for the hit-only rate, and the mean cycles from a memory
+  // read's acceptance to the first beat of its DATA.
+  task mixed_workload(output int rate, output int round_trip);
+    int     slot[2];
+    int     turn = 0;
+    longint start;
+    longint stop;
+    longint nacks_before = 0;
+    longint nacks_in_window = 0;
+    bit     dry = 1'b0;
+    output_stalls(0);
+    for (int i = 0; i < 24; i++)
+      mixed_reads.push_back(home_line(1800 + i, 8 + i % 12));
+    mixed_hits = '{remote_line(0, 1830, 12), remote_line(1, 1831, 13)};
+    for (int i = 0; i < 64; i++) begin
+      mixed_cluster_wb.push_back(home_line(1900 + i, 26 + i % 20));
+      mixed_socket_wb.push_back(home_line(2000 + i, 26 + i % 20));
+      mixed_socket_intv.push_back(home_line(2100 + i, 46 + i % 18));
+    end
+    for (int i = 0; i < 32; i++)
+      mixed_cluster_intv.push_back(home_line(2200 + i, 46 + i % 18));
+    op(clusters[0], mixed_hits[0], OP_READ, "mixed workload set-up");
+    op(clusters[0], mixed_hits[1], OP_READ, "mixed workload set-up");
+    own_lines(mixed_cluster_wb, 1'b0, "mixed workload set-up");
+    own_lines(mixed_socket_wb, 1'b1, "mixed workload set-up");
+    own_lines(mixed_socket_intv, 1'b0, "mixed workload set-up");
+    own_lines(mixed_cluster_intv, 1'b0, "mixed workload set-up");
+
+    read_start.delete();
+    mixed_taken.delete();
+    round_trip_sum   = 0;
+    round_trip_count = 0;
+    window_cycles    = 0;
+    window_headers   = 0;
+    slot = '{0, 0};
+    start = now_cycle + 50;
+    stop  = now_cycle + 450;
+    while (now_cycle < stop && !dry) begin
+      for (int side = 0; side < 2; side++) begin
+        int chan = side ? CH_LINK : CH_MESH;
+        int tries = 0;
+        while (drv[chan].queue[0].size() < 4 && tries < 8 && !dry) begin
+          if (mixed_next(side, slot[side], turn))
+            slot[side]++;
+          else if (order_needs_pool(side, slot[side]))
+            dry = 1'b1;
+          turn++;
+          tries++;
+        end
+      end
+      if (now_cycle == start) begin
+        rate_window = 1'b1;
+        nacks_before = sb.nacks;
+      end
+      if (rate_window)
+        nacks_in_window = sb.nacks - nacks_before;
+      wait_clk();
+      mixed_measure();
+    end
+    rate_window = 1'b0;
+    if (dry)
+      $display("mixed workload: a pool of owned lines ran out at cycle %0d", now_cycle);
+    while (!(agents_idle() && sb.quiet()) && now_cycle < stop + 8000) begin
+      wait_clk();
+      mixed_measure();
+    end
+    wait_quiet(8000, "mixed workload");
+    rate = int'((100 * window_headers) / (window_cycles == 0 ? 1 : window_cycles));
+    round_trip = round_trip_count == 0 ? 0 : int'(round_trip_sum / round_trip_count);
+    $display("mixed workload: %0d headers in %0d cycles, %0d memory reads timed", window_headers,
+             window_cycles, round_trip_count);
+    foreach (mixed_taken[kind])
+      $display("mixed workload: %0d %s taken", mixed_taken[kind], kind);
+    $display("mixed workload: %0d NACKs sent in the window", nacks_in_window);
+    if (window_cycles < 200)
+      tb_error($sformatf("mixed workload: the window lasted only %0d cycles", window_cycles));
+    if (round_trip_count == 0)
+      tb_error("mixed workload: no memory read completed");
+  endtask
+
+  function bit order_needs_pool(int side, int slot);
+    string order = side ? "MWMIMWMI" : "HMWHMIHW";
+    if (order[slot % 8] == "W")
+      return side ? mixed_socket_wb.size() == 0 : mixed_cluster_wb.size() == 0;
+    if (order[slot % 8] == "I")
+      return side ? mixed_socket_intv.size() == 0 : mixed_cluster_intv.size() == 0;
+    return 1'b0;
+  endfunction
+
   task test_workload();
     int latency;
     int request_rate;
     int line_rate;
+    int mixed_rate;
+    int round_trip;
     power_on();
     configure(3'd5);
     measure_latency(latency);
@@ -1478,6 +1777,10 @@ class archerfish_tests extends tb_env;
     $display("FIGURE request_rate_pct %0d", request_rate);
     $display("FIGURE line_rate_pct %0d", line_rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
+    input_line_rates();
+    mixed_workload(mixed_rate, round_trip);
+    $display("FIGURE mixed_request_rate_pct %0d", mixed_rate);
+    $display("FIGURE memory_round_trip_cycles %0d", round_trip);
 
     spread_pools();
     mix(30, 20, 3);
@@ -1504,6 +1807,12 @@ class archerfish_tests extends tb_env;
     owner_writeback_behind_eviction();
     rlc_miss_behind_lock();
     check_counters("end");
+
+    // The steps of the blocked and ECC programs follow in the same run
+    output_request_refused();
+    link_backlog();
+    check_counters("after blocked outputs");
+    ecc_steps();
   endtask
 
   // Two fills and a write-back keep the RLC data banks busy while a cluster
@@ -1768,6 +2077,337 @@ class archerfish_tests extends tb_env;
       mon[CH_LINK].hold_low[0] = 1'b0;
       wait_quiet(8000, "socket reads and an intervention after link_out resumes");
     end
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the protocol models
+  // ==========================================================================
+  longint seen_at[string];
+
+  // The packet whose first beat moved into the slice at the last edge. A
+  // packet of one beat is already done, and the driver may hold the next.
+  function pkt_t taken_packet(int chan);
+    return drv[chan].done ? drv[chan].completed : drv[chan].cur;
+  endfunction
+
+  // Records the first cycle at which each watched packet moved, under a
+  // name of its own. A packet from the slice counts at its last beat, one
+  // to the slice at its first.
+  function void watch(string name, bit out, int chan, bit [4:0] cmd, bit [39:0] x);
+    bit hit;
+    if (out)
+      hit = mon[chan].done && !mon[chan].completed.h.nack && mon[chan].completed.h.cmd == cmd
+            && mon[chan].completed.h.addr == x;
+    else
+      hit = drv[chan].header_moved && taken_packet(chan).h.cmd == cmd && taken_packet(chan).h.addr == x;
+    if (hit && !seen_at.exists(name))
+      seen_at[name] = now_cycle;
+  endfunction
+
+  function longint seen(string name);
+    return seen_at.exists(name) ? seen_at[name] : 0;
+  endfunction
+
+  // Takes the queued answer of one agent out of a paused input
+  function bit withhold_answer(int chan, int agent, bit [39:0] x, output pkt_t p);
+    pkt_t rest[$];
+    bit   found = 1'b0;
+    foreach (drv[chan].queue[1][i]) begin
+      pkt_t q;
+      q = drv[chan].queue[1][i];
+      if (!found && q.h.addr == x && (chan == CH_MESH ? q.h.src_cluster == agent : q.h.src_socket == agent)) begin
+        p     = q;
+        found = 1'b1;
+      end else begin
+        rest.push_back(q);
+      end
+    end
+    drv[chan].queue[1] = rest;
+    return found;
+  endfunction
+
+  // A write-back that stays in the mesh. The quiet test does not wait for
+  // it until it is sent on.
+  function pkt_t keep_in_mesh(caching_agent a);
+    pkt_t p;
+    if (drv[a.chan].queue[0].size() == 0) begin
+      tb_error($sformatf("%s: no write-back waits to be kept in the mesh", a.name()));
+      return p;
+    end
+    p = drv[a.chan].queue[0][drv[a.chan].queue[0].size() - 1];
+    drv[a.chan].queue[0].delete(drv[a.chan].queue[0].size() - 1);
+    a.outstanding--;
+    return p;
+  endfunction
+
+  function void send_on(caching_agent a, pkt_t p);
+    a.outstanding++;
+    drv[a.chan].push(p);
+  endfunction
+
+  // The steps that pass on a correct slice go first, since a failing step
+  // leaves the model behind the slice. +case=NAME runs one step alone.
+  task model_cases();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only == "" || only == "stale_wb_from_notin")
+      stale_wb_from_notin();
+    if (only == "" || only == "intervention_overtakes_grant")
+      intervention_overtakes_grant();
+    if (only == "" || only == "stale_idata_after_owner_wb")
+      stale_idata_after_owner_wb();
+    if (only == "" || only == "rlc_victim_written_back_early")
+      rlc_victim_written_back_early();
+    if (only == "" || only == "early_datax_from_stale_copy")
+      early_datax_from_stale_copy();
+    if (only == "" || only == "requester_wb_under_lock")
+      requester_wb_under_lock();
+  endtask
+
+  // The owner socket writes back under the home's intervention and then
+  // answers it with IDATA from an older copy, as an RLC does whose earlier
+  // cluster owner still held its write-back copy. The requester must get
+  // the written-back line and memory must keep it.
+  task stale_idata_after_owner_wb();
+    bit [39:0]    x     = home_line(1800, 57);
+    caching_agent owner = sock(2);
+    int unsigned  older;
+    longint       limit;
+    op(clusters[1], x, OP_WRITE, "first version of the line");
+    op(clusters[1], x, OP_EVICT, "first version of the line");
+    older = hist.current(x);
+    op(owner, x, OP_WRITE, "socket owner");
+    expect_home(x, S_GI, 0, sbit(2), "socket owner");
+
+    // INTS waits on link_out while the owner's write-back is taken
+    mon[CH_LINK].hold_low[0] = 1'b1;
+    clusters[2].read(x);
+    cycles(40);
+    drv[CH_LINK].paused[1] = 1'b1;
+    owner.evict(x);
+    cycles(60);
+    mon[CH_LINK].hold_low[0] = 1'b0;
+
+    // The owner, holding nothing now, answers IACK: it goes out as IDATA
+    // of the older version
+    limit = now_cycle + 200;
+    while (drv[CH_LINK].queue[1].size() == 0 && now_cycle < limit)
+      wait_clk();
+    if (drv[CH_LINK].queue[1].size() == 0) begin
+      tb_error("stale IDATA after the owner's WB: the INTS never reached the owner socket");
+    end else begin
+      drv[CH_LINK].queue[1][0].h.cmd      = CMD_IDATA;
+      drv[CH_LINK].queue[1][0].h.has_data = 1'b1;
+      drv[CH_LINK].queue[1][0].data       = line_value(x, older);
+    end
+    drv[CH_LINK].paused[1] = 1'b0;
+    wait_quiet(4000, "stale IDATA after the owner's WB");
+    if (clusters[2].state_of(x) != C_S)
+      tb_error($sformatf("stale IDATA after the owner's WB: the read of %h never completed", x));
+    if (memory.version(x) != hist.current(x))
+      tb_error($sformatf("stale IDATA after the owner's WB: memory holds version %0d of %h, the WB wrote %0d",
+                         memory.version(x), x, hist.current(x)));
+  endtask
+
+  // An LV victim with one local sharer whose IACK is held at mesh_in. The
+  // WB of the victim may leave only after that IACK is in.
+  task rlc_victim_written_back_early();
+    bit [39:0] x = remote_line(0, 1810, 58);
+    bit [39:0] y = remote_line(1, 1811, 58);
+    bit [39:0] z = remote_line(2, 1812, 58);
+    bit        early;
+    longint    limit;
+    op(clusters[1], x, OP_WRITE, "RLC owner");
+    op(clusters[1], x, OP_EVICT, "RLC line left LV");
+    op(clusters[2], x, OP_READ, "sharer of an LV line");
+    op(clusters[3], y, OP_READ, "line in the other way");
+    expect_rlc(x, S_LV, 16'h0004, "LV victim");
+
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    clusters[4].read(z);
+    for (int t = 0; t < 200; t++) begin
+      watch("wb", 1'b1, CH_LINK, CMD_WB, x);
+      wait_clk();
+    end
+    early = seen("wb") != 0;
+    if (early)
+      tb_error($sformatf("LV victim %h written back at cycle %0d while its sharer's IACK waits at mesh_in",
+                         x, seen("wb")));
+    drv[CH_MESH].paused[1] = 1'b0;
+    limit = now_cycle + 4000;
+    while (now_cycle < limit && !(agents_idle() && sb.quiet())) begin
+      wait_clk();
+      watch("wb", 1'b1, CH_LINK, CMD_WB, x);
+      watch("iack", 1'b0, CH_MESH, CMD_IACK, x);
+    end
+    wait_quiet(100, "LV victim with a held IACK");
+    if (seen("iack") == 0)
+      tb_error($sformatf("LV victim %h: its sharer was never invalidated", x));
+    else if (seen("wb") == 0)
+      tb_error($sformatf("LV victim %h: never written back", x));
+    else if (!early && seen("wb") <= seen("iack"))
+      tb_error($sformatf("LV victim %h written back at cycle %0d, its sharer's IACK came in at %0d", x,
+                         seen("wb"), seen("iack")));
+    expect_rlc(x, S_NOTIN, 0, "LV victim");
+    op(clusters[5], x, OP_READ, "read of a written-back victim");
+  endtask
+
+  // A cluster answers an invalidation with IDATA from the copy it is still
+  // writing back, while another sharer's IACK is held. The DATAX to the
+  // socket must wait for that IACK and carry the line that memory returns.
+  task early_datax_from_stale_copy();
+    bit [39:0] x = home_line(1830, 60);
+    pkt_t      write_back;
+    pkt_t      iack;
+    bit        held;
+    bit        early;
+    longint    limit;
+    op(clusters[8], x, OP_READ, "sharer");
+    op(clusters[8], x, OP_WRITE, "upgrade by the sole sharer");
+
+    // The write-back stays in the mesh while the line is read from its copy
+    clusters[8].evict(x);
+    write_back = keep_in_mesh(clusters[8]);
+    op(clusters[9], x, OP_READ, "read from a write-back copy");
+    expect_home(x, S_LV, 16'h0300, 0, "read from a write-back copy");
+
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    sock(3).write(x);
+    limit = now_cycle + 300;
+    while (drv[CH_MESH].queue[1].size() < 2 && now_cycle < limit)
+      wait_clk();
+    held = withhold_answer(CH_MESH, 9, x, iack);
+    if (!held)
+      tb_error("DATAX from a stale copy: the second sharer never answered the INV");
+    drv[CH_MESH].paused[1] = 1'b0;
+    for (int t = 0; t < 200; t++) begin
+      watch("datax", 1'b1, CH_LINK, CMD_DATAX, x);
+      wait_clk();
+    end
+    early = seen("datax") != 0;
+    if (early)
+      tb_error($sformatf("DATAX for %h left at cycle %0d while a sharer's IACK was held", x, seen("datax")));
+    if (held)
+      drv[CH_MESH].push(iack);
+    limit = now_cycle + 4000;
+    while (now_cycle < limit && sock(3).state_of(x) != C_E) begin
+      wait_clk();
+      watch("datax", 1'b1, CH_LINK, CMD_DATAX, x);
+      watch("iack", 1'b0, CH_MESH, CMD_IACK, x);
+      watch("mrd", 1'b1, CH_MEM, CMD_MRD, x);
+    end
+    if (!early && (seen("datax") == 0 || seen("mrd") == 0 || seen("datax") < seen("iack") || seen("datax") < seen("mrd")))
+      tb_error($sformatf("DATAX for %h at cycle %0d, IACK in at %0d, MRD at %0d: the line must come from memory after the last answer",
+                         x, seen("datax"), seen("iack"), seen("mrd")));
+    send_on(clusters[8], write_back);
+    wait_quiet(4000, "DATAX from a stale copy");
+    expect_home(x, S_GI, 0, sbit(3), "DATAX from a stale copy");
+  endtask
+
+  // The owner's write-back reaches the home under an exclusive read, and
+  // the owner then answers the INV with IDATA from its write-back copy. No
+  // DATAX may leave before that answer, and it must carry the written line.
+  task requester_wb_under_lock();
+    bit [39:0] x = home_line(1840, 61);
+    bit        early;
+    longint    limit;
+    op(clusters[6], x, OP_WRITE, "owner");
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    mon[CH_MESH].hold_low[1] = 1'b1;
+    clusters[7].write(x);
+    cycles(40);
+    clusters[6].evict(x);
+    cycles(60);
+
+    // The INV reaches the owner ahead of its ACK, so it answers IDATA
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    limit = now_cycle + 200;
+    while (drv[CH_MESH].queue[1].size() == 0 && now_cycle < limit)
+      wait_clk();
+    mon[CH_MESH].hold_low[1] = 1'b0;
+    for (int t = 0; t < 150; t++) begin
+      watch("datax", 1'b1, CH_MESH, CMD_DATAX, x);
+      wait_clk();
+    end
+    early = seen("datax") != 0;
+    if (early)
+      tb_error($sformatf("DATAX for %h left at cycle %0d before the owner's answer", x, seen("datax")));
+    drv[CH_MESH].paused[1] = 1'b0;
+    limit = now_cycle + 4000;
+    while (now_cycle < limit && clusters[7].state_of(x) != C_E) begin
+      wait_clk();
+      watch("datax", 1'b1, CH_MESH, CMD_DATAX, x);
+      watch("idata", 1'b0, CH_MESH, CMD_IDATA, x);
+      watch("mrd", 1'b1, CH_MEM, CMD_MRD, x);
+    end
+    wait_quiet(4000, "requester's data with the owner's WB under the lock");
+    if (clusters[7].state_of(x) != C_E)
+      tb_error($sformatf("owner WB under an exclusive read: the RDX of %h never completed", x));
+    else if (!early && (seen("mrd") == 0 || seen("mrd") < seen("idata") || seen("datax") < seen("mrd")))
+      tb_error($sformatf("owner WB under an exclusive read: DATAX at cycle %0d, owner's IDATA in at %0d, MRD at %0d: the line must be read from memory after the last answer",
+                         seen("datax"), seen("idata"), seen("mrd")));
+    expect_home(x, S_LI, 16'h0080, 0, "owner WB under an exclusive read");
+  endtask
+
+  // A cluster's old write-back for a remote line arrives once the RLC has
+  // evicted the line. It is acknowledged and goes no further.
+  task stale_wb_from_notin();
+    bit [39:0] x = remote_line(3, 1850, 62);
+    bit [39:0] y = remote_line(4, 1851, 62);
+    bit [39:0] z = remote_line(5, 1852, 62);
+    pkt_t      write_back;
+    op(clusters[10], x, OP_WRITE, "first RLC owner");
+    clusters[10].evict(x);
+    write_back = keep_in_mesh(clusters[10]);
+    op(clusters[11], x, OP_WRITE, "second RLC owner");
+    op(clusters[11], x, OP_EVICT, "RLC line left LV");
+    homes.intervene(x, CMD_INTS);
+    wait_quiet(4000, "home reads the line");
+    op(clusters[12], y, OP_READ, "line in the other way");
+    op(clusters[13], z, OP_READ, "miss evicting the line");
+    expect_rlc(x, S_NOTIN, 0, "evicted line");
+
+    seen_at.delete();
+    send_on(clusters[10], write_back);
+    for (int t = 0; t < 300; t++) begin
+      watch("wb", 1'b1, CH_LINK, CMD_WB, x);
+      watch("ack", 1'b1, CH_MESH, CMD_ACK, x);
+      wait_clk();
+    end
+    wait_quiet(4000, "old write-back of an evicted line");
+    if (seen("wb") != 0)
+      tb_error($sformatf("old write-back of %h forwarded to its home at cycle %0d", x, seen("wb")));
+    if (seen("ack") == 0)
+      tb_error($sformatf("old write-back of %h never acknowledged", x));
+  endtask
+
+  // The recall of an RLC line overtakes the exclusive grant on mesh_out.
+  // The owner answers once the grant is in, with the line it then wrote.
+  task intervention_overtakes_grant();
+    bit [39:0] x = remote_line(0, 1860, 63);
+    bit [39:0] y = remote_line(1, 1861, 63);
+    bit [39:0] z = remote_line(2, 1862, 63);
+    mon[CH_MESH].hold_low[1] = 1'b1;
+    clusters[1].write(x);
+    cycles(100);
+    clusters[2].write(y);
+    cycles(100);
+    clusters[3].probe(z, CMD_RD);
+    cycles(100);
+    mon[CH_MESH].hold_low[1] = 1'b0;
+    wait_quiet(4000, "recall ahead of the grant");
+    if (!clusters[3].probe_answer.h.nack)
+      tb_error("recall ahead of the grant: a miss to a set of two owned lines was not refused");
+    if (clusters[1].state_of(x) == C_E)
+      expect_rlc(y, S_LV, 16'h0004, "recall ahead of the grant");
+    else
+      expect_rlc(x, S_LV, 16'h0002, "recall ahead of the grant");
+    op(clusters[4], x, OP_READ, "read after a recall ahead of the grant");
+    op(clusters[5], y, OP_READ, "read after a recall ahead of the grant");
   endtask
 
   // ==========================================================================
