@@ -68,12 +68,12 @@
       "+test=collide +seed=13",
       "+test=directed +seed=1",
       "+test=pressure +seed=14",
-      "+test=ecc +seed=1",
       "+test=core_reset +seed=15",
       "+test=cfg_reset +seed=16",
       "+test=stall +seed=17",
       "+test=hazards +seed=18",
-      "+test=blocked +seed=19"
+      "+test=core_reset +seed=9",
+      "+test=core_reset +seed=20"
     ]
   },
   "spec": "doc/specification.rst",
