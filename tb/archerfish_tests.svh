@@ -332,6 +332,11 @@ class archerfish_tests extends tb_env;
   task test_directed();
     power_on();
     configure(3'd5);
+    if ($test$plusargs("case=")) begin
+      sb.set_strict(1'b1);
+      model_cases();
+      return;
+    end
     registers();
     sb.set_strict(1'b1);
     directed_home();
@@ -1798,8 +1803,16 @@ class archerfish_tests extends tb_env;
   // Line data order, line slots and write-backs right behind a lock
   // ==========================================================================
   task test_hazards();
+    string only;
     power_on();
     configure(3'(1 + seed % 7));
+    if ($value$plusargs("case=%s", only)) begin
+      if (only == "misses_at_each_distance")
+        misses_at_each_distance();
+      if (only == "lock_seen_at_each_distance")
+        lock_seen_at_each_distance();
+      return;
+    end
     rlc_fill_read_order();
     response_line_reserved();
     line_slot_reuse();
@@ -1813,6 +1826,12 @@ class archerfish_tests extends tb_env;
     link_backlog();
     check_counters("after blocked outputs");
     ecc_steps();
+
+    // Cases of the pipeline model, last, so that the refused-output step
+    // above keeps its place in the random stream
+    misses_at_each_distance();
+    lock_seen_at_each_distance();
+    check_counters("after the pipeline cases");
   endtask
 
   // Two fills and a write-back keep the RLC data banks busy while a cluster
@@ -2080,6 +2099,80 @@ class archerfish_tests extends tb_env;
   endtask
 
   // ==========================================================================
+  // Cases of the pipeline model
+  // ==========================================================================
+  task probe_answered(caching_agent a, string what);
+    longint limit = now_cycle + 2000;
+    while (a.probes.size() != 0 && now_cycle < limit)
+      wait_clk();
+    if (a.probes.size() != 0)
+      tb_error($sformatf("%s: never answered", what));
+  endtask
+
+  // Cycles between two requests pushed on one input, so that they reach
+  // the slice d cycles apart. The two of d = 1 go out back to back.
+  function int gap(int d);
+    return d == 1 ? 0 : d;
+  endfunction
+
+  // Two misses to one empty set, issued one to four cycles apart. The
+  // second must take another way, so that an exclusive read of each line
+  // afterwards invalidates that line's own reader.
+  task misses_at_each_distance();
+    for (int d = 1; d <= 4; d++) begin
+      bit [39:0] a = home_line(3000 + d, 121 + d);
+      bit [39:0] b = home_line(3010 + d, 121 + d);
+      string     what = $sformatf("two misses to one set %0d cycles apart", d);
+      clusters[1].read(a);
+      cycles(gap(d));
+      clusters[2].read(b);
+      wait_quiet(4000, what);
+      op(clusters[3], a, OP_WRITE, what);
+      op(clusters[4], b, OP_WRITE, what);
+      if (clusters[1].state_of(a) != C_I || clusters[2].state_of(b) != C_I)
+        tb_error($sformatf("%s: a reader kept its copy after the exclusive read (%0d, %0d)", what,
+                           clusters[1].state_of(a), clusters[2].state_of(b)));
+      expect_home(a, S_LI, 16'h0008, 0, what);
+      expect_home(b, S_LI, 16'h0010, 0, what);
+    end
+  endtask
+
+  // A read of a line that a read one to three cycles ahead has just locked
+  // is refused. A read one to three cycles behind the answer that unlocks
+  // a line is served.
+  task lock_seen_at_each_distance();
+    for (int d = 1; d <= 3; d++) begin
+      bit [39:0] a = home_line(3020 + d, 126);
+      string     what = $sformatf("read %0d cycles behind a read of the same line", d);
+      clusters[5].read(a);
+      cycles(gap(d));
+      clusters[6].probe(a, CMD_RD);
+      probe_answered(clusters[6], what);
+      if (!clusters[6].probe_answer.h.nack)
+        tb_error($sformatf("%s: served while the line was locked", what));
+      wait_quiet(4000, what);
+    end
+    for (int d = 1; d <= 3; d++) begin
+      bit [39:0] a = home_line(3030 + d, 127);
+      string     what = $sformatf("read %0d cycles behind the answer that unlocks its line", d);
+      longint    limit = now_cycle + 400;
+      memory.hold = 1'b1;
+      clusters[7].read(a);
+      while (memory.reads.size() == 0 && now_cycle < limit)
+        wait_clk();
+      memory.release_all();
+      while (!drv[CH_MEM].valid && now_cycle < limit)
+        wait_clk();
+      cycles(d - 1);
+      clusters[8].probe(a, CMD_RD);
+      probe_answered(clusters[8], what);
+      if (clusters[8].probe_answer.h.nack)
+        tb_error($sformatf("%s: refused", what));
+      wait_quiet(4000, what);
+    end
+  endtask
+
+  // ==========================================================================
   // Counterexamples of the protocol models
   // ==========================================================================
   longint seen_at[string];
@@ -2146,7 +2239,8 @@ class archerfish_tests extends tb_env;
   endfunction
 
   // The steps that pass on a correct slice go first, since a failing step
-  // leaves the model behind the slice. +case=NAME runs one step alone.
+  // leaves the model behind the slice. +case=NAME runs one step alone,
+  // without the directed steps ahead of it.
   task model_cases();
     string only = "";
     void'($value$plusargs("case=%s", only));
