@@ -65,6 +65,19 @@ headers can have lacked room for two packets only if at least nine
 the NACK stays open until they have moved, and a run that ends with it open
 fails. A NACK that no rule allows is reported as a NACK without cause.
 
+The model also follows the rules that the protocol models adopted (section
+6). At the home only the owner that a transaction intervenes (``o`` in LI,
+``t`` in GI) supplies the requester's line, by its IDATA or its WB, and an
+IDATA that this owner sends after its own WB was taken under the lock is
+counted and dropped. Any other IDATA is counted and dropped too, so the
+requester's line is then read from memory at the last answer. An inexact
+entry names no owner, and its first IDATA supplies the line. An RLC LV
+victim with local sharers sends its WB to the home only once every local
+answer is in. Because the RTL does not yet follow the first rule, the
+scoreboard keeps a second order in which the slice takes any first IDATA as
+the line. The random runs then still judge the rest of the traffic, and the
+directed steps of section 6 judge the rule itself at the pins.
+
 3 Checks at the pins
 ====================
 
@@ -101,56 +114,174 @@ many requests were replaced on each channel.
 4 Runs
 ======
 
-The runs that sign-off and ``make bench`` execute are listed below. All
-twelve together take 16 to 25 s in Verilator, depending on the load of the
-machine. Results are for the RTL of commit d329061, in Verilator and in the
-simulator alike.
+The runs that sign-off and ``make bench`` execute are listed below. Sign-off
+takes twelve runs at most, so the blocked-output and ECC steps run inside
+``test=hazards`` (``+test=blocked`` and ``+test=ecc`` still run them alone).
+Results are for the RTL frozen at 8c4fdb3, in Verilator. All twelve
+together took 17 to 19 s on a loaded machine, and the four failing runs
+end within 1 s each. A run ends at its first step
+that does not go quiet, since nothing after a hang can be judged, which
+keeps a failing run short.
 
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
 ======================== =========================================================== ====== ======
-``test=workload``        request rate, line rate and hit latency, then mixed traffic  8,249 fail
+``test=workload``        hit latency, request rate and line rate figures, input line 10,551 fail
+                         rate check, mixed workload (section 5), then mixed traffic
                          with configuration accesses in the background
-``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,889 fail
+``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,859 pass
                          stalls, NACKs and interventions from the homes, final sweep
-``test=collide``         every agent on one line, ten lines in one set, write-back   12,077 fail
+``test=collide``         every agent on one line, ten lines in one set, write-back   11,995 pass
                          and upgrade races, then random traffic
-``test=directed``        every command in every directory and RLC state, discards,   10,007 pass
-                         registers, owner write-back under a lock, stalled outputs
-``test=pressure``        transient table full, sets with every way locked, evictions  7,195 fail
+``test=directed``        every command in every directory and RLC state, discards,   13,075 fail
+                         registers, owner write-back under a lock, stalled outputs,
+                         the cases of the messages model (section 6)
+``test=pressure``        transient table full, sets with every way locked, evictions  7,219 pass
                          with many sharers, bursts, RLC recalls
-``test=ecc``             single and double errors in both arrays, retirement beyond   2,323 fail
-                         the registers, a dirty line behind a retired way
-``test=core_reset``      core reset alone in mid-traffic, first access after it,     10,453 fail
-                         core resets during a configuration write
-``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,437 pass
-``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,811 fail
-``test=hazards``         RLC reads right behind their fill, the response line and     7,649 pass
+``test=core_reset``      core reset alone in mid-traffic, first access after it,     12,341 pass
+(15)                     core resets during a configuration write
+``test=core_reset``      the same with the traffic of seeds 9 and 20, which leaves a  6,909 fail
+(9, 20)                  memory read open at the reset
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,429 pass
+``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,940 pass
+``test=hazards``         RLC reads right behind their fill, the response line and    12,049 pass
                          reuse of mesh_in lines, owner write-backs right behind the
                          request or the miss that locks their line, RLC misses right
-                         behind a line locked in the transient table alone
-``test=blocked``         responses behind a refused request, interventions behind     1,557 pass
-                         socket requests that wait for link_out
+                         behind a line locked in the transient table alone; then
+                         responses behind a refused request, interventions behind
+                         socket requests that wait for link_out; then single and
+                         double errors in both arrays, retirement beyond the
+                         registers, a dirty line behind a retired way; then the
+                         cases of the pipeline model (section 6)
 ======================== =========================================================== ====== ======
 
-Every failing run fails on one check alone: an input drops ``ready`` of a
-class between the beats of a line (``mesh_in`` during an IDATA, ``link_in``
-during a WB), which section 2.2 of the interface specification forbids. The
-input gates ``ready`` for the second beat on room in its header queue,
-which the second beat does not use. No other check fails in these runs.
+Four runs fail, each on a known fault of the RTL:
 
-The workload run prints the figures of the specification, section 10.2. At
-d329061 they are a request rate of 100%, a line rate of 92% and a hit latency
-of 10 cycles.
+- ``test=workload``: the input line rate check. ``mesh_in`` and ``link_in``
+  take 64 flits in 70 cycles (91%). ``mem_in`` takes 24 flits in 24 cycles.
+- ``test=directed``: the cases of the messages model. The first error is
+  the stale IDATA case, in which cluster 2 gets version 1 of the line where
+  the owner's WB wrote version 2, and memory is written back from version 2
+  to version 1. The RLC victim case fails next (section 6).
+- ``test=core_reset`` with seeds 9 and 20: the MDATA of a read sent before
+  the core reset is taken for the first read after it, which locked the same
+  line, and the requester gets a DATA that the model does not expect
+  (cycle 2,861 and 2,862).
 
-5 Directed cases of the second plan review
+5 Workloads
+===========
+
+The workload run measures the figures of the specification, section 10.2,
+in a hit-only workload, checks the line rate of each input, and then runs a
+mixed workload. In both workloads every input offers a packet in every cycle
+and every output is ready. The mix of each is given below as the headers
+that the slice took in the measuring window.
+
+=================== ======== ========== ============== ============== ============= ======================
+Workload            Headers  Hits       Memory reads   Write-backs    Interventions Responses
+=================== ======== ========== ============== ============== ============= ======================
+Hit-only, 267       272      69 (25%)   0              69 (25%),      0             134 MDATA (49%) that
+cycles                                                 discarded                    answer no read
+Mixed, 400 cycles   392      47 (12%)   94 (24%)       63 (16%)       47 (12%)      94 MDATA, 47 IDATA
+                                                                                    (36%)
+=================== ======== ========== ============== ============== ============= ======================
+
+In the hit-only workload ``mesh_in`` carries upgrades by the sole sharer of
+a directory line and then RLC read hits, ``link_in`` write-backs from
+sockets that own nothing, which are acknowledged and discarded, and
+``mem_in`` read data that answers no read, which is discarded and counted.
+No request reads memory, writes memory or intervenes, and none needs a
+transient entry.
+
+In the mixed workload the clusters offer the fixed sequence H M W H M I H W
+on ``mesh_in`` and the sockets M W M I M W M I on ``link_in``. H is a read
+that hits in the RLC, M a read of a home line that goes to memory, W a
+write-back of an owned line (MWR and ACK), and I a read of a line that a
+cluster owns, served by an INTS to the owner, its IDATA and an MWR. Of 16
+requests, 3 are hits, 6 memory reads, 4 write-backs and 3 interventions.
+The memory model answers a read 8 to 12 cycles after the MRD.
+
+The run prints the figures below. The sign-off command names them
+``bench_`` followed by the name printed.
+
+============================== ======= ==============================================================
+FIGURE line                    Value   Measure
+============================== ======= ==============================================================
+``request_rate_pct``           100     hit-only: 100 x headers taken at the three inputs / cycles
+``line_rate_pct``              92      lowest of the six data ports, each carrying lines back to back
+``hit_latency_cycles``         10      acceptance at ``mesh_in`` to the first beat out, idle slice
+``mixed_request_rate_pct``     98      mixed: 100 x headers taken at the three inputs / cycles
+``memory_round_trip_cycles``   40      mixed: mean cycles from a memory read's acceptance at its
+                                       input to the first beat of its DATA, over 112 reads
+============================== ======= ==============================================================
+
+The mixed workload takes 392 headers in 400 cycles, 251 of them requests
+(63% of the cycles), with no NACK. The slice issues one packet per cycle at
+S1, and the responses that the requests cause (one MDATA for each memory
+read, one IDATA for each intervention) take the other 36%. With a round trip
+of 40 cycles and 0.56 reads and interventions per cycle on both inputs, about
+13 transactions are open at a time, just below the 14 entries that the RTL's
+16 leave to requests.
+
+The input line rate check streams 32 write-backs into ``mesh_in``, then 32
+into ``link_in``, then the read data of 12 reads held at memory into
+``mem_in``, one input at a time, and fails an input that takes fewer than
+one flit per cycle from its first flit to its last. At 8c4fdb3 ``mesh_in``
+and ``link_in`` take 64 flits in 70 cycles (91%) and ``mem_in`` 24 in 24.
+
+6 Cases of the models
+=====================
+
+Each counterexample of the protocol models in ``tests/cases/`` has a step
+at the pins, listed below with its result on the RTL frozen at 8c4fdb3. A
+step run alone (``+case=NAME``) skips the steps of its run ahead of it. The
+last column names the RTL or the scratch copy on which each step was seen
+to fail. Without the forwarding of an allocation the RTL's own assertion
+stops the run first, so that scratch copy has the assertion removed.
+
+=========================================== ================================== ======= ==============================================
+Case                                        Run, step                          8c4fdb3 Seen to fail
+=========================================== ================================== ======= ==============================================
+``model_stale_idata_after_owner_wb``        ``test=directed``,                 fail    8c4fdb3: the reader gets the older IDATA line,
+                                            ``stale_idata_after_owner_wb``             memory is written back to it
+``model_rlc_victim_written_back_early``     ``test=directed``,                 fail    8c4fdb3: WB on ``link_out`` while the sharer's
+                                            ``rlc_victim_written_back_early``          IACK is held
+``model_early_datax_from_stale_copy``       ``test=directed``,                 fail    8c4fdb3: DATAX while a sharer's IACK is held
+                                            ``early_datax_from_stale_copy``
+``model_requester_wb_under_lock``           ``test=directed``,                 fail    8c4fdb3: DATAX from the IDATA, no MRD; 012e15b:
+                                            ``requester_wb_under_lock``                DATAX before the owner's answer
+``model_stale_wb_forwarded_from_notin``     ``test=directed``,                 pass    012e15b: the old WB forwarded to the home
+                                            ``stale_wb_from_notin``
+``model_intervention_overtakes_grant``      ``test=directed``,                 pass    a cluster model that answers at once: the
+                                            ``intervention_overtakes_grant``           recalled line is lost
+``model_pipeline_bypass_distance``          ``test=hazards``,                  pass    distance-3 bypass removed: the second miss
+                                            ``misses_at_each_distance``                takes the first one's way
+``model_pipeline_cam_forwarding``           ``test=hazards``,                  pass    forwarding of the allocation removed: the
+                                            ``lock_seen_at_each_distance``             second read starts a second MRD; of the
+                                                                                       release removed: the read one cycle behind
+                                                                                       the answer is refused
+``model_pipeline_ecc_bypass_and_retire``    not at the pins                    --      --
+=========================================== ================================== ======= ==============================================
+
+The two reads of a pipeline case reach the slice one to four cycles apart on
+one input. The unlock part of the lock case releases the memory read data so
+that the read follows it into S1 by one to three cycles, and also covers the
+second half of the bypass case. The ECC case needs requests that take an
+entry from the bypass to see no error, but the reference model is not timed
+by the pipeline and counts the error for every later read. Its first part
+is held to distance 1 by the pipeline unit bench (``tests/unit/pipe``), and
+the back-to-back reads of a retired way by the ECC steps, so the case is not
+covered in full.
+
+7 Directed cases of the second plan review
 ==========================================
 
 A second review of the plan worked six cases through it. Each has a
 directed step that shows the fault at the pins, listed below with its result
 on the RTL of 29ea794, before the output and ``link_out`` changes, and of
-d329061. A step passes when it raises no error of its own. Its run can still
-fail on the input ready check of section 4.
+d329061. A step passes when it raises no error of its own. At d329061 its
+run could still fail on the input ready check, which no run fails at
+8c4fdb3. The steps of cases 2, 3b and 4 now run in ``test=hazards``.
 
 ==== ============================================================ ========================== ======= =======
 Case Step and check                                               Run, step                  29ea794 d329061
@@ -159,16 +290,16 @@ Case Step and check                                               Run, step     
      second fill's line, which issues from S1 in the next cycle   ``rlc_fill_read_order``
      (twelve offsets). The read must return the filled line and
      not the way's earlier line.
-2    link_out refuses requests while sockets read socket-owned    ``test=blocked``,          fail    pass
+2    link_out refuses requests while sockets read socket-owned    ``test=hazards``,          fail    pass
      lines. An INTS and then an INV from a home must be answered  ``link_backlog``
      within 1,000 cycles.
 3a   Six write-backs held at mem_out fill the request lines of    ``test=hazards``,          pass    pass
      mesh_in. The IDATA for a socket's read must be taken and     ``response_line_reserved``
      the socket served within 600 cycles.
-3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=blocked``,          fail    pass
+3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=hazards``,          fail    pass
      answered from memory must send their DATA within 300 cycles. ``output_request_refused``
-4    A double error in the entry of a dirty line. A reader must   ``test=ecc``, dirty line   pass    pass
-     get the owner's data, and a writer must end as the only      behind a retired way
+4    A double error in the entry of a dirty line. A reader must   ``test=hazards``, dirty    pass    pass
+     get the owner's data, and a writer must end as the only      line behind a retired way
      holder.
 5    Every entry but the last two held by reads at memory. An     ``test=pressure``, table   pass    pass
      upgrade from the sole sharer and an RLC hit must be answered full
@@ -207,7 +338,7 @@ run), and OKAY for a write cut by a core reset (case 6).
 
 The checks of the amended rules of sections 2.2 and 4.4 were seen to fail
 in the same way. Each fault below was put into a scratch copy of the RTL of
-d329061 in which the input ready fault of section 4 was mended, so that only
+d329061 in which its input ready fault was mended, so that only
 the inserted fault remains, and the design assertions that would stop the
 run first were removed. Eight runs were tried on each (workload,
 random 11 and 12, collide, pressure, core_reset, stall and blocked), and four
@@ -227,7 +358,7 @@ Every request that needs link_out room answered with   a NACK without cause, or 
 NACK                                                   quiet with NACKs that no link_out request follows
 ====================================================== ================================================= ======
 
-6 Surviving mutants
+8 Surviving mutants
 ===================
 
 The mutant check of sign-off at 171bc20 left eight mutants of the full draw
@@ -269,18 +400,30 @@ that the runs make all end GI with no sharers, so a miss that takes such a
 way loses nothing that the pins show, and the near-empty mutant stays. A mutant that is not visible at
 the pins can be killed only by an assertion or by removing the logic.
 
-7 Misses and open items
+9 Misses and open items
 =======================
 
-The items below are not covered or not met at d329061.
+The items below are not covered or not met at 8c4fdb3.
 
-- Eight runs fail at d329061 because an input drops ``ready`` between the
-  beats of a line (section 4).
+- Four runs fail on known faults of the RTL (section 4): the input line
+  rate, the stale IDATA and RLC victim cases of the messages model, and
+  the memory answer from before a core reset (seeds 9 and 20). While they
+  fail, the mutant check has no passing control and the netlist runs fail
+  too.
 - The line rate is 92%, below the goal of 100% (specification, section 3.3).
-- The mutant check needs 26 of 30. The scratch copies of section 6 suggest
+- The ECC case of the pipeline model is not covered at the pins (section 6).
+- The scoreboard accepts a slice that takes any first IDATA as the line
+  (section 2). Only the directed steps of section 6 hold the slice to the
+  owner rule.
+- The step of case 3b needs ``mesh_out`` to refuse the INV on its first
+  offer, which its random stall does half of the time. It passes in its
+  place in ``test=hazards`` but fails when the random stream ahead of it
+  changes.
+- The mixed workload runs without output stalls, and its memory model
+  answers within 8 to 12 cycles. A slower memory would fill the transient
+  table, and that case is not measured.
+- The mutant check needs 26 of 30. The scratch copies of section 8 suggest
   two more caught, and four of the rest are not visible at the pins.
-- The protocol models found four rules that neither the interface
-  specification nor the RTL follows yet. Their cases are in ``tests/cases/``.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
 - A NACK for a full ``link_out`` request queue is held to the bound of
   section 2, not to the queue itself. A NACK issued while the queue still
