@@ -628,6 +628,11 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // Returns 0 for a free way, 1 for an eviction, 4 for a recall and 3 when
   // every usable way is locked.
+  // An LV line with local sharers is called back like an LI line and is no
+  // victim. A slice that still evicts such a line with its WB at once is
+  // followed too, where the packets seen name the line as the victim, so
+  // that the runs judge the rest of the traffic. The directed step of the
+  // RLC victim case judges the rule itself.
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
@@ -651,6 +656,9 @@ class archerfish_ref;
       if (rsets[set].retired[w] || !rsets[set].used[w] || txns.exists(rsets[set].line[w]))
         continue;
       if (rlc_get(rsets[set].line[w]).st == S_LI)
+        owners.push_back(w);
+      else if (rlc_get(rsets[set].line[w]).st == S_LV && rlc_get(rsets[set].line[w]).cm != 0
+               && !(use_hint && rsets[set].line[w] == hint))
         owners.push_back(w);
       else
         cands.push_back(w);
@@ -703,24 +711,14 @@ class archerfish_ref;
     t.start_inexact = v.inexact;
     t.wait_c   = v.cm;
     t.t_open   = now_cycle;
-    t.data_ver = v.dver;
     send_interventions(outs, CMD_INV, victim, r, v.cm, 8'h00);
-
-    // The write-back of an LV victim waits for every local answer, so that
-    // the home never frees the line while a cluster here still holds it
-    if (v.st == S_LV && v.cm != 0)
-      t.wb_after_answers = 1'b1;
-    else if (v.st == S_LV)
-      rlc_victim_writeback(t, outs);
+    if (v.st == S_LV) begin
+      t.wait_home = 1'b1;
+      outs.push_back(home_request(CMD_WB, victim, r, v.dver));
+    end
     txns[victim] = t;
     if (trace_on)
       tb_note($sformatf("model: evict RLC %h", victim));
-  endfunction
-
-  function void rlc_victim_writeback(txn t, ref pkt_t outs[$]);
-    t.wb_after_answers = 1'b0;
-    t.wait_home        = 1'b1;
-    outs.push_back(home_request(CMD_WB, t.addr, t.rq, t.data_ver));
   endfunction
 
   function void use_way(int set, int way);
@@ -1031,17 +1029,19 @@ class archerfish_ref;
     return RES_SERVED;
   endfunction
 
+  // An LI line is called back by INTS to its owner, and an LV line with
+  // local sharers by INV to them. Neither sends anything to the home.
   function void recall(bit [39:0] line, requester_t r, ref pkt_t outs[$]);
     txn t = new();
     t.kind     = K_RLC_RECALL;
     t.addr     = line;
     t.rq       = r;
-    t.rcmd     = CMD_INTS;
-    t.start_st = S_LI;
+    t.start_st = rlc_get(line).st;
+    t.rcmd     = t.start_st == S_LI ? CMD_INTS : CMD_INV;
     t.start_cm = rlc_get(line).cm;
     t.wait_c   = rlc_get(line).cm;
     t.t_open   = now_cycle;
-    send_interventions(outs, CMD_INTS, line, r, rlc_get(line).cm, 8'h00);
+    send_interventions(outs, t.rcmd, line, r, rlc_get(line).cm, 8'h00);
     txns[line] = t;
     if (trace_on)
       tb_note($sformatf("model: recall RLC %h", line));
@@ -1207,8 +1207,6 @@ class archerfish_ref;
       end
       if (p.h.cmd == CMD_IDATA)
         take_idata(t, line_version(p.data), agent, outs);
-      if (t.wb_after_answers && t.wait_c == 0)
-        rlc_victim_writeback(t, outs);
     end else if (p.chan == CH_LINK && !is_home(a)) begin
       if (!t.wait_home) begin
         stray();
@@ -1228,18 +1226,19 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  // At the home only the owner that the transaction intervenes supplies
-  // the line, and only until its own write-back has been taken under the
-  // lock. Any other IDATA comes from an older copy: it is counted and its
-  // line is neither sent nor written. An inexact entry names no owner.
-  function bit home_supplier(txn t, int agent);
-    if (t.start_inexact || any_supplier)
+  // Only the owner that the transaction intervenes supplies the line, and
+  // only until its own write-back has been taken under the lock. Any other
+  // IDATA comes from an older copy: it is counted and its line is neither
+  // sent nor written. An inexact entry names no owner, nor does a line
+  // that the RLC does not hold, and there the first IDATA supplies it.
+  function bit supplier(txn t, int agent);
+    if (t.start_inexact || any_supplier || (!is_home(t.addr) && t.start_st == S_NOTIN))
       return 1'b1;
     if (t.owner_wb)
       return 1'b0;
     if (agent < SOCKET_AGENT)
       return t.start_st == S_LI && t.start_cm == 16'(1) << agent;
-    return t.start_st == S_GI && t.start_sm == 8'(1) << (agent - SOCKET_AGENT);
+    return is_home(t.addr) && t.start_st == S_GI && t.start_sm == 8'(1) << (agent - SOCKET_AGENT);
   endfunction
 
   // An IDATA that the rule above drops, where a slice that takes the first
@@ -1247,17 +1246,17 @@ class archerfish_ref;
   function bit idata_rule_applies(pkt_t p);
     txn t;
     int agent = answering_agent(p);
-    if (p.h.cmd != CMD_IDATA || !is_home(p.h.addr) || !txns.exists(p.h.addr))
+    if (p.h.cmd != CMD_IDATA || !txns.exists(p.h.addr))
       return 1'b0;
     t = txns[p.h.addr];
     if (agent < SOCKET_AGENT ? !t.wait_c[agent] : !t.wait_s[agent - SOCKET_AGENT])
       return 1'b0;
-    return !home_supplier(t, agent);
+    return !supplier(t, agent);
   endfunction
 
   function void take_idata(txn t, int unsigned v, int agent, ref pkt_t outs[$]);
     bit first = !t.have_data;
-    if (is_home(t.addr) && !home_supplier(t, agent))
+    if (!supplier(t, agent))
       return;
     if (is_home(t.addr)) begin
       if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !first)
@@ -1374,6 +1373,8 @@ class archerfish_ref;
         if (present) begin
           e.dver = v;
           e.st   = S_LV;
+          if (t.rcmd == CMD_INV)
+            e.cm = 16'h0;
         end
       end
       default: ;

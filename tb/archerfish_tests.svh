@@ -2303,8 +2303,9 @@ class archerfish_tests extends tb_env;
                          memory.version(x), x, hist.current(x)));
   endtask
 
-  // An LV victim with one local sharer whose IACK is held at mesh_in. The
-  // WB of the victim may leave only after that IACK is in.
+  // An LV line with one local sharer, whose IACK is held at mesh_in, meets
+  // a miss in a set whose other way is owned. The line's WB may leave only
+  // after that IACK is in.
   task rlc_victim_written_back_early();
     bit [39:0] x = remote_line(0, 1810, 58);
     bit [39:0] y = remote_line(1, 1811, 58);
@@ -2314,7 +2315,7 @@ class archerfish_tests extends tb_env;
     op(clusters[1], x, OP_WRITE, "RLC owner");
     op(clusters[1], x, OP_EVICT, "RLC line left LV");
     op(clusters[2], x, OP_READ, "sharer of an LV line");
-    op(clusters[3], y, OP_READ, "line in the other way");
+    op(clusters[3], y, OP_WRITE, "owner of the other way");
     expect_rlc(x, S_LV, 16'h0004, "LV victim");
 
     seen_at.delete();

@@ -264,7 +264,7 @@ class sb_hypothesis;
 
     // A recall for a refused request may look like the first packet of its
     // retry, which carries the same fields
-    if (o.h.cmd == CMD_INTS && o.chan == CH_MESH)
+    if ((o.h.cmd == CMD_INTS || o.h.cmd == CMD_INV) && o.chan == CH_MESH)
       late_recall(o, kids);
 
     // First packet of one pending request. Which RLC way it replaces may
@@ -336,10 +336,12 @@ class sb_hypothesis;
       why = WHY_UNEXPECTED;
   endfunction
 
-  // A recall of an RLC owner for a request that was refused earlier
+  // A call-back of an RLC line for a request that was refused earlier: an
+  // INTS to the owner of an LI line, or an INV to the sharers of an LV line
   function void late_recall(pkt_t o, ref sb_hypothesis kids[$]);
     bit [39:0] a = o.h.addr;
-    if (is_home(a) || m.locked(a) || m.rlc_state(a) != S_LI || m.rlc_get(a).cm != o.h.dest)
+    if (is_home(a) || m.locked(a) || m.rlc_get(a).cm != o.h.dest
+        || !(m.rlc_state(a) == S_LI && o.h.cmd == CMD_INTS || m.rlc_state(a) == S_LV && o.h.cmd == CMD_INV))
       return;
     foreach (refused[i])
       if (addr_set(refused[i].h.addr) == addr_set(a) && refused[i].h.req_tag == o.h.req_tag

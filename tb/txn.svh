@@ -65,7 +65,6 @@ class txn;
 
   bit [15:0]   inv_c;
   bit          owner_wb;
-  bit          wb_after_answers;
   longint      t_open;
   pkt_t        held[$];
 
@@ -90,7 +89,6 @@ class txn;
     home_nack     = 1'b0;
     inv_c         = '0;
     owner_wb      = 1'b0;
-    wb_after_answers = 1'b0;
     t_open        = now_cycle;
   endfunction
 
@@ -116,7 +114,6 @@ class txn;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
     c.owner_wb   = owner_wb;
-    c.wb_after_answers = wb_after_answers;
     c.t_open     = t_open;
     c.held       = held;
     return c;
