@@ -66,17 +66,21 @@ the NACK stays open until they have moved, and a run that ends with it open
 fails. A NACK that no rule allows is reported as a NACK without cause.
 
 The model also follows the rules that the protocol models adopted (section
-6). At the home only the owner that a transaction intervenes (``o`` in LI,
-``t`` in GI) supplies the requester's line, by its IDATA or its WB, and an
+6). Only the owner that a transaction intervenes (``o`` in LI, ``t`` in GI
+at the home) supplies the requester's line, by its IDATA or its WB, and an
 IDATA that this owner sends after its own WB was taken under the lock is
 counted and dropped. Any other IDATA is counted and dropped too, so the
-requester's line is then read from memory at the last answer. An inexact
-entry names no owner, and its first IDATA supplies the line. An RLC LV
-victim with local sharers sends its WB to the home only once every local
-answer is in. Because the RTL does not yet follow the first rule, the
-scoreboard keeps a second order in which the slice takes any first IDATA as
-the line. The random runs then still judge the rest of the traffic, and the
-directed steps of section 6 judge the rule itself at the pins.
+requester's line is then read from memory, or from the RLC data, at the
+last answer. An inexact entry and a line that the RLC does not hold name no
+owner, and there the first IDATA supplies the line. An RLC line in LV with
+local sharers is never a victim. A miss that finds only such lines and LI
+lines unlocked is refused, and the least recently used of them is called
+back, by INV to its sharers for an LV line, which leaves it LV with an
+empty mask. Because the RTL of 8c4fdb3 follows neither rule, the
+scoreboard also follows a slice that takes any first IDATA as the line, and
+one that evicts a shared LV line with its WB where the packets name that
+line as the victim. The runs then still judge the rest of the traffic, and
+the directed steps of section 6 judge the two rules at the pins.
 
 3 Checks at the pins
 ====================
@@ -412,9 +416,10 @@ The items below are not covered or not met at 8c4fdb3.
   too.
 - The line rate is 92%, below the goal of 100% (specification, section 3.3).
 - The ECC case of the pipeline model is not covered at the pins (section 6).
-- The scoreboard accepts a slice that takes any first IDATA as the line
-  (section 2). Only the directed steps of section 6 hold the slice to the
-  owner rule.
+- The scoreboard accepts a slice that takes any first IDATA as the line,
+  or evicts a shared LV line at once (section 2). Only the directed steps
+  of section 6 hold the slice to those rules, and the second orders can
+  go once the RTL follows them.
 - The step of case 3b needs ``mesh_out`` to refuse the INV on its first
   offer, which its random stall does half of the time. It passes in its
   place in ``test=hazards`` but fails when the random stream ahead of it

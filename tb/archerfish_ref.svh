@@ -55,6 +55,7 @@ class archerfish_ref;
   bit         decide_resources;
   bit         defer_victims;
   bit         any_supplier;
+  bit         evict_shared_lv;
   bit         strict;
 
   // Error correction
@@ -114,6 +115,7 @@ class archerfish_ref;
     nack_count          = 0;
     victim_mismatch     = 0;
     any_supplier        = 1'b0;
+    evict_shared_lv     = 1'b0;
   endfunction
 
   function void copy_from(archerfish_ref o);
@@ -626,13 +628,15 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // RLC allocation
   // --------------------------------------------------------------------------
+  function bit shared_lv(bit [39:0] a);
+    return !is_home(a) && rlc.exists(a) && !txns.exists(a) && rlc[a].st == S_LV && rlc[a].cm != 0;
+  endfunction
+
   // Returns 0 for a free way, 1 for an eviction, 4 for a recall and 3 when
-  // every usable way is locked.
-  // An LV line with local sharers is called back like an LI line and is no
-  // victim. A slice that still evicts such a line with its WB at once is
-  // followed too, where the packets seen name the line as the victim, so
-  // that the runs judge the rest of the traffic. The directed step of the
-  // RLC victim case judges the rule itself.
+  // every usable way is locked. An LV line with local sharers is called
+  // back like an LI line and is no victim. With evict_shared_lv set, the
+  // line that the hint names is evicted instead, as a slice that does not
+  // call such lines back does.
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
@@ -658,7 +662,7 @@ class archerfish_ref;
       if (rlc_get(rsets[set].line[w]).st == S_LI)
         owners.push_back(w);
       else if (rlc_get(rsets[set].line[w]).st == S_LV && rlc_get(rsets[set].line[w]).cm != 0
-               && !(use_hint && rsets[set].line[w] == hint))
+               && !(evict_shared_lv && use_hint && rsets[set].line[w] == hint))
         owners.push_back(w);
       else
         cands.push_back(w);

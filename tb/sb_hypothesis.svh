@@ -273,11 +273,21 @@ class sb_hypothesis;
       if (could_start(pend[j].p, o)) begin
         bit [39:0] hints[$];
         victim_hints_into(pend[j].p, o, hints);
-        foreach (hints[k]) begin
-          sb_hypothesis h = clone();
+        foreach (hints[k])
+        for (int evict = 0; evict < 2; evict++) begin
+          sb_hypothesis h;
           pkt_t earlier[$];
           pkt_t outs[$];
+          // A slice that evicts an RLC line with local sharers at once,
+          // instead of calling it back, is followed too, so that the runs
+          // judge the rest of the traffic. The directed step of the RLC
+          // victim case judges the call-back itself.
+          if (evict && !m.shared_lv(hints[k]))
+            continue;
+          h = clone();
+          h.m.evict_shared_lv = evict;
           void'(h.serve_in_order(j, hints[k], 1'b1, earlier, outs));
+          h.m.evict_shared_lv = 1'b0;
           if (find(outs, o) < 0) begin
             recycle(h);
             continue;
