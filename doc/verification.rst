@@ -137,7 +137,7 @@ Run                      Content                                                
                          stalls, NACKs and interventions from the homes, final sweep
 ``test=collide``         every agent on one line, ten lines in one set, write-back   11,995 pass
                          and upgrade races, then random traffic
-``test=directed``        every command in every directory and RLC state, discards,   13,075 fail
+``test=directed``        every command in every directory and RLC state, discards,   12,021 fail
                          registers, owner write-back under a lock, stalled outputs,
                          the cases of the messages model (section 6)
 ``test=pressure``        transient table full, sets with every way locked, evictions  7,219 pass
@@ -171,6 +171,11 @@ Four runs fail, each on a known fault of the RTL:
   the core reset is taken for the first read after it, which locked the same
   line, and the requester gets a DATA that the model does not expect
   (cycle 2,861 and 2,862).
+
+A scratch copy that merges the RTL changes made for these faults (commits
+d6af14a, 100ff87 and 9604b24) passes all twelve runs in 18 s. Its workload
+run prints a line rate of 100%, a hit latency of 9 cycles, a mixed request
+rate of 97% and a memory round trip of 38 cycles.
 
 5 Workloads
 ===========
