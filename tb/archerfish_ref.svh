@@ -54,6 +54,8 @@ class archerfish_ref;
   int         entries;
   bit         decide_resources;
   bit         defer_victims;
+  bit         any_supplier;
+  bit         evict_shared_lv;
   bit         strict;
 
   // Error correction
@@ -112,6 +114,8 @@ class archerfish_ref;
     protocol_count      = 0;
     nack_count          = 0;
     victim_mismatch     = 0;
+    any_supplier        = 1'b0;
+    evict_shared_lv     = 1'b0;
   endfunction
 
   function void copy_from(archerfish_ref o);
@@ -624,8 +628,15 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // RLC allocation
   // --------------------------------------------------------------------------
+  function bit shared_lv(bit [39:0] a);
+    return !is_home(a) && rlc.exists(a) && !txns.exists(a) && rlc[a].st == S_LV && rlc[a].cm != 0;
+  endfunction
+
   // Returns 0 for a free way, 1 for an eviction, 4 for a recall and 3 when
-  // every usable way is locked.
+  // every usable way is locked. An LV line with local sharers is called
+  // back like an LI line and is no victim. With evict_shared_lv set, the
+  // line that the hint names is evicted instead, as a slice that does not
+  // call such lines back does.
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
@@ -649,6 +660,9 @@ class archerfish_ref;
       if (rsets[set].retired[w] || !rsets[set].used[w] || txns.exists(rsets[set].line[w]))
         continue;
       if (rlc_get(rsets[set].line[w]).st == S_LI)
+        owners.push_back(w);
+      else if (rlc_get(rsets[set].line[w]).st == S_LV && rlc_get(rsets[set].line[w]).cm != 0
+               && !(evict_shared_lv && use_hint && rsets[set].line[w] == hint))
         owners.push_back(w);
       else
         cands.push_back(w);
@@ -1019,17 +1033,19 @@ class archerfish_ref;
     return RES_SERVED;
   endfunction
 
+  // An LI line is called back by INTS to its owner, and an LV line with
+  // local sharers by INV to them. Neither sends anything to the home.
   function void recall(bit [39:0] line, requester_t r, ref pkt_t outs[$]);
     txn t = new();
     t.kind     = K_RLC_RECALL;
     t.addr     = line;
     t.rq       = r;
-    t.rcmd     = CMD_INTS;
-    t.start_st = S_LI;
+    t.start_st = rlc_get(line).st;
+    t.rcmd     = t.start_st == S_LI ? CMD_INTS : CMD_INV;
     t.start_cm = rlc_get(line).cm;
     t.wait_c   = rlc_get(line).cm;
     t.t_open   = now_cycle;
-    send_interventions(outs, CMD_INTS, line, r, rlc_get(line).cm, 8'h00);
+    send_interventions(outs, t.rcmd, line, r, rlc_get(line).cm, 8'h00);
     txns[line] = t;
     if (trace_on)
       tb_note($sformatf("model: recall RLC %h", line));
@@ -1113,6 +1129,7 @@ class archerfish_ref;
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
     if (!owner)
       return;
+    t.owner_wb = 1'b1;
     if (is_home(a)) begin
       outs.push_back(memory_request(CMD_MWR, a, r, v));
     end else if (rlc.exists(a)) begin
@@ -1193,7 +1210,7 @@ class archerfish_ref;
         return;
       end
       if (p.h.cmd == CMD_IDATA)
-        take_idata(t, line_version(p.data), outs);
+        take_idata(t, line_version(p.data), agent, outs);
     end else if (p.chan == CH_LINK && !is_home(a)) begin
       if (!t.wait_home) begin
         stray();
@@ -1213,8 +1230,38 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);
+  // Only the owner that the transaction intervenes supplies the line, and
+  // only until its own write-back has been taken under the lock. Any other
+  // IDATA comes from an older copy: it is counted and its line is neither
+  // sent nor written. An inexact entry names no owner, nor does a line
+  // that the RLC does not hold, and there the first IDATA supplies it.
+  function bit supplier(txn t, int agent);
+    if (t.start_inexact || any_supplier || (!is_home(t.addr) && t.start_st == S_NOTIN))
+      return 1'b1;
+    if (t.owner_wb)
+      return 1'b0;
+    if (agent < SOCKET_AGENT)
+      return t.start_st == S_LI && t.start_cm == 16'(1) << agent;
+    return is_home(t.addr) && t.start_st == S_GI && t.start_sm == 8'(1) << (agent - SOCKET_AGENT);
+  endfunction
+
+  // An IDATA that the rule above drops, where a slice that takes the first
+  // IDATA as the line would act otherwise
+  function bit idata_rule_applies(pkt_t p);
+    txn t;
+    int agent = answering_agent(p);
+    if (p.h.cmd != CMD_IDATA || !txns.exists(p.h.addr))
+      return 1'b0;
+    t = txns[p.h.addr];
+    if (agent < SOCKET_AGENT ? !t.wait_c[agent] : !t.wait_s[agent - SOCKET_AGENT])
+      return 1'b0;
+    return !supplier(t, agent);
+  endfunction
+
+  function void take_idata(txn t, int unsigned v, int agent, ref pkt_t outs[$]);
     bit first = !t.have_data;
+    if (!supplier(t, agent))
+      return;
     if (is_home(t.addr)) begin
       if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !first)
         outs.push_back(memory_request(CMD_MWR, t.addr, t.rq, v));
@@ -1330,6 +1377,8 @@ class archerfish_ref;
         if (present) begin
           e.dver = v;
           e.st   = S_LV;
+          if (t.rcmd == CMD_INV)
+            e.cm = 16'h0;
         end
       end
       default: ;

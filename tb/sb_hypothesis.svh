@@ -135,7 +135,6 @@ class sb_hypothesis;
   // where that order gives the request another outcome it is kept as a
   // second hypothesis.
   function void accept_answer(pkt_t p, ref sb_hypothesis kids[$]);
-    pkt_t         outs[$];
     sb_hypothesis others[$];
     int           tried = 0;
     if (!m.answer_closes(p))
@@ -166,16 +165,33 @@ class sb_hypothesis;
         first.detours++;
         first.pend.delete(j);
         first.expect_all(early);
-        first.m.answer(p, ignored);
-        first.expect_all(ignored);
+        first.answer_either_way(p, others);
         others.push_back(first);
       end
     end
-    m.answer(p, outs);
-    expect_all(outs);
+    answer_either_way(p, others);
     kids.push_back(this);
     foreach (others[i])
       kids.push_back(others[i]);
+  endfunction
+
+  // A slice may still take any first IDATA as the line, against the rule of
+  // the protocol models. That course is followed as well, so that the runs
+  // judge the rest of the traffic, and the directed steps of those models
+  // judge the rule itself.
+  function void answer_either_way(pkt_t p, ref sb_hypothesis others[$]);
+    pkt_t outs[$];
+    if (m.idata_rule_applies(p)) begin
+      sb_hypothesis taken = clone();
+      pkt_t         taken_outs[$];
+      taken.m.any_supplier = 1'b1;
+      taken.m.answer(p, taken_outs);
+      taken.m.any_supplier = 1'b0;
+      taken.expect_all(taken_outs);
+      others.push_back(taken);
+    end
+    m.answer(p, outs);
+    expect_all(outs);
   endfunction
 
   static function bit same_packets(ref pkt_t a[$], ref pkt_t b[$]);
@@ -248,7 +264,7 @@ class sb_hypothesis;
 
     // A recall for a refused request may look like the first packet of its
     // retry, which carries the same fields
-    if (o.h.cmd == CMD_INTS && o.chan == CH_MESH)
+    if ((o.h.cmd == CMD_INTS || o.h.cmd == CMD_INV) && o.chan == CH_MESH)
       late_recall(o, kids);
 
     // First packet of one pending request. Which RLC way it replaces may
@@ -257,11 +273,21 @@ class sb_hypothesis;
       if (could_start(pend[j].p, o)) begin
         bit [39:0] hints[$];
         victim_hints_into(pend[j].p, o, hints);
-        foreach (hints[k]) begin
-          sb_hypothesis h = clone();
+        foreach (hints[k])
+        for (int evict = 0; evict < 2; evict++) begin
+          sb_hypothesis h;
           pkt_t earlier[$];
           pkt_t outs[$];
+          // A slice that evicts an RLC line with local sharers at once,
+          // instead of calling it back, is followed too, so that the runs
+          // judge the rest of the traffic. The directed step of the RLC
+          // victim case judges the call-back itself.
+          if (evict && !m.shared_lv(hints[k]))
+            continue;
+          h = clone();
+          h.m.evict_shared_lv = evict;
           void'(h.serve_in_order(j, hints[k], 1'b1, earlier, outs));
+          h.m.evict_shared_lv = 1'b0;
           if (find(outs, o) < 0) begin
             recycle(h);
             continue;
@@ -320,10 +346,12 @@ class sb_hypothesis;
       why = WHY_UNEXPECTED;
   endfunction
 
-  // A recall of an RLC owner for a request that was refused earlier
+  // A call-back of an RLC line for a request that was refused earlier: an
+  // INTS to the owner of an LI line, or an INV to the sharers of an LV line
   function void late_recall(pkt_t o, ref sb_hypothesis kids[$]);
     bit [39:0] a = o.h.addr;
-    if (is_home(a) || m.locked(a) || m.rlc_state(a) != S_LI || m.rlc_get(a).cm != o.h.dest)
+    if (is_home(a) || m.locked(a) || m.rlc_get(a).cm != o.h.dest
+        || !(m.rlc_state(a) == S_LI && o.h.cmd == CMD_INTS || m.rlc_state(a) == S_LV && o.h.cmd == CMD_INV))
       return;
     foreach (refused[i])
       if (addr_set(refused[i].h.addr) == addr_set(a) && refused[i].h.req_tag == o.h.req_tag
