@@ -191,7 +191,8 @@ class archerfish_ref;
     if (agent < SOCKET_AGENT ? t.wait_c != 16'(1) << agent || t.wait_s != 0
                              : t.wait_s != 8'(1) << (agent - SOCKET_AGENT) || t.wait_c != 0)
       return 1'b0;
-    return !((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent && p.h.cmd == CMD_IACK);
+    return !((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent
+             && !(p.h.cmd == CMD_IDATA && idata_carries(t, agent)));
   endfunction
 
   function bit home_set_full_locked(int set);
@@ -402,6 +403,22 @@ class archerfish_ref;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Locks
+  // --------------------------------------------------------------------------
+  // The owner is the one cluster of an exact LI entry, or the one socket of
+  // an exact GI entry at the home. An inexact entry or a NOTIN line names
+  // none, and any IDATA then carries the line.
+  function void lock(txn t);
+    t.owner     = -1;
+    t.any_owner = t.start_inexact || t.start_st == S_NOTIN;
+    if (!t.start_inexact && t.start_st == S_LI && $countones(t.start_cm) == 1)
+      t.owner = $clog2(t.start_cm);
+    if (!t.start_inexact && t.start_st == S_GI && is_home(t.addr) && $countones(t.start_sm) == 1)
+      t.owner = SOCKET_AGENT + $clog2(t.start_sm);
+    txns[t.addr] = t;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Error correction
   // --------------------------------------------------------------------------
   function void entry_write(int array, int set, int way, bit by_request);
@@ -587,7 +604,7 @@ class archerfish_ref;
     t.t_open   = now_cycle;
     send_interventions(outs, CMD_INV, victim, r, clusters, sockets);
     home.delete(victim);
-    txns[victim] = t;
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: evict home %h", victim));
   endfunction
@@ -706,7 +723,7 @@ class archerfish_ref;
       t.wait_home = 1'b1;
       outs.push_back(home_request(CMD_WB, victim, r, v.dver));
     end
-    txns[victim] = t;
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: evict RLC %h", victim));
   endfunction
@@ -873,7 +890,7 @@ class archerfish_ref;
       t.mem_issued = 1'b1;
       outs.push_back(memory_request(CMD_MRD, a, r, 0));
     end
-    txns[a] = t;
+    lock(t);
     entry_write(0, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
@@ -1014,7 +1031,7 @@ class archerfish_ref;
         outs.push_back(home_request(CMD_RDX, a, r, 0));
       t.wait_home = e.st == S_GV || e.st == S_GI;
     end
-    txns[a] = t;
+    lock(t);
     entry_write(1, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
@@ -1030,7 +1047,7 @@ class archerfish_ref;
     t.wait_c   = rlc_get(line).cm;
     t.t_open   = now_cycle;
     send_interventions(outs, CMD_INTS, line, r, rlc_get(line).cm, 8'h00);
-    txns[line] = t;
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: recall RLC %h", line));
   endfunction
@@ -1064,7 +1081,7 @@ class archerfish_ref;
       t.start_st = S_NOTIN;
       t.wait_c   = 16'hFFFF;
       send_interventions(outs, cmd, a, r, 16'hFFFF, 8'h00);
-      txns[a] = t;
+      lock(t);
       return RES_SERVED;
     end
 
@@ -1092,7 +1109,7 @@ class archerfish_ref;
     endcase
     t.wait_c = e.cm;
     send_interventions(outs, e.st == S_LI ? cmd : CMD_INV, a, r, e.cm, 8'h00);
-    txns[a] = t;
+    lock(t);
     entry_write(1, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
@@ -1100,19 +1117,19 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // Write-back to a locked line
   // --------------------------------------------------------------------------
-  // Only the owner that the open transaction addresses may write back
-  // under the lock. A write-back from an earlier owner arrives after its
-  // data went out as IDATA, is stale, and is acknowledged and dropped.
+  // Only the owner named at the lock may write back under it. A write-back
+  // from an earlier owner arrives after its data went out as IDATA, is
+  // stale, and is acknowledged and dropped. The owner's own later IDATA
+  // comes from the copy kept for this write-back and no longer carries the
+  // line.
   function void write_back_locked(pkt_t p, requester_t r, ref pkt_t outs[$]);
     bit [39:0]   a = p.h.addr;
     txn          t = txns[a];
     int unsigned v = line_version(p.data);
-    bit          owner;
-    owner = !t.start_inexact && ((t.start_st == S_LI && t.start_cm == cluster_bit(r))
-                                 || (t.start_st == S_GI && t.start_sm == socket_bit(r) && is_home(a)));
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
-    if (!owner)
+    if (t.owner < 0 || t.owner != r.agent)
       return;
+    t.owner = -1;
     if (is_home(a)) begin
       outs.push_back(memory_request(CMD_MWR, a, r, v));
     end else if (rlc.exists(a)) begin
@@ -1120,7 +1137,8 @@ class archerfish_ref;
     end
   endfunction
 
-  // The first IDATA or WB is sent to a requester still owed data at once
+  // The first IDATA that carries the line goes at once to a requester still
+  // owed data
   function void send_data_early(txn t, ref pkt_t outs[$]);
     if (t.data_sent || !t.have_data || t.wait_home)
       return;
@@ -1192,8 +1210,10 @@ class archerfish_ref;
         stray();
         return;
       end
-      if (p.h.cmd == CMD_IDATA)
+      if (p.h.cmd == CMD_IDATA && idata_carries(t, agent))
         take_idata(t, line_version(p.data), outs);
+      else if (p.h.cmd == CMD_IDATA && trace_on)
+        tb_note($sformatf("model: IDATA counted, its line dropped: %s", pkt_str(p)));
     end else if (p.chan == CH_LINK && !is_home(a)) begin
       if (!t.wait_home) begin
         stray();
@@ -1211,6 +1231,13 @@ class archerfish_ref;
       return;
     end
     close(t, outs);
+  endfunction
+
+  // Only the named owner's IDATA carries the line, or any IDATA where none
+  // is named. Another may come from a copy kept for a write-back, older than
+  // memory, so it is counted and its line dropped.
+  function bit idata_carries(txn t, int agent);
+    return t.any_owner || (t.owner >= 0 && t.owner == agent);
   endfunction
 
   function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);

@@ -607,7 +607,8 @@ class sb_hypothesis;
     foreach (m.txns[a])
       h = mix(h, {a, 8'(m.txns[a].kind), m.txns[a].wait_c} ^ {m.txns[a].wait_s, 4'h0,
                   m.txns[a].wait_home, m.txns[a].wait_mem, m.txns[a].data_sent, m.txns[a].have_data,
-                  m.txns[a].rq.socket, m.txns[a].rq.cluster, m.txns[a].rq.tag, 8'(m.txns[a].rq.chan), 17'h0});
+                  m.txns[a].rq.socket, m.txns[a].rq.cluster, m.txns[a].rq.tag, 8'(m.txns[a].rq.chan),
+                  6'(m.txns[a].owner + 1), 11'h0});
     foreach (refused[i])
       h = mix(h, {refused[i].h.addr, refused[i].h.req_tag, refused[i].h.req_cluster, 12'h0});
     foreach (m.home[a])

@@ -47,6 +47,11 @@ class txn;
   bit [7:0]    start_sm;
   bit          start_inexact;
 
+  // Agent whose IDATA carries the line, cleared by its write-back under the
+  // lock, or any agent for an inexact entry or a NOTIN line
+  int          owner;
+  bit          any_owner;
+
   // Answers still owed
   bit [15:0]   wait_c;
   bit [7:0]    wait_s;
@@ -76,6 +81,8 @@ class txn;
     start_cm      = '0;
     start_sm      = '0;
     start_inexact = 1'b0;
+    owner         = -1;
+    any_owner     = 1'b0;
     wait_c        = '0;
     wait_s        = '0;
     wait_home     = 1'b0;
@@ -100,6 +107,8 @@ class txn;
     c.start_cm   = start_cm;
     c.start_sm   = start_sm;
     c.start_inexact = start_inexact;
+    c.owner      = owner;
+    c.any_owner  = any_owner;
     c.wait_c     = wait_c;
     c.wait_s     = wait_s;
     c.wait_home  = wait_home;
