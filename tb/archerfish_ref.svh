@@ -202,19 +202,26 @@ class archerfish_ref;
     return 1'b1;
   endfunction
 
+  // An LI line, and an LV line with local sharers, are called back and never
+  // evicted directly
+  function bit rlc_recall_only(bit [39:0] addr);
+    entry_t e = rlc_get(addr);
+    return e.st == S_LI || (e.st == S_LV && e.cm != 0);
+  endfunction
+
   function bit rlc_set_blocked(int set);
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w])
         continue;
       if (!rsets[set].used[w])
         return 1'b0;
-      if (!txns.exists(rsets[set].line[w]) && rlc_get(rsets[set].line[w]).st != S_LI)
+      if (!txns.exists(rsets[set].line[w]) && !rlc_recall_only(rsets[set].line[w]))
         return 1'b0;
     end
     return 1'b1;
   endfunction
 
-  // A full RLC set with a locked or owned way may refuse a miss
+  // A full RLC set with a locked way, or one to call back, may refuse a miss
   function bit rlc_set_busy(int set);
     bit busy = 1'b0;
     for (int w = 0; w < 2; w++) begin
@@ -222,7 +229,7 @@ class archerfish_ref;
         continue;
       if (!rsets[set].used[w])
         return 1'b0;
-      if (txns.exists(rsets[set].line[w]) || rlc_get(rsets[set].line[w]).st == S_LI)
+      if (txns.exists(rsets[set].line[w]) || rlc_recall_only(rsets[set].line[w]))
         busy = 1'b1;
     end
     return busy;
@@ -646,7 +653,7 @@ class archerfish_ref;
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
-    int owners[$];
+    int recalls[$];
     way    = -1;
     victim = '0;
     for (int w = 0; w < 2; w++) begin
@@ -665,21 +672,21 @@ class archerfish_ref;
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w] || !rsets[set].used[w] || txns.exists(rsets[set].line[w]))
         continue;
-      if (rlc_get(rsets[set].line[w]).st == S_LI)
-        owners.push_back(w);
+      if (rlc_recall_only(rsets[set].line[w]))
+        recalls.push_back(w);
       else
         cands.push_back(w);
     end
-    if (cands.size() == 0 && owners.size() == 0)
+    if (cands.size() == 0 && recalls.size() == 0)
       return 3;
     if (cands.size() == 0) begin
-      way = owners[0];
-      if (owners.size() == 2)
+      way = recalls[0];
+      if (recalls.size() == 2)
         way = rsets[set].lru == 0 ? 1 : 0;
       if (use_hint)
-        foreach (owners[i])
-          if (rsets[set].line[owners[i]] == hint)
-            way = owners[i];
+        foreach (recalls[i])
+          if (rsets[set].line[recalls[i]] == hint)
+            way = recalls[i];
       victim = rsets[set].line[way];
       return 4;
     end
@@ -1036,17 +1043,19 @@ class archerfish_ref;
     return RES_SERVED;
   endfunction
 
+  // INTS to the owner of an LI line, or INV to the sharers of an LV line
   function void recall(bit [39:0] line, requester_t r, ref pkt_t outs[$]);
-    txn t = new();
+    entry_t e = rlc_get(line);
+    txn     t = new();
     t.kind     = K_RLC_RECALL;
     t.addr     = line;
     t.rq       = r;
-    t.rcmd     = CMD_INTS;
-    t.start_st = S_LI;
-    t.start_cm = rlc_get(line).cm;
-    t.wait_c   = rlc_get(line).cm;
+    t.rcmd     = e.st == S_LI ? CMD_INTS : CMD_INV;
+    t.start_st = e.st;
+    t.start_cm = e.cm;
+    t.wait_c   = e.cm;
     t.t_open   = now_cycle;
-    send_interventions(outs, CMD_INTS, line, r, rlc_get(line).cm, 8'h00);
+    send_interventions(outs, t.rcmd, line, r, e.cm, 8'h00);
     lock(t);
     if (trace_on)
       tb_note($sformatf("model: recall RLC %h", line));
@@ -1357,6 +1366,8 @@ class archerfish_ref;
         if (present) begin
           e.dver = v;
           e.st   = S_LV;
+          if (t.start_st == S_LV)
+            e.cm = 16'h0;
         end
       end
       default: ;

@@ -248,7 +248,7 @@ class sb_hypothesis;
 
     // A recall for a refused request may look like the first packet of its
     // retry, which carries the same fields
-    if (o.h.cmd == CMD_INTS && o.chan == CH_MESH)
+    if ((o.h.cmd == CMD_INTS || o.h.cmd == CMD_INV) && o.chan == CH_MESH)
       late_recall(o, kids);
 
     // First packet of one pending request. Which RLC way it replaces may
@@ -320,10 +320,13 @@ class sb_hypothesis;
       why = WHY_UNEXPECTED;
   endfunction
 
-  // A recall of an RLC owner for a request that was refused earlier
+  // A call-back of an RLC line for a request that was refused earlier: INTS
+  // to the owner of an LI line, or INV to the sharers of an LV line
   function void late_recall(pkt_t o, ref sb_hypothesis kids[$]);
     bit [39:0] a = o.h.addr;
-    if (is_home(a) || m.locked(a) || m.rlc_state(a) != S_LI || m.rlc_get(a).cm != o.h.dest)
+    if (is_home(a) || m.locked(a) || !m.rlc_recall_only(a) || m.rlc_get(a).cm != o.h.dest)
+      return;
+    if (o.h.cmd != (m.rlc_state(a) == S_LI ? CMD_INTS : CMD_INV))
       return;
     foreach (refused[i])
       if (addr_set(refused[i].h.addr) == addr_set(a) && refused[i].h.req_tag == o.h.req_tag
