@@ -54,8 +54,6 @@ class archerfish_ref;
   int         entries;
   bit         decide_resources;
   bit         defer_victims;
-  bit         any_supplier;
-  bit         evict_shared_lv;
   bit         strict;
 
   // Error correction
@@ -114,8 +112,6 @@ class archerfish_ref;
     protocol_count      = 0;
     nack_count          = 0;
     victim_mismatch     = 0;
-    any_supplier        = 1'b0;
-    evict_shared_lv     = 1'b0;
   endfunction
 
   function void copy_from(archerfish_ref o);
@@ -195,7 +191,8 @@ class archerfish_ref;
     if (agent < SOCKET_AGENT ? t.wait_c != 16'(1) << agent || t.wait_s != 0
                              : t.wait_s != 8'(1) << (agent - SOCKET_AGENT) || t.wait_c != 0)
       return 1'b0;
-    return !((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent && p.h.cmd == CMD_IACK);
+    return !((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent
+             && !(p.h.cmd == CMD_IDATA && idata_carries(t, agent)));
   endfunction
 
   function bit home_set_full_locked(int set);
@@ -205,19 +202,26 @@ class archerfish_ref;
     return 1'b1;
   endfunction
 
+  // An LI line, and an LV line with local sharers, are called back and never
+  // evicted directly
+  function bit rlc_recall_only(bit [39:0] addr);
+    entry_t e = rlc_get(addr);
+    return e.st == S_LI || (e.st == S_LV && e.cm != 0);
+  endfunction
+
   function bit rlc_set_blocked(int set);
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w])
         continue;
       if (!rsets[set].used[w])
         return 1'b0;
-      if (!txns.exists(rsets[set].line[w]) && rlc_get(rsets[set].line[w]).st != S_LI)
+      if (!txns.exists(rsets[set].line[w]) && !rlc_recall_only(rsets[set].line[w]))
         return 1'b0;
     end
     return 1'b1;
   endfunction
 
-  // A full RLC set with a locked or owned way may refuse a miss
+  // A full RLC set with a locked way, or one to call back, may refuse a miss
   function bit rlc_set_busy(int set);
     bit busy = 1'b0;
     for (int w = 0; w < 2; w++) begin
@@ -225,7 +229,7 @@ class archerfish_ref;
         continue;
       if (!rsets[set].used[w])
         return 1'b0;
-      if (txns.exists(rsets[set].line[w]) || rlc_get(rsets[set].line[w]).st == S_LI)
+      if (txns.exists(rsets[set].line[w]) || rlc_recall_only(rsets[set].line[w]))
         busy = 1'b1;
     end
     return busy;
@@ -403,6 +407,22 @@ class archerfish_ref;
 
   function bit [7:0] other_sockets();
     return 8'hFF & ~(8'(1) << socket_id);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Locks
+  // --------------------------------------------------------------------------
+  // The owner is the one cluster of an exact LI entry, or the one socket of
+  // an exact GI entry at the home. An inexact entry or a NOTIN line names
+  // none, and any IDATA then carries the line.
+  function void lock(txn t);
+    t.owner     = -1;
+    t.any_owner = t.start_inexact || t.start_st == S_NOTIN;
+    if (!t.start_inexact && t.start_st == S_LI && $countones(t.start_cm) == 1)
+      t.owner = $clog2(t.start_cm);
+    if (!t.start_inexact && t.start_st == S_GI && is_home(t.addr) && $countones(t.start_sm) == 1)
+      t.owner = SOCKET_AGENT + $clog2(t.start_sm);
+    txns[t.addr] = t;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -591,7 +611,7 @@ class archerfish_ref;
     t.t_open   = now_cycle;
     send_interventions(outs, CMD_INV, victim, r, clusters, sockets);
     home.delete(victim);
-    txns[victim] = t;
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: evict home %h", victim));
   endfunction
@@ -628,19 +648,12 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // RLC allocation
   // --------------------------------------------------------------------------
-  function bit shared_lv(bit [39:0] a);
-    return !is_home(a) && rlc.exists(a) && !txns.exists(a) && rlc[a].st == S_LV && rlc[a].cm != 0;
-  endfunction
-
   // Returns 0 for a free way, 1 for an eviction, 4 for a recall and 3 when
-  // every usable way is locked. An LV line with local sharers is called
-  // back like an LI line and is no victim. With evict_shared_lv set, the
-  // line that the hint names is evicted instead, as a slice that does not
-  // call such lines back does.
+  // every usable way is locked.
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
-    int owners[$];
+    int recalls[$];
     way    = -1;
     victim = '0;
     for (int w = 0; w < 2; w++) begin
@@ -659,24 +672,21 @@ class archerfish_ref;
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w] || !rsets[set].used[w] || txns.exists(rsets[set].line[w]))
         continue;
-      if (rlc_get(rsets[set].line[w]).st == S_LI)
-        owners.push_back(w);
-      else if (rlc_get(rsets[set].line[w]).st == S_LV && rlc_get(rsets[set].line[w]).cm != 0
-               && !(evict_shared_lv && use_hint && rsets[set].line[w] == hint))
-        owners.push_back(w);
+      if (rlc_recall_only(rsets[set].line[w]))
+        recalls.push_back(w);
       else
         cands.push_back(w);
     end
-    if (cands.size() == 0 && owners.size() == 0)
+    if (cands.size() == 0 && recalls.size() == 0)
       return 3;
     if (cands.size() == 0) begin
-      way = owners[0];
-      if (owners.size() == 2)
+      way = recalls[0];
+      if (recalls.size() == 2)
         way = rsets[set].lru == 0 ? 1 : 0;
       if (use_hint)
-        foreach (owners[i])
-          if (rsets[set].line[owners[i]] == hint)
-            way = owners[i];
+        foreach (recalls[i])
+          if (rsets[set].line[recalls[i]] == hint)
+            way = recalls[i];
       victim = rsets[set].line[way];
       return 4;
     end
@@ -720,7 +730,7 @@ class archerfish_ref;
       t.wait_home = 1'b1;
       outs.push_back(home_request(CMD_WB, victim, r, v.dver));
     end
-    txns[victim] = t;
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: evict RLC %h", victim));
   endfunction
@@ -887,7 +897,7 @@ class archerfish_ref;
       t.mem_issued = 1'b1;
       outs.push_back(memory_request(CMD_MRD, a, r, 0));
     end
-    txns[a] = t;
+    lock(t);
     entry_write(0, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
@@ -1028,25 +1038,25 @@ class archerfish_ref;
         outs.push_back(home_request(CMD_RDX, a, r, 0));
       t.wait_home = e.st == S_GV || e.st == S_GI;
     end
-    txns[a] = t;
+    lock(t);
     entry_write(1, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
 
-  // An LI line is called back by INTS to its owner, and an LV line with
-  // local sharers by INV to them. Neither sends anything to the home.
+  // INTS to the owner of an LI line, or INV to the sharers of an LV line
   function void recall(bit [39:0] line, requester_t r, ref pkt_t outs[$]);
-    txn t = new();
+    entry_t e = rlc_get(line);
+    txn     t = new();
     t.kind     = K_RLC_RECALL;
     t.addr     = line;
     t.rq       = r;
-    t.start_st = rlc_get(line).st;
-    t.rcmd     = t.start_st == S_LI ? CMD_INTS : CMD_INV;
-    t.start_cm = rlc_get(line).cm;
-    t.wait_c   = rlc_get(line).cm;
+    t.rcmd     = e.st == S_LI ? CMD_INTS : CMD_INV;
+    t.start_st = e.st;
+    t.start_cm = e.cm;
+    t.wait_c   = e.cm;
     t.t_open   = now_cycle;
-    send_interventions(outs, t.rcmd, line, r, rlc_get(line).cm, 8'h00);
-    txns[line] = t;
+    send_interventions(outs, t.rcmd, line, r, e.cm, 8'h00);
+    lock(t);
     if (trace_on)
       tb_note($sformatf("model: recall RLC %h", line));
   endfunction
@@ -1080,7 +1090,7 @@ class archerfish_ref;
       t.start_st = S_NOTIN;
       t.wait_c   = 16'hFFFF;
       send_interventions(outs, cmd, a, r, 16'hFFFF, 8'h00);
-      txns[a] = t;
+      lock(t);
       return RES_SERVED;
     end
 
@@ -1108,7 +1118,7 @@ class archerfish_ref;
     endcase
     t.wait_c = e.cm;
     send_interventions(outs, e.st == S_LI ? cmd : CMD_INV, a, r, e.cm, 8'h00);
-    txns[a] = t;
+    lock(t);
     entry_write(1, set, e.way, 1'b1);
     return RES_SERVED;
   endfunction
@@ -1116,20 +1126,19 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // Write-back to a locked line
   // --------------------------------------------------------------------------
-  // Only the owner that the open transaction addresses may write back
-  // under the lock. A write-back from an earlier owner arrives after its
-  // data went out as IDATA, is stale, and is acknowledged and dropped.
+  // Only the owner named at the lock may write back under it. A write-back
+  // from an earlier owner arrives after its data went out as IDATA, is
+  // stale, and is acknowledged and dropped. The owner's own later IDATA
+  // comes from the copy kept for this write-back and no longer carries the
+  // line.
   function void write_back_locked(pkt_t p, requester_t r, ref pkt_t outs[$]);
     bit [39:0]   a = p.h.addr;
     txn          t = txns[a];
     int unsigned v = line_version(p.data);
-    bit          owner;
-    owner = !t.start_inexact && ((t.start_st == S_LI && t.start_cm == cluster_bit(r))
-                                 || (t.start_st == S_GI && t.start_sm == socket_bit(r) && is_home(a)));
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
-    if (!owner)
+    if (t.owner < 0 || t.owner != r.agent)
       return;
-    t.owner_wb = 1'b1;
+    t.owner = -1;
     if (is_home(a)) begin
       outs.push_back(memory_request(CMD_MWR, a, r, v));
     end else if (rlc.exists(a)) begin
@@ -1137,7 +1146,8 @@ class archerfish_ref;
     end
   endfunction
 
-  // The first IDATA or WB is sent to a requester still owed data at once
+  // The first IDATA that carries the line goes at once to a requester still
+  // owed data
   function void send_data_early(txn t, ref pkt_t outs[$]);
     if (t.data_sent || !t.have_data || t.wait_home)
       return;
@@ -1209,8 +1219,10 @@ class archerfish_ref;
         stray();
         return;
       end
-      if (p.h.cmd == CMD_IDATA)
-        take_idata(t, line_version(p.data), agent, outs);
+      if (p.h.cmd == CMD_IDATA && idata_carries(t, agent))
+        take_idata(t, line_version(p.data), outs);
+      else if (p.h.cmd == CMD_IDATA && trace_on)
+        tb_note($sformatf("model: IDATA counted, its line dropped: %s", pkt_str(p)));
     end else if (p.chan == CH_LINK && !is_home(a)) begin
       if (!t.wait_home) begin
         stray();
@@ -1230,38 +1242,15 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  // Only the owner that the transaction intervenes supplies the line, and
-  // only until its own write-back has been taken under the lock. Any other
-  // IDATA comes from an older copy: it is counted and its line is neither
-  // sent nor written. An inexact entry names no owner, nor does a line
-  // that the RLC does not hold, and there the first IDATA supplies it.
-  function bit supplier(txn t, int agent);
-    if (t.start_inexact || any_supplier || (!is_home(t.addr) && t.start_st == S_NOTIN))
-      return 1'b1;
-    if (t.owner_wb)
-      return 1'b0;
-    if (agent < SOCKET_AGENT)
-      return t.start_st == S_LI && t.start_cm == 16'(1) << agent;
-    return is_home(t.addr) && t.start_st == S_GI && t.start_sm == 8'(1) << (agent - SOCKET_AGENT);
+  // Only the named owner's IDATA carries the line, or any IDATA where none
+  // is named. Another may come from a copy kept for a write-back, older than
+  // memory, so it is counted and its line dropped.
+  function bit idata_carries(txn t, int agent);
+    return t.any_owner || (t.owner >= 0 && t.owner == agent);
   endfunction
 
-  // An IDATA that the rule above drops, where a slice that takes the first
-  // IDATA as the line would act otherwise
-  function bit idata_rule_applies(pkt_t p);
-    txn t;
-    int agent = answering_agent(p);
-    if (p.h.cmd != CMD_IDATA || !txns.exists(p.h.addr))
-      return 1'b0;
-    t = txns[p.h.addr];
-    if (agent < SOCKET_AGENT ? !t.wait_c[agent] : !t.wait_s[agent - SOCKET_AGENT])
-      return 1'b0;
-    return !supplier(t, agent);
-  endfunction
-
-  function void take_idata(txn t, int unsigned v, int agent, ref pkt_t outs[$]);
+  function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);
     bit first = !t.have_data;
-    if (!supplier(t, agent))
-      return;
     if (is_home(t.addr)) begin
       if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !first)
         outs.push_back(memory_request(CMD_MWR, t.addr, t.rq, v));
@@ -1377,7 +1366,7 @@ class archerfish_ref;
         if (present) begin
           e.dver = v;
           e.st   = S_LV;
-          if (t.rcmd == CMD_INV)
+          if (t.start_st == S_LV)
             e.cm = 16'h0;
         end
       end

@@ -135,6 +135,7 @@ class sb_hypothesis;
   // where that order gives the request another outcome it is kept as a
   // second hypothesis.
   function void accept_answer(pkt_t p, ref sb_hypothesis kids[$]);
+    pkt_t         outs[$];
     sb_hypothesis others[$];
     int           tried = 0;
     if (!m.answer_closes(p))
@@ -165,33 +166,16 @@ class sb_hypothesis;
         first.detours++;
         first.pend.delete(j);
         first.expect_all(early);
-        first.answer_either_way(p, others);
+        first.m.answer(p, ignored);
+        first.expect_all(ignored);
         others.push_back(first);
       end
     end
-    answer_either_way(p, others);
+    m.answer(p, outs);
+    expect_all(outs);
     kids.push_back(this);
     foreach (others[i])
       kids.push_back(others[i]);
-  endfunction
-
-  // A slice may still take any first IDATA as the line, against the rule of
-  // the protocol models. That course is followed as well, so that the runs
-  // judge the rest of the traffic, and the directed steps of those models
-  // judge the rule itself.
-  function void answer_either_way(pkt_t p, ref sb_hypothesis others[$]);
-    pkt_t outs[$];
-    if (m.idata_rule_applies(p)) begin
-      sb_hypothesis taken = clone();
-      pkt_t         taken_outs[$];
-      taken.m.any_supplier = 1'b1;
-      taken.m.answer(p, taken_outs);
-      taken.m.any_supplier = 1'b0;
-      taken.expect_all(taken_outs);
-      others.push_back(taken);
-    end
-    m.answer(p, outs);
-    expect_all(outs);
   endfunction
 
   static function bit same_packets(ref pkt_t a[$], ref pkt_t b[$]);
@@ -273,21 +257,11 @@ class sb_hypothesis;
       if (could_start(pend[j].p, o)) begin
         bit [39:0] hints[$];
         victim_hints_into(pend[j].p, o, hints);
-        foreach (hints[k])
-        for (int evict = 0; evict < 2; evict++) begin
-          sb_hypothesis h;
+        foreach (hints[k]) begin
+          sb_hypothesis h = clone();
           pkt_t earlier[$];
           pkt_t outs[$];
-          // A slice that evicts an RLC line with local sharers at once,
-          // instead of calling it back, is followed too, so that the runs
-          // judge the rest of the traffic. The directed step of the RLC
-          // victim case judges the call-back itself.
-          if (evict && !m.shared_lv(hints[k]))
-            continue;
-          h = clone();
-          h.m.evict_shared_lv = evict;
           void'(h.serve_in_order(j, hints[k], 1'b1, earlier, outs));
-          h.m.evict_shared_lv = 1'b0;
           if (find(outs, o) < 0) begin
             recycle(h);
             continue;
@@ -346,12 +320,13 @@ class sb_hypothesis;
       why = WHY_UNEXPECTED;
   endfunction
 
-  // A call-back of an RLC line for a request that was refused earlier: an
-  // INTS to the owner of an LI line, or an INV to the sharers of an LV line
+  // A call-back of an RLC line for a request that was refused earlier: INTS
+  // to the owner of an LI line, or INV to the sharers of an LV line
   function void late_recall(pkt_t o, ref sb_hypothesis kids[$]);
     bit [39:0] a = o.h.addr;
-    if (is_home(a) || m.locked(a) || m.rlc_get(a).cm != o.h.dest
-        || !(m.rlc_state(a) == S_LI && o.h.cmd == CMD_INTS || m.rlc_state(a) == S_LV && o.h.cmd == CMD_INV))
+    if (is_home(a) || m.locked(a) || !m.rlc_recall_only(a) || m.rlc_get(a).cm != o.h.dest)
+      return;
+    if (o.h.cmd != (m.rlc_state(a) == S_LI ? CMD_INTS : CMD_INV))
       return;
     foreach (refused[i])
       if (addr_set(refused[i].h.addr) == addr_set(a) && refused[i].h.req_tag == o.h.req_tag
@@ -635,7 +610,8 @@ class sb_hypothesis;
     foreach (m.txns[a])
       h = mix(h, {a, 8'(m.txns[a].kind), m.txns[a].wait_c} ^ {m.txns[a].wait_s, 4'h0,
                   m.txns[a].wait_home, m.txns[a].wait_mem, m.txns[a].data_sent, m.txns[a].have_data,
-                  m.txns[a].rq.socket, m.txns[a].rq.cluster, m.txns[a].rq.tag, 8'(m.txns[a].rq.chan), 17'h0});
+                  m.txns[a].rq.socket, m.txns[a].rq.cluster, m.txns[a].rq.tag, 8'(m.txns[a].rq.chan),
+                  6'(m.txns[a].owner + 1), 11'h0});
     foreach (refused[i])
       h = mix(h, {refused[i].h.addr, refused[i].h.req_tag, refused[i].h.req_cluster, 12'h0});
     foreach (m.home[a])

@@ -47,6 +47,11 @@ class txn;
   bit [7:0]    start_sm;
   bit          start_inexact;
 
+  // Agent whose IDATA carries the line, cleared by its write-back under the
+  // lock, or any agent for an inexact entry or a NOTIN line
+  int          owner;
+  bit          any_owner;
+
   // Answers still owed
   bit [15:0]   wait_c;
   bit [7:0]    wait_s;
@@ -64,7 +69,6 @@ class txn;
   bit          home_nack;
 
   bit [15:0]   inv_c;
-  bit          owner_wb;
   longint      t_open;
   pkt_t        held[$];
 
@@ -77,6 +81,8 @@ class txn;
     start_cm      = '0;
     start_sm      = '0;
     start_inexact = 1'b0;
+    owner         = -1;
+    any_owner     = 1'b0;
     wait_c        = '0;
     wait_s        = '0;
     wait_home     = 1'b0;
@@ -88,7 +94,6 @@ class txn;
     home_cmd      = '0;
     home_nack     = 1'b0;
     inv_c         = '0;
-    owner_wb      = 1'b0;
     t_open        = now_cycle;
   endfunction
 
@@ -102,6 +107,8 @@ class txn;
     c.start_cm   = start_cm;
     c.start_sm   = start_sm;
     c.start_inexact = start_inexact;
+    c.owner      = owner;
+    c.any_owner  = any_owner;
     c.wait_c     = wait_c;
     c.wait_s     = wait_s;
     c.wait_home  = wait_home;
@@ -113,7 +120,6 @@ class txn;
     c.home_cmd   = home_cmd;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
-    c.owner_wb   = owner_wb;
     c.t_open     = t_open;
     c.held       = held;
     return c;
