@@ -278,6 +278,38 @@ from its own S6 registers at S5. A miss that
 evicts a line uses two transient entries, one for the eviction and one for
 the request.
 
+3.6 Sustained memory reads
+--------------------------
+
+A memory read holds its transient entry from its acceptance at S1 until the
+DATA to its requester has left, and a request may use 14 of the 16 entries,
+since the last two are kept for interventions. The sustained rate of memory
+reads R is therefore bounded by the entries over the time T that each holds
+one, R <= 14 / T.
+
+The mixed workload of the testbench measures T as 38 cycles, from a read's
+acceptance to the first beat of its DATA, with a memory that answers after
+8 to 12 cycles (``memory_round_trip_cycles``, RTL and testbench of 2acc7aa). The slice's
+own part is thus about 28 cycles, and the bound is the following.
+
+=============================== ============== ================================
+Memory latency L (cycles)       T = 28 + L     R <= 14 / T (reads per cycle)
+=============================== ============== ================================
+10 (the testbench's memory)     38             0.37
+40                              68             0.21
+90                              118            0.12
+=============================== ============== ================================
+
+The memory port carries one line every two cycles, 0.5 reads per cycle, so
+the transient table and not the port bounds sustained reads at every
+latency above. An intervention holds its entry for its own round trip in
+the same way, so reads and interventions share the bound. At 32 entries
+(30 for requests) every figure of the last column doubles. A request that
+finds no free entry is NACKed (interface specification, section 4.4) and
+sent again by its agent, so the bound lowers throughput but never stalls
+the pipeline.
+
+
 4 Memories
 ==========
 
