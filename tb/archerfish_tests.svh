@@ -1870,8 +1870,7 @@ class archerfish_tests extends tb_env;
     check_counters("after blocked outputs");
     ecc_steps();
 
-    // Cases of the pipeline model, last, so that the refused-output step
-    // above keeps its place in the random stream
+    // Cases of the pipeline model
     misses_at_each_distance();
     lock_seen_at_each_distance();
     check_counters("after the pipeline cases");
@@ -2076,25 +2075,37 @@ class archerfish_tests extends tb_env;
     end
   endtask
 
-  // mesh_out refuses an invalidation once it is on the pins and keeps
-  // refusing requests. Reads answered from memory must still leave as
-  // responses, since a ready that is low for one class never holds back
-  // the other class.
+  // mesh_out refuses the INV at its first offer and then takes no request
+  // until the reads behind it are answered. Their DATA must still leave,
+  // since a ready that is low for one class never holds back the other class.
+  // Once ready[0] stays high, the INV is the first request to move.
   task output_request_refused();
     bit [39:0] x = home_line(1130, 34);
     longint    limit;
     longint    responses;
     longint    reads;
+    header_t   refused_h;
     op(clusters[1], x, OP_READ, "sharer");
     op(clusters[2], x, OP_READ, "sharer");
-    mon[CH_MESH].stall_pm[0]   = 500;
-    mon[CH_MESH].pin_requests  = 1'b1;
+
+    // INV on the pins and refused. ready[0] is high at one edge in four, so
+    // a request offered after such an edge is refused at the next one on any
+    // seed. A random stall would refuse it only half of the time.
+    mon[CH_MESH].hold_low[0] = 1'b1;
     clusters[3].write(x);
     limit = now_cycle + 400;
-    while (!(mon[CH_MESH].refused && !mon[CH_MESH].refused_cls) && now_cycle < limit)
+    while (!(mon[CH_MESH].refused && !mon[CH_MESH].refused_cls) && now_cycle < limit) begin
+      mon[CH_MESH].hold_low[0] = now_cycle % 4 != 0;
       wait_clk();
+    end
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    refused_h = mon[CH_MESH].refused_h;
     if (!(mon[CH_MESH].refused && !mon[CH_MESH].refused_cls))
       tb_error("refused request: no request was offered on mesh_out");
+    else if (refused_h.cmd != CMD_INV)
+      tb_error($sformatf("refused request: %s offered on mesh_out, the INV was due", cmd_name(refused_h.cmd)));
+
+    // Responses pass it
     responses = mon[CH_MESH].beats[1];
     reads     = mon[CH_MEM].beats[0];
     for (int i = 0; i < 4; i++)
@@ -2102,11 +2113,19 @@ class archerfish_tests extends tb_env;
     cycles(300);
     if (mon[CH_MESH].beats[1] - responses < 8)
       tb_error($sformatf("mesh_out moved %0d response beats in 300 cycles behind a refused %s, 4 DATA were due (%0d MRD sent)",
-                         mon[CH_MESH].beats[1] - responses,
-                         cmd_name(mon[CH_MESH].held ? mon[CH_MESH].held_h.cmd : mon[CH_MESH].refused_h.cmd),
+                         mon[CH_MESH].beats[1] - responses, cmd_name(refused_h.cmd),
                          mon[CH_MEM].beats[0] - reads));
-    mon[CH_MESH].pin_requests = 1'b0;
-    mon[CH_MESH].stall_pm[0]  = 0;
+
+    // Released, the INV goes ahead of every later request
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    limit = now_cycle + 400;
+    while (!(mon[CH_MESH].beat0_moved && !mon[CH_MESH].first_beat.h.cls) && now_cycle < limit)
+      wait_clk();
+    if (!(mon[CH_MESH].beat0_moved && !mon[CH_MESH].first_beat.h.cls))
+      tb_error("refused request: no request moved on mesh_out once ready[0] rose");
+    else if (mon[CH_MESH].first_beat.h != refused_h)
+      tb_error($sformatf("refused request: %s moved on mesh_out ahead of the refused %s",
+                         cmd_name(mon[CH_MESH].first_beat.h.cmd), cmd_name(refused_h.cmd)));
     wait_quiet(4000, "refused request released");
     expect_home(x, S_LI, 16'h0008, 0, "RDX behind a refused invalidation");
   endtask

@@ -8,7 +8,6 @@ class out_monitor;
   bit [1:0]   ready;
   int         stall_pm[2];
   bit         hold_low[2];
-  bit         pin_requests;
 
   pkt_t       first_beat;
   bit         mid_packet;
@@ -39,7 +38,6 @@ class out_monitor;
     stall_pm[1] = 0;
     hold_low[0] = 1'b0;
     hold_low[1] = 1'b0;
-    pin_requests = 1'b0;
     ready       = 2'b11;
     flits       = 0;
     beats[0]    = 0;
@@ -183,13 +181,9 @@ class out_monitor;
     end
   endfunction
 
-  // With pin_requests set, a request beat that has been refused once is
-  // refused until the flag clears, also while a response stands in its place
   function void drive();
     for (int k = 0; k < 2; k++)
       ready[k] = !hold_low[k] && !chance(stall_pm[k]);
-    if (pin_requests && ((refused && !refused_cls) || held))
-      ready[0] = 1'b0;
 
     // A receiver that took beat 0 has room for beat 1
     if (mid_packet)
