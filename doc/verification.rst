@@ -305,8 +305,10 @@ Case Step and check                                               Run, step     
 3a   Six write-backs held at mem_out fill the request lines of    ``test=hazards``,          pass    pass
      mesh_in. The IDATA for a socket's read must be taken and     ``response_line_reserved``
      the socket served within 600 cycles.
-3b   mesh_out refuses an INV once it is on the pins. Four reads   ``test=hazards``,          fail    pass
-     answered from memory must send their DATA within 300 cycles. ``output_request_refused``
+3b   mesh_out refuses an INV at its first offer and then takes no ``test=hazards``,          fail    pass
+     request. Four reads answered from memory must send their     ``output_request_refused``
+     DATA within 300 cycles, and once ready[0] stays high the INV
+     must be the first request to move.
 4    A double error in the entry of a dirty line. A reader must   ``test=hazards``, dirty    pass    pass
      get the owner's data, and a writer must end as the only      line behind a retired way
      holder.
@@ -337,7 +339,9 @@ the link_out request queue is full, and 16 of the run's NACKs are accepted
 under the bound of section 2. Case 3b failed because a refused request beat
 stayed in the output register and every response waited behind it. A
 response now takes the place of a refused request that starts a packet, and
-the run replaces one request on mesh_out this way.
+the run replaces one request on mesh_out this way. The step raises ready[0]
+at one edge in four until the INV is on the pins, so the INV is refused at
+its first offer on every seed.
 
 Each passing step was seen to fail once on a scratch copy of the RTL with one
 fault: reads not ordered behind fills (case 1, corrupt line at the reader),
@@ -481,10 +485,6 @@ The items below are not covered or not met at 8c4fdb3.
   or evicts a shared LV line at once (section 2). Only the directed steps
   of section 6 hold the slice to those rules, and the second orders can
   go once the RTL follows them.
-- The step of case 3b needs ``mesh_out`` to refuse the INV on its first
-  offer, which its random stall does half of the time. It passes in its
-  place in ``test=hazards`` but fails when the random stream ahead of it
-  changes.
 - The mixed workload runs without output stalls, and its memory model
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
