@@ -77,6 +77,111 @@ check-layout: final
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One revision at a time, from its routed results folder, for example
+#   make views check-views REVISION=B REVISION_RESULTS=DIR VIEW_CELL=NAME
+REVISION         ?= A
+REVISION_RESULTS ?= $(RESULTS)
+VIEW_CELL        ?= $(DESIGN)
+VIEW_DIR          = build/views/$(REVISION)
+VIEW_CORNERS      = SS FF
+VIEW_MODES        = func shift
+
+# The specification's output load, at which the model's output tables are
+# compared with the block's own timing
+VIEW_LOAD_FF      = 10
+
+VIEW_DEF          = $(REVISION_RESULTS)/6_final.def
+VIEW_SPEF         = $(REVISION_RESULTS)/6_final.spef
+VIEW_FILES        = $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib \
+                      $(VIEW_DIR)/$(VIEW_CELL)_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(VIEW_CELL)_$(mode).sdc)
+VIEW_ENV          = $(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) VIEW_CELL=$(VIEW_CELL)
+CONSTRAINTS       = $(wildcard constraints/*.sdc)
+
+.PHONY: views check-views check-views-faults
+
+views: $(VIEW_FILES)
+
+# Revision A's own flow writes its results
+$(addprefix $(RESULTS)/6_final.,def spef v gds): $(STAMPS)/final.done ;
+
+$(VIEW_DIR)/$(VIEW_CELL).gds: $(REVISION_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(VIEW_CELL).v: $(REVISION_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so both corners take the same
+# parasitics.
+$(VIEW_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_LEF=$@ $(LAYOUT_SCRIPT) flow/view_abstract.tcl > $(VIEW_DIR)/lef.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/lef.log; exit 1; }
+
+# Each corner's model is written in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output.
+$(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_model.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) CORNER=$* LIBERTY="$(call corner_libs,$*)" SDC=constraints/func.sdc VIEW_LIBERTY=$@ \
+	  $(LAYOUT_SCRIPT) flow/view_model.tcl > $(VIEW_DIR)/liberty_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/liberty_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_sdc.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) LIBERTY="$(call corner_libs,SS)" SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	  $(LAYOUT_SCRIPT) flow/view_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+
+# The block's own port timing at one corner, for the model check
+$(VIEW_DIR)/check/port_timing_%.csv: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) CORNER=$* LIBERTY="$(call corner_libs,$*)" \
+	  SDC=constraints/func.sdc OUTPUT_LOAD_FF=$(VIEW_LOAD_FF) PORT_TIMING=$@ \
+	  openroad -no_splash -exit scripts/port_timing.tcl > $(VIEW_DIR)/check/port_timing_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/check/port_timing_$*.log; exit 1; }
+
+VIEW_CHECK_INPUTS = $(VIEW_DIR)/$(VIEW_CELL).lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib \
+                      $(VIEW_DIR)/check/port_timing_$(corner).csv)
+# $(1) LEF, $(2) folder of the Liberty files
+check_views = python3 scripts/check_views.py --lef $(1) --def $(VIEW_DEF) --load-ff $(VIEW_LOAD_FF) \
+                $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/$(VIEW_CELL)_$(corner).lib \
+                  $(VIEW_DIR)/check/port_timing_$(corner).csv)
+
+# LEF pins against the routed DEF, and each model's port checks and
+# clock-to-output against the block's own timing at its corner
+check-views: $(VIEW_CHECK_INPUTS)
+	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
+
+# The same check on a LEF with one pin moved and on models with one arc
+# changed. It passes only if the check fails on each.
+check-views-faults: $(VIEW_CHECK_INPUTS)
+	@rm -rf $(VIEW_DIR)/faults && mkdir -p $(VIEW_DIR)/faults/lef $(VIEW_DIR)/faults/lib
+	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_DIR)/faults/lef \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
+	  --liberty-out $(VIEW_DIR)/faults/lib
+	@status=0; \
+	for fault in lef lib; do \
+	  if [ $$fault = lef ]; then \
+	    lef=$(VIEW_DIR)/faults/lef/$(VIEW_CELL).lef; libs=$(VIEW_DIR); \
+	  else \
+	    lef=$(VIEW_DIR)/$(VIEW_CELL).lef; libs=$(VIEW_DIR)/faults/lib; \
+	  fi; \
+	  $(call check_views,$$lef,$$libs) > $(VIEW_DIR)/faults/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_DIR)/faults/$$fault.log; \
+	  else echo "FAIL  fault_$$fault  the check passed a spoiled view"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # The flow stops after placement for now, so the layout checks of this run

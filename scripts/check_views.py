@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_views.py
+# Hand-off views against the routed block
+# ============================================================================
+
+import argparse
+import csv
+import re
+import sys
+
+# Liberty figures may differ from the block's own timing by this much (ps),
+# or by this share of the figure, whichever is larger. The model's tables
+# are read at the exact clock and data slews of the block's timing, so only
+# the interpolation over output load is left.
+TOLERANCE_PS = 2.0
+TOLERANCE_SHARE = 0.01
+
+CHECK_OF_TYPE = {
+    "setup_rising": "setup", "setup_falling": "setup",
+    "recovery_rising": "setup", "recovery_falling": "setup",
+    "hold_rising": "hold", "hold_falling": "hold",
+    "removal_rising": "hold", "removal_falling": "hold",
+}
+
+failures = 0
+
+
+def verdict(item, passed, text):
+    global failures
+    if not passed:
+        failures += 1
+    print(f"{'PASS' if passed else 'FAIL':4}  {item:22} {text}")
+
+
+# ----------------------------------------------------------------------------
+# LEF and DEF pins
+# ----------------------------------------------------------------------------
+def lef_macro(path):
+    tokens = re.sub(r"#[^\n]*", "", open(path).read()).replace(";", " ; ").split()
+    macro = {"pins": {}, "size": None, "origin": (0.0, 0.0), "name": None}
+    position = 0
+    pin = None
+    layer = None
+    in_obs = False
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "MACRO" and macro["name"] is None:
+            macro["name"] = tokens[position + 1]
+        elif token == "SIZE" and pin is None:
+            macro["size"] = (float(tokens[position + 1]), float(tokens[position + 3]))
+        elif token == "ORIGIN" and pin is None:
+            macro["origin"] = (float(tokens[position + 1]), float(tokens[position + 2]))
+        elif token == "PIN":
+            pin = tokens[position + 1]
+            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": set()}
+            position += 2
+            continue
+        elif token == "OBS":
+            in_obs = True
+        elif token == "END" and pin is not None and position + 1 < len(tokens) and tokens[position + 1] == pin:
+            pin = None
+            position += 2
+            continue
+        elif token == "END" and in_obs and tokens[position + 1] == ";":
+            in_obs = False
+        elif pin is not None and not in_obs:
+            if token == "DIRECTION":
+                macro["pins"][pin]["direction"] = tokens[position + 1]
+            elif token == "USE":
+                macro["pins"][pin]["use"] = tokens[position + 1]
+            elif token == "LAYER":
+                layer = tokens[position + 1]
+            elif token == "RECT":
+                values = tokens[position + 1:position + 5]
+                if values[0] == "MASK":
+                    values = tokens[position + 3:position + 7]
+                macro["pins"][pin]["shapes"].add((layer, tuple(round(float(value) * 1000) for value in values)))
+            elif token == "POLYGON":
+                macro["pins"][pin]["shapes"].add((layer, "polygon"))
+        position += 1
+    return macro
+
+
+def orient(x, y, orientation):
+    return {
+        "N": (x, y), "S": (-x, -y), "E": (-y, x), "W": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FE": (y, x), "FW": (-y, -x),
+    }[orientation]
+
+
+def def_pins(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(value) for value in re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+    die_x, die_y = die[0::2], die[1::2]
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M).group(1)
+    pins = {}
+    for entry in section.split(";"):
+        tokens = entry.replace("(", " ").replace(")", " ").split()
+        if not tokens or tokens[0] != "-":
+            continue
+        name = tokens[1].replace("\\", "")
+        pin = {"direction": None, "use": "SIGNAL", "shapes": set()}
+        pending = []
+        position = 2
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "DIRECTION":
+                pin["direction"] = tokens[position + 1]
+            elif token == "USE":
+                pin["use"] = tokens[position + 1]
+            elif token == "LAYER":
+                layer = tokens[position + 1]
+                offset = 2
+                if tokens[position + offset] == "MASK":
+                    offset += 2
+                if tokens[position + offset] == "SPACING" or tokens[position + offset] == "DESIGNRULEWIDTH":
+                    offset += 2
+                box = [int(value) for value in tokens[position + offset:position + offset + 4]]
+                pending.append((layer, box))
+            elif token == "POLYGON":
+                pending.append((tokens[position + 1], None))
+            elif token in ("PLACED", "FIXED", "COVER"):
+                x, y = int(tokens[position + 1]), int(tokens[position + 2])
+                orientation = tokens[position + 3]
+                for layer, box in pending:
+                    if box is None:
+                        pin["shapes"].add((layer, "polygon"))
+                        continue
+                    x1, y1 = orient(box[0], box[1], orientation)
+                    x2, y2 = orient(box[2], box[3], orientation)
+                    shape = (min(x1, x2) + x - min(die_x), min(y1, y2) + y - min(die_y),
+                             max(x1, x2) + x - min(die_x), max(y1, y2) + y - min(die_y))
+                    pin["shapes"].add((layer, tuple(round(value * 1000 / units) for value in shape)))
+                pending = []
+            position += 1
+        pins[name] = pin
+    size = ((max(die_x) - min(die_x)) / units, (max(die_y) - min(die_y)) / units)
+    return size, pins
+
+
+def check_pins(lef_path, def_path):
+    macro = lef_macro(lef_path)
+    size, routed = def_pins(def_path)
+
+    verdict("lef_size", macro["size"] == size,
+            f"LEF {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um, die {size[0]:.3f} x {size[1]:.3f} um")
+    verdict("lef_origin", macro["origin"] == (0.0, 0.0), f"origin {macro['origin']}")
+
+    signal = {name for name, pin in routed.items() if pin["use"] not in ("POWER", "GROUND")}
+    abstract = {name for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(signal - abstract)
+    extra = sorted(abstract - signal)
+    verdict("lef_pin_names", not missing and not extra,
+            f"{len(abstract)} signal pins in the LEF, {len(signal)} in the DEF; "
+            f"missing {missing[:5]}, extra {extra[:5]}")
+
+    moved = []
+    for name in sorted(signal & abstract):
+        ours, theirs = macro["pins"][name], routed[name]
+        if ours["shapes"] != theirs["shapes"] or ours["direction"] != theirs["direction"]:
+            moved.append(name)
+    detail = ""
+    if moved:
+        name = moved[0]
+        detail = (f"; first {name}: LEF {sorted(macro['pins'][name]['shapes'])} {macro['pins'][name]['direction']}, "
+                  f"DEF {sorted(routed[name]['shapes'])} {routed[name]['direction']}")
+    verdict("lef_pin_shapes", not moved,
+            f"{len(moved)} pins differ in layer, position or direction{detail}")
+
+
+# ----------------------------------------------------------------------------
+# Liberty model
+# ----------------------------------------------------------------------------
+def liberty_groups(text):
+    """Nested groups as (kind, arguments, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    position = 0
+
+    def group(kind, arguments):
+        nonlocal position
+        attributes, children = {}, []
+        while tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if tokens[position] == ":":
+                attributes[name] = tokens[position + 1].strip('"')
+                position += 2
+                if tokens[position] == ";":
+                    position += 1
+                continue
+            assert tokens[position] == "("
+            position += 1
+            values = []
+            while tokens[position] != ")":
+                if tokens[position] != ",":
+                    values.append(tokens[position].strip('"'))
+                position += 1
+            position += 1
+            if tokens[position] == "{":
+                position += 1
+                children.append(group(name, values))
+            else:
+                attributes.setdefault(name, []).append(values)
+                if tokens[position] == ";":
+                    position += 1
+        position += 1
+        return (kind, arguments, attributes, children)
+
+    kind = tokens[0]
+    arguments = [tokens[2].strip('"')]
+    position = 5
+    return group(kind, arguments)
+
+
+def numbers(text):
+    return [float(value) for value in text.split(",") if value.strip()]
+
+
+def lookup(table, templates, variables):
+    kind, arguments, attributes, _ = table
+    template = arguments[0] if arguments else "scalar"
+    rows = [numbers(row) for row in attributes["values"][0]]
+    if template == "scalar":
+        return rows[0][0]
+    definition = templates[template]
+    axes = []
+    for axis in (1, 2):
+        name = definition.get(f"variable_{axis}")
+        if name is None:
+            continue
+        index = attributes.get(f"index_{axis}", definition.get(f"index_{axis}"))
+        axes.append((numbers(index[0][0]), variables[name]))
+
+    def weights(index, value):
+        if len(index) == 1:
+            return [(0, 1.0)]
+        upper = next((i for i in range(1, len(index)) if index[i] >= value), len(index) - 1)
+        lower = upper - 1
+        share = (value - index[lower]) / (index[upper] - index[lower])
+        return [(lower, 1.0 - share), (upper, share)]
+
+    if len(axes) == 1:
+        values = [value for row in rows for value in row]
+        return sum(weight * values[i] for i, weight in weights(*axes[0]))
+    return sum(weight_1 * weight_2 * rows[i][j]
+               for i, weight_1 in weights(*axes[0]) for j, weight_2 in weights(*axes[1]))
+
+
+def liberty_arcs(path, load_ff):
+    library = liberty_groups(open(path).read())
+    templates = {}
+    for kind, arguments, attributes, _ in library[3]:
+        if kind == "lu_table_template":
+            entry = {name: value for name, value in attributes.items() if name.startswith("variable")}
+            entry.update({name: value for name, value in attributes.items() if name.startswith("index")})
+            templates[arguments[0]] = entry
+    variables = {
+        "related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+        "input_net_transition": 0.0, "total_output_net_capacitance": load_ff,
+    }
+    cells = [child for child in library[3] if child[0] == "cell"]
+    arcs = {}
+
+    def pins_of(group):
+        for child in group[3]:
+            if child[0] == "pin":
+                yield child
+            elif child[0] == "bus":
+                yield from pins_of(child)
+
+    for pin in pins_of(cells[0]):
+        name = pin[1][0]
+        for timing in (child for child in pin[3] if child[0] == "timing"):
+            attributes = timing[2]
+            clock = attributes.get("related_pin")
+            timing_type = attributes.get("timing_type", "combinational")
+            tables = {child[0]: child for child in timing[3]}
+            if timing_type in CHECK_OF_TYPE:
+                check = CHECK_OF_TYPE[timing_type]
+                for edge in ("rise", "fall"):
+                    if f"{edge}_constraint" in tables:
+                        arcs[(name, clock, check, edge)] = lookup(tables[f"{edge}_constraint"], templates, variables)
+            elif timing_type in ("rising_edge", "falling_edge"):
+                # Early delays stand in the groups that carry an sdf_cond.
+                check = "output_min" if "sdf_cond" in attributes else "output_max"
+                for edge in ("rise", "fall"):
+                    if f"cell_{edge}" in tables:
+                        arcs[(name, clock, check, edge)] = lookup(tables[f"cell_{edge}"], templates, variables)
+            elif timing_type in ("min_clock_tree_path", "max_clock_tree_path", "min_pulse_width", "minimum_period"):
+                continue
+            else:
+                arcs[(name, clock, timing_type, "any")] = None
+    return cells[0][1][0], arcs
+
+
+def check_liberty(corner, liberty_path, timing_path, load_ff):
+    cell, arcs = liberty_arcs(liberty_path, load_ff)
+    block = {}
+    with open(timing_path) as table:
+        for row in csv.DictReader(table):
+            block[(row["port"], row["clock"], row["check"], row["edge"])] = float(row["ps"])
+
+    unexpected = sorted(key for key in arcs if key not in block)
+    missing = sorted(key for key in block if key not in arcs)
+    verdict(f"arcs_{corner}", not unexpected and not missing,
+            f"{len(arcs)} arcs in {cell}, {len(block)} in the block's timing; "
+            f"only in the model {unexpected[:3]}, only in the block {missing[:3]}")
+
+    by_check = {}
+    for key in sorted(set(arcs) & set(block)):
+        check = key[2]
+        gap = arcs[key] - block[key]
+        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block[key]))
+        entry = by_check.setdefault(check, {"count": 0, "worst": None, "bad": []})
+        entry["count"] += 1
+        if entry["worst"] is None or abs(gap) > abs(entry["worst"][0]):
+            entry["worst"] = (gap, key, arcs[key], block[key])
+        if abs(gap) > allowed:
+            entry["bad"].append(key)
+    for check in ("setup", "hold", "output_max", "output_min"):
+        entry = by_check.get(check)
+        if entry is None:
+            verdict(f"{check}_{corner}", False, "no arc to compare")
+            continue
+        gap, key, model, measured = entry["worst"]
+        verdict(f"{check}_{corner}", not entry["bad"],
+                f"{entry['count']} arcs, {len(entry['bad'])} outside {TOLERANCE_PS:g} ps or "
+                f"{TOLERANCE_SHARE:.0%}; largest gap {gap:+.2f} ps at {key[0]} ({key[1]}, {key[3]}): "
+                f"model {model:.2f}, block {measured:.2f}")
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+parser = argparse.ArgumentParser()
+parser.add_argument("--lef", required=True)
+parser.add_argument("--def", dest="routed_def", required=True)
+parser.add_argument("--corner", action="append", default=[], nargs=3, metavar=("NAME", "LIBERTY", "PORT_TIMING"))
+parser.add_argument("--load-ff", type=float, required=True)
+options = parser.parse_args()
+
+check_pins(options.lef, options.routed_def)
+for corner, liberty_path, timing_path in options.corner:
+    check_liberty(corner, liberty_path, timing_path, options.load_ff)
+if not options.corner:
+    verdict("corners", False, "no corner was given")
+
+print(f"views: {failures} failed")
+sys.exit(1 if failures else 0)
