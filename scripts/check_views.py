@@ -137,12 +137,17 @@ def def_pins(path):
             position += 1
         pins[name] = pin
     size = ((max(die_x) - min(die_x)) / units, (max(die_y) - min(die_y)) / units)
-    return size, pins
+    if len(die) == 4:
+        die_x = [die_x[0], die_x[1], die_x[1], die_x[0]]
+        die_y = [die_y[0], die_y[0], die_y[1], die_y[1]]
+    outline = [(round((x - min(die_x)) * 1000 / units), round((y - min(die_y)) * 1000 / units))
+               for x, y in zip(die_x, die_y)]
+    return size, outline, pins
 
 
 def check_pins(lef_path, def_path):
     macro = lef_macro(lef_path)
-    size, routed = def_pins(def_path)
+    size, outline, routed = def_pins(def_path)
 
     verdict("lef_size", macro["size"] == size,
             f"LEF {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um, die {size[0]:.3f} x {size[1]:.3f} um")
@@ -168,6 +173,51 @@ def check_pins(lef_path, def_path):
                   f"DEF {sorted(routed[name]['shapes'])} {routed[name]['direction']}")
     verdict("lef_pin_shapes", not moved,
             f"{len(moved)} pins differ in layer, position or direction{detail}")
+
+
+# The notch pins stop short of the die edge, where the router would see the
+# notch as an obstruction.
+EDGE_REACH_NM = 500
+
+
+def report_edges(def_path):
+    """Signal pins of the DEF by the outline edge that they lie on."""
+    _, outline, routed = def_pins(def_path)
+    area = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]))
+    if area < 0:
+        outline.reverse()
+    edges = []
+    for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]):
+        if y1 == y2:
+            side = "south" if x2 > x1 else "north"
+        else:
+            side = "east" if y2 > y1 else "west"
+        edges.append((side, (x1, y1), (x2, y2), {}))
+    for name, pin in routed.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, shape in pin["shapes"]:
+            for side, (x1, y1), (x2, y2), found in edges:
+                low_x, high_x, low_y, high_y = min(x1, x2), max(x1, x2), min(y1, y2), max(y1, y2)
+                if y1 == y2:
+                    touches = min(abs(shape[1] - y1), abs(shape[3] - y1)) <= EDGE_REACH_NM \
+                        and low_x <= shape[0] and shape[2] <= high_x
+                else:
+                    touches = min(abs(shape[0] - x1), abs(shape[2] - x1)) <= EDGE_REACH_NM \
+                        and low_y <= shape[1] and shape[3] <= high_y
+                if touches:
+                    group = "_".join(re.sub(r"\[\d+\]$", "", name).split("_")[:2])
+                    found.setdefault(layer, set()).add(name)
+                    found.setdefault(group, set()).add(name)
+                    found.setdefault("all", set()).add(name)
+    for side, (x1, y1), (x2, y2), found in edges:
+        if not found:
+            continue
+        layers = ", ".join(f"{key} {len(names)}" for key, names in sorted(found.items()) if re.fullmatch(r"M\d+", key))
+        groups = ", ".join(f"{key} {len(names)}" for key, names in sorted(found.items())
+                           if key != "all" and not re.fullmatch(r"M\d+", key))
+        print(f"INFO  edge {side:5} from ({x1 / 1000:g}, {y1 / 1000:g}) to ({x2 / 1000:g}, {y2 / 1000:g}): "
+              f"{len(found['all'])} pins; {layers}; {groups}")
 
 
 # ----------------------------------------------------------------------------
@@ -343,6 +393,7 @@ parser.add_argument("--load-ff", type=float, required=True)
 options = parser.parse_args()
 
 check_pins(options.lef, options.routed_def)
+report_edges(options.routed_def)
 for corner, liberty_path, timing_path in options.corner:
     check_liberty(corner, liberty_path, timing_path, options.load_ff)
 if not options.corner:

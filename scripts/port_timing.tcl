@@ -94,23 +94,25 @@ foreach clock [all_clocks] {
 # Clock-to-output
 # ----------------------------------------------------------------------------
 # Without derates: the model leaves them to the chip, which derates the
-# block's delay arcs as it does its own cells.
+# block's delay arcs as it does its own cells. The paths are sorted by the
+# clock that launches them, since a filter on the launching clock would
+# search the whole design again for every port.
 unset_timing_derate
-foreach clock [all_clocks] {
-    set_output_delay 0 -clock $clock -add_delay [get_ports $outputs]
-}
-foreach clock [all_clocks] {
-    set pin [get_full_name [lindex [get_property $clock sources] 0]]
-    foreach port $outputs {
-        foreach edge {rise fall} {
-            foreach {min_max check} {max output_max min output_min} {
-                set worst ""
-                foreach path_end [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $min_max] {
-                    set value [$path_end data_arrival_time]
-                    if {$worst eq "" || ($min_max eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
+set_output_delay 0 -clock [lindex [all_clocks] 0] [get_ports $outputs]
+foreach port $outputs {
+    foreach edge {rise fall} {
+        foreach {min_max check} {max output_max min output_min} {
+            set worst {}
+            foreach path_end [find_timing_paths -${edge}_to [get_ports $port] -path_delay $min_max -endpoint_path_count 8] {
+                set clock [get_property $path_end startpoint_clock]
+                if {$clock eq ""} continue
+                set pin [get_full_name [lindex [get_property $clock sources] 0]]
+                set value [$path_end data_arrival_time]
+                if {![dict exists $worst $pin] || ($min_max eq "max" ? $value > [dict get $worst $pin] : $value < [dict get $worst $pin])} {
+                    dict set worst $pin $value
                 }
-                if {$worst ne ""} { puts $out "$port,$pin,$check,$edge,[ps $worst]" }
             }
+            dict for {pin value} $worst { puts $out "$port,$pin,$check,$edge,[ps $value]" }
         }
     }
 }
