@@ -175,6 +175,12 @@ def check_pins(lef_path, def_path):
             f"{len(moved)} pins differ in layer, position or direction{detail}")
 
 
+def interface(port):
+    """Port group by name: mesh_in, mem_out, cfg and so on."""
+    words = re.sub(r"\[\d+\]$", "", port).split("_")
+    return "_".join(words[:2]) if len(words) > 1 and words[1] in ("in", "out") else words[0]
+
+
 # The notch pins stop short of the die edge, where the router would see the
 # notch as an obstruction.
 EDGE_REACH_NM = 500
@@ -206,7 +212,7 @@ def report_edges(def_path):
                     touches = min(abs(shape[0] - x1), abs(shape[2] - x1)) <= EDGE_REACH_NM \
                         and low_y <= shape[1] and shape[3] <= high_y
                 if touches:
-                    group = "_".join(re.sub(r"\[\d+\]$", "", name).split("_")[:2])
+                    group = interface(name)
                     found.setdefault(layer, set()).add(name)
                     found.setdefault(group, set()).add(name)
                     found.setdefault("all", set()).add(name)
@@ -358,6 +364,14 @@ def check_liberty(corner, liberty_path, timing_path, load_ff):
     verdict(f"arcs_{corner}", not unexpected and not missing,
             f"{len(arcs)} arcs in {cell}, {len(block)} in the block's timing; "
             f"only in the model {unexpected[:3]}, only in the block {missing[:3]}")
+
+    summary = {}
+    for (port, clock, check, edge), value in block.items():
+        key = (interface(port), clock, check)
+        worst = min if check == "output_min" else max
+        summary[key] = worst(summary.get(key, value), value)
+    for (group, clock, check), value in sorted(summary.items()):
+        print(f"INFO  {corner} {group:9} {check:10} {clock:8} {value:9.2f} ps")
 
     by_check = {}
     for key in sorted(set(arcs) & set(block)):
