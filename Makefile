@@ -162,22 +162,28 @@ check_views = python3 scripts/check_views.py --lef $(1) --def $(VIEW_DEF) --load
 check-views: $(VIEW_CHECK_INPUTS)
 	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
 
-# The same check on a LEF with one pin moved and on models with one arc
-# changed. It passes only if the check fails on each.
+# The same check on a LEF with one pin moved, on models with one arc
+# changed, and on a fast model written with both corners loaded. It passes
+# only if the check fails on each.
+VIEW_FAULTS = $(VIEW_DIR)/faults
+
 check-views-faults: $(VIEW_CHECK_INPUTS)
-	@rm -rf $(VIEW_DIR)/faults && mkdir -p $(VIEW_DIR)/faults/lef $(VIEW_DIR)/faults/lib
-	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_DIR)/faults/lef \
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)/pin/lib $(VIEW_FAULTS)/arc/lib $(VIEW_FAULTS)/shared/lib
+	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_FAULTS)/pin \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
-	  --liberty-out $(VIEW_DIR)/faults/lib
+	  --liberty-out $(VIEW_FAULTS)/arc/lib
+	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/pin/lib/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/arc/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/shared/
+	cp $(VIEW_DIR)/$(VIEW_CELL)_SS.lib $(VIEW_FAULTS)/shared/lib/
+	$(VIEW_ENV) LIBERTY_SS="$(call corner_libs,SS)" LIBERTY_FF="$(call corner_libs,FF)" SDC=constraints/func.sdc \
+	  VIEW_LIBERTY=$(VIEW_FAULTS)/shared/lib/$(VIEW_CELL)_FF.lib \
+	  $(LAYOUT_SCRIPT) scripts/shared_session_model.tcl > $(VIEW_FAULTS)/shared/liberty.log 2>&1
 	@status=0; \
-	for fault in lef lib; do \
-	  if [ $$fault = lef ]; then \
-	    lef=$(VIEW_DIR)/faults/lef/$(VIEW_CELL).lef; libs=$(VIEW_DIR); \
-	  else \
-	    lef=$(VIEW_DIR)/$(VIEW_CELL).lef; libs=$(VIEW_DIR)/faults/lib; \
-	  fi; \
-	  $(call check_views,$$lef,$$libs) > $(VIEW_DIR)/faults/$$fault.log 2>&1; \
-	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_DIR)/faults/$$fault.log; \
+	for fault in pin arc shared; do \
+	  $(call check_views,$(VIEW_FAULTS)/$$fault/$(VIEW_CELL).lef,$(VIEW_FAULTS)/$$fault/lib) \
+	    > $(VIEW_FAULTS)/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_FAULTS)/$$fault.log; \
 	  else echo "FAIL  fault_$$fault  the check passed a spoiled view"; status=1; fi; \
 	done; exit $$status
 
