@@ -122,10 +122,15 @@ $(VIEW_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl
-	@mkdir -p $(@D)
-	$(VIEW_ENV) VIEW_LEF=$@ $(LAYOUT_SCRIPT) flow/view_abstract.tcl > $(VIEW_DIR)/lef.log 2>&1 \
+# The abstract as written is kept beside the views, since the view check
+# fails on it.
+VIEW_WRITTEN_LEF = $(VIEW_DIR)/written/$(VIEW_CELL).lef
+
+$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstract_pins.py
+	@mkdir -p $(@D) $(dir $(VIEW_WRITTEN_LEF))
+	$(VIEW_ENV) VIEW_LEF=$(VIEW_WRITTEN_LEF) $(LAYOUT_SCRIPT) flow/view_abstract.tcl > $(VIEW_DIR)/lef.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/lef.log; exit 1; }
+	python3 flow/view_abstract_pins.py --lef $(VIEW_WRITTEN_LEF) --def $(VIEW_DEF) --out $@
 
 # Each corner's model is written in a session of its own, because with
 # several corners loaded the fast model takes the slow clock-to-output.
@@ -162,17 +167,19 @@ check_views = python3 scripts/check_views.py --lef $(1) --def $(VIEW_DEF) --load
 check-views: $(VIEW_CHECK_INPUTS)
 	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
 
-# The same check on a LEF with one pin moved, on models with one arc
-# changed, and on a fast model written with both corners loaded. It passes
-# only if the check fails on each.
+# The same check on a LEF with one pin moved, on the abstract as written,
+# on models with one arc changed, and on a fast model written with both
+# corners loaded. It passes only if the check fails on each.
 VIEW_FAULTS = $(VIEW_DIR)/faults
 
 check-views-faults: $(VIEW_CHECK_INPUTS)
-	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)/pin/lib $(VIEW_FAULTS)/arc/lib $(VIEW_FAULTS)/shared/lib
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(addprefix $(VIEW_FAULTS)/,pin/lib written/lib arc/lib shared/lib)
 	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_FAULTS)/pin \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
 	  --liberty-out $(VIEW_FAULTS)/arc/lib
 	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/pin/lib/
+	cp $(VIEW_WRITTEN_LEF) $(VIEW_FAULTS)/written/
+	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/written/lib/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/arc/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/shared/
 	cp $(VIEW_DIR)/$(VIEW_CELL)_SS.lib $(VIEW_FAULTS)/shared/lib/
@@ -180,7 +187,7 @@ check-views-faults: $(VIEW_CHECK_INPUTS)
 	  VIEW_LIBERTY=$(VIEW_FAULTS)/shared/lib/$(VIEW_CELL)_FF.lib \
 	  $(LAYOUT_SCRIPT) scripts/shared_session_model.tcl > $(VIEW_FAULTS)/shared/liberty.log 2>&1
 	@status=0; \
-	for fault in pin arc shared; do \
+	for fault in pin written arc shared; do \
 	  $(call check_views,$(VIEW_FAULTS)/$$fault/$(VIEW_CELL).lef,$(VIEW_FAULTS)/$$fault/lib) \
 	    > $(VIEW_FAULTS)/$$fault.log 2>&1; \
 	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_FAULTS)/$$fault.log; \

@@ -16,6 +16,11 @@ import sys
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
 
+# A pin within this distance of an outline edge (nm) belongs to that edge.
+# The notch pins stop 100 nm short of theirs, where the router would see the
+# notch as an obstruction.
+EDGE_REACH_NM = 500
+
 CHECK_OF_TYPE = {
     "setup_rising": "setup", "setup_falling": "setup",
     "recovery_rising": "setup", "recovery_falling": "setup",
@@ -38,7 +43,7 @@ def verdict(item, passed, text):
 # ----------------------------------------------------------------------------
 def lef_macro(path):
     tokens = re.sub(r"#[^\n]*", "", open(path).read()).replace(";", " ; ").split()
-    macro = {"pins": {}, "size": None, "origin": (0.0, 0.0), "name": None}
+    macro = {"pins": {}, "size": None, "origin": (0.0, 0.0), "name": None, "obstructions": {}}
     position = 0
     pin = None
     layer = None
@@ -62,8 +67,13 @@ def lef_macro(path):
             pin = None
             position += 2
             continue
-        elif token == "END" and in_obs and tokens[position + 1] == ";":
+        elif token == "END" and in_obs:
             in_obs = False
+        elif in_obs and token == "LAYER":
+            layer = tokens[position + 1]
+        elif in_obs and token == "RECT":
+            macro["obstructions"].setdefault(layer, []).append(
+                tuple(round(float(value) * 1000) for value in tokens[position + 1:position + 5]))
         elif pin is not None and not in_obs:
             if token == "DIRECTION":
                 macro["pins"][pin]["direction"] = tokens[position + 1]
@@ -145,6 +155,60 @@ def def_pins(path):
     return size, outline, pins
 
 
+BUCKET_NM = 10000
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def outline_edges(outline):
+    vertical, horizontal = [], []
+    for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]):
+        if x1 == x2:
+            vertical.append((x1, min(y1, y2), max(y1, y2)))
+        else:
+            horizontal.append((y1, min(x1, x2), max(x1, x2)))
+    return vertical, horizontal
+
+
+def outside(outline):
+    """The die's bounding box less the die polygon, as rectangles."""
+    _, horizontal = outline_edges(outline)
+    columns = sorted({x for x, _ in outline})
+    top = max(y for _, y in outline)
+    bottom = min(y for _, y in outline)
+    found = []
+    for left, right in zip(columns, columns[1:]):
+        crossings = sorted(y for y, low, high in horizontal if low < (left + right) / 2 < high)
+        level = bottom
+        for low, high in list(zip(crossings[0::2], crossings[1::2])) + [(top, top)]:
+            if low > level:
+                found.append((left, level, right, low))
+            level = high
+    return found
+
+
+def towards_edge(shape, outline):
+    """The pin shape and the strip from it to the nearest outline edge."""
+    x1, y1, x2, y2 = shape
+    vertical, horizontal = outline_edges(outline)
+    best = (EDGE_REACH_NM + 1, shape)
+    for x, low, high in vertical:
+        if low <= y1 and y2 <= high:
+            if 0 <= x1 - x < best[0]:
+                best = (x1 - x, (x, y1, x2, y2))
+            if 0 <= x - x2 < best[0]:
+                best = (x - x2, (x1, y1, x, y2))
+    for y, low, high in horizontal:
+        if low <= x1 and x2 <= high:
+            if 0 <= y1 - y < best[0]:
+                best = (y1 - y, (x1, y, x2, y2))
+            if 0 <= y - y2 < best[0]:
+                best = (y - y2, (x1, y1, x2, y))
+    return best[1]
+
+
 def check_pins(lef_path, def_path):
     macro = lef_macro(lef_path)
     size, outline, routed = def_pins(def_path)
@@ -160,6 +224,35 @@ def check_pins(lef_path, def_path):
     verdict("lef_pin_names", not missing and not extra,
             f"{len(abstract)} signal pins in the LEF, {len(signal)} in the DEF; "
             f"missing {missing[:5]}, extra {extra[:5]}")
+
+    # Obstructions: none outside the die polygon, and none on a signal pin's
+    # layer over the pin or between the pin and its edge
+    beyond = outside(outline)
+    stray = sum(1 for shapes in macro["obstructions"].values() for shape in shapes
+                if any(overlaps(shape, area) for area in beyond))
+    verdict("lef_outline", not stray,
+            f"{stray} obstructions outside the die polygon, whose bounding box less the die is "
+            f"{len(beyond)} rectangles")
+
+    buckets = {}
+    for layer, shapes in macro["obstructions"].items():
+        for shape in shapes:
+            for column in range(shape[0] // BUCKET_NM, shape[2] // BUCKET_NM + 1):
+                buckets.setdefault((layer, column), []).append(shape)
+    closed = []
+    for name in sorted(signal & abstract):
+        for layer, shape in macro["pins"][name]["shapes"]:
+            if shape == "polygon":
+                continue
+            reach = towards_edge(shape, outline)
+            nearby = {area for column in range(reach[0] // BUCKET_NM, reach[2] // BUCKET_NM + 1)
+                      for area in buckets.get((layer, column), [])}
+            if any(overlaps(reach, area) for area in nearby):
+                closed.append(name)
+                break
+    verdict("lef_pin_access", not closed,
+            f"{len(closed)} signal pins with an obstruction on their layer over them or towards their edge"
+            + (f"; first {closed[0]}" if closed else ""))
 
     moved = []
     for name in sorted(signal & abstract):
@@ -179,11 +272,6 @@ def interface(port):
     """Port group by name: mesh_in, mem_out, cfg and so on."""
     words = re.sub(r"\[\d+\]$", "", port).split("_")
     return "_".join(words[:2]) if len(words) > 1 and words[1] in ("in", "out") else words[0]
-
-
-# The notch pins stop short of the die edge, where the router would see the
-# notch as an obstruction.
-EDGE_REACH_NM = 500
 
 
 def report_edges(def_path):
