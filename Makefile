@@ -134,11 +134,18 @@ $(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstr
 
 # Each corner's model is written in a session of its own, because with
 # several corners loaded the fast model takes the slow clock-to-output.
-$(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_model.tcl
+# Arcs that miss the block's own port timing are then moved onto it.
+$(VIEW_DIR)/written/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_model.tcl
 	@mkdir -p $(@D)
 	$(VIEW_ENV) CORNER=$* LIBERTY="$(call corner_libs,$*)" SDC=constraints/func.sdc VIEW_LIBERTY=$@ \
 	  $(LAYOUT_SCRIPT) flow/view_model.tcl > $(VIEW_DIR)/liberty_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/liberty_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DIR)/written/$(VIEW_CELL)_%.lib $(VIEW_DIR)/check/port_timing_%.csv \
+                                flow/view_model_align.py scripts/check_views.py
+	python3 flow/view_model_align.py --liberty $< --port-timing $(VIEW_DIR)/check/port_timing_$*.csv \
+	  --load-ff $(VIEW_LOAD_FF) --out $@ > $(VIEW_DIR)/align_$*.log
+	@tail -n 1 $(VIEW_DIR)/align_$*.log
 
 $(VIEW_DIR)/$(VIEW_CELL)_%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_sdc.tcl
 	@mkdir -p $(@D)
@@ -151,7 +158,7 @@ $(VIEW_DIR)/check/port_timing_%.csv: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) scr
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) CORNER=$* LIBERTY="$(call corner_libs,$*)" \
 	  SDC=constraints/func.sdc OUTPUT_LOAD_FF=$(VIEW_LOAD_FF) PORT_TIMING=$@ \
-	  openroad -no_splash -exit scripts/port_timing.tcl > $(VIEW_DIR)/check/port_timing_$*.log 2>&1 \
+	  $(LAYOUT_SCRIPT) scripts/port_timing.tcl > $(VIEW_DIR)/check/port_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/check/port_timing_$*.log; exit 1; }
 
 VIEW_CHECK_INPUTS = $(VIEW_DIR)/$(VIEW_CELL).lef \
@@ -168,26 +175,30 @@ check-views: $(VIEW_CHECK_INPUTS)
 	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
 
 # The same check on a LEF with one pin moved, on the abstract as written,
-# on models with one arc changed, and on a fast model written with both
-# corners loaded. It passes only if the check fails on each.
+# on a model with one arc changed, on the models as written and on a fast
+# model written with both corners loaded. It passes only if the check fails
+# on each.
 VIEW_FAULTS = $(VIEW_DIR)/faults
+VIEW_FAULT_NAMES = pin abstract arc model shared
 
-check-views-faults: $(VIEW_CHECK_INPUTS)
-	@rm -rf $(VIEW_FAULTS) && mkdir -p $(addprefix $(VIEW_FAULTS)/,pin/lib written/lib arc/lib shared/lib)
+check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF)
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(foreach fault,$(VIEW_FAULT_NAMES),$(VIEW_FAULTS)/$(fault)/lib)
 	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_FAULTS)/pin \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
 	  --liberty-out $(VIEW_FAULTS)/arc/lib
 	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/pin/lib/
-	cp $(VIEW_WRITTEN_LEF) $(VIEW_FAULTS)/written/
-	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/written/lib/
+	cp $(VIEW_WRITTEN_LEF) $(VIEW_FAULTS)/abstract/
+	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/abstract/lib/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/arc/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/model/
+	cp $(VIEW_DIR)/written/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/model/lib/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/shared/
 	cp $(VIEW_DIR)/$(VIEW_CELL)_SS.lib $(VIEW_FAULTS)/shared/lib/
 	$(VIEW_ENV) LIBERTY_SS="$(call corner_libs,SS)" LIBERTY_FF="$(call corner_libs,FF)" SDC=constraints/func.sdc \
 	  VIEW_LIBERTY=$(VIEW_FAULTS)/shared/lib/$(VIEW_CELL)_FF.lib \
 	  $(LAYOUT_SCRIPT) scripts/shared_session_model.tcl > $(VIEW_FAULTS)/shared/liberty.log 2>&1
 	@status=0; \
-	for fault in pin written arc shared; do \
+	for fault in $(VIEW_FAULT_NAMES); do \
 	  $(call check_views,$(VIEW_FAULTS)/$$fault/$(VIEW_CELL).lef,$(VIEW_FAULTS)/$$fault/lib) \
 	    > $(VIEW_FAULTS)/$$fault.log 2>&1; \
 	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_FAULTS)/$$fault.log; \

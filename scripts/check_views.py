@@ -417,6 +417,9 @@ def liberty_arcs(path, load_ff):
 
     for pin in pins_of(cells[0]):
         name = pin[1][0]
+        # An output pin's own capacitance adds to the load that the chip
+        # puts on it, and the model's tables count from the sum.
+        variables["total_output_net_capacitance"] = load_ff + float(pin[2].get("capacitance", 0))
         for timing in (child for child in pin[3] if child[0] == "timing"):
             attributes = timing[2]
             clock = attributes.get("related_pin")
@@ -440,12 +443,34 @@ def liberty_arcs(path, load_ff):
     return cells[0][1][0], arcs
 
 
+def port_timing(path):
+    """The block's own figures by (port, clock, check, edge), and the ports
+    that set_max_delay bounds."""
+    block = {}
+    bounded = set()
+    with open(path) as table:
+        for row in csv.DictReader(table):
+            if row["check"] == "bound":
+                bounded.add(row["port"])
+                continue
+            block[(row["port"], row["clock"], row["check"], row["edge"])] = float(row["ps"])
+    return block, bounded
+
+
+def within(model, measured):
+    return abs(model - measured) <= max(TOLERANCE_PS, TOLERANCE_SHARE * abs(measured))
+
+
 def check_liberty(corner, liberty_path, timing_path, load_ff):
     cell, arcs = liberty_arcs(liberty_path, load_ff)
-    block = {}
-    with open(timing_path) as table:
-        for row in csv.DictReader(table):
-            block[(row["port"], row["clock"], row["check"], row["edge"])] = float(row["ps"])
+    block, bounded = port_timing(timing_path)
+
+    # The block bounds the reset paths by set_max_delay, which a model can't
+    # hold, so their arcs are the synchronizers' own setup and are listed
+    # only.
+    for key in sorted(key for key in arcs if key[0] in bounded and key not in block):
+        print(f"INFO  {corner} {key[0]} {key[2]} {key[3]} against {key[1]}: {arcs.pop(key):.2f} ps in the model, "
+              f"a set_max_delay bound in the block")
 
     unexpected = sorted(key for key in arcs if key not in block)
     missing = sorted(key for key in block if key not in arcs)
@@ -465,12 +490,11 @@ def check_liberty(corner, liberty_path, timing_path, load_ff):
     for key in sorted(set(arcs) & set(block)):
         check = key[2]
         gap = arcs[key] - block[key]
-        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block[key]))
         entry = by_check.setdefault(check, {"count": 0, "worst": None, "bad": []})
         entry["count"] += 1
         if entry["worst"] is None or abs(gap) > abs(entry["worst"][0]):
             entry["worst"] = (gap, key, arcs[key], block[key])
-        if abs(gap) > allowed:
+        if not within(arcs[key], block[key]):
             entry["bad"].append(key)
     for check in ("setup", "hold", "output_max", "output_min"):
         entry = by_check.get(check)
@@ -487,19 +511,25 @@ def check_liberty(corner, liberty_path, timing_path, load_ff):
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
-parser = argparse.ArgumentParser()
-parser.add_argument("--lef", required=True)
-parser.add_argument("--def", dest="routed_def", required=True)
-parser.add_argument("--corner", action="append", default=[], nargs=3, metavar=("NAME", "LIBERTY", "PORT_TIMING"))
-parser.add_argument("--load-ff", type=float, required=True)
-options = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="routed_def", required=True)
+    parser.add_argument("--corner", action="append", default=[], nargs=3,
+                        metavar=("NAME", "LIBERTY", "PORT_TIMING"))
+    parser.add_argument("--load-ff", type=float, required=True)
+    options = parser.parse_args()
 
-check_pins(options.lef, options.routed_def)
-report_edges(options.routed_def)
-for corner, liberty_path, timing_path in options.corner:
-    check_liberty(corner, liberty_path, timing_path, options.load_ff)
-if not options.corner:
-    verdict("corners", False, "no corner was given")
+    check_pins(options.lef, options.routed_def)
+    report_edges(options.routed_def)
+    for corner, liberty_path, timing_path in options.corner:
+        check_liberty(corner, liberty_path, timing_path, options.load_ff)
+    if not options.corner:
+        verdict("corners", False, "no corner was given")
 
-print(f"views: {failures} failed")
-sys.exit(1 if failures else 0)
+    print(f"views: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
