@@ -29,7 +29,7 @@ options = parser.parse_args()
 _, arcs = check_views.liberty_arcs(options.liberty, options.load_ff)
 block, _ = check_views.port_timing(options.port_timing)
 shifts = {key: block[key] - arcs[key] for key in arcs
-          if key in block and not check_views.within(arcs[key], block[key])}
+          if key in block and key[2] != "min_period" and not check_views.within(arcs[key], block[key])}
 
 # ----------------------------------------------------------------------------
 # Tables of the moved arcs

@@ -436,7 +436,9 @@ def liberty_arcs(path, load_ff):
                 for edge in ("rise", "fall"):
                     if f"cell_{edge}" in tables:
                         arcs[(name, clock, check, edge)] = lookup(tables[f"cell_{edge}"], templates, variables)
-            elif timing_type in ("min_clock_tree_path", "max_clock_tree_path", "min_pulse_width", "minimum_period"):
+            elif timing_type == "minimum_period":
+                arcs[(name, clock, "min_period", "any")] = lookup(tables["rise_constraint"], templates, variables)
+            elif timing_type in ("min_clock_tree_path", "max_clock_tree_path", "min_pulse_width"):
                 continue
             else:
                 arcs[(name, clock, timing_type, "any")] = None
@@ -496,7 +498,7 @@ def check_liberty(corner, liberty_path, timing_path, load_ff):
             entry["worst"] = (gap, key, arcs[key], block[key])
         if not within(arcs[key], block[key]):
             entry["bad"].append(key)
-    for check in ("setup", "hold", "output_max", "output_min"):
+    for check in ("setup", "hold", "output_max", "output_min", "min_period"):
         entry = by_check.get(check)
         if entry is None:
             verdict(f"{check}_{corner}", False, "no arc to compare")

@@ -107,6 +107,17 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Minimum period of each clock
+# ----------------------------------------------------------------------------
+with_output_to_variable report { report_clock_min_period }
+foreach line [split $report "\n"] {
+    if {[scan $line "%s period_min = %f" name period] == 2} {
+        set pin [clock_pin [get_clocks $name]]
+        puts $out [format "%s,%s,min_period,any,%.2f" $pin $pin $period]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock-to-output
 # ----------------------------------------------------------------------------
 # Without derates: the model leaves them to the chip, which derates the
