@@ -13,56 +13,99 @@ implementation in the Archerfish-DIR specification. Measured figures (outline,
 cell count, slack, power and drop) are in the README's results table, which
 also says whether each revision is signed off.
 
-2 Revisions
-===========
+Figures below name the run they come from. ``views_a`` is the routed
+revision A of commit 71d8fbd, from which the hand-off views of section 9
+were built (``runs/views_a.rst``). ``signoff_a`` is the whole sign-off run
+of layout R9 (``runs/signoff_a.rst``).
+
+2 Revisions and outlines
+========================
 
 Two revisions are delivered, both from one frozen netlist and to the same
 targets. The DDR5 controller's owner decides which one the chip uses.
 
-============ =========================== ===================================================
+============ =========================== ==============================================
 Revision     Cell                        Outline
-============ =========================== ===================================================
-A            ``archerfish_dir``          the full L, 211 x 163 um in the first floorplan
-B            ``archerfish_dir_reduced``  revision A less a strip across the full south edge,
-                                         20 rows (5.4 um) in the first floorplan
-============ =========================== ===================================================
+============ =========================== ==============================================
+A            ``archerfish_dir``          the full L (section 2.1)
+B            ``archerfish_dir_reduced``  revision A less a strip across the full south
+                                         edge (section 2.2)
+============ =========================== ==============================================
 
-The strip of revision B is 6% of the placeable area and goes to the DDR5
-controller, which needs it for a deeper command queue. Revision B is made by
-an ECO on the revision A database, and its sign-off includes a proof that
-its netlist equals the frozen one. Its RTL is the same. No macro moves. The north, west and
-notch pins keep their position and layer, and the south pins keep their
-order and spacing and move up with the south edge. Revision B is therefore
-placed with its north-west corner where revision A's would be, so every
-unchanged pin lands on the same point of the chip.
+Revision B is made by an ECO on the revision A database, and its sign-off
+includes a proof that its netlist equals the frozen one. Its RTL is the
+same. No macro moves. The north, west and notch pins keep their position and
+layer, and the south pins keep their order and spacing and move up with the
+south edge. Revision B is therefore placed with its north-west corner where
+revision A's would be, so every unchanged pin lands on the same point of the
+chip.
+
+2.1 Revision A
+--------------
+
+The die of revision A is the polygon below, read from the DEF of
+``views_a``. Coordinates are in um from the block's origin at its south-west
+corner.
+
+======== =========== =========== ==================================
+Corner   x (um)      y (um)      Position
+======== =========== =========== ==================================
+1          0.000       0.000     south-west
+2        263.736       0.000     south-east
+3        263.736     126.360     east end of the notch floor
+4        178.740     126.360     notch inner corner
+5        178.740     203.850     north end of the notch wall
+6          0.000     203.850     north-west
+======== =========== =========== ==================================
+
+The bounding box is 263.736 x 203.850 um (53,763 um², aspect 1.29:1), and
+the notch is 84.996 x 77.490 um (6,586 um²), so the die covers 47,177 um².
+The core lies 1.08 um inside every edge. The rows open to standard cells,
+that is the core less the macros and their halos, cover 34,599 um².
+
+2.2 Revision B
+--------------
+
+Revision B cedes a strip across the full south edge worth 6% of the
+placeable area. The derivation below follows the specification, section
+8.4, on the rows of ``views_a``. It is to be confirmed by the revision B run.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Placeable area of revision A    34,599 um² (rows of ``views_a``)
+Strip, 6% of it                 2,076 um²
+Strip height                    2,076 / 263.736 = 7.87 um
+Outline of revision B           263.736 x 195.98 um, notch unchanged
+=============================== ==========================================
+
+The row count of the strip, and so its exact height, is set by the revision
+B run. In revision B's own coordinates every point north of the strip moves
+down by the strip height.
 
 3 Pins
 ======
 
-The pins are on the edges and layers below. The pins of one edge alternate
-between its two layers and stay at least 2 um from every corner. The west
-pins also stay clear of the lowest 10 um of the west edge, so revision B
-leaves them where they are.
+Every signal pin of revision A lies on one edge of the die. The pins of one
+edge alternate between the two layers given, and each pin is a 0.2 um stub
+at its edge. The notch pins stop 0.1 um short of the notch edges, because
+the router treats the notch as an obstruction. The table below was counted
+from the DEF of ``views_a`` by the view check (section 9.3).
 
-================================= ===== ================== ========
-Pins                              Count Edge               Layers
-================================= ===== ================== ========
-``link_in_*``, ``link_out_*``       712 west               M4, M6
-``mem_in_*``, ``mem_out_*``         712 south              M5, M7
-``mesh_in_*``                       356 notch, west edge   M4, M6
-``mesh_out_*``                      356 notch, south edge  M5, M7
-``cfg_*``                           113 north              M5, M7
-clocks, resets and test              38 north              M5, M7
-================================= ===== ================== ========
+=========================== ================================= ===== ======== ===============
+Edge                        Pins                              Count Layers   Faces
+=========================== ================================= ===== ======== ===============
+west, x = 0                 ``link_in_*``, ``link_out_*``       712 M4, M6   west
+south, y = 0                ``mem_in_*``, ``mem_out_*``         712 M5, M7   south
+notch wall, x = 178.740     ``mesh_in_*``                       356 M4, M6   east
+notch floor, y = 126.360    ``mesh_out_*``                      356 M5, M7   north
+north, y = 203.850          ``cfg_*``, clocks, resets, test     151 M5, M7   north
+=========================== ================================= ===== ======== ===============
 
-The clock, reset and test pins are ``clk``, ``cfg_clk``, ``rst_n``,
-``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``.
-
-Every port is registered at its pin. The delay that the chip may spend
-outside the block on each interface, the driver and the load are those of
-the specification, section 7. The neighbour of each port must meet that
-delay, counted from the mean clock arrival at the block's port registers.
+The north edge holds the 113 ``cfg_*`` pins and ``clk``, ``cfg_clk``,
+``rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``
+and ``scan_out[15:0]``. The supply pins are the block's M8 and M9 straps
+(section 7).
 
 4 Clocks
 ========
@@ -78,7 +121,89 @@ The AXI4-Lite ports are timed against ``cfg_clk``. The master must be clocked
 by the same ``cfg_clk``, or by a clock in phase with it at the boundary. In
 scan shift both clock pins take the tester's 10 ns clock.
 
-5 Resets
+4.1 Insertion delay
+-------------------
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's port registers, not from the clock pins. The chip must therefore
+clock the neighbours' registers that face this block at the block's mean
+insertion delay after its clock pin, and any difference comes out of the
+neighbours' share of the budget. The insertion delays below were measured
+by the clock report on ``views_a`` with an ideal clock at the pins. Each
+register's arrival is taken midway between its early and late latency.
+
+==================================== =============== ===============
+Figure                               SS              FF
+==================================== =============== ===============
+``clk`` flip-flops (28,561), mean    390.0 ps        216.5 ps
+``clk`` flip-flops, range            371.1 to 414.6  204.5 to 239.3
+``cfg_clk`` flip-flops (84), mean    410.7 ps        237.7 ps
+``cfg_clk`` mean less ``clk`` mean   +20.7 ps        +21.2 ps
+Port registers from their mean       10.1 ps         9.2 ps
+==================================== =============== ===============
+
+The timing models give each clock pin a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc, which a tree builder at the chip can read as
+the block's insertion delay. Their values at an ideal clock slew are
+listed below (rising edge, ``views_a``).
+
+=========== =============== ===============
+Clock pin   SS              FF
+=========== =============== ===============
+``clk``     334.6 to 399.5  189.9 to 235.3
+``cfg_clk`` 378.1 to 391.5  223.0 to 232.1
+=========== =============== ===============
+
+5 Port budgets
+==============
+
+Every port is registered at its pin. The delay that the chip may spend
+outside the block on each interface is given below, counted from the mean
+clock arrival at the block's port registers. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF, as in the
+specification, section 7.
+
+=========== =========== ============= ==============================
+Interface   Clock       Delay outside Ports
+=========== =========== ============= ==============================
+Mesh        ``clk``     375 ps        ``mesh_in_*``, ``mesh_out_*``
+Memory      ``clk``     430 ps        ``mem_in_*``, ``mem_out_*``
+Socket link ``clk``     590 ps        ``link_in_*``, ``link_out_*``
+AXI4-Lite   ``cfg_clk`` 1,070 ps      ``cfg_*``
+Test        ``clk``     375 ps        ``test_mode``, ``scan_en``,
+                                      ``scan_in``, ``scan_out``
+=========== =========== ============= ==============================
+
+The reset ports are asynchronous and have no hold relation. Each reaches
+only the first stage of its two-stage synchronizer. The block's constraints
+allow 375 ps outside for ``rst_n`` and 1,070 ps for ``cfg_rst_n``, and bound
+the whole path from the clock edge to the synchronizer to one period of its
+clock (1,071.4 ps and 2,142.8 ps).
+
+The block's own share of each path, as the timing models give it at the
+clock pins, is listed below for each interface. Setup and hold are the
+largest over the interface's inputs, clock-to-output the latest (SS) and
+the earliest (FF) over its outputs. The figures come from the view check on
+``views_a`` at an ideal clock and data slew and a 10 fF load, without
+uncertainty. They count from the clock pin, so they contain the insertion
+delay of section 4.1.
+
+=========== ============= ================= =============== ===============
+Interface   Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
+=========== ============= ================= =============== ===============
+Mesh        205.7 ps      313.8 / 174.8 ps  896.9 ps        275.7 ps
+Memory      151.4 ps      304.6 / 176.8 ps  834.9 ps        271.8 ps
+Socket link 7.7 ps        295.5 / 172.0 ps  733.1 ps        283.0 ps
+AXI4-Lite   120.5 ps      315.6 / 193.1 ps  826.9 ps        299.9 ps
+Scan, clk   -38.7 ps      299.4 / 166.5 ps  816.4 ps        267.2 ps
+=========== ============= ================= =============== ===============
+
+For example, a mesh input must arrive 205.7 ps before the clock edge at the
+``clk`` pin at SS. Counted from the mean arrival of 390.0 ps, that leaves
+the block 595.7 ps of the 664.4 ps that the specification gives it
+(1,071.4 - 375 - 32), and the chip its 375 ps.
+
+6 Resets
 ========
 
 What each reset does at the ports is given in the interface specification,
@@ -98,21 +223,32 @@ must keep to the following rules.
   drives the resets directly. ``test_mode`` and ``scan_en`` must be tied low
   in functional operation.
 
-6 Supply
-========
+7 Supply and IR drop
+====================
 
 The block's supply pins are its M8 and M9 straps. Signals inside the block
 use M1 to M7. The grid is sized for a design point of 160 mW (229 mA at
 0.7 V), which includes the power specified for the macros and is derived in
 the specification, section 9.
 
-The static drop on each rail is held to 2.5% (17.5 mV) from the block's M9
-pins to its cells. In a hierarchy the drops of the levels add at the cells,
-so a chip-wide limit on the drop is shared out between the chip's grid and
-the block's. The chip's grid must therefore deliver the supply to the M9
-pins within the chip's limit less the block's 2.5%.
+The drops of the chip's grid and the block's grid add at the block's cells,
+so the chip's IR-drop budget is shared out between them. This block takes
+2.5% of the supply (17.5 mV) on each rail, from its M9 pins to its cells.
+The chip's grid must deliver the supply to the M9 pins within the chip's
+limit less these 2.5%. The block's share as measured is given below.
 
-7 Scan
+========= ============= =================== ==================
+Rail      Block share   Measured            Run
+========= ============= =================== ==================
+VDD       2.5%, 17.5 mV 0.86%, 6.02 mV      ``signoff_a``
+VSS       2.5%, 17.5 mV 0.65%, 4.56 mV      ``signoff_a``
+========= ============= =================== ==================
+
+The measured drop was computed at the workload's 95.0 mW, fed at the M9
+pins, with 3 mW for each 128x64 macro and 6 mW for each 256x128 macro
+added as the specification requires. It is an estimate (section 10).
+
+8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains
@@ -124,34 +260,101 @@ chain lengths are in the README's results table. The block is signed off in
 functional mode and in scan shift. Scan capture (``test_mode`` high,
 ``scan_en`` low) is not a sign-off mode.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-The Makefile builds the views below for each revision from its routed
-database.
+9.1 Files
+---------
 
-================== ============================== ===============================================
-View               Per                            Content
-================== ============================== ===============================================
-GDS                revision                       the layout, with the macros as empty cells
-LEF abstract       revision                       outline, pins, supply straps and obstructions
-Liberty            revision and corner            timing model at the slow corner (SS, 0.63 V,
-                                                  100 C) and the fast corner (FF)
-Netlist            revision                       Verilog of the routed design
-SPEF               revision and corner            parasitics extracted from the routed layout
-SDC                mode                           constraints of ``func`` and ``shift``
-================== ============================== ===============================================
+``make views`` builds the views of one revision into ``build/views/REV``
+from that revision's routed results folder. Revision A's own flow is the
+default. Revision B is named on the command line::
+
+    make views check-views REVISION=B REVISION_RESULTS=DIR VIEW_CELL=CELL
+
+The views of ``views_a`` are listed below.
+
+=================================== ============================================================
+File                                Content
+=================================== ============================================================
+``archerfish_dir.gds``              the layout, with the macros as empty cells
+``archerfish_dir.lef``              abstract: outline box, pins, supply straps, obstructions
+``archerfish_dir.v``                Verilog netlist of the routed design
+``archerfish_dir_SS.lib``           timing model at SS, 0.63 V, 100 C, functional mode
+``archerfish_dir_FF.lib``           timing model at FF, functional mode
+``archerfish_dir_SS.spef``,         parasitics of the routed layout
+``archerfish_dir_FF.spef``
+``archerfish_dir_func.sdc``         constraints of ``func``, as signed off
+``archerfish_dir_shift.sdc``        constraints of ``shift``, as signed off
+=================================== ============================================================
 
 The macros are the kit's abstract memories, which have no layout of their
-own, so the chip's GDS merge must accept them as empty cells.
+own, so the chip's GDS merge must accept them as empty cells. The kit has
+one set of extraction rules, so both SPEF files hold the same extraction.
+The SDC files are written from the routed design, so that each port delay
+names the register nearest the mean clock arrival as its reference pin and
+needs none of the project's scripts.
 
-9 Estimates
-===========
+The LEF abstract is written by the router and then trimmed. As written, it
+covers the notch and 2,264 of the 2,287 signal pins with obstructions on
+the pins' own layers. The obstructions are therefore cut back to the die
+polygon, and every signal pin is opened together with the strip between
+it and its edge and one pin width on either side. LEF has no outline
+polygon, and the kit's technology LEF defines no overlap layer, so the
+abstract's ``SIZE`` is the bounding box. The chip must allow the mesh
+stop's router to overlap that box in the notch.
+
+9.2 Timing models
+-----------------
+
+Each model is written in a session of its own with only its corner loaded.
+With both corners loaded, the fast model of ``views_a`` took the slow
+corner's minimum periods (1,041.9 ps for ``clk`` in place of 690.7 ps). The
+models are written from the functional constraints without
+``set_driving_cell``, so no driver delay is counted into the arcs. Setup
+and hold at the inputs include the block's own 5% derates (10% on the
+macros). Clock-to-output leaves them out, so the chip's own derate on the
+block's delay arcs is not applied twice. Uncertainty is left to the chip.
+The reset ports carry only the setup of their synchronizers' first stage,
+because no model can hold the block's set_max_delay bound on them.
+
+The written models are then compared with the block's own port timing, and
+an arc that differs from it by more than the tolerance of section 9.3 is
+moved onto it over its whole table. The written model missed the worst path
+of three inputs whose logic cones are wide. At SS the setup of
+``mesh_out_ready[1:0]`` (rising) was moved by +13.4 ps and that of
+``link_out_ready[1]`` (falling) by -2.8 ps. At FF no arc was moved. The
+abstract and the models as written stay in ``build/views/REV/written``.
+
+9.3 View check
+--------------
+
+``make check-views`` compares the views with the routed design. The LEF's
+size, pin names, layers, positions and directions must equal the DEF's, no
+obstruction may lie outside the die polygon, and none may lie on a signal
+pin's layer over the pin or towards its edge. Each model's setup, hold and
+clock-to-output of every port, and the minimum period of each clock, must
+agree with the block's own timing at that corner, within 2 ps or 1%,
+whichever is larger. The block's own timing is that of the router's timer
+on the routed design with its SPEF, at an ideal clock and data slew and a
+10 fF load. ``make check-views-faults`` runs the same check on five spoiled
+views and passes only if the check fails on each: a LEF with one pin moved
+by 0.144 um, the abstract as written, a model with one setup arc 20 ps late,
+the models as written, and a fast model written with both corners loaded.
+The results on ``views_a`` are in ``runs/views_a.rst``.
+
+10 Estimates
+============
 
 The macros' Liberty is typical only. Sign-off derates the macros by 10% at
 every corner, and the shipped simulation models of both macros do not match
-their LEF, so the block uses its own. Every figure that rests on the macros'
-timing or power is an estimate: the delays through the macros in the
-block's Liberty model, the macros' share of the power, and the static drop
-computed from it. These figures are marked as estimates in the README's
-results table.
+their LEF, so the block uses its own. The following figures rest on the
+macros' timing or power and are therefore estimates:
+
+- the minimum periods of the timing models, which cover the paths through
+  the macros,
+- the workload power of 95.0 mW and the macros' share of it,
+- the static drop of section 7, computed from that power.
+
+The port arcs of section 5 pass through no macro, because every port is
+registered at its pin, so they are not estimates.

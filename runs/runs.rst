@@ -41,6 +41,7 @@ The records of the deciding runs are in this folder:
 - ``p5_answer_counts.rst``: answer counts taken off S5
 - ``p6_arbiter.rst``: the S1 credit check reduced to compares
 - ``cell_count.rst``: cell counts and the transient table size
+- ``views_a.rst``: hand-off views of revision A and their check
 
 3 Runs to GDS
 =============
