@@ -101,7 +101,7 @@ VIEW_FILES        = $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/$(VIEW_CELL).lef $(
 VIEW_ENV          = $(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) VIEW_CELL=$(VIEW_CELL)
 CONSTRAINTS       = $(wildcard constraints/*.sdc)
 
-.PHONY: views check-views check-views-faults
+.PHONY: views check-views check-views-faults check-abstract
 
 views: $(VIEW_FILES)
 
@@ -126,11 +126,11 @@ $(VIEW_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_SPEF)
 # fails on it.
 VIEW_WRITTEN_LEF = $(VIEW_DIR)/written/$(VIEW_CELL).lef
 
-$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstract_pins.py
+$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstract_outline.py
 	@mkdir -p $(@D) $(dir $(VIEW_WRITTEN_LEF))
 	$(VIEW_ENV) VIEW_LEF=$(VIEW_WRITTEN_LEF) $(LAYOUT_SCRIPT) flow/view_abstract.tcl > $(VIEW_DIR)/lef.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/lef.log; exit 1; }
-	python3 flow/view_abstract_pins.py --lef $(VIEW_WRITTEN_LEF) --def $(VIEW_DEF) --out $@
+	python3 flow/view_abstract_outline.py --lef $(VIEW_WRITTEN_LEF) --def $(VIEW_DEF) --out $@
 
 # Each corner's model is written in a session of its own, because with
 # several corners loaded the fast model takes the slow clock-to-output.
@@ -160,6 +160,18 @@ $(VIEW_DIR)/check/port_timing_%.csv: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) scr
 	  SDC=constraints/func.sdc OUTPUT_LOAD_FF=$(VIEW_LOAD_FF) PORT_TIMING=$@ \
 	  $(LAYOUT_SCRIPT) scripts/port_timing.tcl > $(VIEW_DIR)/check/port_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/check/port_timing_$*.log; exit 1; }
+
+# A trial at the chip: the router reaches every fifth signal pin of the
+# abstract from ports of a die around it.
+VIEW_TRIAL_STRIDE = 5
+
+check-abstract: $(VIEW_DIR)/$(VIEW_CELL).lef
+	@rm -rf $(VIEW_DIR)/trial && mkdir -p $(VIEW_DIR)/trial
+	cd $(VIEW_DIR)/trial && TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef VIEW_LEF=$(abspath $<) VIEW_CELL=$(VIEW_CELL) \
+	  TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl TRIAL_STRIDE=$(VIEW_TRIAL_STRIDE) \
+	  openroad -no_splash -threads 4 -exit $(abspath scripts/abstract_trial.tcl) > trial.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|DRT-0073' trial.log; exit $$status
 
 VIEW_CHECK_INPUTS = $(VIEW_DIR)/$(VIEW_CELL).lef \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib \

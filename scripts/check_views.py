@@ -155,9 +155,6 @@ def def_pins(path):
     return size, outline, pins
 
 
-BUCKET_NM = 10000
-
-
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -189,26 +186,6 @@ def outside(outline):
     return found
 
 
-def towards_edge(shape, outline):
-    """The pin shape and the strip from it to the nearest outline edge."""
-    x1, y1, x2, y2 = shape
-    vertical, horizontal = outline_edges(outline)
-    best = (EDGE_REACH_NM + 1, shape)
-    for x, low, high in vertical:
-        if low <= y1 and y2 <= high:
-            if 0 <= x1 - x < best[0]:
-                best = (x1 - x, (x, y1, x2, y2))
-            if 0 <= x - x2 < best[0]:
-                best = (x - x2, (x1, y1, x, y2))
-    for y, low, high in horizontal:
-        if low <= x1 and x2 <= high:
-            if 0 <= y1 - y < best[0]:
-                best = (y1 - y, (x1, y, x2, y2))
-            if 0 <= y - y2 < best[0]:
-                best = (y - y2, (x1, y1, x2, y))
-    return best[1]
-
-
 def check_pins(lef_path, def_path):
     macro = lef_macro(lef_path)
     size, outline, routed = def_pins(def_path)
@@ -225,34 +202,13 @@ def check_pins(lef_path, def_path):
             f"{len(abstract)} signal pins in the LEF, {len(signal)} in the DEF; "
             f"missing {missing[:5]}, extra {extra[:5]}")
 
-    # Obstructions: none outside the die polygon, and none on a signal pin's
-    # layer over the pin or between the pin and its edge
+    # No obstruction outside the die polygon, where the notch's router sits
     beyond = outside(outline)
     stray = sum(1 for shapes in macro["obstructions"].values() for shape in shapes
                 if any(overlaps(shape, area) for area in beyond))
     verdict("lef_outline", not stray,
             f"{stray} obstructions outside the die polygon, whose bounding box less the die is "
             f"{len(beyond)} rectangles")
-
-    buckets = {}
-    for layer, shapes in macro["obstructions"].items():
-        for shape in shapes:
-            for column in range(shape[0] // BUCKET_NM, shape[2] // BUCKET_NM + 1):
-                buckets.setdefault((layer, column), []).append(shape)
-    closed = []
-    for name in sorted(signal & abstract):
-        for layer, shape in macro["pins"][name]["shapes"]:
-            if shape == "polygon":
-                continue
-            reach = towards_edge(shape, outline)
-            nearby = {area for column in range(reach[0] // BUCKET_NM, reach[2] // BUCKET_NM + 1)
-                      for area in buckets.get((layer, column), [])}
-            if any(overlaps(reach, area) for area in nearby):
-                closed.append(name)
-                break
-    verdict("lef_pin_access", not closed,
-            f"{len(closed)} signal pins with an obstruction on their layer over them or towards their edge"
-            + (f"; first {closed[0]}" if closed else ""))
 
     moved = []
     for name in sorted(signal & abstract):

@@ -1,22 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# view_abstract_pins.py
-# Abstract obstructions clipped to the outline and opened at pins
+# view_abstract_outline.py
+# Abstract obstructions clipped to the die outline
 # ============================================================================
 
-# The written abstract covers the notch and almost every signal pin with
-# obstructions on the pin's own layer, so the chip could neither place the
-# mesh stop's router in the notch nor reach the pins. The obstructions are
-# therefore cut back to the die polygon of the routed DEF, and each signal
-# pin is opened, together with the strip between the pin and its edge and
-# one pin width on either side.
+# The written abstract covers the notch with an obstruction on every layer,
+# so the chip could not place the mesh stop's router there or route to the
+# notch pins through it. The obstructions are therefore cut back to the die
+# polygon of the routed DEF. Obstructions over the pins themselves stay:
+# the router reaches a covered pin at the die edge, and cutting them open
+# left it spacing faults against the cut edges.
 
 import argparse
 import re
-
-# A pin that ends within this distance of an outline edge opens towards it
-# (nm). The notch pins stop 100 nm short of their edge.
-EDGE_REACH_NM = 500
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
@@ -38,9 +34,7 @@ if len(points) == 2:
 origin_x = min(x for x, _ in points)
 origin_y = min(y for _, y in points)
 points = [(x - origin_x, y - origin_y) for x, y in points]
-vertical = [(x1, min(y1, y2), max(y1, y2)) for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]) if x1 == x2]
 horizontal = [(y1, min(x1, x2), max(x1, x2)) for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]) if y1 == y2]
-width = max(x for x, _ in points)
 height = max(y for _, y in points)
 
 
@@ -79,25 +73,6 @@ def subtract(shape, cut):
     return pieces
 
 
-def opening(pin):
-    """The pin with the strip to its nearest edge and a margin at its sides."""
-    x1, y1, x2, y2 = pin
-    margin = min(x2 - x1, y2 - y1)
-    for x, low, high in vertical:
-        if low <= y1 and y2 <= high:
-            if 0 <= x1 - x <= EDGE_REACH_NM:
-                return (x, y1 - margin, x2, y2 + margin)
-            if 0 <= x - x2 <= EDGE_REACH_NM:
-                return (x1, y1 - margin, x, y2 + margin)
-    for y, low, high in horizontal:
-        if low <= x1 and x2 <= high:
-            if 0 <= y1 - y <= EDGE_REACH_NM:
-                return (x1 - margin, y, x2 + margin, y2)
-            if 0 <= y - y2 <= EDGE_REACH_NM:
-                return (x1 - margin, y1, x2 + margin, y)
-    return (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
-
-
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
@@ -105,21 +80,6 @@ lines = open(options.lef).read().split("\n")
 obstruction_start = next(number for number, line in enumerate(lines) if line.strip() == "OBS")
 obstruction_end = next(number for number in range(obstruction_start + 1, len(lines))
                        if lines[number].strip() == "END")
-
-cuts = {}
-pin = None
-layer = None
-for line in lines[:obstruction_start]:
-    words = line.split()
-    if words[:1] == ["PIN"]:
-        pin = words[1]
-    elif words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
-        pin = None
-    elif words[:1] == ["LAYER"]:
-        layer = words[1]
-    elif words[:1] == ["RECT"] and pin is not None:
-        shape = tuple(round(float(value) * 1000) for value in words[1:5])
-        cuts.setdefault(layer, []).append(opening(shape))
 
 shapes = {}
 order = []
@@ -137,7 +97,7 @@ notch = outside()
 written = ["  OBS"]
 for layer in order:
     kept = shapes[layer]
-    for cut in notch + cuts.get(layer, []):
+    for cut in notch:
         kept = [piece for shape in kept for piece in subtract(shape, cut)]
     if kept:
         written.append(f"    LAYER {layer} ;")

@@ -1,0 +1,78 @@
+# ============================================================================
+# abstract_trial.tcl
+# Chip-level routing trial to the pins of the LEF abstract
+# ============================================================================
+
+foreach name {TECH_LEF SC_LEF VIEW_LEF VIEW_CELL TRACKS_TCL TRIAL_STRIDE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  setup  $name is not set"
+        exit 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# A top with the block and one port for each chosen pin
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
+read_lef $::env(VIEW_LEF)
+
+set db     [ord::get_db]
+set master [$db findMaster $::env(VIEW_CELL)]
+set chip   [odb::dbChip_create $db [$db getTech]]
+set block  [odb::dbBlock_create $chip abstract_trial]
+set inst   [odb::dbInst_create $block $master u_block]
+
+# Every pin at a stride, so that each edge and layer takes part
+set chosen 0
+set index 0
+foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[incr index] % $::env(TRIAL_STRIDE)} continue
+    set net [odb::dbNet_create $block net_$index]
+    [$inst findITerm [$mterm getName]] connect $net
+    set port [odb::dbBTerm_create $net port_$index]
+    $port setIoType [expr {[$mterm getIoType] eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
+    incr chosen
+}
+ord::design_created
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The block sits 25.92 um from the die's corner, a multiple of 8.64 um,
+# which is the least common multiple of all track pitches and the row
+# height, so that its pins lie on the chip's tracks.
+set width  [expr {[$master getWidth] / 1000.0}]
+set height [expr {[$master getHeight] / 1000.0}]
+set offset 25.92
+initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $offset}] [expr {$height + 2 * $offset}]] \
+    -core_area [list 5 5 [expr {$width + 2 * $offset - 5}] [expr {$height + 2 * $offset - 5}]] \
+    -site asap7sc7p5t
+source $::env(TRACKS_TCL)
+$inst setLocation [expr {round($offset * 1000)}] [expr {round($offset * 1000)}]
+$inst setPlacementStatus FIRM
+
+set_routing_layers -signal M2-M7
+place_pins -hor_layers M4 -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+global_route -allow_congestion
+if {[catch {detailed_route -droute_end_iter 10 -output_drc trial_drc.rpt} message]} {
+    puts "FAIL  abstract_trial  $chosen pins: $message"
+    exit 1
+}
+
+set open 0
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} { incr open }
+}
+set faults [expr {[file exists trial_drc.rpt] ? [llength [regexp -all -inline {violation type} [read [open trial_drc.rpt]]]] : 0}]
+set passed [expr {!$open && !$faults}]
+puts [format "%s  abstract_trial  %d pins, %d unrouted, %d router faults" \
+          [expr {$passed ? "PASS" : "FAIL"}] $chosen $open $faults]
+exit [expr {$passed ? 0 : 1}]
