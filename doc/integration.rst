@@ -102,6 +102,11 @@ notch floor, y = 126.360    ``mesh_out_*``                      356 M5, M7   nor
 north, y = 203.850          ``cfg_*``, clocks, resets, test     151 M5, M7   north
 =========================== ================================= ===== ======== ===============
 
+The block must be placed with its origin on a multiple of 8.64 um in both
+directions. That is the least common multiple of the kit's track pitches
+(36 to 80 nm) and its row height (270 nm), so every pin then lies on the
+chip's tracks of its layer, as it does on the block's own tracks.
+
 The north edge holds the 113 ``cfg_*`` pins and ``clk``, ``cfg_clk``,
 ``rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``
 and ``scan_out[15:0]``. The supply pins are the block's M8 and M9 straps
@@ -295,14 +300,13 @@ The SDC files are written from the routed design, so that each port delay
 names the register nearest the mean clock arrival as its reference pin and
 needs none of the project's scripts.
 
-The LEF abstract is written by the router and then trimmed. As written, it
-covers the notch and 2,264 of the 2,287 signal pins with obstructions on
-the pins' own layers. The obstructions are therefore cut back to the die
-polygon, and every signal pin is opened together with the strip between
-it and its edge and one pin width on either side. LEF has no outline
-polygon, and the kit's technology LEF defines no overlap layer, so the
-abstract's ``SIZE`` is the bounding box. The chip must allow the mesh
-stop's router to overlap that box in the notch.
+The LEF abstract is written by the router and then clipped. As written, it
+covers the notch with an obstruction on every layer. The obstructions are
+therefore cut back to the die polygon, so that the mesh stop's router can
+sit in the notch. LEF has no outline polygon, and the kit's technology LEF
+defines no overlap layer, so the abstract's ``SIZE`` is the bounding box.
+The chip must allow the mesh stop's router to overlap that box in the
+notch. The abstract is not yet proven for chip-level routing (section 9.3).
 
 9.2 Timing models
 -----------------
@@ -330,18 +334,25 @@ abstract and the models as written stay in ``build/views/REV/written``.
 --------------
 
 ``make check-views`` compares the views with the routed design. The LEF's
-size, pin names, layers, positions and directions must equal the DEF's, no
-obstruction may lie outside the die polygon, and none may lie on a signal
-pin's layer over the pin or towards its edge. Each model's setup, hold and
-clock-to-output of every port, and the minimum period of each clock, must
-agree with the block's own timing at that corner, within 2 ps or 1%,
+size, pin names, layers, positions and directions must equal the DEF's, and
+no obstruction may lie outside the die polygon. Each model's setup, hold
+and clock-to-output of every port, and the minimum period of each clock,
+must agree with the block's own timing at that corner, within 2 ps or 1%,
 whichever is larger. The block's own timing is that of the router's timer
 on the routed design with its SPEF, at an ideal clock and data slew and a
 10 fF load. ``make check-views-faults`` runs the same check on five spoiled
 views and passes only if the check fails on each: a LEF with one pin moved
 by 0.144 um, the abstract as written, a model with one setup arc 20 ps late,
 the models as written, and a fast model written with both corners loaded.
-The results on ``views_a`` are in ``runs/views_a.rst``.
+
+``make check-abstract`` places the abstract in a die 25.92 um larger on
+every side and has OpenROAD's router connect every fifth signal pin to a
+port of that die. On ``views_a`` it fails: the router finds no access point
+for ``cfg_araddr[7]``. Almost every pin touches its own net's wire on the
+pin layer, which the abstract can only show as an obstruction, and the
+notch pins stop 0.1 um short of their edge with block metal in that gap.
+This is an open item of the block. The results on ``views_a`` are in
+``runs/views_a.rst``.
 
 10 Estimates
 ============

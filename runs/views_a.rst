@@ -6,25 +6,56 @@ views_a: hand-off views of revision A
 the hand-off views of the routed revision A of commit 71d8fbd (the RTL of
 8c4fdb3, the flow of 818cae6), with ``REVISION_RESULTS`` set to a copy of
 that run's results folder. Its clock report gives the same figures as R10.
-The views took 2 minutes, the check 1 minute and the fault test 1.5
-minutes.
+The views took 2 minutes, the check 1 minute, the fault test 1.5 minutes
+and the routing trial half a minute.
 
 1 Abstract
 ==========
 
 The abstract as the router wrote it covered the notch with one obstruction
-on every layer, and 2,264 of the 2,287 signal pins with obstructions on the
-pin's own layer. The mesh stop's router could then not be placed in the
-notch, and no pin could be reached from outside. The first run of the new
-obstruction checks on it printed::
+on every layer, so the mesh stop's router could not sit there. The first
+run of the outline check on it printed::
 
     FAIL  lef_outline            286 obstructions outside the die polygon, whose bounding box less the die is 1 rectangles
-    FAIL  lef_pin_access         2264 signal pins with an obstruction on their layer over them or towards their edge; first cfg_araddr[0]
 
 A smaller growth of the shapes (bloat factor 0 or 1) left the notch
-covered, and files of 123 to 213 MB. ``flow/view_abstract_pins.py`` now
-cuts the obstructions back to the die polygon and opens every signal pin,
-its strip to the edge and one pin width on either side.
+covered too, in files of 123 to 213 MB. ``flow/view_abstract_outline.py``
+now cuts the obstructions back to the die polygon.
+
+The written abstract also covers 2,264 of the 2,287 signal pins with
+obstructions on the pin's own layer. A first version cut those open, with
+the strip to the edge and one pin width either side, and the check failed
+any pin left covered. A routing trial at a die around the block then showed
+that this was wrong. On a small block from the kit's examples the router
+reached every pin of the abstract as written (54 pins, no fault) and left
+18 spacing faults against the cut edges of the opened one. The openings and
+that check item were removed.
+
+``make check-abstract`` repeats the trial on this block: the abstract is
+placed 25.92 um inside a die, and every fifth signal pin (457) is routed to
+a port of the die. It fails on every abstract tried so far.
+
+=================================================== ====== ===========================
+Abstract                                            Pins   First pin without access
+=================================================== ====== ===========================
+As written (590 tracks of global overflow)              13 ``cfg_awvalid``
+Clipped to the outline (delivered)                      57 ``mesh_in_flit[116]``
+Clipped to the outline (delivered)                     457 ``cfg_araddr[7]``
+Clipped, pins opened one width around                   13 ``cfg_bvalid``
+Clipped, pins opened one width around                   57 ``cfg_irq``
+Clipped, pins opened two widths inwards                 13 ``link_out_valid``
+Clipped, pins opened two widths around                  57 ``link_in_flit[246]``
+Exact shapes (213 MB), clipped, opened one width        13 ``mesh_out_class``
+Exact shapes, as above, notch pins left out            315 ``cfg_irq``
+=================================================== ====== ===========================
+
+The 13-pin trials used a hand-written top with one to three pins on each
+edge, the others ``scripts/abstract_trial.tcl``.
+
+Almost every pin touches its own net's wire on the pin layer, which an
+abstract shows as an obstruction, and the notch pins stop 0.1 um short of
+their edge with block metal in that gap. The item stands in
+``signoff/pending`` as ``views_abstract_routing``.
 
 2 Timing models
 ===============
@@ -61,7 +92,6 @@ The check passed on the delivered views. Its verdicts at SS were::
 
     PASS  lef_pin_names          2287 signal pins in the LEF, 2287 in the DEF; missing [], extra []
     PASS  lef_outline            0 obstructions outside the die polygon, whose bounding box less the die is 1 rectangles
-    PASS  lef_pin_access         0 signal pins with an obstruction on their layer over them or towards their edge
     PASS  lef_pin_shapes         0 pins differ in layer, position or direction
     PASS  arcs_SS                9034 arcs in archerfish_dir, 9034 in the block's timing; only in the model [], only in the block []
     PASS  setup_SS               2264 arcs, 0 outside 2 ps or 1%; largest gap +1.12 ps at link_out_ready[1] (clk, rise): model 6.74, block 5.62
@@ -85,7 +115,6 @@ failed on each::
     FAIL  lef_pin_shapes         1 pins differ in layer, position or direction; first cfg_araddr[0]: LEF [('M5', (2688, 203650, 2712, 203850))] INPUT, DEF [('M5', (2544, 203650, 2568, 203850))] INPUT
     PASS  fault_abstract  the check failed:
     FAIL  lef_outline            286 obstructions outside the die polygon, whose bounding box less the die is 1 rectangles
-    FAIL  lef_pin_access         2264 signal pins with an obstruction on their layer over them or towards their edge; first cfg_araddr[0]
     PASS  fault_arc  the check failed:
     FAIL  setup_SS               2264 arcs, 1 outside 2 ps or 1%; largest gap +20.00 ps at cfg_arvalid (cfg_clk, rise): model 128.80, block 108.80
     PASS  fault_model  the check failed:
@@ -101,7 +130,8 @@ clock was added to it.
 5 Not checked
 =============
 
-- No chip-level router has tried to reach the pins of the trimmed abstract.
+- The abstract fails the routing trial (section 1), so no chip-level router
+  has yet reached the block's pins.
 - The models are compared at ideal clock and data slews and a 10 fF load
   only. The other table points, the moved arcs' tables away from that point,
   and the clock tree and pulse-width arcs are not compared.
