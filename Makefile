@@ -132,8 +132,10 @@ $(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstr
 	  || { tail -n 20 $(VIEW_DIR)/lef.log; exit 1; }
 	python3 flow/view_abstract_outline.py --lef $(VIEW_WRITTEN_LEF) --def $(VIEW_DEF) --out $@
 
+$(VIEW_WRITTEN_LEF): $(VIEW_DIR)/$(VIEW_CELL).lef ;
+
 # Each corner's model is written in a session of its own, because with
-# several corners loaded the fast model takes the slow clock-to-output.
+# several corners loaded the fast model takes figures of the slow corner.
 # Arcs that miss the block's own port timing are then moved onto it.
 $(VIEW_DIR)/written/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_model.tcl
 	@mkdir -p $(@D)
@@ -181,8 +183,9 @@ check_views = python3 scripts/check_views.py --lef $(1) --def $(VIEW_DEF) --load
                 $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/$(VIEW_CELL)_$(corner).lib \
                   $(VIEW_DIR)/check/port_timing_$(corner).csv)
 
-# LEF pins against the routed DEF, and each model's port checks and
-# clock-to-output against the block's own timing at its corner
+# LEF outline and pins against the routed DEF, and each model's port
+# checks, clock-to-output and minimum periods against the block's own
+# timing at its corner
 check-views: $(VIEW_CHECK_INPUTS)
 	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
 
