@@ -143,6 +143,10 @@ $(VIEW_DIR)/written/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) 
 	  $(LAYOUT_SCRIPT) flow/view_model.tcl > $(VIEW_DIR)/liberty_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/liberty_$*.log; exit 1; }
 
+# The models as written stay beside the views, for the fault test.
+VIEW_WRITTEN_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/written/$(VIEW_CELL)_$(corner).lib)
+.SECONDARY: $(VIEW_WRITTEN_LIBS)
+
 $(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DIR)/written/$(VIEW_CELL)_%.lib $(VIEW_DIR)/check/port_timing_%.csv \
                                 flow/view_model_align.py scripts/check_views.py
 	python3 flow/view_model_align.py --liberty $< --port-timing $(VIEW_DIR)/check/port_timing_$*.csv \
@@ -196,7 +200,7 @@ check-views: $(VIEW_CHECK_INPUTS)
 VIEW_FAULTS = $(VIEW_DIR)/faults
 VIEW_FAULT_NAMES = pin abstract arc model shared
 
-check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF)
+check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS)
 	@rm -rf $(VIEW_FAULTS) && mkdir -p $(foreach fault,$(VIEW_FAULT_NAMES),$(VIEW_FAULTS)/$(fault)/lib)
 	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_FAULTS)/pin \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
@@ -206,7 +210,7 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF)
 	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/abstract/lib/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/arc/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/model/
-	cp $(VIEW_DIR)/written/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/model/lib/
+	cp $(VIEW_WRITTEN_LIBS) $(VIEW_FAULTS)/model/lib/
 	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/shared/
 	cp $(VIEW_DIR)/$(VIEW_CELL)_SS.lib $(VIEW_FAULTS)/shared/lib/
 	$(VIEW_ENV) LIBERTY_SS="$(call corner_libs,SS)" LIBERTY_FF="$(call corner_libs,FF)" SDC=constraints/func.sdc \

@@ -6,8 +6,8 @@ views_a: hand-off views of revision A
 the hand-off views of the routed revision A of commit 71d8fbd (the RTL of
 8c4fdb3, the flow of 818cae6), with ``REVISION_RESULTS`` set to a copy of
 that run's results folder. Its clock report gives the same figures as R10.
-The views took 2 minutes, the check 1 minute, the fault test 1.5 minutes
-and the routing trial half a minute.
+From an empty folder the views, the check and the fault test took 4.4
+minutes together, and the routing trial half a minute.
 
 1 Abstract
 ==========
