@@ -177,6 +177,7 @@ Socket link ``clk``     590 ps        ``link_in_*``, ``link_out_*``
 AXI4-Lite   ``cfg_clk`` 1,070 ps      ``cfg_*``
 Test        ``clk``     375 ps        ``test_mode``, ``scan_en``,
                                       ``scan_in``, ``scan_out``
+                                      (chain 15 on ``cfg_clk``)
 =========== =========== ============= ==============================
 
 The reset ports are asynchronous and have no hold relation. Each reaches
