@@ -77,6 +77,154 @@ check-layout: final
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One revision at a time, from its routed results folder, for example
+#   make views check-views REVISION=B REVISION_RESULTS=DIR VIEW_CELL=NAME
+REVISION         ?= A
+REVISION_RESULTS ?= $(RESULTS)
+VIEW_CELL        ?= $(DESIGN)
+VIEW_DIR          = build/views/$(REVISION)
+VIEW_CORNERS      = SS FF
+VIEW_MODES        = func shift
+
+# The specification's output load, at which the model's output tables are
+# compared with the block's own timing
+VIEW_LOAD_FF      = 10
+
+VIEW_DEF          = $(REVISION_RESULTS)/6_final.def
+VIEW_SPEF         = $(REVISION_RESULTS)/6_final.spef
+VIEW_FILES        = $(VIEW_DIR)/$(VIEW_CELL).gds $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib \
+                      $(VIEW_DIR)/$(VIEW_CELL)_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(VIEW_CELL)_$(mode).sdc)
+VIEW_ENV          = $(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) VIEW_CELL=$(VIEW_CELL)
+CONSTRAINTS       = $(wildcard constraints/*.sdc)
+
+.PHONY: views check-views check-views-faults check-abstract
+
+views: $(VIEW_FILES)
+
+# Revision A's own flow writes its results
+$(addprefix $(RESULTS)/6_final.,def spef v gds): $(STAMPS)/final.done ;
+
+$(VIEW_DIR)/$(VIEW_CELL).gds: $(REVISION_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(VIEW_CELL).v: $(REVISION_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so both corners take the same
+# parasitics.
+$(VIEW_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract as written is kept beside the views, since the view check
+# fails on it.
+VIEW_WRITTEN_LEF = $(VIEW_DIR)/written/$(VIEW_CELL).lef
+
+$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DEF) flow/view_abstract.tcl flow/view_abstract_outline.py
+	@mkdir -p $(@D) $(dir $(VIEW_WRITTEN_LEF))
+	$(VIEW_ENV) VIEW_LEF=$(VIEW_WRITTEN_LEF) $(LAYOUT_SCRIPT) flow/view_abstract.tcl > $(VIEW_DIR)/lef.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/lef.log; exit 1; }
+	python3 flow/view_abstract_outline.py --lef $(VIEW_WRITTEN_LEF) --def $(VIEW_DEF) --out $@
+
+$(VIEW_WRITTEN_LEF): $(VIEW_DIR)/$(VIEW_CELL).lef ;
+
+# Each corner's model is written in a session of its own, because with
+# several corners loaded the fast model takes figures of the slow corner.
+# Arcs that miss the block's own port timing are then moved onto it.
+$(VIEW_DIR)/written/$(VIEW_CELL)_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_model.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) CORNER=$* LIBERTY="$(call corner_libs,$*)" SDC=constraints/func.sdc VIEW_LIBERTY=$@ \
+	  $(LAYOUT_SCRIPT) flow/view_model.tcl > $(VIEW_DIR)/liberty_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/liberty_$*.log; exit 1; }
+
+# The models as written stay beside the views, for the fault test.
+VIEW_WRITTEN_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/written/$(VIEW_CELL)_$(corner).lib)
+.SECONDARY: $(VIEW_WRITTEN_LIBS)
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(VIEW_DIR)/written/$(VIEW_CELL)_%.lib $(VIEW_DIR)/check/port_timing_%.csv \
+                                flow/view_model_align.py scripts/check_views.py
+	python3 flow/view_model_align.py --liberty $< --port-timing $(VIEW_DIR)/check/port_timing_$*.csv \
+	  --load-ff $(VIEW_LOAD_FF) --out $@ > $(VIEW_DIR)/align_$*.log
+	@tail -n 1 $(VIEW_DIR)/align_$*.log
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) flow/view_sdc.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) LIBERTY="$(call corner_libs,SS)" SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	  $(LAYOUT_SCRIPT) flow/view_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+
+# The block's own port timing at one corner, for the model check
+$(VIEW_DIR)/check/port_timing_%.csv: $(VIEW_DEF) $(VIEW_SPEF) $(CONSTRAINTS) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) ROUTED_DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) CORNER=$* LIBERTY="$(call corner_libs,$*)" \
+	  SDC=constraints/func.sdc OUTPUT_LOAD_FF=$(VIEW_LOAD_FF) PORT_TIMING=$@ \
+	  $(LAYOUT_SCRIPT) scripts/port_timing.tcl > $(VIEW_DIR)/check/port_timing_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/check/port_timing_$*.log; exit 1; }
+
+# A trial at the chip: the router reaches every fifth signal pin of the
+# abstract from ports of a die around it.
+VIEW_TRIAL_STRIDE = 5
+
+check-abstract: $(VIEW_DIR)/$(VIEW_CELL).lef
+	@rm -rf $(VIEW_DIR)/trial && mkdir -p $(VIEW_DIR)/trial
+	cd $(VIEW_DIR)/trial && TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef VIEW_LEF=$(abspath $<) VIEW_CELL=$(VIEW_CELL) \
+	  TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl TRIAL_STRIDE=$(VIEW_TRIAL_STRIDE) \
+	  openroad -no_splash -threads 4 -exit $(abspath scripts/abstract_trial.tcl) > trial.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|DRT-0073' trial.log; exit $$status
+
+VIEW_CHECK_INPUTS = $(VIEW_DIR)/$(VIEW_CELL).lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib \
+                      $(VIEW_DIR)/check/port_timing_$(corner).csv)
+# $(1) LEF, $(2) folder of the Liberty files
+check_views = python3 scripts/check_views.py --lef $(1) --def $(VIEW_DEF) --load-ff $(VIEW_LOAD_FF) \
+                $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/$(VIEW_CELL)_$(corner).lib \
+                  $(VIEW_DIR)/check/port_timing_$(corner).csv)
+
+# LEF outline and pins against the routed DEF, and each model's port
+# checks, clock-to-output and minimum periods against the block's own
+# timing at its corner
+check-views: $(VIEW_CHECK_INPUTS)
+	$(call check_views,$(VIEW_DIR)/$(VIEW_CELL).lef,$(VIEW_DIR))
+
+# The same check on a LEF with one pin moved, on the abstract as written,
+# on a model with one arc changed, on the models as written and on a fast
+# model written with both corners loaded. It passes only if the check fails
+# on each.
+VIEW_FAULTS = $(VIEW_DIR)/faults
+VIEW_FAULT_NAMES = pin abstract arc model shared
+
+check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS)
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(foreach fault,$(VIEW_FAULT_NAMES),$(VIEW_FAULTS)/$(fault)/lib)
+	python3 scripts/spoil_views.py --lef $(VIEW_DIR)/$(VIEW_CELL).lef --out $(VIEW_FAULTS)/pin \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib) \
+	  --liberty-out $(VIEW_FAULTS)/arc/lib
+	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/pin/lib/
+	cp $(VIEW_WRITTEN_LEF) $(VIEW_FAULTS)/abstract/
+	cp $(VIEW_DIR)/$(VIEW_CELL)_*.lib $(VIEW_FAULTS)/abstract/lib/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/arc/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/model/
+	cp $(VIEW_WRITTEN_LIBS) $(VIEW_FAULTS)/model/lib/
+	cp $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_FAULTS)/shared/
+	cp $(VIEW_DIR)/$(VIEW_CELL)_SS.lib $(VIEW_FAULTS)/shared/lib/
+	$(VIEW_ENV) LIBERTY_SS="$(call corner_libs,SS)" LIBERTY_FF="$(call corner_libs,FF)" SDC=constraints/func.sdc \
+	  VIEW_LIBERTY=$(VIEW_FAULTS)/shared/lib/$(VIEW_CELL)_FF.lib \
+	  $(LAYOUT_SCRIPT) scripts/shared_session_model.tcl > $(VIEW_FAULTS)/shared/liberty.log 2>&1
+	@status=0; \
+	for fault in $(VIEW_FAULT_NAMES); do \
+	  $(call check_views,$(VIEW_FAULTS)/$$fault/$(VIEW_CELL).lef,$(VIEW_FAULTS)/$$fault/lib) \
+	    > $(VIEW_FAULTS)/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ]; then echo "PASS  fault_$$fault  the check failed:"; grep '^FAIL' $(VIEW_FAULTS)/$$fault.log; \
+	  else echo "FAIL  fault_$$fault  the check passed a spoiled view"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout: the flow to GDS, the sign-off command and every

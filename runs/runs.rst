@@ -87,3 +87,4 @@ The records of the deciding runs are in this folder:
 - ``signoff_a.rst``: the whole sign-off run of R9
 - ``r_data_row_congestion.rst``: overflow next to the RLC data macros traced,
   four floorplan trials to global route (G1 to G4)
+- ``views_a.rst``: hand-off views of revision A and their check
