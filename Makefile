@@ -227,8 +227,9 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout: the flow to GDS, the sign-off command and every
-# check of the project's own on the routed design. Each part runs even when
+# From a clean checkout: the flow to GDS, the sign-off command, every check
+# of the project's own on the routed design, and the hand-off views with
+# their checks. Each part runs even when
 # an earlier one failed, so that one run shows every miss, and the target
 # fails when any of them failed. SIGNOFF_ARGS passes options such as
 # --record or -j to the sign-off command.
@@ -241,7 +242,10 @@ signoff: final
 	            "$(MAKE) --no-print-directory check-layout" \
 	            "$(MAKE) --no-print-directory clock-report" \
 	            "$(MAKE) --no-print-directory scan-shift" \
-	            "$(MAKE) --no-print-directory xcheck-netlist"; do \
+	            "$(MAKE) --no-print-directory xcheck-netlist" \
+	            "$(MAKE) --no-print-directory check-views" \
+	            "$(MAKE) --no-print-directory check-views-faults" \
+	            "$(MAKE) --no-print-directory check-abstract"; do \
 	  echo "== $$step" | tee -a $(SIGNOFF_LOG); \
 	  $$step 2>&1 | tee -a $(SIGNOFF_LOG); \
 	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: $$step" | tee -a $(SIGNOFF_LOG); fi; \
