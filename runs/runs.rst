@@ -36,11 +36,17 @@ R7    012e15b*  GDS        not kept  --        --        not kept  0         not
 R9    f130524   GDS        +7.9      0         +10.0     439       0         20,753       final RTL of the first freeze
 R10   928c0cc*  GDS        +7.9      0         +10.0     439       0         20,753       R9 again in a clean folder
 R11   71d8fbd   GDS        +7.9      0         +10.0     439       0         20,753       R9 again on a new machine
+R12   73301fc   GDS        +0.3      0         +10.1     1,589     0         20,983       line rate and core-reset fixes
+R13   a9dc7b2*  GDS        +18.7     0         +10.0     848       0         21,167       protocol fixes too
 G0    818cae6   global rt  +7.9      0         +10.0     439       not run   20,716       none, as R11 (control)
 G1    818cae6*  global rt  +3.0      0         +8.9      1,655     not run   not kept     north strip kept free of cells
 G2    818cae6*  global rt  +3.5      0         +8.7      778       not run   not kept     data row 16 um from north edge
 G3    818cae6*  global rt  +3.3      0         +10.1     748       not run   not kept     data channels free of logic
 G4    818cae6*  global rt  +4.5      0         +10.0     502       not run   20,789       data channels 20 um wide
+H0    94257de   global rt  +23.0     0         +10.5     779       not run   21,081       none, RTL of a9dc7b2 (control)
+H1    94257de*  global rt  failed    --        --        260,121   not run   not kept     line buffer and queue fences
+H2    94257de*  global rt  +15.3     0         +10.0     2,955     not run   21,472       egress queue fences
+H3    94257de*  routing    +18.5     0         +10.2     786       0         21,091       M6 straps at 10.8 um
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -54,8 +60,8 @@ columns are read as follows.
   slow and fast corner together, with propagated clocks. The sign-off
   figures of a routed design are in its sign-off record.
 - Overflow is the global router's last figure, in tracks (its first figure
-  for the global-route trials G0 to G4, which changed one thing each on the
-  working tree of 818cae6 and were taken back), and DRC count the detailed
+  for the global-route trials G0 to G4 and H0 to H3, which changed one
+  thing each on the working tree and were taken back), and DRC count the detailed
   router's faults at the end of its stage.
 - Area is the standard cells' area without taps and fillers, after
   placement or at the end of the run.
@@ -88,3 +94,5 @@ The records of the deciding runs are in this folder:
 - ``r_data_row_congestion.rst``: overflow next to the RLC data macros traced,
   four floorplan trials to global route (G1 to G4)
 - ``views_a.rst``: hand-off views of revision A and their check
+- ``r_fences_and_m6.rst``: port fences and a sparser M6 grid against the
+  data-row overflow (H0 to H3)
