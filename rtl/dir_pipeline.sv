@@ -584,6 +584,7 @@ module dir_pipeline
   logic         s6_write_valid_copy;
   logic         s6_write_array_copy;
   logic         s6_own_line_copy;
+  logic         s6_scrub;
   mask_counts_t s6_write_counts;
   array_write_t s7_write;
   array_write_t s8_write;
@@ -1050,6 +1051,9 @@ module dir_pipeline
 
   // The distance-1 write either holds this line (a hit in its way) or
   // replaces the way that S4 found hit (a miss). Each is a few flops deep.
+  // A scrub leaves the S4 hit standing, because it writes back the same
+  // corrected entry that this request read. No write reaches that way
+  // between the two reads.
   logic      near_target;
   logic      near_hit;
   logic      hit_stale;
@@ -1064,7 +1068,7 @@ module dir_pipeline
 
   assign near_target_copy = s6_write_valid_copy & (s6_write_array_copy == rlc) & s5_near_set_copy;
   assign near_hit_copy    = near_target_copy & s6_own_line_copy & s5_near_tag_copy;
-  assign hit_stale   = |(s5_hit_select & near_way);
+  assign hit_stale   = |(s5_hit_select & near_way) & ~s6_scrub;
   assign near_info   = s5_home ? near_dir_info : near_rlc_info;
   assign hit         = near_hit | ((|s5_hit_select) & ~hit_stale);
   assign hit_entry   = near_hit ? s6_write.entry : s5_hit_entry;
@@ -2273,6 +2277,7 @@ module dir_pipeline
     if (s5_valid) begin
       s6_own_line         <= request_write & (action != ACT_RLC_RECALL);
       s6_own_line_copy    <= request_write & (action != ACT_RLC_RECALL);
+      s6_scrub            <= scrub;
       s6_write.array      <= rlc;
       s6_write_array_copy <= rlc;
       s6_write.set   <= s5_set;
@@ -2475,6 +2480,10 @@ module dir_pipeline
               && s6_write_counts.total == count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask})
               && s6_write_counts.total_less == s6_write_counts.total - 6'd1)
         else $error("dir_pipeline: holder counts of the written entry do not match its masks");
+    end
+    if (rst_n && s5_valid && s6_scrub && (|(s5_hit_select & near_way))) begin
+      assert (s5_hit_entry == s6_write.entry)
+        else $error("dir_pipeline: a scrub one ahead wrote another entry than the hit it leaves standing");
     end
     if (rst_n && trim_valid) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
