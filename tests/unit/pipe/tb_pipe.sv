@@ -631,6 +631,7 @@ module tb_pipe;
     directed_rlc();
     directed_rlc_locked_writeback();
     directed_ecc();
+    directed_scrub_bypass();
     directed_rlc_inexact();
     directed_rlc_owner_probe();
     directed_link_room();
@@ -1344,6 +1345,50 @@ module tb_pipe;
     expect_count(at_local, 2, "WB on an inexact entry");
     void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "inexact WB to memory"));
     check(used_count == 0, "ECC test leaves no lock");
+  endtask
+
+  // ==========================================================================
+  // Scrub one cycle ahead of a read
+  // ==========================================================================
+  // An owned entry holds a single-bit error. A WB from a cluster that does
+  // not own the line writes nothing, so its corrected entry is scrubbed, and
+  // a socket's read right behind must still hit and intervene at the owner.
+  task automatic directed_scrub_bypass();
+    int                   at_local;
+    int                   at_next;
+    int                   events;
+    logic [ADDR_BITS-1:0] x;
+    x = line(SOCKET, 720, 64);
+
+    // x to LI {1}, with the error injected into the final entry
+    send(PORT_MESH, make(CMD_RDX, x, 1, 0, 0), 0, at_local);
+    void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "scrub set-up MRD"));
+    ecc_inject = '{arm: 1'b1, array: 1'b0, double_bit: 1'b0, bit_a: 6'd19, bit_b: 6'd0};
+    events = inject_events;
+    send(PORT_MEM, make(CMD_MDATA, x, 1, SOCKET, 0), 1, at_local);
+    ecc_inject = '0;
+    void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(1), "scrub set-up DATAX"));
+    check(inject_events == events + 1, "error injected into the owned entry");
+
+    // WB from a non-owner, then a socket's RD at distance 1
+    events = ecc_cycle.size();
+    issue(PORT_MESH, make(CMD_WB, x, 4, 0, 0), 2, at_local);
+    issue(PORT_LINK, make(CMD_RD, x, 0, 4, 50), 0, at_next);
+    idle(LATENCY + 2);
+    expect_count(at_local, 1, "WB from a non-owner");
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(4), "WB from a non-owner ACK"));
+    check(ecc_cycle.size() == events + 1, $sformatf("corrected error reported %0d times", ecc_cycle.size() - events));
+    expect_count(at_next, 1, "socket RD behind a scrub");
+    packet = expect_packet(at_next, PORT_MESH, CMD_INTS, 1'b0, cluster_bit(1), "socket RD behind a scrub hits the owner");
+    check(packet.header.count == 6'd1, "INTS count behind a scrub");
+
+    // The owner's data goes to the socket and memory, and the entry is clean
+    events = ecc_cycle.size();
+    send(PORT_MESH, make(CMD_IDATA, x, 1, SOCKET, 50), 3, at_local);
+    void'(expect_packet(at_local, PORT_LINK, CMD_DATA, 1'b0, 16'h0010, "IDATA to the socket"));
+    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "IDATA to memory"));
+    check(ecc_cycle.size() == events, "scrubbed entry stays clean");
+    check(used_count == 0, "scrub test leaves no lock");
   endtask
 
   // ==========================================================================
