@@ -235,13 +235,40 @@ Distance Request ahead, while the later one is in S4           Merged in
 2 to 4   S6 to S8, its entry held in the list of recent writes S4
 ======== ===================================================== =========
 
-The distance-1 entry is merged in S5, where its 29-bit tag is compared again.
-Next-entry decode, mask merge and bypass select thus form one single-cycle
-loop, which lets a request to the set written one cycle earlier see the new
-entry. Error status, hit way and victim become final only in S5, after the
-bypass select, and a way that the bypass supplies is never flagged as an
-error. A way with an uncorrectable error never hits and is never a victim.
-Retirement is specified in the interface specification, section 6.3.
+At distances 2 to 4 the written entry replaces the entry read from its way,
+and its tag is compared in S4 like a read tag, whatever kind of write it was.
+
+The distance-1 entry is merged in S5 without a second tag compare. Instead,
+S4 compares the set and tag of the later request with the address of the
+request ahead, and S5 combines that result with the kind of write, which the
+request ahead registers beside the entry. Next-entry decode, mask merge and
+bypass select thus form one single-cycle loop, which lets a request to the
+set written one cycle earlier see the new entry without a bubble. The table
+below gives what a request takes from each kind of write made one cycle
+earlier in its set and array. A hit that S4 found in another way stands.
+
+================== ======================================== ===========================================
+Write one ahead    Entry written                            Request one cycle behind
+================== ======================================== ===========================================
+Own line           the next entry of the line of the        hits the written way when both addresses
+                   request or response, in its hit way or   have the same tag. A hit that S4 found in
+                   in its victim's way                      the written way under another tag is
+                                                            dropped, and the request is a miss.
+RLC recall         the victim's entry, locked, in the       a hit that S4 found in that way is
+                   victim's way                             dropped. The victim's line is locked in
+                                                            the transient table, so a request for it
+                                                            is refused with NACK.
+Scrub              the corrected entry of the lowest way    the hit that S4 found stands. S4 read and
+                   with an error, when that error is a      corrected the same entry, because no write
+                   single bit and the request ahead writes  reaches that way between the two reads.
+                   nothing to that array
+================== ======================================== ===========================================
+
+Error status, hit way and victim become final only in S5, after the bypass
+select, and a way that the bypass supplies is never flagged as an error, so
+a scrubbed error is reported once. A way with an uncorrectable error never
+hits and is never a victim. Retirement is specified in the interface
+specification, section 6.3.
 
 3.5 Transient table
 -------------------
