@@ -155,8 +155,9 @@ Run                      Content                                                
                          responses behind a refused request, interventions behind
                          socket requests that wait for link_out; then single and
                          double errors in both arrays, retirement beyond the
-                         registers, a dirty line behind a retired way; then the
-                         cases of the pipeline model (section 6)
+                         registers, a dirty line behind a retired way, reads one
+                         to four cycles behind a scrub; then the cases of the
+                         pipeline model (section 6)
 ======================== =========================================================== ====== ======
 
 Four runs fail, each on a known fault of the RTL:
@@ -469,17 +470,6 @@ The items below are not covered or not met at 8c4fdb3.
 - The line rate is 92%, below the goal of 100% (specification, section 3.3).
 - The mutant check needs 26 of 30 and catches 25 (section 8). The five
   survivors of the full draw cannot be caught at the pins.
-- The run ``test=scrub_bypass`` (``make bench-misses``) fails on the RTL of
-  b418603. It repeats the step ``scrub_then_read`` of the ECC run with a
-  socket's read on ``link_in``, which issues one cycle behind the discarded
-  WB that writes back the corrected entry of its line. The slice takes the
-  line as a miss, sends MRD and gives the socket memory's line, version 0,
-  while cluster 1 holds version 1 dirty. The distance-1 hit of the pipeline
-  accepts only a write that the request ahead made for its own line, while
-  the write-back still marks the way that S4 found as stale. Reads two to
-  four cycles behind it pass, so the ECC run keeps those. The run fails in
-  Verilator and in the simulator alike, and stays out of the sign-off list
-  until the RTL is mended.
 - The ECC case of the pipeline model is not covered at the pins (section 6).
 - The scoreboard accepts a slice that takes any first IDATA as the line,
   or evicts a shared LV line at once (section 2). Only the directed steps

@@ -1055,6 +1055,7 @@ class archerfish_tests extends tb_env;
     end
     sb.set_strict(1'b0);
     scrub_then_read(1'b0);
+    scrub_then_read(1'b1);
     check_counters("end");
   endtask
 
