@@ -192,7 +192,7 @@ Workload            Headers  Hits       Memory reads   Write-backs    Interventi
 =================== ======== ========== ============== ============== ============= ======================
 Hit-only, 267       272      69 (25%)   0              69 (25%),      0             134 MDATA (49%) that
 cycles                                                 discarded                    answer no read
-Mixed, 400 cycles   392      47 (12%)   94 (24%)       63 (16%)       47 (12%)      94 MDATA, 47 IDATA
+Mixed, 400 cycles   388      47 (12%)   92 (24%)       62 (16%)       46 (12%)      94 MDATA, 47 IDATA
                                                                                     (36%)
 =================== ======== ========== ============== ============== ============= ======================
 
@@ -211,33 +211,36 @@ cluster owns, served by an INTS to the owner, its IDATA and an MWR. Of 16
 requests, 3 are hits, 6 memory reads, 4 write-backs and 3 interventions.
 The memory model answers a read 8 to 12 cycles after the MRD.
 
-The run prints the figures below. The sign-off command names them
+The run prints the figures below, here from the RTL and testbench of 8608bae;
+the mix table above is of the same run. The sign-off command names them
 ``bench_`` followed by the name printed.
 
 ============================== ======= ==============================================================
 FIGURE line                    Value   Measure
 ============================== ======= ==============================================================
 ``request_rate_pct``           100     hit-only: 100 x headers taken at the three inputs / cycles
-``line_rate_pct``              92      lowest of the six data ports, each carrying lines back to back
-``hit_latency_cycles``         10      acceptance at ``mesh_in`` to the first beat out, idle slice
-``mixed_request_rate_pct``     98      mixed: 100 x headers taken at the three inputs / cycles
-``memory_round_trip_cycles``   40      mixed: mean cycles from a memory read's acceptance at its
-                                       input to the first beat of its DATA, over 112 reads
+``line_rate_pct``              100     lowest of the six data ports, each carrying lines back to back
+``hit_latency_cycles``         9       acceptance at ``mesh_in`` to the first beat out, idle slice
+``mixed_request_rate_pct``     97      mixed: 100 x headers taken at the three inputs / cycles
+``memory_round_trip_cycles``   38      mixed: mean cycles from a memory read's acceptance at its
+                                       input to the first beat of its DATA, over 110 reads
 ============================== ======= ==============================================================
 
-The mixed workload takes 392 headers in 400 cycles, 251 of them requests
-(63% of the cycles), with no NACK. The slice issues one packet per cycle at
+The mixed workload takes 388 headers in 400 cycles, 247 of them requests
+(62% of the cycles), with no NACK. The slice issues one packet per cycle at
 S1, and the responses that the requests cause (one MDATA for each memory
 read, one IDATA for each intervention) take the other 36%. With a round trip
-of 40 cycles and 0.56 reads and interventions per cycle on both inputs, about
-13 transactions are open at a time, just below the 14 entries that the RTL's
-16 leave to requests.
+of 38 cycles and 0.35 reads and interventions per cycle on both inputs,
+about 13 transactions are open at a time, just below the 14 entries that
+the RTL's 16 leave to requests (specification, section 3.6).
 
 The input line rate check streams 32 write-backs into ``mesh_in``, then 32
 into ``link_in``, then the read data of 12 reads held at memory into
 ``mem_in``, one input at a time, and fails an input that takes fewer than
 one flit per cycle from its first flit to its last. At 8c4fdb3 ``mesh_in``
-and ``link_in`` take 64 flits in 70 cycles (91%) and ``mem_in`` 24 in 24.
+and ``link_in`` took 64 flits in 70 cycles (91%) and ``mem_in`` 24 in 24.
+At 8608bae each input takes one flit per cycle (64 in 64, 64 in 64 and 24
+in 24).
 
 6 Cases of the models
 =====================
@@ -460,21 +463,18 @@ them, and the RTL is frozen.
 9 Misses and open items
 =======================
 
-The items below are not covered or not met at 8c4fdb3.
+The items below are not covered or not met at 8608bae. All twelve runs
+pass there.
 
-- Four runs fail on known faults of the RTL (section 4): the input line
-  rate, the stale IDATA and RLC victim cases of the messages model, and
-  the memory answer from before a core reset (seeds 9 and 20). While they
-  fail, the mutant check has no passing control and the netlist runs fail
-  too.
-- The line rate is 92%, below the goal of 100% (specification, section 3.3).
 - The mutant check needs 26 of 30 and catches 25 (section 8). The five
   survivors of the full draw cannot be caught at the pins.
 - The ECC case of the pipeline model is not covered at the pins (section 6).
-- The scoreboard accepts a slice that takes any first IDATA as the line,
-  or evicts a shared LV line at once (section 2). Only the directed steps
-  of section 6 hold the slice to those rules, and the second orders can
-  go once the RTL follows them.
+- Two statements of the specifications disagree and are not settled. The
+  interface specification, section 4.3, has an eviction write an IDATA to
+  memory, while section 4.4 writes only the owner's. Section 4.4 sends an
+  inexact entry's first IDATA at once, while the specification, section 5,
+  item 11, sends the requester's data only at the last answer. The
+  reference model and the RTL follow section 4.4 in both cases.
 - The mixed workload runs without output stalls, and its memory model
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
