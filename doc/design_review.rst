@@ -98,8 +98,10 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        corrupted way and merges A's entry for another line.
      - moderate
      - Error status, hit way and victim final only in S5, after the bypass
-       select. The distance-1 tag compared again in S5. An uncorrectable way
-       never hits and is never a victim, and is retired.
+       select. The distance-1 entry is taken by the kind of write one ahead
+       (specification, section 3.4), and a scrub leaves the S4 hit standing.
+       An uncorrectable way never hits and is never a victim, and is
+       retired.
      - ``model/pipeline.m``; testbench run ``test=ecc`` (passes at 0b45d9e)
    * - R7
      - The clock unit delivers ``cfg_clk`` one divider delay after ``clk``
