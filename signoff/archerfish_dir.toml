@@ -5,9 +5,12 @@
 include = "signoff/archerfish_dir.limits.toml"
 design = "design.json"
 
-# At 124,000 cells the constraint audit did not finish within the default
-# time-outs of a whole run.
-patience = 6
+# The constraint audit searches from every input port on its own, before
+# and after the path exceptions, and each search visits every endpoint of
+# the block: 2.2 s a search with the machine shared, so about 130 minutes
+# for the func audit of a whole run (audit of run R12, RTL of 73301fc). The
+# audit of signoff_a stopped at 60 minutes with patience 3.
+patience = 8
 
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,
 # so every path between the two is timed as a synchronous one.
