@@ -134,6 +134,12 @@ export CTS_ARGS               = -max_skew 30
 export HOLD_SLACK_MARGIN      ?= 10
 export SETUP_SLACK_MARGIN     ?= 0
 
+# Repair keeps the logic as synthesized. With pin swapping on, the repair
+# rebuilt 742 cones of logic in run R14, and sign-off's equivalence check
+# found the next state of u_rlc_data.fill_ready no longer equal to the
+# synthesized netlist's.
+export SKIP_PIN_SWAP          = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
