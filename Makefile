@@ -14,6 +14,7 @@ all: place
 # Tool commands, flow stages, testbench and models
 include tools/tools.mk
 include flow/flow.mk
+include flow/reduced.mk
 include tb/tb.mk
 include model/model.mk
 include tests/tests.mk
