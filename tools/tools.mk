@@ -120,6 +120,31 @@ eqcheck equivalence: $(EQ_NETLIST)
 
 comma := ,
 
+# Revision B against revision A: both are routed netlists of the same
+# scan netlist, so registers pair by name and the scan ports stay in. The
+# macros are compared at their pins.
+EQ_B_GOLDEN  ?= $(PROJECT_DIR)/build/flow_b/results/asap7/archerfish_dir/base/a_final.v
+EQ_B_NETLIST ?= $(PROJECT_DIR)/build/flow_b/results/asap7/archerfish_dir/base/6_final.v
+EQ_B_DIR     ?= $(PROJECT_DIR)/build/flow_b/equivalence
+
+.PHONY: equivalence-b
+equivalence-b: final-b
+	rm -rf $(EQ_B_DIR) && mkdir -p $(EQ_B_DIR)/in
+	cp $(EQ_B_GOLDEN) $(EQ_B_DIR)/in/golden.v
+	cp $(EQ_B_NETLIST) $(EQ_B_DIR)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(EQ_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQ_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: 4"; } > $(EQ_B_DIR)/job.yaml
+	cd $$(realpath $(EQ_B_DIR)) && $(EQCHECK) --config job.yaml
+
 .PHONY: tool-versions
 tool-versions:
 	@$(GATESYN) --version
