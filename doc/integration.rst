@@ -22,9 +22,9 @@ targets. The DDR5 controller's owner decides which one the chip uses.
 ============ =========================== ===================================================
 Revision     Cell                        Outline
 ============ =========================== ===================================================
-A            ``archerfish_dir``          the full L, 211 x 163 um in the first floorplan
+A            ``archerfish_dir``          the full L, 263.736 x 203.850 um
 B            ``archerfish_dir_reduced``  revision A less a strip across the full south edge,
-                                         20 rows (5.4 um) in the first floorplan
+                                         30 rows (8.10 um), 263.736 x 195.750 um
 ============ =========================== ===================================================
 
 The strip of revision B is 6% of the placeable area and goes to the DDR5
@@ -32,7 +32,8 @@ controller, which needs it for a deeper command queue. Revision B is made by
 an ECO on the revision A database, and its sign-off includes a proof that
 its netlist equals the frozen one. Its RTL is the same. No macro moves. The north, west and
 notch pins keep their position and layer, and the south pins keep their
-order and spacing and move up with the south edge. Revision B is therefore
+order and spacing and move up with the south edge. The die keeps revision
+A's coordinates, so its south edge lies at y = 8.10 um. Revision B is therefore
 placed with its north-west corner where revision A's would be, so every
 unchanged pin lands on the same point of the chip.
 

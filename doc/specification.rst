@@ -647,13 +647,48 @@ all others       north                 M5, M7
 8.4 Revision B
 --------------
 
-Revision B cedes a strip across the full south edge worth 6% of the
-placeable area to the DDR5 controller. On the first outline that is
-1,125 um², or 5.33 um across 211 um, rounded up to 20 rows of 0.27 um
-(5.4 um, 1,139 um²). Utilization then rises from 52% to
-9,750 / (18,750 - 1,139) = 55%. The memory band keeps 10.6 um. The RTL stays
-frozen. The north, west and notch pins keep their position and layer, and the
-south pins move up with the edge in the same order and spacing.
+Revision B cedes a strip across the full south edge to the DDR5 controller.
+The strip is the smallest whole number of rows, counted from the south core
+edge, whose area is at least 6% of revision A's placeable area. The ECO
+script derives it from revision A's routed database, so it follows the
+netlist. The derivation on the routed revision A of the RTL of 8c4fdb3 is
+given below.
+
+==================================== =========================================
+Item                                 Value
+==================================== =========================================
+Placeable area of revision A         34,599 um² of rows
+6% of it                             2,076 um²
+One row at the south core edge       261.576 x 0.270 um = 70.63 um²
+Strip                                30 rows, 8.10 um (2,119 um², 6.12%)
+Placeable area of revision B         32,480 um²
+Bounding box of revision B           263.736 x 195.750 um (51,626 um²)
+==================================== =========================================
+
+Utilization rises by the same ratio. The table below gives it at the
+floorplan, on the scan netlist as this section defines it, and on the
+routed design with its clock tree, repair buffers and taps.
+
+==================================== ============ ============ ============
+Utilization                          Cells (um²)  Revision A   Revision B
+==================================== ============ ============ ============
+Floorplan, scan netlist              18,597       53.8%        57.3%
+Routed design                        20,960       60.6%        64.5%
+==================================== ============ ============ ============
+
+The die's west, north and notch edges stay, and the die and core keep
+their coordinates, so the south edge lies at y = 8.10 um. The north, west
+and notch pins keep their position, size and layer. The south pins move up
+by the strip with their layer, order and spacing. No macro moves: the
+directory row stands 16 um above the south core edge, so 7.9 um of the
+memory band are left below it.
+
+The cells of the strip do not fit into the rows left below the directory
+row. Revision B therefore places every standard cell again, starting from
+its place in revision A, at a target density of 70%, while the cells at the
+ports stay where they are. The netlist changes only by sizing and
+buffering in the repair of setup, hold and slew, and the scan chains keep
+their order.
 
 9 Power and clock
 =================
