@@ -23,8 +23,17 @@ REDUCED_TIMES     = $(REDUCED_BUILD)/stage_times.txt
 REDUCED_STRIP_SHARE  ?= 0.06
 REDUCED_PLACE_DENSITY ?= 0.70
 
+# Repair aims past the flow's own margins (ps, and percent of the slew
+# limit), because sign-off read the first routed revision B 18 ps worse in
+# setup, and 12 ps worse in hold, than the flow did.
+REDUCED_SETUP_MARGIN ?= 20
+REDUCED_HOLD_MARGIN  ?= 15
+REDUCED_SLEW_MARGIN  ?= 5
+
 RUN_REDUCED = $(call LAYOUT,$(FLOW_CONFIG),$(REDUCED_BUILD)) $(FLOW_ARGS) \
-              REDUCED_STRIP_SHARE=$(REDUCED_STRIP_SHARE) REDUCED_PLACE_DENSITY=$(REDUCED_PLACE_DENSITY)
+              REDUCED_STRIP_SHARE=$(REDUCED_STRIP_SHARE) REDUCED_PLACE_DENSITY=$(REDUCED_PLACE_DENSITY) \
+              SETUP_SLACK_MARGIN=$(REDUCED_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(REDUCED_HOLD_MARGIN) \
+              SLEW_MARGIN=$(REDUCED_SLEW_MARGIN)
 
 ifeq ($(REDUCED_FROM),$(RESULTS))
 $(RESULTS)/6_final.odb: $(STAMPS)/final.done ;

@@ -44,22 +44,22 @@ lassign [extracted_timing "detailed route"] setup hold slew load
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Up to two rounds while setup, hold, slew or load misses. Each round
-# repairs only what misses, because a setup repair on the routed design
-# sizes cells all over it, also on paths that meet.
+# Up to two rounds while setup or hold is short of its margin or a limit
+# is broken. Each round repairs only what misses, because a setup repair
+# on the routed design sizes cells all over it, also on paths that meet.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
 for { set round 1 } { $round <= 2 } { incr round } {
-  if { $setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0 } {
+  if { $setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $load == 0 } {
     break
   }
   set before [net_descriptions]
   global_route -start_incremental
-  if { $slew > 0 || $load > 0 } {
-    repair_design_helper
-  }
-  if { $setup < 0 } {
+  repair_design_helper
+  if { $setup < $setup_margin } {
     repair_timing_helper -setup
   }
-  if { $hold < 0 } {
+  if { $hold < $hold_margin } {
     repair_timing_helper -hold
   }
   detailed_placement
