@@ -73,3 +73,24 @@ R6 was built on the RTL of 8275a59, before the protocol fixes of 8c4fdb3; its si
 run was stopped once R9 existed, after its structure, crossing and LVS
 checks had run. ``signoff_a`` judged R9, and R10 repeats R9 exactly (same
 DEF and netlist).
+
+4 Revision B
+============
+
+The runs below made revision B from a copy of the routed revision A of the
+RTL of 8c4fdb3 (``make final-b``, 4 threads). WNS, TNS and hold are the
+flow's own figures on extracted wires after the last repair (slow and fast
+corner together), overflow is global routing's after its repair, and area
+the standard cells' without taps and fillers. The record is
+``b_strip_eco.rst``, which also gives sign-off's figures.
+
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
+Run   Commit    Stage      WNS (ps)   TNS (ns)  Hold (ps) Overflow  DRC count Area (um2) Change
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
+B1    9bc4b4f*  GRT        not timed  --        --        57,051    not run   not kept   strip cells legalized alone
+B2    9bc4b4f*  routing    not timed  --        --        1,269     72        not kept   cells below the directory row
+                                                                                         placed again
+B3    9bc4b4f*  routing    not timed  --        --        1,457     1,518     not kept   cells below the row's top edge
+B4    9bc4b4f   GDS        -6.5       not kept  +10.2     700       0         21,093     every cell but port cells
+B5    37aee92   GDS        +17.1      0         +15.0     744       0         21,177     repair margins 20 / 15 ps, 5% slew
+===== ========= ========== ========== ========= ========= ========= ========= ========== =================================

@@ -1,0 +1,164 @@
+=============================================
+B1 to B5: revision B as an ECO on revision A
+=============================================
+
+Revision B was made from a copy of the routed revision A of the RTL of
+8c4fdb3 (``make final-b REDUCED_FROM=...``, 4 threads). B1 ran on a
+rebuild of revision A from the same commit in this build folder, whose
+outline figures equal the copy's. B2 to B5 ran on the copy. Every run cut
+the same strip: 30 rows (8.10 um) of 34,599 um² of rows, 2,119 um² or
+6.12%, with 215 taps and 7,600 cells inside it, and moved the 712 south
+pins up by 8.10 um.
+
+1 Legalization alone
+====================
+
+B1 legalized the 7,600 cells of the strip into the rows left. The 22 rows
+between the new south core edge and the directory row's halo were full,
+19,342 cells moved (44.8 um at most), and the rest went into the channels
+of the directory row. Global routing of the 22,483 nets that had lost their
+wires ended far over capacity::
+
+    [WARNING GRT-1285] 3667 nets must cross the edge of the area from
+    (106.6, 8.1) to (189.8, 17.2) um, but at these settings the router
+    counts 3008 tracks across it, so the route can't finish.
+
+With every signal wire removed, global routing still found 13% of the die
+over what detailed routing can fill, worst at (193.8, 16.1) um, so the
+placement itself was at fault.
+
+2 Placing the cells again
+=========================
+
+The cells were then placed again from where they stood (incremental,
+timing- and routability-driven global placement at a density of 0.70),
+followed by legalization. The cells at the ports were held, because in a
+trial where they were free, output buffers of ``mem_out`` moved up to
+150 um away from their pins.
+
+B2 freed only the cells below the directory row. The band then routed, but
+the channel between W4 and W5 (x 158 to 172 um) was filled to 85 to 90%,
+against 58 to 63% in revision A, and detailed routing left 72 faults at its
+mouth, 16 of them shorts, so extraction refused the layout. B3 freed every
+cell below the top of the directory row. The band was clean, but the cells
+that had to leave it piled up just above the cells that were free to move,
+at 77 to 93% in the middle band (50 to 63% in revision A), and detailed
+routing left 1,518 faults at x 160 to 180 um, y 40 to 80 um. Trials with a
+larger free zone (20 or 40 um more) moved the pile-up, at 80 to 89%, to
+the new edge of the zone.
+
+B4 places every standard cell again except the 2,265 cells at the ports.
+The density around the directory row is then 55 to 74%, and 118,020
+cells moved, by
+11 um on average and 343 um at most. Repair at global route took 8,500 hold
+buffers, because the registers moved against the clock tree, which was
+kept. Detailed routing closed with no fault.
+
+The table below compares the runs at global route (before and after the
+repair there), with revision A's own global route for reference. The band
+is the memory band below the directory row, x 51.1 to 213.0 um.
+
+====== =============== ============== ============= =========== ============== ====================
+Run    Cells moved     Overflow       Band          Router      Setup / hold   Result
+       (most, um)      (tracks)       overflow      faults      at GRT (ps)
+====== =============== ============== ============= =========== ============== ====================
+A      --              400            11            0           +7.9 / +10.0   revision A, after CTS
+B1     19,342 (44.8)   57,051         not judged    not run     not timed      overflow
+B2     15,699 (234.2)  573 / 1,269    189 / 177     72          +11.9 / +10.5  shorts at W4/W5
+B3     32,629 (240.3)  771 / 1,457    9 / 13        1,518       +18.9 / +10.6  middle band at 90%
+B4     118,020 (342.9) 741 / 700      97 / 59       0           +3.0 / +10.3   routed, final
+====== =============== ============== ============= =========== ============== ====================
+
+3 Repair after routing
+======================
+
+On extracted wires B4 met setup by 63.7 ps and missed hold by 49.5 ps.
+The hold repair added 188 buffers, after which setup missed by 41.9 ps, and
+the setup repair of the second round resized 23,908 cells (15,667 of them
+to another threshold) and left -6.5 ps on the path from
+``link_out_ready[1]`` to ``u_egress_link.out_flit[188]``, which is also
+revision A's worst path. An earlier route of B4 that repaired setup and
+hold together in every round, although setup met, resized 24,045 cells and
+ended at -6.6 ps, so each round now repairs only what misses.
+
+Sign-off's slack and electrical checks on B4 read setup 18 ps and hold
+12 ps worse than the flow did, and one slew just over its limit::
+
+    fail setup/func/SS: -0.024474 ns (at least 0), u_egress_mesh.g_queue[1]
+      .g_present.read_point[7]$_DFFE_PP_/QN to u_egress_mesh.out_flit[101]
+      $_DFFE_PP_/D; 9 of 58552 endpoints miss, by 0.06883 ns in all
+    fail hold/func/FF: -0.002307 ns (at least 0), u_egress_mesh.g_flit_buffer[0]
+      .flit[22]$_DFF_P_/QN to u_egress_mesh.g_flit_buffer[1].flit[12]$_DFF_P_/SI;
+      2 of 58550 endpoints miss, by 0.003835 ns in all
+    fail slew/func/SS: 1 pins over; worst _098304_/A 0.322 ns (at most 0.32)
+
+B5 repeats B4 from global route with the repair aiming 20 ps of setup and
+15 ps of hold past zero and keeping 5% of every slew limit in hand.
+
+=============================== ============ ============ ============ ============
+Flow's own figures (ps)         B4 setup     B4 hold      B5 setup     B5 hold
+=============================== ============ ============ ============ ============
+Global route, before repair     -243.9       -111.9       -243.9       -111.9
+Global route, after repair      +3.0         +10.3        +9.4         +14.9
+Detailed route, extracted       +63.7        -49.5        +64.9        -56.4
+After the first round           -41.9        +10.2        -12.4        +15.0
+After the second round (final)  -6.5         +10.2        +17.1        +15.0
+=============================== ============ ============ ============ ============
+
+Detailed routing of both closed with no fault in every round.
+
+Sign-off's slack and electrical checks (``signoff run
+signoff/archerfish_dir_reduced.toml --only slack,electrical``, 14 to 15
+minutes each) gave the figures below. B5 met every slack item in both modes
+at SS, TT and FF, with hold at only +1.2 ps, and four pins over the slew
+limit of 320 ps at SS, where the flow had counted none::
+
+    PASS  slack        36 of 36 items passed, 898 s
+    fail slew/func/SS: 4 pins over; worst _098304_/A 0.3567 ns (at most 0.32),
+      _112935_/B 0.338 ns (at most 0.32)
+    figures: period_ns=1.0714 setup_slack_ns=0.023229 hold_slack_ns=0.001187
+
+=============================== =================== ===================
+Sign-off                        B4                  B5
+=============================== =================== ===================
+Setup, func, SS                 -24.5 ps (9 ends)   +23.2 ps
+Hold, func and shift, FF        -2.3 ps (2 ends)    +1.2 ps
+Slew over the limit, SS         1 pin, 322 ps       4 pins, 357 ps worst
+Capacitance                     met                 met
+=============================== =================== ===================
+
+4 Checks
+========
+
+The pin comparison (``make check-pins``) passed on B4 and B5: 151 north, 712
+west and 712 notch pins unchanged, 712 south pins moved up by 8.100 um in
+the same order and spacing. It failed, as it must, on two copies of B4's
+DEF with one pin moved (a north pin by one M5 track, a south pin by
+54 nm more than the strip)::
+
+    FAIL cfg_awaddr[3] (north): {M5 25728 203650 25752 203850} in revision A,
+    {M5 25776 203650 25800 203850} in revision B
+    PIN COMPARISON FAIL: 1 faults
+
+    FAIL mem_out_flit[7] (south): expected {M7 171072 8100 171104 8300},
+    found {M7 171072 8154 171104 8354}
+    PIN COMPARISON FAIL: 1 faults
+
+The equivalence check (``make equivalence-b``) proved the final netlists
+of B4 and B5 equal to revision A's, register by register from the first
+cycle, with the 14 macros compared at their pins. A copy with one AND2 made an OR2 failed
+with 47 differing points (``mem_out_valid`` among them)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+    of mode strict, register by register, assuming boxes, compared at their
+    pins alone: 14
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+5 Not checked
+=============
+
+Only the slack and electrical checks of sign-off were run on revision B. The
+frozen, placement, routing, DRC, LVS, power and drop checks, and the
+project's clock report and layout checks, were not run on revision B.
+Revision B moves nearly every cell, so its clock skew at the port
+registers must be judged anew.
