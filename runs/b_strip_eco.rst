@@ -1,11 +1,11 @@
 =============================================
-B1 to B5: revision B as an ECO on revision A
+B1 to B6: revision B as an ECO on revision A
 =============================================
 
 Revision B was made from a copy of the routed revision A of the RTL of
 8c4fdb3 (``make final-b REDUCED_FROM=...``, 4 threads). B1 ran on a
 rebuild of revision A from the same commit in this build folder, whose
-outline figures equal the copy's. B2 to B5 ran on the copy. Every run cut
+outline figures equal the copy's. B2 to B6 ran on the copy. Every run cut
 the same strip: 30 rows (8.10 um) of 34,599 um² of rows, 2,119 um² or
 6.12%, with 215 taps and 7,600 cells inside it, and moved the 712 south
 pins up by 8.10 um.
@@ -118,14 +118,25 @@ limit of 320 ps at SS, where the flow had counted none::
       _112935_/B 0.338 ns (at most 0.32)
     figures: period_ns=1.0714 setup_slack_ns=0.023229 hold_slack_ns=0.001187
 
-=============================== =================== ===================
-Sign-off                        B4                  B5
-=============================== =================== ===================
-Setup, func, SS                 -24.5 ps (9 ends)   +23.2 ps
-Hold, func and shift, FF        -2.3 ps (2 ends)    +1.2 ps
-Slew over the limit, SS         1 pin, 322 ps       4 pins, 357 ps worst
-Capacitance                     met                 met
-=============================== =================== ===================
+B6 repeated the route of B5 with 20% of every slew limit kept in hand
+(``REDUCED_SLEW_MARGIN=20`` on make's command line). The flow's repair
+then resized 17 cells and added 6 buffers, but sign-off found the same four
+pins, so the flow's own slew figures do not reach them and the margin was
+not kept in the settings. B6 is the layout left in the build folder.
+
+=============================== =================== =================== ===================
+Sign-off                        B4                  B5                  B6
+=============================== =================== =================== ===================
+Setup, func, SS                 -24.5 ps (9 ends)   +23.2 ps            +24.1 ps
+Hold, func and shift, FF        -2.3 ps (2 ends)    +1.2 ps             +2.0 ps
+Slew over the limit, SS         1 pin, 322 ps       4 pins, 357 ps      4 pins, 357 ps
+Capacitance                     met                 met                 met
+=============================== =================== =================== ===================
+
+The four pins are loads of one net, ``_029940_``, driven by an INVx3 with
+six loads, on which the flow's own extraction found no slew fault. The
+miss remains open. Upsizing that driver would mend it, but the ECO script
+finds no such net by its own figures.
 
 4 Checks
 ========
