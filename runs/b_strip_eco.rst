@@ -17,11 +17,9 @@ B1 legalized the 7,600 cells of the strip into the rows left. The 22 rows
 between the new south core edge and the directory row's halo were full,
 19,342 cells moved (44.8 um at most), and the rest went into the channels
 of the directory row. Global routing of the 22,483 nets that had lost their
-wires ended far over capacity::
-
-    [WARNING GRT-1285] 3667 nets must cross the edge of the area from
-    (106.6, 8.1) to (189.8, 17.2) um, but at these settings the router
-    counts 3008 tracks across it, so the route can't finish.
+wires ended 57,051 tracks over capacity. The router found 3,667 nets that
+had to leave the band below W3 to W5 (x 106.6 to 189.8 um, y 8.1 to
+17.2 um) across 3,008 tracks.
 
 With every signal wire removed, global routing still found 13% of the die
 over what detailed routing can fill, worst at (193.8, 16.1) um, so the
@@ -141,7 +139,7 @@ finds no such net by its own figures.
 4 Checks
 ========
 
-The pin comparison (``make check-pins``) passed on B4 and B5: 151 north, 712
+The pin comparison (``make check-pins``) passed on B4, B5 and B6: 151 north, 712
 west and 712 notch pins unchanged, 712 south pins moved up by 8.100 um in
 the same order and spacing. It failed, as it must, on two copies of B4's
 DEF with one pin moved (a north pin by one M5 track, a south pin by
@@ -156,14 +154,10 @@ DEF with one pin moved (a north pin by one M5 track, a south pin by
     PIN COMPARISON FAIL: 1 faults
 
 The equivalence check (``make equivalence-b``) proved the final netlists
-of B4 and B5 equal to revision A's, register by register from the first
-cycle, with the 14 macros compared at their pins. A copy with one AND2 made an OR2 failed
-with 47 differing points (``mem_out_valid`` among them)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-    of mode strict, register by register, assuming boxes, compared at their
-    pins alone: 14
-    Verdict: NOT-EQUIVALENT (exit 1)
+of B4, B5 and B6 equal to revision A's, register by register from the first
+cycle, with the 14 macros compared at their pins (exit 0). A copy of B4's
+netlist with one AND2 made an OR2 failed (exit 1), with 47 points that
+differ, ``mem_out_valid`` among them.
 
 5 Not checked
 =============
