@@ -21,9 +21,13 @@ proc route_in_detail { report } {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
 
-# Worst setup and hold slack (ps) and slew faults on extracted wires
+# Worst setup and hold slack (ps) and slew faults on extracted wires. The
+# timer sees the extraction only once it is read back as SPEF.
 proc extracted_timing { title } {
+  set spef $::env(RESULTS_DIR)/b_3_route.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew  [sta::max_slew_violation_count]
