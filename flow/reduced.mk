@@ -23,9 +23,9 @@ REDUCED_TIMES     = $(REDUCED_BUILD)/stage_times.txt
 REDUCED_STRIP_SHARE  ?= 0.06
 REDUCED_PLACE_DENSITY ?= 0.70
 
-# Repair aims past the flow's own margins (ps, and percent of the slew
-# limit), because sign-off read the first routed revision B 18 ps worse in
-# setup, and 12 ps worse in hold, than the flow did.
+# Repair aims past zero (ps, and percent of the slew limit), to leave room
+# for sign-off's own extraction, which read revision B's slack and slew
+# worse than the flow did.
 REDUCED_SETUP_MARGIN ?= 20
 REDUCED_HOLD_MARGIN  ?= 15
 REDUCED_SLEW_MARGIN  ?= 5

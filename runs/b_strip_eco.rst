@@ -1,11 +1,11 @@
 =============================================
-B1 to B6: revision B as an ECO on revision A
+B1 to B7: revision B as an ECO on revision A
 =============================================
 
 Revision B was made from a copy of the routed revision A of the RTL of
 8c4fdb3 (``make final-b REDUCED_FROM=...``, 4 threads). B1 ran on a
 rebuild of revision A from the same commit in this build folder, whose
-outline figures equal the copy's. B2 to B6 ran on the copy. Every run cut
+outline figures equal the copy's. B2 to B7 ran on the copy. Every run cut
 the same strip: 30 rows (8.10 um) of 34,599 um² of rows, 2,119 um² or
 6.12%, with 215 taps and 7,600 cells inside it, and moved the 712 south
 pins up by 8.10 um.
@@ -120,7 +120,7 @@ B6 repeated the route of B5 with 20% of every slew limit kept in hand
 (``REDUCED_SLEW_MARGIN=20`` on make's command line). The flow's repair
 then resized 17 cells and added 6 buffers, but sign-off found the same four
 pins, so the flow's own slew figures do not reach them and the margin was
-not kept in the settings. B6 is the layout left in the build folder.
+not kept in the settings.
 
 =============================== =================== =================== ===================
 Sign-off                        B4                  B5                  B6
@@ -132,14 +132,23 @@ Capacitance                     met                 met                 met
 =============================== =================== =================== ===================
 
 The four pins are loads of one net, ``_029940_``, driven by an INVx3 with
-six loads, on which the flow's own extraction found no slew fault. The
-miss remains open. Upsizing that driver would mend it, but the ECO script
-finds no such net by its own figures.
+six loads, on which the flow's figures showed no slew fault.
+
+The cause was found in the route script: the timer took no wires from
+the extraction itself, so every "extracted" figure of B4 to B6 above was
+an estimate. The script now writes the extraction as SPEF and reads it
+back. B7 repeats B5's settings with that fix. Its routed design then read
++27.5 ps setup and -0.1 ps hold, close to sign-off's view, and one round of
+hold repair (1,500 buffers) ended at +27.4 ps setup and +17.8 ps hold, with
+no slew or load fault and no router fault. B7 is the layout left in the
+build folder.
+
+B7_SIGNOFF
 
 4 Checks
 ========
 
-The pin comparison (``make check-pins``) passed on B4, B5 and B6: 151 north, 712
+The pin comparison (``make check-pins``) passed on B4 to B7: 151 north, 712
 west and 712 notch pins unchanged, 712 south pins moved up by 8.100 um in
 the same order and spacing. It failed, as it must, on two copies of B4's
 DEF with one pin moved (a north pin by one M5 track, a south pin by
@@ -154,7 +163,7 @@ DEF with one pin moved (a north pin by one M5 track, a south pin by
     PIN COMPARISON FAIL: 1 faults
 
 The equivalence check (``make equivalence-b``) proved the final netlists
-of B4, B5 and B6 equal to revision A's, register by register from the first
+of B4 to B7 equal to revision A's, register by register from the first
 cycle, with the 14 macros compared at their pins (exit 0). A copy of B4's
 netlist with one AND2 made an OR2 failed (exit 1), with 47 points that
 differ, ``mem_out_valid`` among them.

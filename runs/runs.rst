@@ -80,7 +80,8 @@ DEF and netlist).
 The runs below made revision B from a copy of the routed revision A of the
 RTL of 8c4fdb3 (``make final-b``, 4 threads). WNS, TNS and hold are the
 flow's own figures on extracted wires after the last repair (slow and fast
-corner together), overflow is global routing's after its repair, and area
+corner together; B4 to B6 on estimates, see the record), overflow is
+global routing's after its repair, and area
 the standard cells' without taps and fillers. The record is
 ``b_strip_eco.rst``, which also gives sign-off's figures.
 
@@ -93,4 +94,6 @@ B2    9bc4b4f*  routing    not timed  --        --        1,269     72        no
 B3    9bc4b4f*  routing    not timed  --        --        1,457     1,518     not kept   cells below the row's top edge
 B4    9bc4b4f   GDS        -6.5       not kept  +10.2     700       0         21,093     every cell but port cells
 B5    37aee92   GDS        +17.1      0         +15.0     744       0         21,177     repair margins 20 / 15 ps, 5% slew
+B6    37aee92*  GDS        +17.1      0         +15.0     744       0         not kept   slew margin 20% (not kept)
+B7    d285c5e   GDS        +27.4      0         +17.8     744       0         21,419     rounds judged on read-back SPEF
 ===== ========= ========== ========== ========= ========= ========= ========= ========== =================================
