@@ -143,7 +143,13 @@ hold repair (1,500 buffers) ended at +27.4 ps setup and +17.8 ps hold, with
 no slew or load fault and no router fault. B7 is the layout left in the
 build folder.
 
-B7_SIGNOFF
+Sign-off's slack and electrical run on B7 ended in errors after 1,427 s,
+with no figures: its timer sessions were stopped (exit -15) while other
+sign-off runs shared the machine. B7 is therefore not judged by sign-off,
+and B6 is the last layout that was::
+
+    ERROR slack        0 of 1 items passed, 1427 s
+            error run: openroad exited with -15: no output
 
 4 Checks
 ========
@@ -171,7 +177,8 @@ differ, ``mem_out_valid`` among them.
 5 Not checked
 =============
 
-Only the slack and electrical checks of sign-off were run on revision B. The
+Only the slack and electrical checks of sign-off were run on revision B,
+and on B7 they did not finish. The
 frozen, placement, routing, DRC, LVS, power and drop checks, and the
 project's clock report and layout checks, were not run on revision B.
 Revision B moves nearly every cell, so its clock skew at the port
