@@ -67,21 +67,23 @@ that is the core less the macros and their halos, cover 34,599 um².
 --------------
 
 Revision B cedes a strip across the full south edge worth 6% of the
-placeable area. The derivation below follows the specification, section
-8.4, on the rows of ``views_a``. It is to be confirmed by the revision B run.
+placeable area, which the DDR5 controller needs for a deeper command queue.
+The derivation below follows the specification, section 8.4, on the rows of
+revision A. The strip is the fewest whole rows worth at least 6% of them
+(``runs/b_strip_eco.rst``).
 
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
 Placeable area of revision A    34,599 um² (rows of ``views_a``)
-Strip, 6% of it                 2,076 um²
-Strip height                    2,076 / 263.736 = 7.87 um
-Outline of revision B           263.736 x 195.98 um, notch unchanged
+Strip, 6% of it                 at least 2,076 um²
+Strip                           30 rows, 8.10 um, 2,119 um² (6.12%)
+Outline of revision B           263.736 x 195.750 um, notch unchanged
 =============================== ==========================================
 
-The row count of the strip, and so its exact height, is set by the revision
-B run. In revision B's own coordinates every point north of the strip moves
-down by the strip height.
+The die of revision B keeps revision A's coordinates, so its south edge lies
+at y = 8.10 um and every point north of it is where it is in revision A.
+
 
 3 Pins
 ======

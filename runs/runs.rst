@@ -6,9 +6,11 @@ Layout runs
 ======
 
 Every run that decided something is listed below, failed ones too, in one
-table from the first placement to GDS. All are revision A at the slow
-corner (SS, 0.63 V, 100 C) with 5% derate on cells and wires, 10% on the
-macros, and 32 ps setup uncertainty.
+table from the first placement to GDS. Runs P, R, G and H are revision A,
+runs B revision B, made by ``make final-b`` from a copy of the routed
+revision A of the RTL of 8c4fdb3. All are timed at the slow corner (SS,
+0.63 V, 100 C) with 5% derate on cells and wires, 10% on the macros, and
+32 ps setup uncertainty.
 
 The table below gives each run's last stage and its figures there.
 
@@ -48,6 +50,13 @@ H0    94257de   global rt  +23.0     0         +10.5     779       not run   21,
 H1    94257de*  global rt  failed    --        --        260,121   not run   not kept     line buffer and queue fences
 H2    94257de*  global rt  +15.3     0         +10.0     2,955     not run   21,472       egress queue fences
 H3    94257de*  routing    +18.5     0         +10.2     786       0         21,091       M6 straps at 10.8 um
+B1    9bc4b4f*  global rt  not timed --        --        57,051    not run   not kept     B: strip cells legalized alone
+B2    9bc4b4f*  routing    not timed --        --        1,269     72        not kept     B: cells below the row placed again
+B3    9bc4b4f*  routing    not timed --        --        1,457     1,518     not kept     B: cells below the row's top edge
+B4    9bc4b4f   GDS        -6.5      not kept  +10.2     700       0         21,093       B: every cell but the port cells
+B5    37aee92   GDS        +17.1     0         +15.0     744       0         21,177       B: repair margins 20 / 15 ps, 5% slew
+B6    37aee92*  GDS        +17.1     0         +15.0     744       0         not kept     B: slew margin 20% (not kept)
+B7    d285c5e   GDS        +27.4     0         +17.8     744       0         21,419       B: rounds judged on read-back SPEF
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -99,3 +108,5 @@ The records of the deciding runs are in this folder:
 - ``views_a.rst``: hand-off views of revision A and their check
 - ``r_fences_and_m6.rst``: port fences and a sparser M6 grid against the
   data-row overflow (H0 to H3)
+- ``b_strip_eco.rst``: revision B, the south strip cut off the routed
+  revision A by an ECO (B1 to B7)
