@@ -28,7 +28,7 @@ def label_of(instance):
         return "T" + found.group(1)
     found = re.search(r"u_rlc_data(\d+)", instance)
     if found:
-        return "RLC D" + found.group(1)
+        return "D" + found.group(1)
     return instance.split(".")[-2]
 
 
