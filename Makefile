@@ -228,14 +228,16 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout: the flow to GDS, the sign-off command, every check
-# of the project's own on the routed design, and the hand-off views with
-# their checks. Each part runs even when
+# From a clean checkout: revision A to GDS, the sign-off command, every
+# check of the project's own on the routed design, and the hand-off views
+# with their checks; then revision B from A's routed database, its sign-off
+# run, the pin comparison, its equivalence with A and its views. Each part runs even when
 # an earlier one failed, so that one run shows every miss, and the target
 # fails when any of them failed. SIGNOFF_ARGS passes options such as
 # --record or -j to the sign-off command.
 SIGNOFF_ARGS ?= -j 4
 SIGNOFF_LOG   = build/signoff_$(DESIGN).log
+SIGNOFF_CFG_B = signoff/$(DESIGN)_reduced.toml
 
 signoff: final
 	@status=0; mkdir -p build; : > $(SIGNOFF_LOG); \
@@ -246,12 +248,17 @@ signoff: final
 	            "$(MAKE) --no-print-directory xcheck-netlist" \
 	            "$(MAKE) --no-print-directory check-views" \
 	            "$(MAKE) --no-print-directory check-views-faults" \
-	            "$(MAKE) --no-print-directory check-abstract"; do \
+	            "$(MAKE) --no-print-directory check-abstract" \
+	            "$(MAKE) --no-print-directory final-b" \
+	            "signoff run $(SIGNOFF_CFG_B) $(SIGNOFF_ARGS)" \
+	            "$(MAKE) --no-print-directory check-pins" \
+	            "$(MAKE) --no-print-directory equivalence-b" \
+	            "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"; do \
 	  echo "== $$step" | tee -a $(SIGNOFF_LOG); \
 	  $$step 2>&1 | tee -a $(SIGNOFF_LOG); \
 	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: $$step" | tee -a $(SIGNOFF_LOG); fi; \
 	done; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { status=1; echo "== not signed off: no SIGNOFF PASS"; }; \
+	[ "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 2 ] || { status=1; echo "== not signed off: no SIGNOFF PASS for both revisions"; }; \
 	exit $$status
 
 clean:
