@@ -41,6 +41,7 @@ R11   71d8fbd   GDS        +7.9      0         +10.0     439       0         20,
 R12   73301fc   GDS        +0.3      0         +10.1     1,589     0         20,983       line rate and core-reset fixes
 R13   a9dc7b2*  GDS        +18.7     0         +10.0     848       0         21,167       protocol fixes too
 R14   888972c   GDS        +6.3      0         +10.1     2,448     0         21,110       scrub bypass fix, clean clone
+R15   df1148b   GDS        +3.1      0         +10.0     735       0         20,911       repair keeps the logic, clean clone
 G0    818cae6   global rt  +7.9      0         +10.0     439       not run   20,716       none, as R11 (control)
 G1    818cae6*  global rt  +3.0      0         +8.9      1,655     not run   not kept     north strip kept free of cells
 G2    818cae6*  global rt  +3.5      0         +8.7      778       not run   not kept     data row 16 um from north edge
@@ -82,7 +83,8 @@ with the scan flops in. R6 was built on the RTL of 8275a59, before the
 protocol fixes of 8c4fdb3, and its sign-off run was stopped once R9
 existed. R10 and R11 repeat R9 exactly (same DEF and netlist). R14 was built
 in a fresh clone of 888972c by ``make signoff``, and is the layout that the
-whole run ``signoff_a2`` judged. P7 places
+whole run ``signoff_a2`` judged. R15 is R14's RTL built in a fresh clone of
+df1148b, whose repair no longer swaps pins or rebuilds logic. P7 places
 the RTL of 818cae6 again with the flow of that commit, as the reference
 for P8. P8a to P8c were placed from the working tree before d686b71, each
 with a form of its egress logic that was not committed.
