@@ -112,3 +112,5 @@ The records of the deciding runs are in this folder:
   data-row overflow (H0 to H3)
 - ``b_strip_eco.rst``: revision B, the south strip cut off the routed
   revision A by an ECO (B1 to B7)
+- ``signoff_a2.rst``: the whole sign-off run of R14, its equivalence and
+  port-buffer misses, and the measurements of the constraint audit
