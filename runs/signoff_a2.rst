@@ -20,9 +20,38 @@ does not repeat.
 The run printed the lines below, one for each check, with the time from
 its start.
 
-@@LINES@@
+::
 
-@@FIGURES@@
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 114 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  grid         7 of 7 items passed, 126 s
+    PASS  crossings    4 of 4 items passed, 378 s
+    PASS  lvs          7 of 7 items passed, 877 s
+    PASS  macros       11 of 11 items passed, 1228 s
+    FAIL  equiv        5 of 6 items passed, 1250 s
+    PASS  coverage     11 of 11 items passed, 2622 s
+    PASS  bench        16 of 16 items passed, 2728 s
+    FAIL  electrical   12 of 13 items passed, 2833 s
+    PASS  parasitics   3 of 3 items passed, 2838 s
+    PASS  slack        36 of 36 items passed, 2848 s
+    PASS  corners      11 of 11 items passed, 2848 s
+    FAIL  rtl          4 of 6 items passed, 3199 s
+    PASS  power        4 of 4 items passed, 3819 s
+    PASS  ir           2 of 2 items passed, 4801 s
+    PASS  gatesim      24 of 24 items passed, 5693 s
+    PASS  routing      5 of 5 items passed, 5858 s
+    PASS  drc          3 of 3 items passed, 7151 s
+
+
+The run had not ended when this record was written. Its constraint audit
+was still running, and the sdc, exceptions, constrained, clocks, mutants,
+goals and record checks had printed no line yet.
 
 2 Equivalence and port buffers
 ==============================
@@ -33,6 +62,13 @@ netlist differs from the synthesized netlist's::
     FAIL  equiv        5 of 6 items passed, 1250 s
             fail registers: 1 of 28886 registers' next states differ from
             the synthesised netlist: u_rlc_data.fill_ready
+
+The RTL check found the same register unequal to the RTL, and left 32 of
+2,016 macro inputs undecided behind it::
+
+    FAIL  rtl          4 of 6 items passed, 3199 s
+            fail registers: 1 of 28875 registers' next states differ from
+            the RTL: u_rlc_data.fill_ready
 
 The electrical check found an input port that meets logic directly::
 
@@ -100,7 +136,11 @@ The form of the budgets makes no difference, so the constraints were left
 as they were. A search from an input takes 1.5 s on a quiet machine and
 2.2 s with other runs beside it. The audit makes two searches for each of
 the 1,161 inputs (and the 1,126 outputs, which take milliseconds), so about 60 to 90 minutes. The configuration's
-patience is raised to 8 (160 minutes) for that reason. @@AUDIT@@
+patience is raised to 8 (160 minutes) for that reason. In this run the audit of each mode began
+50 minutes in. It had searched all 2,287 ports before the exceptions after
+70 minutes, at about 3.6 s for each input with the run's other checks
+beside it, and was searching them again after the exceptions when this
+record was written.
 
 5 Not judged or not run here
 ============================
@@ -118,7 +158,11 @@ while the sign-off run went on, and passed:
   and chain 15 of 80;
 - ``xcheck-netlist``: no control output unknown after reset.
 
-@@VIEWS@@
+The hand-off views of R14 were built, and ``check-views`` passed: the LEF's
+2,287 signal pins match the DEF in name, layer, position and direction, and
+the 9,034 arcs of each corner's model agree with the block's own timing
+within 2 ps or 1% (largest gaps +1.33 ps for setup at SS and -2.90 ps for
+clock-to-output at SS).
 
 Not judged here: revision B, whose slack alone was judged on run B6
 (``b_strip_eco.rst``). R15 was judged only by the equivalence and RTL
