@@ -47,11 +47,13 @@ its start.
     PASS  gatesim      24 of 24 items passed, 5693 s
     PASS  routing      5 of 5 items passed, 5858 s
     PASS  drc          3 of 3 items passed, 7151 s
+    OPEN  mutants      1 of 2 items passed, 7846 s
 
 
 The run had not ended when this record was written. Its constraint audit
-was still running, and the sdc, exceptions, constrained, clocks, mutants,
-goals and record checks had printed no line yet.
+was still running, and the sdc, exceptions, constrained, clocks, goals and
+record checks had printed no line yet. The mutant check is open at 25 of
+30 over all modules, with the five survivors of the test plan, section 8.
 
 2 Equivalence and port buffers
 ==============================
@@ -139,8 +141,12 @@ the 1,161 inputs (and the 1,126 outputs, which take milliseconds), so about 60 t
 patience is raised to 8 (160 minutes) for that reason. In this run the audit of each mode began
 50 minutes in. It had searched all 2,287 ports before the exceptions after
 70 minutes, at about 3.6 s for each input with the run's other checks
-beside it, and was searching them again after the exceptions when this
-record was written.
+beside it. After the exceptions it went on at about 18 ports a minute, 267
+ports in its first 15 minutes, which would end the audit after about 3 h
+40 min, past the 160 minutes that patience 8 allows. The four checks will
+therefore end as errors in this run, and the audit cannot be judged in a
+whole run of this block at this size with the machine's cores shared by the
+run's own checks.
 
 5 Not judged or not run here
 ============================
