@@ -141,9 +141,9 @@ the 1,161 inputs (and the 1,126 outputs, which take milliseconds), so about 60 t
 patience is raised to 8 (160 minutes) for that reason. In this run the audit of each mode began
 50 minutes in. It had searched all 2,287 ports before the exceptions after
 70 minutes, at about 3.6 s for each input with the run's other checks
-beside it. After the exceptions it went on at about 18 ports a minute, 267
-ports in its first 15 minutes, which would end the audit after about 3 h
-40 min, past the 160 minutes that patience 8 allows. The four checks will
+beside it. After the exceptions it went on at about 20 ports a minute (308
+ports by 17:02, 18 minutes after it began them), which would end the audit
+about 3 h after it started, past the 160 minutes that patience 8 allows. The four checks will
 therefore end as errors in this run, and the audit cannot be judged in a
 whole run of this block at this size with the machine's cores shared by the
 run's own checks.
