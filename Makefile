@@ -234,31 +234,37 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # run, the pin comparison, its equivalence with A and its views. Each part runs even when
 # an earlier one failed, so that one run shows every miss, and the target
 # fails when any of them failed. SIGNOFF_ARGS passes options such as
-# --record or -j to the sign-off command.
-SIGNOFF_ARGS ?= -j 4
-SIGNOFF_LOG   = build/signoff_$(DESIGN).log
-SIGNOFF_CFG_B = signoff/$(DESIGN)_reduced.toml
+# --record or -j to the sign-off command. SIGNOFF_REVISIONS chooses the
+# revisions, for example SIGNOFF_REVISIONS=A for revision A alone, since a
+# whole sign-off run of one revision takes about three and a half hours.
+SIGNOFF_ARGS      ?= -j 4
+SIGNOFF_REVISIONS ?= A B
+SIGNOFF_LOG        = build/signoff_$(DESIGN).log
+SIGNOFF_CFG_B      = signoff/$(DESIGN)_reduced.toml
+
+SIGNOFF_STEPS_A = "signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)" \
+                  "$(MAKE) --no-print-directory check-layout" \
+                  "$(MAKE) --no-print-directory clock-report" \
+                  "$(MAKE) --no-print-directory scan-shift" \
+                  "$(MAKE) --no-print-directory xcheck-netlist" \
+                  "$(MAKE) --no-print-directory check-views" \
+                  "$(MAKE) --no-print-directory check-views-faults" \
+                  "$(MAKE) --no-print-directory check-abstract"
+SIGNOFF_STEPS_B = "$(MAKE) --no-print-directory final-b" \
+                  "signoff run $(SIGNOFF_CFG_B) $(SIGNOFF_ARGS)" \
+                  "$(MAKE) --no-print-directory check-pins" \
+                  "$(MAKE) --no-print-directory equivalence-b" \
+                  "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"
 
 signoff: final
 	@status=0; mkdir -p build; : > $(SIGNOFF_LOG); \
-	for step in "signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)" \
-	            "$(MAKE) --no-print-directory check-layout" \
-	            "$(MAKE) --no-print-directory clock-report" \
-	            "$(MAKE) --no-print-directory scan-shift" \
-	            "$(MAKE) --no-print-directory xcheck-netlist" \
-	            "$(MAKE) --no-print-directory check-views" \
-	            "$(MAKE) --no-print-directory check-views-faults" \
-	            "$(MAKE) --no-print-directory check-abstract" \
-	            "$(MAKE) --no-print-directory final-b" \
-	            "signoff run $(SIGNOFF_CFG_B) $(SIGNOFF_ARGS)" \
-	            "$(MAKE) --no-print-directory check-pins" \
-	            "$(MAKE) --no-print-directory equivalence-b" \
-	            "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"; do \
+	for step in $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_STEPS_$(revision))); do \
 	  echo "== $$step" | tee -a $(SIGNOFF_LOG); \
 	  $$step 2>&1 | tee -a $(SIGNOFF_LOG); \
 	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: $$step" | tee -a $(SIGNOFF_LOG); fi; \
 	done; \
-	[ "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 2 ] || { status=1; echo "== not signed off: no SIGNOFF PASS for both revisions"; }; \
+	[ "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq $(words $(SIGNOFF_REVISIONS)) ] || \
+	  { status=1; echo "== not signed off: no SIGNOFF PASS for each of $(SIGNOFF_REVISIONS)"; }; \
 	exit $$status
 
 clean:

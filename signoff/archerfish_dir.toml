@@ -9,7 +9,10 @@ design = "design.json"
 # and after the path exceptions, and each search visits every endpoint of
 # the block: 2.2 s a search with the machine shared, so about 130 minutes
 # for the func audit of a whole run (audit of run R12, RTL of 73301fc). The
-# audit of signoff_a stopped at 60 minutes with patience 3.
+# audit of signoff_a stopped at 60 minutes with patience 3. In signoff_a2
+# (layout R14) it began 68 minutes into the run and, when the run was
+# stopped 111 minutes later, had 268 inputs left after the exceptions at
+# about 28 a minute: about 125 minutes in all, within the 160 of patience 8.
 patience = 8
 
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,
