@@ -44,9 +44,9 @@ RUN_LAYOUT = $(call LAYOUT,$(FLOW_CONFIG),$(FLOW_BUILD)) $(FLOW_ARGS)
 
 # Settings given on make's command line, such as OUTLINE_SCALE, reach the
 # flow too and count as inputs of its stages; those of the checks after
-# placement, the build folder and the thread count (which NUM_CORES
-# carries) do not.
-FLOW_SETTINGS = $(FLOW_ARGS) $(subst ',,$(filter-out EQ_% GATE_% PICTURE_% SCAN_% TB_% FLOW_BUILD=% FLOW_THREADS=%,$(MAKEOVERRIDES)))
+# placement, of sign-off and the views, of revision B, the build folder and
+# the thread count (which NUM_CORES carries) do not.
+FLOW_SETTINGS = $(FLOW_ARGS) $(subst ',,$(filter-out EQ_% GATE_% PICTURE_% SCAN_% TB_% SIGNOFF_% VIEW_% REVISION% REDUCED_% FLOW_BUILD=% FLOW_THREADS=%,$(MAKEOVERRIDES)))
 
 # ----------------------------------------------------------------------------
 # Content stamps
