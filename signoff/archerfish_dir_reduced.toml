@@ -5,9 +5,10 @@
 include = "signoff/archerfish_dir.limits.toml"
 design = "design.json"
 
-# At 124,000 cells the constraint audit did not finish within the default
-# time-outs of a whole run.
-patience = 6
+# The constraint audit of a whole run of revision A needed about 125
+# minutes (signoff_a2), and revision B has the same ports, constraints and
+# cell count, so it takes revision A's patience of 8 (160 minutes).
+patience = 8
 
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,
 # so every path between the two is timed as a synchronous one.
