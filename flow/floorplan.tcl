@@ -6,6 +6,9 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Repair settings that the database keeps for every later stage
+source $::env(LAYOUT_SETTINGS_TCL)
+
 set halo     $::env(MACRO_HALO_UM)
 set channel  $::env(MACRO_CHANNEL_UM)
 set keepout  $::env(MACRO_SOUTH_KEEPOUT_UM)

@@ -97,7 +97,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 # ----------------------------------------------------------------------------
 # Floorplan: outline, macros, taps, pins, scan flops, power grid
 # ----------------------------------------------------------------------------
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) $(LAYOUT_SETTINGS_TCL) \
                    $(wildcard $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl \
                      $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/scan_swap.tcl)
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS),$(STAMPS)/synth.done))

@@ -68,7 +68,8 @@ $(REDUCED_STAMPS)/outline.done: $(REDUCED_STAMPS)/start.done $(FLOW_DIR)/reduce_
 	  RUN_LOG_NAME_STEM=b_1_outline > /dev/null)
 	@touch $@
 
-$(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_grt.tcl $(FLOW_DIR)/reroute.tcl
+$(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_grt.tcl $(FLOW_DIR)/reroute.tcl \
+                            $(REDUCED_SETTINGS_TCL)
 	$(call reduced_stage,global-route,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduced_grt.tcl \
 	  RUN_LOG_NAME_STEM=b_2_grt > /dev/null)
 	@touch $@
@@ -76,7 +77,8 @@ $(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_g
 # ----------------------------------------------------------------------------
 # Detailed route, repair on extracted wires, fill
 # ----------------------------------------------------------------------------
-$(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/grt.done $(FLOW_DIR)/reduced_route.tcl $(FLOW_DIR)/route_eco.tcl
+$(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/grt.done $(FLOW_DIR)/reduced_route.tcl $(FLOW_DIR)/route_eco.tcl \
+                              $(REDUCED_SETTINGS_TCL)
 	$(call reduced_stage,detailed-route,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduced_route.tcl \
 	  RUN_LOG_NAME_STEM=b_3_route > /dev/null)
 	@touch $@

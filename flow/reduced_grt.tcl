@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Logic stays as frozen: repair may size, buffer and clone, not rebuild
-set_opt_config -keep_logic 1
+source $::env(REDUCED_SETTINGS_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_placement_padding -global \

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design b_2_grt.odb b_2_grt.sdc
 source [file join [file dirname [file normalize [info script]]] reroute.tcl]
 
-set_opt_config -keep_logic 1
+source $::env(REDUCED_SETTINGS_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_placement_padding -global \
