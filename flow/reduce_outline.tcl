@@ -341,6 +341,74 @@ foreach name [dict keys $reroute] {
 }
 utl::info FLW 926 "[dict size $reroute] nets lost their wires."
 
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Nearly every register has moved, so the standing tree no longer holds its
+# skew, and the port budgets count from its mean arrival. The trees are
+# built again as in revision A, and the cfg_clk tree is delayed at its root
+# to clk's mean arrival again.
+proc flop_clock_mean { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [get_property [$pin instance] is_macro] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  expr { $sum / $count }
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+detailed_placement
+estimate_parasitics -placement
+
+# The new clk tree is shorter than revision A's, so buffers of the standing
+# delay chain come out first while cfg_clk is late.
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  if { ![string match cfg_clk_delay_* [$inst getName]] } {
+    continue
+  }
+  $inst getName
+}]]
+while { [llength $chain] > 0 } {
+  set gap [expr { [flop_clock_mean clk] - [flop_clock_mean cfg_clk] }]
+  puts [format "cfg_clk tree: %d delay buffers, %.1f ps behind clk" [llength $chain] $gap]
+  if { $gap > -12 } {
+    break
+  }
+  set last [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  remove_buffers [list $last]
+  estimate_parasitics -placement
+}
+
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+set root_location [[[lindex [$cfg_port_net getITerms] 0] getInst] getLocation]
+set delay_count 0
+while { $delay_count < 32 } {
+  set gap [expr { [flop_clock_mean clk] - [flop_clock_mean cfg_clk] }]
+  puts [format "cfg_clk tree: %d delay buffers added, %.1f ps behind clk" $delay_count $gap]
+  if { $gap < 12 } {
+    break
+  }
+  insert_buffer -net [$cfg_port_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [um [lindex $root_location 0]] [um [lindex $root_location 1]]] \
+    -buffer_name cfg_clk_delay_b$delay_count -net_name cfg_clk_delay_net_b$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
 set placeable_b [row_area $block]
 utl::info FLW 927 [format "Utilization %.1f%% in revision A and %.1f%% here: cells %.0f um2 over %.0f and %.0f um2 of rows." \
   [expr { 100.0 * $cells_a / $placeable }] [expr { 100.0 * $cells_a / $placeable_b }] \
