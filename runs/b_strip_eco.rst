@@ -174,7 +174,65 @@ cycle, with the 14 macros compared at their pins (exit 0). A copy of B4's
 netlist with one AND2 made an OR2 failed (exit 1), with 47 points that
 differ, ``mem_out_valid`` among them.
 
-5 Not checked
+5 Clock trees built again (B8 to B14)
+=====================================
+
+B8 repeated B7's stages on layout R15. The flow then missed setup by
+40.6 ps after the repair at global route and by 25.1 ps after the second
+round on extracted wires, with hold met. The worst path ran from
+``link_out_ready[0]`` to ``u_egress_link.g_queue[0].g_present.occupied[5]``,
+and its capture register was clocked 296 ps after the edge against a mean
+arrival of 406 ps, from which the port budgets count::
+
+    405.8  405.8   clock network delay (propagated)
+    590.0  995.8 v input external delay
+    ...
+    296.2 1367.6   clock network delay (propagated)
+    -29.5   slack (VIOLATED)
+
+The standing tree had been built for revision A's placement, and 120,000
+registers and gates had moved under it. By the timer's estimate on the
+placed cells its setup skew at clk was 264 ps, against 30 ps in revision A.
+Further repair could not make up for that. B10, with the repair's price of
+area lowered and its effort raised, ended at -29.4 ps, and each round was
+taken back as worse than it began. A repair of the standing tree (B11)
+stopped, because it extracts a routed design and the outline stage leaves
+the port nets routed. Those settings were not kept.
+
+From B13 on, the outline stage builds the clock trees again once the cells
+are placed, with revision A's skew limit of 30 ps. The new clk tree is
+about 130 ps shorter than revision A's, so the stage then takes buffers out
+of the cfg_clk delay chain until that clock's mean arrival is within 12 ps
+of clk's, and adds them as revision A's tree stage does when it is short.
+B13, on R15, met setup by 20.4 ps and hold by 17.6 ps after one round of
+repair, with no slew or load fault and no router fault.
+
+B14 is the same ECO on R16, revision A with every port buffer kept (see
+``signoff_a3.rst``). Its outline stage removed five of the eleven delay
+buffers, which left cfg_clk 0.1 ps from clk, and the flow's figures were
+these:
+
+================================= =========== =========== ===========
+Stage (flow's figures, ps)        B8          B13         B14
+================================= =========== =========== ===========
+clk setup skew, standing tree     263.9       263.9       281.0
+clk setup skew, tree built again  not built   184.5 [1]   190.9 [1]
+Global route, first setup repair  -40.6       -13.7       -19.9
+Detailed route, extracted         -31.7       +10.5       +2.7
+Last round, setup                 -25.1       +20.4       +21.4
+Last round, hold                  +16.7       +17.6       +17.4
+Overflow, first global route      881         1,073       969
+Router faults                     0           0           0
+================================= =========== =========== ===========
+
+[1] Counted with the clock gates, which the tree builder clocks up to
+144 ps before the registers. At the registers the new clk tree of B13 had
+a skew of 22.7 ps and that of B14 23.1 ps.
+
+The pin comparison passed on B14 (151 north, 712 west, 712 notch and 712
+south pins).
+
+6 Not checked
 =============
 
 Only the slack and electrical checks of sign-off were run on revision B,

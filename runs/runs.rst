@@ -7,8 +7,9 @@ Layout runs
 
 Every run that decided something is listed below, failed ones too, in one
 table from the first placement to GDS. Runs P, R, G and H are revision A,
-runs B revision B, made by ``make final-b`` from a copy of the routed
-revision A of the RTL of 8c4fdb3. All are timed at the slow corner (SS,
+runs B revision B, made by ``make final-b`` from a copy of a routed
+revision A: that of the RTL of 8c4fdb3 for B1 to B7, R15 for B8 to B13
+and R16 for B14. All are timed at the slow corner (SS,
 0.63 V, 100 C) with 5% derate on cells and wires, 10% on the macros, and
 32 ps setup uncertainty.
 
@@ -42,6 +43,7 @@ R12   73301fc   GDS        +0.3      0         +10.1     1,589     0         20,
 R13   a9dc7b2*  GDS        +18.7     0         +10.0     848       0         21,167       protocol fixes too
 R14   888972c   GDS        +6.3      0         +10.1     2,448     0         21,110       scrub bypass fix, clean clone
 R15   df1148b   GDS        +3.1      0         +10.0     735       0         20,911       repair keeps the logic, clean clone
+R16   7cb64fd   GDS        +1.1      0         +10.1     769       0         21,094       every port buffer kept, clean clone
 G0    818cae6   global rt  +7.9      0         +10.0     439       not run   20,716       none, as R11 (control)
 G1    818cae6*  global rt  +3.0      0         +8.9      1,655     not run   not kept     north strip kept free of cells
 G2    818cae6*  global rt  +3.5      0         +8.7      778       not run   not kept     data row 16 um from north edge
@@ -58,6 +60,10 @@ B4    9bc4b4f   GDS        -6.5      not kept  +10.2     700       0         21,
 B5    37aee92   GDS        +17.1     0         +15.0     744       0         21,177       B: repair margins 20 / 15 ps, 5% slew
 B6    37aee92*  GDS        +17.1     0         +15.0     744       0         not kept     B: slew margin 20% (not kept)
 B7    d285c5e   GDS        +27.4     0         +17.8     744       0         21,419       B: rounds judged on read-back SPEF
+B8    a3bbc0b   GDS        -25.1     -1.0      +16.7     881       0         21,410       B7's stages on R15
+B10   d0fa9a4*  GDS        -29.4     -1.1      +17.5     not kept  0         not kept     B: repair's area price lowered
+B13   f6be9a2*  GDS        +20.4     0         +17.6     1,073     0         20,837       B: clock trees built again, R15
+B14   f6be9a2   GDS        +21.4     0         +17.4     969       0         20,823       B: as B13, on R16
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -84,7 +90,11 @@ protocol fixes of 8c4fdb3, and its sign-off run was stopped once R9
 existed. R10 and R11 repeat R9 exactly (same DEF and netlist). R14 was built
 in a fresh clone of 888972c by ``make signoff``, and is the layout that the
 whole run ``signoff_a2`` judged. R15 is R14's RTL built in a fresh clone of
-df1148b, whose repair no longer swaps pins or rebuilds logic. P7 places
+df1148b, whose repair no longer swaps pins or rebuilds logic. A fresh clone
+of cf8ae2a built R15 again, with the same DEF, and its whole sign-off run
+was stopped once its electrical check had failed. R16 is that RTL with
+every port buffer kept, built in a fresh clone of 7cb64fd, and is the
+layout that the whole run ``signoff_a3`` judged. P7 places
 the RTL of 818cae6 again with the flow of that commit, as the reference
 for P8. P8a to P8c were placed from the working tree before d686b71, each
 with a form of its egress logic that was not committed.

@@ -29,7 +29,7 @@ gds   = "build/flow_b/results/asap7/archerfish_dir/base/6_final.gds"
 [frozen]
 start = "build/flow_b/results/asap7/archerfish_dir/base/a_final.def"
 keep = ["ports", "logic", "pin_order"]
-reason = "revision B cuts a strip off revision A's south edge: the cells are placed again on the rows left, the south pins move up with the edge, and timing is repaired by sizing and buffering alone"
+reason = "revision B cuts a strip off revision A's south edge: the cells are placed again on the rows left, the south pins move up with the edge, the clock trees are built again for the moved registers, and timing is repaired by sizing and buffering alone"
 
 # ----------------------------------------------------------------------------
 # Outline
