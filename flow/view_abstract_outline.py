@@ -77,6 +77,24 @@ def subtract(shape, cut):
 # Abstract
 # ----------------------------------------------------------------------------
 lines = open(options.lef).read().split("\n")
+
+# A die that does not start at the origin, such as revision B's after its
+# strip is cut off, is written in the layout's own coordinates. Pins and
+# obstructions then move to the die's lower left corner, and FOREIGN keeps
+# the GDS, which stays in the layout's coordinates, in its place.
+if (origin_x, origin_y) != (0, 0):
+    width = max(x for x, _ in points)
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+            lines[number] = (line[:len(line) - len(line.lstrip())] +
+                             f"RECT  {(x1 - origin_x) / 1000:g} {(y1 - origin_y) / 1000:g} "
+                             f"{(x2 - origin_x) / 1000:g} {(y2 - origin_y) / 1000:g} ;")
+        elif words[:1] == ["SIZE"]:
+            lines[number] = f"  SIZE {width / 1000:g} BY {height / 1000:g} ;"
+        elif words[:1] == ["FOREIGN"]:
+            lines[number] = f"  FOREIGN {words[1]} {-origin_x / 1000:g} {-origin_y / 1000:g} ;"
 obstruction_start = next(number for number, line in enumerate(lines) if line.strip() == "OBS")
 obstruction_end = next(number for number in range(obstruction_start + 1, len(lines))
                        if lines[number].strip() == "END")
