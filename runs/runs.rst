@@ -53,6 +53,13 @@ H0    94257de   global rt  +23.0     0         +10.5     779       not run   21,
 H1    94257de*  global rt  failed    --        --        260,121   not run   not kept     line buffer and queue fences
 H2    94257de*  global rt  +15.3     0         +10.0     2,955     not run   21,472       egress queue fences
 H3    94257de*  routing    +18.5     0         +10.2     786       0         21,091       M6 straps at 10.8 um
+G5a   a3bbc0b   global rt  +3.1      0         +10.0     735       not run   20,911       none, as R15 (control)
+G5b   a3bbc0b*  global rt  -69.7     -15.87    +10.0     756       not run   21,494       input and output ports kept apart
+G5c   a3bbc0b*  global rt  -243.0    -273.44   +1.8      21,759    not run   21,848       G5b, link and mesh port regions
+G5d   a3bbc0b*  global rt  -137.3    -119.97   +3.0      72,640    not run   not kept     G5c, memory port region (stopped)
+G5e   a3bbc0b*  global rt  -12.9     -0.15     +10.1     3,710     not run   21,553       G5b, link output port region
+G5f   a3bbc0b*  global rt  -21.7     -1.41     +10.0     567       not run   21,454       input ports kept apart
+G5g   a3bbc0b*  global rt  +3.2      0         +10.0     845       not run   21,688       G5f, unread outputs dropped
 B1    9bc4b4f*  global rt  not timed --        --        57,051    not run   not kept     B: strip cells legalized alone
 B2    9bc4b4f*  routing    not timed --        --        1,269     72        not kept     B: cells below the row placed again
 B3    9bc4b4f*  routing    not timed --        --        1,457     1,518     not kept     B: cells below the row's top edge
@@ -77,7 +84,7 @@ columns are read as follows.
   slow and fast corner together, with propagated clocks. The sign-off
   figures of a routed design are in its sign-off record.
 - Overflow is the global router's last figure, in tracks (its first figure
-  for the global-route trials G0 to G4 and H0 to H3, which changed one
+  for the global-route trials G0 to G5g and H0 to H3, which changed one
   thing each on the working tree and were taken back), and DRC count the detailed
   router's faults at the end of its stage.
 - Area is the standard cells' area without taps and fillers, after
@@ -120,6 +127,8 @@ The records of the deciding runs are in this folder:
 - ``views_a.rst``: hand-off views of revision A and their check
 - ``r_fences_and_m6.rst``: port fences and a sparser M6 grid against the
   data-row overflow (H0 to H3)
+- ``g5_port_selects_apart.rst``: the input ports' line selects kept apart
+  in synthesis, with and without port regions (G5a to G5g)
 - ``b_strip_eco.rst``: revision B, the south strip cut off the routed
   revision A by an ECO (B1 to B7)
 - ``signoff_a2.rst``: the whole sign-off run of R14, its equivalence and
