@@ -62,12 +62,14 @@ size-report:
 # $(1) flow configuration, $(2) work folder; stage targets follow.
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
            FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false \
-           LAYOUT_SETTINGS_TCL=$(LAYOUT_SETTINGS_TCL) REDUCED_SETTINGS_TCL=$(REDUCED_SETTINGS_TCL)
+           LAYOUT_SETTINGS_TCL=$(LAYOUT_SETTINGS_TCL) REDUCED_SETTINGS_TCL=$(REDUCED_SETTINGS_TCL) \
+           ROUTE_SETTINGS_TCL=$(ROUTE_SETTINGS_TCL)
 
-# Repair settings that the floorplan stores in the database, and those of
-# the revision B stages
+# Repair settings that the floorplan stores in the database, those of the
+# revision B stages and those of the repair on the routed design
 LAYOUT_SETTINGS_TCL  = $(TOOLS_DIR)/layout_settings.tcl
 REDUCED_SETTINGS_TCL = $(TOOLS_DIR)/reduced_settings.tcl
+ROUTE_SETTINGS_TCL   = $(TOOLS_DIR)/route_settings.tcl
 
 # A script on a saved database
 LAYOUT_SCRIPT = $(LAYPNR) -no_splash -exit
