@@ -147,8 +147,14 @@ export SKIP_PIN_SWAP          = 1
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# The last faults of detailed routing are routed again (route_eco.tcl)
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
+# The last faults of detailed routing are routed again, and the routed
+# design is then repaired on its own extraction with a margin (ps) for
+# sign-off's (route_post.tcl).
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_post.tcl
+export ROUTE_SETUP_MARGIN    ?= 15
+export ROUTE_HOLD_MARGIN     ?= 10
+export ROUTE_DONT_USE         = $(DONT_USE_CELLS)
+export ROUTE_CELL_PAD         = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # The kit's technology LEF has no antenna rules, so there is nothing to
 # repair.

@@ -131,7 +131,9 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 # ----------------------------------------------------------------------------
 # Global and detailed routing, filler cells
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(wildcard $(FLOW_DIR)/route_eco.tcl)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) \
+               $(wildcard $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_post.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/reroute.tcl) \
+               $(ROUTE_SETTINGS_TCL)
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(STAMPS)/cts.done))
 
 $(STAMPS)/grt.done: $(STAMPS)/route.sum

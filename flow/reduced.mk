@@ -78,6 +78,7 @@ $(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_g
 # Detailed route, repair on extracted wires, fill
 # ----------------------------------------------------------------------------
 $(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/grt.done $(FLOW_DIR)/reduced_route.tcl $(FLOW_DIR)/route_eco.tcl \
+                              $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/reroute.tcl \
                               $(REDUCED_SETTINGS_TCL)
 	$(call reduced_stage,detailed-route,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduced_route.tcl \
 	  RUN_LOG_NAME_STEM=b_3_route > /dev/null)

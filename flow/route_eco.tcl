@@ -22,18 +22,20 @@ proc faulty_nets {report} {
     return [lsort -unique $names]
 }
 
-set eco_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set eco_arguments [list -output_drc $eco_report -verbose 1]
-for {set round 1} {$round <= 3} {incr round} {
-    set names [faulty_nets $eco_report]
-    puts "route_eco: round $round, [llength $names] nets in faults"
-    if {![llength $names]} break
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc reroute_faults { report } {
+    for {set round 1} {$round <= 3} {incr round} {
+        set names [faulty_nets $report]
+        puts "route_eco: round $round, [llength $names] nets in faults"
+        if {![llength $names]} break
+        set block [ord::get_db_block]
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route -output_drc $report -verbose 1
     }
-    detailed_route {*}$eco_arguments
 }
+
+reroute_faults $::env(REPORTS_DIR)/5_route_drc.rpt

@@ -7,13 +7,16 @@ set route_dir [file dirname [file normalize [info script]]]
 source [file join $route_dir route_eco.tcl]
 source [file join $route_dir route_repair.tcl]
 
-set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The routing stage is given neither the cells to leave out nor the
+# placement padding, so they are set here as in the earlier stages.
+set_dont_use $::env(ROUTE_DONT_USE)
+set_placement_padding -global -left $::env(ROUTE_CELL_PAD) -right $::env(ROUTE_CELL_PAD)
+source $::env(ROUTE_SETTINGS_TCL)
 
-# Sign-off's own extraction read setup 9.7 ps short in run R16, where the
-# flow's estimate after the tree had met it by 1.1 ps. The routed design is
-# therefore timed on its extraction and repaired with a margin.
+# Sign-off read setup 9.7 ps short on layout R16, where the flow's estimate
+# after the tree had met it by 1.1 ps. Timed on its own extraction with the
+# port budgets read again, the routed R16 read -10.1 ps, so the routed
+# design is repaired so, with a margin.
 repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   reroute_faults $::env(REPORTS_DIR)/5_route_drc.rpt

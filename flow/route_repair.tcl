@@ -7,11 +7,21 @@ source [file join [file dirname [file normalize [info script]]] reroute.tcl]
 
 # Worst setup and hold slack (ps) and slew and load faults on extracted
 # wires. The timer takes the extraction only once it is read back as SPEF.
+# The port budgets count from the clock pin at the mean arrival, so the SDC
+# is read again on the extracted tree, as sign-off reads it. Old port delays
+# are dropped first, because a delay with a reference pin does not replace
+# one without.
 proc extracted_timing { title } {
   set spef $::env(RESULTS_DIR)/route_repair.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
+  set ::clock_tree_built 1
+  foreach clock [all_clocks] {
+    unset_input_delay  -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc $::env(BLOCK_SDC_FILE)
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew  [sta::max_slew_violation_count]
@@ -24,14 +34,17 @@ proc extracted_timing { title } {
 }
 
 # Up to two rounds while setup or hold is short of its margin (ps) or a
-# limit is broken. Each round repairs only what misses, because a setup
-# repair on the routed design sizes cells all over it, also on paths that
-# meet. route_command routes the changed nets again.
+# limit is broken. Pins keep their order and logic its form, as in the
+# earlier repairs, so that the netlist stays provably equal. Each round
+# repairs only what misses, because a setup repair on the routed design
+# sizes cells all over it, also on paths that meet. route_command routes
+# the changed nets again.
 proc repair_routed { setup_margin hold_margin route_command } {
   set_propagated_clock [all_clocks]
   lassign [extracted_timing "detailed route"] setup hold slew load
-  set kept_setup $::env(SETUP_SLACK_MARGIN)
-  set kept_hold  $::env(HOLD_SLACK_MARGIN)
+  set kept [array get ::env *_SLACK_MARGIN]
+  lappend kept {*}[array get ::env SKIP_PIN_SWAP]
+  set ::env(SKIP_PIN_SWAP) 1
   set ::env(SETUP_SLACK_MARGIN) $setup_margin
   set ::env(HOLD_SLACK_MARGIN)  $hold_margin
   for { set round 1 } { $round <= 2 } { incr round } {
@@ -54,6 +67,6 @@ proc repair_routed { setup_margin hold_margin route_command } {
     uplevel #0 $route_command
     lassign [extracted_timing "repair round $round"] setup hold slew load
   }
-  set ::env(SETUP_SLACK_MARGIN) $kept_setup
-  set ::env(HOLD_SLACK_MARGIN)  $kept_hold
+  unset ::env(SETUP_SLACK_MARGIN) ::env(HOLD_SLACK_MARGIN) ::env(SKIP_PIN_SWAP)
+  array set ::env $kept
 }
