@@ -153,6 +153,11 @@ export MAX_ROUTING_LAYER      = M7
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_post.tcl
 export ROUTE_SETUP_MARGIN    ?= 15
 export ROUTE_HOLD_MARGIN     ?= 10
+
+# Where the repair ends under this setup slack (ps), the registers under it
+# take their SLVT flavour. On R17 the repair left one endpoint at -2.2 ps,
+# and sign-off read the routed design within 1 ps of the flow.
+export ROUTE_FAST_REGISTER_SLACK ?= 5
 export ROUTE_DONT_USE         = $(DONT_USE_CELLS)
 export ROUTE_CELL_PAD         = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 

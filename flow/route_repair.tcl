@@ -67,6 +67,33 @@ proc repair_routed { setup_margin hold_margin route_command } {
     uplevel #0 $route_command
     lassign [extracted_timing "repair round $round"] setup hold slew load
   }
+  if { $setup < $::env(ROUTE_FAST_REGISTER_SLACK) } {
+    faster_registers $::env(ROUTE_FAST_REGISTER_SLACK)
+    extracted_timing "faster registers"
+  }
   unset ::env(SETUP_SLACK_MARGIN) ::env(HOLD_SLACK_MARGIN) ::env(SKIP_PIN_SWAP)
   array set ::env $kept
+}
+
+# Registers whose setup slack stays under the given figure (ps) take the
+# SLVT flavour of their own cell. Repair leaves scan flops alone, since they
+# are barred from its choice of cells. The flavours share footprint and
+# pins, so no wire changes.
+proc faster_registers { slack } {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200] {
+    set inst [sta::sta_to_db_inst [[$path pin] instance]]
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^(SDF\w+_ASAP7_75t)_(L|R)$} $name -> base] } {
+      continue
+    }
+    set master [$db findMaster ${base}_SL]
+    if { $master eq "NULL" } {
+      continue
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  utl::info FLW 934 "$swapped registers under $slack ps of setup slack took the SLVT flavour."
 }
