@@ -8,8 +8,8 @@ Layout runs
 Every run that decided something is listed below, failed ones too, in one
 table from the first placement to GDS. Runs P, R, G and H are revision A,
 runs B revision B, made by ``make final-b`` from a copy of a routed
-revision A: that of the RTL of 8c4fdb3 for B1 to B7, R15 for B8 to B13
-and R16 for B14. All are timed at the slow corner (SS,
+revision A: that of the RTL of 8c4fdb3 for B1 to B7, R15 for B8 to B13,
+R16 for B14 and R17 for B15. All are timed at the slow corner (SS,
 0.63 V, 100 C) with 5% derate on cells and wires, 10% on the macros, and
 32 ps setup uncertainty.
 
@@ -44,6 +44,7 @@ R13   a9dc7b2*  GDS        +18.7     0         +10.0     848       0         21,
 R14   888972c   GDS        +6.3      0         +10.1     2,448     0         21,110       scrub bypass fix, clean clone
 R15   df1148b   GDS        +3.1      0         +10.0     735       0         20,911       repair keeps the logic, clean clone
 R16   7cb64fd   GDS        +1.1      0         +10.1     769       0         21,094       every port buffer kept, clean clone
+R17   e9063e6   GDS        +1.1      0         +10.1     769       0         21,217       R16 repaired on its extraction
 G0    818cae6   global rt  +7.9      0         +10.0     439       not run   20,716       none, as R11 (control)
 G1    818cae6*  global rt  +3.0      0         +8.9      1,655     not run   not kept     north strip kept free of cells
 G2    818cae6*  global rt  +3.5      0         +8.7      778       not run   not kept     data row 16 um from north edge
@@ -71,6 +72,7 @@ B8    a3bbc0b   GDS        -25.1     -1.0      +16.7     881       0         21,
 B10   d0fa9a4*  GDS        -29.4     -1.1      +17.5     not kept  0         not kept     B: repair's area price lowered
 B13   f6be9a2*  GDS        +20.4     0         +17.6     1,073     0         20,837       B: clock trees built again, R15
 B14   f6be9a2   GDS        +21.4     0         +17.4     969       0         20,823       B: as B13, on R16
+B15   e9063e6   GDS        +24.3     0         +17.5     1,235     0         21,084       B: shared routed repair, on R17
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -101,7 +103,10 @@ df1148b, whose repair no longer swaps pins or rebuilds logic. A fresh clone
 of cf8ae2a built R15 again, with the same DEF, and its whole sign-off run
 was stopped once its electrical check had failed. R16 is that RTL with
 every port buffer kept, built in a fresh clone of 7cb64fd, and is the
-layout that the whole run ``signoff_a3`` judged. P7 places
+layout that the whole run ``signoff_a3`` judged. R17, built in a fresh
+clone of e9063e6, repairs R16 once more on its own extraction after
+detailed routing; it reached -2.2 ps of setup there on one endpoint and
++12.4 ps of hold, against -10.1 ps and +7.7 ps before that repair. P7 places
 the RTL of 818cae6 again with the flow of that commit, as the reference
 for P8. P8a to P8c were placed from the working tree before d686b71, each
 with a form of its egress logic that was not committed.
