@@ -236,7 +236,7 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # fails when any of them failed. SIGNOFF_ARGS passes options such as
 # --record or -j to the sign-off command. SIGNOFF_REVISIONS chooses the
 # revisions, for example SIGNOFF_REVISIONS=A for revision A alone, since a
-# whole sign-off run of one revision takes about three and a half hours.
+# whole sign-off run of one revision takes about two and a half hours.
 SIGNOFF_ARGS      ?= -j 4
 SIGNOFF_REVISIONS ?= A B
 SIGNOFF_LOG        = build/signoff_$(DESIGN).log

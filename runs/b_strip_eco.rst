@@ -232,6 +232,16 @@ a skew of 22.7 ps and that of B14 23.1 ps.
 The pin comparison passed on B14 (151 north, 712 west, 712 notch and 712
 south pins).
 
+B15 and B16 repeat B14 on R17 and R18, whose routed repair revision B's
+route stage now shares: it times the design on its own extraction with the
+port budgets read again, as sign-off reads them. B15 ended at +24.3 ps of
+setup and +17.5 ps of hold, and B16 at +24.8 ps and +17.7 ps, both with no
+slew, load or router fault. B16's outline stage removed six of the eleven
+delay buffers, which left cfg_clk 7.0 ps from clk. The global route of
+B16 first overflowed by 1,078 tracks, against 769 for R18. The pin
+comparison and the equivalence check (``make check-pins``,
+``make equivalence-b``) passed on B15 and on B16.
+
 6 Not checked
 =============
 

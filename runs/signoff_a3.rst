@@ -136,10 +136,32 @@ flow then read +1.9 ps of setup and +5.5 ps of hold.
 5 The project's own checks
 ==========================
 
-``make signoff`` ran the project's checks on R16 after the sign-off run.
-``check-layout`` passed: outline, 53.3% starting utilization, halos, pin
-sides, layers and order, macro orientation, 16 scan chains, signal layers
-M1 to M7, and SLVT at 10.3% of the logic cells.
+``make signoff`` ran the project's checks on R16 after the sign-off run,
+with these results:
+
+- ``check-layout`` passed: outline, 53.3% starting utilization, halos, pin
+  sides, layers and order, macro orientation, 16 scan chains, signal
+  layers M1 to M7, and SLVT at 10.3% of the logic cells.
+- ``clock-report`` passed: the 22 port registers of clk lie within 12.0 ps
+  of its mean arrival at SS and at FF, and cfg_clk's mean arrival is
+  +9.4 ps (SS) and +14.2 ps (FF) from clk's, against 30 ps.
+- ``scan-shift`` passed on all 16 chains, and ``xcheck-netlist`` found no
+  unknown control output in 251 clock edges after reset.
+- ``check-views`` passed: the LEF's 2,287 signal pins match the DEF, and
+  every arc of the SS and FF models lies within 2 ps or 1% of the block's
+  own timing.
+- ``check-views-faults`` failed. Four of its five spoiled views failed the
+  view check as they must, but the fifth, the models as the timing tool
+  wrote them before any arc is moved onto the block's own timing, passed
+  it: on R16 the written models already agreed with the block (0 of 9,038
+  arcs moved at either corner), so that case no longer spoils anything.
+  It is listed in ``signoff/pending``.
+- ``check-abstract`` failed as before: the router found no access point
+  for a pin of the abstract (DRT-0073, 457 pins tried), as listed in
+  ``signoff/pending``.
+
+The target therefore ended with "not signed off: no SIGNOFF PASS for each
+of A".
 
 6 Not judged here
 =================
