@@ -149,6 +149,22 @@ Figure                               SS              FF
 Port registers from their mean       10.1 ps         9.2 ps
 ==================================== =============== ===============
 
+The layouts that the flow builds now differ from ``views_a``. Revision A's
+tree is longer than in ``views_a``, and revision B builds its trees anew
+once its cells are placed again, so its insertion delay is about 180 ps
+(SS) and 80 ps (FF) shorter than revision A's. The chip must balance each
+revision to its own figures, which the clock report gave as below for R16
+and B16.
+
+==================================== =============== =============== =============== ===============
+Figure                               R16, SS         R16, FF         B16, SS         B16, FF
+==================================== =============== =============== =============== ===============
+``clk`` flip-flops, mean             433.3 ps        242.2 ps        253.6 ps        162.8 ps
+``clk`` flip-flops, range            413.5 to 467.7  227.6 to 270.5  235.8 to 275.3  150.2 to 181.5
+``cfg_clk`` mean less ``clk`` mean   +9.4 ps         +14.2 ps        +1.5 ps         -11.2 ps
+Port registers from their mean       12.0 ps         12.0 ps         13.3 ps         6.7 ps
+==================================== =============== =============== =============== ===============
+
 The timing models give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which a tree builder at the chip can read as
 the block's insertion delay. Their values at an ideal clock slew are
@@ -334,7 +350,8 @@ an arc that differs from it by more than the tolerance of section 9.3 is
 moved onto it over its whole table. The written model missed the worst path
 of three inputs whose logic cones are wide. At SS the setup of
 ``mesh_out_ready[1:0]`` (rising) was moved by +13.4 ps and that of
-``link_out_ready[1]`` (falling) by -2.8 ps. At FF no arc was moved. The
+``link_out_ready[1]`` (falling) by -2.8 ps. At FF no arc was moved. On
+R16 no arc of either corner had to be moved (0 of 9,038). The
 abstract and the models as written stay in ``build/views/REV/written``.
 
 9.3 View check

@@ -242,12 +242,45 @@ B16 first overflowed by 1,078 tracks, against 769 for R18. The pin
 comparison and the equivalence check (``make check-pins``,
 ``make equivalence-b``) passed on B15 and on B16.
 
-6 Not checked
+6 Sign-off checks of B16
+========================
+
+Sign-off's frozen, equivalence, slack and electrical checks were run on
+B16 on their own (``signoff run signoff/archerfish_dir_reduced.toml
+--only slack,electrical,equiv,rtl,frozen -j 2``)::
+
+    PASS  frozen       3 of 3 items passed, 448 s
+    PASS  equiv        6 of 6 items passed, 882 s
+    FAIL  electrical   13 of 14 items passed, 2218 s
+            fail pending/*: nothing fails under the pending row
+            archerfish_dir_reduced:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 2224 s
+
+Every electrical item passed, so the slew miss of B6 is gone and its row
+left the open items. The worst slacks were as follows, in ps.
+
+============== ========== ========== ==========
+Item           SS         TT         FF
+============== ========== ========== ==========
+Setup, func    +42.0      +145.7     +202.4
+Hold, func     +40.4      +26.0      +17.1
+Setup, shift   +5,438.4   +5,576.7   +5,650.1
+Hold, shift    +40.4      +26.0      +17.1
+============== ========== ========== ==========
+
+The hand-off views of B16 were built (``make views REVISION=B``) and
+``check-views`` passed on them. The LEF abstract of revision B now has the
+die's own size (263.736 x 195.750 um) and its pins counted from the die's
+lower left corner, with a FOREIGN offset of -8.1 um for the GDS, which
+keeps revision A's coordinates. On B14 the abstract had still been written
+with revision A's size, and the view check failed on its size and all its
+pin positions.
+
+7 Not checked
 =============
 
-Only the slack and electrical checks of sign-off were run on revision B,
-and on B7 they did not finish. The
-frozen, placement, routing, DRC, LVS, power and drop checks, and the
-project's clock report and layout checks, were not run on revision B.
-Revision B moves nearly every cell, so its clock skew at the port
-registers must be judged anew.
+No whole sign-off run has judged revision B. Its placement, routing, DRC,
+LVS, power, drop, gate-level, crossing and constraint-audit checks, and
+the project's layout, scan and reset checks, were not run on it. The
+testbench, coverage and mutant checks read only the RTL, which revision B
+shares with revision A, and were not run again.
