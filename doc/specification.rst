@@ -827,9 +827,11 @@ memory band are left below it.
 The cells of the strip do not fit into the rows left below the directory
 row. Revision B therefore places every standard cell again, starting from
 its place in revision A, at a target density of 70%, while the cells at the
-ports stay where they are. The netlist changes only by sizing and
-buffering in the repair of setup, hold and slew, and the scan chains keep
-their order.
+ports stay where they are. The clock trees are then built again with the
+skew limit of revision A, because the registers have moved under them, and
+the ``cfg_clk`` delay chain is set again to the new ``clk`` tree. Apart
+from the trees, the netlist changes only by sizing and buffering in the
+repair of setup, hold and slew, and the scan chains keep their order.
 
 9 Power and clock
 =================
