@@ -131,7 +131,17 @@ read::
 The register that missed is a scan flop, which the repair may not resize.
 R18 (73dcc11) gives the 22 registers under 5 ps of setup slack after the
 repair the SLVT flavour of their own cell, which needs no new wires. The
-flow then read +1.9 ps of setup and +5.5 ps of hold.
+flow then read +1.9 ps of setup and +5.5 ps of hold, and sign-off's checks
+run on their own (``--only slack,electrical,equiv,rtl -j 3``) passed::
+
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  electrical   13 of 13 items passed, 1807 s
+    PASS  slack        36 of 36 items passed, 1811 s
+    PASS  rtl          7 of 7 items passed, 3394 s
+    figures: period_ns=1.0714 setup_slack_ns=0.002177 hold_slack_ns=0.004957
+
+Setup is met by 2.2 ps at SS and hold by 5.0 ps at FF, with 23.5 ps of
+hold at SS and 11.3 ps at TT in both modes.
 
 5 The project's own checks
 ==========================
@@ -167,5 +177,7 @@ of A".
 =================
 
 R17 and R18 were judged by the checks named in section 4 alone, and no
-whole run has judged them. Revision B is recorded in
+whole run has judged them. R18's hold margin at FF (5.0 ps) is below the
+4 to 6 ps that flat timing at a chip was seen to take from a block's hold
+('signoff help closing'), so the chip should check it flat. Revision B is recorded in
 ``b_strip_eco.rst``.
