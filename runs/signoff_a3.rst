@@ -177,7 +177,7 @@ of A".
 =================
 
 R17 and R18 were judged by the checks named in section 4 alone, and no
-whole run has judged them. R18's hold margin at FF (5.0 ps) is below the
-4 to 6 ps that flat timing at a chip was seen to take from a block's hold
-('signoff help closing'), so the chip should check it flat. Revision B is recorded in
+whole run has judged them. R18's hold margin at FF (5.0 ps) is about the
+4 to 6 ps by which hold inside a block can read worse in flat timing at the
+chip, so the chip should check it flat. Revision B is recorded in
 ``b_strip_eco.rst``.
