@@ -245,8 +245,8 @@ comparison and the equivalence check (``make check-pins``,
 6 Sign-off checks of B16
 ========================
 
-Sign-off's frozen, equivalence, slack and electrical checks were run on
-B16 on their own (``signoff run signoff/archerfish_dir_reduced.toml
+Sign-off's frozen, equivalence, RTL, slack and electrical checks were run
+on B16 on their own (``signoff run signoff/archerfish_dir_reduced.toml
 --only slack,electrical,equiv,rtl,frozen -j 2``)::
 
     PASS  frozen       3 of 3 items passed, 448 s
@@ -255,6 +255,8 @@ B16 on their own (``signoff run signoff/archerfish_dir_reduced.toml
             fail pending/*: nothing fails under the pending row
             archerfish_dir_reduced:electrical: remove the row
     PASS  slack        36 of 36 items passed, 2224 s
+    PASS  rtl          7 of 7 items passed, 3719 s
+    figures: period_ns=1.0714 setup_slack_ns=0.041994 hold_slack_ns=0.017068
 
 Every electrical item passed, so the slew miss of B6 is gone and its row
 left the open items. The worst slacks were as follows, in ps.
