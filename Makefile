@@ -68,13 +68,13 @@ clock-report: final
 	  echo "== corner $$corner"; \
 	  $(LAYOUT_ENV) ROUTED_DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/archerfish_dir.sdc \
 	    CORNER=$$corner LIBERTY="$$libs" openroad -no_splash -exit scripts/clock_report.tcl \
-	    > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO|corner)' $(FLOW_BUILD)/clock_report_$$corner.log || status=1; \
+	    > $(FLOW_BUILD)/clock_report_$(REVISION)_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|corner)' $(FLOW_BUILD)/clock_report_$(REVISION)_$$corner.log || status=1; \
 	done; exit $$status
 
 # Floorplan, scan and layer targets on the routed design
 check-layout: final
-	PLACED_DESIGN=$(ROUTED_DEF) $(LAYOUT_ENV) MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M7 \
+	PLACED_DESIGN=$(ROUTED_DEF) FLOORPLAN_REVISION=$(REVISION) $(LAYOUT_ENV) MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M7 \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
@@ -255,9 +255,10 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # From a clean checkout: revision A to GDS, the sign-off command, every
 # check of the project's own on the routed design, and the hand-off views
 # with their checks; then revision B from A's routed database, its sign-off
-# run, the pin comparison, its equivalence with A, its views and its
-# routing trial. Each part runs even when an earlier one failed, so that
-# one run shows every miss, and the target fails when any of them failed. SIGNOFF_ARGS passes options such as
+# run, the pin comparison, its equivalence with A, the same layout, clock,
+# scan and reset checks, its views and its routing trial. Each part runs
+# even when an earlier one failed, so that one run shows every miss, and the
+# target fails when any of them failed. SIGNOFF_ARGS passes options such as
 # --record or -j to the sign-off command. SIGNOFF_REVISIONS chooses the
 # revisions, for example SIGNOFF_REVISIONS=A for revision A alone, since a
 # whole sign-off run of one revision takes about two and a half hours.
@@ -278,6 +279,11 @@ SIGNOFF_STEPS_B = "$(MAKE) --no-print-directory final-b" \
                   "signoff run $(SIGNOFF_CFG_B) $(SIGNOFF_ARGS)" \
                   "$(MAKE) --no-print-directory check-pins" \
                   "$(MAKE) --no-print-directory equivalence-b" \
+                  "$(MAKE) --no-print-directory check-layout REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def" \
+                  "$(MAKE) --no-print-directory clock-report REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def \
+                     ROUTED_SPEF=$(REDUCED_RESULTS)/6_final.spef" \
+                  "$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
+                  "$(MAKE) --no-print-directory xcheck-netlist SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
                   "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)" \
                   "$(MAKE) --no-print-directory check-abstract REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"
 

@@ -18,6 +18,14 @@ set notch_gap              0.11  ;# um, notch pins short of the edge
 set chain_count           16
 set synchronizers         *u_*reset_sync*
 
+# Revision B cedes the south strip (specification, section 8.4). Its
+# starting utilization rises by the ratio of placeable areas, and the
+# directory row keeps only 7.9 um of the memory band below it.
+if {[info exists ::env(FLOORPLAN_REVISION)] && $::env(FLOORPLAN_REVISION) eq "B"} {
+    set target_utilization 57.3
+    set south_keepout       7.9
+}
+
 # Edge and layers of each interface's pins. The first pattern that matches
 # a port holds.
 set pin_plan {
@@ -290,7 +298,7 @@ if {$placeable > 0} {
     set starting [expr {100.0 * $netlist_area / $placeable}]
     set current [expr {100.0 * ($netlist_area + $inserted_area) / $placeable}]
     check::verdict utilization [expr {abs($starting - $target_utilization) <= $utilization_tolerance}] \
-        [format "%.1f %% starting, %.1f %% with inserted cells (target %.0f %% +- %.0f), placeable %.0f um2" \
+        [format "%.1f %% starting, %.1f %% with inserted cells (target %.1f %% +- %.0f), placeable %.0f um2" \
             $starting $current $target_utilization $utilization_tolerance $placeable]
 } else {
     check::verdict utilization 0 "the design has no rows"
@@ -320,7 +328,7 @@ foreach macro $macros {
     }
 }
 check::verdict macro_keepouts [expr {![llength $misplaced]}] \
-    [format "%d macros inside the core, %.0f um or more from the south edge" [llength $macros] $south_keepout] $misplaced
+    [format "%d macros inside the core, %.1f um or more from the south edge" [llength $macros] $south_keepout] $misplaced
 
 set intruders {}
 foreach inst [$block getInsts] {
