@@ -363,12 +363,44 @@ steps after the clone was taken. Run on B16 on its own, it routed all 457
 pins and left two M6 shorts below ``mesh_out_flit[219]``, as listed in
 ``signoff/pending`` (``views_abstract_routing_b``).
 
-8 Not checked
+8 Layout, clock, scan and reset checks of B16
+=============================================
+
+The project's own checks of the routed design were run on B16 (the results
+of the clone of section 7, whose DEF is byte for byte B16's) with the
+scripts of d1b7684, which adds them to revision B's part of ``make
+signoff``. The layout check takes revision B's targets from the
+specification, section 8.4: a starting utilization of 57.3% (two points
+either way) and 7.9 um from the south core edge to the directory row. Every
+check passed.
+
+=============================== ===========================================
+Check                           Result on B16
+=============================== ===========================================
+Layout (``check-layout``)       12 of 12 items pass; starting utilization
+                                56.1%, 64.4% with inserted cells; SLVT
+                                14.7% of logic cells; signals on M1 to M7
+Clock report, SS                cfg_clk +1.5 ps from clk; port registers
+                                within 13.3 ps of the mean
+Clock report, FF                cfg_clk -11.2 ps from clk; port registers
+                                within 6.7 ps of the mean
+Scan shift                      16 chains, 0 errors (``SCAN SHIFT PASS``)
+Reset check of the netlist      251 clock edges, 0 with an unknown control
+                                output (``XCHECK PASS``)
+=============================== ===========================================
+
+With revision A's targets the layout check fails on B16, as it must::
+
+    FAIL  utilization          56.1 % starting, 64.4 % with inserted cells (target 52.0 % +- 2), placeable 32480 um2
+    FAIL  macro_keepouts       14 macros inside the core, 16.0 um or more from the south edge
+
+With revision B's targets it fails on R18::
+
+    FAIL  utilization          53.3 % starting, 61.3 % with inserted cells (target 57.3 % +- 2), placeable 34599 um2
+
+9 Not checked
 =============
 
-``make signoff`` runs the project's floorplan, scan shift and four-state
-reset checks (``check-layout``, ``scan-shift``, ``xcheck-netlist``) and
-the clock report on revision A only, so they have not been run on B16 in
-a whole run. The clock report figures of B16 in the README and the
-integration notes come from the same script run on B16 on its own. Revision A and revision B have not yet been judged in one run of
-the whole target from one clone.
+These checks of B16 were run on their own, not in a whole run of ``make
+signoff``. Revision A and revision B have not yet been judged in one run
+of the whole target from one clone with them.
