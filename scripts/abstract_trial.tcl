@@ -116,6 +116,10 @@ if {[catch {detailed_route -droute_end_iter 10 -output_drc trial_drc.rpt} messag
     exit 1
 }
 
+# Routed trial kept for inspection, in the units of the technology
+$block setDefUnits [[$db getTech] getDbUnitsPerMicron]
+write_def trial_routed.def
+
 set open 0
 foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr open }
