@@ -124,6 +124,7 @@ class Index:
 # Technology: wire widths, spacings and via shapes
 # ----------------------------------------------------------------------------
 widths, pitches, spacings, wide_spacings, vias = {}, {}, {}, {}, {}
+routing = []
 block = None
 in_table = False
 for line in open(options.tech_lef):
@@ -140,7 +141,9 @@ for line in open(options.tech_lef):
         in_table = False
     elif block and block[0] == "layer":
         name = block[1]
-        if words[0] == "WIDTH" and not in_table and name not in widths:
+        if words[:2] == ["TYPE", "ROUTING"]:
+            routing.append(name)
+        elif words[0] == "WIDTH" and not in_table and name not in widths:
             widths[name] = round(float(words[1]) * 1000)
         elif words[0] == "PITCH":
             pitches[name] = round(float(words[1]) * 1000)
@@ -496,7 +499,7 @@ for line in lines[obstruction_start + 1:obstruction_end]:
         shapes[layer].append(tuple(round(float(value) * 1000) for value in words[1:5]))
 
 notch = outside()
-written = ["  OBS"]
+final = {}
 for layer in order:
     kept = shapes[layer]
     for cut in notch:
@@ -509,9 +512,83 @@ for layer in order:
                 pieces = [piece for part in pieces for piece in subtract(part, zones[layer][number])]
             opened.extend(pieces)
         kept = opened + sorted(real[layer])
-    if kept:
+    final[layer] = kept
+
+
+def enclosed(layer, below, above):
+    """Free space on layer, away from its ports, with obstructions right below and above it."""
+    indexes = {}
+    for name, found in (("layer", final[layer]), ("below", final[below]), ("above", final[above]),
+                        ("zone", zones[layer]), ("notch", notch)):
+        indexes[name] = Index()
+        for shape in found:
+            indexes[name].add(shape, shape)
+    width = max(x for x, _ in points)
+    tile = 10000
+    found = []
+    for left in range(0, width, tile):
+        for bottom in range(0, die_height, tile):
+            window = (left, bottom, min(left + tile, width), min(bottom + tile, die_height))
+            near = {name: [tuple(max(a, b) if number < 2 else min(a, b) for number, (a, b) in
+                                 enumerate(zip(shape, window)))
+                           for shape in index.hits(window)]
+                    for name, index in indexes.items()}
+            if not near["below"] or not near["above"]:
+                continue
+            columns = sorted({window[0], window[2]} | {shape[0] for group in near.values() for shape in group}
+                             | {shape[2] for group in near.values() for shape in group})
+            rows = sorted({window[1], window[3]} | {shape[1] for group in near.values() for shape in group}
+                          | {shape[3] for group in near.values() for shape in group})
+            column_of = {x: number for number, x in enumerate(columns)}
+            row_of = {y: number for number, y in enumerate(rows)}
+
+            def cover(group):
+                grid = [0] * (len(rows) - 1)
+                for x1, y1, x2, y2 in group:
+                    bits = ((1 << (column_of[x2] - column_of[x1])) - 1) << column_of[x1]
+                    for row in range(row_of[y1], row_of[y2]):
+                        grid[row] |= bits
+                return grid
+
+            grids = {name: cover(group) for name, group in near.items()}
+            runs = {}
+            for row in range(len(rows) - 1):
+                free = grids["below"][row] & grids["above"][row] & ~(
+                    grids["layer"][row] | grids["zone"][row] | grids["notch"][row])
+                while free > 0:
+                    first = (free & -free).bit_length() - 1
+                    rest = free >> first
+                    last = first + (~rest & (rest + 1)).bit_length() - 1
+                    free &= ~(((1 << (last - first)) - 1) << first)
+                    run = (columns[first], columns[last])
+                    if run in runs and runs[run][3] == rows[row]:
+                        runs[run] = runs[run][:3] + (rows[row + 1],)
+                    else:
+                        if run in runs:
+                            found.append(runs[run])
+                        runs[run] = (run[0], rows[row], run[1], rows[row + 1])
+            found.extend(runs.values())
+    return found
+
+
+# Free space on an inner pin layer that has obstructions right below and
+# above it is closed as well. A router can reach it only through an
+# obstruction, and the detailed router, when its guide runs through the
+# block, lands vias there across the obstruction above.
+filled = {}
+for number, layer in enumerate(routing):
+    if layer in pin_layers and 0 < number < len(routing) - 1 \
+            and routing[number - 1] in final and routing[number + 1] in final and layer != max(
+                pin_layers, key=routing.index):
+        filled[layer] = enclosed(layer, routing[number - 1], routing[number + 1])
+for layer, found in filled.items():
+    final[layer] = final[layer] + found
+
+written = ["  OBS"]
+for layer in order:
+    if final[layer]:
         written.append(f"    LAYER {layer} ;")
-        written.extend(rect_line("     ", shape) for shape in kept)
+        written.extend(rect_line("     ", shape) for shape in final[layer])
 written.append(lines[obstruction_end])
 
 lines = lines[:obstruction_start] + written + lines[obstruction_end + 1:]
@@ -523,5 +600,8 @@ open(options.out, "w").write("\n".join(lines) + ("" if lines[-1] == "" else "\n"
 print(f"{len(pins)} signal pins, {len(extended)} with their own wire in the port, "
       f"{len(strips)} short of their edge; {sum(len(found) for found in real.values())} shapes of other nets "
       f"kept around them")
+for layer, found in filled.items():
+    print(f"enclosed {layer}: {len(found)} rectangles, {sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in found) / 1e6:.1f} um2 "
+          f"closed between {routing[routing.index(layer) - 1]} and {routing[routing.index(layer) + 1]}")
 for name, other in sorted(crowded.items()):
     print(f"crowded  {name}: {other} lies within spacing of the strip from the pin to its edge")
