@@ -516,7 +516,7 @@ for layer in order:
 
 
 def enclosed(layer, below, above):
-    """Free space on layer, away from its ports, with obstructions right below and above it."""
+    """Free space on a layer, away from its ports, with obstructions right below and above it."""
     indexes = {}
     for name, found in (("layer", final[layer]), ("below", final[below]), ("above", final[above]),
                         ("zone", zones[layer]), ("notch", notch)):
@@ -571,16 +571,15 @@ def enclosed(layer, below, above):
     return found
 
 
-# Free space on an inner pin layer that has obstructions right below and
-# above it is closed as well. A router can reach it only through an
-# obstruction, and the detailed router, when its guide runs through the
-# block, lands vias there across the obstruction above.
+# Free space on an inner pin layer with obstructions right below and above
+# it is closed too, since a router can reach it only across one of them.
+# The detailed router did so where its guide ran through the block, with
+# vias through the M6 obstruction into such space on M5.
+top_pin_layer = max(pin_layers, key=routing.index)
 filled = {}
-for number, layer in enumerate(routing):
-    if layer in pin_layers and 0 < number < len(routing) - 1 \
-            and routing[number - 1] in final and routing[number + 1] in final and layer != max(
-                pin_layers, key=routing.index):
-        filled[layer] = enclosed(layer, routing[number - 1], routing[number + 1])
+for below, layer, above in zip(routing, routing[1:], routing[2:]):
+    if layer in pin_layers and layer != top_pin_layer and below in final and above in final:
+        filled[layer] = enclosed(layer, below, above)
 for layer, found in filled.items():
     final[layer] = final[layer] + found
 
@@ -601,7 +600,7 @@ print(f"{len(pins)} signal pins, {len(extended)} with their own wire in the port
       f"{len(strips)} short of their edge; {sum(len(found) for found in real.values())} shapes of other nets "
       f"kept around them")
 for layer, found in filled.items():
-    print(f"enclosed {layer}: {len(found)} rectangles, {sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in found) / 1e6:.1f} um2 "
-          f"closed between {routing[routing.index(layer) - 1]} and {routing[routing.index(layer) + 1]}")
+    area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in found) / 1e6
+    print(f"enclosed {layer}: {len(found)} rectangles, {area:.1f} um2 closed between the layers below and above")
 for name, other in sorted(crowded.items()):
     print(f"crowded  {name}: {other} lies within spacing of the strip from the pin to its edge")
