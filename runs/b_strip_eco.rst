@@ -360,8 +360,11 @@ revision it was given signed off. It took 130 minutes in all.
 
 The routing trial of the abstract (``check-abstract``) was added to these
 steps after the clone was taken. Run on B16 on its own, it routed all 457
-pins and left two M6 shorts below ``mesh_out_flit[219]``, as listed in
-``signoff/pending`` (``views_abstract_routing_b``).
+pins and left two M6 shorts below ``mesh_out_flit[219]``
+(``views_abstract_routing_b``). The router had reached free M5 inside the
+block through the M6 obstruction. Since such enclosed space is closed in
+the abstract, the trial on B16 routes all 457 pins without fault (record of the
+hand-off views of revision A, section 1.4).
 
 8 Not checked
 =============

@@ -13,7 +13,7 @@ minutes together, and the routing trial half a minute.
 ==========
 
 The router writes the abstract, and ``flow/view_abstract_outline.py`` then
-rewrites it from the routed DEF in three steps:
+rewrites it from the routed DEF in four steps:
 
 - The obstructions are cut back to the die polygon. As written they cover
   the notch on every layer, where the mesh stop's router must sit.
@@ -25,6 +25,8 @@ rewrites it from the routed DEF in three steps:
   replaced by the real shapes of the other nets there, power and fill
   included. The clearance is the layer's wide-metal spacing and one pitch
   (120 nm on M4 and M5, 136 nm on M6 and M7).
+- On M4, M5 and M6, free space with obstructions on the layers directly
+  below and above it is closed, outside those clearances (section 1.4).
 
 ``make check-abstract`` places the abstract 25.92 um inside a die and routes
 every fifth signal pin (457) from a port of the die. On R18 it passed::
@@ -147,11 +149,71 @@ faults::
 
 ``net_2030`` is the trial net of ``mesh_out_flit[219]``, an M7 pin of the
 notch floor, and both shorts are M6 via landings 1.2 and 4.5 um below it
-inside the block's M6 obstruction. The trial of the same abstract in the
-die 16.2 um taller had routed that pin without fault, so its access from
-the notch is marginal rather than closed. The cause has not been traced,
-and the miss is listed in ``signoff/pending`` as
-``views_abstract_routing_b``.
+inside the block's M6 obstruction. Section 1.4 gives the cause and the fix.
+
+1.4 Shorts on revision B
+------------------------
+
+The trial now keeps its routed DEF (``trial_routed.def`` in the trial
+folder). In the failing run ``net_2030`` left the pin north into the notch,
+turned back on the next M7 track (x = 253.52 um in the block) and ran down
+into the block. It went on M5 from y = 117.0 to 113.6 um, on M7 down to
+110.6 um, east on M6 below the M6 obstruction and back to the notch on M3.
+The two shorts are the M6 landings of the via stacks at both ends of that
+M5 wire.
+
+The route follows the global router's guide. Every pin of the notch floor
+lies 0.1 um below the notch edge, and the trial's 0.57 um gcell row that
+holds these pins ends 0.09 um below that edge. The pin's gcell therefore
+lies wholly in the block, where the global router counted no free track on
+M5 to M7, and the guide of ``net_2030`` left it through blocked gcells on
+M6 for five gcells east. Of the 457 trial nets, 98 on B16 and 105 on R18
+had a guide box wholly inside the block. The detailed router leaves such a
+guide for the notch where the abstract is closed, as on R18, where M7 is
+covered from 2.6 um below this pin down. On B16 M7 is free there, and M5 has a free
+pocket (x = 252.9 to 253.9 um, y = 113.8 to 117.5 um) with M4 covered below
+it and M6 above, which the router can enter only through the M6
+obstruction.
+
+The abstract holds no false opening there. Against the real metal of B16
+(DEF y = LEF y + 8.1 um), the route's M5 and M7 wires meet no wire of the
+block, and the M6 obstruction covers real wires. One of them
+(``mesh_out_flit[245]``, y = 116.956 to 116.988 um) lies under the upper
+via, so that short would be real in the chip.
+
+``flow/view_abstract_outline.py`` therefore closes free space on M4, M5
+and M6 where the layers directly below and above are both obstructed,
+outside the port clearances and strips. A router can enter such space only
+across an obstruction, so no legal route is lost. With it, the trial routed
+``net_2030`` from the pin north on M7 into the notch and east on M6 and M4.
+The table below compares the trial before and after, with the same trial
+script and the same die.
+
+================================= ================= ================= =================
+Figure                            B16, before       B16, after        R18, after
+================================= ================= ================= =================
+Closed on M4, M5, M6              none              515, 1,704,       531, 1,533,
+                                                    944 um2           988 um2
+File size                         5.9 MB            6.2 MB            5.6 MB
+Router faults by iteration        588, 92, 85, 7,   635, 101, 77, 0   848, 92, 88, 0
+                                  7, 2, 2, 2, 2
+Trial result                      FAIL, 2 shorts    PASS, 457 routed  PASS, 457 routed
+Trial time                        14.7 min          13.8 min          16.7 min
+================================= ================= ================= =================
+
+The trials ended with::
+
+    FAIL  abstract_trial  457 pins, 0 unrouted, 2 router faults
+    PASS  abstract_trial  457 pins, 0 unrouted, 0 router faults
+
+``make check-views`` and ``make check-views-faults`` passed on both
+revisions with the new abstract (the model fault is skipped, since no arc
+was moved). ``make probe-abstract`` on ``mesh_out_flit[219]`` of B16 found
+no rule fault on the stub from the pin into the notch.
+
+The global router still sends about a hundred trial nets through the block,
+and only the detailed router's repair of them was checked. A chip router
+with other gcells or settings was not tried.
 
 2 Timing models
 ===============
