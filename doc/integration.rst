@@ -399,10 +399,20 @@ port of that die. On the abstract of R18 it passes: 457 pins are routed
 with no fault. Every earlier abstract failed it with no access point for a
 pin (``cfg_araddr[7]`` on R16 and R18), and ``make probe-abstract`` names
 what blocks such a pin with the router's own rule check. The trial places
-revision B 8.1 um higher, as section 3 requires. On B16 it routed every pin
-but left two M6 shorts below ``mesh_out_flit[219]`` on the notch floor, so
-revision B's abstract is not yet proven there. The results are in
+revision B 8.1 um higher, as section 3 requires. The abstract also closes
+free space on M4, M5 and M6 that has obstructions right below and above
+it, away from the ports, since a router can reach such space only across
+an obstruction. Without that step the trial on B16 left two M6 shorts below
+``mesh_out_flit[219]`` on the notch floor, where the router had gone down
+through the M6 obstruction into free M5. With it, the trial routes all 457
+pins with no fault on both B16 and R18. The results are in
 ``runs/views_a.rst``.
+
+The notch floor pins stop 0.1 um inside the notch edge. A global router
+whose grid row ends just above them counts no free track in their cells,
+and in the trial about 100 of the 457 nets got guides that ran through the
+block before the detailed router took them out through the notch. Only
+OpenROAD's router was tried, with the settings of the trial.
 
 10 Estimates
 ============

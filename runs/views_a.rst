@@ -7,7 +7,8 @@ the hand-off views of the routed revision A of commit 71d8fbd (the RTL of
 8c4fdb3, the flow of 818cae6), with ``REVISION_RESULTS`` set to a copy of
 that run's results folder. Its clock report gives the same figures as R10.
 From an empty folder the views, the check and the fault test took 4.4
-minutes together, and the routing trial half a minute.
+minutes together, and the routing trial, then of 13 pins, half a minute.
+The trial of 457 pins takes 14 to 17 minutes at four threads.
 
 1 Abstract
 ==========
