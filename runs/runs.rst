@@ -111,8 +111,9 @@ detailed routing; it reached -2.2 ps of setup there on one endpoint and
 +12.4 ps of hold, against -10.1 ps and +7.7 ps before that repair. R18,
 built in a fresh clone of 73dcc11, gives the registers under 5 ps of setup
 slack after that repair their SLVT flavour, and is the layout that the
-whole run ``signoff_a4`` judged; a fresh clone of 3a48ccb built it again
-with the same DEF and netlist. P7 places
+whole run ``signoff_a4`` judged; fresh clones of 3a48ccb and fbeee11
+built it again with the same DEF and netlist, and the second is the
+layout that ``signoff_ab1`` signed off. P7 places
 the RTL of 818cae6 again with the flow of that commit, as the reference
 for P8. P8a to P8c were placed from the working tree before d686b71, each
 with a form of its egress logic that was not committed.
@@ -148,3 +149,5 @@ The records of the deciding runs are in this folder:
 - ``signoff_a3.rst``: the whole sign-off run of R16, and R17 and R18 judged
   by single checks
 - ``signoff_a4.rst``: the whole sign-off run of R18
+- ``signoff_ab1.rst``: ``make signoff`` of both revisions in one clone
+  (R18 and B16)
