@@ -104,3 +104,16 @@ View fault cases                pin, abstract, arc and shared-session
                                 is skipped, since no arc was moved
 Abstract routing trial          457 pins, 0 unrouted, 0 router faults
 =============================== ===========================================
+
+3 Revision B
+============
+
+The target then built revision B from R18 (``make final-b``) and started
+the sign-off run of ``archerfish_dir_reduced`` at about 09:01. The machine
+was shut down at about 09:45, when that run had passed its checks up to
+equiv (962 s). The build folder and the log were lost with the machine, so
+this run gives no verdict for revision B, and none of revision B's own
+checks ran in it. Its routing trial could not have passed in any case,
+because the clone of fbeee11 holds the abstract from before the fix of
+b81fe13 (``runs/views_a.rst``). The run was therefore not used to name a
+release. ``signoff_ab2`` repeats the whole target for both revisions.
