@@ -252,48 +252,68 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout: revision A to GDS, the sign-off command, every
-# check of the project's own on the routed design, and the hand-off views
-# with their checks; then revision B from A's routed database, its sign-off
-# run, the pin comparison, its equivalence with A, the same layout, clock,
-# scan and reset checks, its views and its routing trial. Each part runs
-# even when an earlier one failed, so that one run shows every miss, and the
-# target fails when any of them failed. SIGNOFF_ARGS passes options such as
-# --record or -j to the sign-off command. SIGNOFF_REVISIONS chooses the
-# revisions, for example SIGNOFF_REVISIONS=A for revision A alone, since a
-# whole sign-off run of one revision takes about two and a half hours.
-SIGNOFF_ARGS      ?= -j 4
-SIGNOFF_REVISIONS ?= A B
-SIGNOFF_LOG        = build/signoff_$(DESIGN).log
-SIGNOFF_CFG_B      = signoff/$(DESIGN)_reduced.toml
+# From a clean checkout: revision A to GDS and its sign-off run, then
+# revision B's. Beside them, one at a time, run the checks of the project's
+# own: revision B's build from A's routed database, then A's layout, clock,
+# scan and reset checks, views and routing trial, then B's pin comparison,
+# equivalence with A and the same checks. Sign-off runs are never run side
+# by side, since each judges timing against its own time-outs. Each step
+# runs even when an earlier one failed, so that one run shows every miss,
+# and the target fails when any of them failed. SIGNOFF_ARGS passes options
+# such as --record or -j to the sign-off command, and SIGNOFF_REVISIONS
+# chooses the revisions (SIGNOFF_REVISIONS=A for revision A alone).
+SIGNOFF_ARGS       ?= -j 4
+SIGNOFF_REVISIONS  ?= A B
+SIGNOFF_LOG         = build/signoff_$(DESIGN).log
+SIGNOFF_CHECKS_LOG  = build/signoff_$(DESIGN)_checks.log
+SIGNOFF_B_BUILT     = build/signoff_final_b.status
+SIGNOFF_CFG_B       = signoff/$(DESIGN)_reduced.toml
 
-SIGNOFF_STEPS_A = "signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)" \
-                  "$(MAKE) --no-print-directory check-layout" \
-                  "$(MAKE) --no-print-directory clock-report" \
-                  "$(MAKE) --no-print-directory scan-shift" \
-                  "$(MAKE) --no-print-directory xcheck-netlist" \
-                  "$(MAKE) --no-print-directory check-views" \
-                  "$(MAKE) --no-print-directory check-views-faults" \
-                  "$(MAKE) --no-print-directory check-abstract"
-SIGNOFF_STEPS_B = "$(MAKE) --no-print-directory final-b" \
-                  "signoff run $(SIGNOFF_CFG_B) $(SIGNOFF_ARGS)" \
-                  "$(MAKE) --no-print-directory check-pins" \
-                  "$(MAKE) --no-print-directory equivalence-b" \
-                  "$(MAKE) --no-print-directory check-layout REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def" \
-                  "$(MAKE) --no-print-directory clock-report REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def \
-                     ROUTED_SPEF=$(REDUCED_RESULTS)/6_final.spef" \
-                  "$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
-                  "$(MAKE) --no-print-directory xcheck-netlist SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
-                  "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)" \
-                  "$(MAKE) --no-print-directory check-abstract REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"
+SIGNOFF_CHECKS_A = "$(MAKE) --no-print-directory check-layout" \
+                   "$(MAKE) --no-print-directory clock-report" \
+                   "$(MAKE) --no-print-directory scan-shift" \
+                   "$(MAKE) --no-print-directory xcheck-netlist" \
+                   "$(MAKE) --no-print-directory check-views" \
+                   "$(MAKE) --no-print-directory check-views-faults" \
+                   "$(MAKE) --no-print-directory check-abstract"
+SIGNOFF_CHECKS_B = "$(MAKE) --no-print-directory check-pins" \
+                   "$(MAKE) --no-print-directory equivalence-b" \
+                   "$(MAKE) --no-print-directory check-layout REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def" \
+                   "$(MAKE) --no-print-directory clock-report REVISION=B ROUTED_DEF=$(REDUCED_RESULTS)/6_final.def \
+                      ROUTED_SPEF=$(REDUCED_RESULTS)/6_final.spef" \
+                   "$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
+                   "$(MAKE) --no-print-directory xcheck-netlist SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
+                   "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)" \
+                   "$(MAKE) --no-print-directory check-abstract REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"
+SIGNOFF_WITH_B   = $(filter B,$(SIGNOFF_REVISIONS))
 
 signoff: final
-	@status=0; mkdir -p build; : > $(SIGNOFF_LOG); \
-	for step in $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_STEPS_$(revision))); do \
-	  echo "== $$step" | tee -a $(SIGNOFF_LOG); \
-	  $$step 2>&1 | tee -a $(SIGNOFF_LOG); \
-	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: $$step" | tee -a $(SIGNOFF_LOG); fi; \
+	@mkdir -p build; : > $(SIGNOFF_LOG); : > $(SIGNOFF_CHECKS_LOG); rm -f $(SIGNOFF_B_BUILT); \
+	{ status=0; \
+	  if [ -n "$(SIGNOFF_WITH_B)" ]; then \
+	    echo "== $(MAKE) final-b"; $(MAKE) --no-print-directory final-b; built=$$?; echo $$built > $(SIGNOFF_B_BUILT); \
+	    [ $$built -eq 0 ] || { status=1; echo "== FAILED: $(MAKE) final-b"; }; \
+	  fi; \
+	  for step in $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_CHECKS_$(revision))); do \
+	    echo "== $$step"; $$step; \
+	    if [ $$? -ne 0 ]; then status=1; echo "== FAILED: $$step"; fi; \
+	  done; exit $$status; } > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
+	status=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  config=$(SIGNOFF_CFG); \
+	  if [ $$revision = B ]; then \
+	    config=$(SIGNOFF_CFG_B); \
+	    while [ ! -f $(SIGNOFF_B_BUILT) ] && kill -0 $$checks 2>/dev/null; do sleep 20; done; \
+	    if [ "$$(cat $(SIGNOFF_B_BUILT) 2>/dev/null)" != 0 ]; then \
+	      status=1; echo "== FAILED: revision B was not built, so it has no sign-off run" | tee -a $(SIGNOFF_LOG); continue; \
+	    fi; \
+	  fi; \
+	  echo "== signoff run $$config $(SIGNOFF_ARGS)" | tee -a $(SIGNOFF_LOG); \
+	  signoff run $$config $(SIGNOFF_ARGS) 2>&1 | tee -a $(SIGNOFF_LOG); \
+	  if [ $${PIPESTATUS[0]} -ne 0 ]; then status=1; echo "== FAILED: signoff run $$config" | tee -a $(SIGNOFF_LOG); fi; \
 	done; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_CHECKS_LOG) | tee -a $(SIGNOFF_LOG); \
 	[ "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq $(words $(SIGNOFF_REVISIONS)) ] || \
 	  { status=1; echo "== not signed off: no SIGNOFF PASS for each of $(SIGNOFF_REVISIONS)"; }; \
 	exit $$status
