@@ -46,7 +46,14 @@ RUN_LAYOUT = $(call LAYOUT,$(FLOW_CONFIG),$(FLOW_BUILD)) $(FLOW_ARGS)
 # flow too and count as inputs of its stages; those of the checks after
 # placement, of sign-off and the views, of revision B, the build folder and
 # the thread count (which NUM_CORES carries) do not.
-FLOW_SETTINGS = $(FLOW_ARGS) $(subst ',,$(filter-out EQ_% GATE_% PICTURE_% SCAN_% TB_% SIGNOFF_% VIEW_% REVISION% REDUCED_% FLOW_BUILD=% FLOW_THREADS=%,$(MAKEOVERRIDES)))
+# Names are taken from the variables' origin, since a value with spaces,
+# such as SIGNOFF_ARGS="--release -j 4", splits into several words in
+# MAKEOVERRIDES and would leak into the flow's settings.
+FLOW_CHECK_SETTINGS = EQ_% GATE_% PICTURE_% SCAN_% TB_% SIGNOFF_% VIEW_% REVISION% REDUCED_% ROUTED_% \
+                      OUTLINE_PNG OUTLINE_DEFS OUTLINE_TITLES FLOW_BUILD FLOW_THREADS
+FLOW_OVERRIDES      = $(filter-out $(FLOW_CHECK_SETTINGS), \
+                        $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name))))
+FLOW_SETTINGS       = $(FLOW_ARGS) $(foreach name,$(FLOW_OVERRIDES),$(name)=$(subst ',,$($(name))))
 
 # ----------------------------------------------------------------------------
 # Content stamps
