@@ -407,3 +407,8 @@ With revision B's targets it fails on R18::
 These checks of B16 were run on their own, not in a whole run of ``make
 signoff``. Revision A and revision B have not yet been judged in one run
 of the whole target from one clone with them.
+In ``signoff_ab2`` the same checks passed again on B16 rebuilt in a fresh
+clone of 1610ed7, with the same figures, beside the pin comparison, the
+equivalence with R18, the views and the abstract's routing trial
+(``signoff_ab2.rst``, section 2). Revision B's sign-off run was not
+repeated there.

@@ -150,4 +150,6 @@ The records of the deciding runs are in this folder:
   by single checks
 - ``signoff_a4.rst``: the whole sign-off run of R18
 - ``signoff_ab1.rst``: ``make signoff`` of both revisions in one clone
-  (R18 and B16)
+  (R18 and B16), whose revision B part was cut off by a machine stop
+- ``signoff_ab2.rst``: the sign-off run of R18 at the release bars, and the
+  project's checks of R18 and B16
