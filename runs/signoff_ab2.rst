@@ -85,9 +85,9 @@ and took 173 minutes, and it was not stopped by the command's time-out.
 ==========================
 
 At 11:28, with the sign-off run in its constraint audit, ``make final-b``
-was started by hand in the same clone to build revision B beside it. It
-began to place revision A again (section 3) and was stopped after a
-minute, during global placement. It had rewritten the floorplan databases
+was started in the same clone, outside the target, to build revision B
+beside it. It began to place revision A again (section 3) and was stopped
+after a minute, during global placement. It had rewritten the floorplan databases
 and the first two placement databases. The routed results that the
 sign-off run reads (``6_final`` database, DEF, netlist, SPEF and GDS) kept
 their contents and times from 09:52 and 09:53. The target's shell was then
@@ -145,11 +145,11 @@ again.
 4 Not run
 =========
 
-Revision B's sign-off run was not made. The rule is one whole sign-off run
-at a time, and after revision A's, which ended at 14:06, a run of revision
-B at this machine's speed (about 1.6 times ``signoff_b1``'s 115 minutes)
-would have ended after this work had to be handed in. Revision B was last
-signed off by ``signoff_b1`` on the same B16. ``check-views-faults`` was
+Revision B's sign-off run was not made. Sign-off runs are made one at a
+time, and after revision A's, which ended at 14:06, a run of revision B at
+this machine's speed (about 1.6 times ``signoff_b1``'s 115 minutes) would
+have taken about three hours more, so it was not started. Revision B was
+last signed off by ``signoff_b1`` on the same B16. ``check-views-faults`` was
 not run on B16, as in the target, which runs it for revision A only.
 
 ``make signoff`` has therefore not passed for both revisions in one run,
