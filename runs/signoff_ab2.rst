@@ -142,6 +142,12 @@ with ``ROUTED_DEF`` and ``REVISION``, and a new one with ``OUTLINE_SCALE``.
 The second clone ran every check with ``ROUTED_DEF`` and built nothing
 again.
 
+The target of 2e14221 was then run with ``SIGNOFF_ARGS="--only lock"`` in
+another fresh clone, to see its order. Revision A was built once, and
+revision B's sign-off run started when ``make final-b`` had ended, while
+revision A's checks went on beside it. That run was stopped during
+revision A's clock report, so it shows the order and no result.
+
 4 Not run
 =========
 
