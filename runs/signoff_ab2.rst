@@ -72,9 +72,10 @@ Hold           +23.5      +11.3      +5.0       +23.5      +11.3      +5.0
 Port skew is 15.0 ps, clock slew 34.7 ps, IR drop 0.89% of VDD at most,
 power 96.4 mW and the die 53,763 um². The mutant check caught 26 of 30 of
 the full draw (survivors 4, 6, 8 and 26, as in the test plan, section 8)
-and 18 of 20 of the control draw. The control survivors were 97 and 100,
-where ``signoff_ab1`` drew 96 and 99, so the control draw differs from run
-to run.
+and 18 of 20 of the control draw. The two control survivors, numbered 97
+and 100 in this run (96 and 99 in ``signoff_ab1``), are the link output's
+last-class register and the lost reset of the RLC data's pass-over count,
+the two that the test plan lists.
 
 The run took 253 minutes, against 158 in ``signoff_ab1`` on an earlier
 machine. Each check was slower, equiv most (1,146 s against 245 s, with
