@@ -12,7 +12,10 @@ design = "design.json"
 # audit of signoff_a stopped at 60 minutes with patience 3. In signoff_a2
 # (layout R14) it began 68 minutes into the run and, when the run was
 # stopped 111 minutes later, had 268 inputs left after the exceptions at
-# about 28 a minute: about 125 minutes in all, within the 160 of patience 8.
+# about 28 a minute: about 125 minutes in all. In signoff_ab2 the func audit
+# ran 170 minutes by its log's times (11:18 to 14:09) and was not stopped,
+# so the time-out at patience 8 is longer than that; the 160 minutes that
+# this note gave before, scaled from signoff_a's stop, were wrong.
 patience = 8
 
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,

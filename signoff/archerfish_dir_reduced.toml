@@ -6,8 +6,9 @@ include = "signoff/archerfish_dir.limits.toml"
 design = "design.json"
 
 # The constraint audit of a whole run of revision A needed about 125
-# minutes (signoff_a2), and revision B has the same ports, constraints and
-# cell count, so it takes revision A's patience of 8 (160 minutes).
+# minutes (signoff_a2) and 170 minutes on a slower machine (signoff_ab2),
+# neither stopped at patience 8. Revision B has the same ports, constraints
+# and cell count, so it takes revision A's patience.
 patience = 8
 
 # cfg_clk is clk divided by two in the clock unit, with shared rising edges,
