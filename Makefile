@@ -261,7 +261,10 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # runs even when an earlier one failed, so that one run shows every miss,
 # and the target fails when any of them failed. SIGNOFF_ARGS passes options
 # such as --record or -j to the sign-off command, and SIGNOFF_REVISIONS
-# chooses the revisions (SIGNOFF_REVISIONS=A for revision A alone).
+# chooses the revisions (SIGNOFF_REVISIONS=A for revision A alone). On a
+# machine of 15 cores and 47 GB, -j 12 ran out of memory: the sign-off
+# command's own process held 13 GB beside twelve jobs and was stopped by
+# the kernel (signoff_b2). -j 4 ran to its verdict (signoff_ab2).
 SIGNOFF_ARGS       ?= -j 4
 SIGNOFF_REVISIONS  ?= A B
 SIGNOFF_LOG         = build/signoff_$(DESIGN).log
