@@ -527,3 +527,26 @@ pass there.
   run.
 - The specification's list of runs (section 10.2) names runs that the
   testbench calls differently. This document lists the runs as they are.
+- Synthesis warns (CI run of 307c75e) that three reads of six-entry arrays
+  by a three-bit slot number can pass the end of the array, where
+  simulation gives X and the netlist any value: the ingress port's line
+  read (``ingress_port``, the ``read_data`` select), the egress port's
+  second-half check and the RLC data's fill-queue head check (both on
+  ``line_ready``). The ingress port's slot allocator hands out slots 0 to
+  5 only, as read in the RTL, and gate-level simulation and the
+  equivalence checks pass, but no assertion of the bench holds the slot
+  number below 6 at these reads, so such a read would be seen only where
+  it changed an output. The RTL is frozen and no guard was added.
+- The write-to-clear of the interrupt status, ``irq_clear`` in
+  ``cfg_regs``, is a continuous assignment through a function that reads
+  ``write_access`` and ``request_addr`` without taking them as arguments.
+  Synthesis warns that the netlist follows them at once while an
+  event-driven simulation re-evaluates the assignment only when its other
+  operands change, so the RTL simulation of that clear may lag the
+  netlist. In the directed case of discarded beats (``test=directed``) the
+  bench writes IRQ_STATUS to clear it, reads 0 back, and then finds the
+  stray-answer cause set after the next event, so in that sequence the
+  simulation follows the clear and keeps no stale clear that would hide
+  the new cause. Gate-level simulation and the equivalence checks pass.
+  Other orders of the request's fields were not probed, and the RTL, which
+  is frozen, was not changed.
