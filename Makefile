@@ -262,9 +262,10 @@ check-views-faults: $(VIEW_CHECK_INPUTS) $(VIEW_WRITTEN_LEF) $(VIEW_WRITTEN_LIBS
 # and the target fails when any of them failed. SIGNOFF_ARGS passes options
 # such as --record or -j to the sign-off command, and SIGNOFF_REVISIONS
 # chooses the revisions (SIGNOFF_REVISIONS=A for revision A alone). On a
-# machine of 15 cores and 47 GB, -j 12 ran out of memory: the sign-off
-# command's own process held 13 GB beside twelve jobs and was stopped by
-# the kernel (signoff_b2). -j 4 ran to its verdict (signoff_ab2).
+# machine of 15 cores and 47 GiB, -j 12 ran out of memory: the sign-off
+# command's own process held 12.7 GiB beside twelve jobs and was stopped
+# by the kernel (signoff_b2). -j 4 (signoff_ab2) and -j 6 (signoff_b2)
+# ran to their verdicts, the latter with 8.9 GiB left at the least.
 SIGNOFF_ARGS       ?= -j 4
 SIGNOFF_REVISIONS  ?= A B
 SIGNOFF_LOG         = build/signoff_$(DESIGN).log

@@ -153,3 +153,5 @@ The records of the deciding runs are in this folder:
   (R18 and B16), whose revision B part was cut off by a machine stop
 - ``signoff_ab2.rst``: the sign-off run of R18 at the release bars, and the
   project's checks of R18 and B16
+- ``signoff_b2.rst``: the sign-off run of B16 at the release bars, and a
+  first try at ``-j 12`` that ran out of memory
