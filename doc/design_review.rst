@@ -108,10 +108,10 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        (about 28 ps at FF, 60 ps at SS). Crossings signed off with
        coincident edges lose that margin on the chip.
      - moderate
-     - The edges arrive within 25 ps at the pins. Both clocks get a source
-       latency of 0 to 25 ps, so every crossing is timed against a 25 ps
-       offset either way.
-     - sign-off ``slack`` (not yet run); both clocks carry the 0 to 25 ps source latency in the constraints
+     - The edges arrive within 25 ps at the pins. Every path between the
+       clocks carries 25 ps more setup and hold uncertainty (57 and 33 ps),
+       which covers the offset either way.
+     - sign-off ``slack`` (passes in ``signoff_a4``); the constraints add the 25 ps to the uncertainty of every crossing
    * - R8
      - A line holds its input slot 9 cycles. With four lines a port takes 4
        lines in 9 cycles, 89% of the line rate.

@@ -65,19 +65,20 @@ packet generator expands the action number into packets.
 The block has two clocks, listed below. Both come from the chip's clock
 unit, and ``cfg_clk`` is that unit's divide-by-2 of ``clk``.
 
-=========== ============ ========================= ======================================
-Clock       Period       Source latency            Logic
-=========== ============ ========================= ======================================
-``clk``     1,071.4 ps   0 ps early, 25 ps late    everything but the AXI4-Lite slave
-``cfg_clk`` 2,142.8 ps   0 ps early, 25 ps late    AXI4-Lite slave (``cfg_axi``)
-=========== ============ ========================= ======================================
+=========== ============ ======================================
+Clock       Period       Logic
+=========== ============ ======================================
+``clk``     1,071.4 ps   everything but the AXI4-Lite slave
+``cfg_clk`` 2,142.8 ps   AXI4-Lite slave (``cfg_axi``)
+=========== ============ ======================================
 
 The core period is a sixth of 5,600 MT/s (933 MHz). The rising edges of
 ``cfg_clk`` coincide with every second rising edge of ``clk`` within 25 ps at
 the pins, so every path between the clocks is timed as synchronous and no data
 synchronizer is used. Each clock is created on its port under the port's name
-in every mode. With the source latency of 0 to 25 ps on both clocks, every
-crossing is timed against an offset of up to 25 ps either way. The tightest pair
+in every mode. Every path between the clocks carries 25 ps more setup and
+hold uncertainty than a path within one clock (57 and 33 ps), which covers
+the offset either way. The tightest pair
 of edges between the clocks is one core period apart, so every crossing is a
 one-cycle path of ``clk``.
 
