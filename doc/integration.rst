@@ -253,8 +253,8 @@ must keep to the following rules.
 - After ``rst_n`` is released, the block accepts no beat until its
   initialization ends (STATUS.INIT_DONE). ``SOCKET_ID`` must then be written
   before traffic starts.
-- With ``test_mode`` high the reset synchronizers are bypassed, so the tester
-  drives the resets directly. ``test_mode`` and ``scan_en`` must be tied low
+- With ``test_mode`` high both synchronized resets are held released, so
+  ``rst_n`` and ``cfg_rst_n`` have no effect. ``test_mode`` and ``scan_en`` must be tied low
   in functional operation.
 
 7 Supply and IR drop
@@ -289,7 +289,7 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains
 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk`` flip-flops,
 so no chain crosses a clock. Shift runs at 100 MHz with ``test_mode`` and
 ``scan_en`` high, and every clock gate is open while ``scan_en`` is high.
-``test_mode`` bypasses the reset synchronizers, which are not scanned. The
+The reset synchronizers are not scanned, and ``test_mode`` holds their outputs released. The
 chain lengths are in the README's results table. The block is signed off in
 functional mode and in scan shift. Scan capture (``test_mode`` high,
 ``scan_en`` low) is not a sign-off mode.

@@ -122,7 +122,8 @@ Mode      ``test_mode`` ``scan_en`` Clocks and ports
 Sixteen scan chains are stitched after placement. Chain 15 holds the
 ``cfg_clk`` flip-flops alone and chains 0 to 14 the ``clk`` flip-flops, so no
 chain crosses a clock. The reset synchronizers are not scanned, and
-``test_mode`` bypasses them. Every clock gate is the kit's integrated clock
+``test_mode`` holds their outputs released, so ``rst_n`` and ``cfg_rst_n``
+have no effect while it is 1. Every clock gate is the kit's integrated clock
 gate behind the ``clock_gate`` wrapper, with its scan enable tied to
 ``scan_en``.
 
