@@ -65,7 +65,8 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        a new packet, and every later packet is out of step. A memory read
        issued before the reset returns after it and matches nothing.
      - serious
-     - Every ready forced low by the synchronizer output. A beat index in
+     - Every ready forced low by the synchronized reset, at each data
+       channel by that channel's own retimed copy. A beat index in
        the header, and a lone beat 1 discarded. A response that matches no
        locked line dropped, counted and signalled. A core reset alone is
        legal only with a flush of the agents. Memory reads carry a reset

@@ -238,7 +238,8 @@ the block 595.7 ps of the 664.4 ps that the specification gives it
 
 What each reset does at the ports is given in the interface specification,
 section 7. Both reset pins are asynchronous and active low, and each is
-synchronized inside the block by two flip-flops of its own clock. The chip
+synchronized inside the block by two flip-flops of ``cfg_clk``. The core
+reset is then retimed into ``clk``. The chip
 must keep to the following rules.
 
 - A core reset (``rst_n``) alone loses the directory and every open
