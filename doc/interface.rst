@@ -699,8 +699,7 @@ synchronizer in ``cfg_clk`` and then one ``clk`` register, so the clocks
 must run while it is low: it takes effect in the core within five ``clk``
 cycles after it falls, one ``clk`` cycle after the configuration slave has
 stopped taking accesses, and must stay low for at least eight ``clk``
-cycles. ``cfg_rst_n`` is synchronized in two stages in ``cfg_clk``. When it is released, after two ``clk`` cycles of synchronization
-the slice writes every directory and RLC tag entry to I and GI (128 cycles).
+cycles. When ``rst_n`` is released, the slice writes every directory and RLC tag entry to I and GI (128 cycles).
 STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``, is low from the first ``clk`` edge at
 which the synchronized reset is active until initialization ends, so no beat
@@ -715,7 +714,9 @@ that arrives after the reset without its beat 0 is discarded as a stray
 beat, and an MDATA that answers an MRD sent before the reset is discarded as
 a stray response by its reset epoch, as given below. A configuration access
 that the slave has taken and not yet answered when the reset reaches the slave (one ``clk`` cycle before the
-core) completes with SLVERR. An access is answered at the edge that raises
+core) completes with SLVERR. An access whose handshake is at the ``cfg_clk``
+edge at which the reset reaches the slave counts as taken before it and
+completes with SLVERR. An access is answered at the edge that raises
 ``cfg_bvalid`` or ``cfg_rvalid``, not at the handshake. A response raised
 at or before the ``cfg_clk`` edge at which the reset reaches the slave keeps
 its OKAY, and a read its data, until the master takes it, because AXI4-Lite
@@ -743,12 +744,13 @@ are next low together. An MDATA delivered later is taken as current.
 -----------------------
 
 ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
-together with the reset of the AXI4-Lite master. While it is low the slave is
-idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and
+together with the reset of the AXI4-Lite master. It is synchronized in two
+stages in ``cfg_clk``, so ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+fall at the second ``cfg_clk`` edge after it falls and stay low until its
+release has passed the synchronizer. While it is low the slave is idle, and
 ``cfg_bvalid`` and ``cfg_rvalid`` are low. A configuration reset alone
 discards the transaction in flight. The core keeps its registers and its
-traffic, and ``cfg_irq`` shows the pending causes again from the second
-``cfg_clk`` edge after the release.
+traffic. A configuration reset does not change ``cfg_irq``.
 
 7.3 Scan
 --------
