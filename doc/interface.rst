@@ -645,7 +645,9 @@ are cached.
 ------------------------------
 
 The directory has 128 sets of 8 ways and the RLC 128 sets of 2 ways, both
-indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A miss takes the
+indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A request whose tag
+matches a usable way hits that way, in state I too. Only a request that hits
+no way allocates one. A miss takes the
 lowest way whose entry is I (directory) or an unlocked GI with an empty
 mask (RLC). Otherwise the directory takes the way named by the set's
 round-robin pointer, stepping past locked and retired ways, and the RLC the
@@ -655,12 +657,15 @@ used of them is called back. The pointer
 steps on every eviction and then names the way after the victim. The RLC's
 use bit of a set names the way that a cluster request hit or allocated last;
 write-backs and interventions do not change it.
+A core reset sets every round-robin pointer to way 0 and every use bit to 0
+(way 0 used last). A request that the slice answers with NACK at once changes
+no use bit. One that the home later refuses has already changed it.
 
 6.3 Error correction and retirement
 -----------------------------------
 
-Every directory and RLC tag entry is stored with a (64,57) SEC-DED code. A
-request checks the ways of the array that serves its line (the directory
+Every directory and RLC tag entry is stored with a (64,57) SEC-DED code.
+Every packet that enters the pipeline, a response too, checks the ways of the array that serves its line (the directory
 for a home line, the RLC tags for a remote one). A single-bit error is
 corrected on every read that finds it, counted in CORRECTED_COUNT at each
 such read, logged in ERROR_LOG and raises CORRECTED. The corrected entry is
@@ -677,8 +682,9 @@ SYNDROME holds the seven syndrome bits as the specification defines them. A set 
 retired way works on with its remaining ways, and allocates with the
 ``inexact`` flag (section 4.1).
 
-ECC_INJECT tests this path. With ARM set, the next entry that a request
-writes to the array chosen by ARRAY is stored with codeword bit BIT_A
+ECC_INJECT tests this path. With ARM set, the next entry written to the
+array chosen by ARRAY, by a request or a response (not a corrected entry
+written back), is stored with codeword bit BIT_A
 inverted, and bit BIT_B as well when DOUBLE is set. ARM then clears. The
 error is seen by later reads of that way of the array, not by a request
 that takes the entry from the bypass.
