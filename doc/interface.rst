@@ -163,7 +163,7 @@ Bits        Field               Meaning
 [63:56]     ``req_tag``         requester's transaction tag
 [79:64]     ``dest``            destination mask: clusters 0 to 15 on the mesh, sockets in bits [7:0] on the link, 0 on the memory port
 [85:80]     ``count``           number of agents that this INTS or INV packet addresses, when the slice sends it; 0 otherwise
-[88:86]     ``src_socket``      sender's socket
+[88:86]     ``src_socket``      sender's socket (``SOCKET_ID`` in every packet that the slice sends)
 [92:89]     ``src_cluster``     sender's cluster on the mesh, 0 otherwise
 [95:93]     reserved            0
 =========== =================== ============================================================
@@ -175,7 +175,8 @@ fields of the request it answers. An intervention or invalidation that the
 slice sends carries the requester fields of the transaction that caused it.
 The slice's own requests (to memory and, from the RLC, to a remote home)
 carry ``req_socket = SOCKET_ID``, the requesting cluster in ``req_cluster``,
-and a ``req_tag`` that the slice chooses. A responder must echo all three.
+and a ``req_tag`` that the slice chooses. ``req_cluster`` is free in an MWR,
+in an MRD made for a socket's request and in an eviction's WB. A responder must echo all three.
 On the memory port ``req_tag[7:6]`` holds the reset epoch (section 7.1), and
 ``req_tag[5:0]`` a value that the slice does not check on return.
 
@@ -205,7 +206,8 @@ Code   Name      Class Data   Meaning
 
 A beat whose class, command or data bit disagree with this table, or whose
 command is not expected on its channel (section 3.4), is discarded and counted
-(PROTOCOL_COUNT, IRQ cause PROTOCOL). The slice never sends such a beat.
+(PROTOCOL_COUNT, IRQ cause PROTOCOL). A lone beat 1 that is also malformed is
+counted once, in PROTOCOL_COUNT. The slice never sends such a beat.
 
 3.3 Negative acknowledgement
 ----------------------------
