@@ -600,7 +600,8 @@ are empty and whose ``ready`` is high, and writes none of them into the RLC.
 channel queues ten headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
 
-An output offers the two classes in turn when both have a packet ready. A
+An output offers the two classes in turn when both have a packet ready.
+Whether an output offers a request while ``ready[0]`` is low is free. A
 request that starts a packet and is not taken gives way to a response that
 is ready to go, at the first edge at which the request does not move. For a
 request with data, this waits until the slice holds the second flit of its
