@@ -755,8 +755,9 @@ are next low together. An MDATA delivered later is taken as current.
 ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
 together with the reset of the AXI4-Lite master. It is synchronized in two
 stages in ``cfg_clk``, so ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
-fall at the second ``cfg_clk`` edge after it falls and stay low until its
-release has passed the synchronizer. While it is low the slave is idle, and
+fall at the second ``cfg_clk`` edge after it falls and stay low until the
+second edge after it rises. ``cfg_rst_n`` must stay low for at least two
+``cfg_clk`` cycles. While it is low the slave is idle, and
 ``cfg_bvalid`` and ``cfg_rvalid`` are low. A configuration reset alone
 discards the transaction in flight. The core keeps its registers and its
 traffic. A configuration reset does not change ``cfg_irq``.

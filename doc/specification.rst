@@ -89,9 +89,9 @@ Each reset is asynchronous at its port and passes through a two-stage
 synchronizer (``reset_sync``) in ``cfg_clk``, and the core reset is then
 retimed into ``clk`` (interface specification, section 7.1). Every flip-flop behind it is
 reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. The ready or valid signals of each data channel are forced low by that
-channel's own retimed copy of the core reset, and the readies of the
-configuration slave by the synchronizer outputs, so no handshake completes on the edge at which the reset
+reset. The readies of each data input are forced low by that input's own
+retimed copy of the core reset, and those of the configuration slave by the
+synchronizer outputs, so no beat or access is taken on the edge at which the reset
 takes effect. What each reset does at the ports is specified in the
 interface specification, section 7.
 
