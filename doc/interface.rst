@@ -354,7 +354,8 @@ GI     INV to ``t``, counted; then DATAX to ``r``                            LI 
 
 Upgrade (UPG) when ``r`` is a sharer of a line in LV or GV: INV to every other
 sharer, counted, then ACK to ``r``; final state LI {c} or GI {s}. With no
-other sharer the ACK is sent at once and the line is not locked.
+other sharer the ACK is sent at once and the line is not locked. An UPG on
+an inexact entry is served as one from a non-sharer.
 
 Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
 with the line, ACK to ``r``, final state I. A WB from any other agent to a
@@ -468,13 +469,14 @@ GI     RDX to home, and INV to the other local sharers, all counted; then     LI
 NOTIN  allocate, then as GI                                                   LI {c}
 ====== ====================================================================== ======================
 
-A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``;
-the line stays GI with the mask it had.
+A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``
+when its last answer is in; the line stays GI with the mask it had.
 An UPG from a local sharer of an LV line sends INV to the other local
 sharers, counted, then ACK to ``c``. An UPG from a local sharer of a GV line
 sends UPG to the home and INV to the other local sharers, counted, then ACK
 to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
-the home ends the transaction with NACK to ``c``; local sharers already
+the home ends the transaction with NACK to ``c`` when its last answer is in;
+local sharers already
 invalidated stay out of the mask.
 
 The answers of local clusters follow section 4.4. An IDATA carries the line
@@ -499,15 +501,16 @@ LV     IDATA to ``h`` from the RLC data; for INV, INV to the local    INTS: GV. 
 LI     INTS or INV to ``o``, counted; then IDATA to ``h``; for INTS   INTS: GV {o}. INV: GI, mask empty
        the returned line is written to the RLC data
 GV     IACK to ``h``; for INV, INV to the local sharers first,        INTS: GV. INV: GI, mask empty
-       counted
-GI     IACK to ``h``; for INV of an inexact entry, INV to the local   GI
-       sharers first, counted
+       counted. An inexact entry is served as at NOTIN
+GI     IACK to ``h``. An inexact entry is served as at NOTIN          GI
 NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
        ``h`` if one answered IDATA, else IACK
 locked held in the transient entry, and carried out by this table on  as the table gives
        the state that the open transaction leaves, when it ends; a
        line that the transaction evicted is answered with IACK, since
-       the eviction invalidated every local copy
+       the eviction invalidated every local copy. A held
+       intervention whose line's entry took an uncorrectable error
+       during the transaction is answered with IACK
 ====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
