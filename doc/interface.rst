@@ -678,7 +678,8 @@ such read, logged in ERROR_LOG and raises CORRECTED. The corrected entry is
 written back in the same cycle when the request writes no way of that
 array; otherwise it stays in the array, and a later read counts it again.
 When several ways of one read have errors, the lowest way is logged and
-counted. A double-bit error makes the way unusable: it never hits and is
+counted. Only that way is written back or retired by that read. A double-bit
+error makes the way unusable: it never hits and is
 never allocated. Its set and way are entered in the first free RETIRED
 register, counted in UNCORRECTABLE_COUNT, logged, and raise UNCORRECTABLE.
 When the four registers are full a further retirement raises RETIRE_FULL and
@@ -697,7 +698,9 @@ that takes the entry from the bypass.
 
 An uncorrectable error loses the state of the line whose entry it was. The
 slice signals it and carries on. It does not recover the line's copies; that
-is left to system software.
+is left to system software. A transaction whose line's entry takes an
+uncorrectable error while it is open ends without storing the line's state,
+and a way that no RETIRED register holds keeps its error.
 
 7 Resets
 ========
