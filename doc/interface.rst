@@ -665,7 +665,7 @@ use bit of a set names the way that a cluster request hit or allocated last;
 write-backs and interventions do not change it.
 A core reset sets every round-robin pointer to way 0 and every use bit to 0
 (way 0 used last). A request that the slice answers with NACK at once changes
-no use bit. One that the home later refuses has already changed it.
+no use bit.
 
 6.3 Error correction and retirement
 -----------------------------------
