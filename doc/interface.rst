@@ -510,7 +510,7 @@ locked held in the transient entry, and carried out by this table on  as the tab
        line that the transaction evicted is answered with IACK, since
        the eviction invalidated every local copy. A held
        intervention whose line's entry took an uncorrectable error
-       during the transaction is answered with IACK
+       during the transaction is served as at NOTIN
 ====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
