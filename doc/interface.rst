@@ -457,6 +457,9 @@ GI     RD to home; on DATA, DATA to ``c``, and the line is written to the     GV
 NOTIN  allocate (section 6.2), then as GI                                     GV {c}
 ====== ====================================================================== ======================
 
+An UPG on an inexact entry is served as one from a non-sharer, by the table
+below.
+
 ====== ====================================================================== ======================
 State  RDX, or UPG when ``c`` is not a local sharer of a valid line           Final state
 ====== ====================================================================== ======================
@@ -469,14 +472,13 @@ GI     RDX to home, and INV to the other local sharers, all counted; then     LI
 NOTIN  allocate, then as GI                                                   LI {c}
 ====== ====================================================================== ======================
 
-A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``
-when its last answer is in; the line stays GI with the mask it had.
+A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``;
+the line stays GI with the mask it had.
 An UPG from a local sharer of an LV line sends INV to the other local
 sharers, counted, then ACK to ``c``. An UPG from a local sharer of a GV line
 sends UPG to the home and INV to the other local sharers, counted, then ACK
 to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
-the home ends the transaction with NACK to ``c`` when its last answer is in;
-local sharers already
+the home ends the transaction with NACK to ``c``; local sharers already
 invalidated stay out of the mask.
 
 The answers of local clusters follow section 4.4. An IDATA carries the line
@@ -508,9 +510,7 @@ NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
 locked held in the transient entry, and carried out by this table on  as the table gives
        the state that the open transaction leaves, when it ends; a
        line that the transaction evicted is answered with IACK, since
-       the eviction invalidated every local copy. A held
-       intervention whose line's entry took an uncorrectable error
-       during the transaction is served as at NOTIN
+       the eviction invalidated every local copy
 ====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
@@ -698,9 +698,7 @@ that takes the entry from the bypass.
 
 An uncorrectable error loses the state of the line whose entry it was. The
 slice signals it and carries on. It does not recover the line's copies; that
-is left to system software. A transaction whose line's entry takes an
-uncorrectable error while it is open ends without storing the line's state,
-and a way that no RETIRED register holds keeps its error.
+is left to system software.
 
 7 Resets
 ========

@@ -86,12 +86,10 @@ one-cycle path of ``clk``.
 ----------
 
 Each reset is asynchronous at its port and passes through a two-stage
-synchronizer (``reset_sync``) in ``cfg_clk``, and the core reset is then
-retimed into ``clk`` (interface specification, section 7.1). Every flip-flop behind it is
+synchronizer (``reset_sync``) in its own domain. Every flip-flop behind it is
 reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. The readies of each data input are forced low by that input's own
-retimed copy of the core reset, and those of the configuration slave by the
-synchronizer outputs, so no beat or access is taken on the edge at which the reset
+reset. The output of each synchronizer itself forces low the ready signals of
+the ports behind it, so no handshake completes on the edge at which the reset
 takes effect. What each reset does at the ports is specified in the
 interface specification, section 7.
 
