@@ -503,8 +503,9 @@ LV     IDATA to ``h`` from the RLC data; for INV, INV to the local    INTS: GV. 
 LI     INTS or INV to ``o``, counted; then IDATA to ``h``; for INTS   INTS: GV {o}. INV: GI, mask empty
        the returned line is written to the RLC data
 GV     IACK to ``h``; for INV, INV to the local sharers first,        INTS: GV. INV: GI, mask empty
-       counted. An inexact entry is served as at NOTIN
-GI     IACK to ``h``. An inexact entry is served as at NOTIN          GI
+       counted
+GI     IACK to ``h``; for INV of an inexact entry, INV to the local   GI
+       sharers first, counted
 NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
        ``h`` if one answered IDATA, else IACK
 locked held in the transient entry, and carried out by this table on  as the table gives
