@@ -65,7 +65,8 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        a new packet, and every later packet is out of step. A memory read
        issued before the reset returns after it and matches nothing.
      - serious
-     - Every ready forced low by the synchronizer output. A beat index in
+     - Every ready forced low by the synchronized reset, at each data
+       channel by that channel's own retimed copy. A beat index in
        the header, and a lone beat 1 discarded. A response that matches no
        locked line dropped, counted and signalled. A core reset alone is
        legal only with a flush of the agents. Memory reads carry a reset
@@ -108,10 +109,10 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        (about 28 ps at FF, 60 ps at SS). Crossings signed off with
        coincident edges lose that margin on the chip.
      - moderate
-     - The edges arrive within 25 ps at the pins. Both clocks get a source
-       latency of 0 to 25 ps, so every crossing is timed against a 25 ps
-       offset either way.
-     - sign-off ``slack`` (not yet run); both clocks carry the 0 to 25 ps source latency in the constraints
+     - The edges arrive within 25 ps at the pins. Every path between the
+       clocks carries 25 ps more setup and hold uncertainty (57 and 33 ps),
+       which covers the offset either way.
+     - sign-off ``slack`` (passes in ``signoff_a4``); the constraints add the 25 ps to the uncertainty of every crossing
    * - R8
      - A line holds its input slot 9 cycles. With four lines a port takes 4
        lines in 9 cycles, 89% of the line rate.

@@ -163,7 +163,7 @@ Bits        Field               Meaning
 [63:56]     ``req_tag``         requester's transaction tag
 [79:64]     ``dest``            destination mask: clusters 0 to 15 on the mesh, sockets in bits [7:0] on the link, 0 on the memory port
 [85:80]     ``count``           number of agents that this INTS or INV packet addresses, when the slice sends it; 0 otherwise
-[88:86]     ``src_socket``      sender's socket
+[88:86]     ``src_socket``      sender's socket (``SOCKET_ID`` in every packet that the slice sends)
 [92:89]     ``src_cluster``     sender's cluster on the mesh, 0 otherwise
 [95:93]     reserved            0
 =========== =================== ============================================================
@@ -175,7 +175,8 @@ fields of the request it answers. An intervention or invalidation that the
 slice sends carries the requester fields of the transaction that caused it.
 The slice's own requests (to memory and, from the RLC, to a remote home)
 carry ``req_socket = SOCKET_ID``, the requesting cluster in ``req_cluster``,
-and a ``req_tag`` that the slice chooses. A responder must echo all three.
+and a ``req_tag`` that the slice chooses. ``req_cluster`` is free in an MWR,
+in an MRD made for a socket's request and in an eviction's WB. A responder must echo all three.
 On the memory port ``req_tag[7:6]`` holds the reset epoch (section 7.1), and
 ``req_tag[5:0]`` a value that the slice does not check on return.
 
@@ -205,7 +206,8 @@ Code   Name      Class Data   Meaning
 
 A beat whose class, command or data bit disagree with this table, or whose
 command is not expected on its channel (section 3.4), is discarded and counted
-(PROTOCOL_COUNT, IRQ cause PROTOCOL). The slice never sends such a beat.
+(PROTOCOL_COUNT, IRQ cause PROTOCOL). A lone beat 1 that is also malformed is
+counted once, in PROTOCOL_COUNT. The slice never sends such a beat.
 
 3.3 Negative acknowledgement
 ----------------------------
@@ -352,7 +354,8 @@ GI     INV to ``t``, counted; then DATAX to ``r``                            LI 
 
 Upgrade (UPG) when ``r`` is a sharer of a line in LV or GV: INV to every other
 sharer, counted, then ACK to ``r``; final state LI {c} or GI {s}. With no
-other sharer the ACK is sent at once and the line is not locked.
+other sharer the ACK is sent at once and the line is not locked. An UPG on
+an inexact entry is served as one from a non-sharer.
 
 Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
 with the line, ACK to ``r``, final state I. A WB from any other agent to a
@@ -453,6 +456,9 @@ GI     RD to home; on DATA, DATA to ``c``, and the line is written to the     GV
        RLC data
 NOTIN  allocate (section 6.2), then as GI                                     GV {c}
 ====== ====================================================================== ======================
+
+An UPG on an inexact entry is served as one from a non-sharer, by the table
+below.
 
 ====== ====================================================================== ======================
 State  RDX, or UPG when ``c`` is not a local sharer of a valid line           Final state
@@ -598,7 +604,8 @@ are empty and whose ``ready`` is high, and writes none of them into the RLC.
 channel queues ten headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
 
-An output offers the two classes in turn when both have a packet ready. A
+An output offers the two classes in turn when both have a packet ready.
+Whether an output offers a request while ``ready[0]`` is low is free. A
 request that starts a packet and is not taken gives way to a response that
 is ready to go, at the first edge at which the request does not move. For a
 request with data, this waits until the slice holds the second flit of its
@@ -645,7 +652,9 @@ are cached.
 ------------------------------
 
 The directory has 128 sets of 8 ways and the RLC 128 sets of 2 ways, both
-indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A miss takes the
+indexed by ``PA[16:10]`` and tagged with ``PA[45:17]``. A request whose tag
+matches a usable way hits that way, in state I too. Only a request that hits
+no way allocates one. A miss takes the
 lowest way whose entry is I (directory) or an unlocked GI with an empty
 mask (RLC). Otherwise the directory takes the way named by the set's
 round-robin pointer, stepping past locked and retired ways, and the RLC the
@@ -655,19 +664,23 @@ used of them is called back. The pointer
 steps on every eviction and then names the way after the victim. The RLC's
 use bit of a set names the way that a cluster request hit or allocated last;
 write-backs and interventions do not change it.
+A core reset sets every round-robin pointer to way 0 and every use bit to 0
+(way 0 used last). A request that the slice answers with NACK at once changes
+no use bit.
 
 6.3 Error correction and retirement
 -----------------------------------
 
-Every directory and RLC tag entry is stored with a (64,57) SEC-DED code. A
-request checks the ways of the array that serves its line (the directory
+Every directory and RLC tag entry is stored with a (64,57) SEC-DED code.
+Every packet that enters the pipeline, a response too, checks the ways of the array that serves its line (the directory
 for a home line, the RLC tags for a remote one). A single-bit error is
 corrected on every read that finds it, counted in CORRECTED_COUNT at each
 such read, logged in ERROR_LOG and raises CORRECTED. The corrected entry is
 written back in the same cycle when the request writes no way of that
 array; otherwise it stays in the array, and a later read counts it again.
 When several ways of one read have errors, the lowest way is logged and
-counted. A double-bit error makes the way unusable: it never hits and is
+counted. Only that way is written back or retired by that read. A double-bit
+error makes the way unusable: it never hits and is
 never allocated. Its set and way are entered in the first free RETIRED
 register, counted in UNCORRECTABLE_COUNT, logged, and raise UNCORRECTABLE.
 When the four registers are full a further retirement raises RETIRE_FULL and
@@ -677,8 +690,9 @@ SYNDROME holds the seven syndrome bits as the specification defines them. A set 
 retired way works on with its remaining ways, and allocates with the
 ``inexact`` flag (section 4.1).
 
-ECC_INJECT tests this path. With ARM set, the next entry that a request
-writes to the array chosen by ARRAY is stored with codeword bit BIT_A
+ECC_INJECT tests this path. With ARM set, the next entry written to the
+array chosen by ARRAY, by a request or a response (not a corrected entry
+written back), is stored with codeword bit BIT_A
 inverted, and bit BIT_B as well when DOUBLE is set. ARM then clears. The
 error is seen by later reads of that way of the array, not by a request
 that takes the entry from the bypass.
@@ -699,8 +713,7 @@ synchronizer in ``cfg_clk`` and then one ``clk`` register, so the clocks
 must run while it is low: it takes effect in the core within five ``clk``
 cycles after it falls, one ``clk`` cycle after the configuration slave has
 stopped taking accesses, and must stay low for at least eight ``clk``
-cycles. ``cfg_rst_n`` is synchronized in two stages in ``cfg_clk``. When it is released, after two ``clk`` cycles of synchronization
-the slice writes every directory and RLC tag entry to I and GI (128 cycles).
+cycles. When ``rst_n`` is released, the slice writes every directory and RLC tag entry to I and GI (128 cycles).
 STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``, is low from the first ``clk`` edge at
 which the synchronized reset is active until initialization ends, so no beat
@@ -715,7 +728,9 @@ that arrives after the reset without its beat 0 is discarded as a stray
 beat, and an MDATA that answers an MRD sent before the reset is discarded as
 a stray response by its reset epoch, as given below. A configuration access
 that the slave has taken and not yet answered when the reset reaches the slave (one ``clk`` cycle before the
-core) completes with SLVERR. An access is answered at the edge that raises
+core) completes with SLVERR. An access whose handshake is at the ``cfg_clk``
+edge at which the reset reaches the slave counts as taken before it and
+completes with SLVERR. An access is answered at the edge that raises
 ``cfg_bvalid`` or ``cfg_rvalid``, not at the handshake. A response raised
 at or before the ``cfg_clk`` edge at which the reset reaches the slave keeps
 its OKAY, and a read its data, until the master takes it, because AXI4-Lite
@@ -743,12 +758,14 @@ are next low together. An MDATA delivered later is taken as current.
 -----------------------
 
 ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
-together with the reset of the AXI4-Lite master. While it is low the slave is
-idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and
+together with the reset of the AXI4-Lite master. It is synchronized in two
+stages in ``cfg_clk``, so ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+fall at the second ``cfg_clk`` edge after it falls and stay low until the
+second edge after it rises. ``cfg_rst_n`` must stay low for at least two
+``cfg_clk`` cycles. While it is low the slave is idle, and
 ``cfg_bvalid`` and ``cfg_rvalid`` are low. A configuration reset alone
 discards the transaction in flight. The core keeps its registers and its
-traffic, and ``cfg_irq`` shows the pending causes again from the second
-``cfg_clk`` edge after the release.
+traffic. A configuration reset does not change ``cfg_irq``.
 
 7.3 Scan
 --------
