@@ -103,11 +103,10 @@ package action_pkg;
     ACT_PROBE_HOLD        = 6'd33,
 
     ACT_ANSWER            = 6'd34,
-    ACT_ANSWER_SUPPLY     = 6'd35,
-    ACT_COMPLETE          = 6'd36,
-    ACT_COMPLETE_MEMORY   = 6'd37,
-    ACT_COMPLETE_HELD     = 6'd38,
-    ACT_PROBE_PROTOCOL    = 6'd39
+    ACT_COMPLETE          = 6'd35,
+    ACT_COMPLETE_MEMORY   = 6'd36,
+    ACT_COMPLETE_HELD     = 6'd37,
+    ACT_PROBE_PROTOCOL    = 6'd38
   } action_t;
 
   // ------------------------------------------------------------------------
@@ -142,7 +141,6 @@ package action_pkg;
     logic        count_zero;
     logic        last;            // this answer is the last one expected
     logic        line_answer;     // this answer carries the line that is owed
-    logic        data_sent;
     logic        held_valid;
   } decode_in_t;
 

@@ -1319,7 +1319,6 @@ module dir_pipeline
     decode_in.count_zero    = facts.count_zero;
     decode_in.last          = facts.last;
     decode_in.line_answer   = line_now;
-    decode_in.data_sent     = open.data_sent;
     decode_in.held_valid    = open.held_valid;
   end
 
@@ -1466,9 +1465,10 @@ module dir_pipeline
   assign idata_now = (header.cmd == CMD_IDATA);
 
   // An IDATA carries the line only from the owner taken at the lock, before
-  // its WB, or when no exact mask names one. Any other is counted and
-  // dropped, since it may come from a copy kept for an older write-back.
-  assign idata_line = idata_now & (open.any_owner | facts.answer_owner);
+  // its WB. Any other is counted and dropped, since it may come from a copy
+  // kept for a write-back older than memory. An inexact entry is no
+  // exception.
+  assign idata_line = idata_now & facts.answer_owner;
   assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
 
@@ -1490,13 +1490,11 @@ module dir_pipeline
   logic               protocol_now;
   logic [5:0]         start_index;
   logic [5:0]         victim_index;
-  logic               response_owed;
 
   // A miss writes the way it takes, a recall the way it calls back: both are the victim
   assign write_way     = hit ? hit_way : victim_way;
   assign start_index   = free_index0;
   assign victim_index  = start_alloc ? free_index1 : free_index0;
-  assign response_owed = ~open.data_sent;
 
   // Entry that a transaction leaves when its last answer comes. It rests
   // on the open transaction and the incoming header alone, not on the
@@ -1510,9 +1508,9 @@ module dir_pipeline
   always_comb begin
     finish_update = UPDATE_KEEP;
     if (home_nack) begin
-      if ((open.kind == KIND_RLC_READ) & response_owed & ~data_now) begin
+      if ((open.kind == KIND_RLC_READ) & ~data_now) begin
         finish_update = UPDATE_NACK_READ;
-      end else if (((open.kind == KIND_RLC_READX) & response_owed) | (open.kind == KIND_RLC_UPGRADE)) begin
+      end else if ((open.kind == KIND_RLC_READX) | (open.kind == KIND_RLC_UPGRADE)) begin
         finish_update = UPDATE_NACK_EXCLUSIVE;
       end
     end
@@ -1676,7 +1674,6 @@ module dir_pipeline
     start_payload.owner_valid    = hit_owner_valid;
     start_payload.owner_link     = hit_owner_link;
     start_payload.owner_id       = hit_owner_id;
-    start_payload.any_owner      = entry.inexact | ~hit;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -1690,7 +1687,6 @@ module dir_pipeline
     victim_payload.owner_valid    = victim_owner_valid;
     victim_payload.owner_link     = victim_owner_link;
     victim_payload.owner_id       = victim_owner_id;
-    victim_payload.any_owner      = victim_entry.inexact;
 
     request_write   = 1'b0;
     start_alloc     = 1'b0;
@@ -1909,7 +1905,7 @@ module dir_pipeline
       // ----------------------------------------------------------------------
       // Answers
       // ----------------------------------------------------------------------
-      ACT_ANSWER, ACT_ANSWER_SUPPLY, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
+      ACT_ANSWER, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
         plan.rsp_socket           = open.req_socket;
         plan.rsp_cluster          = open.req_cluster;
         plan.rsp_tag              = open.req_tag;
@@ -1919,20 +1915,14 @@ module dir_pipeline
         plan.own_tag              = {2'b00, open_index};
         next_payload.count        = open.count - 6'd1;
         if (s5_home) begin
-          // Every IDATA reaches memory, but for the first one of an
-          // exclusive read, which goes to the requester alone.
+          // A line that an IDATA carries reaches memory, but for the last
+          // answer of an exclusive read, which goes to the requester alone.
+          // The requester's data leaves only with the last answer.
           plan.memory_cmd = CMD_MWR;
           case (action)
             ACT_ANSWER: begin
               plan.roles.memory = idata_line;
               payload_write     = 1'b1;
-            end
-            ACT_ANSWER_SUPPLY: begin
-              plan.roles.requester   = 1'b1;
-              plan.rsp_cmd           = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
-              plan.roles.memory      = idata_now & (open.kind != KIND_HOME_READX);
-              payload_write          = 1'b1;
-              next_payload.data_sent = 1'b1;
             end
             ACT_COMPLETE_MEMORY: begin
               plan.roles.memory           = 1'b1;
@@ -1949,7 +1939,7 @@ module dir_pipeline
                 plan.rsp_cmd         = CMD_ACK;
                 plan.rsp_source      = DATA_NONE;
                 plan.roles.memory    = idata_line;
-              end else if ((open.kind == KIND_HOME_EVICT) | ~response_owed) begin
+              end else if (open.kind == KIND_HOME_EVICT) begin
                 plan.roles.memory = idata_line;
               end else begin
                 plan.roles.requester = 1'b1;
@@ -1974,43 +1964,32 @@ module dir_pipeline
             ACT_ANSWER: begin
               payload_write = 1'b1;
             end
-            ACT_ANSWER_SUPPLY: begin
-              plan.roles.requester   = 1'b1;
-              plan.rsp_home          = (open.kind == KIND_RLC_PROBE);
-              plan.rsp_cmd           = (open.kind == KIND_RLC_PROBE) ? CMD_IDATA : CMD_DATA;
-              payload_write          = 1'b1;
-              next_payload.data_sent = 1'b1;
-            end
             default: begin
               // Last answer: the response that the transaction owes
               request_write  = hit & (open.kind != KIND_RLC_EVICT);
               case (open.kind)
                 KIND_RLC_READ: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    if (line_now) begin
-                      plan.rsp_cmd = CMD_DATA;
-                    end else if (home_nack) begin
-                      plan.rsp_cmd    = CMD_RD;
-                      plan.rsp_nack   = 1'b1;
-                      plan.rsp_source = DATA_NONE;
-                    end else begin
-                      plan.rsp_cmd    = CMD_DATA;
-                      plan.rsp_source = DATA_RLC;
-                    end
+                  plan.roles.requester = 1'b1;
+                  if (line_now) begin
+                    plan.rsp_cmd = CMD_DATA;
+                  end else if (home_nack) begin
+                    plan.rsp_cmd    = CMD_RD;
+                    plan.rsp_nack   = 1'b1;
+                    plan.rsp_source = DATA_NONE;
+                  end else begin
+                    plan.rsp_cmd    = CMD_DATA;
+                    plan.rsp_source = DATA_RLC;
                   end
                 end
                 KIND_RLC_READX: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    if (home_nack) begin
-                      plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
-                      plan.rsp_nack   = 1'b1;
-                      plan.rsp_source = DATA_NONE;
-                    end else begin
-                      plan.rsp_cmd    = CMD_DATAX;
-                      plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
-                    end
+                  plan.roles.requester = 1'b1;
+                  if (home_nack) begin
+                    plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
+                    plan.rsp_nack   = 1'b1;
+                    plan.rsp_source = DATA_NONE;
+                  end else begin
+                    plan.rsp_cmd    = CMD_DATAX;
+                    plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
                   end
                 end
                 KIND_RLC_UPGRADE: begin
@@ -2030,18 +2009,16 @@ module dir_pipeline
                   end
                 end
                 KIND_RLC_PROBE: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    plan.rsp_home        = 1'b1;
-                    if (line_now) begin
-                      plan.rsp_cmd = CMD_IDATA;
-                    end else if (open.rlc_data) begin
-                      plan.rsp_cmd    = CMD_IDATA;
-                      plan.rsp_source = DATA_RLC;
-                    end else begin
-                      plan.rsp_cmd    = CMD_IACK;
-                      plan.rsp_source = DATA_NONE;
-                    end
+                  plan.roles.requester = 1'b1;
+                  plan.rsp_home        = 1'b1;
+                  if (line_now) begin
+                    plan.rsp_cmd = CMD_IDATA;
+                  end else if (open.rlc_data) begin
+                    plan.rsp_cmd    = CMD_IDATA;
+                    plan.rsp_source = DATA_RLC;
+                  end else begin
+                    plan.rsp_cmd    = CMD_IACK;
+                    plan.rsp_source = DATA_NONE;
                   end
                 end
                 default: begin
@@ -2091,7 +2068,6 @@ module dir_pipeline
                       next_payload.rlc_way        = open.rlc_way;
                       next_payload.owner_valid    = (held_choice == PROBE_OWNER);
                       next_payload.owner_id       = one_hot_index(finished_entry.cluster_mask);
-                      next_payload.any_owner      = (held_choice == PROBE_ALL);
                     end
                   endcase
                 end

@@ -21,7 +21,6 @@ module state_decoder
   logic exclusive;
   logic valid_state;
   logic home_kind_owed;
-  logic supply_kind;
 
   assign request_cmd = in.command[CMD_RD] | in.command[CMD_RDX] | in.command[CMD_UPG] | in.command[CMD_WB];
   assign probe_cmd   = in.command[CMD_INTS] | in.command[CMD_INV];
@@ -33,15 +32,7 @@ module state_decoder
   assign exclusive = in.command[CMD_RDX]
                    | (in.command[CMD_UPG] & ~(in.sharer & valid_state & ~in.inexact));
 
-  assign home_kind_owed = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)) & ~in.data_sent;
-
-  // A line that arrives before the last answer goes on at once to a reader
-  // or to the home. An exclusive requester at the RLC gets it only when
-  // every local sharer has answered. An IDATA from an agent other than the
-  // owner, or from the owner after its WB, carries no line: it may come
-  // from a copy kept for a write-back that memory already holds.
-  assign supply_kind = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)
-                     | (in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
+  assign home_kind_owed = (in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX);
 
   // Write-backs to unlocked lines
   action_t home_wb;
@@ -246,7 +237,7 @@ module state_decoder
     end else if (~right_side | ~in.locked | in.count_zero) begin
       answer_action = ACT_STRAY;
     end else if (~in.last) begin
-      answer_action = (in.line_answer & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
+      answer_action = ACT_ANSWER;
     end else if (home_kind_owed & ~in.line_answer) begin
       answer_action = ACT_COMPLETE_MEMORY;
     end else if (in.held_valid) begin

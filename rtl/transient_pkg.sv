@@ -41,7 +41,6 @@ package transient_pkg;
     logic [3:0]  req_cluster;
     logic [7:0]  req_tag;
     logic [5:0]  count;             // answers still expected
-    logic        data_sent;         // requester has its line
     logic        memory_current;    // every answer was IACK, MRD sent
     logic        exclusive;         // INV rather than INTS
     logic        rlc_data;          // requester's line can be read from the RLC data
@@ -52,7 +51,6 @@ package transient_pkg;
     logic        owner_valid;       // exact owner at the start, cleared by its WB
     logic        owner_link;        // ... a socket, else a cluster
     logic [3:0]  owner_id;
-    logic        any_owner;         // no exact mask, so any IDATA carries the line
     logic        held_valid;        // intervention from the home waits
     logic        held_inv;
     logic [2:0]  held_socket;
