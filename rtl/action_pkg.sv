@@ -160,7 +160,7 @@ package action_pkg;
     UPDATE_PROBE_INVALID    = 4'd9,    // RLC: GI, empty mask, exact
     UPDATE_RECALL           = 4'd10,   // RLC: LV, mask kept
     UPDATE_NACK_READ        = 4'd11,   // RLC: GI, mask as at the start
-    UPDATE_NACK_EXCLUSIVE   = 4'd12    // RLC: GV or GI, requester only if it shared
+    UPDATE_NACK_EXCLUSIVE   = 4'd12    // RLC: as at the start, or GV with the requester only if it shared
   } update_t;
 
   // ------------------------------------------------------------------------

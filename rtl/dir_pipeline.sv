@@ -153,7 +153,7 @@ module dir_pipeline
   function automatic mask_counts_t update_counts(input mask_counts_t counts, input dir_entry_t entry,
                                                  input update_t update, input logic link,
                                                  input logic [3:0] req_cluster, input logic [2:0] req_socket,
-                                                 input logic requester_shared);
+                                                 input logic requester_shared, input logic start_inexact);
     mask_counts_t next;
     logic         cluster_old;
     logic         cluster_new;
@@ -216,9 +216,15 @@ module dir_pipeline
         end
       end
       UPDATE_NACK_EXCLUSIVE: begin
-        next.clusters   = (requester_shared & ~link) ? 5'd1 : 5'd0;
-        next.total      = (requester_shared & ~link) ? sockets_more : sockets_only;
-        next.total_less = (requester_shared & ~link) ? sockets_only : sockets_less;
+        if (start_inexact) begin
+          next.clusters   = 5'(CLUSTERS);
+          next.total      = sockets_only + 6'(CLUSTERS);
+          next.total_less = sockets_only + 6'(CLUSTERS - 1);
+        end else begin
+          next.clusters   = (requester_shared & ~link) ? 5'd1 : 5'd0;
+          next.total      = (requester_shared & ~link) ? sockets_more : sockets_only;
+          next.total_less = (requester_shared & ~link) ? sockets_only : sockets_less;
+        end
       end
       default: begin
         next = counts;
@@ -1402,6 +1408,7 @@ module dir_pipeline
       .req_socket       (header.req_socket),
       .start_global     (1'b0),
       .requester_shared (1'b0),
+      .start_inexact    (1'b0),
       .next             (candidate_next[candidate])
     );
   end
@@ -1424,7 +1431,7 @@ module dir_pipeline
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       candidate_next_counts[candidate] = update_counts(candidate_counts[candidate], candidate_entry[candidate],
                                                        candidate_update[candidate], requester_link,
-                                                       header.req_cluster, header.req_socket, 1'b0);
+                                                       header.req_cluster, header.req_socket, 1'b0, 1'b0);
     end
   end
 
@@ -1525,6 +1532,7 @@ module dir_pipeline
     .req_socket       (open.req_socket),
     .start_global     (open.start_global),
     .requester_shared (open.requester_shared),
+    .start_inexact    (open.start_inexact),
     .next             (finished_entry)
   );
 
@@ -1545,8 +1553,8 @@ module dir_pipeline
         near_finished_count = {1'b0, near_cluster_count} - 6'(near_reader_added);
       end
       UPDATE_NACK_EXCLUSIVE: begin
-        far_finished_count  = 6'(open.requester_shared);
-        near_finished_count = 6'(open.requester_shared);
+        far_finished_count  = open.start_inexact ? 6'(CLUSTERS) : 6'(open.requester_shared);
+        near_finished_count = open.start_inexact ? 6'(CLUSTERS) : 6'(open.requester_shared);
       end
       default: begin
         far_finished_count  = {1'b0, far_cluster_count};
@@ -1578,6 +1586,7 @@ module dir_pipeline
     .req_socket       (open.held_socket),
     .start_global     (1'b0),
     .requester_shared (1'b0),
+    .start_inexact    (1'b0),
     .next             (held_entry)
   );
 
@@ -1588,9 +1597,10 @@ module dir_pipeline
 
   assign hit_counts      = near_hit ? s6_write_counts : candidate_counts[CANDIDATE_HIT];
   assign finished_counts = update_counts(hit_counts, hit_entry, finish_update, open.requester_link,
-                                         open.req_cluster, open.req_socket, open.requester_shared);
+                                         open.req_cluster, open.req_socket, open.requester_shared,
+                                         open.start_inexact);
   assign held_counts     = update_counts(finished_counts, finished_entry, held_update, 1'b1,
-                                         open.held_cluster, open.held_socket, 1'b0);
+                                         open.held_cluster, open.held_socket, 1'b0, 1'b0);
 
   // A recalled line turns LV under lock in its own way. An LI line keeps
   // its owner, which INTS leaves a shared copy, and an LV line loses its
@@ -1825,6 +1835,7 @@ module dir_pipeline
         start_payload.exclusive        = 1'b1;
         start_payload.rlc_data         = (action == ACT_RLC_READX_UPGRADE);
         start_payload.start_global     = (action == ACT_RLC_READX_UPGRADE);
+        start_payload.start_inexact    = entry.inexact & (action == ACT_RLC_READX_HOME);
         start_payload.requester_shared = sharer;
         use_update                     = 1'b1;
       end

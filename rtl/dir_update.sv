@@ -14,6 +14,7 @@ module dir_update
   input  logic [2:0]  req_socket,
   input  logic        start_global,
   input  logic        requester_shared,
+  input  logic        start_inexact,
   output dir_entry_t  next
 );
 
@@ -86,11 +87,12 @@ module dir_update
         next.valid        = 1'b0;
         next.is_global       = 1'b1;
       end
+      // A refused RDX leaves an inexact GI line as it was: every cluster
       UPDATE_NACK_EXCLUSIVE: begin
-        next.cluster_mask = requester_shared ? cluster_bit : '0;
+        next.cluster_mask = start_inexact ? '1 : (requester_shared ? cluster_bit : '0);
         next.valid        = start_global;
         next.is_global       = 1'b1;
-        next.inexact      = 1'b0;
+        next.inexact      = start_inexact;
       end
       default: begin
         next = entry;
