@@ -129,6 +129,7 @@ package action_pkg;
     logic        way_free;        // a miss takes an empty way
     logic        way_evict;       // a miss evicts a line
     logic        way_recall;      // RLC miss with only LI or shared LV ways left
+    logic        no_way;          // every way of the set retired or uncorrectable
     logic        evict_counted;   // the evicted line has holders to wait for
     logic        free_one;        // a request may take one transient entry
     logic        free_two;        // ... or two

@@ -1054,6 +1054,7 @@ module dir_pipeline
   logic       way_evict;
   logic       way_recall;
   logic       set_retired;
+  logic       no_way;
 
   // The distance-1 write either holds this line (a hit in its way) or
   // replaces the way that S4 found hit (a miss). Each is a few flops deep.
@@ -1090,6 +1091,7 @@ module dir_pipeline
       way_evict   = ~(|dir_free) & (|dir_candidates);
       way_recall  = 1'b0;
       set_retired = |(way_retired[DIR_WAYS-1:0] | way_uncorrectable[DIR_WAYS-1:0]);
+      no_way      = ~(|dir_usable);
       for (int way = 0; way < DIR_WAYS; way++) begin
         victim_way   = victim_way | (dir_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (dir_victim_select[way] ? way_entry[way] : '0);
@@ -1100,6 +1102,7 @@ module dir_pipeline
       way_evict   = ~(|rlc_free) & (|rlc_candidates);
       way_recall  = ~(|rlc_free) & ~(|rlc_candidates) & (|rlc_owners);
       set_retired = |(way_retired[WAYS-1:DIR_WAYS] | way_uncorrectable[WAYS-1:DIR_WAYS]);
+      no_way      = ~(|rlc_usable);
       for (int way = 0; way < RLC_WAYS; way++) begin
         victim_way   = victim_way | (rlc_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (rlc_victim_select[way] ? way_entry[DIR_WAYS + way] : '0);
@@ -1313,6 +1316,7 @@ module dir_pipeline
     decode_in.way_free      = way_free;
     decode_in.way_evict     = way_evict;
     decode_in.way_recall    = way_recall;
+    decode_in.no_way        = no_way;
     decode_in.evict_counted = way_evict & ~way_free & victim_holders;
     decode_in.free_one      = (free_count > 6'(PROBE_RESERVE));
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
@@ -1472,10 +1476,10 @@ module dir_pipeline
   assign idata_now = (header.cmd == CMD_IDATA);
 
   // An IDATA carries the line only from the owner taken at the lock, before
-  // its WB. Any other is counted and dropped, since it may come from a copy
-  // kept for a write-back older than memory. An inexact entry is no
-  // exception.
-  assign idata_line = idata_now & facts.answer_owner;
+  // its WB, or when no entry can name one. Any other is counted and dropped,
+  // since it may come from a copy kept for a write-back older than memory.
+  // An inexact entry is no exception.
+  assign idata_line = idata_now & (open.no_entry | facts.answer_owner);
   assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
 
@@ -1572,7 +1576,7 @@ module dir_pipeline
   dir_entry_t held_entry;
 
   assign finished_state = entry_state(finished_entry, rlc);
-  assign held_choice    = probe_choice(finished_state, finished_entry.inexact, open.held_inv,
+  assign held_choice    = probe_choice(hit ? finished_state : STATE_NOTIN, finished_entry.inexact, open.held_inv,
                                        |finished_entry.cluster_mask);
   assign held_update    = probe_update(held_choice, open.held_inv, finished_state);
   assign held_lock      = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
@@ -1684,6 +1688,7 @@ module dir_pipeline
     start_payload.owner_valid    = hit_owner_valid;
     start_payload.owner_link     = hit_owner_link;
     start_payload.owner_id       = hit_owner_id;
+    start_payload.no_entry       = ~hit & no_way;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -2041,7 +2046,7 @@ module dir_pipeline
               // that the transaction leaves.
               if (action == ACT_COMPLETE_HELD) begin
                 plan.answer_source = line_now ? DATA_SLOT : DATA_RLC;
-                if (~request_write) begin
+                if (open.kind == KIND_RLC_EVICT) begin
                   plan.roles.home_answer = 1'b1;
                   plan.answer_cmd        = CMD_IACK;
                   plan.answer_source     = DATA_NONE;
@@ -2062,7 +2067,7 @@ module dir_pipeline
                     default: begin
                       plan.roles.cluster_probe    = 1'b1;
                       plan.probe_cmd              = open.held_inv ? CMD_INV : CMD_INTS;
-                      plan.probe_clusters         = finished_entry.cluster_mask;
+                      plan.probe_clusters         = hit ? finished_entry.cluster_mask : '1;
                       plan.probe_socket           = open.held_socket;
                       plan.probe_cluster          = open.held_cluster;
                       plan.probe_tag              = open.held_tag;
@@ -2073,7 +2078,7 @@ module dir_pipeline
                       next_payload.req_socket     = open.held_socket;
                       next_payload.req_cluster    = open.held_cluster;
                       next_payload.req_tag        = open.held_tag;
-                      next_payload.count          = finished_count;
+                      next_payload.count          = hit ? finished_count : 6'(CLUSTERS);
                       next_payload.exclusive      = open.held_inv;
                       next_payload.rlc_data       = (finished_state == STATE_LV);
                       next_payload.rlc_way        = open.rlc_way;
@@ -2104,6 +2109,12 @@ module dir_pipeline
         victim_alloc               = victim_holders;
         pointer_step               = s5_home;
       end
+    end
+
+    // A set without a usable way is served without an entry
+    if (~hit & no_way) begin
+      request_write = 1'b0;
+      use_update    = 1'b0;
     end
   end
 

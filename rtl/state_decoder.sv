@@ -87,6 +87,9 @@ module state_decoder
         home_action = ACT_HOME_WB_DISCARD;
       end else if (in.locked) begin
         home_action = ACT_HOME_WB_LOCKED;
+      end else if (~in.hit & in.no_way) begin
+        // No entry can name the owner, as on an inexact entry
+        home_action = ACT_HOME_WB_MEMORY;
       end else begin
         home_action = home_wb;
       end
@@ -94,7 +97,8 @@ module state_decoder
       home_action = ACT_NACK;
     end else if (in.hit & in.owner) begin
       home_action = ACT_NACK_PROTOCOL;
-    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~in.no_way) begin
+      // Every usable way locked. A set without one is served without a way.
       home_action = ACT_NACK;
     end else if (home_locks & ~in.free_one) begin
       home_action = ACT_NACK;
@@ -154,7 +158,10 @@ module state_decoder
       rlc_action = ACT_NACK_PROTOCOL;
     end else if (~in.hit & in.way_recall) begin
       rlc_action = in.free_one ? ACT_RLC_RECALL : ACT_NACK;
-    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~(in.no_way & ~exclusive)) begin
+      // A set without a usable way serves RD from the home and keeps nothing.
+      // An exclusive copy would have no entry to name its owner, so RDX and
+      // UPG are refused.
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;
