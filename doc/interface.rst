@@ -356,7 +356,8 @@ other sharer the ACK is sent at once and the line is not locked.
 
 Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
 with the line, ACK to ``r``, final state I. A WB from any other agent to a
-line that is not locked is acknowledged with ACK and its data discarded;
+line that is not locked is acknowledged with ACK and its data discarded,
+unless the entry is inexact or the set has no usable way (section 6.3);
 the directory does not change.
 
 Data for the requester in the counted cases comes from the IDATA of the
@@ -396,16 +397,20 @@ requester. While a line is locked:
   memory behind the MWR (home) or from the RLC data (RLC). A WB from any
   other agent is acknowledged with ACK and discarded, because its data may
   be older than the owner's.
-- IDATA and IACK answers are counted. An IDATA carries the requester's
-  line only when its sender (``src_cluster`` on the mesh, ``src_socket`` on
-  the link) is the owner that the entry named as the line was locked, and
-  only while that owner has not written back under the lock. Any other
-  IDATA is counted as an answer, and its line is neither sent nor written
-  to memory, because it can come from a copy kept for a WB (section 4.2,
-  rule 3) that is older than memory. An exact entry in LV or GV names no
-  owner, so its answers never carry the line. An inexact entry names no
-  owner either, and there the first IDATA provides the requester's data and
-  is sent at once. Later ones are written to memory but not sent again.
+- IDATA and IACK answers are counted. An IDATA carries the line only when
+  its sender (``src_cluster`` on the mesh, ``src_socket`` on the link) is
+  the owner that the entry named as the line was locked, and only while
+  that owner has not written back under the lock. The one exception is a
+  home line of a set with no usable way (section 6.3), where every IDATA
+  carries the line. Any other IDATA is counted as an answer, and its line
+  is neither sent nor written to memory or to the RLC data, because it can
+  come from a copy kept for a WB (section 4.2, rule 3) that is older than
+  memory. An exact entry in LV or GV, an inexact entry and a NOTIN line at
+  the RLC name no owner, so their answers never carry the line.
+- The requester's DATA, DATAX or ACK, and an RLC's IDATA or IACK to its
+  home, leave only when the last answer is in. An IDATA that carries the
+  line and is not the last answer is written to memory with MWR, and the
+  line is read from there at the end.
 - A response that matches no locked line, or an MDATA of an earlier reset
   epoch (section 7.1), is discarded and counted (STRAY_COUNT, IRQ cause
   STRAY).
@@ -423,8 +428,9 @@ both hold the WB's line. X ends GV with sockets {``t``} and clusters
 from it on the mesh.
 
 A request that needs a transient entry when none is free (two for a miss
-that evicts, since an eviction has its own entry), and a directory miss whose
-set has every usable way locked, are answered with NACK.
+that evicts, since an eviction has its own entry), and a miss whose set has
+every usable way locked, are answered with NACK. A set with no usable way
+is served without one (section 6.3).
 
 The slice never holds a request back for room in the ``link_out`` request
 queue, because that queue drains only as fast as other sockets take
@@ -466,20 +472,20 @@ GI     RDX to home, and INV to the other local sharers, all counted; then     LI
 NOTIN  allocate, then as GI                                                   LI {c}
 ====== ====================================================================== ======================
 
-A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``;
-the line stays GI with the mask it had.
+A NACK from the home to a RD or RDX ends the transaction with NACK to ``c``
+when its last answer is in; the line stays GI with the mask and the
+``inexact`` flag it had, which is every cluster for an inexact line.
 An UPG from a local sharer of an LV line sends INV to the other local
 sharers, counted, then ACK to ``c``. An UPG from a local sharer of a GV line
 sends UPG to the home and INV to the other local sharers, counted, then ACK
 to ``c`` if the home answered ACK, or DATAX if it answered DATAX. A NACK from
-the home ends the transaction with NACK to ``c``; local sharers already
-invalidated stay out of the mask.
+the home ends the transaction with NACK to ``c`` when its last answer is in;
+local sharers already invalidated stay out of the mask.
 
-The answers of local clusters follow section 4.4. An IDATA carries the line
-only from the owner ``o`` of an LI line before its WB under the lock, or
-from any cluster when the line is NOTIN or inexact. The owner's WB under the
-lock is written to the RLC data, and the line that the transaction owes is
-then read from there. Any other IDATA is counted and its line dropped.
+The answers of local clusters follow section 4.4, so only the owner ``o``
+of an LI line can answer with the line. The owner's WB under the lock is
+written to the RLC data, and the line that the transaction owes is then
+read from there.
 
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an
@@ -497,15 +503,15 @@ LV     IDATA to ``h`` from the RLC data; for INV, INV to the local    INTS: GV. 
 LI     INTS or INV to ``o``, counted; then IDATA to ``h``; for INTS   INTS: GV {o}. INV: GI, mask empty
        the returned line is written to the RLC data
 GV     IACK to ``h``; for INV, INV to the local sharers first,        INTS: GV. INV: GI, mask empty
-       counted
-GI     IACK to ``h``; for INV of an inexact entry, INV to the local   GI
-       sharers first, counted
-NOTIN  the same command to all 16 clusters, counted; then IDATA to    NOTIN
-       ``h`` if one answered IDATA, else IACK
+       counted. An inexact entry is served as at NOTIN
+GI     IACK to ``h``. An inexact entry is served as at NOTIN          GI
+NOTIN  the same command to all 16 clusters, counted; then IACK to     NOTIN
+       ``h``
 locked held in the transient entry, and carried out by this table on  as the table gives
-       the state that the open transaction leaves, when it ends; a
-       line that the transaction evicted is answered with IACK, since
-       the eviction invalidated every local copy
+       the state that the open transaction leaves, when it ends. A
+       line left without an entry is served as at NOTIN. A line that
+       the transaction evicted is answered with IACK, since the
+       eviction invalidated every local copy
 ====== ============================================================== =================================
 
 A request from the owner of an LI line itself (RD, RDX or UPG from ``o``) is
@@ -675,7 +681,21 @@ the way is excluded only while its error is seen on reading; each such read
 counts it in UNCORRECTABLE_COUNT and raises RETIRE_FULL again. ERROR_LOG's
 SYNDROME holds the seven syndrome bits as the specification defines them. A set with a
 retired way works on with its remaining ways, and allocates with the
-``inexact`` flag (section 4.1).
+``inexact`` flag (section 4.1). At the home a WB to an unlocked inexact
+entry is written to memory and acknowledged, and the entry does not change.
+
+A set has no usable way when each of its ways is retired or shows an
+uncorrectable error on the read. A miss in such a set takes no way, writes
+no entry and is not refused for that reason. It still needs a transient
+entry, which locks the line while the transaction is open, and room on
+``link_out`` as section 4.4 gives. At the home the request is served as on
+an inexact entry that is never stored: INTS for a RD, or INV for a RDX or
+UPG, to every cluster and every other socket but the requester, counted,
+then DATA or DATAX as section 4.4 gives. A WB to such a line is written to
+memory and acknowledged. At the RLC a RD goes to the home, and the home's
+DATA goes on to ``c`` without being kept, so the line stays NOTIN. A RDX or
+UPG is answered with NACK, because an exclusive copy on the socket would
+have no entry to name its owner.
 
 ECC_INJECT tests this path. With ARM set, the next entry that a request
 writes to the array chosen by ARRAY is stored with codeword bit BIT_A
@@ -685,7 +705,14 @@ that takes the entry from the bypass.
 
 An uncorrectable error loses the state of the line whose entry it was. The
 slice signals it and carries on. It does not recover the line's copies; that
-is left to system software.
+is left to system software. A later inexact entry for the line reaches
+every copy, so that a new owner is the only one, but the IDATA of a dirty
+copy that the lost entry named is dropped (section 4.4). At the home such a
+copy reaches memory only when its holder writes it back while the line is
+not locked, and at the RLC it is not recovered. A
+transaction whose line's entry takes an uncorrectable error while it is
+open ends without storing the line's state, and a way that no RETIRED
+register holds keeps its error.
 
 7 Resets
 ========

@@ -41,7 +41,7 @@ Directory pipeline       ``dir_pipeline``, ``secded_decode``,           array re
                          ``secded_encode``, ``state_decoder``,          action number, next entry
                          ``dir_update``
 Transient table          ``transient_table``                            locked lines with their requester, answer count and
-                                                                        data-sent bit, address match
+                                                                        owner, address match
 Remote-line cache        ``rlc_tags``, ``rlc_data``                     RLC tag ways in the shared pipeline, data bank
                                                                         scheduling
 Packet generator         ``packet_gen``, ``egress_port``                packets and multicasts of each action, output queues
@@ -287,11 +287,12 @@ requester            15    socket, cluster and transaction tag of the opening re
 kind                 3     what opened the transaction: RD, RDX, UPG, WB, an eviction or an
                            RLC recall
 count                5     answers still expected, including a memory read's MDATA
-data sent            1     the requester's data or grant has been sent
 owner                6     valid, socket or cluster, and number of the exact owner when the
                            line was locked; cleared by that owner's WB under the lock
-any owner            1     the entry was inexact or the RLC line NOTIN, so that any IDATA
-                           carries the line
+start inexact        1     the RLC entry was inexact when its RDX went to the home, so that
+                           the home's NACK restores the full mask
+no entry             1     the line is served without an entry, in a set with no usable way,
+                           so that at the home every IDATA carries the line
 held intervention    17    an INTS or INV that an RLC holds back on this line (section 5,
                            item 3): valid, command and the requester fields to echo
 ==================== ===== ==================================================================
@@ -583,12 +584,15 @@ points below. Each is given with its reason.
     Interventions from a remote home wait only for a transient entry, which
     requests leave to them (interface specification, section 4.5).
 
-11. The requester's data leaves only when the last answer is in. An owner's
-    WB taken under the lock goes to memory or to the RLC data, and the data
-    is read from there at the end. Sent at once, it let the requester store
+11. The requester's data, and an RLC's answer to its home, leave only when
+    the last answer is in, for every kind of entry. An owner's WB taken
+    under the lock goes to memory or to the RLC data, and the data is read
+    from there at the end. Sent at once, the data let the requester store
     and write back while the lock was still open, and that WB was then
     discarded as one from an agent that is not the owner. The messages model
-    found this case.
+    found this case. An RLC that answered its home before its local
+    clusters would likewise let the home finish while a cluster still held
+    the line.
 
 12. A WB for a NOTIN line is acknowledged and discarded. The RLC never
     evicts an LI line directly (item 4), so a cluster that holds a remote
@@ -597,7 +601,8 @@ points below. Each is given with its reason.
     overwrote memory with a stale line in the messages model.
 
 13. An IDATA carries the requester's line only when it comes from the owner
-    that the transaction intervened, before that owner's WB under the lock.
+    that the transaction intervened, before that owner's WB under the lock,
+    or at a home set with no usable way (item 14).
     An agent answers from the copy that it keeps for a WB until the WB's ACK
     arrives (interface specification, section 4.2, rule 3), so any other
     IDATA can be older than memory. The messages model found two such
@@ -606,8 +611,24 @@ points below. Each is given with its reason.
     RLC wrote its LV line back under the home's INTS and then answered the
     INTS at NOTIN with a cluster's older write-back copy, which the home
     sent to the reader. Such an IDATA is counted and dropped, and the line
-    is read from memory at the last answer. An inexact entry names no owner,
-    so there the first IDATA is still taken.
+    is read from memory at the last answer. An inexact entry and a NOTIN
+    line name no owner, so their IDATA is dropped as well. A copy kept for
+    a write-back can answer them after memory has taken a newer line
+    through an exact entry whose free way the set has since reused. The
+    IDATA of a dirty copy that a lost entry named is dropped with it, since
+    the two cannot be told apart, and that copy is lost unless its holder
+    writes it back (interface specification, section 6.3).
+
+14. A set with no usable way serves its requests without a way instead of
+    refusing them for good. The home asks every agent, as for an inexact
+    entry, and there every IDATA carries the line, because no entry could
+    name the holder of a dirty copy that such a transaction granted. An
+    IDATA that is not the last answer goes to memory, and the requester's
+    line is read from there. The RLC serves only RD this way and refuses
+    RDX and UPG. A cluster's exclusive copy would need an entry naming it,
+    because another cluster's request for the line would otherwise reach
+    the home as a request from its owner, which the home refuses. The
+    protocol models, section 2.4, leave retired ways out.
 
 6 Size
 ======
