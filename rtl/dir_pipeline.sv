@@ -1569,17 +1569,21 @@ module dir_pipeline
 
   assign finished_count = near_hit_copy ? near_finished_count : far_finished_count;
 
-  // Intervention held during the transaction, on the entry it leaves
+  // Intervention held during the transaction, on the entry it leaves. A line
+  // left without an entry is served as at NOTIN. Its entry is not written,
+  // so only the packets take that choice, off the path of the written entry.
   probe_t     held_choice;
+  probe_t     held_plan_choice;
   update_t    held_update;
   logic       held_lock;
   dir_entry_t held_entry;
 
-  assign finished_state = entry_state(finished_entry, rlc);
-  assign held_choice    = probe_choice(hit ? finished_state : STATE_NOTIN, finished_entry.inexact, open.held_inv,
-                                       |finished_entry.cluster_mask);
-  assign held_update    = probe_update(held_choice, open.held_inv, finished_state);
-  assign held_lock      = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
+  assign finished_state   = entry_state(finished_entry, rlc);
+  assign held_choice      = probe_choice(finished_state, finished_entry.inexact, open.held_inv,
+                                         |finished_entry.cluster_mask);
+  assign held_plan_choice = hit ? held_choice : PROBE_ALL;
+  assign held_update      = probe_update(held_choice, open.held_inv, finished_state);
+  assign held_lock        = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
 
   dir_update u_update_held (
     .entry            (finished_entry),
@@ -2052,7 +2056,7 @@ module dir_pipeline
                   plan.answer_source     = DATA_NONE;
                   payload_release        = 1'b1;
                 end else begin
-                  case (held_choice)
+                  case (held_plan_choice)
                     PROBE_DATA: begin
                       plan.roles.home_answer = 1'b1;
                       plan.answer_cmd        = CMD_IDATA;
@@ -2080,9 +2084,9 @@ module dir_pipeline
                       next_payload.req_tag        = open.held_tag;
                       next_payload.count          = hit ? finished_count : 6'(CLUSTERS);
                       next_payload.exclusive      = open.held_inv;
-                      next_payload.rlc_data       = (finished_state == STATE_LV);
+                      next_payload.rlc_data       = hit & (finished_state == STATE_LV);
                       next_payload.rlc_way        = open.rlc_way;
-                      next_payload.owner_valid    = (held_choice == PROBE_OWNER);
+                      next_payload.owner_valid    = (held_plan_choice == PROBE_OWNER);
                       next_payload.owner_id       = one_hot_index(finished_entry.cluster_mask);
                     end
                   endcase
