@@ -931,12 +931,6 @@ begin
       switch entry.state
         case RLC_LV, RLC_LI:
           SendData(linkUp[s], IDATA, entry.data);
-        case RLC_NOTIN:
-          if entry.lineValid then
-            SendData(linkUp[s], IDATA, entry.lineData);
-          else
-            Send(linkUp[s], IACK);
-          endif;
         else
           Send(linkUp[s], IACK);
       endswitch;
@@ -1095,11 +1089,9 @@ begin
         if !isundefined(entry.owner) then
           fromOwner := entry.owner = sender;
         endif;
+        -- only the owner's IDATA carries the line; at NOTIN none does
         if fromOwner then
           entry.data := message.data;
-        elsif entry.state = RLC_NOTIN & !entry.lineValid then
-          entry.lineValid := true;
-          entry.lineData := message.data;
         endif;
       case IACK, ACK:
       else

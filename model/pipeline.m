@@ -169,6 +169,7 @@ var d : Decision;
     first : Slot;
     second : Slot;
     partial : boolean;
+    noWay : boolean;
     listFree : boolean;
     w : Way;
 begin
@@ -177,6 +178,7 @@ begin
   -- ECC and retirement
   listFree := !retired.busy;
   partial := false;
+  noWay := true;
   for k : Way do
     usable[k] := !view.retired[k] & view.ways[k].ecc != DOUBLE;
     d.corrected[k] := !view.retired[k] & view.ways[k].ecc = SINGLE;
@@ -186,6 +188,8 @@ begin
     endif;
     if !usable[k] then
       partial := true;
+    else
+      noWay := false;
     endif;
   endfor;
 
@@ -272,6 +276,10 @@ begin
         d.victimLine := view.ways[target].entry.line;
         d.step := true;
       endif;
+    elsif noWay & free > 0 then
+      -- a set with no usable way locks the line in the table alone
+      d.allocate := true;
+      d.slot := first;
     endif;
   endif;
 
