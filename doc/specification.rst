@@ -567,10 +567,11 @@ points below. Each is given with its reason.
    it goes ahead at once in the freed way. The request does not wait for the
    evicted line's answers.
 
-9. A count that reaches zero with no data sent means that memory is current,
-   and the home reads it. No answer carried the line, and a write-back taken
-   under the lock was sent to memory ahead of the read, which memory performs
-   in order (interface specification, section 4.2, rule 6).
+9. A last answer that carries no line means that memory is current, and the
+   home reads it. A write-back taken under the lock, and at a set with no
+   usable way an earlier IDATA that carried the line (item 14), was sent to
+   memory ahead of the read, which memory performs in order (interface
+   specification, section 4.2, rule 6).
 
 10. A request never waits for room in the ``link_out`` request queue. Its
     drain depends on other sockets, whose own ``link_in`` request queues may
