@@ -385,8 +385,8 @@ caused the eviction goes ahead at once in the freed way.
 A line is locked from the action that starts a transaction until its last
 answer is in. Every action that waits for an answer, a memory read
 included, starts a transaction. The transient table holds each locked line with its requester,
-the number of answers still expected, and whether data has been sent to the
-requester. While a line is locked:
+the number of answers still expected, and the owner that the entry named
+when the line was locked. While a line is locked:
 
 - A new request to it (RD, RDX, UPG from any agent) is answered with NACK.
 - A WB to it from the owner that the entry names (``o`` in LI, ``t`` in GI)
@@ -709,10 +709,9 @@ is left to system software. A later inexact entry for the line reaches
 every copy, so that a new owner is the only one, but the IDATA of a dirty
 copy that the lost entry named is dropped (section 4.4). At the home such a
 copy reaches memory only when its holder writes it back while the line is
-not locked, and at the RLC it is not recovered. A
-transaction whose line's entry takes an uncorrectable error while it is
-open ends without storing the line's state, and a way that no RETIRED
-register holds keeps its error.
+not locked, and at the RLC it is not recovered. A transaction whose line's
+entry takes an uncorrectable error while it is open ends without storing
+the line's state, and a way that no RETIRED register holds keeps its error.
 
 7 Resets
 ========
