@@ -103,11 +103,10 @@ package action_pkg;
     ACT_PROBE_HOLD        = 6'd33,
 
     ACT_ANSWER            = 6'd34,
-    ACT_ANSWER_SUPPLY     = 6'd35,
-    ACT_COMPLETE          = 6'd36,
-    ACT_COMPLETE_MEMORY   = 6'd37,
-    ACT_COMPLETE_HELD     = 6'd38,
-    ACT_PROBE_PROTOCOL    = 6'd39
+    ACT_COMPLETE          = 6'd35,
+    ACT_COMPLETE_MEMORY   = 6'd36,
+    ACT_COMPLETE_HELD     = 6'd37,
+    ACT_PROBE_PROTOCOL    = 6'd38
   } action_t;
 
   // ------------------------------------------------------------------------
@@ -130,6 +129,7 @@ package action_pkg;
     logic        way_free;        // a miss takes an empty way
     logic        way_evict;       // a miss evicts a line
     logic        way_recall;      // RLC miss with only LI or shared LV ways left
+    logic        no_way;          // every way of the set retired or uncorrectable
     logic        evict_counted;   // the evicted line has holders to wait for
     logic        free_one;        // a request may take one transient entry
     logic        free_two;        // ... or two
@@ -142,7 +142,6 @@ package action_pkg;
     logic        count_zero;
     logic        last;            // this answer is the last one expected
     logic        line_answer;     // this answer carries the line that is owed
-    logic        data_sent;
     logic        held_valid;
   } decode_in_t;
 
@@ -162,7 +161,7 @@ package action_pkg;
     UPDATE_PROBE_INVALID    = 4'd9,    // RLC: GI, empty mask, exact
     UPDATE_RECALL           = 4'd10,   // RLC: LV, mask kept
     UPDATE_NACK_READ        = 4'd11,   // RLC: GI, mask as at the start
-    UPDATE_NACK_EXCLUSIVE   = 4'd12    // RLC: GV or GI, requester only if it shared
+    UPDATE_NACK_EXCLUSIVE   = 4'd12    // RLC: as at the start, or GV with the requester only if it shared
   } update_t;
 
   // ------------------------------------------------------------------------

@@ -153,7 +153,7 @@ module dir_pipeline
   function automatic mask_counts_t update_counts(input mask_counts_t counts, input dir_entry_t entry,
                                                  input update_t update, input logic link,
                                                  input logic [3:0] req_cluster, input logic [2:0] req_socket,
-                                                 input logic requester_shared);
+                                                 input logic requester_shared, input logic start_inexact);
     mask_counts_t next;
     logic         cluster_old;
     logic         cluster_new;
@@ -216,9 +216,15 @@ module dir_pipeline
         end
       end
       UPDATE_NACK_EXCLUSIVE: begin
-        next.clusters   = (requester_shared & ~link) ? 5'd1 : 5'd0;
-        next.total      = (requester_shared & ~link) ? sockets_more : sockets_only;
-        next.total_less = (requester_shared & ~link) ? sockets_only : sockets_less;
+        if (start_inexact) begin
+          next.clusters   = 5'(CLUSTERS);
+          next.total      = sockets_only + 6'(CLUSTERS);
+          next.total_less = sockets_only + 6'(CLUSTERS - 1);
+        end else begin
+          next.clusters   = (requester_shared & ~link) ? 5'd1 : 5'd0;
+          next.total      = (requester_shared & ~link) ? sockets_more : sockets_only;
+          next.total_less = (requester_shared & ~link) ? sockets_only : sockets_less;
+        end
       end
       default: begin
         next = counts;
@@ -1048,6 +1054,7 @@ module dir_pipeline
   logic       way_evict;
   logic       way_recall;
   logic       set_retired;
+  logic       no_way;
 
   // The distance-1 write either holds this line (a hit in its way) or
   // replaces the way that S4 found hit (a miss). Each is a few flops deep.
@@ -1084,6 +1091,7 @@ module dir_pipeline
       way_evict   = ~(|dir_free) & (|dir_candidates);
       way_recall  = 1'b0;
       set_retired = |(way_retired[DIR_WAYS-1:0] | way_uncorrectable[DIR_WAYS-1:0]);
+      no_way      = ~(|dir_usable);
       for (int way = 0; way < DIR_WAYS; way++) begin
         victim_way   = victim_way | (dir_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (dir_victim_select[way] ? way_entry[way] : '0);
@@ -1094,6 +1102,7 @@ module dir_pipeline
       way_evict   = ~(|rlc_free) & (|rlc_candidates);
       way_recall  = ~(|rlc_free) & ~(|rlc_candidates) & (|rlc_owners);
       set_retired = |(way_retired[WAYS-1:DIR_WAYS] | way_uncorrectable[WAYS-1:DIR_WAYS]);
+      no_way      = ~(|rlc_usable);
       for (int way = 0; way < RLC_WAYS; way++) begin
         victim_way   = victim_way | (rlc_victim_select[way] ? 3'(way) : 3'd0);
         victim_entry = victim_entry | (rlc_victim_select[way] ? way_entry[DIR_WAYS + way] : '0);
@@ -1307,6 +1316,7 @@ module dir_pipeline
     decode_in.way_free      = way_free;
     decode_in.way_evict     = way_evict;
     decode_in.way_recall    = way_recall;
+    decode_in.no_way        = no_way;
     decode_in.evict_counted = way_evict & ~way_free & victim_holders;
     decode_in.free_one      = (free_count > 6'(PROBE_RESERVE));
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
@@ -1319,7 +1329,6 @@ module dir_pipeline
     decode_in.count_zero    = facts.count_zero;
     decode_in.last          = facts.last;
     decode_in.line_answer   = line_now;
-    decode_in.data_sent     = open.data_sent;
     decode_in.held_valid    = open.held_valid;
   end
 
@@ -1403,6 +1412,7 @@ module dir_pipeline
       .req_socket       (header.req_socket),
       .start_global     (1'b0),
       .requester_shared (1'b0),
+      .start_inexact    (1'b0),
       .next             (candidate_next[candidate])
     );
   end
@@ -1425,7 +1435,7 @@ module dir_pipeline
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       candidate_next_counts[candidate] = update_counts(candidate_counts[candidate], candidate_entry[candidate],
                                                        candidate_update[candidate], requester_link,
-                                                       header.req_cluster, header.req_socket, 1'b0);
+                                                       header.req_cluster, header.req_socket, 1'b0, 1'b0);
     end
   end
 
@@ -1466,9 +1476,10 @@ module dir_pipeline
   assign idata_now = (header.cmd == CMD_IDATA);
 
   // An IDATA carries the line only from the owner taken at the lock, before
-  // its WB, or when no exact mask names one. Any other is counted and
-  // dropped, since it may come from a copy kept for an older write-back.
-  assign idata_line = idata_now & (open.any_owner | facts.answer_owner);
+  // its WB, or when no entry can name one. Any other is counted and dropped,
+  // since it may come from a copy kept for a write-back older than memory.
+  // An inexact entry is no exception.
+  assign idata_line = idata_now & (open.no_entry | facts.answer_owner);
   assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
 
@@ -1490,13 +1501,11 @@ module dir_pipeline
   logic               protocol_now;
   logic [5:0]         start_index;
   logic [5:0]         victim_index;
-  logic               response_owed;
 
   // A miss writes the way it takes, a recall the way it calls back: both are the victim
   assign write_way     = hit ? hit_way : victim_way;
   assign start_index   = free_index0;
   assign victim_index  = start_alloc ? free_index1 : free_index0;
-  assign response_owed = ~open.data_sent;
 
   // Entry that a transaction leaves when its last answer comes. It rests
   // on the open transaction and the incoming header alone, not on the
@@ -1510,9 +1519,9 @@ module dir_pipeline
   always_comb begin
     finish_update = UPDATE_KEEP;
     if (home_nack) begin
-      if ((open.kind == KIND_RLC_READ) & response_owed & ~data_now) begin
+      if ((open.kind == KIND_RLC_READ) & ~data_now) begin
         finish_update = UPDATE_NACK_READ;
-      end else if (((open.kind == KIND_RLC_READX) & response_owed) | (open.kind == KIND_RLC_UPGRADE)) begin
+      end else if ((open.kind == KIND_RLC_READX) | (open.kind == KIND_RLC_UPGRADE)) begin
         finish_update = UPDATE_NACK_EXCLUSIVE;
       end
     end
@@ -1527,6 +1536,7 @@ module dir_pipeline
     .req_socket       (open.req_socket),
     .start_global     (open.start_global),
     .requester_shared (open.requester_shared),
+    .start_inexact    (open.start_inexact),
     .next             (finished_entry)
   );
 
@@ -1547,8 +1557,8 @@ module dir_pipeline
         near_finished_count = {1'b0, near_cluster_count} - 6'(near_reader_added);
       end
       UPDATE_NACK_EXCLUSIVE: begin
-        far_finished_count  = 6'(open.requester_shared);
-        near_finished_count = 6'(open.requester_shared);
+        far_finished_count  = open.start_inexact ? 6'(CLUSTERS) : 6'(open.requester_shared);
+        near_finished_count = open.start_inexact ? 6'(CLUSTERS) : 6'(open.requester_shared);
       end
       default: begin
         far_finished_count  = {1'b0, far_cluster_count};
@@ -1559,17 +1569,21 @@ module dir_pipeline
 
   assign finished_count = near_hit_copy ? near_finished_count : far_finished_count;
 
-  // Intervention held during the transaction, on the entry it leaves
+  // Intervention held during the transaction, on the entry it leaves. A line
+  // left without an entry is served as at NOTIN. Its entry is not written,
+  // so only the packets take that choice, off the path of the written entry.
   probe_t     held_choice;
+  probe_t     held_plan_choice;
   update_t    held_update;
   logic       held_lock;
   dir_entry_t held_entry;
 
-  assign finished_state = entry_state(finished_entry, rlc);
-  assign held_choice    = probe_choice(finished_state, finished_entry.inexact, open.held_inv,
-                                       |finished_entry.cluster_mask);
-  assign held_update    = probe_update(held_choice, open.held_inv, finished_state);
-  assign held_lock      = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
+  assign finished_state   = entry_state(finished_entry, rlc);
+  assign held_choice      = probe_choice(finished_state, finished_entry.inexact, open.held_inv,
+                                         |finished_entry.cluster_mask);
+  assign held_plan_choice = hit ? held_choice : PROBE_ALL;
+  assign held_update      = probe_update(held_choice, open.held_inv, finished_state);
+  assign held_lock        = (held_choice == PROBE_LOCAL) | (held_choice == PROBE_OWNER) | (held_choice == PROBE_ALL);
 
   dir_update u_update_held (
     .entry            (finished_entry),
@@ -1580,6 +1594,7 @@ module dir_pipeline
     .req_socket       (open.held_socket),
     .start_global     (1'b0),
     .requester_shared (1'b0),
+    .start_inexact    (1'b0),
     .next             (held_entry)
   );
 
@@ -1590,9 +1605,10 @@ module dir_pipeline
 
   assign hit_counts      = near_hit ? s6_write_counts : candidate_counts[CANDIDATE_HIT];
   assign finished_counts = update_counts(hit_counts, hit_entry, finish_update, open.requester_link,
-                                         open.req_cluster, open.req_socket, open.requester_shared);
+                                         open.req_cluster, open.req_socket, open.requester_shared,
+                                         open.start_inexact);
   assign held_counts     = update_counts(finished_counts, finished_entry, held_update, 1'b1,
-                                         open.held_cluster, open.held_socket, 1'b0);
+                                         open.held_cluster, open.held_socket, 1'b0, 1'b0);
 
   // A recalled line turns LV under lock in its own way. An LI line keeps
   // its owner, which INTS leaves a shared copy, and an LV line loses its
@@ -1676,7 +1692,7 @@ module dir_pipeline
     start_payload.owner_valid    = hit_owner_valid;
     start_payload.owner_link     = hit_owner_link;
     start_payload.owner_id       = hit_owner_id;
-    start_payload.any_owner      = entry.inexact | ~hit;
+    start_payload.no_entry       = ~hit & no_way;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -1690,7 +1706,6 @@ module dir_pipeline
     victim_payload.owner_valid    = victim_owner_valid;
     victim_payload.owner_link     = victim_owner_link;
     victim_payload.owner_id       = victim_owner_id;
-    victim_payload.any_owner      = victim_entry.inexact;
 
     request_write   = 1'b0;
     start_alloc     = 1'b0;
@@ -1829,6 +1844,7 @@ module dir_pipeline
         start_payload.exclusive        = 1'b1;
         start_payload.rlc_data         = (action == ACT_RLC_READX_UPGRADE);
         start_payload.start_global     = (action == ACT_RLC_READX_UPGRADE);
+        start_payload.start_inexact    = entry.inexact & (action == ACT_RLC_READX_HOME);
         start_payload.requester_shared = sharer;
         use_update                     = 1'b1;
       end
@@ -1909,7 +1925,7 @@ module dir_pipeline
       // ----------------------------------------------------------------------
       // Answers
       // ----------------------------------------------------------------------
-      ACT_ANSWER, ACT_ANSWER_SUPPLY, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
+      ACT_ANSWER, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
         plan.rsp_socket           = open.req_socket;
         plan.rsp_cluster          = open.req_cluster;
         plan.rsp_tag              = open.req_tag;
@@ -1919,20 +1935,14 @@ module dir_pipeline
         plan.own_tag              = {2'b00, open_index};
         next_payload.count        = open.count - 6'd1;
         if (s5_home) begin
-          // Every IDATA reaches memory, but for the first one of an
-          // exclusive read, which goes to the requester alone.
+          // A line that an IDATA carries reaches memory, but for the last
+          // answer of an exclusive read, which goes to the requester alone.
+          // The requester's data leaves only with the last answer.
           plan.memory_cmd = CMD_MWR;
           case (action)
             ACT_ANSWER: begin
               plan.roles.memory = idata_line;
               payload_write     = 1'b1;
-            end
-            ACT_ANSWER_SUPPLY: begin
-              plan.roles.requester   = 1'b1;
-              plan.rsp_cmd           = (open.kind == KIND_HOME_READX) ? CMD_DATAX : CMD_DATA;
-              plan.roles.memory      = idata_now & (open.kind != KIND_HOME_READX);
-              payload_write          = 1'b1;
-              next_payload.data_sent = 1'b1;
             end
             ACT_COMPLETE_MEMORY: begin
               plan.roles.memory           = 1'b1;
@@ -1949,7 +1959,7 @@ module dir_pipeline
                 plan.rsp_cmd         = CMD_ACK;
                 plan.rsp_source      = DATA_NONE;
                 plan.roles.memory    = idata_line;
-              end else if ((open.kind == KIND_HOME_EVICT) | ~response_owed) begin
+              end else if (open.kind == KIND_HOME_EVICT) begin
                 plan.roles.memory = idata_line;
               end else begin
                 plan.roles.requester = 1'b1;
@@ -1974,43 +1984,32 @@ module dir_pipeline
             ACT_ANSWER: begin
               payload_write = 1'b1;
             end
-            ACT_ANSWER_SUPPLY: begin
-              plan.roles.requester   = 1'b1;
-              plan.rsp_home          = (open.kind == KIND_RLC_PROBE);
-              plan.rsp_cmd           = (open.kind == KIND_RLC_PROBE) ? CMD_IDATA : CMD_DATA;
-              payload_write          = 1'b1;
-              next_payload.data_sent = 1'b1;
-            end
             default: begin
               // Last answer: the response that the transaction owes
               request_write  = hit & (open.kind != KIND_RLC_EVICT);
               case (open.kind)
                 KIND_RLC_READ: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    if (line_now) begin
-                      plan.rsp_cmd = CMD_DATA;
-                    end else if (home_nack) begin
-                      plan.rsp_cmd    = CMD_RD;
-                      plan.rsp_nack   = 1'b1;
-                      plan.rsp_source = DATA_NONE;
-                    end else begin
-                      plan.rsp_cmd    = CMD_DATA;
-                      plan.rsp_source = DATA_RLC;
-                    end
+                  plan.roles.requester = 1'b1;
+                  if (line_now) begin
+                    plan.rsp_cmd = CMD_DATA;
+                  end else if (home_nack) begin
+                    plan.rsp_cmd    = CMD_RD;
+                    plan.rsp_nack   = 1'b1;
+                    plan.rsp_source = DATA_NONE;
+                  end else begin
+                    plan.rsp_cmd    = CMD_DATA;
+                    plan.rsp_source = DATA_RLC;
                   end
                 end
                 KIND_RLC_READX: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    if (home_nack) begin
-                      plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
-                      plan.rsp_nack   = 1'b1;
-                      plan.rsp_source = DATA_NONE;
-                    end else begin
-                      plan.rsp_cmd    = CMD_DATAX;
-                      plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
-                    end
+                  plan.roles.requester = 1'b1;
+                  if (home_nack) begin
+                    plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
+                    plan.rsp_nack   = 1'b1;
+                    plan.rsp_source = DATA_NONE;
+                  end else begin
+                    plan.rsp_cmd    = CMD_DATAX;
+                    plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
                   end
                 end
                 KIND_RLC_UPGRADE: begin
@@ -2030,18 +2029,16 @@ module dir_pipeline
                   end
                 end
                 KIND_RLC_PROBE: begin
-                  if (response_owed) begin
-                    plan.roles.requester = 1'b1;
-                    plan.rsp_home        = 1'b1;
-                    if (line_now) begin
-                      plan.rsp_cmd = CMD_IDATA;
-                    end else if (open.rlc_data) begin
-                      plan.rsp_cmd    = CMD_IDATA;
-                      plan.rsp_source = DATA_RLC;
-                    end else begin
-                      plan.rsp_cmd    = CMD_IACK;
-                      plan.rsp_source = DATA_NONE;
-                    end
+                  plan.roles.requester = 1'b1;
+                  plan.rsp_home        = 1'b1;
+                  if (line_now) begin
+                    plan.rsp_cmd = CMD_IDATA;
+                  end else if (open.rlc_data) begin
+                    plan.rsp_cmd    = CMD_IDATA;
+                    plan.rsp_source = DATA_RLC;
+                  end else begin
+                    plan.rsp_cmd    = CMD_IACK;
+                    plan.rsp_source = DATA_NONE;
                   end
                 end
                 default: begin
@@ -2053,13 +2050,13 @@ module dir_pipeline
               // that the transaction leaves.
               if (action == ACT_COMPLETE_HELD) begin
                 plan.answer_source = line_now ? DATA_SLOT : DATA_RLC;
-                if (~request_write) begin
+                if (open.kind == KIND_RLC_EVICT) begin
                   plan.roles.home_answer = 1'b1;
                   plan.answer_cmd        = CMD_IACK;
                   plan.answer_source     = DATA_NONE;
                   payload_release        = 1'b1;
                 end else begin
-                  case (held_choice)
+                  case (held_plan_choice)
                     PROBE_DATA: begin
                       plan.roles.home_answer = 1'b1;
                       plan.answer_cmd        = CMD_IDATA;
@@ -2074,7 +2071,7 @@ module dir_pipeline
                     default: begin
                       plan.roles.cluster_probe    = 1'b1;
                       plan.probe_cmd              = open.held_inv ? CMD_INV : CMD_INTS;
-                      plan.probe_clusters         = finished_entry.cluster_mask;
+                      plan.probe_clusters         = hit ? finished_entry.cluster_mask : '1;
                       plan.probe_socket           = open.held_socket;
                       plan.probe_cluster          = open.held_cluster;
                       plan.probe_tag              = open.held_tag;
@@ -2085,13 +2082,12 @@ module dir_pipeline
                       next_payload.req_socket     = open.held_socket;
                       next_payload.req_cluster    = open.held_cluster;
                       next_payload.req_tag        = open.held_tag;
-                      next_payload.count          = finished_count;
+                      next_payload.count          = hit ? finished_count : 6'(CLUSTERS);
                       next_payload.exclusive      = open.held_inv;
-                      next_payload.rlc_data       = (finished_state == STATE_LV);
+                      next_payload.rlc_data       = hit & (finished_state == STATE_LV);
                       next_payload.rlc_way        = open.rlc_way;
-                      next_payload.owner_valid    = (held_choice == PROBE_OWNER);
+                      next_payload.owner_valid    = (held_plan_choice == PROBE_OWNER);
                       next_payload.owner_id       = one_hot_index(finished_entry.cluster_mask);
-                      next_payload.any_owner      = (held_choice == PROBE_ALL);
                     end
                   endcase
                 end
@@ -2117,6 +2113,12 @@ module dir_pipeline
         victim_alloc               = victim_holders;
         pointer_step               = s5_home;
       end
+    end
+
+    // A set without a usable way is served without an entry
+    if (~hit & no_way) begin
+      request_write = 1'b0;
+      use_update    = 1'b0;
     end
   end
 

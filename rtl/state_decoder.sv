@@ -21,7 +21,6 @@ module state_decoder
   logic exclusive;
   logic valid_state;
   logic home_kind_owed;
-  logic supply_kind;
 
   assign request_cmd = in.command[CMD_RD] | in.command[CMD_RDX] | in.command[CMD_UPG] | in.command[CMD_WB];
   assign probe_cmd   = in.command[CMD_INTS] | in.command[CMD_INV];
@@ -33,15 +32,7 @@ module state_decoder
   assign exclusive = in.command[CMD_RDX]
                    | (in.command[CMD_UPG] & ~(in.sharer & valid_state & ~in.inexact));
 
-  assign home_kind_owed = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)) & ~in.data_sent;
-
-  // A line that arrives before the last answer goes on at once to a reader
-  // or to the home. An exclusive requester at the RLC gets it only when
-  // every local sharer has answered. An IDATA from an agent other than the
-  // owner, or from the owner after its WB, carries no line: it may come
-  // from a copy kept for a write-back that memory already holds.
-  assign supply_kind = ((in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX)
-                     | (in.kind == KIND_RLC_READ) | (in.kind == KIND_RLC_PROBE)) & ~in.data_sent;
+  assign home_kind_owed = (in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX);
 
   // Write-backs to unlocked lines
   action_t home_wb;
@@ -96,6 +87,9 @@ module state_decoder
         home_action = ACT_HOME_WB_DISCARD;
       end else if (in.locked) begin
         home_action = ACT_HOME_WB_LOCKED;
+      end else if (~in.hit & in.no_way) begin
+        // No entry can name the owner, as on an inexact entry
+        home_action = ACT_HOME_WB_MEMORY;
       end else begin
         home_action = home_wb;
       end
@@ -103,7 +97,8 @@ module state_decoder
       home_action = ACT_NACK;
     end else if (in.hit & in.owner) begin
       home_action = ACT_NACK_PROTOCOL;
-    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~in.no_way) begin
+      // Every usable way locked. A set without one is served without a way.
       home_action = ACT_NACK;
     end else if (home_locks & ~in.free_one) begin
       home_action = ACT_NACK;
@@ -163,7 +158,10 @@ module state_decoder
       rlc_action = ACT_NACK_PROTOCOL;
     end else if (~in.hit & in.way_recall) begin
       rlc_action = in.free_one ? ACT_RLC_RECALL : ACT_NACK;
-    end else if (~in.hit & ~in.way_free & ~in.way_evict) begin
+    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~(in.no_way & ~exclusive)) begin
+      // A set without a usable way serves RD from the home and keeps nothing.
+      // An exclusive copy would have no entry to name its owner, so RDX and
+      // UPG are refused.
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;
@@ -246,7 +244,7 @@ module state_decoder
     end else if (~right_side | ~in.locked | in.count_zero) begin
       answer_action = ACT_STRAY;
     end else if (~in.last) begin
-      answer_action = (in.line_answer & supply_kind) ? ACT_ANSWER_SUPPLY : ACT_ANSWER;
+      answer_action = ACT_ANSWER;
     end else if (home_kind_owed & ~in.line_answer) begin
       answer_action = ACT_COMPLETE_MEMORY;
     end else if (in.held_valid) begin
