@@ -1750,7 +1750,6 @@ module dir_pipeline
         start_alloc         = 1'b1;
         start_payload.kind  = (action == ACT_HOME_READ_MEMORY) ? KIND_HOME_READ : KIND_HOME_READX;
         start_payload.count = 6'd1;
-        start_payload.memory_current = 1'b1;
       end
       ACT_HOME_READ_PROBE, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV: begin
         plan.roles.cluster_probe = |target_clusters;
@@ -1949,7 +1948,6 @@ module dir_pipeline
               plan.memory_cmd             = CMD_MRD;
               payload_write               = 1'b1;
               next_payload.count          = 6'd1;
-              next_payload.memory_current = 1'b1;
             end
             default: begin
               payload_release = 1'b1;

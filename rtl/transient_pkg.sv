@@ -41,7 +41,6 @@ package transient_pkg;
     logic [3:0]  req_cluster;
     logic [7:0]  req_tag;
     logic [5:0]  count;             // answers still expected
-    logic        memory_current;    // every answer was IACK, MRD sent
     logic        exclusive;         // INV rather than INTS
     logic        rlc_data;          // requester's line can be read from the RLC data
     reply_t      home_reply;
