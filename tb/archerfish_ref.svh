@@ -196,10 +196,23 @@ class archerfish_ref;
   endfunction
 
   function bit home_set_full_locked(int set);
+    if (home_no_way(set))
+      return 1'b0;
     for (int w = 0; w < 8; w++)
       if (!dsets[set].retired[w] && (!dsets[set].used[w] || !txns.exists(dsets[set].line[w])))
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  function bit home_no_way(int set);
+    for (int w = 0; w < 8; w++)
+      if (!dsets[set].retired[w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function bit rlc_no_way(int set);
+    return rsets[set].retired[0] && rsets[set].retired[1];
   endfunction
 
   // An LI line, and an LV line with local sharers, are called back and never
@@ -210,6 +223,8 @@ class archerfish_ref;
   endfunction
 
   function bit rlc_set_blocked(int set);
+    if (rlc_no_way(set))
+      return 1'b0;
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w])
         continue;
@@ -414,10 +429,9 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // The owner is the one cluster of an exact LI entry, or the one socket of
   // an exact GI entry at the home. An inexact entry or a NOTIN line names
-  // none, and any IDATA then carries the line.
+  // none, and no IDATA then carries the line.
   function void lock(txn t);
-    t.owner     = -1;
-    t.any_owner = t.start_inexact || t.start_st == S_NOTIN;
+    t.owner = -1;
     if (!t.start_inexact && t.start_st == S_LI && $countones(t.start_cm) == 1)
       t.owner = $clog2(t.start_cm);
     if (!t.start_inexact && t.start_st == S_GI && is_home(t.addr) && $countones(t.start_sm) == 1)
@@ -428,12 +442,12 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // Error correction
   // --------------------------------------------------------------------------
-  function void entry_write(int array, int set, int way, bit by_request);
+  function void entry_write(int array, int set, int way);
     int key = array * 1024 + set * 8 + way;
     if (way < 0)
       return;
     array_written[array] = 1'b1;
-    if (by_request && inject_arm && int'(inject_array) == array) begin
+    if (inject_arm && int'(inject_array) == array) begin
       corrupt[key] = inject_double ? 2 : 1;
       inject_arm = 1'b0;
       if (trace_on)
@@ -452,7 +466,8 @@ class archerfish_ref;
   endfunction
 
   function void read_set(int array, int set);
-    int ways = array == 0 ? 8 : 2;
+    int ways   = array == 0 ? 8 : 2;
+    bit logged = 1'b0;
     settle_correction();
     array_written = '{1'b0, 1'b0};
     if (corrupt.size() == 0)
@@ -463,6 +478,15 @@ class archerfish_ref;
       if (!corrupt.exists(key))
         continue;
       kind = corrupt[key];
+
+      // Only the lowest way is logged and counted, but every way with a
+      // two-bit error is unusable on this read
+      if (logged) begin
+        if (kind == 2)
+          retire_way(array, set, w);
+        continue;
+      end
+      logged = 1'b1;
       if (kind == 1) begin
         fix_key   = key;
         fix_array = array;
@@ -484,7 +508,6 @@ class archerfish_ref;
         end
         retire_way(array, set, w);
       end
-      break;
     end
   endfunction
 
@@ -496,8 +519,11 @@ class archerfish_ref;
       dsets[set].used[way]    = 1'b0;
       dsets[set].retired[way] = 1'b1;
     end else begin
-      if (rsets[set].used[way])
+      if (rsets[set].used[way]) begin
         rlc.delete(rsets[set].line[way]);
+        if (txns.exists(rsets[set].line[way]))
+          txns[rsets[set].line[way]].lost = 1'b1;
+      end
       rsets[set].used[way]    = 1'b0;
       rsets[set].retired[way] = 1'b1;
     end
@@ -545,15 +571,27 @@ class archerfish_ref;
     return 1'b0;
   endfunction
 
+  // An inexact entry's masks name no sharer for certain, so its UPG is
+  // served as one from a non-sharer
   function bit home_sharer(entry_t e, requester_t r);
-    return (e.st == S_LV || e.st == S_GV) && ((e.cm & cluster_bit(r)) != 0 || (e.sm & socket_bit(r)) != 0);
+    return !e.inexact && (e.st == S_LV || e.st == S_GV)
+           && ((e.cm & cluster_bit(r)) != 0 || (e.sm & socket_bit(r)) != 0);
   endfunction
 
   // --------------------------------------------------------------------------
   // Directory allocation
   // --------------------------------------------------------------------------
-  // Returns 0 for a free way, 1 for an eviction, 2 for a deferred victim and
-  // 3 when every usable way is locked.
+  // A way left I keeps its tag, and a request for that line hits it in I
+  // with an exact entry
+  function int idle_way(int set, bit [39:0] addr);
+    for (int w = 0; w < 8; w++)
+      if (!dsets[set].retired[w] && !dsets[set].used[w] && dsets[set].line[w] == addr)
+        return w;
+    return -1;
+  endfunction
+
+  // Returns 0 for a free way, 1 for an eviction, 2 for a deferred victim,
+  // 3 when every usable way is locked and 5 when no way is usable.
   function int plan_home(int set, bit [39:0] hint, bit use_hint, output int way,
                          output bit [39:0] victim);
     int rule_way;
@@ -562,6 +600,8 @@ class archerfish_ref;
     victim   = '0;
     rule_way = -1;
     count    = 0;
+    if (home_no_way(set))
+      return 5;
     for (int w = 0; w < 8; w++)
       if (!dsets[set].retired[w] && !dsets[set].used[w]) begin
         way = w;
@@ -638,7 +678,7 @@ class archerfish_ref;
         dsets[set].rr = (way + 1) % 8;
         if (home.exists(d.line))
           home[d.line].way = way;
-        entry_write(0, set, way, 1'b0);
+        entry_write(0, set, way);
         return 1'b1;
       end
     end
@@ -648,14 +688,16 @@ class archerfish_ref;
   // --------------------------------------------------------------------------
   // RLC allocation
   // --------------------------------------------------------------------------
-  // Returns 0 for a free way, 1 for an eviction, 4 for a recall and 3 when
-  // every usable way is locked.
+  // Returns 0 for a free way, 1 for an eviction, 4 for a recall, 3 when
+  // every usable way is locked and 5 when no way is usable.
   function int plan_rlc(int set, bit [39:0] hint, bit use_hint, output int way,
                         output bit [39:0] victim);
     int cands[$];
     int recalls[$];
     way    = -1;
     victim = '0;
+    if (rlc_no_way(set))
+      return 5;
     for (int w = 0; w < 2; w++) begin
       if (rsets[set].retired[w])
         continue;
@@ -775,6 +817,7 @@ class archerfish_ref;
     int         need;
     int         plan;
     int         way;
+    int         idle;
     bit [39:0]  victim;
 
     read_set(0, set);
@@ -795,8 +838,13 @@ class archerfish_ref;
         home.delete(a);
         if (way >= 0) begin
           dsets[set].used[way] = 1'b0;
-          entry_write(0, set, way, 1'b1);
+          entry_write(0, set, way);
         end
+      end else if (home.exists(a) && home_get(a).inexact
+                   || !home.exists(a) && idle_way(set, a) < 0 && home_no_way(set)) begin
+        // The writer may be the owner that a lost entry named
+        outs.push_back(memory_request(CMD_MWR, a, r, line_version(p.data)));
+        outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end else begin
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end
@@ -814,7 +862,7 @@ class archerfish_ref;
       if (other_c == 0 && other_s == 0) begin
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
         home[a] = exclusive(e, r);
-        entry_write(0, set, e.way, 1'b1);
+        entry_write(0, set, e.way);
         return RES_SERVED;
       end
     end
@@ -823,10 +871,15 @@ class archerfish_ref;
     need = 1;
     plan = 0;
     way  = home_get(a).way;
-    if (!home.exists(a)) begin
+    idle = home.exists(a) ? -1 : idle_way(set, a);
+    if (idle >= 0) begin
+      way = idle;
+    end else if (!home.exists(a)) begin
       plan = plan_home(set, hint, use_hint, way, victim);
       if (plan == 3)
         return refuse(p, outs, r, RES_RESOURCE);
+      if (plan == 5)
+        return serve_home_without_way(p, outs, r);
       if (plan != 0)
         need = 2;
     end
@@ -851,7 +904,7 @@ class archerfish_ref;
       end
       e.way  = way;
       e.dver = 0;
-      if (set_has_retired(0, set)) begin
+      if (set_has_retired(0, set) && idle < 0) begin
         e.st      = S_GI;
         e.cm      = 16'hFFFF;
         e.sm      = other_sockets();
@@ -898,7 +951,34 @@ class archerfish_ref;
       outs.push_back(memory_request(CMD_MRD, a, r, 0));
     end
     lock(t);
-    entry_write(0, set, e.way, 1'b1);
+    entry_write(0, set, e.way);
+    return RES_SERVED;
+  endfunction
+
+  // A miss in a set with no usable way is served as on an inexact entry
+  // that is never stored. It takes a transient entry only, and every IDATA
+  // carries the line.
+  function int serve_home_without_way(pkt_t p, ref pkt_t outs[$], input requester_t r);
+    txn        t;
+    bit [15:0] other_c = 16'hFFFF & ~cluster_bit(r);
+    bit [7:0]  other_s = other_sockets() & ~socket_bit(r);
+    if (decide_resources && busy_entries() + 1 > usable_entries(r))
+      return refuse(p, outs, r, RES_RESOURCE);
+    t = new();
+    t.kind     = p.h.cmd == CMD_RD ? K_HOME_RD : K_HOME_RDX;
+    t.addr     = p.h.addr;
+    t.rq       = r;
+    t.rcmd     = p.h.cmd;
+    t.start_st = S_GI;
+    t.start_cm = 16'hFFFF;
+    t.start_sm = other_sockets();
+    t.start_inexact = 1'b1;
+    t.wait_c   = other_c;
+    t.wait_s   = other_s;
+    t.t_open   = now_cycle;
+    send_interventions(outs, p.h.cmd == CMD_RD ? CMD_INTS : CMD_INV, p.h.addr, r, other_c, other_s);
+    lock(t);
+    t.no_way = 1'b1;
     return RES_SERVED;
   endfunction
 
@@ -932,7 +1012,7 @@ class archerfish_ref;
         rlc[a].st   = S_LV;
         rlc[a].cm   = 16'h0;
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
-        entry_write(1, set, rlc[a].way, 1'b1);
+        entry_write(1, set, rlc[a].way);
       end else begin
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end
@@ -947,20 +1027,20 @@ class archerfish_ref;
     if (rlc.exists(a)) begin
       e      = rlc[a];
       others = e.cm & ~cluster_bit(r);
-      sharer = (e.st == S_LV || e.st == S_GV) && (e.cm & cluster_bit(r)) != 0;
+      sharer = !e.inexact && (e.st == S_LV || e.st == S_GV) && (e.cm & cluster_bit(r)) != 0;
       if (cmd == CMD_RD && (e.st == S_LV || e.st == S_GV)) begin
         outs.push_back(to_requester(r, CMD_DATA, a, 1'b0, e.dver));
         rlc[a].cm = e.cm | cluster_bit(r);
         use_way(set, e.way);
         if (rlc[a].cm != e.cm)
-          entry_write(1, set, e.way, 1'b1);
+          entry_write(1, set, e.way);
         return RES_SERVED;
       end
       if (e.st == S_LV && others == 0 && cmd != CMD_RD) begin
         outs.push_back(to_requester(r, sharer && cmd == CMD_UPG ? CMD_ACK : CMD_DATAX, a, 1'b0, e.dver));
         rlc[a] = exclusive(e, r);
         use_way(set, e.way);
-        entry_write(1, set, e.way, 1'b1);
+        entry_write(1, set, e.way);
         return RES_SERVED;
       end
     end
@@ -972,6 +1052,8 @@ class archerfish_ref;
       plan = plan_rlc(set, hint, use_hint, way, victim);
       if (plan == 3)
         return refuse(p, outs, r, RES_RESOURCE);
+      if (plan == 5)
+        return serve_rlc_without_way(p, outs, r);
       if (plan == 4) begin
         if (decide_resources && busy_entries() + 1 > usable_entries(r))
           return refuse(p, outs, r, RES_RESOURCE);
@@ -1007,7 +1089,7 @@ class archerfish_ref;
     e = rlc[a];
     use_way(set, e.way);
     others = e.cm & ~cluster_bit(r);
-    sharer = (e.st == S_LV || e.st == S_GV) && (e.cm & cluster_bit(r)) != 0;
+    sharer = !e.inexact && (e.st == S_LV || e.st == S_GV) && (e.cm & cluster_bit(r)) != 0;
 
     t = new();
     t.addr     = a;
@@ -1039,7 +1121,27 @@ class archerfish_ref;
       t.wait_home = e.st == S_GV || e.st == S_GI;
     end
     lock(t);
-    entry_write(1, set, e.way, 1'b1);
+    entry_write(1, set, e.way);
+    return RES_SERVED;
+  endfunction
+
+  // A read with no usable way goes to the home, and the line stays NOTIN.
+  // An exclusive copy needs an entry that names its holder, so RDX and UPG
+  // are refused.
+  function int serve_rlc_without_way(pkt_t p, ref pkt_t outs[$], input requester_t r);
+    txn t;
+    if (p.h.cmd != CMD_RD || decide_resources && busy_entries() + 1 > usable_entries(r))
+      return refuse(p, outs, r, RES_RESOURCE);
+    t = new();
+    t.kind      = K_RLC_RD;
+    t.addr      = p.h.addr;
+    t.rq        = r;
+    t.rcmd      = CMD_RD;
+    t.start_st  = S_NOTIN;
+    t.wait_home = 1'b1;
+    t.t_open    = now_cycle;
+    outs.push_back(home_request(CMD_RD, p.h.addr, r, 0));
+    lock(t);
     return RES_SERVED;
   endfunction
 
@@ -1099,27 +1201,32 @@ class archerfish_ref;
     t.start_cm = e.cm;
     t.start_sm = e.sm;
     t.start_inexact = e.inexact;
-    case (e.st)
-      S_LV, S_GV: begin
-        if (cmd == CMD_INTS || e.cm == 0) begin
-          outs.push_back(home_answer(e.st == S_LV ? CMD_IDATA : CMD_IACK, a, r, e.dver));
-          rlc[a].st = cmd == CMD_INTS ? S_GV : S_GI;
-          if (cmd == CMD_INV)
-            rlc[a].cm = 16'h0;
-          entry_write(1, set, e.way, 1'b1);
+
+    // An inexact entry sends the command itself to every cluster of its
+    // mask first, counted, as at NOTIN
+    if (!e.inexact || e.cm == 0) begin
+      case (e.st)
+        S_LV, S_GV: begin
+          if (cmd == CMD_INTS || e.cm == 0) begin
+            outs.push_back(home_answer(e.st == S_LV ? CMD_IDATA : CMD_IACK, a, r, e.dver));
+            rlc[a].st = cmd == CMD_INTS ? S_GV : S_GI;
+            if (cmd == CMD_INV)
+              rlc[a].cm = 16'h0;
+            entry_write(1, set, e.way);
+            return RES_SERVED;
+          end
+        end
+        S_GI: begin
+          outs.push_back(home_answer(CMD_IACK, a, r, 0));
           return RES_SERVED;
         end
-      end
-      S_GI: begin
-        outs.push_back(home_answer(CMD_IACK, a, r, 0));
-        return RES_SERVED;
-      end
-      default: ;
-    endcase
+        default: ;
+      endcase
+    end
     t.wait_c = e.cm;
-    send_interventions(outs, e.st == S_LI ? cmd : CMD_INV, a, r, e.cm, 8'h00);
+    send_interventions(outs, e.st == S_LI || e.inexact ? cmd : CMD_INV, a, r, e.cm, 8'h00);
     lock(t);
-    entry_write(1, set, e.way, 1'b1);
+    entry_write(1, set, e.way);
     return RES_SERVED;
   endfunction
 
@@ -1144,24 +1251,6 @@ class archerfish_ref;
     end else if (rlc.exists(a)) begin
       rlc[a].dver = v;
     end
-  endfunction
-
-  // The first IDATA that carries the line goes at once to a requester still
-  // owed data
-  function void send_data_early(txn t, ref pkt_t outs[$]);
-    if (t.data_sent || !t.have_data || t.wait_home)
-      return;
-    case (t.kind)
-      K_HOME_RD, K_RLC_RD: begin
-        outs.push_back(to_requester(t.rq, CMD_DATA, t.addr, 1'b0, t.data_ver));
-        t.data_sent = 1'b1;
-      end
-      K_HOME_RDX, K_RLC_RDX: begin
-        outs.push_back(to_requester(t.rq, CMD_DATAX, t.addr, 1'b0, t.data_ver));
-        t.data_sent = 1'b1;
-      end
-      default: ;
-    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1242,26 +1331,29 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  // Only the named owner's IDATA carries the line, or any IDATA where none
-  // is named. Another may come from a copy kept for a write-back, older than
-  // memory, so it is counted and its line dropped.
+  // Only the named owner's IDATA carries the line, or, at the home, any
+  // IDATA of a request served without a way. Another may come from a copy
+  // kept for a write-back, older than memory, so it is counted and its line
+  // dropped.
   function bit idata_carries(txn t, int agent);
-    return t.any_owner || (t.owner >= 0 && t.owner == agent);
+    return t.no_way || (t.owner >= 0 && t.owner == agent);
   endfunction
 
+  // Nothing goes to the requester before the last answer. A home line that
+  // an earlier answer carries is written to memory at once, and the read at
+  // the last answer follows it there.
   function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);
-    bit first = !t.have_data;
+    bit last = t.answers_in();
     if (is_home(t.addr)) begin
-      if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !first)
+      if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !last)
         outs.push_back(memory_request(CMD_MWR, t.addr, t.rq, v));
     end else if (rlc.exists(t.addr)) begin
       rlc[t.addr].dver = v;
     end
-    if (first) begin
+    if (last || !is_home(t.addr)) begin
       t.have_data = 1'b1;
       t.data_ver  = v;
     end
-    send_data_early(t, outs);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1276,6 +1368,10 @@ class archerfish_ref;
       return;
 
     if (is_home(a)) begin
+      if ((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent && t.have_data) begin
+        outs.push_back(to_requester(t.rq, t.kind == K_HOME_RD ? CMD_DATA : CMD_DATAX, a, 1'b0, t.data_ver));
+        t.data_sent = 1'b1;
+      end
       if ((t.kind == K_HOME_RD || t.kind == K_HOME_RDX) && !t.data_sent) begin
         if (!t.mem_issued) begin
           t.wait_mem   = 1'b1;
@@ -1291,7 +1387,7 @@ class archerfish_ref;
           home[a] = shared(home[a], t.rq);
         else
           home[a] = exclusive(home[a], t.rq);
-        entry_write(0, set, home[a].way, 1'b0);
+        entry_write(0, set, home[a].way);
       end
     end else begin
       close_rlc(t, outs);
@@ -1302,8 +1398,14 @@ class archerfish_ref;
     unlocked_line[unlocked_next] = a;
     unlocked_at[unlocked_next]   = now_cycle;
     unlocked_next = (unlocked_next + 1) % 32;
+
+    // An eviction invalidated every local copy, and a lost entry leaves
+    // nothing to act on
     foreach (held[i])
-      void'(serve_intervention(held[i], outs));
+      if (t.kind == K_RLC_EVICT || t.lost)
+        outs.push_back(home_answer(CMD_IACK, a, home_requester(held[i]), 0));
+      else
+        void'(serve_intervention(held[i], outs));
   endfunction
 
   function void close_rlc(txn t, ref pkt_t outs[$]);
@@ -1336,8 +1438,16 @@ class archerfish_ref;
         if (t.home_nack) begin
           outs.push_back(to_requester(t.rq, t.rcmd, a, 1'b1, 0));
           count_nack();
-          if (present)
-            e.cm = e.cm & ~t.inv_c;
+
+          // A GI line keeps the mask and flag it had. After an UPG to the
+          // home, the sharers already invalidated stay out of the mask.
+          if (present && t.start_st == S_GI) begin
+            e.cm      = t.start_cm;
+            e.inexact = t.start_inexact;
+          end else if (present) begin
+            e.cm      = e.cm & ~t.inv_c;
+            e.inexact = 1'b0;
+          end
         end else begin
           if (t.kind == K_RLC_UPG && (t.home_cmd == CMD_ACK || t.start_st == S_LV))
             outs.push_back(to_requester(t.rq, CMD_ACK, a, 1'b0, 0));
@@ -1375,7 +1485,7 @@ class archerfish_ref;
 
     if (present) begin
       rlc[a] = e;
-      entry_write(1, set, e.way, 1'b0);
+      entry_write(1, set, e.way);
     end
   endfunction
 

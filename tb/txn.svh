@@ -48,9 +48,9 @@ class txn;
   bit          start_inexact;
 
   // Agent whose IDATA carries the line, cleared by its write-back under the
-  // lock, or any agent for an inexact entry or a NOTIN line
+  // lock, or every agent for a home request served without a way
   int          owner;
-  bit          any_owner;
+  bit          no_way;
 
   // Answers still owed
   bit [15:0]   wait_c;
@@ -69,6 +69,7 @@ class txn;
   bit          home_nack;
 
   bit [15:0]   inv_c;
+  bit          lost;
   longint      t_open;
   pkt_t        held[$];
 
@@ -82,7 +83,7 @@ class txn;
     start_sm      = '0;
     start_inexact = 1'b0;
     owner         = -1;
-    any_owner     = 1'b0;
+    no_way        = 1'b0;
     wait_c        = '0;
     wait_s        = '0;
     wait_home     = 1'b0;
@@ -94,6 +95,7 @@ class txn;
     home_cmd      = '0;
     home_nack     = 1'b0;
     inv_c         = '0;
+    lost          = 1'b0;
     t_open        = now_cycle;
   endfunction
 
@@ -108,7 +110,7 @@ class txn;
     c.start_sm   = start_sm;
     c.start_inexact = start_inexact;
     c.owner      = owner;
-    c.any_owner  = any_owner;
+    c.no_way     = no_way;
     c.wait_c     = wait_c;
     c.wait_s     = wait_s;
     c.wait_home  = wait_home;
@@ -120,6 +122,7 @@ class txn;
     c.home_cmd   = home_cmd;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
+    c.lost       = lost;
     c.t_open     = t_open;
     c.held       = held;
     return c;
