@@ -335,6 +335,7 @@ class archerfish_tests extends tb_env;
     if ($test$plusargs("case=")) begin
       sb.set_strict(1'b1);
       model_cases();
+      protocol_cases();
       return;
     end
     registers();
@@ -350,6 +351,7 @@ class archerfish_tests extends tb_env;
     socket_victim_writeback();
     socket_writeback_supply();
     model_cases();
+    protocol_cases();
     sb.set_strict(1'b0);
     races();
     check_counters("end");
@@ -2777,6 +2779,527 @@ class archerfish_tests extends tb_env;
       expect_rlc(x, S_LV, 16'h0002, "recall ahead of the grant");
     op(clusters[4], x, OP_READ, "read after a recall ahead of the grant");
     op(clusters[5], y, OP_READ, "read after a recall ahead of the grant");
+  endtask
+
+  // ==========================================================================
+  // Coherence protocol: stale copies, early data and sets without a way
+  // ==========================================================================
+  pkt_t caught[string];
+
+  // Records the first matching packet out, or in, under a name of its own,
+  // with the cycle in seen_at
+  function void catch_packet(string name, bit out, int chan, bit [4:0] cmd, bit [39:0] x);
+    pkt_t p;
+    bit   hit;
+    if (out) begin
+      p   = mon[chan].completed;
+      hit = mon[chan].done;
+    end else begin
+      p   = taken_packet(chan);
+      hit = drv[chan].header_moved;
+    end
+    if (hit && !p.h.nack && p.h.cmd == cmd && p.h.addr == x && !seen_at.exists(name)) begin
+      seen_at[name] = now_cycle;
+      caught[name]  = p;
+    end
+  endfunction
+
+  task wait_state(caching_agent a, bit [39:0] x, int st, int limit, string what);
+    longint deadline = now_cycle + limit;
+    while (now_cycle < deadline && !(a.state_of(x) == st && !a.busy(x)))
+      wait_clk();
+    if (!(a.state_of(x) == st && !a.busy(x)))
+      tb_error($sformatf("%s: %s never reached state %0d on %h in %0d cycles", what, a.name(), st, x, limit));
+    cycles(10);
+  endtask
+
+  // The write-back's MWR reaches memory while its ACK is held
+  task wait_memory(bit [39:0] x, string what);
+    longint deadline = now_cycle + 1000;
+    while (now_cycle < deadline && memory.version(x) != hist.current(x))
+      wait_clk();
+    if (memory.version(x) != hist.current(x))
+      tb_error($sformatf("%s: memory holds version %0d of %h, latest is %0d", what, memory.version(x), x,
+                         hist.current(x)));
+    cycles(10);
+  endtask
+
+  // Answers of a line that wait at a paused input, taken out for every
+  // agent of a mask
+  function int withhold_answers(int chan, bit [15:0] agents, bit [39:0] x, ref pkt_t kept[$]);
+    for (int k = 0; k < 16; k++) begin
+      pkt_t p;
+      if (agents[k] && withhold_answer(chan, k, x, p))
+        kept.push_back(p);
+    end
+    return kept.size();
+  endfunction
+
+  task wait_answers(int chan, int n, bit [39:0] x, string what);
+    longint deadline = now_cycle + 400;
+    int     found = 0;
+    while (now_cycle < deadline && found < n) begin
+      wait_clk();
+      found = 0;
+      foreach (drv[chan].queue[1][i])
+        if (drv[chan].queue[1][i].h.addr == x)
+          found++;
+    end
+    if (found < n)
+      tb_error($sformatf("%s: %0d answers for %h wait at %s_in, expected %0d", what, found, x,
+                         chan_name(chan), n));
+  endtask
+
+  // Entry of line x written with a two-bit error by its owner's write-back,
+  // which leaves it I, and retired by the discarded write-back that reads
+  // the set next. No line loses data.
+  task retire_home_way(bit [39:0] x, bit [39:0] other, int bit_a);
+    op(clusters[15], x, OP_WRITE, "line of the way to retire");
+    inject(1'b0, 1'b1, bit_a, bit_a + 33);
+    op(clusters[15], x, OP_EVICT, "write of the corrupted entry");
+    clusters[14].request(other, CMD_WB);
+    wait_quiet(4000, "read that retires the way");
+    expect_error(1'b0, 1'b1, x, "directory way retired");
+  endtask
+
+  // The same for an RLC way, written by a read hit that adds a sharer
+  task retire_rlc_way(bit [39:0] x, bit [39:0] other, int bit_a);
+    op(clusters[13], x, OP_READ, "line of the RLC way to retire");
+    inject(1'b1, 1'b1, bit_a, bit_a + 33);
+    op(clusters[12], x, OP_READ, "write of the corrupted RLC entry");
+    clusters[14].request(other, CMD_WB);
+    wait_quiet(4000, "read that retires the RLC way");
+    expect_error(1'b1, 1'b1, x, "RLC way retired");
+  endtask
+
+  // +case=NAME runs one step alone
+  task protocol_cases();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+
+    // Causes raised by earlier steps would stand in the first error check
+    cfg_write(REG_IRQ_STATUS, 32'h1F);
+    foreach (sb.hyps[i])
+      sb.hyps[i].m.irq_seen = '0;
+    if (only == "" || only == "stale_copy_at_inexact_home")
+      stale_copy_at_inexact_home();
+    if (only == "" || only == "stale_copy_at_inexact_rlc")
+      stale_copy_at_inexact_rlc();
+    if (only == "" || only == "inexact_data_after_last_answer")
+      inexact_data_after_last_answer();
+    if (only == "" || only == "notin_answer_after_last_answer")
+      notin_answer_after_last_answer();
+    if (only == "" || only == "refused_rdx_keeps_mask")
+      refused_rdx_keeps_mask();
+    if (only == "" || only == "rlc_set_without_way")
+      rlc_set_without_way();
+    if (only == "" || only == "home_set_without_way")
+      home_set_without_way();
+  endtask
+
+  // A socket writes back a line of an inexact entry, and its ACK waits on
+  // link_out. Cluster 1 then reads the line from memory, stores and writes
+  // it back, and another line takes the free way. An exclusive read through
+  // a new inexact entry finds the socket's write-back copy, which is older
+  // than memory, and must get memory's line.
+  task stale_copy_at_inexact_home();
+    bit [39:0]    z     = home_line(2200, 13);
+    bit [39:0]    c     = home_line(2201, 13);
+    caching_agent owner = sock(1);
+    int unsigned  copy;
+    int unsigned  newer;
+    string        what  = "stale copy at an inexact home entry";
+    retire_home_way(home_line(2202, 13), home_line(2203, 13), 6);
+
+    // Socket owner, write-back taken, ACK held
+    op(owner, z, OP_WRITE, what);
+    expect_home(z, S_GI, 16'h0000, sbit(1), what);
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    owner.evict(z);
+    wait_memory(z, what);
+    copy = hist.current(z);
+
+    // Cluster 1 hits the way in I, stores and writes back
+    clusters[1].write(z);
+    wait_state(clusters[1], z, C_E, 1000, what);
+    clusters[1].evict(z);
+    wait_state(clusters[1], z, C_I, 1000, what);
+    wait_memory(z, what);
+    newer = hist.current(z);
+
+    // Another line takes the way
+    clusters[2].read(c);
+    wait_state(clusters[2], c, C_S, 1000, what);
+
+    // Exclusive read through a new inexact entry
+    seen_at.delete();
+    clusters[0].write(z);
+    for (int t = 0; t < 600 && !seen_at.exists("datax"); t++) begin
+      wait_clk();
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, z);
+      catch_packet("idata", 1'b0, CH_LINK, CMD_IDATA, z);
+    end
+    if (!seen_at.exists("idata"))
+      tb_error($sformatf("%s: %s never answered from its write-back copy", what, owner.name()));
+    else if (line_version(caught["idata"].data) != copy)
+      tb_error($sformatf("%s: the write-back copy is version %0d, the step expects %0d", what,
+                         line_version(caught["idata"].data), copy));
+    if (!seen_at.exists("datax"))
+      tb_error($sformatf("%s: no DATAX for %h", what, z));
+    else if (line_version(caught["datax"].data) != newer)
+      tb_error($sformatf("%s: DATAX for %h at cycle %0d carries version %0d, memory holds %0d", what, z,
+                         seen_at["datax"], line_version(caught["datax"].data), newer));
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, what);
+    expect_home(z, S_LI, 16'h0001, 8'h00, what);
+    op(clusters[0], z, OP_EVICT, what);
+    if (memory.version(z) != hist.current(z))
+      tb_error($sformatf("%s: memory holds version %0d of %h, latest is %0d", what, memory.version(z), z,
+                         hist.current(z)));
+  endtask
+
+  // The same at the RLC. Cluster 1's write-back of X is taken and its ACK
+  // waits on mesh_out. The home takes X back and writes it, another line
+  // takes the free way, and cluster 3's exclusive read of X allocates an
+  // inexact entry. Cluster 1 answers its INV from the write-back copy, and
+  // cluster 3 must get the home's line, whether the home's DATAX comes in
+  // before or after that IDATA.
+  task stale_copy_at_inexact_rlc();
+    retire_rlc_way(remote_line(2, 2212, 94), remote_line(3, 2213, 94), 8);
+    for (int home_first = 0; home_first < 2; home_first++)
+      stale_copy_at_rlc_once(home_first);
+  endtask
+
+  task stale_copy_at_rlc_once(bit home_first);
+    bit [39:0]   x    = remote_line(0, 2210 + 2 * home_first, 94);
+    bit [39:0]   y    = remote_line(1, 2211 + 2 * home_first, 94);
+    int          keep = homes.write_pm;
+    int unsigned copy;
+    string       what = $sformatf("stale copy at an inexact RLC entry, %s first",
+                                  home_first ? "home's DATAX" : "IDATA");
+
+    // Owner through an inexact entry, write-back taken, ACK held
+    op(clusters[1], x, OP_WRITE, what);
+    expect_rlc(x, S_LI, 16'h0002, what);
+    mon[CH_MESH].hold_low[1] = 1'b1;
+    seen_at.delete();
+    clusters[1].evict(x);
+    for (int t = 0; t < 200 && !seen_at.exists("wb"); t++) begin
+      wait_clk();
+      catch_packet("wb", 1'b0, CH_MESH, CMD_WB, x);
+    end
+    cycles(30);
+    copy = hist.current(x);
+
+    // The home takes the line back and writes a new version
+    homes.write_pm = 1000;
+    homes.intervene(x, CMD_INV);
+    for (int t = 0; t < 400 && homes.line(x).busy; t++)
+      wait_clk();
+    homes.write_pm = keep;
+    if (homes.line(x).busy || homes.line(x).mem == copy)
+      tb_error($sformatf("%s: the home holds version %0d of %h after its INV", what, homes.line(x).mem, x));
+    cycles(20);
+
+    // Another line takes the way, then the exclusive read of X evicts it
+    clusters[2].read(y);
+    cycles(100);
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = home_first;
+    clusters[3].write(x);
+    for (int t = 0; t < 300; t++) begin
+      wait_clk();
+      catch_packet("idata", 1'b0, CH_MESH, CMD_IDATA, x);
+      catch_packet("home", 1'b0, CH_LINK, CMD_DATAX, x);
+      if (seen_at.exists("home"))
+        drv[CH_MESH].paused[1] = 1'b0;
+    end
+    drv[CH_MESH].paused[1] = 1'b0;
+    if (!seen_at.exists("idata"))
+      tb_error($sformatf("%s: cluster 1 never answered from its write-back copy", what));
+    if (!seen_at.exists("home"))
+      tb_error($sformatf("%s: the home's DATAX never came in", what));
+    mon[CH_MESH].hold_low[1] = 1'b0;
+    for (int t = 0; t < 300 && !seen_at.exists("datax"); t++) begin
+      wait_clk();
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, x);
+    end
+    if (!seen_at.exists("datax"))
+      tb_error($sformatf("%s: no DATAX for %h", what, x));
+    else if (seen_at.exists("home") && caught["datax"].data != caught["home"].data)
+      tb_error($sformatf("%s: DATAX for %h at cycle %0d carries version %0d, the home's DATAX %0d", what,
+                         x, seen_at["datax"], line_version(caught["datax"].data),
+                         line_version(caught["home"].data)));
+    wait_quiet(4000, what);
+    expect_rlc(x, S_LI, 16'h0008, what);
+
+    // The way is left free
+    op(clusters[3], x, OP_EVICT, what);
+    homes.intervene(x, CMD_INV);
+    wait_quiet(4000, what);
+  endtask
+
+  // A socket's write-back of a line of an inexact entry is taken and its
+  // ACK waits on link_out, so the socket answers cluster 0's exclusive read
+  // with IDATA from its copy while cluster 3 holds its IACK. No DATAX may
+  // leave before that IACK, and the store that cluster 0 makes with the
+  // data and writes back must reach a later reader.
+  task inexact_data_after_last_answer();
+    bit [39:0]    z     = home_line(2220, 92);
+    bit [39:0]    d     = home_line(2221, 92);
+    caching_agent owner = sock(1);
+    pkt_t         iack;
+    bit           held;
+    bit           early;
+    bit           written = 1'b0;
+    string        what  = "inexact entry, data after the last answer";
+    retire_home_way(home_line(2222, 92), home_line(2223, 92), 10);
+
+    // Socket owner, write-back taken, ACK held; another line takes the way
+    op(owner, z, OP_WRITE, what);
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    owner.evict(z);
+    wait_memory(z, what);
+    clusters[2].read(d);
+    wait_state(clusters[2], d, C_S, 1000, what);
+
+    // Cluster 3's IACK held for 300 cycles
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    clusters[0].write(z);
+    wait_answers(CH_MESH, 15, z, what);
+    held = withhold_answer(CH_MESH, 3, z, iack);
+    drv[CH_MESH].paused[1] = 1'b0;
+    for (int t = 0; t < 300; t++) begin
+      wait_clk();
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, z);
+      if (!written && clusters[0].state_of(z) == C_E && !clusters[0].busy(z)) begin
+        clusters[0].evict(z);
+        written = 1'b1;
+      end
+    end
+    early = seen_at.exists("datax");
+    if (early)
+      tb_error($sformatf("%s: DATAX for %h left at cycle %0d while cluster 3's IACK was held", what, z,
+                         seen_at["datax"]));
+    if (held)
+      drv[CH_MESH].push(iack);
+    else
+      tb_error($sformatf("%s: cluster 3 never answered the INV", what));
+    for (int t = 0; t < 600 && !written; t++) begin
+      wait_clk();
+      catch_packet("iack", 1'b0, CH_MESH, CMD_IACK, z);
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, z);
+      if (clusters[0].state_of(z) == C_E && !clusters[0].busy(z)) begin
+        clusters[0].evict(z);
+        written = 1'b1;
+      end
+    end
+    if (!written || !seen_at.exists("datax"))
+      tb_error($sformatf("%s: the exclusive read of %h never completed", what, z));
+    else if (!early && seen_at.exists("iack") && seen_at["datax"] <= seen_at["iack"])
+      tb_error($sformatf("%s: DATAX for %h at cycle %0d, the last IACK came in at %0d", what, z,
+                         seen_at["datax"], seen_at["iack"]));
+    wait_state(clusters[0], z, C_I, 1000, what);
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, what);
+
+    // The store must reach a reader and memory
+    op(clusters[4], z, OP_READ, what);
+    if (memory.version(z) != hist.current(z))
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 0 stored %0d", what,
+                         memory.version(z), z, hist.current(z)));
+  endtask
+
+  // Cluster 0's write-back of X is taken and its ACK waits on mesh_out.
+  // A miss evicts X, which leaves it NOTIN, and the home's INV goes to all
+  // 16 clusters. Cluster 0 answers IDATA from its copy while the other 15
+  // answers wait 40 cycles. The answer to the home must wait for them.
+  task notin_answer_after_last_answer();
+    bit [39:0] x = remote_line(0, 2230, 97);
+    bit [39:0] w = remote_line(1, 2231, 97);
+    bit [39:0] y = remote_line(2, 2232, 97);
+    pkt_t      rest[$];
+    longint    last_in = 0;
+    string     what = "NOTIN answer after the last answer";
+
+    // X is the only line of the set that a miss may evict
+    op(clusters[5], w, OP_WRITE, what);
+    op(clusters[0], x, OP_WRITE, what);
+    mon[CH_MESH].hold_low[1] = 1'b1;
+    seen_at.delete();
+    clusters[0].evict(x);
+    for (int t = 0; t < 200 && !seen_at.exists("wb"); t++) begin
+      wait_clk();
+      catch_packet("wb", 1'b0, CH_MESH, CMD_WB, x);
+    end
+    cycles(30);
+    clusters[2].read(y);
+    for (int t = 0; t < 400 && !(homes.ours(x) == C_I && homes.idle()); t++)
+      wait_clk();
+    cycles(40);
+    if (homes.ours(x) != C_I)
+      tb_error($sformatf("%s: %h was never written back to its home", what, x));
+
+    // INV to all 16 clusters, cluster 0's IDATA first
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    homes.intervene(x, CMD_INV);
+    wait_answers(CH_MESH, 16, x, what);
+    void'(withhold_answers(CH_MESH, 16'hFFFE, x, rest));
+    mon[CH_MESH].hold_low[1] = 1'b0;
+    drv[CH_MESH].paused[1]   = 1'b0;
+    for (int t = 0; t < 40; t++) begin
+      wait_clk();
+      catch_packet("idata_in", 1'b0, CH_MESH, CMD_IDATA, x);
+      catch_packet("answer", 1'b1, CH_LINK, CMD_IDATA, x);
+      catch_packet("answer", 1'b1, CH_LINK, CMD_IACK, x);
+    end
+    if (!seen_at.exists("idata_in"))
+      tb_error($sformatf("%s: cluster 0 did not answer from its write-back copy", what));
+    if (seen_at.exists("answer"))
+      tb_error($sformatf("%s: %s %h to its home at cycle %0d with %0d answers still out", what,
+                         cmd_name(caught["answer"].h.cmd), x, seen_at["answer"], rest.size()));
+    foreach (rest[i])
+      drv[CH_MESH].push(rest[i]);
+    for (int t = 0; t < 400 && !seen_at.exists("answer"); t++) begin
+      wait_clk();
+      if (drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == x && taken_packet(CH_MESH).h.cls)
+        last_in = now_cycle;
+      catch_packet("answer", 1'b1, CH_LINK, CMD_IDATA, x);
+      catch_packet("answer", 1'b1, CH_LINK, CMD_IACK, x);
+    end
+    if (!seen_at.exists("answer"))
+      tb_error($sformatf("%s: no answer for %h to its home", what, x));
+    else if (seen_at["answer"] <= last_in)
+      tb_error($sformatf("%s: %s %h to its home at cycle %0d, the last answer came in at %0d", what,
+                         cmd_name(caught["answer"].h.cmd), x, seen_at["answer"], last_in));
+    wait_quiet(4000, what);
+    expect_rlc(x, S_NOTIN, 16'h0000, what);
+  endtask
+
+  // The home refuses cluster 0's exclusive read of X, whose inexact entry
+  // has sent INV to the other 15 clusters. X stays GI with its full mask,
+  // so a later INV from the home goes to all 16 clusters, counted, before
+  // the IACK.
+  task refused_rdx_keeps_mask();
+    bit [39:0] x         = remote_line(5, 2260, 93);
+    int        answers   = 0;
+    longint    last_in   = 0;
+    string     what      = "refused RDX keeps the mask";
+    retire_rlc_way(remote_line(0, 2261, 93), remote_line(1, 2262, 93), 12);
+
+    homes.force_next(x, FORCE_NACK);
+    probe(clusters[0], x, CMD_RDX, 1'b1, what);
+    wait_quiet(4000, what);
+    expect_rlc(x, S_GI, 16'hFFFF, what);
+
+    seen_at.delete();
+    homes.intervene(x, CMD_INV);
+    for (int t = 0; t < 400 && !seen_at.exists("iack"); t++) begin
+      wait_clk();
+      catch_packet("inv", 1'b1, CH_MESH, CMD_INV, x);
+      catch_packet("iack", 1'b1, CH_LINK, CMD_IACK, x);
+      if (drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == x && taken_packet(CH_MESH).h.cls) begin
+        answers++;
+        last_in = now_cycle;
+      end
+    end
+    if (!seen_at.exists("inv"))
+      tb_error($sformatf("%s: IACK %h to its home at cycle %0d, and no INV to any cluster", what, x,
+                         seen_at.exists("iack") ? seen_at["iack"] : 0));
+    else if (caught["inv"].h.dest != 16'hFFFF || caught["inv"].h.count != 6'd16)
+      tb_error($sformatf("%s: INV %h to clusters %h with count %0d, expected all 16", what, x,
+                         caught["inv"].h.dest, caught["inv"].h.count));
+    else if (!seen_at.exists("iack") || answers != 16 || seen_at["iack"] <= last_in)
+      tb_error($sformatf("%s: IACK %h to its home at cycle %0d after %0d of 16 answers, the last at %0d",
+                         what, x, seen_at.exists("iack") ? seen_at["iack"] : 0, answers, last_in));
+    wait_quiet(4000, what);
+  endtask
+
+  // Both ways of an RLC set are retired. A read, then an exclusive read, of
+  // remote lines of the set, each sent again after every NACK, must each be
+  // served within 3,000 cycles.
+  task rlc_set_without_way();
+    bit [39:0] x[2];
+    bit [39:0] r = remote_line(2, 2242, 95);
+    bit [39:0] e = remote_line(3, 2243, 95);
+    string     what = "RLC set without a usable way";
+
+    // Both lines LV, their data only in the RLC; the home's INV writes each
+    // entry with a two-bit error and takes the line back first
+    for (int w = 0; w < 2; w++) begin
+      x[w] = remote_line(w, 2240 + w, 95);
+      op(clusters[1 + w], x[w], OP_WRITE, what);
+      op(clusters[1 + w], x[w], OP_EVICT, what);
+    end
+    for (int w = 0; w < 2; w++) begin
+      inject(1'b1, 1'b1, 14 + w, 47 + w);
+      homes.intervene(x[w], CMD_INV);
+      wait_quiet(4000, what);
+    end
+    clusters[14].request(remote_line(4, 2244, 95), CMD_WB);
+    wait_quiet(4000, what);
+    expect_error(1'b1, 1'b1, x[1], what);
+
+    served_within(clusters[3], r, OP_READ, C_S, what);
+    op(clusters[5], r, OP_READ, what);
+    served_within(clusters[4], e, OP_WRITE, C_E, what);
+    op(clusters[5], e, OP_READ, what);
+  endtask
+
+  // An access sent again after every NACK must end within 3,000 cycles.
+  // Nothing after a request that is never served can be judged, so the run
+  // ends there.
+  task served_within(caching_agent a, bit [39:0] x, int kind, int st, string what);
+    longint nacks    = sb.nacks;
+    longint deadline = now_cycle + 3000;
+    string  request  = kind == OP_READ ? "RD" : "RDX";
+    if (kind == OP_READ)
+      a.read(x);
+    else
+      a.write(x);
+    while (now_cycle < deadline && !(a.state_of(x) == st && a.idle()))
+      wait_clk();
+    if (a.state_of(x) != st)
+      finish_run($sformatf("%s: %s of %h by %s not served in 3000 cycles, %0d NACKs", what, request, x,
+                           a.name(), sb.nacks - nacks));
+    wait_quiet(4000, what);
+  endtask
+
+  // All eight ways of a directory set hold two-bit errors, each written by
+  // its owner's write-back. A read and an exclusive read of home lines of
+  // the set must each be served within 3,000 cycles, and the line written
+  // through the set must reach later readers.
+  task home_set_without_way();
+    bit [39:0] l[8];
+    bit [39:0] r = home_line(2260, 96);
+    bit [39:0] e = home_line(2261, 96);
+    string     what = "directory set without a usable way";
+
+    for (int w = 0; w < 8; w++) begin
+      l[w] = home_line(2250 + w, 96);
+      op(clusters[w], l[w], OP_WRITE, what);
+    end
+    for (int w = 0; w < 8; w++) begin
+      inject(1'b0, 1'b1, 20 + w, 50 + w);
+      op(clusters[w], l[w], OP_EVICT, what);
+    end
+
+    // The first read that sees every way unusable
+    served_within(clusters[8], r, OP_READ, C_S, what);
+    expect_error(1'b0, 1'b1, l[0], what);
+    served_within(clusters[9], e, OP_WRITE, C_E, what);
+
+    // The writer's line reaches readers from its IDATA and from its WB
+    op(sock(2), r, OP_READ, what);
+    op(clusters[10], e, OP_READ, what);
+    op(clusters[11], e, OP_WRITE, what);
+    op(clusters[11], e, OP_EVICT, what);
+    op(clusters[12], e, OP_READ, what);
+    if (memory.version(e) != hist.current(e))
+      tb_error($sformatf("%s: memory holds version %0d of %h, latest is %0d", what, memory.version(e), e,
+                         hist.current(e)));
   endtask
 
   // ==========================================================================
