@@ -70,21 +70,25 @@ the NACK stays open until they have moved, and a run that ends with it open
 fails. A NACK that no rule allows is reported as a NACK without cause.
 
 The model also follows the rules that the protocol models adopted (section
-6). Only the owner that a transaction intervenes (``o`` in LI, ``t`` in GI
-at the home) supplies the requester's line, by its IDATA or its WB, and an
-IDATA that this owner sends after its own WB was taken under the lock is
-counted and dropped. Any other IDATA is counted and dropped too, so the
-requester's line is then read from memory, or from the RLC data, at the
-last answer. An inexact entry and a line that the RLC does not hold name no
-owner, and there the first IDATA supplies the line. An RLC line in LV with
-local sharers is never a victim. A miss that finds only such lines and LI
-lines unlocked is refused, and the least recently used of them is called
-back, by INV to its sharers for an LV line, which leaves it LV with an
-empty mask. Because the RTL of 8c4fdb3 follows neither rule, the
-scoreboard also follows a slice that takes any first IDATA as the line, and
-one that evicts a shared LV line with its WB where the packets name that
-line as the victim. The runs then still judge the rest of the traffic, and
-the directed steps of section 6 judge the two rules at the pins.
+6) and the repaired rules of section 10. An IDATA carries the requester's
+line only when it comes from the owner that the transaction intervenes
+(``o`` in LI, ``t`` in GI at the home) before that owner's WB is taken
+under the lock. The only other case is a request at the home that is served
+without a way, where every IDATA carries the line. Any other IDATA is
+counted and dropped, at an inexact entry and at NOTIN too, because it can
+come from a copy kept for a WB. Nothing goes to the requester, and no RLC
+answer goes to its home, before the last answer is in. The home then sends
+the line of the last IDATA that carries it, or reads memory, and the RLC
+sends the home's line or its own data. An RLC line in LV with local sharers
+is never a victim. A miss that finds only such lines and LI lines unlocked
+is refused, and the least recently used of them is called back, by INV to
+its sharers for an LV line, which leaves it LV with an empty mask.
+
+The model keeps the tag of a directory way that a write-back left I, so a
+later request for that line hits the way in I with an exact entry, as the
+slice does. Every way that shows a
+two-bit error on a read is unusable for that read, while only the lowest
+is logged, counted and retired.
 
 3 Checks at the pins
 ====================
@@ -143,7 +147,8 @@ Run                      Content                                                
                          and upgrade races, then random traffic
 ``test=directed``        every command in every directory and RLC state, discards,   12,021 fail
                          registers, owner write-back under a lock, stalled outputs,
-                         the cases of the messages model (section 6)
+                         the cases of the messages model (section 6), the protocol
+                         steps (section 10)
 ``test=pressure``        transient table full, sets with every way locked, evictions  7,219 pass
                          with many sharers, bursts, RLC recalls
 ``test=core_reset``      core reset alone in mid-traffic, first access after it,     12,341 pass
@@ -519,6 +524,10 @@ pass there.
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
+- The directed and hazards runs are listed misses (``TB_MISSES``). The
+  directed run fails at the protocol steps of section 10, and the hazards
+  run at the dirty lines behind a retired way, which the repaired rules
+  no longer recover (section 10).
 - A NACK for a full ``link_out`` request queue is held to the bound of
   section 2, not to the queue itself. A NACK issued while the queue still
   had room passes when nine ``link_out`` requests follow it.
@@ -550,3 +559,67 @@ pass there.
   the new cause. Gate-level simulation and the equivalence checks pass.
   Other orders of the request's fields were not probed, and the RTL, which
   is frozen, was not changed.
+
+10 Protocol steps
+=================
+
+The directed run ends with seven steps that hold the slice to the protocol
+rules where a write-back copy, an inexact entry or a set without a usable
+way meets an open transaction. Each step runs alone with ``+case=NAME``.
+The run uses ``SOCKET_ID`` 5, so socket 7 is a remote socket. A way is
+retired by ECC_INJECT with DOUBLE set before the owner's WB writes the
+line's entry as I, followed by a discarded WB to another line of the set,
+whose read finds the error. No line loses data on the way. The steps, and
+the first error of each when run alone on the RTL of 2dec67d, are listed
+below.
+
+==================================== ================================================ ================================== ==================================
+Step                                 Input                                            Check                              2dec67d, run alone
+==================================== ================================================ ================================== ==================================
+``stale_copy_at_inexact_home``       Directory set 13 with a retired way. Socket 7    DATAX carries memory's line (v2),  DATAX with v1 at cycle 635
+                                     owns line Z through an inexact entry and writes  and memory keeps every later store
+                                     it back (v1), its ACK held on ``link_out``.
+                                     Cluster 1 hits Z's way in I, stores v2 and
+                                     writes back. Another line takes the way, and
+                                     cluster 0's RDX of Z allocates an inexact entry,
+                                     whose INV socket 7 answers with IDATA v1.
+``stale_copy_at_inexact_rlc``        The same at RLC set 94, with cluster 1's         DATAX carries the home's line in   DATAX with v1 at cycle 1,440
+                                     write-back copy (ACK held on ``mesh_out``) and a both orders                        (home's DATAX first); the order
+                                     home that writes v2 after its INV. Cluster 3's                                      with the IDATA first passes
+                                     RDX of X meets the IDATA first, then the home's
+                                     DATAX first.
+``inexact_data_after_last_answer``   Directory set 92 with a retired way. Socket 7's  No DATAX before that IACK, and     DATAX at cycle 563 with the IACK
+                                     write-back copy answers cluster 0's RDX through  cluster 4's later RD gets cluster  held, and cluster 4 reads v1
+                                     an inexact entry, and cluster 3 holds its IACK   0's store (v2)
+                                     300 cycles. Cluster 0 stores and writes back as
+                                     soon as it holds the line.
+``notin_answer_after_last_answer``   RLC set 97. Cluster 0's write-back copy of X     The answer to the home leaves only IDATA at cycle 400 with 15 answers
+                                     (ACK held), X evicted to NOTIN, then the home's  after the 16th answer              still out
+                                     INV. Cluster 0 answers IDATA, the other 15
+                                     clusters 40 cycles later.
+``refused_rdx_keeps_mask``           RLC set 93 with way 0 retired. The home refuses  INV to all 16 clusters with count  IACK at cycle 434, no INV
+                                     cluster 0's RDX of X, allocated inexact. Then    16, and IACK after the 16 answers
+                                     the home sends INV X.
+``rlc_set_without_way``              Both ways of RLC set 95 hold two-bit errors (the Each is served within 3,000 cycles RD not served, 93 NACKs (cycle
+                                     home's INV writes each entry). A RD, then an                                        3,461)
+                                     RDX, of remote lines never cached there.
+``home_set_without_way``             All eight ways of directory set 96 hold two-bit  Each is served within 3,000        RD not served, 92 NACKs (cycle
+                                     errors, each written by its owner's WB. A RD,    cycles, and the written line       3,679)
+                                     then an RDX, of home lines of the set, then a    reaches later readers from the
+                                     socket's RD and reads of the written line.       IDATA and from memory
+==================================== ================================================ ================================== ==================================
+
+In the first five steps the scoreboard, which follows the repaired rules,
+reports the same packet at the same cycle. In the full directed run the
+first failing step ends the run when the slice does not go quiet after it,
+because the model is then behind the slice.
+
+Two outcomes that the checks require are not given by the repaired rules,
+so those checks fail on a slice that keeps them. The RLC refuses an RDX or
+UPG to a set with no usable way every time, so the RDX part of
+``rlc_set_without_way`` is not served. An inexact entry takes
+no IDATA, so a dirty line whose only entry took a two-bit error is read
+from memory and its owner's data is lost. Two steps of ``ecc_steps`` in the
+hazards run, the line of a retired way and the dirty line behind a retired
+way, check that a reader gets the owner's data, as design review finding
+S4 requires, and fail then.
