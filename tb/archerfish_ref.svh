@@ -519,11 +519,8 @@ class archerfish_ref;
       dsets[set].used[way]    = 1'b0;
       dsets[set].retired[way] = 1'b1;
     end else begin
-      if (rsets[set].used[way]) begin
+      if (rsets[set].used[way])
         rlc.delete(rsets[set].line[way]);
-        if (txns.exists(rsets[set].line[way]))
-          txns[rsets[set].line[way]].lost = 1'b1;
-      end
       rsets[set].used[way]    = 1'b0;
       rsets[set].retired[way] = 1'b1;
     end
@@ -1399,10 +1396,10 @@ class archerfish_ref;
     unlocked_at[unlocked_next]   = now_cycle;
     unlocked_next = (unlocked_next + 1) % 32;
 
-    // An eviction invalidated every local copy, and a lost entry leaves
-    // nothing to act on
+    // An eviction invalidated every local copy. A line left without an
+    // entry otherwise is served as at NOTIN.
     foreach (held[i])
-      if (t.kind == K_RLC_EVICT || t.lost)
+      if (t.kind == K_RLC_EVICT)
         outs.push_back(home_answer(CMD_IACK, a, home_requester(held[i]), 0));
       else
         void'(serve_intervention(held[i], outs));

@@ -69,7 +69,6 @@ class txn;
   bit          home_nack;
 
   bit [15:0]   inv_c;
-  bit          lost;
   longint      t_open;
   pkt_t        held[$];
 
@@ -95,7 +94,6 @@ class txn;
     home_cmd      = '0;
     home_nack     = 1'b0;
     inv_c         = '0;
-    lost          = 1'b0;
     t_open        = now_cycle;
   endfunction
 
@@ -122,7 +120,6 @@ class txn;
     c.home_cmd   = home_cmd;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
-    c.lost       = lost;
     c.t_open     = t_open;
     c.held       = held;
     return c;
