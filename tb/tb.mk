@@ -34,7 +34,8 @@ TB_RUNS     := +test=workload+seed=1 \
 # Runs that fail on the current RTL, each a listed miss of the test plan.
 # make bench-misses runs them with the recipe of bench.
 TB_MISSES   := +test=directed+seed=1 \
-               +test=hazards+seed=18
+               +test=hazards+seed=18 \
+               +test=directed+seed=1+case=rlc_exclusive_without_way
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \
