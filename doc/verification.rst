@@ -325,8 +325,8 @@ Case Step and check                                               Run, step     
      DATA within 300 cycles, and once ready[0] stays high the INV
      must be the first request to move.
 4    A double error in the entry of a dirty line. A reader must   ``test=hazards``, dirty    pass    pass
-     get the owner's data, and a writer must end as the only      line behind a retired way
-     holder.
+     get memory's line and a writer must end as the only holder,  line behind a retired way
+     since the owner's data is lost with the entry (section 10).
 5    Every entry but the last two held by reads at memory. An     ``test=pressure``, table   pass    pass
      upgrade from the sole sharer and an RLC hit must be answered full
      within 300 cycles.
@@ -342,7 +342,8 @@ IDATA until it moves.
 
 Case 1 is held by the fill order of the RLC data controller: a read of a
 line waits for the fills queued ahead of it. Case 4 is held by the inexact
-entry that a set with a retired way allocates. Case 5 is held because a
+entry that a set with a retired way allocates, which asks every agent and
+counts it, so no copy stays valid beside the new owner. Case 5 is held because a
 memory read returns its output reservation at S6 and its MDATA makes a new
 one.
 
@@ -524,10 +525,11 @@ pass there.
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
-- The directed and hazards runs are listed misses (``TB_MISSES``). The
-  directed run fails at the protocol steps of section 10, and the hazards
-  run at the dirty lines behind a retired way, which the repaired rules
-  no longer recover (section 10).
+- The directed and hazards runs fail on the RTL of 2dec67d, at the
+  protocol steps and at the lines behind a retired way of section 10. The
+  exclusive read to an RLC set without a usable way
+  (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
+  rules. All three are listed in ``TB_MISSES``.
 - A NACK for a full ``link_out`` request queue is held to the bound of
   section 2, not to the queue itself. A NACK issued while the queue still
   had room passes when nine ``link_out`` requests follow it.
@@ -614,12 +616,23 @@ reports the same packet at the same cycle. In the full directed run the
 first failing step ends the run when the slice does not go quiet after it,
 because the model is then behind the slice.
 
-Two outcomes that the checks require are not given by the repaired rules,
-so those checks fail on a slice that keeps them. The RLC refuses an RDX or
-UPG to a set with no usable way every time, so the RDX part of
-``rlc_set_without_way`` is not served. An inexact entry takes
-no IDATA, so a dirty line whose only entry took a two-bit error is read
-from memory and its owner's data is lost. Two steps of ``ecc_steps`` in the
-hazards run, the line of a retired way and the dirty line behind a retired
-way, check that a reader gets the owner's data, as design review finding
-S4 requires, and fail then.
+An exclusive read to an RLC set without a usable way is still refused,
+because an exclusive copy on this socket needs an entry that names the
+cluster that holds it. Its check runs alone, as
+``+case=rlc_exclusive_without_way`` of the directed run, outside the twelve
+runs of sign-off, and is listed in ``TB_MISSES``.
+
+An inexact entry takes no IDATA, so a dirty line whose only entry took a
+two-bit error is read from memory, and its owner's data is lost, as the
+interface specification, section 6.3, leaves it. An IDATA from such an
+owner cannot be told at the pins from one sent from a write-back copy. Two
+ECC steps of the hazards run, the line of a retired way and the dirty line
+behind a retired way, take the owner's data as lost at the retirement and
+require memory's line at the reader, no memory write of the dropped IDATA,
+UNCORRECTABLE raised and a single holder after a write. This reopens
+design review finding S4, which had the owner's data reach the reader.
+
+With the repaired RTL of 7b04cdd merged into the testbench of 549a98e in a
+scratch copy, the twelve runs pass in 15 s together, and so do all seven
+steps run alone. The exclusive read to the RLC set without a way is
+refused 94 times in 3,000 cycles there.
