@@ -599,9 +599,10 @@ Step                                 Input                                      
                                      (ACK held), X evicted to NOTIN, then the home's  after the 16th answer              still out
                                      INV. Cluster 0 answers IDATA, the other 15
                                      clusters 40 cycles later.
-``refused_rdx_keeps_mask``           RLC set 93 with way 0 retired. The home refuses  INV to all 16 clusters with count  IACK at cycle 434, no INV
-                                     cluster 0's RDX of X, allocated inexact. Then    16, and IACK after the 16 answers
-                                     the home sends INV X.
+``refused_rdx_keeps_mask``           RLC set 93 with way 0 retired. The home refuses  INV to all 16 clusters with count  IACK at cycle 434, no INV; with
+                                     cluster 0's RDX of X, allocated inexact. Then    16, and IACK after the 16 answers  the INV held first, IACK at cycle
+                                     the home sends INV X. A second line gets the                                        471
+                                     home's INV while the refused RDX is still open.
 ``rlc_set_without_way``              Both ways of RLC set 95 hold two-bit errors (the Each is served within 3,000 cycles RD not served, 93 NACKs (cycle
                                      home's INV writes each entry). A RD, then an                                        3,461)
                                      RDX, of remote lines never cached there.

@@ -2986,8 +2986,10 @@ class archerfish_tests extends tb_env;
     bit [39:0]   y    = remote_line(1, 2211 + 2 * home_first, 94);
     int          keep = homes.write_pm;
     int unsigned copy;
-    string       what = $sformatf("stale copy at an inexact RLC entry, %s first",
-                                  home_first ? "home's DATAX" : "IDATA");
+    string       what = "stale copy at an inexact RLC entry, IDATA first";
+
+    if (home_first)
+      what = "stale copy at an inexact RLC entry, home's DATAX first";
 
     // Owner through an inexact entry, write-back taken, ACK held
     op(clusters[1], x, OP_WRITE, what);
@@ -3191,41 +3193,66 @@ class archerfish_tests extends tb_env;
 
   // The home refuses cluster 0's exclusive read of X, whose inexact entry
   // has sent INV to the other 15 clusters. X stays GI with its full mask,
-  // so a later INV from the home goes to all 16 clusters, counted, before
-  // the IACK.
+  // so an INV from the home goes to all 16 clusters, counted, before the
+  // IACK: first an INV sent after the NACK, then one that the RLC holds
+  // while the refused read is open.
   task refused_rdx_keeps_mask();
-    bit [39:0] x         = remote_line(5, 2260, 93);
-    int        answers   = 0;
-    longint    last_in   = 0;
-    string     what      = "refused RDX keeps the mask";
     retire_rlc_way(remote_line(0, 2261, 93), remote_line(1, 2262, 93), 12);
+    for (int held = 0; held < 2; held++)
+      refused_rdx_once(held);
+  endtask
 
-    homes.force_next(x, FORCE_NACK);
-    probe(clusters[0], x, CMD_RDX, 1'b1, what);
-    wait_quiet(4000, what);
-    expect_rlc(x, S_GI, 16'hFFFF, what);
+  task refused_rdx_once(bit held);
+    bit [39:0] x       = remote_line(5, 2260 + 10 * held, 93);
+    int        answers = 0;
+    longint    last_in = 0;
+    string     what    = "refused RDX keeps the mask, INV after the NACK";
 
+    if (held)
+      what = "refused RDX keeps the mask, INV held";
     seen_at.delete();
-    homes.intervene(x, CMD_INV);
+    homes.force_next(x, FORCE_NACK);
+    if (held) begin
+      homes.keep_replies(x);
+      clusters[0].probe(x, CMD_RDX);
+      cycles(40);
+      homes.intervene(x, CMD_INV);
+      cycles(40);
+      homes.release_replies(x);
+    end else begin
+      probe(clusters[0], x, CMD_RDX, 1'b1, what);
+      wait_quiet(4000, what);
+      expect_rlc(x, S_GI, 16'hFFFF, what);
+      homes.intervene(x, CMD_INV);
+    end
+
+    // The 16 answers to the INV that the RLC sends for the home
     for (int t = 0; t < 400 && !seen_at.exists("iack"); t++) begin
       wait_clk();
-      catch_packet("inv", 1'b1, CH_MESH, CMD_INV, x);
+      if (mon[CH_MESH].done && mon[CH_MESH].completed.h.cmd == CMD_INV && mon[CH_MESH].completed.h.addr == x
+          && mon[CH_MESH].completed.h.count == 6'd16 && !seen_at.exists("inv")) begin
+        seen_at["inv"] = now_cycle;
+        caught["inv"]  = mon[CH_MESH].completed;
+      end
       catch_packet("iack", 1'b1, CH_LINK, CMD_IACK, x);
-      if (drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == x && taken_packet(CH_MESH).h.cls) begin
+      if (seen_at.exists("inv") && drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == x
+          && taken_packet(CH_MESH).h.cls) begin
         answers++;
         last_in = now_cycle;
       end
     end
     if (!seen_at.exists("inv"))
-      tb_error($sformatf("%s: IACK %h to its home at cycle %0d, and no INV to any cluster", what, x,
+      tb_error($sformatf("%s: IACK %h to its home at cycle %0d, and no INV to all 16 clusters", what, x,
                          seen_at.exists("iack") ? seen_at["iack"] : 0));
-    else if (caught["inv"].h.dest != 16'hFFFF || caught["inv"].h.count != 6'd16)
-      tb_error($sformatf("%s: INV %h to clusters %h with count %0d, expected all 16", what, x,
-                         caught["inv"].h.dest, caught["inv"].h.count));
+    else if (caught["inv"].h.dest != 16'hFFFF)
+      tb_error($sformatf("%s: INV %h to clusters %h with count 16", what, x, caught["inv"].h.dest));
     else if (!seen_at.exists("iack") || answers != 16 || seen_at["iack"] <= last_in)
       tb_error($sformatf("%s: IACK %h to its home at cycle %0d after %0d of 16 answers, the last at %0d",
                          what, x, seen_at.exists("iack") ? seen_at["iack"] : 0, answers, last_in));
     wait_quiet(4000, what);
+    if (held && !clusters[0].probe_answer.h.nack)
+      tb_error($sformatf("%s: the refused RDX was answered by %s", what, pkt_str(clusters[0].probe_answer)));
+    expect_rlc(x, S_GI, 16'h0000, what);
   endtask
 
   // Both ways of an RLC set are retired. A read, and then an exclusive read
