@@ -33,7 +33,11 @@ TB_RUNS     := +test=workload+seed=1 \
 
 # Runs that fail on the current RTL, each a listed miss of the test plan.
 # make bench-misses runs them with the recipe of bench.
-TB_MISSES   := +test=directed+seed=1 \
+TB_MISSES   :=
+
+# The protocol steps fail on an RTL that sends line data before the last
+# answer, and the RLC refuses an exclusive read to a set without a way.
+TB_MISSES   += +test=directed+seed=1 \
                +test=hazards+seed=18 \
                +test=directed+seed=1+case=rlc_exclusive_without_way
 
