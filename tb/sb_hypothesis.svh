@@ -288,23 +288,26 @@ class sb_hypothesis;
       if (could_start(pend[j].p, o)) begin
         bit [39:0] hints[$];
         victim_hints_into(pend[j].p, o, hints);
-        foreach (hints[k]) begin
-          sb_hypothesis h = clone();
-          pkt_t earlier[$];
-          pkt_t outs[$];
-          void'(h.serve_in_order(j, hints[k], 1'b1, earlier, outs));
-          if (find(outs, o) < 0) begin
-            recycle(h);
-            continue;
+        foreach (hints[k])
+          for (int all = 0; all <= int'(open_ahead(j)); all++) begin
+            sb_hypothesis h = clone();
+            pkt_t earlier[$];
+            pkt_t outs[$];
+            void'(h.serve_in_order(j, hints[k], 1'b1, earlier, outs, all));
+            if (find(outs, o) < 0) begin
+              recycle(h);
+              continue;
+            end
+            h.expect_all(earlier);
+            h.expect_all(outs);
+            void'(h.take(o));
+            h.detours += all;
+            kids.push_back(h);
+            if (trace_on)
+              tb_note($sformatf("  %s starts %s", pkt_str(o), pkt_str(pend[j].p)));
+            if (all == 0)
+              overtaken(j, hints[k], o, h, kids);
           end
-          h.expect_all(earlier);
-          h.expect_all(outs);
-          void'(h.take(o));
-          kids.push_back(h);
-          if (trace_on)
-            tb_note($sformatf("  %s starts %s", pkt_str(o), pkt_str(pend[j].p)));
-          overtaken(j, hints[k], o, h, kids);
-        end
       end
     if (kids.size() > found)
       return;
@@ -458,14 +461,15 @@ class sb_hypothesis;
   // Requests of one channel enter the pipeline in arrival order, so a
   // request is served after the earlier ones of its channel to its set.
   // An earlier request to a line that may be the victim of a miss whose
-  // victim is not known yet stays open, because its outcome hangs on it.
+  // victim is not known yet stays open, because its outcome hangs on it,
+  // unless all of them are to be served first.
   function int serve_in_order(int j, bit [39:0] hint, bit use_hint, ref pkt_t earlier[$],
-                              ref pkt_t outs[$]);
+                              ref pkt_t outs[$], input bit all = 1'b0);
     int idx[$];
     int res;
     for (int k = 0; k < j; k++)
       if (pend[k].p.chan == pend[j].p.chan && related(pend[k].p, pend[j].p)
-          && (pend[k].p.h.addr == pend[j].p.h.addr || (certain(pend[k].p) && !saw_lock(k))))
+          && (all || pend[k].p.h.addr == pend[j].p.h.addr || (certain(pend[k].p) && !saw_lock(k))))
         idx.push_back(k);
     foreach (idx[n])
       void'(m.serve(pend[idx[n]].p, earlier, '0, 1'b0));
@@ -474,6 +478,17 @@ class sb_hypothesis;
     for (int n = idx.size() - 1; n >= 0; n--)
       pend.delete(idx[n]);
     return res;
+  endfunction
+
+  // An earlier request of the channel to the set that serve_in_order leaves
+  // open. Once its line is unlocked it may have been served as a hit ahead
+  // of request j, which then meets the state it left.
+  function bit open_ahead(int j);
+    for (int k = 0; k < j; k++)
+      if (pend[k].p.chan == pend[j].p.chan && related(pend[k].p, pend[j].p)
+          && pend[k].p.h.addr != pend[j].p.h.addr && !(certain(pend[k].p) && !saw_lock(k)))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // A request whose line was locked while it waited may still be refused
