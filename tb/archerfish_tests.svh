@@ -2902,6 +2902,9 @@ class archerfish_tests extends tb_env;
     if (only == "" || only == "home_set_without_way")
       home_set_without_way();
 
+    if (only == "" || only == "inexact_traffic")
+      inexact_traffic(only != "");
+
     // The RLC refuses an exclusive request to a set without a usable way
     // for good, so this runs only alone, as a listed miss
     if (only == "rlc_exclusive_without_way")
@@ -3253,6 +3256,38 @@ class archerfish_tests extends tb_env;
     if (held && !clusters[0].probe_answer.h.nack)
       tb_error($sformatf("%s: the refused RDX was answered by %s", what, pkt_str(clusters[0].probe_answer)));
     expect_rlc(x, S_GI, 16'h0000, what);
+  endtask
+
+  // Random traffic over lines of the sets with a retired way, where every
+  // miss allocates an inexact entry and many evict one, then a sweep that
+  // takes every line exclusive and writes it back. Alone, the run retires
+  // the ways that the steps above would have.
+  task inexact_traffic(bit alone);
+    int keep = sb.max_hyps;
+    if (alone) begin
+      retire_home_way(home_line(2202, 13), home_line(2203, 13), 6);
+      retire_home_way(home_line(2222, 92), home_line(2223, 92), 10);
+      retire_rlc_way(remote_line(0, 2261, 93), remote_line(1, 2262, 93), 12);
+      retire_rlc_way(remote_line(2, 2212, 94), remote_line(3, 2213, 94), 8);
+    end
+    home_lines.delete();
+    remote_lines.delete();
+    for (int t = 0; t < 9; t++) begin
+      home_lines.push_back(home_line(2300 + t, 13));
+      home_lines.push_back(home_line(2310 + t, 92));
+    end
+    for (int t = 0; t < 3; t++) begin
+      remote_lines.push_back(remote_line(t, 2320 + t, 93));
+      remote_lines.push_back(remote_line(t + 3, 2330 + t, 94));
+    end
+    use_pools();
+    sb.set_strict(1'b0);
+    sb.max_hyps = 16;
+    mix(30, 20, 2);
+    random_traffic(3000, 100, 60, 10);
+    sweep();
+    sb.max_hyps = keep;
+    sb.set_strict(1'b1);
   endtask
 
   // Both ways of an RLC set are retired. A read, and then an exclusive read
