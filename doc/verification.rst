@@ -84,6 +84,11 @@ is never a victim. A miss that finds only such lines and LI lines unlocked
 is refused, and the least recently used of them is called back, by INV to
 its sharers for an LV line, which leaves it LV with an empty mask.
 
+A request that saw its line locked while it waited at an input stays open
+when a later request of that input to the same set starts, since it may
+still be refused. The scoreboard also keeps the order in which it was
+served first, as a hit once the lock was gone.
+
 The model keeps the tag of a directory way that a write-back left I, so a
 later request for that line hits the way in I with an exact entry, as the
 slice does. Every way that shows a
@@ -565,7 +570,7 @@ pass there.
 10 Protocol steps
 =================
 
-The directed run ends with seven steps that hold the slice to the protocol
+The directed run ends with eight steps that hold the slice to the protocol
 rules where a write-back copy, an inexact entry or a set without a usable
 way meets an open transaction. Each step runs alone with ``+case=NAME``.
 The run uses ``SOCKET_ID`` 5, so socket 7 is a remote socket. A way is
@@ -610,6 +615,11 @@ Step                                 Input                                      
                                      errors, each written by its owner's WB. A RD,    cycles, and the written line       3,679)
                                      then an RDX, of home lines of the set, then a    reaches later readers from the
                                      socket's RD and reads of the written line.       IDATA and from memory
+``inexact_traffic``                  Random traffic for 3,000 cycles over nine lines  Every packet against the model,    INV to one cluster at cycle 1,474
+                                     in each of directory sets 13 and 92 and three    every grant's version, memory      where the refused read's line
+                                     in each of RLC sets 93 and 94, with output       never written back in time         kept its full mask
+                                     stalls, home NACKs and interventions, then a
+                                     sweep. Every miss allocates an inexact entry.
 ==================================== ================================================ ================================== ==================================
 
 In the first five steps the scoreboard, which follows the repaired rules,
@@ -633,7 +643,8 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-With the repaired RTL of 7b04cdd merged into the testbench of 549a98e in a
-scratch copy, the twelve runs pass in 15 s together, and so do all seven
-steps run alone. The exclusive read to the RLC set without a way is
-refused 94 times in 3,000 cycles there.
+With the repaired RTL of 7b04cdd merged into the testbench of f8a00f5 in a
+scratch copy, the twelve runs pass in 17 s together, the directed run in
+21,333 cycles, and so do all eight steps run alone (``inexact_traffic`` on
+seeds 1 to 10). The exclusive read to the RLC set without a way is refused
+94 times in 3,000 cycles there.
