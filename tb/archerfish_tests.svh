@@ -3317,10 +3317,48 @@ class archerfish_tests extends tb_env;
 
     served_within(clusters[3], r, OP_READ, C_S, what);
     op(clusters[5], r, OP_READ, what);
+    read_overtaken_by_invalidation(remote_line(5, 2245, 95), what);
     if (exclusive) begin
       served_within(clusters[4], e, OP_WRITE, C_E, what);
       op(clusters[5], e, OP_READ, what);
     end
+  endtask
+
+  // The home's INV overtakes its DATA for a read served without a way. The
+  // RLC holds the INV, passes the DATA on, and then sends the INV to all 16
+  // clusters, counted, before its IACK.
+  task read_overtaken_by_invalidation(bit [39:0] x, string what);
+    int     answers = 0;
+    longint last_in = 0;
+    seen_at.delete();
+    homes.keep_replies(x);
+    clusters[6].read(x);
+    cycles(40);
+    homes.intervene(x, CMD_INV);
+    cycles(40);
+    homes.release_replies(x);
+    for (int t = 0; t < 400 && !seen_at.exists("iack"); t++) begin
+      wait_clk();
+      catch_packet("data", 1'b1, CH_MESH, CMD_DATA, x);
+      catch_packet("inv", 1'b1, CH_MESH, CMD_INV, x);
+      catch_packet("iack", 1'b1, CH_LINK, CMD_IACK, x);
+      if (seen_at.exists("inv") && drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == x
+          && taken_packet(CH_MESH).h.cls) begin
+        answers++;
+        last_in = now_cycle;
+      end
+    end
+    if (!seen_at.exists("data") || !seen_at.exists("inv") || !seen_at.exists("iack"))
+      tb_error($sformatf("%s, INV ahead of the DATA: DATA at cycle %0d, INV at %0d, IACK at %0d", what,
+                         seen("data"), seen("inv"), seen("iack")));
+    else if (caught["inv"].h.dest != 16'hFFFF || caught["inv"].h.count != 6'd16)
+      tb_error($sformatf("%s, INV ahead of the DATA: INV %h to clusters %h with count %0d", what, x,
+                         caught["inv"].h.dest, caught["inv"].h.count));
+    else if (answers != 16 || seen_at["iack"] <= last_in)
+      tb_error($sformatf("%s, INV ahead of the DATA: IACK %h at cycle %0d after %0d of 16 answers, the last at %0d",
+                         what, x, seen_at["iack"], answers, last_in));
+    wait_quiet(4000, what);
+    expect_rlc(x, S_NOTIN, 16'h0000, what);
   endtask
 
   // An access sent again after every NACK must end within 3,000 cycles.
@@ -3365,6 +3403,21 @@ class archerfish_tests extends tb_env;
     served_within(clusters[8], r, OP_READ, C_S, what);
     expect_error(1'b0, 1'b1, l[0], what);
     served_within(clusters[9], e, OP_WRITE, C_E, what);
+
+    // A read and an exclusive read at once, one from a socket
+    begin
+      bit [39:0] r2       = home_line(2263, 96);
+      bit [39:0] e2       = home_line(2264, 96);
+      longint    deadline = now_cycle + 3000;
+      clusters[13].read(r2);
+      sock(3).write(e2);
+      while (now_cycle < deadline && !(clusters[13].state_of(r2) == C_S && sock(3).state_of(e2) == C_E
+                                       && clusters[13].idle() && sock(3).idle()))
+        wait_clk();
+      if (clusters[13].state_of(r2) != C_S || sock(3).state_of(e2) != C_E)
+        finish_run($sformatf("%s: a RD and a socket's RDX at once not served in 3000 cycles", what));
+      wait_quiet(4000, what);
+    end
 
     // The writer's line reaches readers from its IDATA and from its WB
     op(sock(2), r, OP_READ, what);
