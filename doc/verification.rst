@@ -609,12 +609,14 @@ Step                                 Input                                      
                                      the home sends INV X. A second line gets the                                        471
                                      home's INV while the refused RDX is still open.
 ``rlc_set_without_way``              Both ways of RLC set 95 hold two-bit errors (the Each is served within 3,000 cycles RD not served, 93 NACKs (cycle
-                                     home's INV writes each entry). A RD, then an                                        3,461)
-                                     RDX, of remote lines never cached there.
+                                     home's INV writes each entry). A RD of a remote  and the held INV goes to all 16     3,461)
+                                     line never cached there, then a RD whose DATA    clusters, counted, after the DATA
+                                     the home's INV overtakes.                        and before the IACK
 ``home_set_without_way``             All eight ways of directory set 96 hold two-bit  Each is served within 3,000        RD not served, 92 NACKs (cycle
                                      errors, each written by its owner's WB. A RD,    cycles, and the written line       3,679)
                                      then an RDX, of home lines of the set, then a    reaches later readers from the
-                                     socket's RD and reads of the written line.       IDATA and from memory
+                                     RD and a socket's RDX at once, then a socket's   IDATA and from memory
+                                     RD and reads of the written line.
 ``inexact_traffic``                  Random traffic for 3,000 cycles over nine lines  Every packet against the model,    INV to one cluster at cycle 1,474
                                      in each of directory sets 13 and 92 and three    every grant's version, memory      where the refused read's line
                                      in each of RLC sets 93 and 94, with output       never written back in time         kept its full mask
@@ -643,8 +645,7 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-With the repaired RTL of 7b04cdd merged into the testbench of f8a00f5 in a
-scratch copy, the twelve runs pass in 17 s together, the directed run in
-21,333 cycles, and so do all eight steps run alone (``inexact_traffic`` on
-seeds 1 to 10). The exclusive read to the RLC set without a way is refused
-94 times in 3,000 cycles there.
+With the repaired RTL of 7b04cdd merged into the testbench of 275c3cf in a
+scratch copy, the twelve runs pass in 17 s together, and so do all eight
+steps run alone (``inexact_traffic`` on seeds 1 to 10). The exclusive read
+to the RLC set without a way is refused 94 times in 3,000 cycles there.
