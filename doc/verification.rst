@@ -645,7 +645,8 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-With the repaired RTL of 7b04cdd merged into the testbench of 275c3cf in a
-scratch copy, the twelve runs pass in 17 s together, and so do all eight
-steps run alone (``inexact_traffic`` on seeds 1 to 10). The exclusive read
-to the RLC set without a way is refused 94 times in 3,000 cycles there.
+With the repaired RTL of f07164a merged into the testbench of 1179021 in a
+scratch copy, the twelve runs pass in 23 s together on a loaded machine,
+and so do all eight steps run alone (``inexact_traffic`` on seeds 1 to
+12). The exclusive read to the RLC set without a way is refused 94 times
+in 3,000 cycles there.
