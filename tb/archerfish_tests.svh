@@ -2887,6 +2887,7 @@ class archerfish_tests extends tb_env;
     cfg_write(REG_IRQ_STATUS, 32'h1F);
     foreach (sb.hyps[i])
       sb.hyps[i].m.irq_seen = '0;
+
     if (only == "" || only == "stale_copy_at_inexact_home")
       stale_copy_at_inexact_home();
     if (only == "" || only == "stale_copy_at_inexact_rlc")
@@ -2901,7 +2902,6 @@ class archerfish_tests extends tb_env;
       rlc_set_without_way(1'b0);
     if (only == "" || only == "home_set_without_way")
       home_set_without_way();
-
     if (only == "" || only == "inexact_traffic")
       inexact_traffic(only != "");
 
@@ -2911,8 +2911,8 @@ class archerfish_tests extends tb_env;
       rlc_set_without_way(1'b1);
   endtask
 
-  // A socket writes back a line of an inexact entry, and its ACK waits on
-  // link_out. Cluster 1 then reads the line from memory, stores and writes
+  // A socket takes a line through an inexact entry and writes it back, and
+  // the write-back's ACK waits on link_out. Cluster 1 then reads the line from memory, stores and writes
   // it back, and another line takes the free way. An exclusive read through
   // a new inexact entry finds the socket's write-back copy, which is older
   // than memory, and must get memory's line.
