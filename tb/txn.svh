@@ -48,9 +48,9 @@ class txn;
   bit          start_inexact;
 
   // Agent whose IDATA carries the line, cleared by its write-back under the
-  // lock, or any agent for an inexact entry or a NOTIN line
+  // lock, or every agent for a home request served without a way
   int          owner;
-  bit          any_owner;
+  bit          no_way;
 
   // Answers still owed
   bit [15:0]   wait_c;
@@ -82,7 +82,7 @@ class txn;
     start_sm      = '0;
     start_inexact = 1'b0;
     owner         = -1;
-    any_owner     = 1'b0;
+    no_way        = 1'b0;
     wait_c        = '0;
     wait_s        = '0;
     wait_home     = 1'b0;
@@ -108,7 +108,7 @@ class txn;
     c.start_sm   = start_sm;
     c.start_inexact = start_inexact;
     c.owner      = owner;
-    c.any_owner  = any_owner;
+    c.no_way     = no_way;
     c.wait_c     = wait_c;
     c.wait_s     = wait_s;
     c.wait_home  = wait_home;
