@@ -83,6 +83,7 @@ module archerfish_dir (
   logic core_rst_n_cfg;
   logic core_rst_n_retimed;
   logic config_rst_n;
+  logic response_rst_n;
 
   // The core reset is synchronized in cfg_clk and retimed into clk, so that
   // the configuration slave drops its readies at least one clk edge before
@@ -121,6 +122,20 @@ module archerfish_dir (
     .rst_n_async (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (config_rst_n)
+  );
+
+  // A second synchronizer of cfg_rst_n is cleared at once when the port
+  // falls, and forces the slave's response valids low without waiting for
+  // cfg_clk. The registers of the slave keep the copy above, whose assertion
+  // is sampled, so that a reset caught between two edges reaches none of
+  // them half taken, nor the core through them.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_response_reset_sync (
+    .clk         (cfg_clk),
+    .rst_n_async (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (response_rst_n)
   );
 
   // Reset epoch of the memory reads
@@ -613,6 +628,7 @@ module archerfish_dir (
   cfg_axi u_cfg_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (config_rst_n),
+    .response_rst_n (response_rst_n),
     .core_rst_n     (core_rst_n_cfg),
     .core_ready     (core_ready),
     .cfg_awvalid    (cfg_awvalid),

@@ -5,6 +5,7 @@
 module cfg_axi (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        response_rst_n,
   input  logic        core_rst_n,
   input  logic        core_ready,
 
@@ -51,6 +52,8 @@ module cfg_axi (
   } state_t;
 
   state_t state;
+  logic   bvalid_q;
+  logic   rvalid_q;
   logic   aw_taken;
   logic   w_taken;
   logic   last_write;
@@ -60,9 +63,9 @@ module cfg_axi (
   // ==========================================================================
   // Core state seen from cfg_clk
   // ==========================================================================
-  // core_rst_n is rst_n synchronized in cfg_clk. Its assertion is
-  // asynchronous, so the readies drop as soon as the core reset does, not a
-  // cfg_clk edge later. core_ready covers the initialization that follows.
+  // core_rst_n is rst_n synchronized in cfg_clk. It falls one clk edge
+  // before the core's own copy, so the readies are low before the core
+  // enters reset. core_ready covers the initialization that follows.
   logic core_ok;
 
   always_ff @(posedge cfg_clk) begin
@@ -106,9 +109,9 @@ module cfg_axi (
       w_taken    <= 1'b0;
       last_write <= 1'b0;
       abort      <= 1'b0;
-      cfg_bvalid <= 1'b0;
+      bvalid_q   <= 1'b0;
       cfg_bresp  <= RESP_OKAY;
-      cfg_rvalid <= 1'b0;
+      rvalid_q   <= 1'b0;
       cfg_rresp  <= RESP_OKAY;
       cfg_rdata  <= '0;
     end else begin
@@ -140,7 +143,7 @@ module cfg_axi (
             w_taken  <= 1'b0;
             if (abort) begin
               state      <= RESPOND;
-              cfg_bvalid <= 1'b1;
+              bvalid_q   <= 1'b1;
               cfg_bresp  <= RESP_SLVERR;
             end else begin
               state <= ACCESS;
@@ -160,10 +163,10 @@ module cfg_axi (
           if (access_done) begin
             state <= RESPOND;
             if (request_write) begin
-              cfg_bvalid <= 1'b1;
+              bvalid_q   <= 1'b1;
               cfg_bresp  <= (abort | ~core_ok) ? RESP_SLVERR : RESP_OKAY;
             end else begin
-              cfg_rvalid <= 1'b1;
+              rvalid_q   <= 1'b1;
               cfg_rresp  <= (abort | ~core_ok) ? RESP_SLVERR : RESP_OKAY;
               cfg_rdata  <= (abort | ~core_ok) ? 32'd0 : ack_rdata;
             end
@@ -174,12 +177,12 @@ module cfg_axi (
 
         RESPOND: begin
           if (cfg_bvalid & cfg_bready) begin
-            cfg_bvalid <= 1'b0;
-            state      <= IDLE;
+            bvalid_q <= 1'b0;
+            state    <= IDLE;
           end
           if (cfg_rvalid & cfg_rready) begin
-            cfg_rvalid <= 1'b0;
-            state      <= IDLE;
+            rvalid_q <= 1'b0;
+            state    <= IDLE;
           end
         end
 
@@ -189,6 +192,13 @@ module cfg_axi (
       endcase
     end
   end
+
+  // response_rst_n falls with the reset port, without waiting for an edge,
+  // while cfg_rst_n clears the state above from the third edge on. Both
+  // rise at the same edge, when that state holds no response from before
+  // the reset.
+  assign cfg_bvalid = bvalid_q & response_rst_n;
+  assign cfg_rvalid = rvalid_q & response_rst_n;
 
   // ==========================================================================
   // Request to the registers
