@@ -106,16 +106,20 @@ module archerfish_dir (
   // that the gate holding its readies or valid low sits by its pins.
   logic [PORTS-1:0] ingress_rst_n_retimed;
   logic [PORTS-1:0] egress_rst_n_retimed;
+  logic [PORTS-1:0] egress_full_rst_n_retimed;
   logic [PORTS-1:0] ingress_rst_n;
   logic [PORTS-1:0] egress_rst_n;
+  logic [PORTS-1:0] egress_full_rst_n;
 
   always_ff @(posedge clk) begin
-    ingress_rst_n_retimed <= {PORTS{core_rst_n_cfg}};
-    egress_rst_n_retimed  <= {PORTS{core_rst_n_cfg}};
+    ingress_rst_n_retimed     <= {PORTS{core_rst_n_cfg}};
+    egress_rst_n_retimed      <= {PORTS{core_rst_n_cfg}};
+    egress_full_rst_n_retimed <= {PORTS{core_rst_n_cfg | config_rst_n}};
   end
 
-  assign ingress_rst_n = ingress_rst_n_retimed | {PORTS{test_mode}};
-  assign egress_rst_n  = egress_rst_n_retimed | {PORTS{test_mode}};
+  assign ingress_rst_n     = ingress_rst_n_retimed | {PORTS{test_mode}};
+  assign egress_rst_n      = egress_rst_n_retimed | {PORTS{test_mode}};
+  assign egress_full_rst_n = egress_full_rst_n_retimed | {PORTS{test_mode}};
 
   reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
@@ -493,6 +497,7 @@ module archerfish_dir (
   ) u_egress_mesh (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MESH]),
+    .full_rst_n      (egress_full_rst_n[PORT_MESH]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MESH]),
     .push            (push[PORT_MESH]),
@@ -526,6 +531,7 @@ module archerfish_dir (
   ) u_egress_link (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_LINK]),
+    .full_rst_n      (egress_full_rst_n[PORT_LINK]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_LINK]),
     .push            (push[PORT_LINK]),
@@ -562,6 +568,7 @@ module archerfish_dir (
   ) u_egress_mem (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MEM]),
+    .full_rst_n      (egress_full_rst_n[PORT_MEM]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MEM]),
     .push            (push[PORT_MEM]),

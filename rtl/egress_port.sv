@@ -16,6 +16,7 @@ module egress_port
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      full_rst_n,
   input  logic                      scan_en,
 
   // Packets from the packet generator, lane 0 first
@@ -390,11 +391,31 @@ module egress_port
 
   assign request_fields = park_valid ? park_fields : head[0].fields;
 
+  // A line from an ingress buffer starts only once both its flits are in.
+  // Its sender may be reset or flushed with the core, and a packet that has
+  // started must still be finished with its own line.
+  logic [1:0] line_complete;
+
+  always_comb begin
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      line_complete[class_index] = 1'b1;
+      if (head[class_index].fields.has_data && head[class_index].data_source == DATA_SLOT) begin
+        line_complete[class_index] = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (SOURCES[port] && head[class_index].line[SLOT_BITS+1:SLOT_BITS] == 2'(port)) begin
+            line_complete[class_index] = line_ready[port][head[class_index].line[SLOT_BITS-1:0]];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
       flit_ready[class_index] = !from_rlc(head[class_index].fields.has_data, head[class_index].data_source)
                               | ((lines_read != 2'd0) & (line_class == class_index[0]) & rlc_flit_ready);
-      eligible[class_index]   = head_valid[class_index] & ready_q[class_index] & flit_ready[class_index];
+      eligible[class_index]   = head_valid[class_index] & ready_q[class_index] & flit_ready[class_index]
+                              & line_complete[class_index];
     end
     eligible[0] = eligible[0] | (park_valid & ready_q[0]);
   end
@@ -521,14 +542,37 @@ module egress_port
   assign pick_header = header_of(pick_fields, pick_class, pick_beat);
   assign kept_header = header_of(head[0].fields, CLASS_REQ, 1'b1);
 
+  // A packet is open from the move of its first beat to that of its second.
+  // Every line is at hand when its first beat leaves, so the second beat
+  // enters the output register at the edge at which the first one moves.
+  // The receivers are not reset with the core, so a core reset keeps that
+  // beat offered until it moves. Only a reset of both domains together
+  // drops it.
+  logic packet_open;
+  logic beat_moves;
+  logic keep_open;
+
+  assign beat_moves = out_valid & out_ready[out_class];
+  assign keep_open  = packet_open & full_rst_n & !beat_moves;
+
+  always_ff @(posedge clk) begin
+    if (!full_rst_n) begin
+      packet_open <= 1'b0;
+    end else if (beat_moves) begin
+      packet_open <= out_header[7] & !out_header[6];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q   <= 1'b0;
-      out_class     <= 1'b0;
+      out_valid_q   <= keep_open;
       ready_q       <= '0;
       beat1_pending <= 1'b0;
       pending_class <= 1'b0;
       last_class    <= 1'b0;
+      if (!keep_open) begin
+        out_class <= 1'b0;
+      end
     end else begin
       ready_q <= out_ready;
       if (load) begin
@@ -560,7 +604,7 @@ module egress_port
     end
   end
 
-  assign out_valid = out_valid_q & rst_n;
+  assign out_valid = out_valid_q & (rst_n | (packet_open & full_rst_n));
 
   // The parking registers load whenever a swap is ready, which keeps their
   // gate enable off the pins. Only park_valid records that a beat stayed.
@@ -847,5 +891,9 @@ module egress_port
 
   buffer_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arriving |-> (buffer_count < 2'(FLIT_SLOTS)));
+
+  // The second beat of an open packet is already in the output register
+  open_second_beat : assert property (@(posedge clk) disable iff (full_rst_n !== 1'b1)
+    packet_open |-> (out_valid_q && out_header[6]));
 
 endmodule
