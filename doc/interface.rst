@@ -705,7 +705,17 @@ STATUS.INIT_DONE is then set. Every ``ready`` of the data inputs, and
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``, is low from the first ``clk`` edge at
 which the synchronized reset is active until initialization ends, so no beat
 and no configuration access is accepted while the logic behind it is in reset.
-Every ``valid`` of the data outputs is low during the same time.
+Every ``valid`` of the data outputs is low during the same time, except on
+an output whose packet is open, that is, whose beat 0 has moved and whose
+beat 1 has not. That output keeps offering the packet's beat 1, with the
+class and header of beat 0 and bytes 32 to 63 of the packet's own line,
+until it moves, also during initialization if the receiver holds ``ready``
+low. A beat 0 that has not moved when the reset takes effect is withdrawn,
+and its packet is not sent. The beat after a moved beat 0 is therefore its
+beat 1 across a core reset too (section 2.2), and every packet carries its
+whole line. For this a packet that forwards a line received on a data input
+offers its beat 0 only once beat 1 of that line has moved in. An open packet
+is dropped only when ``rst_n`` and ``cfg_rst_n`` are low together.
 
 A core reset alone loses the directory and every open transaction. It is
 legal only together with a reset or flush of every agent that can hold lines
@@ -749,6 +759,10 @@ idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and
 discards the transaction in flight. The core keeps its registers and its
 traffic, and ``cfg_irq`` shows the pending causes again from the second
 ``cfg_clk`` edge after the release.
+
+``cfg_bvalid`` and ``cfg_rvalid`` fall as soon as ``cfg_rst_n`` does,
+without waiting for a ``cfg_clk`` edge, and no response to an access taken
+before the reset is offered after it.
 
 7.3 Scan
 --------

@@ -85,12 +85,31 @@ one-cycle path of ``clk``.
 ----------
 
 Each reset is asynchronous at its port and passes through a two-stage
-synchronizer (``reset_sync``) in its own domain. Every flip-flop behind it is
-reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. The output of each synchronizer itself forces low the ready signals of
-the ports behind it, so no handshake completes on the edge at which the reset
-takes effect. What each reset does at the ports is specified in the
-interface specification, section 7.
+synchronizer (``reset_sync``) in ``cfg_clk``. The core reset is then retimed
+into ``clk`` by a register for each data input, one for each data output and
+one for the rest of the core, so the configuration slave stops taking
+accesses one ``clk`` cycle before the core enters reset. Every flip-flop
+behind a synchronizer is reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. Each port's own copy of the core reset
+forces its readies low, so no handshake completes on the edge at which the
+reset takes effect. An output port's copy also forces its valid low, unless
+a packet on that output is open. A line from an ingress buffer starts only
+when both its flits are in, and the second flit of an RLC line arrives one
+cycle behind the first, so the second beat of every packet enters the output
+register at the edge at which the first beat moves. The reset leaves that
+register and its valid alone until the beat moves, so the packet never waits
+on an agent that the reset has silenced. A further copy per output port, of
+both synchronized resets together, drops an open packet when both are
+active, as at power-on.
+
+``cfg_rst_n`` also passes a second synchronizer, whose two flip-flops are
+cleared as soon as the port falls. These are the kit's flip-flops with an
+asynchronous reset, which have no scan form and stay out of the scan chains
+like the other synchronizers. Its output forces ``cfg_bvalid`` and
+``cfg_rvalid`` low from the fall of the port on, while the first
+synchronizer resets the slave from the third ``cfg_clk`` edge after it.
+Both synchronizers release at the same edge. What each reset does at the
+ports is specified in the interface specification, section 7.
 
 A core reset clears the pipeline, the transient table, the queues and the
 configuration registers. At its release the initialization engine writes all
