@@ -83,6 +83,7 @@ module archerfish_dir (
   logic core_rst_n_cfg;
   logic core_rst_n_retimed;
   logic config_rst_n;
+  logic response_rst_n;
 
   // The core reset is synchronized in cfg_clk and retimed into clk, so that
   // the configuration slave drops its readies at least one clk edge before
@@ -105,22 +106,40 @@ module archerfish_dir (
   // that the gate holding its readies or valid low sits by its pins.
   logic [PORTS-1:0] ingress_rst_n_retimed;
   logic [PORTS-1:0] egress_rst_n_retimed;
+  logic [PORTS-1:0] egress_full_rst_n_retimed;
   logic [PORTS-1:0] ingress_rst_n;
   logic [PORTS-1:0] egress_rst_n;
+  logic [PORTS-1:0] egress_full_rst_n;
 
   always_ff @(posedge clk) begin
-    ingress_rst_n_retimed <= {PORTS{core_rst_n_cfg}};
-    egress_rst_n_retimed  <= {PORTS{core_rst_n_cfg}};
+    ingress_rst_n_retimed     <= {PORTS{core_rst_n_cfg}};
+    egress_rst_n_retimed      <= {PORTS{core_rst_n_cfg}};
+    egress_full_rst_n_retimed <= {PORTS{core_rst_n_cfg | config_rst_n}};
   end
 
-  assign ingress_rst_n = ingress_rst_n_retimed | {PORTS{test_mode}};
-  assign egress_rst_n  = egress_rst_n_retimed | {PORTS{test_mode}};
+  assign ingress_rst_n     = ingress_rst_n_retimed | {PORTS{test_mode}};
+  assign egress_rst_n      = egress_rst_n_retimed | {PORTS{test_mode}};
+  assign egress_full_rst_n = egress_full_rst_n_retimed | {PORTS{test_mode}};
 
   reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (config_rst_n)
+  );
+
+  // A second synchronizer of cfg_rst_n is cleared at once when the port
+  // falls, and forces the slave's response valids low without waiting for
+  // cfg_clk. The registers of the slave keep the copy above, whose assertion
+  // is sampled, so that a reset caught between two edges reaches none of
+  // them half taken, nor the core through them.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_response_reset_sync (
+    .clk         (cfg_clk),
+    .rst_n_async (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (response_rst_n)
   );
 
   // Reset epoch of the memory reads
@@ -478,6 +497,7 @@ module archerfish_dir (
   ) u_egress_mesh (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MESH]),
+    .full_rst_n      (egress_full_rst_n[PORT_MESH]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MESH]),
     .push            (push[PORT_MESH]),
@@ -511,6 +531,7 @@ module archerfish_dir (
   ) u_egress_link (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_LINK]),
+    .full_rst_n      (egress_full_rst_n[PORT_LINK]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_LINK]),
     .push            (push[PORT_LINK]),
@@ -547,6 +568,7 @@ module archerfish_dir (
   ) u_egress_mem (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MEM]),
+    .full_rst_n      (egress_full_rst_n[PORT_MEM]),
     .scan_en         (scan_en),
     .push_valid      (push_valid[PORT_MEM]),
     .push            (push[PORT_MEM]),
@@ -613,6 +635,7 @@ module archerfish_dir (
   cfg_axi u_cfg_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (config_rst_n),
+    .response_rst_n (response_rst_n),
     .core_rst_n     (core_rst_n_cfg),
     .core_ready     (core_ready),
     .cfg_awvalid    (cfg_awvalid),
