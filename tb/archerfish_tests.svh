@@ -1522,65 +1522,21 @@ class archerfish_tests extends tb_env;
              dir_read);
   endtask
 
-  // Every input offers back to back and every output is ready. The traffic
-  // needs no transient entry: upgrades by the sole sharer and RLC read hits
-  // on mesh_in, write-backs from sockets that own nothing on link_in, and
-  // stray read data on mem_in.
+  // Both request inputs offer upgrades back to back, every output is ready
+  // and no response reaches an input. Each upgrade comes from the sole
+  // sharer of a home line, so it is answered with ACK at once and needs no
+  // transient entry.
   task measure_request_rate(output int rate);
-    bit [39:0] upgrades[$];
-    bit [39:0] hits[$];
-    bit [39:0] stray_line = home_line(999, 120);
-    int        next_upgrade = 0;
-    int        turn = 0;
-    longint    stop;
-    for (int i = 0; i < 32; i++) begin
-      upgrades.push_back(home_line(10 + i, 100 + i / 8));
-      clusters[i % 16].read(upgrades[i]);
-      if (i % 8 == 7)
-        wait_quiet(4000, "request-rate set-up");
-    end
-    hits = '{remote_line(0, 10, 101), remote_line(1, 11, 101)};
-    op(clusters[0], hits[0], OP_READ, "request-rate set-up");
-    op(clusters[0], hits[1], OP_READ, "request-rate set-up");
-    output_stalls(0);
-
-    window_cycles  = 0;
-    window_headers = 0;
-    window_gaps    = 0;
-    stop = now_cycle + 260;
-    while (now_cycle < stop) begin
-      // mesh_in: the upgrades first, back to back in one set, then hits
-      while (drv[CH_MESH].queue[0].size() < 4) begin
-        if (next_upgrade < 32) begin
-          clusters[next_upgrade % 16].write(upgrades[next_upgrade]);
-          next_upgrade++;
-        end else begin
-          caching_agent a = clusters[turn % 16];
-          bit [39:0]    h = hits[(turn / 16) % 2];
-          turn++;
-          if (!a.busy(h))
-            a.request(h, CMD_RD);
-        end
-      end
-      while (drv[CH_LINK].queue[0].size() < 4) begin
-        sock(turn % 7).probe(upgrades[turn % 32], CMD_WB);
-        turn++;
-      end
-      while (drv[CH_MEM].queue[1].size() < 4) begin
-        pkt_t p = memory.stray(stray_line);
-        drv[CH_MEM].push(p);
-      end
-      if (now_cycle == stop - 220)
-        rate_window = 1'b1;
-      if (now_cycle == stop - 20)
-        rate_window = 1'b0;
-      wait_clk();
-    end
-    rate_window = 1'b0;
-    wait_quiet(8000, "request rate");
-    rate = int'((100 * window_headers) / (window_cycles == 0 ? 1 : window_cycles));
-    if (window_gaps != 0)
-      tb_error($sformatf("request-rate window had %0d input cycles without an offer", window_gaps));
+    bit [39:0] mesh_lines[$];
+    bit [39:0] link_lines[$];
+    share_alone(mesh_lines, 1'b0, 3000, 100);
+    share_alone(link_lines, 1'b1, 3100, 100);
+    upgrade_burst(mesh_lines, link_lines, "request rate");
+    rate = int'((100 * issue_answers) / (answer_last - answer_first + 1));
+    $display("request rate: %0d requests issued in %0d cycles, %0d taken at the inputs in %0d cycles",
+             issue_answers, answer_last - answer_first + 1, issue_requests, taken_last - taken_first + 1);
+    give_back(mesh_lines, 1'b0);
+    give_back(link_lines, 1'b1);
   endtask
 
   task line_phase(int port, string name);
@@ -1971,6 +1927,7 @@ class archerfish_tests extends tb_env;
     $display("FIGURE request_rate_pct %0d", request_rate);
     $display("FIGURE line_rate_pct %0d", line_rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
+    request_issue_rate();
     input_line_rates();
     mixed_workload(mixed_rate, round_trip);
     $display("FIGURE mixed_request_rate_pct %0d", mixed_rate);
@@ -2777,6 +2734,128 @@ class archerfish_tests extends tb_env;
       expect_rlc(x, S_LV, 16'h0002, "recall ahead of the grant");
     op(clusters[4], x, OP_READ, "read after a recall ahead of the grant");
     op(clusters[5], y, OP_READ, "read after a recall ahead of the grant");
+  endtask
+
+  // ==========================================================================
+  // Ports: request issue, output packets across a core reset, AXI reset
+  // ==========================================================================
+  function caching_agent sharer(bit by_socket, int i);
+    return by_socket ? sock(i) : clusters[i % 16];
+  endfunction
+
+  // Home lines with one agent each as sole sharer, read twelve at a time so
+  // that the transient table never refuses one
+  task share_alone(ref bit [39:0] lines[$], input bit by_socket, input int first_tag, input int count);
+    for (int i = 0; i < count; i++) begin
+      lines.push_back(home_line(first_tag + i, i % 128));
+      sharer(by_socket, i).read(lines[i]);
+      if (i % 12 == 11 || i == count - 1)
+        wait_quiet(4000, "sole sharers");
+    end
+  endtask
+
+  task give_back(ref bit [39:0] lines[$], input bit by_socket);
+    foreach (lines[i])
+      sharer(by_socket, i).evict(lines[i]);
+    wait_quiet(8000, "write-backs after a burst");
+  endtask
+
+  function void open_burst(bit mesh, bit link);
+    output_stalls(0);
+    clear_issue();
+    offering[CH_MESH] = mesh;
+    offering[CH_LINK] = link;
+    issue_window   = 1'b1;
+    offers_checked = 1'b1;
+  endfunction
+
+  // Offers are checked until the first input runs out of requests
+  task close_burst(int total, string what);
+    longint limit = now_cycle + 4 * total + 200;
+    while (issue_answers < total && now_cycle < limit) begin
+      wait_clk();
+      for (int k = CH_MESH; k <= CH_LINK; k++)
+        if (offering[k] && drv[k].queue[0].size() == 0)
+          offers_checked = 1'b0;
+    end
+    issue_window   = 1'b0;
+    offers_checked = 1'b0;
+    if (issue_answers != total)
+      tb_error($sformatf("%s: %0d of %0d requests answered", what, issue_answers, total));
+    if (offer_gaps != 0)
+      tb_error($sformatf("%s: a request input offered nothing in %0d cycles", what, offer_gaps));
+    if (response_offers != 0)
+      tb_error($sformatf("%s: a response was offered at an input in %0d cycles", what, response_offers));
+  endtask
+
+  task upgrade_burst(ref bit [39:0] mesh_lines[$], ref bit [39:0] link_lines[$], input string what);
+    wait_quiet(4000, {what, " set-up"});
+    open_burst(mesh_lines.size() != 0, link_lines.size() != 0);
+    foreach (mesh_lines[i])
+      clusters[i % 16].write(mesh_lines[i]);
+    foreach (link_lines[i])
+      sock(i).write(link_lines[i]);
+    close_burst(mesh_lines.size() + link_lines.size(), what);
+    wait_quiet(4000, what);
+  endtask
+
+  // One request taken in every cycle: upgrades answered at once on mesh_in
+  // alone and on both request inputs, then requests refused with NACK
+  task request_issue_rate();
+    bit [39:0] mesh_lines[$];
+    bit [39:0] link_lines[$];
+    bit [39:0] none[$];
+    bit [39:0] x = home_line(3900, 77);
+    bit [39:0] y = home_line(3901, 78);
+    longint    spread;
+    longint    limit;
+
+    // 64 upgrades on mesh_in
+    share_alone(mesh_lines, 1'b0, 3300, 64);
+    upgrade_burst(mesh_lines, none, "mesh_in upgrades");
+    spread = taken_last - taken_first + 1;
+    $display("mesh_in upgrades: %0d taken in %0d cycles", issue_requests, spread);
+    if (spread > issue_requests)
+      tb_error($sformatf("mesh_in took %0d upgrades in %0d cycles, one per cycle expected", issue_requests,
+                         spread));
+    give_back(mesh_lines, 1'b0);
+
+    // 120 upgrades on each request input
+    mesh_lines.delete();
+    share_alone(mesh_lines, 1'b0, 3400, 120);
+    share_alone(link_lines, 1'b1, 3600, 120);
+    upgrade_burst(mesh_lines, link_lines, "mesh_in and link_in upgrades");
+    spread = answer_last - answer_first + 1;
+    $display("mesh_in and link_in upgrades: %0d issued in %0d cycles, %0d taken in %0d cycles", issue_answers,
+             spread, issue_requests, taken_last - taken_first + 1);
+    if (spread > issue_answers)
+      tb_error($sformatf("%0d upgrades on mesh_in and link_in issued in %0d cycles, one per cycle expected",
+                         issue_answers, spread));
+    give_back(mesh_lines, 1'b0);
+    give_back(link_lines, 1'b1);
+
+    // Reads held at memory lock one line for each input, and 64 reads of
+    // each line are refused
+    wait_quiet(4000, "refused requests set-up");
+    memory.hold = 1'b1;
+    clusters[0].read(x);
+    sock(0).read(y);
+    limit = now_cycle + 200;
+    while (memory.reads.size() < 2 && now_cycle < limit)
+      wait_clk();
+    open_burst(1'b1, 1'b1);
+    for (int i = 0; i < 64; i++) begin
+      clusters[1 + i % 15].probe(x, CMD_RD);
+      sock(1 + i % 6).probe(y, CMD_RD);
+    end
+    close_burst(128, "refused requests");
+    memory.release_all();
+    wait_quiet(4000, "refused requests");
+    spread = answer_last - answer_first + 1;
+    $display("refused requests: %0d issued in %0d cycles", issue_answers, spread);
+    if (spread > issue_answers)
+      tb_error($sformatf("%0d requests refused with NACK issued in %0d cycles, one per cycle expected",
+                         issue_answers, spread));
   endtask
 
   // ==========================================================================

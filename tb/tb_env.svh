@@ -50,11 +50,24 @@ class tb_env;
   bit          rate_window    = 1'b0;
   longint      window_cycles  = 0;
   longint      window_headers = 0;
-  longint      window_gaps    = 0;
   int          line_port      = -1;
   longint      line_first     = 0;
   longint      line_last      = 0;
   longint      line_flits     = 0;
+
+  // Request issue: requests taken at the inputs, and the answers that show
+  // their issue from S1
+  bit          issue_window    = 1'b0;
+  bit          offers_checked  = 1'b0;
+  bit          offering[3];
+  longint      issue_requests  = 0;
+  longint      taken_first     = 0;
+  longint      taken_last      = 0;
+  longint      issue_answers   = 0;
+  longint      answer_first    = 0;
+  longint      answer_last     = 0;
+  longint      offer_gaps      = 0;
+  longint      response_offers = 0;
 
   function new(virtual archerfish_tb_if vif);
     this.vif = vif;
@@ -132,6 +145,43 @@ class tb_env;
     end
   endfunction
 
+  // A request that is answered at once sends one response header a fixed
+  // number of cycles after it issues from S1, while its output queue is
+  // empty, so the answers count the issues and keep their spacing
+  function void count_issue();
+    for (int k = 0; k < 3; k++) begin
+      if (drv[k].header_moved && !drv[k].cls) begin
+        if (issue_requests == 0)
+          taken_first = now_cycle;
+        taken_last = now_cycle;
+        issue_requests++;
+      end
+      if (drv[k].valid && drv[k].cls)
+        response_offers++;
+      if (mon[k].beat0_moved && mon[k].first_beat.h.cls) begin
+        if (issue_answers == 0)
+          answer_first = now_cycle;
+        answer_last = now_cycle;
+        issue_answers++;
+      end
+      if (offers_checked && offering[k] && issue_requests != 0 && !(drv[k].valid && !drv[k].cls))
+        offer_gaps++;
+    end
+  endfunction
+
+  function void clear_issue();
+    issue_requests  = 0;
+    taken_first     = 0;
+    taken_last      = 0;
+    issue_answers   = 0;
+    answer_first    = 0;
+    answer_last     = 0;
+    offer_gaps      = 0;
+    response_offers = 0;
+    for (int k = 0; k < 3; k++)
+      offering[k] = 1'b0;
+  endfunction
+
   function void measure();
     bit moved;
     if (latency_armed) begin
@@ -143,13 +193,12 @@ class tb_env;
     end
     if (rate_window) begin
       window_cycles++;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 3; k++)
         if (drv[k].header_moved)
           window_headers++;
-        if (!drv[k].valid)
-          window_gaps++;
-      end
     end
+    if (issue_window)
+      count_issue();
     if (line_port >= 0) begin
       if (line_port < 3)
         moved = drv[line_port].flit_moved && drv[line_port].cur.h.has_data;
