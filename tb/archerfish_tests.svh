@@ -1431,6 +1431,7 @@ class archerfish_tests extends tb_env;
     traffic(1'b0);
     wait_quiet(20000, "drain");
     check_counters("after the configuration reset");
+    cfg_reset_after_handshake();
   endtask
 
   // ==========================================================================
@@ -2856,6 +2857,48 @@ class archerfish_tests extends tb_env;
     if (spread > issue_answers)
       tb_error($sformatf("%0d requests refused with NACK issued in %0d cycles, one per cycle expected",
                          issue_answers, spread));
+  endtask
+
+  // A write or a read is taken at a cfg_clk edge, and cfg_rst_n falls with
+  // the master's reset before the next edge and stays low for three and
+  // then two cfg_clk cycles. cfg_edge and the master check the valids.
+  task cfg_reset_after_handshake();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    axi.skew_pm  = 0;
+    axi.stall_pm = 0;
+    for (int low_edges = 3; low_edges >= 2; low_edges--)
+      for (int write = 1; write >= 0; write--) begin
+        string  what = $sformatf("configuration %s taken before a %0d-cycle configuration reset",
+                                 write ? "write" : "read", low_edges);
+        longint limit = now_cycle + 400;
+        if (write)
+          void'(axi.submit(1'b1, REG_IRQ_ENABLE, 32'h1F, 4'hF));
+        else
+          void'(axi.submit(1'b0, REG_ID, '0, '0));
+        do
+          wait_cfg_clk();
+        while (!(axi.busy && axi.address_taken && (axi.data_taken || !axi.cur.write)) && now_cycle < limit);
+        if (now_cycle >= limit) begin
+          tb_error({what, ": never taken"});
+          return;
+        end
+
+        @(negedge vif.clk);
+        vif.cfg_rst_n = 1'b0;
+        repeat (low_edges)
+          wait_cfg_clk();
+        @(negedge vif.clk);
+        vif.cfg_rst_n = 1'b1;
+
+        // An access in the first cycle after the reset
+        cfg_access(1'b0, REG_IRQ_ENABLE, '0, '0, data, resp);
+        if (resp != 2'b00 || data[4:0] != 5'h1F)
+          tb_error($sformatf("%s: the next read gives %h, response %0d", what, data, resp));
+        cycles(20);
+      end
+    axi.skew_pm  = 300;
+    axi.stall_pm = 200;
   endtask
 
   // ==========================================================================

@@ -33,6 +33,8 @@ class axi_master;
   axi_op_t   results[int];
   axi_op_t   cur;
   bit        busy;
+  bit        address_taken;
+  bit        data_taken;
   int        late_address;
   int        late_data;
   int        next_id;
@@ -51,7 +53,9 @@ class axi_master;
   // Master reset, together with the configuration reset
   function void reset();
     queue.delete();
-    busy         = 1'b0;
+    busy          = 1'b0;
+    address_taken = 1'b0;
+    data_taken    = 1'b0;
     late_address = 0;
     late_data    = 0;
     awvalid = 1'b0;
@@ -93,11 +97,22 @@ class axi_master;
   function void edge_sample(bit awready, bit wready, bit bvalid, bit [1:0] bresp, bit arready,
                             bit rvalid, bit [31:0] rdata, bit [1:0] rresp);
     edges++;
+
+    // A response answers an access whose handshakes are at earlier edges
+    if (bvalid && !(busy && cur.write && address_taken && data_taken))
+      tb_error("cfg_bvalid is high while no write has its address and data taken");
+    if (rvalid && !(busy && !cur.write && address_taken))
+      tb_error("cfg_rvalid is high while no read has its address taken");
+
     if (busy && cur.write) begin
-      if (awvalid && awready)
-        awvalid = 1'b0;
-      if (wvalid && wready)
-        wvalid = 1'b0;
+      if (awvalid && awready) begin
+        awvalid       = 1'b0;
+        address_taken = 1'b1;
+      end
+      if (wvalid && wready) begin
+        wvalid     = 1'b0;
+        data_taken = 1'b1;
+      end
       if (bvalid && cur.t_offer == 0) begin
         cur.t_offer = now_cycle;
         cur.resp    = bresp;
@@ -112,8 +127,10 @@ class axi_master;
         bready = 1'b0;
       end
     end else if (busy) begin
-      if (arvalid && arready)
-        arvalid = 1'b0;
+      if (arvalid && arready) begin
+        arvalid       = 1'b0;
+        address_taken = 1'b1;
+      end
       if (rvalid && cur.t_offer == 0) begin
         cur.t_offer = now_cycle;
         cur.resp    = rresp;
@@ -149,6 +166,8 @@ class axi_master;
     if (!busy && queue.size() != 0) begin
       cur  = queue.pop_front();
       busy = 1'b1;
+      address_taken = 1'b0;
+      data_taken    = 1'b0;
       cur.t_start = now_cycle;
       if (cur.write) begin
         // Address and data may come in either order, the late one up to

@@ -279,17 +279,25 @@ class tb_env;
   // Every configuration clock edge
   // ==========================================================================
   function void cfg_edge();
+    bit response_valid = vif.cfg_bvalid === 1'b1 || vif.cfg_rvalid === 1'b1;
     if (!vif.cfg_rst_n) begin
       cfg_reset_edges++;
       cfg_release_edges = 0;
-      if (cfg_reset_edges >= 4 && (vif.cfg_awready === 1'b1 || vif.cfg_wready === 1'b1
-          || vif.cfg_arready === 1'b1 || vif.cfg_bvalid === 1'b1 || vif.cfg_rvalid === 1'b1))
-        tb_error("the configuration port handshakes during its reset");
+      if (response_valid)
+        tb_error($sformatf("cfg_bvalid %b, cfg_rvalid %b at cfg_clk edge %0d of the configuration reset",
+                           vif.cfg_bvalid, vif.cfg_rvalid, cfg_reset_edges));
+      // The readies fall behind the two-stage synchronizer
+      if (cfg_reset_edges >= 3 && (vif.cfg_awready === 1'b1 || vif.cfg_wready === 1'b1
+          || vif.cfg_arready === 1'b1))
+        tb_error("the configuration port takes an address or data during its reset");
       axi.reset();
       return;
     end
     cfg_reset_edges = 0;
     cfg_release_edges++;
+    if (cfg_release_edges <= 2 && response_valid && live)
+      tb_error($sformatf("cfg_bvalid %b, cfg_rvalid %b at cfg_clk edge %0d after the configuration reset",
+                         vif.cfg_bvalid, vif.cfg_rvalid, cfg_release_edges));
     if (irq_must_return && cfg_release_edges == 3) begin
       if (vif.cfg_irq !== 1'b1)
         tb_error("cfg_irq does not show the pending cause after the configuration reset");
