@@ -1339,6 +1339,7 @@ class archerfish_tests extends tb_env;
     sweep();
     core_reset_in_access(1'b1);
     core_reset_in_access(1'b0);
+    packets_across_core_reset();
   endtask
 
   // A configuration access meets a core reset alone, at each offset from
@@ -2857,6 +2858,120 @@ class archerfish_tests extends tb_env;
     if (spread > issue_answers)
       tb_error($sformatf("%0d requests refused with NACK issued in %0d cycles, one per cycle expected",
                          issue_answers, spread));
+  endtask
+
+  // A core reset alone in the middle of a packet. Agents are flushed with
+  // the core, the memory offers its held beat 1 once the reset has reached
+  // the core, and the slice is configured again.
+  task core_reset_pulse();
+    bit [2:0] sid = socket_id;
+    core_reset_start();
+    forward_inputs = 1'b0;
+    for (int k = 0; k < 3; k++)
+      mon[k].reset();
+    flush_agents();
+    core_reset_end(8);
+    drv[CH_MEM].hold_beat1 = 1'b0;
+    sb.reset();
+    restore_history();
+    forward_inputs = 1'b1;
+    wait_init();
+    configure(sid);
+  endtask
+
+  // The line of an output packet comes in with its beat 1 held back by the
+  // sender for 40 cycles. rst_n falls a set number of cycles after the
+  // output packet's beat 0 has moved.
+  task reset_behind_beat0(int in_chan, int out_chan, bit [4:0] cmd, bit [39:0] x, int delay, string what);
+    longint limit = now_cycle + 400;
+    longint held_at = 0;
+    while (!(mon[out_chan].beat0_moved && mon[out_chan].first_beat.h.cmd == cmd
+             && mon[out_chan].first_beat.h.addr == x) && now_cycle < limit) begin
+      wait_clk();
+      if (held_at == 0 && drv[in_chan].busy && drv[in_chan].beat)
+        held_at = now_cycle;
+      if (held_at != 0 && now_cycle >= held_at + 40)
+        drv[in_chan].hold_beat1 = 1'b0;
+    end
+    if (now_cycle >= limit) begin
+      tb_error({what, ": no beat 0 on ", chan_name(out_chan), "_out"});
+      drv[in_chan].hold_beat1 = 1'b0;
+      return;
+    end
+    $display("%s: %s beat 0 on %s_out at cycle %0d, %0d cycles after the input's beat 0, rst_n falls %0d cycles later",
+             what, cmd_name(cmd), chan_name(out_chan), now_cycle, now_cycle - held_at, delay);
+    cycles(delay);
+    core_reset_pulse();
+  endtask
+
+  // An RLC miss evicts an LV line without sharers, whose WB goes out on
+  // link_out, while write-backs stream MWR on mem_out and RLC hits stream
+  // DATA on mesh_out. rst_n falls a set number of cycles after the miss is
+  // taken. The reset reaches the core only in one phase of cfg_clk, so the
+  // miss is sent in either phase to have the reset meet each output at a
+  // beat 0 and at a beat 1.
+  task reset_in_streams(int phase, int offset);
+    bit [39:0] victim = remote_line(0, 4100, 50);
+    bit [39:0] owned  = remote_line(1, 4101, 50);
+    bit [39:0] miss   = remote_line(2, 4102, 50);
+    bit [39:0] hits[2];
+    bit [39:0] lines[$];
+    longint    limit;
+    hits = '{remote_line(3, 4103, 51), remote_line(4, 4104, 52)};
+    for (int i = 0; i < 6; i++)
+      lines.push_back(home_line(4110 + i, 53 + i));
+    op(clusters[1], victim, OP_WRITE, "stream set-up");
+    op(clusters[1], victim, OP_EVICT, "stream set-up");
+    op(clusters[2], owned, OP_WRITE, "stream set-up");
+    op(clusters[0], hits[0], OP_READ, "stream set-up");
+    op(clusters[0], hits[1], OP_READ, "stream set-up");
+    foreach (lines[i])
+      clusters[4 + i].write(lines[i]);
+    wait_quiet(4000, "stream set-up");
+
+    wait_cfg_clk();
+    cycles(phase);
+    clusters[3].read(miss);
+    foreach (lines[i]) begin
+      clusters[4 + i].evict(lines[i]);
+      clusters[10 + i].request(hits[i % 2], CMD_RD);
+    end
+    limit = now_cycle + 200;
+    while (!(drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == miss) && now_cycle < limit)
+      wait_clk();
+    cycles(offset);
+    core_reset_pulse();
+  endtask
+
+  task packets_across_core_reset();
+    bit [39:0] x = home_line(4000, 40);
+    bit [39:0] y = home_line(4001, 41);
+    bit [39:0] z = home_line(4002, 42);
+    traffic(1'b0);
+    output_stalls(0);
+    homes.nack_pm      = 0;
+    homes.intervene_pm = 0;
+    wait_quiet(4000, "before the packets across a core reset");
+
+    // DATA to a socket and DATAX to a cluster, with MDATA beat 1 held
+    drv[CH_MEM].hold_beat1 = 1'b1;
+    sock(0).read(x);
+    reset_behind_beat0(CH_MEM, CH_LINK, CMD_DATA, x, 4, "socket read");
+    drv[CH_MEM].hold_beat1 = 1'b1;
+    clusters[2].write(y);
+    reset_behind_beat0(CH_MEM, CH_MESH, CMD_DATAX, y, 16, "cluster exclusive read");
+
+    // MWR of a write-back whose beat 1 is held on mesh_in
+    op(clusters[3], z, OP_WRITE, "write-back set-up");
+    drv[CH_MESH].hold_beat1 = 1'b1;
+    clusters[3].evict(z);
+    reset_behind_beat0(CH_MESH, CH_MEM, CMD_MWR, z, 2, "write-back");
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 3; offset < 9; offset++)
+        reset_in_streams(phase, offset);
+    wait_quiet(4000, "after the packets across a core reset");
+    check_counters("after the packets across a core reset");
   endtask
 
   // A write or a read is taken at a cfg_clk edge, and cfg_rst_n falls with

@@ -18,6 +18,7 @@ class in_driver;
   bit         busy;
   bit         beat;
   bit         orphan;
+  bit         passed_on;
   longint     beat0_time;
 
   // Behaviour
@@ -26,6 +27,7 @@ class in_driver;
   bit         replace_requests;
   bit         paused[2];
   longint     start_at[2];
+  bit         hold_beat1;
   bit         last_request_moved;
 
   // Results of the last edge
@@ -60,10 +62,12 @@ class in_driver;
     flit               = '0;
     beat               = 1'b0;
     orphan             = 1'b0;
+    passed_on          = 1'b0;
     paused[0]          = 1'b0;
     paused[1]          = 1'b0;
     start_at[0]        = 0;
     start_at[1]        = 0;
+    hold_beat1         = 1'b0;
     last_request_moved = 1'b0;
     request_refused    = 1'b0;
     done               = 1'b0;
@@ -108,13 +112,22 @@ class in_driver;
         discarded = cur.special;
       end else if (cur.h.has_data && !beat) begin
         beat = 1'b1;
+        // With beat 1 held back, the slice may answer the packet before
+        // beat 1 moves, so the packet is passed on with its beat 0
+        if (hold_beat1) begin
+          done        = 1'b1;
+          passed_on   = 1'b1;
+          completed   = cur;
+          completed.t = beat0_time;
+        end
       end else begin
         busy      = 1'b0;
-        done      = !orphan;
+        done      = !orphan && !passed_on;
         discarded = orphan ? PKT_LONE_BEAT : PKT_NORMAL;
         completed = cur;
         completed.t = beat0_time;
         orphan    = 1'b0;
+        passed_on = 1'b0;
       end
     end
   endfunction
@@ -141,7 +154,9 @@ class in_driver;
         beat = 1'b0;
       end
     end
-    valid = busy;
+    // A sender may offer beat 1 later than the cycle after beat 0, once its
+    // data is present
+    valid = busy && !(beat && hold_beat1);
     if (busy) begin
       cls         = cur.special == PKT_WRONG_CLS ? !cur.h.cls : cur.h.cls;
       header      = cur.h;

@@ -8,6 +8,7 @@ class out_monitor;
   bit [1:0]   ready;
   int         stall_pm[2];
   bit         hold_low[2];
+  bit         in_reset;
 
   pkt_t       first_beat;
   bit         mid_packet;
@@ -38,19 +39,28 @@ class out_monitor;
     stall_pm[1] = 0;
     hold_low[0] = 1'b0;
     hold_low[1] = 1'b0;
+    in_reset    = 1'b0;
     ready       = 2'b11;
     flits       = 0;
     beats[0]    = 0;
     beats[1]    = 0;
     replaced    = 0;
-    reset();
+    drop_open();
   endfunction
 
+  // Core reset. The receiver is not reset, so a packet whose beat 0 it took
+  // stays open until its beat 1 moves; a beat that had not moved may be
+  // withdrawn.
   function void reset();
-    mid_packet = 1'b0;
     done       = 1'b0;
     refused    = 1'b0;
     held       = 1'b0;
+  endfunction
+
+  // Both resets together, where the receiver is reset as well
+  function void drop_open();
+    reset();
+    mid_packet = 1'b0;
   endfunction
 
   function bit legal_cmd(header_t h);
@@ -108,9 +118,12 @@ class out_monitor;
     beat0_moved     = 1'b0;
 
     // A refused beat stays on the pins unchanged, except that a request
-    // beat that starts a packet may give way to a response that starts one
+    // beat that starts a packet may give way to a response that starts one.
+    // A core reset withdraws it.
     if (refused && (valid !== 1'b1 || cls !== refused_cls || h !== refused_h || flit !== refused_flit)) begin
-      if (valid === 1'b1 && !refused_cls && !refused_h.beat && cls === 1'b1 && !h.beat) begin
+      if (in_reset && valid !== 1'b1 && !refused_h.beat) begin
+        held = 1'b0;
+      end else if (valid === 1'b1 && !refused_cls && !refused_h.beat && cls === 1'b1 && !h.beat) begin
         if (held && (refused_h != held_h || refused_flit != held_flit))
           tb_error($sformatf("%s_out: %s replaced while the replaced %s is still owed", chan_name(chan),
                              cmd_name(refused_h.cmd), cmd_name(held_h.cmd)));

@@ -34,7 +34,10 @@ TB_RUNS     := +test=workload+seed=1 \
 # Runs that fail on the current RTL, each a listed miss of the test plan.
 # make bench-misses runs them with the recipe of bench.
 TB_MISSES   := +test=workload+seed=1 \
-               +test=cfg_reset+seed=16
+               +test=core_reset+seed=15 \
+               +test=cfg_reset+seed=16 \
+               +test=core_reset+seed=9 \
+               +test=core_reset+seed=20
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \

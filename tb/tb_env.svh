@@ -32,6 +32,8 @@ class tb_env;
   longint      longest_response_wait = 0;
   longint      out_response_beats    = 0;
   longint      first_accept[3];
+  bit          across_reset[3];
+  bit          init_ended;
 
   event        clk_done;
   event        cfg_clk_done;
@@ -78,6 +80,7 @@ class tb_env;
       mon[k] = new(k);
       response_wait[k] = 0;
       first_accept[k]  = 0;
+      across_reset[k]  = 1'b0;
     end
     for (int c = 0; c < 16; c++)
       clusters[c] = new(c, drv[CH_MESH], hist);
@@ -125,24 +128,53 @@ class tb_env;
     return vif.mesh_in_ready !== 2'b00 || vif.link_in_ready !== 2'b00 || vif.mem_in_ready !== 2'b00;
   endfunction
 
-  // While the core is in reset or initializing, no beat may move either way
+  // While the core is in reset or initializing, no beat may move either way,
+  // but for the beat 1 of a packet whose beat 0 has moved
   function void check_reset_window();
+    bit open_valid[3];
+    init_ended = 1'b0;
     if (!vif.rst_n) begin
       reset_edges++;
       initializing = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        if (!vif.cfg_rst_n)
+          mon[k].drop_open();
+        if (mon[k].mid_packet)
+          across_reset[k] = 1'b1;
+      end
     end
+
     // The reset reaches the core within five edges after it falls
     if (!initializing || reset_edges < 6)
       return;
-    if (any_output_valid())
-      tb_error("an output is valid during reset or initialization");
+    open_valid[CH_MESH] = vif.mesh_out_valid === 1'b1;
+    open_valid[CH_LINK] = vif.link_out_valid === 1'b1;
+    open_valid[CH_MEM]  = vif.mem_out_valid === 1'b1;
+    for (int k = 0; k < 3; k++)
+      if (open_valid[k] && !mon[k].mid_packet)
+        tb_error($sformatf("%s_out is valid during reset or initialization with no packet open", chan_name(k)));
     if (vif.rst_n && any_input_ready()) begin
       initializing    = 1'b0;
+      init_ended      = 1'b1;
       init_done_cycle = now_cycle;
       if (now_cycle - release_cycle < 128)
         tb_error($sformatf("inputs ready %0d cycles after reset, before the 128-cycle initialization",
                            now_cycle - release_cycle));
     end
+  endfunction
+
+  // A packet that a core reset met after its beat 0 moved has lost its
+  // receiver agent, so it is only checked whole. The memory is not reset
+  // and performs a write.
+  function void finish_across_reset(int k);
+    pkt_t p = mon[k].completed;
+    if (trace_on)
+      tb_note($sformatf("out across the core reset %s", pkt_str(p)));
+    if (p.h.has_data && !line_intact(p.h.addr, p.data))
+      tb_error($sformatf("%s_out: %s completed across the core reset with a line that is not its own",
+                         chan_name(k), pkt_str(p)));
+    if (k == CH_MEM && p.h.cmd == CMD_MWR)
+      memory.receive(p);
   endfunction
 
   // A request that is answered at once sends one response header a fixed
@@ -221,16 +253,31 @@ class tb_env;
 
     check_reset_window();
 
-    // Packets from the slice
-    if (live && !initializing) begin
+    // Packets from the slice, through resets too
+    for (int k = 0; k < 3; k++)
+      mon[k].in_reset = initializing;
+    if (live) begin
       mon[CH_MESH].edge_sample(vif.mesh_out_valid, vif.mesh_out_class, header_t'(vif.mesh_out_header), vif.mesh_out_flit);
       mon[CH_LINK].edge_sample(vif.link_out_valid, vif.link_out_class, header_t'(vif.link_out_header), vif.link_out_flit);
       mon[CH_MEM].edge_sample(vif.mem_out_valid, vif.mem_out_class, header_t'(vif.mem_out_header), vif.mem_out_flit);
       for (int k = 0; k < 3; k++) begin
-        if (mon[k].flit_moved && mon[k].beat0_moved && mon[k].first_beat.h.cls)
+        if (mon[k].beat0_moved && initializing)
+          across_reset[k] = 1'b1;
+        if (mon[k].flit_moved && mon[k].beat0_moved && mon[k].first_beat.h.cls && !initializing)
           out_response_beats++;
-        if (mon[k].done)
-          route(mon[k].completed);
+        if (mon[k].done) begin
+          if (across_reset[k])
+            finish_across_reset(k);
+          else
+            route(mon[k].completed);
+          across_reset[k] = 1'b0;
+        end
+        if (init_ended && mon[k].mid_packet) begin
+          tb_error($sformatf("%s_out: beat 1 of %s did not follow it across the core reset", chan_name(k),
+                             pkt_str(mon[k].first_beat)));
+          mon[k].drop_open();
+          across_reset[k] = 1'b0;
+        end
       end
     end
 
