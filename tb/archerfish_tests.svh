@@ -2406,6 +2406,284 @@ class archerfish_tests extends tb_env;
   endtask
 
   // ==========================================================================
+  // Ports: request issue, output packets across a core reset, AXI reset
+  // ==========================================================================
+  function caching_agent sharer(bit by_socket, int i);
+    return by_socket ? sock(i) : clusters[i % 16];
+  endfunction
+
+  // Home lines with one agent each as sole sharer, read twelve at a time so
+  // that the transient table never refuses one
+  task share_alone(ref bit [39:0] lines[$], input bit by_socket, input int first_tag, input int count);
+    for (int i = 0; i < count; i++) begin
+      lines.push_back(home_line(first_tag + i, i % 128));
+      sharer(by_socket, i).read(lines[i]);
+      if (i % 12 == 11 || i == count - 1)
+        wait_quiet(4000, "sole sharers");
+    end
+  endtask
+
+  task give_back(ref bit [39:0] lines[$], input bit by_socket);
+    foreach (lines[i])
+      sharer(by_socket, i).evict(lines[i]);
+    wait_quiet(8000, "write-backs after a burst");
+  endtask
+
+  function void open_burst(bit mesh, bit link);
+    output_stalls(0);
+    clear_issue();
+    offering[CH_MESH] = mesh;
+    offering[CH_LINK] = link;
+    issue_window   = 1'b1;
+    offers_checked = 1'b1;
+  endfunction
+
+  // Offers are checked until the first input runs out of requests
+  task close_burst(int total, string what);
+    longint limit = now_cycle + 4 * total + 200;
+    while (issue_answers < total && now_cycle < limit) begin
+      wait_clk();
+      for (int k = CH_MESH; k <= CH_LINK; k++)
+        if (offering[k] && drv[k].queue[0].size() == 0)
+          offers_checked = 1'b0;
+    end
+    issue_window   = 1'b0;
+    offers_checked = 1'b0;
+    if (issue_answers != total)
+      tb_error($sformatf("%s: %0d of %0d requests answered", what, issue_answers, total));
+    if (offer_gaps != 0)
+      tb_error($sformatf("%s: a request input offered nothing in %0d cycles", what, offer_gaps));
+    if (response_offers != 0)
+      tb_error($sformatf("%s: a response was offered at an input in %0d cycles", what, response_offers));
+  endtask
+
+  task upgrade_burst(ref bit [39:0] mesh_lines[$], ref bit [39:0] link_lines[$], input string what);
+    wait_quiet(4000, {what, " set-up"});
+    open_burst(mesh_lines.size() != 0, link_lines.size() != 0);
+    foreach (mesh_lines[i])
+      clusters[i % 16].write(mesh_lines[i]);
+    foreach (link_lines[i])
+      sock(i).write(link_lines[i]);
+    close_burst(mesh_lines.size() + link_lines.size(), what);
+    wait_quiet(4000, what);
+  endtask
+
+  // One request taken in every cycle: upgrades answered at once on mesh_in
+  // alone and on both request inputs, then requests refused with NACK
+  task request_issue_rate();
+    bit [39:0] mesh_lines[$];
+    bit [39:0] link_lines[$];
+    bit [39:0] none[$];
+    bit [39:0] x = home_line(3900, 77);
+    bit [39:0] y = home_line(3901, 78);
+    longint    spread;
+    longint    limit;
+
+    // 64 upgrades on mesh_in
+    share_alone(mesh_lines, 1'b0, 3300, 64);
+    upgrade_burst(mesh_lines, none, "mesh_in upgrades");
+    spread = taken_last - taken_first + 1;
+    $display("mesh_in upgrades: %0d taken in %0d cycles", issue_requests, spread);
+    if (spread > issue_requests)
+      tb_error($sformatf("mesh_in took %0d upgrades in %0d cycles, one per cycle expected", issue_requests,
+                         spread));
+    give_back(mesh_lines, 1'b0);
+
+    // 120 upgrades on each request input
+    mesh_lines.delete();
+    share_alone(mesh_lines, 1'b0, 3400, 120);
+    share_alone(link_lines, 1'b1, 3600, 120);
+    upgrade_burst(mesh_lines, link_lines, "mesh_in and link_in upgrades");
+    spread = answer_last - answer_first + 1;
+    $display("mesh_in and link_in upgrades: %0d issued in %0d cycles, %0d taken in %0d cycles", issue_answers,
+             spread, issue_requests, taken_last - taken_first + 1);
+    if (spread > issue_answers)
+      tb_error($sformatf("%0d upgrades on mesh_in and link_in issued in %0d cycles, one per cycle expected",
+                         issue_answers, spread));
+    give_back(mesh_lines, 1'b0);
+    give_back(link_lines, 1'b1);
+
+    // Reads held at memory lock one line for each input, and 64 reads of
+    // each line are refused
+    wait_quiet(4000, "refused requests set-up");
+    memory.hold = 1'b1;
+    clusters[0].read(x);
+    sock(0).read(y);
+    limit = now_cycle + 200;
+    while (memory.reads.size() < 2 && now_cycle < limit)
+      wait_clk();
+    open_burst(1'b1, 1'b1);
+    for (int i = 0; i < 64; i++) begin
+      clusters[1 + i % 15].probe(x, CMD_RD);
+      sock(1 + i % 6).probe(y, CMD_RD);
+    end
+    close_burst(128, "refused requests");
+    memory.release_all();
+    wait_quiet(4000, "refused requests");
+    spread = answer_last - answer_first + 1;
+    $display("refused requests: %0d issued in %0d cycles", issue_answers, spread);
+    if (spread > issue_answers)
+      tb_error($sformatf("%0d requests refused with NACK issued in %0d cycles, one per cycle expected",
+                         issue_answers, spread));
+  endtask
+
+  // A core reset alone in the middle of a packet. Agents are flushed with
+  // the core, the memory offers its held beat 1 once the reset has reached
+  // the core, and the slice is configured again.
+  task core_reset_pulse();
+    bit [2:0] sid = socket_id;
+    core_reset_start();
+    forward_inputs = 1'b0;
+    for (int k = 0; k < 3; k++)
+      mon[k].reset();
+    flush_agents();
+    core_reset_end(8);
+    drv[CH_MEM].hold_beat1 = 1'b0;
+    sb.reset();
+    restore_history();
+    forward_inputs = 1'b1;
+    wait_init();
+    configure(sid);
+  endtask
+
+  // The line of an output packet comes in with its beat 1 held back by the
+  // sender for 40 cycles. rst_n falls a set number of cycles after the
+  // output packet's beat 0 has moved.
+  task reset_behind_beat0(int in_chan, int out_chan, bit [4:0] cmd, bit [39:0] x, int delay, string what);
+    longint limit = now_cycle + 400;
+    longint held_at = 0;
+    while (!(mon[out_chan].beat0_moved && mon[out_chan].first_beat.h.cmd == cmd
+             && mon[out_chan].first_beat.h.addr == x) && now_cycle < limit) begin
+      wait_clk();
+      if (held_at == 0 && drv[in_chan].busy && drv[in_chan].beat)
+        held_at = now_cycle;
+      if (held_at != 0 && now_cycle >= held_at + 40)
+        drv[in_chan].hold_beat1 = 1'b0;
+    end
+    if (now_cycle >= limit) begin
+      tb_error({what, ": no beat 0 on ", chan_name(out_chan), "_out"});
+      drv[in_chan].hold_beat1 = 1'b0;
+      return;
+    end
+    $display("%s: %s beat 0 on %s_out at cycle %0d, %0d cycles after the input's beat 0, rst_n falls %0d cycles later",
+             what, cmd_name(cmd), chan_name(out_chan), now_cycle, now_cycle - held_at, delay);
+    cycles(delay);
+    core_reset_pulse();
+  endtask
+
+  // An RLC miss evicts an LV line without sharers, whose WB goes out on
+  // link_out, while write-backs stream MWR on mem_out and RLC hits stream
+  // DATA on mesh_out. rst_n falls a set number of cycles after the miss is
+  // taken. The reset reaches the core only in one phase of cfg_clk, so the
+  // miss is sent in either phase to have the reset meet each output at a
+  // beat 0 and at a beat 1.
+  task reset_in_streams(int phase, int offset);
+    bit [39:0] victim = remote_line(0, 4100, 50);
+    bit [39:0] owned  = remote_line(1, 4101, 50);
+    bit [39:0] miss   = remote_line(2, 4102, 50);
+    bit [39:0] hits[2];
+    bit [39:0] lines[$];
+    longint    limit;
+    hits = '{remote_line(3, 4103, 51), remote_line(4, 4104, 52)};
+    for (int i = 0; i < 6; i++)
+      lines.push_back(home_line(4110 + i, 53 + i));
+    op(clusters[1], victim, OP_WRITE, "stream set-up");
+    op(clusters[1], victim, OP_EVICT, "stream set-up");
+    op(clusters[2], owned, OP_WRITE, "stream set-up");
+    op(clusters[0], hits[0], OP_READ, "stream set-up");
+    op(clusters[0], hits[1], OP_READ, "stream set-up");
+    foreach (lines[i])
+      clusters[4 + i].write(lines[i]);
+    wait_quiet(4000, "stream set-up");
+
+    wait_cfg_clk();
+    cycles(phase);
+    clusters[3].read(miss);
+    foreach (lines[i]) begin
+      clusters[4 + i].evict(lines[i]);
+      clusters[10 + i].request(hits[i % 2], CMD_RD);
+    end
+    limit = now_cycle + 200;
+    while (!(drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == miss) && now_cycle < limit)
+      wait_clk();
+    cycles(offset);
+    core_reset_pulse();
+  endtask
+
+  task packets_across_core_reset();
+    bit [39:0] x = home_line(4000, 40);
+    bit [39:0] y = home_line(4001, 41);
+    bit [39:0] z = home_line(4002, 42);
+    traffic(1'b0);
+    output_stalls(0);
+    homes.nack_pm      = 0;
+    homes.intervene_pm = 0;
+    wait_quiet(4000, "before the packets across a core reset");
+
+    // DATA to a socket and DATAX to a cluster, with MDATA beat 1 held
+    drv[CH_MEM].hold_beat1 = 1'b1;
+    sock(0).read(x);
+    reset_behind_beat0(CH_MEM, CH_LINK, CMD_DATA, x, 4, "socket read");
+    drv[CH_MEM].hold_beat1 = 1'b1;
+    clusters[2].write(y);
+    reset_behind_beat0(CH_MEM, CH_MESH, CMD_DATAX, y, 16, "cluster exclusive read");
+
+    // MWR of a write-back whose beat 1 is held on mesh_in
+    op(clusters[3], z, OP_WRITE, "write-back set-up");
+    drv[CH_MESH].hold_beat1 = 1'b1;
+    clusters[3].evict(z);
+    reset_behind_beat0(CH_MESH, CH_MEM, CMD_MWR, z, 2, "write-back");
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 3; offset < 9; offset++)
+        reset_in_streams(phase, offset);
+    wait_quiet(4000, "after the packets across a core reset");
+    check_counters("after the packets across a core reset");
+  endtask
+
+  // A write or a read is taken at a cfg_clk edge, and cfg_rst_n falls with
+  // the master's reset before the next edge and stays low for three and
+  // then two cfg_clk cycles. cfg_edge and the master check the valids.
+  task cfg_reset_after_handshake();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    axi.skew_pm  = 0;
+    axi.stall_pm = 0;
+    for (int low_edges = 3; low_edges >= 2; low_edges--)
+      for (int write = 1; write >= 0; write--) begin
+        string  what = $sformatf("configuration %s taken before a %0d-cycle configuration reset",
+                                 write ? "write" : "read", low_edges);
+        longint limit = now_cycle + 400;
+        if (write)
+          void'(axi.submit(1'b1, REG_IRQ_ENABLE, 32'h1F, 4'hF));
+        else
+          void'(axi.submit(1'b0, REG_ID, '0, '0));
+        do
+          wait_cfg_clk();
+        while (!(axi.busy && axi.address_taken && (axi.data_taken || !axi.cur.write)) && now_cycle < limit);
+        if (now_cycle >= limit) begin
+          tb_error({what, ": never taken"});
+          return;
+        end
+
+        @(negedge vif.clk);
+        vif.cfg_rst_n = 1'b0;
+        repeat (low_edges)
+          wait_cfg_clk();
+        @(negedge vif.clk);
+        vif.cfg_rst_n = 1'b1;
+
+        // An access in the first cycle after the reset
+        cfg_access(1'b0, REG_IRQ_ENABLE, '0, '0, data, resp);
+        if (resp != 2'b00 || data[4:0] != 5'h1F)
+          tb_error($sformatf("%s: the next read gives %h, response %0d", what, data, resp));
+        cycles(20);
+      end
+    axi.skew_pm  = 300;
+    axi.stall_pm = 200;
+  endtask
+
+  // ==========================================================================
   // Counterexamples of the protocol models
   // ==========================================================================
   longint seen_at[string];
@@ -2736,284 +3014,6 @@ class archerfish_tests extends tb_env;
       expect_rlc(x, S_LV, 16'h0002, "recall ahead of the grant");
     op(clusters[4], x, OP_READ, "read after a recall ahead of the grant");
     op(clusters[5], y, OP_READ, "read after a recall ahead of the grant");
-  endtask
-
-  // ==========================================================================
-  // Ports: request issue, output packets across a core reset, AXI reset
-  // ==========================================================================
-  function caching_agent sharer(bit by_socket, int i);
-    return by_socket ? sock(i) : clusters[i % 16];
-  endfunction
-
-  // Home lines with one agent each as sole sharer, read twelve at a time so
-  // that the transient table never refuses one
-  task share_alone(ref bit [39:0] lines[$], input bit by_socket, input int first_tag, input int count);
-    for (int i = 0; i < count; i++) begin
-      lines.push_back(home_line(first_tag + i, i % 128));
-      sharer(by_socket, i).read(lines[i]);
-      if (i % 12 == 11 || i == count - 1)
-        wait_quiet(4000, "sole sharers");
-    end
-  endtask
-
-  task give_back(ref bit [39:0] lines[$], input bit by_socket);
-    foreach (lines[i])
-      sharer(by_socket, i).evict(lines[i]);
-    wait_quiet(8000, "write-backs after a burst");
-  endtask
-
-  function void open_burst(bit mesh, bit link);
-    output_stalls(0);
-    clear_issue();
-    offering[CH_MESH] = mesh;
-    offering[CH_LINK] = link;
-    issue_window   = 1'b1;
-    offers_checked = 1'b1;
-  endfunction
-
-  // Offers are checked until the first input runs out of requests
-  task close_burst(int total, string what);
-    longint limit = now_cycle + 4 * total + 200;
-    while (issue_answers < total && now_cycle < limit) begin
-      wait_clk();
-      for (int k = CH_MESH; k <= CH_LINK; k++)
-        if (offering[k] && drv[k].queue[0].size() == 0)
-          offers_checked = 1'b0;
-    end
-    issue_window   = 1'b0;
-    offers_checked = 1'b0;
-    if (issue_answers != total)
-      tb_error($sformatf("%s: %0d of %0d requests answered", what, issue_answers, total));
-    if (offer_gaps != 0)
-      tb_error($sformatf("%s: a request input offered nothing in %0d cycles", what, offer_gaps));
-    if (response_offers != 0)
-      tb_error($sformatf("%s: a response was offered at an input in %0d cycles", what, response_offers));
-  endtask
-
-  task upgrade_burst(ref bit [39:0] mesh_lines[$], ref bit [39:0] link_lines[$], input string what);
-    wait_quiet(4000, {what, " set-up"});
-    open_burst(mesh_lines.size() != 0, link_lines.size() != 0);
-    foreach (mesh_lines[i])
-      clusters[i % 16].write(mesh_lines[i]);
-    foreach (link_lines[i])
-      sock(i).write(link_lines[i]);
-    close_burst(mesh_lines.size() + link_lines.size(), what);
-    wait_quiet(4000, what);
-  endtask
-
-  // One request taken in every cycle: upgrades answered at once on mesh_in
-  // alone and on both request inputs, then requests refused with NACK
-  task request_issue_rate();
-    bit [39:0] mesh_lines[$];
-    bit [39:0] link_lines[$];
-    bit [39:0] none[$];
-    bit [39:0] x = home_line(3900, 77);
-    bit [39:0] y = home_line(3901, 78);
-    longint    spread;
-    longint    limit;
-
-    // 64 upgrades on mesh_in
-    share_alone(mesh_lines, 1'b0, 3300, 64);
-    upgrade_burst(mesh_lines, none, "mesh_in upgrades");
-    spread = taken_last - taken_first + 1;
-    $display("mesh_in upgrades: %0d taken in %0d cycles", issue_requests, spread);
-    if (spread > issue_requests)
-      tb_error($sformatf("mesh_in took %0d upgrades in %0d cycles, one per cycle expected", issue_requests,
-                         spread));
-    give_back(mesh_lines, 1'b0);
-
-    // 120 upgrades on each request input
-    mesh_lines.delete();
-    share_alone(mesh_lines, 1'b0, 3400, 120);
-    share_alone(link_lines, 1'b1, 3600, 120);
-    upgrade_burst(mesh_lines, link_lines, "mesh_in and link_in upgrades");
-    spread = answer_last - answer_first + 1;
-    $display("mesh_in and link_in upgrades: %0d issued in %0d cycles, %0d taken in %0d cycles", issue_answers,
-             spread, issue_requests, taken_last - taken_first + 1);
-    if (spread > issue_answers)
-      tb_error($sformatf("%0d upgrades on mesh_in and link_in issued in %0d cycles, one per cycle expected",
-                         issue_answers, spread));
-    give_back(mesh_lines, 1'b0);
-    give_back(link_lines, 1'b1);
-
-    // Reads held at memory lock one line for each input, and 64 reads of
-    // each line are refused
-    wait_quiet(4000, "refused requests set-up");
-    memory.hold = 1'b1;
-    clusters[0].read(x);
-    sock(0).read(y);
-    limit = now_cycle + 200;
-    while (memory.reads.size() < 2 && now_cycle < limit)
-      wait_clk();
-    open_burst(1'b1, 1'b1);
-    for (int i = 0; i < 64; i++) begin
-      clusters[1 + i % 15].probe(x, CMD_RD);
-      sock(1 + i % 6).probe(y, CMD_RD);
-    end
-    close_burst(128, "refused requests");
-    memory.release_all();
-    wait_quiet(4000, "refused requests");
-    spread = answer_last - answer_first + 1;
-    $display("refused requests: %0d issued in %0d cycles", issue_answers, spread);
-    if (spread > issue_answers)
-      tb_error($sformatf("%0d requests refused with NACK issued in %0d cycles, one per cycle expected",
-                         issue_answers, spread));
-  endtask
-
-  // A core reset alone in the middle of a packet. Agents are flushed with
-  // the core, the memory offers its held beat 1 once the reset has reached
-  // the core, and the slice is configured again.
-  task core_reset_pulse();
-    bit [2:0] sid = socket_id;
-    core_reset_start();
-    forward_inputs = 1'b0;
-    for (int k = 0; k < 3; k++)
-      mon[k].reset();
-    flush_agents();
-    core_reset_end(8);
-    drv[CH_MEM].hold_beat1 = 1'b0;
-    sb.reset();
-    restore_history();
-    forward_inputs = 1'b1;
-    wait_init();
-    configure(sid);
-  endtask
-
-  // The line of an output packet comes in with its beat 1 held back by the
-  // sender for 40 cycles. rst_n falls a set number of cycles after the
-  // output packet's beat 0 has moved.
-  task reset_behind_beat0(int in_chan, int out_chan, bit [4:0] cmd, bit [39:0] x, int delay, string what);
-    longint limit = now_cycle + 400;
-    longint held_at = 0;
-    while (!(mon[out_chan].beat0_moved && mon[out_chan].first_beat.h.cmd == cmd
-             && mon[out_chan].first_beat.h.addr == x) && now_cycle < limit) begin
-      wait_clk();
-      if (held_at == 0 && drv[in_chan].busy && drv[in_chan].beat)
-        held_at = now_cycle;
-      if (held_at != 0 && now_cycle >= held_at + 40)
-        drv[in_chan].hold_beat1 = 1'b0;
-    end
-    if (now_cycle >= limit) begin
-      tb_error({what, ": no beat 0 on ", chan_name(out_chan), "_out"});
-      drv[in_chan].hold_beat1 = 1'b0;
-      return;
-    end
-    $display("%s: %s beat 0 on %s_out at cycle %0d, %0d cycles after the input's beat 0, rst_n falls %0d cycles later",
-             what, cmd_name(cmd), chan_name(out_chan), now_cycle, now_cycle - held_at, delay);
-    cycles(delay);
-    core_reset_pulse();
-  endtask
-
-  // An RLC miss evicts an LV line without sharers, whose WB goes out on
-  // link_out, while write-backs stream MWR on mem_out and RLC hits stream
-  // DATA on mesh_out. rst_n falls a set number of cycles after the miss is
-  // taken. The reset reaches the core only in one phase of cfg_clk, so the
-  // miss is sent in either phase to have the reset meet each output at a
-  // beat 0 and at a beat 1.
-  task reset_in_streams(int phase, int offset);
-    bit [39:0] victim = remote_line(0, 4100, 50);
-    bit [39:0] owned  = remote_line(1, 4101, 50);
-    bit [39:0] miss   = remote_line(2, 4102, 50);
-    bit [39:0] hits[2];
-    bit [39:0] lines[$];
-    longint    limit;
-    hits = '{remote_line(3, 4103, 51), remote_line(4, 4104, 52)};
-    for (int i = 0; i < 6; i++)
-      lines.push_back(home_line(4110 + i, 53 + i));
-    op(clusters[1], victim, OP_WRITE, "stream set-up");
-    op(clusters[1], victim, OP_EVICT, "stream set-up");
-    op(clusters[2], owned, OP_WRITE, "stream set-up");
-    op(clusters[0], hits[0], OP_READ, "stream set-up");
-    op(clusters[0], hits[1], OP_READ, "stream set-up");
-    foreach (lines[i])
-      clusters[4 + i].write(lines[i]);
-    wait_quiet(4000, "stream set-up");
-
-    wait_cfg_clk();
-    cycles(phase);
-    clusters[3].read(miss);
-    foreach (lines[i]) begin
-      clusters[4 + i].evict(lines[i]);
-      clusters[10 + i].request(hits[i % 2], CMD_RD);
-    end
-    limit = now_cycle + 200;
-    while (!(drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == miss) && now_cycle < limit)
-      wait_clk();
-    cycles(offset);
-    core_reset_pulse();
-  endtask
-
-  task packets_across_core_reset();
-    bit [39:0] x = home_line(4000, 40);
-    bit [39:0] y = home_line(4001, 41);
-    bit [39:0] z = home_line(4002, 42);
-    traffic(1'b0);
-    output_stalls(0);
-    homes.nack_pm      = 0;
-    homes.intervene_pm = 0;
-    wait_quiet(4000, "before the packets across a core reset");
-
-    // DATA to a socket and DATAX to a cluster, with MDATA beat 1 held
-    drv[CH_MEM].hold_beat1 = 1'b1;
-    sock(0).read(x);
-    reset_behind_beat0(CH_MEM, CH_LINK, CMD_DATA, x, 4, "socket read");
-    drv[CH_MEM].hold_beat1 = 1'b1;
-    clusters[2].write(y);
-    reset_behind_beat0(CH_MEM, CH_MESH, CMD_DATAX, y, 16, "cluster exclusive read");
-
-    // MWR of a write-back whose beat 1 is held on mesh_in
-    op(clusters[3], z, OP_WRITE, "write-back set-up");
-    drv[CH_MESH].hold_beat1 = 1'b1;
-    clusters[3].evict(z);
-    reset_behind_beat0(CH_MESH, CH_MEM, CMD_MWR, z, 2, "write-back");
-
-    for (int phase = 0; phase < 2; phase++)
-      for (int offset = 3; offset < 9; offset++)
-        reset_in_streams(phase, offset);
-    wait_quiet(4000, "after the packets across a core reset");
-    check_counters("after the packets across a core reset");
-  endtask
-
-  // A write or a read is taken at a cfg_clk edge, and cfg_rst_n falls with
-  // the master's reset before the next edge and stays low for three and
-  // then two cfg_clk cycles. cfg_edge and the master check the valids.
-  task cfg_reset_after_handshake();
-    bit [31:0] data;
-    bit [1:0]  resp;
-    axi.skew_pm  = 0;
-    axi.stall_pm = 0;
-    for (int low_edges = 3; low_edges >= 2; low_edges--)
-      for (int write = 1; write >= 0; write--) begin
-        string  what = $sformatf("configuration %s taken before a %0d-cycle configuration reset",
-                                 write ? "write" : "read", low_edges);
-        longint limit = now_cycle + 400;
-        if (write)
-          void'(axi.submit(1'b1, REG_IRQ_ENABLE, 32'h1F, 4'hF));
-        else
-          void'(axi.submit(1'b0, REG_ID, '0, '0));
-        do
-          wait_cfg_clk();
-        while (!(axi.busy && axi.address_taken && (axi.data_taken || !axi.cur.write)) && now_cycle < limit);
-        if (now_cycle >= limit) begin
-          tb_error({what, ": never taken"});
-          return;
-        end
-
-        @(negedge vif.clk);
-        vif.cfg_rst_n = 1'b0;
-        repeat (low_edges)
-          wait_cfg_clk();
-        @(negedge vif.clk);
-        vif.cfg_rst_n = 1'b1;
-
-        // An access in the first cycle after the reset
-        cfg_access(1'b0, REG_IRQ_ENABLE, '0, '0, data, resp);
-        if (resp != 2'b00 || data[4:0] != 5'h1F)
-          tb_error($sformatf("%s: the next read gives %h, response %0d", what, data, resp));
-        cycles(20);
-      end
-    axi.skew_pm  = 300;
-    axi.stall_pm = 200;
   endtask
 
   // ==========================================================================
