@@ -21,14 +21,15 @@ Part                 File                          Function
 ==================== ============================= =========================================================
 Top                  ``archerfish_dir_tb.sv``      clocks, pins, test selection by ``+test`` and ``+seed``
 Input drivers        ``in_driver.svh``             one per input channel, a queue per class, gaps, pauses, a
-                                                   start cycle per class and refused requests replaced by
-                                                   responses
-Output monitors      ``out_monitor.svh``           format of every beat, refused and replaced beats, random or
-                                                   held ready
+                                                   start cycle per class, refused requests replaced by
+                                                   responses and a beat 1 held back
+Output monitors      ``out_monitor.svh``           format of every beat, refused and replaced beats, packets
+                                                   open across a core reset, random or held ready
 Clusters and sockets ``caching_agent.svh``         16 clusters and 7 remote RLCs with copies and versions
 Remote homes         ``remote_home.svh``           homes of remote lines: answers, NACKs, interventions
 Memory               ``memory_agent.svh``          DDR5 controller: MRD answered in order, MWR checked
-Configuration master ``axi_master.svh``            AXI4-Lite accesses with skewed address and data
+Configuration master ``axi_master.svh``            AXI4-Lite accesses with skewed address and data, responses
+                                                   only after their handshakes
 Line history         ``line_history.svh``          latest written version of every line
 Reference model      ``archerfish_ref.svh``        directory, RLC, transient table, ECC and counters
 Scoreboard           ``archerfish_scoreboard.svh`` every packet out against the model
@@ -97,6 +98,9 @@ Check                                    Rule (interface specification)
 ======================================== ==========================================================
 Class, command, data bit, count, fields  section 3, for every beat out
 Beats of a packet together               section 2.2, no beat offered between beats 0 and 1
+Beat 1 across a core reset               sections 2.2 and 7.1, beat 1 follows a moved beat 0
+                                         through reset and initialization, with the packet's
+                                         own line
 Refused beat kept                        section 2.2, valid, class, header and flit unchanged
                                          until the beat moves, unless a request that starts a
                                          packet gives way to a response that starts a packet
@@ -107,9 +111,14 @@ Input ready between beats                section 2.2, ready of the class held hi
 NACK cause                               sections 3.3, 4.4 and 4.6
 Packet expected by the model             sections 4.3 to 4.6
 Data version of every grant              sections 4.3 to 4.5
-No input ready, no output valid in reset section 7.1, to the end of initialization
+No input ready, no output valid in reset section 7.1, to the end of initialization, but for the
+                                         beat 1 of an open packet
 First access after a reset               section 7.1, taken in the first cycle the port is ready
 Configuration answers                    sections 6 and 7, SLVERR for an access cut by a core reset
+Response valids in configuration reset   section 7.2, ``cfg_bvalid`` and ``cfg_rvalid`` low at every
+                                         ``cfg_clk`` edge of the reset and the two after it
+Configuration response after its access  AXI4, BVALID only after a write's address and data are
+                                         taken, RVALID only after a read's address
 Counters and registers                   section 6.1, against the model with the slice quiet
 ======================================== ==========================================================
 
@@ -134,9 +143,10 @@ keeps a failing run short.
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
 ======================== =========================================================== ====== ======
-``test=workload``        hit latency, request rate and line rate figures, input line 10,551 fail
-                         rate check, mixed workload (section 5), then mixed traffic
-                         with configuration accesses in the background
+``test=workload``        hit latency, request rate and line rate figures, one        10,551 fail
+                         request issued per cycle (section 11), input line rate
+                         check, mixed workload (section 5), then mixed traffic with
+                         configuration accesses in the background
 ``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,859 pass
                          stalls, NACKs and interventions from the homes, final sweep
 ``test=collide``         every agent on one line, ten lines in one set, write-back   11,995 pass
@@ -147,10 +157,12 @@ Run                      Content                                                
 ``test=pressure``        transient table full, sets with every way locked, evictions  7,219 pass
                          with many sharers, bursts, RLC recalls
 ``test=core_reset``      core reset alone in mid-traffic, first access after it,     12,341 pass
-(15)                     core resets during a configuration write
+(15)                     core resets during a configuration write, output packets
+                         across a core reset (section 11)
 ``test=core_reset``      the same with the traffic of seeds 9 and 20, which leaves a  6,909 fail
 (9, 20)                  memory read open at the reset
-``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write       3,429 pass
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write, and  3,429 pass
+                         right after an access is taken (section 11)
 ``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,940 pass
 ``test=hazards``         RLC reads right behind their fill, the response line and    12,049 pass
                          reuse of mesh_in lines, owner write-backs right behind the
@@ -188,26 +200,36 @@ rate of 97% and a memory round trip of 38 cycles.
 ===========
 
 The workload run measures the figures of the specification, section 10.2,
-in a hit-only workload, checks the line rate of each input, and then runs a
-mixed workload. In both workloads every input offers a packet in every cycle
-and every output is ready. The mix of each is given below as the headers
-that the slice took in the measuring window.
+holds the slice to one request issued per cycle (section 11), checks the
+line rate of each input, and then runs a mixed workload. Every output is
+ready throughout. The mix of each measuring window is given below as the
+headers that the slice took.
 
 =================== ======== ========== ============== ============== ============= ======================
 Workload            Headers  Hits       Memory reads   Write-backs    Interventions Responses
 =================== ======== ========== ============== ============== ============= ======================
-Hit-only, 267       272      69 (25%)   0              69 (25%),      0             134 MDATA (49%) that
-cycles                                                 discarded                    answer no read
-Mixed, 400 cycles   388      47 (12%)   92 (24%)       62 (16%)       46 (12%)      94 MDATA, 47 IDATA
-                                                                                    (36%)
+Requests only, 278  200      200 (100%) 0              0              0             none
+cycles
+Mixed, 400 cycles   387      46 (12%)   93 (24%)       62 (16%)       46 (12%)      93 MDATA, 47 IDATA
+                                                                                    (35%)
 =================== ======== ========== ============== ============== ============= ======================
 
-In the hit-only workload ``mesh_in`` carries upgrades by the sole sharer of
-a directory line and then RLC read hits, ``link_in`` write-backs from
-sockets that own nothing, which are acknowledged and discarded, and
-``mem_in`` read data that answers no read, which is discarded and counted.
-No request reads memory, writes memory or intervenes, and none needs a
-transient entry.
+The request rate is measured on requests alone. ``mesh_in`` carries 100
+upgrades, each from the sole sharer of a home line in LV, and ``link_in``
+100 upgrades, each from the one socket that shares a home line in GV, so
+every request is answered with ACK at once and needs no transient entry.
+Both inputs offer a request in every cycle until one of them has offered
+its last, and ``mem_in`` offers nothing. The run fails if a request input
+offers nothing in a cycle of that window or any input offers a response.
+
+S1 is not visible at the pins, so each request is counted by its ACK. An
+ACK sent at once leaves its output a fixed number of cycles after its
+request issues from S1, and with at most one ACK per output in a cycle no
+ACK waits in an output queue. The figure is 100 x ACKs / cycles from the
+first ACK to the last. The headers taken at the inputs would overstate the
+rate, because both input queues fill at the start. The RTL of 2dec67d with
+its output queues set to 16 headers, tried on a scratch copy, issues the
+200 requests in 200 cycles and takes them at the inputs in 196.
 
 In the mixed workload the clusters offer the fixed sequence H M W H M I H W
 on ``mesh_in`` and the sockets M W M I M W M I on ``link_in``. H is a read
@@ -217,26 +239,29 @@ cluster owns, served by an INTS to the owner, its IDATA and an MWR. Of 16
 requests, 3 are hits, 6 memory reads, 4 write-backs and 3 interventions.
 The memory model answers a read 8 to 12 cycles after the MRD.
 
-The run prints the figures below, here from the RTL and testbench of 8608bae;
-the mix table above is of the same run. The sign-off command names them
-``bench_`` followed by the name printed.
+The run prints the figures below, here from the testbench of ca71d0b on the
+RTL of 2dec67d; the mix table above is of the same run. The sign-off command
+names them ``bench_`` followed by the name printed.
 
 ============================== ======= ==============================================================
 FIGURE line                    Value   Measure
 ============================== ======= ==============================================================
-``request_rate_pct``           100     hit-only: 100 x headers taken at the three inputs / cycles
+``request_rate_pct``           71      requests only: 100 x requests issued from S1, counted by their
+                                       ACKs / cycles from the first ACK to the last
 ``line_rate_pct``              100     lowest of the six data ports, each carrying lines back to back
 ``hit_latency_cycles``         9       acceptance at ``mesh_in`` to the first beat out, idle slice
-``mixed_request_rate_pct``     97      mixed: 100 x headers taken at the three inputs / cycles
-``memory_round_trip_cycles``   38      mixed: mean cycles from a memory read's acceptance at its
-                                       input to the first beat of its DATA, over 110 reads
+``mixed_request_rate_pct``     96      mixed: 100 x headers of both classes taken at the three
+                                       inputs / cycles
+``memory_round_trip_cycles``   39      mixed: mean cycles from a memory read's acceptance at its
+                                       input to the first beat of its DATA, over 111 reads
 ============================== ======= ==============================================================
 
-The mixed workload takes 388 headers in 400 cycles, 247 of them requests
-(62% of the cycles), with no NACK. The slice issues one packet per cycle at
-S1, and the responses that the requests cause (one MDATA for each memory
-read, one IDATA for each intervention) take the other 36%. With a round trip
-of 38 cycles and 0.35 reads and interventions per cycle on both inputs,
+The request rate misses its goal of 100 on 2dec67d, because the slice
+issues five requests in seven cycles (section 11). The mixed workload takes
+387 headers in 400 cycles, 247 of them requests (62% of the cycles), with
+no NACK. The responses that the requests cause (one MDATA for each memory
+read, one IDATA for each intervention) take another 35%. With a round trip
+of 39 cycles and 0.35 reads and interventions per cycle on both inputs,
 about 13 transactions are open at a time, just below the 14 entries that
 the RTL's 16 leave to requests (specification, section 3.6).
 
@@ -504,6 +529,9 @@ sign-off, so that mutant survives there.
 The items below are not covered or not met at 8608bae. All twelve runs
 pass there.
 
+- The workload run, the three core_reset runs and the cfg_reset run are
+  listed misses (``TB_MISSES``) on the RTL of 2dec67d, at the steps of
+  section 11, and ``request_rate_pct`` reads 71 against its goal of 100.
 - The mutant check catches 26 of 30 of the full draw and 18 of 20 of the
   control draw at e6ad6a7 (section 8). The four survivors of the full draw
   change no output under any input. The control step for the link output's
@@ -550,3 +578,117 @@ pass there.
   the new cause. Gate-level simulation and the equivalence checks pass.
   Other orders of the request's fields were not probed, and the RTL, which
   is frozen, was not changed.
+
+11 Port steps
+=============
+
+Three groups of steps hold the slice to the rules of its ports: one request
+issued per cycle, the beats of an output packet across a core reset, and
+the AXI4-Lite response valids in a configuration reset. Each fails on the
+RTL of 2dec67d. The cycles below are from the testbench of ca71d0b.
+
+11.1 Request issue
+------------------
+
+``request_issue_rate`` runs in the workload run after the figures. Every
+output is ready and no input offers a response. The requests come from
+sole sharers, as in section 5, and are counted at the pins or by their
+answers, as given below.
+
+============================================ ========================================= ==========================
+Traffic                                      Check                                     2dec67d
+============================================ ========================================= ==========================
+64 upgrades on ``mesh_in``, offered back to  taken in 64 cycles, from the first to the 85 cycles (cycle 5,356)
+back, each from the sole sharer of a home    last at the pins
+line in LV
+120 such upgrades on ``mesh_in`` and 120     issued in 240 cycles, counted by their    334 cycles (cycle 6,972)
+from sole socket sharers on ``link_in``      ACKs
+A read held at memory locks one home line    issued in 128 cycles, counted by their    178 cycles (cycle 7,694)
+for each input, then 64 RDs of each line     NACKs
+from other clusters on ``mesh_in`` and other
+sockets on ``link_in``
+============================================ ========================================= ==========================
+
+The RTL of 2dec67d with its output queues set to 16 headers, tried on a
+scratch copy, passes all three (64 in 64, 240 in 240, 128 in 128).
+
+11.2 Output packets across a core reset
+---------------------------------------
+
+The output monitors sample every edge, through resets too. The neighbours
+are not reset with the core, so a packet whose beat 0 has moved stays open
+until its beat 1 moves. From the sixth edge after ``rst_n`` falls to the
+end of initialization an output may be valid only to offer that beat 1, and
+a packet still open when the inputs are ready again is an error. A beat 0
+that was refused may be withdrawn once ``rst_n`` is low. A packet that
+completes across the reset must carry its own line in both flits, and an
+MWR is written to memory, which is not reset. These checks hold in every
+run that resets the core, and a core reset together with a configuration
+reset drops the open packets.
+
+An input driver can hold a beat 1 back, as a sender whose data is late may
+(interface specification, section 2.2). The packet then goes to the
+scoreboard with its beat 0, because the slice may answer it before beat 1.
+
+``packets_across_core_reset`` ends the three core_reset runs. In its first
+three steps an input holds the beat 1 of a line for 40 cycles after beat 0,
+and ``rst_n`` falls a set number of cycles after the output packet that
+carries the line has moved its beat 0. The held beat 1 is offered once the
+reset has reached the core. The fourth step sweeps the reset over traffic
+on all three outputs: an RLC miss evicts an LV line without sharers, whose
+WB leaves on ``link_out``, while six write-backs stream MWR on ``mem_out``
+and six RLC read hits stream DATA on ``mesh_out``. ``rst_n`` falls 3 to 8
+cycles after the miss is taken, and the miss is sent in each phase of
+``cfg_clk``, because the reset reaches the core in one phase only. The steps
+and the first error of each in the run of seed 15 are listed below.
+
+=============================== ============== ==================== ============== ===========================
+Request                         Held beat 1    Output packet        ``rst_n``      2dec67d, seed 15
+                                                                    falls after
+=============================== ============== ==================== ============== ===========================
+Socket RD of a home line in I   MDATA on       DATA on ``link_out`` 4 cycles       beat 1 never sent
+                                ``mem_in``                                         (cycle 12,278)
+Cluster RDX of a home line in I MDATA          DATAX on             16 cycles      beat 1 never sent
+                                               ``mesh_out``                        (cycle 12,516)
+Write-back of an owned home     WB on          MWR on ``mem_out``   2 cycles       beat 1 never sent
+line                            ``mesh_in``                                        (cycle 12,752)
+RLC miss, write-backs and hits, none           WB, MWR and DATA     3 to 8 cycles  MWR cut (cycle 13,916),
+twelve resets                                                       after the miss WB cut (cycle 14,304) and
+                                                                                   three more
+=============================== ============== ==================== ============== ===========================
+
+On 2dec67d the output packet leaves 9 cycles after the input's beat 0, while
+the input's beat 1 is still held, and the reset clears the output without
+its beat 1. The runs of seeds 9 and 20 fail at the same first three steps
+and at other offsets of the sweep.
+
+11.3 Configuration reset
+------------------------
+
+``cfg_bvalid`` and ``cfg_rvalid`` are checked low at every ``cfg_clk`` edge
+at which ``cfg_rst_n`` is low and at the first two edges after its release,
+and the readies from the third edge of the reset. The master fails a
+BVALID that is high while no write has had its address and data taken at an
+earlier edge, and an RVALID while no read has had its address taken, which
+also catches a stale response after a short reset.
+
+``cfg_reset_after_handshake`` ends the cfg_reset run. A write of IRQ_ENABLE
+is taken at a ``cfg_clk`` edge k, and ``cfg_rst_n`` falls with the master's
+reset between k and k+1 and stays low for three edges. A read of ID follows
+in the same way, and then both again with the reset low for two edges. A
+read of IRQ_ENABLE is offered in the first cycle after each release. The
+results are listed below.
+
+======= ============ =========================================================
+Access  Reset edges  2dec67d
+======= ============ =========================================================
+Write   3            ``cfg_bvalid`` high at edges 2 and 3 (cycle 3,427)
+Read    3            ``cfg_rvalid`` high at edges 2 and 3 (cycle 3,469)
+Write   2            ``cfg_bvalid`` high at edge 2 and after the release, for
+                     no write (cycle 3,513)
+Read    2            ``cfg_rvalid`` high at edge 2 and after the release, for
+                     no read (cycle 3,553)
+======= ============ =========================================================
+
+The run fails first in its earlier reset in the middle of a write, with
+``cfg_bvalid`` high at the second edge of the reset (cycle 1,759).
