@@ -34,6 +34,7 @@ class tb_env;
   longint      first_accept[3];
   bit          across_reset[3];
   bit          init_ended;
+  bit          powering_up  = 1'b1;
 
   event        clk_done;
   event        cfg_clk_done;
@@ -155,6 +156,7 @@ class tb_env;
         tb_error($sformatf("%s_out is valid during reset or initialization with no packet open", chan_name(k)));
     if (vif.rst_n && any_input_ready()) begin
       initializing    = 1'b0;
+      powering_up     = 1'b0;
       init_ended      = 1'b1;
       init_done_cycle = now_cycle;
       if (now_cycle - release_cycle < 128)
@@ -253,10 +255,11 @@ class tb_env;
 
     check_reset_window();
 
-    // Packets from the slice, through resets too
+    // Packets from the slice, through a core reset alone too. Nothing is
+    // judged before the reset at power-on has acted.
     for (int k = 0; k < 3; k++)
       mon[k].in_reset = initializing;
-    if (live) begin
+    if (live && !powering_up) begin
       mon[CH_MESH].edge_sample(vif.mesh_out_valid, vif.mesh_out_class, header_t'(vif.mesh_out_header), vif.mesh_out_flit);
       mon[CH_LINK].edge_sample(vif.link_out_valid, vif.link_out_class, header_t'(vif.link_out_header), vif.link_out_flit);
       mon[CH_MEM].edge_sample(vif.mem_out_valid, vif.mem_out_class, header_t'(vif.mem_out_header), vif.mem_out_flit);
@@ -508,6 +511,7 @@ class tb_env;
     vif.rst_n     = 1'b0;
     vif.cfg_rst_n = 1'b0;
     initializing = 1'b1;
+    powering_up  = 1'b1;
     cycles(3);
     live = 1'b1;
     cycles(7);
