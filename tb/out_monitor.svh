@@ -49,7 +49,7 @@ class out_monitor;
   endfunction
 
   // Core reset. The receiver is not reset, so a packet whose beat 0 it took
-  // stays open until its beat 1 moves; a beat that had not moved may be
+  // stays open until its beat 1 moves. A beat that had not moved may be
   // withdrawn.
   function void reset();
     done       = 1'b0;

@@ -121,10 +121,6 @@ class tb_env;
     endcase
   endfunction
 
-  function bit any_output_valid();
-    return vif.mesh_out_valid === 1'b1 || vif.link_out_valid === 1'b1 || vif.mem_out_valid === 1'b1;
-  endfunction
-
   function bit any_input_ready();
     return vif.mesh_in_ready !== 2'b00 || vif.link_in_ready !== 2'b00 || vif.mem_in_ready !== 2'b00;
   endfunction
