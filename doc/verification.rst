@@ -662,6 +662,14 @@ the input's beat 1 is still held, and the reset clears the output without
 its beat 1. The runs of seeds 9 and 20 fail at the same first three steps
 and at other offsets of the sweep.
 
+A slice that starts such a packet only once the input's beat 1 is in
+finishes it before the reset in the first three steps, which then only
+check that order. The sweep is the step in which a beat 1 moves while the
+reset already holds the inputs, for a WB on ``link_out``, an MWR on
+``mem_out`` and, in some seeds, a DATA on ``mesh_out``. A receiver that
+holds ``ready`` low for an open packet's beat 1, against section 2.2 of
+the interface specification, is not modelled.
+
 11.3 Configuration reset
 ------------------------
 
