@@ -33,15 +33,20 @@ TB_RUNS     := +test=workload+seed=1 \
 
 # Runs that fail on the current RTL, each a listed miss of the test plan.
 # make bench-misses runs them with the recipe of bench.
-TB_MISSES   := +test=workload+seed=1 \
-               +test=core_reset+seed=15 \
-               +test=cfg_reset+seed=16 \
-               +test=core_reset+seed=9 \
-               +test=core_reset+seed=20
+TB_MISSES   :=
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \
                       -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-SYMRSVDWORD -Wno-ZERODLY
+
+# The port steps fail on an RTL that takes five requests in seven cycles,
+# cuts an output packet at a core reset or keeps the response valids high
+# in a configuration reset.
+TB_MISSES   += +test=workload+seed=1 \
+               +test=core_reset+seed=15 \
+               +test=cfg_reset+seed=16 \
+               +test=core_reset+seed=9 \
+               +test=core_reset+seed=20
 
 .PHONY: bench bench-misses bench-fourstate xcheck
 
