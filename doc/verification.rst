@@ -227,9 +227,9 @@ ACK sent at once leaves its output a fixed number of cycles after its
 request issues from S1, and with at most one ACK per output in a cycle no
 ACK waits in an output queue. The figure is 100 x ACKs / cycles from the
 first ACK to the last. The headers taken at the inputs would overstate the
-rate, because both input queues fill at the start. The RTL of 2dec67d with
-its output queues set to 16 headers, tried on a scratch copy, issues the
-200 requests in 200 cycles and takes them at the inputs in 196.
+rate, because both input queues fill at the start. With the output queues
+of 14 headers of 19562d9, the slice issues the 200 requests in 200 cycles
+and takes them at the inputs in 196.
 
 In the mixed workload the clusters offer the fixed sequence H M W H M I H W
 on ``mesh_in`` and the sockets M W M I M W M I on ``link_in``. H is a read
@@ -257,7 +257,8 @@ FIGURE line                    Value   Measure
 ============================== ======= ==============================================================
 
 The request rate misses its goal of 100 on 2dec67d, because the slice
-issues five requests in seven cycles (section 11). The mixed workload takes
+issues five requests in seven cycles (section 11). It reads 100 with the
+output queues of 19562d9. The mixed workload takes
 387 headers in 400 cycles, 247 of them requests (62% of the cycles), with
 no NACK. The responses that the requests cause (one MDATA for each memory
 read, one IDATA for each intervention) take another 35%. With a round trip
@@ -609,8 +610,8 @@ from other clusters on ``mesh_in`` and other
 sockets on ``link_in``
 ============================================ ========================================= ==========================
 
-The RTL of 2dec67d with its output queues set to 16 headers, tried on a
-scratch copy, passes all three (64 in 64, 240 in 240, 128 in 128).
+With the output queues of 14 headers of 19562d9 all three pass (64 in 64,
+240 in 240, 128 in 128).
 
 11.2 Output packets across a core reset
 ---------------------------------------
@@ -668,7 +669,8 @@ check that order. The sweep is the step in which a beat 1 moves while the
 reset already holds the inputs, for a WB on ``link_out``, an MWR on
 ``mem_out`` and, in some seeds, a DATA on ``mesh_out``. A receiver that
 holds ``ready`` low for an open packet's beat 1, against section 2.2 of
-the interface specification, is not modelled.
+the interface specification, is not modelled. The three core_reset runs
+pass on the output ports of 83d3dba.
 
 11.3 Configuration reset
 ------------------------
@@ -699,4 +701,5 @@ Read    2            ``cfg_rvalid`` high at edge 2 and after the release, for
 ======= ============ =========================================================
 
 The run fails first in its earlier reset in the middle of a write, with
-``cfg_bvalid`` high at the second edge of the reset (cycle 1,759).
+``cfg_bvalid`` high at the second edge of the reset (cycle 1,759). It
+passes on the configuration slave of a7d0c90.
