@@ -32,6 +32,9 @@ class tb_env;
   longint      longest_response_wait = 0;
   longint      out_response_beats    = 0;
   longint      first_accept[3];
+  bit          across_reset[3];
+  bit          init_ended;
+  bit          powering_up  = 1'b1;
 
   event        clk_done;
   event        cfg_clk_done;
@@ -50,11 +53,24 @@ class tb_env;
   bit          rate_window    = 1'b0;
   longint      window_cycles  = 0;
   longint      window_headers = 0;
-  longint      window_gaps    = 0;
   int          line_port      = -1;
   longint      line_first     = 0;
   longint      line_last      = 0;
   longint      line_flits     = 0;
+
+  // Request issue: requests taken at the inputs, and the answers that show
+  // their issue from S1
+  bit          issue_window    = 1'b0;
+  bit          offers_checked  = 1'b0;
+  bit          offering[3];
+  longint      issue_requests  = 0;
+  longint      taken_first     = 0;
+  longint      taken_last      = 0;
+  longint      issue_answers   = 0;
+  longint      answer_first    = 0;
+  longint      answer_last     = 0;
+  longint      offer_gaps      = 0;
+  longint      response_offers = 0;
 
   function new(virtual archerfish_tb_if vif);
     this.vif = vif;
@@ -65,6 +81,7 @@ class tb_env;
       mon[k] = new(k);
       response_wait[k] = 0;
       first_accept[k]  = 0;
+      across_reset[k]  = 1'b0;
     end
     for (int c = 0; c < 16; c++)
       clusters[c] = new(c, drv[CH_MESH], hist);
@@ -104,32 +121,95 @@ class tb_env;
     endcase
   endfunction
 
-  function bit any_output_valid();
-    return vif.mesh_out_valid === 1'b1 || vif.link_out_valid === 1'b1 || vif.mem_out_valid === 1'b1;
-  endfunction
-
   function bit any_input_ready();
     return vif.mesh_in_ready !== 2'b00 || vif.link_in_ready !== 2'b00 || vif.mem_in_ready !== 2'b00;
   endfunction
 
-  // While the core is in reset or initializing, no beat may move either way
+  // While the core is in reset or initializing, no beat may move either way,
+  // but for the beat 1 of a packet whose beat 0 has moved
   function void check_reset_window();
+    bit open_valid[3];
+    init_ended = 1'b0;
     if (!vif.rst_n) begin
       reset_edges++;
       initializing = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        if (!vif.cfg_rst_n)
+          mon[k].drop_open();
+        if (mon[k].mid_packet)
+          across_reset[k] = 1'b1;
+      end
     end
+
     // The reset reaches the core within five edges after it falls
     if (!initializing || reset_edges < 6)
       return;
-    if (any_output_valid())
-      tb_error("an output is valid during reset or initialization");
+    open_valid[CH_MESH] = vif.mesh_out_valid === 1'b1;
+    open_valid[CH_LINK] = vif.link_out_valid === 1'b1;
+    open_valid[CH_MEM]  = vif.mem_out_valid === 1'b1;
+    for (int k = 0; k < 3; k++)
+      if (open_valid[k] && !mon[k].mid_packet)
+        tb_error($sformatf("%s_out is valid during reset or initialization with no packet open", chan_name(k)));
     if (vif.rst_n && any_input_ready()) begin
       initializing    = 1'b0;
+      powering_up     = 1'b0;
+      init_ended      = 1'b1;
       init_done_cycle = now_cycle;
       if (now_cycle - release_cycle < 128)
         tb_error($sformatf("inputs ready %0d cycles after reset, before the 128-cycle initialization",
                            now_cycle - release_cycle));
     end
+  endfunction
+
+  // A packet that a core reset met after its beat 0 moved has lost its
+  // receiver agent, so it is only checked whole. The memory is not reset
+  // and performs a write.
+  function void finish_across_reset(int k);
+    pkt_t p = mon[k].completed;
+    if (trace_on)
+      tb_note($sformatf("out across the core reset %s", pkt_str(p)));
+    if (p.h.has_data && !line_intact(p.h.addr, p.data))
+      tb_error($sformatf("%s_out: %s completed across the core reset with a line that is not its own",
+                         chan_name(k), pkt_str(p)));
+    if (k == CH_MEM && p.h.cmd == CMD_MWR)
+      memory.receive(p);
+  endfunction
+
+  // A request that is answered at once sends one response header a fixed
+  // number of cycles after it issues from S1, while its output queue is
+  // empty, so the answers count the issues and keep their spacing
+  function void count_issue();
+    for (int k = 0; k < 3; k++) begin
+      if (drv[k].header_moved && !drv[k].cls) begin
+        if (issue_requests == 0)
+          taken_first = now_cycle;
+        taken_last = now_cycle;
+        issue_requests++;
+      end
+      if (drv[k].valid && drv[k].cls)
+        response_offers++;
+      if (mon[k].beat0_moved && mon[k].first_beat.h.cls) begin
+        if (issue_answers == 0)
+          answer_first = now_cycle;
+        answer_last = now_cycle;
+        issue_answers++;
+      end
+      if (offers_checked && offering[k] && issue_requests != 0 && !(drv[k].valid && !drv[k].cls))
+        offer_gaps++;
+    end
+  endfunction
+
+  function void clear_issue();
+    issue_requests  = 0;
+    taken_first     = 0;
+    taken_last      = 0;
+    issue_answers   = 0;
+    answer_first    = 0;
+    answer_last     = 0;
+    offer_gaps      = 0;
+    response_offers = 0;
+    for (int k = 0; k < 3; k++)
+      offering[k] = 1'b0;
   endfunction
 
   function void measure();
@@ -143,13 +223,12 @@ class tb_env;
     end
     if (rate_window) begin
       window_cycles++;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 3; k++)
         if (drv[k].header_moved)
           window_headers++;
-        if (!drv[k].valid)
-          window_gaps++;
-      end
     end
+    if (issue_window)
+      count_issue();
     if (line_port >= 0) begin
       if (line_port < 3)
         moved = drv[line_port].flit_moved && drv[line_port].cur.h.has_data;
@@ -172,16 +251,32 @@ class tb_env;
 
     check_reset_window();
 
-    // Packets from the slice
-    if (live && !initializing) begin
+    // Packets from the slice, through a core reset alone too. Nothing is
+    // judged before the reset at power-on has acted.
+    for (int k = 0; k < 3; k++)
+      mon[k].in_reset = initializing;
+    if (live && !powering_up) begin
       mon[CH_MESH].edge_sample(vif.mesh_out_valid, vif.mesh_out_class, header_t'(vif.mesh_out_header), vif.mesh_out_flit);
       mon[CH_LINK].edge_sample(vif.link_out_valid, vif.link_out_class, header_t'(vif.link_out_header), vif.link_out_flit);
       mon[CH_MEM].edge_sample(vif.mem_out_valid, vif.mem_out_class, header_t'(vif.mem_out_header), vif.mem_out_flit);
       for (int k = 0; k < 3; k++) begin
-        if (mon[k].flit_moved && mon[k].beat0_moved && mon[k].first_beat.h.cls)
+        if (mon[k].beat0_moved && initializing)
+          across_reset[k] = 1'b1;
+        if (mon[k].flit_moved && mon[k].beat0_moved && mon[k].first_beat.h.cls && !initializing)
           out_response_beats++;
-        if (mon[k].done)
-          route(mon[k].completed);
+        if (mon[k].done) begin
+          if (across_reset[k])
+            finish_across_reset(k);
+          else
+            route(mon[k].completed);
+          across_reset[k] = 1'b0;
+        end
+        if (init_ended && mon[k].mid_packet) begin
+          tb_error($sformatf("%s_out: beat 1 of %s did not follow it across the core reset", chan_name(k),
+                             pkt_str(mon[k].first_beat)));
+          mon[k].drop_open();
+          across_reset[k] = 1'b0;
+        end
       end
     end
 
@@ -230,17 +325,25 @@ class tb_env;
   // Every configuration clock edge
   // ==========================================================================
   function void cfg_edge();
+    bit response_valid = vif.cfg_bvalid === 1'b1 || vif.cfg_rvalid === 1'b1;
     if (!vif.cfg_rst_n) begin
       cfg_reset_edges++;
       cfg_release_edges = 0;
-      if (cfg_reset_edges >= 4 && (vif.cfg_awready === 1'b1 || vif.cfg_wready === 1'b1
-          || vif.cfg_arready === 1'b1 || vif.cfg_bvalid === 1'b1 || vif.cfg_rvalid === 1'b1))
-        tb_error("the configuration port handshakes during its reset");
+      if (response_valid)
+        tb_error($sformatf("cfg_bvalid %b, cfg_rvalid %b at cfg_clk edge %0d of the configuration reset",
+                           vif.cfg_bvalid, vif.cfg_rvalid, cfg_reset_edges));
+      // The readies fall behind the two-stage synchronizer
+      if (cfg_reset_edges >= 3 && (vif.cfg_awready === 1'b1 || vif.cfg_wready === 1'b1
+          || vif.cfg_arready === 1'b1))
+        tb_error("the configuration port takes an address or data during its reset");
       axi.reset();
       return;
     end
     cfg_reset_edges = 0;
     cfg_release_edges++;
+    if (cfg_release_edges <= 2 && response_valid && live)
+      tb_error($sformatf("cfg_bvalid %b, cfg_rvalid %b at cfg_clk edge %0d after the configuration reset",
+                         vif.cfg_bvalid, vif.cfg_rvalid, cfg_release_edges));
     if (irq_must_return && cfg_release_edges == 3) begin
       if (vif.cfg_irq !== 1'b1)
         tb_error("cfg_irq does not show the pending cause after the configuration reset");
@@ -404,6 +507,7 @@ class tb_env;
     vif.rst_n     = 1'b0;
     vif.cfg_rst_n = 1'b0;
     initializing = 1'b1;
+    powering_up  = 1'b1;
     cycles(3);
     live = 1'b1;
     cycles(7);
