@@ -22,7 +22,7 @@ package archerfish_pkg;
   localparam int LINE_SLOTS   = 6;
   localparam int SLOT_BITS    = 3;
   localparam int PORTS        = 3;
-  localparam int EGRESS_DEPTH = 10;
+  localparam int EGRESS_DEPTH = 14;    // two headers a request for the 7 cycles to the S6 trim
   localparam int RETIRED_REGS = 4;
 
   // ------------------------------------------------------------------------
