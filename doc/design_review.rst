@@ -119,13 +119,18 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
      - Five lines in use for each port (six in all, see R12).
      - testbench run ``test=workload``, ``line_rate_pct``: 100 at d686b71
    * - R9
-     - S1 reserves output room for 9 cycles. With 8 credits for each
-       output, back-to-back hits that each send a memory read issue 8
-       requests in 9 cycles, 89%.
+     - S1 holds a request's reservation for 7 cycles, until S6 returns the
+       part that the action does not use. A RD, RDX or UPG reserves two
+       headers of the ``mesh_out`` and of the ``link_out`` request queue,
+       so back-to-back requests answered by ACK hold 14 headers of each.
+       Output queues of 10 headers issue 5 requests in 7 cycles, 71%.
      - moderate
-     - Ten headers for each output queue. Reservations trimmed in S5 to the
-       packets that the action makes.
-     - testbench run ``test=workload``, ``request_rate_pct``: 100 at 0b45d9e
+     - 14 headers for each output queue, derived in the specification,
+       section 3.3. Reservations trimmed at S6 to the packets that the
+       action makes.
+     - testbench run ``test=workload``, ``mixed_request_rate_pct``: 100
+       at 19562d9. No testbench run yet offers requests answered by ACK or
+       NACK alone back to back.
    * - R10
      - A macro clock pin is 25 fF. Hung on a leaf of the register tree, it
        raises the leaf's slew to 77 to 120 ps at the typical corner, against

@@ -186,12 +186,40 @@ S1 keeps a request queue and a response queue for each input channel and
 gates each class for each output channel. It issues a packet only when the
 output queues can take the largest number of packets that every action in
 flight may still make. Once S5 has decoded the action, S6 returns the part
-of each reservation that the action does not use. The output queue depth of
-the interface specification, section 5.2, covers the loop from the
-reservation at S1 to the pin. A response never needs a new transient entry,
-and its action uses only response queues and the request queues toward
-memory and the clusters, which drain without waiting on this slice, so a
-response always issues (section 5, item 3).
+of each reservation that the action does not use, and S1 sees that room
+again 7 cycles after its pick. Room for a packet that the action uses is
+held one cycle longer, until S7 pushes the packet into its queue. A
+response never needs a new transient entry, and its action uses only
+response queues and the request queues toward memory and the clusters,
+which drain without waiting on this slice, so a response always issues
+(section 5, item 3).
+
+The output queue depth of the interface specification, section 5.2, is set
+by this loop. A RD, RDX or UPG from a cluster or a socket may need two
+headers in the ``mesh_out`` request queue (a multicast and the INV of an
+eviction) and two in the ``link_out`` request queue, and only S5 tells
+whether it does. At one request per cycle, the requests of the last seven
+cycles hold 14 headers of each of these queues. The table below gives the
+headers that one request reserves in each queue and those held when one
+request issues in every cycle.
+
+============================ ============== ==================
+Queue                        Reserved by    Held at one
+                             one request    request per cycle
+============================ ============== ==================
+``mesh_out`` requests        2              14
+``link_out`` requests        2              14
+``mem_out`` requests         1              8
+``mesh_out`` responses       1              8
+``link_out`` responses       1              8
+============================ ============== ==================
+
+Every queue therefore holds 14 headers. S1 then issues a request in every
+cycle as long as the request queues of ``mesh_out`` and ``link_out`` hold
+no packets, which is the case for requests answered by ACK or NACK alone
+when every output is ready. The four headers that each of the five queues gains
+over a depth of 10 cost 2,180 registers and 5,266 cells in synthesis
+(103,509 cells against 98,243 for the RTL of 2dec67d).
 
 The ``link_out`` request queue is not a condition of issue. S1 reserves room
 in it only when the room is free. When the queue itself cannot take the
