@@ -634,7 +634,10 @@ class sb_hypothesis;
       return 1'b0;
     if (is_home(a) && cmd == CMD_WB)
       return 1'b0;
+    // A miss that evicts takes two entries, one for the eviction
     if (q.max_busy + 2 >= m.entries)
+      return 1'b1;
+    if (request && q.max_busy + 3 >= m.entries && !(is_home(a) ? m.home.exists(a) : m.rlc.exists(a)))
       return 1'b1;
     foreach (pend[j])
       if (j != i && addr_set(pend[j].p.h.addr) == addr_set(a) && request)

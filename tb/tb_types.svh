@@ -43,7 +43,7 @@ localparam int CH_LINK = 1;
 localparam int CH_MEM  = 2;
 
 // Headers that each class of an output channel queues
-localparam int OUTPUT_HEADERS = 10;
+localparam int OUTPUT_HEADERS = 14;
 
 // Agents are numbered 0 to 15 for clusters and 16 + socket for sockets
 localparam int SOCKET_AGENT = 16;
