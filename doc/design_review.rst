@@ -273,10 +273,16 @@ written.
      - A double-bit error on the only entry of a line that a cluster holds
        dirty makes the next read miss and take stale data from memory.
      - serious
-     - Already handled: an entry allocated in a set with a retired way is
+     - Not fixed. An entry allocated in a set with a retired way is
        inexact, starts with full masks and sends counted interventions to
-       every agent in them (interface specification, section 4.1).
-     - testbench run ``test=ecc`` (passes at fe2aea8 and 8275a59)
+       every agent in them (interface specification, section 4.1), so no
+       copy outlives the lost entry unseen. Its IDATA is not taken as the
+       line, because an IDATA from a dirty copy cannot be told at the pins
+       from one sent from a copy kept for a write-back, which can be older
+       than memory. The dirty data is lost with the entry, as the interface
+       specification, section 6.3, states, and UNCORRECTABLE reports it.
+     - testbench run ``test=hazards``, steps behind a retired way (the
+       reader gets memory's line)
    * - S5
      - Ten reads that miss to memory reserve all ten output slots, so a
        directory hit behind them waits for the memory latency.

@@ -607,7 +607,7 @@ An input that is offered request lines back to back keeps ``ready[0]`` high
 for every beat when the slice passes each line on to outputs whose queues
 are empty and whose ``ready`` is high, and writes none of them into the RLC.
 ``ready[k]`` is high when the next beat of class ``k`` has room. Each output
-channel queues ten headers of each class. The slice takes a request only when the output queues
+channel queues 14 headers of each class. The slice takes a request only when the output queues
 that the request's action may use have room for it.
 
 An output offers the two classes in turn when both have a packet ready.
@@ -616,7 +616,7 @@ request that starts a packet and is not taken gives way to a response that
 is ready to go, at the first edge at which the request does not move. For a
 request with data, this waits until the slice holds the second flit of its
 line. The request is then held beside the output register, outside its
-queue and its ten headers, and is offered again before every later request
+queue and its 14 headers, and is offered again before every later request
 once ``ready[0]`` is high. One request at a time is held.
 
 6 Configuration registers

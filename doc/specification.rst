@@ -347,7 +347,9 @@ held intervention    17    an INTS or INV that an RLC holds back on this line (s
 ==================== ===== ==================================================================
 
 The count reaches at most 22, for an inexact entry whose interventions go to
-every cluster and every other socket but the requester.
+every cluster and every other socket but the requester. The entry has no
+data-sent bit, because the requester's data leaves only with the last
+answer (section 5, item 11).
 Every address that enters the pipeline is matched at S2 against every entry,
 and the table answers at S4 with the updates of the requests two and three
 ahead merged in. The pipeline forwards the update of the request just ahead
