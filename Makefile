@@ -34,14 +34,18 @@ test:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF)
 
+# The flow's routing layers, as its own configuration sets them
+flow_setting   = $$($(RUN_LAYOUT) print-$(1) | sed -n 's/^$(1): //p')
+ROUTING_LAYERS = MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+                 MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	PLACED_DESIGN=$(PLACED_DEF) \
 	TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 	SC_LEF="$(foreach vt,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	ADDITIONAL_LEFS="$(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef $(PLATFORM_LEF_DIR)/fakeram_256x128.lef" \
-	MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M7 \
-	openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(ROUTING_LAYERS) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design
@@ -72,9 +76,10 @@ clock-report: final
 	  grep -E '^(PASS|FAIL|INFO|corner)' $(FLOW_BUILD)/clock_report_$(REVISION)_$$corner.log || status=1; \
 	done; exit $$status
 
-# Floorplan, scan and layer targets on the routed design
+# Floorplan and scan targets on the routed design, and the layers of its
+# signal wires
 check-layout: final
-	PLACED_DESIGN=$(ROUTED_DEF) FLOORPLAN_REVISION=$(REVISION) $(LAYOUT_ENV) MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M7 \
+	PLACED_DESIGN=$(ROUTED_DEF) FLOORPLAN_REVISION=$(REVISION) $(LAYOUT_ENV) $(ROUTING_LAYERS) ROUTED_WIRES=1 \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------

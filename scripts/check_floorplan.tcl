@@ -562,16 +562,78 @@ check::verdict scan_chains [expr {![llength $broken]}] \
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# The flow's own settings, which the Makefile reads from its configuration
 lassign [lmap layer $signal_layers { [$tech findLayer $layer] getRoutingLevel }] lowest highest
 set settings {}
+set levels {}
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     set layer [$tech findLayer $::env($name)]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        lappend settings "$name is '$::env($name)', which is no routing layer"
+        continue
+    }
+    lappend levels [$layer getRoutingLevel]
+    if {[$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
         lappend settings "$name is $::env($name)"
     }
 }
+if {[llength $levels] == 2 && [lindex $levels 0] > [lindex $levels 1]} {
+    lappend settings "MIN_ROUTING_LAYER lies above MAX_ROUTING_LAYER"
+}
 check::verdict routing_layers [expr {![llength $settings]}] \
-    "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), within [join $signal_layers " to "]" $settings
+    "the flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), within [join $signal_layers " to "]" $settings
+
+# Wire length of the signal nets on each layer, on a routed design. Vias
+# down to the pins on M1 carry no wire there, so they count for no layer.
+if {[info exists ::env(ROUTED_WIRES)] && $::env(ROUTED_WIRES)} {
+    set lengths {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set layer ""
+        set last {}
+        while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+                set last {}
+            } elseif {$step in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$step in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [$decoder getPoint]
+                if {[llength $last]} {
+                    dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) +
+                                                    abs([lindex $point 1] - [lindex $last 1])}]
+                }
+                set last $point
+            } elseif {$step == $odb::dbWireDecoder_RECT} {
+                dict incr lengths $layer 0
+            }
+        }
+    }
+
+    lassign $levels min_level max_level
+    set outside {}
+    set used {}
+    foreach layer [$tech getLayers] {
+        set name [$layer getName]
+        if {![dict exists $lengths $name]} continue
+        set length [check::um [dict get $lengths $name]]
+        lappend used [format "%s %.0f um" $name $length]
+        set level [$layer getRoutingLevel]
+        if {[llength $levels] != 2 || $level < $min_level || $level > $max_level} {
+            lappend outside [format "%.0f um of signal wire on %s" $length $name]
+        }
+    }
+    if {![llength $used]} {
+        set used none
+        lappend outside "no signal net has a routed wire"
+    }
+    check::verdict routed_layers [expr {![llength $outside]}] \
+        "signal wires: [join $used ", "]" $outside
+}
 
 # ----------------------------------------------------------------------------
 # Threshold voltage
