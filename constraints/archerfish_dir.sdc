@@ -3,8 +3,8 @@
 # Flow constraints on the functional clocks
 # ============================================================================
 
-# scan_en is left free here, so that the flow also repairs hold on the shift
-# paths. The sign-off modes hold it by case analysis.
+# scan_en is left free, as in the functional sign-off mode, so that the flow
+# also repairs its paths and the hold of the shift paths.
 set constraint_mode func
 
 # test_mode is held at 0 as in functional operation. Left free, it would time

@@ -210,6 +210,14 @@ allow 375 ps outside for ``rst_n`` and 1,070 ps for ``cfg_rst_n``, and bound
 the whole path from the clock edge to the synchronizer to one period of its
 clock (1,071.4 ps and 2,142.8 ps).
 
+``scan_en`` reaches the scan enable of every scan flip-flop and clock gate,
+and no other logic. The functional constraints leave it free, so it is
+timed as a data input against its 375 ps at the functional period, which
+covers a change between shift and capture at full speed. The timing models
+therefore carry its setup and hold, against ``clk`` and, for chain 15,
+against ``cfg_clk``. On R18 the models give it a setup of 174.1 ps at the
+``clk`` pin at SS and a hold of 303.3 ps at SS and 179.8 ps at FF.
+
 The block's own share of each path, as the timing models give it at the
 clock pins, is listed below for each interface. Setup and hold are the
 largest over the interface's inputs, clock-to-output the latest (SS) and
@@ -292,7 +300,9 @@ so no chain crosses a clock. Shift runs at 100 MHz with ``test_mode`` and
 ``test_mode`` bypasses the reset synchronizers, which are not scanned. The
 chain lengths are in the README's results table. The block is signed off in
 functional mode and in scan shift. Scan capture (``test_mode`` high,
-``scan_en`` low) is not a sign-off mode.
+``scan_en`` low) is not a sign-off mode. ``scan_en`` is held high in scan
+shift and left free in functional mode, where it is timed with the budget
+of section 5.
 
 9 Hand-off views
 ================

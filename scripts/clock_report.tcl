@@ -101,8 +101,8 @@ if {[dict exists $means clk] && [dict exists $means cfg_clk]} {
 # Registers on port paths
 # ----------------------------------------------------------------------------
 # Registers that a data input reaches through logic, or that drive an
-# output through logic. The test controls reach every flop and are held
-# by case analysis in the functional mode, so they are left out.
+# output through logic. The test controls reach every flop, whose spread
+# the latency lines above give, so they are left out.
 proc is_register {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}
