@@ -145,7 +145,7 @@ for {set next 0} {$next < [llength $forward]} {incr next} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_register $inst]} {
-            dict set port_registers [$inst getName] 1
+            dict set port_registers [string map {\\ {}} [$inst getName]] 1
         } elseif {![[$inst getMaster] isBlock]} {
             foreach out [signal_iterms $inst out] { enqueue forward f [$out getNet] }
         }
@@ -156,12 +156,27 @@ for {set next 0} {$next < [llength $backward]} {incr next} {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[is_register $inst]} {
-            dict set port_registers [$inst getName] 1
+            dict set port_registers [string map {\\ {}} [$inst getName]] 1
         } elseif {![[$inst getMaster] isBlock]} {
             foreach in [signal_iterms $inst in] { enqueue backward b [$in getNet] }
         }
     }
 }
+
+# The database escapes the brackets of bus registers and the timer does
+# not, so the names above are taken without the escapes. A port register
+# without an arrival would otherwise be left out unseen.
+set unmatched {}
+foreach name [dict keys $port_registers] {
+    set timed 0
+    foreach clock $clocks {
+        if {[dict exists $arrivals $clock $name]} { set timed 1 }
+    }
+    if {!$timed} { lappend unmatched $name }
+}
+verdict port_registers_timed [expr {![llength $unmatched]}] \
+    [format "%d port registers, %d without a clock arrival%s" [dict size $port_registers] [llength $unmatched] \
+         [expr {[llength $unmatched] ? ": [lrange $unmatched 0 4]" : ""}]]
 
 foreach clock $clocks {
     if {![dict exists $arrivals $clock]} continue
