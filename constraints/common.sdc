@@ -126,8 +126,10 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # synchronizer's second stage makes its release safe.
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n is the AXI4-Lite master's reset, asynchronous to cfg_clk.
-# Bound its path into its synchronizer to one configuration period.
+# cfg_rst_n is the AXI4-Lite master's reset, asynchronous to cfg_clk. It
+# reaches the first stage of one synchronizer and the clear pins of a second
+# one, which drops the response valids at once. Bound both paths to one
+# configuration period.
 set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n]
 
 # No hold or removal relation to cfg_clk, as for rst_n

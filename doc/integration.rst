@@ -205,7 +205,9 @@ Test        ``clk``     375 ps        ``test_mode``, ``scan_en``,
 =========== =========== ============= ==============================
 
 The reset ports are asynchronous and have no hold relation. Each reaches
-only the first stage of its two-stage synchronizer. The block's constraints
+only the first stage of its two-stage synchronizer, and ``cfg_rst_n`` also
+the clear pins of a second synchronizer that drops ``cfg_bvalid`` and
+``cfg_rvalid`` at once. The block's constraints
 allow 375 ps outside for ``rst_n`` and 1,070 ps for ``cfg_rst_n``, and bound
 the whole path from the clock edge to the synchronizer to one period of its
 clock (1,071.4 ps and 2,142.8 ps).
@@ -247,7 +249,9 @@ the block 595.7 ps of the 664.4 ps that the specification gives it
 What each reset does at the ports is given in the interface specification,
 section 7. Both reset pins are asynchronous and active low, and each is
 synchronized inside the block by two flip-flops of ``cfg_clk``. The core
-reset is then retimed into ``clk``. The chip
+reset is then retimed into ``clk``. ``cfg_rst_n`` also clears a second
+pair of flip-flops at once, which holds the AXI4-Lite response valids low
+from the moment it falls. The chip
 must keep to the following rules.
 
 - A core reset (``rst_n``) alone loses the directory and every open
@@ -257,6 +261,11 @@ must keep to the following rules.
   header of each MRD in its MDATA, ``req_tag`` included, and deliver it
   within the bound of the interface specification, section 7.1, so that the
   block can discard data for reads sent before a core reset.
+- An output whose packet has moved its first beat keeps offering the
+  second beat through a core reset and initialization until it moves
+  (interface specification, section 7.1). The mesh stop router, the socket
+  link and the DDR5 controller are not reset with the core and must keep
+  taking that beat.
 - ``cfg_rst_n`` is the ARESETn of the AXI4-Lite link and must be asserted
   together with the reset of the AXI4-Lite master.
 - After ``rst_n`` is released, the block accepts no beat until its

@@ -47,14 +47,14 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset port reaches only the first stage of its two-stage synchronizer"
+reason = "each reset port reaches only its synchronizers: the first stage of a two-stage synchronizer, and for cfg_rst_n also the clear pins of a second one that drops the AXI4-Lite response valids at once"
 
 # In shift, test_mode holds both resets released after their synchronizers.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "in scan shift test_mode holds both resets released after their synchronizers, so the reset ports reach only the synchronizers' first stages, which no logic reads in that mode"
+reason = "in scan shift test_mode holds both resets released after their synchronizers, so the reset ports reach only their synchronizers, whose outputs no logic reads in that mode"
 
 # ----------------------------------------------------------------------------
 # Inputs that no register reads
