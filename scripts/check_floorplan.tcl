@@ -62,11 +62,40 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Misses listed in signoff/pending under floorplan_ITEM (revision A) or
+# floorplan_b_ITEM (revision B) are reported but do not fail the check. A
+# listed item that passes fails, so that its row is taken out.
+set pending_prefix [expr {[info exists ::env(FLOORPLAN_REVISION)] && $::env(FLOORPLAN_REVISION) eq "B" ? "floorplan_b_" : "floorplan_"}]
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match ${pending_prefix}* $key]} {
+            lappend pending_keys [string range $key [string length $pending_prefix] end]
+        }
+    }
+    close $pending_file
+}
+
 namespace eval check {
     variable failures 0
+    variable listed 0
 
     proc verdict {item passed text {details {}}} {
         variable failures
+        variable listed
+        set is_listed [expr {$item in $::pending_keys}]
+        if {$passed && $is_listed} {
+            puts [format "FAIL  %-20s %s (passes, but signoff/pending lists it as a miss)" $item $text]
+            incr failures
+            return
+        }
+        if {!$passed && $is_listed} {
+            puts [format "MISS  %-20s %s (listed in signoff/pending)" $item $text]
+            incr listed
+            return
+        }
         puts [format "%-4s  %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $text]
         if {!$passed} {
             incr failures
@@ -652,8 +681,12 @@ check::verdict slvt_share [expr {$share <= $slvt_limit}] \
 # ----------------------------------------------------------------------------
 
 if {$check::failures} {
-    puts "check_floorplan: $check::failures items failed"
+    puts "check_floorplan: $check::failures items failed, $check::listed listed misses"
     exit 1
+}
+if {$check::listed} {
+    puts "check_floorplan: no item failed, $check::listed listed misses (signoff/pending)"
+    exit 0
 }
 puts "check_floorplan: all items passed"
 exit 0
