@@ -144,7 +144,8 @@ module egress_port
   logic [1:0]            head_valid;
   logic [COUNT_BITS-1:0] queue_count [2];
   logic [1:0]            class_hazard;
-  logic [1:0]            pop;
+  logic                  offered_ready;
+  logic [1:0]            pop_if [2];
   logic [1:0]            second_half_held;
   entry_t                pushed [2];
   stored_t               pushed_stored [2];
@@ -186,10 +187,12 @@ module egress_port
       logic [EGRESS_DEPTH-1:0] next_read;
       logic                    lane0;
       logic                    lane1;
-      logic [COUNT_BITS-1:0]   base;
       logic [COUNT_BITS-1:0]   count_pushed;
       logic                    queue_empty;
-      logic [EGRESS_DEPTH-1:0] popped;
+      logic [COUNT_BITS-1:0]   count_if [2];
+      logic [EGRESS_DEPTH-1:0] read_if [2];
+      logic [EGRESS_DEPTH-1:0] occupied_if [2];
+      logic [1:0]              empty_if;
       logic                    write_odd;
       stored_t                 first_stored;
       stored_t                 bank_data [2];
@@ -200,9 +203,7 @@ module egress_port
 
       assign lane0 = push_valid[0] & (push[0].header.cls == class_index[0]);
       assign lane1 = push_valid[1] & (push[1].header.cls == class_index[0]);
-      assign base         = queue_count[class_index] - {{(COUNT_BITS-1){1'b0}}, pop[class_index]};
       assign count_pushed = queue_count[class_index] + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
-      assign popped       = pop[class_index] ? read_point : '0;
 
       // Neighbouring entries alternate between two banks, so the two lanes
       // of one cycle always land in different banks, and each bank needs one
@@ -217,6 +218,22 @@ module egress_port
       assign write_lane0 = lane0 ? write_point : '0;
       assign write_lane1 = !lane1 ? '0 : (lane0 ? next_point : write_point);
 
+      // Pop or not, as the pins decide. A packet taken from an empty queue
+      // in the cycle of its push is written and popped at once, so its
+      // entry is left unoccupied.
+      always_comb begin
+        for (int outcome = 0; outcome < 2; outcome++) begin
+          logic                    pop;
+          logic [EGRESS_DEPTH-1:0] popped;
+          pop                  = pop_if[outcome][class_index];
+          popped               = pop ? read_point : '0;
+          count_if[outcome]    = count_pushed - {{(COUNT_BITS-1){1'b0}}, pop};
+          read_if[outcome]     = pop ? next_read : read_point;
+          empty_if[outcome]    = pop ? (count_pushed == COUNT_BITS'(1)) : (count_pushed == '0);
+          occupied_if[outcome] = (occupied & ~popped) | ((write_lane0 | write_lane1) & ~(queue_empty ? popped : '0));
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           queue_count[class_index] <= '0;
@@ -225,19 +242,15 @@ module egress_port
           occupied                 <= '0;
           queue_empty              <= 1'b1;
         end else begin
-          queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
+          queue_count[class_index] <= offered_ready ? count_if[1] : count_if[0];
           if (lane0 && lane1) begin
             write_point <= {next_point[EGRESS_DEPTH-2:0], next_point[EGRESS_DEPTH-1]};
           end else if (lane0 || lane1) begin
             write_point <= next_point;
           end
-          if (pop[class_index]) begin
-            read_point <= next_read;
-          end
-          queue_empty <= pop[class_index] ? (count_pushed == COUNT_BITS'(1)) : (count_pushed == '0);
-          // A packet taken from an empty queue in the cycle of its push is
-          // written and popped at once, so its entry is left unoccupied
-          occupied <= (occupied & ~popped) | ((write_lane0 | write_lane1) & ~(queue_empty ? popped : '0));
+          read_point  <= offered_ready ? read_if[1] : read_if[0];
+          queue_empty <= offered_ready ? empty_if[1] : empty_if[0];
+          occupied    <= offered_ready ? occupied_if[1] : occupied_if[0];
         end
       end
 
@@ -365,9 +378,9 @@ module egress_port
   logic [1:0]           pick_slot_port;
   logic [SLOT_BITS-1:0] pick_slot;
   logic       pick_last;
-  logic       load;
-  logic       take;
-  logic       consume_rlc;
+  logic [1:0] load_if;
+  logic [1:0] take_if;
+  logic [1:0] consume_if;
   logic       second_half_ready;
   logic [FLIT_BITS-1:0] second_half [2];
 
@@ -383,7 +396,7 @@ module egress_port
   logic       request_uncopied;
   logic       swap_ready;
   logic       swap_line;
-  logic       keep_line;
+  logic [1:0] keep_if;
   logic       response_rlc;
   logic       request_rlc_line;
   logic       rlc_copy;
@@ -431,7 +444,6 @@ module egress_port
   assign request_uncopied  = head[0].fields.has_data & !second_half_held[0];
   assign swap_ready        = out_request_start & eligible[1] & !park_valid & !(beat1_pending & request_uncopied);
   assign swap_line         = swap_ready & beat1_pending;
-  assign keep_line         = swap_line & out_ready[CLASS_REQ];
 
   // The second flit of a request line from the RLC data is copied aside
   // like that of an ingress line, and leaves the flit buffer at the copy
@@ -480,12 +492,26 @@ module egress_port
   assign pick_slot_port = head[pick_class].line[SLOT_BITS+1:SLOT_BITS];
   assign pick_slot      = head[pick_class].line[SLOT_BITS-1:0];
   assign pick_last   = !pick_fields.has_data | pick_beat;
-  assign load        = !out_valid_q | out_ready[out_class] | swap_ready;
-  assign take        = load & pick_valid & !keep_line;
-  assign consume_rlc = (take & from_rlc(pick_fields.has_data, pick_source) & !(pick_beat & (pick_class == CLASS_REQ)))
-                     | rlc_copy;
-  assign pop[0]      = (take & pick_last & (pick_class == CLASS_REQ) & !from_park) | keep_line;
-  assign pop[1]      = take & pick_last & (pick_class == CLASS_RSP);
+
+  // The ready pins come late. Every register that they steer has its next
+  // value made twice from registered state, for a beat that moves (1) and
+  // one that stays (0), and the ready of the offered class picks one at the
+  // last select. A swap waits on an offered request, so ready[0] is then
+  // that same ready.
+  assign offered_ready = out_ready[out_class];
+
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      load_if[outcome]    = !out_valid_q | outcome[0] | swap_ready;
+      keep_if[outcome]    = swap_line & outcome[0];
+      take_if[outcome]    = load_if[outcome] & pick_valid & !keep_if[outcome];
+      consume_if[outcome] = (take_if[outcome] & from_rlc(pick_fields.has_data, pick_source)
+                             & !(pick_beat & (pick_class == CLASS_REQ)))
+                          | rlc_copy;
+      pop_if[outcome][0]  = (take_if[outcome] & pick_last & (pick_class == CLASS_REQ) & !from_park) | keep_if[outcome];
+      pop_if[outcome][1]  = take_if[outcome] & pick_last & (pick_class == CLASS_RSP);
+    end
+  end
 
   assign read_slot = pick_slot;
   assign read_beat = pick_beat;
@@ -548,59 +574,84 @@ module egress_port
   // The receivers are not reset with the core, so a core reset keeps that
   // beat offered until it moves. Only a reset of both domains together
   // drops it.
-  logic packet_open;
-  logic beat_moves;
-  logic keep_open;
+  logic                 packet_open;
+  logic [1:0]           open_if;
+  logic [1:0]           valid_if;
+  logic [1:0]           class_if;
+  logic [1:0]           pending_if;
+  logic [1:0]           pending_class_if;
+  logic [1:0]           last_class_if;
+  logic [95:0]          header_if [2];
+  logic [FLIT_BITS-1:0] flit_if [2];
 
-  assign beat_moves = out_valid & out_ready[out_class];
-  assign keep_open  = packet_open & full_rst_n & !beat_moves;
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic beat_moves;
+      logic keep_open;
+      beat_moves = out_valid & outcome[0];
+      keep_open  = packet_open & full_rst_n & !beat_moves;
+
+      open_if[outcome] = full_rst_n & (beat_moves ? (out_header[7] & !out_header[6]) : packet_open);
+
+      valid_if[outcome]         = out_valid_q;
+      class_if[outcome]         = out_class;
+      pending_if[outcome]       = beat1_pending;
+      pending_class_if[outcome] = pending_class;
+      last_class_if[outcome]    = last_class;
+      if (!rst_n) begin
+        valid_if[outcome]         = keep_open;
+        pending_if[outcome]       = 1'b0;
+        pending_class_if[outcome] = 1'b0;
+        last_class_if[outcome]    = 1'b0;
+        if (!keep_open) begin
+          class_if[outcome] = 1'b0;
+        end
+      end else begin
+        if (load_if[outcome]) begin
+          valid_if[outcome] = pick_valid | keep_if[outcome];
+        end
+        if (take_if[outcome]) begin
+          class_if[outcome]         = pick_class;
+          pending_if[outcome]       = !pick_last;
+          pending_class_if[outcome] = pick_class;
+          if (!pick_beat) begin
+            last_class_if[outcome] = pick_class;
+          end
+        end else if (keep_if[outcome]) begin
+          class_if[outcome]   = CLASS_REQ;
+          pending_if[outcome] = 1'b0;
+        end
+      end
+
+      // The kept second beat enters only for a moving beat
+      header_if[outcome] = out_header;
+      flit_if[outcome]   = out_flit;
+      if (take_if[outcome]) begin
+        header_if[outcome] = pick_header;
+        flit_if[outcome]   = pick_flit;
+      end else if (keep_if[outcome]) begin
+        header_if[outcome] = kept_header;
+        flit_if[outcome]   = second_half[0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!full_rst_n) begin
-      packet_open <= 1'b0;
-    end else if (beat_moves) begin
-      packet_open <= out_header[7] & !out_header[6];
-    end
+    packet_open   <= offered_ready ? open_if[1] : open_if[0];
+    out_valid_q   <= offered_ready ? valid_if[1] : valid_if[0];
+    out_class     <= offered_ready ? class_if[1] : class_if[0];
+    beat1_pending <= offered_ready ? pending_if[1] : pending_if[0];
+    pending_class <= offered_ready ? pending_class_if[1] : pending_class_if[0];
+    last_class    <= offered_ready ? last_class_if[1] : last_class_if[0];
+    out_header    <= offered_ready ? header_if[1] : header_if[0];
+    out_flit      <= offered_ready ? flit_if[1] : flit_if[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q   <= keep_open;
-      ready_q       <= '0;
-      beat1_pending <= 1'b0;
-      pending_class <= 1'b0;
-      last_class    <= 1'b0;
-      if (!keep_open) begin
-        out_class <= 1'b0;
-      end
+      ready_q <= '0;
     end else begin
       ready_q <= out_ready;
-      if (load) begin
-        out_valid_q <= pick_valid | keep_line;
-      end
-      if (take) begin
-        out_class     <= pick_class;
-        beat1_pending <= !pick_last;
-        pending_class <= pick_class;
-        if (!pick_beat) begin
-          last_class <= pick_class;
-        end
-      end else if (keep_line) begin
-        out_class     <= CLASS_REQ;
-        beat1_pending <= 1'b0;
-      end
-    end
-  end
-
-  // The kept second beat is the one load chosen by the pins' ready, and it
-  // enters only at the last select before the registers
-  always_ff @(posedge clk) begin
-    if (take) begin
-      out_header <= pick_header;
-      out_flit   <= pick_flit;
-    end else if (keep_line) begin
-      out_header <= kept_header;
-      out_flit   <= second_half[0];
     end
   end
 
@@ -609,18 +660,26 @@ module egress_port
   // The parking registers load whenever a swap is ready, which keeps their
   // gate enable off the pins. Only park_valid records that a beat stayed.
   if (RESPONSES) begin : g_park
-    logic swap_now;
-    logic park_clk;
+    logic [1:0] park_if;
+    logic       park_clk;
 
-    assign swap_now = swap_ready & !out_ready[CLASS_REQ];
+    // A swap parks the request beat that stays
+    always_comb begin
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        park_if[outcome] = park_valid;
+        if (swap_ready && !outcome[0]) begin
+          park_if[outcome] = 1'b1;
+        end else if (take_if[outcome] && from_park) begin
+          park_if[outcome] = 1'b0;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         park_valid <= 1'b0;
-      end else if (swap_now) begin
-        park_valid <= 1'b1;
-      end else if (take && from_park) begin
-        park_valid <= 1'b0;
+      end else begin
+        park_valid <= offered_ready ? park_if[1] : park_if[0];
       end
     end
 
@@ -662,18 +721,28 @@ module egress_port
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_second_half
     if (class_index == 0 ? REQUEST_LINES : RESPONSES) begin : g_present
-      logic copy;
-      logic second_half_clk;
+      logic       copy;
+      logic       second_half_clk;
+      logic [1:0] held_if;
 
       assign copy = beat1_pending & (pending_class == class_index[0]);
+
+      always_comb begin
+        for (int outcome = 0; outcome < 2; outcome++) begin
+          held_if[outcome] = second_half_held[class_index];
+          if ((take_if[outcome] && pick_beat && pick_class == class_index[0]) || (class_index == 0 && keep_if[outcome])) begin
+            held_if[outcome] = 1'b0;
+          end else if ((done_valid || (class_index == 0 && rlc_copy)) && copy) begin
+            held_if[outcome] = 1'b1;
+          end
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           second_half_held[class_index] <= 1'b0;
-        end else if ((take && pick_beat && pick_class == class_index[0]) || (class_index == 0 && keep_line)) begin
-          second_half_held[class_index] <= 1'b0;
-        end else if ((done_valid || (class_index == 0 && rlc_copy)) && copy) begin
-          second_half_held[class_index] <= 1'b1;
+        end else begin
+          second_half_held[class_index] <= offered_ready ? held_if[1] : held_if[0];
         end
       end
 
@@ -713,7 +782,8 @@ module egress_port
   logic       target_valid;
   logic [1:0] in_flight;
   logic       buffer_room;
-  logic       line_done;
+  logic [1:0] line_done_if;
+  logic [1:0] lines_read_if [2];
 
   // A packet that joins its queue right behind the lines already read is
   // requested in the cycle of its push, which saves the macro cycle on an
@@ -763,7 +833,15 @@ module egress_port
   assign rlc_request = SOURCES[PORTS] & buffer_room & target_valid & !rlc_abort;
   assign rlc_index   = target_line;
   assign rlc_order   = target_order;
-  assign line_done   = (take & from_rlc(pick_fields.has_data, pick_source) & pick_last & (pick_class == CLASS_RSP)) | rlc_copy;
+
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      line_done_if[outcome]  = (take_if[outcome] & from_rlc(pick_fields.has_data, pick_source) & pick_last
+                                & (pick_class == CLASS_RSP))
+                             | rlc_copy;
+      lines_read_if[outcome] = lines_read + {1'b0, rlc_grant} - {1'b0, line_done_if[outcome]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -776,7 +854,7 @@ module egress_port
       arrive0    <= 1'b0;
       arrive1    <= 1'b0;
     end else begin
-      lines_read <= lines_read + {1'b0, rlc_grant} - {1'b0, line_done};
+      lines_read <= offered_ready ? lines_read_if[1] : lines_read_if[0];
       if (rlc_grant) begin
         line_class <= target_class;
       end
@@ -790,11 +868,28 @@ module egress_port
   // with one-hot pointers, and every arriving flit is written at the write
   // pointer through that entry's clock gate. A flit that goes straight to
   // the pins leaves the pointer in place, so its copy is never read.
-  logic buffer_pop;
-  logic buffer_push;
+  logic [1:0]            buffer_count_if [2];
+  logic [FLIT_SLOTS-1:0] buffer_write_if [2];
+  logic [FLIT_SLOTS-1:0] buffer_read_if [2];
 
-  assign buffer_pop  = consume_rlc & (buffer_count != 2'd0);
-  assign buffer_push = arriving & !(consume_rlc & (buffer_count == 2'd0));
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic buffer_pop;
+      logic buffer_push;
+      buffer_pop  = consume_if[outcome] & (buffer_count != 2'd0);
+      buffer_push = arriving & !(consume_if[outcome] & (buffer_count == 2'd0));
+
+      buffer_count_if[outcome] = buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
+      buffer_write_if[outcome] = buffer_write;
+      buffer_read_if[outcome]  = buffer_read;
+      if (buffer_push) begin
+        buffer_write_if[outcome] = {buffer_write[FLIT_SLOTS-2:0], buffer_write[FLIT_SLOTS-1]};
+      end
+      if (buffer_pop) begin
+        buffer_read_if[outcome] = {buffer_read[FLIT_SLOTS-2:0], buffer_read[FLIT_SLOTS-1]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -805,13 +900,9 @@ module egress_port
       buffer_count <= '0;
       buffer_read  <= buffer_write;
     end else begin
-      buffer_count <= buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
-      if (buffer_push) begin
-        buffer_write <= {buffer_write[FLIT_SLOTS-2:0], buffer_write[FLIT_SLOTS-1]};
-      end
-      if (buffer_pop) begin
-        buffer_read <= {buffer_read[FLIT_SLOTS-2:0], buffer_read[FLIT_SLOTS-1]};
-      end
+      buffer_count <= offered_ready ? buffer_count_if[1] : buffer_count_if[0];
+      buffer_write <= offered_ready ? buffer_write_if[1] : buffer_write_if[0];
+      buffer_read  <= offered_ready ? buffer_read_if[1] : buffer_read_if[0];
     end
   end
 
@@ -873,6 +964,13 @@ module egress_port
   // empty queue never meets flits of another line in the buffer
   line_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lines_read != 2'd0) |-> (queue_count[line_class] >= COUNT_BITS'(lines_read)));
+
+  // Outcome that the pins chose
+  logic consume_rlc;
+  logic keep_line;
+
+  assign consume_rlc = offered_ready ? consume_if[1] : consume_if[0];
+  assign keep_line   = offered_ready & keep_if[1];
 
   flit_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     consume_rlc |-> rlc_flit_ready);
