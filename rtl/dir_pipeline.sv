@@ -308,14 +308,6 @@ module dir_pipeline
     return {update, lock};
   endfunction
 
-  // Starts that leave the entry as it is, so that a scrub may write
-  function automatic logic start_writes(input action_t start);
-    case (start)
-      ACT_IDLE, ACT_HOME_WB_DISCARD, ACT_HOME_WB_MEMORY, ACT_RLC_WB_DISCARD: return 1'b0;
-      default:                                                              return 1'b1;
-    endcase
-  endfunction
-
   // Entry written by a request, a scrub or the initialization
   typedef struct packed {
     logic                valid;
@@ -809,6 +801,7 @@ module dir_pipeline
   logic                  s5_near_tag;
   logic                  s5_near_set_copy;
   logic                  s5_near_tag_copy;
+  logic                  s5_near_set_state;
   logic [6:0]            s5_syndrome [WAYS];
   logic [31:0]           s5_command [CANDIDATES+1];
   logic                  s5_link;
@@ -870,6 +863,7 @@ module dir_pipeline
       s5_near_tag      <= s4_near_tag;
       s5_near_set_copy <= s4_near_set;
       s5_near_tag_copy <= s4_near_tag;
+      s5_near_set_state <= s4_near_set;
       s5_link          <= s4_link;
       for (int copy = 0; copy <= CANDIDATES; copy++) begin
         s5_command[copy] <= 32'd1 << s4_issue.header.cmd;
@@ -904,7 +898,9 @@ module dir_pipeline
   assign s5_tag = addr_tag(header.addr);
   assign rlc    = ~s5_home;
 
-  // Registered decisions of the request one ahead
+  // Registered decisions of the request one ahead. Each is valid only after
+  // a valid S5, whose set that request then held, so the registered set
+  // compare of S4 stands in for a compare with its set here.
   logic                s6_retire_valid;
   logic                s6_retire_array;
   logic [SET_BITS-1:0] s6_retire_set;
@@ -970,7 +966,7 @@ module dir_pipeline
       way_facts[way]         = near ? (array ? near_rlc_info : near_dir_info) : s5_info[way];
       way_retired[way]       = s5_retired[way]
                              | (s6_retire_valid & (s6_retire_array == array)
-                                & (s6_retire_set == s5_set) & (s6_retire_way == way_index));
+                                & s5_near_set_state & (s6_retire_way == way_index));
     end
   end
 
@@ -983,8 +979,8 @@ module dir_pipeline
   logic [2:0] round_robin_now;
   logic       use_bit_now;
 
-  assign round_robin_now = (s6_round_robin_valid & (s6_round_robin_set == s5_set)) ? s6_round_robin_value : s5_round_robin;
-  assign use_bit_now     = (s6_use_valid & (s6_use_set == s5_set)) ? s6_use_value : s5_use_bit;
+  assign round_robin_now = (s6_round_robin_valid & s5_near_set_state) ? s6_round_robin_value : s5_round_robin;
+  assign use_bit_now     = (s6_use_valid & s5_near_set_state) ? s6_use_value : s5_use_bit;
 
   // --------------------------------------------------------------------------
   // Directory ways
@@ -1353,7 +1349,6 @@ module dir_pipeline
   action_t               candidate_start  [CANDIDATES];
   update_t               candidate_update [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_lock;
-  logic [CANDIDATES-1:0] candidate_writes;
   dir_entry_t            candidate_next   [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_select;
 
@@ -1401,7 +1396,6 @@ module dir_pipeline
 
     assign {candidate_update[candidate], candidate_lock[candidate]}
       = start_update(candidate_start[candidate], header.cmd == CMD_INV, candidate_state[candidate]);
-    assign candidate_writes[candidate] = start_writes(candidate_start[candidate]);
 
     dir_update u_update (
       .entry            (candidate_entry[candidate]),
@@ -1447,18 +1441,15 @@ module dir_pipeline
   dir_entry_t   updated_entry;
   mask_counts_t updated_counts;
   update_t      update;
-  logic         start_writes_now;
 
   always_comb begin
-    updated_entry    = '0;
-    updated_counts   = '0;
-    update           = UPDATE_KEEP;
-    start_writes_now = 1'b0;
+    updated_entry  = '0;
+    updated_counts = '0;
+    update         = UPDATE_KEEP;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      updated_entry    = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
-      updated_counts   = updated_counts | (candidate_select[candidate] ? candidate_next_counts[candidate] : '0);
-      update           = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
-      start_writes_now = start_writes_now | (candidate_select[candidate] & candidate_writes[candidate]);
+      updated_entry  = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
+      updated_counts = updated_counts | (candidate_select[candidate] ? candidate_next_counts[candidate] : '0);
+      update         = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
     end
   end
 
@@ -2162,10 +2153,14 @@ module dir_pipeline
     end
   end
 
-  // A corrected way goes back to its array when the request cannot write
+  // A corrected way goes back to its array when the request cannot write.
+  // Every start writes its entry but a WB from other than the exact owner
+  // (discarded or sent on to memory). That is taken from the command and
+  // the owner bit, not from the decoded starts, to keep the decoders off
+  // the select of the written entry.
   logic may_write;
 
-  assign may_write = s5_response ? (locked & facts.last) : start_writes_now;
+  assign may_write = s5_response ? (locked & facts.last) : (~s5_command[CANDIDATES][CMD_WB] | owner);
   assign scrub     = error_valid & ~error_uncorrectable & ~may_write;
 
   // Retirement into the first free register
@@ -2480,6 +2475,14 @@ module dir_pipeline
               && s6_write_counts.total == count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask})
               && s6_write_counts.total_less == s6_write_counts.total - 6'd1)
         else $error("dir_pipeline: holder counts of the written entry do not match its masks");
+    end
+    if (rst_n && s5_valid) begin
+      assert (!s6_retire_valid || (s5_near_set_state == (s6_retire_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the retired set one ahead");
+      assert (!s6_round_robin_valid || (s5_near_set_state == (s6_round_robin_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the pointer set one ahead");
+      assert (!s6_use_valid || (s5_near_set_state == (s6_use_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the use bit set one ahead");
     end
     if (rst_n && s5_valid && s6_scrub && (|(s5_hit_select & near_way))) begin
       assert (s5_hit_entry == s6_write.entry)
