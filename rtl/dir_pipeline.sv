@@ -251,60 +251,67 @@ module dir_pipeline
     return facts;
   endfunction
 
-  // Entry update and lock of the transaction that would start
-  function automatic logic [4:0] start_update(input action_t start, input logic inv, input line_state_t state);
+  // Entry update and lock of the transaction that a request would start,
+  // before locks and free entries are checked. These are the starts of the
+  // state decoder grouped by their update. They are taken straight from
+  // the command and the facts of the line, which keeps the next entry a
+  // few gates deep rather than behind the decoded start.
+  function automatic logic [4:0] start_update(input logic response, input logic [31:0] command, input logic home,
+                                              input logic hit, input line_state_t state, input logic inexact,
+                                              input logic sharer, input logic owner, input logic others);
     update_t update;
     logic    lock;
-    update = UPDATE_KEEP;
-    lock   = 1'b0;
-    case (start)
-      ACT_HOME_READ_MEMORY, ACT_HOME_READ_PROBE: begin
+    logic    inv;
+    logic    valid_state;
+    logic    exclusive;
+    probe_t  choice;
+    inv         = command[CMD_INV];
+    valid_state = (state == STATE_LV) | (state == STATE_GV);
+    exclusive   = command[CMD_RDX] | (command[CMD_UPG] & ~(sharer & valid_state & ~inexact));
+    choice      = probe_choice(hit ? state : STATE_NOTIN, hit & inexact, inv, others);
+    update      = UPDATE_KEEP;
+    lock        = 1'b0;
+
+    // Responses start nothing, interventions go by the probe choice
+    if (response) begin
+      update = UPDATE_KEEP;
+    end else if (command[CMD_INTS] | command[CMD_INV]) begin
+      update = probe_update(choice, inv, state);
+      lock   = (choice == PROBE_LOCAL) | (choice == PROBE_OWNER) | (choice == PROBE_ALL);
+
+    // Write-backs: only the exact owner's changes the entry
+    end else if (command[CMD_WB]) begin
+      if (hit & owner) begin
+        update = home ? UPDATE_INVALID : UPDATE_WRITEBACK;
+      end
+
+    // Reads
+    end else if (command[CMD_RD]) begin
+      if (home) begin
         update = UPDATE_READ;
         lock   = 1'b1;
-      end
-      ACT_HOME_READX_MEMORY, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV,
-      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV, ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
-        update = UPDATE_EXCLUSIVE;
-        lock   = 1'b1;
-      end
-      ACT_HOME_UPGRADE_ACK, ACT_RLC_READX_HIT, ACT_RLC_UPGRADE_ACK: begin
-        update = UPDATE_EXCLUSIVE;
-      end
-      ACT_HOME_WB_OWNER: begin
-        update = UPDATE_INVALID;
-      end
-      ACT_RLC_READ_HIT: begin
+      end else if (valid_state) begin
         update = UPDATE_ADD_CLUSTER;
-      end
-      ACT_RLC_READ_PROBE: begin
+      end else if (state == STATE_LI) begin
         update = UPDATE_SHARED_LOCAL;
         lock   = 1'b1;
-      end
-      ACT_RLC_READ_HOME: begin
+      end else begin
         update = UPDATE_SHARED_GLOBAL;
         lock   = 1'b1;
       end
-      ACT_RLC_WB_OWNER: begin
-        update = UPDATE_WRITEBACK;
+
+    // Exclusive reads and upgrades. Only those that no holder answers go
+    // without a lock.
+    end else begin
+      update = UPDATE_EXCLUSIVE;
+      if (home) begin
+        lock = exclusive | others;
+      end else if (exclusive) begin
+        lock = (state != STATE_LV) | others;
+      end else begin
+        lock = (state == STATE_GV) | others;
       end
-      ACT_PROBE_DATA: begin
-        update = probe_update(PROBE_DATA, inv, state);
-      end
-      ACT_PROBE_ACK: begin
-        update = probe_update(PROBE_ACK, inv, state);
-      end
-      ACT_PROBE_LOCAL, ACT_PROBE_OWNER: begin
-        update = probe_update(PROBE_OWNER, inv, state);
-        lock   = 1'b1;
-      end
-      ACT_PROBE_ALL: begin
-        update = probe_update(PROBE_ALL, inv, state);
-        lock   = 1'b1;
-      end
-      default: begin
-        update = UPDATE_KEEP;
-      end
-    endcase
+    end
     return {update, lock};
   endfunction
 
@@ -1330,8 +1337,7 @@ module dir_pipeline
 
   state_decoder u_state_decoder (
     .in     (decode_in),
-    .action (action),
-    .start  ()
+    .action (action)
   );
 
   // --------------------------------------------------------------------------
@@ -1346,7 +1352,6 @@ module dir_pipeline
   logic [CANDIDATES-1:0] candidate_sharer;
   logic [CANDIDATES-1:0] candidate_owner;
   logic [CANDIDATES-1:0] candidate_others;
-  action_t               candidate_start  [CANDIDATES];
   update_t               candidate_update [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_lock;
   dir_entry_t            candidate_next   [CANDIDATES];
@@ -1374,28 +1379,10 @@ module dir_pipeline
   assign candidate_others[CANDIDATE_FRESH] = set_retired;
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-    decode_in_t candidate_in;
-
-    always_comb begin
-      candidate_in         = decode_in;
-      candidate_in.home    = s5_home_copy[candidate];
-      candidate_in.command = s5_command[candidate];
-      candidate_in.hit     = candidate_hit[candidate];
-      candidate_in.state   = candidate_state[candidate];
-      candidate_in.inexact = candidate_entry[candidate].inexact;
-      candidate_in.sharer  = candidate_sharer[candidate];
-      candidate_in.owner   = candidate_owner[candidate];
-      candidate_in.others  = candidate_others[candidate];
-    end
-
-    state_decoder u_start (
-      .in     (candidate_in),
-      .action (),
-      .start  (candidate_start[candidate])
-    );
-
     assign {candidate_update[candidate], candidate_lock[candidate]}
-      = start_update(candidate_start[candidate], header.cmd == CMD_INV, candidate_state[candidate]);
+      = start_update(header.cls == CLASS_RSP, s5_command[candidate], s5_home_copy[candidate], candidate_hit[candidate],
+                     candidate_state[candidate], candidate_entry[candidate].inexact, candidate_sharer[candidate],
+                     candidate_owner[candidate], candidate_others[candidate]);
 
     dir_update u_update (
       .entry            (candidate_entry[candidate]),

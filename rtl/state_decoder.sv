@@ -8,8 +8,7 @@ module state_decoder
   import transient_pkg::*;
 (
   input  decode_in_t in,
-  output action_t    action,
-  output action_t    start
+  output action_t    action
 );
 
   // ==========================================================================
@@ -251,35 +250,6 @@ module state_decoder
       answer_action = ACT_COMPLETE_HELD;
     end else begin
       answer_action = ACT_COMPLETE;
-    end
-  end
-
-  // ==========================================================================
-  // Start of a transaction before locks and free entries are checked
-  // ==========================================================================
-  // The entry update rests on this choice alone. Locks and resources only
-  // decide whether the entry is written.
-  action_t probe_start;
-
-  always_comb begin
-    case (choice)
-      PROBE_DATA:  probe_start = ACT_PROBE_DATA;
-      PROBE_ACK:   probe_start = ACT_PROBE_ACK;
-      PROBE_LOCAL: probe_start = ACT_PROBE_LOCAL;
-      PROBE_OWNER: probe_start = ACT_PROBE_OWNER;
-      default:     probe_start = ACT_PROBE_ALL;
-    endcase
-  end
-
-  always_comb begin
-    if (in.cls == CLASS_RSP) begin
-      start = ACT_IDLE;
-    end else if (probe_cmd) begin
-      start = probe_start;
-    end else if (in.home) begin
-      start = in.command[CMD_WB] ? home_wb : home_start;
-    end else begin
-      start = in.command[CMD_WB] ? rlc_wb : rlc_start;
     end
   end
 
