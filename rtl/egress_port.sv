@@ -581,8 +581,11 @@ module egress_port
   logic [1:0]           pending_if;
   logic [1:0]           pending_class_if;
   logic [1:0]           last_class_if;
-  logic [95:0]          header_if [2];
-  logic [FLIT_BITS-1:0] flit_if [2];
+  // Both outcomes of the output header and flit stay whole wires. Without
+  // that, synthesis folds the hold into a register enable that the ready
+  // pins then reach through two selects.
+  (* keep *) logic [95:0]          header_if [2];
+  (* keep *) logic [FLIT_BITS-1:0] flit_if [2];
 
   always_comb begin
     for (int outcome = 0; outcome < 2; outcome++) begin
