@@ -251,69 +251,68 @@ module dir_pipeline
     return facts;
   endfunction
 
-  // Entry update and lock of the transaction that would start
-  function automatic logic [4:0] start_update(input action_t start, input logic inv, input line_state_t state);
+  // Entry update and lock of the transaction that a request would start,
+  // before locks and free entries are checked. These are the starts of the
+  // state decoder grouped by their update. They are taken straight from
+  // the command and the facts of the line, which keeps the next entry a
+  // few gates deep rather than behind the decoded start.
+  function automatic logic [4:0] start_update(input logic response, input logic [31:0] command, input logic home,
+                                              input logic hit, input line_state_t state, input logic inexact,
+                                              input logic sharer, input logic owner, input logic others);
     update_t update;
     logic    lock;
-    update = UPDATE_KEEP;
-    lock   = 1'b0;
-    case (start)
-      ACT_HOME_READ_MEMORY, ACT_HOME_READ_PROBE: begin
+    logic    inv;
+    logic    valid_state;
+    logic    exclusive;
+    probe_t  choice;
+    inv         = command[CMD_INV];
+    valid_state = (state == STATE_LV) | (state == STATE_GV);
+    exclusive   = command[CMD_RDX] | (command[CMD_UPG] & ~(sharer & valid_state & ~inexact));
+    choice      = probe_choice(hit ? state : STATE_NOTIN, hit & inexact, inv, others);
+    update      = UPDATE_KEEP;
+    lock        = 1'b0;
+
+    // Responses start nothing, interventions go by the probe choice
+    if (response) begin
+      update = UPDATE_KEEP;
+    end else if (command[CMD_INTS] | command[CMD_INV]) begin
+      update = probe_update(choice, inv, state);
+      lock   = (choice == PROBE_LOCAL) | (choice == PROBE_OWNER) | (choice == PROBE_ALL);
+
+    // Write-backs: only the exact owner's changes the entry
+    end else if (command[CMD_WB]) begin
+      if (hit & owner) begin
+        update = home ? UPDATE_INVALID : UPDATE_WRITEBACK;
+      end
+
+    // Reads
+    end else if (command[CMD_RD]) begin
+      if (home) begin
         update = UPDATE_READ;
         lock   = 1'b1;
-      end
-      ACT_HOME_READX_MEMORY, ACT_HOME_READX_PROBE, ACT_HOME_UPGRADE_INV,
-      ACT_RLC_READX_PROBE, ACT_RLC_UPGRADE_INV, ACT_RLC_READX_UPGRADE, ACT_RLC_READX_HOME: begin
-        update = UPDATE_EXCLUSIVE;
-        lock   = 1'b1;
-      end
-      ACT_HOME_UPGRADE_ACK, ACT_RLC_READX_HIT, ACT_RLC_UPGRADE_ACK: begin
-        update = UPDATE_EXCLUSIVE;
-      end
-      ACT_HOME_WB_OWNER: begin
-        update = UPDATE_INVALID;
-      end
-      ACT_RLC_READ_HIT: begin
+      end else if (valid_state) begin
         update = UPDATE_ADD_CLUSTER;
-      end
-      ACT_RLC_READ_PROBE: begin
+      end else if (state == STATE_LI) begin
         update = UPDATE_SHARED_LOCAL;
         lock   = 1'b1;
-      end
-      ACT_RLC_READ_HOME: begin
+      end else begin
         update = UPDATE_SHARED_GLOBAL;
         lock   = 1'b1;
       end
-      ACT_RLC_WB_OWNER: begin
-        update = UPDATE_WRITEBACK;
-      end
-      ACT_PROBE_DATA: begin
-        update = probe_update(PROBE_DATA, inv, state);
-      end
-      ACT_PROBE_ACK: begin
-        update = probe_update(PROBE_ACK, inv, state);
-      end
-      ACT_PROBE_LOCAL, ACT_PROBE_OWNER: begin
-        update = probe_update(PROBE_OWNER, inv, state);
-        lock   = 1'b1;
-      end
-      ACT_PROBE_ALL: begin
-        update = probe_update(PROBE_ALL, inv, state);
-        lock   = 1'b1;
-      end
-      default: begin
-        update = UPDATE_KEEP;
-      end
-    endcase
-    return {update, lock};
-  endfunction
 
-  // Starts that leave the entry as it is, so that a scrub may write
-  function automatic logic start_writes(input action_t start);
-    case (start)
-      ACT_IDLE, ACT_HOME_WB_DISCARD, ACT_HOME_WB_MEMORY, ACT_RLC_WB_DISCARD: return 1'b0;
-      default:                                                              return 1'b1;
-    endcase
+    // Exclusive reads and upgrades. Only those that no holder answers go
+    // without a lock.
+    end else begin
+      update = UPDATE_EXCLUSIVE;
+      if (home) begin
+        lock = exclusive | others;
+      end else if (exclusive) begin
+        lock = (state != STATE_LV) | others;
+      end else begin
+        lock = (state == STATE_GV) | others;
+      end
+    end
+    return {update, lock};
   endfunction
 
   // Entry written by a request, a scrub or the initialization
@@ -809,6 +808,7 @@ module dir_pipeline
   logic                  s5_near_tag;
   logic                  s5_near_set_copy;
   logic                  s5_near_tag_copy;
+  logic                  s5_near_set_state;
   logic [6:0]            s5_syndrome [WAYS];
   logic [31:0]           s5_command [CANDIDATES+1];
   logic                  s5_link;
@@ -870,6 +870,7 @@ module dir_pipeline
       s5_near_tag      <= s4_near_tag;
       s5_near_set_copy <= s4_near_set;
       s5_near_tag_copy <= s4_near_tag;
+      s5_near_set_state <= s4_near_set;
       s5_link          <= s4_link;
       for (int copy = 0; copy <= CANDIDATES; copy++) begin
         s5_command[copy] <= 32'd1 << s4_issue.header.cmd;
@@ -904,7 +905,9 @@ module dir_pipeline
   assign s5_tag = addr_tag(header.addr);
   assign rlc    = ~s5_home;
 
-  // Registered decisions of the request one ahead
+  // Registered decisions of the request one ahead. Each is valid only after
+  // a valid S5, whose set that request then held, so the registered set
+  // compare of S4 stands in for a compare with its set here.
   logic                s6_retire_valid;
   logic                s6_retire_array;
   logic [SET_BITS-1:0] s6_retire_set;
@@ -970,7 +973,7 @@ module dir_pipeline
       way_facts[way]         = near ? (array ? near_rlc_info : near_dir_info) : s5_info[way];
       way_retired[way]       = s5_retired[way]
                              | (s6_retire_valid & (s6_retire_array == array)
-                                & (s6_retire_set == s5_set) & (s6_retire_way == way_index));
+                                & s5_near_set_state & (s6_retire_way == way_index));
     end
   end
 
@@ -983,8 +986,8 @@ module dir_pipeline
   logic [2:0] round_robin_now;
   logic       use_bit_now;
 
-  assign round_robin_now = (s6_round_robin_valid & (s6_round_robin_set == s5_set)) ? s6_round_robin_value : s5_round_robin;
-  assign use_bit_now     = (s6_use_valid & (s6_use_set == s5_set)) ? s6_use_value : s5_use_bit;
+  assign round_robin_now = (s6_round_robin_valid & s5_near_set_state) ? s6_round_robin_value : s5_round_robin;
+  assign use_bit_now     = (s6_use_valid & s5_near_set_state) ? s6_use_value : s5_use_bit;
 
   // --------------------------------------------------------------------------
   // Directory ways
@@ -1334,8 +1337,7 @@ module dir_pipeline
 
   state_decoder u_state_decoder (
     .in     (decode_in),
-    .action (action),
-    .start  ()
+    .action (action)
   );
 
   // --------------------------------------------------------------------------
@@ -1350,10 +1352,8 @@ module dir_pipeline
   logic [CANDIDATES-1:0] candidate_sharer;
   logic [CANDIDATES-1:0] candidate_owner;
   logic [CANDIDATES-1:0] candidate_others;
-  action_t               candidate_start  [CANDIDATES];
   update_t               candidate_update [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_lock;
-  logic [CANDIDATES-1:0] candidate_writes;
   dir_entry_t            candidate_next   [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_select;
 
@@ -1379,29 +1379,10 @@ module dir_pipeline
   assign candidate_others[CANDIDATE_FRESH] = set_retired;
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-    decode_in_t candidate_in;
-
-    always_comb begin
-      candidate_in         = decode_in;
-      candidate_in.home    = s5_home_copy[candidate];
-      candidate_in.command = s5_command[candidate];
-      candidate_in.hit     = candidate_hit[candidate];
-      candidate_in.state   = candidate_state[candidate];
-      candidate_in.inexact = candidate_entry[candidate].inexact;
-      candidate_in.sharer  = candidate_sharer[candidate];
-      candidate_in.owner   = candidate_owner[candidate];
-      candidate_in.others  = candidate_others[candidate];
-    end
-
-    state_decoder u_start (
-      .in     (candidate_in),
-      .action (),
-      .start  (candidate_start[candidate])
-    );
-
     assign {candidate_update[candidate], candidate_lock[candidate]}
-      = start_update(candidate_start[candidate], header.cmd == CMD_INV, candidate_state[candidate]);
-    assign candidate_writes[candidate] = start_writes(candidate_start[candidate]);
+      = start_update(header.cls == CLASS_RSP, s5_command[candidate], s5_home_copy[candidate], candidate_hit[candidate],
+                     candidate_state[candidate], candidate_entry[candidate].inexact, candidate_sharer[candidate],
+                     candidate_owner[candidate], candidate_others[candidate]);
 
     dir_update u_update (
       .entry            (candidate_entry[candidate]),
@@ -1447,18 +1428,15 @@ module dir_pipeline
   dir_entry_t   updated_entry;
   mask_counts_t updated_counts;
   update_t      update;
-  logic         start_writes_now;
 
   always_comb begin
-    updated_entry    = '0;
-    updated_counts   = '0;
-    update           = UPDATE_KEEP;
-    start_writes_now = 1'b0;
+    updated_entry  = '0;
+    updated_counts = '0;
+    update         = UPDATE_KEEP;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      updated_entry    = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
-      updated_counts   = updated_counts | (candidate_select[candidate] ? candidate_next_counts[candidate] : '0);
-      update           = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
-      start_writes_now = start_writes_now | (candidate_select[candidate] & candidate_writes[candidate]);
+      updated_entry  = updated_entry | (candidate_select[candidate] ? candidate_next[candidate] : '0);
+      updated_counts = updated_counts | (candidate_select[candidate] ? candidate_next_counts[candidate] : '0);
+      update         = update_t'(update | (candidate_select[candidate] ? candidate_update[candidate] : UPDATE_KEEP));
     end
   end
 
@@ -2162,10 +2140,14 @@ module dir_pipeline
     end
   end
 
-  // A corrected way goes back to its array when the request cannot write
+  // A corrected way goes back to its array when the request cannot write.
+  // Every start writes its entry but a WB from other than the exact owner
+  // (discarded or sent on to memory). That is taken from the command and
+  // the owner bit, not from the decoded starts, to keep the decoders off
+  // the select of the written entry.
   logic may_write;
 
-  assign may_write = s5_response ? (locked & facts.last) : start_writes_now;
+  assign may_write = s5_response ? (locked & facts.last) : (~s5_command[CANDIDATES][CMD_WB] | owner);
   assign scrub     = error_valid & ~error_uncorrectable & ~may_write;
 
   // Retirement into the first free register
@@ -2480,6 +2462,14 @@ module dir_pipeline
               && s6_write_counts.total == count_bits({s6_write.entry.cluster_mask, s6_write.entry.socket_mask})
               && s6_write_counts.total_less == s6_write_counts.total - 6'd1)
         else $error("dir_pipeline: holder counts of the written entry do not match its masks");
+    end
+    if (rst_n && s5_valid) begin
+      assert (!s6_retire_valid || (s5_near_set_state == (s6_retire_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the retired set one ahead");
+      assert (!s6_round_robin_valid || (s5_near_set_state == (s6_round_robin_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the pointer set one ahead");
+      assert (!s6_use_valid || (s5_near_set_state == (s6_use_set == s5_set)))
+        else $error("dir_pipeline: registered set compare differs from the use bit set one ahead");
     end
     if (rst_n && s5_valid && s6_scrub && (|(s5_hit_select & near_way))) begin
       assert (s5_hit_entry == s6_write.entry)
