@@ -492,8 +492,10 @@ module archerfish_dir (
   // ==========================================================================
   // Requests to the clusters are interventions, which carry no line
   egress_port #(
-    .SOURCES       (4'b1111),
-    .REQUEST_LINES (1'b0)
+    .SOURCES        (4'b1111),
+    .REQUEST_LINES  (1'b0),
+    .REQUEST_DEPTH  (egress_depth(action_pkg::Q_MESH_REQ)),
+    .RESPONSE_DEPTH (egress_depth(action_pkg::Q_MESH_RSP))
   ) u_egress_mesh (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MESH]),
@@ -527,7 +529,9 @@ module archerfish_dir (
   );
 
   egress_port #(
-    .SOURCES (4'b1111)
+    .SOURCES        (4'b1111),
+    .REQUEST_DEPTH  (egress_depth(action_pkg::Q_LINK_REQ)),
+    .RESPONSE_DEPTH (egress_depth(action_pkg::Q_LINK_RSP))
   ) u_egress_link (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_LINK]),
@@ -563,8 +567,10 @@ module archerfish_dir (
   // Memory writes carry lines from the mesh and the link only, and the
   // memory port carries no responses
   egress_port #(
-    .SOURCES   (4'b0011),
-    .RESPONSES (1'b0)
+    .SOURCES        (4'b0011),
+    .RESPONSES      (1'b0),
+    .REQUEST_DEPTH  (egress_depth(action_pkg::Q_MEM_REQ)),
+    .RESPONSE_DEPTH (egress_depth(action_pkg::Q_MEM_REQ + 1))
   ) u_egress_mem (
     .clk             (clk),
     .rst_n           (egress_rst_n[PORT_MEM]),

@@ -22,7 +22,7 @@ package archerfish_pkg;
   localparam int LINE_SLOTS   = 6;
   localparam int SLOT_BITS    = 3;
   localparam int PORTS        = 3;
-  localparam int EGRESS_DEPTH = 14;    // two headers a request for the 7 cycles to the S6 trim
+  localparam int EGRESS_DEPTH = 14;    // deepest output queue, sets the occupancy width
   localparam int RETIRED_REGS = 4;
 
   // ------------------------------------------------------------------------
@@ -115,6 +115,16 @@ package archerfish_pkg;
   // Egress queues: queue number = port * 2 + class
   // ------------------------------------------------------------------------
   localparam int QUEUES = 6;
+
+  // Output queue depths. A RD, RDX or UPG reserves two headers in the
+  // mesh_out and link_out request queues for the 7 cycles to the S6 trim,
+  // so those two hold 14. The other queues take one header a request for
+  // 8 cycles, rounded up to 10 because the entry banks need an even ring.
+  localparam int SHORT_DEPTH = 10;
+
+  function automatic int egress_depth(input int queue);
+    return (queue % 2 == int'(CLASS_REQ) && queue / 2 != int'(PORT_MEM)) ? EGRESS_DEPTH : SHORT_DEPTH;
+  endfunction
 
   // Two bits a queue: packets that one issue may add to that queue
   typedef logic [2*QUEUES-1:0] reservation_t;

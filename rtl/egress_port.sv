@@ -12,6 +12,9 @@ module egress_port
   // 0 for a port whose requests never carry a line
   parameter bit             REQUEST_LINES  = 1'b1,
   parameter int             ORDER_BITS     = 5,
+  // Entries of each queue, even
+  parameter int             REQUEST_DEPTH  = EGRESS_DEPTH,
+  parameter int             RESPONSE_DEPTH = EGRESS_DEPTH,
   parameter int             OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + 1)
 ) (
   input  logic                      clk,
@@ -57,8 +60,6 @@ module egress_port
 
   localparam int COUNT_BITS  = $clog2(EGRESS_DEPTH + 1);
   localparam int FLIT_SLOTS  = 3;
-
-  localparam logic [EGRESS_DEPTH-1:0] ODD_ENTRIES = {(EGRESS_DEPTH / 2){2'b10}};
 
   // A queue entry keeps the header without its constant bits (reserved, beat
   // and class, which the queue implies), one line reference for either data
@@ -175,21 +176,24 @@ module egress_port
   // is popped. The fill order counts down in place and has no gate.
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
     if (class_index == 0 || RESPONSES) begin : g_present
-      stored_t                 slots [EGRESS_DEPTH];
-      logic [ORDER_BITS-1:0]   slot_order [EGRESS_DEPTH];
-      logic [EGRESS_DEPTH-1:0] occupied;
-      logic [EGRESS_DEPTH-1:0] write_point;
-      logic [EGRESS_DEPTH-1:0] read_point;
-      logic [EGRESS_DEPTH-1:0] write_lane0;
-      logic [EGRESS_DEPTH-1:0] write_lane1;
-      logic [EGRESS_DEPTH-1:0] next_point;
-      logic [EGRESS_DEPTH-1:0] next_read;
+      localparam int               DEPTH       = class_index == 0 ? REQUEST_DEPTH : RESPONSE_DEPTH;
+      localparam logic [DEPTH-1:0] ODD_ENTRIES = {(DEPTH / 2){2'b10}};
+
+      stored_t                 slots [DEPTH];
+      logic [ORDER_BITS-1:0]   slot_order [DEPTH];
+      logic [DEPTH-1:0]        occupied;
+      logic [DEPTH-1:0]        write_point;
+      logic [DEPTH-1:0]        read_point;
+      logic [DEPTH-1:0]        write_lane0;
+      logic [DEPTH-1:0]        write_lane1;
+      logic [DEPTH-1:0]        next_point;
+      logic [DEPTH-1:0]        next_read;
       logic                    lane0;
       logic                    lane1;
       logic [COUNT_BITS-1:0]   base;
       logic [COUNT_BITS-1:0]   count_pushed;
       logic                    queue_empty;
-      logic [EGRESS_DEPTH-1:0] popped;
+      logic [DEPTH-1:0]        popped;
       logic                    write_odd;
       stored_t                 first_stored;
       stored_t                 bank_data [2];
@@ -212,22 +216,22 @@ module egress_port
       assign bank_data[0] = write_odd ? pushed_stored[1] : first_stored;
       assign bank_data[1] = write_odd ? first_stored : pushed_stored[1];
 
-      assign next_point  = {write_point[EGRESS_DEPTH-2:0], write_point[EGRESS_DEPTH-1]};
-      assign next_read   = {read_point[EGRESS_DEPTH-2:0], read_point[EGRESS_DEPTH-1]};
+      assign next_point  = {write_point[DEPTH-2:0], write_point[DEPTH-1]};
+      assign next_read   = {read_point[DEPTH-2:0], read_point[DEPTH-1]};
       assign write_lane0 = lane0 ? write_point : '0;
       assign write_lane1 = !lane1 ? '0 : (lane0 ? next_point : write_point);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           queue_count[class_index] <= '0;
-          write_point              <= EGRESS_DEPTH'(1);
-          read_point               <= EGRESS_DEPTH'(1);
+          write_point              <= DEPTH'(1);
+          read_point               <= DEPTH'(1);
           occupied                 <= '0;
           queue_empty              <= 1'b1;
         end else begin
           queue_count[class_index] <= base + {{(COUNT_BITS-1){1'b0}}, lane0} + {{(COUNT_BITS-1){1'b0}}, lane1};
           if (lane0 && lane1) begin
-            write_point <= {next_point[EGRESS_DEPTH-2:0], next_point[EGRESS_DEPTH-1]};
+            write_point <= {next_point[DEPTH-2:0], next_point[DEPTH-1]};
           end else if (lane0 || lane1) begin
             write_point <= next_point;
           end
@@ -241,7 +245,7 @@ module egress_port
         end
       end
 
-      for (genvar entry = 0; entry < EGRESS_DEPTH; entry++) begin : g_entry
+      for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         logic entry_clk;
 
         clock_gate u_entry_gate (
@@ -276,7 +280,7 @@ module egress_port
         second_stored = '0;
         head_order    = '0;
         second_order  = '0;
-        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
           head_stored   = head_stored | (read_point[entry] ? slots[entry] : '0);
           second_stored = second_stored | (next_read[entry] ? slots[entry] : '0);
           head_order    = head_order | (read_point[entry] ? slot_order[entry] : '0);
@@ -300,7 +304,7 @@ module egress_port
       // flit is copied aside no longer reads the RLC data.
       always_comb begin
         class_hazard[class_index] = 1'b0;
-        for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
           if (occupied[entry]
               && !(class_index == 0 && read_point[entry] && second_half_held[0])
               && from_rlc(slots[entry].fields.has_data, slots[entry].data_source)
@@ -847,10 +851,10 @@ module egress_port
   // Checks
   // --------------------------------------------------------------------------
   // The two entry banks of a queue need an even ring
-  even_depth : assert property (@(posedge clk) EGRESS_DEPTH % 2 == 0);
+  even_depth : assert property (@(posedge clk) REQUEST_DEPTH % 2 == 0 && RESPONSE_DEPTH % 2 == 0);
 
   queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (queue_count[0] <= COUNT_BITS'(EGRESS_DEPTH)) && (queue_count[1] <= COUNT_BITS'(EGRESS_DEPTH)));
+    (queue_count[0] <= COUNT_BITS'(REQUEST_DEPTH)) && (queue_count[1] <= COUNT_BITS'(RESPONSE_DEPTH)));
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_push_check
     constant_bits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -34,7 +34,7 @@ module ingress_arbiter
   // Credit limits per egress queue
   // --------------------------------------------------------------------------
   // The packets reserved but not yet pushed are kept as a limit on the
-  // occupancy, EGRESS_DEPTH - 1 - pending, so that the room check at S1 is a
+  // occupancy, depth - 1 - pending, so that the room check at S1 is a
   // short compare of two flops rather than a subtraction.
   logic signed [LIMIT_BITS-1:0] limit [QUEUES];
   logic [QUEUES-1:0]            room_one;
@@ -77,8 +77,8 @@ module ingress_arbiter
   logic link_space_one;
   logic link_space_two;
 
-  assign link_space_one = occupancy[PORT_LINK][CLASS_REQ] <= OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
-  assign link_space_two = occupancy[PORT_LINK][CLASS_REQ] < OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
+  assign link_space_one = occupancy[PORT_LINK][CLASS_REQ] <= OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 1);
+  assign link_space_two = occupancy[PORT_LINK][CLASS_REQ] < OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 1);
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
@@ -193,7 +193,7 @@ module ingress_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        limit[queue] <= LIMIT_BITS'(EGRESS_DEPTH - 1);
+        limit[queue] <= LIMIT_BITS'(egress_depth(queue) - 1);
       end
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
