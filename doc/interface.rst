@@ -606,9 +606,11 @@ line only while two are free, so one line is always left for a response.
 An input that is offered request lines back to back keeps ``ready[0]`` high
 for every beat when the slice passes each line on to outputs whose queues
 are empty and whose ``ready`` is high, and writes none of them into the RLC.
-``ready[k]`` is high when the next beat of class ``k`` has room. Each output
-channel queues 14 headers of each class. The slice takes a request only when the output queues
-that the request's action may use have room for it.
+``ready[k]`` is high when the next beat of class ``k`` has room. The request
+queues of ``mesh_out`` and ``link_out`` hold 14 headers each, and the
+response queues of ``mesh_out`` and ``link_out`` and the request queue of
+``mem_out`` hold 10 headers each. The slice takes a request only when the
+output queues that the request's action may use have room for it.
 
 An output offers the two classes in turn when both have a packet ready.
 Whether an output offers a request while ``ready[0]`` is low is free. A

@@ -215,32 +215,38 @@ response queues and the request queues toward memory and the clusters,
 which drain without waiting on this slice, so a response always issues
 (section 5, item 3).
 
-The output queue depth of the interface specification, section 5.2, is set
-by this loop. A RD, RDX or UPG from a cluster or a socket may need two
+The output queue depths of the interface specification, section 5.2, are
+set by this loop. A RD, RDX or UPG from a cluster or a socket may need two
 headers in the ``mesh_out`` request queue (a multicast and the INV of an
 eviction) and two in the ``link_out`` request queue, and only S5 tells
 whether it does. At one request per cycle, the requests of the last seven
-cycles hold 14 headers of each of these queues. The table below gives the
-headers that one request reserves in each queue and those held when one
-request issues in every cycle.
+cycles hold 14 headers of each of these queues. Every other queue takes at
+most one header a request, held for 8 cycles. Each queue is given the
+headers that it holds at one request per cycle, rounded up to an even
+number because the two entry banks of a queue alternate entries. The table
+below gives the headers that one request reserves in each queue, those held
+when one request issues in every cycle, and the depth of the queue.
 
-============================ ============== ==================
-Queue                        Reserved by    Held at one
+============================ ============== ================== =======
+Queue                        Reserved by    Held at one        Depth
                              one request    request per cycle
-============================ ============== ==================
-``mesh_out`` requests        2              14
-``link_out`` requests        2              14
-``mem_out`` requests         1              8
-``mesh_out`` responses       1              8
-``link_out`` responses       1              8
-============================ ============== ==================
+============================ ============== ================== =======
+``mesh_out`` requests        2              14                 14
+``link_out`` requests        2              14                 14
+``mem_out`` requests         1              8                  10
+``mesh_out`` responses       1              8                  10
+``link_out`` responses       1              8                  10
+============================ ============== ================== =======
 
-Every queue therefore holds 14 headers. S1 then issues a request in every
-cycle as long as the request queues of ``mesh_out`` and ``link_out`` hold
-no packets, which is the case for requests answered by ACK or NACK alone
-when every output is ready. The four headers that each of the five queues gains
-over a depth of 10 cost 2,180 registers and 5,266 cells in synthesis
-(103,509 cells against 98,243 for the RTL of 2dec67d).
+``mem_out`` has no response queue. The limit that S1 keeps for each queue
+starts from the depth of that queue. S1 issues a request in every cycle as
+long as the request queues of ``mesh_out`` and ``link_out`` hold no
+packets, which is the case for requests answered by ACK or NACK alone when
+every output is ready. The four headers that the two deep queues gain over a depth of 10
+cost 872 registers and 2,971 cells in synthesis (102,562 cells for the RTL
+of 8ab5cf3, against 99,591 for the same RTL with every queue at 10
+headers). A depth of 14 in all five queues cost 5,814 cells (105,405 cells
+for the RTL of 55d54c3).
 
 The ``link_out`` request queue is not a condition of issue. S1 reserves room
 in it only when the room is free. When the queue itself cannot take the
@@ -746,8 +752,11 @@ Clock tree and repair, routing    124,082   2,304 clock buffers, 4,389 hold buff
 
 The placed count, the sign-off figure ``placed_cells``, is thus 1.27 times
 the synthesized count. Nothing was added to reach a size, and no function
-was cut to shrink it. The synthesized count stays below the locked
-ceiling of 100,000 cells.
+was cut to shrink it. The output queues deepened for one request per cycle
+(section 3.3) raise the flat synthesis to 102,562 cells and 29,745
+registers for the RTL of 8ab5cf3. That is above the locked count of
+100,000 cells, and within the 150,000 (1.5 times that count) that sign-off
+accepts from synthesis.
 
 7 Timing budget
 ===============
