@@ -126,12 +126,12 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
        so back-to-back requests answered by ACK hold 14 headers of each.
        Output queues of 10 headers issue 5 requests in 7 cycles, 71%.
      - moderate
-     - 14 headers for each output queue, derived in the specification,
-       section 3.3. Reservations trimmed at S6 to the packets that the
-       action makes.
-     - testbench run ``test=workload``, ``mixed_request_rate_pct``: 100
-       at 19562d9. No testbench run yet offers requests answered by ACK or
-       NACK alone back to back.
+     - 14 headers for the ``mesh_out`` and ``link_out`` request queues and
+       10 for the other queues, derived in the specification, section 3.3.
+       Reservations trimmed at S6 to the packets that the action makes.
+     - testbench run ``test=workload``, step ``request_issue_rate`` (64
+       upgrades in 64 cycles, 240 in 240 on two inputs, 128 refused
+       requests in 128) and ``request_rate_pct``: 100 at 557baf2
    * - R10
      - A macro clock pin is 25 fF. Hung on a leaf of the register tree, it
        raises the leaf's slew to 77 to 120 ps at the typical corner, against

@@ -237,9 +237,9 @@ ACK sent at once leaves its output a fixed number of cycles after its
 request issues from S1, and with at most one ACK per output in a cycle no
 ACK waits in an output queue. The figure is 100 x ACKs / cycles from the
 first ACK to the last. The headers taken at the inputs would overstate the
-rate, because both input queues fill at the start. With the output queues
-of 14 headers of 19562d9, the slice issues the 200 requests in 200 cycles
-and takes them at the inputs in 196.
+rate, because both input queues fill at the start. With the request
+queues of 14 headers of ``mesh_out`` and ``link_out`` (557baf2), the slice
+issues the 200 requests in 200 cycles and takes them at the inputs in 196.
 
 In the mixed workload the clusters offer the fixed sequence H M W H M I H W
 on ``mesh_in`` and the sockets M W M I M W M I on ``link_in``. H is a read
@@ -710,8 +710,8 @@ from other clusters on ``mesh_in`` and other
 sockets on ``link_in``
 ============================================ ========================================= ==========================
 
-With the output queues of 14 headers of 19562d9 all three pass (64 in 64,
-240 in 240, 128 in 128).
+With the request queues of 14 headers of ``mesh_out`` and ``link_out``
+(557baf2) all three pass (64 in 64, 240 in 240, 128 in 128).
 
 11.2 Output packets across a core reset
 ---------------------------------------
