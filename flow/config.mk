@@ -156,8 +156,11 @@ export ROUTE_HOLD_MARGIN     ?= 10
 
 # Where the repair ends under this setup slack (ps), the registers under it
 # take their SLVT flavour. On R17 the repair left one endpoint at -2.2 ps,
-# and sign-off read the routed design within 1 ps of the flow.
+# and sign-off read the routed design within 1 ps of the flow. A swap may
+# spend hold down to the second figure (ps): R18 ended at 5.5 ps after its
+# 22 swaps, and sign-off read 5.0 ps.
 export ROUTE_FAST_REGISTER_SLACK ?= 5
+export ROUTE_FAST_REGISTER_HOLD  ?= 5
 export ROUTE_DONT_USE         = $(DONT_USE_CELLS)
 export ROUTE_CELL_PAD         = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 

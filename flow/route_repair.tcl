@@ -68,7 +68,7 @@ proc repair_routed { setup_margin hold_margin route_command } {
     lassign [extracted_timing "repair round $round"] setup hold slew load
   }
   if { $setup < $::env(ROUTE_FAST_REGISTER_SLACK) } {
-    faster_registers $::env(ROUTE_FAST_REGISTER_SLACK)
+    faster_registers $::env(ROUTE_FAST_REGISTER_SLACK) [expr { min($::env(ROUTE_FAST_REGISTER_HOLD), $hold) }]
     extracted_timing "faster registers"
   }
   unset ::env(SETUP_SLACK_MARGIN) ::env(HOLD_SLACK_MARGIN) ::env(SKIP_PIN_SWAP)
@@ -79,13 +79,18 @@ proc repair_routed { setup_margin hold_margin route_command } {
 # SLVT flavour of their own cell. Repair leaves scan flops alone, since they
 # are barred from its choice of cells. The flavours share footprint and
 # pins, so no wire changes.
-proc faster_registers { slack } {
+# A faster register also launches earlier, so a short path to the next
+# register can lose its hold. A swap that brings hold at any pin of the
+# register under the floor (ps) is taken back.
+proc faster_registers { slack hold_floor } {
   set db [ord::get_db]
   set swapped 0
+  set kept_back 0
   foreach path [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200] {
-    set inst [sta::sta_to_db_inst [[$path pin] instance]]
-    set name [[$inst getMaster] getName]
-    if { ![regexp {^(SDF\w+_ASAP7_75t)_(L|R)$} $name -> base] } {
+    set register [[$path pin] instance]
+    set inst [sta::sta_to_db_inst $register]
+    set old_master [$inst getMaster]
+    if { ![regexp {^(SDF\w+_ASAP7_75t)_(L|R)$} [$old_master getName] -> base] } {
       continue
     }
     set master [$db findMaster ${base}_SL]
@@ -93,7 +98,14 @@ proc faster_registers { slack } {
       continue
     }
     $inst swapMaster $master
+    set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register] { get_property $pin slack_min }]]
+    if { $hold < $hold_floor } {
+      $inst swapMaster $old_master
+      incr kept_back
+      continue
+    }
     incr swapped
   }
   utl::info FLW 934 "$swapped registers under $slack ps of setup slack took the SLVT flavour."
+  utl::info FLW 935 "$kept_back more would have taken hold under $hold_floor ps and were kept."
 }
