@@ -1981,6 +1981,8 @@ class archerfish_tests extends tb_env;
     // The steps of the blocked and ECC programs follow in the same run
     output_request_refused();
     link_backlog();
+    link_classes_in_turn();
+    multicasts_into_held_outputs();
     check_counters("after blocked outputs");
     ecc_steps();
     answers_ahead_of_snoop();
@@ -2339,6 +2341,45 @@ class archerfish_tests extends tb_env;
     end
   endtask
 
+  // No output takes anything while sockets keep sending upgrades of home
+  // lines that they share with two clusters, each of which sends an INV to
+  // both clusters. Once the transient table is full the rest are refused,
+  // and their NACKs wait on link_out too. Every output queue fills, so a
+  // request taken without room for its packets would lose one of them.
+  task multicasts_into_held_outputs();
+    bit [39:0] lines[$];
+    longint    taken;
+    for (int i = 0; i < 40; i++) begin
+      bit [39:0] x = home_line(2400 + i, 70 + i % 20);
+      lines.push_back(x);
+      op(sock(i % 7), x, OP_READ, "socket sharer");
+      op(clusters[1 + i % 3], x, OP_READ, "first cluster sharer");
+      op(clusters[4 + i % 3], x, OP_READ, "second cluster sharer");
+    end
+    for (int k = 0; k < 3; k++) begin
+      mon[k].hold_low[0] = 1'b1;
+      mon[k].hold_low[1] = 1'b1;
+    end
+    taken = drv[CH_LINK].headers;
+    foreach (lines[i])
+      sock(i % 7).write(lines[i]);
+    cycles(600);
+    $display("held outputs: link_in took %0d of 40 socket requests in 600 cycles", drv[CH_LINK].headers - taken);
+
+    // No INV can leave, so every upgrade taken keeps its transient entry or
+    // waits as a NACK in link_out's 14 response headers or on its pins
+    if (drv[CH_LINK].headers - taken > sb.entries + 15)
+      tb_error($sformatf("held outputs: link_in took %0d upgrades, more than %0d transient entries and 15 NACKs",
+                         drv[CH_LINK].headers - taken, sb.entries));
+    for (int k = 0; k < 3; k++) begin
+      mon[k].hold_low[0] = 1'b0;
+      mon[k].hold_low[1] = 1'b0;
+    end
+    wait_quiet(8000, "multicasts into held outputs");
+    foreach (lines[i])
+      expect_home(lines[i], S_GI, 16'h0000, sbit(i % 7), "upgrade behind held outputs");
+  endtask
+
   // ==========================================================================
   // Cases of the pipeline model
   // ==========================================================================
@@ -2554,6 +2595,56 @@ class archerfish_tests extends tb_env;
     configure(sid);
   endtask
 
+  // Receivers that hold their readies through a core reset
+  int held_beats;
+
+  task release_receivers(int hold);
+    for (int k = 0; k < 3; k++) begin
+      if (mon[k].mid_packet && hold >= 6)
+        held_beats++;
+      mon[k].hold_low[0] = 1'b0;
+      mon[k].hold_low[1] = 1'b0;
+      mon[k].hold_beat1  = 1'b0;
+    end
+
+    // A line written to memory across the reset must arrive before memory's
+    // history is restored, or the write looks newer than any store
+    for (int t = 0; t < 4 && (mon[0].mid_packet || mon[1].mid_packet || mon[2].mid_packet); t++)
+      wait_clk();
+  endtask
+
+  // rst_n falls while every receiver holds its readies low, a beat 1 that
+  // it owes included, for 3 to 10 cycles. The hold ends on either side of
+  // the edge at which the reset takes effect, or in initialization. An open
+  // packet's beat 1 must stay offered until it moves, and only once.
+  task core_reset_held(int hold);
+    bit [2:0] sid = socket_id;
+    core_reset_start();
+    forward_inputs = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      mon[k].reset();
+      mon[k].hold_low[0] = 1'b1;
+      mon[k].hold_low[1] = 1'b1;
+      mon[k].hold_beat1  = 1'b1;
+    end
+    flush_agents();
+    if (hold < 8) begin
+      cycles(hold);
+      release_receivers(hold);
+      core_reset_end(8 - hold);
+    end else begin
+      core_reset_end(8);
+      cycles(hold - 8);
+      release_receivers(hold);
+    end
+    drv[CH_MEM].hold_beat1 = 1'b0;
+    sb.reset();
+    restore_history();
+    forward_inputs = 1'b1;
+    wait_init();
+    configure(sid);
+  endtask
+
   // The line of an output packet comes in with its beat 1 held back by the
   // sender for 40 cycles. rst_n falls a set number of cycles after the
   // output packet's beat 0 has moved.
@@ -2585,7 +2676,7 @@ class archerfish_tests extends tb_env;
   // taken. The reset reaches the core only in one phase of cfg_clk, so the
   // miss is sent in either phase to have the reset meet each output at a
   // beat 0 and at a beat 1.
-  task reset_in_streams(int phase, int offset);
+  task reset_in_streams(int phase, int offset, int hold = 0);
     bit [39:0] victim = remote_line(0, 4100, 50);
     bit [39:0] owned  = remote_line(1, 4101, 50);
     bit [39:0] miss   = remote_line(2, 4102, 50);
@@ -2615,7 +2706,10 @@ class archerfish_tests extends tb_env;
     while (!(drv[CH_MESH].header_moved && taken_packet(CH_MESH).h.addr == miss) && now_cycle < limit)
       wait_clk();
     cycles(offset);
-    core_reset_pulse();
+    if (hold > 0)
+      core_reset_held(hold);
+    else
+      core_reset_pulse();
   endtask
 
   task packets_across_core_reset();
@@ -2645,6 +2739,15 @@ class archerfish_tests extends tb_env;
     for (int phase = 0; phase < 2; phase++)
       for (int offset = 3; offset < 9; offset++)
         reset_in_streams(phase, offset);
+
+    // The same streams, with the receivers holding their readies
+    held_beats = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int hold = 3; hold < 11; hold++)
+        reset_in_streams(phase, 10 + (hold + phase) % 8, hold);
+    if (held_beats == 0)
+      tb_error("no receiver held a beat 1 past the edge at which the core reset takes effect");
+    $display("receivers held %0d beat 1 past the core reset", held_beats);
     wait_quiet(4000, "after the packets across a core reset");
     check_counters("after the packets across a core reset");
   endtask

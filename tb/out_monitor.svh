@@ -8,6 +8,7 @@ class out_monitor;
   bit [1:0]   ready;
   int         stall_pm[2];
   bit         hold_low[2];
+  bit         hold_beat1;
   bit         in_reset;
 
   pkt_t       first_beat;
@@ -39,6 +40,7 @@ class out_monitor;
     stall_pm[1] = 0;
     hold_low[0] = 1'b0;
     hold_low[1] = 1'b0;
+    hold_beat1  = 1'b0;
     in_reset    = 1'b0;
     ready       = 2'b11;
     flits       = 0;
@@ -198,8 +200,9 @@ class out_monitor;
     for (int k = 0; k < 2; k++)
       ready[k] = !hold_low[k] && !chance(stall_pm[k]);
 
-    // A receiver that took beat 0 has room for beat 1
-    if (mid_packet)
+    // A receiver that took beat 0 has room for beat 1. Only a receiver
+    // that the slice's core reset meets may hold it back.
+    if (mid_packet && !hold_beat1)
       ready[first_beat.h.cls] = 1'b1;
   endfunction
 
