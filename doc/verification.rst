@@ -421,76 +421,102 @@ NACK                                                   quiet with NACKs that no 
 8 Surviving mutants
 ===================
 
-The mutant check of sign-off on the RTL of b418603, which the RTL has kept
-since, left six mutants of the full draw alive (24 of 30 caught) and three
-of the control draw (17 of 20). The survivors are listed below with the step
-that now catches each, or with the reason that no step at the pins can. Each
-step was seen to fail on a scratch copy of the RTL with the mutant put in by
-hand, built with the design's assertions off, since the mutated netlist has
-none.
+The mutant check of sign-off on the RTL and testbench of 23b87a2 caught 26
+of 30 mutants of the full draw and 17 of 20 of the control draw. Its seven
+survivors are listed below with the step that now catches each, or with
+the reason that no step at the pins can. Each step was seen to fail on a
+scratch copy of the RTL with the mutant put in by hand, built with the
+design's assertions off, since the mutated netlist has none. The last
+column is the mutant check of the testbench of 3d2a9d5 on the same RTL.
 
 ======= ================================= ============================================ ==========================
-Draw    Mutant                            Step, or reason that it survives             Result at e6ad6a7
+Draw    Mutant                            Step, or reason that it survives             Result at 3d2a9d5
 ======= ================================= ============================================ ==========================
-all     The RLC empty-way check of the    ``test=hazards``,                            caught
-        distance-1 write ignores the lock ``rlc_miss_behind_invalidation``. A home's
-                                          INV leaves an RLC way GI, empty and locked,
-                                          and a cluster's miss to the set follows it.
-                                          The miss must evict the set's other line.
-all     Bit 4 of the fill-order countdown The order is read only for a queued packet   equivalent
+all     The UPG item of a link            The mutated copy is the one that the link    survives, equivalent
+        request's worst-case reservation  input's response queue drives. That head is
+        stuck at 0, in the response       valid only with a legal response, whose
+        queue's copy                      class bit is 1, so the request items are
+                                          never used. ``test=hazards``,
+                                          ``multicasts_into_held_outputs``, catches
+                                          the same fault in the request queue's copy.
+                                          Every output holds its readies low while
+                                          sockets send 40 upgrades of home lines that
+                                          they share with two clusters, each an INV
+                                          to both. No more requests may be taken
+                                          than the transient entries and 15 NACKs,
+                                          and every packet must arrive once the
+                                          outputs take again.
+all     Bit 4 of the fill-order countdown The order is read only for a queued packet   survives, equivalent
         of the mesh_out request queue     that carries an RLC line. The mesh_out
         inverted                          requests are INTS and INV, which carry none.
-all     The UPG item of a link request's  The mutated copy is the one that the link    equivalent
-        worst-case reservation stuck at   input's response queue drives. That head is
-        0, in the response queue's copy   valid only with a legal response, whose
-                                          class bit is 1, so the request items are
-                                          never used.
-all     Bit 7 of the requester tag of a   An eviction or recall sends no response to   equivalent
+all     Bit 7 of the requester tag of a   An eviction or recall sends no response to   survives, equivalent
         victim's stored payload stuck     its requester. Its INV, INTS and WB carry
-        at 0                              the entry's own index as tag, and an
+        at 0 (payload bit 45)             the entry's own index as tag, and an
                                           intervention held on it is answered with
                                           the held fields.
-all     Holder counts of a fresh inexact  ``test=hazards``, ``rlc_answer_ahead``. A    caught
-        entry, home and RLC swapped       cluster's RD of a remote line in a set with
-                                          a retired way allocates an inexact entry,
-                                          and the home's DATA comes in 0 to 12 cycles
-                                          behind the RD, before the RD has left. A
-                                          miss to the set follows the DATA. Counted,
-                                          the DATA ends the read while the counts
-                                          still ride with the entry's write, and the
-                                          miss must evict the line with an INV
-                                          counted for its 16 clusters.
-all     The LV term of a bypassed write's The term adds a holder to a directory entry  equivalent
+all     The LV term of a bypassed write's The term adds a holder to a directory entry  survives, equivalent
         holder flag taken as an RLC entry in LV with empty masks. The directory never
                                           writes one: every LV entry names a cluster,
                                           and a write-back writes I.
-control The link output's last-class      ``test=blocked``, ``link_classes_in_turn``.  survives, ``test=blocked``
-        register inverted                 link_out holds four RDs and four ACKs, and   is not a sign-off run
-                                          the classes must leave in turn.
-control Directory way 4 takes the holder  ``test=ecc``, ``scrub_then_read``. A WB      caught
-        counts of the distance-1 write    that is discarded writes back the corrected
-                                          entry of an owned line in way 4, and a read
-                                          of the line follows two to four cycles
-                                          behind. Its INTS must count one owner, and
-                                          no transient entry may stay open.
-control The pass-over count of the RLC    After a core reset a fill may take bank 0    not checkable at the pins
+control The link output's last-class      ``test=hazards``, ``link_classes_in_turn``,  caught, ``test=hazards``
+        register inverted                 which now runs there as well as in
+                                          ``test=blocked``. link_out holds four RDs
+                                          and four ACKs, and the classes must leave
+                                          in turn.
+control The link output's open packet     ``test=core_reset``,                         caught, core_reset seed 15
+        kept through a core reset only    ``packets_across_core_reset``. Sixteen more
+        when its beat 1 moves at the      resets over the output streams, in which
+        reset's edge                      every receiver holds its readies low, an
+                                          owed beat 1 included, for 3 to 10 cycles
+                                          after ``rst_n`` falls. The beat 1 must stay
+                                          offered until it moves, and move once.
+control The pass-over count of the RLC    After a core reset a fill may take bank 0    survives, not checkable
         data loses its reset              ahead of a read up to three cycles sooner.
                                           That moves a DATA beat by a cycle while a
                                           fill waits, which no rule of the interface
                                           specification fixes.
 ======= ================================= ============================================ ==========================
 
-On the scratch copies, the empty-way mutant failed the hazards run with the
-victim line kept by its sharer ("the miss took the locked way") and its
-eviction INV never sent. The swapped holder counts failed it with the DATA
-1 to 4 cycles behind the RD. The eviction then waited for 23 answers, so its
-transient entry stayed open and the home's own DATA met its lock instead of
-counting as a stray ("RLC DATA 1 cycles behind its request:
-STATUS.TRANSIENT_USED reads 00100101, expected 00000000"). The last-class
-mutant failed the blocked run with four responses and then four requests on
-``link_out``. The way-4 count
-mutant failed the ECC run with STATUS.TRANSIENT_USED at 1 after the first
-read, since the read waited for two answers from its one owner.
+On a scratch copy with the UPG item removed from every copy of the
+reservation, the request queue's included, ``link_in`` took all 40 upgrades
+against 17 on the RTL ("link_in took 40 upgrades, more than 16 transient
+entries and 15 NACKs", cycle 14,478), and the slice then did not go quiet
+within 8,000 cycles. The mutated netlist of sign-off took 17 in the same
+step and passed it, which places that mutant in the response queue's copy.
+The open-packet mutant failed the three core_reset runs at the first reset
+in which a receiver held a beat 1 over the reset's edge. The MWR beat 1
+left ``mem_out`` ("a refused beat changed before it moved", cycle 18,682 of
+seed 15), and the packet was never finished. The last-class mutant failed
+the hazards run with four responses and then four requests on ``link_out``
+(cycle 9,783). The payload mutant (bit 45 of the transient payload, now
+``req_tag[7]``) passed all twelve runs, as its reason in the table leads
+one to expect.
+
+A receiver that has taken a beat 0 must keep ``ready`` high until beat 1
+moves (interface specification, section 2.2), and with such receivers the
+open-packet mutant changes no output while ``valid`` is high. Its beat 1
+moves at the first edge of the reset, where the mutant offers it again,
+but that offer is masked while the reset lasts, which is at least two
+cycles. Section 7.1 keeps a beat 1 offered until it moves also when the
+receiver holds ``ready`` low during the reset and initialization. The new
+resets use that rule, and their receivers also hold ``ready`` low for the
+few cycles between the fall of ``rst_n`` and the edge at which the reset
+takes effect, which section 2.2 does not allow.
+
+The earlier checks left survivors that steps of the hazards and ECC runs
+catch: the RLC empty-way check of the distance-1 write
+(``rlc_miss_behind_invalidation``), the swapped holder counts of a fresh
+inexact entry (``rlc_answer_ahead``) and directory way 4's holder counts
+(``scrub_then_read``). On their scratch copies, the empty-way mutant failed
+the hazards run with the victim line kept by its sharer ("the miss took the
+locked way") and its eviction INV never sent. The swapped holder counts
+failed it with the DATA 1 to 4 cycles behind the RD. The eviction then
+waited for 23 answers, so its transient entry stayed open and the home's
+own DATA met its lock instead of counting as a stray ("RLC DATA 1 cycles
+behind its request: STATUS.TRANSIENT_USED reads 00100101, expected
+00000000"). The way-4 count mutant failed the ECC run with
+STATUS.TRANSIENT_USED at 1 after the first read, since the read waited for
+two answers from its one owner.
 
 The step for the holder counts rests on the rules for an answer that comes
 in before the slice's own INV, INTS or RD for its line has left. An answer
@@ -524,16 +550,18 @@ Bench at   Full draw     Share       Control draw   Survivors
 b418603    24 of 30      80%         17 of 20       6 and 3
 c5204bf    25 of 30      83%         19 of 20       5 and 1
 e6ad6a7    26 of 30      87%         18 of 20       4 and 2
+23b87a2    26 of 30      87%         17 of 20       4 and 3
+3d2a9d5    26 of 30      87%         19 of 20       4 and 1
 ========== ============= =========== ============== =================
 
-The last row is the mutant check alone (``--only mutants``) on the RTL and
-testbench of e6ad6a7. It proved one mutant of each draw equivalent and
-replaced it. The full draw now reaches the 26 of 30 that it needs. Its four
-survivors change nothing at the pins under any input, and the check keeps
+The last two rows are the mutant check alone (``--only mutants``), on the
+RTL of 23b87a2 with its own testbench and with that of 3d2a9d5. The draw
+is the same in both. The new run took 530 s with four jobs. It proved one
+mutant of each draw equivalent and replaced it. The four survivors of the
+full draw change nothing at the pins under any input, and the check keeps
 them because a proof from a start of zeros does not settle them within its
-time limit. The control draw stays above its 14 of 20. The last-class step
-runs only in ``test=blocked``, which is not among the twelve runs of
-sign-off, so that mutant survives there.
+time limit. The control draw keeps one survivor, the lost reset of the
+pass-over count.
 
 9 Misses and open items
 =======================
@@ -544,10 +572,15 @@ pass there.
 - The workload run, the three core_reset runs and the cfg_reset run are
   listed misses (``TB_MISSES``) on the RTL of 2dec67d, at the steps of
   section 11, and ``request_rate_pct`` reads 71 against its goal of 100.
-- The mutant check catches 26 of 30 of the full draw and 18 of 20 of the
-  control draw at e6ad6a7 (section 8). The four survivors of the full draw
-  change no output under any input. The control step for the link output's
-  last-class register runs only in ``test=blocked``, outside sign-off.
+- The mutant check catches 26 of 30 of the full draw and 19 of 20 of the
+  control draw on the RTL of 23b87a2 with the testbench of 3d2a9d5
+  (section 8). The four survivors of the full draw change no output under
+  any input. The control draw's survivor moves a DATA beat only where no
+  rule fixes the order.
+- The held-receiver resets of the core_reset runs (section 8) hold an owed
+  beat 1 for up to five cycles before the core reset takes effect, which
+  section 2.2 of the interface specification does not allow a receiver.
+  Without that hold no step at the pins catches the open-packet mutant.
 - The ECC case of the pipeline model is not covered at the pins (section 6).
 - Two statements of the specifications disagree and are not settled. The
   interface specification, section 4.3, has an eviction write an IDATA to
