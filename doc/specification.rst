@@ -134,9 +134,14 @@ The block is signed off in the two modes below.
 ========= ============= =========== =========================================================
 Mode      ``test_mode`` ``scan_en`` Clocks and ports
 ========= ============= =========== =========================================================
-``func``  0             0           as in section 2.1, port budgets as in section 7
+``func``  0             timed       as in section 2.1, port budgets as in section 7
 ``shift`` 1             1           both clocks 10 ns from the tester, 4.0 ns outside every port
 ========= ============= =========== =========================================================
+
+In ``func`` the scan enable is left free and timed as a data input with its
+budget of 375 ps on ``clk``, so the net to every scan flip-flop and clock
+gate is timed at the functional period. ``test_mode`` is held in both modes
+and is not timed.
 
 Sixteen scan chains are stitched after placement. Chain 15 holds the
 ``cfg_clk`` flip-flops alone and chains 0 to 14 the ``clk`` flip-flops, so no
