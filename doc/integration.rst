@@ -219,6 +219,9 @@ covers a change between shift and capture at full speed. The timing models
 therefore carry its setup and hold, against ``clk`` and, for chain 15,
 against ``cfg_clk``. On R18 the models give it a setup of 174.1 ps at the
 ``clk`` pin at SS and a hold of 303.3 ps at SS and 179.8 ps at FF.
+``test_mode`` is held in both sign-off modes, so it is not timed and the
+models have no arc for it. It must be static: tied low in functional
+operation and set before shift starts.
 
 The block's own share of each path, as the timing models give it at the
 clock pins, is listed below for each interface. Setup and hold are the
