@@ -1,9 +1,12 @@
 #!/bin/sh
-# Build and run the unit testbenches of the ports, the arbiter and the RLC data
+# ============================================================================
+# run.sh
+# Build and run the port, arbiter and RLC data testbenches
+# ============================================================================
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD:-$root/build/ports}
-threads=${THREADS:-4}
+build=${BUILD:-$root/build}/ports
+threads=${THREADS:-2}
 mkdir -p "$build"
 
 rtl="$root/rtl/archerfish_pkg.sv $root/rtl/action_pkg.sv $root/rtl/clock_gate.sv $root/rtl/sram_sp_256x128.sv"
@@ -15,7 +18,8 @@ run() {
   verilator --binary --timing --assert -Wno-fatal -j "$threads" --top-module "$bench" \
     -Mdir "$build/$bench" -o "$bench" $rtl $models "$@" "$root/tests/unit/ports/$bench.sv" >"$build/$bench.build.log" 2>&1 \
     || { cat "$build/$bench.build.log"; exit 1; }
-  "$build/$bench/$bench" | tee "$build/$bench.log"
+  "$build/$bench/$bench" >"$build/$bench.log" 2>&1 || status=1
+  cat "$build/$bench.log"
 }
 
 # Lint of the units and the top; warnings in other files are left to their owners
@@ -31,6 +35,7 @@ for unit in $own; do
 done
 echo "lint clean: $own"
 
+status=0
 for bench in ${*:-tb_ingress tb_egress tb_rlc_data tb_arbiter tb_top_smoke}; do
   case $bench in
     tb_ingress)  run tb_ingress  "$root/rtl/ingress_port.sv" ;;
@@ -42,3 +47,5 @@ for bench in ${*:-tb_ingress tb_egress tb_rlc_data tb_arbiter tb_top_smoke}; do
         "$root/models/fakeregfile_128x64.sv" ;;
   esac
 done
+
+exit $status
