@@ -85,10 +85,13 @@ module tb_rlc_data;
   end
 
   egress_port #(
-    .SOURCES (4'b1111)
+    .SOURCES        (4'b1111),
+    .REQUEST_DEPTH  (egress_depth(2 * int'(PORT_LINK) + int'(CLASS_REQ))),
+    .RESPONSE_DEPTH (egress_depth(2 * int'(PORT_LINK) + int'(CLASS_RSP)))
   ) u_egress (
     .clk             (clk),
     .rst_n           (rst_n),
+    .full_rst_n      (rst_n),
     .scan_en         (1'b0),
     .push_valid      (push_valid),
     .push            (push),

@@ -87,10 +87,13 @@ module tb_rlc_order;
   // --------------------------------------------------------------------------
   for (genvar egress = 0; egress < PORTS; egress++) begin : g_egress
     egress_port #(
-      .SOURCES (4'b1111)
+      .SOURCES        (4'b1111),
+      .REQUEST_DEPTH  (egress_depth(2 * egress + int'(CLASS_REQ))),
+      .RESPONSE_DEPTH (egress_depth(2 * egress + int'(CLASS_RSP)))
     ) u_egress (
       .clk             (clk),
       .rst_n           (rst_n),
+      .full_rst_n      (rst_n),
       .scan_en         (1'b0),
       .push_valid      (push_valid[egress]),
       .push            (push[egress]),
@@ -439,7 +442,7 @@ module tb_rlc_order;
       for (int egress = 0; egress < PORTS; egress++) begin
         logic class_bit;
         class_bit = both_classes ? 1'($urandom_range(1)) : CLASS_RSP;
-        if (reads_on && occupancy[egress][class_bit] < OCCUPANCY_BITS'(EGRESS_DEPTH - 2)
+        if (reads_on && occupancy[egress][class_bit] < OCCUPANCY_BITS'(egress_depth(2 * egress + int'(class_bit)) - 2)
             && $urandom_range(3) == 0) begin
           push_read(egress, 8'(hot[$urandom_range(3)]), class_bit);
         end
