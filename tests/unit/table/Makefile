@@ -3,9 +3,10 @@
 # Unit tests of the transient table, SEC-DED and configuration
 # ============================================================================
 
-ROOT    := $(abspath ../../..)
-BUILD   := $(ROOT)/build/table
-THREADS ?= 4
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+BUILD   ?= $(ROOT)/build
+OUT     := $(BUILD)/table
+THREADS ?= 2
 
 VERILATOR       := verilator
 VERILATOR_FLAGS := --binary --timing --assert -Wno-ZERODLY -j $(THREADS)
@@ -28,17 +29,21 @@ lint:
 	cd $(ROOT) && $(VERILATOR) $(LINT_FLAGS) -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module cfg_regs \
 	  $(PACKAGE) rtl/cfg_regs.sv
 
-secded:
-	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_secded -Mdir $(BUILD)/secded -f tests/unit/table/secded.f
-	$(BUILD)/secded/Vtb_secded
+# Verilator makes only the last folder of -Mdir
+$(OUT):
+	mkdir -p $@
 
-transient_table:
+secded: | $(OUT)
+	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_secded -Mdir $(OUT)/secded -f tests/unit/table/secded.f
+	$(OUT)/secded/Vtb_secded
+
+transient_table: | $(OUT)
 	cd $(ROOT) && for entries in 16 32 48; do \
 	  $(VERILATOR) $(VERILATOR_FLAGS) -GENTRIES=$$entries --top-module tb_transient_table \
-	    -Mdir $(BUILD)/transient_table_$$entries -f tests/unit/table/transient_table.f || exit 1; \
-	  $(BUILD)/transient_table_$$entries/Vtb_transient_table || exit 1; \
+	    -Mdir $(OUT)/transient_table_$$entries -f tests/unit/table/transient_table.f || exit 1; \
+	  $(OUT)/transient_table_$$entries/Vtb_transient_table || exit 1; \
 	done
 
-cfg:
-	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_cfg -Mdir $(BUILD)/cfg -f tests/unit/table/cfg.f
-	$(BUILD)/cfg/Vtb_cfg
+cfg: | $(OUT)
+	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_cfg -Mdir $(OUT)/cfg -f tests/unit/table/cfg.f
+	$(OUT)/cfg/Vtb_cfg

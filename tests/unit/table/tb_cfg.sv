@@ -36,6 +36,7 @@ module tb_cfg;
   logic core_rst_sync;
   logic cfg_rst_sync;
   logic core_rst_cfg_sync;
+  logic response_rst_n;
   logic init_done;
   logic core_ready;
   int   init_counter;
@@ -62,6 +63,16 @@ module tb_cfg;
     .rst_n_async (cfg_rst_n),
     .test_mode   (1'b0),
     .rst_n_sync  (cfg_rst_sync)
+  );
+
+  // The copy that drops the response valids as soon as cfg_rst_n falls
+  reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_response_reset (
+    .clk         (cfg_clk),
+    .rst_n_async (cfg_rst_n),
+    .test_mode   (1'b0),
+    .rst_n_sync  (response_rst_n)
   );
 
   // Stand-in for the 128-cycle array initialization
@@ -126,6 +137,7 @@ module tb_cfg;
   cfg_axi u_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_sync),
+    .response_rst_n (response_rst_n),
     .core_rst_n     (core_rst_cfg_sync),
     .core_ready     (core_ready),
     .cfg_awvalid    (cfg_awvalid),
@@ -701,6 +713,62 @@ module tb_cfg;
     expect_read(12'h004, 32'h1, "CONTROL written after a configuration reset");
   endtask
 
+  // A response that the master has not taken when cfg_rst_n falls is
+  // withdrawn at once, between two cfg_clk edges, and never offered again
+  task automatic cfg_reset_response(input bit use_read);
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    master_idle();
+    #1;
+    if (use_read) begin
+      cfg_arvalid = 1'b1;
+      cfg_araddr  = 12'h000;
+      do @(posedge cfg_clk); while (!cfg_arready);
+      #1;
+      cfg_arvalid = 1'b0;
+    end else begin
+      cfg_awvalid = 1'b1;
+      cfg_awaddr  = 12'h004;
+      cfg_wvalid  = 1'b1;
+      cfg_wdata   = 32'h6;
+      cfg_wstrb   = 4'hF;
+      fork
+        begin
+          do @(posedge cfg_clk); while (!cfg_awready);
+          #1;
+          cfg_awvalid = 1'b0;
+        end
+        begin
+          do @(posedge cfg_clk); while (!cfg_wready);
+          #1;
+          cfg_wvalid = 1'b0;
+        end
+      join
+    end
+    do @(posedge cfg_clk); while (!(use_read ? cfg_rvalid : cfg_bvalid));
+    repeat (2) @(posedge cfg_clk);
+    #3;
+    cfg_rst_n = 1'b0;
+    #1;
+    if (cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0) begin
+      fail($sformatf("read %0b: response valid not dropped as cfg_rst_n fell", use_read));
+    end
+    repeat (3) @(posedge cfg_clk);
+    #2;
+    cfg_rst_n = 1'b1;
+    repeat (8) begin
+      @(posedge cfg_clk);
+      if (cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0) begin
+        fail($sformatf("read %0b: response of an access taken before the configuration reset offered after it", use_read));
+      end
+    end
+    axi_read(12'h000, data, resp);
+    if (resp != OKAY || data != ID_VALUE) begin
+      fail($sformatf("read %0b: read after a withdrawn response", use_read));
+    end
+  endtask
+
   // Access presented in the first cfg_clk cycle after the configuration reset
   task automatic cfg_reset_first_access();
     logic [31:0] data;
@@ -767,6 +835,8 @@ module tb_cfg;
       cfg_reset_case(offset);
     end
     cfg_reset_first_access();
+    cfg_reset_response(1'b0);
+    cfg_reset_response(1'b1);
 
     $display("tb_cfg: %0d register accesses; core reset cases: %0d before any handshake, %0d SLVERR, %0d after the response",
              register_accesses, early_reset_cases, slverr_cases, late_reset_cases);
