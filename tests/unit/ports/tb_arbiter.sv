@@ -62,6 +62,43 @@ module tb_arbiter;
     return header;
   endfunction
 
+  function automatic header_t make_command(input int port, input int cls, input int number, input logic [4:0] cmd);
+    header_t header;
+    header     = make_header(port, cls, number);
+    header.cmd = cmd;
+    return header;
+  endfunction
+
+  // Issues that the queues allow without trims or pushes. The link_out
+  // request queue is left out because a request never waits for it.
+  function automatic int issue_limit(input reservation_t reservation, output int tightest);
+    int limit;
+    limit    = 100;
+    tightest = -1;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q != action_pkg::Q_LINK_REQ && reservation[2*q +: 2] != 0 && egress_depth(q) / reservation[2*q +: 2] < limit) begin
+        limit    = egress_depth(q) / reservation[2*q +: 2];
+        tightest = q;
+      end
+    end
+    return limit;
+  endfunction
+
+  // Reset the arbiter and empty the ingress queues
+  task automatic restart();
+    rst_n = 1'b0;
+    @(negedge clk);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        queue_read[port][cls] = queue_write[port][cls];
+        occupancy[port][cls]  = '0;
+      end
+    end
+    rst_n = 1'b1;
+    @(negedge clk);
+    issued.delete();
+  endtask
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int cls = 0; cls < 2; cls++) begin
@@ -124,6 +161,9 @@ module tb_arbiter;
     reservation_t reservation;
     int           limit;
     int           tightest;
+    logic [4:0]   kind_command [3];
+
+    kind_command = '{CMD_IACK, CMD_WB, CMD_MDATA};
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -156,14 +196,7 @@ module tb_arbiter;
     trim_all = 1'b0;
     repeat (6) @(negedge clk);
     reservation = action_pkg::worst_reservation(PORT_MESH, make_header(0, 0, 0));
-    limit       = 100;
-    tightest    = 0;
-    for (int q = 0; q < QUEUES; q++) begin
-      if (reservation[2*q +: 2] != 0 && EGRESS_DEPTH / reservation[2*q +: 2] < limit) begin
-        limit    = EGRESS_DEPTH / reservation[2*q +: 2];
-        tightest = q;
-      end
-    end
+    limit       = issue_limit(reservation, tightest);
     if (limit == 100) begin
       fail("a read reserves no egress entry");
     end
@@ -211,20 +244,67 @@ module tb_arbiter;
       fail($sformatf("%0d issues after the pushes, expected %0d", issued.size(), limit + 2));
     end
 
-    // Occupancy counts against the queue depth too
-    issued.delete();
-    rst_n = 1'b0;
-    @(negedge clk);
-    rst_n = 1'b1;
-    occupancy[tightest/2][tightest%2] = 4'(EGRESS_DEPTH - reservation[2*tightest +: 2] + 1);
-    repeat (6) @(negedge clk);
-    if (issued.size() != 0) begin
-      fail("issue without room for its reservation");
+    // Credits of the other queues, each against its own depth
+    for (int kind = 0; kind < 3; kind++) begin
+      int port;
+      int cls;
+      port = (kind == 2) ? int'(PORT_MEM) : (kind == 1) ? int'(PORT_LINK) : int'(PORT_MESH);
+      cls  = (kind == 1) ? int'(CLASS_REQ) : int'(CLASS_RSP);
+      restart();
+      reservation = action_pkg::worst_reservation(2'(port), make_command(port, cls, 0, kind_command[kind]));
+      limit       = issue_limit(reservation, tightest);
+      for (int i = 0; i < limit + 4; i++) begin
+        add(port, cls, make_command(port, cls, i, kind_command[kind]));
+      end
+      repeat (limit + 8) @(negedge clk);
+      if (issued.size() != limit) begin
+        fail($sformatf("command %02x from port %0d: %0d issues, expected %0d for queue %0d of depth %0d",
+                       kind_command[kind], port, issued.size(), limit, tightest, egress_depth(tightest)));
+      end
     end
-    occupancy[tightest/2][tightest%2] = 4'(EGRESS_DEPTH - reservation[2*tightest +: 2]);
-    repeat (6) @(negedge clk);
-    if (issued.size() != 1) begin
-      fail("no issue with room for exactly its reservation");
+
+    // Occupancy counts against the depth of each queue
+    for (int q = 0; q < QUEUES - 1; q++) begin
+      int      port;
+      int      cls;
+      header_t header;
+      if (q == action_pkg::Q_LINK_REQ) begin
+        continue;
+      end
+      port   = (q == action_pkg::Q_LINK_RSP) ? int'(PORT_LINK) : int'(PORT_MESH);
+      cls    = (q == action_pkg::Q_MESH_RSP) ? int'(CLASS_RSP) : int'(CLASS_REQ);
+      header = make_command(port, cls, 0, (q == action_pkg::Q_MESH_RSP) ? CMD_IACK
+                                        : (q == action_pkg::Q_MESH_REQ) ? CMD_RD : CMD_WB);
+      reservation = action_pkg::worst_reservation(2'(port), header);
+      restart();
+      occupancy[q/2][q%2] = OCCUPANCY_BITS'(egress_depth(q) - reservation[2*q +: 2] + 1);
+      add(port, cls, header);
+      repeat (6) @(negedge clk);
+      if (issued.size() != 0) begin
+        fail($sformatf("queue %0d of depth %0d: issue without room for its reservation", q, egress_depth(q)));
+      end
+      occupancy[q/2][q%2] = OCCUPANCY_BITS'(egress_depth(q) - reservation[2*q +: 2]);
+      repeat (6) @(negedge clk);
+      if (issued.size() != 1) begin
+        fail($sformatf("queue %0d of depth %0d: no issue with room for exactly its reservation", q, egress_depth(q)));
+      end
+    end
+
+    // A read takes link_out request room while that queue has room for
+    // two packets, and issues without it once the queue itself is short
+    for (int shortage = 0; shortage < 2; shortage++) begin
+      header_t header;
+      header = make_header(PORT_MESH, CLASS_REQ, 0);
+      restart();
+      occupancy[PORT_LINK][CLASS_REQ] = OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 2 + shortage);
+      add(PORT_MESH, CLASS_REQ, header);
+      repeat (6) @(negedge clk);
+      if (issued.size() != 1) begin
+        fail($sformatf("read with %0d link_out requests queued not issued", occupancy[PORT_LINK][CLASS_REQ]));
+      end else if (issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2] != (shortage ? 2'd0 : 2'd2)) begin
+        fail($sformatf("read with %0d link_out requests queued reserved %0d link_out entries",
+                       occupancy[PORT_LINK][CLASS_REQ], issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2]));
+      end
     end
 
     if (errors != 0) begin
