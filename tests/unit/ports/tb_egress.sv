@@ -10,8 +10,16 @@ module tb_egress;
 
   localparam int OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + 1);
 
+  // Queue depths of the link, mesh and memory outputs
+  localparam int REQUEST_DEPTH          = egress_depth(2 * int'(PORT_LINK) + int'(CLASS_REQ));
+  localparam int RESPONSE_DEPTH         = egress_depth(2 * int'(PORT_LINK) + int'(CLASS_RSP));
+  localparam int HEADERS_REQUEST_DEPTH  = egress_depth(2 * int'(PORT_MESH) + int'(CLASS_REQ));
+  localparam int HEADERS_RESPONSE_DEPTH = egress_depth(2 * int'(PORT_MESH) + int'(CLASS_RSP));
+  localparam int MEMORY_DEPTH           = egress_depth(2 * int'(PORT_MEM) + int'(CLASS_REQ));
+
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
+  logic                      full_rst_n = 1'b0;
   logic                      scan_en = 1'b0;
   logic [1:0]                push_valid = '0;
   packet_t                   push [2];
@@ -42,7 +50,9 @@ module tb_egress;
   always #0.5 clk = !clk;
 
   egress_port #(
-    .SOURCES (4'b1111)
+    .SOURCES        (4'b1111),
+    .REQUEST_DEPTH  (REQUEST_DEPTH),
+    .RESPONSE_DEPTH (RESPONSE_DEPTH)
   ) dut (.*);
 
   // A port without a response queue, fed the request packets of dut and
@@ -64,16 +74,21 @@ module tb_egress;
   logic [4:0]                memory_rlc_order;
   logic                      memory_fill_hazard;
 
+  logic feed_memory = 1'b1;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_memory_lane
-    assign memory_push_valid[lane] = push_valid[lane] & (push[lane].header.cls == CLASS_REQ);
+    assign memory_push_valid[lane] = push_valid[lane] & (push[lane].header.cls == CLASS_REQ) & feed_memory;
   end
 
   egress_port #(
-    .SOURCES   (4'b1111),
-    .RESPONSES (1'b0)
+    .SOURCES        (4'b1111),
+    .RESPONSES      (1'b0),
+    .REQUEST_DEPTH  (MEMORY_DEPTH),
+    .RESPONSE_DEPTH (MEMORY_DEPTH)
   ) dut_memory (
     .clk             (clk),
     .rst_n           (rst_n),
+    .full_rst_n      (full_rst_n),
     .scan_en         (scan_en),
     .push_valid      (memory_push_valid),
     .push            (push),
@@ -126,11 +141,14 @@ module tb_egress;
   end
 
   egress_port #(
-    .SOURCES       (4'b1111),
-    .REQUEST_LINES (1'b0)
+    .SOURCES        (4'b1111),
+    .REQUEST_LINES  (1'b0),
+    .REQUEST_DEPTH  (HEADERS_REQUEST_DEPTH),
+    .RESPONSE_DEPTH (HEADERS_RESPONSE_DEPTH)
   ) dut_headers (
     .clk             (clk),
     .rst_n           (rst_n),
+    .full_rst_n      (full_rst_n),
     .scan_en         (scan_en),
     .push_valid      (headers_push_valid),
     .push            (push),
@@ -163,10 +181,11 @@ module tb_egress;
   logic [95+FLIT_BITS:0] memory_beats [$];
   logic [95+FLIT_BITS:0] kept_beats [2][$];
   logic [95+FLIT_BITS:0] headers_beats [2][$];
-  logic                  compare_requests = 1'b1;
+  logic                  compare_headers = 1'b1;
+  logic                  compare_memory = 1'b1;
 
   always @(posedge clk) begin
-    if (rst_n && compare_requests) begin
+    if (rst_n && compare_headers) begin
       if (out_valid && out_ready[out_class] && !(out_class == CLASS_REQ && out_header[7])) begin
         kept_beats[out_class].push_back({out_header, out_flit});
       end
@@ -177,16 +196,16 @@ module tb_egress;
   end
 
   always @(posedge clk) begin
-    if (rst_n && compare_requests) begin
+    if (rst_n && compare_memory) begin
       if (out_valid && out_ready[out_class] && out_class == CLASS_REQ) begin
         request_beats.push_back({out_header, out_flit});
       end
       if (memory_out_valid && out_ready[0]) begin
         memory_beats.push_back({memory_out_header, memory_out_flit});
       end
-      if (memory_occupancy[CLASS_RSP] != '0 || (memory_out_valid && memory_out_class != CLASS_REQ)) begin
-        fail("response class present without a response queue");
-      end
+    end
+    if (rst_n && (memory_occupancy[CLASS_RSP] != '0 || (memory_out_valid && memory_out_class != CLASS_REQ))) begin
+      fail("response class present without a response queue");
     end
   end
 
@@ -372,14 +391,20 @@ module tb_egress;
   // Tests
   // --------------------------------------------------------------------------
   initial begin
-    int push_cycle;
-    int tag;
+    int      push_cycle;
+    int      tag;
+    int      class_depth [2];
+    int      compared_beats;
+    int      requests_at_fill;
+    int      responses_at_fill;
+    packet_t open_packet;
 
     repeat (3) @(negedge clk);
     if (out_valid !== 1'b0) begin
       fail("valid during reset");
     end
-    rst_n = 1'b1;
+    rst_n      = 1'b1;
+    full_rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
     // Latency: a push into an empty queue reaches the pins one edge later
@@ -460,17 +485,20 @@ module tb_egress;
       fail($sformatf("%0d stalled requests replaced, expected 2", replaced));
     end
 
-    // Second flit of a line that has not arrived yet
+    // A line from an input starts only once its second flit is in, so that
+    // a packet open across a core reset still has its own line
     line_ready[PORT_LINK][3] = 1'b0;
     push_packets(2'b01, make_packet(CLASS_RSP, 1'b1, 8'h40, PORT_LINK, 3'd3), '0);
     repeat (8) @(negedge clk);
-    if (expected[1].size() != 1 || !in_line) begin
-      fail("line without its second flit not waiting after its first beat");
+    if (expected[1].size() != 1 || in_line || out_valid) begin
+      fail("first beat of a line offered before its second flit is in");
     end
     line_ready[PORT_LINK][3] = 1'b1;
     drain();
 
     // Random traffic and random readiness: order, pairing and data
+    class_depth[CLASS_REQ] = MEMORY_DEPTH;
+    class_depth[CLASS_RSP] = RESPONSE_DEPTH < HEADERS_RESPONSE_DEPTH ? RESPONSE_DEPTH : HEADERS_RESPONSE_DEPTH;
     tag = 8'h80;
     for (int i = 0; i < 600; i++) begin
       logic [1:0] valid;
@@ -482,8 +510,9 @@ module tb_egress;
         cls     = 1'($urandom_range(0, 1));
         lane[l] = make_packet(cls, 1'($urandom_range(0, 1)), 8'(tag), 2'($urandom_range(0, 2)), 3'($urandom_range(0, 5)));
         tag++;
-        // Keep within the queue depth, as the arbiter's credits do
-        if (valid[l] && expected[cls].size() + 1 + (l == 1 && valid[0] && lane[0].header.cls == cls) > EGRESS_DEPTH) begin
+        // Keep within the depth of the shallowest port fed the class, as the
+        // arbiter's credits do. The deep request queues are filled below.
+        if (valid[l] && expected[cls].size() + 1 + (l == 1 && valid[0] && lane[0].header.cls == cls) > class_depth[cls]) begin
           valid[l] = 1'b0;
         end
       end
@@ -496,7 +525,9 @@ module tb_egress;
     end
 
     // The port without a response queue sent the same request beats
-    compare_requests = 1'b0;
+    compare_headers = 1'b0;
+    compare_memory  = 1'b0;
+    compared_beats  = memory_beats.size();
     if (memory_beats.size() != request_beats.size() || memory_beats.size() == 0) begin
       fail($sformatf("%0d request beats without a response queue, %0d with", memory_beats.size(), request_beats.size()));
     end else begin
@@ -520,6 +551,137 @@ module tb_egress;
         end
       end
     end
+
+    // Every queue takes exactly its own depth while its output is stalled.
+    // The memory port is fed the first requests alone.
+    request_beats.delete();
+    memory_beats.delete();
+    for (int cls = 0; cls < 2; cls++) begin
+      kept_beats[cls].delete();
+      headers_beats[cls].delete();
+    end
+    compare_headers  = 1'b1;
+    compare_memory   = 1'b1;
+    requests_at_fill  = received[0];
+    responses_at_fill = received[1];
+    out_ready        = 2'b00;
+    @(negedge clk);
+    for (int i = 0; i < REQUEST_DEPTH; i++) begin
+      feed_memory = i < MEMORY_DEPTH;
+      push_packets(2'b01, make_packet(CLASS_REQ, 1'b0, 8'(8'h90 + i), 2'd0, 3'd0), '0);
+    end
+    feed_memory = 1'b1;
+    for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+      push_packets(2'b01, make_packet(CLASS_RSP, 1'(i % 2), 8'(8'hb0 + i), PORT_MESH, 3'(i % 6)), '0);
+    end
+    repeat (4) @(negedge clk);
+    if (occupancy[CLASS_REQ] != REQUEST_DEPTH || occupancy[CLASS_RSP] != RESPONSE_DEPTH) begin
+      fail($sformatf("queues hold %0d requests and %0d responses, depths %0d and %0d",
+                     occupancy[CLASS_REQ], occupancy[CLASS_RSP], REQUEST_DEPTH, RESPONSE_DEPTH));
+    end
+    if (headers_occupancy[CLASS_REQ] != HEADERS_REQUEST_DEPTH || headers_occupancy[CLASS_RSP] != HEADERS_RESPONSE_DEPTH) begin
+      fail($sformatf("queues without request lines hold %0d requests and %0d responses, depths %0d and %0d",
+                     headers_occupancy[CLASS_REQ], headers_occupancy[CLASS_RSP], HEADERS_REQUEST_DEPTH, HEADERS_RESPONSE_DEPTH));
+    end
+    if (memory_occupancy[CLASS_REQ] != MEMORY_DEPTH) begin
+      fail($sformatf("memory queue holds %0d requests, depth %0d", memory_occupancy[CLASS_REQ], MEMORY_DEPTH));
+    end
+    out_ready = 2'b11;
+    drain();
+    if (received[0] != requests_at_fill + REQUEST_DEPTH || received[1] != responses_at_fill + RESPONSE_DEPTH) begin
+      fail($sformatf("full queues: %0d requests and %0d responses received", received[0] - requests_at_fill, received[1] - responses_at_fill));
+    end
+    if (memory_beats.size() != MEMORY_DEPTH) begin
+      fail($sformatf("full memory queue: %0d beats, expected %0d", memory_beats.size(), MEMORY_DEPTH));
+    end else begin
+      for (int i = 0; i < MEMORY_DEPTH; i++) begin
+        if (memory_beats[i] !== request_beats[i]) begin
+          fail($sformatf("full memory queue: beat %0d differs", i));
+          break;
+        end
+      end
+    end
+    for (int cls = 0; cls < 2; cls++) begin
+      if (headers_beats[cls].size() != kept_beats[cls].size()) begin
+        fail($sformatf("full queues: class %0d: %0d beats without request lines, %0d expected", cls, headers_beats[cls].size(), kept_beats[cls].size()));
+      end else begin
+        for (int i = 0; i < kept_beats[cls].size(); i++) begin
+          if (headers_beats[cls][i] !== kept_beats[cls][i]) begin
+            fail($sformatf("full queues: class %0d: beat %0d differs without request lines", cls, i));
+            break;
+          end
+        end
+      end
+    end
+    compare_headers = 1'b0;
+    compare_memory  = 1'b0;
+
+    // A packet whose first beat has moved is finished across a core reset
+    // alone, with its own second flit, and nothing after it is offered
+    out_ready = 2'b11;
+    push_packets(2'b11, make_packet(CLASS_RSP, 1'b1, 8'hc0, PORT_LINK, 3'd2), make_packet(CLASS_REQ, 1'b1, 8'hc1, PORT_MESH, 3'd4));
+    push_packets(2'b01, make_packet(CLASS_RSP, 1'b0, 8'hc2, 2'd0, 3'd0), '0);
+    for (int wait_cycles = 0; wait_cycles < 20 && !in_line; wait_cycles++) begin
+      @(negedge clk);
+    end
+    if (!in_line) begin
+      fail("open packet: no first beat moved");
+    end
+    open_packet      = expected[line_header.cls][0];
+    line_header.beat = 1'b1;
+    out_ready        = 2'b00;
+    rst_n            = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk);
+      if (out_valid !== 1'b1 || out_class !== line_header.cls || out_header !== 96'(line_header)
+          || out_flit !== slot_flit(open_packet.slot_port, open_packet.slot, 1'b1)) begin
+        fail($sformatf("open packet: second beat not offered in reset cycle %0d", i));
+      end
+    end
+    out_ready = line_header.cls ? 2'b10 : 2'b01;
+    @(negedge clk);
+    out_ready = 2'b11;
+    repeat (4) begin
+      @(negedge clk);
+      if (out_valid !== 1'b0) begin
+        fail("beat offered in reset after the open packet ended");
+      end
+    end
+    expected[0].delete();
+    expected[1].delete();
+    in_line = 1'b0;
+    rst_n   = 1'b1;
+    repeat (2) @(negedge clk);
+    if (out_valid !== 1'b0 || occupancy[0] != 0 || occupancy[1] != 0) begin
+      fail("open packet: queues not empty after the core reset");
+    end
+
+    // A reset of both domains drops an open packet
+    push_packets(2'b01, make_packet(CLASS_REQ, 1'b1, 8'hc8, PORT_LINK, 3'd5), '0);
+    for (int wait_cycles = 0; wait_cycles < 20 && !in_line; wait_cycles++) begin
+      @(negedge clk);
+    end
+    if (!in_line) begin
+      fail("full reset: first beat did not move");
+    end
+    out_ready  = 2'b00;
+    rst_n      = 1'b0;
+    full_rst_n = 1'b0;
+    #0.01;
+    if (out_valid !== 1'b0) begin
+      fail("open packet kept across a reset of both domains");
+    end
+    repeat (3) @(negedge clk);
+    if (out_valid !== 1'b0) begin
+      fail("open packet offered in a reset of both domains");
+    end
+    expected[0].delete();
+    expected[1].delete();
+    in_line    = 1'b0;
+    rst_n      = 1'b1;
+    full_rst_n = 1'b1;
+    out_ready  = 2'b11;
+    repeat (2) @(negedge clk);
 
     // Reset in mid-traffic: valid drops at once and the queues empty
     out_ready = 2'b00;
@@ -547,7 +709,7 @@ module tb_egress;
     if (errors != 0) begin
       $fatal(1, "tb_egress: %0d errors", errors);
     end
-    $display("PASS tb_egress: %0d requests, %0d responses, %0d request beats compared, %0d requests swapped", received[0], received[1], memory_beats.size(), replaced);
+    $display("PASS tb_egress: %0d requests, %0d responses, %0d request beats compared, %0d requests swapped", received[0], received[1], compared_beats, replaced);
     $finish;
   end
 
