@@ -12,7 +12,7 @@ module tb_link_stall;
   localparam int MESH      = 0;
   localparam int LINK      = 1;
   localparam int MEM       = 2;
-  localparam int READS     = 14;
+  localparam int READS     = egress_depth(2 * int'(PORT_LINK) + int'(CLASS_REQ));
 
   logic         clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -297,6 +297,8 @@ module tb_link_stall;
     int          home_reads;
     int          nacks;
     int          nack_count;
+    int          open_reads;
+    int          z_refused;
 
     x = line(0, 101, 20);
     y = line(3, 102, 21);
@@ -326,6 +328,11 @@ module tb_link_stall;
     end
     repeat (20) @(negedge clk);
 
+    // Refused cluster reads hold no transient entry. The read of Z enters
+    // behind the open reads and the INV of Y, and may be refused only when
+    // at most three entries are free, since two stay for interventions and
+    // a miss that evicts takes two.
+    open_reads = READS - count_seen(MESH, CMD_RD, 1'b1, '0, 1'b0);
     send(LINK, request(CMD_RD, x, 4, 0, 2));
     send(LINK, request(CMD_INV, y, 3, 0, 3));
     send(LINK, request(CMD_RD, z, 5, 0, 4));
@@ -337,8 +344,17 @@ module tb_link_stall;
     if (count_seen(LINK, CMD_IACK, 1'b0, y, 1'b1) != 1) begin
       fail("the INV of Y behind the read of X was not answered");
     end
-    if (count_seen(LINK, CMD_DATA, 1'b0, z, 1'b1) != 1) begin
-      fail("the read of Z behind the read of X was not answered");
+    z_refused = count_seen(LINK, CMD_RD, 1'b1, z, 1'b1);
+    if (count_seen(LINK, CMD_DATA, 1'b0, z, 1'b1) + z_refused != 1) begin
+      fail("the read of Z behind the read of X was not answered once");
+    end else if (z_refused != 0 && dut.TRANSIENT_ENTRIES - (open_reads + 1) > 3) begin
+      fail($sformatf("the read of Z was refused with %0d reads and one INV open in %0d transient entries",
+                     open_reads, dut.TRANSIENT_ENTRIES));
+    end
+    if (z_refused != 0) begin
+      $display("read of Z refused with %0d reads and one INV open", open_reads);
+    end else begin
+      $display("read of Z answered with %0d reads and one INV open", open_reads);
     end
     if (count_seen(LINK, CMD_INTS, 1'b0, x, 1'b1) != 0) begin
       fail("an INTS for X left while link_out took no request");
@@ -354,8 +370,8 @@ module tb_link_stall;
       fail("cluster reads lost, or none refused");
     end
     nack_count = int'(dut.u_cfg_regs.nack_count);
-    if (nack_count != nacks + 1) begin
-      fail($sformatf("NACK_COUNT %0d, %0d NACKs sent", nack_count, nacks + 1));
+    if (nack_count != nacks + 1 + z_refused) begin
+      fail($sformatf("NACK_COUNT %0d, %0d NACKs sent", nack_count, nacks + 1 + z_refused));
     end
 
     if (errors != 0) begin

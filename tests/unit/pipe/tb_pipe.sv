@@ -917,6 +917,7 @@ module tb_pipe;
   task automatic directed_rlc();
     int                   at_local;
     int                   at_other;
+    int                   retired_before;
     packet_t              pk;
     logic [ADDR_BITS-1:0] r;
     logic [ADDR_BITS-1:0] r2;
@@ -979,17 +980,26 @@ module tb_pipe;
     expect_count(at_local, 1, "INTS on GI");
     void'(expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "IACK on GI"));
 
-    // INV on NOTIN: to all 16 clusters, IDATA if one answers IDATA
+    // INV on NOTIN: to all 16 clusters, then IACK to the home after the
+    // last answer. A NOTIN line names no owner, so the IDATA of cluster 6
+    // is counted and its line dropped.
     r2 = line(REMOTE, 501, 41);
     send(PORT_LINK, make(CMD_INV, r2, 1, 7, 92), 0, at_local);
     pk = expect_packet(at_local, PORT_MESH, CMD_INV, 1'b0, 16'hffff, "INV on NOTIN");
     check(pk.header.count == 6'd16, "INV to all clusters counted");
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      retired_before = retire_cycle.size();
       send(PORT_MESH, make((cluster == 6) ? CMD_IDATA : CMD_IACK, r2, cluster, SOCKET, 92), 3, at_local);
       if (cluster == 6) begin
-        void'(expect_packet(at_local, PORT_LINK, CMD_IDATA, 1'b0, home_bit, "IDATA forwarded at once"));
+        check(!filled_at(at_local), "IDATA at NOTIN written to the RLC data");
+        check(retire_cycle.size() == retired_before + 1, "IDATA at NOTIN: slot not released");
+      end
+      if (cluster < CLUSTERS - 1) begin
+        expect_count(at_local, 0, "NOTIN INV answered before the last cluster");
       end else begin
-        expect_count(at_local, 0, "IACK of NOTIN INV");
+        expect_count(at_local, 1, "last answer of NOTIN INV");
+        pk = expect_packet(at_local, PORT_LINK, CMD_IACK, 1'b0, home_bit, "IACK of NOTIN INV after 16 answers");
+        check(pk.header.req_tag == 8'd92 && pk.header.req_socket == 3'd7, "NOTIN IACK carries the home's requester");
       end
     end
     check(used_count == 0, "NOTIN intervention released");
