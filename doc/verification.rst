@@ -41,6 +41,24 @@ carries its address and version in its data. A reader checks that data
 granted to it is the latest version, and memory and the remote homes check
 that no write goes back in time.
 
+Unit testbenches in ``tests/unit/`` check single units at their ports in
+Verilator, outside sign-off. Each group is run by the command below, which
+builds into ``build/`` of the checkout or into the folder that ``BUILD``
+names, with two threads unless ``THREADS`` is set, and exits non-zero when
+any of its benches fails. All of them pass on the RTL of 557baf2.
+
+============ ============================== ===============================================================
+Group        Command                        Testbenches
+============ ============================== ===============================================================
+Ports        ``tests/unit/ports/run.sh``    lint of the port units and the top, ``tb_ingress``,
+                                            ``tb_egress``, ``tb_rlc_data``, ``tb_arbiter``,
+                                            ``tb_top_smoke``
+Pipeline     ``tests/unit/pipe/run.sh``     ``tb_pipe``, ``tb_link_stall``
+RLC data     ``tests/unit/rlc_data/run.sh`` ``tb_rlc_order``, reads in the response class, then in both
+Table        ``make -C tests/unit/table``   lint, ``tb_secded``, ``tb_transient_table`` at 16, 32 and 48
+                                            entries, ``tb_cfg``
+============ ============================== ===============================================================
+
 2 Reference model
 =================
 
