@@ -378,7 +378,8 @@ A request from the owner itself (RD, RDX or UPG from ``o`` in LI, or from
 
 A directory miss allocates a way of the line's set (section 6.2). If the way
 holds another line, that line is evicted: INV to every agent in its masks
-(all of them when inexact), counted, with an MWR for a returned IDATA. The
+(all of them when inexact), counted, with an MWR for an IDATA that carries
+the line (section 4.4). The
 evicted line stays locked until its answers are in, and the request that
 caused the eviction goes ahead at once in the freed way.
 

@@ -82,9 +82,9 @@ only if the table could have been full while the request waited.
 
 A NACK of a request whose action would send a request on ``link_out`` is
 accepted when that queue may have had no room for it (interface
-specification, section 4.4). The queue is not visible at the pins. Its ten
-headers can have lacked room for two packets only if at least nine
-``link_out`` requests (ten for a WB) move after the request was taken, so
+specification, section 4.4). The queue is not visible at the pins. Its 14
+headers can have lacked room for two packets only if at least 13
+``link_out`` requests (14 for a WB) move after the request was taken, so
 the NACK stays open until they have moved, and a run that ends with it open
 fails. A NACK that no rule allows is reported as a NACK without cause.
 
@@ -584,12 +584,13 @@ pass-over count.
 9 Misses and open items
 =======================
 
-The items below are not covered or not met at 8608bae. All twelve runs
-pass there.
+The items below are not covered or not met on the RTL and testbench of
+8ce31e2. All twelve runs pass there.
 
-- The workload run, the three core_reset runs and the cfg_reset run are
-  listed misses (``TB_MISSES``) on the RTL of 2dec67d, at the steps of
-  section 11, and ``request_rate_pct`` reads 71 against its goal of 100.
+- The exclusive read to an RLC set without a usable way
+  (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
+  rules (interface specification, section 6.3). It is the one listed miss
+  in ``TB_MISSES``, outside the twelve runs of sign-off.
 - The mutant check catches 26 of 30 of the full draw and 19 of 20 of the
   control draw on the RTL of 23b87a2 with the testbench of 3d2a9d5
   (section 8). The four survivors of the full draw change no output under
@@ -599,40 +600,42 @@ pass there.
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
   Without that hold no step at the pins catches the open-packet mutant.
+- A dirty line whose only entry is lost by a double-bit error is read from
+  memory, and the dirty data is lost (design review S4, interface
+  specification, section 6.3). The steps behind a retired way expect that.
+- At the home, a set with no usable way takes every IDATA as the line. A
+  copy kept for a WB from before the set lost its last way, with its ACK
+  still held, could then be taken as the line. This follows from the rules
+  and was not run.
 - The ECC case of the pipeline model is not covered at the pins (section 6).
-- Two statements of the specifications disagree and are not settled. The
-  interface specification, section 4.3, has an eviction write an IDATA to
-  memory, while section 4.4 writes only the owner's. Section 4.4 sends an
-  inexact entry's first IDATA at once, while the specification, section 5,
-  item 11, sends the requester's data only at the last answer. The
-  reference model and the RTL follow section 4.4 in both cases.
 - The mixed workload runs without output stalls, and its memory model
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
-- The directed and hazards runs fail on the RTL of 2dec67d, at the
-  protocol steps and at the lines behind a retired way of section 10. The
-  exclusive read to an RLC set without a usable way
-  (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
-  rules. All three are listed in ``TB_MISSES``.
 - A NACK for a full ``link_out`` request queue is held to the bound of
   section 2, not to the queue itself. A NACK issued while the queue still
-  had room passes when nine ``link_out`` requests follow it.
+  had room passes when 13 ``link_out`` requests follow it.
+- The Verilator build of the twelve runs leaves the design's assertions
+  out. They are checked in the four-state runs of the simulator and in the
+  unit testbenches.
 - Case 5 runs with the RTL's 16 transient entries, so 14 reads wait at
-  memory, four more than an output queue holds. A table of 32 entries is not
-  run.
+  memory. A table of 32 entries is not run.
 - The specification's list of runs (section 10.2) names runs that the
   testbench calls differently. This document lists the runs as they are.
-- Synthesis warns (CI run of 307c75e) that three reads of six-entry arrays
-  by a three-bit slot number can pass the end of the array, where
-  simulation gives X and the netlist any value: the ingress port's line
-  read (``ingress_port``, the ``read_data`` select), the egress port's
-  second-half check and the RLC data's fill-queue head check (both on
-  ``line_ready``). The ingress port's slot allocator hands out slots 0 to
-  5 only, as read in the RTL, and gate-level simulation and the
+- Synthesis warns (``synth.log`` of layout R22, 611b291) that three reads
+  of six-entry arrays by a three-bit slot number can pass the end of the
+  array, where simulation gives X and the netlist any value: the ingress
+  port's line read (``ingress_port``, the ``read_data`` select), the egress
+  port's second-half check and the RLC data's fill-queue head check (both
+  on ``line_ready``). The ingress port's slot allocator hands out slots 0
+  to 5 only, as read in the RTL, and gate-level simulation and the
   equivalence checks pass, but no assertion of the bench holds the slot
   number below 6 at these reads, so such a read would be seen only where
-  it changed an output. The RTL is frozen and no guard was added.
+  it changed an output.
+- Synthesis also warns that from power-up, before the core reset has
+  cleared the S6 plan, the netlist's clock-gate enables of 14 line buffers
+  are unknown where the RTL's choice has a value. Only four-state runs of
+  the netlist before reset can see this.
 - The write-to-clear of the interrupt status, ``irq_clear`` in
   ``cfg_regs``, is a continuous assignment through a function that reads
   ``write_access`` and ``request_addr`` without taking them as arguments.
@@ -644,8 +647,10 @@ pass there.
   stray-answer cause set after the next event, so in that sequence the
   simulation follows the clear and keeps no stale clear that would hide
   the new cause. Gate-level simulation and the equivalence checks pass.
-  Other orders of the request's fields were not probed, and the RTL, which
-  is frozen, was not changed.
+  Other orders of the request's fields were not probed.
+- ``make bench-fourstate`` reports every run as failed although each log
+  holds BENCH PASS, because the simulator prints a warning after it and
+  the recipe reads the last line.
 
 10 Protocol steps
 =================
