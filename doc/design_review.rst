@@ -82,7 +82,7 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
      - serious
      - Grid sized for 160 mW. Each macro clock pin driven by its own clock
        gate, enabled by the access.
-     - sign-off ``ir`` (not yet run: the design is not routed)
+     - sign-off ``ir``: 0.88% VDD and 0.80% VSS on R22 (``signoff_a5``)
    * - R5
      - The configuration domain alone is reset after AW and W have been
        taken. The slave clears before BVALID, and the master, not reset,
@@ -139,7 +139,7 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
      - moderate
      - Each macro clock pin driven by its own clock gate in the wrapper,
        sized for 25 fF. The gates are sinks of the register tree.
-     - sign-off ``clocks`` (not yet run: no clock tree)
+     - sign-off ``clocks`` (passed on R18 in ``signoff_a4``); ``clock-report``
    * - R11
      - Halos and gaps between macros take about 3,000 um². Counted as
        placeable, they would put the real row density at 63% at the
@@ -210,13 +210,14 @@ their own notes under ``model/``. Section 5 of the specification lists the proto
 
 The messages model (``model/messages.m``) found six faults in the protocol
 as first specified; each is kept as a case in ``tests/cases/``. Four of them
-still stand in the interface specification and the RTL and are open items:
-the requester's data must wait for the last answer rather than leave with a
-write-back taken under the lock; only the intervened owner's IDATA may
-supply data; an RLC LV victim's write-back must wait for its local answers;
-and a write-back for a NOTIN line is acknowledged and dropped rather than
-forwarded to the home. The testbench does not show these faults in its
-runs, which is a weakness of its traffic, not evidence that they are safe.
+were fixed in the interface specification and the RTL after the model had
+found them, and the specification, section 5, records each decision: the
+requester's data waits for the last answer rather than leaving with a
+write-back taken under the lock; only the intervened owner's IDATA supplies
+data; an RLC LV victim's write-back waits for its local answers; and a
+write-back for a NOTIN line is acknowledged and dropped rather than
+forwarded to the home. The protocol steps of the testbench (verification
+plan, section 10) reach the first two at the pins.
 
 4 Findings of the second review
 ===============================
