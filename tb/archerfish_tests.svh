@@ -1967,6 +1967,8 @@ class archerfish_tests extends tb_env;
         misses_at_each_distance();
       if (only == "lock_seen_at_each_distance")
         lock_seen_at_each_distance();
+      if (only == "rlc_writebacks_held_at_link")
+        rlc_writebacks_held_at_link();
       return;
     end
     rlc_fill_read_order();
@@ -1983,6 +1985,7 @@ class archerfish_tests extends tb_env;
     link_backlog();
     link_classes_in_turn();
     multicasts_into_held_outputs();
+    rlc_writebacks_held_at_link();
     check_counters("after blocked outputs");
     ecc_steps();
     answers_ahead_of_snoop();
@@ -2338,6 +2341,46 @@ class archerfish_tests extends tb_env;
                            drv[CH_LINK].queue[0].size() == 0 ? "waits on the pins" : "waits behind them"));
       mon[CH_LINK].hold_low[0] = 1'b0;
       wait_quiet(8000, "socket reads and an intervention after link_out resumes");
+    end
+  endtask
+
+  // RLC victims in LV are written back while link_out holds ready[0] low,
+  // so each WB's first beat waits at the pins while its second flit is
+  // copied aside. Later WBs of RLC data must still carry their own lines and
+  // must not wait for flits that were already sent.
+  task rlc_writebacks_held_at_link();
+    bit [39:0] x;
+    bit [39:0] y;
+    bit [39:0] z;
+    longint    limit;
+    longint    request_beats;
+    for (int round = 0; round < 3; round++) begin
+      x = remote_line(round, 4200 + 4 * round, 96 + round);
+      y = remote_line(round + 1, 4201 + 4 * round, 96 + round);
+      z = remote_line(round + 2, 4202 + 4 * round, 96 + round);
+      op(clusters[1 + round], x, OP_WRITE, "RLC owner");
+      op(clusters[1 + round], x, OP_EVICT, "RLC line left LV");
+      op(clusters[5 + round], y, OP_WRITE, "owner of the other way");
+      expect_rlc(x, S_LV, 16'h0000, "LV victim held at link_out");
+
+      // The RD leaves first, then the victim's WB waits at the pins
+      request_beats = mon[CH_LINK].beats[0];
+      clusters[9 + round].read(z);
+      limit = now_cycle + 400;
+      while (mon[CH_LINK].beats[0] == request_beats && now_cycle < limit)
+        wait_clk();
+      mon[CH_LINK].hold_low[0] = 1'b1;
+      cycles(150);
+      mon[CH_LINK].hold_low[0] = 1'b0;
+      limit = now_cycle + 4000;
+      while (!(agents_idle() && sb.quiet()) && now_cycle < limit)
+        wait_clk();
+      wait_quiet(100, $sformatf("LV victim written back behind a held link_out, round %0d", round));
+      if (mon[CH_LINK].beats[0] - request_beats < 3)
+        tb_error($sformatf("LV victim %h: link_out moved %0d request beats, a WB line and an RD were due",
+                           x, mon[CH_LINK].beats[0] - request_beats));
+      expect_rlc(x, S_NOTIN, 0, "LV victim held at link_out");
+      op(clusters[13], x, OP_READ, "read of a victim written back behind a held link_out");
     end
   endtask
 
