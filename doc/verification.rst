@@ -439,17 +439,33 @@ NACK                                                   quiet with NACKs that no 
 8 Surviving mutants
 ===================
 
-The mutant check of sign-off on the RTL and testbench of 23b87a2 caught 26
-of 30 mutants of the full draw and 17 of 20 of the control draw. Its seven
-survivors are listed below with the step that now catches each, or with
-the reason that no step at the pins can. Each step was seen to fail on a
-scratch copy of the RTL with the mutant put in by hand, built with the
-design's assertions off, since the mutated netlist has none. The last
-column is the mutant check of the testbench of 3d2a9d5 on the same RTL.
+The mutant check of sign-off on the RTL of 92e7b4f, with the testbench of
+that commit, caught 24 of 30 mutants of the full draw and 18 of 20 of the
+control draw, short of the bar of 26 for the full draw. Its eight survivors
+are listed below with the step that now catches each, or with the reason
+that no step at the pins can. Each step was seen to fail on a scratch copy
+of the RTL with the mutant put in by hand, built with the design's
+assertions off, since the mutated netlist has none. The last column is the
+mutant check of the testbench of 0822e81 on the same RTL.
 
 ======= ================================= ============================================ ==========================
-Draw    Mutant                            Step, or reason that it survives             Result at 3d2a9d5
+Draw    Mutant                            Step, or reason that it survives             Result at 0822e81
 ======= ================================= ============================================ ==========================
+all     The link output's count of RLC    ``test=hazards``,                            caught, ``test=hazards``
+        lines read ahead not lowered when ``rlc_writebacks_held_at_link``. Three LV
+        a line is finished in a cycle in  victims of the RLC are written back while
+        which the offered beat stays      ``link_out`` holds ready[0] low after the
+                                          miss's RD has left, so each WB's second
+                                          flit is copied aside while its first beat
+                                          waits. Every WB and RD must leave once
+                                          ready[0] rises, and the slice must go
+                                          quiet.
+all     Bit 0 of the probe choice for an  The distance-1 candidate's lock and update   survives, equivalent
+        intervention to a GV line         read the choice only as one of PROBE_LOCAL,
+        inverted, in the distance-1       PROBE_OWNER and PROBE_ALL, and as
+        candidate's next entry            PROBE_ALL. Bit 0 turns PROBE_LOCAL into
+                                          PROBE_OWNER and PROBE_ACK into PROBE_DATA,
+                                          which both reads leave unchanged.
 all     The UPG item of a link            The mutated copy is the one that the link    survives, equivalent
         request's worst-case reservation  input's response queue drives. That head is
         stuck at 0, in the response       valid only with a legal response, whose
@@ -457,13 +473,6 @@ all     The UPG item of a link            The mutated copy is the one that the l
                                           never used. ``test=hazards``,
                                           ``multicasts_into_held_outputs``, catches
                                           the same fault in the request queue's copy.
-                                          Every output holds its readies low while
-                                          sockets send 40 upgrades of home lines that
-                                          they share with two clusters, each an INV
-                                          to both. No more requests may be taken
-                                          than the transient entries and 15 NACKs,
-                                          and every packet must arrive once the
-                                          outputs take again.
 all     Bit 4 of the fill-order countdown The order is read only for a queued packet   survives, equivalent
         of the mesh_out request queue     that carries an RLC line. The mesh_out
         inverted                          requests are INTS and INV, which carry none.
@@ -476,24 +485,34 @@ all     The LV term of a bypassed write's The term adds a holder to a directory 
         holder flag taken as an RLC entry in LV with empty masks. The directory never
                                           writes one: every LV entry names a cluster,
                                           and a write-back writes I.
-control The link output's last-class      ``test=hazards``, ``link_classes_in_turn``,  caught, ``test=hazards``
-        register inverted                 which now runs there as well as in
-                                          ``test=blocked``. link_out holds four RDs
-                                          and four ACKs, and the classes must leave
-                                          in turn.
-control The link output's open packet     ``test=core_reset``,                         caught, core_reset seed 15
-        kept through a core reset only    ``packets_across_core_reset``. Sixteen more
-        when its beat 1 moves at the      resets over the output streams, in which
-        reset's edge                      every receiver holds its readies low, an
-                                          owed beat 1 included, for 3 to 10 cycles
-                                          after ``rst_n`` falls. The beat 1 must stay
-                                          offered until it moves, and move once.
-control The pass-over count of the RLC    After a core reset a fill may take bank 0    survives, not checkable
-        data loses its reset              ahead of a read up to three cycles sooner.
+control The link output's next last-class Not analysed. The control draw meets its     survives
+        value stuck at 1                  bar without it.
+control The wait count of a passed-over   After a core reset a fill may take bank 0    survives, not checkable
+        RLC fill loses its reset          ahead of a read up to three cycles sooner.
                                           That moves a DATA beat by a cycle while a
                                           fill waits, which no rule of the interface
                                           specification fixes.
 ======= ================================= ============================================ ==========================
+
+On its scratch copy, with the count's stay-path decrement removed from the
+link output alone, the new step failed the hazards run in its second round.
+The second WB never left ``link_out`` ("LV victim written back behind a
+held link_out, round 1: the slice did not go quiet in 100 cycles", with the
+link WB still expected at cycle 19,235). The first WB still leaves on that
+copy, and the count that it leaves behind stops the next one.
+A first version of the step held ready[0] low from the miss onwards. Its
+RD then waited at the pins, so the home's DATA and the victim's WB came
+only after the release, and the copy passed. The step therefore waits for
+the RD to leave before it holds ready[0] low.
+
+The probe-choice mutant cannot change the pins. Within the function that
+makes the distance-1 candidate's update and lock, a proof with Yosys's
+``sat -prove`` over every input found both outputs unchanged by the
+mutant, and found them changed when bit 1 of the same choice was inverted
+as well. A scratch copy with the mutant in the distance-1 candidate alone
+passed all twelve runs. The same choice for the other two
+candidates, and for the action itself, is made by other copies of the
+function, which the mutant does not touch.
 
 On a scratch copy with the UPG item removed from every copy of the
 reservation, the request queue's included, ``link_in`` took all 40 upgrades
@@ -501,8 +520,13 @@ against 17 on the RTL ("link_in took 40 upgrades, more than 16 transient
 entries and 15 NACKs", cycle 14,478), and the slice then did not go quiet
 within 8,000 cycles. The mutated netlist of sign-off took 17 in the same
 step and passed it, which places that mutant in the response queue's copy.
-The open-packet mutant failed the three core_reset runs at the first reset
-in which a receiver held a beat 1 over the reset's edge. The MWR beat 1
+
+On the RTL of 23b87a2 the control draw also left the link output's
+last-class register inverted and its open packet kept through a core reset
+only when its beat 1 moves at the reset's edge. ``link_classes_in_turn`` in
+the hazards run and ``packets_across_core_reset`` in the core_reset runs
+catch them. The open-packet mutant failed the three core_reset runs at the
+first reset in which a receiver held a beat 1 over the reset's edge. The MWR beat 1
 left ``mem_out`` ("a refused beat changed before it moved", cycle 18,682 of
 seed 15), and the packet was never finished. The last-class mutant failed
 the hazards run with four responses and then four requests on ``link_out``
@@ -570,16 +594,22 @@ c5204bf    25 of 30      83%         19 of 20       5 and 1
 e6ad6a7    26 of 30      87%         18 of 20       4 and 2
 23b87a2    26 of 30      87%         17 of 20       4 and 3
 3d2a9d5    26 of 30      87%         19 of 20       4 and 1
+92e7b4f    24 of 30      80%         18 of 20       6 and 2
+0822e81    25 of 30      83%         18 of 20       5 and 2
 ========== ============= =========== ============== =================
 
-The last two rows are the mutant check alone (``--only mutants``), on the
-RTL of 23b87a2 with its own testbench and with that of 3d2a9d5. The draw
-is the same in both. The new run took 530 s with four jobs. It proved one
-mutant of each draw equivalent and replaced it. The four survivors of the
-full draw change nothing at the pins under any input, and the check keeps
-them because a proof from a start of zeros does not settle them within its
-time limit. The control draw keeps one survivor, the lost reset of the
-pass-over count.
+The rows of 23b87a2 and 3d2a9d5 ran on the RTL of 23b87a2, and the last
+two on the RTL of 92e7b4f, whose output ports and candidate updates were
+restructured for timing. That change drew the two new mutants of the full
+draw. The draw is the same for the same RTL. The row of 0822e81 is the
+mutant check alone (``--only mutants``), which took 443 s with six jobs. It
+proved one mutant of each draw equivalent and replaced it.
+
+The full draw still misses its bar by one mutant. Its five survivors change
+nothing at the pins under any input, and the check keeps them because a
+proof from a start of zeros does not settle them within its time limit.
+No step at the pins can catch them, so the bar on the RTL of 92e7b4f is
+met only if the check settles one of them or the draw changes with the RTL.
 
 9 Misses and open items
 =======================
@@ -591,11 +621,13 @@ The items below are not covered or not met on the RTL and testbench of
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
   rules (interface specification, section 6.3). It is the one listed miss
   in ``TB_MISSES``, outside the twelve runs of sign-off.
-- The mutant check catches 26 of 30 of the full draw and 19 of 20 of the
-  control draw on the RTL of 23b87a2 with the testbench of 3d2a9d5
-  (section 8). The four survivors of the full draw change no output under
-  any input. The control draw's survivor moves a DATA beat only where no
-  rule fixes the order.
+- The mutant check catches 25 of 30 of the full draw and 18 of 20 of
+  the control draw on the RTL of 92e7b4f with the testbench of 0822e81
+  (section 8, ``--only mutants``). The full draw misses its bar of 26 by
+  one. The five survivors of the full draw change no output under
+  any input. Of the control draw's two survivors, the lost reset of the
+  fill's wait count moves a DATA beat only where no rule fixes the order,
+  and the last-class value stuck at 1 has not been analysed.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
