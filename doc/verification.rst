@@ -236,10 +236,10 @@ headers that the slice took.
 =================== ======== ========== ============== ============== ============= ======================
 Workload            Headers  Hits       Memory reads   Write-backs    Interventions Responses
 =================== ======== ========== ============== ============== ============= ======================
-Requests only, 278  200      200 (100%) 0              0              0             none
+Requests only, 200  200      200 (100%) 0              0              0             none
 cycles
-Mixed, 400 cycles   387      46 (12%)   93 (24%)       62 (16%)       46 (12%)      93 MDATA, 47 IDATA
-                                                                                    (35%)
+Mixed, 400 cycles   400      48 (12%)   96 (24%)       64 (16%)       48 (12%)      96 MDATA, 48 IDATA
+                                                                                    (36%)
 =================== ======== ========== ============== ============== ============= ======================
 
 The request rate is measured on requests alone. ``mesh_in`` carries 100
@@ -267,32 +267,32 @@ cluster owns, served by an INTS to the owner, its IDATA and an MWR. Of 16
 requests, 3 are hits, 6 memory reads, 4 write-backs and 3 interventions.
 The memory model answers a read 8 to 12 cycles after the MRD.
 
-The run prints the figures below, here from the testbench of ca71d0b on the
-RTL of 2dec67d; the mix table above is of the same run. The sign-off command
-names them ``bench_`` followed by the name printed.
+The run prints the figures below, here from the RTL of 92e7b4f and the
+testbench of 0822e81; the mix table above is of the same run. The sign-off
+command names them ``bench_`` followed by the name printed.
 
 ============================== ======= ==============================================================
 FIGURE line                    Value   Measure
 ============================== ======= ==============================================================
-``request_rate_pct``           71      requests only: 100 x requests issued from S1, counted by their
+``request_rate_pct``           100     requests only: 100 x requests issued from S1, counted by their
                                        ACKs / cycles from the first ACK to the last
 ``line_rate_pct``              100     lowest of the six data ports, each carrying lines back to back
 ``hit_latency_cycles``         9       acceptance at ``mesh_in`` to the first beat out, idle slice
-``mixed_request_rate_pct``     96      mixed: 100 x headers of both classes taken at the three
+``mixed_request_rate_pct``     100     mixed: 100 x headers of both classes taken at the three
                                        inputs / cycles
-``memory_round_trip_cycles``   39      mixed: mean cycles from a memory read's acceptance at its
-                                       input to the first beat of its DATA, over 111 reads
+``memory_round_trip_cycles``   38      mixed: mean cycles from a memory read's acceptance at its
+                                       input to the first beat of its DATA, over 115 reads
 ============================== ======= ==============================================================
 
-The request rate misses its goal of 100 on 2dec67d, because the slice
-issues five requests in seven cycles (section 11). It reads 100 with the
-output queues of 19562d9. The mixed workload takes
-387 headers in 400 cycles, 247 of them requests (62% of the cycles), with
-no NACK. The responses that the requests cause (one MDATA for each memory
-read, one IDATA for each intervention) take another 35%. With a round trip
-of 39 cycles and 0.35 reads and interventions per cycle on both inputs,
-about 13 transactions are open at a time, just below the 14 entries that
-the RTL's 16 leave to requests (specification, section 3.6).
+On the RTL of 2dec67d the request rate read 71 (200 requests in 278
+cycles), because the slice issued five requests in seven cycles (section
+11). The mixed workload takes 400 headers in 400 cycles, 256 of them
+requests (64% of the cycles), with no NACK. The responses that the requests
+cause (one MDATA for each memory read, one IDATA for each intervention)
+take the other 36%. With a round trip of 38 cycles and 0.36 reads and
+interventions per cycle on both inputs, about 14 transactions are open at
+a time, the 14 entries that the RTL's 16 leave to requests (specification,
+section 3.6).
 
 The input line rate check streams 32 write-backs into ``mesh_in``, then 32
 into ``link_in``, then the read data of 12 reads held at memory into
@@ -614,8 +614,8 @@ met only if the check settles one of them or the draw changes with the RTL.
 9 Misses and open items
 =======================
 
-The items below are not covered or not met on the RTL and testbench of
-8ce31e2. All twelve runs pass there.
+The items below are not covered or not met on the RTL of 92e7b4f and the
+testbench of 0822e81. All twelve runs pass there.
 
 - The exclusive read to an RLC set without a usable way
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
