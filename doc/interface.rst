@@ -619,7 +619,7 @@ request that starts a packet and is not taken gives way to a response that
 is ready to go, at the first edge at which the request does not move. For a
 request with data, this waits until the slice holds the second flit of its
 line. The request is then held beside the output register, outside its
-queue and its 14 headers, and is offered again before every later request
+queue and its headers, and is offered again before every later request
 once ``ready[0]`` is high. One request at a time is held.
 
 6 Configuration registers
