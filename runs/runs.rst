@@ -75,6 +75,12 @@ B13   f6be9a2*  GDS        +20.4     0         +17.6     1,073     0         20,
 B14   f6be9a2   GDS        +21.4     0         +17.4     969       0         20,823       B: as B13, on R16
 B15   e9063e6   GDS        +24.3     0         +17.5     1,235     0         21,084       B: shared routed repair, on R17
 B16   73dcc11   GDS        +24.8     0         +17.7     1,078     0         20,923       B: as B15, on R18
+R19   3dc7983*  GDS        -50.1     -7.63     -2.0      1,844     0         21,593       reset and protocol repairs
+R20   a8b4891*  GDS        -36.7     -12.6     +5.0      641       0         22,638       every output queue 14 headers
+R21   1714858*  GDS        -73.7     -29.3     +5.6      1,132     0         22,999       all repairs, routed hold guard
+R22   611b291   GDS        +15.1     0         +11.4     2,103     0         21,986       ready selects and S5 recast,
+                                                                                          request queues 14, others 10
+B17   611b291   GDS        +46.6     0         +17.8     2,957     0         22,080       B: as B16, on R22
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -116,7 +122,13 @@ built it again with the same DEF and netlist, and the second is the
 layout that ``signoff_ab1`` signed off. P7 places
 the RTL of 818cae6 again with the flow of that commit, as the reference
 for P8. P8a to P8c were placed from the working tree before d686b71, each
-with a form of its egress logic that was not committed.
+with a form of its egress logic that was not committed. R19 to R22 and B17
+are the layouts of the RTL repaired after 2dec67d, each built from an empty
+folder. R19 and R20 were built from the repair branches before main merged
+them, without the unread transient field that cd78263 removed, and R20 was
+routed again with the hold guard of 2807b72. R21 is the RTL of 1714858 with
+that guard. R22 and B17 were each built twice, in two folders, with the
+same DEF.
 
 2 Records
 =========
@@ -155,3 +167,5 @@ The records of the deciding runs are in this folder:
   project's checks of R18 and B16
 - ``signoff_b2.rst``: the sign-off run of B16 at the release bars, and a
   first try at ``-j 12`` that ran out of memory
+- ``r_repaired_rtl.rst``: layouts of the repaired RTL (R19 to R22, B17),
+  and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3``)
