@@ -167,5 +167,7 @@ The records of the deciding runs are in this folder:
   project's checks of R18 and B16
 - ``signoff_b2.rst``: the sign-off run of B16 at the release bars, and a
   first try at ``-j 12`` that ran out of memory
+- ``checks_repaired_rtl.rst``: log excerpts of the checks of the rebuilt
+  R22 and B17 (``signoff_b4``, views, abstract trial, CI)
 - ``r_repaired_rtl.rst``: layouts of the repaired RTL (R19 to R22, B17),
   and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3``)
