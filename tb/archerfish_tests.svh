@@ -2266,40 +2266,51 @@ class archerfish_tests extends tb_env;
   // link_out holds four RDs to remote homes and four ACKs to sockets while
   // it takes nothing. Once it takes both classes again, the two classes
   // must leave in turn. The first two packets may be a response that took a
-  // refused request's place and that request.
+  // refused request's place and that request. In the second round both
+  // readies rise and fall together in alternate cycles, so the output loads
+  // each packet while idle in a cycle in which the offered class is not
+  // ready, and the turn must still pass from a request to a response.
   task link_classes_in_turn();
-    bit [39:0] h[4];
-    bit [39:0] r[4];
-    bit        order[$];
-    int        changes = 0;
-    longint    limit;
-    for (int i = 0; i < 4; i++) begin
-      h[i] = home_line(1900 + i, 60 + i);
-      r[i] = remote_line(i, 1910 + i, 60 + i);
-      op(sock(i), h[i], OP_READ, "socket sharer");
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] h[4];
+      bit [39:0] r[4];
+      bit        order[$];
+      int        changes = 0;
+      longint    limit;
+      for (int i = 0; i < 4; i++) begin
+        h[i] = home_line(1900 + 20 * round + i, 60 + 4 * round + i);
+        r[i] = remote_line(i, 1910 + 20 * round + i, 60 + 4 * round + i);
+        op(sock(i), h[i], OP_READ, "socket sharer");
+      end
+      mon[CH_LINK].hold_low[0] = 1'b1;
+      mon[CH_LINK].hold_low[1] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        clusters[1 + i].read(r[i]);
+        sock(i).write(h[i]);
+      end
+      cycles(100);
+      mon[CH_LINK].hold_low[0] = 1'b0;
+      mon[CH_LINK].hold_low[1] = 1'b0;
+      limit = now_cycle + 200;
+      while (order.size() < 8 && now_cycle < limit) begin
+        wait_clk();
+        if (mon[CH_LINK].beat0_moved)
+          order.push_back(mon[CH_LINK].first_beat.h.cls);
+        if (round == 1) begin
+          mon[CH_LINK].hold_low[0] = !mon[CH_LINK].hold_low[0];
+          mon[CH_LINK].hold_low[1] = mon[CH_LINK].hold_low[0];
+        end
+      end
+      mon[CH_LINK].hold_low[0] = 1'b0;
+      mon[CH_LINK].hold_low[1] = 1'b0;
+      for (int i = 3; i < order.size(); i++)
+        if (order[i] != order[i - 1])
+          changes++;
+      if (order.size() < 8 || changes < 5)
+        tb_error($sformatf("link_out sent %0d packets with %0d changes of class after the third, the classes alternate while both wait (%s, %p)",
+                           order.size(), changes, round == 0 ? "ready held high" : "ready high in alternate cycles", order));
+      wait_quiet(4000, "link_out classes in turn");
     end
-    mon[CH_LINK].hold_low[0] = 1'b1;
-    mon[CH_LINK].hold_low[1] = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      clusters[1 + i].read(r[i]);
-      sock(i).write(h[i]);
-    end
-    cycles(100);
-    mon[CH_LINK].hold_low[0] = 1'b0;
-    mon[CH_LINK].hold_low[1] = 1'b0;
-    limit = now_cycle + 200;
-    while (order.size() < 8 && now_cycle < limit) begin
-      wait_clk();
-      if (mon[CH_LINK].beat0_moved)
-        order.push_back(mon[CH_LINK].first_beat.h.cls);
-    end
-    for (int i = 3; i < order.size(); i++)
-      if (order[i] != order[i - 1])
-        changes++;
-    if (order.size() < 8 || changes < 5)
-      tb_error($sformatf("link_out sent %0d packets with %0d changes of class after the third, the classes alternate while both wait (%p)",
-                         order.size(), changes, order));
-    wait_quiet(4000, "link_out classes in turn");
   endtask
 
   // link_out takes no request, as when the other socket's request input is
