@@ -485,8 +485,13 @@ all     The LV term of a bypassed write's The term adds a holder to a directory 
         holder flag taken as an RLC entry in LV with empty masks. The directory never
                                           writes one: every LV entry names a cluster,
                                           and a write-back writes I.
-control The link output's next last-class Not analysed. The control draw meets its     survives
-        value stuck at 1                  bar without it.
+control The link output's next last-class ``test=hazards``,                            survives at 0822e81,
+        value stuck at 1 where a first    ``link_classes_in_turn``, second round.      caught at 32bbff0,
+        beat is loaded and the offered    Both readies of ``link_out`` are high in     ``test=hazards``
+        beat stays                        alternate cycles while four RDs and four
+                                          ACKs wait, so every packet is loaded while
+                                          the output is idle and not ready. The two
+                                          classes must still leave in turn.
 control The wait count of a passed-over   After a core reset a fill may take bank 0    survives, not checkable
         RLC fill loses its reset          ahead of a read up to three cycles sooner.
                                           That moves a DATA beat by a cycle while a
@@ -533,6 +538,27 @@ the hazards run with four responses and then four requests on ``link_out``
 (cycle 9,783). The payload mutant (bit 45 of the transient payload, now
 ``req_tag[7]``) passed all twelve runs, as its reason in the table leads
 one to expect.
+
+The last-class mutant left on the RTL of 92e7b4f (number 97 of the control
+draw) is not the inverted register. Its line of the RTL is in the loop over
+the two outcomes of the pins, and the draw mutated the copy for the outcome
+in which the offered beat stays. That outcome also loads an idle output
+register, so a request loaded in a cycle in which the class last offered is
+not ready leaves the value at 1 instead of 0, and the next choice between
+two waiting classes goes to a request again. In the first round of
+``link_classes_in_turn`` both readies stay high, every packet is loaded in
+the other outcome, and the mutant changes nothing. The interface
+specification, section 5.2, has an output offer the two classes in turn when
+both have a packet ready, which the mutant breaks at the pins, so a second
+round was added in which both readies of ``link_out`` rise and fall together
+in alternate cycles. Each packet is then loaded at an edge at which neither
+class is ready. On a scratch copy with the mutant put into the link output
+alone, the hazards run failed in that round with four RDs followed by four
+ACKs ("link_out sent 8 packets with 1 changes of class after the third, the
+classes alternate while both wait (ready high in alternate cycles, ...)",
+cycle 10,056). The mutated netlist of sign-off failed the same run with
+the same message at the same cycle. The RTL passes the round, and the
+twelve runs took 26 s of simulation together in sign-off's bench check.
 
 A receiver that has taken a beat 0 must keep ``ready`` high until beat 1
 moves (interface specification, section 2.2), and with such receivers the
@@ -596,6 +622,7 @@ e6ad6a7    26 of 30      87%         18 of 20       4 and 2
 3d2a9d5    26 of 30      87%         19 of 20       4 and 1
 92e7b4f    24 of 30      80%         18 of 20       6 and 2
 0822e81    25 of 30      83%         18 of 20       5 and 2
+32bbff0    25 of 30      83%         19 of 20       5 and 1
 ========== ============= =========== ============== =================
 
 The rows of 23b87a2 and 3d2a9d5 ran on the RTL of 23b87a2, and the last
@@ -603,7 +630,11 @@ two on the RTL of 92e7b4f, whose output ports and candidate updates were
 restructured for timing. That change drew the two new mutants of the full
 draw. The draw is the same for the same RTL. The row of 0822e81 is the
 mutant check alone (``--only mutants``), which took 443 s with six jobs. It
-proved one mutant of each draw equivalent and replaced it.
+proved one mutant of each draw equivalent and replaced it. The row of
+32bbff0 is the check alone as well, on the same RTL, and took 959 s with
+three jobs. Run with three jobs, the testbench of 0822e81 gave the same
+figures as its row, and both runs proved one mutant of the full draw and
+three of the control draw equivalent.
 
 The full draw still misses its bar by one mutant. Its five survivors change
 nothing at the pins under any input, and the check keeps them because a
@@ -615,19 +646,20 @@ met only if the check settles one of them or the draw changes with the RTL.
 =======================
 
 The items below are not covered or not met on the RTL of 92e7b4f and the
-testbench of 0822e81. All twelve runs pass there.
+testbench of 32bbff0. All twelve runs pass there.
 
 - The exclusive read to an RLC set without a usable way
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
   rules (interface specification, section 6.3). It is the one listed miss
   in ``TB_MISSES``, outside the twelve runs of sign-off.
-- The mutant check catches 25 of 30 of the full draw and 18 of 20 of
-  the control draw on the RTL of 92e7b4f with the testbench of 0822e81
+- The mutant check catches 25 of 30 of the full draw and 19 of 20 of
+  the control draw on the RTL of 92e7b4f with the testbench of 32bbff0
   (section 8, ``--only mutants``). The full draw misses its bar of 26 by
   one. The five survivors of the full draw change no output under
-  any input. Of the control draw's two survivors, the lost reset of the
-  fill's wait count moves a DATA beat only where no rule fixes the order,
-  and the last-class value stuck at 1 has not been analysed.
+  any input. The control draw's one survivor, the lost reset of the
+  fill's wait count, moves a DATA beat only where no rule fixes the order.
+- ``link_classes_in_turn`` holds only ``link_out`` to the turn of the two
+  classes. The same choice in ``mesh_out`` is not checked.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
