@@ -1984,6 +1984,7 @@ class archerfish_tests extends tb_env;
     output_request_refused();
     link_backlog();
     link_classes_in_turn();
+    mesh_classes_in_turn();
     multicasts_into_held_outputs();
     rlc_writebacks_held_at_link();
     check_counters("after blocked outputs");
@@ -2260,6 +2261,7 @@ class archerfish_tests extends tb_env;
     output_request_refused();
     link_backlog();
     link_classes_in_turn();
+    mesh_classes_in_turn();
     check_counters("end");
   endtask
 
@@ -2310,6 +2312,66 @@ class archerfish_tests extends tb_env;
         tb_error($sformatf("link_out sent %0d packets with %0d changes of class after the third, the classes alternate while both wait (%s, %p)",
                            order.size(), changes, round == 0 ? "ready held high" : "ready high in alternate cycles", order));
       wait_quiet(4000, "link_out classes in turn");
+    end
+  endtask
+
+  // mesh_out holds four INVs to pairs of cluster sharers, sent for sockets'
+  // RDXs, and four responses to clusters (ACK to an upgrade, NACK to a read
+  // of a line that an RDX has locked, DATA, ACK to a write-back) while it
+  // takes nothing. It is then released as in the two rounds of
+  // link_classes_in_turn. The first packet may be of either class, because
+  // the turn goes on from the last packet sent before the hold, and every
+  // later one must change class.
+  task mesh_classes_in_turn();
+    string pace[2] = '{"ready held high", "ready high in alternate cycles"};
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] x[4];
+      bit [39:0] y[4];
+      bit        order[$];
+      int        changes = 0;
+      longint    limit;
+      for (int i = 0; i < 4; i++) begin
+        x[i] = home_line(4400 + 20 * round + i, 90 + i);
+        y[i] = home_line(4410 + 20 * round + i, 90 + i);
+        op(clusters[1 + i], x[i], OP_READ, "first cluster sharer");
+        op(clusters[5 + i], x[i], OP_READ, "second cluster sharer");
+      end
+      op(clusters[9], y[0], OP_READ, "sole cluster sharer");
+      op(clusters[12], y[3], OP_WRITE, "cluster owner");
+      mon[CH_MESH].hold_low[0] = 1'b1;
+      mon[CH_MESH].hold_low[1] = 1'b1;
+      for (int i = 0; i < 4; i++)
+        sock(i).write(x[i]);
+
+      // The reads of x[1] must find it locked
+      cycles(20);
+      clusters[9].write(y[0]);
+      clusters[10].read(x[1]);
+      clusters[11].read(y[2]);
+      clusters[12].evict(y[3]);
+      cycles(100);
+
+      mon[CH_MESH].hold_low[0] = 1'b0;
+      mon[CH_MESH].hold_low[1] = 1'b0;
+      limit = now_cycle + 200;
+      while (order.size() < 8 && now_cycle < limit) begin
+        wait_clk();
+        if (mon[CH_MESH].beat0_moved)
+          order.push_back(mon[CH_MESH].first_beat.h.cls);
+        if (round == 1) begin
+          mon[CH_MESH].hold_low[0] = !mon[CH_MESH].hold_low[0];
+          mon[CH_MESH].hold_low[1] = mon[CH_MESH].hold_low[0];
+        end
+      end
+      mon[CH_MESH].hold_low[0] = 1'b0;
+      mon[CH_MESH].hold_low[1] = 1'b0;
+      for (int i = 1; i < order.size(); i++)
+        if (order[i] != order[i - 1])
+          changes++;
+      if (order.size() < 8 || changes < 7)
+        tb_error($sformatf("mesh_out sent %0d packets with %0d changes of class after the first, the classes alternate while both wait (%s, %p)",
+                           order.size(), changes, pace[round], order));
+      wait_quiet(4000, "mesh_out classes in turn");
     end
   endtask
 
