@@ -197,7 +197,8 @@ Run                      Content                                                
                          request or the miss that locks their line, RLC misses right
                          behind a line locked in the transient table alone; then
                          responses behind a refused request, interventions behind
-                         socket requests that wait for link_out; then single and
+                         socket requests that wait for link_out, the two classes
+                         in turn on link_out and on mesh_out; then single and
                          double errors in both arrays, retirement beyond the
                          registers, a dirty line behind a retired way, reads one
                          to four cycles behind a scrub; then answers sent 0 to 12
@@ -560,6 +561,28 @@ cycle 10,056). The mutated netlist of sign-off failed the same run with
 the same message at the same cycle. The RTL passes the round, and the
 twelve runs took 26 s of simulation together in sign-off's bench check.
 
+The mesh output is another instance of the same port and makes the same
+choice, but neither draw holds a last-class mutant of it. On scratch copies
+with a fault in the mesh output alone, built with the flags of
+``make bench``, the next last-class value stuck at 1 where the offered beat
+stays and the last-class register inverted each passed the twelve runs of
+32bbff0. ``mesh_classes_in_turn`` now follows ``link_classes_in_turn`` in
+the hazards run. Four INVs to pairs of cluster sharers and four responses
+(an ACK to an upgrade, a NACK, a DATA and an ACK to a write-back) are held
+at ``mesh_out`` and released in the same two rounds. The first packet takes
+its turn from the traffic before the hold, and every later packet must
+change class. The stuck value failed the hazards run in the second round
+with four INVs ahead of the four responses ("mesh_out sent 8 packets with 1
+changes of class after the first, the classes alternate while both wait
+(ready high in alternate cycles, ...)", cycle 11,085). The inverted register
+failed it in the first round with the responses first (the same message
+with "ready held high", cycle 10,557). The value stuck at 0 in the same
+place failed the second round with 2 changes. The RTL passes both rounds,
+and the twelve runs took 23 s of simulation together in sign-off's bench
+check. The mutant check alone on the testbench of e9b7e6d gave every mutant
+the same verdict as on 32bbff0 and took 1,005 s with three jobs, so the
+figures below do not change.
+
 A receiver that has taken a beat 0 must keep ``ready`` high until beat 1
 moves (interface specification, section 2.2), and with such receivers the
 open-packet mutant changes no output while ``valid`` is high. Its beat 1
@@ -646,20 +669,18 @@ met only if the check settles one of them or the draw changes with the RTL.
 =======================
 
 The items below are not covered or not met on the RTL of 92e7b4f and the
-testbench of 32bbff0. All twelve runs pass there.
+testbench of e9b7e6d. All twelve runs pass there.
 
 - The exclusive read to an RLC set without a usable way
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
   rules (interface specification, section 6.3). It is the one listed miss
   in ``TB_MISSES``, outside the twelve runs of sign-off.
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
-  the control draw on the RTL of 92e7b4f with the testbench of 32bbff0
-  (section 8, ``--only mutants``). The full draw misses its bar of 26 by
-  one. The five survivors of the full draw change no output under
+  the control draw on the RTL of 92e7b4f with the testbenches of 32bbff0
+  and e9b7e6d (section 8, ``--only mutants``). The full draw misses its
+  bar of 26 by one. The five survivors of the full draw change no output under
   any input. The control draw's one survivor, the lost reset of the
   fill's wait count, moves a DATA beat only where no rule fixes the order.
-- ``link_classes_in_turn`` holds only ``link_out`` to the turn of the two
-  classes. The same choice in ``mesh_out`` is not checked.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
