@@ -98,7 +98,9 @@ worktree of 611b291, ``-j 6``) with every check but ``constrained``,
 clocks check of ``signoff_a5`` was still running after an hour, and the run
 was stopped at 06:32 to free memory for the landing checks, so its
 ``mutants``, ``clocks``, ``sdc`` and ``goals`` have no verdict. Every check
-that ended passed. The table below gives the figures.
+that ended passed. The table below gives the figures. The whole run
+``signoff_a6`` later judged R22 with every check, and gave the same
+slacks (``signoff_a6.rst``).
 
 =========================== ======================== ========================
 Check                       R22 (signoff_a5)         B17 (signoff_b3)

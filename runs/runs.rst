@@ -171,3 +171,4 @@ The records of the deciding runs are in this folder:
   R22 and B17 (``signoff_b4``, views, abstract trial, CI)
 - ``r_repaired_rtl.rst``: layouts of the repaired RTL (R19 to R22, B17),
   and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3``)
+- ``signoff_a6.rst``: the whole sign-off run of R22
