@@ -160,70 +160,81 @@ many requests were replaced on each channel.
 
 The runs that sign-off and ``make bench`` execute are listed below. Sign-off
 takes twelve runs at most, so the blocked-output and ECC steps run inside
-``test=hazards`` (``+test=blocked`` and ``+test=ecc`` still run them alone).
-Results are for the RTL frozen at 8c4fdb3, in Verilator. All twelve
-together took 17 to 19 s on a loaded machine, and the four failing runs
-end within 1 s each. A run ends at its first step
-that does not go quiet, since nothing after a hang can be judged, which
-keeps a failing run short.
+``test=hazards``. ``+test=blocked`` runs the first four blocked-output steps
+alone, and ``+test=ecc`` the ECC steps. A run ends at its first step that
+does not go quiet, since nothing after a hang can be judged.
+
+The cycles and results below are from the bench check of sign-off
+(``signoff run --only design,bench``, three jobs) on the RTL of 611b291 and
+the testbench of 1f28d91, in Verilator. Cycles are core clock cycles from
+power-on to the end of the run, as the run prints them. ``make bench`` on the
+same tree gives the same cycles and results.
 
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
 ======================== =========================================================== ====== ======
-``test=workload``        hit latency, request rate and line rate figures, one        10,551 fail
+``test=workload``        hit latency, request rate and line rate figures, one        13,933 pass
                          request issued per cycle (section 11), input line rate
                          check, mixed workload (section 5), then mixed traffic with
                          configuration accesses in the background
-``test=random`` (11, 12) random traffic over sets with more lines than ways, output   8,859 pass
+``test=random`` (11)     random traffic over sets with more lines than ways, output   8,895 pass
                          stalls, NACKs and interventions from the homes, final sweep
-``test=collide``         every agent on one line, ten lines in one set, write-back   11,995 pass
-                         and upgrade races, then random traffic
-``test=directed``        every command in every directory and RLC state, discards,   12,021 fail
-                         registers, owner write-back under a lock, stalled outputs,
-                         the cases of the messages model (section 6), the protocol
-                         steps (section 10)
-``test=pressure``        transient table full, sets with every way locked, evictions  7,219 pass
-                         with many sharers, bursts, RLC recalls
-``test=core_reset``      core reset alone in mid-traffic, first access after it,     12,341 pass
-(15)                     core resets during a configuration write, output packets
-                         across a core reset (section 11)
-``test=core_reset``      the same with the traffic of seeds 9 and 20, which leaves a  6,909 fail
-(9, 20)                  memory read open at the reset
-``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write, and  3,429 pass
-                         right after an access is taken (section 11)
-``test=stall``           link_out takes no request for 3,000 cycles, responses go on  8,940 pass
-``test=hazards``         RLC reads right behind their fill, the response line and    12,049 pass
+``test=random`` (12)     the same with seed 12                                        8,771 pass
+``test=collide``         every agent on one line, ten lines in one set, write-back   11,931 pass
+                         and upgrade races, then random traffic and a sweep
+``test=directed``        registers, every command in every directory and RLC state,  21,657 pass
+                         discards, owner write-back under a lock, line slots,
+                         socket reads behind stalled outputs, RLC misses back to
+                         back, socket write-backs that overtake a held
+                         intervention, the cases of the messages model (section
+                         6), the protocol steps with inexact entries and home and
+                         RLC sets without a usable way (section 10), then the
+                         races of ``test=collide``
+``test=pressure``        transient table full, sets with every way locked, evictions  7,043 pass
+                         with many sharers, bursts, RLC recalls, random traffic
+``test=core_reset`` (15) core reset alone in mid-traffic, first access after it,     23,977 pass
+                         core resets during a configuration write and read, then
+                         packets across a core reset, with a held beat 1 and in
+                         streams on all three outputs, and again with receivers
+                         that hold their readies over the reset (section 11)
+``test=core_reset`` (9)  the same with the traffic of seed 9                         23,997 pass
+``test=core_reset`` (20) the same with the traffic of seed 20                        24,193 pass
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write,      3,564 pass
+                         with an enabled cause pending, and right after an access
+                         is taken (section 11)
+``test=stall``           link_out takes no request for 3,000 cycles while responses   8,648 pass
+                         go on, then a sweep
+``test=hazards``         RLC reads right behind their fill, the response line and    25,803 pass
                          reuse of mesh_in lines, owner write-backs right behind the
                          request or the miss that locks their line, RLC misses right
-                         behind a line locked in the transient table alone; then
-                         responses behind a refused request, interventions behind
-                         socket requests that wait for link_out, the two classes
-                         in turn on link_out and on mesh_out; then single and
-                         double errors in both arrays, retirement beyond the
-                         registers, a dirty line behind a retired way, reads one
-                         to four cycles behind a scrub; then answers sent 0 to 12
-                         cycles behind the request that locks an inexact home or
-                         RLC line (section 8); then the cases of the pipeline
-                         model (section 6)
+                         behind a line locked in the transient table alone or
+                         behind an invalidation; then responses behind a refused
+                         request, interventions behind socket requests that wait
+                         for link_out, the two classes in turn on link_out and on
+                         mesh_out, multicasts into held outputs, RLC victim
+                         write-backs held at link_out; then single and double
+                         errors in both arrays, retirement beyond the registers, a
+                         dirty line behind a retired way, reads one to four cycles
+                         behind a scrub; then answers sent 0 to 12 cycles behind
+                         the request that locks an inexact home or RLC line
+                         (section 8); then the cases of the pipeline model
+                         (section 6)
 ======================== =========================================================== ====== ======
 
-Four runs fail, each on a known fault of the RTL:
+All twelve runs pass. Sign-off reports 25 s of simulation for the twelve
+together (``rtl_simulation_s``, the sum of the wall times in their logs), and
+the bench check took 125 s with its build on a shared machine. Its workload
+run prints a request rate of 100%, a mixed request rate of 100%, a line rate
+of 100%, a hit latency of 9 cycles and a memory round trip of 38 cycles over
+115 reads. Section 5 gives how each is measured.
 
-- ``test=workload``: the input line rate check. ``mesh_in`` and ``link_in``
-  take 64 flits in 70 cycles (91%). ``mem_in`` takes 24 flits in 24 cycles.
-- ``test=directed``: the cases of the messages model. The first error is
-  the stale IDATA case, in which cluster 2 gets version 1 of the line where
-  the owner's WB wrote version 2, and memory is written back from version 2
-  to version 1. The RLC victim case fails next (section 6).
-- ``test=core_reset`` with seeds 9 and 20: the MDATA of a read sent before
-  the core reset is taken for the first read after it, which locked the same
-  line, and the requester gets a DATA that the model does not expect
-  (cycle 2,861 and 2,862).
+One run stands outside the twelve as the listed miss of ``TB_MISSES``. In
+``+test=directed +seed=1 +case=rlc_exclusive_without_way`` an exclusive read
+to an RLC set without a usable way is refused at every try, for the reason
+given in section 10. Run by ``make bench-misses`` on the same tree, it ends
+with ``BENCH FAIL`` at cycle 3,652 after this error::
 
-A scratch copy that merges the RTL changes made for these faults (commits
-d6af14a, 100ff87 and 9604b24) passes all twelve runs in 18 s. Its workload
-run prints a line rate of 100%, a hit latency of 9 cycles, a mixed request
-rate of 97% and a memory round trip of 38 cycles.
+    [3652] ERROR RLC set without a usable way: RDX of 2000461df9 by cluster 4 not served in 3000 cycles, 94 NACKs
 
 5 Workloads
 ===========
@@ -268,9 +279,10 @@ cluster owns, served by an INTS to the owner, its IDATA and an MWR. Of 16
 requests, 3 are hits, 6 memory reads, 4 write-backs and 3 interventions.
 The memory model answers a read 8 to 12 cycles after the MRD.
 
-The run prints the figures below, here from the RTL of 92e7b4f and the
-testbench of 0822e81; the mix table above is of the same run. The sign-off
-command names them ``bench_`` followed by the name printed.
+The run prints the figures below. They and the mix table above are from
+the bench check of section 4, on the RTL of 611b291 and the testbench of
+1f28d91. The sign-off command names them ``bench_`` followed by the name
+printed.
 
 ============================== ======= ==============================================================
 FIGURE line                    Value   Measure
@@ -298,10 +310,9 @@ section 3.6).
 The input line rate check streams 32 write-backs into ``mesh_in``, then 32
 into ``link_in``, then the read data of 12 reads held at memory into
 ``mem_in``, one input at a time, and fails an input that takes fewer than
-one flit per cycle from its first flit to its last. At 8c4fdb3 ``mesh_in``
-and ``link_in`` took 64 flits in 70 cycles (91%) and ``mem_in`` 24 in 24.
-At 8608bae each input takes one flit per cycle (64 in 64, 64 in 64 and 24
-in 24).
+one flit per cycle from its first flit to its last. In the bench check of
+section 4 each input takes one flit per cycle (64 in 64, 64 in 64 and 24 in
+24).
 
 6 Cases of the models
 =====================
@@ -311,7 +322,8 @@ at the pins, listed below with its result on the RTL frozen at 8c4fdb3. A
 step run alone (``+case=NAME``) skips the steps of its run ahead of it. The
 last column names the RTL or the scratch copy on which each step was seen
 to fail. Without the forwarding of an allocation the RTL's own assertion
-stops the run first, so that scratch copy has the assertion removed.
+stops the run first, so that scratch copy has the assertion removed. On the
+RTL of 611b291 every step passes, in its run (section 4) and alone.
 
 =========================================== ================================== ======= ==============================================
 Case                                        Run, step                          8c4fdb3 Seen to fail
@@ -558,8 +570,7 @@ alone, the hazards run failed in that round with four RDs followed by four
 ACKs ("link_out sent 8 packets with 1 changes of class after the third, the
 classes alternate while both wait (ready high in alternate cycles, ...)",
 cycle 10,056). The mutated netlist of sign-off failed the same run with
-the same message at the same cycle. The RTL passes the round, and the
-twelve runs took 26 s of simulation together in sign-off's bench check.
+the same message at the same cycle. The RTL passes the round.
 
 The mesh output is another instance of the same port and makes the same
 choice, but neither draw holds a last-class mutant of it. On scratch copies
@@ -577,9 +588,8 @@ changes of class after the first, the classes alternate while both wait
 (ready high in alternate cycles, ...)", cycle 11,085). The inverted register
 failed it in the first round with the responses first (the same message
 with "ready held high", cycle 10,557). The value stuck at 0 in the same
-place failed the second round with 2 changes. The RTL passes both rounds,
-and the twelve runs took 23 s of simulation together in sign-off's bench
-check. The mutant check alone on the testbench of e9b7e6d gave every mutant
+place failed the second round with 2 changes. The RTL passes both rounds.
+The mutant check alone on the testbench of e9b7e6d gave every mutant
 the same verdict as on 32bbff0 and took 1,005 s with three jobs, so the
 figures below do not change.
 
@@ -675,6 +685,9 @@ testbench of e9b7e6d. All twelve runs pass there.
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
   rules (interface specification, section 6.3). It is the one listed miss
   in ``TB_MISSES``, outside the twelve runs of sign-off.
+- ``inexact_traffic`` run alone fails on seeds 2 and 4 with INVs and INTS
+  that the model does not expect (section 10). The directed run, which
+  runs it on seed 1 behind the other steps, passes. It is not a listed miss.
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
   the control draw on the RTL of 92e7b4f with the testbenches of 32bbff0
   and e9b7e6d (section 8, ``--only mutants``). The full draw misses its
@@ -799,11 +812,10 @@ reports the same packet at the same cycle. In the full directed run the
 first failing step ends the run when the slice does not go quiet after it,
 because the model is then behind the slice.
 
-An exclusive read to an RLC set without a usable way is still refused,
-because an exclusive copy on this socket needs an entry that names the
-cluster that holds it. Its check runs alone, as
-``+case=rlc_exclusive_without_way`` of the directed run, outside the twelve
-runs of sign-off, and is listed in ``TB_MISSES``.
+An exclusive read to an RLC set without a usable way is refused, because
+an exclusive copy on this socket needs an entry that names the cluster that
+holds it. Its check runs alone, as ``+case=rlc_exclusive_without_way`` of
+the directed run, and is the listed miss of section 4.
 
 An inexact entry takes no IDATA, so a dirty line whose only entry took a
 two-bit error is read from memory, and its owner's data is lost, as the
@@ -815,11 +827,17 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-With the repaired RTL of f07164a merged into the testbench of 1179021 in a
-scratch copy, the twelve runs pass in 23 s together on a loaded machine,
-and so do all eight steps run alone (``inexact_traffic`` on seeds 1 to
-12). The exclusive read to the RLC set without a way is refused 94 times
-in 3,000 cycles there.
+On the RTL of 611b291 and the testbench of 1f28d91 all eight steps pass in
+the directed run, and the first seven pass alone. ``inexact_traffic`` run
+alone passes on seeds 1, 3 and 5 to 12 and fails on seeds 2 and 4. On seed
+2 the slice sends an INV on ``link_out`` to socket 0 at cycle 3,747 for a
+home line that the model holds in I with empty masks. Two more INVs follow,
+and the run does not go quiet. On seed 4 the same happens with socket 2 at
+cycle 1,369, and the run stops on too many errors (INTS, INVs and a NACK
+that the model does not expect). Both seeds pass with the same testbench
+on the RTL of 3dc7983 and fail on that of a8b4891, the first to issue one
+request per cycle. Whether the slice or the model is at fault has not been
+found.
 
 11 Port steps
 =============
@@ -901,8 +919,8 @@ twelve resets                                                       after the mi
 
 On 2dec67d the output packet leaves 9 cycles after the input's beat 0, while
 the input's beat 1 is still held, and the reset clears the output without
-its beat 1. The runs of seeds 9 and 20 fail at the same first three steps
-and at other offsets of the sweep.
+its beat 1. There the runs of seeds 9 and 20 failed at the same first three
+steps and at other offsets of the sweep.
 
 A slice that starts such a packet only once the input's beat 1 is in
 finishes it before the reset in the first three steps, which then only
@@ -941,6 +959,6 @@ Read    2            ``cfg_rvalid`` high at edge 2 and after the release, for
                      no read (cycle 3,553)
 ======= ============ =========================================================
 
-The run fails first in its earlier reset in the middle of a write, with
-``cfg_bvalid`` high at the second edge of the reset (cycle 1,759). It
-passes on the configuration slave of a7d0c90.
+On 2dec67d the run failed first in its earlier reset in the middle of a
+write, with ``cfg_bvalid`` high at the second edge of the reset (cycle
+1,759). It passes on the configuration slave of a7d0c90.
