@@ -18,6 +18,12 @@ typedef struct {
 } deferred_t;
 
 typedef struct {
+  int         set;
+  bit [39:0]  line;
+  entry_t     entry;
+} written_t;
+
+typedef struct {
   bit [39:0]  line[8];
   bit         used[8];
   bit         retired[8];
@@ -47,6 +53,7 @@ class archerfish_ref;
   // Locked lines, and misses whose victim is not yet seen
   txn         txns[bit [39:0]];
   deferred_t  deferred[$];
+  written_t   written[$];
   bit [39:0]  unlocked_line[32];
   longint     unlocked_at[32];
   int         unlocked_next;
@@ -89,6 +96,7 @@ class archerfish_ref;
     rlc.delete();
     txns.delete();
     deferred.delete();
+    written.delete();
     for (int i = 0; i < 32; i++) begin
       unlocked_line[i] = '0;
       unlocked_at[i]   = -1;
@@ -123,6 +131,7 @@ class archerfish_ref;
     foreach (o.txns[a])
       txns[a] = o.txns[a].clone();
     deferred            = o.deferred;
+    written             = o.written;
     unlocked_line       = o.unlocked_line;
     unlocked_at         = o.unlocked_at;
     unlocked_next       = o.unlocked_next;
@@ -653,23 +662,55 @@ class archerfish_ref;
       tb_note($sformatf("model: evict home %h", victim));
   endfunction
 
+  // An owner's WB to a line of a set whose miss has not shown its victim
+  // may have come in behind that miss, which then evicted the line and took
+  // the WB under the lock. The entry is kept until the victim shows.
+  function int written_line(bit [39:0] addr);
+    foreach (written[n])
+      if (written[n].line == addr)
+        return n;
+    return -1;
+  endfunction
+
+  function bit restore_written(bit [39:0] addr);
+    int n = written_line(addr);
+    int set = addr_set(addr);
+    if (n < 0 || written[n].entry.way < 0 || dsets[set].used[written[n].entry.way])
+      return 1'b0;
+    home[addr] = written[n].entry;
+    dsets[set].line[written[n].entry.way] = addr;
+    dsets[set].used[written[n].entry.way] = 1'b1;
+    return 1'b1;
+  endfunction
+
   // A deferred victim becomes known from its first invalidation
   function bit resolve_victim(pkt_t p, ref pkt_t outs[$]);
     int set = addr_set(p.h.addr);
+    bit late_wb = 1'b0;
     for (int i = 0; i < deferred.size(); i++) begin
       deferred_t d = deferred[i];
       if (d.set != set || d.rq.tag != p.h.req_tag || d.rq.cluster != p.h.req_cluster
           || d.rq.socket != p.h.req_socket)
         continue;
-      if (!home.exists(p.h.addr) || txns.exists(p.h.addr))
+      if (txns.exists(p.h.addr))
         continue;
-      if (home_get(p.h.addr).way < 0)
+      if (!home.exists(p.h.addr) && restore_written(p.h.addr))
+        late_wb = 1'b1;
+      if (!home.exists(p.h.addr) || home_get(p.h.addr).way < 0)
         continue;
       begin
         int way = home[p.h.addr].way;
         deferred.delete(i);
         dsets[set].rr_unknown = 1'b1;
         evict_home(p.h.addr, d.rq, outs);
+        if (late_wb) begin
+          txns[p.h.addr].owner = -1;
+          written.delete(written_line(p.h.addr));
+        end
+        if (!set_has_deferral(set))
+          for (int n = written.size() - 1; n >= 0; n--)
+            if (written[n].set == set)
+              written.delete(n);
         dsets[set].line[way] = d.line;
         dsets[set].used[way] = 1'b1;
         dsets[set].rr = (way + 1) % 8;
@@ -831,6 +872,15 @@ class archerfish_ref;
       if (home.exists(a) && home_owner(home_get(a), r)) begin
         outs.push_back(memory_request(CMD_MWR, a, r, line_version(p.data)));
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
+        if (written_line(a) >= 0)
+          written.delete(written_line(a));
+        if (set_has_deferral(set)) begin
+          written_t w;
+          w.set   = set;
+          w.line  = a;
+          w.entry = home[a];
+          written.push_back(w);
+        end
         way = home[a].way;
         home.delete(a);
         if (way >= 0) begin
