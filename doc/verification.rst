@@ -685,9 +685,6 @@ testbench of e9b7e6d. All twelve runs pass there.
   (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
   rules (interface specification, section 6.3). It is the one listed miss
   in ``TB_MISSES``, outside the twelve runs of sign-off.
-- ``inexact_traffic`` run alone fails on seeds 2 and 4 with INVs and INTS
-  that the model does not expect (section 10). The directed run, which
-  runs it on seed 1 behind the other steps, passes. It is not a listed miss.
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
   the control draw on the RTL of 92e7b4f with the testbenches of 32bbff0
   and e9b7e6d (section 8, ``--only mutants``). The full draw misses its
@@ -827,17 +824,30 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-On the RTL of 611b291 and the testbench of 1f28d91 all eight steps pass in
-the directed run, and the first seven pass alone. ``inexact_traffic`` run
-alone passes on seeds 1, 3 and 5 to 12 and fails on seeds 2 and 4. On seed
-2 the slice sends an INV on ``link_out`` to socket 0 at cycle 3,747 for a
-home line that the model holds in I with empty masks. Two more INVs follow,
-and the run does not go quiet. On seed 4 the same happens with socket 2 at
-cycle 1,369, and the run stops on too many errors (INTS, INVs and a NACK
-that the model does not expect). Both seeds pass with the same testbench
-on the RTL of 3dc7983 and fail on that of a8b4891, the first to issue one
-request per cycle. Whether the slice or the model is at fault has not been
-found.
+On the RTL of 611b291 all eight steps pass in the directed run, and each
+passes alone. ``inexact_traffic`` run alone passes on seeds 1 to 12.
+
+Seeds 2 and 4 failed alone with the testbench of 1f28d91 on the RTL of
+a8b4891 and later, whose deeper ``link_out`` request queue lets a response
+overtake more requests. On seed 2, socket 6's RD of line a0004808d9 and then
+socket 0's WB of line a00047e8d9 enter on ``link_in`` two cycles apart,
+both in set 13. The RD misses and evicts a00047e8d9, which is GI with
+socket 0 as its owner, so the WB comes in under the eviction's lock and is
+taken with MWR and ACK (interface specification, sections 4.4 and 4.6). The
+ACK leaves at cycle 3,744 and the eviction's INV to socket 0 at cycle
+3,747, behind the RD's INTS in the request queue. The model, which learns
+a miss's victim from its first INV when the round-robin pointer is not
+known, had applied the WB to an unlocked line and freed its way, so it
+could not take the INV. Seed 4 is the same case at cycle 1,369 (RD of
+a00047e8d9, WB of a0004818d9 by socket 2). The slice follows the rules.
+
+The model now keeps the entry that an owner's WB removes while a miss in
+its set still waits for its victim. When the victim's INV names that line,
+the entry is restored and evicted, and the eviction's owner counts as
+written back under the lock, so no IDATA carries the line. With a slice in
+which the owner's WB under a lock is discarded, the step fails on both
+seeds with a stale line at the reader (seed 2, DATAX of a00047e8d9 at
+cycle 3,900). All twelve runs pass with the mended model.
 
 11 Port steps
 =============
