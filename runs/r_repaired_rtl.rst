@@ -155,7 +155,41 @@ and layout scripts are those of 611b291: the DEFs came out the same (md5
   (1,744 s, on 108 of the die's 540 windows, the macros taken as their
   LEF pins), verdict SIGNOFF PARTIAL as an ``--only`` run.
 
-The ``goals`` check of B17 and the ``clocks``, ``sdc`` and ``goals``
-checks of either revision, which wait on the constraint audit, have not
-been run to the end on the repaired RTL, and ``check-views-faults`` was
-not run on either.
+The whole run ``signoff_a6`` later judged R22 with every check
+(``signoff_a6.rst``), and ran ``check-views-faults`` on R22's views. B17's
+remaining checks were judged by two more ``--only`` runs, ``signoff_b5``
+at 1f28d91 and ``signoff_b6`` at 71fbe8b (both with the RTL, constraints
+and layout scripts of 611b291), each with its own output folder:
+
+- ``signoff_b5`` (``--only sdc,clocks,constrained,exceptions,goals,coverage
+  -j 4``) passed ``coverage`` (140 s), ``exceptions``, ``constrained``,
+  ``clocks`` and ``sdc`` (8,614 to 8,622 s, the audit running beside
+  ``signoff_a6``'s for its first 40 minutes). Port registers of clk lie
+  within 22.5 ps of the mean at SS (limit 53.6 ps), and clock slew is
+  33.2 ps. Its ``goals`` check ended in ERROR, because a run that leaves
+  out ``bench`` and ``placement`` has none of the figures that the goals
+  read, so the run's verdict was SIGNOFF FAIL with no check of the design
+  failed.
+- ``signoff_b6`` (``--only design,bench,placement,structure,goals -j 4``)
+  passed all five, ``goals`` 5 of 5: request rate 100%, line rate 100%,
+  hit latency 9 cycles, outline 51,626 um² against 53,770 and against
+  revision B's own 51,630.
+
+Every check of sign-off has now passed on B17 in one of ``signoff_b3`` to
+``signoff_b6``, the mutant check aside, which judges the RTL and is open
+at 25 of 30 for both revisions. One whole run of B17 has not been made,
+and ``check-views-faults`` was not run on B17's views.
+
+The lines of ``signoff_b5`` and ``signoff_b6``::
+
+    PASS  exceptions   3 of 3 items passed, 8614 s
+    PASS  constrained  19 of 19 items passed, 8617 s
+    PASS  clocks       16 of 16 items passed, 8617 s
+    PASS  sdc          21 of 21 items passed, 8622 s
+    ERROR goals        0 of 5 items passed, 0 s
+            error bench_request_rate_pct: this run measured no figure bench_request_rate_pct; ...
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 155 s
+    PASS  goals        5 of 5 items passed, 0 s

@@ -170,5 +170,6 @@ The records of the deciding runs are in this folder:
 - ``checks_repaired_rtl.rst``: log excerpts of the checks of the rebuilt
   R22 and B17 (``signoff_b4``, views, abstract trial, CI)
 - ``r_repaired_rtl.rst``: layouts of the repaired RTL (R19 to R22, B17),
-  and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3``)
+  and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3`` to
+  ``signoff_b6``)
 - ``signoff_a6.rst``: the whole sign-off run of R22

@@ -138,5 +138,14 @@ mutant check alone catches 19 of 20 of the control draw (against 18 in this
 run) and still 25 of 30 of the full draw. The layout and constraints did
 not change.
 
-Revision B (B17) had no whole run here. The run ``signoff_b5`` judged its
-constraint checks, goals and coverage with ``--only`` (``r_repaired_rtl.rst``).
+Revision B (B17) had no whole run here. The runs ``signoff_b5`` and
+``signoff_b6`` judged its constraint checks, coverage and goals with
+``--only`` (``r_repaired_rtl.rst``), and all passed but the goals check of
+``signoff_b5``, which had none of its figures in that selection of checks
+and passed in ``signoff_b6``.
+
+The reference model of 126d4e1 follows an owner's WB that the slice takes
+under an eviction's lock when the miss that evicts entered just ahead of
+it. Run alone, the directed run's ``inexact_traffic`` step had failed on
+seeds 2 and 4 with the model at fault, not the slice (test plan, section
+10). The twelve runs of sign-off pass with it.
