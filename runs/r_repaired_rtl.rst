@@ -164,7 +164,7 @@ and layout scripts of 611b291), each with its own output folder:
 - ``signoff_b5`` (``--only sdc,clocks,constrained,exceptions,goals,coverage
   -j 4``) passed ``coverage`` (140 s), ``exceptions``, ``constrained``,
   ``clocks`` and ``sdc`` (8,614 to 8,622 s, the audit running beside
-  ``signoff_a6``'s for its first 40 minutes). Port registers of clk lie
+  ``signoff_a6``'s for its first 26 minutes). Port registers of clk lie
   within 22.5 ps of the mean at SS (limit 53.6 ps), and clock slew is
   33.2 ps. Its ``goals`` check ended in ERROR, because a run that leaves
   out ``bench`` and ``placement`` has none of the figures that the goals
