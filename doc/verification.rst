@@ -827,19 +827,11 @@ design review finding S4, which had the owner's data reach the reader.
 On the RTL of 611b291 all eight steps pass in the directed run, and each
 passes alone. ``inexact_traffic`` run alone passes on seeds 1 to 12.
 
-Seeds 2 and 4 failed alone with the testbench of 1f28d91 on the RTL of
-a8b4891 and later, whose deeper ``link_out`` request queue lets a response
-overtake more requests. On seed 2, socket 6's RD of line a0004808d9 and then
-socket 0's WB of line a00047e8d9 enter on ``link_in`` two cycles apart,
-both in set 13. The RD misses and evicts a00047e8d9, which is GI with
-socket 0 as its owner, so the WB comes in under the eviction's lock and is
-taken with MWR and ACK (interface specification, sections 4.4 and 4.6). The
-ACK leaves at cycle 3,744 and the eviction's INV to socket 0 at cycle
-3,747, behind the RD's INTS in the request queue. The model, which learns
-a miss's victim from its first INV when the round-robin pointer is not
-known, had applied the WB to an unlocked line and freed its way, so it
-could not take the INV. Seed 4 is the same case at cycle 1,369 (RD of
-a00047e8d9, WB of a0004818d9 by socket 2). The slice follows the rules.
+A WB from a socket owner can enter the pipeline right behind a miss of
+its set that evicts its line, as on seeds 2 and 4. The WB is then taken
+under the eviction's lock with MWR and ACK (interface specification,
+sections 4.4 and 4.6), and the eviction's INV to the owner can leave after
+the ACK, behind other requests in the ``link_out`` request queue.
 
 The model now keeps the entry that an owner's WB removes while a miss in
 its set still waits for its victim. When the victim's INV names that line,
