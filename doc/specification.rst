@@ -314,10 +314,10 @@ Own line           the next entry of the line of the        hits the written way
                    request or response, in its hit way or   have the same tag. A hit that S4 found in
                    in its victim's way                      the written way under another tag is
                                                             dropped, and the request is a miss.
-RLC recall         the victim's entry, locked, in the       a hit that S4 found in that way is
-                   victim's way                             dropped. The victim's line is locked in
-                                                            the transient table, so a request for it
-                                                            is refused with NACK.
+RLC recall         the victim's entry, locked, in the       hits the written way when S4 found its
+                   victim's way                             hit in that way, since the way keeps its
+                                                            line. The victim's owner can then write
+                                                            back under the recall's lock.
 Scrub              the corrected entry of the lowest way    the hit that S4 found stands. S4 read and
                    with an error, when that error is a      corrected the same entry, because no write
                    single bit and the request ahead writes  reaches that way between the two reads.

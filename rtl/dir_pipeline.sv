@@ -586,9 +586,11 @@ module dir_pipeline
   // Writes of the three requests ahead of the one at S5
   array_write_t s6_write;
   logic         s6_own_line;
+  logic         s6_recall;
   logic         s6_write_valid_copy;
   logic         s6_write_array_copy;
   logic         s6_own_line_copy;
+  logic         s6_recall_copy;
   logic         s6_scrub;
   mask_counts_t s6_write_counts;
   array_write_t s7_write;
@@ -1066,18 +1068,25 @@ module dir_pipeline
   // between the two reads.
   logic      near_target;
   logic      near_hit;
+  logic      near_kept;
   logic      hit_stale;
   way_info_t near_info;
 
+  // A recall writes the victim's own line back into its way, so a request
+  // that S4 found hit in that way hits the recalled entry. The compare
+  // uses registered ways only and sits beside the set compare.
+  assign near_kept   = s6_recall & (|s5_hit_select) & (s5_hit_way == s6_write.way);
   assign near_target = s5_home ? near_dir_set : near_rlc_set;
-  assign near_hit    = near_target & s6_own_line & s5_near_tag;
+  assign near_hit    = near_target & ((s6_own_line & s5_near_tag) | near_kept);
 
   // Second copy of the distance-1 hit, for the payload side
   logic near_target_copy;
+  logic near_kept_copy;
   logic near_hit_copy;
 
+  assign near_kept_copy   = s6_recall_copy & (|s5_hit_select) & (s5_hit_way == s6_write.way);
   assign near_target_copy = s6_write_valid_copy & (s6_write_array_copy == rlc) & s5_near_set_copy;
-  assign near_hit_copy    = near_target_copy & s6_own_line_copy & s5_near_tag_copy;
+  assign near_hit_copy    = near_target_copy & ((s6_own_line_copy & s5_near_tag_copy) | near_kept_copy);
   assign hit_stale   = |(s5_hit_select & near_way) & ~s6_scrub;
   assign near_info   = s5_home ? near_dir_info : near_rlc_info;
   assign hit         = near_hit | ((|s5_hit_select) & ~hit_stale);
@@ -2259,6 +2268,8 @@ module dir_pipeline
     if (s5_valid) begin
       s6_own_line         <= request_write & (action != ACT_RLC_RECALL);
       s6_own_line_copy    <= request_write & (action != ACT_RLC_RECALL);
+      s6_recall           <= request_write & (action == ACT_RLC_RECALL);
+      s6_recall_copy      <= request_write & (action == ACT_RLC_RECALL);
       s6_scrub            <= scrub;
       s6_write.array      <= rlc;
       s6_write_array_copy <= rlc;
