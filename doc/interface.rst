@@ -358,10 +358,11 @@ other sharer the ACK is sent at once and the line is not locked. An UPG on
 an inexact entry is served as one from a non-sharer.
 
 Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
-with the line, ACK to ``r``, final state I. A WB from any other agent to a
-line that is not locked is acknowledged with ACK and its data discarded,
-unless the entry is inexact or the set has no usable way (section 6.3);
-the directory does not change.
+with the line, ACK to ``r``, final state I. Only the owner that an exact
+entry names is written to memory. A WB from any other agent to a line that
+is not locked is acknowledged with ACK and its data discarded, also when
+the entry is inexact or the set has no usable way (section 6.3), because
+its line can be older than memory. The directory does not change.
 
 Data for the requester in the counted cases comes from the IDATA of the
 owner (``o`` in LI, ``t`` in GI), as section 4.4 specifies. If no answer
@@ -404,9 +405,8 @@ when the line was locked. While a line is locked:
 - IDATA and IACK answers are counted. An IDATA carries the line only when
   its sender (``src_cluster`` on the mesh, ``src_socket`` on the link) is
   the owner that the entry named as the line was locked, and only while
-  that owner has not written back under the lock. The one exception is a
-  home line of a set with no usable way (section 6.3), where every IDATA
-  carries the line. Any other IDATA is counted as an answer, and its line
+  that owner has not written back under the lock. Any other IDATA is
+  counted as an answer, and its line
   is neither sent nor written to memory or to the RLC data, because it can
   come from a copy kept for a WB (section 4.2, rule 3) that is older than
   memory. An exact entry in LV or GV, an inexact entry and a NOTIN line at
@@ -697,8 +697,7 @@ the way is excluded only while its error is seen on reading; each such read
 counts it in UNCORRECTABLE_COUNT and raises RETIRE_FULL again. ERROR_LOG's
 SYNDROME holds the seven syndrome bits as the specification defines them. A set with a
 retired way works on with its remaining ways, and allocates with the
-``inexact`` flag (section 4.1). At the home a WB to an unlocked inexact
-entry is written to memory and acknowledged, and the entry does not change.
+``inexact`` flag (section 4.1).
 
 A set has no usable way when each of its ways is retired or shows an
 uncorrectable error on the read. A miss in such a set takes no way, writes
@@ -707,8 +706,8 @@ entry, which locks the line while the transaction is open, and room on
 ``link_out`` as section 4.4 gives. At the home the request is served as on
 an inexact entry that is never stored: INTS for a RD, or INV for a RDX or
 UPG, to every cluster and every other socket but the requester, counted,
-then DATA or DATAX as section 4.4 gives. A WB to such a line is written to
-memory and acknowledged. At the RLC a RD goes to the home, and the home's
+then DATA or DATAX as section 4.4 gives. A WB to such a line is
+acknowledged and discarded (section 4.3). At the RLC a RD goes to the home, and the home's
 DATA goes on to ``c`` without being kept, so the line stays NOTIN. A RDX or
 UPG is answered with NACK, because an exclusive copy on the socket would
 have no entry to name its owner.
@@ -723,10 +722,9 @@ that takes the entry from the bypass.
 An uncorrectable error loses the state of the line whose entry it was. The
 slice signals it and carries on. It does not recover the line's copies; that
 is left to system software. A later inexact entry for the line reaches
-every copy, so that a new owner is the only one, but the IDATA of a dirty
-copy that the lost entry named is dropped (section 4.4). At the home such a
-copy reaches memory only when its holder writes it back while the line is
-not locked, and at the RLC it is not recovered. A transaction whose line's
+every copy, so that a new owner is the only one, but the IDATA and the WB
+of a dirty copy that the lost entry named are dropped (sections 4.3 and
+4.4), since no entry names its holder. A transaction whose line's
 entry takes an uncorrectable error while it is open ends without storing
 the line's state, and a way that no RETIRED register holds keeps its error.
 

@@ -351,8 +351,6 @@ owner                6     valid, socket or cluster, and number of the exact own
                            line was locked; cleared by that owner's WB under the lock
 start inexact        1     the RLC entry was inexact when its RDX went to the home, so that
                            the home's NACK restores the full mask
-no entry             1     the line is served without an entry, in a set with no usable way,
-                           so that at the home every IDATA carries the line
 held intervention    17    an INTS or INV that an RLC holds back on this line (section 5,
                            item 3): valid, command and the requester fields to echo
 ==================== ===== ==================================================================
@@ -630,9 +628,8 @@ points below. Each is given with its reason.
    evicted line's answers.
 
 9. A last answer that carries no line means that memory is current, and the
-   home reads it. A write-back taken under the lock, and at a set with no
-   usable way an earlier IDATA that carried the line (item 14), was sent to
-   memory ahead of the read, which memory performs in order (interface
+   home reads it. A write-back taken under the lock was sent to memory
+   ahead of the read, which memory performs in order (interface
    specification, section 4.2, rule 6).
 
 10. A request never waits for room in the ``link_out`` request queue. Its
@@ -664,8 +661,7 @@ points below. Each is given with its reason.
     overwrote memory with a stale line in the messages model.
 
 13. An IDATA carries the requester's line only when it comes from the owner
-    that the transaction intervened, before that owner's WB under the lock,
-    or at a home set with no usable way (item 14).
+    that the transaction intervened, before that owner's WB under the lock.
     An agent answers from the copy that it keeps for a WB until the WB's ACK
     arrives (interface specification, section 4.2, rule 3), so any other
     IDATA can be older than memory. The messages model found two such
@@ -677,17 +673,21 @@ points below. Each is given with its reason.
     is read from memory at the last answer. An inexact entry and a NOTIN
     line name no owner, so their IDATA is dropped as well. A copy kept for
     a write-back can answer them after memory has taken a newer line
-    through an exact entry whose free way the set has since reused. The
-    IDATA of a dirty copy that a lost entry named is dropped with it, since
-    the two cannot be told apart, and that copy is lost unless its holder
-    writes it back (interface specification, section 6.3).
+    through an exact entry whose free way the set has since reused. A WB
+    to a line that is not locked is written to memory only from the owner
+    that an exact entry names, for the same reason. A WB is a request and
+    is ordered neither against its sender's IDATA nor against the packets
+    of other agents (interface specification, section 4.2, rule 7), so it
+    can arrive after a newer line has reached memory, at an inexact entry
+    or at a set with no usable way. The IDATA and the WB of a dirty copy
+    that a lost entry named are dropped with them, since they cannot be
+    told apart, and recovering that copy is left to system software
+    (interface specification, section 6.3).
 
 14. A set with no usable way serves its requests without a way instead of
     refusing them for good. The home asks every agent, as for an inexact
-    entry, and there every IDATA carries the line, because no entry could
-    name the holder of a dirty copy that such a transaction granted. An
-    IDATA that is not the last answer goes to memory, and the requester's
-    line is read from there. The RLC serves only RD this way and refuses
+    entry, and reads the requester's line from memory at the last answer.
+    The RLC serves only RD this way and refuses
     RDX and UPG. A cluster's exclusive copy would need an entry naming it,
     because another cluster's request for the line would otherwise reach
     the home as a request from its owner, which the home refuses. The

@@ -78,7 +78,6 @@ package action_pkg;
     ACT_HOME_UPGRADE_INV  = 6'd10,
     ACT_HOME_WB_OWNER     = 6'd11,
     ACT_HOME_WB_DISCARD   = 6'd12,
-    ACT_HOME_WB_MEMORY    = 6'd13,
     ACT_HOME_WB_LOCKED    = 6'd14,
 
     ACT_RLC_READ_HIT      = 6'd15,

@@ -1462,11 +1462,11 @@ module dir_pipeline
                    | (header.cmd == CMD_MDATA);
   assign idata_now = (header.cmd == CMD_IDATA);
 
-  // An IDATA carries the line only from the owner taken at the lock, before
-  // its WB, or when no entry can name one. Any other is counted and dropped,
+  // An IDATA carries the line only from the owner that the open
+  // transaction names, before its WB. Any other is counted and dropped,
   // since it may come from a copy kept for a write-back older than memory.
-  // An inexact entry is no exception.
-  assign idata_line = idata_now & (open.no_entry | facts.answer_owner);
+  // An inexact entry and a set without a usable way are no exception.
+  assign idata_line = idata_now & facts.answer_owner;
   assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
 
@@ -1679,7 +1679,6 @@ module dir_pipeline
     start_payload.owner_valid    = hit_owner_valid;
     start_payload.owner_link     = hit_owner_link;
     start_payload.owner_id       = hit_owner_id;
-    start_payload.no_entry       = ~hit & no_way;
 
     victim_payload                = '0;
     victim_payload.kind           = s5_home ? KIND_HOME_EVICT : KIND_RLC_EVICT;
@@ -1757,10 +1756,10 @@ module dir_pipeline
         plan.rsp_cmd         = CMD_ACK;
         request_write        = 1'b1;
       end
-      ACT_HOME_WB_OWNER, ACT_HOME_WB_MEMORY, ACT_HOME_WB_DISCARD: begin
+      ACT_HOME_WB_OWNER, ACT_HOME_WB_DISCARD: begin
         plan.roles.requester = 1'b1;
         plan.rsp_cmd         = CMD_ACK;
-        plan.roles.memory    = (action != ACT_HOME_WB_DISCARD);
+        plan.roles.memory    = (action == ACT_HOME_WB_OWNER);
         plan.memory_cmd      = CMD_MWR;
         request_write        = (action == ACT_HOME_WB_OWNER);
       end
@@ -2150,8 +2149,8 @@ module dir_pipeline
   end
 
   // A corrected way goes back to its array when the request cannot write.
-  // Every start writes its entry but a WB from other than the exact owner
-  // (discarded or sent on to memory). That is taken from the command and
+  // Every start writes its entry but a WB from other than the exact owner,
+  // which is discarded. That is taken from the command and
   // the owner bit, not from the decoded starts, to keep the decoders off
   // the select of the written entry.
   logic may_write;

@@ -37,10 +37,11 @@ module state_decoder
   action_t home_wb;
   action_t rlc_wb;
 
-  assign home_wb = (in.hit & in.owner) ? ACT_HOME_WB_OWNER
-                 : (in.hit & in.inexact) ? ACT_HOME_WB_MEMORY : ACT_HOME_WB_DISCARD;
-  // A cluster holds a remote line dirty only while the RLC has it LI, so a
-  // WB from any other cluster, a NOTIN line's included, is stale
+  // Only the owner that an exact entry names is written. Any other WB,
+  // to an inexact entry or to a set without a usable way too, can be older
+  // than memory. At the RLC a cluster holds a remote line dirty only while
+  // the line is LI, so a WB to a NOTIN line is stale as well.
+  assign home_wb = (in.hit & in.owner) ? ACT_HOME_WB_OWNER : ACT_HOME_WB_DISCARD;
   assign rlc_wb  = (in.hit & in.owner) ? ACT_RLC_WB_OWNER : ACT_RLC_WB_DISCARD;
 
   // ==========================================================================
@@ -86,9 +87,6 @@ module state_decoder
         home_action = ACT_HOME_WB_DISCARD;
       end else if (in.locked) begin
         home_action = ACT_HOME_WB_LOCKED;
-      end else if (~in.hit & in.no_way) begin
-        // No entry can name the owner, as on an inexact entry
-        home_action = ACT_HOME_WB_MEMORY;
       end else begin
         home_action = home_wb;
       end

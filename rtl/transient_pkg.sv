@@ -51,7 +51,6 @@ package transient_pkg;
     logic        owner_link;        // ... a socket, else a cluster
     logic [3:0]  owner_id;
     logic        start_inexact;     // entry was inexact at the start
-    logic        no_entry;          // set without a usable way, so any IDATA carries the line
     logic        held_valid;        // intervention from the home waits
     logic        held_inv;
     logic [2:0]  held_socket;
