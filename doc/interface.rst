@@ -404,8 +404,10 @@ when the line was locked. While a line is locked:
   be older than the owner's.
 - IDATA and IACK answers are counted. An IDATA carries the line only when
   its sender (``src_cluster`` on the mesh, ``src_socket`` on the link) is
-  the owner that the entry named as the line was locked, and only while
-  that owner has not written back under the lock. Any other IDATA is
+  the owner that the transient entry names, and only while that owner has
+  not written back under the lock. The owner is the one that the entry
+  named as the line was locked, or, at a set with no usable way, the
+  requester once its DATAX has left (section 6.3). Any other IDATA is
   counted as an answer, and its line
   is neither sent nor written to memory or to the RLC data, because it can
   come from a copy kept for a WB (section 4.2, rule 3) that is older than
@@ -415,6 +417,10 @@ when the line was locked. While a line is locked:
   home, leave only when the last answer is in. An IDATA that carries the
   line and is not the last answer is written to memory with MWR, and the
   line is read from there at the end.
+- The requester is asked as well only by an exclusive read at a set with
+  no usable way (section 6.3). It holds that answer until its own response
+  has arrived (section 4.2, rule 9), so its answer is the last one, and
+  its DATAX or NACK leaves when every other answer is in.
 - A response that matches no locked line, or an MDATA of an earlier reset
   epoch (section 7.1), is discarded and counted (STRAY_COUNT, IRQ cause
   STRAY).
@@ -444,7 +450,9 @@ eviction) is answered with NACK when that queue has no room for two packets
 as the request enters the pipeline. The queue fills only while ``link_out``
 takes request beats more slowly than the slice makes them, for example while
 ``ready[0]`` is low. An action that sends no request on the link goes ahead.
-Every such NACK is counted in NACK_COUNT.
+Every such NACK is counted in NACK_COUNT. A header that an RLC exclusive read
+at a set with no usable way holds for its WB (section 6.3) is not room for a
+later request.
 
 4.5 Remote-line cache actions
 -----------------------------
@@ -496,7 +504,10 @@ read from there.
 
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an
-unlocked line, a NOTIN line included, is acknowledged and discarded. A
+unlocked line, a NOTIN line included, is acknowledged and discarded. A WB
+from the owner of a locked line that has no way in the RLC, at a set with
+no usable way, is answered with NACK. The owner keeps its copy, and its
+answer to the transaction's INV carries the line. A
 cluster holds a remote line dirty only while the RLC has it LI, so such a WB
 is older than the line that the RLC or the home holds.
 
@@ -703,14 +714,42 @@ A set has no usable way when each of its ways is retired or shows an
 uncorrectable error on the read. A miss in such a set takes no way, writes
 no entry and is not refused for that reason. It still needs a transient
 entry, which locks the line while the transaction is open, and room on
-``link_out`` as section 4.4 gives. At the home the request is served as on
-an inexact entry that is never stored: INTS for a RD, or INV for a RDX or
-UPG, to every cluster and every other socket but the requester, counted,
-then DATA or DATAX as section 4.4 gives. A WB to such a line is
-acknowledged and discarded (section 4.3). At the RLC a RD goes to the home, and the home's
-DATA goes on to ``c`` without being kept, so the line stays NOTIN. A RDX or
-UPG is answered with NACK, because an exclusive copy on the socket would
-have no entry to name its owner.
+``link_out`` as section 4.4 gives. No entry can name the holder of an
+exclusive copy after its transaction, so such a copy is brought back
+within the transaction that granted it, by the requester's own answer.
+
+At the home a RD gets INTS to every cluster and every other socket but the
+requester, counted. No answer carries the line, so the home sends MRD at
+the last answer and DATA from the MDATA. A RDX, or an UPG served as one,
+gets INV to every cluster and every other socket, the requester included,
+counted. When every answer but the requester's is in, the home sends MRD
+and then DATAX from the MDATA, and the transient entry names the requester
+as the owner from then on. The requester's answer ends the transaction. Its
+IDATA carries the line and is written to memory with MWR, and an IACK
+leaves memory current. A WB from the requester after its DATAX and before
+its answer is the owner's WB under the lock (section 4.4), and the IDATA
+after it carries nothing. Every other WB to the line is acknowledged and
+discarded (section 4.3).
+
+At the RLC a RD goes to the home, and the home's DATA goes on to ``c``
+without being kept, so the line stays NOTIN. A RDX, or an UPG served as
+one, sends RDX to the home and INV to every local cluster, ``c`` included,
+all counted. When the home's answer and every cluster's answer but that of
+``c`` are in, ``c`` gets DATAX with the home's line, or NACK if the home
+answered NACK. A line from the home that comes while cluster answers are
+still out waits in way 0 of the set's RLC data. From the DATAX on, the
+transient entry names ``c`` as the owner. The IDATA of ``c`` is sent to the
+home as a WB on ``link_out``, the home's ACK is counted, and the line ends
+NOTIN. An IACK from ``c`` ends the transaction with nothing written back.
+An intervention from the home on the line while it is locked is held and
+carried out at NOTIN when the transaction ends. The home takes the WB under
+its own lock, because this socket is the owner that it names.
+
+The RLC serves one exclusive read without a way at a time and answers
+another with NACK while one is open. The read is taken only with room for
+two packets in the ``link_out`` request queue, and it holds one header of
+that queue from its start until its WB is queued, or until it ends without
+one, so that the WB never waits for room (section 4.4).
 
 ECC_INJECT tests this path. With ARM set, the next entry written to the
 array chosen by ARRAY, by a request or a response (not a corrected entry

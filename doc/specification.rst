@@ -262,7 +262,10 @@ or WB of an eviction (section 5, item 10). Room that is held only by
 reservations of headers in S2 to S6 comes back within six cycles whatever
 the link does, so a request waits for that room rather than being refused.
 The choice costs two compares of the queue's occupancy with constants beside
-the existing room compares, and the S1 loop keeps its depth.
+the existing room compares, and the S1 loop keeps its depth. A header that
+an RLC exclusive read holds for its WB (section 5, item 14) stays out of the
+trim at S6 until the WB is pushed or the read ends, and a registered flag
+lowers both constants by one while it is held.
 
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
@@ -344,21 +347,23 @@ Field                Bits  Content
 valid                1     the entry holds a locked line
 address              40    the line address
 requester            15    socket, cluster and transaction tag of the opening request
-kind                 3     what opened the transaction: RD, RDX, UPG, WB, an eviction or an
-                           RLC recall
+kind                 4     what opened the transaction: RD, RDX, UPG, WB, an eviction, an
+                           RLC recall, or an exclusive read at a set with no usable way
 count                5     answers still expected, including a memory read's MDATA
 owner                6     valid, socket or cluster, and number of the exact owner when the
-                           line was locked; cleared by that owner's WB under the lock
+                           line was locked, or of the requester once its DATAX has left at a
+                           set with no usable way; cleared by that owner's WB under the lock
 start inexact        1     the RLC entry was inexact when its RDX went to the home, so that
                            the home's NACK restores the full mask
 held intervention    17    an INTS or INV that an RLC holds back on this line (section 5,
                            item 3): valid, command and the requester fields to echo
 ==================== ===== ==================================================================
 
-The count reaches at most 22, for an inexact entry whose interventions go to
-every cluster and every other socket but the requester. The entry has no
-data-sent bit, because the requester's data leaves only with the last
-answer (section 5, item 11).
+The count reaches at most 23, for an exclusive read at a home set with no
+usable way, whose invalidations go to every cluster and every other socket,
+the requester included. The entry has no data-sent bit, because the
+requester's data leaves only with the last answer (section 5, item 11), or
+at a set with no usable way with the last answer but the requester's.
 Every address that enters the pipeline is matched at S2 against every entry,
 and the table answers at S4 with the updates of the requests two and three
 ahead merged in. The pipeline forwards the update of the request just ahead
@@ -596,7 +601,9 @@ points below. Each is given with its reason.
    This closes the double upgrade of R2 and keeps the argument of R1, by
    which every action that a response starts needs only response queues, or
    request queues toward memory and the clusters, which drain without
-   waiting on this slice.
+   waiting on this slice. The one request on the link that a response
+   starts, the WB of an RLC exclusive read at a set with no usable way
+   (item 14), goes out on a header held since that read was taken.
 
 4. The RLC never evicts an LI line directly. It refuses the request with a
    NACK and first recalls the line to LV. An eviction of an LI line would
@@ -630,7 +637,10 @@ points below. Each is given with its reason.
 9. A last answer that carries no line means that memory is current, and the
    home reads it. A write-back taken under the lock was sent to memory
    ahead of the read, which memory performs in order (interface
-   specification, section 4.2, rule 6).
+   specification, section 4.2, rule 6). An exclusive read at a set with no
+   usable way reads memory when every answer but the requester's is in
+   (item 14). No answer before it can carry the line, since no owner is
+   named until the requester's DATAX.
 
 10. A request never waits for room in the ``link_out`` request queue. Its
     drain depends on other sockets, whose own ``link_in`` request queues may
@@ -642,7 +652,11 @@ points below. Each is given with its reason.
     request waits for drains without waiting on this slice: the response
     queues, and the request queues toward memory and the clusters.
     Interventions from a remote home wait only for a transient entry, which
-    requests leave to them (interface specification, section 4.5).
+    requests leave to them (interface specification, section 4.5). A header
+    that an RLC exclusive read holds for its WB (item 14) comes back only
+    with the owner's answer, so the check at S1 counts it as taken, and a
+    request that finds no other room is answered with NACK rather than
+    held.
 
 11. The requester's data, and an RLC's answer to its home, leave only when
     the last answer is in, for every kind of entry. An owner's WB taken
@@ -661,7 +675,7 @@ points below. Each is given with its reason.
     overwrote memory with a stale line in the messages model.
 
 13. An IDATA carries the requester's line only when it comes from the owner
-    that the transaction intervened, before that owner's WB under the lock.
+    that the transaction names, before that owner's WB under the lock.
     An agent answers from the copy that it keeps for a WB until the WB's ACK
     arrives (interface specification, section 4.2, rule 3), so any other
     IDATA can be older than memory. The messages model found two such
@@ -686,12 +700,25 @@ points below. Each is given with its reason.
 
 14. A set with no usable way serves its requests without a way instead of
     refusing them for good. The home asks every agent, as for an inexact
-    entry, and reads the requester's line from memory at the last answer.
-    The RLC serves only RD this way and refuses
-    RDX and UPG. A cluster's exclusive copy would need an entry naming it,
-    because another cluster's request for the line would otherwise reach
-    the home as a request from its owner, which the home refuses. The
-    protocol models, section 2.4, leave retired ways out.
+    entry, and reads the line from memory. No entry can name the holder of
+    an exclusive copy there after its transaction, so an exclusive read
+    asks the requester too, and the copy returns within the transaction by
+    the requester's answer. The requester holds that answer until its
+    DATAX has arrived (interface specification, section 4.2, rule 9), so it
+    comes last, and the entry names the requester once the DATAX has left.
+    A copy kept for a WB by another agent cannot answer in its place,
+    because only the named owner's IDATA carries the line. At the RLC the
+    owner's line then goes home as a WB, a request started by a response,
+    so the read holds one ``link_out`` request header from the time it is
+    taken (item 10). The home's line can arrive before the local answers
+    and waits in way 0 of the set's RLC data, which no entry of the set can
+    use. A second such read would need the same place and a second held
+    header, so the RLC serves one at a time and refuses another with NACK,
+    which its agent sends again. A transaction that was open on a way of
+    the set when the set lost its last usable way still reads that way's
+    data at its end, and a parked line can overwrite it if the second
+    error and the new read fall inside that transaction. The protocol
+    models, section 2.4, leave retired ways out.
 
 6 Size
 ======

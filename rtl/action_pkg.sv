@@ -105,7 +105,10 @@ package action_pkg;
     ACT_COMPLETE          = 6'd35,
     ACT_COMPLETE_MEMORY   = 6'd36,
     ACT_COMPLETE_HELD     = 6'd37,
-    ACT_PROBE_PROTOCOL    = 6'd38
+    ACT_PROBE_PROTOCOL    = 6'd38,
+
+    ACT_GRANT             = 6'd39,
+    ACT_ANSWER_WB         = 6'd40
   } action_t;
 
   // ------------------------------------------------------------------------
@@ -134,12 +137,14 @@ package action_pkg;
     logic        free_two;        // ... or two
     logic        free_probe;      // an intervention finds an entry
     logic        link_room;       // S1 reserved link_out request room
+    logic        link_held;       // an RLC exclusive read without a way is open
     logic        socket_others;   // sockets to probe other than the requester
     logic        victim_remote;   // the victim is held on other sockets
     logic        wb_owner;        // WB from the owner that the open transaction names
     logic [3:0]  kind;            // open transaction
     logic        count_zero;
     logic        last;            // this answer is the last one expected
+    logic        last_but_one;    // ... or one more is expected after it
     logic        line_answer;     // this answer carries the line that is owed
     logic        held_valid;
   } decode_in_t;

@@ -194,6 +194,7 @@ module archerfish_dir (
   logic                      init_done;
   logic                      trim_valid;
   reservation_t              trim;
+  logic                      link_held;
 
   // Packet generator
   logic [1:0]                push_valid [PORTS];
@@ -396,6 +397,7 @@ module archerfish_dir (
     .push                (push),
     .trim_valid          (trim_valid),
     .trim                (trim),
+    .link_held           (link_held),
     .intervention_room   (intervention_room),
     .s1_valid            (s1_valid),
     .s1_issue            (s1_issue)
@@ -414,6 +416,7 @@ module archerfish_dir (
     .init_done            (init_done),
     .trim_valid           (trim_valid),
     .trim                 (trim),
+    .link_held            (link_held),
     .push_valid           (push_valid),
     .push                 (push),
     .fill_valid           (fill_valid),

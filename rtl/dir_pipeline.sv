@@ -18,6 +18,7 @@ module dir_pipeline
   output logic                     init_done,
   output logic                     trim_valid,
   output reservation_t             trim,
+  output logic                     link_held,
 
   // Egress ports and RLC data
   output logic [1:0]               push_valid [PORTS],
@@ -237,6 +238,7 @@ module dir_pipeline
   typedef struct packed {
     logic count_zero;
     logic last;
+    logic last_but_one;
     logic wb_owner;
     logic answer_owner;
   } open_facts_t;
@@ -246,6 +248,7 @@ module dir_pipeline
     open_facts_t facts;
     facts.count_zero   = (payload.count == '0);
     facts.last         = (payload.count == 6'd1);
+    facts.last_but_one = (payload.count == 6'd2);
     facts.wb_owner     = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == requester_id);
     facts.answer_owner = payload.owner_valid & (payload.owner_link == link) & (payload.owner_id == sender_id);
     return facts;
@@ -1334,12 +1337,14 @@ module dir_pipeline
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
     decode_in.free_probe    = (free_count != '0);
     decode_in.link_room     = |s5_issue.reservation[2*Q_LINK_REQ +: 2];
+    decode_in.link_held     = link_held;
     decode_in.socket_others = hit ? hit_info.socket_others : set_retired;
     decode_in.victim_remote = victim_info.socket_holders;
     decode_in.wb_owner      = facts.wb_owner;
     decode_in.kind          = open.kind;
     decode_in.count_zero    = facts.count_zero;
     decode_in.last          = facts.last;
+    decode_in.last_but_one  = facts.last_but_one;
     decode_in.line_answer   = line_now;
     decode_in.held_valid    = open.held_valid;
   end
@@ -1469,6 +1474,22 @@ module dir_pipeline
   assign idata_line = idata_now & facts.answer_owner;
   assign line_now   = (data_now & ~idata_now) | idata_line;
   assign home_nack = header.nack | (open.home_reply == REPLY_NACK);
+
+  // A miss in a set without a usable way is served without an entry
+  logic wayless;
+
+  assign wayless = ~hit & no_way;
+
+  // An RLC exclusive read without a way holds one link_out request header
+  // from its start until its WB is queued, or until it ends without one.
+  // The WB is started by a response, which must not wait for that room.
+  logic link_hold_start;
+  logic link_hold_end;
+
+  assign link_hold_start = (action == ACT_RLC_READX_HOME) & wayless;
+  assign link_hold_end   = (action == ACT_ANSWER_WB)
+                         | ((open.kind == KIND_RLC_WAYLESS) & (s5_issue.port == PORT_MESH)
+                            & ((action == ACT_COMPLETE) | (action == ACT_COMPLETE_HELD)));
 
   packet_plan_t       plan;
   logic               request_write;
@@ -1750,6 +1771,16 @@ module dir_pipeline
           ACT_HOME_READX_PROBE: start_payload.kind = KIND_HOME_READX;
           default:              start_payload.kind = KIND_HOME_UPGRADE;
         endcase
+        // Without a way the requester is asked as well. It answers after its
+        // DATAX, so the exclusive copy comes back within this transaction.
+        if ((action == ACT_HOME_READX_PROBE) & wayless) begin
+          plan.roles.cluster_probe = 1'b1;
+          plan.roles.socket_probe  = 1'b1;
+          plan.probe_clusters      = entry.cluster_mask;
+          plan.probe_sockets       = entry.socket_mask;
+          start_payload.kind       = KIND_HOME_WAYLESS;
+          start_payload.count      = fresh_counts.total;
+        end
       end
       ACT_HOME_UPGRADE_ACK: begin
         plan.roles.requester = 1'b1;
@@ -1832,6 +1863,12 @@ module dir_pipeline
         start_payload.start_inexact    = entry.inexact & (action == ACT_RLC_READX_HOME);
         start_payload.requester_shared = sharer;
         use_update                     = 1'b1;
+        if ((action == ACT_RLC_READX_HOME) & wayless) begin
+          plan.roles.cluster_probe = 1'b1;
+          plan.probe_clusters      = entry.cluster_mask;
+          start_payload.kind       = KIND_RLC_WAYLESS;
+          start_payload.count      = fresh_counts.total + 6'd1;
+        end
       end
       ACT_RLC_UPGRADE_ACK: begin
         plan.roles.requester = 1'b1;
@@ -1910,7 +1947,7 @@ module dir_pipeline
       // ----------------------------------------------------------------------
       // Answers
       // ----------------------------------------------------------------------
-      ACT_ANSWER, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD: begin
+      ACT_ANSWER, ACT_COMPLETE, ACT_COMPLETE_MEMORY, ACT_COMPLETE_HELD, ACT_GRANT, ACT_ANSWER_WB: begin
         plan.rsp_socket           = open.req_socket;
         plan.rsp_cluster          = open.req_cluster;
         plan.rsp_tag              = open.req_tag;
@@ -1933,7 +1970,17 @@ module dir_pipeline
               plan.roles.memory           = 1'b1;
               plan.memory_cmd             = CMD_MRD;
               payload_write               = 1'b1;
-              next_payload.count          = 6'd1;
+              next_payload.count          = open.count;
+            end
+            // Memory data for a requester that must answer last: it is named
+            // the owner, so its IDATA or WB carries the line
+            ACT_GRANT: begin
+              plan.roles.requester     = 1'b1;
+              plan.rsp_cmd             = CMD_DATAX;
+              payload_write            = 1'b1;
+              next_payload.owner_valid = 1'b1;
+              next_payload.owner_link  = open.requester_link;
+              next_payload.owner_id    = open.requester_link ? {1'b0, open.req_socket} : open.req_cluster;
             end
             default: begin
               payload_release = 1'b1;
@@ -1943,7 +1990,7 @@ module dir_pipeline
                 plan.rsp_cmd         = CMD_ACK;
                 plan.rsp_source      = DATA_NONE;
                 plan.roles.memory    = idata_line;
-              end else if (open.kind == KIND_HOME_EVICT) begin
+              end else if ((open.kind == KIND_HOME_EVICT) | (open.kind == KIND_HOME_WAYLESS)) begin
                 plan.roles.memory = idata_line;
               end else begin
                 plan.roles.requester = 1'b1;
@@ -1953,7 +2000,9 @@ module dir_pipeline
             end
           endcase
         end else begin
-          plan.roles.fill = line_now & hit;
+          // The home's line for an exclusive read without a way waits in
+          // the set's RLC data while local answers are still out
+          plan.roles.fill = line_now & (hit | ((open.kind == KIND_RLC_WAYLESS) & (action == ACT_ANSWER)));
           if ((s5_issue.port == PORT_LINK) & (header.cmd != CMD_IDATA) & (header.cmd != CMD_IACK)) begin
             if (header.nack) begin
               next_payload.home_reply = REPLY_NACK;
@@ -1967,6 +2016,31 @@ module dir_pipeline
           case (action)
             ACT_ANSWER: begin
               payload_write = 1'b1;
+            end
+            // Every answer but the requester's is in, and it is named owner
+            ACT_GRANT: begin
+              plan.roles.requester     = 1'b1;
+              payload_write            = 1'b1;
+              next_payload.owner_valid = ~home_nack;
+              next_payload.owner_link  = 1'b0;
+              next_payload.owner_id    = open.req_cluster;
+              if (home_nack) begin
+                plan.rsp_cmd    = open.request_upgrade ? CMD_UPG : CMD_RDX;
+                plan.rsp_nack   = 1'b1;
+                plan.rsp_source = DATA_NONE;
+              end else begin
+                plan.rsp_cmd    = CMD_DATAX;
+                plan.rsp_source = line_now ? DATA_SLOT : DATA_RLC;
+              end
+            end
+            // The owner's line goes home on the held link_out header, and the
+            // home's ACK ends the transaction
+            ACT_ANSWER_WB: begin
+              plan.roles.home_request  = 1'b1;
+              plan.home_cmd            = CMD_WB;
+              payload_write            = 1'b1;
+              next_payload.count       = open.count;
+              next_payload.owner_valid = 1'b0;
             end
             default: begin
               // Last answer: the response that the transaction owes
@@ -2190,6 +2264,8 @@ module dir_pipeline
   logic                 s6_plan_valid;
   logic                 s6_stray;
   logic                 s6_protocol;
+  logic                 s6_link_hold;
+  logic                 s6_link_release;
 
   // The entry and way to write are chosen without the action, which only
   // enables the write. A scrub waits for a request that cannot write.
@@ -2221,6 +2297,9 @@ module dir_pipeline
       trim_valid           <= 1'b0;
       s6_stray             <= 1'b0;
       s6_protocol          <= 1'b0;
+      s6_link_hold         <= 1'b0;
+      s6_link_release      <= 1'b0;
+      link_held            <= 1'b0;
       s6_retire_valid      <= 1'b0;
       s6_round_robin_valid <= 1'b0;
       s6_use_valid         <= 1'b0;
@@ -2248,6 +2327,9 @@ module dir_pipeline
       trim_valid           <= s5_valid;
       s6_stray             <= s5_valid & stray_now;
       s6_protocol          <= s5_valid & protocol_now;
+      s6_link_hold         <= s5_valid & link_hold_start;
+      s6_link_release      <= s5_valid & link_hold_end;
+      link_held            <= (link_held & ~s6_link_release) | (s5_valid & link_hold_start);
       s6_retire_valid      <= retire_now & (|retired_free);
       s6_round_robin_valid <= s5_valid & pointer_step;
       s6_use_valid         <= s5_valid & use_update;
@@ -2410,10 +2492,13 @@ module dir_pipeline
 
   assign used = role_reservation(s6_plan.roles);
 
+  // The held link_out header stays out of the trim from the start of its
+  // transaction and comes back with the WB's push or with the end
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       trim[2*queue +: 2] = s6_reservation[2*queue +: 2] - used[2*queue +: 2];
     end
+    trim[2*Q_LINK_REQ +: 2] = trim[2*Q_LINK_REQ +: 2] - 2'(s6_link_hold) + 2'(s6_link_release);
   end
 
   packet_gen u_packet_gen (
@@ -2487,7 +2572,8 @@ module dir_pipeline
     end
     if (rst_n && trim_valid) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        assert (used[2*queue +: 2] <= s6_reservation[2*queue +: 2])
+        assert (32'(used[2*queue +: 2]) + ((queue == Q_LINK_REQ) ? 32'(s6_link_hold) : 0)
+                <= 32'(s6_reservation[2*queue +: 2]) + ((queue == Q_LINK_REQ) ? 32'(s6_link_release) : 0))
           else $error("dir_pipeline: action %0d uses %0d packets of queue %0d, reserved %0d",
                       s6_plan.action, used[2*queue +: 2], queue, s6_reservation[2*queue +: 2]);
       end

@@ -22,6 +22,7 @@ module ingress_arbiter
   input  packet_t                   push [PORTS][2],
   input  logic                      trim_valid,
   input  reservation_t              trim,
+  input  logic                      link_held,
   input  logic                      intervention_room,
 
   output logic                      s1_valid,
@@ -73,12 +74,15 @@ module ingress_arbiter
   // in that queue. Its room is reserved when free, and a request issued
   // without it is NACKed where its action would send a request on the link.
   // Room held by headers still in S2 to S6 comes back within six cycles
-  // whatever the link does, so a header waits for that.
-  logic link_space_one;
-  logic link_space_two;
+  // whatever the link does, so a header waits for that. The header that a
+  // pipeline transaction holds for a later WB does not, so it counts here.
+  logic                      link_space_one;
+  logic                      link_space_two;
+  logic [OCCUPANCY_BITS-1:0] link_space_limit;
 
-  assign link_space_one = occupancy[PORT_LINK][CLASS_REQ] <= OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 1);
-  assign link_space_two = occupancy[PORT_LINK][CLASS_REQ] < OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 1);
+  assign link_space_limit = OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 1) - OCCUPANCY_BITS'(link_held);
+  assign link_space_one   = occupancy[PORT_LINK][CLASS_REQ] <= link_space_limit;
+  assign link_space_two   = occupancy[PORT_LINK][CLASS_REQ] < link_space_limit;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin

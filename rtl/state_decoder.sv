@@ -33,6 +33,14 @@ module state_decoder
 
   assign home_kind_owed = (in.kind == KIND_HOME_READ) | (in.kind == KIND_HOME_READX);
 
+  // Exclusive reads at a set without a usable way end with the requester's
+  // own answer, which it holds until its DATAX has arrived
+  logic home_wayless;
+  logic rlc_wayless;
+
+  assign home_wayless = (in.kind == KIND_HOME_WAYLESS);
+  assign rlc_wayless  = (in.kind == KIND_RLC_WAYLESS);
+
   // Write-backs to unlocked lines
   action_t home_wb;
   action_t rlc_wb;
@@ -144,6 +152,10 @@ module state_decoder
     if (in.command[CMD_WB]) begin
       if (in.locked & ~in.wb_owner) begin
         rlc_action = ACT_RLC_WB_DISCARD;
+      end else if (in.locked & ~in.hit) begin
+        // No way to write the owner's line to: it keeps the copy, and its
+        // answer carries the line
+        rlc_action = ACT_NACK;
       end else if (in.locked) begin
         rlc_action = ACT_RLC_WB_LOCKED;
       end else begin
@@ -155,10 +167,12 @@ module state_decoder
       rlc_action = ACT_NACK_PROTOCOL;
     end else if (~in.hit & in.way_recall) begin
       rlc_action = in.free_one ? ACT_RLC_RECALL : ACT_NACK;
-    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~(in.no_way & ~exclusive)) begin
-      // A set without a usable way serves RD from the home and keeps nothing.
-      // An exclusive copy would have no entry to name its owner, so RDX and
-      // UPG are refused.
+    end else if (~in.hit & ~in.way_free & ~in.way_evict & ~in.no_way) begin
+      // Every usable way locked. A set without one is served without a way.
+      rlc_action = ACT_NACK;
+    end else if (~in.hit & in.no_way & exclusive & in.link_held) begin
+      // One exclusive read without a way at a time. It parks the home's line
+      // in the set's RLC data and holds a link_out header for its WB.
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;
@@ -240,6 +254,12 @@ module state_decoder
       answer_action = ACT_DROP;
     end else if (~right_side | ~in.locked | in.count_zero) begin
       answer_action = ACT_STRAY;
+    end else if (((home_wayless & in.command[CMD_MDATA]) | rlc_wayless) & in.last_but_one) begin
+      answer_action = ACT_GRANT;
+    end else if (home_wayless & in.last_but_one) begin
+      answer_action = ACT_COMPLETE_MEMORY;
+    end else if (rlc_wayless & in.last & in.line_answer) begin
+      answer_action = ACT_ANSWER_WB;
     end else if (~in.last) begin
       answer_action = ACT_ANSWER;
     end else if (home_kind_owed & ~in.line_answer) begin

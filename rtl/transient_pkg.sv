@@ -17,7 +17,9 @@ package transient_pkg;
     KIND_RLC_UPGRADE  = 4'd6,   // UPG by a local sharer
     KIND_RLC_PROBE    = 4'd7,   // INTS or INV from the home: IDATA or IACK owed
     KIND_RLC_EVICT    = 4'd8,   // RLC victim under invalidation or write-back
-    KIND_RLC_RECALL   = 4'd9    // LI owner or LV sharers called back
+    KIND_RLC_RECALL   = 4'd9,   // LI owner or LV sharers called back
+    KIND_HOME_WAYLESS = 4'd10,  // RDX or UPG at a set without a usable way
+    KIND_RLC_WAYLESS  = 4'd11   // ... at an RLC set without a usable way
   } kind_t;
 
   // ------------------------------------------------------------------------
