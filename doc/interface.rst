@@ -504,12 +504,12 @@ read from there.
 
 A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an
-unlocked line, a NOTIN line included, is acknowledged and discarded. A WB
-from the owner of a locked line that has no way in the RLC, at a set with
-no usable way, is answered with NACK. The owner keeps its copy, and its
-answer to the transaction's INV carries the line. A
+unlocked line, a NOTIN line included, is acknowledged and discarded. A
 cluster holds a remote line dirty only while the RLC has it LI, so such a WB
-is older than the line that the RLC or the home holds.
+is older than the line that the RLC or the home holds. A WB from the owner
+of a locked line that has no way in the RLC, at a set with no usable way,
+is answered with NACK. The owner keeps its copy, and its answer to the
+transaction's INV carries the line.
 
 Interventions from the home ``h`` (INTS and INV on ``link_in``):
 
