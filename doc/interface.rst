@@ -737,7 +737,8 @@ one, sends RDX to the home and INV to every local cluster, ``c`` included,
 all counted. When the home's answer and every cluster's answer but that of
 ``c`` are in, ``c`` gets DATAX with the home's line, or NACK if the home
 answered NACK. A line from the home that comes while cluster answers are
-still out waits in way 0 of the set's RLC data. From the DATAX on, the
+still out waits in the set's RLC data, in the way that the read's slot
+names (below). From the DATAX on, the
 transient entry names ``c`` as the owner. The IDATA of ``c`` is sent to the
 home as a WB on ``link_out``, the home's ACK is counted, and the line ends
 NOTIN. An IACK from ``c`` ends the transaction with nothing written back.
@@ -745,11 +746,13 @@ An intervention from the home on the line while it is locked is held and
 carried out at NOTIN when the transaction ends. The home takes the WB under
 its own lock, because this socket is the owner that it names.
 
-The RLC serves one exclusive read without a way at a time and answers
-another with NACK while one is open. The read is taken only with room for
-two packets in the ``link_out`` request queue, and it holds one header of
-that queue from its start until its WB is queued, or until it ends without
-one, so that the WB never waits for room (section 4.4).
+The RLC serves at most two exclusive reads without a way at once, and
+answers a third with NACK. Each read takes one of two slots, and the slot's
+number is the RLC data way that holds its line, so two such reads in one
+set use different ways. A read is taken only with room for two packets in
+the ``link_out`` request queue, and it holds one header of that queue from
+its start until its WB is queued, or until it ends without one, so that the
+WB never waits for room (section 4.4).
 
 ECC_INJECT tests this path. With ARM set, the next entry written to the
 array chosen by ARRAY, by a request or a response (not a corrected entry

@@ -264,8 +264,8 @@ the link does, so a request waits for that room rather than being refused.
 The choice costs two compares of the queue's occupancy with constants beside
 the existing room compares, and the S1 loop keeps its depth. A header that
 an RLC exclusive read holds for its WB (section 5, item 14) stays out of the
-trim at S6 until the WB is pushed or the read ends, and a registered flag
-lowers both constants by one while it is held.
+trim at S6 until the WB is pushed or the read ends, and a registered count
+of such headers (at most two) is subtracted from both constants.
 
 Line data never enters the pipeline. Each input channel keeps its flits in a
 line buffer until S6 names their destinations. The packet generator then
@@ -711,10 +711,11 @@ points below. Each is given with its reason.
     owner's line then goes home as a WB, a request started by a response,
     so the read holds one ``link_out`` request header from the time it is
     taken (item 10). The home's line can arrive before the local answers
-    and waits in way 0 of the set's RLC data, which no entry of the set can
-    use. A second such read would need the same place and a second held
-    header, so the RLC serves one at a time and refuses another with NACK,
-    which its agent sends again. A transaction that was open on a way of
+    and waits in the set's RLC data, which no entry of the set can use.
+    Each such read takes one of two slots, whose number is the data way
+    that it uses, so that two reads in one set never share a way and at
+    most two headers are held. A third read is refused with NACK, which its
+    agent sends again. A transaction that was open on a way of
     the set when the set lost its last usable way still reads that way's
     data at its end, and a parked line can overwrite it if the second
     error and the new read fall inside that transaction. The protocol

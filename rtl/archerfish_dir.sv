@@ -194,7 +194,7 @@ module archerfish_dir (
   logic                      init_done;
   logic                      trim_valid;
   reservation_t              trim;
-  logic                      link_held;
+  logic [1:0]                link_held;
 
   // Packet generator
   logic [1:0]                push_valid [PORTS];

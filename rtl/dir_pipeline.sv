@@ -18,7 +18,7 @@ module dir_pipeline
   output logic                     init_done,
   output logic                     trim_valid,
   output reservation_t             trim,
-  output logic                     link_held,
+  output logic [1:0]               link_held,
 
   // Egress ports and RLC data
   output logic [1:0]               push_valid [PORTS],
@@ -1312,6 +1312,7 @@ module dir_pipeline
   // --------------------------------------------------------------------------
   decode_in_t decode_in;
   action_t    action;
+  logic [1:0] wayless_busy;
 
   always_comb begin
     decode_in               = '0;
@@ -1337,7 +1338,7 @@ module dir_pipeline
     decode_in.free_two      = (free_count > 6'(PROBE_RESERVE + 1));
     decode_in.free_probe    = (free_count != '0);
     decode_in.link_room     = |s5_issue.reservation[2*Q_LINK_REQ +: 2];
-    decode_in.link_held     = link_held;
+    decode_in.wayless_full  = &wayless_busy;
     decode_in.socket_others = hit ? hit_info.socket_others : set_retired;
     decode_in.victim_remote = victim_info.socket_holders;
     decode_in.wb_owner      = facts.wb_owner;
@@ -1480,11 +1481,17 @@ module dir_pipeline
 
   assign wayless = ~hit & no_way;
 
-  // An RLC exclusive read without a way holds one link_out request header
-  // from its start until its WB is queued, or until it ends without one.
-  // The WB is started by a response, which must not wait for that room.
-  logic link_hold_start;
-  logic link_hold_end;
+  // An RLC exclusive read without a way takes one of two slots. The slot
+  // names the RLC data way of its set that parks the home's line, and holds
+  // one link_out request header from the start until the WB is queued, or
+  // until the read ends without one. The WB is started by a response, which
+  // must not wait for that room.
+  logic       wayless_slot;
+  logic       link_hold_start;
+  logic       link_hold_end;
+
+  assign wayless_slot = wayless_busy[0];
+  assign link_held    = {&wayless_busy, ^wayless_busy};
 
   assign link_hold_start = (action == ACT_RLC_READX_HOME) & wayless;
   assign link_hold_end   = (action == ACT_ANSWER_WB)
@@ -1868,6 +1875,7 @@ module dir_pipeline
           plan.probe_clusters      = entry.cluster_mask;
           start_payload.kind       = KIND_RLC_WAYLESS;
           start_payload.count      = fresh_counts.total + 6'd1;
+          start_payload.rlc_way    = wayless_slot;
         end
       end
       ACT_RLC_UPGRADE_ACK: begin
@@ -2266,6 +2274,7 @@ module dir_pipeline
   logic                 s6_protocol;
   logic                 s6_link_hold;
   logic                 s6_link_release;
+  logic                 s6_release_slot;
 
   // The entry and way to write are chosen without the action, which only
   // enables the write. A scrub waits for a request that cannot write.
@@ -2299,7 +2308,7 @@ module dir_pipeline
       s6_protocol          <= 1'b0;
       s6_link_hold         <= 1'b0;
       s6_link_release      <= 1'b0;
-      link_held            <= 1'b0;
+      wayless_busy         <= '0;
       s6_retire_valid      <= 1'b0;
       s6_round_robin_valid <= 1'b0;
       s6_use_valid         <= 1'b0;
@@ -2329,7 +2338,8 @@ module dir_pipeline
       s6_protocol          <= s5_valid & protocol_now;
       s6_link_hold         <= s5_valid & link_hold_start;
       s6_link_release      <= s5_valid & link_hold_end;
-      link_held            <= (link_held & ~s6_link_release) | (s5_valid & link_hold_start);
+      wayless_busy         <= (wayless_busy & ~({2{s6_link_release}} & {s6_release_slot, ~s6_release_slot}))
+                            | ({2{s5_valid & link_hold_start}} & {wayless_slot, ~wayless_slot});
       s6_retire_valid      <= retire_now & (|retired_free);
       s6_round_robin_valid <= s5_valid & pointer_step;
       s6_use_valid         <= s5_valid & use_update;
@@ -2363,6 +2373,7 @@ module dir_pipeline
       s6_plan        <= plan;
       s6_reservation <= s5_issue.reservation;
 
+      s6_release_slot      <= open.rlc_way;
       s6_retire_array      <= rlc;
       s6_retire_set        <= s5_set;
       s6_retire_way        <= error_way;

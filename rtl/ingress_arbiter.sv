@@ -22,7 +22,7 @@ module ingress_arbiter
   input  packet_t                   push [PORTS][2],
   input  logic                      trim_valid,
   input  reservation_t              trim,
-  input  logic                      link_held,
+  input  logic [1:0]                link_held,
   input  logic                      intervention_room,
 
   output logic                      s1_valid,
@@ -74,8 +74,8 @@ module ingress_arbiter
   // in that queue. Its room is reserved when free, and a request issued
   // without it is NACKed where its action would send a request on the link.
   // Room held by headers still in S2 to S6 comes back within six cycles
-  // whatever the link does, so a header waits for that. The header that a
-  // pipeline transaction holds for a later WB does not, so it counts here.
+  // whatever the link does, so a header waits for that. The headers that
+  // pipeline transactions hold for later WBs do not, so they count here.
   logic                      link_space_one;
   logic                      link_space_two;
   logic [OCCUPANCY_BITS-1:0] link_space_limit;

@@ -170,9 +170,9 @@ module state_decoder
     end else if (~in.hit & ~in.way_free & ~in.way_evict & ~in.no_way) begin
       // Every usable way locked. A set without one is served without a way.
       rlc_action = ACT_NACK;
-    end else if (~in.hit & in.no_way & exclusive & in.link_held) begin
-      // One exclusive read without a way at a time. It parks the home's line
-      // in the set's RLC data and holds a link_out header for its WB.
+    end else if (~in.hit & in.no_way & exclusive & in.wayless_full) begin
+      // Two exclusive reads without a way at a time, each parking the home's
+      // line in its own RLC data way and holding a link_out header for its WB
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;
