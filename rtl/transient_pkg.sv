@@ -17,7 +17,9 @@ package transient_pkg;
     KIND_RLC_UPGRADE  = 4'd6,   // UPG by a local sharer
     KIND_RLC_PROBE    = 4'd7,   // INTS or INV from the home: IDATA or IACK owed
     KIND_RLC_EVICT    = 4'd8,   // RLC victim under invalidation or write-back
-    KIND_RLC_RECALL   = 4'd9    // LI owner or LV sharers called back
+    KIND_RLC_RECALL   = 4'd9,   // LI owner or LV sharers called back
+    KIND_HOME_WAYLESS = 4'd10,  // RDX or UPG at a set without a usable way
+    KIND_RLC_WAYLESS  = 4'd11   // ... at an RLC set without a usable way
   } kind_t;
 
   // ------------------------------------------------------------------------
@@ -51,7 +53,6 @@ package transient_pkg;
     logic        owner_link;        // ... a socket, else a cluster
     logic [3:0]  owner_id;
     logic        start_inexact;     // entry was inexact at the start
-    logic        no_entry;          // set without a usable way, so any IDATA carries the line
     logic        held_valid;        // intervention from the home waits
     logic        held_inv;
     logic [2:0]  held_socket;
