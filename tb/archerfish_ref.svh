@@ -165,6 +165,16 @@ class archerfish_ref;
     return txns.exists(addr);
   endfunction
 
+  // link_out request headers held for the WB of a copy granted at an RLC
+  // set without a usable way
+  function int link_headers_reserved();
+    int n = 0;
+    foreach (txns[a])
+      if (txns[a].link_reserved)
+        n++;
+    return n;
+  endfunction
+
   function int busy_entries();
     return txns.size() + deferred.size();
   endfunction
@@ -861,10 +871,8 @@ class archerfish_ref;
     read_set(0, set);
 
     if (txns.exists(a)) begin
-      if (cmd == CMD_WB) begin
-        write_back_locked(p, r, outs);
-        return RES_SERVED;
-      end
+      if (cmd == CMD_WB)
+        return write_back_locked(p, r, outs);
       return refuse(p, outs, r, RES_NACK);
     end
 
@@ -887,11 +895,6 @@ class archerfish_ref;
           dsets[set].used[way] = 1'b0;
           entry_write(0, set, way);
         end
-      end else if (home.exists(a) && home_get(a).inexact
-                   || !home.exists(a) && idle_way(set, a) < 0 && home_no_way(set)) begin
-        // The writer may be the owner that a lost entry named
-        outs.push_back(memory_request(CMD_MWR, a, r, line_version(p.data)));
-        outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end else begin
         outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
       end
@@ -1002,9 +1005,11 @@ class archerfish_ref;
     return RES_SERVED;
   endfunction
 
-  // A miss in a set with no usable way is served as on an inexact entry
-  // that is never stored. It takes a transient entry only, and every IDATA
-  // carries the line.
+  // A miss in a set with no usable way takes a transient entry only, and
+  // the line is never stored. A RD asks every other agent and reads memory
+  // at its last answer. An exclusive request asks the requester too, which
+  // holds its answer until its DATAX, so that answer is the last one and
+  // returns the copy within the transaction.
   function int serve_home_without_way(pkt_t p, ref pkt_t outs[$], input requester_t r);
     txn        t;
     bit [15:0] other_c = 16'hFFFF & ~cluster_bit(r);
@@ -1020,9 +1025,13 @@ class archerfish_ref;
     t.start_cm = 16'hFFFF;
     t.start_sm = other_sockets();
     t.start_inexact = 1'b1;
+    t.t_open   = now_cycle;
+    if (p.h.cmd != CMD_RD) begin
+      other_c = 16'hFFFF;
+      other_s = other_sockets();
+    end
     t.wait_c   = other_c;
     t.wait_s   = other_s;
-    t.t_open   = now_cycle;
     send_interventions(outs, p.h.cmd == CMD_RD ? CMD_INTS : CMD_INV, p.h.addr, r, other_c, other_s);
     lock(t);
     t.no_way = 1'b1;
@@ -1046,10 +1055,8 @@ class archerfish_ref;
     read_set(1, set);
 
     if (txns.exists(a)) begin
-      if (cmd == CMD_WB) begin
-        write_back_locked(p, r, outs);
-        return RES_SERVED;
-      end
+      if (cmd == CMD_WB)
+        return write_back_locked(p, r, outs);
       return refuse(p, outs, r, RES_NACK);
     end
 
@@ -1172,23 +1179,34 @@ class archerfish_ref;
     return RES_SERVED;
   endfunction
 
-  // A read with no usable way goes to the home, and the line stays NOTIN.
-  // An exclusive copy needs an entry that names its holder, so RDX and UPG
-  // are refused.
+  // A set with no usable way leaves the line NOTIN. A read goes to the
+  // home, and its DATA is passed on. An exclusive request also sends INV to
+  // every cluster, the requester included, whose answer then returns the
+  // copy to the home as a WB.
   function int serve_rlc_without_way(pkt_t p, ref pkt_t outs[$], input requester_t r);
     txn t;
-    if (p.h.cmd != CMD_RD || decide_resources && busy_entries() + 1 > usable_entries(r))
+    if (decide_resources && busy_entries() + 1 > usable_entries(r))
       return refuse(p, outs, r, RES_RESOURCE);
     t = new();
-    t.kind      = K_RLC_RD;
     t.addr      = p.h.addr;
     t.rq        = r;
-    t.rcmd      = CMD_RD;
+    t.rcmd      = p.h.cmd;
     t.start_st  = S_NOTIN;
     t.wait_home = 1'b1;
     t.t_open    = now_cycle;
-    outs.push_back(home_request(CMD_RD, p.h.addr, r, 0));
+    if (p.h.cmd == CMD_RD) begin
+      t.kind = K_RLC_RD;
+      outs.push_back(home_request(CMD_RD, p.h.addr, r, 0));
+    end else begin
+      t.kind   = K_RLC_RDX;
+      t.wait_c = 16'hFFFF;
+      t.inv_c  = 16'hFFFF;
+      t.link_reserved = 1'b1;
+      send_interventions(outs, CMD_INV, p.h.addr, r, 16'hFFFF, 8'h00);
+      outs.push_back(home_request(CMD_RDX, p.h.addr, r, 0));
+    end
     lock(t);
+    t.no_way = p.h.cmd != CMD_RD;
     return RES_SERVED;
   endfunction
 
@@ -1285,19 +1303,26 @@ class archerfish_ref;
   // stale, and is acknowledged and dropped. The owner's own later IDATA
   // comes from the copy kept for this write-back and no longer carries the
   // line.
-  function void write_back_locked(pkt_t p, requester_t r, ref pkt_t outs[$]);
+  function int write_back_locked(pkt_t p, requester_t r, ref pkt_t outs[$]);
     bit [39:0]   a = p.h.addr;
     txn          t = txns[a];
     int unsigned v = line_version(p.data);
+
+    // The RLC has no way to write an exclusive copy of a set without a
+    // usable way to, so its holder keeps it and answers with it
+    if (t.no_way && !is_home(a) && r.agent == t.rq.agent)
+      return refuse(p, outs, r, RES_NACK);
+
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
     if (t.owner < 0 || t.owner != r.agent)
-      return;
+      return RES_SERVED;
     t.owner = -1;
     if (is_home(a)) begin
       outs.push_back(memory_request(CMD_MWR, a, r, v));
     end else if (rlc.exists(a)) begin
       rlc[a].dver = v;
     end
+    return RES_SERVED;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1342,6 +1367,8 @@ class archerfish_ref;
         outs.push_back(to_requester(t.rq, t.kind == K_HOME_RD ? CMD_DATA : CMD_DATAX, a, 1'b0,
                                     t.data_ver));
         t.data_sent = 1'b1;
+        if (t.no_way && t.kind == K_HOME_RDX)
+          t.owner = t.rq.agent;
       end
     end else if (p.h.cmd == CMD_IDATA || p.h.cmd == CMD_IACK) begin
       agent = answering_agent(p);
@@ -1378,12 +1405,11 @@ class archerfish_ref;
     close(t, outs);
   endfunction
 
-  // Only the named owner's IDATA carries the line, or, at the home, any
-  // IDATA of a request served without a way. Another may come from a copy
-  // kept for a write-back, older than memory, so it is counted and its line
-  // dropped.
+  // Only the named owner's IDATA carries the line. Another may come from a
+  // copy kept for a write-back, older than memory, so it is counted and its
+  // line dropped.
   function bit idata_carries(txn t, int agent);
-    return t.no_way || (t.owner >= 0 && t.owner == agent);
+    return t.owner >= 0 && t.owner == agent;
   endfunction
 
   // Nothing goes to the requester before the last answer. A home line that
@@ -1391,8 +1417,17 @@ class archerfish_ref;
   // the last answer follows it there.
   function void take_idata(txn t, int unsigned v, ref pkt_t outs[$]);
     bit last = t.answers_in();
+
+    // The copy granted at an RLC set without a usable way goes home
+    if (t.no_way && !is_home(t.addr)) begin
+      outs.push_back(home_request(CMD_WB, t.addr, t.rq, v));
+      t.wait_home     = 1'b1;
+      t.link_reserved = 1'b0;
+      return;
+    end
+
     if (is_home(t.addr)) begin
-      if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !last)
+      if (t.kind == K_HOME_RD || t.kind == K_HOME_EVICT || t.kind == K_HOME_UPG || !last || t.data_sent)
         outs.push_back(memory_request(CMD_MWR, t.addr, t.rq, v));
     end else if (rlc.exists(t.addr)) begin
       rlc[t.addr].dver = v;
@@ -1411,6 +1446,8 @@ class archerfish_ref;
     int        set = addr_set(a);
     pkt_t      held[$];
 
+    if (t.no_way && t.kind != K_HOME_RD && !t.data_sent && !t.mem_issued)
+      grant_without_way(t, outs);
     if (!t.answers_in())
       return;
 
@@ -1455,6 +1492,31 @@ class archerfish_ref;
         void'(serve_intervention(held[i], outs));
   endfunction
 
+  // An exclusive request at a set without a usable way is granted once
+  // every answer but the requester's own is in: from memory at the home,
+  // with the home's answer at the RLC.
+  function void grant_without_way(txn t, ref pkt_t outs[$]);
+    bit [15:0] rest_c = t.wait_c & ~cluster_bit(t.rq);
+    bit [7:0]  rest_s = t.wait_s & ~socket_bit(t.rq);
+    if (rest_c != 0 || rest_s != 0 || t.wait_home)
+      return;
+    if (is_home(t.addr)) begin
+      t.wait_mem   = 1'b1;
+      t.mem_issued = 1'b1;
+      outs.push_back(memory_request(CMD_MRD, t.addr, t.rq, 0));
+      return;
+    end
+    t.data_sent = 1'b1;
+    if (t.home_nack) begin
+      outs.push_back(to_requester(t.rq, t.rcmd, t.addr, 1'b1, 0));
+      count_nack();
+      t.link_reserved = 1'b0;
+    end else begin
+      outs.push_back(to_requester(t.rq, CMD_DATAX, t.addr, 1'b0, t.data_ver));
+      t.owner = t.rq.agent;
+    end
+  endfunction
+
   function void close_rlc(txn t, ref pkt_t outs[$]);
     bit [39:0]   a       = t.addr;
     int          set     = addr_set(a);
@@ -1462,6 +1524,8 @@ class archerfish_ref;
     entry_t      e;
     int unsigned v;
 
+    if (t.no_way)
+      return;
     if (present)
       e = rlc[a];
     v = t.have_data ? t.data_ver : present ? e.dver : 0;

@@ -571,11 +571,24 @@ class sb_hypothesis;
         kids.push_back(h);
         return;
       end
+
+      // In strict mode the model knows the line that the refusal calls
+      // back. Its lock is then taken at once, because the owner's WB can
+      // enter the pipeline right behind the refusal and is served under it.
+      if (res == RES_RECALL && m.strict && find(outs, o) >= 0) begin
+        h.expect_all(earlier);
+        h.expect_all(outs);
+        void'(h.take(o));
+        h.detours++;
+        kids.push_back(h);
+        h = null;
+      end
     end
     foreach (outs[k])
       if (outs[k].chan == CH_LINK && !outs[k].h.cls)
         res = RES_LINK_FULL;
-    recycle(h);
+    if (h != null)
+      recycle(h);
     // The owner that a refusal recalls is known only from its INTS, which
     // may come later and is then matched against the refused request.
     if (res == RES_RECALL || res == RES_LINK_FULL || nack_allowed(i)) begin
@@ -595,7 +608,8 @@ class sb_hypothesis;
     if (res == RES_SERVED && sends_link_request(outs)) begin
       link_nacks.push_back(o);
       link_since.push_back(pend[i].p.t);
-      link_need.push_back(pend[i].p.h.cmd == CMD_WB ? OUTPUT_HEADERS : OUTPUT_HEADERS - 1);
+      link_need.push_back((pend[i].p.h.cmd == CMD_WB ? OUTPUT_HEADERS : OUTPUT_HEADERS - 1)
+                          - m.link_headers_reserved());
       if (trace_on)
         tb_note($sformatf("  %s held to a full link_out request queue", pkt_str(o)));
       pend.delete(i);

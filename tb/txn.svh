@@ -48,9 +48,11 @@ class txn;
   bit          start_inexact;
 
   // Agent whose IDATA carries the line, cleared by its write-back under the
-  // lock, or every agent for a home request served without a way
+  // lock. An exclusive request at a set without a usable way names its own
+  // requester once granted, and holds a link_out header for its WB.
   int          owner;
   bit          no_way;
+  bit          link_reserved;
 
   // Answers still owed
   bit [15:0]   wait_c;
@@ -83,6 +85,7 @@ class txn;
     start_inexact = 1'b0;
     owner         = -1;
     no_way        = 1'b0;
+    link_reserved = 1'b0;
     wait_c        = '0;
     wait_s        = '0;
     wait_home     = 1'b0;
@@ -109,6 +112,7 @@ class txn;
     c.start_inexact = start_inexact;
     c.owner      = owner;
     c.no_way     = no_way;
+    c.link_reserved = link_reserved;
     c.wait_c     = wait_c;
     c.wait_s     = wait_s;
     c.wait_home  = wait_home;
