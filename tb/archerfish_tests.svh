@@ -3355,16 +3355,13 @@ class archerfish_tests extends tb_env;
     if (only == "" || only == "refused_rdx_keeps_mask")
       refused_rdx_keeps_mask();
     if (only == "" || only == "rlc_set_without_way")
-      rlc_set_without_way(1'b0);
+      rlc_set_without_way();
     if (only == "" || only == "home_set_without_way")
       home_set_without_way();
     if (only == "" || only == "inexact_traffic")
       inexact_traffic(only != "");
-
-    // The RLC refuses an exclusive request to a set without a usable way
-    // for good, so this runs only alone, as a listed miss
-    if (only == "rlc_exclusive_without_way")
-      rlc_set_without_way(1'b1);
+    if (only == "" || only == "rlc_exclusive_without_way")
+      rlc_exclusive_without_way(only != "");
   endtask
 
   // A socket takes a line through an inexact entry and writes it back, and
@@ -3746,13 +3743,11 @@ class archerfish_tests extends tb_env;
     sb.set_strict(1'b1);
   endtask
 
-  // Both ways of an RLC set are retired. A read, and then an exclusive read
-  // where asked for, of remote lines of the set, each sent again after every
-  // NACK, must each be served within 3,000 cycles.
-  task rlc_set_without_way(bit exclusive);
+  // Both ways of an RLC set are retired. A read of a remote line of the
+  // set, sent again after every NACK, must be served within 3,000 cycles.
+  task rlc_set_without_way();
     bit [39:0] x[2];
     bit [39:0] r = remote_line(2, 2242, 95);
-    bit [39:0] e = remote_line(3, 2243, 95);
     string     what = "RLC set without a usable way";
 
     // Both lines LV, their data only in the RLC; the home's INV writes each
@@ -3774,10 +3769,6 @@ class archerfish_tests extends tb_env;
     served_within(clusters[3], r, OP_READ, C_S, what);
     op(clusters[5], r, OP_READ, what);
     read_overtaken_by_invalidation(remote_line(5, 2245, 95), what);
-    if (exclusive) begin
-      served_within(clusters[4], e, OP_WRITE, C_E, what);
-      op(clusters[5], e, OP_READ, what);
-    end
   endtask
 
   // The home's INV overtakes its DATA for a read served without a way. The
@@ -3817,20 +3808,23 @@ class archerfish_tests extends tb_env;
     expect_rlc(x, S_NOTIN, 16'h0000, what);
   endtask
 
-  // An access sent again after every NACK must end within 3,000 cycles.
+  // An access sent again after every NACK must end within 3,000 cycles, in
+  // state st. An exclusive copy granted at a set without a usable way is
+  // returned within its transaction, so its writer ends in I.
   // Nothing after a request that is never served can be judged, so the run
   // ends there.
   task served_within(caching_agent a, bit [39:0] x, int kind, int st, string what);
     longint nacks    = sb.nacks;
     longint deadline = now_cycle + 3000;
+    longint accesses = a.accesses;
     string  request  = kind == OP_READ ? "RD" : "RDX";
     if (kind == OP_READ)
       a.read(x);
     else
       a.write(x);
-    while (now_cycle < deadline && !(a.state_of(x) == st && a.idle()))
+    while (now_cycle < deadline && !(a.accesses > accesses && a.state_of(x) == st && a.idle()))
       wait_clk();
-    if (a.state_of(x) != st)
+    if (a.accesses == accesses || a.state_of(x) != st)
       finish_run($sformatf("%s: %s of %h by %s not served in 3000 cycles, %0d NACKs", what, request, x,
                            a.name(), sb.nacks - nacks));
     wait_quiet(4000, what);
@@ -3838,8 +3832,9 @@ class archerfish_tests extends tb_env;
 
   // All eight ways of a directory set hold two-bit errors, each written by
   // its owner's write-back. A read and an exclusive read of home lines of
-  // the set must each be served within 3,000 cycles, and the line written
-  // through the set must reach later readers.
+  // the set must each be served within 3,000 cycles. The writer's copy
+  // returns with its answer to the INV, so the line written through the
+  // set reaches memory and later readers.
   task home_set_without_way();
     bit [39:0] l[8];
     bit [39:0] r = home_line(2260, 96);
@@ -3858,32 +3853,77 @@ class archerfish_tests extends tb_env;
     // The first read that sees every way unusable
     served_within(clusters[8], r, OP_READ, C_S, what);
     expect_error(1'b0, 1'b1, l[0], what);
-    served_within(clusters[9], e, OP_WRITE, C_E, what);
+    served_within(clusters[9], e, OP_WRITE, C_I, what);
+    if (memory.version(e) != hist.current(e))
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 9 stored %0d", what, memory.version(e),
+                         e, hist.current(e)));
 
     // A read and an exclusive read at once, one from a socket
     begin
       bit [39:0] r2       = home_line(2263, 96);
       bit [39:0] e2       = home_line(2264, 96);
       longint    deadline = now_cycle + 3000;
+      longint    reads    = clusters[13].accesses;
+      longint    writes   = sock(3).accesses;
       clusters[13].read(r2);
       sock(3).write(e2);
-      while (now_cycle < deadline && !(clusters[13].state_of(r2) == C_S && sock(3).state_of(e2) == C_E
+      while (now_cycle < deadline && !(clusters[13].accesses > reads && sock(3).accesses > writes
                                        && clusters[13].idle() && sock(3).idle()))
         wait_clk();
-      if (clusters[13].state_of(r2) != C_S || sock(3).state_of(e2) != C_E)
+      if (clusters[13].state_of(r2) != C_S || sock(3).accesses == writes || sock(3).state_of(e2) != C_I)
         finish_run($sformatf("%s: a RD and a socket's RDX at once not served in 3000 cycles", what));
       wait_quiet(4000, what);
     end
 
-    // The writer's line reaches readers from its IDATA and from its WB
+    // The writers' lines reach readers from memory
     op(sock(2), r, OP_READ, what);
     op(clusters[10], e, OP_READ, what);
     op(clusters[11], e, OP_WRITE, what);
-    op(clusters[11], e, OP_EVICT, what);
     op(clusters[12], e, OP_READ, what);
+    op(clusters[12], home_line(2264, 96), OP_READ, what);
     if (memory.version(e) != hist.current(e))
       tb_error($sformatf("%s: memory holds version %0d of %h, latest is %0d", what, memory.version(e), e,
                          hist.current(e)));
+  endtask
+
+  // Cluster 4's exclusive read of a remote line of the set without a usable
+  // way asks every cluster, cluster 4 included, and the home. Cluster 4
+  // holds its answer until the DATAX, stores, and its IDATA goes to the
+  // home as a WB, which leaves the line NOTIN.
+  task rlc_exclusive_without_way(bit alone);
+    bit [39:0]   e    = remote_line(3, 2243, 95);
+    int unsigned home_line_version;
+    string       what = "RLC set without a usable way";
+
+    if (alone)
+      rlc_set_without_way();
+    home_line_version = homes.line(e).mem;
+    seen_at.delete();
+    fork
+      served_within(clusters[4], e, OP_WRITE, C_I, what);
+      for (int t = 0; t < 3000 && !seen_at.exists("ack"); t++) begin
+        wait_clk();
+        catch_packet("inv", 1'b1, CH_MESH, CMD_INV, e);
+        catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, e);
+        catch_packet("wb", 1'b1, CH_LINK, CMD_WB, e);
+        catch_packet("ack", 1'b0, CH_LINK, CMD_ACK, e);
+      end
+    join
+    if (!seen_at.exists("inv") || caught["inv"].h.dest != 16'hFFFF || caught["inv"].h.count != 6'd16)
+      tb_error($sformatf("%s: RDX of %h without an INV to all 16 clusters (%s)", what, e,
+                         seen_at.exists("inv") ? pkt_str(caught["inv"]) : "none"));
+    if (!seen_at.exists("datax") || line_version(caught["datax"].data) != home_line_version)
+      tb_error($sformatf("%s: DATAX of %h at cycle %0d, expected the home's version %0d", what, e, seen("datax"),
+                         home_line_version));
+    if (!seen_at.exists("wb") || seen_at["wb"] < seen_at["datax"])
+      tb_error($sformatf("%s: WB of %h to its home at cycle %0d, DATAX at %0d", what, e, seen("wb"),
+                         seen("datax")));
+    wait_quiet(4000, what);
+    if (homes.line(e).mem != hist.current(e))
+      tb_error($sformatf("%s: the home holds version %0d of %h, cluster 4 stored %0d", what, homes.line(e).mem,
+                         e, hist.current(e)));
+    expect_rlc(e, S_NOTIN, 16'h0000, what);
+    op(clusters[5], e, OP_READ, what);
   endtask
 
   // ==========================================================================
