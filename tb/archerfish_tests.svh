@@ -3362,6 +3362,14 @@ class archerfish_tests extends tb_env;
       inexact_traffic(only != "");
     if (only == "" || only == "rlc_exclusive_without_way")
       rlc_exclusive_without_way(only != "");
+    if (only == "" || only == "late_wb_at_inexact_entry")
+      late_wb_at_inexact_entry();
+    if (only == "" || only == "late_wb_at_set_without_way")
+      late_wb_at_set_without_way();
+    if (only == "" || only == "kept_copy_at_set_without_way")
+      kept_copy_at_set_without_way();
+    if (only == "" || only == "owner_wb_behind_recall")
+      owner_wb_behind_recall();
   endtask
 
   // A socket takes a line through an inexact entry and writes it back, and
@@ -3924,6 +3932,213 @@ class archerfish_tests extends tb_env;
                          e, hist.current(e)));
     expect_rlc(e, S_NOTIN, 16'h0000, what);
     op(clusters[5], e, OP_READ, what);
+  endtask
+
+  // Cluster 0 owns Z and stores, and its write-back of Z stays in the mesh.
+  // Cluster 1 takes Z from cluster 0's copy, stores and writes back, with
+  // an error stored by that write where asked for.
+  task late_wb_taken_over(bit [39:0] z, int bit_a, output pkt_t write_back, output int unsigned older,
+                          input string what);
+    op(clusters[0], z, OP_WRITE, what);
+    expect_home(z, S_LI, 16'h0001, 8'h00, what);
+    clusters[0].evict(z);
+    write_back = keep_in_mesh(clusters[0]);
+    older = hist.current(z);
+    op(clusters[1], z, OP_WRITE, what);
+    if (bit_a >= 0)
+      inject(1'b0, 1'b1, bit_a, bit_a + 33);
+    op(clusters[1], z, OP_EVICT, what);
+    if (memory.version(z) != hist.current(z) || hist.current(z) == older)
+      tb_error($sformatf("%s: memory holds version %0d of %h after cluster 1's write-back, latest is %0d", what,
+                         memory.version(z), z, hist.current(z)));
+  endtask
+
+  // Cluster 0's write-back arrives at a line that no entry names it the
+  // owner of. It is acknowledged, memory keeps the newer line, and a reader
+  // gets that line.
+  task late_wb_arrives(bit [39:0] z, pkt_t write_back, int unsigned older, string what);
+    int unsigned newer = hist.current(z);
+    seen_at.delete();
+    send_on(clusters[0], write_back);
+    for (int t = 0; t < 200; t++) begin
+      wait_clk();
+      catch_packet("ack", 1'b1, CH_MESH, CMD_ACK, z);
+      catch_packet("mwr", 1'b1, CH_MEM, CMD_MWR, z);
+    end
+    if (!seen_at.exists("ack") || caught["ack"].h.dest != 16'h0001)
+      tb_error($sformatf("%s: cluster 0's write-back of %h not acknowledged", what, z));
+    if (seen_at.exists("mwr"))
+      tb_error($sformatf("%s: MWR of %h with version %0d at cycle %0d, memory held %0d", what, z,
+                         line_version(caught["mwr"].data), seen_at["mwr"], newer));
+    wait_quiet(4000, what);
+    op(clusters[4], z, OP_READ, what);
+    if (memory.version(z) != newer || clusters[4].line(z).ver != newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h and cluster 4 read %0d, cluster 1 stored %0d",
+                         what, memory.version(z), z, clusters[4].line(z).ver, newer));
+  endtask
+
+  // Directory set 98 with a retired way. Z's way goes to another line, and
+  // a read gives Z an inexact entry before cluster 0's write-back arrives.
+  task late_wb_at_inexact_entry();
+    bit [39:0]   z    = home_line(2400, 98);
+    pkt_t        write_back;
+    int unsigned older;
+    string       what = "late write-back at an inexact entry";
+    retire_home_way(home_line(2402, 98), home_line(2403, 98), 16);
+    late_wb_taken_over(z, -1, write_back, older, what);
+    op(clusters[2], home_line(2401, 98), OP_READ, what);
+    op(clusters[3], z, OP_READ, what);
+    expect_home(z, S_GV, 16'hFFFF, 8'hFF & ~(8'(1) << socket_id), what);
+    late_wb_arrives(z, write_back, older, what);
+  endtask
+
+  // The same at directory set 99, where every way then takes a two-bit
+  // error before cluster 0's write-back arrives
+  task late_wb_at_set_without_way();
+    bit [39:0]   z    = home_line(2410, 99);
+    bit [39:0]   l[8];
+    pkt_t        write_back;
+    int unsigned older;
+    string       what = "late write-back at a set without a usable way";
+    retire_home_way(home_line(2418, 99), home_line(2419, 99), 17);
+    for (int w = 2; w < 8; w++)
+      l[w] = home_line(2410 + w, 99);
+    late_wb_taken_over(z, 18, write_back, older, what);
+    for (int w = 2; w < 8; w++)
+      op(clusters[6 + w], l[w], OP_WRITE, what);
+    for (int w = 2; w < 8; w++) begin
+      inject(1'b0, 1'b1, 18 + w, 51 + w);
+      op(clusters[6 + w], l[w], OP_EVICT, what);
+    end
+    late_wb_arrives(z, write_back, older, what);
+    expect_error(1'b0, 1'b1, z, what);
+  endtask
+
+  // Socket 4 owns Z at directory set 104 and writes it back, and its ACK
+  // waits on link_out. Cluster 1 hits Z's way in I, stores and writes back,
+  // and every way of the set takes a two-bit error. Cluster 2's exclusive
+  // read is then served without a way, and socket 4 answers its INV from
+  // the kept copy. Memory keeps cluster 1's line, which cluster 2 gets, and
+  // then cluster 2's store.
+  task kept_copy_at_set_without_way();
+    bit [39:0]    z     = home_line(2420, 104);
+    bit [39:0]    l[8];
+    caching_agent owner = sock(6);
+    int unsigned  older;
+    int unsigned  newer;
+    int unsigned  stale = 0;
+    longint       accesses;
+    string        what  = "kept copy at a set without a usable way";
+
+    op(owner, z, OP_WRITE, what);
+    expect_home(z, S_GI, 16'h0000, sbit(6), what);
+    for (int w = 1; w < 8; w++) begin
+      l[w] = home_line(2420 + w, 104);
+      op(clusters[7 + w], l[w], OP_WRITE, what);
+    end
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    owner.evict(z);
+    wait_memory(z, what);
+    older = hist.current(z);
+
+    // Cluster 1 hits Z's way, then every way takes a two-bit error. The
+    // slice is not quiet while the ACK waits, so each step waits for its
+    // agent.
+    clusters[1].write(z);
+    wait_state(clusters[1], z, C_E, 1000, what);
+    inject(1'b0, 1'b1, 24, 57);
+    clusters[1].evict(z);
+    wait_state(clusters[1], z, C_I, 1000, what);
+    newer = hist.current(z);
+    for (int w = 1; w < 8; w++) begin
+      inject(1'b0, 1'b1, 24 + w, 57 - w);
+      clusters[7 + w].evict(l[w]);
+      wait_state(clusters[7 + w], l[w], C_I, 1000, what);
+    end
+    if (memory.version(z) != newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 1 stored %0d", what, memory.version(z), z,
+                         newer));
+
+    // Exclusive read without a way, with socket 4's copy in its answer
+    seen_at.delete();
+    accesses = clusters[2].accesses;
+    clusters[2].write(z);
+    for (int t = 0; t < 600 && !(clusters[2].accesses > accesses && clusters[2].idle()); t++) begin
+      wait_clk();
+      catch_packet("inv", 1'b1, CH_MESH, CMD_INV, z);
+      catch_packet("idata", 1'b0, CH_LINK, CMD_IDATA, z);
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, z);
+      if (mon[CH_MEM].done && mon[CH_MEM].completed.h.cmd == CMD_MWR && mon[CH_MEM].completed.h.addr == z
+          && line_version(mon[CH_MEM].completed.data) < newer)
+        stale = line_version(mon[CH_MEM].completed.data);
+    end
+    if (!seen_at.exists("idata") || line_version(caught["idata"].data) != older)
+      tb_error($sformatf("%s: %s never answered from its kept copy", what, owner.name()));
+    if (!seen_at.exists("inv") || caught["inv"].h.dest != 16'hFFFF)
+      tb_error($sformatf("%s: INV of %h to clusters %h, expected every cluster, cluster 2 included", what, z,
+                         seen_at.exists("inv") ? caught["inv"].h.dest : 16'h0));
+    if (stale != 0)
+      tb_error($sformatf("%s: MWR of %h with version %0d, memory held %0d", what, z, stale, newer));
+    if (!seen_at.exists("datax") || line_version(caught["datax"].data) != newer)
+      tb_error($sformatf("%s: DATAX of %h to cluster 2 at cycle %0d carries version %0d, memory held %0d", what,
+                         z, seen("datax"), seen_at.exists("datax") ? line_version(caught["datax"].data) : 0, newer));
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, what);
+    if (memory.version(z) != hist.current(z) || hist.current(z) == newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 2 stored %0d", what, memory.version(z), z,
+                         hist.current(z)));
+    op(clusters[5], z, OP_READ, what);
+  endtask
+
+  // RLC set 34. Cluster 15 owns X and stores, cluster 0's RDX of A waits
+  // for the home, and as the home's DATAX of A comes in, cluster 1's RD of
+  // Y calls X back and cluster 15's WB of X enters the pipeline one cycle
+  // behind it. The INTS waits behind mesh_out's low ready[0], so cluster 15
+  // answers it with IACK after its ACK. The WB's line must be kept, and
+  // the home must get it.
+  task owner_wb_behind_recall();
+    bit [39:0] x    = remote_line(6, 2430, 34);
+    bit [39:0] a    = remote_line(1, 2431, 34);
+    bit [39:0] y    = remote_line(2, 2432, 34);
+    string     what = "owner write-back behind a call-back";
+
+    op(clusters[15], x, OP_WRITE, what);
+    expect_rlc(x, S_LI, 16'h8000, what);
+    homes.keep_replies(a);
+    clusters[0].write(a);
+    cycles(60);
+
+    // The home's DATAX, the RD behind it and the WB one cycle later. The
+    // DATAX is a response and issues first, and a header reaches the
+    // arbiter with its first beat, so with nothing else waiting the RD and
+    // the WB issue from S1 in consecutive cycles.
+    seen_at.delete();
+    homes.release_replies(a);
+    for (int t = 0; t < 100 && !seen_at.exists("datax_in"); t++) begin
+      catch_packet("datax_in", 1'b0, CH_LINK, CMD_DATAX, a);
+      if (!seen_at.exists("datax_in"))
+        wait_clk();
+    end
+    clusters[1].read(y);
+    wait_clk();
+    clusters[15].evict(x);
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    for (int t = 0; t < 60; t++) begin
+      wait_clk();
+      catch_packet("ack", 1'b1, CH_MESH, CMD_ACK, x);
+      catch_packet("ints", 1'b1, CH_MESH, CMD_INTS, x);
+    end
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    if (!seen_at.exists("ack"))
+      tb_error($sformatf("%s: the WB of %h was not acknowledged while mesh_out held its requests", what, x));
+    wait_quiet(4000, what);
+
+    // The home takes the line back
+    homes.intervene(x, CMD_INV);
+    wait_quiet(4000, what);
+    if (homes.line(x).mem != hist.current(x))
+      tb_error($sformatf("%s: the home holds version %0d of %h, cluster 15 stored %0d", what, homes.line(x).mem,
+                         x, hist.current(x)));
   endtask
 
   // ==========================================================================
