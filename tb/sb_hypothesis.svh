@@ -572,23 +572,21 @@ class sb_hypothesis;
         return;
       end
 
-      // In strict mode the model knows the line that the refusal calls
-      // back. Its lock is then taken at once, because the owner's WB can
-      // enter the pipeline right behind the refusal and is served under it.
+      // In strict mode the model decides the line that the refusal calls
+      // back, and takes its lock at once, because the owner's WB can enter
+      // the pipeline right behind the refusal and is served under it.
       if (res == RES_RECALL && m.strict && find(outs, o) >= 0) begin
         h.expect_all(earlier);
         h.expect_all(outs);
         void'(h.take(o));
-        h.detours++;
         kids.push_back(h);
-        h = null;
+        return;
       end
     end
     foreach (outs[k])
       if (outs[k].chan == CH_LINK && !outs[k].h.cls)
         res = RES_LINK_FULL;
-    if (h != null)
-      recycle(h);
+    recycle(h);
     // The owner that a refusal recalls is known only from its INTS, which
     // may come later and is then matched against the refused request.
     if (res == RES_RECALL || res == RES_LINK_FULL || nack_allowed(i)) begin
