@@ -35,9 +35,6 @@ TB_RUNS     := +test=workload+seed=1 \
 # make bench-misses runs them with the recipe of bench.
 TB_MISSES   :=
 
-# The RLC refuses an exclusive read to a set without a usable way.
-TB_MISSES   += +test=directed+seed=1+case=rlc_exclusive_without_way
-
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Itb \
                       -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-TIMESCALEMOD \
                       -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-SYMRSVDWORD -Wno-ZERODLY
