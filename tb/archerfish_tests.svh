@@ -3923,7 +3923,7 @@ class archerfish_tests extends tb_env;
     if (!seen_at.exists("datax") || line_version(caught["datax"].data) != home_line_version)
       tb_error($sformatf("%s: DATAX of %h at cycle %0d, expected the home's version %0d", what, e, seen("datax"),
                          home_line_version));
-    if (!seen_at.exists("wb") || seen_at["wb"] < seen_at["datax"])
+    if (!seen_at.exists("wb") || seen("wb") < seen("datax"))
       tb_error($sformatf("%s: WB of %h to its home at cycle %0d, DATAX at %0d", what, e, seen("wb"),
                          seen("datax")));
     wait_quiet(4000, what);
