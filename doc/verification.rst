@@ -86,22 +86,43 @@ specification, section 4.4). The queue is not visible at the pins. Its 14
 headers can have lacked room for two packets only if at least 13
 ``link_out`` requests (14 for a WB) move after the request was taken, so
 the NACK stays open until they have moved, and a run that ends with it open
-fails. A NACK that no rule allows is reported as a NACK without cause.
+fails. Each exclusive request open at an RLC set without a usable way
+holds one header for its WB, and lowers that bound by one. A NACK that no
+rule allows is reported as a NACK without cause.
 
 The model also follows the rules that the protocol models adopted (section
 6) and the repaired rules of section 10. An IDATA carries the requester's
 line only when it comes from the owner that the transaction intervenes
 (``o`` in LI, ``t`` in GI at the home) before that owner's WB is taken
-under the lock. The only other case is a request at the home that is served
-without a way, where every IDATA carries the line. Any other IDATA is
-counted and dropped, at an inexact entry and at NOTIN too, because it can
-come from a copy kept for a WB. Nothing goes to the requester, and no RLC
-answer goes to its home, before the last answer is in. The home then sends
-the line of the last IDATA that carries it, or reads memory, and the RLC
-sends the home's line or its own data. An RLC line in LV with local sharers
-is never a victim. A miss that finds only such lines and LI lines unlocked
-is refused, and the least recently used of them is called back, by INV to
-its sharers for an LV line, which leaves it LV with an empty mask.
+under the lock. Any other IDATA is counted and dropped, at an inexact
+entry, at a set without a usable way and at NOTIN too, because it can come
+from a copy kept for a WB. In the same way a WB to a home line that is not
+locked is written to memory only when an exact entry names its sender the
+owner, and is otherwise acknowledged and dropped. Nothing goes to the
+requester, and no RLC answer goes to its home, before the last answer is
+in. The home then sends the line of the last IDATA that carries it, or
+reads memory, and the RLC sends the home's line or its own data. An RLC
+line in LV with local sharers is never a victim. A miss that finds only
+such lines and LI lines unlocked is refused, and the least recently used of
+them is called back, by INV to its sharers for an LV line, which leaves it
+LV with an empty mask.
+
+An exclusive request at a set without a usable way is granted within its
+own transaction. At the home the INV goes to every cluster and every other
+socket, the requester included. Once every answer but the requester's is
+in, the model expects an MRD and DATAX from its MDATA, and from then on the
+requester is the owner whose IDATA is written to memory. At the RLC the
+request sends RDX to the home and INV to all 16 clusters. Once the home's
+answer and every other cluster's answer are in, the requester gets DATAX
+with the home's line, or NACK, and its IDATA then goes to the home as a WB
+whose ACK ends the transaction at NOTIN. A WB from the requester while that
+line is locked is refused.
+
+In strict mode a refusal that calls an RLC line back takes the call-back's
+lock as soon as its NACK is seen. An owner's WB that issues right behind
+the refusal is then served under the lock, with its line written to the RLC
+data, even when its ACK leaves ahead of the INTS. Outside strict mode the
+call-back is matched by its INTS or INV when that packet is seen.
 
 A request that saw its line locked while it waited at an input stays open
 when a later request of that input to the same set starts, since it may
@@ -164,11 +185,12 @@ takes twelve runs at most, so the blocked-output and ECC steps run inside
 alone, and ``+test=ecc`` the ECC steps. A run ends at its first step that
 does not go quiet, since nothing after a hang can be judged.
 
-The cycles and results below are from the bench check of sign-off
-(``signoff run --only design,bench``, three jobs) on the RTL of 611b291 and
-the testbench of 1f28d91, in Verilator. Cycles are core clock cycles from
-power-on to the end of the run, as the run prints them. ``make bench`` on the
-same tree gives the same cycles and results.
+The cycles and results below are from ``make bench`` on the RTL of f6d0078
+with the testbench of this revision, in Verilator. Cycles are core clock
+cycles from power-on to the end of the run, as the run prints them. Every
+run but ``test=directed`` gives the same cycles as the bench check of
+sign-off (``signoff run --only design,bench``) on the RTL of 611b291 and the
+testbench of 1f28d91.
 
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
@@ -182,14 +204,15 @@ Run                      Content                                                
 ``test=random`` (12)     the same with seed 12                                        8,771 pass
 ``test=collide``         every agent on one line, ten lines in one set, write-back   11,931 pass
                          and upgrade races, then random traffic and a sweep
-``test=directed``        registers, every command in every directory and RLC state,  21,657 pass
+``test=directed``        registers, every command in every directory and RLC state,  24,877 pass
                          discards, owner write-back under a lock, line slots,
                          socket reads behind stalled outputs, RLC misses back to
                          back, socket write-backs that overtake a held
                          intervention, the cases of the messages model (section
-                         6), the protocol steps with inexact entries and home and
-                         RLC sets without a usable way (section 10), then the
-                         races of ``test=collide``
+                         6), the protocol steps with inexact entries, home and
+                         RLC sets without a usable way, late write-backs and an
+                         owner's write-back behind a call-back (section 10),
+                         then the races of ``test=collide``
 ``test=pressure``        transient table full, sets with every way locked, evictions  7,043 pass
                          with many sharers, bursts, RLC recalls, random traffic
 ``test=core_reset`` (15) core reset alone in mid-traffic, first access after it,     23,977 pass
@@ -221,20 +244,19 @@ Run                      Content                                                
                          (section 6)
 ======================== =========================================================== ====== ======
 
-All twelve runs pass. Sign-off reports 25 s of simulation for the twelve
-together (``rtl_simulation_s``, the sum of the wall times in their logs), and
-the bench check took 125 s with its build on a shared machine. Its workload
+All twelve runs pass. On the RTL of 611b291 and the testbench of 1f28d91
+sign-off reported 25 s of simulation for the twelve together
+(``rtl_simulation_s``, the sum of the wall times in their logs), and the
+bench check took 125 s with its build on a shared machine. Its workload
 run prints a request rate of 100%, a mixed request rate of 100%, a line rate
 of 100%, a hit latency of 9 cycles and a memory round trip of 38 cycles over
 115 reads. Section 5 gives how each is measured.
 
-One run stands outside the twelve as the listed miss of ``TB_MISSES``. In
-``+test=directed +seed=1 +case=rlc_exclusive_without_way`` an exclusive read
-to an RLC set without a usable way is refused at every try, for the reason
-given in section 10. Run by ``make bench-misses`` on the same tree, it ends
-with ``BENCH FAIL`` at cycle 3,652 after this error::
-
-    [3652] ERROR RLC set without a usable way: RDX of 2000461df9 by cluster 4 not served in 3000 cycles, 94 NACKs
+No run stands outside the twelve, and ``TB_MISSES`` is empty. On the RTL
+of 1bb5514 the directed run fails at ``home_set_without_way``, whose
+exclusive read sends INV without its requester (cycle 13,726), and the
+other eleven pass. Each step of section 10 that the repaired rules added
+fails there when run alone.
 
 5 Workloads
 ===========
@@ -678,13 +700,11 @@ met only if the check settles one of them or the draw changes with the RTL.
 9 Misses and open items
 =======================
 
-The items below are not covered or not met on the RTL of 92e7b4f and the
-testbench of e9b7e6d. All twelve runs pass there.
+The items below are not covered or not met. The mutant figures are from
+the RTL of 92e7b4f and the testbench of e9b7e6d. All twelve runs pass on
+the RTL of f6d0078 with the testbench of this revision, and ``TB_MISSES``
+is empty.
 
-- The exclusive read to an RLC set without a usable way
-  (``+case=rlc_exclusive_without_way``) is refused for good by the repaired
-  rules (interface specification, section 6.3). It is the one listed miss
-  in ``TB_MISSES``, outside the twelve runs of sign-off.
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
   the control draw on the RTL of 92e7b4f with the testbenches of 32bbff0
   and e9b7e6d (section 8, ``--only mutants``). The full draw misses its
@@ -696,12 +716,9 @@ testbench of e9b7e6d. All twelve runs pass there.
   section 2.2 of the interface specification does not allow a receiver.
   Without that hold no step at the pins catches the open-packet mutant.
 - A dirty line whose only entry is lost by a double-bit error is read from
-  memory, and the dirty data is lost (design review S4, interface
-  specification, section 6.3). The steps behind a retired way expect that.
-- At the home, a set with no usable way takes every IDATA as the line. A
-  copy kept for a WB from before the set lost its last way, with its ACK
-  still held, could then be taken as the line. This follows from the rules
-  and was not run.
+  memory, and the dirty data is lost, in its IDATA and in its WB (design
+  review S4, interface specification, section 6.3). The steps behind a
+  retired way expect that.
 - The ECC case of the pipeline model is not covered at the pins (section 6).
 - The mixed workload runs without output stalls, and its memory model
   answers within 8 to 12 cycles. A slower memory would fill the transient
@@ -750,15 +767,16 @@ testbench of e9b7e6d. All twelve runs pass there.
 10 Protocol steps
 =================
 
-The directed run ends with eight steps that hold the slice to the protocol
-rules where a write-back copy, an inexact entry or a set without a usable
-way meets an open transaction. Each step runs alone with ``+case=NAME``.
+The directed run ends with thirteen steps that hold the slice to the
+protocol rules where a write-back copy, an inexact entry or a set without a
+usable way meets an open transaction, or an owner's WB meets an RLC
+call-back. Each step runs alone with ``+case=NAME``.
 The run uses ``SOCKET_ID`` 5, so socket 7 is a remote socket. A way is
 retired by ECC_INJECT with DOUBLE set before the owner's WB writes the
 line's entry as I, followed by a discarded WB to another line of the set,
-whose read finds the error. No line loses data on the way. The steps, and
-the first error of each when run alone on the RTL of 2dec67d, are listed
-below.
+whose read finds the error. No line loses data on the way. The first eight
+steps, and the first error of each when run alone on the RTL of 2dec67d,
+are listed below.
 
 ==================================== ================================================ ================================== ==================================
 Step                                 Input                                            Check                              2dec67d, run alone
@@ -793,9 +811,9 @@ Step                                 Input                                      
                                      line never cached there, then a RD whose DATA    clusters, counted, after the DATA
                                      the home's INV overtakes.                        and before the IACK
 ``home_set_without_way``             All eight ways of directory set 96 hold two-bit  Each is served within 3,000        RD not served, 92 NACKs (cycle
-                                     errors, each written by its owner's WB. A RD,    cycles, and the written line       3,679)
-                                     then an RDX, of home lines of the set, then a    reaches later readers from the
-                                     RD and a socket's RDX at once, then a socket's   IDATA and from memory
+                                     errors, each written by its owner's WB. A RD,    cycles, each writer ends without a 3,679)
+                                     then an RDX, of home lines of the set, then a    copy, and its store reaches memory
+                                     RD and a socket's RDX at once, then a socket's   and later readers
                                      RD and reads of the written line.
 ``inexact_traffic``                  Random traffic for 3,000 cycles over nine lines  Every packet against the model,    INV to one cluster at cycle 1,474
                                      in each of directory sets 13 and 92 and three    every grant's version, memory      where the refused read's line
@@ -809,14 +827,62 @@ reports the same packet at the same cycle. In the full directed run the
 first failing step ends the run when the slice does not go quiet after it,
 because the model is then behind the slice.
 
-An exclusive read to an RLC set without a usable way is refused, because
-an exclusive copy on this socket needs an entry that names the cluster that
-holds it. Its check runs alone, as ``+case=rlc_exclusive_without_way`` of
-the directed run, and is the listed miss of section 4.
+An exclusive copy granted at a set without a usable way has no entry to
+name its holder, so it returns within the transaction that granted it. The
+INV of the request reaches the requester too, which holds its answer until
+its own DATAX has arrived (interface specification, section 4.2, rule 9),
+so that answer is the last one and carries the store. No copy kept for an
+older WB can take that path, and a WB or IDATA from an agent that no entry
+names is never taken as the line.
 
-An inexact entry takes no IDATA, so a dirty line whose only entry took a
-two-bit error is read from memory, and its owner's data is lost, as the
-interface specification, section 6.3, leaves it. An IDATA from such an
+The five steps below run after the eight. Each failed alone on the RTL of
+1bb5514 with the first error given, and each passes alone and in the
+directed run on the RTL of f6d0078.
+
+==================================== ================================================ ================================== ==================================
+Step                                 Input                                            Check                              1bb5514, run alone
+==================================== ================================================ ================================== ==================================
+``rlc_exclusive_without_way``        RLC set 95 as in ``rlc_set_without_way``.        INV to all 16 clusters, DATAX with RDX not served, 94 NACKs (cycle
+                                     Cluster 4 sends RDX of a remote line of the set, the home's line, then WB to the    3,652)
+                                     then cluster 5 reads it.                         home, which gets cluster 4's store
+``late_wb_at_inexact_entry``         Directory set 98 with a retired way. Cluster 0   ACK to cluster 0 and no MWR,       MWR of v1 over v2 (cycle 615)
+                                     owns Z (v1), and its WB stays in the mesh.       memory keeps v2, and cluster 4
+                                     Cluster 1 takes Z from cluster 0's copy, stores  reads v2
+                                     v2 and writes back. Another line takes Z's way,
+                                     cluster 3's RD gives Z an inexact entry, then
+                                     the WB arrives.
+``late_wb_at_set_without_way``       The same at directory set 99, where every way    The same                           MWR of v1 over v2 (cycle 1,041)
+                                     takes a two-bit error after cluster 1's WB,
+                                     before the WB of cluster 0 arrives.
+``kept_copy_at_set_without_way``     Directory set 104. Socket 4 owns Z (v1) and      INV to every cluster, cluster 2    INV to clusters fffb (cycle 827),
+                                     writes back, its ACK held on ``link_out``.       included, no MWR of v1, DATAX v2,  MWR of v1 over v2 (cycle 847)
+                                     Cluster 1 hits Z's way in I, stores v2 and       and memory ends with cluster 2's
+                                     writes back, and every way takes a two-bit       store
+                                     error. Cluster 2 sends RDX of Z, and socket 4
+                                     answers its INV from the kept copy.
+``owner_wb_behind_recall``           RLC set 34. Cluster 15 owns X (homed on socket   ACK of the WB while the INTS       WB of X to its home with the line
+                                     4) and stores, cluster 0's RDX of A waits for    waits, and the home gets cluster   from before the store (cycle 452)
+                                     the home. As the home's DATAX of A comes in,     15's store
+                                     cluster 1's RD of Y is refused and calls X back,
+                                     and cluster 15's WB of X issues one cycle behind
+                                     it. ``mesh_out`` holds ready[0] low for 60
+                                     cycles.
+==================================== ================================================ ================================== ==================================
+
+In ``owner_wb_behind_recall`` the home's DATAX is a response and issues
+first, and a header reaches the arbiter with its first beat, so the RD and
+the WB, offered on ``mesh_in`` in consecutive cycles, issue from S1 in
+consecutive cycles. A trace of the issue register, run alone, showed the
+RD at cycle 306 and the WB at 307 on the RTLs of 1bb5514 and f6d0078 alike. On 1bb5514 the WB misses X's
+way behind the call-back, so its ACK leaves and its line is dropped, and X
+is later written back with the line from before the store. In
+``kept_copy_at_set_without_way`` the run on 1bb5514 also sends the INV
+without the requester.
+
+An inexact entry takes no IDATA and writes no WB to memory, so a dirty
+line whose only entry took a two-bit error is read from memory, and its
+owner's data is lost, as the interface specification, section 6.3, leaves
+it. An IDATA from such an
 owner cannot be told at the pins from one sent from a write-back copy. Two
 ECC steps of the hazards run, the line of a retired way and the dirty line
 behind a retired way, take the owner's data as lost at the retirement and
@@ -824,8 +890,8 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-On the RTL of 611b291 all eight steps pass in the directed run, and each
-passes alone. ``inexact_traffic`` run alone passes on seeds 1 to 12.
+On the RTL of f6d0078 all thirteen steps pass in the directed run, and
+each passes alone. ``inexact_traffic`` run alone passes on seeds 1 to 12.
 
 A WB from a socket owner can enter the pipeline right behind a miss of
 its set that evicts its line, as on seeds 2 and 4. The WB is then taken
