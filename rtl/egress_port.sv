@@ -276,14 +276,19 @@ module egress_port
 
         assign slots[entry] = stored;
 
-        always_ff @(posedge clk) begin
-          if (write_lane0[entry]) begin
-            slot_order[entry] <= pushed[0].order;
-          end else if (write_lane1[entry]) begin
-            slot_order[entry] <= pushed[1].order;
-          end else begin
-            slot_order[entry] <= order_after(slot_order[entry], fill_complete);
+        // Only a packet that reads the RLC data needs its fill order
+        if (SOURCES[PORTS]) begin : g_order
+          always_ff @(posedge clk) begin
+            if (write_lane0[entry]) begin
+              slot_order[entry] <= pushed[0].order;
+            end else if (write_lane1[entry]) begin
+              slot_order[entry] <= pushed[1].order;
+            end else begin
+              slot_order[entry] <= order_after(slot_order[entry], fill_complete);
+            end
           end
+        end else begin : g_no_order
+          assign slot_order[entry] = '0;
         end
       end
 
@@ -318,7 +323,8 @@ module egress_port
       always_comb begin
         class_hazard[class_index] = 1'b0;
         for (int entry = 0; entry < DEPTH; entry++) begin
-          if (occupied[entry]
+          if (SOURCES[PORTS]
+              && occupied[entry]
               && !(class_index == 0 && read_point[entry] && second_half_held[0])
               && from_rlc(slots[entry].fields.has_data, slots[entry].data_source)
               && order_after(slot_order[entry], fill_complete) == '0
@@ -346,7 +352,6 @@ module egress_port
   // buffer absorbs a stall at the pins without a second read of the macros.
   logic [1:0]           lines_read;
   logic                 line_class;
-  logic [FLIT_BITS-1:0] flit_buffer [FLIT_SLOTS];
   logic [1:0]           buffer_count;
   logic                 arrive0;
   logic                 arrive1;
@@ -355,8 +360,6 @@ module egress_port
   logic                 rlc_flit_ready;
   logic [FLIT_BITS-1:0] rlc_flit;
 
-  logic [FLIT_SLOTS-1:0] buffer_write;
-  logic [FLIT_SLOTS-1:0] buffer_read;
   logic [FLIT_BITS-1:0]  buffer_head;
 
   assign arriving       = arrive0 | arrive1;
@@ -789,8 +792,6 @@ module egress_port
   logic       target_valid;
   logic [1:0] in_flight;
   logic       buffer_room;
-  logic [1:0] line_done_if;
-  logic [1:0] lines_read_if [2];
 
   // A packet that joins its queue right behind the lines already read is
   // requested in the cycle of its push, which saves the macro cycle on an
@@ -841,102 +842,119 @@ module egress_port
   assign rlc_index   = target_line;
   assign rlc_order   = target_order;
 
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      line_done_if[outcome]  = (take_if[outcome] & from_rlc(pick_fields.has_data, pick_source) & pick_last
-                                & (pick_class == CLASS_RSP))
-                             | rlc_copy;
-      lines_read_if[outcome] = lines_read + {1'b0, rlc_grant} - {1'b0, line_done_if[outcome]};
-    end
-  end
+  // A port that never sends a line from the RLC data keeps no read state
+  // and no flit buffer. Its rlc_request is low, so these would never load.
+  if (SOURCES[PORTS]) begin : g_rlc_read
+    logic [1:0] line_done_if;
+    logic [1:0] lines_read_if [2];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lines_read <= '0;
-      line_class <= 1'b0;
-      arrive0    <= 1'b0;
-      arrive1    <= 1'b0;
-    end else if (rlc_abort) begin
-      lines_read <= '0;
-      arrive0    <= 1'b0;
-      arrive1    <= 1'b0;
-    end else begin
-      lines_read <= offered_ready ? lines_read_if[1] : lines_read_if[0];
-      if (rlc_grant) begin
-        line_class <= target_class;
-      end
-      arrive0 <= rlc_grant;
-      arrive1 <= arrive0;
-    end
-  end
-
-  // Flit buffer: an arriving flit goes straight to the pins when the buffer
-  // is empty and its beat is taken in the same cycle. The buffer is a ring
-  // with one-hot pointers, and every arriving flit is written at the write
-  // pointer through that entry's clock gate. A flit that goes straight to
-  // the pins leaves the pointer in place, so its copy is never read.
-  logic [1:0]            buffer_count_if [2];
-  logic [FLIT_SLOTS-1:0] buffer_write_if [2];
-  logic [FLIT_SLOTS-1:0] buffer_read_if [2];
-
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      logic buffer_pop;
-      logic buffer_push;
-      buffer_pop  = consume_if[outcome] & (buffer_count != 2'd0);
-      buffer_push = arriving & !(consume_if[outcome] & (buffer_count == 2'd0));
-
-      buffer_count_if[outcome] = buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
-      buffer_write_if[outcome] = buffer_write;
-      buffer_read_if[outcome]  = buffer_read;
-      if (buffer_push) begin
-        buffer_write_if[outcome] = {buffer_write[FLIT_SLOTS-2:0], buffer_write[FLIT_SLOTS-1]};
-      end
-      if (buffer_pop) begin
-        buffer_read_if[outcome] = {buffer_read[FLIT_SLOTS-2:0], buffer_read[FLIT_SLOTS-1]};
+    always_comb begin
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        line_done_if[outcome]  = (take_if[outcome] & from_rlc(pick_fields.has_data, pick_source) & pick_last
+                                  & (pick_class == CLASS_RSP))
+                               | rlc_copy;
+        lines_read_if[outcome] = lines_read + {1'b0, rlc_grant} - {1'b0, line_done_if[outcome]};
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_count <= '0;
-      buffer_write <= FLIT_SLOTS'(1);
-      buffer_read  <= FLIT_SLOTS'(1);
-    end else if (rlc_abort) begin
-      buffer_count <= '0;
-      buffer_read  <= buffer_write;
-    end else begin
-      buffer_count <= offered_ready ? buffer_count_if[1] : buffer_count_if[0];
-      buffer_write <= offered_ready ? buffer_write_if[1] : buffer_write_if[0];
-      buffer_read  <= offered_ready ? buffer_read_if[1] : buffer_read_if[0];
-    end
-  end
-
-  for (genvar entry = 0; entry < FLIT_SLOTS; entry++) begin : g_flit_buffer
-    logic buffer_clk;
-
-    clock_gate u_buffer_gate (
-      .clk       (clk),
-      .enable    (arriving & buffer_write[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (buffer_clk)
-    );
-
-    logic [FLIT_BITS-1:0] flit;
-
-    always_ff @(posedge buffer_clk) begin
-      flit <= arriving_flit;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lines_read <= '0;
+        line_class <= 1'b0;
+        arrive0    <= 1'b0;
+        arrive1    <= 1'b0;
+      end else if (rlc_abort) begin
+        lines_read <= '0;
+        arrive0    <= 1'b0;
+        arrive1    <= 1'b0;
+      end else begin
+        lines_read <= offered_ready ? lines_read_if[1] : lines_read_if[0];
+        if (rlc_grant) begin
+          line_class <= target_class;
+        end
+        arrive0 <= rlc_grant;
+        arrive1 <= arrive0;
+      end
     end
 
-    assign flit_buffer[entry] = flit;
-  end
+    // Flit buffer: an arriving flit goes straight to the pins when the buffer
+    // is empty and its beat is taken in the same cycle. The buffer is a ring
+    // with one-hot pointers, and every arriving flit is written at the write
+    // pointer through that entry's clock gate. A flit that goes straight to
+    // the pins leaves the pointer in place, so its copy is never read.
+    logic [FLIT_BITS-1:0]  flit_buffer [FLIT_SLOTS];
+    logic [FLIT_SLOTS-1:0] buffer_write;
+    logic [FLIT_SLOTS-1:0] buffer_read;
+    logic [1:0]            buffer_count_if [2];
+    logic [FLIT_SLOTS-1:0] buffer_write_if [2];
+    logic [FLIT_SLOTS-1:0] buffer_read_if [2];
 
-  always_comb begin
-    buffer_head = '0;
-    for (int entry = 0; entry < FLIT_SLOTS; entry++) begin
-      buffer_head = buffer_head | (buffer_read[entry] ? flit_buffer[entry] : '0);
+    always_comb begin
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        logic buffer_pop;
+        logic buffer_push;
+        buffer_pop  = consume_if[outcome] & (buffer_count != 2'd0);
+        buffer_push = arriving & !(consume_if[outcome] & (buffer_count == 2'd0));
+
+        buffer_count_if[outcome] = buffer_count - {1'b0, buffer_pop} + {1'b0, buffer_push};
+        buffer_write_if[outcome] = buffer_write;
+        buffer_read_if[outcome]  = buffer_read;
+        if (buffer_push) begin
+          buffer_write_if[outcome] = {buffer_write[FLIT_SLOTS-2:0], buffer_write[FLIT_SLOTS-1]};
+        end
+        if (buffer_pop) begin
+          buffer_read_if[outcome] = {buffer_read[FLIT_SLOTS-2:0], buffer_read[FLIT_SLOTS-1]};
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_count <= '0;
+        buffer_write <= FLIT_SLOTS'(1);
+        buffer_read  <= FLIT_SLOTS'(1);
+      end else if (rlc_abort) begin
+        buffer_count <= '0;
+        buffer_read  <= buffer_write;
+      end else begin
+        buffer_count <= offered_ready ? buffer_count_if[1] : buffer_count_if[0];
+        buffer_write <= offered_ready ? buffer_write_if[1] : buffer_write_if[0];
+        buffer_read  <= offered_ready ? buffer_read_if[1] : buffer_read_if[0];
+      end
+    end
+
+    for (genvar entry = 0; entry < FLIT_SLOTS; entry++) begin : g_flit_buffer
+      logic buffer_clk;
+
+      clock_gate u_buffer_gate (
+        .clk       (clk),
+        .enable    (arriving & buffer_write[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (buffer_clk)
+      );
+
+      logic [FLIT_BITS-1:0] flit;
+
+      always_ff @(posedge buffer_clk) begin
+        flit <= arriving_flit;
+      end
+
+      assign flit_buffer[entry] = flit;
+    end
+
+    always_comb begin
+      buffer_head = '0;
+      for (int entry = 0; entry < FLIT_SLOTS; entry++) begin
+        buffer_head = buffer_head | (buffer_read[entry] ? flit_buffer[entry] : '0);
+      end
+    end
+  end else begin : g_no_rlc_read
+    assign lines_read   = '0;
+    assign line_class   = 1'b0;
+    assign arrive0      = 1'b0;
+    assign arrive1      = 1'b0;
+    assign buffer_count = '0;
+    assign buffer_head  = '0;
   end
 
   assign fill_hazard = |class_hazard;

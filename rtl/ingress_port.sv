@@ -411,82 +411,93 @@ module ingress_port
   logic [1:0] queue_open;
   logic [1:0] incoming;
 
+  // The memory port carries responses alone, so it has no request queue
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
-    header_t                 queue_header [HEADER_DEPTH];
-    logic [SLOT_BITS-1:0]    queue_slot [HEADER_DEPTH];
-    logic [HEADER_DEPTH-1:0] write_point;
-    logic [HEADER_DEPTH-1:0] read_point;
-    header_t                 stored_header;
-    logic [SLOT_BITS-1:0]    stored_slot;
-    logic                    beat_here;
-    logic                    bypass;
-    logic                    enqueue;
-    logic                    dequeue;
+    if (class_index == int'(CLASS_RSP) || PORT != PORT_MEM) begin : g_present
+      header_t                 queue_header [HEADER_DEPTH];
+      logic [SLOT_BITS-1:0]    queue_slot [HEADER_DEPTH];
+      logic [HEADER_DEPTH-1:0] write_point;
+      logic [HEADER_DEPTH-1:0] read_point;
+      header_t                 stored_header;
+      logic [SLOT_BITS-1:0]    stored_slot;
+      logic                    beat_here;
+      logic                    bypass;
+      logic                    enqueue;
+      logic                    dequeue;
 
-    assign queue_open[class_index] = !queue_count[class_index][2];
-    assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
-    assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
-                                   & queue_open[class_index];
+      assign queue_open[class_index] = !queue_count[class_index][2];
+      assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
+      assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
+                                     & queue_open[class_index];
 
-    always_comb begin
-      stored_header = '0;
-      stored_slot   = '0;
-      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
-        stored_header = stored_header | (read_point[entry] ? queue_header[entry] : '0);
-        stored_slot   = stored_slot | (read_point[entry] ? queue_slot[entry] : '0);
-      end
-    end
-
-    // An empty queue hands the arriving header straight to the arbiter
-    assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
-    assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
-    assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
-
-    assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
-    assign enqueue = incoming[class_index] & !bypass;
-    assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
-
-    assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue_count[class_index] <= '0;
-        write_point              <= HEADER_DEPTH'(1);
-        read_point               <= HEADER_DEPTH'(1);
-      end else begin
-        queue_count[class_index] <= count_next[class_index];
-        if (enqueue) begin
-          write_point <= {write_point[HEADER_DEPTH-2:0], write_point[HEADER_DEPTH-1]};
-        end
-        if (dequeue) begin
-          read_point <= {read_point[HEADER_DEPTH-2:0], read_point[HEADER_DEPTH-1]};
+      always_comb begin
+        stored_header = '0;
+        stored_slot   = '0;
+        for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+          stored_header = stored_header | (read_point[entry] ? queue_header[entry] : '0);
+          stored_slot   = stored_slot | (read_point[entry] ? queue_slot[entry] : '0);
         end
       end
-    end
 
-    for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_entry
-      logic                 entry_clk;
-      header_t              entry_header;
-      logic [SLOT_BITS-1:0] entry_slot;
+      // An empty queue hands the arriving header straight to the arbiter
+      assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
+      assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
+      assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
 
-      clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (beat_here & write_point[entry]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
+      assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
+      assign enqueue = incoming[class_index] & !bypass;
+      assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
 
-      always_ff @(posedge entry_clk) begin
-        entry_header <= complete_header;
-        entry_slot   <= complete_slot;
+      assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_count[class_index] <= '0;
+          write_point              <= HEADER_DEPTH'(1);
+          read_point               <= HEADER_DEPTH'(1);
+        end else begin
+          queue_count[class_index] <= count_next[class_index];
+          if (enqueue) begin
+            write_point <= {write_point[HEADER_DEPTH-2:0], write_point[HEADER_DEPTH-1]};
+          end
+          if (dequeue) begin
+            read_point <= {read_point[HEADER_DEPTH-2:0], read_point[HEADER_DEPTH-1]};
+          end
+        end
       end
 
-      assign queue_header[entry] = entry_header;
-      assign queue_slot[entry]   = entry_slot;
-    end
+      for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_entry
+        logic                 entry_clk;
+        header_t              entry_header;
+        logic [SLOT_BITS-1:0] entry_slot;
 
-    header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (complete && beat_class == class_index[0] && !orphan) |-> queue_open[class_index]);
+        clock_gate u_entry_gate (
+          .clk       (clk),
+          .enable    (beat_here & write_point[entry]),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_header <= complete_header;
+          entry_slot   <= complete_slot;
+        end
+
+        assign queue_header[entry] = entry_header;
+        assign queue_slot[entry]   = entry_slot;
+      end
+
+      header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (complete && beat_class == class_index[0] && !orphan) |-> queue_open[class_index]);
+    end else begin : g_absent
+      assign queue_count[class_index] = '0;
+      assign count_next[class_index]  = '0;
+      assign queue_open[class_index]  = 1'b1;
+      assign incoming[class_index]    = 1'b0;
+      assign head_valid[class_index]  = 1'b0;
+      assign head_header[class_index] = '0;
+      assign head_slot[class_index]   = '0;
+    end
   end
 
   // --------------------------------------------------------------------------
