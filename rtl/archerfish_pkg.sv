@@ -20,6 +20,7 @@ package archerfish_pkg;
   localparam int ENTRY_BITS   = 57;
   localparam int CODE_BITS    = 64;
   localparam int LINE_SLOTS   = 6;
+  localparam int MEM_SLOTS    = 5;     // line slots of the memory input, which takes responses only
   localparam int SLOT_BITS    = 3;
   localparam int PORTS        = 3;
   localparam int EGRESS_DEPTH = 14;    // deepest output queue, sets the occupancy width

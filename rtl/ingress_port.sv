@@ -52,6 +52,7 @@ module ingress_port
 );
 
   localparam int HEADER_DEPTH = 4;
+  localparam int SLOTS        = (PORT == PORT_MEM) ? MEM_SLOTS : LINE_SLOTS;
   localparam int COUNT_BITS   = 4;
 
   // --------------------------------------------------------------------------
@@ -172,7 +173,7 @@ module ingress_port
   logic                  malformed;
   logic [SLOT_BITS-1:0]  free_slot;
   logic                  free_slot_found;
-  logic [LINE_SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0]      slot_busy;
   header_t               complete_header;
   logic [SLOT_BITS-1:0]  complete_slot;
 
@@ -253,9 +254,9 @@ module ingress_port
   // refused beat while its slot is free, and the flit 1 register of the
   // pending line a refused beat 1 before the line completes. Neither is read
   // then.
-  logic [FLIT_BITS-1:0] line_flit [LINE_SLOTS][2];
+  logic [FLIT_BITS-1:0] line_flit [SLOTS][2];
 
-  for (genvar slot = 0; slot < LINE_SLOTS; slot++) begin : g_line
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_line
     logic flit0_enable;
     logic flit1_enable;
     logic flit0_clk;
@@ -300,18 +301,18 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Slot ownership
   // --------------------------------------------------------------------------
-  logic [LINE_SLOTS-1:0] slot_full;
-  logic [LINE_SLOTS-1:0] slot_retired;
-  logic [COUNT_BITS-1:0] slot_reads [LINE_SLOTS];
-  logic [LINE_SLOTS-1:0] busy_next;
-  logic [LINE_SLOTS-1:0] retired_next;
-  logic [COUNT_BITS-1:0] reads_next [LINE_SLOTS];
+  logic [SLOTS-1:0]      slot_full;
+  logic [SLOTS-1:0]      slot_retired;
+  logic [COUNT_BITS-1:0] slot_reads [SLOTS];
+  logic [SLOTS-1:0]      busy_next;
+  logic [SLOTS-1:0]      retired_next;
+  logic [COUNT_BITS-1:0] reads_next [SLOTS];
   logic [3:0]            free_next;
 
   always_comb begin
     free_slot       = '0;
     free_slot_found = 1'b0;
-    for (int slot = LINE_SLOTS - 1; slot >= 0; slot--) begin
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (!slot_busy[slot]) begin
         free_slot       = SLOT_BITS'(slot);
         free_slot_found = 1'b1;
@@ -322,7 +323,7 @@ module ingress_port
   // Each packet and fill that names a slot adds one outstanding read, and
   // each completed line read takes one away
   always_comb begin
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       logic [COUNT_BITS-1:0] added;
       logic [COUNT_BITS-1:0] removed;
       added   = '0;
@@ -362,7 +363,7 @@ module ingress_port
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       if (start_line && free_slot == SLOT_BITS'(slot)) begin
         slot_full[slot] <= 1'b0;
       end else if ((finish_line | orphan) && pending_slot == SLOT_BITS'(slot)) begin
@@ -371,19 +372,19 @@ module ingress_port
     end
   end
 
-  assign line_ready = slot_full;
+  assign line_ready = LINE_SLOTS'(slot_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy    <= '0;
       slot_retired <= '0;
-      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         slot_reads[slot] <= '0;
       end
     end else begin
       slot_busy    <= busy_next;
       slot_retired <= retired_next;
-      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         slot_reads[slot] <= reads_next[slot];
       end
     end
@@ -391,7 +392,7 @@ module ingress_port
 
   always_comb begin
     free_next = '0;
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       free_next = free_next + {3'd0, !busy_next[slot]};
     end
   end
