@@ -51,7 +51,7 @@ module ingress_port
   output logic                 protocol_event
 );
 
-  localparam int HEADER_DEPTH = 4;
+  localparam int HEADER_DEPTH = 3;
   localparam int SLOTS        = (PORT == PORT_MEM) ? MEM_SLOTS : LINE_SLOTS;
   localparam int COUNT_BITS   = 4;
 
@@ -400,7 +400,7 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Header queues, one per class
   // --------------------------------------------------------------------------
-  // Each queue is a ring of four entries with one-hot pointers. The entry
+  // Each queue is a ring of three entries with one-hot pointers. The entry
   // at the write pointer takes every first beat of its class through its
   // clock gate, and the pointer moves only when the header is queued. A
   // second beat can arrive at a full queue, because ready stays high for it,
@@ -426,7 +426,7 @@ module ingress_port
       logic                    enqueue;
       logic                    dequeue;
 
-      assign queue_open[class_index] = !queue_count[class_index][2];
+      assign queue_open[class_index] = queue_count[class_index] < 3'(HEADER_DEPTH);
       assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
       assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
                                      & queue_open[class_index];
@@ -525,7 +525,7 @@ module ingress_port
 
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
-      header_room[class_index]      = count_next[class_index] <= 3'd2;
+      header_room[class_index]      = count_next[class_index] <= 3'(HEADER_DEPTH - 2);
       second_beat_next[class_index] = (moving && in_class == class_index[0] && in_header[7] && !in_header[6] && !pending_next)
                                     | (!moving && pending_next && pending_class_next == class_index[0]);
     end
