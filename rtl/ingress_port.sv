@@ -409,8 +409,6 @@ module ingress_port
   // queued headers intact.
   logic [2:0] queue_count [2];
   logic [2:0] count_next [2];
-  logic [1:0] queue_open;
-  logic [1:0] incoming;
 
   // The memory port carries responses alone, so it has no request queue
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
@@ -425,11 +423,12 @@ module ingress_port
       logic                    bypass;
       logic                    enqueue;
       logic                    dequeue;
+      logic                    queue_open;
+      logic                    incoming;
 
-      assign queue_open[class_index] = queue_count[class_index] < 3'(HEADER_DEPTH);
-      assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
-      assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
-                                     & queue_open[class_index];
+      assign queue_open = queue_count[class_index] < 3'(HEADER_DEPTH);
+      assign incoming   = complete & (beat_class == class_index[0]) & queue_open;
+      assign beat_here  = beat_valid & (beat_class == class_index[0]) & !beat_header.beat & queue_open;
 
       always_comb begin
         stored_header = '0;
@@ -441,12 +440,12 @@ module ingress_port
       end
 
       // An empty queue hands the arriving header straight to the arbiter
-      assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
+      assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming;
       assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
       assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
 
       assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
-      assign enqueue = incoming[class_index] & !bypass;
+      assign enqueue = incoming & !bypass;
       assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
 
       assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
@@ -489,12 +488,10 @@ module ingress_port
       end
 
       header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (complete && beat_class == class_index[0] && !orphan) |-> queue_open[class_index]);
+        (complete && beat_class == class_index[0] && !orphan) |-> queue_open);
     end else begin : g_absent
       assign queue_count[class_index] = '0;
       assign count_next[class_index]  = '0;
-      assign queue_open[class_index]  = 1'b1;
-      assign incoming[class_index]    = 1'b0;
       assign head_valid[class_index]  = 1'b0;
       assign head_header[class_index] = '0;
       assign head_slot[class_index]   = '0;

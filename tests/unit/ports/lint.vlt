@@ -10,6 +10,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/archerfish_dir.sv" -match "*'cfg_awprot
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/archerfish_dir.sv" -match "*'cfg_arprot'*"
 // The memory output has no response queue, so its response pop is unread
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/egress_port.sv" -match "*'pop'[1]*"
+// The memory output reads no line from the RLC data, so its grant is unread
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/egress_port.sv" -match "*'rlc_grant'*"
 // cfg_rst_n feeds the synchronizer of the configuration reset and also
 // clears, without waiting for cfg_clk, the synchronizer that drops the
 // AXI4-Lite response valids. Both uses are intended.
