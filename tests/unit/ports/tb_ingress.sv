@@ -315,9 +315,9 @@ module tb_ingress;
     end
 
     // Requests stall with their queue full while responses still move. The
-    // 25 request lines before leave the queue pointers off a multiple of four.
+    // 25 request lines before leave the queue pointers off a multiple of three.
     pop_enable = 2'b10;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'h40 + i)));
     end
     repeat (2) @(negedge clk);
@@ -334,7 +334,7 @@ module tb_ingress;
     end
     pop_enable = 2'b11;
     drain();
-    if (popped[0].size() != 4) begin
+    if (popped[0].size() != 3) begin
       fail("stalled requests lost");
     end
     for (int i = 0; i < popped[0].size(); i++) begin
@@ -348,11 +348,11 @@ module tb_ingress;
     // Ready stays high for the second beat of a line whose header filled the
     // request queue, also while the sender holds that beat back
     pop_enable = 2'b10;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'hc0 + i)));
     end
-    header = make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hc3);
-    drive_beat(CLASS_REQ, header, make_flit(8'hc3, 1'b0));
+    header = make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hc2);
+    drive_beat(CLASS_REQ, header, make_flit(8'hc2, 1'b0));
     for (int i = 0; i < 3; i++) begin
       #0.01;
       if (in_ready[0] !== 1'b1) begin
@@ -364,12 +364,12 @@ module tb_ingress;
     in_valid    = 1'b1;
     in_class    = CLASS_REQ;
     in_header   = header;
-    in_flit     = make_flit(8'hc3, 1'b1);
+    in_flit     = make_flit(8'hc2, 1'b1);
     #0.01;
     if (in_ready[0] !== 1'b1) begin
       fail("second beat refused with a nearly full request queue");
       pop_enable = 2'b11;
-      drive_beat(CLASS_REQ, header, make_flit(8'hc3, 1'b1));
+      drive_beat(CLASS_REQ, header, make_flit(8'hc2, 1'b1));
     end else begin
       @(negedge clk);
       in_valid = 1'b0;
@@ -380,7 +380,7 @@ module tb_ingress;
     end
     pop_enable = 2'b11;
     drain();
-    if (popped[0].size() != 4 || read1_list.size() != 0) begin
+    if (popped[0].size() != 3 || read1_list.size() != 0) begin
       fail("queue filled by a line not drained whole");
     end
     for (int i = 0; i < popped[0].size(); i++) begin
@@ -394,18 +394,18 @@ module tb_ingress;
     // request, and the queued headers stay intact
     expected_protocol = protocol_count + 1;
     pop_enable = 2'b10;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       send_packet(make_header(CMD_RD, CLASS_REQ, 1'b0, 8'(8'hb4 + i)));
     end
-    drive_beat(CLASS_REQ, make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hb7), make_flit(8'hb7, 1'b0));
-    drive_beat(CLASS_REQ, make_header(CMD_RD, CLASS_REQ, 1'b0, 8'hb8), '0);
+    drive_beat(CLASS_REQ, make_header(CMD_WB, CLASS_REQ, 1'b1, 8'hb6), make_flit(8'hb6, 1'b0));
+    drive_beat(CLASS_REQ, make_header(CMD_RD, CLASS_REQ, 1'b0, 8'hb7), '0);
     repeat (2) @(negedge clk);
     pop_enable = 2'b11;
     drain();
     if (protocol_count != expected_protocol) begin
       fail("broken-off line not reported");
     end
-    if (popped[0].size() != 4 || read1_list.size() != 0) begin
+    if (popped[0].size() != 3 || read1_list.size() != 0) begin
       fail("broken-off line or the requests before it not handled");
     end
     for (int i = 0; i < popped[0].size(); i++) begin
