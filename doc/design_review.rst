@@ -301,3 +301,40 @@ written.
        slave's readies fall with it, and every access it cuts ends with
        SLVERR (interface specification, section 7.1).
      - testbench run ``test=core_reset`` (passes at fe2aea8 and 8275a59)
+
+5 Size changes after synthesis
+==============================
+
+Sizes that the plan named and that were changed after synthesis were worked
+through in the same form. Each row below gives the case that the size must
+cover and the check that shows it still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - ``mem_in`` carries only MDATA. Its sixth line, kept so that a
+       request never takes the last line ahead of a response (R12), has no
+       request to be kept from, and its request header queue can take no
+       legal header.
+     - minor
+     - Five lines and no request header queue at ``mem_in``
+       (specification, section 3.3, and section 5, item 6). Five lines
+       still give one line every two cycles (R8).
+     - testbench run ``test=workload``, ``mem_in`` at 24 flits in 24
+       cycles (49a1adb)
+   * - U2
+     - An input header queue of four entries that raises ready while two
+       are queued holds two headers more than a channel needs to deliver
+       one header per cycle after a stall.
+     - minor
+     - Three entries, ready raised while one is queued (specification,
+       section 3.3).
+     - testbench run ``test=workload``, ``request_rate_pct`` 100 and
+       ``mixed_request_rate_pct`` 100 (a45a979)

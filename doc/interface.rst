@@ -601,9 +601,11 @@ pins.
 
 The pipeline takes one packet per cycle from the input queues, responses
 before requests, and among the three channels of one class in round-robin
-order. Each data port moves one line every two cycles. Each input channel
-holds six lines and four headers of each class. A request with data takes a
-line only while two are free, so one line is always left for a response.
+order. Each data port moves one line every two cycles. ``mesh_in`` and
+``link_in`` hold six lines each, and ``mem_in``, which carries responses
+only, holds five. Each input holds three headers of each class that it
+carries. A request with data takes a line only while two are free, so one
+line is always left for a response.
 An input that is offered request lines back to back keeps ``ready[0]`` high
 for every beat when the slice passes each line on to outputs whose queues
 are empty and whose ``ready`` is high, and writes none of them into the RLC.

@@ -270,11 +270,20 @@ streams them to one or two output channels and, for RLC fills and
 write-backs, to the RLC data macros. A line that only leaves through
 outputs holds its buffer slot 9 cycles, from S0 to its last read, when its
 packets find their output queues empty and their outputs ready. At one line
-per two cycles a port then needs five lines in use, and the sixth line is
-kept for a response (section 5, item 6). A packet that waits in its output
-queue, or a line that the RLC data takes through its fill queue, holds the
-slot longer, and the input's ready for request lines falls until a line is
-free again.
+per two cycles a port then needs five lines in use. The mesh and link
+inputs have a sixth line, which is kept for a response (section 5, item 6).
+The memory input takes only MDATA, which are responses, so it has five
+lines. A packet that waits in its output queue, or a line that the RLC data
+takes through its fill queue, holds the slot longer, and the input's ready
+for request lines falls until a line is free again.
+
+Each input keeps three headers of each class that it carries. Its ready is
+registered, so besides the headers counted when ready is set, one beat can
+be in the input register and one can be moving at the pins. Ready for a
+class is therefore set while at most one of its headers stays queued. When
+S1 takes a header in every cycle from a full queue, ready rises after the
+second pop, and the next header arrives in the cycle after the third, so
+the class still delivers one header per cycle.
 
 3.4 Hazards and bypass
 ----------------------
@@ -616,9 +625,11 @@ points below. Each is given with its reason.
    and invalidations for such an entry go to every agent in its full masks,
    and all their answers are counted.
 
-6. Each input buffer holds six lines, and a request takes a line only while
-   two are free. Five lines give the full line rate (R8), but a request could
-   then take the last line and block a response, which would reopen R1.
+6. The mesh and link input buffers hold six lines each, and a request takes
+   a line only while two are free. Five lines give the full line rate (R8),
+   but a request could then take the last line and block a response, which
+   would reopen R1. The memory input carries no requests, so it holds five
+   lines.
 
 7. A NACK is a response that carries the refused command with the ``nack``
    bit set. One bit then marks every refusal, and the receiver finds the
@@ -822,8 +833,9 @@ Bounding box                   211 x 163 um (34,393 um², 1.29:1)
 
 The derivation counts the whole L as core, so a margin between the die and
 core edges also comes off the placeable area. The sixth line of each input
-buffer (section 6) adds about 560 um², which alone would put the first
-outline at about 55% and revision B at about 59%. The outline is therefore
+buffer in the first synthesis (section 6) added about 560 um², which alone
+would have put the first outline at about 55% and revision B at about 59%.
+The outline is therefore
 scaled to the synthesized area after the first synthesis, keeping the aspect
 ratio, the notch and the macro arrangement below.
 
