@@ -81,6 +81,11 @@ R21   1714858*  GDS        -73.7     -29.3     +5.6      1,132     0         22,
 R22   611b291   GDS        +15.1     0         +11.4     2,103     0         21,986       ready selects and S5 recast,
                                                                                           request queues 14, others 10
 B17   611b291   GDS        +46.6     0         +17.8     2,957     0         22,080       B: as B16, on R22
+U0    1bb5514   placement  not kept  not kept  not kept  not run   not run   20,794       none, RTL of 611b291 (control)
+U1    234eedf   placement  not kept  not kept  not kept  not run   not run   20,759       memory port's unused storage
+U2    49a1adb   placement  not kept  not kept  not kept  not run   not run   20,448       five lines at ``mem_in``
+U3    a45a979   placement  not kept  not kept  not kept  not run   not run   20,275       three headers a class
+U4    d5d852e*  placement  not kept  not kept  not kept  not run   not run   19,894       synthesis at high effort
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -128,7 +133,9 @@ folder. R19 and R20 were built from the repair branches before main merged
 them, without the unread transient field that cd78263 removed, and R20 was
 routed again with the hold guard of 2807b72. R21 is the RTL of 1714858 with
 that guard. R22 and B17 were each built twice, in two folders, with the
-same DEF.
+same DEF. U0 to U4 were placed only for the floorplan check, and
+their area is its utilization with inserted cells times the placeable area
+of 34,599 um²; their timing was not kept.
 
 2 Records
 =========
@@ -173,3 +180,5 @@ The records of the deciding runs are in this folder:
   and the sign-off checks of R22 and B17 (``signoff_a5``, ``signoff_b3`` to
   ``signoff_b6``)
 - ``signoff_a6.rst``: the whole sign-off run of R22
+- ``u1_fewer_cells.rst``: fewer cells for the starting utilization (U0 to
+  U4)
