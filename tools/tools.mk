@@ -34,7 +34,7 @@ SYNTH_LEFS       = $(foreach vt,$(SYNTH_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
 SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
                    DHLx* DLLx*
 
-SYNTH_EFFORT     ?= medium
+SYNTH_EFFORT     ?= high
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_THREADS    ?= 8
 
