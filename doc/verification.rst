@@ -71,8 +71,11 @@ registers. An inexact entry starts with full masks, as section 4.1 of the
 interface specification gives.
 
 The arbiter's order between channels and classes is free, so the scoreboard
-keeps up to 6 orders (16 in the random runs) that agree with the packets seen,
-and drops an order as soon as a packet contradicts it. An answer that comes
+keeps up to 16 orders that agree with the packets seen, and drops an order as
+soon as a packet contradicts it. Beyond 16, the orders with the fewest
+departures from arrival order are kept. An order that still waits for a
+packet is not contradicted until the slice goes quiet, so a smaller bound
+can let such an order crowd out the right one. An answer that comes
 in while a request for its line still waits at an input may enter the
 pipeline behind that request and then be counted, so the scoreboard keeps
 that order beside the one in which the answer is a stray. In strict mode one

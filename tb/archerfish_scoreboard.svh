@@ -19,7 +19,7 @@ class archerfish_scoreboard;
   bit           strict;
 
   function new();
-    max_hyps  = 6;
+    max_hyps  = 16;
     most_hyps = 1;
     entries   = 32;
     strict    = 1'b0;

@@ -219,9 +219,6 @@ class archerfish_tests extends tb_env;
     power_on();
     configure(3'(1 + seed % 7));
 
-    // Same-set contention in these runs can leave more orders open than
-    // the default keeps, and dropping the right one reads as a fault.
-    sb.max_hyps = 16;
     if (pool == "tight")
       tight_pools();
     else
@@ -3724,7 +3721,6 @@ class archerfish_tests extends tb_env;
   // takes every line exclusive and writes it back. Alone, the run retires
   // the ways that the steps above would have.
   task inexact_traffic(bit alone);
-    int keep = sb.max_hyps;
     if (alone) begin
       retire_home_way(home_line(2202, 13), home_line(2203, 13), 6);
       retire_home_way(home_line(2222, 92), home_line(2223, 92), 10);
@@ -3743,11 +3739,9 @@ class archerfish_tests extends tb_env;
     end
     use_pools();
     sb.set_strict(1'b0);
-    sb.max_hyps = 16;
     mix(30, 20, 2);
     random_traffic(3000, 100, 60, 10);
     sweep();
-    sb.max_hyps = keep;
     sb.set_strict(1'b1);
   endtask
 
