@@ -358,10 +358,11 @@ other sharer the ACK is sent at once and the line is not locked. An UPG on
 an inexact entry is served as one from a non-sharer.
 
 Write-back (WB) from the owner of a line in LI (cluster) or GI (socket): MWR
-with the line, ACK to ``r``, final state I. A WB from any other agent to a
-line that is not locked is acknowledged with ACK and its data discarded,
-unless the entry is inexact or the set has no usable way (section 6.3);
-the directory does not change.
+with the line, ACK to ``r``, final state I. Only the owner that an exact
+entry names is written to memory. A WB from any other agent to a line that
+is not locked is acknowledged with ACK and its data discarded, also when
+the entry is inexact or the set has no usable way (section 6.3), because
+its line can be older than memory. The directory does not change.
 
 Data for the requester in the counted cases comes from the IDATA of the
 owner (``o`` in LI, ``t`` in GI), as section 4.4 specifies. If no answer
@@ -403,10 +404,11 @@ when the line was locked. While a line is locked:
   be older than the owner's.
 - IDATA and IACK answers are counted. An IDATA carries the line only when
   its sender (``src_cluster`` on the mesh, ``src_socket`` on the link) is
-  the owner that the entry named as the line was locked, and only while
-  that owner has not written back under the lock. The one exception is a
-  home line of a set with no usable way (section 6.3), where every IDATA
-  carries the line. Any other IDATA is counted as an answer, and its line
+  the owner that the transient entry names, and only while that owner has
+  not written back under the lock. The owner is the one that the entry
+  named as the line was locked, or, at a set with no usable way, the
+  requester once its DATAX has left (section 6.3). Any other IDATA is
+  counted as an answer, and its line
   is neither sent nor written to memory or to the RLC data, because it can
   come from a copy kept for a WB (section 4.2, rule 3) that is older than
   memory. An exact entry in LV or GV, an inexact entry and a NOTIN line at
@@ -415,6 +417,10 @@ when the line was locked. While a line is locked:
   home, leave only when the last answer is in. An IDATA that carries the
   line and is not the last answer is written to memory with MWR, and the
   line is read from there at the end.
+- The requester is asked as well only by an exclusive read at a set with
+  no usable way (section 6.3). It holds that answer until its own response
+  has arrived (section 4.2, rule 9), so its answer is the last one, and
+  its DATAX or NACK leaves when every other answer is in.
 - A response that matches no locked line, or an MDATA of an earlier reset
   epoch (section 7.1), is discarded and counted (STRAY_COUNT, IRQ cause
   STRAY).
@@ -444,7 +450,9 @@ eviction) is answered with NACK when that queue has no room for two packets
 as the request enters the pipeline. The queue fills only while ``link_out``
 takes request beats more slowly than the slice makes them, for example while
 ``ready[0]`` is low. An action that sends no request on the link goes ahead.
-Every such NACK is counted in NACK_COUNT.
+Every such NACK is counted in NACK_COUNT. A header that an RLC exclusive read
+at a set with no usable way holds for its WB (section 6.3) is not room for a
+later request.
 
 4.5 Remote-line cache actions
 -----------------------------
@@ -498,7 +506,10 @@ A WB from the owner of an LI line is written to the RLC data, acknowledged,
 and leaves the line LV with an empty cluster mask. Any other WB to an
 unlocked line, a NOTIN line included, is acknowledged and discarded. A
 cluster holds a remote line dirty only while the RLC has it LI, so such a WB
-is older than the line that the RLC or the home holds.
+is older than the line that the RLC or the home holds. A WB from the owner
+of a locked line that has no way in the RLC, at a set with no usable way,
+is answered with NACK. The owner keeps its copy, and its answer to the
+transaction's INV carries the line.
 
 Interventions from the home ``h`` (INTS and INV on ``link_in``):
 
@@ -697,21 +708,51 @@ the way is excluded only while its error is seen on reading; each such read
 counts it in UNCORRECTABLE_COUNT and raises RETIRE_FULL again. ERROR_LOG's
 SYNDROME holds the seven syndrome bits as the specification defines them. A set with a
 retired way works on with its remaining ways, and allocates with the
-``inexact`` flag (section 4.1). At the home a WB to an unlocked inexact
-entry is written to memory and acknowledged, and the entry does not change.
+``inexact`` flag (section 4.1).
 
 A set has no usable way when each of its ways is retired or shows an
 uncorrectable error on the read. A miss in such a set takes no way, writes
 no entry and is not refused for that reason. It still needs a transient
 entry, which locks the line while the transaction is open, and room on
-``link_out`` as section 4.4 gives. At the home the request is served as on
-an inexact entry that is never stored: INTS for a RD, or INV for a RDX or
-UPG, to every cluster and every other socket but the requester, counted,
-then DATA or DATAX as section 4.4 gives. A WB to such a line is written to
-memory and acknowledged. At the RLC a RD goes to the home, and the home's
-DATA goes on to ``c`` without being kept, so the line stays NOTIN. A RDX or
-UPG is answered with NACK, because an exclusive copy on the socket would
-have no entry to name its owner.
+``link_out`` as section 4.4 gives. No entry can name the holder of an
+exclusive copy after its transaction, so such a copy is brought back
+within the transaction that granted it, by the requester's own answer.
+
+At the home a RD gets INTS to every cluster and every other socket but the
+requester, counted. No answer carries the line, so the home sends MRD at
+the last answer and DATA from the MDATA. A RDX, or an UPG served as one,
+gets INV to every cluster and every other socket, the requester included,
+counted. When every answer but the requester's is in, the home sends MRD
+and then DATAX from the MDATA, and the transient entry names the requester
+as the owner from then on. The requester's answer ends the transaction. Its
+IDATA carries the line and is written to memory with MWR, and an IACK
+leaves memory current. A WB from the requester after its DATAX and before
+its answer is the owner's WB under the lock (section 4.4), and the IDATA
+after it carries nothing. Every other WB to the line is acknowledged and
+discarded (section 4.3).
+
+At the RLC a RD goes to the home, and the home's DATA goes on to ``c``
+without being kept, so the line stays NOTIN. A RDX, or an UPG served as
+one, sends RDX to the home and INV to every local cluster, ``c`` included,
+all counted. When the home's answer and every cluster's answer but that of
+``c`` are in, ``c`` gets DATAX with the home's line, or NACK if the home
+answered NACK. A line from the home that comes while cluster answers are
+still out waits in the set's RLC data, in the way that the read's slot
+names (below). From the DATAX on, the
+transient entry names ``c`` as the owner. The IDATA of ``c`` is sent to the
+home as a WB on ``link_out``, the home's ACK is counted, and the line ends
+NOTIN. An IACK from ``c`` ends the transaction with nothing written back.
+An intervention from the home on the line while it is locked is held and
+carried out at NOTIN when the transaction ends. The home takes the WB under
+its own lock, because this socket is the owner that it names.
+
+The RLC serves at most two exclusive reads without a way at once, and
+answers a third with NACK. Each read takes one of two slots, and the slot's
+number is the RLC data way that holds its line, so two such reads in one
+set use different ways. A read is taken only with room for two packets in
+the ``link_out`` request queue, and it holds one header of that queue from
+its start until its WB is queued, or until it ends without one, so that the
+WB never waits for room (section 4.4).
 
 ECC_INJECT tests this path. With ARM set, the next entry written to the
 array chosen by ARRAY, by a request or a response (not a corrected entry
@@ -723,10 +764,9 @@ that takes the entry from the bypass.
 An uncorrectable error loses the state of the line whose entry it was. The
 slice signals it and carries on. It does not recover the line's copies; that
 is left to system software. A later inexact entry for the line reaches
-every copy, so that a new owner is the only one, but the IDATA of a dirty
-copy that the lost entry named is dropped (section 4.4). At the home such a
-copy reaches memory only when its holder writes it back while the line is
-not locked, and at the RLC it is not recovered. A transaction whose line's
+every copy, so that a new owner is the only one, but the IDATA and the WB
+of a dirty copy that the lost entry named are dropped (sections 4.3 and
+4.4), since no entry names its holder. A transaction whose line's
 entry takes an uncorrectable error while it is open ends without storing
 the line's state, and a way that no RETIRED register holds keeps its error.
 
