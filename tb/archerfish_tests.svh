@@ -3355,16 +3355,21 @@ class archerfish_tests extends tb_env;
     if (only == "" || only == "refused_rdx_keeps_mask")
       refused_rdx_keeps_mask();
     if (only == "" || only == "rlc_set_without_way")
-      rlc_set_without_way(1'b0);
+      rlc_set_without_way();
     if (only == "" || only == "home_set_without_way")
       home_set_without_way();
     if (only == "" || only == "inexact_traffic")
       inexact_traffic(only != "");
-
-    // The RLC refuses an exclusive request to a set without a usable way
-    // for good, so this runs only alone, as a listed miss
-    if (only == "rlc_exclusive_without_way")
-      rlc_set_without_way(1'b1);
+    if (only == "" || only == "rlc_exclusive_without_way")
+      rlc_exclusive_without_way(only != "");
+    if (only == "" || only == "late_wb_at_inexact_entry")
+      late_wb_at_inexact_entry();
+    if (only == "" || only == "late_wb_at_set_without_way")
+      late_wb_at_set_without_way();
+    if (only == "" || only == "kept_copy_at_set_without_way")
+      kept_copy_at_set_without_way();
+    if (only == "" || only == "owner_wb_behind_recall")
+      owner_wb_behind_recall();
   endtask
 
   // A socket takes a line through an inexact entry and writes it back, and
@@ -3746,13 +3751,11 @@ class archerfish_tests extends tb_env;
     sb.set_strict(1'b1);
   endtask
 
-  // Both ways of an RLC set are retired. A read, and then an exclusive read
-  // where asked for, of remote lines of the set, each sent again after every
-  // NACK, must each be served within 3,000 cycles.
-  task rlc_set_without_way(bit exclusive);
+  // Both ways of an RLC set are retired. A read of a remote line of the
+  // set, sent again after every NACK, must be served within 3,000 cycles.
+  task rlc_set_without_way();
     bit [39:0] x[2];
     bit [39:0] r = remote_line(2, 2242, 95);
-    bit [39:0] e = remote_line(3, 2243, 95);
     string     what = "RLC set without a usable way";
 
     // Both lines LV, their data only in the RLC; the home's INV writes each
@@ -3774,10 +3777,6 @@ class archerfish_tests extends tb_env;
     served_within(clusters[3], r, OP_READ, C_S, what);
     op(clusters[5], r, OP_READ, what);
     read_overtaken_by_invalidation(remote_line(5, 2245, 95), what);
-    if (exclusive) begin
-      served_within(clusters[4], e, OP_WRITE, C_E, what);
-      op(clusters[5], e, OP_READ, what);
-    end
   endtask
 
   // The home's INV overtakes its DATA for a read served without a way. The
@@ -3817,20 +3816,23 @@ class archerfish_tests extends tb_env;
     expect_rlc(x, S_NOTIN, 16'h0000, what);
   endtask
 
-  // An access sent again after every NACK must end within 3,000 cycles.
+  // An access sent again after every NACK must end within 3,000 cycles, in
+  // state st. An exclusive copy granted at a set without a usable way is
+  // returned within its transaction, so its writer ends in I.
   // Nothing after a request that is never served can be judged, so the run
   // ends there.
   task served_within(caching_agent a, bit [39:0] x, int kind, int st, string what);
     longint nacks    = sb.nacks;
     longint deadline = now_cycle + 3000;
+    longint accesses = a.accesses;
     string  request  = kind == OP_READ ? "RD" : "RDX";
     if (kind == OP_READ)
       a.read(x);
     else
       a.write(x);
-    while (now_cycle < deadline && !(a.state_of(x) == st && a.idle()))
+    while (now_cycle < deadline && !(a.accesses > accesses && a.state_of(x) == st && a.idle()))
       wait_clk();
-    if (a.state_of(x) != st)
+    if (a.accesses == accesses || a.state_of(x) != st)
       finish_run($sformatf("%s: %s of %h by %s not served in 3000 cycles, %0d NACKs", what, request, x,
                            a.name(), sb.nacks - nacks));
     wait_quiet(4000, what);
@@ -3838,8 +3840,9 @@ class archerfish_tests extends tb_env;
 
   // All eight ways of a directory set hold two-bit errors, each written by
   // its owner's write-back. A read and an exclusive read of home lines of
-  // the set must each be served within 3,000 cycles, and the line written
-  // through the set must reach later readers.
+  // the set must each be served within 3,000 cycles. The writer's copy
+  // returns with its answer to the INV, so the line written through the
+  // set reaches memory and later readers.
   task home_set_without_way();
     bit [39:0] l[8];
     bit [39:0] r = home_line(2260, 96);
@@ -3858,32 +3861,284 @@ class archerfish_tests extends tb_env;
     // The first read that sees every way unusable
     served_within(clusters[8], r, OP_READ, C_S, what);
     expect_error(1'b0, 1'b1, l[0], what);
-    served_within(clusters[9], e, OP_WRITE, C_E, what);
+    served_within(clusters[9], e, OP_WRITE, C_I, what);
+    if (memory.version(e) != hist.current(e))
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 9 stored %0d", what, memory.version(e),
+                         e, hist.current(e)));
 
     // A read and an exclusive read at once, one from a socket
     begin
       bit [39:0] r2       = home_line(2263, 96);
       bit [39:0] e2       = home_line(2264, 96);
       longint    deadline = now_cycle + 3000;
+      longint    reads    = clusters[13].accesses;
+      longint    writes   = sock(3).accesses;
       clusters[13].read(r2);
       sock(3).write(e2);
-      while (now_cycle < deadline && !(clusters[13].state_of(r2) == C_S && sock(3).state_of(e2) == C_E
+      while (now_cycle < deadline && !(clusters[13].accesses > reads && sock(3).accesses > writes
                                        && clusters[13].idle() && sock(3).idle()))
         wait_clk();
-      if (clusters[13].state_of(r2) != C_S || sock(3).state_of(e2) != C_E)
+      if (clusters[13].state_of(r2) != C_S || sock(3).accesses == writes || sock(3).state_of(e2) != C_I)
         finish_run($sformatf("%s: a RD and a socket's RDX at once not served in 3000 cycles", what));
       wait_quiet(4000, what);
     end
 
-    // The writer's line reaches readers from its IDATA and from its WB
+    // The writers' lines reach readers from memory
     op(sock(2), r, OP_READ, what);
     op(clusters[10], e, OP_READ, what);
     op(clusters[11], e, OP_WRITE, what);
-    op(clusters[11], e, OP_EVICT, what);
     op(clusters[12], e, OP_READ, what);
+    op(clusters[12], home_line(2264, 96), OP_READ, what);
     if (memory.version(e) != hist.current(e))
       tb_error($sformatf("%s: memory holds version %0d of %h, latest is %0d", what, memory.version(e), e,
                          hist.current(e)));
+  endtask
+
+  // Cluster 4's exclusive read of a remote line of the set without a usable
+  // way asks every cluster, cluster 4 included, and the home. Cluster 4
+  // holds its answer until the DATAX, stores, and its IDATA goes to the
+  // home as a WB, which leaves the line NOTIN.
+  task rlc_exclusive_without_way(bit alone);
+    bit [39:0]   e    = remote_line(3, 2243, 95);
+    int unsigned home_line_version;
+    string       what = "RLC set without a usable way";
+
+    if (alone)
+      rlc_set_without_way();
+    home_line_version = homes.line(e).mem;
+    seen_at.delete();
+    fork
+      served_within(clusters[4], e, OP_WRITE, C_I, what);
+      for (int t = 0; t < 3000 && !seen_at.exists("ack"); t++) begin
+        wait_clk();
+        catch_packet("inv", 1'b1, CH_MESH, CMD_INV, e);
+        catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, e);
+        catch_packet("wb", 1'b1, CH_LINK, CMD_WB, e);
+        catch_packet("ack", 1'b0, CH_LINK, CMD_ACK, e);
+      end
+    join
+    if (!seen_at.exists("inv") || caught["inv"].h.dest != 16'hFFFF || caught["inv"].h.count != 6'd16)
+      tb_error($sformatf("%s: RDX of %h without an INV to all 16 clusters (%s)", what, e,
+                         seen_at.exists("inv") ? pkt_str(caught["inv"]) : "none"));
+    if (!seen_at.exists("datax") || line_version(caught["datax"].data) != home_line_version)
+      tb_error($sformatf("%s: DATAX of %h at cycle %0d, expected the home's version %0d", what, e, seen("datax"),
+                         home_line_version));
+    if (!seen_at.exists("wb") || seen("wb") < seen("datax"))
+      tb_error($sformatf("%s: WB of %h to its home at cycle %0d, DATAX at %0d", what, e, seen("wb"),
+                         seen("datax")));
+    wait_quiet(4000, what);
+    if (homes.line(e).mem != hist.current(e))
+      tb_error($sformatf("%s: the home holds version %0d of %h, cluster 4 stored %0d", what, homes.line(e).mem,
+                         e, hist.current(e)));
+    expect_rlc(e, S_NOTIN, 16'h0000, what);
+    op(clusters[5], e, OP_READ, what);
+  endtask
+
+  // Cluster 0 owns Z and stores, and its write-back of Z stays in the mesh.
+  // Cluster 1 takes Z from cluster 0's copy, stores and writes back, with
+  // an error stored by that write where asked for.
+  task late_wb_taken_over(bit [39:0] z, int bit_a, output pkt_t write_back, output int unsigned older,
+                          input string what);
+    op(clusters[0], z, OP_WRITE, what);
+    expect_home(z, S_LI, 16'h0001, 8'h00, what);
+    clusters[0].evict(z);
+    write_back = keep_in_mesh(clusters[0]);
+    older = hist.current(z);
+    op(clusters[1], z, OP_WRITE, what);
+    if (bit_a >= 0)
+      inject(1'b0, 1'b1, bit_a, bit_a + 33);
+    op(clusters[1], z, OP_EVICT, what);
+    if (memory.version(z) != hist.current(z) || hist.current(z) == older)
+      tb_error($sformatf("%s: memory holds version %0d of %h after cluster 1's write-back, latest is %0d", what,
+                         memory.version(z), z, hist.current(z)));
+  endtask
+
+  // Cluster 0's write-back arrives at a line that no entry names it the
+  // owner of. It is acknowledged, memory keeps the newer line, and a reader
+  // gets that line.
+  task late_wb_arrives(bit [39:0] z, pkt_t write_back, int unsigned older, string what);
+    int unsigned newer = hist.current(z);
+    seen_at.delete();
+    send_on(clusters[0], write_back);
+    for (int t = 0; t < 200; t++) begin
+      wait_clk();
+      catch_packet("ack", 1'b1, CH_MESH, CMD_ACK, z);
+      catch_packet("mwr", 1'b1, CH_MEM, CMD_MWR, z);
+    end
+    if (!seen_at.exists("ack") || caught["ack"].h.dest != 16'h0001)
+      tb_error($sformatf("%s: cluster 0's write-back of %h not acknowledged", what, z));
+    if (seen_at.exists("mwr"))
+      tb_error($sformatf("%s: MWR of %h with version %0d at cycle %0d, memory held %0d", what, z,
+                         line_version(caught["mwr"].data), seen_at["mwr"], newer));
+    wait_quiet(4000, what);
+    op(clusters[4], z, OP_READ, what);
+    if (memory.version(z) != newer || clusters[4].line(z).ver != newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h and cluster 4 read %0d, cluster 1 stored %0d",
+                         what, memory.version(z), z, clusters[4].line(z).ver, newer));
+  endtask
+
+  // Directory set 98 with a retired way. Z's way goes to another line, and
+  // a read gives Z an inexact entry before cluster 0's write-back arrives.
+  task late_wb_at_inexact_entry();
+    bit [39:0]   z    = home_line(2400, 98);
+    pkt_t        write_back;
+    int unsigned older;
+    string       what = "late write-back at an inexact entry";
+    retire_home_way(home_line(2402, 98), home_line(2403, 98), 16);
+    late_wb_taken_over(z, -1, write_back, older, what);
+    op(clusters[2], home_line(2401, 98), OP_READ, what);
+    op(clusters[3], z, OP_READ, what);
+    expect_home(z, S_GV, 16'hFFFF, 8'hFF & ~(8'(1) << socket_id), what);
+    late_wb_arrives(z, write_back, older, what);
+  endtask
+
+  // The same at directory set 99, where every way then takes a two-bit
+  // error before cluster 0's write-back arrives
+  task late_wb_at_set_without_way();
+    bit [39:0]   z    = home_line(2410, 99);
+    bit [39:0]   l[8];
+    pkt_t        write_back;
+    int unsigned older;
+    string       what = "late write-back at a set without a usable way";
+    retire_home_way(home_line(2418, 99), home_line(2419, 99), 17);
+    for (int w = 2; w < 8; w++)
+      l[w] = home_line(2410 + w, 99);
+    late_wb_taken_over(z, 18, write_back, older, what);
+    for (int w = 2; w < 8; w++)
+      op(clusters[6 + w], l[w], OP_WRITE, what);
+    for (int w = 2; w < 8; w++) begin
+      inject(1'b0, 1'b1, 18 + w, 51 + w);
+      op(clusters[6 + w], l[w], OP_EVICT, what);
+    end
+    late_wb_arrives(z, write_back, older, what);
+    expect_error(1'b0, 1'b1, z, what);
+  endtask
+
+  // Socket 4 owns Z at directory set 104 and writes it back, and its ACK
+  // waits on link_out. Cluster 1 hits Z's way in I, stores and writes back,
+  // and every way of the set takes a two-bit error. Cluster 2's exclusive
+  // read is then served without a way, and socket 4 answers its INV from
+  // the kept copy. Memory keeps cluster 1's line, which cluster 2 gets, and
+  // then cluster 2's store.
+  task kept_copy_at_set_without_way();
+    bit [39:0]    z     = home_line(2420, 104);
+    bit [39:0]    l[8];
+    caching_agent owner = sock(6);
+    int unsigned  older;
+    int unsigned  newer;
+    int unsigned  stale = 0;
+    longint       accesses;
+    string        what  = "kept copy at a set without a usable way";
+
+    op(owner, z, OP_WRITE, what);
+    expect_home(z, S_GI, 16'h0000, sbit(6), what);
+    for (int w = 1; w < 8; w++) begin
+      l[w] = home_line(2420 + w, 104);
+      op(clusters[7 + w], l[w], OP_WRITE, what);
+    end
+    mon[CH_LINK].hold_low[1] = 1'b1;
+    owner.evict(z);
+    wait_memory(z, what);
+    older = hist.current(z);
+
+    // Cluster 1 hits Z's way, then every way takes a two-bit error. The
+    // slice is not quiet while the ACK waits, so each step waits for its
+    // agent.
+    clusters[1].write(z);
+    wait_state(clusters[1], z, C_E, 1000, what);
+    inject(1'b0, 1'b1, 24, 57);
+    clusters[1].evict(z);
+    wait_state(clusters[1], z, C_I, 1000, what);
+    newer = hist.current(z);
+    for (int w = 1; w < 8; w++) begin
+      inject(1'b0, 1'b1, 24 + w, 57 - w);
+      clusters[7 + w].evict(l[w]);
+      wait_state(clusters[7 + w], l[w], C_I, 1000, what);
+    end
+    if (memory.version(z) != newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 1 stored %0d", what, memory.version(z), z,
+                         newer));
+
+    // Exclusive read without a way, with socket 4's copy in its answer
+    seen_at.delete();
+    accesses = clusters[2].accesses;
+    clusters[2].write(z);
+    for (int t = 0; t < 600 && !(clusters[2].accesses > accesses && clusters[2].idle()); t++) begin
+      wait_clk();
+      catch_packet("inv", 1'b1, CH_MESH, CMD_INV, z);
+      catch_packet("idata", 1'b0, CH_LINK, CMD_IDATA, z);
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, z);
+      if (mon[CH_MEM].done && mon[CH_MEM].completed.h.cmd == CMD_MWR && mon[CH_MEM].completed.h.addr == z
+          && line_version(mon[CH_MEM].completed.data) < newer)
+        stale = line_version(mon[CH_MEM].completed.data);
+    end
+    if (!seen_at.exists("idata") || line_version(caught["idata"].data) != older)
+      tb_error($sformatf("%s: %s never answered from its kept copy", what, owner.name()));
+    if (!seen_at.exists("inv") || caught["inv"].h.dest != 16'hFFFF)
+      tb_error($sformatf("%s: INV of %h to clusters %h, expected every cluster, cluster 2 included", what, z,
+                         seen_at.exists("inv") ? caught["inv"].h.dest : 16'h0));
+    if (stale != 0)
+      tb_error($sformatf("%s: MWR of %h with version %0d, memory held %0d", what, z, stale, newer));
+    if (!seen_at.exists("datax") || line_version(caught["datax"].data) != newer)
+      tb_error($sformatf("%s: DATAX of %h to cluster 2 at cycle %0d carries version %0d, memory held %0d", what,
+                         z, seen("datax"), seen_at.exists("datax") ? line_version(caught["datax"].data) : 0, newer));
+    mon[CH_LINK].hold_low[1] = 1'b0;
+    wait_quiet(4000, what);
+    if (memory.version(z) != hist.current(z) || hist.current(z) == newer)
+      tb_error($sformatf("%s: memory holds version %0d of %h, cluster 2 stored %0d", what, memory.version(z), z,
+                         hist.current(z)));
+    op(clusters[5], z, OP_READ, what);
+  endtask
+
+  // RLC set 34. Cluster 15 owns X and stores, cluster 0's RDX of A waits
+  // for the home, and as the home's DATAX of A comes in, cluster 1's RD of
+  // Y calls X back and cluster 15's WB of X enters the pipeline one cycle
+  // behind it. The INTS waits behind mesh_out's low ready[0], so cluster 15
+  // answers it with IACK after its ACK. The WB's line must be kept, and
+  // the home must get it.
+  task owner_wb_behind_recall();
+    bit [39:0] x    = remote_line(6, 2430, 34);
+    bit [39:0] a    = remote_line(1, 2431, 34);
+    bit [39:0] y    = remote_line(2, 2432, 34);
+    string     what = "owner write-back behind a call-back";
+
+    op(clusters[15], x, OP_WRITE, what);
+    expect_rlc(x, S_LI, 16'h8000, what);
+    homes.keep_replies(a);
+    clusters[0].write(a);
+    cycles(60);
+
+    // The home's DATAX, the RD behind it and the WB one cycle later. The
+    // DATAX is a response and issues first, and a header reaches the
+    // arbiter with its first beat, so with nothing else waiting the RD and
+    // the WB issue from S1 in consecutive cycles.
+    seen_at.delete();
+    homes.release_replies(a);
+    for (int t = 0; t < 100 && !seen_at.exists("datax_in"); t++) begin
+      catch_packet("datax_in", 1'b0, CH_LINK, CMD_DATAX, a);
+      if (!seen_at.exists("datax_in"))
+        wait_clk();
+    end
+    clusters[1].read(y);
+    wait_clk();
+    clusters[15].evict(x);
+    mon[CH_MESH].hold_low[0] = 1'b1;
+    for (int t = 0; t < 60; t++) begin
+      wait_clk();
+      catch_packet("ack", 1'b1, CH_MESH, CMD_ACK, x);
+      catch_packet("ints", 1'b1, CH_MESH, CMD_INTS, x);
+    end
+    mon[CH_MESH].hold_low[0] = 1'b0;
+    if (!seen_at.exists("ack"))
+      tb_error($sformatf("%s: the WB of %h was not acknowledged while mesh_out held its requests", what, x));
+    wait_quiet(4000, what);
+
+    // The home takes the line back
+    homes.intervene(x, CMD_INV);
+    wait_quiet(4000, what);
+    if (homes.line(x).mem != hist.current(x))
+      tb_error($sformatf("%s: the home holds version %0d of %h, cluster 15 stored %0d", what, homes.line(x).mem,
+                         x, hist.current(x)));
   endtask
 
   // ==========================================================================
