@@ -51,7 +51,8 @@ module ingress_port
   output logic                 protocol_event
 );
 
-  localparam int HEADER_DEPTH = 4;
+  localparam int HEADER_DEPTH = 3;
+  localparam int SLOTS        = (PORT == PORT_MEM) ? MEM_SLOTS : LINE_SLOTS;
   localparam int COUNT_BITS   = 4;
 
   // --------------------------------------------------------------------------
@@ -172,7 +173,7 @@ module ingress_port
   logic                  malformed;
   logic [SLOT_BITS-1:0]  free_slot;
   logic                  free_slot_found;
-  logic [LINE_SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0]      slot_busy;
   header_t               complete_header;
   logic [SLOT_BITS-1:0]  complete_slot;
 
@@ -253,9 +254,9 @@ module ingress_port
   // refused beat while its slot is free, and the flit 1 register of the
   // pending line a refused beat 1 before the line completes. Neither is read
   // then.
-  logic [FLIT_BITS-1:0] line_flit [LINE_SLOTS][2];
+  logic [FLIT_BITS-1:0] line_flit [SLOTS][2];
 
-  for (genvar slot = 0; slot < LINE_SLOTS; slot++) begin : g_line
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_line
     logic flit0_enable;
     logic flit1_enable;
     logic flit0_clk;
@@ -300,18 +301,18 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Slot ownership
   // --------------------------------------------------------------------------
-  logic [LINE_SLOTS-1:0] slot_full;
-  logic [LINE_SLOTS-1:0] slot_retired;
-  logic [COUNT_BITS-1:0] slot_reads [LINE_SLOTS];
-  logic [LINE_SLOTS-1:0] busy_next;
-  logic [LINE_SLOTS-1:0] retired_next;
-  logic [COUNT_BITS-1:0] reads_next [LINE_SLOTS];
+  logic [SLOTS-1:0]      slot_full;
+  logic [SLOTS-1:0]      slot_retired;
+  logic [COUNT_BITS-1:0] slot_reads [SLOTS];
+  logic [SLOTS-1:0]      busy_next;
+  logic [SLOTS-1:0]      retired_next;
+  logic [COUNT_BITS-1:0] reads_next [SLOTS];
   logic [3:0]            free_next;
 
   always_comb begin
     free_slot       = '0;
     free_slot_found = 1'b0;
-    for (int slot = LINE_SLOTS - 1; slot >= 0; slot--) begin
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (!slot_busy[slot]) begin
         free_slot       = SLOT_BITS'(slot);
         free_slot_found = 1'b1;
@@ -322,7 +323,7 @@ module ingress_port
   // Each packet and fill that names a slot adds one outstanding read, and
   // each completed line read takes one away
   always_comb begin
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       logic [COUNT_BITS-1:0] added;
       logic [COUNT_BITS-1:0] removed;
       added   = '0;
@@ -362,7 +363,7 @@ module ingress_port
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       if (start_line && free_slot == SLOT_BITS'(slot)) begin
         slot_full[slot] <= 1'b0;
       end else if ((finish_line | orphan) && pending_slot == SLOT_BITS'(slot)) begin
@@ -371,19 +372,19 @@ module ingress_port
     end
   end
 
-  assign line_ready = slot_full;
+  assign line_ready = LINE_SLOTS'(slot_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy    <= '0;
       slot_retired <= '0;
-      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         slot_reads[slot] <= '0;
       end
     end else begin
       slot_busy    <= busy_next;
       slot_retired <= retired_next;
-      for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         slot_reads[slot] <= reads_next[slot];
       end
     end
@@ -391,7 +392,7 @@ module ingress_port
 
   always_comb begin
     free_next = '0;
-    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       free_next = free_next + {3'd0, !busy_next[slot]};
     end
   end
@@ -399,7 +400,7 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Header queues, one per class
   // --------------------------------------------------------------------------
-  // Each queue is a ring of four entries with one-hot pointers. The entry
+  // Each queue is a ring of three entries with one-hot pointers. The entry
   // at the write pointer takes every first beat of its class through its
   // clock gate, and the pointer moves only when the header is queued. A
   // second beat can arrive at a full queue, because ready stays high for it,
@@ -408,85 +409,93 @@ module ingress_port
   // queued headers intact.
   logic [2:0] queue_count [2];
   logic [2:0] count_next [2];
-  logic [1:0] queue_open;
-  logic [1:0] incoming;
 
+  // The memory port carries responses alone, so it has no request queue
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
-    header_t                 queue_header [HEADER_DEPTH];
-    logic [SLOT_BITS-1:0]    queue_slot [HEADER_DEPTH];
-    logic [HEADER_DEPTH-1:0] write_point;
-    logic [HEADER_DEPTH-1:0] read_point;
-    header_t                 stored_header;
-    logic [SLOT_BITS-1:0]    stored_slot;
-    logic                    beat_here;
-    logic                    bypass;
-    logic                    enqueue;
-    logic                    dequeue;
+    if (class_index == int'(CLASS_RSP) || PORT != PORT_MEM) begin : g_present
+      header_t                 queue_header [HEADER_DEPTH];
+      logic [SLOT_BITS-1:0]    queue_slot [HEADER_DEPTH];
+      logic [HEADER_DEPTH-1:0] write_point;
+      logic [HEADER_DEPTH-1:0] read_point;
+      header_t                 stored_header;
+      logic [SLOT_BITS-1:0]    stored_slot;
+      logic                    beat_here;
+      logic                    bypass;
+      logic                    enqueue;
+      logic                    dequeue;
+      logic                    queue_open;
+      logic                    incoming;
 
-    assign queue_open[class_index] = !queue_count[class_index][2];
-    assign incoming[class_index]   = complete & (beat_class == class_index[0]) & queue_open[class_index];
-    assign beat_here               = beat_valid & (beat_class == class_index[0]) & !beat_header.beat
-                                   & queue_open[class_index];
+      assign queue_open = queue_count[class_index] < 3'(HEADER_DEPTH);
+      assign incoming   = complete & (beat_class == class_index[0]) & queue_open;
+      assign beat_here  = beat_valid & (beat_class == class_index[0]) & !beat_header.beat & queue_open;
 
-    always_comb begin
-      stored_header = '0;
-      stored_slot   = '0;
-      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
-        stored_header = stored_header | (read_point[entry] ? queue_header[entry] : '0);
-        stored_slot   = stored_slot | (read_point[entry] ? queue_slot[entry] : '0);
-      end
-    end
-
-    // An empty queue hands the arriving header straight to the arbiter
-    assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming[class_index];
-    assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
-    assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
-
-    assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
-    assign enqueue = incoming[class_index] & !bypass;
-    assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
-
-    assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue_count[class_index] <= '0;
-        write_point              <= HEADER_DEPTH'(1);
-        read_point               <= HEADER_DEPTH'(1);
-      end else begin
-        queue_count[class_index] <= count_next[class_index];
-        if (enqueue) begin
-          write_point <= {write_point[HEADER_DEPTH-2:0], write_point[HEADER_DEPTH-1]};
-        end
-        if (dequeue) begin
-          read_point <= {read_point[HEADER_DEPTH-2:0], read_point[HEADER_DEPTH-1]};
+      always_comb begin
+        stored_header = '0;
+        stored_slot   = '0;
+        for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+          stored_header = stored_header | (read_point[entry] ? queue_header[entry] : '0);
+          stored_slot   = stored_slot | (read_point[entry] ? queue_slot[entry] : '0);
         end
       end
-    end
 
-    for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_entry
-      logic                 entry_clk;
-      header_t              entry_header;
-      logic [SLOT_BITS-1:0] entry_slot;
+      // An empty queue hands the arriving header straight to the arbiter
+      assign head_valid[class_index]  = (queue_count[class_index] != 3'd0) | incoming;
+      assign head_header[class_index] = (queue_count[class_index] != 3'd0) ? stored_header : complete_header;
+      assign head_slot[class_index]   = (queue_count[class_index] != 3'd0) ? stored_slot : complete_slot;
 
-      clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (beat_here & write_point[entry]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
+      assign bypass  = (queue_count[class_index] == 3'd0) & head_pop[class_index];
+      assign enqueue = incoming & !bypass;
+      assign dequeue = head_pop[class_index] & (queue_count[class_index] != 3'd0);
 
-      always_ff @(posedge entry_clk) begin
-        entry_header <= complete_header;
-        entry_slot   <= complete_slot;
+      assign count_next[class_index] = queue_count[class_index] + {2'd0, enqueue} - {2'd0, dequeue};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_count[class_index] <= '0;
+          write_point              <= HEADER_DEPTH'(1);
+          read_point               <= HEADER_DEPTH'(1);
+        end else begin
+          queue_count[class_index] <= count_next[class_index];
+          if (enqueue) begin
+            write_point <= {write_point[HEADER_DEPTH-2:0], write_point[HEADER_DEPTH-1]};
+          end
+          if (dequeue) begin
+            read_point <= {read_point[HEADER_DEPTH-2:0], read_point[HEADER_DEPTH-1]};
+          end
+        end
       end
 
-      assign queue_header[entry] = entry_header;
-      assign queue_slot[entry]   = entry_slot;
-    end
+      for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_entry
+        logic                 entry_clk;
+        header_t              entry_header;
+        logic [SLOT_BITS-1:0] entry_slot;
 
-    header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (complete && beat_class == class_index[0] && !orphan) |-> queue_open[class_index]);
+        clock_gate u_entry_gate (
+          .clk       (clk),
+          .enable    (beat_here & write_point[entry]),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_header <= complete_header;
+          entry_slot   <= complete_slot;
+        end
+
+        assign queue_header[entry] = entry_header;
+        assign queue_slot[entry]   = entry_slot;
+      end
+
+      header_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (complete && beat_class == class_index[0] && !orphan) |-> queue_open);
+    end else begin : g_absent
+      assign queue_count[class_index] = '0;
+      assign count_next[class_index]  = '0;
+      assign head_valid[class_index]  = 1'b0;
+      assign head_header[class_index] = '0;
+      assign head_slot[class_index]   = '0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -513,7 +522,7 @@ module ingress_port
 
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
-      header_room[class_index]      = count_next[class_index] <= 3'd2;
+      header_room[class_index]      = count_next[class_index] <= 3'(HEADER_DEPTH - 2);
       second_beat_next[class_index] = (moving && in_class == class_index[0] && in_header[7] && !in_header[6] && !pending_next)
                                     | (!moving && pending_next && pending_class_next == class_index[0]);
     end
