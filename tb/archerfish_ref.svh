@@ -9,7 +9,6 @@ localparam int RES_OWNER    = 2;
 localparam int RES_RESOURCE = 3;
 localparam int RES_HELD     = 4;
 localparam int RES_RECALL   = 5;
-localparam int RES_LINK_FULL = 6;
 
 typedef struct {
   int         set;

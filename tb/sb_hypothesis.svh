@@ -583,13 +583,10 @@ class sb_hypothesis;
         return;
       end
     end
-    foreach (outs[k])
-      if (outs[k].chan == CH_LINK && !outs[k].h.cls)
-        res = RES_LINK_FULL;
     recycle(h);
     // The owner that a refusal recalls is known only from its INTS, which
     // may come later and is then matched against the refused request.
-    if (res == RES_RECALL || res == RES_LINK_FULL || nack_allowed(i)) begin
+    if (res == RES_RECALL || nack_allowed(i)) begin
       refused.push_back(pend[i].p);
       if (refused.size() > 16)
         refused.pop_front();
