@@ -10,6 +10,8 @@ localparam int RES_RESOURCE = 3;
 localparam int RES_HELD     = 4;
 localparam int RES_RECALL   = 5;
 
+localparam int RLC_WAYLESS_SLOTS = 2;
+
 typedef struct {
   int         set;
   requester_t rq;
@@ -56,6 +58,7 @@ class archerfish_ref;
   bit [39:0]  unlocked_line[32];
   longint     unlocked_at[32];
   int         unlocked_next;
+  longint     slot_freed_at;
 
   int         entries;
   bit         decide_resources;
@@ -101,6 +104,7 @@ class archerfish_ref;
       unlocked_at[i]   = -1;
     end
     unlocked_next = 0;
+    slot_freed_at = -1;
     dsets.delete();
     rsets.delete();
     corrupt.delete();
@@ -134,6 +138,7 @@ class archerfish_ref;
     unlocked_line       = o.unlocked_line;
     unlocked_at         = o.unlocked_at;
     unlocked_next       = o.unlocked_next;
+    slot_freed_at       = o.slot_freed_at;
     entries             = o.entries;
     decide_resources    = o.decide_resources;
     defer_victims       = o.defer_victims;
@@ -165,7 +170,8 @@ class archerfish_ref;
   endfunction
 
   // link_out request headers held for the WB of a copy granted at an RLC
-  // set without a usable way
+  // set without a usable way. Each read holds one from its start until its
+  // WB is queued or it ends, and so does its slot.
   function int link_headers_reserved();
     int n = 0;
     foreach (txns[a])
@@ -1184,6 +1190,11 @@ class archerfish_ref;
   // copy to the home as a WB.
   function int serve_rlc_without_way(pkt_t p, ref pkt_t outs[$], input requester_t r);
     txn t;
+
+    // Two exclusive reads without a way at a time, each with its own data
+    // way to park the home's line in
+    if (p.h.cmd != CMD_RD && link_headers_reserved() >= RLC_WAYLESS_SLOTS)
+      return refuse(p, outs, r, RES_RESOURCE);
     if (decide_resources && busy_entries() + 1 > usable_entries(r))
       return refuse(p, outs, r, RES_RESOURCE);
     t = new();
@@ -1307,9 +1318,10 @@ class archerfish_ref;
     txn          t = txns[a];
     int unsigned v = line_version(p.data);
 
-    // The RLC has no way to write an exclusive copy of a set without a
-    // usable way to, so its holder keeps it and answers with it
-    if (t.no_way && !is_home(a) && r.agent == t.rq.agent)
+    // The RLC has no way to write the named owner's line to, at a set
+    // without a usable way or after the line's way took an uncorrectable
+    // error, so the owner keeps its copy and answers with it
+    if (!is_home(a) && !rlc.exists(a) && t.owner >= 0 && t.owner == r.agent)
       return refuse(p, outs, r, RES_NACK);
 
     outs.push_back(to_requester(r, CMD_ACK, a, 1'b0, 0));
@@ -1422,6 +1434,7 @@ class archerfish_ref;
       outs.push_back(home_request(CMD_WB, t.addr, t.rq, v));
       t.wait_home     = 1'b1;
       t.link_reserved = 1'b0;
+      slot_freed_at   = now_cycle;
       return;
     end
 
@@ -1477,6 +1490,8 @@ class archerfish_ref;
     end
 
     held = t.held;
+    if (t.link_reserved)
+      slot_freed_at = now_cycle;
     txns.delete(a);
     unlocked_line[unlocked_next] = a;
     unlocked_at[unlocked_next]   = now_cycle;
@@ -1509,7 +1524,6 @@ class archerfish_ref;
     if (t.home_nack) begin
       outs.push_back(to_requester(t.rq, t.rcmd, t.addr, 1'b1, 0));
       count_nack();
-      t.link_reserved = 1'b0;
     end else begin
       outs.push_back(to_requester(t.rq, CMD_DATAX, t.addr, 1'b0, t.data_ver));
       t.owner = t.rq.agent;

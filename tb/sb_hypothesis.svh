@@ -639,6 +639,12 @@ class sb_hypothesis;
     bit        request = cmd == CMD_RD || cmd == CMD_RDX || cmd == CMD_UPG;
     if (request && (q.saw_lock || m.recently_unlocked(a, q.p.t - 32)))
       return 1'b1;
+
+    // The model frees the slot of an RLC exclusive read without a way as
+    // the answer that ends its hold arrives, and the pipeline a few cycles
+    // later
+    if (request && cmd != CMD_RD && !is_home(a) && m.rlc_no_way(addr_set(a)) && m.slot_freed_at >= q.p.t - 32)
+      return 1'b1;
     if (m.strict)
       return 1'b0;
     if (is_home(a) && cmd == CMD_WB)
