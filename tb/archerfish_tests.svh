@@ -3362,6 +3362,8 @@ class archerfish_tests extends tb_env;
       inexact_traffic(only != "");
     if (only == "" || only == "rlc_exclusive_without_way")
       rlc_exclusive_without_way(only != "");
+    if (only == "" || only == "third_exclusive_without_way")
+      third_exclusive_without_way(only != "");
     if (only == "" || only == "late_wb_at_inexact_entry")
       late_wb_at_inexact_entry();
     if (only == "" || only == "late_wb_at_set_without_way")
@@ -3932,6 +3934,83 @@ class archerfish_tests extends tb_env;
                          e, hist.current(e)));
     expect_rlc(e, S_NOTIN, 16'h0000, what);
     op(clusters[5], e, OP_READ, what);
+  endtask
+
+  // Clusters 6 and 7 take both slots of the RLC's exclusive reads without a
+  // way in set 95, and their homes keep the DATAX back. Cluster 8's RDX of
+  // a third line of the set must be refused with NACK, sent again, and
+  // served only after cluster 6's read has queued its WB. Every store must
+  // reach its home.
+  task third_exclusive_without_way(bit alone);
+    bit [39:0]    x[3];
+    caching_agent writer[3];
+    longint       accesses[3];
+    longint       deadline;
+    int           refusals = 0;
+    string        what = "third exclusive read without a way";
+
+    if (alone)
+      rlc_set_without_way();
+    for (int i = 0; i < 3; i++) begin
+      x[i]        = remote_line(1 + i, 2246 + i, 95);
+      writer[i]   = clusters[6 + i];
+      accesses[i] = writer[i].accesses;
+    end
+
+    // Two reads hold the slots
+    seen_at.delete();
+    homes.keep_replies(x[0]);
+    homes.keep_replies(x[1]);
+    writer[0].write(x[0]);
+    writer[1].write(x[1]);
+    for (int t = 0; t < 400 && !(seen_at.exists("rdx0") && seen_at.exists("rdx1")); t++) begin
+      wait_clk();
+      catch_packet("rdx0", 1'b1, CH_LINK, CMD_RDX, x[0]);
+      catch_packet("rdx1", 1'b1, CH_LINK, CMD_RDX, x[1]);
+    end
+    if (!seen_at.exists("rdx0") || !seen_at.exists("rdx1"))
+      finish_run($sformatf("%s: RDX to the home at cycles %0d and %0d", what, seen("rdx0"), seen("rdx1")));
+
+    // The third is refused while both are open
+    writer[2].write(x[2]);
+    for (int t = 0; t < 300; t++) begin
+      wait_clk();
+      catch_packet("rdx2", 1'b1, CH_LINK, CMD_RDX, x[2]);
+      if (mon[CH_MESH].done && mon[CH_MESH].completed.h.nack && mon[CH_MESH].completed.h.addr == x[2])
+        refusals++;
+    end
+    if (refusals == 0 || seen_at.exists("rdx2"))
+      tb_error($sformatf("%s: RDX of %h with both slots taken: %0d NACKs, RDX to the home at cycle %0d", what,
+                         x[2], refusals, seen("rdx2")));
+
+    // Cluster 6's read ends, and the third takes its slot
+    homes.release_replies(x[0]);
+    for (int t = 0; t < 1000 && !seen_at.exists("rdx2"); t++) begin
+      wait_clk();
+      catch_packet("wb0", 1'b1, CH_LINK, CMD_WB, x[0]);
+      catch_packet("rdx2", 1'b1, CH_LINK, CMD_RDX, x[2]);
+    end
+    if (!seen_at.exists("wb0") || !seen_at.exists("rdx2") || seen("rdx2") < seen("wb0"))
+      tb_error($sformatf("%s: WB of %h at cycle %0d, RDX of %h at %0d", what, x[0], seen("wb0"), x[2],
+                         seen("rdx2")));
+    homes.release_replies(x[1]);
+
+    // Every writer ends without a copy, and every home holds its store
+    deadline = now_cycle + 3000;
+    while (now_cycle < deadline && !(writer[0].accesses > accesses[0] && writer[0].idle()
+                                     && writer[1].accesses > accesses[1] && writer[1].idle()
+                                     && writer[2].accesses > accesses[2] && writer[2].idle()))
+      wait_clk();
+    for (int i = 0; i < 3; i++)
+      if (writer[i].accesses == accesses[i] || writer[i].state_of(x[i]) != C_I)
+        finish_run($sformatf("%s: RDX of %h by %s not served in 3000 cycles", what, x[i], writer[i].name()));
+    wait_quiet(4000, what);
+    for (int i = 0; i < 3; i++) begin
+      if (homes.line(x[i]).mem != hist.current(x[i]))
+        tb_error($sformatf("%s: the home holds version %0d of %h, %s stored %0d", what, homes.line(x[i]).mem,
+                           x[i], writer[i].name(), hist.current(x[i])));
+      expect_rlc(x[i], S_NOTIN, 16'h0000, what);
+    end
   endtask
 
   // Cluster 0 owns Z and stores, and its write-back of Z stays in the mesh.
