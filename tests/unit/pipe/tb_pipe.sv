@@ -68,6 +68,7 @@ module tb_pipe;
   logic                    protocol_event_pipe;
   logic                    nack_event;
   logic [5:0]              transient_used;
+  logic [1:0]              link_held;
 
   dir_pipeline u_pipeline (
     .clk                  (clk),
@@ -119,7 +120,8 @@ module tb_pipe;
     .stray_response_event (stray_response_event),
     .protocol_event_pipe  (protocol_event_pipe),
     .nack_event           (nack_event),
-    .transient_used       (transient_used)
+    .transient_used       (transient_used),
+    .link_held            (link_held)
   );
 
   transient_table #(
@@ -639,8 +641,10 @@ module tb_pipe;
     random_traffic(4000);
 
     idle(20);
-    for (int index = int'(ACT_DROP); index <= int'(ACT_PROBE_PROTOCOL); index++) begin
-      if (action_count[index] == 0) begin
+    for (int index = int'(ACT_DROP); index <= int'(ACT_ANSWER_WB); index++) begin
+      action_t decided;
+      decided = action_t'(index);
+      if (decided.name() != "" && action_count[index] == 0) begin
         $display("action %0d never decided", index);
       end
     end
@@ -1336,7 +1340,7 @@ module tb_pipe;
     void'(expect_packet(at_local, PORT_MEM, CMD_MRD, 1'b0, 16'd0, "inexact completion reads memory"));
     send(PORT_MEM, make(CMD_MDATA, e, 4, SOCKET, 0), 1, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_DATAX, 1'b0, cluster_bit(4), "inexact UPG gets DATAX"));
-    // A WB on an inexact entry reaches memory and changes nothing
+    // A WB on an inexact entry names no owner: ACK, and its line is dropped
     send(PORT_LINK, make(CMD_RD, line(SOCKET, 702, 60), 0, 3, 0), 0, at_local);
     void'(expect_packet(at_local, PORT_MESH, CMD_INTS, 1'b0, 16'hffff, "inexact RD INTS to every cluster"));
     void'(expect_packet(at_local, PORT_LINK, CMD_INTS, 1'b0, 16'h00f3, "inexact RD INTS to every other socket"));
@@ -1352,8 +1356,8 @@ module tb_pipe;
     send(PORT_MEM, make(CMD_MDATA, line(SOCKET, 702, 60), 0, SOCKET, 0), 1, at_local);
     void'(expect_packet(at_local, PORT_LINK, CMD_DATA, 1'b0, 16'h0008, "inexact RD DATA to socket 3"));
     send(PORT_MESH, make(CMD_WB, line(SOCKET, 702, 60), 9, 0, 0), 4, at_local);
-    expect_count(at_local, 2, "WB on an inexact entry");
-    void'(expect_packet(at_local, PORT_MEM, CMD_MWR, 1'b0, 16'd0, "inexact WB to memory"));
+    expect_count(at_local, 1, "WB on an inexact entry");
+    void'(expect_packet(at_local, PORT_MESH, CMD_ACK, 1'b0, cluster_bit(9), "inexact WB acknowledged"));
     check(used_count == 0, "ECC test leaves no lock");
   endtask
 
