@@ -22,6 +22,7 @@ module tb_arbiter;
   logic                      trim_valid;
   logic                      intervention_room = 1'b1;
   reservation_t              trim;
+  logic [1:0]                link_held = 2'd0;
   logic                      s1_valid;
   issue_t                    s1_issue;
 
@@ -150,11 +151,12 @@ module tb_arbiter;
     trim_line[3] <= trim_line[2];
   end
 
-  logic trim_valid_force = 1'b0;
+  logic         trim_valid_force = 1'b0;
+  reservation_t trim_force;
 
   always_comb begin
     trim_valid = (trim_all & s1_history[3]) | trim_valid_force;
-    trim       = trim_valid_force ? action_pkg::worst_reservation(PORT_MESH, make_header(0, 0, 0)) : trim_line[3].reservation;
+    trim       = trim_valid_force ? trim_force : trim_line[3].reservation;
   end
 
   initial begin
@@ -210,6 +212,7 @@ module tb_arbiter;
     end
 
     // A trim gives one reservation back
+    trim_force       = reservation;
     trim_valid_force = 1'b1;
     @(negedge clk);
     trim_valid_force = 1'b0;
@@ -304,6 +307,43 @@ module tb_arbiter;
       end else if (issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2] != (shortage ? 2'd0 : 2'd2)) begin
         fail($sformatf("read with %0d link_out requests queued reserved %0d link_out entries",
                        occupancy[PORT_LINK][CLASS_REQ], issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2]));
+      end
+    end
+
+    // A header that an RLC exclusive read without a way holds for its WB
+    // stays reserved, since S6 trims all of the read's reservation but that
+    // header. Room held so never comes back by itself, so a read does not
+    // wait for it, and issues without link_out room once only held headers
+    // stand between the queue and its limit.
+    for (int held = 0; held <= 2; held++) begin
+      for (int shortage = 0; shortage < 2; shortage++) begin
+        header_t      header;
+        reservation_t kept;
+        header = make_header(PORT_MESH, CLASS_REQ, 0);
+        restart();
+        for (int read = 0; read < held; read++) begin
+          add(PORT_MESH, CLASS_REQ, make_header(PORT_MESH, CLASS_REQ, 1 + read));
+          repeat (4) @(negedge clk);
+          kept = issued[issued.size() - 1].reservation;
+          kept[2*action_pkg::Q_LINK_REQ +: 2] = kept[2*action_pkg::Q_LINK_REQ +: 2] - 2'd1;
+          trim_force       = kept;
+          trim_valid_force = 1'b1;
+          @(negedge clk);
+          trim_valid_force = 1'b0;
+        end
+        link_held = 2'(held);
+        issued.delete();
+        occupancy[PORT_LINK][CLASS_REQ] = OCCUPANCY_BITS'(egress_depth(action_pkg::Q_LINK_REQ) - 2 - held + shortage);
+        add(PORT_MESH, CLASS_REQ, header);
+        repeat (6) @(negedge clk);
+        if (issued.size() != 1) begin
+          fail($sformatf("read with %0d held and %0d queued link_out headers not issued", held,
+                         occupancy[PORT_LINK][CLASS_REQ]));
+        end else if (issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2] != (shortage ? 2'd0 : 2'd2)) begin
+          fail($sformatf("read with %0d held and %0d queued link_out headers reserved %0d link_out entries", held,
+                         occupancy[PORT_LINK][CLASS_REQ], issued[0].reservation[2*action_pkg::Q_LINK_REQ +: 2]));
+        end
+        link_held = 2'd0;
       end
     end
 
