@@ -45,7 +45,11 @@ Unit testbenches in ``tests/unit/`` check single units at their ports in
 Verilator, outside sign-off. Each group is run by the command below, which
 builds into ``build/`` of the checkout or into the folder that ``BUILD``
 names, with two threads unless ``THREADS`` is set, and exits non-zero when
-any of its benches fails. All of them pass on the RTL of 557baf2.
+any of its benches fails. ``tb_arbiter`` holds one or two ``link_out``
+headers as the reads of the RLC without a way hold them, and requires a
+read to issue without ``link_out`` room rather than wait for them. On the
+RTL of 54155fa the port, pipeline and RLC data groups pass. The table group
+was not run on that RTL.
 
 ============ ============================== ===============================================================
 Group        Command                        Testbenches
@@ -86,9 +90,10 @@ specification, section 4.4). The queue is not visible at the pins. Its 14
 headers can have lacked room for two packets only if at least 13
 ``link_out`` requests (14 for a WB) move after the request was taken, so
 the NACK stays open until they have moved, and a run that ends with it open
-fails. Each exclusive request open at an RLC set without a usable way
-holds one header for its WB, and lowers that bound by one. A NACK that no
-rule allows is reported as a NACK without cause.
+fails. Each exclusive read open at an RLC set without a usable way holds
+one header for its WB until that WB is queued or the read ends, and lowers
+that bound by one. A NACK that no rule allows is reported as a NACK without
+cause.
 
 The model also follows the rules that the protocol models adopted (section
 6) and the repaired rules of section 10. An IDATA carries the requester's
@@ -115,8 +120,13 @@ requester is the owner whose IDATA is written to memory. At the RLC the
 request sends RDX to the home and INV to all 16 clusters. Once the home's
 answer and every other cluster's answer are in, the requester gets DATAX
 with the home's line, or NACK, and its IDATA then goes to the home as a WB
-whose ACK ends the transaction at NOTIN. A WB from the requester while that
-line is locked is refused.
+whose ACK ends the transaction at NOTIN. At most two such reads are open at
+once, and a third is refused with NACK. The model frees a read's place as
+its WB is queued or its last answer arrives, and the pipeline a few cycles
+later, so a NACK of a third read within 32 cycles of that point is also
+accepted. A WB from the owner that the transaction names to a locked RLC
+line without a way is refused, at such a set and also when the line's way
+takes a two-bit error while the transaction is open.
 
 In strict mode a refusal that calls an RLC line back takes the call-back's
 lock as soon as its NACK is seen. An owner's WB that issues right behind
@@ -185,7 +195,7 @@ takes twelve runs at most, so the blocked-output and ECC steps run inside
 alone, and ``+test=ecc`` the ECC steps. A run ends at its first step that
 does not go quiet, since nothing after a hang can be judged.
 
-The cycles and results below are from ``make bench`` on the RTL of f6d0078
+The cycles and results below are from ``make bench`` on the RTL of 54155fa
 with the testbench of this revision, in Verilator. Cycles are core clock
 cycles from power-on to the end of the run, as the run prints them. Every
 run but ``test=directed`` gives the same cycles as the bench check of
@@ -195,39 +205,40 @@ testbench of 1f28d91.
 ======================== =========================================================== ====== ======
 Run                      Content                                                     Cycles Result
 ======================== =========================================================== ====== ======
-``test=workload``        hit latency, request rate and line rate figures, one        13,933 pass
+``test=workload``        hit latency, request rate and line rate figures, one        13,943 pass
                          request issued per cycle (section 11), input line rate
                          check, mixed workload (section 5), then mixed traffic with
                          configuration accesses in the background
-``test=random`` (11)     random traffic over sets with more lines than ways, output   8,895 pass
+``test=random`` (11)     random traffic over sets with more lines than ways, output   8,827 pass
                          stalls, NACKs and interventions from the homes, final sweep
-``test=random`` (12)     the same with seed 12                                        8,771 pass
-``test=collide``         every agent on one line, ten lines in one set, write-back   11,931 pass
+``test=random`` (12)     the same with seed 12                                        8,715 pass
+``test=collide``         every agent on one line, ten lines in one set, write-back   11,727 pass
                          and upgrade races, then random traffic and a sweep
-``test=directed``        registers, every command in every directory and RLC state,  24,877 pass
+``test=directed``        registers, every command in every directory and RLC state,  24,931 pass
                          discards, owner write-back under a lock, line slots,
                          socket reads behind stalled outputs, RLC misses back to
                          back, socket write-backs that overtake a held
                          intervention, the cases of the messages model (section
                          6), the protocol steps with inexact entries, home and
-                         RLC sets without a usable way, late write-backs and an
+                         RLC sets without a usable way, three exclusive reads at
+                         one RLC set without a usable way, late write-backs and an
                          owner's write-back behind a call-back (section 10),
                          then the races of ``test=collide``
-``test=pressure``        transient table full, sets with every way locked, evictions  7,043 pass
+``test=pressure``        transient table full, sets with every way locked, evictions  7,061 pass
                          with many sharers, bursts, RLC recalls, random traffic
-``test=core_reset`` (15) core reset alone in mid-traffic, first access after it,     23,977 pass
+``test=core_reset`` (15) core reset alone in mid-traffic, first access after it,     24,161 pass
                          core resets during a configuration write and read, then
                          packets across a core reset, with a held beat 1 and in
                          streams on all three outputs, and again with receivers
                          that hold their readies over the reset (section 11)
-``test=core_reset`` (9)  the same with the traffic of seed 9                         23,997 pass
-``test=core_reset`` (20) the same with the traffic of seed 20                        24,193 pass
-``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write,      3,564 pass
+``test=core_reset`` (9)  the same with the traffic of seed 9                         24,271 pass
+``test=core_reset`` (20) the same with the traffic of seed 20                        24,239 pass
+``test=cfg_reset``       configuration reset alone in mid-traffic and mid-write,      3,576 pass
                          with an enabled cause pending, and right after an access
                          is taken (section 11)
-``test=stall``           link_out takes no request for 3,000 cycles while responses   8,648 pass
+``test=stall``           link_out takes no request for 3,000 cycles while responses   8,711 pass
                          go on, then a sweep
-``test=hazards``         RLC reads right behind their fill, the response line and    25,803 pass
+``test=hazards``         RLC reads right behind their fill, the response line and    25,877 pass
                          reuse of mesh_in lines, owner write-backs right behind the
                          request or the miss that locks their line, RLC misses right
                          behind a line locked in the transient table alone or
@@ -702,7 +713,7 @@ met only if the check settles one of them or the draw changes with the RTL.
 
 The items below are not covered or not met. The mutant figures are from
 the RTL of 92e7b4f and the testbench of e9b7e6d. All twelve runs pass on
-the RTL of f6d0078 with the testbench of this revision, and ``TB_MISSES``
+the RTL of 54155fa with the testbench of this revision, and ``TB_MISSES``
 is empty.
 
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
@@ -724,6 +735,14 @@ is empty.
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
+- The directed run passes on seeds 1, 3 and 4 on the RTL of 54155fa and
+  fails on seed 2, where UNCORRECTABLE_COUNT reads one more than the model
+  from step ``directory way retired`` on (cycle 20,241). Whether the
+  testbench before ``third_exclusive_without_way`` and the slot rules fails
+  the same way on seed 2 was not checked.
+- The refusal of an owner's WB to a locked RLC line whose way takes a
+  two-bit error while its transaction is open is followed by the model,
+  but no directed step makes that case.
 - A NACK for a full ``link_out`` request queue is held to the bound of
   section 2, not to the queue itself. A NACK issued while the queue still
   had room passes when 13 ``link_out`` requests follow it.
@@ -767,7 +786,7 @@ is empty.
 10 Protocol steps
 =================
 
-The directed run ends with thirteen steps that hold the slice to the
+The directed run ends with fourteen steps that hold the slice to the
 protocol rules where a write-back copy, an inexact entry or a set without a
 usable way meets an open transaction, or an owner's WB meets an RLC
 call-back. Each step runs alone with ``+case=NAME``.
@@ -837,7 +856,7 @@ names is never taken as the line.
 
 The five steps below run after the eight. Each failed alone on the RTL of
 1bb5514 with the first error given, and each passes alone and in the
-directed run on the RTL of f6d0078.
+directed run on the RTL of f6d0078 and of 54155fa.
 
 ==================================== ================================================ ================================== ==================================
 Step                                 Input                                            Check                              1bb5514, run alone
@@ -890,8 +909,21 @@ require memory's line at the reader, no memory write of the dropped IDATA,
 UNCORRECTABLE raised and a single holder after a write. This reopens
 design review finding S4, which had the owner's data reach the reader.
 
-On the RTL of f6d0078 all thirteen steps pass in the directed run, and
-each passes alone. ``inexact_traffic`` run alone passes on seeds 1 to 12.
+On the RTL of f6d0078 the thirteen steps before the last pass in the
+directed run, and each passes alone. ``inexact_traffic`` run alone passes on
+seeds 1 to 12.
+
+The fourteenth step, ``third_exclusive_without_way``, follows
+``rlc_exclusive_without_way`` on RLC set 95. Clusters 6 and 7 send RDX of
+two remote lines of the set, and their homes keep the DATAX back, so both
+reads hold their places. Cluster 8's RDX of a third line of the set must
+then be refused with NACK for 300 cycles with no RDX to its home. Once
+cluster 6's read has queued its WB, the retried RDX must go to its home,
+every writer must end without a copy, and every home must hold its
+writer's store. Run alone on the RTL of 54155fa it passes after 11 NACKs
+in 1,073 cycles, and it passes in the directed run. On a scratch copy of
+the model that allows three such reads, the same run fails with the 11
+NACKs left without cause (cycle 5,054).
 
 A WB from a socket owner can enter the pipeline right behind a miss of
 its set that evicts its line, as on seeds 2 and 4. The WB is then taken
