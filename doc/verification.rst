@@ -127,7 +127,10 @@ whose ACK ends the transaction at NOTIN. At most two such reads are open at
 once, and a third is refused with NACK. The model frees a read's place as
 its WB is queued or its last answer arrives, and the pipeline a few cycles
 later, so a NACK of a third read within 32 cycles of that point is also
-accepted. A WB from the owner that the transaction names to a locked RLC
+accepted. Such a NACK, and every other that the scoreboard accepts without
+serving its request in the model, still reads the request's set as the
+pipeline does, so the model counts, logs and retires the errors it meets
+there. A WB from the owner that the transaction names to a locked RLC
 line without a way is refused, at such a set and also when the line's way
 takes a two-bit error while the transaction is open.
 

@@ -590,8 +590,7 @@ class sb_hypothesis;
       refused.push_back(pend[i].p);
       if (refused.size() > 16)
         refused.pop_front();
-      pend.delete(i);
-      m.count_nack();
+      refuse_unserved(i);
       kids.push_back(this);
       return;
     end
@@ -607,12 +606,20 @@ class sb_hypothesis;
                           - m.link_headers_reserved());
       if (trace_on)
         tb_note($sformatf("  %s held to a full link_out request queue", pkt_str(o)));
-      pend.delete(i);
-      m.count_nack();
+      refuse_unserved(i);
       kids.push_back(this);
       return;
     end
     why = WHY_NO_CAUSE;
+  endfunction
+
+  // A refusal that the model does not serve still read its set in the
+  // pipeline, where it counts, logs or retires the errors of the set
+  function void refuse_unserved(int i);
+    bit [39:0] a = pend[i].p.h.addr;
+    m.read_set(is_home(a) ? 0 : 1, addr_set(a));
+    pend.delete(i);
+    m.count_nack();
   endfunction
 
   static function bit sends_link_request(ref pkt_t outs[$]);
