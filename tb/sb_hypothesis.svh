@@ -583,18 +583,14 @@ class sb_hypothesis;
         return;
       end
     end
-    foreach (outs[k])
-      if (outs[k].chan == CH_LINK && !outs[k].h.cls)
-        res = RES_LINK_FULL;
     recycle(h);
     // The owner that a refusal recalls is known only from its INTS, which
     // may come later and is then matched against the refused request.
-    if (res == RES_RECALL || res == RES_LINK_FULL || nack_allowed(i)) begin
+    if (res == RES_RECALL || nack_allowed(i)) begin
       refused.push_back(pend[i].p);
       if (refused.size() > 16)
         refused.pop_front();
-      pend.delete(i);
-      m.count_nack();
+      refuse_unserved(i);
       kids.push_back(this);
       return;
     end
@@ -610,12 +606,20 @@ class sb_hypothesis;
                           - m.link_headers_reserved());
       if (trace_on)
         tb_note($sformatf("  %s held to a full link_out request queue", pkt_str(o)));
-      pend.delete(i);
-      m.count_nack();
+      refuse_unserved(i);
       kids.push_back(this);
       return;
     end
     why = WHY_NO_CAUSE;
+  endfunction
+
+  // A refusal that the model does not serve still read its set in the
+  // pipeline, where it counts, logs or retires the errors of the set
+  function void refuse_unserved(int i);
+    bit [39:0] a = pend[i].p.h.addr;
+    m.read_set(is_home(a) ? 0 : 1, addr_set(a));
+    pend.delete(i);
+    m.count_nack();
   endfunction
 
   static function bit sends_link_request(ref pkt_t outs[$]);
@@ -641,6 +645,12 @@ class sb_hypothesis;
     bit [4:0]  cmd = q.p.h.cmd;
     bit        request = cmd == CMD_RD || cmd == CMD_RDX || cmd == CMD_UPG;
     if (request && (q.saw_lock || m.recently_unlocked(a, q.p.t - 32)))
+      return 1'b1;
+
+    // The model frees the slot of an RLC exclusive read without a way as
+    // the answer that ends its hold arrives, and the pipeline a few cycles
+    // later
+    if (request && cmd != CMD_RD && !is_home(a) && m.rlc_no_way(addr_set(a)) && m.slot_freed_at >= q.p.t - 32)
       return 1'b1;
     if (m.strict)
       return 1'b0;
