@@ -48,8 +48,7 @@ names, with two threads unless ``THREADS`` is set, and exits non-zero when
 any of its benches fails. ``tb_arbiter`` holds one or two ``link_out``
 headers as the reads of the RLC without a way hold them, and requires a
 read to issue without ``link_out`` room rather than wait for them. On the
-RTL of 54155fa the port, pipeline and RLC data groups pass. The table group
-was not run on that RTL.
+RTL of e00fc8c every group passes.
 
 ============ ============================== ===============================================================
 Group        Command                        Testbenches
@@ -717,15 +716,15 @@ met only if the check settles one of them or the draw changes with the RTL.
 9 Misses and open items
 =======================
 
-The items below are not covered or not met. The mutant figures are from
-the RTL of 92e7b4f and the testbench of e9b7e6d. All twelve runs pass on
+The items below are not covered or not met. All twelve runs pass on
 the RTL of 54155fa with the testbench of this revision, and ``TB_MISSES``
 is empty.
 
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
-  the control draw on the RTL of 92e7b4f with the testbenches of 32bbff0
-  and e9b7e6d (section 8, ``--only mutants``). The full draw misses its
-  bar of 26 by one. The five survivors of the full draw change no output under
+  the control draw on the RTL and testbench of e00fc8c (CI of that
+  commit), as it did on the RTL of 92e7b4f (section 8). The full draw
+  misses its bar of 26 by one. Its survivors are numbers 2, 5, 8, 26 and
+  27 of that draw, the five that section 8 gives as equivalent. The five survivors of the full draw change no output under
   any input. The control draw's one survivor, the lost reset of the
   fill's wait count, moves a DATA beat only where no rule fixes the order.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
@@ -741,11 +740,12 @@ is empty.
   answers within 8 to 12 cycles. A slower memory would fill the transient
   table, and that case is not measured.
 - Case 2 is emulated at one slice's pins. No run connects two slices.
-- The directed run passes on seeds 1, 3 and 4 on the RTL of 54155fa and
-  fails on seed 2, where UNCORRECTABLE_COUNT reads one more than the model
-  from step ``directory way retired`` on (cycle 20,241). Whether the
-  testbench before ``third_exclusive_without_way`` and the slot rules fails
-  the same way on seed 2 was not checked.
+- The directed run passes on seeds 1 to 12 on the RTL of e00fc8c with the
+  testbench of c748ed3. Only seed 1 is among the twelve runs. An order of
+  packets that is wrong but still agrees with every packet seen stays kept
+  until the slice goes quiet, and with more than 16 orders open it can
+  crowd out the right one. With a limit of six orders, seeds 3, 7 and 10
+  failed so, with no fault of the slice.
 - The refusal of an owner's WB to a locked RLC line whose way takes a
   two-bit error while its transaction is open is followed by the model,
   but no directed step makes that case.
