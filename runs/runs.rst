@@ -86,6 +86,9 @@ U1    234eedf   placement  not kept  not kept  not kept  not run   not run   20,
 U2    49a1adb   placement  not kept  not kept  not kept  not run   not run   20,448       five lines at ``mem_in``
 U3    a45a979   placement  not kept  not kept  not kept  not run   not run   20,275       three headers a class
 U4    d5d852e*  placement  not kept  not kept  not kept  not run   not run   19,894       synthesis at high effort
+R23   e00fc8c   GDS        +8.1      0         +10.1     1,619     0         21,414       write-back and no-way repairs,
+                                                                                          fewer input cells, high effort
+B18   e00fc8c   GDS        +16.5     0         +15.0     1,875     0         21,087       B: as B17, on R23
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -135,7 +138,10 @@ routed again with the hold guard of 2807b72. R21 is the RTL of 1714858 with
 that guard. R22 and B17 were each built twice, in two folders, with the
 same DEF. U0 to U4 were placed only for the floorplan check, and
 their area is its utilization with inserted cells times the placeable area
-of 34,599 um²; their timing was not kept.
+of 34,599 um²; their timing was not kept. R23 and B18 are the layouts of the RTL of e00fc8c,
+which adds the repairs of write-backs where no entry names the owner, of
+the RLC call-back and of exclusive reads at a set without a usable way to
+U4's RTL, built by ``make final-b`` in the repository's own build folder.
 
 2 Records
 =========
