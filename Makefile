@@ -293,6 +293,7 @@ SIGNOFF_CHECKS_B = "$(MAKE) --no-print-directory check-pins" \
                    "$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
                    "$(MAKE) --no-print-directory xcheck-netlist SCAN_RESULTS=$(REDUCED_RESULTS) SCAN_BUILD=build/scan_b" \
                    "$(MAKE) --no-print-directory views check-views REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)" \
+                   "$(MAKE) --no-print-directory check-views-faults REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)" \
                    "$(MAKE) --no-print-directory check-abstract REVISION=B REVISION_RESULTS=$(REDUCED_RESULTS)"
 SIGNOFF_WITH_B   = $(filter B,$(SIGNOFF_REVISIONS))
 
