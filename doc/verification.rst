@@ -268,11 +268,11 @@ run prints a request rate of 100%, a mixed request rate of 100%, a line rate
 of 100%, a hit latency of 9 cycles and a memory round trip of 38 cycles over
 115 reads. Section 5 gives how each is measured.
 
-No run stands outside the twelve, and ``TB_MISSES`` is empty. On the RTL
-of 1bb5514 the directed run fails at ``home_set_without_way``, whose
-exclusive read sends INV without its requester (cycle 13,726), and the
-other eleven pass. Each step of section 10 that the repaired rules added
-fails there when run alone.
+No run stands outside the twelve but the two of ``TB_MISSES``, which fail
+(section 9). On the RTL of 1bb5514 the directed run fails at
+``home_set_without_way``, whose exclusive read sends INV without its
+requester (cycle 13,726), and the other eleven pass. Each step of section
+10 that the repaired rules added fails there when run alone.
 
 5 Workloads
 ===========
@@ -717,8 +717,15 @@ met only if the check settles one of them or the draw changes with the RTL.
 =======================
 
 The items below are not covered or not met. All twelve runs pass on
-the RTL of 54155fa with the testbench of this revision, and ``TB_MISSES``
-is empty.
+the RTL of 54155fa with the testbench of this revision.
+
+- The steps ``parked_line_under_open_read`` and
+  ``parked_line_under_open_invalidation`` of ``test=directed``, each run
+  alone by ``+case=NAME`` from ``TB_MISSES``, fail on the RTL of e00fc8c
+  (Design review, section 6, finding P1). At cycle 735 the line that an
+  exclusive read without a way has parked in RLC data way 0 is sent as
+  cluster 3's DATAX of line A in the first, and as the IDATA of line A to
+  its home in the second.
 
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
   the control draw on the RTL and testbench of e00fc8c (CI of that

@@ -3369,6 +3369,89 @@ class archerfish_tests extends tb_env;
       kept_copy_at_set_without_way();
     if (only == "" || only == "owner_wb_behind_recall")
       owner_wb_behind_recall();
+
+    // Listed misses, run alone only
+    if (only == "parked_line_under_open_read")
+      parked_line_under_open_read();
+    if (only == "parked_line_under_open_invalidation")
+      parked_line_under_open_invalidation();
+  endtask
+
+  // RLC set 112 with way 1 retired. Cluster 3's RDX of the LV line A in way
+  // 0 waits for the IACK of the sharer, cluster 2, and its locked entry is
+  // written with a two-bit error, so the set has no usable way. Cluster 4's
+  // RDX of Y is then served without a way in slot 0, and the home's DATAX
+  // of Y waits in RLC data way 0. Cluster 3's DATAX of A must carry A.
+  task parked_line_under_open_read();
+    bit [39:0]   a    = remote_line(0, 2500, 112);
+    bit [39:0]   y    = remote_line(2, 2502, 112);
+    int unsigned kept;
+    string       what = "line parked under an open read";
+
+    op(clusters[1], a, OP_WRITE, what);
+    retire_rlc_way(remote_line(1, 2501, 112), remote_line(3, 2503, 112), 19);
+    op(clusters[1], a, OP_EVICT, what);
+    op(clusters[2], a, OP_READ, what);
+    expect_rlc(a, S_LV, 16'h0004, what);
+    kept = hist.current(a);
+
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    inject(1'b1, 1'b1, 21, 54);
+    clusters[3].write(a);
+    cycles(60);
+    clusters[4].write(y);
+    for (int t = 0; t < 200; t++) begin
+      wait_clk();
+      catch_packet("rdx", 1'b1, CH_LINK, CMD_RDX, y);
+      catch_packet("home datax", 1'b0, CH_LINK, CMD_DATAX, y);
+    end
+    drv[CH_MESH].paused[1] = 1'b0;
+    for (int t = 0; t < 1000 && !seen_at.exists("datax"); t++) begin
+      wait_clk();
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, a);
+    end
+    $display("- %s: RDX of Y at %0d, home DATAX of Y in at %0d, DATAX of A at %0d", what, seen("rdx"),
+             seen("home datax"), seen("datax"));
+    if (!seen_at.exists("datax"))
+      tb_error($sformatf("%s: no DATAX of %h", what, a));
+    else if (caught["datax"].data != line_value(a, kept))
+      tb_error($sformatf("%s: DATAX of %h carries version %0d of line %h, expected version %0d of %h", what, a,
+                         line_version(caught["datax"].data), caught["datax"].data[63:32], kept, a[31:0]));
+  endtask
+
+  // The same at RLC set 113 for the home's INV of A, whose IDATA is read
+  // from RLC data way 0 once the sharer's IACK is in. It must carry A.
+  task parked_line_under_open_invalidation();
+    bit [39:0]   a    = remote_line(0, 2510, 113);
+    bit [39:0]   y    = remote_line(2, 2512, 113);
+    int unsigned kept;
+    string       what = "line parked under an open invalidation";
+
+    op(clusters[1], a, OP_WRITE, what);
+    retire_rlc_way(remote_line(1, 2511, 113), remote_line(3, 2513, 113), 22);
+    op(clusters[1], a, OP_EVICT, what);
+    op(clusters[2], a, OP_READ, what);
+    expect_rlc(a, S_LV, 16'h0004, what);
+    kept = hist.current(a);
+
+    seen_at.delete();
+    drv[CH_MESH].paused[1] = 1'b1;
+    inject(1'b1, 1'b1, 24, 55);
+    homes.intervene(a, CMD_INV);
+    cycles(60);
+    clusters[4].write(y);
+    cycles(200);
+    drv[CH_MESH].paused[1] = 1'b0;
+    for (int t = 0; t < 1000 && !seen_at.exists("idata"); t++) begin
+      wait_clk();
+      catch_packet("idata", 1'b1, CH_LINK, CMD_IDATA, a);
+    end
+    if (!seen_at.exists("idata"))
+      tb_error($sformatf("%s: no IDATA of %h to its home", what, a));
+    else if (caught["idata"].data != line_value(a, kept))
+      tb_error($sformatf("%s: IDATA of %h carries version %0d of line %h, expected version %0d of %h", what, a,
+                         line_version(caught["idata"].data), caught["idata"].data[63:32], kept, a[31:0]));
   endtask
 
   // A socket takes a line through an inexact entry and writes it back, and
