@@ -338,3 +338,55 @@ cover and the check that shows it still holds.
        section 3.3).
      - testbench run ``test=workload``, ``request_rate_pct`` 100 and
        ``mixed_request_rate_pct`` 100 (a45a979)
+
+6 Review of the protocol repairs
+================================
+
+The repairs of the coherence protocol were reviewed in the same way:
+write-backs and IDATA that carry a line only from the named owner,
+exclusive reads at a set without a usable way with their two RLC slots and
+held ``link_out`` headers, the refused owner's WB, the request one cycle
+behind an RLC call-back, and the new input sizes. One finding stands. It is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - RLC set 112 has way 1 retired. Line A is LV in way 0 with cluster 2
+       as its sharer, and cluster 3's RDX of A waits for the IACK of
+       cluster 2. The locked entry of A takes a two-bit error, so the set
+       has no usable way. Cluster 4's RDX of line Y of the set is then
+       served without a way in slot 0, and the home's DATAX of Y waits in
+       RLC data way 0. When the IACK comes in, cluster 3 gets Y's line as
+       its DATAX of A. With the home's INV of A in place of the RDX, Y's
+       line goes to A's home as IDATA from the named owner, and that home
+       writes it to memory as A without seeing an error. One error inside
+       the transaction is enough once another way of the set is retired.
+     - serious
+     - Open. The RTL is unchanged, and the specification, section 5,
+       item 14, states the hazard. Proposed fix: an exclusive read
+       without a way is answered with NACK while the transient table holds
+       another line of its RLC set that is not itself such a read. The set
+       bits are part of the address compare that S2 already makes.
+     - testbench runs ``test=directed`` with
+       ``case=parked_line_under_open_read`` and
+       ``case=parked_line_under_open_invalidation`` (listed in
+       ``TB_MISSES``, fail at e00fc8c, cycle 735)
+
+The other cases worked through held: agents that keep rule 9 of the
+interface specification, section 4.2, with WBs, interventions, NACKs and
+retries crossing their exclusive reads, the owner's WB refused at an RLC
+line without a way and sent again after its transaction, a core reset
+during such a read, which clears both slots, the held headers and the
+``link_out`` limit together, the two-socket argument of R1 and S2 with the
+WB that a response starts, whose ACK needs only a ``link_in`` request head
+that never waits on ``link_out``, the home's count of 23 answers, the
+``link_out`` bound of the interface specification, section 4.4, with two
+held headers, and a request one cycle behind an RLC call-back.
