@@ -231,6 +231,7 @@ module archerfish_dir (
   logic                      match;
   logic [5:0]                match_index;
   logic [PAYLOAD_BITS-1:0]   match_payload;
+  logic                      set_reader;
   logic [5:0]                free_count;
   logic [5:0]                free_index0;
   logic [5:0]                free_index1;
@@ -238,10 +239,12 @@ module archerfish_dir (
   logic [5:0]                alloc0_index;
   logic [ADDR_BITS-1:0]      alloc0_addr;
   logic [PAYLOAD_BITS-1:0]   alloc0_payload;
+  logic                      alloc0_reader;
   logic                      alloc1_valid;
   logic [5:0]                alloc1_index;
   logic [ADDR_BITS-1:0]      alloc1_addr;
   logic [PAYLOAD_BITS-1:0]   alloc1_payload;
+  logic                      alloc1_reader;
   logic                      write_valid;
   logic [5:0]                write_index;
   logic [PAYLOAD_BITS-1:0]   write_payload;
@@ -429,6 +432,7 @@ module archerfish_dir (
     .match                (match),
     .match_index          (match_index),
     .match_payload        (match_payload),
+    .set_reader           (set_reader),
     .free_count           (free_count),
     .free_index0          (free_index0),
     .free_index1          (free_index1),
@@ -438,10 +442,12 @@ module archerfish_dir (
     .alloc0_index         (alloc0_index),
     .alloc0_addr          (alloc0_addr),
     .alloc0_payload       (alloc0_payload),
+    .alloc0_reader        (alloc0_reader),
     .alloc1_valid         (alloc1_valid),
     .alloc1_index         (alloc1_index),
     .alloc1_addr          (alloc1_addr),
     .alloc1_payload       (alloc1_payload),
+    .alloc1_reader        (alloc1_reader),
     .write_valid          (write_valid),
     .write_index          (write_index),
     .write_payload        (write_payload),
@@ -462,7 +468,9 @@ module archerfish_dir (
 
   transient_table #(
     .ENTRIES      (TRANSIENT_ENTRIES),
-    .PAYLOAD_BITS (PAYLOAD_BITS)
+    .PAYLOAD_BITS (PAYLOAD_BITS),
+    .SET_LSB      (4),
+    .SET_BITS     (SET_BITS)
   ) u_transient_table (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -471,6 +479,7 @@ module archerfish_dir (
     .match          (match),
     .match_index    (match_index),
     .match_payload  (match_payload),
+    .set_reader     (set_reader),
     .free_count     (free_count),
     .free_index0    (free_index0),
     .free_index1    (free_index1),
@@ -478,10 +487,12 @@ module archerfish_dir (
     .alloc0_index   (alloc0_index),
     .alloc0_addr    (alloc0_addr),
     .alloc0_payload (alloc0_payload),
+    .alloc0_reader  (alloc0_reader),
     .alloc1_valid   (alloc1_valid),
     .alloc1_index   (alloc1_index),
     .alloc1_addr    (alloc1_addr),
     .alloc1_payload (alloc1_payload),
+    .alloc1_reader  (alloc1_reader),
     .write_valid    (write_valid),
     .write_index    (write_index),
     .write_payload  (write_payload),

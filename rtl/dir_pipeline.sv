@@ -35,6 +35,7 @@ module dir_pipeline
   input  logic                     match,
   input  logic [5:0]               match_index,
   input  logic [PAYLOAD_BITS-1:0]  match_payload,
+  input  logic                     set_reader,
   input  logic [5:0]               free_count,
   input  logic [5:0]               free_index0,
   input  logic [5:0]               free_index1,
@@ -44,10 +45,12 @@ module dir_pipeline
   output logic [5:0]               alloc0_index,
   output logic [ADDR_BITS-1:0]     alloc0_addr,
   output logic [PAYLOAD_BITS-1:0]  alloc0_payload,
+  output logic                     alloc0_reader,
   output logic                     alloc1_valid,
   output logic [5:0]               alloc1_index,
   output logic [ADDR_BITS-1:0]     alloc1_addr,
   output logic [PAYLOAD_BITS-1:0]  alloc1_payload,
+  output logic                     alloc1_reader,
   output logic                     write_valid,
   output logic [5:0]               write_index,
   output logic [PAYLOAD_BITS-1:0]  write_payload,
@@ -822,6 +825,8 @@ module dir_pipeline
   logic [3:0]            s5_requester_id;
   logic [3:0]            s5_sender_id;
   logic                  s5_table_match;
+  logic                  s5_table_reader;
+  logic                  s5_near_set_reader;
   logic                  s5_stale_read;
   logic [5:0]            s5_table_index;
   transient_payload_t    s5_table_payload;
@@ -876,6 +881,7 @@ module dir_pipeline
       s5_near_set_copy <= s4_near_set;
       s5_near_tag_copy <= s4_near_tag;
       s5_near_set_state <= s4_near_set;
+      s5_near_set_reader <= s4_near_set;
       s5_link          <= s4_link;
       for (int copy = 0; copy <= CANDIDATES; copy++) begin
         s5_command[copy] <= 32'd1 << s4_issue.header.cmd;
@@ -885,6 +891,7 @@ module dir_pipeline
       s5_requester_id  <= s4_requester_id;
       s5_sender_id     <= s4_sender_id;
       s5_table_match   <= match;
+      s5_table_reader  <= set_reader;
       s5_stale_read    <= s4_stale_read;
       s5_table_index   <= match_index;
       s5_table_payload <= transient_payload_t'(match_payload);
@@ -1339,6 +1346,8 @@ module dir_pipeline
     decode_in.free_probe    = (free_count != '0);
     decode_in.link_room     = |s5_issue.reservation[2*Q_LINK_REQ +: 2];
     decode_in.wayless_full  = &wayless_busy;
+    decode_in.set_reader    = s5_table_reader
+                            | (s5_near_set_reader & ((alloc0_valid & alloc0_reader) | (alloc1_valid & alloc1_reader)));
     decode_in.socket_others = hit ? hit_info.socket_others : set_retired;
     decode_in.victim_remote = victim_info.socket_holders;
     decode_in.wb_owner      = facts.wb_owner;
@@ -1492,6 +1501,18 @@ module dir_pipeline
 
   assign wayless_slot = wayless_busy[0];
   assign link_held    = {&wayless_busy, ^wayless_busy};
+
+  // Every transaction of a remote line may read the RLC data way of its
+  // line at its end, and that way can be a slot's way once the entry takes
+  // an uncorrectable error. An exclusive read without a way reads only its
+  // own slot. A set with such readers refuses the read without a way.
+  transient_payload_t alloc0_open;
+  transient_payload_t alloc1_open;
+
+  assign alloc0_open   = transient_payload_t'(alloc0_payload);
+  assign alloc1_open   = transient_payload_t'(alloc1_payload);
+  assign alloc0_reader = (alloc0_open.kind >= KIND_RLC_READ) & (alloc0_open.kind <= KIND_RLC_RECALL);
+  assign alloc1_reader = (alloc1_open.kind >= KIND_RLC_READ) & (alloc1_open.kind <= KIND_RLC_RECALL);
 
   assign link_hold_start = (action == ACT_RLC_READX_HOME) & wayless;
   assign link_hold_end   = (action == ACT_ANSWER_WB)

@@ -170,9 +170,11 @@ module state_decoder
     end else if (~in.hit & ~in.way_free & ~in.way_evict & ~in.no_way) begin
       // Every usable way locked. A set without one is served without a way.
       rlc_action = ACT_NACK;
-    end else if (~in.hit & in.no_way & exclusive & in.wayless_full) begin
+    end else if (~in.hit & in.no_way & exclusive & (in.wayless_full | in.set_reader)) begin
       // Two exclusive reads without a way at a time, each parking the home's
-      // line in its own RLC data way and holding a link_out header for its WB
+      // line in its own RLC data way and holding a link_out header for its
+      // WB. The parked line would also reach an older transaction of the set
+      // that reads the same way at its end, so the read waits for those.
       rlc_action = ACT_NACK;
     end else if (rlc_locks & ~in.free_one) begin
       rlc_action = ACT_NACK;

@@ -4,7 +4,9 @@
 // ============================================================================
 module transient_table #(
   parameter int ENTRIES      = 32,
-  parameter int PAYLOAD_BITS = 32
+  parameter int PAYLOAD_BITS = 32,
+  parameter int SET_LSB      = 4,
+  parameter int SET_BITS     = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -17,6 +19,7 @@ module transient_table #(
   output logic                    match,
   output logic [5:0]              match_index,
   output logic [PAYLOAD_BITS-1:0] match_payload,
+  output logic                    set_reader,
   output logic [5:0]              free_count,
   output logic [5:0]              free_index0,
   output logic [5:0]              free_index1,
@@ -26,10 +29,12 @@ module transient_table #(
   input  logic [5:0]              alloc0_index,
   input  logic [39:0]             alloc0_addr,
   input  logic [PAYLOAD_BITS-1:0] alloc0_payload,
+  input  logic                    alloc0_reader,
   input  logic                    alloc1_valid,
   input  logic [5:0]              alloc1_index,
   input  logic [39:0]             alloc1_addr,
   input  logic [PAYLOAD_BITS-1:0] alloc1_payload,
+  input  logic                    alloc1_reader,
   input  logic                    write_valid,
   input  logic [5:0]              write_index,
   input  logic [PAYLOAD_BITS-1:0] write_payload,
@@ -45,6 +50,7 @@ module transient_table #(
   logic [ENTRIES-1:0]                    entry_valid;
   logic [ENTRIES-1:0][39:0]              entry_addr;
   logic [ENTRIES-1:0][PAYLOAD_BITS-1:0]  entry_payload;
+  logic [ENTRIES-1:0]                    entry_reader;
 
   logic [ENTRIES-1:0]                    alloc0_select;
   logic [ENTRIES-1:0]                    alloc1_select;
@@ -92,9 +98,11 @@ module transient_table #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc0_select[i]) begin
-        entry_addr[i] <= alloc0_addr;
+        entry_addr[i]   <= alloc0_addr;
+        entry_reader[i] <= alloc0_reader;
       end else if (alloc1_select[i]) begin
-        entry_addr[i] <= alloc1_addr;
+        entry_addr[i]   <= alloc1_addr;
+        entry_reader[i] <= alloc1_reader;
       end
       if (alloc0_select[i] | alloc1_select[i] | write_select[i]) begin
         entry_payload[i] <= payload_next[i];
@@ -150,17 +158,40 @@ module transient_table #(
     end
   end
 
+  // Set match for the RLC exclusive read without a way, reduced to one bit
+  // here. An entry released in the next two cycles still counts, which
+  // refuses that read a little longer than it must.
+  logic [SET_BITS-1:0] s3_set;
+  logic [ENTRIES-1:0]  s3_set_hit;
+  logic                s3_set_reader;
+
+  assign s3_set = s3_addr[SET_LSB +: SET_BITS];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      s3_set_hit[i] = entry_valid[i] & ~release_select[i] & entry_reader[i]
+                    & (entry_addr[i][SET_LSB +: SET_BITS] == s3_set);
+    end
+  end
+
+  assign s3_set_reader = (|s3_set_hit)
+                       | (alloc0_valid & alloc0_reader & (alloc0_addr[SET_LSB +: SET_BITS] == s3_set))
+                       | (alloc1_valid & alloc1_reader & (alloc1_addr[SET_LSB +: SET_BITS] == s3_set));
+
   logic               s4_valid;
   logic [39:0]        s4_addr;
   logic [ENTRIES-1:0] s4_hit;
+  logic               s4_set_reader;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s4_hit   <= '0;
+      s4_valid      <= 1'b0;
+      s4_hit        <= '0;
+      s4_set_reader <= 1'b0;
     end else begin
-      s4_valid <= s3_valid;
-      s4_hit   <= s3_valid ? s3_hit : '0;
+      s4_valid      <= s3_valid;
+      s4_hit        <= s3_valid ? s3_hit : '0;
+      s4_set_reader <= s3_valid & s3_set_reader;
     end
   end
 
@@ -217,6 +248,10 @@ module transient_table #(
   end
 
   assign match         = s4_valid & (s4_alloc0_hit | s4_alloc1_hit | (|s4_kept));
+
+  assign set_reader = s4_set_reader
+                    | (s4_valid & alloc0_valid & alloc0_reader & (alloc0_addr[SET_LSB +: SET_BITS] == s4_addr[SET_LSB +: SET_BITS]))
+                    | (s4_valid & alloc1_valid & alloc1_reader & (alloc1_addr[SET_LSB +: SET_BITS] == s4_addr[SET_LSB +: SET_BITS]));
   assign match_index   = s4_index;
   assign match_payload = s4_payload;
 

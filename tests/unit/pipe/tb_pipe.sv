@@ -40,6 +40,7 @@ module tb_pipe;
   logic                    match;
   logic [5:0]              match_index;
   logic [PAYLOAD_BITS-1:0] match_payload;
+  logic                    set_reader;
   logic [5:0]              free_count;
   logic [5:0]              free_index0;
   logic [5:0]              free_index1;
@@ -49,10 +50,12 @@ module tb_pipe;
   logic [5:0]              alloc0_index;
   logic [ADDR_BITS-1:0]    alloc0_addr;
   logic [PAYLOAD_BITS-1:0] alloc0_payload;
+  logic                    alloc0_reader;
   logic                    alloc1_valid;
   logic [5:0]              alloc1_index;
   logic [ADDR_BITS-1:0]    alloc1_addr;
   logic [PAYLOAD_BITS-1:0] alloc1_payload;
+  logic                    alloc1_reader;
   logic                    write_valid;
   logic [5:0]              write_index;
   logic [PAYLOAD_BITS-1:0] write_payload;
@@ -92,6 +95,7 @@ module tb_pipe;
     .match                (match),
     .match_index          (match_index),
     .match_payload        (match_payload),
+    .set_reader           (set_reader),
     .free_count           (free_count),
     .free_index0          (free_index0),
     .free_index1          (free_index1),
@@ -101,10 +105,12 @@ module tb_pipe;
     .alloc0_index         (alloc0_index),
     .alloc0_addr          (alloc0_addr),
     .alloc0_payload       (alloc0_payload),
+    .alloc0_reader        (alloc0_reader),
     .alloc1_valid         (alloc1_valid),
     .alloc1_index         (alloc1_index),
     .alloc1_addr          (alloc1_addr),
     .alloc1_payload       (alloc1_payload),
+    .alloc1_reader        (alloc1_reader),
     .write_valid          (write_valid),
     .write_index          (write_index),
     .write_payload        (write_payload),
@@ -135,6 +141,7 @@ module tb_pipe;
     .match          (match),
     .match_index    (match_index),
     .match_payload  (match_payload),
+    .set_reader     (set_reader),
     .free_count     (free_count),
     .free_index0    (free_index0),
     .free_index1    (free_index1),
@@ -142,10 +149,12 @@ module tb_pipe;
     .alloc0_index   (alloc0_index),
     .alloc0_addr    (alloc0_addr),
     .alloc0_payload (alloc0_payload),
+    .alloc0_reader  (alloc0_reader),
     .alloc1_valid   (alloc1_valid),
     .alloc1_index   (alloc1_index),
     .alloc1_addr    (alloc1_addr),
     .alloc1_payload (alloc1_payload),
+    .alloc1_reader  (alloc1_reader),
     .write_valid    (write_valid),
     .write_index    (write_index),
     .write_payload  (write_payload),
