@@ -198,6 +198,26 @@ class archerfish_ref;
     return 1'b0;
   endfunction
 
+  // A remote line of the set, other than the given one, that was unlocked
+  // since the given cycle
+  function bit recently_unlocked_in_set(bit [39:0] addr, longint since);
+    for (int i = 0; i < 32; i++)
+      if (unlocked_at[i] >= since && unlocked_line[i] != addr && !is_home(unlocked_line[i])
+          && addr_set(unlocked_line[i]) == addr_set(addr))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Another remote line of the set is locked by a transaction that reads the
+  // RLC data of its way at its end: any but an exclusive read without a way
+  function bit rlc_set_has_reader(bit [39:0] addr);
+    foreach (txns[a])
+      if (a != addr && !is_home(a) && addr_set(a) == addr_set(addr)
+          && !(txns[a].no_way && txns[a].kind == K_RLC_RDX))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Whether an answer is the last one its transaction waits for
   function bit answer_closes(pkt_t p);
     txn t;
@@ -543,6 +563,11 @@ class archerfish_ref;
       dsets[set].used[way]    = 1'b0;
       dsets[set].retired[way] = 1'b1;
     end else begin
+      // An open transaction of the line still reads its way's RLC data
+      if (rsets[set].used[way] && txns.exists(rsets[set].line[way])) begin
+        txns[rsets[set].line[way]].way_data = 1'b1;
+        txns[rsets[set].line[way]].way_ver  = rlc[rsets[set].line[way]].dver;
+      end
       if (rsets[set].used[way])
         rlc.delete(rsets[set].line[way]);
       rsets[set].used[way]    = 1'b0;
@@ -1195,6 +1220,11 @@ class archerfish_ref;
     // way to park the home's line in
     if (p.h.cmd != CMD_RD && link_headers_reserved() >= RLC_WAYLESS_SLOTS)
       return refuse(p, outs, r, RES_RESOURCE);
+
+    // The home's line parked in a slot's way would reach an older
+    // transaction of the set that reads that way at its end
+    if (p.h.cmd != CMD_RD && rlc_set_has_reader(p.h.addr))
+      return refuse(p, outs, r, RES_RESOURCE);
     if (decide_resources && busy_entries() + 1 > usable_entries(r))
       return refuse(p, outs, r, RES_RESOURCE);
     t = new();
@@ -1541,7 +1571,7 @@ class archerfish_ref;
       return;
     if (present)
       e = rlc[a];
-    v = t.have_data ? t.data_ver : present ? e.dver : 0;
+    v = t.have_data ? t.data_ver : present ? e.dver : t.way_data ? t.way_ver : 0;
 
     case (t.kind)
       K_RLC_RD: begin

@@ -652,6 +652,12 @@ class sb_hypothesis;
     // later
     if (request && cmd != CMD_RD && !is_home(a) && m.rlc_no_way(addr_set(a)) && m.slot_freed_at >= q.p.t - 32)
       return 1'b1;
+
+    // The same for the end of another transaction of its set, which the
+    // pipeline sees up to two cycles late
+    if (request && cmd != CMD_RD && !is_home(a) && m.rlc_no_way(addr_set(a))
+        && m.recently_unlocked_in_set(a, q.p.t - 32))
+      return 1'b1;
     if (m.strict)
       return 1'b0;
     if (is_home(a) && cmd == CMD_WB)

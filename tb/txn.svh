@@ -66,6 +66,10 @@ class txn;
   bit          data_sent;
   int unsigned data_ver;
 
+  // RLC data of a line whose entry was lost while this was open
+  bit          way_data;
+  int unsigned way_ver;
+
   // Remote home's answer to an RLC request
   bit [4:0]    home_cmd;
   bit          home_nack;
@@ -94,6 +98,8 @@ class txn;
     have_data     = 1'b0;
     data_sent     = 1'b0;
     data_ver      = 0;
+    way_data      = 1'b0;
+    way_ver       = 0;
     home_cmd      = '0;
     home_nack     = 1'b0;
     inv_c         = '0;
@@ -121,6 +127,8 @@ class txn;
     c.have_data  = have_data;
     c.data_sent  = data_sent;
     c.data_ver   = data_ver;
+    c.way_data   = way_data;
+    c.way_ver    = way_ver;
     c.home_cmd   = home_cmd;
     c.home_nack  = home_nack;
     c.inv_c      = inv_c;
