@@ -346,8 +346,8 @@ The repairs of the coherence protocol were reviewed in the same way:
 write-backs and IDATA that carry a line only from the named owner,
 exclusive reads at a set without a usable way with their two RLC slots and
 held ``link_out`` headers, the refused owner's WB, the request one cycle
-behind an RLC call-back, and the new input sizes. One finding stands. It is
-listed below.
+behind an RLC call-back, and the new input sizes. One finding was made. It
+is listed below with its fix.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +370,18 @@ listed below.
        writes it to memory as A without seeing an error. One error inside
        the transaction is enough once another way of the set is retired.
      - serious
-     - Open. The RTL is unchanged, and the specification, section 5,
-       item 14, states the hazard. Proposed fix: an exclusive read
-       without a way is answered with NACK while the transient table holds
-       another line of its RLC set that is not itself such a read. The set
-       bits are part of the address compare that S2 already makes.
+     - Fixed in 940d685. An RLC exclusive read without a way is answered
+       with NACK while the transient table holds another remote line of
+       its set that is not itself such a read (interface specification,
+       section 6.3). Every RLC transaction that reads its way's data at its
+       end is covered, a held intervention, a call-back and an eviction
+       included. A read without a way that is the older transaction needs
+       no rule, because a set without a usable way gives no way to a newer
+       one.
      - testbench runs ``test=directed`` with
        ``case=parked_line_under_open_read`` and
-       ``case=parked_line_under_open_invalidation`` (listed in
-       ``TB_MISSES``, fail at e00fc8c, cycle 735)
+       ``case=parked_line_under_open_invalidation`` (fail at e00fc8c,
+       cycle 735, pass at d742d4b)
 
 The other cases worked through held: agents that keep rule 9 of the
 interface specification, section 4.2, with WBs, interventions, NACKs and

@@ -756,6 +756,15 @@ the ``link_out`` request queue, and it holds one header of that queue from
 its start until its WB is queued, or until it ends without one, so that the
 WB never waits for room (section 4.4).
 
+Such a read is also answered with NACK while the transient table holds
+another remote line of its set that is not itself an exclusive read without
+a way. That transaction took a way of the set before the set lost its last
+usable way, and it reads the RLC data of that way when it ends, which the
+home's line parked for the new read would overwrite. A transaction that
+ends up to two cycles before the read reaches the state decoder can still
+refuse it. No newer transaction of the set can take a way, so the read is
+served once the older ones have ended.
+
 ECC_INJECT tests this path. With ARM set, the next entry written to the
 array chosen by ARRAY, by a request or a response (not a corrected entry
 written back), is stored with codeword bit BIT_A
@@ -771,6 +780,8 @@ of a dirty copy that the lost entry named are dropped (sections 4.3 and
 4.4), since no entry names its holder. A transaction whose line's
 entry takes an uncorrectable error while it is open ends without storing
 the line's state, and a way that no RETIRED register holds keeps its error.
+At the RLC such a transaction still sends the line that it owes from the
+RLC data of its way.
 
 7 Resets
 ========

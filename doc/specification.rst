@@ -726,11 +726,15 @@ points below. Each is given with its reason.
     Each such read takes one of two slots, whose number is the data way
     that it uses, so that two reads in one set never share a way and at
     most two headers are held. A third read is refused with NACK, which its
-    agent sends again. A transaction that was open on a way of
-    the set when the set lost its last usable way still reads that way's
-    data at its end, and a parked line can overwrite it if the second
-    error and the new read fall inside that transaction. The protocol
-    models, section 2.4, leave retired ways out.
+    agent sends again. A transaction that was open on a way of the set
+    when the set lost its last usable way still reads that way's data at
+    its end, and a line parked in the same way would be sent in its place.
+    Such a read is therefore also refused while the transient table holds
+    another remote line of its set that is not itself such a read. Every
+    open transaction ends in bounded time, and once the set has no usable
+    way no newer transaction can take one, so the read is served when the
+    older ones have ended. The protocol models, section 2.4, leave retired
+    ways out.
 
 6 Size
 ======

@@ -268,8 +268,12 @@ run prints a request rate of 100%, a mixed request rate of 100%, a line rate
 of 100%, a hit latency of 9 cycles and a memory round trip of 38 cycles over
 115 reads. Section 5 gives how each is measured.
 
-No run stands outside the twelve but the two of ``TB_MISSES``, which fail
-(section 9). On the RTL of 1bb5514 the directed run fails at
+No run stands outside the twelve, and ``TB_MISSES`` is empty. The steps
+``parked_line_under_open_read`` and ``parked_line_under_open_invalidation``
+of ``test=directed`` (Design review, section 6, finding P1), each run alone
+by ``+case=NAME``, fail on the RTL of e00fc8c at cycle 735, where the line
+that an exclusive read without a way had parked in RLC data way 0 left as
+line A, and pass on the RTL of 940d685. On the RTL of 1bb5514 the directed run fails at
 ``home_set_without_way``, whose exclusive read sends INV without its
 requester (cycle 13,726), and the other eleven pass. Each step of section
 10 that the repaired rules added fails there when run alone.
@@ -717,15 +721,8 @@ met only if the check settles one of them or the draw changes with the RTL.
 =======================
 
 The items below are not covered or not met. All twelve runs pass on
-the RTL of 54155fa with the testbench of this revision.
-
-- The steps ``parked_line_under_open_read`` and
-  ``parked_line_under_open_invalidation`` of ``test=directed``, each run
-  alone by ``+case=NAME`` from ``TB_MISSES``, fail on the RTL of e00fc8c
-  (Design review, section 6, finding P1). At cycle 735 the line that an
-  exclusive read without a way has parked in RLC data way 0 is sent as
-  cluster 3's DATAX of line A in the first, and as the IDATA of line A to
-  its home in the second.
+the RTL of 940d685 with the testbench of d742d4b, and so does the directed
+run on seeds 2 to 6.
 
 - The mutant check catches 25 of 30 of the full draw and 19 of 20 of
   the control draw on the RTL and testbench of e00fc8c (CI of that
@@ -753,6 +750,12 @@ the RTL of 54155fa with the testbench of this revision.
   until the slice goes quiet, and with more than 16 orders open it can
   crowd out the right one. With a limit of six orders, seeds 3, 7 and 10
   failed so, with no fault of the slice.
+- The refusal of an RLC exclusive read without a way for another locked
+  remote line of its set is seen in the two steps of finding P1 only,
+  where the older transaction is an exclusive read and a home INV. No step
+  makes it meet a call-back, an eviction or a release in the two cycles
+  before its decode, and the transient table's unit bench does not check
+  the set match.
 - The refusal of an owner's WB to a locked RLC line whose way takes a
   two-bit error while its transaction is open is followed by the model,
   but no directed step makes that case.
