@@ -754,8 +754,9 @@ run on seeds 2 to 6.
   remote line of its set is seen in the two steps of finding P1 only,
   where the older transaction is an exclusive read and a home INV. No step
   makes it meet a call-back, an eviction or a release in the two cycles
-  before its decode, and the transient table's unit bench does not check
-  the set match.
+  before its decode. The transient table's unit bench checks the set
+  match alone, and the pipeline's forward of the allocation one request
+  ahead is not checked on its own.
 - The refusal of an owner's WB to a locked RLC line whose way takes a
   two-bit error while its transaction is open is followed by the model,
   but no directed step makes that case.

@@ -60,11 +60,14 @@ module tb_transient_table;
   bit                    next_valid    [ENTRIES];
   bit [39:0]             next_addr     [ENTRIES];
   bit [PAYLOAD_BITS-1:0] next_payload  [ENTRIES];
+  bit                    model_reader  [ENTRIES];
+  bit                    next_reader   [ENTRIES];
 
   function automatic void compute_next();
     next_valid   = model_valid;
     next_addr    = model_addr;
     next_payload = model_payload;
+    next_reader  = model_reader;
     if (release_valid) begin
       next_valid[int'(release_index)] = 1'b0;
     end
@@ -75,11 +78,13 @@ module tb_transient_table;
       next_valid[int'(alloc0_index)]   = 1'b1;
       next_addr[int'(alloc0_index)]    = alloc0_addr;
       next_payload[int'(alloc0_index)] = alloc0_payload;
+      next_reader[int'(alloc0_index)]  = alloc0_reader;
     end
     if (alloc1_valid) begin
       next_valid[int'(alloc1_index)]   = 1'b1;
       next_addr[int'(alloc1_index)]    = alloc1_addr;
       next_payload[int'(alloc1_index)] = alloc1_payload;
+      next_reader[int'(alloc1_index)]  = alloc1_reader;
     end
   endfunction
 
@@ -91,6 +96,26 @@ module tb_transient_table;
       end
     end
     return -1;
+  endfunction
+
+  // Set match: a reader of the set after this cycle's updates must be seen,
+  // and one released in this cycle may still be
+  function automatic bit reader_next(input bit [39:0] addr);
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (next_valid[i] && next_reader[i] && next_addr[i][10:4] == addr[10:4]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit reader_model(input bit [39:0] addr);
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (model_valid[i] && model_reader[i] && model_addr[i][10:4] == addr[10:4]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Result word used to see which stage changed the answer
@@ -119,6 +144,7 @@ module tb_transient_table;
   int errors;
   int checked_lookups;
   int checked_matches;
+  int checked_readers;
   int forward_count [2:3];
   int full_cycles;
   int free_release_cycles;
@@ -165,6 +191,14 @@ module tb_transient_table;
                          pipe[2].addr, match, match_index, match_payload, index, next_payload[index]));
         end
       end
+      if (reader_next(pipe[2].addr)) begin
+        checked_readers++;
+        if (!set_reader) begin
+          fail($sformatf("addr %h: set_reader low, a reader of set %0d is held", pipe[2].addr, pipe[2].addr[10:4]));
+        end
+      end else if (set_reader && !reader_model(pipe[2].addr)) begin
+        fail($sformatf("addr %h: set_reader high, no reader of set %0d", pipe[2].addr, pipe[2].addr[10:4]));
+      end
       for (int d = 2; d <= 3; d++) begin
         if (pipe[2].result[4 - d] != pipe[2].result[3 - d]) begin
           forward_count[d]++;
@@ -209,6 +243,7 @@ module tb_transient_table;
     model_valid   = next_valid;
     model_addr    = next_addr;
     model_payload = next_payload;
+    model_reader  = next_reader;
     for (int s = 3; s > 0; s--) begin
       pipe[s] = pipe[s - 1];
     end
@@ -259,6 +294,7 @@ module tb_transient_table;
     alloc0_index   = 6'(index);
     alloc0_addr    = addr;
     alloc0_payload = payload;
+    alloc0_reader  = 1'($urandom_range(0, 1));
   endtask
 
   task automatic alloc1(input int index, input bit [39:0] addr, input bit [PAYLOAD_BITS-1:0] payload);
@@ -266,6 +302,7 @@ module tb_transient_table;
     alloc1_index   = 6'(index);
     alloc1_addr    = addr;
     alloc1_payload = payload;
+    alloc1_reader  = 1'($urandom_range(0, 1));
   endtask
 
   task automatic write(input int index, input bit [PAYLOAD_BITS-1:0] payload);
@@ -519,7 +556,8 @@ module tb_transient_table;
       pool[i] = {8'($urandom()), 32'($urandom())};
     end
     for (int i = 0; i < ENTRIES; i++) begin
-      model_valid[i] = 1'b0;
+      model_valid[i]  = 1'b0;
+      model_reader[i] = 1'b0;
     end
     for (int s = 0; s < 4; s++) begin
       pipe[s].valid = 1'b0;
@@ -535,13 +573,16 @@ module tb_transient_table;
     random_traffic(RANDOM_STEPS, bad_allocation);
     repeat (4) step();
 
-    $display("transient_table: ENTRIES %0d, %0d lookups, %0d matches, forwards at distance 2/3: %0d/%0d, full cycles %0d, releases near full %0d",
-             ENTRIES, checked_lookups, checked_matches, forward_count[2], forward_count[3],
+    $display("transient_table: ENTRIES %0d, %0d lookups, %0d matches, %0d set readers, forwards at distance 2/3: %0d/%0d, full cycles %0d, releases near full %0d",
+             ENTRIES, checked_lookups, checked_matches, checked_readers, forward_count[2], forward_count[3],
              full_cycles, free_release_cycles);
     for (int d = 2; d <= 3; d++) begin
       if (forward_count[d] < 10) begin
         fail($sformatf("too few forwards at distance %0d", d));
       end
+    end
+    if (checked_readers < 10) begin
+      fail("too few lookups in a set with a reader");
     end
     if (full_cycles < 10) begin
       fail("table rarely full");
