@@ -89,6 +89,9 @@ U4    d5d852e*  placement  not kept  not kept  not kept  not run   not run   19,
 R23   e00fc8c   GDS        +8.1      0         +10.1     1,619     0         21,414       write-back and no-way repairs,
                                                                                           fewer input cells, high effort
 B18   e00fc8c   GDS        +16.5     0         +15.0     1,875     0         21,087       B: as B17, on R23
+R24   6e18421   GDS        +3.6      0         +10.1     1,592     0         21,288       R23 and the refusal of review
+                                                                                          finding P1
+B19   6e18421   GDS        +18.7     0         +15.0     1,215     0         21,265       B: as B18, on R24
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -142,6 +145,8 @@ of 34,599 um²; their timing was not kept. R23 and B18 are the layouts of the RT
 which adds the repairs of write-backs where no entry names the owner, of
 the RLC call-back and of exclusive reads at a set without a usable way to
 U4's RTL, built by ``make final-b`` in the repository's own build folder.
+R24 and B19 add the refusal of design review finding P1, built by ``make
+final-b`` from an empty folder.
 
 2 Records
 =========
