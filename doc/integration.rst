@@ -13,10 +13,10 @@ implementation in the Archerfish-DIR specification. Measured figures (outline,
 cell count, slack, power and drop) are in the README's results table, which
 also says whether each revision is signed off.
 
-Figures below name the run they come from. ``views_a`` is the routed
-revision A of commit 71d8fbd, from which the hand-off views of section 9
-were built (``runs/views_a.rst``). ``signoff_a`` is the whole sign-off run
-of layout R9 (``runs/signoff_a.rst``).
+The delivered layouts are R24 (revision A) and B19 (revision B), both
+laid out from the RTL of 6e18421. Figures below name the layout and the
+check that gave them. A figure that was not measured on R24 or B19 is
+marked so.
 
 2 Revisions and outlines
 ========================
@@ -25,7 +25,7 @@ Two revisions are delivered, both from one frozen netlist and to the same
 targets. The DDR5 controller's owner decides which one the chip uses.
 
 ============ =========================== ==============================================
-Revision     Cell                        Outline
+Revision     Sign-off name               Outline
 ============ =========================== ==============================================
 A            ``archerfish_dir``          the full L (section 2.1)
 B            ``archerfish_dir_reduced``  revision A less a strip across the full south
@@ -43,8 +43,8 @@ chip.
 2.1 Revision A
 --------------
 
-The die of revision A is the polygon below, read from the DEF of
-``views_a``. Coordinates are in um from the block's origin at its south-west
+The die of revision A is the polygon below, read from the routed DEF of
+R24. Coordinates are in um from the block's origin at its south-west
 corner.
 
 ======== =========== =========== ==================================
@@ -61,7 +61,8 @@ Corner   x (um)      y (um)      Position
 The bounding box is 263.736 x 203.850 um (53,763 um², aspect 1.29:1), and
 the notch is 84.996 x 77.490 um (6,586 um²), so the die covers 47,177 um².
 The core lies 1.08 um inside every edge. The rows open to standard cells,
-that is the core less the macros and their halos, cover 34,599 um².
+that is the core less the macros and their halos, cover 34,599 um² (layout
+check of R24).
 
 2.2 Revision B
 --------------
@@ -75,9 +76,10 @@ revision A. The strip is the fewest whole rows worth at least 6% of them
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
-Placeable area of revision A    34,599 um² (rows of ``views_a``)
+Placeable area of revision A    34,599 um² (rows of R24)
 Strip, 6% of it                 at least 2,076 um²
 Strip                           30 rows, 8.10 um, 2,119 um² (6.12%)
+Placeable area of revision B    32,480 um² (rows of B19)
 Outline of revision B           263.736 x 195.750 um, notch unchanged
 =============================== ==========================================
 
@@ -92,7 +94,12 @@ Every signal pin of revision A lies on one edge of the die. The pins of one
 edge alternate between the two layers given, and each pin is a 0.2 um stub
 at its edge. The notch pins stop 0.1 um short of the notch edges, because
 the router treats the notch as an obstruction. The table below was counted
-from the DEF of ``views_a`` by the view check (section 9.3).
+from the routed DEF of R24 by the edge report of the view check (section
+9.3). On B19 the same check gives the same counts and layers. In the LEF
+of revision B, whose origin is its own south-west corner, the notch floor
+lies at y = 118.260 um and the north edge at y = 195.750 um. The pin
+comparison of B19 with R24 (``make check-pins``) found the north, west and
+notch pins unchanged and the south pins 8.100 um higher.
 
 =========================== ================================= ===== ======== ===============
 Edge                        Pins                              Count Layers   Faces
@@ -112,8 +119,8 @@ origin of revision B is its die's lower-left corner, 8.10 um above that of
 revision A, and 8.10 um is not a multiple of 8.64 um. Revision B must
 therefore be placed with its origin 8.10 um above a multiple of 8.64 um in
 y (and on a multiple in x), which is where section 2 puts it. Placed on a
-multiple, its M4 and M6 pins lie off the chip's tracks, and the routing
-trial of section 9.3 then stops at ``link_in_flit[246]``.
+multiple, its M4 and M6 pins lie off the chip's tracks, where a router
+may find no access point on them. This placement was not tried on B19.
 
 The north edge holds the 113 ``cfg_*`` pins and ``clk``, ``cfg_clk``,
 ``rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``
@@ -141,47 +148,42 @@ The port budgets of section 5 count from the mean clock arrival at the
 block's port registers, not from the clock pins. The chip must therefore
 clock the neighbours' registers that face this block at the block's mean
 insertion delay after its clock pin, and any difference comes out of the
-neighbours' share of the budget. The insertion delays below were measured
-by the clock report on ``views_a`` with an ideal clock at the pins. Each
-register's arrival is taken midway between its early and late latency.
+neighbours' share of the budget. Revision B builds its trees anew once its
+cells are placed again, so its insertion delay is about 157 ps (SS) and
+64 ps (FF) shorter than revision A's, and the chip must balance each
+revision to its own figures. The insertion delays below were measured by
+the clock report (``make clock-report``) on R24 and B19 with an ideal clock
+at the pins. Each register's arrival is taken midway between its early and
+late latency.
 
-==================================== =============== ===============
-Figure                               SS              FF
-==================================== =============== ===============
-``clk`` flip-flops (28,561), mean    390.0 ps        216.5 ps
-``clk`` flip-flops, range            371.1 to 414.6  204.5 to 239.3
-``cfg_clk`` flip-flops (84), mean    410.7 ps        237.7 ps
-``cfg_clk`` mean less ``clk`` mean   +20.7 ps        +21.2 ps
-Port registers from their mean       10.1 ps         9.2 ps
-==================================== =============== ===============
+========================================== =============== =============== =============== ===============
+Figure                                     R24, SS         R24, FF         B19, SS         B19, FF
+========================================== =============== =============== =============== ===============
+``clk`` flip-flops (28,357), mean          426.6 ps        239.4 ps        269.2 ps        175.0 ps
+``clk`` flip-flops, range                  408.3 to 456.1  225.9 to 266.9  252.9 to 294.4  164.0 to 192.3
+``cfg_clk`` flip-flops (86), mean          428.2 ps        243.0 ps        275.6 ps        163.1 ps
+``cfg_clk`` mean less ``clk`` mean         +1.6 ps         +3.5 ps         +6.3 ps         -11.9 ps
+``clk`` port registers (2,341), farthest   +20.7 ps        +18.6 ps        +15.8 ps        +11.3 ps
+``cfg_clk`` port registers (82), farthest  -2.9 ps         -2.2 ps         +2.3 ps         -2.3 ps
+========================================== =============== =============== =============== ===============
 
-The layouts that the flow builds now differ from ``views_a``. Revision A's
-tree is longer than in ``views_a``, and revision B builds its trees anew
-once its cells are placed again, so its insertion delay is about 180 ps
-(SS) and 80 ps (FF) shorter than revision A's. The chip must balance each
-revision to its own figures, which the clock report gave as below for R16
-and B16.
-
-==================================== =============== =============== =============== ===============
-Figure                               R16, SS         R16, FF         B16, SS         B16, FF
-==================================== =============== =============== =============== ===============
-``clk`` flip-flops, mean             433.3 ps        242.2 ps        253.6 ps        162.8 ps
-``clk`` flip-flops, range            413.5 to 467.7  227.6 to 270.5  235.8 to 275.3  150.2 to 181.5
-``cfg_clk`` mean less ``clk`` mean   +9.4 ps         +14.2 ps        +1.5 ps         -11.2 ps
-Port registers from their mean       12.0 ps         12.0 ps         13.3 ps         6.7 ps
-==================================== =============== =============== =============== ===============
+The last two rows give the port register farthest from the mean arrival of
+its clock's flip-flops. The clock report allows 30 ps there and 30 ps
+between the two means, and every item passed on both layouts at both
+corners.
 
 The timing models give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which a tree builder at the chip can read as
 the block's insertion delay. Their values at an ideal clock slew are
-listed below (rising edge, ``views_a``).
+listed below, for the rising edge, as read from the models in
+``build/views/A`` (R24) and ``build/views/B`` (B19).
 
-=========== =============== ===============
-Clock pin   SS              FF
-=========== =============== ===============
-``clk``     334.6 to 399.5  189.9 to 235.3
-``cfg_clk`` 378.1 to 391.5  223.0 to 232.1
-=========== =============== ===============
+=========== =============== =============== =============== ===============
+Clock pin   R24, SS         R24, FF         B19, SS         B19, FF
+=========== =============== =============== =============== ===============
+``clk``     371.4 to 439.4  210.9 to 262.5  239.2 to 291.9  156.5 to 192.1
+``cfg_clk`` 393.4 to 408.3  228.2 to 237.2  243.0 to 253.0  148.7 to 155.6
+=========== =============== =============== =============== ===============
 
 5 Port budgets
 ==============
@@ -217,34 +219,57 @@ and no other logic. The functional constraints leave it free, so it is
 timed as a data input against its 375 ps at the functional period, which
 covers a change between shift and capture at full speed. The timing models
 therefore carry its setup and hold, against ``clk`` and, for chain 15,
-against ``cfg_clk``. On R18 the models give it a setup of 174.1 ps at the
-``clk`` pin at SS and a hold of 303.3 ps at SS and 179.8 ps at FF.
-``test_mode`` is held in both sign-off modes, so it is not timed and the
+against ``cfg_clk``. Its setup and hold at the ``clk`` pin are given in
+the tables below. ``test_mode`` is held in both sign-off modes, so it is not timed and the
 models have no arc for it. It must be static: tied low in functional
 operation and set before shift starts.
 
-The block's own share of each path, as the timing models give it at the
-clock pins, is listed below for each interface. Setup and hold are the
-largest over the interface's inputs, clock-to-output the latest (SS) and
-the earliest (FF) over its outputs. The figures come from the view check on
-``views_a`` at an ideal clock and data slew and a 10 fF load, without
-uncertainty. They count from the clock pin, so they contain the insertion
-delay of section 4.1.
+The block's own share of each path is given below for each interface.
+Setup and hold are the largest over the interface's inputs, clock-to-output
+the latest (SS) and the earliest (FF) over its outputs. The figures were
+taken from the view check's own port timing (``make check-views``, the
+files ``check/port_timing_SS.csv`` and ``check/port_timing_FF.csv`` of each
+revision's views), at an ideal clock and data slew and a 10 fF load,
+without uncertainty. The delivered models agree with them within the
+tolerance of section 9.3. The figures count from the clock pin, so they
+contain the insertion delay of section 4.1. Scan chains 0 to 14 are listed
+apart from ``scan_en``, and chain 15 and the ``cfg_clk`` arcs of
+``scan_en`` are left out of the tables.
 
-=========== ============= ================= =============== ===============
-Interface   Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
-=========== ============= ================= =============== ===============
-Mesh        205.7 ps      313.8 / 174.8 ps  896.9 ps        275.7 ps
-Memory      151.4 ps      304.6 / 176.8 ps  834.9 ps        271.8 ps
-Socket link 7.7 ps        295.5 / 172.0 ps  733.1 ps        283.0 ps
-AXI4-Lite   120.5 ps      315.6 / 193.1 ps  826.9 ps        299.9 ps
-Scan, clk   -38.7 ps      299.4 / 166.5 ps  816.4 ps        267.2 ps
-=========== ============= ================= =============== ===============
+The figures of revision A (R24) are listed below.
 
-For example, a mesh input must arrive 205.7 ps before the clock edge at the
-``clk`` pin at SS. Counted from the mean arrival of 390.0 ps, that leaves
-the block 595.7 ps of the 664.4 ps that the specification gives it
-(1,071.4 - 375 - 32), and the chip its 375 ps.
+=================== ============= ================= =============== ===============
+Interface           Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
+=================== ============= ================= =============== ===============
+Mesh                181.4 ps      327.7 / 177.0 ps  949.4 ps        305.8 ps
+Memory              118.9 ps      312.6 / 181.1 ps  880.1 ps        309.1 ps
+Socket link         -7.3 ps       294.0 / 180.7 ps  760.4 ps        302.1 ps
+AXI4-Lite           84.3 ps       332.1 / 196.7 ps  891.9 ps        302.9 ps
+Scan chains, clk    -54.1 ps      287.2 / 177.0 ps  856.5 ps        320.3 ps
+``scan_en``, clk    146.7 ps      280.0 / 170.3 ps  none            none
+=================== ============= ================= =============== ===============
+
+The figures of revision B (B19) are listed below.
+
+=================== ============= ================= =============== ===============
+Interface           Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
+=================== ============= ================= =============== ===============
+Mesh                243.1 ps      200.7 / 132.0 ps  802.2 ps        249.6 ps
+Memory              250.4 ps      194.9 / 133.8 ps  751.5 ps        261.9 ps
+Socket link         118.7 ps      176.8 / 128.1 ps  617.4 ps        261.0 ps
+AXI4-Lite           230.8 ps      164.1 / 112.5 ps  679.2 ps        221.8 ps
+Scan chains, clk    71.4 ps       162.1 / 124.0 ps  693.3 ps        268.3 ps
+``scan_en``, clk    279.1 ps      181.9 / 125.2 ps  none            none
+=================== ============= ================= =============== ===============
+
+For example, a mesh input of R24 must arrive 181.4 ps before the clock
+edge at the ``clk`` pin at SS. Counted from the mean arrival of 426.6 ps,
+that leaves the block 608.0 ps of the 664.4 ps that the specification gives
+it (1,071.4 - 375 - 32), and the chip its 375 ps. On B19 the same input
+takes 243.1 ps before the edge, or 512.3 ps from the mean arrival of
+269.2 ps. Counted this way, the setup and the clock-to-output of every
+interface in the tables above lie within the block's share of the budget
+on both layouts.
 
 6 Resets
 ========
@@ -290,32 +315,35 @@ The drops of the chip's grid and the block's grid add at the block's cells,
 so the chip's IR-drop budget is shared out between them. This block takes
 2.5% of the supply (17.5 mV) on each rail, from its M9 pins to its cells.
 The chip's grid must deliver the supply to the M9 pins within the chip's
-limit less these 2.5%. The block's share as measured is given below.
+limit less these 2.5%. The block's share is given below.
 
-========= ============= =================== ==================
-Rail      Block share   Measured            Run
-========= ============= =================== ==================
-VDD       2.5%, 17.5 mV 0.86%, 6.02 mV      ``signoff_a``
-VSS       2.5%, 17.5 mV 0.65%, 4.56 mV      ``signoff_a``
-========= ============= =================== ==================
+========= ============= ===================================
+Rail      Block share   Measured on R24 and B19
+========= ============= ===================================
+VDD       2.5%, 17.5 mV not measured
+VSS       2.5%, 17.5 mV not measured
+========= ============= ===================================
 
-The measured drop was computed at the workload's 95.0 mW, fed at the M9
-pins, with 3 mW for each 128x64 macro and 6 mW for each 256x128 macro
-added as the specification requires. It is an estimate (section 10).
+The static drop of R24 and B19 has not been measured. The sign-off command
+computes it at the workload's power, fed at the M9 pins, with 3 mW for each
+128x64 macro and 6 mW for each 256x128 macro added as the specification
+requires, and that figure is an estimate (section 10).
 
 8 Scan
 ======
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains
-0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk`` flip-flops,
-so no chain crosses a clock. Shift runs at 100 MHz with ``test_mode`` and
-``scan_en`` high, and every clock gate is open while ``scan_en`` is high.
-The reset synchronizers are not scanned, and ``test_mode`` holds their outputs released. The
-chain lengths are in the README's results table. The block is signed off in
-functional mode and in scan shift. Scan capture (``test_mode`` high,
-``scan_en`` low) is not a sign-off mode. ``scan_en`` is held high in scan
-shift and left free in functional mode, where it is timed with the budget
-of section 5.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk``
+flip-flops, so no chain crosses a clock. Shift runs at 100 MHz with
+``test_mode`` and ``scan_en`` high, and every clock gate is open while
+``scan_en`` is high. The reset synchronizers are not scanned, and
+``test_mode`` holds their outputs released. On R24 and B19 chains 0 to 14
+hold 1,889 or 1,890 flip-flops each and chain 15 holds 80 (layout check),
+and the scan shift simulation passed on all 16 chains of both layouts. The
+block is signed off in functional mode and in scan shift. Scan capture
+(``test_mode`` high, ``scan_en`` low) is not a sign-off mode. ``scan_en``
+is held high in scan shift and left free in functional mode, where it is
+timed with the budget of section 5.
 
 9 Hand-off views
 ================
@@ -327,9 +355,15 @@ of section 5.
 from that revision's routed results folder. Revision A's own flow is the
 default. Revision B is named on the command line::
 
-    make views check-views REVISION=B REVISION_RESULTS=DIR VIEW_CELL=CELL
+    make views check-views REVISION=B REVISION_RESULTS=DIR
 
-The views of ``views_a`` are listed below.
+The views of each revision are listed below. Those of R24 are in
+``build/views/A`` and those of B19 in ``build/views/B``. The routed design
+of both revisions is named ``archerfish_dir``, so the views of both
+revisions hold a cell of that name. ``archerfish_dir_reduced`` is the name
+of revision B's sign-off configuration only. The checks of R24 ran ``make
+check-views`` alone, which writes the LEF and the two models, so the GDS,
+netlist, SPEF and SDC of R24 must still be written by ``make views``.
 
 =================================== ============================================================
 File                                Content
@@ -361,10 +395,21 @@ The chip must allow the mesh stop's router to overlap that box in the
 notch.
 
 As written, the abstract shows each pin's own wire on the pin layer as an
-obstruction, which left the router no access to the pin. Each signal pin's
+obstruction, which leaves a router no access to the pin. Each signal pin's
 port therefore also holds the shapes of its own net on the pin layer that
-touch the pin: 985 pins gain such shapes, 0.75 um past the pin at the
-median and up to 99.8 um (``mem_out_flit[245]``). Near each port, and in
+touch the pin. The table below gives how many pins gain such shapes, as
+the abstract step counted them, and how far the shapes reach beyond the
+DEF pin, as measured on the delivered LEF.
+
+============================ ================================ ================================
+Figure                       R24                              B19
+============================ ================================ ================================
+Pins with own wire shapes    951                              1,167
+Median reach past the pin    0.46 um                          0.17 um
+Largest reach past the pin   70.1 um (``mem_in_flit[217]``)   62.8 um (``mem_in_flit[217]``)
+============================ ================================ ================================
+
+Near each port, and in
 the 0.1 um strip from each notch pin to its edge, the merged obstructions
 of M4 to M7 give way to the real metal of other nets. The chip's router
 should connect to a pin at the die edge. A connection further along the
@@ -375,25 +420,24 @@ the edge.
 -----------------
 
 Each model is written in a session of its own with only its corner loaded.
-With both corners loaded, the fast model of ``views_a`` took the slow
-corner's minimum periods (1,041.9 ps for ``clk`` in place of 690.7 ps). The
-models are written from the functional constraints without
-``set_driving_cell``, so no driver delay is counted into the arcs. On R18
-a slow model written with the driving cell kept came out byte for byte the
-same, so the model writer of this flow leaves the drivers out either way. Setup
-and hold at the inputs include the block's own 5% derates (10% on the
-macros). Clock-to-output leaves them out, so the chip's own derate on the
-block's delay arcs is not applied twice. Uncertainty is left to the chip.
-The reset ports carry only the setup of their synchronizers' first stage,
-because no model can hold the block's set_max_delay bound on them.
+With both corners loaded, the fast model takes the slow corner's minimum
+periods. In the fault test of section 9.3 such a model gave a minimum
+period of 1,053.9 ps for ``clk`` in place of 677.9 ps on R24, and 1,044.0
+ps in place of 678.2 ps on B19. The models are written from the functional
+constraints without ``set_driving_cell``, so no driver delay is counted
+into the arcs. Setup and hold at the inputs include the block's own 5%
+derates (10% on the macros). Clock-to-output leaves them out, so the chip's
+own derate on the block's delay arcs is not applied twice. Uncertainty is
+left to the chip. The reset ports carry only the setup of their
+synchronizers' first stage, because no model can hold the block's
+set_max_delay bound on them.
 
 The written models are then compared with the block's own port timing, and
 an arc that differs from it by more than the tolerance of section 9.3 is
-moved onto it over its whole table. The written model missed the worst path
-of three inputs whose logic cones are wide. At SS the setup of
-``mesh_out_ready[1:0]`` (rising) was moved by +13.4 ps and that of
-``link_out_ready[1]`` (falling) by -2.8 ps. At FF no arc was moved. On
-R16 no arc of either corner had to be moved (0 of 9,038). The
+moved onto it over its whole table, because the written model can miss the
+worst path of an input whose logic cone is wide. On R24 and B19 no arc of
+either corner had to be moved (0 of 9,046 arcs in the log of that step),
+and the delivered models are byte for byte the models as written. The
 abstract and the models as written stay in ``build/views/REV/written``.
 
 9.3 View check
@@ -406,36 +450,47 @@ and clock-to-output of every port, and the minimum period of each clock,
 must agree with the block's own timing at that corner, within 2 ps or 1%,
 whichever is larger. The block's own timing is that of the router's timer
 on the routed design with its SPEF, at an ideal clock and data slew and a
-10 fF load. ``make check-views-faults`` runs the same check on five spoiled
-views and passes only if the check fails on each: a LEF with one pin moved
-by 0.144 um, the abstract as written, a model with one setup arc 20 ps late,
-the models as written, and a fast model written with both corners loaded.
-The models as written hold no fault when no arc had to be moved, as on R16
-and R18, and that case is then reported as skipped.
+10 fF load. The LEF's extra port shapes are accepted only where the pin's
+own routed metal covers them, and the DEF pin itself must be among them
+unchanged.
 
-The LEF's extra port shapes are accepted only where the pin's own routed
-metal covers them, and the DEF pin itself must be among them unchanged.
+``make check-views-faults`` runs the same check on five spoiled views and
+passes only if the check fails on each: a LEF with one pin moved by
+0.144 um, the abstract as written, a model with one setup arc 20 ps late,
+the models as written, and a fast model written with both corners loaded.
+The models as written hold no fault when no arc had to be moved, and that
+case is then reported as skipped.
 
 ``make check-abstract`` places the abstract in a die 25.92 um larger on
-every side and has OpenROAD's router connect every fifth signal pin to a
-port of that die. On the abstract of R18 it passes: 457 pins are routed
-with no fault. Every earlier abstract failed it with no access point for a
-pin (``cfg_araddr[7]`` on R16 and R18), and ``make probe-abstract`` names
-what blocks such a pin with the router's own rule check. The trial places
-revision B 8.1 um higher, as section 3 requires. The abstract also closes
-free space on M4, M5 and M6 that has obstructions right below and above
-it, away from the ports, since a router can reach such space only across
-an obstruction. Without that step the trial on B16 left two M6 shorts below
-``mesh_out_flit[219]`` on the notch floor, where the router had gone down
-through the M6 obstruction into free M5. With it, the trial routes all 457
-pins with no fault on both B16 and R18. The results are in
-``runs/views_a.rst``.
+every side and has OpenROAD's router connect every fifth signal pin (457
+pins) to a port of that die. The trial places revision B 8.1 um higher, as
+section 3 requires. For a pin without an access point, ``make
+probe-abstract`` names what blocks it with the router's own rule check.
+The abstract closes free space on M4, M5 and M6 that has obstructions
+right below and above it, away from the ports, because a router can reach
+such space only across an obstruction, and such a route can short real
+metal of the block.
+
+The results on the delivered layouts are listed below.
+
+=============================== ======================================== ========================================
+Check                           R24                                      B19
+=============================== ======================================== ========================================
+``make check-views``            pass, 17 of 17 items, largest model gap  pass, 17 of 17 items, largest model gap
+                                1.49 ps                                  1.36 ps
+``make check-views-faults``     pass, 4 spoiled views failed, the        pass, 4 spoiled views failed, the
+                                written models skipped                   written models skipped
+Free space closed, M4 to M6     518, 1,444 and 940 um²                   543, 1,231 and 1,057 um²
+``make check-abstract``         pass, 457 pins routed, no router fault   pass, 457 pins routed, no router fault
+Router faults by iteration      621, 80, 67, 1, 1, 0                     592, 80, 67, 0
+=============================== ======================================== ========================================
 
 The notch floor pins stop 0.1 um inside the notch edge. A global router
 whose grid row ends just above them counts no free track in their cells,
-and in the trial about 100 of the 457 nets got guides that ran through the
-block before the detailed router took them out through the notch. Only
-OpenROAD's router was tried, with the settings of the trial.
+so it can send the guides of such nets through the block, and the
+detailed router then takes them out through the notch. How many trial nets
+got such guides was not counted on R24 or B19. Only OpenROAD's router was
+tried, with the settings of the trial.
 
 10 Estimates
 ============
@@ -447,8 +502,10 @@ macros' timing or power and are therefore estimates:
 
 - the minimum periods of the timing models, which cover the paths through
   the macros,
-- the workload power of 95.0 mW and the macros' share of it,
+- the workload power and the macros' share of it,
 - the static drop of section 7, computed from that power.
+
+The workload power of R24 and B19 has not been measured.
 
 The port arcs of section 5 pass through no macro, because every port is
 registered at its pin, so they are not estimates.
