@@ -282,7 +282,7 @@ SIGNOFF_CHECKS_A = "$(MAKE) --no-print-directory check-layout" \
                    "$(MAKE) --no-print-directory clock-report" \
                    "$(MAKE) --no-print-directory scan-shift" \
                    "$(MAKE) --no-print-directory xcheck-netlist" \
-                   "$(MAKE) --no-print-directory check-views" \
+                   "$(MAKE) --no-print-directory views check-views" \
                    "$(MAKE) --no-print-directory check-views-faults" \
                    "$(MAKE) --no-print-directory check-abstract"
 SIGNOFF_CHECKS_B = "$(MAKE) --no-print-directory check-pins" \

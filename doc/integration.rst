@@ -361,9 +361,8 @@ The views of each revision are listed below. Those of R24 are in
 ``build/views/A`` and those of B19 in ``build/views/B``. The routed design
 of both revisions is named ``archerfish_dir``, so the views of both
 revisions hold a cell of that name. ``archerfish_dir_reduced`` is the name
-of revision B's sign-off configuration only. The checks of R24 ran ``make
-check-views`` alone, which writes the LEF and the two models, so the GDS,
-netlist, SPEF and SDC of R24 must still be written by ``make views``.
+of revision B's sign-off configuration only. ``make signoff`` writes the
+views of both revisions before it checks them.
 
 =================================== ============================================================
 File                                Content
