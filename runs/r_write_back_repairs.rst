@@ -78,9 +78,41 @@ now runs at a time on this machine.
 3 Sign-off runs on R24 and B19
 ==============================
 
-SIGNOFF_R24_B19
+The project's own checks passed on both layouts. Revision A's were run
+one after another by hand in the build folder of R24, revision B's by
+``make signoff SIGNOFF_REVISIONS=B`` beside its sign-off run.
+
+=========================== ================================= =================================
+Check                       R24                               B19
+=========================== ================================= =================================
+``check-layout``            53.3% starting, SLVT 12.2%        56.2% starting (goal 57.3%),
+                                                              SLVT 19.8%
+``clock-report``            port registers within 20.7 ps     within 15.8 ps (SS) and 11.3 ps
+                            (SS) and 18.6 ps (FF) of their    (FF); cfg_clk +6.3 and -11.9 ps
+                            mean; cfg_clk +1.6 and +3.5 ps
+``scan-shift``              16 of 16 chains                   16 of 16 chains
+``xcheck-netlist``          251 edges, no unknown output      251 edges, no unknown output
+``check-views``             every item passed                 every item passed
+``check-views-faults``      4 of 5 spoiled views failed the   as R24
+                            check, the fifth (the models as
+                            written) skipped, no arc moved
+``check-abstract``          457 pins, no router fault         457 pins, no router fault
+``check-pins``              not applicable                    north, west and notch unchanged,
+                                                              south pins up 8.100 um
+``equivalence-b``           not applicable                    B19 equal to R24
+=========================== ================================= =================================
+
+The whole sign-off run of B19, ``signoff_b9``, is recorded in
+``runs/signoff_b9.rst``. Revision A's checks were stopped after the
+clock report, to leave memory to that run while it built its netlist
+simulations, and the rest ran from the scan shift on with two build
+threads in place of four.
 
 4 Not run
 =========
 
-NOT_RUN_R24_B19
+No check of the sign-off command has judged R24. The README gives
+revision A's timing as the flow's figures at the clock tree and marks the
+sign-off items of revision A as not run. R23's sign-off run stopped after
+seven checks (section 2), and R24 differs from R23 by the refusal of P1.
+The workload power and static IR drop of R24 were not measured.
