@@ -193,3 +193,8 @@ The records of the deciding runs are in this folder:
 - ``signoff_a6.rst``: the whole sign-off run of R22
 - ``u1_fewer_cells.rst``: fewer cells for the starting utilization (U0 to
   U4)
+- ``r_write_back_repairs.rst``: layouts of the write-back and no-way
+  repairs (R23, B18, R24, B19), the stopped runs ``signoff_a7``,
+  ``signoff_b7`` and ``signoff_b8``, and the project's checks of R24 and
+  B19
+- ``signoff_b9.rst``: the whole sign-off run of B19
