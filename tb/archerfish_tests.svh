@@ -3369,6 +3369,8 @@ class archerfish_tests extends tb_env;
       kept_copy_at_set_without_way();
     if (only == "" || only == "owner_wb_behind_recall")
       owner_wb_behind_recall();
+    if (only == "" || only == "wayless_read_behind_eviction")
+      wayless_read_behind_eviction();
 
     // Listed misses, run alone only
     if (only == "parked_line_under_open_read")
@@ -4087,6 +4089,78 @@ class archerfish_tests extends tb_env;
         tb_error($sformatf("%s: the home holds version %0d of %h, %s stored %0d", what, homes.line(x[i]).mem,
                            x[i], writer[i].name(), hist.current(x[i])));
       expect_rlc(x[i], S_NOTIN, 16'h0000, what);
+    end
+  endtask
+
+  // RLC set 100 has no usable way, and both ways of set 68 hold LV lines.
+  // The sets differ in set bit 5 alone. Cluster 9's read of a new line of
+  // set 68 evicts a victim, and cluster 10's RDX of a line of set 100
+  // follows it by 0 to 6 cycles on mesh_in, so that one round allocates the
+  // victim's entry while the RDX is at the transient table's set compare.
+  // No line of set 100 is locked, so the RDX must be served without a
+  // NACK, and its store must reach the home.
+  task wayless_read_behind_eviction();
+    bit [39:0] x[2];
+    string     what = "exclusive read without a way behind an eviction in another set";
+
+    // Set 100 without a usable way
+    for (int w = 0; w < 2; w++) begin
+      x[w] = remote_line(w, 2600 + w, 100);
+      op(clusters[1 + w], x[w], OP_WRITE, what);
+      op(clusters[1 + w], x[w], OP_EVICT, what);
+    end
+    for (int w = 0; w < 2; w++) begin
+      inject(1'b1, 1'b1, 16 + w, 49 + w);
+      homes.intervene(x[w], CMD_INV);
+      wait_quiet(4000, what);
+    end
+    clusters[14].request(remote_line(4, 2604, 100), CMD_WB);
+    wait_quiet(4000, what);
+    expect_error(1'b1, 1'b1, x[1], what);
+
+    // Set 68 full of LV lines
+    for (int w = 0; w < 2; w++) begin
+      bit [39:0] v = remote_line(w, 2602 + w, 68);
+      op(clusters[1 + w], v, OP_WRITE, what);
+      op(clusters[1 + w], v, OP_EVICT, what);
+    end
+
+    for (int gap = 0; gap < 7; gap++) begin
+      bit [39:0] m        = remote_line(2, 2610 + gap, 68);
+      bit [39:0] y        = remote_line(3, 2620 + gap, 100);
+      longint    accesses = clusters[10].accesses;
+      longint    evicted  = 0;
+      longint    refused  = 0;
+
+      seen_at.delete();
+      clusters[9].read(m);
+      cycles(gap);
+      clusters[10].write(y);
+      for (int t = 0; t < 3000 && !(clusters[10].accesses > accesses && clusters[10].idle()); t++) begin
+        wait_clk();
+        catch_packet("rdx", 1'b1, CH_LINK, CMD_RDX, y);
+        if (mon[CH_MESH].done && mon[CH_MESH].completed.h.nack && mon[CH_MESH].completed.h.addr == y
+            && refused == 0)
+          refused = now_cycle;
+        foreach (mon[chan])
+          if (mon[chan].done && !mon[chan].completed.h.nack && mon[chan].completed.h.addr != m
+              && addr_set(mon[chan].completed.h.addr) == 68 && evicted == 0
+              && mon[chan].completed.h.cmd inside {CMD_INV, CMD_WB})
+            evicted = now_cycle;
+      end
+      $display("- %s, gap %0d: victim's INV or WB at cycle %0d, RDX of Y at %0d", what, gap, evicted, seen("rdx"));
+      if (evicted == 0)
+        tb_error($sformatf("%s, gap %0d: the read of %h evicted no line of set 68", what, gap, m));
+      if (refused != 0)
+        tb_error($sformatf("%s, gap %0d: RDX of %h refused at cycle %0d, with no line of set 100 locked",
+                           what, gap, y, refused));
+      if (clusters[10].accesses == accesses || clusters[10].state_of(y) != C_I)
+        finish_run($sformatf("%s, gap %0d: RDX of %h not served in 3000 cycles", what, gap, y));
+      wait_quiet(4000, what);
+      if (homes.line(y).mem != hist.current(y))
+        tb_error($sformatf("%s, gap %0d: the home holds version %0d of %h, cluster 10 stored %0d", what, gap,
+                           homes.line(y).mem, y, hist.current(y)));
+      expect_rlc(y, S_NOTIN, 16'h0000, what);
     end
   endtask
 
