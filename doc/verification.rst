@@ -717,6 +717,50 @@ proof from a start of zeros does not settle them within its time limit.
 No step at the pins can catch them, so the bar on the RTL of 92e7b4f is
 met only if the check settles one of them or the draw changes with the RTL.
 
+The mutant check in the CI of ac593e2 left one more mutant of the full
+draw alive (number 7), in the set match of the transient table. It is
+listed below with the step that now catches it.
+
+======= ================================= ============================================ ==========================
+Draw    Mutant                            Step, or reason that it survives             Scratch copy, 9797fea
+======= ================================= ============================================ ==========================
+all     Address bit 9 (set bit 5) of the  ``test=directed``,                           fails at gap 3, alone and
+        lookup taken as 0 in the S3 set   ``wayless_read_behind_eviction``. RLC set    in the directed run
+        compare with ``alloc1``           100 has no usable way, and a read of a line
+                                          of set 68 evicts a victim 0 to 6 cycles
+                                          ahead of an RDX of set 100. The RDX must be
+                                          served without a NACK.
+======= ================================= ============================================ ==========================
+
+An allocation on ``alloc1`` is the victim of an eviction or a call-back by
+the request three ahead of the lookup, and its address carries that
+request's own set. The mutant misses a match only when both requests are
+in one set with bit 5 set, and that case never reaches the refusal. The
+victim's way was usable for the older request, which writes it (the new
+line for an eviction, the recalled entry for a call-back). The read three
+requests behind takes that write from the bypass of distance 3, which
+carries no ECC error. A retirement of the way needs a read that finds the
+error in it, but the two requests in between take the same write from the
+bypass, and a retirement ahead of the older request would have kept it
+from taking the way. The read therefore has a usable way, and the state
+decoder refuses only a read without one. The same holds for the
+``alloc1`` terms merged at S4 and forwarded by the pipeline at S5. In the
+other direction the mutant widens the match, so that a read of a set with
+bit 5 set is refused for the victim of the set 32 below. The new step makes
+that case.
+
+On a scratch copy with the mutant put in by hand, the step failed alone in
+the round with a gap of 3 cycles ("RDX of 200051fe49 refused at cycle 779,
+with no line of set 100 locked", cycle 851) and passed the other six
+rounds. The scoreboard let that NACK pass, so the step checks it itself.
+The full directed run on the same copy failed in the same round ("RDX of
+200051fe49 refused at cycle 23,022", cycle 23,098). The transient table's
+unit bench already catches the mutant, with 7 errors at 16 entries and 4
+at 32 ("set_reader high, no reader of set 59"), but sign-off's mutant
+check runs only the twelve runs. The RTL of 9797fea passes the step, the
+unit bench at 16, 32 and 48 entries, and the twelve runs with the new
+step.
+
 9 Misses and open items
 =======================
 
@@ -752,11 +796,13 @@ run on seeds 2 to 6.
   failed so, with no fault of the slice.
 - The refusal of an RLC exclusive read without a way for another locked
   remote line of its set is seen in the two steps of finding P1 only,
-  where the older transaction is an exclusive read and a home INV. No step
-  makes it meet a call-back, an eviction or a release in the two cycles
-  before its decode. The transient table's unit bench checks the set
-  match alone, and the pipeline's forward of the allocation one request
-  ahead is not checked on its own.
+  where the older transaction is an exclusive read and a home INV, and in
+  ``wayless_read_behind_eviction``, where an eviction of another set 0 to
+  6 cycles ahead must not refuse it. A call-back or an eviction of its own
+  set in those cycles cannot meet a read without a way (section 8), and no
+  step makes it meet a release there. The transient table's unit bench
+  checks the set match alone, and the pipeline's forward of the allocation
+  one request ahead is not checked on its own.
 - The refusal of an owner's WB to a locked RLC line whose way takes a
   two-bit error while its transaction is open is followed by the model,
   but no directed step makes that case.
@@ -803,7 +849,7 @@ run on seeds 2 to 6.
 10 Protocol steps
 =================
 
-The directed run ends with fourteen steps that hold the slice to the
+The directed run ends with fifteen steps that hold the slice to the
 protocol rules where a write-back copy, an inexact entry or a set without a
 usable way meets an open transaction, or an owner's WB meets an RLC
 call-back. Each step runs alone with ``+case=NAME``.
@@ -941,6 +987,16 @@ writer's store. Run alone on the RTL of 54155fa it passes after 11 NACKs
 in 1,073 cycles, and it passes in the directed run. On a scratch copy of
 the model that allows three such reads, the same run fails with the 11
 NACKs left without cause (cycle 5,054).
+
+The fifteenth step, ``wayless_read_behind_eviction``, takes both ways of
+RLC set 100 out with two-bit errors, as ``rlc_set_without_way`` does for
+set 95, and fills set 68 with two LV lines. The two sets differ in set bit
+5 alone. In seven rounds cluster 9's RD of a new line of set 68 evicts a
+victim, and cluster 10's RDX of a new line of set 100 follows it on
+``mesh_in`` 0 to 6 cycles later. No line of set 100 is locked, so every
+RDX must be served without a NACK, its store must reach the home, and its
+line must end NOTIN. In the round with a gap of 3 cycles the victim's
+entry is allocated while the RDX is at the transient table's set compare.
 
 A WB from a socket owner can enter the pipeline right behind a miss of
 its set that evicts its line, as on seeds 2 and 4. The WB is then taken
