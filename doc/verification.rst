@@ -768,13 +768,14 @@ The items below are not covered or not met. All twelve runs pass on
 the RTL of 940d685 with the testbench of d742d4b, and so does the directed
 run on seeds 2 to 6.
 
-- The mutant check catches 25 of 30 of the full draw and 19 of 20 of
-  the control draw on the RTL and testbench of e00fc8c (CI of that
-  commit), as it did on the RTL of 92e7b4f (section 8). The full draw
-  misses its bar of 26 by one. Its survivors are numbers 2, 5, 8, 26 and
-  27 of that draw, the five that section 8 gives as equivalent. The five survivors of the full draw change no output under
-  any input. The control draw's one survivor, the lost reset of the
-  fill's wait count, moves a DATA beat only where no rule fixes the order.
+- The mutant check catches 26 of 30 of the full draw and 19 of 20 of
+  the control draw on the RTL and testbench of b237b45 (``signoff run
+  --only lock,design,bench,coverage,mutants -j 4`` in a fresh clone), and
+  passes. Its survivors are numbers 2, 5, 26 and 27 of the full draw,
+  which section 8 gives as equivalent, and the lost reset of the fill's
+  wait count in the control draw. On the testbench of e00fc8c the full
+  draw caught 25 of 30, before ``wayless_read_behind_eviction`` caught
+  number 7.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
