@@ -13,8 +13,8 @@ each started so that the kernel would stop it first if memory ran short.
 1 Results at landing
 ====================
 
-The run had printed the lines below when this record was written (07:00,
-126 minutes in). None had failed::
+The run had printed the lines below when this record was written (07:26,
+153 minutes in). None had failed::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  size         2 of 2 items passed, 126 s
@@ -35,10 +35,12 @@ The run had printed the lines below when this record was written (07:00,
     PASS  corners      11 of 11 items passed, 2506 s
     PASS  power        4 of 4 items passed, 5857 s
     PASS  rtl          7 of 7 items passed, 7010 s
+    PASS  ir           2 of 2 items passed, 7470 s
+    PASS  routing      5 of 5 items passed, 8688 s
 
 The constraint audit behind ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` began about 40 minutes in, and ``drc``, ``gatesim``,
-``routing``, ``ir`` and ``mutants`` had not ended. The run has no verdict
+``exceptions`` began about 40 minutes in, and ``drc``, ``gatesim`` and
+``mutants`` had not ended. The run has no verdict
 in this record.
 
 The worst slacks of the timing reports, in ps, are given below.
