@@ -19,19 +19,19 @@ archerfish_dir,timed_endpoints,153596
 archerfish_dir,wire_length_um,1.65673e+06
 archerfish_dir_reduced,bench_hit_latency_cycles,9
 archerfish_dir_reduced,bench_line_rate_pct,100
-archerfish_dir_reduced,bench_memory_round_trip_cycles,38
-archerfish_dir_reduced,bench_mixed_request_rate_pct,97
+archerfish_dir_reduced,bench_memory_round_trip_cycles,35
+archerfish_dir_reduced,bench_mixed_request_rate_pct,100
 archerfish_dir_reduced,bench_request_rate_pct,100
-archerfish_dir_reduced,cell_area_um2,20923.4
+archerfish_dir_reduced,cell_area_um2,21264.6
 archerfish_dir_reduced,core_area_um2,50638.5
 archerfish_dir_reduced,die_area_um2,51626.3
-archerfish_dir_reduced,excepted_endpoints,8
+archerfish_dir_reduced,excepted_endpoints,16
 archerfish_dir_reduced,exceptions,6
-archerfish_dir_reduced,hold_slack_ns,0.017068
+archerfish_dir_reduced,hold_slack_ns,0.017323
 archerfish_dir_reduced,max_delays_ns,13.2142
 archerfish_dir_reduced,period_ns,1.0714
-archerfish_dir_reduced,power_mw,96.1434
-archerfish_dir_reduced,setup_slack_ns,0.041994
-archerfish_dir_reduced,synth_cells,98229
-archerfish_dir_reduced,timed_endpoints,120272
-archerfish_dir_reduced,wire_length_um,1.50077e+06
+archerfish_dir_reduced,power_mw,96.3149
+archerfish_dir_reduced,setup_slack_ns,0.046385
+archerfish_dir_reduced,synth_cells,97944
+archerfish_dir_reduced,timed_endpoints,147112
+archerfish_dir_reduced,wire_length_um,1.48866e+06

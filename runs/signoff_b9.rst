@@ -10,11 +10,11 @@ B19 and, beside it, the project's checks of revision B. CI of ac593e2, a
 mutant check of b237b45 and revision A's project checks ran beside it,
 each started so that the kernel would stop it first if memory ran short.
 
-1 Results at landing
-====================
+1 Results
+=========
 
-The run had printed the lines below when this record was written (07:26,
-153 minutes in). None had failed::
+The run ended 176 minutes after its start with the verdict SIGNOFF OPEN:
+28 checks passed, and the mutant check is open. It printed::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  size         2 of 2 items passed, 126 s
@@ -37,11 +37,23 @@ The run had printed the lines below when this record was written (07:26,
     PASS  rtl          7 of 7 items passed, 7010 s
     PASS  ir           2 of 2 items passed, 7470 s
     PASS  routing      5 of 5 items passed, 8688 s
+    PASS  exceptions   3 of 3 items passed, 9250 s
+    PASS  constrained  19 of 19 items passed, 9273 s
+    PASS  gatesim      24 of 24 items passed, 9273 s
+    PASS  clocks       16 of 16 items passed, 9273 s
+    PASS  sdc          21 of 21 items passed, 9276 s
+    PASS  drc          3 of 3 items passed, 10267 s
+    OPEN  mutants      1 of 2 items passed, 10498 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN archerfish_dir_reduced (not signed off): 28 passed; open: mutants;
+    not applicable: antenna, rebuilt, levels, faults, record
 
 The constraint audit behind ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` began about 40 minutes in, and ``drc``, ``gatesim`` and
-``mutants`` had not ended. The run has no verdict
-in this record.
+``exceptions`` began about 40 minutes in and took about 115 minutes.
+Static IR drop is 0.74% on VDD and 0.73% on VSS, and the port registers of
+``clk`` lie within 25.4 ps of their mean at SS (limit 53.6 ps). Power on the
+workload run is 96.3 mW. ``runs/signoff.csv`` holds the figures that the
+run recorded.
 
 The worst slacks of the timing reports, in ps, are given below.
 
@@ -67,8 +79,9 @@ with ``check-views`` and ``check-views-faults``, and ``check-abstract``
 3 The mutant check
 ==================
 
-The run judges the testbench of 6e18421, on which CI of ac593e2 caught 25
-of 30 mutants of the full draw. The step ``wayless_read_behind_eviction``
+The run judged the testbench of 6e18421 and caught 25 of 30 mutants of
+the full draw, as CI of ac593e2 did, so the check stayed open under its
+row of the open items of that commit. The step ``wayless_read_behind_eviction``
 of b237b45 catches mutant 7, and ``signoff run --only
 lock,design,bench,coverage,mutants -j 4`` on b237b45 caught 26 of 30 and
 19 of 20 and passed, with the open item of the mutant check removed.
