@@ -317,15 +317,14 @@ so the chip's IR-drop budget is shared out between them. This block takes
 The chip's grid must deliver the supply to the M9 pins within the chip's
 limit less these 2.5%. The block's share is given below.
 
-========= ============= ========================= =============
-Rail      Block share   B19 (``signoff_b9``)      R24
-========= ============= ========================= =============
-VDD       2.5%, 17.5 mV 0.74%, 5.19 mV            not measured
-VSS       2.5%, 17.5 mV 0.73%, 5.13 mV            not measured
-========= ============= ========================= =============
+========= ============= ========================= =========================
+Rail      Block share   B19 (``signoff_b9``)      R24 (``signoff_a8``)
+========= ============= ========================= =========================
+VDD       2.5%, 17.5 mV 0.74%, 5.19 mV            0.89%, 6.24 mV
+VSS       2.5%, 17.5 mV 0.73%, 5.13 mV            0.79%, 5.55 mV
+========= ============= ========================= =========================
 
-The static drop of R24 has not been measured. The sign-off command
-computes it at the workload's power, fed at the M9 pins, with 3 mW for each
+The sign-off command computes the static drop at the workload's power, fed at the M9 pins, with 3 mW for each
 128x64 macro and 6 mW for each 256x128 macro added as the specification
 requires, and that figure is an estimate (section 10).
 
@@ -504,8 +503,8 @@ macros' timing or power and are therefore estimates:
 - the workload power and the macros' share of it,
 - the static drop of section 7, computed from that power.
 
-The workload power of B19 is 96.3 mW (``signoff_b9``). That of R24 has
-not been measured.
+The workload power of B19 is 96.3 mW (``signoff_b9``) and that of R24
+96.1 mW (``signoff_a8``), 71.2 mW of it in the macros.
 
 The port arcs of section 5 pass through no macro, because every port is
 registered at its pin, so they are not estimates.

@@ -775,7 +775,8 @@ run on seeds 2 to 6.
   which section 8 gives as equivalent, and the lost reset of the fill's
   wait count in the control draw. On the testbench of e00fc8c the full
   draw caught 25 of 30, before ``wayless_read_behind_eviction`` caught
-  number 7.
+  number 7. The whole sign-off run ``signoff_a8`` (testbench of 8ba70dd)
+  caught the same 26 and 19, with the same survivors.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.

@@ -146,7 +146,9 @@ which adds the repairs of write-backs where no entry names the owner, of
 the RLC call-back and of exclusive reads at a set without a usable way to
 U4's RTL, built by ``make final-b`` in the repository's own build folder.
 R24 and B19 add the refusal of design review finding P1, built by ``make
-final-b`` from an empty folder.
+final-b`` from an empty folder. The flow's figures above are those at the
+clock tree; sign-off read R24 at +16.4 ps of setup and +12.8 ps of hold
+(``signoff_a8``) and B19 at +46.4 ps and +17.3 ps (``signoff_b9``).
 
 2 Records
 =========
@@ -198,3 +200,5 @@ The records of the deciding runs are in this folder:
   ``signoff_b7`` and ``signoff_b8``, and the project's checks of R24 and
   B19
 - ``signoff_b9.rst``: the whole sign-off run of B19
+- ``signoff_a8.rst``: the whole sign-off run of R24, and revision B's
+  mutant check on the same testbench
