@@ -62,10 +62,11 @@ FLOW_SETTINGS       = $(FLOW_ARGS) $(foreach name,$(FLOW_OVERRIDES),$(name)=$(su
 # merely touched or an earlier stage made the same result again. The sum
 # file is rewritten only when it differs, and the earlier stage is brought
 # up to date before the sum is taken.
-# $(1) stage, $(2) input files, $(3) settings, $(4) stage that writes the inputs
+# $(1) stage, $(2) input files, $(3) settings, $(4) stage that writes the
+# inputs, $(5) stamps folder if not this flow's own
 define content_stamp
-$(STAMPS)/$(1).sum: FORCE | $(4)
-	@mkdir -p $(STAMPS)
+$(or $(5),$(STAMPS))/$(1).sum: FORCE | $(4)
+	@mkdir -p $(or $(5),$(STAMPS))
 	@{ for file in $(2); do [ -f $$$$file ] && sha256sum $$$$file | cut -c1-64; done; \
 	   echo '$(subst $(CURDIR)/,,$(3))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

@@ -47,13 +47,24 @@ define reduced_stage
   exit $$status
 endef
 
+# Each stage reruns when the sum of its inputs and settings changes, as in
+# the flow of revision A (flow.mk, content stamps), not when a file is only
+# touched.
+REDUCED_SETTINGS = $(FLOW_SETTINGS) REDUCED_STRIP_SHARE=$(REDUCED_STRIP_SHARE) \
+                   REDUCED_PLACE_DENSITY=$(REDUCED_PLACE_DENSITY) SETUP_SLACK_MARGIN=$(REDUCED_SETUP_MARGIN) \
+                   HOLD_SLACK_MARGIN=$(REDUCED_HOLD_MARGIN) SLEW_MARGIN=$(REDUCED_SLEW_MARGIN)
+
 # ----------------------------------------------------------------------------
 # Start: revision A's final views
 # ----------------------------------------------------------------------------
 # The database is the start of the ECO. The DEF and netlists are what the
 # pin comparison, the equivalence check and sign-off hold revision B
 # against.
-$(REDUCED_STAMPS)/start.done: $(REDUCED_FROM)/6_final.odb
+REDUCED_START_INPUTS = $(addprefix $(REDUCED_FROM)/,6_final.odb 6_final.sdc 6_final.def 6_final.v \
+                         1_2_yosys.v scan_chains.txt)
+$(eval $(call content_stamp,start,$(REDUCED_START_INPUTS),,$(REDUCED_FROM)/6_final.odb,$(REDUCED_STAMPS)))
+
+$(REDUCED_STAMPS)/start.done: $(REDUCED_STAMPS)/start.sum
 	mkdir -p $(REDUCED_RESULTS) $(REDUCED_STAMPS)
 	for view in odb sdc def v; do cp $(REDUCED_FROM)/6_final.$$view $(REDUCED_RESULTS)/a_final.$$view; done
 	cp $(REDUCED_FROM)/1_2_yosys.v $(REDUCED_RESULTS)/a_synth.v
@@ -63,13 +74,20 @@ $(REDUCED_STAMPS)/start.done: $(REDUCED_FROM)/6_final.odb
 # ----------------------------------------------------------------------------
 # Outline cut, legalization, global route and repair
 # ----------------------------------------------------------------------------
-$(REDUCED_STAMPS)/outline.done: $(REDUCED_STAMPS)/start.done $(FLOW_DIR)/reduce_outline.tcl
+OUTLINE_B_INPUTS = $(REDUCED_RESULTS)/a_final.odb $(REDUCED_RESULTS)/a_final.sdc $(FLOW_CONFIG) \
+                   $(FLOW_DIR)/reduce_outline.tcl
+$(eval $(call content_stamp,outline,$(OUTLINE_B_INPUTS),$(REDUCED_SETTINGS),$(REDUCED_STAMPS)/start.done,$(REDUCED_STAMPS)))
+
+$(REDUCED_STAMPS)/outline.done: $(REDUCED_STAMPS)/outline.sum
 	$(call reduced_stage,outline,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduce_outline.tcl \
 	  RUN_LOG_NAME_STEM=b_1_outline > /dev/null)
 	@touch $@
 
-$(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_grt.tcl $(FLOW_DIR)/reroute.tcl \
-                            $(REDUCED_SETTINGS_TCL)
+GRT_B_INPUTS = $(REDUCED_RESULTS)/b_1_outline.odb $(REDUCED_RESULTS)/b_1_outline.sdc $(FLOW_CONFIG) \
+               $(FLOW_DIR)/reduced_grt.tcl $(FLOW_DIR)/reroute.tcl $(REDUCED_SETTINGS_TCL)
+$(eval $(call content_stamp,grt,$(GRT_B_INPUTS),$(REDUCED_SETTINGS),$(REDUCED_STAMPS)/outline.done,$(REDUCED_STAMPS)))
+
+$(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/grt.sum
 	$(call reduced_stage,global-route,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduced_grt.tcl \
 	  RUN_LOG_NAME_STEM=b_2_grt > /dev/null)
 	@touch $@
@@ -77,9 +95,12 @@ $(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(FLOW_DIR)/reduced_g
 # ----------------------------------------------------------------------------
 # Detailed route, repair on extracted wires, fill
 # ----------------------------------------------------------------------------
-$(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/grt.done $(FLOW_DIR)/reduced_route.tcl $(FLOW_DIR)/route_eco.tcl \
-                              $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/reroute.tcl \
-                              $(REDUCED_SETTINGS_TCL)
+ROUTE_B_INPUTS = $(REDUCED_RESULTS)/b_2_grt.odb $(REDUCED_RESULTS)/b_2_grt.sdc $(FLOW_CONFIG) \
+                 $(FLOW_DIR)/reduced_route.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_repair.tcl \
+                 $(FLOW_DIR)/reroute.tcl $(REDUCED_SETTINGS_TCL) $(ROUTE_SETTINGS_TCL)
+$(eval $(call content_stamp,route,$(ROUTE_B_INPUTS),$(REDUCED_SETTINGS),$(REDUCED_STAMPS)/grt.done,$(REDUCED_STAMPS)))
+
+$(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/route.sum
 	$(call reduced_stage,detailed-route,$(RUN_REDUCED) run RUN_SCRIPT=$(FLOW_DIR)/reduced_route.tcl \
 	  RUN_LOG_NAME_STEM=b_3_route > /dev/null)
 	@touch $@
