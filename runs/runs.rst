@@ -148,7 +148,8 @@ U4's RTL, built by ``make final-b`` in the repository's own build folder.
 R24 and B19 add the refusal of design review finding P1, built by ``make
 final-b`` from an empty folder. The flow's figures above are those at the
 clock tree; sign-off read R24 at +16.4 ps of setup and +12.8 ps of hold
-(``signoff_a8``) and B19 at +46.4 ps and +17.3 ps (``signoff_b9``).
+(``signoff_a8``) and B19 at +46.4 ps and +17.3 ps (``signoff_b9`` and
+``signoff_b10``).
 
 2 Records
 =========
@@ -202,3 +203,4 @@ The records of the deciding runs are in this folder:
 - ``signoff_b9.rst``: the whole sign-off run of B19
 - ``signoff_a8.rst``: the whole sign-off run of R24, and revision B's
   mutant check on the same testbench
+- ``signoff_b10.rst``: the whole sign-off run of B19 on that testbench
