@@ -1502,17 +1502,25 @@ module dir_pipeline
   assign wayless_slot = wayless_busy[0];
   assign link_held    = {&wayless_busy, ^wayless_busy};
 
-  // Every transaction of a remote line may read the RLC data way of its
-  // line at its end, and that way can be a slot's way once the entry takes
-  // an uncorrectable error. An exclusive read without a way reads only its
-  // own slot. A set with such readers refuses the read without a way.
+  // A transaction of a remote line that holds a way of its set may read
+  // that RLC data way at its end, and the way can be a slot's way once the
+  // entry takes an uncorrectable error. So may an eviction whose write-back
+  // reads its victim's way; it counts until it ends. A transaction served
+  // without a way, an intervention at NOTIN and an exclusive read without
+  // a way read no way of the set. A set with a reader refuses the read
+  // without a way.
   transient_payload_t alloc0_open;
   transient_payload_t alloc1_open;
+  logic               start_holds_way;
+  logic               alloc0_holds_way;
+  logic               alloc1_writeback;
 
   assign alloc0_open   = transient_payload_t'(alloc0_payload);
   assign alloc1_open   = transient_payload_t'(alloc1_payload);
-  assign alloc0_reader = (alloc0_open.kind >= KIND_RLC_READ) & (alloc0_open.kind <= KIND_RLC_RECALL);
-  assign alloc1_reader = (alloc1_open.kind >= KIND_RLC_READ) & (alloc1_open.kind <= KIND_RLC_RECALL);
+  assign alloc0_reader = (alloc0_open.kind >= KIND_RLC_READ) & (alloc0_open.kind <= KIND_RLC_RECALL)
+                       & alloc0_holds_way;
+  assign alloc1_reader = (alloc1_open.kind == KIND_RLC_RECALL)
+                       | ((alloc1_open.kind == KIND_RLC_EVICT) & alloc1_writeback);
 
   assign link_hold_start = (action == ACT_RLC_READX_HOME) & wayless;
   assign link_hold_end   = (action == ACT_ANSWER_WB)
@@ -2209,6 +2217,8 @@ module dir_pipeline
     end
   end
 
+  assign start_holds_way = hit | (allocate & ~no_way);
+
   // ==========================================================================
   // S5: error status, scrub, retirement, injection
   // ==========================================================================
@@ -2406,6 +2416,8 @@ module dir_pipeline
       alloc0_index   <= start_index;
       alloc0_addr    <= header.addr;
       alloc0_payload <= PAYLOAD_BITS'(start_payload);
+      alloc0_holds_way <= start_holds_way;
+      alloc1_writeback <= victim_writeback;
       alloc1_index   <= victim_index;
       alloc1_addr    <= victim_addr;
       alloc1_payload <= PAYLOAD_BITS'(victim_payload);
