@@ -372,10 +372,11 @@ is listed below with its fix.
      - serious
      - Fixed in 940d685. An RLC exclusive read without a way is answered
        with NACK while the transient table holds another remote line of
-       its set that is not itself such a read (interface specification,
-       section 6.3). Every RLC transaction that reads its way's data at its
-       end is covered, a held intervention, a call-back and an eviction
-       included. A read without a way that is the older transaction needs
+       its set whose transaction can still read an RLC data way of the set
+       (interface specification, section 6.3). Every RLC transaction that
+       holds a way and reads its data at its end is covered, a held
+       intervention, a call-back and an eviction that writes back
+       included. A transaction without a way that is the older one needs
        no rule, because a set without a usable way gives no way to a newer
        one.
      - testbench runs ``test=directed`` with

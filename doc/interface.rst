@@ -757,13 +757,17 @@ its start until its WB is queued, or until it ends without one, so that the
 WB never waits for room (section 4.4).
 
 Such a read is also answered with NACK while the transient table holds
-another remote line of its set that is not itself an exclusive read without
-a way. That transaction took a way of the set before the set lost its last
-usable way, and it reads the RLC data of that way when it ends, which the
-home's line parked for the new read would overwrite. A transaction that
-ends up to two cycles before the read reaches the state decoder can still
-refuse it. No newer transaction of the set can take a way, so the read is
-served once the older ones have ended.
+another remote line of its set whose transaction can still read one of the
+set's RLC data ways: one that holds a way of the set, a call-back, or an
+eviction whose WB reads its victim's way, which counts until the eviction
+ends. Such a transaction took its way before the set lost its last usable
+way, and the home's line parked for the new read would overwrite the data
+that it reads. A read passed on to the home without a way, an intervention
+at NOTIN, another exclusive read without a way and the held intervention
+that one carries out at NOTIN read no way of the set and do not refuse it.
+A transaction that ends up to two cycles before the read reaches the state
+decoder can still refuse it. No newer transaction of the set can take a
+way, so the read is served once the older ones have ended.
 
 ECC_INJECT tests this path. With ARM set, the next entry written to the
 array chosen by ARRAY, by a request or a response (not a corrected entry

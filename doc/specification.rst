@@ -730,10 +730,12 @@ points below. Each is given with its reason.
     when the set lost its last usable way still reads that way's data at
     its end, and a line parked in the same way would be sent in its place.
     Such a read is therefore also refused while the transient table holds
-    another remote line of its set that is not itself such a read. Every
-    open transaction ends in bounded time, and once the set has no usable
-    way no newer transaction can take one, so the read is served when the
-    older ones have ended. The protocol models, section 2.4, leave retired
+    another remote line of its set whose transaction can still read an RLC
+    data way of the set, as interface specification, section 6.3, lists.
+    Reads served without a way and interventions at NOTIN do not count.
+    Every open transaction ends in bounded time, and once the set has no
+    usable way no newer transaction can take one, so the read is served
+    when the older ones have ended. The protocol models, section 2.4, leave retired
     ways out.
 
 6 Size

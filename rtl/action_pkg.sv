@@ -138,7 +138,7 @@ package action_pkg;
     logic        free_probe;      // an intervention finds an entry
     logic        link_room;       // S1 reserved link_out request room
     logic        wayless_full;    // no slot for an RLC exclusive read without a way
-    logic        set_reader;      // another remote line of the set is locked, not by such a read
+    logic        set_reader;      // another remote line of the set can still read a data way
     logic        socket_others;   // sockets to probe other than the requester
     logic        victim_remote;   // the victim is held on other sockets
     logic        wb_owner;        // WB from the owner that the open transaction names
