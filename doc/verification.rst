@@ -126,12 +126,20 @@ whose ACK ends the transaction at NOTIN. At most two such reads are open at
 once, and a third is refused with NACK. The model frees a read's place as
 its WB is queued or its last answer arrives, and the pipeline a few cycles
 later, so a NACK of a third read within 32 cycles of that point is also
-accepted. Such a NACK, and every other that the scoreboard accepts without
-serving its request in the model, still reads the request's set as the
-pipeline does, so the model counts, logs and retires the errors it meets
-there. A WB from the owner that the transaction names to a locked RLC
-line without a way is refused, at such a set and also when the line's way
-takes a two-bit error while the transaction is open.
+accepted. Such a read is also refused while another remote line of its set
+is locked by a transaction that can still read one of the set's RLC data
+ways (interface specification, section 6.3). The model counts a transaction
+that started on a way of the set, a call-back, and an eviction whose WB
+reads its victim's way until the eviction ends. A read passed on to the
+home without a way, an intervention at NOTIN and another exclusive read
+without a way do not count. The pipeline sees the end of such a transaction
+up to two cycles late, so a NACK is also accepted when one ended in the 32
+cycles before the read came in. Such a NACK, and every other that the
+scoreboard accepts without serving its request in the model, still reads
+the request's set as the pipeline does, so the model counts, logs and
+retires the errors it meets there. A WB from the owner that the transaction
+names to a locked RLC line without a way is refused, at such a set and also
+when the line's way takes a two-bit error while the transaction is open.
 
 In strict mode a refusal that calls an RLC line back takes the call-back's
 lock as soon as its NACK is seen. An owner's WB that issues right behind
@@ -200,7 +208,7 @@ takes twelve runs at most, so the blocked-output and ECC steps run inside
 alone, and ``+test=ecc`` the ECC steps. A run ends at its first step that
 does not go quiet, since nothing after a hang can be judged.
 
-The cycles and results below are from ``make bench`` on the RTL of 54155fa
+The cycles and results below are from ``make bench`` on the RTL of 6c80ba2
 with the testbench of this revision, in Verilator. Cycles are core clock
 cycles from power-on to the end of the run, as the run prints them. Every
 run but ``test=directed`` gives the same cycles as the bench check of
@@ -219,7 +227,7 @@ Run                      Content                                                
 ``test=random`` (12)     the same with seed 12                                        8,715 pass
 ``test=collide``         every agent on one line, ten lines in one set, write-back   11,727 pass
                          and upgrade races, then random traffic and a sweep
-``test=directed``        registers, every command in every directory and RLC state,  24,931 pass
+``test=directed``        registers, every command in every directory and RLC state,  26,703 pass
                          discards, owner write-back under a lock, line slots,
                          socket reads behind stalled outputs, RLC misses back to
                          back, socket write-backs that overtake a held
@@ -227,8 +235,9 @@ Run                      Content                                                
                          6), the protocol steps with inexact entries, home and
                          RLC sets without a usable way, three exclusive reads at
                          one RLC set without a usable way, late write-backs and an
-                         owner's write-back behind a call-back (section 10),
-                         then the races of ``test=collide``
+                         owner's write-back behind a call-back, an exclusive read
+                         among reads without a way (section 10), then the races
+                         of ``test=collide``
 ``test=pressure``        transient table full, sets with every way locked, evictions  7,061 pass
                          with many sharers, bursts, RLC recalls, random traffic
 ``test=core_reset`` (15) core reset alone in mid-traffic, first access after it,     24,161 pass
@@ -796,15 +805,21 @@ run on seeds 2 to 6.
   until the slice goes quiet, and with more than 16 orders open it can
   crowd out the right one. With a limit of six orders, seeds 3, 7 and 10
   failed so, with no fault of the slice.
-- The refusal of an RLC exclusive read without a way for another locked
-  remote line of its set is seen in the two steps of finding P1 only,
-  where the older transaction is an exclusive read and a home INV, and in
-  ``wayless_read_behind_eviction``, where an eviction of another set 0 to
-  6 cycles ahead must not refuse it. A call-back or an eviction of its own
-  set in those cycles cannot meet a read without a way (section 8), and no
-  step makes it meet a release there. The transient table's unit bench
-  checks the set match alone, and the pipeline's forward of the allocation
-  one request ahead is not checked on its own.
+- An RLC exclusive read without a way is refused only while another
+  remote line of its set is locked by a transaction that can still read
+  one of the set's RLC data ways (interface specification, section 6.3).
+  The refusal itself is seen only in the two steps of finding P1, where
+  the older transaction is an exclusive read and a home INV, and these run
+  alone, outside the twelve runs. ``wayless_read_behind_eviction`` checks
+  that an eviction of another set 0 to 6 cycles ahead does not refuse the
+  read, and ``exclusive_read_beside_wayless_reads`` that reads of its own
+  set served without a way do not. No step places an intervention at
+  NOTIN, or an eviction without a WB, beside such a read. A call-back or
+  an eviction of its own set in those cycles cannot meet a read without a
+  way (section 8), and no step makes it meet a release there. The
+  transient table's unit bench checks the set match alone, and the
+  pipeline's forward of the allocation one request ahead is not checked on
+  its own.
 - The refusal of an owner's WB to a locked RLC line whose way takes a
   two-bit error while its transaction is open is followed by the model,
   but no directed step makes that case.
@@ -847,11 +862,17 @@ run on seeds 2 to 6.
 - ``make bench-fourstate`` reports every run as failed although each log
   holds BENCH PASS, because the simulator prints a warning after it and
   the recipe reads the last line.
+- In the simulator's four-state run, ``test=directed`` fails at cycle
+  17,168 in ``inexact_traffic`` (an unexpected IACK on ``link_out`` for
+  line 200048d5e9, after which the slice does not go quiet), on the RTL of
+  960f320 with the testbench before and after the sixteenth protocol step.
+  Verilator runs it to BENCH PASS. The cause was not investigated, and the
+  four-state runs are not part of sign-off's bench check.
 
 10 Protocol steps
 =================
 
-The directed run ends with fifteen steps that hold the slice to the
+The directed run ends with sixteen steps that hold the slice to the
 protocol rules where a write-back copy, an inexact entry or a set without a
 usable way meets an open transaction, or an owner's WB meets an RLC
 call-back. Each step runs alone with ``+case=NAME``.
@@ -999,6 +1020,31 @@ victim, and cluster 10's RDX of a new line of set 100 follows it on
 RDX must be served without a NACK, its store must reach the home, and its
 line must end NOTIN. In the round with a gap of 3 cycles the victim's
 entry is allocated while the RDX is at the transient table's set compare.
+
+The sixteenth step, ``exclusive_read_beside_wayless_reads``, takes both
+ways of RLC set 113 out in the same way. Clusters 0 to 7 each read a remote
+line of the set that was never cached there, and send the RD again as soon
+as its DATA is in. The homes answer every RD 20 to 40 cycles after it
+leaves on ``link_out``, and each read is served without a way, so reads of
+the set are open throughout. After 100 cycles cluster 12 sends RDX of
+another line of the set, and sends it again 2 to 40 cycles after each
+NACK, while the reads go on for 600 cycles more. No transaction of the set
+holds a way, both slots are free, and the transient table and ``link_out``
+have room, so no rule refuses the RDX. It must get DATAX with the home's
+line within 200 cycles of its first send and without a NACK, and every
+cluster must have a read served after that DATAX. The bound is twice the
+time that the RDX needs, about 100 cycles with the home's 40, the 16
+answers and its issue behind eight queued reads. Every DATA must carry the home's line, and the RDX must end
+with its WB, with the store at the home and every line NOTIN. On the RTL
+of 960f320 the DATAX leaves 56 cycles after the first send, without a
+NACK, and the step passes alone and in the directed run (seeds 1 to 7).
+On the RTL of d82e38a, whose rule still counted the reads, the RDX was
+refused 20 times and served only once the reads had stopped ("RDX of
+4000550719 sent at cycle 23625, DATAX at 24328 after 20 NACKs, reads sent
+until 24224"). Run alone it was refused 21 times and served at cycle
+1,260, 699 cycles after its first send. The scoreboard holds those NACKs
+only to the ``link_out`` bound of section 2, so the step counts them
+itself.
 
 A WB from a socket owner can enter the pipeline right behind a miss of
 its set that evicts its line, as on seeds 2 and 4. The WB is then taken

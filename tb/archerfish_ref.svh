@@ -57,6 +57,7 @@ class archerfish_ref;
   written_t   written[$];
   bit [39:0]  unlocked_line[32];
   longint     unlocked_at[32];
+  bit         unlocked_reader[32];
   int         unlocked_next;
   longint     slot_freed_at;
 
@@ -100,8 +101,9 @@ class archerfish_ref;
     deferred.delete();
     written.delete();
     for (int i = 0; i < 32; i++) begin
-      unlocked_line[i] = '0;
-      unlocked_at[i]   = -1;
+      unlocked_line[i]   = '0;
+      unlocked_at[i]     = -1;
+      unlocked_reader[i] = 1'b0;
     end
     unlocked_next = 0;
     slot_freed_at = -1;
@@ -137,6 +139,7 @@ class archerfish_ref;
     written             = o.written;
     unlocked_line       = o.unlocked_line;
     unlocked_at         = o.unlocked_at;
+    unlocked_reader     = o.unlocked_reader;
     unlocked_next       = o.unlocked_next;
     slot_freed_at       = o.slot_freed_at;
     entries             = o.entries;
@@ -198,22 +201,31 @@ class archerfish_ref;
     return 1'b0;
   endfunction
 
-  // A remote line of the set, other than the given one, that was unlocked
-  // since the given cycle
+  // A remote line of the set, other than the given one, whose transaction
+  // could read an RLC data way of the set and ended since the given cycle
   function bit recently_unlocked_in_set(bit [39:0] addr, longint since);
     for (int i = 0; i < 32; i++)
-      if (unlocked_at[i] >= since && unlocked_line[i] != addr && !is_home(unlocked_line[i])
-          && addr_set(unlocked_line[i]) == addr_set(addr))
+      if (unlocked_at[i] >= since && unlocked_reader[i] && unlocked_line[i] != addr
+          && !is_home(unlocked_line[i]) && addr_set(unlocked_line[i]) == addr_set(addr))
         return 1'b1;
     return 1'b0;
   endfunction
 
-  // Another remote line of the set is locked by a transaction that reads the
-  // RLC data of its way at its end: any but an exclusive read without a way
+  // A transaction that can still read an RLC data way of its set: one that
+  // started on a way, a call-back, or an eviction whose WB reads its
+  // victim's way. Reads served without a way and interventions at NOTIN
+  // read none.
+  function bit reads_rlc_way(txn t);
+    if (is_home(t.addr))
+      return 1'b0;
+    if (t.kind == K_RLC_EVICT)
+      return t.start_st == S_LV;
+    return t.kind == K_RLC_RECALL || t.start_st != S_NOTIN;
+  endfunction
+
   function bit rlc_set_has_reader(bit [39:0] addr);
     foreach (txns[a])
-      if (a != addr && !is_home(a) && addr_set(a) == addr_set(addr)
-          && !(txns[a].no_way && txns[a].kind == K_RLC_RDX))
+      if (a != addr && addr_set(a) == addr_set(addr) && reads_rlc_way(txns[a]))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -1523,8 +1535,9 @@ class archerfish_ref;
     if (t.link_reserved)
       slot_freed_at = now_cycle;
     txns.delete(a);
-    unlocked_line[unlocked_next] = a;
-    unlocked_at[unlocked_next]   = now_cycle;
+    unlocked_line[unlocked_next]   = a;
+    unlocked_at[unlocked_next]     = now_cycle;
+    unlocked_reader[unlocked_next] = reads_rlc_way(t);
     unlocked_next = (unlocked_next + 1) % 32;
 
     // An eviction invalidated every local copy. A line left without an

@@ -3331,6 +3331,27 @@ class archerfish_tests extends tb_env;
     expect_error(1'b1, 1'b1, x, "RLC way retired");
   endtask
 
+  // Both ways of an RLC set retired. Two lines are left LV with their data
+  // only in the RLC, and the home's INV writes each entry with a two-bit
+  // error and takes the line back first. The INV of the second line and a
+  // discarded WB of a third read the errors.
+  task retire_rlc_set(int set, int tag, int bit_a, string what);
+    bit [39:0] x[2];
+    for (int w = 0; w < 2; w++) begin
+      x[w] = remote_line(w, tag + w, set);
+      op(clusters[1 + w], x[w], OP_WRITE, what);
+      op(clusters[1 + w], x[w], OP_EVICT, what);
+    end
+    for (int w = 0; w < 2; w++) begin
+      inject(1'b1, 1'b1, bit_a + w, bit_a + 33 + w);
+      homes.intervene(x[w], CMD_INV);
+      wait_quiet(4000, what);
+    end
+    clusters[14].request(remote_line(4, tag + 4, set), CMD_WB);
+    wait_quiet(4000, what);
+    expect_error(1'b1, 1'b1, x[1], what);
+  endtask
+
   // +case=NAME runs one step alone
   task protocol_cases();
     string only = "";
@@ -3371,8 +3392,10 @@ class archerfish_tests extends tb_env;
       owner_wb_behind_recall();
     if (only == "" || only == "wayless_read_behind_eviction")
       wayless_read_behind_eviction();
+    if (only == "" || only == "exclusive_read_beside_wayless_reads")
+      exclusive_read_beside_wayless_reads();
 
-    // Listed misses, run alone only
+    // Run alone only
     if (only == "parked_line_under_open_read")
       parked_line_under_open_read();
     if (only == "parked_line_under_open_invalidation")
@@ -3835,26 +3858,10 @@ class archerfish_tests extends tb_env;
   // Both ways of an RLC set are retired. A read of a remote line of the
   // set, sent again after every NACK, must be served within 3,000 cycles.
   task rlc_set_without_way();
-    bit [39:0] x[2];
     bit [39:0] r = remote_line(2, 2242, 95);
     string     what = "RLC set without a usable way";
 
-    // Both lines LV, their data only in the RLC; the home's INV writes each
-    // entry with a two-bit error and takes the line back first
-    for (int w = 0; w < 2; w++) begin
-      x[w] = remote_line(w, 2240 + w, 95);
-      op(clusters[1 + w], x[w], OP_WRITE, what);
-      op(clusters[1 + w], x[w], OP_EVICT, what);
-    end
-    for (int w = 0; w < 2; w++) begin
-      inject(1'b1, 1'b1, 14 + w, 47 + w);
-      homes.intervene(x[w], CMD_INV);
-      wait_quiet(4000, what);
-    end
-    clusters[14].request(remote_line(4, 2244, 95), CMD_WB);
-    wait_quiet(4000, what);
-    expect_error(1'b1, 1'b1, x[1], what);
-
+    retire_rlc_set(95, 2240, 14, what);
     served_within(clusters[3], r, OP_READ, C_S, what);
     op(clusters[5], r, OP_READ, what);
     read_overtaken_by_invalidation(remote_line(5, 2245, 95), what);
@@ -4100,23 +4107,9 @@ class archerfish_tests extends tb_env;
   // No line of set 100 is locked, so the RDX must be served without a
   // NACK, and its store must reach the home.
   task wayless_read_behind_eviction();
-    bit [39:0] x[2];
-    string     what = "exclusive read without a way behind an eviction in another set";
+    string what = "exclusive read without a way behind an eviction in another set";
 
-    // Set 100 without a usable way
-    for (int w = 0; w < 2; w++) begin
-      x[w] = remote_line(w, 2600 + w, 100);
-      op(clusters[1 + w], x[w], OP_WRITE, what);
-      op(clusters[1 + w], x[w], OP_EVICT, what);
-    end
-    for (int w = 0; w < 2; w++) begin
-      inject(1'b1, 1'b1, 16 + w, 49 + w);
-      homes.intervene(x[w], CMD_INV);
-      wait_quiet(4000, what);
-    end
-    clusters[14].request(remote_line(4, 2604, 100), CMD_WB);
-    wait_quiet(4000, what);
-    expect_error(1'b1, 1'b1, x[1], what);
+    retire_rlc_set(100, 2600, 16, what);
 
     // Set 68 full of LV lines
     for (int w = 0; w < 2; w++) begin
@@ -4162,6 +4155,108 @@ class archerfish_tests extends tb_env;
                            homes.line(y).mem, y, hist.current(y)));
       expect_rlc(y, S_NOTIN, 16'h0000, what);
     end
+  endtask
+
+  // RLC set 113 has no usable way. Clusters 0 to 7 each read a remote line
+  // of the set and read it again as soon as its DATA is in, so reads served
+  // without a way stay open throughout. Cluster 12's RDX of another line of
+  // the set is sent among them. No read holds a way of the set, both slots
+  // are free, and the transient table and link_out have room, so the RDX
+  // must be served while the reads go on, without a NACK.
+  task exclusive_read_beside_wayless_reads();
+    bit [39:0]   r[8];
+    bit [39:0]   e        = remote_line(4, 2720, 113);
+    int          beside[8];
+    int          reads    = 0;
+    int          refusals = 0;
+    longint      accesses = clusters[12].accesses;
+    longint      first_send;
+    longint      last_send;
+    int unsigned home_version;
+    string       what     = "exclusive read beside reads without a way";
+
+    retire_rlc_set(113, 2700, 18, what);
+    homes.lat_lo          = 20;
+    homes.lat_hi          = 40;
+    clusters[12].retry_lo = 2;
+    home_version          = homes.line(e).mem;
+    seen_at.delete();
+    for (int c = 0; c < 8; c++) begin
+      r[c]      = remote_line(c, 2710 + c, 113);
+      beside[c] = 0;
+      clusters[c].read(r[c]);
+    end
+
+    // Reads for 700 cycles, the RDX from the 100th, then until its WB
+    for (int t = 0; t < 4000 && !(t >= 700 && seen_at.exists("wb")); t++) begin
+      wait_clk();
+      if (t == 100) begin
+        clusters[12].write(e);
+        first_send = now_cycle;
+      end
+      if (t < 700) begin
+        last_send = now_cycle;
+        for (int c = 0; c < 8; c++)
+          if (!clusters[c].busy(r[c])) begin
+            clusters[c].evict(r[c]);
+            clusters[c].read(r[c]);
+          end
+      end
+      if (mon[CH_MESH].done) begin
+        pkt_t p = mon[CH_MESH].completed;
+        if (p.h.nack && p.h.addr == e && !seen_at.exists("datax"))
+          refusals++;
+        for (int c = 0; c < 8; c++)
+          if (!p.h.nack && p.h.cmd == CMD_DATA && p.h.addr == r[c]) begin
+            reads++;
+            if (p.data != line_value(r[c], homes.line(r[c]).mem))
+              tb_error($sformatf("%s: DATA of %h carries version %0d, the home holds %0d", what, r[c],
+                                 line_version(p.data), homes.line(r[c]).mem));
+            if (seen_at.exists("datax") && t < 700)
+              beside[c]++;
+          end
+      end
+      catch_packet("datax", 1'b1, CH_MESH, CMD_DATAX, e);
+      catch_packet("wb", 1'b1, CH_LINK, CMD_WB, e);
+    end
+    homes.lat_lo          = 4;
+    homes.lat_hi          = 16;
+    clusters[12].retry_lo = 4;
+    $display("- %s: RDX sent at cycle %0d, DATAX at %0d after %0d NACKs, %0d reads served, the last sent at %0d",
+             what, first_send, seen("datax"), refusals, reads, last_send);
+
+    // The RDX needs about 100 cycles (home 40, 16 answers, issue behind 8 reads), and 200 cover that twice
+    if (!seen_at.exists("datax") || seen("datax") > first_send + 200 || refusals != 0) begin
+      tb_error($sformatf("%s: RDX of %h sent at cycle %0d, DATAX at %0d after %0d NACKs, reads sent until %0d",
+                         what, e, first_send, seen("datax"), refusals, last_send));
+    end else begin
+      if (line_version(caught["datax"].data) != home_version)
+        tb_error($sformatf("%s: DATAX of %h carries version %0d, expected the home's version %0d", what, e,
+                           line_version(caught["datax"].data), home_version));
+      foreach (beside[c])
+        if (beside[c] == 0)
+          tb_error($sformatf("%s: no read of cluster %0d served after the DATAX at cycle %0d", what, c,
+                             seen("datax")));
+    end
+    if (!seen_at.exists("datax") || clusters[12].accesses == accesses)
+      finish_run($sformatf("%s: RDX of %h not served in 4000 cycles", what, e));
+    if (!seen_at.exists("wb") || seen("wb") < seen("datax"))
+      tb_error($sformatf("%s: WB of %h to its home at cycle %0d, DATAX at %0d", what, e, seen("wb"),
+                         seen("datax")));
+
+    // Every read served, every line NOTIN, and the store at the home
+    wait_quiet(4000, what);
+    for (int c = 0; c < 8; c++) begin
+      if (clusters[c].state_of(r[c]) != C_S)
+        tb_error($sformatf("%s: the last RD of %h by cluster %0d was not served", what, r[c], c));
+      expect_rlc(r[c], S_NOTIN, 16'h0000, what);
+    end
+    if (clusters[12].state_of(e) != C_I)
+      tb_error($sformatf("%s: cluster 12 still holds %h", what, e));
+    if (homes.line(e).mem != hist.current(e))
+      tb_error($sformatf("%s: the home holds version %0d of %h, cluster 12 stored %0d", what, homes.line(e).mem,
+                         e, hist.current(e)));
+    expect_rlc(e, S_NOTIN, 16'h0000, what);
   endtask
 
   // Cluster 0 owns Z and stores, and its write-back of Z stays in the mesh.
