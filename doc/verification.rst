@@ -227,7 +227,7 @@ Run                      Content                                                
 ``test=random`` (12)     the same with seed 12                                        8,715 pass
 ``test=collide``         every agent on one line, ten lines in one set, write-back   11,727 pass
                          and upgrade races, then random traffic and a sweep
-``test=directed``        registers, every command in every directory and RLC state,  26,703 pass
+``test=directed``        registers, every command in every directory and RLC state,  27,165 pass
                          discards, owner write-back under a lock, line slots,
                          socket reads behind stalled outputs, RLC misses back to
                          back, socket write-backs that overtake a held
@@ -731,14 +731,15 @@ draw alive (number 7), in the set match of the transient table. It is
 listed below with the step that now catches it.
 
 ======= ================================= ============================================ ==========================
-Draw    Mutant                            Step, or reason that it survives             Scratch copy, 9797fea
+Draw    Mutant                            Step, or reason that it survives             Scratch copy, 6c80ba2
 ======= ================================= ============================================ ==========================
 all     Address bit 9 (set bit 5) of the  ``test=directed``,                           fails at gap 3, alone and
         lookup taken as 0 in the S3 set   ``wayless_read_behind_eviction``. RLC set    in the directed run
         compare with ``alloc1``           100 has no usable way, and a read of a line
-                                          of set 68 evicts a victim 0 to 6 cycles
-                                          ahead of an RDX of set 100. The RDX must be
-                                          served without a NACK.
+                                          of set 68 evicts an LV line with no local
+                                          sharer, whose WB goes to its home, 0 to 6
+                                          cycles ahead of an RDX of set 100. The RDX
+                                          must be served without a NACK.
 ======= ================================= ============================================ ==========================
 
 An allocation on ``alloc1`` is the victim of an eviction or a call-back by
@@ -755,20 +756,35 @@ from taking the way. The read therefore has a usable way, and the state
 decoder refuses only a read without one. The same holds for the
 ``alloc1`` terms merged at S4 and forwarded by the pipeline at S5. In the
 other direction the mutant widens the match, so that a read of a set with
-bit 5 set is refused for the victim of the set 32 below. The new step makes
+bit 5 set is refused for the victim of the set 32 below. The step makes
 that case.
 
-On a scratch copy with the mutant put in by hand, the step failed alone in
-the round with a gap of 3 cycles ("RDX of 200051fe49 refused at cycle 779,
-with no line of set 100 locked", cycle 851) and passed the other six
-rounds. The scoreboard let that NACK pass, so the step checks it itself.
-The full directed run on the same copy failed in the same round ("RDX of
-200051fe49 refused at cycle 23,022", cycle 23,098). The transient table's
-unit bench already catches the mutant, with 7 errors at 16 entries and 4
-at 32 ("set_reader high, no reader of set 59"), but sign-off's mutant
-check runs only the twelve runs. The RTL of 9797fea passes the step, the
-unit bench at 16, 32 and 48 entries, and the twelve runs with the new
-step.
+Since the RTL of 960f320 the match counts an ``alloc1`` allocation only
+when its transaction can read an RLC data way: a call-back, or an eviction
+of an LV victim, whose WB reads the victim's way. In the first version of
+the step only the first two rounds evicted such a line. Every later round
+evicted the line that the round before had read, which was GV with the
+reader in its mask, so its eviction sent INV alone and the widened match
+refused nothing. The mutant check on the RTL of 6c80ba2 therefore caught
+25 of 30 of the full draw again, with survivors 2, 5, 7, 26 and 27. After
+each round cluster 9 now writes the line that it read and writes it back,
+which leaves the line LV with no local sharer, and every round requires
+the victim's WB on ``link_out`` and no INV of the victim.
+
+On a scratch copy of the RTL of 6c80ba2 with the mutant put in by hand,
+the step failed alone in the round with a gap of 3 cycles ("RDX of
+200051fe49 refused at cycle 910, with no line of set 100 locked", cycle
+979), with the victim's WB at cycle 910, and passed the three rounds
+before it. The full directed run on the same copy failed in the same round
+("RDX of 200051fe49 refused at cycle 23165", cycle 23,213). In both runs
+the slice then did not go quiet within 4,000 cycles, since the scoreboard
+holds the NACK open against the ``link_out`` bound of section 2. The first
+version of the step passed alone on that copy. The transient table's unit
+bench also catches the mutant, with 7 errors at 16 entries and 4 at 32
+("set_reader high, no reader of set 59"), but sign-off's mutant check runs
+only the twelve runs. The RTL of 6c80ba2 passes the step alone and the
+twelve runs with it (section 4). The mutant check has not been run with
+the changed step.
 
 9 Misses and open items
 =======================
@@ -786,6 +802,10 @@ run on seeds 2 to 6.
   draw caught 25 of 30, before ``wayless_read_behind_eviction`` caught
   number 7. The whole sign-off run ``signoff_a8`` (testbench of 8ba70dd)
   caught the same 26 and 19, with the same survivors.
+  On the RTL of 6c80ba2 number 7 survived again, 25 of 30, because the
+  rule of 960f320 no longer counts the evictions of that step's later
+  rounds. The step now evicts LV lines only and catches it on a scratch
+  copy (section 8), but the mutant check has not been run since.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
@@ -811,9 +831,9 @@ run on seeds 2 to 6.
   The refusal itself is seen only in the two steps of finding P1, where
   the older transaction is an exclusive read and a home INV, and these run
   alone, outside the twelve runs. ``wayless_read_behind_eviction`` checks
-  that an eviction of another set 0 to 6 cycles ahead does not refuse the
-  read, and ``exclusive_read_beside_wayless_reads`` that reads of its own
-  set served without a way do not. No step places an intervention at
+  that an eviction with a WB in another set 0 to 6 cycles ahead does not
+  refuse the read, and ``exclusive_read_beside_wayless_reads`` that reads
+  of its own set served without a way do not. No step places an intervention at
   NOTIN, or an eviction without a WB, beside such a read. A call-back or
   an eviction of its own set in those cycles cannot meet a read without a
   way (section 8), and no step makes it meet a release there. The
@@ -1013,13 +1033,21 @@ NACKs left without cause (cycle 5,054).
 
 The fifteenth step, ``wayless_read_behind_eviction``, takes both ways of
 RLC set 100 out with two-bit errors, as ``rlc_set_without_way`` does for
-set 95, and fills set 68 with two LV lines. The two sets differ in set bit
-5 alone. In seven rounds cluster 9's RD of a new line of set 68 evicts a
-victim, and cluster 10's RDX of a new line of set 100 follows it on
-``mesh_in`` 0 to 6 cycles later. No line of set 100 is locked, so every
-RDX must be served without a NACK, its store must reach the home, and its
-line must end NOTIN. In the round with a gap of 3 cycles the victim's
-entry is allocated while the RDX is at the transient table's set compare.
+set 95, and fills set 68 with two LV lines that no cluster shares. The two
+sets differ in set bit 5 alone. In seven rounds cluster 9's RD of a new
+line of set 68 evicts the less recently used of the two, and cluster 10's
+RDX of a new line of set 100 follows it on ``mesh_in`` 0 to 6 cycles
+later. The victim must be written back to its home on ``link_out`` with
+no INV, so every round's eviction is one that can read an RLC data way
+(interface specification, section 6.3). No line of set 100 is locked, so
+every RDX must be served without a NACK, its store must reach the home,
+and its line and the victim must end NOTIN. After each round cluster 9
+writes the line that it read and writes it back, which leaves it LV with
+no sharer and makes the other line the next victim. In the round with a
+gap of 3 cycles the victim's entry is allocated while the RDX is at the
+transient table's set compare. On the RTL of 6c80ba2 the step passes
+alone in 1,358 cycles, with each victim's WB one cycle or more ahead of
+the RDX on ``link_out``.
 
 The sixteenth step, ``exclusive_read_beside_wayless_reads``, takes both
 ways of RLC set 113 out in the same way. Clusters 0 to 7 each read a remote

@@ -4099,15 +4099,17 @@ class archerfish_tests extends tb_env;
     end
   endtask
 
-  // RLC set 100 has no usable way, and both ways of set 68 hold LV lines.
-  // The sets differ in set bit 5 alone. Cluster 9's read of a new line of
-  // set 68 evicts a victim, and cluster 10's RDX of a line of set 100
-  // follows it by 0 to 6 cycles on mesh_in, so that one round allocates the
-  // victim's entry while the RDX is at the transient table's set compare.
-  // No line of set 100 is locked, so the RDX must be served without a
-  // NACK, and its store must reach the home.
+  // RLC set 100 has no usable way, and both ways of set 68 hold LV lines
+  // with no local sharer. The sets differ in set bit 5 alone. Cluster 9's
+  // read of a new line of set 68 evicts the older LV line, whose WB reads
+  // its way, and cluster 10's RDX of a line of set 100 follows the read by
+  // 0 to 6 cycles on mesh_in, so that one round allocates the victim's
+  // entry while the RDX is at the transient table's set compare. No line of
+  // set 100 is locked, so the RDX must be served without a NACK, and its
+  // store must reach the home.
   task wayless_read_behind_eviction();
-    string what = "exclusive read without a way behind an eviction in another set";
+    bit [39:0] held[$];
+    string     what = "exclusive read without a way behind an eviction in another set";
 
     retire_rlc_set(100, 2600, 16, what);
 
@@ -4116,15 +4118,18 @@ class archerfish_tests extends tb_env;
       bit [39:0] v = remote_line(w, 2602 + w, 68);
       op(clusters[1 + w], v, OP_WRITE, what);
       op(clusters[1 + w], v, OP_EVICT, what);
+      held.push_back(v);
     end
 
     for (int gap = 0; gap < 7; gap++) begin
       bit [39:0] m        = remote_line(2, 2610 + gap, 68);
       bit [39:0] y        = remote_line(3, 2620 + gap, 100);
+      bit [39:0] victim   = held[0];
       longint    accesses = clusters[10].accesses;
-      longint    evicted  = 0;
       longint    refused  = 0;
 
+      foreach (held[i])
+        expect_rlc(held[i], S_LV, 16'h0000, what);
       seen_at.delete();
       clusters[9].read(m);
       cycles(gap);
@@ -4132,18 +4137,17 @@ class archerfish_tests extends tb_env;
       for (int t = 0; t < 3000 && !(clusters[10].accesses > accesses && clusters[10].idle()); t++) begin
         wait_clk();
         catch_packet("rdx", 1'b1, CH_LINK, CMD_RDX, y);
+        catch_packet("victim wb", 1'b1, CH_LINK, CMD_WB, victim);
+        catch_packet("victim inv", 1'b1, CH_MESH, CMD_INV, victim);
         if (mon[CH_MESH].done && mon[CH_MESH].completed.h.nack && mon[CH_MESH].completed.h.addr == y
             && refused == 0)
           refused = now_cycle;
-        foreach (mon[chan])
-          if (mon[chan].done && !mon[chan].completed.h.nack && mon[chan].completed.h.addr != m
-              && addr_set(mon[chan].completed.h.addr) == 68 && evicted == 0
-              && mon[chan].completed.h.cmd inside {CMD_INV, CMD_WB})
-            evicted = now_cycle;
       end
-      $display("- %s, gap %0d: victim's INV or WB at cycle %0d, RDX of Y at %0d", what, gap, evicted, seen("rdx"));
-      if (evicted == 0)
-        tb_error($sformatf("%s, gap %0d: the read of %h evicted no line of set 68", what, gap, m));
+      $display("- %s, gap %0d: victim's WB at cycle %0d, RDX of Y at %0d", what, gap, seen("victim wb"),
+               seen("rdx"));
+      if (!seen_at.exists("victim wb") || seen_at.exists("victim inv"))
+        tb_error($sformatf("%s, gap %0d: the read of %h did not write back the LV line %h (WB at cycle %0d, INV at %0d)",
+                           what, gap, m, victim, seen("victim wb"), seen("victim inv")));
       if (refused != 0)
         tb_error($sformatf("%s, gap %0d: RDX of %h refused at cycle %0d, with no line of set 100 locked",
                            what, gap, y, refused));
@@ -4154,6 +4158,13 @@ class archerfish_tests extends tb_env;
         tb_error($sformatf("%s, gap %0d: the home holds version %0d of %h, cluster 10 stored %0d", what, gap,
                            homes.line(y).mem, y, hist.current(y)));
       expect_rlc(y, S_NOTIN, 16'h0000, what);
+      expect_rlc(victim, S_NOTIN, 16'h0000, what);
+
+      // The new line is left LV with no sharer. Its write is the set's last use, so the other line goes next.
+      op(clusters[9], m, OP_WRITE, what);
+      op(clusters[9], m, OP_EVICT, what);
+      void'(held.pop_front());
+      held.push_back(m);
     end
   endtask
 
