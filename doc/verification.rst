@@ -783,8 +783,11 @@ version of the step passed alone on that copy. The transient table's unit
 bench also catches the mutant, with 7 errors at 16 entries and 4 at 32
 ("set_reader high, no reader of set 59"), but sign-off's mutant check runs
 only the twelve runs. The RTL of 6c80ba2 passes the step alone and the
-twelve runs with it (section 4). The mutant check has not been run with
-the changed step.
+twelve runs with it (section 4). With the changed step the mutant check
+(``signoff run signoff/archerfish_dir.toml --only mutants -j 6`` on the
+testbench of 5413b39) caught 26 of 30 of the full draw and 19 of the 20
+of the control draw that are not equivalent, and passed, and CI of
+6a63df1 gave the same.
 
 9 Misses and open items
 =======================
@@ -804,8 +807,10 @@ run on seeds 2 to 6.
   caught the same 26 and 19, with the same survivors.
   On the RTL of 6c80ba2 number 7 survived again, 25 of 30, because the
   rule of 960f320 no longer counts the evictions of that step's later
-  rounds. The step now evicts LV lines only and catches it on a scratch
-  copy (section 8), but the mutant check has not been run since.
+  rounds. The step now evicts LV lines only and catches it (section 8).
+  On the testbench of 5413b39 the check caught 26 of 30 and 19 of 20 and
+  passed, with survivors 2, 5, 26 and 27 of the full draw and the lost
+  reset of the fill's wait count (number 97) in the control draw.
 - The held-receiver resets of the core_reset runs (section 8) hold an owed
   beat 1 for up to five cycles before the core reset takes effect, which
   section 2.2 of the interface specification does not allow a receiver.
