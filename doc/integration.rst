@@ -13,10 +13,11 @@ implementation in the Archerfish-DIR specification. Measured figures (outline,
 cell count, slack, power and drop) are in the README's results table, which
 also says whether each revision is signed off.
 
-The delivered layouts are R24 (revision A) and B19 (revision B), both
-laid out from the RTL of 6e18421. Figures below name the layout and the
-check that gave them. A figure that was not measured on R24 or B19 is
-marked so.
+The delivered layouts are R25 (revision A) and B20 (revision B), both laid
+out from the RTL of 960f320 by ``make final-b`` in an empty build folder.
+Later commits change no RTL logic. Figures below name the layout and the
+check or run that gave them. A figure that was not measured on R25 or B20
+is marked so.
 
 2 Revisions and outlines
 ========================
@@ -44,7 +45,7 @@ chip.
 --------------
 
 The die of revision A is the polygon below, read from the routed DEF of
-R24. Coordinates are in um from the block's origin at its south-west
+R25. Coordinates are in um from the block's origin at its south-west
 corner.
 
 ======== =========== =========== ==================================
@@ -62,7 +63,7 @@ The bounding box is 263.736 x 203.850 um (53,763 um², aspect 1.29:1), and
 the notch is 84.996 x 77.490 um (6,586 um²), so the die covers 47,177 um².
 The core lies 1.08 um inside every edge. The rows open to standard cells,
 that is the core less the macros and their halos, cover 34,599 um² (layout
-check of R24).
+check of R25).
 
 2.2 Revision B
 --------------
@@ -76,10 +77,10 @@ revision A. The strip is the fewest whole rows worth at least 6% of them
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
-Placeable area of revision A    34,599 um² (rows of R24)
+Placeable area of revision A    34,599 um² (rows of R25)
 Strip, 6% of it                 at least 2,076 um²
 Strip                           30 rows, 8.10 um, 2,119 um² (6.12%)
-Placeable area of revision B    32,480 um² (rows of B19)
+Placeable area of revision B    32,480 um² (rows of B20)
 Outline of revision B           263.736 x 195.750 um, notch unchanged
 =============================== ==========================================
 
@@ -94,11 +95,11 @@ Every signal pin of revision A lies on one edge of the die. The pins of one
 edge alternate between the two layers given, and each pin is a 0.2 um stub
 at its edge. The notch pins stop 0.1 um short of the notch edges, because
 the router treats the notch as an obstruction. The table below was counted
-from the routed DEF of R24 by the edge report of the view check (section
-9.3). On B19 the same check gives the same counts and layers. In the LEF
+from the routed DEF of R25 by the edge report of the view check (section
+9.3). On B20 the same check gives the same counts and layers. In the LEF
 of revision B, whose origin is its own south-west corner, the notch floor
 lies at y = 118.260 um and the north edge at y = 195.750 um. The pin
-comparison of B19 with R24 (``make check-pins``) found the north, west and
+comparison of B20 with R25 (``make check-pins``) found the north, west and
 notch pins unchanged and the south pins 8.100 um higher.
 
 =========================== ================================= ===== ======== ===============
@@ -120,7 +121,7 @@ revision A, and 8.10 um is not a multiple of 8.64 um. Revision B must
 therefore be placed with its origin 8.10 um above a multiple of 8.64 um in
 y (and on a multiple in x), which is where section 2 puts it. Placed on a
 multiple, its M4 and M6 pins lie off the chip's tracks, where a router
-may find no access point on them. This placement was not tried on B19.
+may find no access point on them. This placement was not tried on B20.
 
 The north edge holds the 113 ``cfg_*`` pins and ``clk``, ``cfg_clk``,
 ``rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``
@@ -134,8 +135,9 @@ and ``scan_out[15:0]``. The supply pins are the block's M8 and M9 straps
 divide-by-2 of ``clk``. The rising edges of ``cfg_clk`` must coincide with
 every second rising edge of ``clk`` within 25 ps at the block's pins, because
 every path between the two clocks is timed as synchronous against that
-offset. The block balances its two trees to each other, so this pin offset
-is the only difference that the crossings see.
+offset. The block balances its two trees to each other within 30 ps
+(section 4.1), and its own timing covers that offset inside it, so the pin
+offset is the only difference that the chip must hold.
 
 The AXI4-Lite ports are timed against ``cfg_clk``. The master must be clocked
 by the same ``cfg_clk``, or by a clock in phase with it at the boundary. In
@@ -149,22 +151,22 @@ block's port registers, not from the clock pins. The chip must therefore
 clock the neighbours' registers that face this block at the block's mean
 insertion delay after its clock pin, and any difference comes out of the
 neighbours' share of the budget. Revision B builds its trees anew once its
-cells are placed again, so its insertion delay is about 157 ps (SS) and
-64 ps (FF) shorter than revision A's, and the chip must balance each
+cells are placed again, so its insertion delay is about 131 ps (SS) and
+46 ps (FF) shorter than revision A's, and the chip must balance each
 revision to its own figures. The insertion delays below were measured by
-the clock report (``make clock-report``) on R24 and B19 with an ideal clock
+the clock report (``make clock-report``) on R25 and B20 with an ideal clock
 at the pins. Each register's arrival is taken midway between its early and
 late latency.
 
 ========================================== =============== =============== =============== ===============
-Figure                                     R24, SS         R24, FF         B19, SS         B19, FF
+Figure                                     R25, SS         R25, FF         B20, SS         B20, FF
 ========================================== =============== =============== =============== ===============
-``clk`` flip-flops (28,357), mean          426.6 ps        239.4 ps        269.2 ps        175.0 ps
-``clk`` flip-flops, range                  408.3 to 456.1  225.9 to 266.9  252.9 to 294.4  164.0 to 192.3
-``cfg_clk`` flip-flops (86), mean          428.2 ps        243.0 ps        275.6 ps        163.1 ps
-``cfg_clk`` mean less ``clk`` mean         +1.6 ps         +3.5 ps         +6.3 ps         -11.9 ps
-``clk`` port registers (2,341), farthest   +20.7 ps        +18.6 ps        +15.8 ps        +11.3 ps
-``cfg_clk`` port registers (82), farthest  -2.9 ps         -2.2 ps         +2.3 ps         -2.3 ps
+``clk`` flip-flops (28,359), mean          391.7 ps        217.5 ps        260.4 ps        171.1 ps
+``clk`` flip-flops, range                  375.3 to 417.1  203.8 to 237.2  245.4 to 282.9  160.0 to 190.9
+``cfg_clk`` flip-flops (86), mean          413.2 ps        234.6 ps        273.1 ps        162.4 ps
+``cfg_clk`` mean less ``clk`` mean         +21.5 ps        +17.1 ps        +12.8 ps        -8.8 ps
+``clk`` port registers (2,341), farthest   +19.1 ps        +19.0 ps        +16.1 ps        +16.2 ps
+``cfg_clk`` port registers (82), farthest  +2.0 ps         -2.6 ps         +2.8 ps         +2.3 ps
 ========================================== =============== =============== =============== ===============
 
 The last two rows give the port register farthest from the mean arrival of
@@ -176,13 +178,13 @@ The timing models give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc, which a tree builder at the chip can read as
 the block's insertion delay. Their values at an ideal clock slew are
 listed below, for the rising edge, as read from the models in
-``build/views/A`` (R24) and ``build/views/B`` (B19).
+``build/views/A`` (R25) and ``build/views/B`` (B20).
 
 =========== =============== =============== =============== ===============
-Clock pin   R24, SS         R24, FF         B19, SS         B19, FF
+Clock pin   R25, SS         R25, FF         B20, SS         B20, FF
 =========== =============== =============== =============== ===============
-``clk``     371.4 to 439.4  210.9 to 262.5  239.2 to 291.9  156.5 to 192.1
-``cfg_clk`` 393.4 to 408.3  228.2 to 237.2  243.0 to 253.0  148.7 to 155.6
+``clk``     334.8 to 394.7  187.8 to 231.1  230.2 to 282.0  152.1 to 191.4
+``cfg_clk`` 379.6 to 392.7  219.7 to 228.2  240.9 to 251.0  148.8 to 155.6
 =========== =============== =============== =============== ===============
 
 5 Port budgets
@@ -236,38 +238,38 @@ contain the insertion delay of section 4.1. Scan chains 0 to 14 are listed
 apart from ``scan_en``, and chain 15 and the ``cfg_clk`` arcs of
 ``scan_en`` are left out of the tables.
 
-The figures of revision A (R24) are listed below.
+The figures of revision A (R25) are listed below.
 
 =================== ============= ================= =============== ===============
 Interface           Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
 =================== ============= ================= =============== ===============
-Mesh                181.4 ps      327.7 / 177.0 ps  949.4 ps        305.8 ps
-Memory              118.9 ps      312.6 / 181.1 ps  880.1 ps        309.1 ps
-Socket link         -7.3 ps       294.0 / 180.7 ps  760.4 ps        302.1 ps
-AXI4-Lite           84.3 ps       332.1 / 196.7 ps  891.9 ps        302.9 ps
-Scan chains, clk    -54.1 ps      287.2 / 177.0 ps  856.5 ps        320.3 ps
-``scan_en``, clk    146.7 ps      280.0 / 170.3 ps  none            none
+Mesh                199.3 ps      291.1 / 158.5 ps  861.6 ps        280.4 ps
+Memory              179.2 ps      276.9 / 159.1 ps  844.2 ps        282.8 ps
+Socket link         31.6 ps       281.6 / 153.6 ps  691.5 ps        290.5 ps
+AXI4-Lite           114.2 ps      311.0 / 186.9 ps  895.9 ps        296.6 ps
+Scan chains, clk    -20.3 ps      276.8 / 154.5 ps  781.0 ps        302.0 ps
+``scan_en``, clk    195.4 ps      235.4 / 148.1 ps  none            none
 =================== ============= ================= =============== ===============
 
-The figures of revision B (B19) are listed below.
+The figures of revision B (B20) are listed below.
 
 =================== ============= ================= =============== ===============
 Interface           Setup, SS     Hold, SS / FF     Output max, SS  Output min, FF
 =================== ============= ================= =============== ===============
-Mesh                243.1 ps      200.7 / 132.0 ps  802.2 ps        249.6 ps
-Memory              250.4 ps      194.9 / 133.8 ps  751.5 ps        261.9 ps
-Socket link         118.7 ps      176.8 / 128.1 ps  617.4 ps        261.0 ps
-AXI4-Lite           230.8 ps      164.1 / 112.5 ps  679.2 ps        221.8 ps
-Scan chains, clk    71.4 ps       162.1 / 124.0 ps  693.3 ps        268.3 ps
-``scan_en``, clk    279.1 ps      181.9 / 125.2 ps  none            none
+Mesh                244.8 ps      188.7 / 127.5 ps  807.4 ps        241.5 ps
+Memory              175.9 ps      165.7 / 123.9 ps  686.1 ps        247.6 ps
+Socket link         133.6 ps      179.0 / 124.2 ps  598.6 ps        247.1 ps
+AXI4-Lite           236.1 ps      154.1 / 109.8 ps  646.4 ps        224.4 ps
+Scan chains, clk    102.4 ps      154.4 / 121.3 ps  704.5 ps        267.0 ps
+``scan_en``, clk    268.2 ps      160.3 / 114.3 ps  none            none
 =================== ============= ================= =============== ===============
 
-For example, a mesh input of R24 must arrive 181.4 ps before the clock
-edge at the ``clk`` pin at SS. Counted from the mean arrival of 426.6 ps,
-that leaves the block 608.0 ps of the 664.4 ps that the specification gives
-it (1,071.4 - 375 - 32), and the chip its 375 ps. On B19 the same input
-takes 243.1 ps before the edge, or 512.3 ps from the mean arrival of
-269.2 ps. Counted this way, the setup and the clock-to-output of every
+For example, a mesh input of R25 must arrive 199.3 ps before the clock
+edge at the ``clk`` pin at SS. Counted from the mean arrival of 391.7 ps,
+that leaves the block 591.0 ps of the 664.4 ps that the specification gives
+it (1,071.4 - 375 - 32), and the chip its 375 ps. On B20 the same input
+takes 244.8 ps before the edge, or 505.2 ps from the mean arrival of
+260.4 ps. Counted this way, the setup and the clock-to-output of every
 interface in the tables above lie within the block's share of the budget
 on both layouts.
 
@@ -318,11 +320,16 @@ The chip's grid must deliver the supply to the M9 pins within the chip's
 limit less these 2.5%. The block's share is given below.
 
 ========= ============= ========================= =========================
-Rail      Block share   B19 (``signoff_b9``)      R24 (``signoff_a8``)
+Rail      Block share   B20 (``signoff_b11``)     R25 (``signoff_a9``)
 ========= ============= ========================= =========================
-VDD       2.5%, 17.5 mV 0.74%, 5.19 mV            0.89%, 6.24 mV
-VSS       2.5%, 17.5 mV 0.73%, 5.13 mV            0.79%, 5.55 mV
+VDD       2.5%, 17.5 mV 0.80%, 5.63 mV            1.06%, 7.42 mV
+VSS       2.5%, 17.5 mV 0.59%, 4.15 mV            0.86%, 6.03 mV
 ========= ============= ========================= =========================
+
+The figures of B20 come from the ir check of its sign-off run
+``signoff_b11``. Those of R25 come from the ir check of ``signoff_a9``, a
+sign-off run of R25 that was stopped after its power and ir checks had
+passed.
 
 The sign-off command computes the static drop at the workload's power, fed at the M9 pins, with 3 mW for each
 128x64 macro and 6 mW for each 256x128 macro added as the specification
@@ -336,7 +343,7 @@ Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk``
 flip-flops, so no chain crosses a clock. Shift runs at 100 MHz with
 ``test_mode`` and ``scan_en`` high, and every clock gate is open while
 ``scan_en`` is high. The reset synchronizers are not scanned, and
-``test_mode`` holds their outputs released. On R24 and B19 chains 0 to 14
+``test_mode`` holds their outputs released. On R25 and B20 chains 0 to 14
 hold 1,889 or 1,890 flip-flops each and chain 15 holds 80 (layout check),
 and the scan shift simulation passed on all 16 chains of both layouts. The
 block is signed off in functional mode and in scan shift. Scan capture
@@ -356,8 +363,8 @@ default. Revision B is named on the command line::
 
     make views check-views REVISION=B REVISION_RESULTS=DIR
 
-The views of each revision are listed below. Those of R24 are in
-``build/views/A`` and those of B19 in ``build/views/B``. The routed design
+The views of each revision are listed below. Those of R25 are in
+``build/views/A`` and those of B20 in ``build/views/B``. The routed design
 of both revisions is named ``archerfish_dir``, so the views of both
 revisions hold a cell of that name. ``archerfish_dir_reduced`` is the name
 of revision B's sign-off configuration only. ``make signoff`` writes the
@@ -397,14 +404,16 @@ obstruction, which leaves a router no access to the pin. Each signal pin's
 port therefore also holds the shapes of its own net on the pin layer that
 touch the pin. The table below gives how many pins gain such shapes, as
 the abstract step counted them, and how far the shapes reach beyond the
-DEF pin, as measured on the delivered LEF.
+DEF pin, as measured on the delivered LEF. A pin's reach is the farthest
+that the bounding box of its port's shapes on the pin layer extends past
+the DEF pin's rectangle on any side.
 
 ============================ ================================ ================================
-Figure                       R24                              B19
+Figure                       R25                              B20
 ============================ ================================ ================================
-Pins with own wire shapes    951                              1,167
-Median reach past the pin    0.46 um                          0.17 um
-Largest reach past the pin   70.1 um (``mem_in_flit[217]``)   62.8 um (``mem_in_flit[217]``)
+Pins with own wire shapes    986                              1,194
+Median reach past the pin    0.68 um                          0.37 um
+Largest reach past the pin   96.6 um (``clk``)                70.8 um (``cfg_irq``)
 ============================ ================================ ================================
 
 Near each port, and in
@@ -420,8 +429,8 @@ the edge.
 Each model is written in a session of its own with only its corner loaded.
 With both corners loaded, the fast model takes the slow corner's minimum
 periods. In the fault test of section 9.3 such a model gave a minimum
-period of 1,053.9 ps for ``clk`` in place of 677.9 ps on R24, and 1,044.0
-ps in place of 678.2 ps on B19. The models are written from the functional
+period of 1,056.5 ps for ``clk`` in place of 667.8 ps on R25, and 1,042.4
+ps in place of 670.3 ps on B20. The models are written from the functional
 constraints without ``set_driving_cell``, so no driver delay is counted
 into the arcs. Setup and hold at the inputs include the block's own 5%
 derates (10% on the macros). Clock-to-output leaves them out, so the chip's
@@ -433,7 +442,7 @@ set_max_delay bound on them.
 The written models are then compared with the block's own port timing, and
 an arc that differs from it by more than the tolerance of section 9.3 is
 moved onto it over its whole table, because the written model can miss the
-worst path of an input whose logic cone is wide. On R24 and B19 no arc of
+worst path of an input whose logic cone is wide. On R25 and B20 no arc of
 either corner had to be moved (0 of 9,046 arcs in the log of that step),
 and the delivered models are byte for byte the models as written. The
 abstract and the models as written stay in ``build/views/REV/written``.
@@ -472,22 +481,22 @@ metal of the block.
 The results on the delivered layouts are listed below.
 
 =============================== ======================================== ========================================
-Check                           R24                                      B19
+Check                           R25                                      B20
 =============================== ======================================== ========================================
 ``make check-views``            pass, 17 of 17 items, largest model gap  pass, 17 of 17 items, largest model gap
-                                1.49 ps                                  1.36 ps
+                                1.64 ps                                  1.26 ps
 ``make check-views-faults``     pass, 4 spoiled views failed, the        pass, 4 spoiled views failed, the
                                 written models skipped                   written models skipped
-Free space closed, M4 to M6     518, 1,444 and 940 um²                   543, 1,231 and 1,057 um²
+Free space closed, M4 to M6     478, 1,364 and 788 um²                   479, 1,243 and 706 um²
 ``make check-abstract``         pass, 457 pins routed, no router fault   pass, 457 pins routed, no router fault
-Router faults by iteration      621, 80, 67, 1, 1, 0                     592, 80, 67, 0
+Router faults by iteration      662, 94, 74, 0                           533, 80, 72, 0
 =============================== ======================================== ========================================
 
 The notch floor pins stop 0.1 um inside the notch edge. A global router
 whose grid row ends just above them counts no free track in their cells,
 so it can send the guides of such nets through the block, and the
 detailed router then takes them out through the notch. How many trial nets
-got such guides was not counted on R24 or B19. Only OpenROAD's router was
+got such guides was not counted on R25 or B20. Only OpenROAD's router was
 tried, with the settings of the trial.
 
 10 Estimates
@@ -503,8 +512,9 @@ macros' timing or power and are therefore estimates:
 - the workload power and the macros' share of it,
 - the static drop of section 7, computed from that power.
 
-The workload power of B19 is 96.3 mW (``signoff_b9``) and that of R24
-96.1 mW (``signoff_a8``), 71.2 mW of it in the macros.
+The workload power of B20 is 96.5 mW (power check of ``signoff_b11``) and
+that of R25 96.2 mW (power check of the stopped run ``signoff_a9``), 71.2 mW
+of it in the macros on both layouts.
 
 The port arcs of section 5 pass through no macro, because every port is
 registered at its pin, so they are not estimates.
