@@ -92,6 +92,9 @@ B18   e00fc8c   GDS        +16.5     0         +15.0     1,875     0         21,
 R24   6e18421   GDS        +3.6      0         +10.1     1,592     0         21,288       R23 and the refusal of review
                                                                                           finding P1
 B19   6e18421   GDS        +18.7     0         +15.0     1,215     0         21,265       B: as B18, on R24
+R25   960f320   GDS        +5.9      0         +10.3     1,648     0         21,642       R24 and the refusal of a read
+                                                                                          without a way narrowed
+B20   960f320   GDS        +8.0      0         +15.0     2,630     0         21,330       B: as B19, on R25
 ===== ========= ========== ========= ========= ========= ========= ========= ============ ================================
 
 A star marks a run made on the working tree just before that commit. The
@@ -149,7 +152,13 @@ R24 and B19 add the refusal of design review finding P1, built by ``make
 final-b`` from an empty folder. The flow's figures above are those at the
 clock tree; sign-off read R24 at +16.4 ps of setup and +12.8 ps of hold
 (``signoff_a8``) and B19 at +46.4 ps and +17.3 ps (``signoff_b9`` and
-``signoff_b10``).
+``signoff_b10``). R25 and B20 narrow the refusal of an RLC exclusive read
+without a way to transactions that can still read an RLC data way of its
+set, built by ``make final-b`` from an empty folder. Sign-off read R25 at
++13.9 ps of setup and +12.7 ps of hold (``signoff_a9``) and B20 at
++38.9 ps and +17.1 ps (``signoff_b11``). The area of R25 is the flow's final report less
+macros, taps and fillers, which gives B20's sign-off figure (21,330 um²)
+to within 0.1 um².
 
 2 Records
 =========
@@ -204,3 +213,8 @@ The records of the deciding runs are in this folder:
 - ``signoff_a8.rst``: the whole sign-off run of R24, and revision B's
   mutant check on the same testbench
 - ``signoff_b10.rst``: the whole sign-off run of B19 on that testbench
+- ``r_refusal_rule.rst``: layouts of the narrowed refusal (R25, B20),
+  the single-check runs of R25 and the project's checks of both
+- ``signoff_a9.rst``: the whole sign-off run of R25, stopped after its
+  mutant check failed
+- ``signoff_b11.rst``: the whole sign-off run of B20

@@ -22,16 +22,16 @@ archerfish_dir_reduced,bench_line_rate_pct,100
 archerfish_dir_reduced,bench_memory_round_trip_cycles,35
 archerfish_dir_reduced,bench_mixed_request_rate_pct,100
 archerfish_dir_reduced,bench_request_rate_pct,100
-archerfish_dir_reduced,cell_area_um2,21264.6
+archerfish_dir_reduced,cell_area_um2,21329.6
 archerfish_dir_reduced,core_area_um2,50638.5
 archerfish_dir_reduced,die_area_um2,51626.3
 archerfish_dir_reduced,excepted_endpoints,16
 archerfish_dir_reduced,exceptions,6
-archerfish_dir_reduced,hold_slack_ns,0.017323
+archerfish_dir_reduced,hold_slack_ns,0.017138
 archerfish_dir_reduced,max_delays_ns,13.2142
 archerfish_dir_reduced,period_ns,1.0714
-archerfish_dir_reduced,power_mw,96.3149
-archerfish_dir_reduced,setup_slack_ns,0.046385
-archerfish_dir_reduced,synth_cells,97944
-archerfish_dir_reduced,timed_endpoints,147112
-archerfish_dir_reduced,wire_length_um,1.48866e+06
+archerfish_dir_reduced,power_mw,96.4576
+archerfish_dir_reduced,setup_slack_ns,0.038875
+archerfish_dir_reduced,synth_cells,98712
+archerfish_dir_reduced,timed_endpoints,147122
+archerfish_dir_reduced,wire_length_um,1.52177e+06
