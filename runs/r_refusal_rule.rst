@@ -60,9 +60,10 @@ power and IR drop among them. The step was made to catch the mutant
 again, and the mutant check passed alone on the new testbench (26 of 30
 and 19 of 20). The constraint audit of R25 then ran alone, as
 ``signoff run signoff/archerfish_dir.toml --only
-exceptions,clocks,constrained,sdc -j 2``, from 19:28. It had finished the functional mode at SS after about 90
-minutes and was still in the shift mode when this record was written, so
-the audit of R25 has no result.
+exceptions,clocks,constrained,sdc -j 2``, from 19:28, beside the whole run of B20. It ended after 208 minutes, and
+its four checks passed: exceptions 3 of 3, clocks 16 of 16, constrained
+19 of 19 and sdc 21 of 21 items. Port registers of ``clk`` lie within
+24.5 ps of their mean at SS (limit 53.6 ps).
 
 The whole run of B20, ``signoff_b11``, is recorded in
 ``runs/signoff_b11.rst``. It was first started by ``make signoff
@@ -104,6 +105,7 @@ Check                       R25                               B20
 =========
 
 No whole sign-off run of R25 has ended, so revision A is not signed off
-on the RTL of 960f320. Its checks passed in three runs, ``signoff_a9`` up
-to the mutant check, the mutant check alone and the constraint audit
-alone, and none of them gives a verdict on the block.
+on the RTL of 960f320. Every check of the command passed on R25, but in
+three runs, ``signoff_a9`` up to the mutant check, the mutant check alone
+and the constraint audit alone, and none of them gives a verdict on the
+block.
